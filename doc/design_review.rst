@@ -1,0 +1,223 @@
+Nueces-CSC design review
+========================
+
+The plan was reviewed before design work by engineers who had no part in it and
+got only the requirements and the plan. They worked concrete cases through it and
+reported the faults that they could show. A second reading of the plan added the
+cases R1 to R6. Each row gives the failing case, its severity, the fix that the
+specification now holds (or the reason for none), and the bench run (``+test=``)
+or layout run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - adc_clk 50 ppm fast: fixed 15-cycle slots gain a FIFO word every 5,000
+       slots and overflow about every 7 ms
+     - serious
+     - a slot starts when four samples are present, every unit fits 14 cycles,
+       paired MAC from 15 taps
+     - ``ppm``
+   * - O2
+     - band 0 in a deep fade: every estimate referenced to band 0 is zero and
+       the fused bin is lost
+     - serious
+     - phasors referenced to the bin's previous fused value, one 16x16
+       estimate a pulse in round robin
+     - ``fade``
+   * - O3
+     - compressed return peaks DELAY samples after the launch point, so each
+       frame began with the previous pulse's last bins
+     - serious
+     - bins and the probe-set switch count from launch point plus DELAY, fusion
+       waits on each band's write counter
+     - ``reconfig``, ``workload``
+   * - O4
+     - ``fus_ready`` low for 2 us drops 8 bins without a flag
+     - serious
+     - fusion stalls and catches up at two bins a slot, longer stalls drop and
+       count the pulse
+     - ``stalls``
+   * - O5
+     - a window write to the state RAM inside a loop is overwritten by the
+       write-back
+     - moderate
+     - state window accesses only between loops
+     - ``windows``
+   * - O6
+     - state RAM starts unknown, so the first pulses fuse incoherently
+     - moderate
+     - STATE_CLEAR before RUN
+     - every run, four-state simulation
+   * - O7
+     - per-band normalization gives weights 1 to 2.8 and steps at powers of two
+     - minor
+     - one shift per bin, common to all bands
+     - model comparison in every run
+   * - O8
+     - an offset change leaves bins unwritten, and fusion combines stale data
+     - serious
+     - pulse-valid rule, an offset or probe change is a discontinuity
+     - ``reconfig``
+   * - L1
+     - the drain ends with ``fus_valid`` high, and the consumer takes the word
+       again on every pad edge while the gate is shut
+     - serious
+     - ``fus_valid`` masked by a flop on the ungated clock
+     - ``stop_restart``
+   * - L2
+     - ``adc_rst_n`` for one adc period mid-stream: the read side reads stale
+       entries with no gap flag
+     - serious
+     - every adc reset source resets the read side through its own
+       synchronizer, the gap flop resets to 1
+     - ``resets``
+   * - L3
+     - a bus reset after an odd number of APPLYs loads defaults into the core,
+       a refused window write executes later, a copied register is torn
+     - serious
+     - both handshake halves cleared by either reset, APPLY sends an applied
+       copy, reload after a core reset
+     - ``resets``
+   * - L4
+     - a window read issued as the gate shuts holds HREADYOUT low for the whole
+       stop
+     - serious
+     - window-closed level at the stop request, ERROR for new accesses,
+       time-out in hclk cycles
+     - ``stop_restart``
+   * - L5
+     - BAND_OFFSET[3] changed from 200 to 50: 150 bins of band 3 are never
+       written
+     - serious
+     - as O8
+     - ``reconfig``
+   * - L6
+     - as O1 at 15 taps: the MAC is busy 15 of 15 cycles
+     - serious
+     - paired MAC from 15 taps
+     - ``ppm`` (at the built tap count)
+   * - L7
+     - two or three missing adc_clk edges stay under a 16-cycle loss threshold
+     - moderate
+     - loss after six cycles without an edge, a misplaced marker is a
+       discontinuity
+     - ``pauses``
+   * - L8
+     - an asynchronous core reset inside a RAM write window writes a torn word
+     - moderate
+     - RAM-input enables take a synchronous clear only (see R2)
+     - ``resets``
+   * - L9
+     - at 16 taps a pair of outputs straddles the launch point for an odd offset
+     - moderate
+     - pair phase follows the offset's parity
+     - not run: the built tap count is below 15 (see Size in the specification)
+   * - L10
+     - an AHB transfer in the first cycle after ``hresetn`` rises completes
+       while the slave is in reset
+     - moderate
+     - address-phase flops on ``hresetn``, wait states until the register file
+       leaves reset
+     - ``resets``
+   * - B1
+     - the plan under-estimated the 16x16 multipliers, giving 59 to 62%
+       utilization
+     - serious
+     - size table corrected, outline derived from the first synthesis
+     - first synthesis in ``runs/``
+   * - B2
+     - ungated sinks clocked 1.6 ns before the gated tree fail removal near the
+       root
+     - serious
+     - ungated sinks behind a second gate cell, balanced by the tree builder
+     - reset release report
+   * - B3
+     - RAM data inputs need about 1.05 ns of hold at slow, not 0.85
+     - moderate
+     - whole-word writes, masks tied high, about 1,000 delay cells budgeted
+     - hold slack after routing
+   * - B4
+     - as O1
+     - serious
+     - as O1
+     - ``ppm``
+   * - B5
+     - trace RAM port registers fenced to one half give 340 to 680 um wires
+     - moderate
+     - registers spread along the whole pin edge
+     - placed timing of the RAM read paths
+   * - B6
+     - scan_clk had core_clk's 2.7 ns insertion budget
+     - minor
+     - scan_clk trunk budgeted separately
+     - clock tree report
+   * - B7
+     - a port B window read of the address that port A writes returns undefined
+       data
+     - minor
+     - the read is deferred by one cycle
+     - ``windows``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - after STATE_CLEAR with the laser off, every update moves q towards zero
+       and after 84 pulses every bin stays dead
+     - serious
+     - phasors unchanged while p is zero, bands summed unrotated when all
+       phasors are zero
+     - ``fade``
+   * - R2
+     - a core reset asserting near a write-back can capture the write enable
+       with a half-cleared address and write a word to the wrong bin
+     - serious
+     - only the RAM-input enables are cleared (synchronously), address and data
+       registers take no reset, so a write lands whole or not at all
+     - ``resets``
+   * - R3
+     - an APPLY while core_clk is stopped waits for an acknowledge that never
+       comes and holds the bus
+     - serious
+     - APPLY answers ERROR while the window is closed, a transfer in progress
+       completes before the stop is acknowledged
+     - ``stop_restart``
+   * - R4
+     - with offsets {255, 0, 0, 0} and a 40 us stall, a check against band 0
+       alone lets fusion mix two pulses
+     - serious
+     - fusion checks every band's write counter and drops the pulse as soon as
+       any band reaches its next unread bin
+     - ``stalls``
+   * - R5
+     - a core reset after a half-written configuration activates registers
+       that were never applied
+     - moderate
+     - the reload after a core reset sends the applied copy
+     - ``resets``
+   * - R6
+     - a core stop withdraws ``fus_valid`` while the offered word has not been
+       taken
+     - moderate
+     - the mask is cleared only at an edge where ``fus_valid`` is low or
+       ``fus_ready`` is high
+     - ``stop_restart``

@@ -1,0 +1,194 @@
+Nueces-CSC interface
+====================
+
+This is what integration and the testbench see of Nueces-CSC: the ports, the
+register map, the RAM windows, and the outcome wherever two requests meet on one
+address or resource. The function behind it is in the Nueces-CSC
+specification.
+
+Ports
+-----
+
+=================== ===== ===== ========= ============================================================
+port                dir   bits  clock     meaning
+=================== ===== ===== ========= ============================================================
+``adc_clk``         in    1               sample clock, 32 MHz, forwarded with the samples, may stop
+``adc_rst_n``       in    1     async     adc-side reset, active low
+``adc_i``           in    12    adc_clk   I sample, two's complement, valid 3 to 15 ns after the rise
+``adc_q``           in    12    adc_clk   Q sample
+``adc_frame``       in    1     adc_clk   1 on the first sample of a probe frame
+``hclk``            in    1               AHB clock, 60 MHz, never stops
+``hresetn``         in    1     async     bus reset, active low
+``ahb_hsel``        in    1     hclk      AHB-Lite slave select
+``ahb_haddr``       in    16    hclk      byte address
+``ahb_htrans``      in    2     hclk      transfer type (IDLE, BUSY, NONSEQ, SEQ)
+``ahb_hwrite``      in    1     hclk      1 for a write
+``ahb_hsize``       in    3     hclk      transfer size, only 2 (word) is accepted
+``ahb_hwdata``      in    32    hclk      write data
+``ahb_hready``      in    1     hclk      bus ready
+``ahb_hrdata``      out   32    hclk      read data
+``ahb_hreadyout``   out   1     hclk      slave ready
+``ahb_hresp``       out   1     hclk      0 OKAY, 1 ERROR
+``irq``             out   1     hclk      interrupt, level, active high
+``core_clk``        in    1               core clock, 120 MHz
+``core_rst_n``      in    1     async     core reset, active low
+``core_stop_req``   in    1     async     request to stop core_clk
+``core_stop_ack``   out   1     core_clk  core_clk may be stopped
+``fus_data``        out   32    core_clk  fused bin, I in 31:16, Q in 15:0
+``fus_first``       out   1     core_clk  bin 0 of a pulse
+``fus_last``        out   1     core_clk  bin 511 of a pulse
+``fus_valid``       out   1     core_clk  a word is offered
+``fus_ready``       in    1     core_clk  the consumer takes it
+``scan_clk``        in    1               scan shift clock, 25 MHz
+``test_mode``       in    1     static    0 in operation
+``scan_en``         in    1     static    0 in operation
+``scan_in``         in    8     scan_clk  chain inputs
+``scan_out``        out   8     scan_clk  chain outputs
+=================== ===== ===== ========= ============================================================
+
+Fused stream
+~~~~~~~~~~~~
+
+A word moves when ``fus_valid`` and ``fus_ready`` are both 1 at a core_clk rise.
+Once ``fus_valid`` is 1 it stays 1, with the word unchanged, until the word is
+taken, also across a core stop. A pulse is 512 words, bin 0 (``fus_first``) to
+bin 511 (``fus_last``). A pulse that was abandoned (see Discontinuities in the
+specification) ends early without ``fus_last``, and the next word with
+``fus_first`` starts a new pulse. At the nominal rates a word is offered every
+15 core cycles on average.
+
+ADC input
+~~~~~~~~~
+
+One sample is taken on every adc_clk rise while the adc side is out of reset.
+``adc_frame`` marks the first sample of each 2048-sample frame. adc_clk may stop
+at any time and for any length.
+
+Stop handshake
+~~~~~~~~~~~~~~
+
+``core_stop_req`` is raised by the chip's controller with core_clk running. When
+``core_stop_ack`` rises, core_clk may be stopped at any phase. To restart, the
+controller runs core_clk first and then lowers ``core_stop_req``;
+``core_stop_ack`` falls when the core runs again. ``fus_valid`` is low from
+before ``core_stop_ack`` rises until after it falls.
+
+Register map
+------------
+
+Every access is a 32-bit word access (``ahb_hsize`` = 2) at an address that is a
+multiple of four. Any other size or alignment, an unmapped address, or a write
+to a read-only window answers ERROR (two cycles, as AHB-Lite requires). Writes
+to read-only registers are ignored. Register accesses complete without wait
+states, except in the first cycles after ``hresetn`` rises (see Resets).
+
+======== ================ ====== ======================================================================
+address  name             access fields
+======== ================ ====== ======================================================================
+0x0000   ID               RO     0x4E430100
+0x0004   CTRL             RW     bit 0 RUN (reset 0)
+0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
+0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
+                                 bit 4 WINDOW_CLOSED, bit 5 SYNCED
+0x0010   IRQ_STATUS       W1C    bit 0 DROP, bit 1 ADC_LOSS, bit 2 FLUSH
+0x0014   IRQ_ENABLE       RW     same bits (reset 0)
+0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin 511), modulo 2^32
+0x001C   DROP_COUNT       RO     pulses dropped by the overwrite rule
+0x0020   FLUSH_COUNT      RO     discontinuities
+0x0040   BAND_OFFSET0     RW     bits 7:0, launch offset of band 0 in band samples (reset 0)
+0x0044   BAND_OFFSET1     RW     band 1
+0x0048   BAND_OFFSET2     RW     band 2
+0x004C   BAND_OFFSET3     RW     band 3
+0x0050   PROBE_SEQ        RW     bits 3:0 SET_FIRST, bits 11:8 SET_LAST (reset 0)
+0x0054   LOOP_GAIN        RW     bits 2:0 ALPHA (reset 3), bits 11:8 BETA (reset 4)
+======== ================ ====== ======================================================================
+
+Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
+IRQ_STATUS bits are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
+rises, and cleared by writing 1. CORE_READY is 1 when the core is out of reset
+and holds a configuration. SYNCED is 1 while a segment is running. STATUS and
+the counters follow the core within 64 hclk cycles.
+
+Configuration and APPLY
+~~~~~~~~~~~~~~~~~~~~~~~
+
+BAND_OFFSET0..3, PROBE_SEQ and LOOP_GAIN are staged registers: writing them
+changes nothing in the core. Writing APPLY copies them into the applied copy in
+``ahb_regs`` and sends that copy to the core, where it becomes active at the next
+frame marker. APPLY_BUSY is 1 until the core has acknowledged the transfer. A
+second APPLY or STATE_CLEAR while APPLY_BUSY is 1 inserts wait states until it
+is 0. Staged registers can be written at any time, because the transfer carries
+the applied copy, not the staged registers.
+
+If the new configuration changes an offset or PROBE_SEQ, the marker where it
+becomes active starts a new segment. A change of LOOP_GAIN alone takes effect
+at that marker without a flush.
+
+STATE_CLEAR writes q_k = (64, 0), p = 0 and A = 0 into all 512 state words in
+about 520 core cycles, flushes, and sets CLEAR_BUSY until it is done. Software
+normally writes the configuration, APPLY, STATE_CLEAR and then RUN = 1.
+
+RAM windows
+-----------
+
+The RAMs can be read and written through address windows. A window access waits
+(``ahb_hreadyout`` low) until the core has served it, which takes a few core
+cycles. It answers ERROR at once while the core is in reset or the window is
+closed for a core stop, and ERROR after 512 hclk cycles if the core has not
+answered. After a time-out the window answers ERROR until the core has answered
+the abandoned access or a reset has cleared it.
+
+=============== ================= ====== ==========================================================
+address         window            access word
+=============== ================= ====== ==========================================================
+0x1000 + 0x400k replica RAM k     RW     0x1000 + 0x400k + 4w: word w, data in bits 15:0
+0x2000 + 0x800k trace RAM k       RO     0x2000 + 0x800k + 4n: bin n, I in 31:16, Q in 15:0
+0x4000          state_lo          RW     0x4000 + 8n: bits 31:0 of word n, 0x4004 + 8n: bits 63:32
+0x5000          state_hi          RW     0x5000 + 8n: bits 31:0 of word n, 0x5004 + 8n: bits 63:32
+=============== ================= ====== ==========================================================
+
+A state word is written whole: a write to the low half (+0) is held in
+``ahb_regs``, and the write to the high half (+4) writes both halves to the RAM.
+A high-half write without a preceding low-half write writes the last held low
+half (0 after a bus reset). Each read returns one half of a fresh read of the
+word.
+
+Where requests meet
+-------------------
+
+================================================ =========================================================
+case                                             outcome
+================================================ =========================================================
+replica window write against the correlator      The write takes effect for reads after it; which output
+                                                 uses the new tap is free. Change only probe sets that
+                                                 are not in use, or the affected pulses are undefined.
+replica window read against the correlator       Served in a free cycle (at least one a slot). The order
+                                                 is free and the data is correct.
+trace window read against fusion                 Served in a cycle when fusion does not read. The data is
+                                                 the trace word at the time of the read.
+trace window read against a port A write         If port A writes the same address in that cycle, the
+of the same address                              read is deferred by one cycle and returns the new word.
+state window access against the loop             Served only between loops. A write lands after the
+                                                 previous loop's write-back and before the next loop's
+                                                 read, so that loop uses the written value.
+APPLY against a staged register write            Free: the transfer carries the applied copy, so a
+                                                 staged write before or after APPLY is never torn.
+APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done.
+APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
+APPLY or window access during a core reset       ERROR at once.
+any access in the first cycles after             Wait states until the register file is out of reset,
+``hresetn`` rises                                then completed normally.
+core reset during a window access                The access answers ERROR, the RAM word is either fully
+                                                 written or untouched.
+bus reset during a window access                 The core side drops the request. A write already
+                                                 started lands whole.
+``core_stop_req`` during an APPLY transfer        The transfer completes before ``core_stop_ack`` rises.
+================================================ =========================================================
+
+Limits for software
+-------------------
+
+* A ``fus_ready`` stall of up to 241 slots (about 30 us) loses nothing at any
+  offsets, and up to 512 - (max offset - min offset) - 16 slots in general.
+* A probe set's replica words must be written before a pulse that uses it.
+* ``BAND_OFFSET`` values are 0 to 255 band samples.

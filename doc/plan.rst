@@ -1,0 +1,458 @@
+Nueces-CSC specification
+========================
+
+Nueces-CSC is the chirp-sliced multiband correlator of the interrogator. It takes
+the coherent receiver's I/Q samples, splits them into four probe bands,
+compresses each band against its chirp slice, realigns the bands by their launch
+offsets and sums them coherently into one range profile of 512 bins per probe
+pulse. It is one flat block, ``nueces_csc``, on IHP SG13G2 at 120 MHz, with ten
+SRAMs. The ports and registers are specified in the interface specification
+(``interface.rst`` beside this file). This document gives the function bit by
+bit, the schedule, the clocks and resets, and the floorplan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+A frame is one probe pulse of 2048 samples. It starts at the sample that carries
+``adc_frame``. Four samples make one slot, so a frame has 512 slots, and every
+slot gives one sample in each band and, once the pipeline is full, one fused
+bin.
+
+=========== ================ ========== =====================================================
+step        unit             clock      work per slot
+=========== ================ ========== =====================================================
+capture     ``adc_capture``  adc_clk    registers the pins, writes one FIFO word per sample
+FIFO        ``adc_fifo``     both       16 words of 26 bits (gap, frame, I, Q), Gray pointers
+channelizer ``chan``         core_clk   polyphase filter, 6 taps a branch, 4-point DFT
+correlator  ``corr`` (x4)    core_clk   TAPS complex taps against the band's replica slice
+realign     in ``corr``      core_clk   band k writes bin n at address n of its trace RAM
+fusion      ``fuse``         core_clk   rotates, sums, updates the alignment state
+output      ``out_stream``   core_clk   8-word skid FIFO onto ``fus_*``
+registers   ``ahb_regs``     hclk       AHB-Lite slave, register file, RAM windows
+clocks      ``clkctl``,      core_clk   stop handshake, root gate, valid mask, adc_clk loss
+            ``clk_monitor``  (ungated)
+=========== ================ ========== =====================================================
+
+The block is a continuous stream processor. Filter and correlator histories run
+across frame boundaries, because the returns of one pulse spill into the next
+frame. We call an unbroken run of frames a segment. A segment starts at a frame
+marker with all histories at zero and ends at the next discontinuity.
+
+Discontinuities
+~~~~~~~~~~~~~~~
+
+Any of the following ends the segment. All histories are cleared (a flush), the
+pulse in progress is abandoned and the core waits for a frame marker.
+
+* a FIFO word with the gap flag (the first word after any adc-side reset, and the
+  first word after samples were lost to a full FIFO),
+* a reset of the FIFO read side,
+* a frame marker at any sample count other than 2048 since the previous one, or
+  a missing marker at count 2048,
+* a restart after a core stop, and a core reset,
+* an APPLY whose new configuration changes a band offset or the probe sequence,
+  at the marker where it takes effect,
+* a STATE_CLEAR command, and a change of ``CTRL.RUN``.
+
+A marker that arrives out of place starts the new segment itself. A gap word
+that carries a marker likewise starts the new segment. While ``CTRL.RUN`` is 0
+the core reads and discards every FIFO word.
+
+Slots
+~~~~~
+
+A slot starts when the FIFO holds at least four words and at least 14 core
+cycles have passed since the previous slot started. Every unit finishes its
+work for one slot within 14 cycles, so the core keeps up with an adc_clk that is
+up to 7% fast and simply waits when it is slow. At the nominal rates a slot
+starts every 15 core cycles on average (3.75 cycles a sample).
+
+In a segment, slots are numbered from t = 0, which is the slot whose first
+sample x[0] carries the frame marker. Slot t holds the samples x[4t] to x[4t+3].
+
+Channelizer
+-----------
+
+The channelizer is a critically sampled polyphase filter bank. The prototype
+low-pass filter h[m], m = 0 to 23, has 16-bit coefficients (Q15, DC gain 1.0):
+
+=== ====== === ====== === ====== === ======
+m   h[m]   m   h[m]   m   h[m]   m   h[m]
+=== ====== === ====== === ====== === ======
+0   28     6   -999   12  7930   18  -999
+1   89     7   -614   13  6165   19  -660
+2   149    8   916    14  3449   20  -174
+3   106    9   3449   15  916    21  106
+4   -174   10  6165   16  -614   22  149
+5   -660   11  7930   17  -999   23  89
+=== ====== === ====== === ====== === ======
+
+Note that h[23] is 28 and the table is symmetric (h[m] = h[23-m]). The values
+are a Hamming-windowed sinc with its cut-off at one eighth of the sample rate,
+scaled to a sum of 32768 and rounded.
+
+Branch p (0 to 3) takes every fourth sample, newest first:
+u_p[t] = x[4t + 3 - p]. Each branch is a six-tap FIR with the coefficients
+h[4j + p]::
+
+    acc_p[t] = sum over j = 0..5 of  h[4j + p] * u_p[t - j]
+
+The products are exact (12 x 16 bits, real coefficient times complex sample) and
+the sums are exact. Samples before slot 0 of the segment are zero. The 4-point
+DFT then forms the bands without multipliers::
+
+    B_k[t] = sum over p = 0..3 of  (-j)^(k*p) * acc_p[t]
+
+so that B_k is the prototype filter shifted to -k/4 of the sample rate and
+decimated by four. Band 0 is centred on DC, band 1 on -fs/4, band 2 on fs/2 and
+band 3 on +fs/4. Multiplying by -j maps (a, b) to (b, -a).
+
+The band sample is b_k[t] = B_k[t] >>> 13 for I and Q separately (arithmetic
+shift, rounding towards minus infinity). It never overflows 16 bits, because the
+sum of |h[m]| is 42558, so |B_k| is at most 42558 x 2048 and |b_k| at most 10640.
+
+The channelizer's delay in band samples is D_chan = 3 (the prototype's group
+delay of 11.5 samples, rounded to slots).
+
+Budget: four real 12x16 multipliers work 12 cycles a slot (48 real products).
+
+Correlator and realignment
+--------------------------
+
+Each band k has a replica RAM (``u_replica_k``, 256 x 16) with sixteen probe
+sets of sixteen taps. Word 16s + i holds tap i of probe set s, with the 8-bit
+signed I in bits 15:8 and Q in bits 7:0. The correlator uses the first TAPS taps
+(parameter, 8 to 16). The correlator output is::
+
+    y_k[t] = sum over i = 0..TAPS-1 of  conj(c_k,s[i]) * b_k[t - TAPS + 1 + i]
+
+where s is the probe set of the pulse to which slot t belongs (below). The
+complex product is (bI*cI + bQ*cQ, bQ*cI - bI*cQ), exact, and the sum is exact.
+The trace word is w = sat16(y >>> 9) for I and Q separately, where sat16 clips
+to -32768..32767. The trace RAM stores I in bits 31:16 and Q in bits 15:0.
+
+Launch point and bins
+~~~~~~~~~~~~~~~~~~~~~
+
+A return from bin n of the pulse launched in band k appears at the correlator
+output DELAY = TAPS - 1 + D_chan = TAPS + 2 band samples after the band's launch
+point. Pulse f of a segment is launched in band k at slot 512f + OFF_k, where
+OFF_k is ``BAND_OFFSET[k]`` (0 to 255). So band k writes bin n of pulse f from
+slot::
+
+    t = 512 f + OFF_k + DELAY + n,     n = 0 .. 511
+
+into address n of its trace RAM (``u_trace_k``). After its first launch point a
+band writes one bin every slot. Before it (t < OFF_k + DELAY) the band writes
+nothing. The example below is for TAPS = 12 (DELAY = 14) and offsets 0, 40, 80
+and 120:
+
+==== ======================= ============================
+band first write (pulse 0)   pulse 0, bin 511 written at
+==== ======================= ============================
+0    t = 14                  t = 525
+1    t = 54                  t = 565
+2    t = 94                  t = 605
+3    t = 134                 t = 645
+==== ======================= ============================
+
+Probe sets
+~~~~~~~~~~
+
+``PROBE_SEQ`` gives SET_FIRST and SET_LAST. Pulse f of a segment uses probe set
+s(f) = SET_FIRST + (f mod (SET_LAST - SET_FIRST + 1)). If SET_LAST is below
+SET_FIRST, every pulse uses SET_FIRST. All bands use the same set number for the
+same pulse, each with its own slice. The set switches at the slot where the band
+starts bin 0 of the next pulse.
+
+Budget: one complex multiply-accumulate per band (16-bit data times 8-bit
+coefficient), one tap a cycle, so up to 14 taps fit the 14-cycle budget. From 15
+taps a second MAC computes the next output from the same coefficient read, so
+outputs come in pairs and the replica RAM is read TAPS times in two slots. The
+pair phase follows OFF_k mod 2, so a pair never straddles a launch point. The
+output is the same in both schemes.
+
+Fusion and the alignment loop
+-----------------------------
+
+The fused bin is referenced to the fused value of the same bin one pulse
+earlier, so no single band is the phase reference and a fade in any one band
+leaves the others aligned. Two 512 x 64 RAMs hold the alignment state for each
+bin n:
+
+============== ======== ================================================================
+RAM            bits     content
+============== ======== ================================================================
+``u_state_lo`` 63:48    q0 (I 63:56, Q 55:48), then q1 47:32, q2 31:16, q3 15:0
+``u_state_hi`` 63:32    p, the previous fused value (I 63:48, Q 47:32), 16-bit signed
+``u_state_hi`` 31:0     A, the smoothed fused amplitude, unsigned, 16 fraction bits
+============== ======== ================================================================
+
+The phasors q_k are 8-bit signed I and Q with 64 meaning 1.0. ``STATE_CLEAR``
+writes q_k = (64, 0), p = 0 and A = 0 to all 512 words.
+
+Bin n of pulse f is fused once every band has written it. With b_k the four
+trace words of bin n (16-bit I and Q), q_k, p and A read from the state RAMs,
+and j = f mod 4, the loop computes:
+
+1. Rotation. If all four q_k are (0, 0), every band uses (64, 0) instead.
+   r_k = (b_k * conj(q_k)) >>> 6, exact product, each component shifted.
+2. Sum. f_sum = r_0 + r_1 + r_2 + r_3 (20 bits). The fused value is
+   F = sat16(f_sum >>> 1) for I and Q.
+3. Estimate. c = b_j * conj(p), exact (33 bits). L = max(|pI|, |pQ|) as an
+   unsigned 16-bit number, msb(L) the index of its leading one, and the shift
+   s = max(0, 2 msb(L) - 6). The estimate is c_n = sat8(c >>> s) for I and Q,
+   where sat8 clips to -128..127.
+4. Phasor update. If p is (0, 0), all q_k are unchanged. Otherwise
+   q_j' = q_j + ((c_n - q_j) >>> ALPHA) for I and Q, and the other phasors are
+   unchanged. The result stays within -128..127 because it lies between q_j and
+   c_n.
+5. Amplitude. a = max(|FI|, |FQ|) + (min(|FI|, |FQ|) >> 1), a 17-bit unsigned
+   number, and A' = A + ((a * 65536 - A) >>> BETA), the difference taken as a
+   34-bit signed number.
+6. Write-back. p' = F, and q', A' are written to bin n.
+
+The fused output word is F (I in bits 31:16, Q in 15:0), with ``fus_first`` on
+bin 0 and ``fus_last`` on bin 511.
+
+Why it converges
+~~~~~~~~~~~~~~~~
+
+Let band k see g_k u at some bin, with a common signal u and a channel gain g_k,
+and let G be the sum of |g_k|^2. The shift s makes c_n about 64 b_j conj(p) /
+|p|^2, so the phasors settle at q_k = 64 g_k / sqrt(G) up to a factor of two
+from the leading-one estimate. Then r_k is |g_k|^2 u / sqrt(G), the sum is a
+maximum-ratio combination, and a faded band gets a small phasor and adds little.
+The shift is common to the bin, so the bands keep their relative weights.
+
+Two rules keep the loop from locking at zero. While p is zero (after
+STATE_CLEAR, or after a dark pulse) the phasors are left alone, and when all
+four stored phasors are zero the bands are summed unrotated. A dark period
+therefore leaves the phasors where they were, and light that returns after any
+dark period seeds p again in one pulse.
+
+Schedule
+~~~~~~~~
+
+Cycle r reads both state RAMs and the four trace RAMs. Their outputs are
+registered at r+1, because the RAM clock-to-output is 6.4 ns of the 8.33 ns
+period at the slow corner. Cycles r+2 and r+3 hold the multipliers (four 16x8
+complex rotations and one 16x16 complex estimate, in parallel). Cycle r+4 forms
+the sum and the phasor update, r+5 the amplitude, and r+6 writes the state word
+back. One bin's loop ends before the next bin's loop starts, so a loop takes
+seven cycles and fusion can fuse two bins a slot while it catches up. RAM
+window accesses to the state RAMs are served only between loops, so a window
+write lands after the loop's write-back.
+
+Fusion timing and the overwrite rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band keeps a write counter of pulse and bin. Fusion reads bin n of pulse f
+only when every band's counter has passed it. It must read it before any band
+writes bin n of pulse f+1, which is at slot 512(f+1) + OFF_k + DELAY + n. The
+window is therefore W = 512 - (max OFF - min OFF) slots, at least 257. Fusion
+checks its position against every band's counter. As soon as any band is about
+to write the next pulse's bin at fusion's next unread address, the rest of pulse
+f is dropped: its remaining bins are neither emitted nor written back,
+``DROP_COUNT`` counts one, and fusion moves to bin 0 of pulse f+1.
+
+A pulse is fused only if every band processed it from its own launch point in
+one segment. At a discontinuity the pulse in progress is abandoned in the same
+way but counted in ``FLUSH_COUNT`` only. Every bin that enters the output FIFO
+has had its state written back, and no other bin has. How many bins of an
+abandoned pulse were emitted depends on timing.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+When the output FIFO is full, fusion stalls and falls behind the band writers.
+It fuses two bins a slot afterwards, so it catches up in as many slots as the
+stall lasted. A stall of ``fus_ready`` of S slots is absorbed without loss when
+S + 16 is at most W, which is 241 slots (about 30 us) at the worst offsets and
+496 slots (62 us) with equal offsets. A longer stall drops the pulse as above.
+
+Memories
+--------
+
+======================== ================================= ===================================================
+instances                macro                             use per slot
+======================== ================================= ===================================================
+``u_replica_0`` .. ``3`` RM_IHPSG13_1P_256x16_c2_bm_bist   TAPS reads by the correlator, window in free cycles
+``u_trace_0`` .. ``3``   RM_IHPSG13_2P_512x32_c2_bm_bist   port A one write, port B fusion reads and window reads
+``u_state_lo``, ``_hi``  RM_IHPSG13_1P_512x64_c2_bm_bist   one read and one write a loop, window between loops
+======================== ================================= ===================================================
+
+Every macro stands behind a wrapper (``sram_replica``, ``sram_trace``,
+``sram_state``) that registers its inputs and its outputs. A request in cycle c
+is captured at the end of c, the macro acts at the end of c+1 and the read data
+is valid in cycle c+3. BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY``
+are tied to 1, and every write is a whole word, so the bit masks are tied high
+(an AHB write of a 64-bit state word is staged until its second half arrives).
+
+The enable registers at the RAM inputs take a synchronous clear from the
+synchronized reset, and the address and data registers take no reset at all.
+That synchronized reset asserts asynchronously, so clearing address bits could
+tear an address near a clock edge while the write enable still captures a 1.
+With only the enables cleared, a write in flight either lands whole at its own
+address or not at all, and a core or bus reset keeps the RAM contents intact.
+
+The 2P RAM has no conflict handling. A window read on port B of the address that
+port A writes in the same cycle is deferred by one cycle. Fusion never reads an
+address in the cycle that port A writes it, because the overwrite rule keeps it
+at least one bin behind every writer.
+
+Clocks
+------
+
+============ =========================== ========== =======================================
+clock        source                      period     reaches
+============ =========================== ========== =======================================
+core_clk     chip clock pad, east        8.333 ns   everything but capture and registers
+adc_clk      forwarded with the samples  31.25 ns   ``adc_capture``, FIFO write side
+hclk         fabric, north, never stops  16.667 ns  ``ahb_regs``
+scan_clk     south, shift mode only      40 ns      every flop, through a mux at each root
+============ =========================== ========== =======================================
+
+Each clock enters through a clock mux (``u_core_clk_mux``, ``u_adc_clk_mux``,
+``u_hclk_mux``) that selects scan_clk when ``test_mode`` is 1. The core clock
+then passes the root gate ``u_core_root_gate``, which ``clkctl`` opens and
+shuts. A second gate cell with its enable tied on, ``u_core_free_gate``, clocks
+the ungated sinks (``clkctl``, ``clk_monitor``, the reset synchronizers and the
+output valid mask). Both gates sit at the core's register centroid, so the tree
+builder balances the two branches and the reset synchronizer releases close to
+the root.
+
+The domain crossings are the FIFO's Gray pointers and the adc heartbeat toggle
+(two-flop synchronizers), the FIFO data (qualified by the write pointer), the
+configuration and RAM-window handshakes between hclk and core_clk (toggle
+request and acknowledge, data held stable), the status transfer back to hclk,
+``core_stop_req`` and the window-closed level (synchronizers).
+
+Resets
+------
+
+======== ===================================== =================================================== =========================== =================
+reset    source                                clears                                              releases in                 minimum length
+======== ===================================== =================================================== =========================== =================
+core     ``core_rst_n``                        core pipeline, FIFO read side, ``clkctl``,          core_clk (ungated)          2 core_clk periods
+                                               skid FIFO, core halves of the handshakes,
+                                               adc domain (through the adc reset)
+adc      ``adc_rst_n``, the core reset, or     capture, FIFO write side, FIFO read side            adc_clk, core_clk           2 adc_clk periods
+         the clock-loss hold                   (through its own synchronizer)                      for the read side
+bus      ``hresetn``                           AHB slave, register file, hclk halves of the        hclk                        2 hclk periods
+                                               handshakes
+======== ===================================== =================================================== =========================== =================
+
+Every reset asserts asynchronously, with or without a clock, and releases
+through a two-flop synchronizer in its own domain. Assertion needs no clock, so
+the minimum length only has to exceed the cells' minimum pulse width, and the
+two periods leave margin for a testbench that drives it with its clock running
+or stopped. A reset may be released at any time after that. The AHB address
+phase, ``HREADYOUT`` and ``HRESP`` flops take ``hresetn`` directly, and the
+slave inserts wait states until the register file has left reset, so a transfer
+in the first hclk cycle after ``hresetn`` rises completes correctly. In test
+mode the synchronizers are bypassed and the pins drive the reset trees directly.
+
+Both halves of every handshake between hclk and core_clk are cleared by either
+domain's reset. Each reset reaches the other domain through its own synchronizer
+(asynchronous assertion, synchronous release), so a request in flight is dropped
+on both sides and neither side sees a stale toggle afterwards.
+
+What each reset alone does:
+
+* Core reset. The pipeline, the FIFO read side and the skid FIFO are cleared
+  (``fus_valid`` is low), the adc side is held in reset, and RAM window
+  accesses answer ERROR. The RAM contents are kept. After release the core asks
+  ``ahb_regs`` for the applied configuration (the set that the last APPLY sent,
+  not registers written since), waits for it, and starts a new segment at the
+  next marker.
+* adc reset. The capture stage and both FIFO sides are cleared. The first word
+  written afterwards carries the gap flag, so the core flushes and resumes at
+  the next marker. Registers and RAMs are untouched.
+* Bus reset. The register file returns to its reset values, including the
+  applied copy. The core keeps running on its active configuration, and the
+  handshakes restart idle.
+
+adc_clk loss
+~~~~~~~~~~~~
+
+A heartbeat toggle flop in the adc domain inverts on every adc_clk rise. It is
+reset only by ``adc_rst_n`` and the core reset, not by the loss hold. In
+``clk_monitor`` (ungated core clock) it is synchronized, and an edge arrives
+every 3 to 5 core cycles. Six core cycles without an edge raise ``adc_hold``,
+which asynchronously resets the adc domain and both FIFO sides. Sixteen regular
+edges (each within five cycles of the previous) release it. ``adc_hold`` resets
+to 1, so after a core reset adc_clk must first show sixteen edges. A pause of one
+to three adc_clk edges (11 to 16 core cycles) is caught the same way.
+
+core_clk stop
+~~~~~~~~~~~~~
+
+1. The chip's controller raises ``core_stop_req``. ``clkctl`` raises the
+   window-closed level at once. From then on ``ahb_regs`` answers new window
+   accesses and APPLY with ERROR, and it acknowledges the closing once the last
+   window access and any configuration transfer in progress are done.
+2. ``clkctl`` stops starting slots, so the FIFO is no longer read, and waits
+   until the channelizer, the correlators, the trace writes and the fusion loop
+   in flight have finished.
+3. The output valid mask is cleared at a clock edge where ``fus_valid`` is low or
+   ``fus_ready`` is high, so a word that is offered is never withdrawn.
+4. ``clkctl`` shuts the root gate and raises ``core_stop_ack``. The controller
+   may then stop core_clk at any phase.
+5. On restart the controller runs core_clk first and then lowers
+   ``core_stop_req``. ``clkctl`` opens the gate, sets the valid mask, lowers the
+   acknowledge and the window-closed level, and flushes. The core resumes at the
+   next marker.
+
+The valid mask is a flop on the ungated clock, so a consumer that sees every pad
+clock edge never takes a word twice while the gate is shut. The registers, the
+skid FIFO and the state RAMs keep their contents through a stop. Samples lost
+meanwhile set the gap flag. Output resumes before the second frame marker after
+the restart, because a segment's pulse 0 is fused from slot OFF + DELAY onwards.
+RAM window time-outs count hclk cycles (512), so no access can hold the bus while
+core_clk is stopped.
+
+Modes and scan
+--------------
+
+``func`` has ``test_mode`` 0 and ``scan_en`` 0. ``shift`` has ``test_mode`` 1,
+``scan_en`` 1 and scan_clk only. Eight scan chains are stitched in the layout,
+each within one clock domain, and no chain ends on a synchronizer's first
+stage. The scan ports are declared in the RTL with the outputs tied low until
+stitching.
+
+Floorplan
+---------
+
+The macros take 1.015 mm2 (four replica RAMs of 236.8 x 118.78 um, four trace
+RAMs of 685.49 x 219.77 um and two state RAMs of 784.48 x 191.34 um). The
+outline follows from the synthesized cell area at 56% starting utilization
+(cells and macros over the core) and is fixed after the first synthesis; the
+layout scripts derive it.
+
+The six large RAMs line the north and south core edges with their pins facing
+the centre (north row R0, south row MX). North from west: ``u_trace_0``,
+``u_trace_1``, a gap for the AHB pins, ``u_state_lo``. South: ``u_trace_2``,
+``u_trace_3``, a gap for the scan pins, ``u_state_hi``. The trace RAMs
+interleave port A and port B data bits along their whole pin edge, so each
+port's registers are spread along the edge just outside the 40 um halo. The
+central channel holds the logic from west to east: capture and FIFO at the ADC
+pins, the channelizer, the four correlators around a 2x2 block of replica RAMs
+(upper pair MX for bands 0 and 1, lower pair R0 for bands 2 and 3), then fusion
+between the two state RAMs, with ``out_stream`` at the east pins.
+``ahb_regs`` sits under the north gap.
+
+Power uses Metal1 follow-pin rails, TopMetal1 vertical straps at about 75 um as
+block pins, and Metal5 horizontal straps over each SRAM to join its Metal4
+supply pins. Signals use Metal1 to Metal5, and TopMetal2 stays empty.
+
+Size
+----
+
+The plan estimated about 40,000 cells at 12 taps against the requirement's
+32,000. The first synthesis counts the cells, TAPS is then set within 8 to 16 to
+come nearest 32,000, and the figures are recorded in ``runs/``.

@@ -1,0 +1,22 @@
+package nueces_pkg;
+
+  // correlator length, 8 to 16; a second MAC per band is built from 15
+  localparam int TAPS = 12;
+
+  // channelizer delay in band samples, and the launch-to-peak delay
+  localparam int CHAN_DELAY = 3;
+  localparam int DELAY = TAPS - 1 + CHAN_DELAY;
+
+  localparam int BINS = 512;
+  localparam int SLOT_MIN_CYCLES = 14;
+
+  // active configuration as the core uses it
+  typedef struct packed {
+    logic [3:0][7:0] band_offset;
+    logic [3:0]      set_first;
+    logic [3:0]      set_last;
+    logic [2:0]      alpha;
+    logic [3:0]      beta;
+  } config_t;
+
+endpackage
