@@ -83,12 +83,12 @@ low-pass filter h[m], m = 0 to 23, has 16-bit coefficients (Q15, DC gain 1.0):
 === ====== === ====== === ====== === ======
 m   h[m]   m   h[m]   m   h[m]   m   h[m]
 === ====== === ====== === ====== === ======
-0   28     6   -999   12  7930   18  -999
-1   89     7   -614   13  6165   19  -660
-2   149    8   916    14  3449   20  -174
-3   106    9   3449   15  916    21  106
-4   -174   10  6165   16  -614   22  149
-5   -660   11  7930   17  -999   23  89
+0   28     6   -999   12  7930   18  -660
+1   89     7   -614   13  6165   19  -174
+2   149    8   916    14  3449   20  106
+3   106    9   3449   15  916    21  149
+4   -174   10  6165   16  -614   22  89
+5   -660   11  7930   17  -999   23  28
 === ====== === ====== === ====== === ======
 
 Note that h[23] is 28 and the table is symmetric (h[m] = h[23-m]). The values
