@@ -94,7 +94,7 @@ address  name             access fields
 0x0014   IRQ_ENABLE       RW     same bits (reset 0)
 0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin 511), modulo 2^32
 0x001C   DROP_COUNT       RO     pulses dropped by the overwrite rule
-0x0020   FLUSH_COUNT      RO     discontinuities
+0x0020   FLUSH_COUNT      RO     segments ended by a discontinuity
 0x0040   BAND_OFFSET0     RW     bits 7:0, launch offset of band 0 in band samples (reset 0)
 0x0044   BAND_OFFSET1     RW     band 1
 0x0048   BAND_OFFSET2     RW     band 2
@@ -105,7 +105,8 @@ address  name             access fields
 
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
 IRQ_STATUS bits are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
-rises, and cleared by writing 1. CORE_READY is 1 when the core is out of reset
+rises, and cleared by writing 1. A discontinuity while no segment runs (the core
+is still searching for a marker) ends nothing and is not counted. CORE_READY is 1 when the core is out of reset
 and holds a configuration. SYNCED is 1 while a segment is running. STATUS and
 the counters follow the core within 64 hclk cycles.
 
