@@ -1,0 +1,490 @@
+// The channelizer reads four FIFO words a slot and turns them into one sample in each of the four
+// bands, with a six-tap polyphase filter per branch and a 4-point DFT. It also owns the segment:
+// it checks every word for the frame marker and the gap flag, starts and ends segments, flushes the
+// units behind it and switches the active configuration at frame markers. Each branch has one real
+// multiplier that takes its six taps in twelve cycles, I and Q alternating, and the branch products
+// are combined into the DFT butterflies as they accumulate.
+module chan
+  import nueces_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [4:0]       fifo_count,
+  input  logic [25:0]      fifo_data,
+  output logic             fifo_pop,
+
+  input  logic             run,
+  input  logic             slot_enable,
+  input  logic             flush_req,
+
+  input  config_t          cfg_in,
+  input  logic             cfg_load,
+  output config_t          cfg,
+  output logic             cfg_ready,
+
+  output logic             band_valid,
+  output logic [3:0][31:0] band_data,
+  output logic [8:0]       band_slot,
+  output logic             band_first,
+
+  output logic             flush,
+  output logic             synced,
+  output logic             flush_event,
+  output logic             busy
+);
+
+  // Prototype filter, Q15, symmetric
+  localparam logic signed [13:0] PROTOTYPE [24] = '{
+    14'sd28,   14'sd89,   14'sd149,  14'sd106,  -14'sd174, -14'sd660,
+    -14'sd999, -14'sd614, 14'sd916,  14'sd3449, 14'sd6165, 14'sd7930,
+    14'sd7930, 14'sd6165, 14'sd3449, 14'sd916,  -14'sd614, -14'sd999,
+    -14'sd660, -14'sd174, 14'sd106,  14'sd149,  14'sd89,   14'sd28
+  };
+
+  // Widths follow from |x| <= 2048 and the coefficient sums: a product stays below 2^24, a
+  // butterfly sum (at most 21279 x 2048) below 2^26 and a band sum (42558 x 2048) below 2^27.
+  localparam int PRODUCT_WIDTH = 25;
+  localparam int SUM_WIDTH     = 27;
+  localparam int BAND_WIDTH    = 28;
+
+  typedef enum logic [1:0] {
+    SEARCH,
+    ARMED,
+    RUNNING
+  } segment_t;
+
+  segment_t   state_q;
+  logic [1:0] word_index_q;
+  logic [8:0] slot_q;
+  logic [3:0] spacing_q;
+  logic [3:0] position_q;
+
+  logic       word_gap;
+  logic       word_frame;
+  logic       word_present;
+  logic       slot_start;
+  logic       word_taken;
+  logic       checked;
+  logic       expect_marker;
+  logic       at_marker;
+  logic       config_differs;
+  logic       restart_here;
+  logic       drop_segment;
+  logic       stop_now;
+  logic       segment_end;
+  logic       search_hit;
+  logic       search_pop;
+  logic       slot_pop;
+  logic       mac_start;
+
+  config_t    active_q;
+  config_t    pending_q;
+  logic       pending_valid_q;
+  logic       cfg_ready_q;
+  logic       activate;
+  logic       flush_q;
+
+  assign word_gap     = fifo_data[25];
+  assign word_frame   = fifo_data[24];
+  assign word_present = fifo_count != 5'd0;
+
+  // Slot start and word checks. Slots start on even ring positions only, which costs at most a
+  // cycle and keeps the filter latency fixed, so band_valid keeps the slot spacing.
+  assign slot_start = (state_q != SEARCH)
+                   && run
+                   && slot_enable
+                   && !flush_req
+                   && !position_q[0]
+                   && (word_index_q == 2'd0)
+                   && (spacing_q == 4'(SLOT_MIN_CYCLES))
+                   && (fifo_count >= 5'd4);
+
+  assign word_taken    = slot_start || (word_index_q != 2'd0);
+  assign checked       = word_taken && (state_q == RUNNING);
+  assign expect_marker = (slot_q == 9'd0) && (word_index_q == 2'd0);
+  assign at_marker     = checked && expect_marker && word_frame && !word_gap;
+
+  assign config_differs = (pending_q.band_offset != active_q.band_offset)
+                       || (pending_q.set_first != active_q.set_first)
+                       || (pending_q.set_last != active_q.set_last);
+
+  // A word that starts a new segment stays in the FIFO as x[0] of its slot 0
+  assign restart_here = (checked && word_gap && word_frame)
+                     || (checked && word_frame && !expect_marker)
+                     || (at_marker && pending_valid_q && config_differs);
+
+  // A gap without a marker, or a missing marker, leaves the word for the search to discard
+  assign drop_segment = (checked && word_gap && !word_frame)
+                     || (checked && expect_marker && !word_frame);
+
+  assign stop_now    = (state_q != SEARCH) && (!run || flush_req);
+  assign segment_end = stop_now || restart_here || drop_segment;
+
+  // FIFO reads
+  assign search_hit = (state_q == SEARCH) && run && cfg_ready_q && word_present && word_frame;
+  assign search_pop = (state_q == SEARCH) && slot_enable && word_present && !search_hit;
+  assign slot_pop   = word_taken && !segment_end;
+  assign fifo_pop   = search_pop || slot_pop;
+  assign mac_start  = slot_pop && (word_index_q == 2'd0);
+
+  // Segment state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q      <= SEARCH;
+      word_index_q <= 2'd0;
+      slot_q       <= 9'd0;
+      spacing_q    <= 4'(SLOT_MIN_CYCLES);
+    end else begin
+      if (stop_now || drop_segment) begin
+        state_q <= SEARCH;
+      end else if (restart_here || search_hit) begin
+        state_q <= ARMED;
+      end else if (slot_start) begin
+        state_q <= RUNNING;
+      end
+
+      if (segment_end) begin
+        word_index_q <= 2'd0;
+      end else if (slot_pop) begin
+        word_index_q <= word_index_q + 2'd1;
+      end
+
+      if (restart_here || search_hit) begin
+        slot_q <= 9'd0;
+      end else if (slot_pop && (word_index_q == 2'd3)) begin
+        slot_q <= slot_q + 9'd1;
+      end
+
+      if (mac_start) begin
+        spacing_q <= 4'd1;
+      end else if (spacing_q != 4'(SLOT_MIN_CYCLES)) begin
+        spacing_q <= spacing_q + 4'd1;
+      end
+    end
+  end
+
+  // Configuration: pending until the next marker of a running segment, at once otherwise
+  assign activate = pending_valid_q && ((state_q != RUNNING) || at_marker);
+
+  always_ff @(posedge clk) begin
+    if (cfg_load) begin
+      pending_q <= cfg_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q        <= '0;
+      pending_valid_q <= 1'b0;
+      cfg_ready_q     <= 1'b0;
+    end else begin
+      if (cfg_load) begin
+        pending_valid_q <= 1'b1;
+      end else if (activate) begin
+        pending_valid_q <= 1'b0;
+      end
+
+      if (activate) begin
+        active_q    <= pending_q;
+        cfg_ready_q <= 1'b1;
+      end
+    end
+  end
+
+  assign cfg       = active_q;
+  assign cfg_ready = cfg_ready_q;
+
+  // Flush, one cycle after the event, together with a configuration that it brings
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= segment_end;
+    end
+  end
+
+  assign flush       = flush_q;
+  assign flush_event = flush_q;
+  assign synced      = state_q != SEARCH;
+
+  // Filter control
+  logic       window_due_q;
+  logic       window_q;
+  logic [3:0] phase_q;
+  logic [2:0] oldest_q;
+  logic [2:0] history_depth_q;
+  logic [8:0] mac_slot_q;
+  logic       mac_first_q;
+  logic [8:0] tail_slot_q;
+  logic       tail_first_q;
+
+  logic [2:0] ring_slot;
+  logic [2:0] ring_distance;
+  logic       use_new;
+  logic [2:0] tap;
+  logic       tap_live;
+  logic       insert;
+  logic       window_start;
+  logic       window_end;
+
+  // The rings shift every cycle, and the window starts two cycles after the slot on an even
+  // position, an I entry, which keeps I and Q in step with the accumulator pairs.
+  assign window_start = window_due_q;
+  assign window_end   = window_q && (phase_q == 4'd11);
+
+  // Ring slot s holds u[t'] with t' = s mod 5, so the slot of the oldest sample gets u[t]
+  assign ring_slot     = 3'(position_q >> 1);
+  assign ring_distance = (ring_slot >= oldest_q) ? ring_slot - oldest_q : ring_slot + 3'd5 - oldest_q;
+  assign use_new       = phase_q >= 4'd10;
+  assign tap           = use_new ? 3'd0 : 3'd5 - ring_distance;
+  assign tap_live      = (tap == 3'd0) || (tap <= history_depth_q);
+
+  // The first two entries of the window pass the head again in its last two cycles, so the
+  // oldest sample is replaced on its last pass, after it has been read.
+  assign insert = window_q && (phase_q >= 4'd2) && (ring_slot == oldest_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_due_q    <= 1'b0;
+      window_q        <= 1'b0;
+      phase_q         <= 4'd0;
+      position_q      <= 4'd0;
+      oldest_q        <= 3'd0;
+      history_depth_q <= 3'd0;
+      mac_slot_q      <= 9'd0;
+      mac_first_q     <= 1'b0;
+      tail_slot_q     <= 9'd0;
+      tail_first_q    <= 1'b0;
+    end else begin
+      position_q <= (position_q == 4'd9) ? 4'd0 : position_q + 4'd1;
+
+      window_due_q <= mac_start;
+
+      if (segment_end) begin
+        window_q <= 1'b0;
+      end else if (window_start) begin
+        window_q <= 1'b1;
+      end else if (window_end) begin
+        window_q <= 1'b0;
+      end
+
+      if (window_start || window_end) begin
+        phase_q <= 4'd0;
+      end else if (window_q) begin
+        phase_q <= phase_q + 4'd1;
+      end
+
+      if (segment_end) begin
+        oldest_q        <= 3'd0;
+        history_depth_q <= 3'd0;
+      end else if (window_end) begin
+        oldest_q <= (oldest_q == 3'd4) ? 3'd0 : oldest_q + 3'd1;
+        if (history_depth_q != 3'd5) begin
+          history_depth_q <= history_depth_q + 3'd1;
+        end
+      end
+
+      if (mac_start) begin
+        mac_slot_q  <= slot_q;
+        mac_first_q <= state_q == ARMED;
+      end
+
+      if (window_end) begin
+        tail_slot_q  <= mac_slot_q;
+        tail_first_q <= mac_first_q;
+      end
+    end
+  end
+
+  // Newest sample of each branch, u_p[t] = x[4t + 3 - p]
+  logic [3:0][23:0] new_sample_q;
+  logic [3:0][11:0] new_component;
+
+  always_ff @(posedge clk) begin
+    if (slot_pop) begin
+      new_sample_q[3 - word_index_q] <= fifo_data[23:0];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      new_component[p] = position_q[0] ? new_sample_q[p][11:0] : new_sample_q[p][23:12];
+    end
+  end
+
+  // Branch histories, five samples of I and Q entries each
+  logic [3:0][9:0][11:0] ring_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int e = 0; e < 9; e++) begin
+        ring_q[p][e] <= ring_q[p][e + 1];
+      end
+      ring_q[p][9] <= insert ? new_component[p] : ring_q[p][0];
+    end
+  end
+
+  // Operands; a tap before the segment start reads zero
+  logic signed [11:0]      operand_x_q [4];
+  logic        [2:0]       operand_tap_q;
+  logic                    operand_valid_q;
+  logic                    operand_fresh_q;
+  logic                    operand_last_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (!tap_live) begin
+        operand_x_q[p] <= '0;
+      end else if (use_new) begin
+        operand_x_q[p] <= new_component[p];
+      end else begin
+        operand_x_q[p] <= ring_q[p][0];
+      end
+    end
+    operand_tap_q <= tap;
+  end
+
+  function automatic logic signed [13:0] coefficient(input int branch, input logic [2:0] code);
+    case (code)
+      3'd0:    return PROTOTYPE[branch];
+      3'd1:    return PROTOTYPE[4 + branch];
+      3'd2:    return PROTOTYPE[8 + branch];
+      3'd3:    return PROTOTYPE[12 + branch];
+      3'd4:    return PROTOTYPE[16 + branch];
+      3'd5:    return PROTOTYPE[20 + branch];
+      default: return 14'sd0;
+    endcase
+  endfunction
+
+  // Products
+  logic signed [PRODUCT_WIDTH-1:0] product [4];
+  logic signed [PRODUCT_WIDTH-1:0] product_q [4];
+  logic                             product_valid_q;
+  logic                             product_fresh_q;
+  logic                             product_last_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      product[p] = operand_x_q[p] * coefficient(p, operand_tap_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_q <= product;
+  end
+
+  // Butterfly sums, I and Q alternating through a two-deep pair per butterfly:
+  // 0 is x0 + x2, 1 is x0 - x2, 2 is x1 + x3, 3 is x1 - x3.
+  logic signed [SUM_WIDTH-1:0] butterfly [4];
+  logic signed [SUM_WIDTH-1:0] sum_new_q [4];
+  logic signed [SUM_WIDTH-1:0] sum_old_q [4];
+  logic                        sum_done_q;
+
+  always_comb begin
+    butterfly[0] = SUM_WIDTH'(product_q[0]) + SUM_WIDTH'(product_q[2]);
+    butterfly[1] = SUM_WIDTH'(product_q[0]) - SUM_WIDTH'(product_q[2]);
+    butterfly[2] = SUM_WIDTH'(product_q[1]) + SUM_WIDTH'(product_q[3]);
+    butterfly[3] = SUM_WIDTH'(product_q[1]) - SUM_WIDTH'(product_q[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      sum_new_q[b] <= (product_fresh_q ? SUM_WIDTH'(0) : sum_old_q[b]) + butterfly[b];
+      sum_old_q[b] <= sum_new_q[b];
+    end
+  end
+
+  // Pipeline tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid_q <= 1'b0;
+      operand_fresh_q <= 1'b0;
+      operand_last_q  <= 1'b0;
+      product_valid_q <= 1'b0;
+      product_fresh_q <= 1'b0;
+      product_last_q  <= 1'b0;
+      sum_done_q      <= 1'b0;
+    end else if (segment_end) begin
+      operand_valid_q <= 1'b0;
+      operand_fresh_q <= 1'b0;
+      operand_last_q  <= 1'b0;
+      product_valid_q <= 1'b0;
+      product_fresh_q <= 1'b0;
+      product_last_q  <= 1'b0;
+      sum_done_q      <= 1'b0;
+    end else begin
+      operand_valid_q <= window_q;
+      operand_fresh_q <= window_q && (phase_q < 4'd2);
+      operand_last_q  <= window_end;
+      product_valid_q <= operand_valid_q;
+      product_fresh_q <= operand_fresh_q;
+      product_last_q  <= operand_last_q;
+      sum_done_q      <= product_valid_q && product_last_q;
+    end
+  end
+
+  // DFT outputs: after the last product the Q sums sit in sum_new_q and the I sums in sum_old_q.
+  // B0 = s02 + s13, B2 = s02 - s13, B1 = d02 - j d13, B3 = d02 + j d13.
+  logic signed [BAND_WIDTH-1:0] band_i [4];
+  logic signed [BAND_WIDTH-1:0] band_q [4];
+
+  always_comb begin
+    band_i[0] = BAND_WIDTH'(sum_old_q[0]) + BAND_WIDTH'(sum_old_q[2]);
+    band_q[0] = BAND_WIDTH'(sum_new_q[0]) + BAND_WIDTH'(sum_new_q[2]);
+    band_i[2] = BAND_WIDTH'(sum_old_q[0]) - BAND_WIDTH'(sum_old_q[2]);
+    band_q[2] = BAND_WIDTH'(sum_new_q[0]) - BAND_WIDTH'(sum_new_q[2]);
+    band_i[1] = BAND_WIDTH'(sum_old_q[1]) + BAND_WIDTH'(sum_new_q[3]);
+    band_q[1] = BAND_WIDTH'(sum_new_q[1]) - BAND_WIDTH'(sum_old_q[3]);
+    band_i[3] = BAND_WIDTH'(sum_old_q[1]) - BAND_WIDTH'(sum_new_q[3]);
+    band_q[3] = BAND_WIDTH'(sum_new_q[1]) + BAND_WIDTH'(sum_old_q[3]);
+  end
+
+  // band_data is only read with band_valid, so it loads every cycle
+  logic             band_valid_q;
+  logic [3:0][31:0] band_data_q;
+  logic [8:0]       band_slot_q;
+  logic             band_first_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      band_data_q[k] <= {band_i[k][BAND_WIDTH-1], band_i[k][BAND_WIDTH-1:13],
+                         band_q[k][BAND_WIDTH-1], band_q[k][BAND_WIDTH-1:13]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_valid_q <= 1'b0;
+      band_slot_q  <= 9'd0;
+      band_first_q <= 1'b0;
+    end else begin
+      band_valid_q <= sum_done_q && !segment_end;
+      if (sum_done_q) begin
+        band_slot_q  <= tail_slot_q;
+        band_first_q <= tail_first_q;
+      end
+    end
+  end
+
+  assign band_valid = band_valid_q;
+  assign band_data  = band_data_q;
+  assign band_slot  = band_slot_q;
+  assign band_first = band_first_q;
+
+  assign busy = (word_index_q != 2'd0)
+             || window_due_q
+             || window_q
+             || operand_valid_q
+             || product_valid_q
+             || sum_done_q
+             || band_valid_q
+             || flush_q;
+
+  // Rules the control relies on
+  assert property (@(posedge clk) disable iff (!rst_n) fifo_pop |-> word_present);
+  assert property (@(posedge clk) disable iff (!rst_n) mac_start |-> !window_due_q && !window_q);
+  assert property (@(posedge clk) disable iff (!rst_n) window_q && (phase_q == 4'd0) |-> !position_q[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) segment_end |-> !mac_start);
+
+endmodule

@@ -1,0 +1,599 @@
+// Fusion of the four band traces and the per-bin alignment loop.
+// A loop starts on the next bin once every band has written it, reads the
+// four trace words and both state words at the same address, and writes the
+// updated state back six cycles after the read while the fused word goes to
+// the output FIFO. Loops never overlap, and the state RAMs are free between
+// them for window accesses and the STATE_CLEAR sweep.
+module fuse (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             flush,
+  input  logic [2:0]       cfg_alpha,
+  input  logic [3:0]       cfg_beta,
+  input  logic             fuse_enable,
+
+  input  logic [3:0][12:0] wr_count,
+  input  logic [3:0]       wr_active,
+  input  logic [3:0]       tr_wr_req,
+  input  logic [3:0][8:0]  tr_wr_addr,
+
+  output logic [3:0]       tr_rd_req,
+  output logic [3:0][8:0]  tr_rd_addr,
+  input  logic [3:0][31:0] tr_rd_data,
+
+  output logic             lo_req,
+  output logic             lo_write,
+  output logic [8:0]       lo_addr,
+  output logic [63:0]      lo_wdata,
+  input  logic [63:0]      lo_rdata,
+  output logic             hi_req,
+  output logic             hi_write,
+  output logic [8:0]       hi_addr,
+  output logic [63:0]      hi_wdata,
+  input  logic [63:0]      hi_rdata,
+
+  input  logic             trw_req,
+  input  logic [1:0]       trw_band,
+  input  logic [8:0]       trw_addr,
+  output logic             trw_done,
+  output logic [31:0]      trw_rdata,
+
+  input  logic             stw_req,
+  input  logic             stw_hi,
+  input  logic             stw_write,
+  input  logic [8:0]       stw_addr,
+  input  logic [63:0]      stw_wdata,
+  output logic             stw_done,
+  output logic [63:0]      stw_rdata,
+
+  input  logic             clear_req,
+  output logic             clear_busy,
+
+  input  logic [3:0]       out_space,
+  output logic             out_valid,
+  output logic [31:0]      out_data,
+  output logic             out_first,
+  output logic             out_last,
+
+  output logic             pulse_done,
+  output logic             drop_event,
+  output logic             busy
+);
+
+  localparam logic [63:0] CLEARED_PHASORS = {4{8'sd64, 8'sd0}};
+
+  // control
+
+  logic [12:0]      position;
+  logic [8:0]       position_bin;
+  logic [3:0][12:0] band_lead;
+  logic [3:0]       band_ready;
+  logic [3:0]       band_overrun;
+  logic [3:0]       port_a_collision;
+  logic             drop;
+  logic             bin_ready;
+  logic             start;
+  logic [6:1]       stage;
+  logic             stages_clear_next;
+
+  logic             sweeping;
+  logic             sweep_begin;
+  logic             sweep_select;
+  logic [8:0]       sweep_address;
+
+  logic             state_pending;
+  logic             state_issue;
+  logic             state_issue_next;
+  logic             state_select;
+  logic             state_on_hi;
+  logic [2:0]       state_flight;
+
+  logic             trace_pending;
+  logic             trace_issue;
+  logic             trace_collision;
+  logic [1:0]       trace_band;
+  logic [2:0]       trace_flight;
+
+  logic             writeback_select;
+  logic [8:0]       loop_bin;
+  logic [1:0]       loop_j;
+  logic [3:0]       loop_beta;
+
+  assign position_bin = position[8:0];
+
+  // band progress against the fusion position
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      band_lead[k]        = wr_count[k] - position;
+      band_ready[k]       = wr_active[k] && !band_lead[k][12] && (band_lead[k] != '0);
+      band_overrun[k]     = wr_active[k] && !band_lead[k][12] && (band_lead[k][11:9] != '0);
+      port_a_collision[k] = tr_wr_req[k] && (tr_wr_addr[k] == position_bin);
+    end
+  end
+
+  assign drop      = !flush && (band_overrun != '0);
+  assign bin_ready = (band_ready == 4'hF) && (band_overrun == '0) && (port_a_collision == '0);
+
+  // loop start
+  assign start = (stage == '0)
+              && !clear_busy
+              && !state_pending
+              && !state_issue
+              && fuse_enable
+              && (out_space != '0)
+              && bin_ready
+              && !flush;
+
+  // fusion position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else if (flush) begin
+      position <= '0;
+    end else if (drop) begin
+      position <= {position[12:9] + 4'd1, 9'd0};
+    end else if (start) begin
+      position <= position + 13'd1;
+    end
+  end
+
+  // A flush kills every stage up to the last, so a loop either emits its word
+  // and writes back together or does neither.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage[1] <= start;
+      for (int i = 2; i <= 6; i++) begin
+        stage[i] <= stage[i-1] && !flush;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      loop_bin  <= position_bin;
+      loop_j    <= position[10:9];
+      loop_beta <= cfg_beta;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_event <= 1'b0;
+    end else begin
+      drop_event <= drop;
+    end
+  end
+
+  // The state RAMs are free in the next cycle when no loop stage will hold
+  // them. A start in this cycle is excluded by the pending window or clear.
+  assign stages_clear_next = (stage[5:1] == '0);
+
+  // state window
+  assign state_issue_next = state_pending && stages_clear_next && !sweeping;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_pending <= 1'b0;
+      state_issue   <= 1'b0;
+      state_flight  <= '0;
+    end else begin
+      state_pending <= stw_req || (state_pending && !state_issue_next);
+      state_issue   <= state_issue_next;
+      state_flight  <= {state_flight[1:0], state_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stw_req) begin
+      state_on_hi <= stw_hi;
+    end
+  end
+
+  assign stw_done  = state_flight[2];
+  assign stw_rdata = stw_done ? (state_on_hi ? hi_rdata : lo_rdata) : '0;
+
+  // STATE_CLEAR sweep
+  assign sweep_begin = clear_busy && !sweeping && stages_clear_next && !state_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b0;
+      sweeping   <= 1'b0;
+    end else begin
+      if (clear_req) begin
+        clear_busy <= 1'b1;
+      end else if (sweeping && (sweep_address == 9'd511)) begin
+        clear_busy <= 1'b0;
+      end
+
+      if (sweep_begin) begin
+        sweeping <= 1'b1;
+      end else if (sweeping && (sweep_address == 9'd511)) begin
+        sweeping <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_begin) begin
+      sweep_address <= '0;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 9'd1;
+    end
+  end
+
+  // The address, data and write selects at the state RAM inputs are flops
+  // without reset, so a reset that asserts mid-cycle can only drop the request
+  // and never tears an address or word on its way into the wrapper.
+  always_ff @(posedge clk) begin
+    writeback_select <= stage[5] && !flush;
+    sweep_select     <= sweep_begin || (sweeping && (sweep_address != 9'd511));
+    state_select     <= state_issue_next;
+  end
+
+  // trace window
+  assign trace_collision = tr_wr_req[trace_band] && (tr_wr_addr[trace_band] == trw_addr);
+  assign trace_issue     = trace_pending && !start && !stage[1] && !trace_collision;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trace_pending <= 1'b0;
+      trace_flight  <= '0;
+    end else begin
+      trace_pending <= trw_req || (trace_pending && !trace_issue);
+      trace_flight  <= {trace_flight[1:0], trace_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trw_req) begin
+      trace_band <= trw_band;
+    end
+  end
+
+  assign trw_done  = trace_flight[2];
+  assign trw_rdata = trw_done ? tr_rd_data[trace_band] : '0;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      tr_rd_req[k]  = start || (trace_issue && (trace_band == 2'(k)));
+      tr_rd_addr[k] = start ? position_bin : trw_addr;
+    end
+  end
+
+  assign busy = (stage != '0)
+             || clear_busy
+             || state_pending
+             || state_issue
+             || (state_flight != '0)
+             || trace_pending
+             || (trace_flight != '0);
+
+  // loop datapath
+  // The state read data holds until the next state read, which cannot come
+  // before this loop's write-back, so q, p and A are used straight from the
+  // wrapper outputs in every stage instead of being carried along.
+  logic signed [15:0] band_i   [4];
+  logic signed [15:0] band_q   [4];
+  logic signed [7:0]  phasor_i [4];
+  logic signed [7:0]  phasor_q [4];
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
+  logic [31:0]        amplitude;
+  logic               phasors_zero;
+  logic               previous_zero;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      band_i[k]   = tr_rd_data[k][31:16];
+      band_q[k]   = tr_rd_data[k][15:0];
+      phasor_i[k] = lo_rdata[63 - 16*k -: 8];
+      phasor_q[k] = lo_rdata[55 - 16*k -: 8];
+    end
+  end
+
+  assign previous_i    = hi_rdata[63:48];
+  assign previous_q    = hi_rdata[47:32];
+  assign amplitude     = hi_rdata[31:0];
+  assign phasors_zero  = (lo_rdata == '0);
+  assign previous_zero = (hi_rdata[63:32] == '0);
+
+  // stages 3 and 4: rotations
+  // One pair of rotators serves bands 0 and 1 in stage 3 and bands 2 and 3 in
+  // stage 4, which saves half of the 16x8 multipliers. The trace read data of
+  // bands 2 and 3 stays put for that extra cycle because trace window reads
+  // skip the cycle after a loop read.
+  logic               second_pair;
+  logic signed [15:0] pair_band_i [2];
+  logic signed [15:0] pair_band_q [2];
+  logic signed [7:0]  turn_i      [2];
+  logic signed [7:0]  turn_q      [2];
+  logic signed [24:0] rotation_i  [2];
+  logic signed [24:0] rotation_q  [2];
+  logic signed [18:0] rotated_i   [2];
+  logic signed [18:0] rotated_q   [2];
+  logic signed [19:0] first_sum_i;
+  logic signed [19:0] first_sum_q;
+
+  assign second_pair = stage[4];
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      pair_band_i[m] = second_pair ? band_i[m+2] : band_i[m];
+      pair_band_q[m] = second_pair ? band_q[m+2] : band_q[m];
+
+      if (phasors_zero) begin
+        turn_i[m] = 8'sd64;
+        turn_q[m] = 8'sd0;
+      end else begin
+        turn_i[m] = second_pair ? phasor_i[m+2] : phasor_i[m];
+        turn_q[m] = second_pair ? phasor_q[m+2] : phasor_q[m];
+      end
+
+      rotation_i[m] = pair_band_i[m] * turn_i[m] + pair_band_q[m] * turn_q[m];
+      rotation_q[m] = pair_band_q[m] * turn_i[m] - pair_band_i[m] * turn_q[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      rotated_i[m] <= rotation_i[m][24:6];
+      rotated_q[m] <= rotation_q[m][24:6];
+    end
+    first_sum_i <= 20'(rotated_i[0]) + 20'(rotated_i[1]);
+    first_sum_q <= 20'(rotated_q[0]) + 20'(rotated_q[1]);
+  end
+
+  // stage 3: estimate products of band j against p
+  logic signed [15:0] reference_i;
+  logic signed [15:0] reference_q;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_qq;
+  logic signed [31:0] product_qi;
+  logic signed [31:0] product_iq;
+
+  assign reference_i = band_i[loop_j];
+  assign reference_q = band_q[loop_j];
+
+  always_ff @(posedge clk) begin
+    product_ii <= reference_i * previous_i;
+    product_qq <= reference_q * previous_q;
+    product_qi <= reference_q * previous_i;
+    product_iq <= reference_i * previous_q;
+  end
+
+  // stage 3: estimate shift
+  // The OR of |pI| and |pQ| has the same leading one as their maximum, so no
+  // comparator is needed.
+  logic [15:0] previous_mag_i;
+  logic [15:0] previous_mag_q;
+  logic [15:0] previous_bits;
+  logic [3:0]  leading_one;
+  logic [4:0]  estimate_shift;
+
+  assign previous_mag_i = previous_i[15] ? 16'(-previous_i) : previous_i;
+  assign previous_mag_q = previous_q[15] ? 16'(-previous_q) : previous_q;
+  assign previous_bits  = previous_mag_i | previous_mag_q;
+
+  always_comb begin
+    leading_one = '0;
+    for (int i = 1; i < 16; i++) begin
+      if (previous_bits[i]) begin
+        leading_one = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leading_one > 4'd3) begin
+      estimate_shift <= {leading_one, 1'b0} - 5'd6;
+    end else begin
+      estimate_shift <= '0;
+    end
+  end
+
+  // stage 4: scaled estimate
+  logic signed [32:0] estimate_i;
+  logic signed [32:0] estimate_q;
+  logic signed [32:0] scaled_i;
+  logic signed [32:0] scaled_q;
+  logic signed [7:0]  unit_i;
+  logic signed [7:0]  unit_q;
+
+  assign estimate_i = product_ii + product_qq;
+  assign estimate_q = product_qi - product_iq;
+  assign scaled_i   = estimate_i >>> estimate_shift;
+  assign scaled_q   = estimate_q >>> estimate_shift;
+
+  always_ff @(posedge clk) begin
+    unit_i <= saturate8(scaled_i);
+    unit_q <= saturate8(scaled_q);
+  end
+
+  // stage 5: fused value
+  // Four rotated terms of up to 2^17 each can reach 2^19, so the sum keeps a
+  // 21st bit and the extreme case saturates instead of wrapping.
+  logic signed [20:0] sum_i;
+  logic signed [20:0] sum_q;
+  logic signed [19:0] half_i;
+  logic signed [19:0] half_q;
+  logic signed [15:0] fused_next_i;
+  logic signed [15:0] fused_next_q;
+  logic [15:0]        fused_mag_i;
+  logic [15:0]        fused_mag_q;
+  logic signed [15:0] fused_i;
+  logic signed [15:0] fused_q;
+  logic [15:0]        fused_larger;
+  logic [14:0]        fused_smaller_half;
+
+  assign sum_i        = 21'(first_sum_i) + 21'(rotated_i[0]) + 21'(rotated_i[1]);
+  assign sum_q        = 21'(first_sum_q) + 21'(rotated_q[0]) + 21'(rotated_q[1]);
+  assign half_i       = 20'(sum_i >>> 1);
+  assign half_q       = 20'(sum_q >>> 1);
+  assign fused_next_i = saturate16(half_i);
+  assign fused_next_q = saturate16(half_q);
+  assign fused_mag_i  = fused_next_i[15] ? 16'(-fused_next_i) : fused_next_i;
+  assign fused_mag_q  = fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
+
+  always_ff @(posedge clk) begin
+    fused_i <= fused_next_i;
+    fused_q <= fused_next_q;
+    if (fused_mag_i > fused_mag_q) begin
+      fused_larger       <= fused_mag_i;
+      fused_smaller_half <= fused_mag_q[15:1];
+    end else begin
+      fused_larger       <= fused_mag_q;
+      fused_smaller_half <= fused_mag_i[15:1];
+    end
+  end
+
+  // stage 5: phasor update
+  logic signed [7:0] own_i;
+  logic signed [7:0] own_q;
+  logic signed [8:0] error_i;
+  logic signed [8:0] error_q;
+  logic signed [8:0] step_i;
+  logic signed [8:0] step_q;
+  logic signed [7:0] moved_i;
+  logic signed [7:0] moved_q;
+  logic [15:0]       phasor_next;
+
+  assign own_i   = phasor_i[loop_j];
+  assign own_q   = phasor_q[loop_j];
+  assign error_i = unit_i - own_i;
+  assign error_q = unit_q - own_q;
+  assign step_i  = error_i >>> cfg_alpha;
+  assign step_q  = error_q >>> cfg_alpha;
+  assign moved_i = 8'(own_i + step_i);
+  assign moved_q = 8'(own_q + step_q);
+
+  always_ff @(posedge clk) begin
+    if (previous_zero) begin
+      phasor_next <= {own_i, own_q};
+    end else begin
+      phasor_next <= {moved_i, moved_q};
+    end
+  end
+
+  // stages 5 and 6: amplitude
+  // A + ((a * 65536 - A) >>> BETA) equals (A - ceil(A / 2^BETA)) + a * 2^(16 - BETA),
+  // because the low 16 bits of a * 65536 are zero. The first term depends on A
+  // alone and is registered early, which leaves stage 6 one shift and one add.
+  logic [31:0] amplitude_mask;
+  logic        amplitude_round;
+  logic [31:0] amplitude_kept;
+  logic [16:0] magnitude;
+  logic [31:0] amplitude_gain;
+  logic [31:0] amplitude_next;
+
+  assign amplitude_mask  = ~(32'hFFFF_FFFF << loop_beta);
+  assign amplitude_round = (amplitude & amplitude_mask) != '0;
+
+  always_ff @(posedge clk) begin
+    amplitude_kept <= amplitude - (amplitude >> loop_beta) - 32'(amplitude_round);
+  end
+
+  assign magnitude      = 17'(fused_larger) + 17'(fused_smaller_half);
+  assign amplitude_gain = 32'({magnitude, 16'd0} >> loop_beta);
+  assign amplitude_next = amplitude_kept + amplitude_gain;
+
+  // stage 6: write-back words
+  logic [63:0] writeback_lo;
+  logic [63:0] writeback_hi;
+
+  always_comb begin
+    writeback_lo = lo_rdata;
+    for (int k = 0; k < 4; k++) begin
+      if (loop_j == 2'(k)) begin
+        writeback_lo[63 - 16*k -: 16] = phasor_next;
+      end
+    end
+  end
+
+  assign writeback_hi = {fused_i, fused_q, amplitude_next};
+
+  // state RAM ports
+  assign lo_req   = stage[6] || sweeping || (state_issue && !state_on_hi) || start;
+  assign hi_req   = stage[6] || sweeping || (state_issue && state_on_hi) || start;
+  assign lo_write = writeback_select || sweep_select || (state_select && stw_write);
+  assign hi_write = lo_write;
+
+  always_comb begin
+    if (writeback_select) begin
+      lo_addr  = loop_bin;
+      lo_wdata = writeback_lo;
+      hi_wdata = writeback_hi;
+    end else if (sweep_select) begin
+      lo_addr  = sweep_address;
+      lo_wdata = CLEARED_PHASORS;
+      hi_wdata = '0;
+    end else if (state_select) begin
+      lo_addr  = stw_addr;
+      lo_wdata = stw_wdata;
+      hi_wdata = stw_wdata;
+    end else begin
+      lo_addr  = position_bin;
+      lo_wdata = stw_wdata;
+      hi_wdata = stw_wdata;
+    end
+  end
+
+  assign hi_addr = lo_addr;
+
+  // fused output
+  assign out_valid  = stage[6];
+  assign out_data   = {fused_i, fused_q};
+  assign out_first  = (loop_bin == 9'd0);
+  assign out_last   = (loop_bin == 9'd511);
+  assign pulse_done = stage[6] && out_last;
+
+  // saturation
+
+  function automatic logic signed [15:0] saturate16(input logic signed [19:0] value);
+    if (!value[19] && (value[18:15] != '0)) begin
+      return 16'sh7FFF;
+    end
+    if (value[19] && (value[18:15] != '1)) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [7:0] saturate8(input logic signed [32:0] value);
+    if (!value[32] && (value[31:7] != '0)) begin
+      return 8'sh7F;
+    end
+    if (value[32] && (value[31:7] != '1)) begin
+      return 8'sh80;
+    end
+    return value[7:0];
+  endfunction
+
+  // checks
+
+  // loops never overlap
+  assert property (@(posedge clk) disable iff (!rst_n) start |-> (stage == '0));
+
+  // write-back exactly six cycles after the read request
+  assert property (@(posedge clk) disable iff (!rst_n) stage[6] |-> $past(start, 6));
+
+  // state windows and the sweep stay out of loops
+  assert property (@(posedge clk) disable iff (!rst_n) state_issue |-> (stage == '0) && !start);
+  assert property (@(posedge clk) disable iff (!rst_n) sweeping |-> (stage == '0) && !start && !state_issue);
+
+  // one window request of each kind at a time
+  assert property (@(posedge clk) disable iff (!rst_n) stw_req |-> !state_pending && !state_issue && (state_flight == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) trw_req |-> !trace_pending && (trace_flight == '0));
+
+  // a band counts a bin no earlier than the cycle of its trace write
+  for (genvar k = 0; k < 4; k++) begin : g_band_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      tr_wr_req[k] |-> (wr_count[k][8:0] == tr_wr_addr[k]) || (wr_count[k][8:0] == tr_wr_addr[k] + 9'd1));
+  end
+
+  // the bands restart their counts with the segment
+  assert property (@(posedge clk) disable iff (!rst_n) $past(flush) |-> (wr_active == '0));
+
+endmodule

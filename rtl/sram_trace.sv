@@ -1,0 +1,89 @@
+// Band trace RAM, 512 x 32, written on port A and read on port B
+module sram_trace (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        wr_req,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_req,
+  input  logic [8:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic        wr_en_q;
+  logic        rd_en_q;
+  logic        read_done_q;
+  logic [8:0]  wr_addr_q;
+  logic [31:0] wr_data_q;
+  logic [8:0]  rd_addr_q;
+  logic [31:0] rd_data_q;
+  logic [31:0] port_b_dout;
+  logic [31:0] port_a_dout_unused;
+
+  // Only the enables are cleared, and synchronously, because an asynchronous clear could tear the address of a write that still lands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_en_q     <= 1'b0;
+      rd_en_q     <= 1'b0;
+      read_done_q <= 1'b0;
+    end else begin
+      wr_en_q     <= wr_req;
+      rd_en_q     <= rd_req;
+      read_done_q <= rd_en_q;
+    end
+  end
+
+  // Addresses and data at the macro pins
+  always_ff @(posedge clk) begin
+    wr_addr_q <= wr_addr;
+    wr_data_q <= wr_data;
+    rd_addr_q <= rd_addr;
+  end
+
+  // Read data register
+  always_ff @(posedge clk) begin
+    if (read_done_q) begin
+      rd_data_q <= port_b_dout;
+    end
+  end
+
+  assign rd_data = rd_data_q;
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (wr_en_q),
+    .A_WEN       (wr_en_q),
+    .A_REN       (1'b0),
+    .A_ADDR      (wr_addr_q),
+    .A_DIN       (wr_data_q),
+    .A_DLY       (1'b1),
+    .A_DOUT      (port_a_dout_unused),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (rd_en_q),
+    .B_WEN       (1'b0),
+    .B_REN       (rd_en_q),
+    .B_ADDR      (rd_addr_q),
+    .B_DIN       (32'd0),
+    .B_DLY       (1'b1),
+    .B_DOUT      (port_b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
