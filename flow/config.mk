@@ -1,0 +1,64 @@
+# OpenROAD-flow-scripts settings for nueces_csc
+
+export DESIGN_NAME     = nueces_csc
+export DESIGN_NICKNAME = nueces_csc
+export PLATFORM        = ihp-sg13g2
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export FLOW_DIR
+export OPENROAD_EXE = $(LAYOUT_TOOL)
+export NUM_CORES    = $(THREADS)
+export WORK_HOME    = $(PROJECT_ROOT)/build/orfs
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
+# The top Makefile writes this file, which sources constraints/flow.sdc where it stands.
+export SDC_FILE ?= $(WORK_HOME)/flow.sdc
+
+# Corners, with the SRAM views from the kit
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_256x16_c2_bm_bist \
+               RM_IHPSG13_2P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
+
+# Floorplan
+# The outline comes from the netlist's area in the floorplan hook, so no utilization is given here.
+export CORE_TARGET_UTILIZATION = 56
+export CORE_MARGIN_UM          = 20
+export PRE_FLOORPLAN_TCL       = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS             = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL      = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO        = 40 40
+export MACRO_PLACEMENT_TCL     = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL    = $(FLOW_DIR)/regions.tcl
+export PDN_TCL                 = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Timing-driven placement is left off on this kit while scan flops are in the netlist.
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H                   = Metal3
+# The 93 AHB pins share a gap of about 90 um in the north row, so vertical pins take two layers.
+export IO_PLACER_V                   = Metal2 Metal4
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/clock_root.tcl
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/release_regions.tcl

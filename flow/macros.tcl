@@ -1,0 +1,73 @@
+# SRAM placement: trace and state RAMs along the north and south edges, replica RAMs in the channel
+
+source $::env(FLOW_DIR)/util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [dbu_to_um [$core xMin]]
+set core_y0 [dbu_to_um [$core yMin]]
+set core_x1 [dbu_to_um [$core xMax]]
+set core_y1 [dbu_to_um [$core yMax]]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc macro_size { wrapper } {
+  set master [[find_macro $wrapper] getMaster]
+  return [list [dbu_to_um [$master getWidth]] [dbu_to_um [$master getHeight]]]
+}
+
+# Lower-left corner snapped down onto the site and row grid of the core
+proc place_on_grid { wrapper x y orientation } {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [dbu_to_um [$site getWidth]]
+  set row_height [dbu_to_um [$site getHeight]]
+  set core_x0 [dbu_to_um [[$block getCoreArea] xMin]]
+  set core_y0 [dbu_to_um [[$block getCoreArea] yMin]]
+  set x [expr { $core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width }]
+  set y [expr { $core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height }]
+  place_macro -macro_name [[find_macro $wrapper] getName] -location [list $x $y] \
+    -orientation $orientation -exact
+}
+
+lassign [macro_size u_trace_0] trace_width trace_height
+lassign [macro_size u_state_lo] state_width state_height
+lassign [macro_size u_replica_0] replica_width replica_height
+set row_gap 10.0
+
+# North row, pins facing down into the channel
+set north_trace_y [expr { $core_y1 - $trace_height }]
+place_on_grid u_trace_0 $core_x0 $north_trace_y R0
+place_on_grid u_trace_1 [expr { $core_x0 + $trace_width + $row_gap }] $north_trace_y R0
+place_on_grid u_state_lo [expr { $core_x1 - $state_width }] [expr { $core_y1 - $state_height }] R0
+
+# South row, mirrored so that the pins face up
+place_on_grid u_trace_2 $core_x0 $core_y0 MX
+place_on_grid u_trace_3 [expr { $core_x0 + $trace_width + $row_gap }] $core_y0 MX
+place_on_grid u_state_hi [expr { $core_x1 - $state_width }] $core_y0 MX
+
+# Replica block under the seam between the two band trace columns
+# The upper pair is mirrored to face bands 0 and 1 to the north, and the lower pair faces bands 2 and 3 to the south.
+set seam_x [expr { $core_x0 + $trace_width + $row_gap / 2.0 }]
+set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set middle_y [expr { $core_y0 + round(($core_y1 - $core_y0) / 2.0 / $row_height) * $row_height }]
+set replica_gap 10.0
+set west_x [expr { $seam_x - $replica_gap / 2.0 - $replica_width }]
+set east_x [expr { $seam_x + $replica_gap / 2.0 }]
+place_on_grid u_replica_0 $west_x $middle_y MX
+place_on_grid u_replica_1 $east_x $middle_y MX
+place_on_grid u_replica_2 $west_x [expr { $middle_y - $replica_height }] R0
+place_on_grid u_replica_3 $east_x [expr { $middle_y - $replica_height }] R0
+
+# Halos as hard placement blockages, clipped to the core
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x0 [expr { max($core_x0, [dbu_to_um [$box xMin]] - $halo_x) }]
+  set y0 [expr { max($core_y0, [dbu_to_um [$box yMin]] - $halo_y) }]
+  set x1 [expr { min($core_x1, [dbu_to_um [$box xMax]] + $halo_x) }]
+  set y1 [expr { min($core_y1, [dbu_to_um [$box yMax]] + $halo_y) }]
+  create_blockage -region [list $x0 $y0 $x1 $y1] -inst [$inst getName]
+}

@@ -1,0 +1,19 @@
+nueces_pkg.sv
+sync_2ff.sv
+reset_sync.sv
+clock_mux.sv
+clock_gate.sv
+sram_replica.sv
+sram_trace.sv
+sram_state.sv
+adc_capture.sv
+adc_fifo.sv
+clk_monitor.sv
+clkctl.sv
+ahb_regs_core.sv
+ahb_regs.sv
+chan.sv
+corr.sv
+fuse.sv
+out_stream.sv
+nueces_csc.sv
