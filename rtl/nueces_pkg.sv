@@ -1,7 +1,8 @@
 package nueces_pkg;
 
   // correlator length, 8 to 16; a second MAC per band is built from 15
-  localparam int TAPS = 12;
+  // Eight taps come nearest the 32,000-cell estimate (see runs/).
+  localparam int TAPS = 8;
 
   // channelizer delay in band samples, and the launch-to-peak delay
   localparam int CHAN_DELAY = 3;
