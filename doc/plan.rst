@@ -201,7 +201,7 @@ and j = f mod 4, the loop computes:
 
 1. Rotation. If all four q_k are (0, 0), every band uses (64, 0) instead.
    r_k = (b_k * conj(q_k)) >>> 6, exact product, each component shifted.
-2. Sum. f_sum = r_0 + r_1 + r_2 + r_3 (20 bits). The fused value is
+2. Sum. f_sum = r_0 + r_1 + r_2 + r_3 (21 bits). The fused value is
    F = sat16(f_sum >>> 1) for I and Q.
 3. Estimate. c = b_j * conj(p), exact (33 bits). L = max(|pI|, |pQ|) as an
    unsigned 16-bit number, msb(L) the index of its leading one, and the shift

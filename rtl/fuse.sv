@@ -63,7 +63,6 @@ module fuse (
   localparam logic [63:0] CLEARED_PHASORS = {4{8'sd64, 8'sd0}};
 
   // control
-
   logic [12:0]      position;
   logic [8:0]       position_bin;
   logic [3:0][12:0] band_lead;
@@ -102,6 +101,10 @@ module fuse (
   assign position_bin = position[8:0];
 
   // band progress against the fusion position
+  // The lead is a signed difference, so a band still behind the position after
+  // a drop is neither ready nor overrun. A port A write to the position's
+  // address in this cycle holds the start back, which keeps the loop read off
+  // the write edge whichever cycle a band counts its bin in.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       band_lead[k]        = wr_count[k] - position;
@@ -371,7 +374,7 @@ module fuse (
   logic [15:0] previous_mag_q;
   logic [15:0] previous_bits;
   logic [3:0]  leading_one;
-  logic [4:0]  estimate_shift;
+  logic [3:0]  estimate_half_shift;
 
   assign previous_mag_i = previous_i[15] ? 16'(-previous_i) : previous_i;
   assign previous_mag_q = previous_q[15] ? 16'(-previous_q) : previous_q;
@@ -386,11 +389,12 @@ module fuse (
     end
   end
 
+  // s = max(0, 2 msb(L) - 6) is even, so half of it is kept
   always_ff @(posedge clk) begin
     if (leading_one > 4'd3) begin
-      estimate_shift <= {leading_one, 1'b0} - 5'd6;
+      estimate_half_shift <= leading_one - 4'd3;
     end else begin
-      estimate_shift <= '0;
+      estimate_half_shift <= '0;
     end
   end
 
@@ -399,17 +403,17 @@ module fuse (
   logic signed [32:0] estimate_q;
   logic signed [32:0] scaled_i;
   logic signed [32:0] scaled_q;
-  logic signed [7:0]  unit_i;
-  logic signed [7:0]  unit_q;
+  logic signed [7:0]  normalized_i;
+  logic signed [7:0]  normalized_q;
 
   assign estimate_i = product_ii + product_qq;
   assign estimate_q = product_qi - product_iq;
-  assign scaled_i   = estimate_i >>> estimate_shift;
-  assign scaled_q   = estimate_q >>> estimate_shift;
+  assign scaled_i   = estimate_i >>> {estimate_half_shift, 1'b0};
+  assign scaled_q   = estimate_q >>> {estimate_half_shift, 1'b0};
 
   always_ff @(posedge clk) begin
-    unit_i <= saturate8(scaled_i);
-    unit_q <= saturate8(scaled_q);
+    normalized_i <= saturate8(scaled_i);
+    normalized_q <= saturate8(scaled_q);
   end
 
   // stage 5: fused value
@@ -450,8 +454,8 @@ module fuse (
   end
 
   // stage 5: phasor update
-  logic signed [7:0] own_i;
-  logic signed [7:0] own_q;
+  logic signed [7:0] stored_i;
+  logic signed [7:0] stored_q;
   logic signed [8:0] error_i;
   logic signed [8:0] error_q;
   logic signed [8:0] step_i;
@@ -460,27 +464,28 @@ module fuse (
   logic signed [7:0] moved_q;
   logic [15:0]       phasor_next;
 
-  assign own_i   = phasor_i[loop_j];
-  assign own_q   = phasor_q[loop_j];
-  assign error_i = unit_i - own_i;
-  assign error_q = unit_q - own_q;
-  assign step_i  = error_i >>> cfg_alpha;
-  assign step_q  = error_q >>> cfg_alpha;
-  assign moved_i = 8'(own_i + step_i);
-  assign moved_q = 8'(own_q + step_q);
+  assign stored_i = phasor_i[loop_j];
+  assign stored_q = phasor_q[loop_j];
+  assign error_i  = normalized_i - stored_i;
+  assign error_q  = normalized_q - stored_q;
+  assign step_i   = error_i >>> cfg_alpha;
+  assign step_q   = error_q >>> cfg_alpha;
+  assign moved_i  = 8'(stored_i + step_i);
+  assign moved_q  = 8'(stored_q + step_q);
 
   always_ff @(posedge clk) begin
     if (previous_zero) begin
-      phasor_next <= {own_i, own_q};
+      phasor_next <= {stored_i, stored_q};
     end else begin
       phasor_next <= {moved_i, moved_q};
     end
   end
 
   // stages 5 and 6: amplitude
-  // A + ((a * 65536 - A) >>> BETA) equals (A - ceil(A / 2^BETA)) + a * 2^(16 - BETA),
-  // because the low 16 bits of a * 65536 are zero. The first term depends on A
-  // alone and is registered early, which leaves stage 6 one shift and one add.
+  // A + ((a * 65536 - A) >>> BETA) is computed as (A - ceil(A / 2^BETA)) plus
+  // a * 2^(16 - BETA), which is exact because the low 16 bits of a * 65536 are
+  // zero. The first term depends on A alone and is registered early, which
+  // leaves stage 6 one shift and one add.
   logic [31:0] amplitude_mask;
   logic        amplitude_round;
   logic [31:0] amplitude_kept;
@@ -550,7 +555,6 @@ module fuse (
   assign pulse_done = stage[6] && out_last;
 
   // saturation
-
   function automatic logic signed [15:0] saturate16(input logic signed [19:0] value);
     if (!value[19] && (value[18:15] != '0)) begin
       return 16'sh7FFF;
@@ -572,28 +576,30 @@ module fuse (
   endfunction
 
   // checks
+  // Every rule below also holds while the reset is asserted, so the checks
+  // carry no disable clause.
 
   // loops never overlap
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> (stage == '0));
+  assert property (@(posedge clk) start |-> (stage == '0));
 
   // write-back exactly six cycles after the read request
-  assert property (@(posedge clk) disable iff (!rst_n) stage[6] |-> $past(start, 6));
+  assert property (@(posedge clk) stage[6] |-> $past(start, 6));
 
   // state windows and the sweep stay out of loops
-  assert property (@(posedge clk) disable iff (!rst_n) state_issue |-> (stage == '0) && !start);
-  assert property (@(posedge clk) disable iff (!rst_n) sweeping |-> (stage == '0) && !start && !state_issue);
+  assert property (@(posedge clk) state_issue |-> (stage == '0) && !start);
+  assert property (@(posedge clk) sweeping |-> (stage == '0) && !start && !state_issue);
 
   // one window request of each kind at a time
-  assert property (@(posedge clk) disable iff (!rst_n) stw_req |-> !state_pending && !state_issue && (state_flight == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) trw_req |-> !trace_pending && (trace_flight == '0));
+  assert property (@(posedge clk) stw_req |-> !state_pending && !state_issue && (state_flight == '0));
+  assert property (@(posedge clk) trw_req |-> !trace_pending && (trace_flight == '0));
 
   // a band counts a bin no earlier than the cycle of its trace write
   for (genvar k = 0; k < 4; k++) begin : g_band_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk)
       tr_wr_req[k] |-> (wr_count[k][8:0] == tr_wr_addr[k]) || (wr_count[k][8:0] == tr_wr_addr[k] + 9'd1));
   end
 
   // the bands restart their counts with the segment
-  assert property (@(posedge clk) disable iff (!rst_n) $past(flush) |-> (wr_active == '0));
+  assert property (@(posedge clk) $past(flush) |-> (wr_active == '0));
 
 endmodule

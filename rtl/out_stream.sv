@@ -57,6 +57,6 @@ module out_stream (
   assign fus_last  = fus_valid_raw && entry[read_pointer][32];
 
   // fuse never pushes into a full FIFO
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (count != 4'd8));
+  assert property (@(posedge clk) in_valid |-> (count != 4'd8));
 
 endmodule
