@@ -1,4 +1,7 @@
-// Output skid FIFO, eight words of fused bins
+// Output skid FIFO of eight fused words. The word offered on the fus_* ports
+// always sits in an output register, so the ports are driven straight from
+// flops and the consumer's 4.2 ns output budget holds anywhere on the east
+// edge. Seven more words wait in a small FIFO behind that register.
 module out_stream (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,47 +19,94 @@ module out_stream (
   output logic        fus_valid_raw
 );
 
-  logic [33:0] entry [8];
+  localparam int BEHIND = 7;
+
+  logic [33:0] entry [BEHIND];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
-  logic [3:0]  count;
+  logic [2:0]  count;
+  logic        head_valid;
+  logic [31:0] head_data;
+  logic        head_first;
+  logic        head_last;
   logic        pop;
+  logic        head_free;
+  logic        refill;
+  logic        bypass;
+  logic        enqueue;
+  logic        dequeue;
+  logic [33:0] queue_word;
 
-  assign fus_valid_raw = (count != '0);
-  assign fus_valid     = fus_valid_raw && valid_mask;
+  assign fus_valid_raw = head_valid;
+  assign fus_valid     = head_valid && valid_mask;
+  assign fus_data      = head_data;
+  assign fus_first     = head_first;
+  assign fus_last      = head_last;
   assign pop           = fus_valid && fus_ready;
 
-  // a word arriving this cycle already takes its entry
-  assign space = 4'd8 - count - 4'(in_valid);
+  // a word arriving this cycle already takes its place
+  assign space = 4'd8 - 4'(head_valid) - 4'(count) - 4'(in_valid);
 
+  // Head refill
+  assign head_free  = !head_valid || pop;
+  assign refill     = head_free && (count != '0);
+  assign bypass     = head_free && (count == '0) && in_valid;
+  assign enqueue    = in_valid && !bypass;
+  assign dequeue    = refill;
+  assign queue_word = entry[read_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_first <= 1'b0;
+      head_last  <= 1'b0;
+    end else if (refill) begin
+      head_valid <= 1'b1;
+      head_first <= queue_word[33];
+      head_last  <= queue_word[32];
+    end else if (bypass) begin
+      head_valid <= 1'b1;
+      head_first <= in_first;
+      head_last  <= in_last;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+      head_first <= 1'b0;
+      head_last  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refill) begin
+      head_data <= queue_word[31:0];
+    end else if (bypass) begin
+      head_data <= in_data;
+    end
+  end
+
+  // Queue behind the head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      if (in_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+      if (enqueue) begin
+        write_pointer <= (write_pointer == 3'(BEHIND - 1)) ? '0 : write_pointer + 3'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+      if (dequeue) begin
+        read_pointer <= (read_pointer == 3'(BEHIND - 1)) ? '0 : read_pointer + 3'd1;
       end
-      count <= count + 4'(in_valid) - 4'(pop);
+      count <= count + 3'(enqueue) - 3'(dequeue);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
+    if (enqueue) begin
       entry[write_pointer] <= {in_first, in_last, in_data};
     end
   end
 
-  // Entries have no reset, so the flags are held low while nothing is offered.
-  assign fus_data  = entry[read_pointer][31:0];
-  assign fus_first = fus_valid_raw && entry[read_pointer][33];
-  assign fus_last  = fus_valid_raw && entry[read_pointer][32];
-
   // fuse never pushes into a full FIFO
-  assert property (@(posedge clk) in_valid |-> (count != 4'd8));
+  assert property (@(posedge clk) in_valid |-> (4'(head_valid) + 4'(count) != 4'd8));
 
 endmodule
