@@ -100,8 +100,11 @@ module out_stream (
     end
   end
 
+  // Every arriving word is written at the write pointer, which only advances
+  // when the word really joins the queue. That keeps fus_ready, which arrives
+  // late, off the enables of the 238 queue flops.
   always_ff @(posedge clk) begin
-    if (enqueue) begin
+    if (in_valid) begin
       entry[write_pointer] <= {in_first, in_last, in_data};
     end
   end
