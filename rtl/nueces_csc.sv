@@ -107,7 +107,8 @@ module nueces_csc (
     .rst_n      (core_rst_sync_n)
   );
 
-  assign adc_source_n = adc_rst_n & core_rst_sync_n & ~adc_hold;
+  // The clock-loss hold is a scan flop, so test mode keeps it off the synchronizers' own resets.
+  assign adc_source_n = adc_rst_n & core_rst_sync_n & (~adc_hold | test_mode);
   assign adc_hb_source_n = adc_rst_n & core_rst_sync_n;
 
   reset_sync u_adc_rst_sync (
