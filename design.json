@@ -65,13 +65,23 @@
     "top": "nueces_tb",
     "files": [
       "model/nueces_model_pkg.sv",
+      "tb/nueces_tb_pkg.sv",
       "tb/nueces_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ppm",
+      "+test=stop",
+      "+test=resets",
+      "+test=sweep",
+      "+test=bands",
+      "+test=apply",
+      "+test=pause",
+      "+test=stall",
+      "+test=windows"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,700 @@
+// Bit-exact reference model of Nueces-CSC, driven sample by sample
+
+package nueces_model_pkg;
+
+  import nueces_pkg::TAPS;
+  import nueces_pkg::DELAY;
+
+  localparam int FRAME_SAMPLES = 2048;
+  localparam int BINS = 512;
+  localparam int BANDS = 4;
+
+  // Time stamps are counted in delivered samples, so anything the model knows
+  // at time T the block can only know later.
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  localparam int PROTOTYPE [24] = '{
+    28, 89, 149, 106, -174, -660, -999, -614, 916, 3449, 6165, 7930,
+    7930, 6165, 3449, 916, -614, -999, -660, -174, 106, 149, 89, 28
+  };
+
+  // The block reacts to a register write or a pin some cycles after the
+  // testbench sees it, so the model keeps processing this many samples after
+  // a flush is notified.
+  localparam int FLUSH_GRACE = 16;
+
+  localparam logic [63:0] CLEARED_LO = 64'h4000_4000_4000_4000;
+  localparam logic [63:0] CLEARED_HI = 64'h0;
+
+  typedef struct packed {
+    logic [3:0][7:0] offset;
+    logic [3:0]      set_first;
+    logic [3:0]      set_last;
+    logic [2:0]      alpha;
+    logic [3:0]      beta;
+  } settings_t;
+
+  typedef struct {
+    longint re;
+    longint im;
+  } complex_t;
+
+  // Arithmetic helpers
+
+  function automatic longint saturate(longint value, int bits);
+    longint high;
+    longint low;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    low = -(64'sd1 <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic longint signed_field(logic [63:0] word, int low_bit, int bits);
+    logic [63:0] shifted;
+    longint value;
+    shifted = word >> low_bit;
+    value = longint'(shifted & ((64'd1 << bits) - 1));
+    if (shifted[bits-1]) value = value - (64'sd1 <<< bits);
+    return value;
+  endfunction
+
+  function automatic complex_t word_to_complex(logic [31:0] word);
+    complex_t value;
+    value.re = signed_field(64'(word), 16, 16);
+    value.im = signed_field(64'(word), 0, 16);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] complex_to_word(complex_t value);
+    logic [15:0] re;
+    logic [15:0] im;
+    re = 16'(value.re);
+    im = 16'(value.im);
+    return {re, im};
+  endfunction
+
+  function automatic complex_t tap_to_complex(logic [15:0] tap);
+    complex_t value;
+    value.re = signed_field(64'(tap), 8, 8);
+    value.im = signed_field(64'(tap), 0, 8);
+    return value;
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic int leading_one(longint value);
+    for (int bit_index = 62; bit_index >= 0; bit_index--)
+      if (value[bit_index]) return bit_index;
+    return -1;
+  endfunction
+
+  function automatic bit settings_restart(settings_t old_settings, settings_t new_settings);
+    return old_settings.offset != new_settings.offset
+        || old_settings.set_first != new_settings.set_first
+        || old_settings.set_last != new_settings.set_last;
+  endfunction
+
+  function automatic settings_t reset_settings();
+    settings_t value;
+    value = '0;
+    value.alpha = 3'd3;
+    value.beta = 4'd4;
+    return value;
+  endfunction
+
+  function automatic int probe_set(settings_t settings, int pulse);
+    int first;
+    int last;
+    first = int'(settings.set_first);
+    last = int'(settings.set_last);
+    if (last < first) return first;
+    return first + pulse % (last - first + 1);
+  endfunction
+
+  // One pass of the alignment loop for one bin. Returns the fused word and
+  // the state words to write back.
+  function automatic void fuse_bin(
+      input  logic [31:0] band_word [BANDS],
+      input  logic [63:0] state_lo,
+      input  logic [63:0] state_hi,
+      input  int          band_select,
+      input  int          alpha,
+      input  int          beta,
+      output logic [31:0] fused_word,
+      output logic [63:0] next_lo,
+      output logic [63:0] next_hi);
+    complex_t band [BANDS];
+    complex_t phasor [BANDS];
+    complex_t rotation [BANDS];
+    complex_t previous;
+    complex_t sum;
+    complex_t fused;
+    complex_t product;
+    complex_t estimate;
+    complex_t updated;
+    longint amplitude;
+    longint largest;
+    longint smallest;
+    longint limit;
+    longint shift;
+    longint stored_amplitude;
+    longint difference;
+    logic [63:0] new_lo;
+    bit all_zero;
+
+    for (int k = 0; k < BANDS; k++) begin
+      band[k] = word_to_complex(band_word[k]);
+      phasor[k].re = signed_field(state_lo, 56 - 16 * k, 8);
+      phasor[k].im = signed_field(state_lo, 48 - 16 * k, 8);
+    end
+    previous.re = signed_field(state_hi, 48, 16);
+    previous.im = signed_field(state_hi, 32, 16);
+    stored_amplitude = longint'(state_hi[31:0]);
+
+    // rotation and sum
+    all_zero = 1'b1;
+    for (int k = 0; k < BANDS; k++)
+      if (phasor[k].re != 0 || phasor[k].im != 0) all_zero = 1'b0;
+    sum.re = 0;
+    sum.im = 0;
+    for (int k = 0; k < BANDS; k++) begin
+      complex_t q;
+      q = phasor[k];
+      if (all_zero) begin
+        q.re = 64;
+        q.im = 0;
+      end
+      rotation[k].re = (band[k].re * q.re + band[k].im * q.im) >>> 6;
+      rotation[k].im = (band[k].im * q.re - band[k].re * q.im) >>> 6;
+      sum.re += rotation[k].re;
+      sum.im += rotation[k].im;
+    end
+    fused.re = saturate(sum.re >>> 1, 16);
+    fused.im = saturate(sum.im >>> 1, 16);
+
+    // estimate against the previous fused value
+    product.re = band[band_select].re * previous.re + band[band_select].im * previous.im;
+    product.im = band[band_select].im * previous.re - band[band_select].re * previous.im;
+    limit = magnitude(previous.re) > magnitude(previous.im) ? magnitude(previous.re)
+                                                            : magnitude(previous.im);
+    shift = limit == 0 ? 0 : 2 * leading_one(limit) - 6;
+    if (shift < 0) shift = 0;
+    estimate.re = saturate(product.re >>> shift, 8);
+    estimate.im = saturate(product.im >>> shift, 8);
+
+    // phasor update, skipped while p is zero
+    new_lo = state_lo;
+    if (previous.re != 0 || previous.im != 0) begin
+      logic [7:0] re_byte;
+      logic [7:0] im_byte;
+      updated.re = phasor[band_select].re + ((estimate.re - phasor[band_select].re) >>> alpha);
+      updated.im = phasor[band_select].im + ((estimate.im - phasor[band_select].im) >>> alpha);
+      re_byte = 8'(updated.re);
+      im_byte = 8'(updated.im);
+      new_lo[56 - 16 * band_select +: 8] = re_byte;
+      new_lo[48 - 16 * band_select +: 8] = im_byte;
+    end
+
+    // amplitude
+    largest = magnitude(fused.re) > magnitude(fused.im) ? magnitude(fused.re) : magnitude(fused.im);
+    smallest = magnitude(fused.re) > magnitude(fused.im) ? magnitude(fused.im) : magnitude(fused.re);
+    amplitude = largest + (smallest >> 1);
+    difference = amplitude * 65536 - stored_amplitude;
+    stored_amplitude = stored_amplitude + (difference >>> beta);
+
+    fused_word = complex_to_word(fused);
+    next_lo = new_lo;
+    next_hi = {complex_to_word(fused), 32'(stored_amplitude)};
+  endfunction
+
+  // Polyphase filter bank with the 4-point DFT
+
+  class nueces_channelizer;
+    complex_t branch [4][6];
+    complex_t band [BANDS];
+    complex_t wide [BANDS];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < 6; j++) begin
+          branch[p][j].re = 0;
+          branch[p][j].im = 0;
+        end
+    endfunction
+
+    // Takes x[4t] .. x[4t+3] and leaves b_k[t] in band and B_k[t] in wide.
+    function void slot(complex_t sample [4]);
+      complex_t accumulator [4];
+      for (int p = 0; p < 4; p++) begin
+        for (int j = 5; j > 0; j--) branch[p][j] = branch[p][j-1];
+        branch[p][0] = sample[3 - p];
+        accumulator[p].re = 0;
+        accumulator[p].im = 0;
+        for (int j = 0; j < 6; j++) begin
+          accumulator[p].re += PROTOTYPE[4 * j + p] * branch[p][j].re;
+          accumulator[p].im += PROTOTYPE[4 * j + p] * branch[p][j].im;
+        end
+      end
+      for (int k = 0; k < BANDS; k++) begin
+        wide[k].re = 0;
+        wide[k].im = 0;
+        for (int p = 0; p < 4; p++) begin
+          // (-j)^(k p): 1, -j, -1, j
+          case ((k * p) % 4)
+            0: begin wide[k].re += accumulator[p].re; wide[k].im += accumulator[p].im; end
+            1: begin wide[k].re += accumulator[p].im; wide[k].im -= accumulator[p].re; end
+            2: begin wide[k].re -= accumulator[p].re; wide[k].im -= accumulator[p].im; end
+            3: begin wide[k].re -= accumulator[p].im; wide[k].im += accumulator[p].re; end
+          endcase
+        end
+        band[k].re = wide[k].re >>> 13;
+        band[k].im = wide[k].im >>> 13;
+      end
+    endfunction
+  endclass
+
+  // Matched filter of one band. recent[0] is the newest band sample.
+  function automatic logic [31:0] correlate(complex_t recent [16], logic [15:0] taps [16]);
+    longint total_re;
+    longint total_im;
+    total_re = 0;
+    total_im = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      longint tap_re;
+      longint tap_im;
+      tap_re = signed_field(64'(taps[i]), 8, 8);
+      tap_im = signed_field(64'(taps[i]), 0, 8);
+      total_re += recent[TAPS - 1 - i].re * tap_re + recent[TAPS - 1 - i].im * tap_im;
+      total_im += recent[TAPS - 1 - i].im * tap_re - recent[TAPS - 1 - i].re * tap_im;
+    end
+    return {16'(saturate(total_re >>> 9, 16)), 16'(saturate(total_im >>> 9, 16))};
+  endfunction
+
+  // One probe pulse of one segment, as the four bands wrote it
+
+  class nueces_pulse;
+    int          segment;
+    int          index;
+    int          probe;
+    int          alpha;
+    int          beta;
+    logic [31:0] trace [BANDS][BINS];
+    int          written [BANDS];
+    longint      ready_time [BINS];
+    int          emitted;
+    bit          matched;
+
+    function new(int segment, int index, int probe, int alpha, int beta);
+      this.segment = segment;
+      this.index = index;
+      this.probe = probe;
+      this.alpha = alpha;
+      this.beta = beta;
+      for (int k = 0; k < BANDS; k++) written[k] = 0;
+      for (int n = 0; n < BINS; n++) ready_time[n] = NEVER;
+      emitted = 0;
+      matched = 0;
+    endfunction
+
+    function bit ready(int bin);
+      return ready_time[bin] != NEVER;
+    endfunction
+  endclass
+
+  class nueces_model;
+
+    // configuration as the core holds it
+    settings_t   active;
+    settings_t   pending;
+    bit          pending_valid;
+    bit          run;
+
+    // memories
+    logic [15:0] replica [BANDS][256];
+    logic [63:0] state_lo [BINS];
+    logic [63:0] state_hi [BINS];
+    bit          clear_pending;
+    int          clear_segment;
+
+    // last three writes of every trace address
+    logic [31:0] trace_value [BANDS][BINS][3];
+    longint      trace_time [BANDS][BINS][3];
+    int          trace_writes [BANDS][BINS];
+
+    // stream position
+    longint      now;
+    bit          synced;
+    int          count;
+    int          slot_index;
+    int          segment;
+    longint      segment_start [int];
+    longint      segment_end [int];
+    longint      marker_time [$];
+    complex_t    slot_samples [4];
+    nueces_channelizer channelizer;
+    complex_t    recent [BANDS][16];
+    nueces_pulse pulses [$];
+    nueces_pulse current [int];
+    int          flushes;
+    int          grace;
+    bit          reload_valid;
+    settings_t   reload;
+
+    function new();
+      channelizer = new();
+      active = reset_settings();
+      pending = active;
+      pending_valid = 0;
+      run = 0;
+      now = 0;
+      synced = 0;
+      count = 0;
+      slot_index = 0;
+      segment = 0;
+      flushes = 0;
+      grace = -1;
+      reload_valid = 0;
+      clear_pending = 0;
+      clear_segment = 0;
+      for (int k = 0; k < BANDS; k++) begin
+        for (int w = 0; w < 256; w++) replica[k][w] = '0;
+        for (int n = 0; n < BINS; n++) trace_writes[k][n] = 0;
+      end
+      for (int n = 0; n < BINS; n++) begin
+        state_lo[n] = CLEARED_LO;
+        state_hi[n] = CLEARED_HI;
+      end
+    endfunction
+
+    // Segments
+
+    function void end_segment();
+      grace = -1;
+      if (reload_valid) begin
+        active = reload;
+        pending_valid = 0;
+        reload_valid = 0;
+      end
+      if (!synced) return;
+      mark_end();
+      synced = 0;
+      flushes++;
+    endfunction
+
+    // The block may stop processing from here on; no bin ready later is owed.
+    function void mark_end();
+      if (synced && !segment_end.exists(segment)) segment_end[segment] = now;
+    endfunction
+
+    function void start_segment();
+      segment++;
+      synced = 1;
+      count = 0;
+      slot_index = 0;
+      segment_start[segment] = now;
+      channelizer.clear();
+      for (int k = 0; k < BANDS; k++)
+        for (int d = 0; d < 16; d++) begin
+          recent[k][d].re = 0;
+          recent[k][d].im = 0;
+        end
+      current.delete();
+    endfunction
+
+    function longint end_of(int id);
+      if (segment_end.exists(id)) return segment_end[id];
+      return NEVER;
+    endfunction
+
+    // A discontinuity seen by the core: wait for the next marker.
+    function void flush();
+      mark_end();
+      if (!synced) begin
+        end_segment();
+        return;
+      end
+      if (grace < 0) grace = FLUSH_GRACE;
+    endfunction
+
+    function void apply(settings_t settings);
+      pending = settings;
+      pending_valid = 1;
+    endfunction
+
+    function void set_run(bit value);
+      if (value != run) flush();
+      run = value;
+    endfunction
+
+    function void state_clear();
+      flush();
+      clear_pending = 1;
+      clear_segment = segment + 1;
+    endfunction
+
+    // A core reset reloads the applied copy and drops anything pending.
+    function void core_reset(settings_t applied);
+      reload = applied;
+      reload_valid = 1;
+      flush();
+    endfunction
+
+    function void settle_clear();
+      if (!clear_pending) return;
+      for (int n = 0; n < BINS; n++) begin
+        state_lo[n] = CLEARED_LO;
+        state_hi[n] = CLEARED_HI;
+      end
+      clear_pending = 0;
+    endfunction
+
+    function void replica_write(int band, int word, logic [15:0] value);
+      replica[band][word] = value;
+    endfunction
+
+    function void state_write(bit high, int bin, logic [63:0] value);
+      if (high) state_hi[bin] = value;
+      else state_lo[bin] = value;
+    endfunction
+
+    // Samples
+
+    function void push_sample(logic [11:0] sample_i, logic [11:0] sample_q, bit frame);
+      complex_t sample;
+      now++;
+      if (frame) marker_time.push_back(now);
+      if (grace == 0) end_segment();
+      if (grace > 0) grace--;
+      if (!run && !synced) return;
+      sample.re = signed_field(64'(sample_i), 0, 12);
+      sample.im = signed_field(64'(sample_q), 0, 12);
+
+      if (frame) begin
+        bit in_place;
+        in_place = synced && count + 1 == FRAME_SAMPLES;
+        if (pending_valid) begin
+          if (settings_restart(active, pending)) in_place = 0;
+          active = pending;
+          pending_valid = 0;
+        end
+        if (in_place) count = 0;
+        else begin
+          end_segment();
+          if (!run) return;
+          start_segment();
+        end
+      end
+      else begin
+        if (!synced) return;
+        count++;
+        if (count == FRAME_SAMPLES) begin
+          end_segment();
+          return;
+        end
+      end
+
+      slot_samples[count % 4] = sample;
+      if (count % 4 == 3) process_slot();
+    endfunction
+
+    function nueces_pulse pulse_of(int index);
+      nueces_pulse pulse;
+      int probe;
+      if (current.exists(index)) return current[index];
+      // Computed apart, because Verilator 5.046 passes a wrong value when a
+      // function result goes straight into new().
+      probe = probe_set(active, index);
+      pulse = new(segment, index, probe, int'(active.alpha), int'(active.beta));
+      current[index] = pulse;
+      pulses.push_back(pulse);
+      return pulse;
+    endfunction
+
+    function void process_slot();
+      channelizer.slot(slot_samples);
+      for (int k = 0; k < BANDS; k++) begin
+        for (int d = 15; d > 0; d--) recent[k][d] = recent[k][d-1];
+        recent[k][0] = channelizer.band[k];
+      end
+
+      for (int k = 0; k < BANDS; k++) begin
+        int launch;
+        int position;
+        int index;
+        int bin;
+        nueces_pulse pulse;
+        logic [15:0] taps [16];
+        complex_t history [16];
+        logic [31:0] word;
+        bit all_written;
+
+        launch = int'(active.offset[k]) + DELAY;
+        if (slot_index < launch) continue;
+        position = slot_index - launch;
+        index = position / BINS;
+        bin = position % BINS;
+        pulse = pulse_of(index);
+        for (int i = 0; i < 16; i++) taps[i] = replica[k][16 * pulse.probe + i];
+        for (int d = 0; d < 16; d++) history[d] = recent[k][d];
+        word = correlate(history, taps);
+        pulse.trace[k][bin] = word;
+        pulse.written[k] = bin + 1;
+        record_trace(k, bin, word);
+
+        all_written = 1;
+        for (int other = 0; other < BANDS; other++)
+          if (pulse.written[other] <= bin) all_written = 0;
+        if (all_written) pulse.ready_time[bin] = now;
+      end
+      slot_index++;
+    endfunction
+
+    function void record_trace(int band, int bin, logic [31:0] word);
+      for (int age = 2; age > 0; age--) begin
+        trace_value[band][bin][age] = trace_value[band][bin][age-1];
+        trace_time[band][bin][age] = trace_time[band][bin][age-1];
+      end
+      trace_value[band][bin][0] = word;
+      trace_time[band][bin][0] = now;
+      trace_writes[band][bin]++;
+    endfunction
+
+    // Fusion, in the order the block emits its bins
+
+    function void state_for(nueces_pulse pulse, int bin, output logic [63:0] lo, output logic [63:0] hi);
+      if (clear_pending && pulse.segment >= clear_segment) begin
+        lo = CLEARED_LO;
+        hi = CLEARED_HI;
+      end
+      else begin
+        lo = state_lo[bin];
+        hi = state_hi[bin];
+      end
+    endfunction
+
+    function void predict(nueces_pulse pulse, int bin, output logic [31:0] word,
+                          output logic [63:0] lo, output logic [63:0] hi);
+      logic [31:0] band_word [BANDS];
+      logic [63:0] old_lo;
+      logic [63:0] old_hi;
+      for (int k = 0; k < BANDS; k++) band_word[k] = pulse.trace[k][bin];
+      state_for(pulse, bin, old_lo, old_hi);
+      fuse_bin(band_word, old_lo, old_hi, pulse.index % 4, pulse.alpha, pulse.beta, word, lo, hi);
+    endfunction
+
+    function logic [31:0] fuse(nueces_pulse pulse, int bin);
+      logic [31:0] word;
+      logic [63:0] lo;
+      logic [63:0] hi;
+      if (clear_pending && pulse.segment >= clear_segment) settle_clear();
+      predict(pulse, bin, word, lo, hi);
+      state_lo[bin] = lo;
+      state_hi[bin] = hi;
+      return word;
+    endfunction
+
+    // Self-test
+
+    function int self_test(output string report);
+      int failures;
+      nueces_channelizer bank;
+      complex_t sample [4];
+      complex_t delay_line [16];
+      logic [15:0] taps [16];
+      logic [31:0] band_word [BANDS];
+      logic [31:0] word;
+      logic [63:0] lo;
+      logic [63:0] hi;
+
+      failures = 0;
+      report = "";
+      bank = new();
+
+      // impulse at each branch phase gives the prototype taps, rotated per band
+      for (int phase = 0; phase < 4; phase++) begin
+        bank.clear();
+        for (int t = 0; t < 6; t++) begin
+          for (int m = 0; m < 4; m++) begin
+            sample[m].re = (t == 0 && m == 3 - phase) ? 1000 : 0;
+            sample[m].im = (t == 0 && m == 3 - phase) ? -700 : 0;
+          end
+          bank.slot(sample);
+          for (int k = 0; k < BANDS; k++) begin
+            longint tap;
+            complex_t expected;
+            complex_t base;
+            tap = PROTOTYPE[4 * t + phase];
+            base.re = 1000 * tap;
+            base.im = -700 * tap;
+            case ((k * phase) % 4)
+              0: expected = base;
+              1: begin expected.re = base.im; expected.im = -base.re; end
+              2: begin expected.re = -base.re; expected.im = -base.im; end
+              default: begin expected.re = -base.im; expected.im = base.re; end
+            endcase
+            if (bank.wide[k].re != expected.re || bank.wide[k].im != expected.im
+                || bank.band[k].re != expected.re >>> 13 || bank.band[k].im != expected.im >>> 13) begin
+              failures++;
+              if (report == "")
+                $sformat(report, "channelizer impulse: phase %0d slot %0d band %0d gives (%0d,%0d)",
+                         phase, t, k, bank.wide[k].re, bank.wide[k].im);
+            end
+          end
+        end
+      end
+
+      // a delta against a replica gives the conjugate taps, last tap first
+      for (int i = 0; i < 16; i++)
+        taps[i] = {8'(i * 37 - 100), 8'(55 - i * 13)};
+      for (int d = 0; d < 16; d++) begin
+        delay_line[d].re = 0;
+        delay_line[d].im = 0;
+      end
+      for (int t = 0; t < TAPS; t++) begin
+        complex_t c;
+        complex_t got;
+        for (int d = 15; d > 0; d--) delay_line[d] = delay_line[d-1];
+        delay_line[0].re = t == 0 ? 512 : 0;
+        delay_line[0].im = 0;
+        got = word_to_complex(correlate(delay_line, taps));
+        c = tap_to_complex(taps[TAPS - 1 - t]);
+        if (got.re != c.re || got.im != -c.im) begin
+          failures++;
+          if (report == "") $sformat(report, "correlator delta: output %0d gives (%0d,%0d)", t, got.re, got.im);
+        end
+      end
+
+      // hand-worked loop: cleared state, then one estimate against p = (2000, 0)
+      for (int k = 0; k < BANDS; k++) band_word[k] = {16'sd1000, 16'sd0};
+      fuse_bin(band_word, CLEARED_LO, CLEARED_HI, 0, 3, 4, word, lo, hi);
+      if (word != {16'sd2000, 16'sd0} || lo != CLEARED_LO || hi != {16'sd2000, 16'sd0, 32'd8192000}) begin
+        failures++;
+        if (report == "") $sformat(report, "fusion from a cleared state: %h %h %h", word, lo, hi);
+      end
+      fuse_bin(band_word, CLEARED_LO, hi, 1, 3, 4, word, lo, hi);
+      if (lo != 64'h4000_4700_4000_4000 || hi[31:0] != 32'd15872000) begin
+        failures++;
+        if (report == "") $sformat(report, "fusion estimate: %h %h", lo, hi);
+      end
+
+      // all-zero phasors sum unrotated, and a saturating sum clips
+      for (int k = 0; k < BANDS; k++) band_word[k] = {16'sh7fff, -16'sd32768};
+      fuse_bin(band_word, 64'h0, {16'sd100, 16'sd0, 32'd0}, 2, 0, 0, word, lo, hi);
+      if (word != {16'sh7fff, 16'sh8000} || lo[31:16] != 16'h7f80 || hi[31:0] != 32'(49151 * 65536)) begin
+        failures++;
+        if (report == "") $sformat(report, "fusion saturation: %h %h %h", word, lo, hi);
+      end
+      return failures;
+    endfunction
+
+  endclass
+
+endpackage
