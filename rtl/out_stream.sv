@@ -1,7 +1,7 @@
 // Output skid FIFO of eight fused words. The word offered on the fus_* ports
 // always sits in an output register, so the ports are driven straight from
 // flops and the consumer's 4.2 ns output budget holds anywhere on the east
-// edge. Seven more words wait in a small FIFO behind that register.
+// edge. Up to seven more words wait in a small FIFO behind that register.
 module out_stream (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,9 +19,9 @@ module out_stream (
   output logic        fus_valid_raw
 );
 
-  localparam int BEHIND = 7;
-
-  logic [33:0] entry [BEHIND];
+  // Eight slots behind the head, so the pointers wrap by themselves. At most
+  // seven are occupied, because the head holds the eighth word.
+  logic [33:0] entry [8];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [2:0]  count;
@@ -91,10 +91,10 @@ module out_stream (
       count         <= '0;
     end else begin
       if (enqueue) begin
-        write_pointer <= (write_pointer == 3'(BEHIND - 1)) ? '0 : write_pointer + 3'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (dequeue) begin
-        read_pointer <= (read_pointer == 3'(BEHIND - 1)) ? '0 : read_pointer + 3'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
       count <= count + 3'(enqueue) - 3'(dequeue);
     end
