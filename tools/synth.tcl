@@ -79,7 +79,11 @@ foreach wrapper {u_core_clk_mux u_core_root_gate u_core_free_gate u_adc_clk_mux 
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Inner stages beside the netlist, as hints for eqcheck
+# They leave the netlist byte for byte as it was. Old stages go first, so that none of another run is left.
+set stages_dir [file join [file dirname $netlist] stages]
+file delete -force $stages_dir
+synthesize -stages $stages_dir
 
 file mkdir $report_dir
 report_results > $report_dir/results.txt
