@@ -238,10 +238,11 @@ dark period seeds p again in one pulse.
 Schedule
 ~~~~~~~~
 
-Cycle r reads both state RAMs and the four trace RAMs. Their outputs are
-registered at r+1, because the RAM clock-to-output is 6.4 ns of the 8.33 ns
-period at the slow corner. Cycles r+2 and r+3 hold the multipliers (four 16x8
-complex rotations and one 16x16 complex estimate, in parallel). Cycle r+4 forms
+The four trace RAMs are read one cycle ahead of the state RAMs. Cycle r reads
+both state RAMs, and their outputs are registered at r+1, because the RAM
+clock-to-output is 6.4 ns of the 8.33 ns period at the slow corner. Cycles r+2
+and r+3 hold the multipliers (four 16x8 complex rotations, one per band, and
+the 16x16 complex estimate, each split over the two cycles). Cycle r+4 forms
 the sum and the phasor update, r+5 the amplitude, and r+6 writes the state word
 back. One bin's loop ends before the next bin's loop starts, so a loop takes
 seven cycles and fusion can fuse two bins a slot while it catches up. RAM

@@ -85,7 +85,6 @@ module adc_fifo (
   end
 
   assign rd_count    = wr_ptr_at_rd - rd_ptr_q;
-  assign rd_data     = words[rd_ptr_q[3:0]];
   assign pop         = rd_pop && rd_count != 5'd0;
   assign rd_ptr_next = rd_ptr_q + 5'd1;
 
@@ -98,5 +97,29 @@ module adc_fifo (
       rd_gray_q <= rd_ptr_next ^ (rd_ptr_next >> 1);
     end
   end
+
+  // Head word
+  // The reader gets the word under the read pointer from flops instead of the storage mux. Each
+  // cycle loads the word at the pointer and the word after it, and the pop of that cycle picks one
+  // in the next. A word is stable from its write until it is read, and it shows in rd_count only
+  // two synchronizer stages after that write, so the flops hold it by then.
+  logic [25:0] head_q;
+  logic [25:0] following_q;
+  logic        popped_q;
+
+  always_ff @(posedge rd_clk) begin
+    head_q      <= words[rd_ptr_q[3:0]];
+    following_q <= words[rd_ptr_next[3:0]];
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      popped_q <= 1'b0;
+    end else begin
+      popped_q <= pop;
+    end
+  end
+
+  assign rd_data = popped_q ? following_q : head_q;
 
 endmodule

@@ -63,12 +63,16 @@ module chan
   logic       word_gap;
   logic       word_frame;
   logic       word_present;
+  logic       slot_due;
   logic       slot_start;
   logic       word_taken;
   logic       checked;
   logic       expect_marker;
   logic       at_marker;
   logic       config_differs;
+  logic       word_restarts;
+  logic       word_drops;
+  logic       word_kept;
   logic       restart_here;
   logic       drop_segment;
   logic       stop_now;
@@ -91,15 +95,18 @@ module chan
 
   // Slot start and word checks. Slots start on even ring positions only, which costs at most a
   // cycle and keeps the filter latency fixed, so band_valid keeps the slot spacing.
-  assign slot_start = (state_q != SEARCH)
-                   && run
-                   && slot_enable
-                   && !flush_req
-                   && !position_q[0]
-                   && (word_index_q == 2'd0)
-                   && (spacing_q == 4'(SLOT_MIN_CYCLES))
-                   && (fifo_count >= 5'd4);
+  // The FIFO level comes late through the pointer synchronizer, while every other term is a flop
+  // or decoded from the registered head word, so the checks are formed for a taken word first
+  // and the level enters last.
+  assign slot_due = (state_q != SEARCH)
+                 && run
+                 && slot_enable
+                 && !flush_req
+                 && !position_q[0]
+                 && (word_index_q == 2'd0)
+                 && (spacing_q == 4'(SLOT_MIN_CYCLES));
 
+  assign slot_start    = slot_due && (fifo_count >= 5'd4);
   assign word_taken    = slot_start || (word_index_q != 2'd0);
   assign checked       = word_taken && (state_q == RUNNING);
   assign expect_marker = (slot_q == 9'd0) && (word_index_q == 2'd0);
@@ -110,23 +117,27 @@ module chan
                        || (pending_q.set_last != active_q.set_last);
 
   // A word that starts a new segment stays in the FIFO as x[0] of its slot 0
-  assign restart_here = (checked && word_gap && word_frame)
-                     || (checked && word_frame && !expect_marker)
-                     || (at_marker && pending_valid_q && config_differs);
+  assign word_restarts = (state_q == RUNNING)
+                      && ((word_gap && word_frame)
+                          || (word_frame && !expect_marker)
+                          || (expect_marker && word_frame && !word_gap && pending_valid_q && config_differs));
 
   // A gap without a marker, or a missing marker, leaves the word for the search to discard
-  assign drop_segment = (checked && word_gap && !word_frame)
-                     || (checked && expect_marker && !word_frame);
+  assign word_drops = (state_q == RUNNING)
+                   && ((word_gap && !word_frame) || (expect_marker && !word_frame));
 
-  assign stop_now    = (state_q != SEARCH) && (!run || flush_req);
-  assign segment_end = stop_now || restart_here || drop_segment;
+  assign stop_now      = (state_q != SEARCH) && (!run || flush_req);
+  assign word_kept     = !stop_now && !word_restarts && !word_drops;
+  assign restart_here  = word_taken && word_restarts;
+  assign drop_segment  = word_taken && word_drops;
+  assign segment_end   = stop_now || restart_here || drop_segment;
 
   // FIFO reads
   assign search_hit = (state_q == SEARCH) && run && cfg_ready_q && word_present && word_frame;
   assign search_pop = (state_q == SEARCH) && slot_enable && word_present && !search_hit;
-  assign slot_pop   = word_taken && !segment_end;
+  assign slot_pop   = word_taken && word_kept;
   assign fifo_pop   = search_pop || slot_pop;
-  assign mac_start  = slot_pop && (word_index_q == 2'd0);
+  assign mac_start  = slot_start && word_kept;
 
   // Segment state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -301,8 +312,11 @@ module chan
   logic [3:0][23:0] new_sample_q;
   logic [3:0][11:0] new_component;
 
+  // A word is taken here even if it ends the segment, which keeps the word checks off these
+  // enables. Such a word never reaches the filter, because the segment end stops the window and
+  // the next segment reads all four words again before its first window.
   always_ff @(posedge clk) begin
-    if (slot_pop) begin
+    if (word_taken) begin
       new_sample_q[3 - word_index_q] <= fifo_data[23:0];
     end
   end

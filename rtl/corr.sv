@@ -179,6 +179,11 @@ module corr
     logic [TAP_BITS-1:0]        read_position;
     logic [TAP_BITS-1:0]        read_age;
     logic [2:0]                 newest_q;
+    logic [TAP_BITS-1:0]        position_next;
+    logic [TAP_BITS-1:0]        insert_slot_next;
+    logic                       insert_pending_next;
+    logic                       newest_at_head_next;
+    logic [31:0]                mac_data_q;
 
     function automatic logic [TAP_BITS-1:0] wrap(input logic [TAP_BITS:0] value);
       return (value >= (TAP_BITS + 1)'(TAP_COUNT)) ? TAP_BITS'(value - (TAP_BITS + 1)'(TAP_COUNT))
@@ -186,6 +191,11 @@ module corr
     endfunction
 
     assign insert = insert_pending_q && (position_q == insert_slot_q);
+
+    assign position_next       = wrap({1'b0, position_q} + 1'b1);
+    assign insert_slot_next    = slot_valid ? slot_mod_q : insert_slot_q;
+    assign insert_pending_next = slot_valid || (insert_pending_q && !insert);
+    assign newest_at_head_next = insert_pending_next && (position_next == insert_slot_next) && newest_q[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -196,17 +206,12 @@ module corr
         mac_slot_q       <= '0;
         newest_q         <= '0;
       end else begin
-        position_q <= wrap({1'b0, position_q} + 1'b1);
+        position_q       <= position_next;
+        insert_slot_q    <= insert_slot_next;
+        insert_pending_q <= insert_pending_next;
 
         if (slot_valid) begin
-          slot_mod_q    <= wrap({1'b0, slot_mod_q} + 1'b1);
-          insert_slot_q <= slot_mod_q;
-        end
-
-        if (slot_valid) begin
-          insert_pending_q <= 1'b1;
-        end else if (insert) begin
-          insert_pending_q <= 1'b0;
+          slot_mod_q <= wrap({1'b0, slot_mod_q} + 1'b1);
         end
 
         if (read_start) begin
@@ -225,8 +230,17 @@ module corr
     end
 
     // The newest sample may reach the head in the cycle it goes in, and is then taken from
-    // sample_q. An insert in any other MAC cycle belongs to the next slot.
-    assign mac_data = (insert && newest_q[2]) ? sample_q : ring_q[0];
+    // sample_q. An insert in any other MAC cycle belongs to the next slot. The MAC sample is
+    // chosen a cycle ahead into a register, so the multipliers start from flops.
+    always_ff @(posedge clk) begin
+      if (newest_at_head_next) begin
+        mac_data_q <= slot_valid ? in_data : sample_q;
+      end else begin
+        mac_data_q <= ring_q[1];
+      end
+    end
+
+    assign mac_data = mac_data_q;
 
     // Tap TAP_COUNT - 1 - d meets the sample d slots older than the newest
     assign read_position = wrap({1'b0, position_q} + (TAP_BITS + 1)'(3 % TAP_COUNT));
@@ -359,12 +373,10 @@ module corr
       logic signed [15:0]           b_q;
       logic signed [7:0]            c_i;
       logic signed [7:0]            c_q;
-      logic signed [23:0]           product_ii;
-      logic signed [23:0]           product_qq;
-      logic signed [23:0]           product_qi;
-      logic signed [23:0]           product_iq;
-      logic signed [TERM_WIDTH-1:0] term_i_q;
-      logic signed [TERM_WIDTH-1:0] term_q_q;
+      logic signed [23:0]           product_ii_q;
+      logic signed [23:0]           product_qq_q;
+      logic signed [23:0]           product_qi_q;
+      logic signed [23:0]           product_iq_q;
       logic signed [ACC_WIDTH-1:0]  acc_i_q;
       logic signed [ACC_WIDTH-1:0]  acc_q_q;
       logic                         term_valid_q;
@@ -389,16 +401,18 @@ module corr
       assign c_i = step_coef[15:8];
       assign c_q = step_coef[7:0];
 
-      assign product_ii = b_i * c_i;
-      assign product_qq = b_q * c_q;
-      assign product_qi = b_q * c_i;
-      assign product_iq = b_i * c_q;
+      // The four real products are registered and summed into the accumulator in the next cycle,
+      // because a 16x8 product and its add do not fit one cycle.
+      always_ff @(posedge clk) begin
+        product_ii_q <= b_i * c_i;
+        product_qq_q <= b_q * c_q;
+        product_qi_q <= b_q * c_i;
+        product_iq_q <= b_i * c_q;
+      end
 
       always_ff @(posedge clk) begin
-        term_i_q <= TERM_WIDTH'(product_ii) + TERM_WIDTH'(product_qq);
-        term_q_q <= TERM_WIDTH'(product_qi) - TERM_WIDTH'(product_iq);
-        acc_i_q  <= (term_first_q ? ACC_WIDTH'(0) : acc_i_q) + ACC_WIDTH'(term_i_q);
-        acc_q_q  <= (term_first_q ? ACC_WIDTH'(0) : acc_q_q) + ACC_WIDTH'(term_q_q);
+        acc_i_q <= (term_first_q ? ACC_WIDTH'(0) : acc_i_q) + ACC_WIDTH'(product_ii_q) + ACC_WIDTH'(product_qq_q);
+        acc_q_q <= (term_first_q ? ACC_WIDTH'(0) : acc_q_q) + ACC_WIDTH'(product_qi_q) - ACC_WIDTH'(product_iq_q);
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -521,6 +535,11 @@ module corr
              || (win_flight_q != '0);
 
   // Rules the schedule relies on
+  if (!PAIRED) begin : g_select_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $past(g_single.newest_at_head_next) == (g_single.insert && g_single.newest_q[2]));
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n) read_start |-> !reading_q || read_last);
   assert property (@(posedge clk) disable iff (!rst_n) win_req |-> !win_pending_q && !win_access_q && (win_flight_q == '0));
   assert property (@(posedge clk) disable iff (!rst_n) !(reading_q && win_access_q));

@@ -1,9 +1,9 @@
 // Fusion of the four band traces and the per-bin alignment loop.
-// A loop starts on the next bin once every band has written it, reads the
-// four trace words and both state words at the same address, and writes the
-// updated state back six cycles after the read while the fused word goes to
-// the output FIFO. Loops never overlap, and the state RAMs are free between
-// them for window accesses and the STATE_CLEAR sweep.
+// A loop starts on the next bin once every band has written it and reads the
+// four trace words, then both state words of the bin one cycle later. The
+// updated state goes back six cycles after the state read while the fused word
+// goes to the output FIFO. State loops never overlap, and the state RAMs are
+// free between them for window accesses and the STATE_CLEAR sweep.
 module fuse (
   input  logic             clk,
   input  logic             rst_n,
@@ -65,14 +65,20 @@ module fuse (
   // control
   logic [12:0]      position;
   logic [8:0]       position_bin;
-  logic [3:0][12:0] band_lead;
+  logic [12:0]      position_step;
+  logic [12:0]      position_skip;
+  logic [3:0][12:0] count_next;
+  logic [3:0]       active_next;
+  logic [3:0][12:0] lead_hold;
+  logic [3:0][12:0] lead_step;
+  logic [3:0][12:0] lead_skip;
   logic [3:0]       band_ready;
   logic [3:0]       band_overrun;
   logic [3:0]       port_a_collision;
   logic             drop;
   logic             bin_ready;
   logic             start;
-  logic [6:1]       stage;
+  logic [7:1]       stage;
   logic             stages_clear_next;
 
   logic             sweeping;
@@ -98,18 +104,57 @@ module fuse (
   logic [1:0]       loop_j;
   logic [3:0]       loop_beta;
 
-  assign position_bin = position[8:0];
+  assign position_bin  = position[8:0];
+  assign position_step = position + 13'd1;
+  assign position_skip = {position[12:9] + 4'd1, 9'd0};
 
-  // band progress against the fusion position
-  // The lead is a signed difference, so a band still behind the position after
-  // a drop is neither ready nor overrun. A port A write to the position's
-  // address in this cycle holds the start back, which keeps the loop read off
-  // the write edge whichever cycle a band counts its bin in.
+  // band flags {overrun, ready} from a lead
+  function automatic logic [1:0] lead_flags(input logic active, input logic [12:0] lead);
+    logic ahead;
+    ahead = active && !lead[12];
+    return {ahead && (lead[11:9] != '0), ahead && (lead != '0)};
+  endfunction
+
+  // band progress, one cycle ahead
+  // A band counts its bin in the cycle after the write request, so its count
+  // for the next cycle is known now. The lead is formed for each position the
+  // next cycle can have and registered after the choice, which keeps the
+  // count wires and subtractors off the start and the RAM enables behind it.
+  // The lead is a signed difference, so a band still behind the position
+  // after a drop is neither ready nor overrun.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      band_lead[k]        = wr_count[k] - position;
-      band_ready[k]       = wr_active[k] && !band_lead[k][12] && (band_lead[k] != '0);
-      band_overrun[k]     = wr_active[k] && !band_lead[k][12] && (band_lead[k][11:9] != '0);
+      count_next[k]  = wr_count[k] + 13'(tr_wr_req[k]);
+      active_next[k] = wr_active[k] || tr_wr_req[k];
+      lead_hold[k]   = count_next[k] - position;
+      lead_step[k]   = count_next[k] - position_step;
+      lead_skip[k]   = count_next[k] - position_skip;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_ready   <= '0;
+      band_overrun <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (flush) begin
+          {band_overrun[k], band_ready[k]} <= 2'b00;
+        end else if (drop) begin
+          {band_overrun[k], band_ready[k]} <= lead_flags(active_next[k], lead_skip[k]);
+        end else if (start) begin
+          {band_overrun[k], band_ready[k]} <= lead_flags(active_next[k], lead_step[k]);
+        end else begin
+          {band_overrun[k], band_ready[k]} <= lead_flags(active_next[k], lead_hold[k]);
+        end
+      end
+    end
+  end
+
+  // A port A write to the position's address in this cycle holds the start
+  // back, which keeps the loop read off the write edge.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
       port_a_collision[k] = tr_wr_req[k] && (tr_wr_addr[k] == position_bin);
     end
   end
@@ -118,7 +163,9 @@ module fuse (
   assign bin_ready = (band_ready == 4'hF) && (band_overrun == '0) && (port_a_collision == '0);
 
   // loop start
-  assign start = (stage == '0)
+  // The next loop may start in the write-back cycle, because its state read
+  // comes one cycle later.
+  assign start = (stage[6:1] == '0)
               && !clear_busy
               && !state_pending
               && !state_issue
@@ -134,20 +181,21 @@ module fuse (
     end else if (flush) begin
       position <= '0;
     end else if (drop) begin
-      position <= {position[12:9] + 4'd1, 9'd0};
+      position <= position_skip;
     end else if (start) begin
-      position <= position + 13'd1;
+      position <= position_step;
     end
   end
 
-  // A flush kills every stage up to the last, so a loop either emits its word
-  // and writes back together or does neither.
+  // Stage 1 reads the state RAMs and stage 7 writes them back. A flush kills
+  // every stage up to the last, so a loop either emits its word and writes
+  // back together or does neither.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
       stage[1] <= start;
-      for (int i = 2; i <= 6; i++) begin
+      for (int i = 2; i <= 7; i++) begin
         stage[i] <= stage[i-1] && !flush;
       end
     end
@@ -171,7 +219,7 @@ module fuse (
 
   // The state RAMs are free in the next cycle when no loop stage will hold
   // them. A start in this cycle is excluded by the pending window or clear.
-  assign stages_clear_next = (stage[5:1] == '0);
+  assign stages_clear_next = (stage[6:1] == '0);
 
   // state window
   assign state_issue_next = state_pending && stages_clear_next && !sweeping;
@@ -231,14 +279,14 @@ module fuse (
   // without reset, so a reset that asserts mid-cycle can only drop the request
   // and never tears an address or word on its way into the wrapper.
   always_ff @(posedge clk) begin
-    writeback_select <= stage[5] && !flush;
+    writeback_select <= stage[6] && !flush;
     sweep_select     <= sweep_begin || (sweeping && (sweep_address != 9'd511));
     state_select     <= state_issue_next;
   end
 
   // trace window
   assign trace_collision = tr_wr_req[trace_band] && (tr_wr_addr[trace_band] == trw_addr);
-  assign trace_issue     = trace_pending && !start && !stage[1] && !trace_collision;
+  assign trace_issue     = trace_pending && !start && !trace_collision;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,11 +323,11 @@ module fuse (
              || (trace_flight != '0);
 
   // loop datapath
+  // The trace RAMs stand far from this unit, so their words are registered
+  // here in stage 3 and the multipliers of stage 4 take them from local flops.
   // The state read data holds until the next state read, which cannot come
   // before this loop's write-back, so q, p and A are used straight from the
-  // wrapper outputs in every stage instead of being carried along.
-  logic signed [15:0] band_i   [4];
-  logic signed [15:0] band_q   [4];
+  // wrapper outputs in stages 4 to 7 instead of being carried along.
   logic signed [7:0]  phasor_i [4];
   logic signed [7:0]  phasor_q [4];
   logic signed [15:0] previous_i;
@@ -290,8 +338,6 @@ module fuse (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      band_i[k]   = tr_rd_data[k][31:16];
-      band_q[k]   = tr_rd_data[k][15:0];
       phasor_i[k] = lo_rdata[63 - 16*k -: 8];
       phasor_q[k] = lo_rdata[55 - 16*k -: 8];
     end
@@ -303,71 +349,72 @@ module fuse (
   assign phasors_zero  = (lo_rdata == '0);
   assign previous_zero = (hi_rdata[63:32] == '0);
 
-  // stages 3 and 4: rotations
-  // One pair of rotators serves bands 0 and 1 in stage 3 and bands 2 and 3 in
-  // stage 4, which saves half of the 16x8 multipliers. The trace read data of
-  // bands 2 and 3 stays put for that extra cycle because trace window reads
-  // skip the cycle after a loop read.
-  logic               second_pair;
-  logic signed [15:0] pair_band_i [2];
-  logic signed [15:0] pair_band_q [2];
-  logic signed [7:0]  turn_i      [2];
-  logic signed [7:0]  turn_q      [2];
-  logic signed [24:0] rotation_i  [2];
-  logic signed [24:0] rotation_q  [2];
-  logic signed [18:0] rotated_i   [2];
-  logic signed [18:0] rotated_q   [2];
-  logic signed [19:0] first_sum_i;
-  logic signed [19:0] first_sum_q;
-
-  assign second_pair = stage[4];
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      pair_band_i[m] = second_pair ? band_i[m+2] : band_i[m];
-      pair_band_q[m] = second_pair ? band_q[m+2] : band_q[m];
-
-      if (phasors_zero) begin
-        turn_i[m] = 8'sd64;
-        turn_q[m] = 8'sd0;
-      end else begin
-        turn_i[m] = second_pair ? phasor_i[m+2] : phasor_i[m];
-        turn_q[m] = second_pair ? phasor_q[m+2] : phasor_q[m];
-      end
-
-      rotation_i[m] = pair_band_i[m] * turn_i[m] + pair_band_q[m] * turn_q[m];
-      rotation_q[m] = pair_band_q[m] * turn_i[m] - pair_band_i[m] * turn_q[m];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      rotated_i[m] <= rotation_i[m][24:6];
-      rotated_q[m] <= rotation_q[m][24:6];
-    end
-    first_sum_i <= 20'(rotated_i[0]) + 20'(rotated_i[1]);
-    first_sum_q <= 20'(rotated_q[0]) + 20'(rotated_q[1]);
-  end
-
-  // stage 3: estimate products of band j against p
+  // stage 3: band words, and band j for the estimate
+  // A trace window read may follow the loop read by one cycle, so the words
+  // are taken in this stage only.
+  logic signed [15:0] band_i [4];
+  logic signed [15:0] band_q [4];
   logic signed [15:0] reference_i;
   logic signed [15:0] reference_q;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_qi;
-  logic signed [31:0] product_iq;
-
-  assign reference_i = band_i[loop_j];
-  assign reference_q = band_q[loop_j];
 
   always_ff @(posedge clk) begin
-    product_ii <= reference_i * previous_i;
-    product_qq <= reference_q * previous_q;
-    product_qi <= reference_q * previous_i;
-    product_iq <= reference_i * previous_q;
+    if (stage[3]) begin
+      for (int k = 0; k < 4; k++) begin
+        band_i[k] <= tr_rd_data[k][31:16];
+        band_q[k] <= tr_rd_data[k][15:0];
+      end
+      reference_i <= tr_rd_data[loop_j][31:16];
+      reference_q <= tr_rd_data[loop_j][15:0];
+    end
   end
 
-  // stage 3: estimate shift
+  // stage 4: rotation products, one complex rotator per band
+  logic signed [23:0] rotation_ii [4];
+  logic signed [23:0] rotation_qq [4];
+  logic signed [23:0] rotation_qi [4];
+  logic signed [23:0] rotation_iq [4];
+  logic               unrotated;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      rotation_ii[k] <= band_i[k] * phasor_i[k];
+      rotation_qq[k] <= band_q[k] * phasor_q[k];
+      rotation_qi[k] <= band_q[k] * phasor_i[k];
+      rotation_iq[k] <= band_i[k] * phasor_q[k];
+    end
+    unrotated <= phasors_zero;
+  end
+
+  // stage 4: estimate partial products of band j against p
+  // Each 16x16 product is split at the low byte of p, which is unsigned. The
+  // high products are summed before the register, while the low ones, one
+  // bit wider, are registered alone. Stage 5 adds them up.
+  logic signed [7:0]  previous_high_i;
+  logic signed [7:0]  previous_high_q;
+  logic signed [8:0]  previous_low_i;
+  logic signed [8:0]  previous_low_q;
+  logic signed [24:0] estimate_high_i;
+  logic signed [24:0] estimate_high_q;
+  logic signed [23:0] low_ii;
+  logic signed [23:0] low_qq;
+  logic signed [23:0] low_qi;
+  logic signed [23:0] low_iq;
+
+  assign previous_high_i = previous_i[15:8];
+  assign previous_high_q = previous_q[15:8];
+  assign previous_low_i  = {1'b0, previous_i[7:0]};
+  assign previous_low_q  = {1'b0, previous_q[7:0]};
+
+  always_ff @(posedge clk) begin
+    estimate_high_i <= reference_i * previous_high_i + reference_q * previous_high_q;
+    estimate_high_q <= reference_q * previous_high_i - reference_i * previous_high_q;
+    low_ii          <= 24'(reference_i * previous_low_i);
+    low_qq          <= 24'(reference_q * previous_low_q);
+    low_qi          <= 24'(reference_q * previous_low_i);
+    low_iq          <= 24'(reference_i * previous_low_q);
+  end
+
+  // stage 4: estimate shift
   // The OR of |pI| and |pQ| has the same leading one as their maximum, so no
   // comparator is needed.
   logic [15:0] previous_mag_i;
@@ -398,25 +445,78 @@ module fuse (
     end
   end
 
-  // stage 4: scaled estimate
+  // stage 4: phasor j for the update
+  logic signed [7:0] stored_i;
+  logic signed [7:0] stored_q;
+
+  always_ff @(posedge clk) begin
+    stored_i <= phasor_i[loop_j];
+    stored_q <= phasor_q[loop_j];
+  end
+
+  // stage 5: rotations summed in pairs
+  // floor((x + y) / 64) is floor(x / 64) + floor(y / 64) plus the carry out of
+  // the low six bits of x + y, so both rotations of a pair go into one
+  // multi-operand add. The Q rotation subtracts by adding the complement and
+  // one. With all phasors zero a band takes (64, 0), whose rotation is the
+  // band word itself.
+  logic signed [17:0] term_ii [4];
+  logic signed [17:0] term_qq [4];
+  logic signed [17:0] term_qi [4];
+  logic signed [17:0] term_iq [4];
+  logic [6:0]         low_sum_i [4];
+  logic [6:0]         low_sum_q [4];
+  logic [3:0]         carry_i;
+  logic [3:0]         carry_q;
+  logic signed [19:0] pair_sum_i [2];
+  logic signed [19:0] pair_sum_q [2];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      low_sum_i[k] = {1'b0, rotation_ii[k][5:0]} + {1'b0, rotation_qq[k][5:0]};
+      low_sum_q[k] = {1'b0, rotation_qi[k][5:0]} + {1'b0, ~rotation_iq[k][5:0]} + 7'd1;
+      if (unrotated) begin
+        term_ii[k] = 18'(band_i[k]);
+        term_qq[k] = '0;
+        term_qi[k] = 18'(band_q[k]);
+        term_iq[k] = '0;
+        carry_i[k] = 1'b0;
+        carry_q[k] = 1'b0;
+      end else begin
+        term_ii[k] = rotation_ii[k][23:6];
+        term_qq[k] = rotation_qq[k][23:6];
+        term_qi[k] = rotation_qi[k][23:6];
+        term_iq[k] = ~rotation_iq[k][23:6];
+        carry_i[k] = low_sum_i[k][6];
+        carry_q[k] = low_sum_q[k][6];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      pair_sum_i[m] <= 20'(term_ii[2*m]) + 20'(term_qq[2*m]) + 20'(term_ii[2*m + 1]) + 20'(term_qq[2*m + 1])
+                     + 20'(carry_i[2*m]) + 20'(carry_i[2*m + 1]);
+      pair_sum_q[m] <= 20'(term_qi[2*m]) + 20'(term_iq[2*m]) + 20'(term_qi[2*m + 1]) + 20'(term_iq[2*m + 1])
+                     + 20'(carry_q[2*m]) + 20'(carry_q[2*m + 1]);
+    end
+  end
+
+  // stage 5: estimate and its shift
   logic signed [32:0] estimate_i;
   logic signed [32:0] estimate_q;
   logic signed [32:0] scaled_i;
   logic signed [32:0] scaled_q;
-  logic signed [7:0]  normalized_i;
-  logic signed [7:0]  normalized_q;
 
-  assign estimate_i = product_ii + product_qq;
-  assign estimate_q = product_qi - product_iq;
-  assign scaled_i   = estimate_i >>> {estimate_half_shift, 1'b0};
-  assign scaled_q   = estimate_q >>> {estimate_half_shift, 1'b0};
+  assign estimate_i = (33'(estimate_high_i) <<< 8) + 33'(low_ii) + 33'(low_qq);
+  assign estimate_q = (33'(estimate_high_q) <<< 8) + 33'(low_qi) - 33'(low_iq);
 
   always_ff @(posedge clk) begin
-    normalized_i <= saturate8(scaled_i);
-    normalized_q <= saturate8(scaled_q);
+    scaled_i <= estimate_i >>> {estimate_half_shift, 1'b0};
+    scaled_q <= estimate_q >>> {estimate_half_shift, 1'b0};
   end
 
-  // stage 5: fused value
+  // stage 6: fused value and its magnitudes
   // Four rotated terms of up to 2^17 each can reach 2^19, so the sum keeps a
   // 21st bit and the extreme case saturates instead of wrapping.
   logic signed [20:0] sum_i;
@@ -425,37 +525,28 @@ module fuse (
   logic signed [19:0] half_q;
   logic signed [15:0] fused_next_i;
   logic signed [15:0] fused_next_q;
-  logic [15:0]        fused_mag_i;
-  logic [15:0]        fused_mag_q;
   logic signed [15:0] fused_i;
   logic signed [15:0] fused_q;
-  logic [15:0]        fused_larger;
-  logic [14:0]        fused_smaller_half;
+  logic [15:0]        fused_mag_i;
+  logic [15:0]        fused_mag_q;
 
-  assign sum_i        = 21'(first_sum_i) + 21'(rotated_i[0]) + 21'(rotated_i[1]);
-  assign sum_q        = 21'(first_sum_q) + 21'(rotated_q[0]) + 21'(rotated_q[1]);
+  assign sum_i        = 21'(pair_sum_i[0]) + 21'(pair_sum_i[1]);
+  assign sum_q        = 21'(pair_sum_q[0]) + 21'(pair_sum_q[1]);
   assign half_i       = 20'(sum_i >>> 1);
   assign half_q       = 20'(sum_q >>> 1);
   assign fused_next_i = saturate16(half_i);
   assign fused_next_q = saturate16(half_q);
-  assign fused_mag_i  = fused_next_i[15] ? 16'(-fused_next_i) : fused_next_i;
-  assign fused_mag_q  = fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
 
   always_ff @(posedge clk) begin
-    fused_i <= fused_next_i;
-    fused_q <= fused_next_q;
-    if (fused_mag_i > fused_mag_q) begin
-      fused_larger       <= fused_mag_i;
-      fused_smaller_half <= fused_mag_q[15:1];
-    end else begin
-      fused_larger       <= fused_mag_q;
-      fused_smaller_half <= fused_mag_i[15:1];
-    end
+    fused_i     <= fused_next_i;
+    fused_q     <= fused_next_q;
+    fused_mag_i <= fused_next_i[15] ? 16'(-fused_next_i) : fused_next_i;
+    fused_mag_q <= fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
   end
 
-  // stage 5: phasor update
-  logic signed [7:0] stored_i;
-  logic signed [7:0] stored_q;
+  // stage 6: phasor update
+  logic signed [7:0] normalized_i;
+  logic signed [7:0] normalized_q;
   logic signed [8:0] error_i;
   logic signed [8:0] error_q;
   logic signed [8:0] step_i;
@@ -464,14 +555,14 @@ module fuse (
   logic signed [7:0] moved_q;
   logic [15:0]       phasor_next;
 
-  assign stored_i = phasor_i[loop_j];
-  assign stored_q = phasor_q[loop_j];
-  assign error_i  = normalized_i - stored_i;
-  assign error_q  = normalized_q - stored_q;
-  assign step_i   = error_i >>> cfg_alpha;
-  assign step_q   = error_q >>> cfg_alpha;
-  assign moved_i  = 8'(stored_i + step_i);
-  assign moved_q  = 8'(stored_q + step_q);
+  assign normalized_i = saturate8(scaled_i);
+  assign normalized_q = saturate8(scaled_q);
+  assign error_i      = normalized_i - stored_i;
+  assign error_q      = normalized_q - stored_q;
+  assign step_i       = error_i >>> cfg_alpha;
+  assign step_q       = error_q >>> cfg_alpha;
+  assign moved_i      = 8'(stored_i + step_i);
+  assign moved_q      = 8'(stored_q + step_q);
 
   always_ff @(posedge clk) begin
     if (previous_zero) begin
@@ -481,16 +572,21 @@ module fuse (
     end
   end
 
-  // stages 5 and 6: amplitude
+  // stages 6 and 7: amplitude
   // A + ((a * 65536 - A) >>> BETA) is computed as (A - ceil(A / 2^BETA)) plus
   // a * 2^(16 - BETA), which is exact because the low 16 bits of a * 65536 are
-  // zero. The first term depends on A alone and is registered early, which
-  // leaves stage 6 one shift and one add.
+  // zero. The first term depends on A alone and is registered early. Stage 7
+  // forms the result for either order of |FI| and |FQ| while it compares them,
+  // so the compare only picks one sum.
   logic [31:0] amplitude_mask;
   logic        amplitude_round;
   logic [31:0] amplitude_kept;
-  logic [16:0] magnitude;
-  logic [31:0] amplitude_gain;
+  logic [31:0] whole_gain_i;
+  logic [31:0] whole_gain_q;
+  logic [31:0] half_gain_i;
+  logic [31:0] half_gain_q;
+  logic [31:0] amplitude_i_larger;
+  logic [31:0] amplitude_q_larger;
   logic [31:0] amplitude_next;
 
   assign amplitude_mask  = ~(32'hFFFF_FFFF << loop_beta);
@@ -500,11 +596,15 @@ module fuse (
     amplitude_kept <= amplitude - (amplitude >> loop_beta) - 32'(amplitude_round);
   end
 
-  assign magnitude      = 17'(fused_larger) + 17'(fused_smaller_half);
-  assign amplitude_gain = 32'({magnitude, 16'd0} >> loop_beta);
-  assign amplitude_next = amplitude_kept + amplitude_gain;
+  assign whole_gain_i       = {fused_mag_i, 16'd0} >> loop_beta;
+  assign whole_gain_q       = {fused_mag_q, 16'd0} >> loop_beta;
+  assign half_gain_i        = {1'b0, fused_mag_i[15:1], 16'd0} >> loop_beta;
+  assign half_gain_q        = {1'b0, fused_mag_q[15:1], 16'd0} >> loop_beta;
+  assign amplitude_i_larger = amplitude_kept + whole_gain_i + half_gain_q;
+  assign amplitude_q_larger = amplitude_kept + whole_gain_q + half_gain_i;
+  assign amplitude_next     = (fused_mag_i > fused_mag_q) ? amplitude_i_larger : amplitude_q_larger;
 
-  // stage 6: write-back words
+  // stage 7: write-back words
   logic [63:0] writeback_lo;
   logic [63:0] writeback_hi;
 
@@ -520,8 +620,8 @@ module fuse (
   assign writeback_hi = {fused_i, fused_q, amplitude_next};
 
   // state RAM ports
-  assign lo_req   = stage[6] || sweeping || (state_issue && !state_on_hi) || start;
-  assign hi_req   = stage[6] || sweeping || (state_issue && state_on_hi) || start;
+  assign lo_req   = stage[7] || sweeping || (state_issue && !state_on_hi) || stage[1];
+  assign hi_req   = stage[7] || sweeping || (state_issue && state_on_hi) || stage[1];
   assign lo_write = writeback_select || sweep_select || (state_select && stw_write);
   assign hi_write = lo_write;
 
@@ -539,7 +639,7 @@ module fuse (
       lo_wdata = stw_wdata;
       hi_wdata = stw_wdata;
     end else begin
-      lo_addr  = position_bin;
+      lo_addr  = loop_bin;
       lo_wdata = stw_wdata;
       hi_wdata = stw_wdata;
     end
@@ -548,11 +648,11 @@ module fuse (
   assign hi_addr = lo_addr;
 
   // fused output
-  assign out_valid  = stage[6];
+  assign out_valid  = stage[7];
   assign out_data   = {fused_i, fused_q};
   assign out_first  = (loop_bin == 9'd0);
   assign out_last   = (loop_bin == 9'd511);
-  assign pulse_done = stage[6] && out_last;
+  assign pulse_done = stage[7] && out_last;
 
   // saturation
   function automatic logic signed [15:0] saturate16(input logic signed [19:0] value);
@@ -579,11 +679,11 @@ module fuse (
   // Every rule below also holds while the reset is asserted, so the checks
   // carry no disable clause.
 
-  // loops never overlap
-  assert property (@(posedge clk) start |-> (stage == '0));
+  // state loops never overlap
+  assert property (@(posedge clk) stage[1] |-> (stage[7:2] == '0));
 
-  // write-back exactly six cycles after the read request
-  assert property (@(posedge clk) stage[6] |-> $past(start, 6));
+  // write-back exactly six cycles after the state read request
+  assert property (@(posedge clk) stage[7] |-> $past(stage[1], 6));
 
   // state windows and the sweep stay out of loops
   assert property (@(posedge clk) state_issue |-> (stage == '0) && !start);
@@ -601,5 +701,13 @@ module fuse (
 
   // the bands restart their counts with the segment
   assert property (@(posedge clk) $past(flush) |-> (wr_active == '0));
+
+  // each count follows its write requests, which the band flags rely on
+  // A reset can clear the counts between two edges, as a flush does.
+  for (genvar k = 0; k < 4; k++) begin : g_count_check
+    assert property (@(posedge clk)
+      ((wr_count[k] == $past(flush ? 13'd0 : count_next[k])) && (wr_active[k] == $past(!flush && active_next[k])))
+      || ((wr_count[k] == '0) && !wr_active[k]));
+  end
 
 endmodule

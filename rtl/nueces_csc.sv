@@ -290,6 +290,20 @@ module nueces_csc (
     .flush_event     (flush_event)
   );
 
+  // A reset of the FIFO read side ends the segment, also when it hits in mid-slot.
+  logic fifo_live_q;
+  logic fifo_restart;
+
+  always_ff @(posedge core_gclk or negedge fifo_rd_rst_n) begin
+    if (!fifo_rd_rst_n) begin
+      fifo_live_q <= 1'b0;
+    end else begin
+      fifo_live_q <= 1'b1;
+    end
+  end
+
+  assign fifo_restart = !fifo_live_q;
+
   // Channelizer
   logic             flush;
   logic             band_valid;
@@ -305,7 +319,7 @@ module nueces_csc (
     .fifo_pop    (fifo_pop),
     .run         (run),
     .slot_enable (slot_enable),
-    .flush_req   (restart_flush | clear_req),
+    .flush_req   (restart_flush | clear_req | fifo_restart),
     .cfg_in      (cfg_pending),
     .cfg_load    (cfg_load),
     .cfg         (cfg),
