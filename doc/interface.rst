@@ -86,7 +86,7 @@ states, except in the first cycles after ``hresetn`` rises (see Resets).
 address  name             access fields
 ======== ================ ====== ======================================================================
 0x0000   ID               RO     0x4E430100
-0x0004   CTRL             RW     bit 0 RUN (reset 0)
+0x0004   CTRL             RW     bit 0 RUN (reset 0 only when core and bus are reset together)
 0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
 0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
                                  bit 4 WINDOW_CLOSED, bit 5 SYNCED

@@ -375,8 +375,9 @@ What each reset alone does:
   written afterwards carries the gap flag, so the core flushes and resumes at
   the next marker. Registers and RAMs are untouched.
 * Bus reset. The register file returns to its reset values, including the
-  applied copy. The core keeps running on its active configuration, and the
-  handshakes restart idle.
+  applied copy, but not ``CTRL.RUN``, which only a reset of both domains
+  together clears. The core keeps running on its active configuration, and
+  the handshakes restart idle.
 
 adc_clk loss
 ~~~~~~~~~~~~

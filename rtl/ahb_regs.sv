@@ -330,9 +330,22 @@ module ahb_regs
 
   assign register_write = finish && xfer_write_q && !xfer_window_q;
 
+  // RUN is cleared only when both domains are in reset, so that either reset
+  // alone leaves the core streaming or restarts it by itself.
+  logic run_rst_n;
+
+  assign run_rst_n = hrst_n | core_rst_hclk_n;
+
+  always_ff @(posedge hclk or negedge run_rst_n) begin
+    if (!run_rst_n) begin
+      ctrl_run_q <= 1'b0;
+    end else if (register_write && xfer_index_q == REG_CTRL) begin
+      ctrl_run_q <= ahb_hwdata[0];
+    end
+  end
+
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      ctrl_run_q   <= 1'b0;
       irq_enable_q <= '0;
       offset_q     <= '0;
       set_first_q  <= '0;
@@ -343,7 +356,6 @@ module ahb_regs
     end else begin
       if (register_write) begin
         case (xfer_index_q)
-          REG_CTRL:       ctrl_run_q   <= ahb_hwdata[0];
           REG_IRQ_ENABLE: irq_enable_q <= ahb_hwdata[2:0];
           REG_PROBE_SEQ: begin
             set_first_q <= ahb_hwdata[3:0];
