@@ -1,4 +1,4 @@
-# Nueces-CSC build: synthesis, floorplan and placement into build/
+# Nueces-CSC build: synthesis to GDS, hand-off views and sign-off, into build/
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -14,7 +14,18 @@ export PDK_ROOT  ?= /opt/pdk
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
+CTS_DIR       := $(BUILD)/cts
+GRT_DIR       := $(BUILD)/grt
+ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
+FINAL_DIR     := $(BUILD)/final
+VIEWS_DIR     := $(BUILD)/views
+REPORTS_DIR   := $(BUILD)/reports
 ORFS_RESULTS  := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+FINAL_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/final
+
+# The ECO stage runs on the routed database and feeds the GDS. With ECO=0 the routed database is streamed as it is.
+ECO ?= 1
 
 # The flow copies its SDC into its results folder, where the sources beside ours are not found,
 # so it gets a one-line file that sources ours in place.
@@ -30,8 +41,9 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' -e '/^ *+/d' $(RTL_LIST)
   | while read -r f; do [ -n "$$f" ] || continue; \
     if [ -f "$(dir $(RTL_LIST))$$f" ]; then echo "$(dir $(RTL_LIST))$$f"; else echo "$$f"; fi; done)
 
-.PHONY: all synth floorplan place check_floorplan FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route eco final gds views image signoff check_floorplan FORCE
+.DEFAULT_GOAL := all
+all: final
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so make's dates follow content.
@@ -39,6 +51,12 @@ define content_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# A stage's database beside its DEF, for the open tools
+define save_stage
+	cp $(1) $(@D)/$(DESIGN).odb
+	DB=$(1) DEF=$@ $(LAYOUT_BATCH) scripts/export_def.tcl > $(@D)/export.log 2>&1
 endef
 
 # Synthesis
@@ -88,6 +106,164 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(PLACE_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(PLACE_DIR)/placed.png doc/images/placed.png
 
+# Clock trees, and timing repair against them
+CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk flow/util.tcl \
+  flow/post_cts.tcl flow/sram_clocks.tcl scripts/export_def.tcl
+
+cts: $(CTS_DIR)/$(DESIGN).def
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN).def FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/inputs.sha256
+	rm -f $@
+	$(ORFS) do-cts > $(CTS_DIR)/flow.log 2>&1 || { tail -n 30 $(CTS_DIR)/flow.log; exit 1; }
+	$(call save_stage,$(ORFS_RESULTS)/4_cts.odb)
+
+# Global route, with repair and antenna diodes on the global routes
+# The route stops the flow on overflow that the layers can't take, so detailed routing starts only from a
+# global route that fits. The congestion table and the slack go to summary.txt for the run records.
+GRT_INPUTS = $(CTS_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/fastroute.tcl scripts/export_def.tcl
+
+grt: $(GRT_DIR)/$(DESIGN).def
+
+$(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).def FORCE
+	$(call content_stamp,$(GRT_INPUTS))
+
+$(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
+	rm -f $@
+	$(ORFS) do-5_1_grt > $(GRT_DIR)/flow.log 2>&1 || { tail -n 30 $(GRT_DIR)/flow.log; exit 1; }
+	sed -n '/Final congestion report/,/^Total/p' $(GRT_DIR)/flow.log > $(GRT_DIR)/summary.txt
+	grep -A2 -h 'report_tns\|report_wns\|report_worst_slack' \
+	  $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base/5_global_route.rpt | grep '^tns\|^wns\|^worst' >> $(GRT_DIR)/summary.txt
+	cat $(GRT_DIR)/summary.txt
+	$(call save_stage,$(ORFS_RESULTS)/5_1_grt.odb)
+
+# Detailed route on Metal2 to Metal5, then fill cells
+ROUTE_INPUTS = $(GRT_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk scripts/export_def.tcl
+
+route: $(ROUTE_DIR)/$(DESIGN).def
+
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/$(DESIGN).def FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
+	rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ROUTE_DIR)/flow.log 2>&1 \
+	  || { tail -n 30 $(ROUTE_DIR)/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_route.sdc $(ROUTE_DIR)/$(DESIGN).sdc
+	$(call save_stage,$(ORFS_RESULTS)/5_route.odb)
+
+# ECO on the routed database: last repairs, routed again where they touched
+ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/eco.tcl flow/sram_clocks.tcl \
+  flow/fastroute.tcl scripts/export_def.tcl
+
+eco: $(ECO_DIR)/$(DESIGN).def
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).def FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/inputs.sha256
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(ECO_DIR)/flow.log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/flow.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ECO_DIR)/$(DESIGN).sdc
+	$(call save_stage,$(ORFS_RESULTS)/5_4_eco.odb)
+
+# Final database, DEF, netlist, SDC and GDS
+# The flow's last steps run in a variant of their own, which starts from the routed or the ECO database.
+ifeq ($(ECO),1)
+FINAL_SOURCE := $(ECO_DIR)
+else
+FINAL_SOURCE := $(ROUTE_DIR)
+endif
+FINAL_INPUTS = $(FINAL_SOURCE)/$(DESIGN).def tools/tools.mk flow/config.mk
+
+final: $(FINAL_DIR)/$(DESIGN).gds
+gds: final
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_SOURCE)/$(DESIGN).def FORCE
+	$(call content_stamp,$(FINAL_INPUTS))
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/inputs.sha256
+	rm -rf $@ $(FINAL_RESULTS)
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FINAL_SOURCE)/$(DESIGN).odb $(FINAL_RESULTS)/6_1_fill.odb
+	cp $(FINAL_SOURCE)/$(DESIGN).sdc $(FINAL_RESULTS)/6_1_fill.sdc
+	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=final do-6_report do-gds > $(FINAL_DIR)/flow.log 2>&1 \
+	  || { tail -n 30 $(FINAL_DIR)/flow.log; exit 1; }
+	cp $(FINAL_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(FINAL_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(FINAL_RESULTS)/6_final.gds $@
+
+# Hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF for each corner, SDC for each mode
+# The timing models are written from SDCs without set_driving_cell, which would count the slow corner's
+# driver into every arc of the other corners.
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_SDC_DIR := $(BUILD)/views_sdc
+VIEWS_INPUTS  = $(FINAL_DIR)/$(DESIGN).gds $(SDC_FILES) tools/tools.mk flow/config.mk flow/views.tcl
+VIEW_SESSION  = VIEW_DB=$(FINAL_DIR)/$(DESIGN).odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl
+
+views: $(VIEWS_DIR)/$(DESIGN).lef
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN).gds FORCE
+	$(call content_stamp,$(VIEWS_INPUTS))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
+	rm -rf $(VIEWS_DIR)/spef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc $@ $(VIEW_SDC_DIR)
+	mkdir -p $(VIEWS_DIR)/spef $(VIEW_SDC_DIR)
+	for mode in $(VIEW_MODES); do \
+	  sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/$$mode.sdc > $(VIEW_SDC_DIR)/$$mode.sdc; \
+	done
+	for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; name=$${pair#*:}; \
+	  for mode in $(VIEW_MODES); do \
+	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS_DIR)/spef/$$name.spef VIEW_SDC=$(VIEW_SDC_DIR)/$$mode.sdc \
+	      VIEW_LIB=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$name.lib \
+	      $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$${mode}_$$corner > $(VIEWS_DIR)/$${mode}_$$corner.log 2>&1 \
+	      || { tail -n 30 $(VIEWS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_DIR)/spef/slow_1p08V_125C.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	    VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc \
+	    $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$mode > $(VIEWS_DIR)/$$mode.log 2>&1 \
+	    || { tail -n 30 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	done
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_DIR)/spef/slow_1p08V_125C.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+	  VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef.part $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(VIEWS_DIR)/lef.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_DIR)/lef.log; exit 1; }
+	mv $(VIEWS_DIR)/$(DESIGN).lef.part $@
+
+# Picture of the routed layout
+image: doc/images/layout.png
+
+doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scripts/png_palette.py
+	DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE=$(FINAL_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
+	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
+
+# Sign-off: the sign-off command and the project's own clock tree and reset release reports
+# Every check runs even after a failure, and the target fails if any of them did.
+SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
+
+signoff: final views image
+	mkdir -p $(REPORTS_DIR)
+	failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN) || failed=1; \
+	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_tree.rpt \
+	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl || failed=1; \
+	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/reset_release.rpt \
+	  openroad -exit -no_init -no_splash scripts/reset_release_report.tcl || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	$(MAKE) --no-print-directory xprop || failed=1; \
+	exit $$failed
+
 # Floorplan and scan targets
 check_floorplan: place
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def \
@@ -96,3 +272,21 @@ check_floorplan: place
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 FORCE:
+
+# Simulation and equivalence
+include $(PROJECT_ROOT)/tools/sim.mk
+include $(PROJECT_ROOT)/tools/equiv.mk
+
+# Landing checks
+# The test command runs the bench checks of the sign-off command on the RTL.
+TEST_CHECKS ?= lock,design,bench
+
+test:
+	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+
+ci-flow: place check_floorplan equiv early xprop
+
+.PHONY: test early ci-flow

@@ -29,6 +29,8 @@ export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slo
                         $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
 export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)
@@ -62,3 +64,29 @@ export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2 Metal4
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/clock_root.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/release_regions.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+# Repeaters up to 800 um apart keep scan_clk, which waits for the deepest branch, at 1.8 ns routed at the
+# slow corner. At 500 um it reached 2.7 ns against its budget of 2.7, and beyond 800 the tree no longer changes.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 800
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+
+# Port budgets count from the built tree, so timing is repaired in the hook, after the SDC is read again.
+# The step has unset SDC_FILE by then, so the hook takes the path from FLOW_CONSTRAINTS.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FLOW_CONSTRAINTS       = $(PROJECT_ROOT)/constraints/flow.sdc
+
+# Timing repair
+# The SRAM data inputs need about 1 ns of hold at the slow corner, so hold is repaired with margin.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route, with antenna repair on the global routes
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route and fill
+# Decap cells break rule M1.b on this kit, so rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -95,3 +95,29 @@ proc clock_domain { inst } {
 proc is_scan_flop { inst } {
   return [string match "sg13g2_sdfrbp*" [[$inst getMaster] getName]]
 }
+
+# A buffer on every data input port that timing repair left driving logic directly
+# Sign-off asks for a buffer or pad between each switching port and its logic.
+proc buffer_bare_inputs { } {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![regexp {^sg13g2_(buf_|dlygate|antennanp)} $master] } {
+        incr logic
+      }
+    }
+    if { $logic == 0 } {
+      continue
+    }
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name input_$name -net_name ${name}_buffered
+    incr count
+  }
+  utl::info FLW 905 "Buffered $count input ports that drove logic directly."
+}

@@ -9,7 +9,18 @@ run                          stage reached  WNS ns   TNS ns    hold ns   overflo
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 synth-taps12                 synthesis      -1.21 e  n/a       n/a       n/a        n/a       42,103      1,661,491
 synth-taps8                  synthesis      -1.22 e  n/a       n/a       n/a        n/a       40,987      1,629,021
+cts-distance-160             clock tree     0.00 p   0.00 p    0.10 p    n/a        n/a       47,928      1,780,720
+route-first                  GDS            0.438    0.00      0.028     3 d        0         48,624      1,784,795
+route-sram-clocks            GDS            0.429    0.00      0.042     2 d        0         54,994      1,886,097
+cts-distance-800             detailed route 0.41 g   0.00 g    0.10 g    4 d        0         56,311      1,897,600
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
-An "e" marks a synthesis estimate, not a timed layout. Areas include the
+An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
+estimated from placement, after the repair that follows the clock tree, and a
+"g" timing on global routes.
+The GDS rows give the worst slack of sign-off's timing check over both
+modes and all three corners, on its own extraction. A "d" counts tracks over
+the derated capacity of the global router's layers (Metal2 0.65, Metal3 0.5,
+above 0.15) on edges that still had free tracks. DRC is the detailed router's
+final count. Cells are placed standard cells without fill. Areas include the
 1,015,314 um2 of macros.

@@ -1,4 +1,4 @@
-# Picture of the placed design, without the supply nets
+# Picture of a layout, without the supply nets
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -1,0 +1,37 @@
+# Hand-off views of the final layout, one mode at one corner in each session
+
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics of this corner, extracted by the first session that needs them
+# The kit has one set of extraction rules, so the files of the three corners hold the same wires.
+set spef $::env(VIEW_SPEF)
+if { ![file exists $spef] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir [file dirname $spef]
+  write_spef $spef.part
+  file rename -force $spef.part $spef
+}
+read_spef $spef
+
+# The port budgets follow the tree, and set_load is timed wrongly until the parasitics are read again.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $spef
+report_worst_slack -max
+report_worst_slack -min
+
+if { [info exists ::env(VIEW_LIB)] } {
+  write_timing_model -library_name [file rootname [file tail $::env(VIEW_LIB)]] \
+    -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
+}
+if { [info exists ::env(VIEW_SDC_OUT)] } {
+  write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+}
+if { [info exists ::env(VIEW_LEF)] } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
