@@ -12,3 +12,14 @@ SYNTH_CMD = $(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl
 
 # layout tool in batch, for database exports between stages
 LAYOUT_BATCH = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
+
+# clock tree options of the layout tool, added to the flow's CTS_ARGS
+# Unbounded, its tree builder spends skew on data paths, which the 0.6 ns per-domain budget can't take.
+CTS_TOOL_ARGS := -max_skew 0.3
+
+# Every tool on the path, or the build stops here
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
