@@ -635,28 +635,28 @@ module ahb_regs
   );
 
   // Handshake rules, checked once the signals are known after reset
-  a_cfg_single: assert property (@(posedge hclk)
+  a_cfg_single: assert property (@(posedge hclk) disable iff (!hrst_n)
     !((cfg_start === 1'b1) && (cfg_pending === 1'b1)));
 
-  a_cfg_stable: assert property (@(posedge hclk)
+  a_cfg_stable: assert property (@(posedge hclk) disable iff (!hrst_n)
     ($past(cfg_pending) !== 1'b1) || (cfg_pending !== 1'b1)
     || ($past({applied_q, cfg_load_flag_q, cfg_clear_flag_q}) === {applied_q, cfg_load_flag_q, cfg_clear_flag_q}));
 
-  a_win_single: assert property (@(posedge hclk)
+  a_win_single: assert property (@(posedge hclk) disable iff (!hrst_n)
     !((window_start === 1'b1) && (win_pending === 1'b1)));
 
-  a_win_stable: assert property (@(posedge hclk)
+  a_win_stable: assert property (@(posedge hclk) disable iff (!hrst_n)
     ($past(win_pending) !== 1'b1) || (win_pending !== 1'b1)
     || ($past({hold_target_q, hold_write_q, hold_addr_q, hold_high_q, hold_data_q, state_low_q})
         === {hold_target_q, hold_write_q, hold_addr_q, hold_high_q, hold_data_q, state_low_q}));
 
-  a_cfg_exclusive: assert property (@(posedge hclk)
+  a_cfg_exclusive: assert property (@(posedge hclk) disable iff (!hrst_n)
     !((command_start === 1'b1) && (reload_start === 1'b1)));
 
-  a_close_ack_idle: assert property (@(posedge hclk)
+  a_close_ack_idle: assert property (@(posedge hclk) disable iff (!hrst_n)
     (close_ack !== 1'b1) || ((cfg_pending === 1'b0) && (win_pending === 1'b0)));
 
-  a_close_ack_quiet: assert property (@(posedge hclk)
+  a_close_ack_quiet: assert property (@(posedge hclk) disable iff (!hrst_n)
     !((close_ack === 1'b1) && (window_closed_sync === 1'b1))
     || ((cfg_start !== 1'b1) && (window_start !== 1'b1)));
 

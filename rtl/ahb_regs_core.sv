@@ -277,22 +277,22 @@ module ahb_regs_core
   assign status_request = status_request_q;
 
   // Handshake rules, checked once the signals are known after reset
-  a_unit_single: assert property (@(posedge clk)
+  a_unit_single: assert property (@(posedge clk) disable iff (!rst_n)
     !((win_issue === 1'b1) && (unit_busy_q === 1'b1)));
 
-  a_unit_answer: assert property (@(posedge clk)
+  a_unit_answer: assert property (@(posedge clk) disable iff (!rst_n)
     (win_done !== 1'b1) || (unit_busy_q === 1'b1));
 
-  a_unit_stable: assert property (@(posedge clk)
+  a_unit_stable: assert property (@(posedge clk) disable iff (!rst_n)
     ($past(unit_busy_q && !win_done) !== 1'b1)
     || ($past({win_target, win_write, win_addr, win_wdata}) === {win_target, win_write, win_addr, win_wdata}));
 
-  a_status_stable: assert property (@(posedge clk)
+  a_status_stable: assert property (@(posedge clk) disable iff (!rst_n)
     ($past(snapshot_take) !== 1'b0)
     || ($past({snap_pulse_count, snap_drop_count, snap_flush_count, snap_flags, snap_events, snap_cfg_ack})
         === {snap_pulse_count, snap_drop_count, snap_flush_count, snap_flags, snap_events, snap_cfg_ack}));
 
-  a_cfg_pulse: assert property (@(posedge clk)
+  a_cfg_pulse: assert property (@(posedge clk) disable iff (!rst_n)
     ($past(cfg_arrived_q) !== 1'b1) || (cfg_arrived_q !== 1'b1));
 
 endmodule

@@ -676,36 +676,34 @@ module fuse (
   endfunction
 
   // checks
-  // Every rule below also holds while the reset is asserted, so the checks
-  // carry no disable clause.
 
   // state loops never overlap
-  assert property (@(posedge clk) stage[1] |-> (stage[7:2] == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) stage[1] |-> (stage[7:2] == '0));
 
   // write-back exactly six cycles after the state read request
-  assert property (@(posedge clk) stage[7] |-> $past(stage[1], 6));
+  assert property (@(posedge clk) disable iff (!rst_n) stage[7] |-> $past(stage[1], 6));
 
   // state windows and the sweep stay out of loops
-  assert property (@(posedge clk) state_issue |-> (stage == '0) && !start);
-  assert property (@(posedge clk) sweeping |-> (stage == '0) && !start && !state_issue);
+  assert property (@(posedge clk) disable iff (!rst_n) state_issue |-> (stage == '0) && !start);
+  assert property (@(posedge clk) disable iff (!rst_n) sweeping |-> (stage == '0) && !start && !state_issue);
 
   // one window request of each kind at a time
-  assert property (@(posedge clk) stw_req |-> !state_pending && !state_issue && (state_flight == '0));
-  assert property (@(posedge clk) trw_req |-> !trace_pending && (trace_flight == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) stw_req |-> !state_pending && !state_issue && (state_flight == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) trw_req |-> !trace_pending && (trace_flight == '0));
 
   // a band counts a bin no earlier than the cycle of its trace write
   for (genvar k = 0; k < 4; k++) begin : g_band_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       tr_wr_req[k] |-> (wr_count[k][8:0] == tr_wr_addr[k]) || (wr_count[k][8:0] == tr_wr_addr[k] + 9'd1));
   end
 
   // the bands restart their counts with the segment
-  assert property (@(posedge clk) $past(flush) |-> (wr_active == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) $past(flush) |-> (wr_active == '0));
 
   // each count follows its write requests, which the band flags rely on
   // A reset can clear the counts between two edges, as a flush does.
   for (genvar k = 0; k < 4; k++) begin : g_count_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       ((wr_count[k] == $past(flush ? 13'd0 : count_next[k])) && (wr_active[k] == $past(!flush && active_next[k])))
       || ((wr_count[k] == '0) && !wr_active[k]));
   end

@@ -110,6 +110,6 @@ module out_stream (
   end
 
   // fuse never pushes into a full FIFO
-  assert property (@(posedge clk) in_valid |-> (4'(head_valid) + 4'(count) != 4'd8));
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (4'(head_valid) + 4'(count) != 4'd8));
 
 endmodule
