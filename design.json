@@ -72,17 +72,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=ppm",
-      "+test=stop",
-      "+test=resets",
-      "+test=sweep",
-      "+test=bands",
-      "+test=apply",
-      "+test=pause",
-      "+test=stall",
-      "+test=windows"
-    ]
+      "+test=workload +seed=1",
+      "+test=ppm +seed=2",
+      "+test=stop +seed=3",
+      "+test=stop +seed=11",
+      "+test=resets +seed=4",
+      "+test=sweep +seed=5 +verilator+rand+reset+2",
+      "+test=bands +seed=6",
+      "+test=apply +seed=7",
+      "+test=pause +seed=8",
+      "+test=stall +seed=9",
+      "+test=windows +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/nueces_model_pkg.sv",

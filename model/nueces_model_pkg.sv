@@ -39,7 +39,7 @@ package nueces_model_pkg;
     longint im;
   } complex_t;
 
-  // Arithmetic helpers
+  // Fixed-point arithmetic
 
   function automatic longint saturate(longint value, int bits);
     longint high;
@@ -335,9 +335,7 @@ package nueces_model_pkg;
     int          count;
     int          slot_index;
     int          segment;
-    longint      segment_start [int];
     longint      segment_end [int];
-    longint      marker_time [$];
     complex_t    slot_samples [4];
     nueces_channelizer channelizer;
     complex_t    recent [BANDS][16];
@@ -399,7 +397,6 @@ package nueces_model_pkg;
       synced = 1;
       count = 0;
       slot_index = 0;
-      segment_start[segment] = now;
       channelizer.clear();
       for (int k = 0; k < BANDS; k++)
         for (int d = 0; d < 16; d++) begin
@@ -470,7 +467,6 @@ package nueces_model_pkg;
     function void push_sample(logic [11:0] sample_i, logic [11:0] sample_q, bit frame);
       complex_t sample;
       now++;
-      if (frame) marker_time.push_back(now);
       if (grace == 0) end_segment();
       if (grace > 0) grace--;
       if (!run && !synced) return;
@@ -505,6 +501,9 @@ package nueces_model_pkg;
       if (count % 4 == 3) process_slot();
     endfunction
 
+    // A pulse keeps the loop gains that were active when its first bin was
+    // written. Which bin of a pulse in flight takes a LOOP_GAIN change is not
+    // fixed, so the testbench changes the gains only while no segment runs.
     function nueces_pulse pulse_of(int index);
       nueces_pulse pulse;
       int probe;

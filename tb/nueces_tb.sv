@@ -49,12 +49,12 @@ module nueces_tb;
 
   // ports
   logic        adc_clk = 0;
-  logic        adc_rst_n = 0;
+  logic        adc_rst_n = 1;
   logic [11:0] adc_i = '0;
   logic [11:0] adc_q = '0;
   logic        adc_frame = 0;
   logic        hclk = 0;
-  logic        hresetn = 0;
+  logic        hresetn = 1;
   logic        ahb_hsel = 0;
   logic [15:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = 2'b00;
@@ -67,7 +67,7 @@ module nueces_tb;
   logic        ahb_hresp;
   logic        irq;
   logic        core_clk = 0;
-  logic        core_rst_n = 0;
+  logic        core_rst_n = 1;
   logic        core_stop_req = 0;
   logic        core_stop_ack;
   logic [31:0] fus_data;
@@ -139,15 +139,6 @@ module nueces_tb;
     $error("%s", reason);
     $finish;
   endfunction
-
-  task automatic pass();
-    if (scoreboard.errors > 0) fail(scoreboard.first_error);
-    $display("summary: %0d words, %0d complete pulses, %0d partial, %0d skipped, %0d flushes in the model",
-             scoreboard.words, scoreboard.complete_pulses, scoreboard.partial_pulses,
-             scoreboard.skipped_pulses, model.flushes);
-    $display("BENCH PASS");
-    $finish;
-  endtask
 
   // -------------------------------------------------------------------------
   // Clocks
@@ -248,6 +239,8 @@ module nueces_tb;
   logic [33:0] offered_word;
   bit  core_reset_seen = 0;
   int  open_bins = -1;
+  int  complete_segment = 0;
+  int  complete_count = 0;
   bit  watch_amplitude = 0;
   bit  watch_bin [BINS];
   real pulse_amplitude [$];
@@ -260,10 +253,31 @@ module nueces_tb;
     return real'(re > im ? re + im / 2 : im + re / 2);
   endfunction
 
-  // summed over the watched bin_list of the last complete pulse
+  // summed over the watched bins of the last complete pulse
   function automatic real last_amplitude();
     if (scoreboard.complete_index.size() == 0) return -1.0;
     return pulse_amplitude[scoreboard.complete_index[$]];
+  endfunction
+
+  // What the loop settles at for the same pulse: |F| = sqrt(f G / 2), where G
+  // is the bin's summed band power and f (1 to 8) comes from the leading-one
+  // estimate; this is the value for f = 1.
+  function automatic real last_ideal();
+    real total;
+    if (scoreboard.last_complete == null) return -1.0;
+    total = 0.0;
+    for (int bin = 0; bin < BINS; bin++) begin
+      real power;
+      if (!watch_bin[bin]) continue;
+      power = 0.0;
+      for (int k = 0; k < BANDS; k++) begin
+        complex_t value;
+        value = word_to_complex(scoreboard.last_complete.trace[k][bin]);
+        power += real'(value.re) * real'(value.re) + real'(value.im) * real'(value.im);
+      end
+      total += $sqrt(power / 2.0);
+    end
+    return total;
   endfunction
 
   always @(posedge core_clk) begin
@@ -281,6 +295,8 @@ module nueces_tb;
       scoreboard.take(fus_data, fus_first, fus_last, core_cycles);
       if (scoreboard.errors > 0) fail(scoreboard.first_error);
       open_bins = scoreboard.open != null ? scoreboard.open.emitted : -1;
+      complete_segment = scoreboard.last_complete_segment;
+      complete_count = scoreboard.complete_pulses;
       while (pulse_amplitude.size() < scoreboard.first_cycle.size()) pulse_amplitude.push_back(0.0);
       if (watch_amplitude && pulse_amplitude.size() > 0) begin
         int bin;
@@ -311,17 +327,32 @@ module nueces_tb;
     bit          interrupted;
   } ahb_result_t;
 
-  bit ahb_busy = 0;
+  typedef struct {
+    logic [15:0] address;
+    bit          write;
+    logic [31:0] data;
+    logic [2:0]  size;
+  } ahb_request_t;
+
   int bus_resets = 0;
 
-  // One single transfer. The master drives and samples at the falling edge
-  // of hclk, so that it never races the slave's rising edge in any simulator.
-  task automatic ahb_transfer(input logic [15:0] address, input bit write, input logic [31:0] data,
-                              input logic [2:0] size, output ahb_result_t result);
+  // Requests are served in order by one driver process. Verilator inlines a
+  // timed task at every call, so the pin work is kept out of the callers.
+  ahb_request_t ahb_requests [$];
+  ahb_result_t  ahb_results [int];
+  int           ahb_issued = 0;
+  int           ahb_served = 0;
+
+  // The driver drives and samples at the falling edge of hclk, so that it
+  // never races the slave's rising edge in any simulator.
+  initial forever begin
+    ahb_request_t request;
+    ahb_result_t  result;
     bit error_seen;
     int resets_before;
-    while (ahb_busy) @(negedge hclk);
-    ahb_busy = 1;
+
+    wait (ahb_requests.size() > 0);
+    request = ahb_requests.pop_front();
     resets_before = bus_resets;
     result.data = 'x;
     result.error = 0;
@@ -331,19 +362,19 @@ module nueces_tb;
     // address phase, taken at the rising edge after a cycle with HREADY high
     if (hclk) @(negedge hclk);
     ahb_hsel = 1'b1;
-    ahb_haddr = address;
+    ahb_haddr = request.address;
     ahb_htrans = 2'b10;
-    ahb_hwrite = write;
-    ahb_hsize = size;
+    ahb_hwrite = request.write;
+    ahb_hsize = request.size;
     while (ahb_hready !== 1'b1) begin
       @(negedge hclk);
       result.cycles++;
-      if (result.cycles > 2000) fail($sformatf("HREADY stays low before a transfer to %h", address));
+      if (result.cycles > 2000) fail($sformatf("HREADY stays low before a transfer to %h", request.address));
     end
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    ahb_hwdata = write ? data : 32'h0;
+    ahb_hwdata = request.write ? request.data : 32'h0;
 
     // data phase, ends at the rising edge after a cycle with HREADYOUT high
     result.cycles = 1;
@@ -357,46 +388,19 @@ module nueces_tb;
         result.data = ahb_hrdata;
         result.error = ahb_hresp === 1'b1;
         if (result.error && !error_seen)
-          fail($sformatf("ERROR at %h without its first cycle (HREADYOUT low, HRESP high)", address));
-        if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) fail($sformatf("HRESP unknown at %h", address));
+          fail($sformatf("ERROR at %h without its first cycle (HREADYOUT low, HRESP high)", request.address));
+        if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) fail($sformatf("HRESP unknown at %h", request.address));
         break;
       end
       error_seen = ahb_hresp === 1'b1;
       @(negedge hclk);
       result.cycles++;
-      if (result.cycles > 2000) fail($sformatf("AHB transfer at %h hangs the bus", address));
+      if (result.cycles > 2000) fail($sformatf("AHB transfer at %h hangs the bus", request.address));
     end
     @(posedge hclk);
-    ahb_busy = 0;
-  endtask
-
-  task automatic reg_write(logic [15:0] address, logic [31:0] data);
-    ahb_result_t result;
-    ahb_transfer(address, 1, data, 3'd2, result);
-    if (result.error) fail($sformatf("write of %h to %h answered ERROR", data, address));
-  endtask
-
-  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
-    ahb_result_t result;
-    ahb_transfer(address, 0, 32'h0, 3'd2, result);
-    if (result.error) fail($sformatf("read of %h answered ERROR", address));
-    if ($isunknown(result.data)) fail($sformatf("read of %h returns unknown bits %h", address, result.data));
-    data = result.data;
-  endtask
-
-  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string what);
-    logic [31:0] data;
-    reg_read(address, data);
-    if (data !== expected) fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
-  endtask
-
-  task automatic expect_error(logic [15:0] address, bit write, logic [2:0] size, int max_cycles, string what);
-    ahb_result_t result;
-    ahb_transfer(address, write, 32'h1, size, result);
-    if (!result.error) fail($sformatf("%s: access to %h answered OKAY, expected ERROR", what, address));
-    if (result.cycles > max_cycles)
-      fail($sformatf("%s: ERROR at %h took %0d cycles", what, address, result.cycles));
-  endtask
+    ahb_results[ahb_served] = result;
+    ahb_served++;
+  end
 
   // -------------------------------------------------------------------------
   // Registers as software keeps them
@@ -419,69 +423,12 @@ module nueces_tb;
     return (high ? STATE_HI_WINDOW : STATE_LO_WINDOW) + 16'(bin * 8);
   endfunction
 
-  task automatic write_settings(settings_t settings);
-    for (int k = 0; k < BANDS; k++) reg_write(BAND_OFFSET0 + 16'(4 * k), 32'(settings.offset[k]));
-    reg_write(PROBE_SEQ, {20'h0, settings.set_last, 4'h0, settings.set_first});
-    reg_write(LOOP_GAIN, {20'h0, settings.beta, 5'h0, settings.alpha});
-    staged = settings;
-  endtask
-
-  task automatic check_registers(string when);
-    for (int k = 0; k < BANDS; k++)
-      reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'(staged.offset[k]), when);
-    reg_expect(PROBE_SEQ, {20'h0, staged.set_last, 4'h0, staged.set_first}, when);
-    reg_expect(LOOP_GAIN, {20'h0, staged.beta, 5'h0, staged.alpha}, when);
-    reg_expect(CTRL, {31'h0, run_bit}, when);
-    reg_expect(IRQ_ENABLE, {29'h0, irq_enable_bits}, when);
-  endtask
-
-  task automatic wait_status(int bit_index, bit value, int max_cycles, string what);
-    logic [31:0] status;
-    int started;
-    started = int'(hclk_cycles);
-    forever begin
-      reg_read(STATUS, status);
-      if (status[bit_index] == value) break;
-      if (int'(hclk_cycles) - started > max_cycles)
-        fail($sformatf("%s: STATUS bit %0d stays %0b for %0d hclk cycles", what, bit_index, !value, max_cycles));
-      repeat (4) @(posedge hclk);
-    end
-  endtask
-
   // -------------------------------------------------------------------------
-  // Waiting on the stream
-
-  task automatic wait_markers(int count);
-    longint target;
-    target = markers + count;
-    wait (markers >= target);
-  endtask
-
-  // The block takes a register write some cycles after the bus does, so
-  // commands that touch the segments are given in the middle of a frame.
-  task automatic wait_position(int low, int high);
-    if (!adc_run) fail("waiting on samples while adc_clk is stopped");
-    do @(posedge adc_clk); while (frame_position < low || frame_position > high);
-  endtask
-
-  task automatic wait_core_cycles(int count);
-    repeat (count) @(posedge core_clk);
-  endtask
+  // Progress and throughput
 
   function void note(string text);
     $display("[%t] %s: %s", $realtime, test_name, text);
   endfunction
-
-  // After a discontinuity, a complete pulse of a later segment must match
-  // the model within the given number of frame markers.
-  task automatic expect_complete_after(int segment_before, int frames, string when);
-    longint limit;
-    limit = markers + frames;
-    wait (scoreboard.last_complete_segment > segment_before || markers > limit);
-    if (scoreboard.last_complete_segment <= segment_before)
-      fail($sformatf("no complete pulse within %0d frames after %s", frames, when));
-    note($sformatf("complete pulse after %s", when));
-  endtask
 
   // Core cycles between the first words of consecutive complete pulses, per bin
   function real bin_cycles(int from_pulse);
@@ -510,158 +457,9 @@ module nueces_tb;
          / real'(BINS * pulses);
   endfunction
 
-  // -------------------------------------------------------------------------
-  // Commands
-
-  task automatic apply_settings();
-    reg_write(COMMAND, 32'h1);
-    applied = staged;
-    model.apply(staged);
-  endtask
-
-  task automatic clear_state();
-    reg_write(COMMAND, 32'h2);
-    model.state_clear();
-    wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR");
-  endtask
-
-  task automatic set_run(bit value);
-    reg_write(CTRL, {31'h0, value});
-    run_bit = value;
-    model.set_run(value);
-  endtask
-
-  task automatic set_irq_enable(logic [2:0] bits);
-    reg_write(IRQ_ENABLE, {29'h0, bits});
-    irq_enable_bits = bits;
-  endtask
-
-  task automatic load_probe_set(int set, int largest);
-    for (int k = 0; k < BANDS; k++)
-      for (int i = 0; i < TAPS; i++) begin
-        logic [15:0] word;
-        word = {8'(rng.range(-largest, largest)), 8'(rng.range(-largest, largest))};
-        reg_write(replica_address(k, 16 * set + i), {16'h0, word});
-        model.replica_write(k, 16 * set + i, word);
-      end
-    loaded_sets.push_back(set);
-  endtask
-
-  // Stop processing and let the output run dry, so that the model's state is exact.
-  task automatic stop_and_drain();
-    int quiet;
-    wait_position(300, 1500);
-    set_run(0);
-    ready_percent = 100;
-    quiet = 0;
-    while (quiet < 300) begin
-      @(posedge core_clk);
-      quiet = fus_valid === 1'b1 ? 0 : quiet + 1;
-    end
-    scoreboard.close_open();
-    open_bins = -1;
-  endtask
-
-  task automatic wait_output_quiet();
-    int quiet;
-    quiet = 0;
-    while (quiet < 60) begin
-      @(posedge core_clk);
-      quiet = fus_valid === 1'b1 ? 0 : quiet + 1;
-    end
-  endtask
-
-  task automatic start_run();
-    wait_position(300, 1500);
-    set_run(1);
-  endtask
-
-  // -------------------------------------------------------------------------
-  // State words through the window
-
-  task automatic state_read(bit high, int bin, output logic [63:0] value, output bit error);
-    ahb_result_t low_half;
-    ahb_result_t high_half;
-    ahb_transfer(state_address(high, bin), 0, 32'h0, 3'd2, low_half);
-    ahb_transfer(state_address(high, bin) + 16'd4, 0, 32'h0, 3'd2, high_half);
-    value = {high_half.data, low_half.data};
-    error = low_half.error || high_half.error;
-  endtask
-
-  task automatic state_write(bit high, int bin, logic [63:0] value);
-    reg_write(state_address(high, bin), value[31:0]);
-    reg_write(state_address(high, bin) + 16'd4, value[63:32]);
-    model.state_write(high, bin, value);
-  endtask
-
-  task automatic check_state(int bin_list [$], string when);
-    model.settle_clear();
-    foreach (bin_list[position]) begin
-      logic [63:0] value;
-      bit error;
-      int bin;
-      bin = bin_list[position];
-      for (int high = 0; high < 2; high++) begin
-        state_read(high[0], bin, value, error);
-        if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
-        if (value !== (high ? model.state_hi[bin] : model.state_lo[bin]))
-          fail($sformatf("%s: state_%s bin %0d reads %h, model %h", when, high ? "hi" : "lo", bin, value,
-                         high ? model.state_hi[bin] : model.state_lo[bin]));
-      end
-    end
-  endtask
-
   function automatic void add_random_bins(ref int bin_list [$], input int count);
     repeat (count) bin_list.push_back(rng.range(0, BINS - 1));
   endfunction
-
-  // After the output FIFO was lost, some bin_list may have been written back
-  // without reaching the port. Each state word must then be either untouched
-  // or exactly the loop's result, the written ones in order from the first.
-  task automatic resolve_unseen(string when);
-    nueces_pulse pulse;
-    int from_bin;
-    int fused [2];
-    pulse = scoreboard.unseen(from_bin);
-    if (pulse == null) return;
-    fused[0] = 0;
-    fused[1] = 0;
-    for (int bin = from_bin; bin < from_bin + 16 && bin < BINS; bin++) begin
-      logic [31:0] word;
-      logic [63:0] old_word [2];
-      logic [63:0] new_word [2];
-      if (!pulse.ready(bin)) break;
-      model.state_for(pulse, bin, old_word[0], old_word[1]);
-      model.predict(pulse, bin, word, new_word[0], new_word[1]);
-      for (int high = 0; high < 2; high++) begin
-        logic [63:0] value;
-        bit error;
-        state_read(high[0], bin, value, error);
-        if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
-        if (value === new_word[high] && value !== old_word[high]) begin
-          if (bin != from_bin + fused[high])
-            fail($sformatf("%s: %s bin %0d written back after an unwritten bin", when, scoreboard.name_of(pulse), bin));
-          fused[high]++;
-        end
-        else if (value !== old_word[high])
-          fail($sformatf("%s: state_%s bin %0d of %s reads %h, neither %h nor %h", when, high ? "hi" : "lo",
-                         bin, scoreboard.name_of(pulse), value, old_word[high], new_word[high]));
-        model.state_write(high[0], bin, value);
-      end
-    end
-    if (fused[0] - fused[1] > 1 || fused[1] - fused[0] > 1)
-      fail($sformatf("%s: state_lo and state_hi disagree on the bins written back", when));
-    if (scoreboard.open == pulse) scoreboard.forget_open(from_bin + fused[0]);
-    else if (fused[0] > 0) begin
-      pulse.emitted = fused[0];
-      pulse.matched = 1;
-      for (int index = scoreboard.next_pulse; index < model.pulses.size(); index++)
-        if (model.pulses[index] == pulse) scoreboard.next_pulse = index + 1;
-    end
-    open_bins = -1;
-    note($sformatf("%s: %0d bins of %s were written back but not seen", when, fused[0],
-                   scoreboard.name_of(pulse)));
-  endtask
 
   // -------------------------------------------------------------------------
   // Trace window
@@ -687,89 +485,9 @@ module nueces_tb;
   bit traffic_on = 0;
   bit traffic_running = 0;
   bit window_errors_allowed = 0;
-  int traffic_reads = 0;
-
-  task automatic traffic();
-    traffic_running = 1;
-    while (traffic_on) begin
-      ahb_result_t result;
-      int choice;
-      int band;
-      int address;
-      #(real'(rng.range(400, 2500)));
-      if (!traffic_on) break;
-      choice = rng.range(0, 2);
-      band = rng.range(0, BANDS - 1);
-      if (choice == 0 && loaded_sets.size() > 0) begin
-        address = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
-        ahb_transfer(replica_address(band, address), 0, 32'h0, 3'd2, result);
-        if (!result.error && !result.interrupted && result.data !== {16'h0, model.replica[band][address]})
-          fail($sformatf("replica %0d word %0d reads %h, model %h", band, address, result.data,
-                         model.replica[band][address]));
-      end
-      else if (choice == 1) begin
-        address = rng.range(0, BINS - 1);
-        ahb_transfer(trace_address(band, address), 0, 32'h0, 3'd2, result);
-        if (!result.error && !result.interrupted && !trace_plausible(band, address, result.data, 0))
-          fail($sformatf("trace %0d bin %0d reads %h, which the band never wrote there", band, address, result.data));
-      end
-      else begin
-        ahb_transfer(CTRL, 0, 32'h0, 3'd2, result);
-        if (result.error) fail("CTRL read answered ERROR");
-        if (!result.interrupted && result.data !== {31'h0, run_bit}) fail("CTRL changed under window traffic");
-        continue;
-      end
-      traffic_reads++;
-      if (result.error && !window_errors_allowed) fail("window read answered ERROR while the core runs");
-      if (result.cycles > 520) fail($sformatf("window read took %0d hclk cycles", result.cycles));
-    end
-    traffic_running = 0;
-  endtask
-
-  task automatic traffic_start();
-    traffic_on = 1;
-    fork
-      traffic();
-    join_none
-  endtask
-
-  task automatic traffic_stop();
-    traffic_on = 0;
-    wait (!traffic_running);
-  endtask
 
   // -------------------------------------------------------------------------
-  // Bring-up
-
-  task automatic power_on();
-    core_rst_n = 0;
-    adc_rst_n = 0;
-    hresetn = 0;
-    #(RESET_PERIODS * ADC_PERIOD + 5.0);
-    core_rst_n = 1;
-    #(real'(rng.range(1, 20)));
-    adc_rst_n = 1;
-    @(posedge hclk);
-    #2;
-    hresetn = 1;
-    applied = reset_settings();
-    staged = reset_settings();
-    run_bit = 0;
-    irq_enable_bits = '0;
-    repeat (4) @(posedge hclk);
-  endtask
-
-  task automatic bring_up(settings_t settings, int first_set, int last_set, int tap_limit);
-    power_on();
-    wait_status(CORE_READY, 1, 4000, "bring-up");
-    for (int set = first_set; set <= last_set; set++) load_probe_set(set, tap_limit);
-    write_settings(settings);
-    apply_settings();
-    wait_status(APPLY_BUSY, 0, 4000, "first APPLY");
-    clear_state();
-    model.settle_clear();
-    start_run();
-  endtask
+  // Settings
 
   function automatic settings_t make_settings(int offset0, int offset1, int offset2, int offset3,
                                               int set_first, int set_last, int alpha, int beta);
@@ -790,13 +508,6 @@ module nueces_tb;
                          set_first, set_last, rng.range(1, 4), rng.range(2, 6));
   endfunction
 
-  task automatic default_return();
-    stimulus.gain_re = '{64, 40, -22, 30};
-    stimulus.gain_im = '{0, 32, 44, -38};
-    stimulus.random_reflectors(5, 5.0);
-    stimulus.add_reflector(rng.range(100, 400), 60.0, 0.3, 0.2);
-  endtask
-
   // -------------------------------------------------------------------------
   // Counters
 
@@ -805,871 +516,1253 @@ module nueces_tb;
   logic [31:0] count_flush;
   int          count_complete;
 
-  task automatic counters_snapshot();
-    repeat (80) @(posedge hclk);
-    reg_read(PULSE_COUNT, count_pulse);
-    reg_read(DROP_COUNT, count_drop);
-    reg_read(FLUSH_COUNT, count_flush);
-    count_complete = scoreboard.complete_pulses;
-  endtask
-
-  task automatic counters_check(int drop_low, int drop_high, int flush_low, int flush_high, string when);
-    logic [31:0] pulse_now;
-    logic [31:0] drop_now;
-    logic [31:0] flush_now;
-    repeat (80) @(posedge hclk);
-    reg_read(PULSE_COUNT, pulse_now);
-    reg_read(DROP_COUNT, drop_now);
-    reg_read(FLUSH_COUNT, flush_now);
-    if (pulse_now - count_pulse != 32'(scoreboard.complete_pulses - count_complete))
-      fail($sformatf("%s: PULSE_COUNT advanced by %0d, %0d complete pulses were taken", when,
-                     pulse_now - count_pulse, scoreboard.complete_pulses - count_complete));
-    if (drop_now - count_drop < 32'(drop_low) || drop_now - count_drop > 32'(drop_high))
-      fail($sformatf("%s: DROP_COUNT advanced by %0d, expected %0d to %0d", when, drop_now - count_drop,
-                     drop_low, drop_high));
-    if (flush_now - count_flush < 32'(flush_low) || flush_now - count_flush > 32'(flush_high))
-      fail($sformatf("%s: FLUSH_COUNT advanced by %0d, expected %0d to %0d", when, flush_now - count_flush,
-                     flush_low, flush_high));
-  endtask
-
   // -------------------------------------------------------------------------
-  // Resets
+  // Procedures
 
-  task automatic core_reset(real length);
-    model.core_reset(applied);
-    core_rst_n = 0;
-    core_reset_seen = 1;
-    #(length);
-    core_rst_n = 1;
-  endtask
+  // Every procedure with timing is a static method: Verilator copies a timed
+  // module task into each caller, which made the bench slow to build.
+  class steps;
 
-  task automatic adc_reset(real length);
-    adc_rst_n = 0;
-    model.flush();
-    #(length);
-    adc_rst_n = 1;
-  endtask
+    static task automatic pass();
+      if (scoreboard.errors > 0) fail(scoreboard.first_error);
+      $display("summary: %0d words, %0d complete pulses, %0d partial, %0d skipped, %0d flushes in the model",
+               scoreboard.words, scoreboard.complete_pulses, scoreboard.partial_pulses,
+               scoreboard.skipped_pulses, model.flushes);
+      $display("BENCH PASS");
+      $finish;
+    endtask
 
-  task automatic bus_reset(real length);
-    hresetn = 0;
-    bus_resets++;
-    #(length);
-    hresetn = 1;
-    staged = reset_settings();
-    applied = reset_settings();
-    run_bit = 0;
-    irq_enable_bits = '0;
-  endtask
+    static task automatic ahb_transfer(input logic [15:0] address, input bit write, input logic [31:0] data,
+                                input logic [2:0] size, output ahb_result_t result);
+      int ticket;
+      ticket = ahb_issued++;
+      ahb_requests.push_back('{address, write, data, size});
+      wait (ahb_served > ticket);
+      result = ahb_results[ticket];
+      ahb_results.delete(ticket);
+    endtask
 
-  // A transfer in the first hclk cycle after a reset ends: address phase at
-  // the first rising edge.
-  task automatic first_cycle_read(logic [15:0] address, output ahb_result_t result);
-    ahb_transfer(address, 0, 32'h0, 3'd2, result);
-  endtask
+    static task automatic reg_write(logic [15:0] address, logic [31:0] data);
+      ahb_result_t result;
+      ahb_transfer(address, 1, data, 3'd2, result);
+      if (result.error) fail($sformatf("write of %h to %h answered ERROR", data, address));
+    endtask
 
-  // -------------------------------------------------------------------------
-  // Tests
+    static task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+      ahb_result_t result;
+      ahb_transfer(address, 0, 32'h0, 3'd2, result);
+      if (result.error) fail($sformatf("read of %h answered ERROR", address));
+      if ($isunknown(result.data)) fail($sformatf("read of %h returns unknown bits %h", address, result.data));
+      data = result.data;
+    endtask
 
-  task automatic test_workload();
-    real cycles;
-    int  bin_list [$];
-    int  first_pulse;
-    settings_t settings;
-    settings = make_settings(0, 40, 80, 120, 2, 4, 3, 4);
-    default_return();
-    ready_percent = 85;
-    bring_up(settings, 2, 4, 127);
-    set_irq_enable(3'b111);
-    traffic_start();
-    wait_markers(2);
-    counters_snapshot();
-    first_pulse = scoreboard.first_cycle.size();
-    wait_markers(5);
-    traffic_stop();
-    cycles = bin_cycles(first_pulse);
-    stop_and_drain();
-    void'(scoreboard.missing(model.now - 1200));
-    counters_check(0, 0, 1, 2, "workload");
-    add_random_bins(bin_list, 24);
-    check_state(bin_list, "after the workload");
-    if (cycles <= 0.0) fail("no two consecutive complete pulses to time");
-    // 8.333 ns against 125 ns a slot gives 15.0006, which prints as 15.00
-    $display("FIGURE bin_cycles %0.2f", cycles);
-    if ($rtoi(cycles * 100.0 + 0.5) > 1500) fail($sformatf("%0.2f core cycles per fused bin, more than 15.00", cycles));
-  endtask
+    static task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected) fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
+    endtask
 
-  task automatic test_ppm();
-    int bin_list [$];
-    default_return();
-    ready_percent = 70;
-    adc_ppm = 100.0;
-    bring_up(random_settings(0, 1), 0, 1, 90);
-    wait_markers(2);
-    counters_snapshot();
-    wait_markers(3);
-    adc_ppm = -100.0;
-    wait_markers(4);
-    stop_and_drain();
-    if (scoreboard.missing(model.now - 1200) > 0) fail(scoreboard.first_error);
-    counters_check(0, 0, 1, 1, "adc_clk at +100 and -100 ppm");
-    add_random_bins(bin_list, 16);
-    check_state(bin_list, "after the ppm run");
-  endtask
+    static task automatic expect_error(logic [15:0] address, bit write, logic [2:0] size, int max_cycles, string what);
+      ahb_result_t result;
+      ahb_transfer(address, write, 32'h1, size, result);
+      if (!result.error) fail($sformatf("%s: access to %h answered OKAY, expected ERROR", what, address));
+      if (result.cycles > max_cycles)
+        fail($sformatf("%s: ERROR at %h took %0d cycles", what, address, result.cycles));
+    endtask
 
-  // core_clk stop through the drain handshake, at a random phase
-  task automatic wait_ack(bit value, real limit, string what);
-    real started;
-    started = $realtime;
-    while (core_stop_ack !== value) begin
-      #10;
-      if ($realtime - started > limit) fail($sformatf("core_stop_ack not %0b within %0.0f ns %s", value, limit, what));
-    end
-  endtask
+    static task automatic write_settings(settings_t settings);
+      for (int k = 0; k < BANDS; k++) reg_write(BAND_OFFSET0 + 16'(4 * k), 32'(settings.offset[k]));
+      reg_write(PROBE_SEQ, {20'h0, settings.set_last, 4'h0, settings.set_first});
+      reg_write(LOOP_GAIN, {20'h0, settings.beta, 5'h0, settings.alpha});
+      staged = settings;
+    endtask
 
-  task automatic core_stop_cycle(bit apply_before);
-    int segment_before;
-    longint markers_before;
-    int in_flight_cycles;
-    bit in_flight_done;
-    logic [31:0] status;
+    static task automatic check_registers(string when);
+      for (int k = 0; k < BANDS; k++)
+        reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'(staged.offset[k]), when);
+      reg_expect(PROBE_SEQ, {20'h0, staged.set_last, 4'h0, staged.set_first}, when);
+      reg_expect(LOOP_GAIN, {20'h0, staged.beta, 5'h0, staged.alpha}, when);
+      reg_expect(CTRL, {31'h0, run_bit}, when);
+      reg_expect(IRQ_ENABLE, {29'h0, irq_enable_bits}, when);
+    endtask
 
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    if (apply_before) apply_settings();
-    #(real'(rng.range(0, 8000)) / 1000.0);
-    note("core_stop_req");
-    core_stop_req = 1;
-    window_errors_allowed = 1;
-    model.mark_end();
-
-    // a window access already on its way when the window closes
-    in_flight_done = 0;
-    fork
-      begin
-        ahb_result_t late;
-        ahb_transfer(state_address(1, rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, late);
-        in_flight_cycles = late.cycles;
-        in_flight_done = 1;
+    static task automatic wait_status(int bit_index, bit value, int max_cycles, string what);
+      logic [31:0] status;
+      int started;
+      started = int'(hclk_cycles);
+      forever begin
+        reg_read(STATUS, status);
+        if (status[bit_index] == value) break;
+        if (int'(hclk_cycles) - started > max_cycles)
+          fail($sformatf("%s: STATUS bit %0d stays %0b for %0d hclk cycles", what, bit_index, !value, max_cycles));
+        repeat (4) @(posedge hclk);
       end
-    join_none
+    endtask
 
-    wait_ack(1, 20000.0, "after the stop request");
-    if (fus_valid !== 1'b0) fail("fus_valid is high when core_stop_ack rises");
-    #(real'(rng.range(0, 8000)) / 1000.0);
-    core_hold = 1;
-    note($sformatf("core_clk stopped at level %0b", core_clk));
-    #(real'(rng.range(200, 3000)));
-    wait (in_flight_done);
-    if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
+    static task automatic wait_markers(int count);
+      longint target;
+      target = markers + count;
+      wait (markers >= target);
+    endtask
 
-    expect_error(trace_address(rng.range(0, 3), rng.range(0, BINS - 1)), 0, 3'd2, 3, "window read during a stop");
-    expect_error(replica_address(rng.range(0, 3), 5), 1, 3'd2, 3, "window write during a stop");
-    expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a stop");
-    reg_read(STATUS, status);
-    if (!status[WINDOW_CLOSED]) fail("STATUS.WINDOW_CLOSED is 0 during a stop");
-    if (status[APPLY_BUSY]) fail("an APPLY transfer is still open while core_stop_ack is high");
-    check_registers("during a stop");
-    #(real'(rng.range(1000, 8000)));
+    // The block takes a register write some cycles after the bus does, so
+    // commands that touch the segments are given in the middle of a frame.
+    static task automatic wait_position(int low, int high);
+      if (!adc_run) fail("waiting on samples while adc_clk is stopped");
+      do @(posedge adc_clk); while (frame_position < low || frame_position > high);
+    endtask
 
-    core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
-    core_hold = 0;
-    wait_core_cycles(rng.range(3, 20));
-    markers_before = markers;
-    note("core_stop_req released");
-    core_stop_req = 0;
-    model.flush();
-    wait_ack(0, 5000.0, "after the restart");
-    repeat (6) @(posedge hclk);
-    window_errors_allowed = 0;
-    check_registers("after a stop");
+    static task automatic wait_core_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
 
-    wait (markers >= markers_before + 2);
-    if (scoreboard.last_segment <= segment_before)
-      fail("no output from the new segment by the second frame marker after a core restart");
-    expect_complete_after(segment_before, 2, "a core restart");
-  endtask
+    // After a discontinuity, a complete pulse of a later segment must match
+    // the model within the given number of frame markers.
+    static task automatic expect_complete_after(int segment_before, int frames, string when);
+      longint limit;
+      limit = markers + frames;
+      wait (complete_segment > segment_before || markers > limit);
+      if (scoreboard.last_complete_segment <= segment_before)
+        fail($sformatf("no complete pulse within %0d frames after %s", frames, when));
+      note($sformatf("complete pulse after %s", when));
+    endtask
 
-  task automatic adc_vanish();
-    logic [31:0] value;
-    int segment_before;
-    longint markers_before;
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    reg_write(IRQ_STATUS, 32'h7);
-    note("adc_clk stops");
-    adc_run = 0;
-    #(2 * ADC_PERIOD);
-    model.flush();
-    #(real'(rng.range(3000, 12000)));
-    reg_read(STATUS, value);
-    if (!value[ADC_HOLD]) fail("STATUS.ADC_HOLD is 0 while adc_clk is stopped");
-    reg_read(IRQ_STATUS, value);
-    if (!value[IRQ_ADC_LOSS]) fail("IRQ_STATUS.ADC_LOSS not set by an adc_clk loss");
-    if (irq !== 1'b1 && irq_enable_bits[IRQ_ADC_LOSS]) fail("irq low with ADC_LOSS pending and enabled");
-    adc_resume_delay = real'(rng.range(0, 30000)) / 1000.0;
-    markers_before = markers;
-    note("adc_clk returns");
-    adc_run = 1;
-    wait_status(ADC_HOLD, 0, 400, "adc_clk restart");
-    wait (markers >= markers_before + 2);
-    if (scoreboard.last_segment <= segment_before)
-      fail("no output from the new segment by the second frame marker after adc_clk returned");
-    expect_complete_after(segment_before, 2, "adc_clk returned");
-  endtask
+    static task automatic wait_more_complete(int count, int frames, string when);
+      longint limit;
+      int target;
+      limit = markers + frames;
+      target = complete_count + count;
+      wait (complete_count >= target || markers > limit);
+      if (complete_count < target) fail($sformatf("fewer than %0d complete pulses within %0d frames %s", count, frames, when));
+    endtask
 
-  task automatic test_stop();
-    int bin_list [$];
-    default_return();
-    ready_percent = 70;
-    bring_up(random_settings(1, 2), 1, 2, 100);
-    set_irq_enable(3'b010);
-    traffic_start();
-    fork
-      while (traffic_on) begin
-        #(real'(rng.range(5000, 15000)));
-        stall_cycles = rng.range(20, 600);
+    static task automatic apply_settings();
+      reg_write(COMMAND, 32'h1);
+      applied = staged;
+      model.apply(staged);
+    endtask
+
+    static task automatic clear_state();
+      reg_write(COMMAND, 32'h2);
+      model.state_clear();
+      wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR");
+    endtask
+
+    static task automatic set_run(bit value);
+      reg_write(CTRL, {31'h0, value});
+      run_bit = value;
+      model.set_run(value);
+    endtask
+
+    static task automatic set_irq_enable(logic [2:0] bits);
+      reg_write(IRQ_ENABLE, {29'h0, bits});
+      irq_enable_bits = bits;
+    endtask
+
+    static task automatic load_probe_set(int set, int largest);
+      for (int k = 0; k < BANDS; k++)
+        for (int i = 0; i < TAPS; i++) begin
+          logic [15:0] word;
+          word = {8'(rng.range(-largest, largest)), 8'(rng.range(-largest, largest))};
+          reg_write(replica_address(k, 16 * set + i), {16'h0, word});
+          model.replica_write(k, 16 * set + i, word);
+        end
+      loaded_sets.push_back(set);
+    endtask
+
+    // Stop processing and let the output run dry, so that the model's state is exact.
+    static task automatic stop_and_drain();
+      int quiet;
+      wait_position(300, 1500);
+      set_run(0);
+      ready_percent = 100;
+      quiet = 0;
+      while (quiet < 300) begin
+        @(posedge core_clk);
+        quiet = fus_valid === 1'b1 ? 0 : quiet + 1;
       end
-    join_none
-    wait_markers(1);
-    adc_vanish();
-    core_stop_cycle(0);
-    adc_vanish();
-    core_stop_cycle(1);
-    traffic_stop();
-    stop_and_drain();
-    check_registers("after the stops");
-    add_random_bins(bin_list, 24);
-    check_state(bin_list, "after the stops");
-  endtask
+      scoreboard.close_open();
+      open_bins = -1;
+    endtask
 
-  task automatic test_resets();
-    ahb_result_t result;
-    settings_t next_settings;
-    logic [31:0] value;
-    int bin_list [$];
-    int segment_before;
-
-    default_return();
-    ready_percent = 80;
-    bring_up(random_settings(3, 5), 3, 5, 100);
-    wait_markers(1);
-
-    // core reset alone at its minimum length; staged registers differ from the applied copy
-    next_settings = random_settings(4, 5);
-    write_settings(next_settings);
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    note("core reset");
-    core_reset(RESET_PERIODS * core_period);
-    first_cycle_read(trace_address(0, 3), result);
-    if (!result.error && !trace_plausible(0, 3, result.data, 0))
-      fail("window read in the first cycle after a core reset returns a wrong word");
-    reg_expect(ID_REGISTER, ID_VALUE, "first register read after a core reset");
-    wait_status(CORE_READY, 1, 2000, "core reset");
-    resolve_unseen("core reset");
-    check_registers("after a core reset");
-    expect_complete_after(segment_before, 3, "a core reset");
-
-    // a long core reset: no port takes a transfer meanwhile
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    note("long core reset");
-    model.core_reset(applied);
-    core_rst_n = 0;
-    core_reset_seen = 1;
-    repeat (8) @(posedge hclk);
-    expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
-    expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
-    reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
-    wait_status(CORE_READY, 0, 100, "core reset");
-    #1000;
-    core_rst_n = 1;
-    wait_status(CORE_READY, 1, 2000, "core reset");
-    resolve_unseen("long core reset");
-    expect_complete_after(segment_before, 3, "a long core reset");
-
-    // core reset inside an APPLY transfer: the core reloads the new applied copy
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    note("core reset during APPLY");
-    apply_settings();
-    wait_core_cycles(rng.range(0, 6));
-    core_reset(RESET_PERIODS * core_period);
-    wait_status(CORE_READY, 1, 2000, "core reset during APPLY");
-    wait_status(APPLY_BUSY, 0, 2000, "core reset during APPLY");
-    resolve_unseen("core reset during APPLY");
-    expect_complete_after(segment_before, 3, "a core reset during APPLY");
-
-    // adc reset alone, then a frame marker soon after the gap word
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    note("adc reset");
-    adc_reset(RESET_PERIODS * ADC_PERIOD);
-    first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
-    if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
-      fail("replica word lost or window refused after an adc reset");
-    repeat (40) @(posedge adc_clk);
-    stimulus.force_marker = 1;
-    expect_complete_after(segment_before, 3, "an adc reset");
-    check_registers("after an adc reset");
-
-    // bus reset alone: the core keeps running without a flush
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    next_settings = applied;
-    note("bus reset");
-    fork
-      bus_reset(RESET_PERIODS * HCLK_PERIOD);
-      begin
-        // a write presented while the bus is in reset must not be taken
-        @(negedge hclk);
-        ahb_hsel = 1'b1;
-        ahb_haddr = BAND_OFFSET0;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = 1'b1;
-        @(posedge hclk);
-        #1;
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_hwdata = 32'h55;
+    static task automatic wait_output_quiet();
+      int quiet;
+      quiet = 0;
+      while (quiet < 60) begin
+        @(posedge core_clk);
+        quiet = fus_valid === 1'b1 ? 0 : quiet + 1;
       end
-    join
-    first_cycle_read(ID_REGISTER, result);
-    if (result.error || result.data !== ID_VALUE) fail("first read after a bus reset does not return ID");
-    check_registers("after a bus reset");
-    wait_markers(2);
-    if (model.segment != segment_before) fail("the model saw a new segment across a bus reset");
-    if (scoreboard.last_complete_segment != segment_before) fail("no complete pulse across a bus reset");
-    write_settings(next_settings);
-    apply_settings();
-    reg_write(CTRL, 32'h1);
-    run_bit = 1;
-    set_irq_enable(3'b101);
+    endtask
 
-    // all three together at their minimum lengths
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    note("all three resets");
-    model.core_reset(reset_settings());
-    fork
-      bus_reset(RESET_PERIODS * HCLK_PERIOD);
-      adc_reset(RESET_PERIODS * ADC_PERIOD);
-      begin
-        core_rst_n = 0;
-        core_reset_seen = 1;
-        #(RESET_PERIODS * core_period);
-        core_rst_n = 1;
-      end
-    join
-    model.set_run(0);
-    first_cycle_read(CTRL, result);
-    if (result.error || result.data !== 32'h0) fail("CTRL not cleared by a bus reset");
-    wait_status(CORE_READY, 1, 2000, "all resets");
-    resolve_unseen("all resets");
-    for (int k = 0; k < BANDS; k++) begin
-      reg_read(replica_address(k, 16 * loaded_sets[1] + 2), value);
-      if (value !== {16'h0, model.replica[k][16 * loaded_sets[1] + 2]}) fail("replica RAM lost in a reset");
-    end
-    write_settings(random_settings(3, 4));
-    apply_settings();
-    wait_status(APPLY_BUSY, 0, 2000, "APPLY after all resets");
-    start_run();
-    expect_complete_after(segment_before, 3, "all resets");
+    static task automatic start_run();
+      wait_position(300, 1500);
+      set_run(1);
+    endtask
 
-    stop_and_drain();
-    add_random_bins(bin_list, 16);
-    check_state(bin_list, "after the resets");
-  endtask
+    static task automatic state_read(bit high, int bin, output logic [63:0] value, output bit error);
+      ahb_result_t low_half;
+      ahb_result_t high_half;
+      ahb_transfer(state_address(high, bin), 0, 32'h0, 3'd2, low_half);
+      ahb_transfer(state_address(high, bin) + 16'd4, 0, 32'h0, 3'd2, high_half);
+      value = {high_half.data, low_half.data};
+      error = low_half.error || high_half.error;
+    endtask
 
-  // Resets swept over the cycles of an APPLY transfer and of a state window write
-  task automatic test_sweep();
-    ahb_result_t result;
-    logic [31:0] value;
-    int bin_list [$];
+    static task automatic state_write(bit high, int bin, logic [63:0] value);
+      reg_write(state_address(high, bin), value[31:0]);
+      reg_write(state_address(high, bin) + 16'd4, value[63:32]);
+      model.state_write(high, bin, value);
+    endtask
 
-    default_return();
-    ready_percent = 90;
-    power_on();
-    wait_status(CORE_READY, 1, 4000, "bring-up");
-    load_probe_set(6, 100);
-    load_probe_set(7, 100);
-    write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
-    apply_settings();
-    clear_state();
-    model.settle_clear();
-
-    for (int delay = 0; delay < 16; delay++)
-      for (int which = 0; which < 2; which++) begin
-        settings_t settings;
-        settings = random_settings(6, 7);
-        write_settings(settings);
-        fork
-          begin
-            ahb_result_t apply_result;
-            ahb_transfer(COMMAND, 1, 32'h1, 3'd2, apply_result);
-            if (!apply_result.error) begin
-              applied = staged;
-              model.apply(staged);
-            end
-          end
-          begin
-            @(posedge hclk iff ahb_htrans == 2'b10);
-            if (which == 0) begin
-              wait_core_cycles(delay);
-              #(real'(rng.range(300, 7900)) / 1000.0);
-              core_reset(RESET_PERIODS * core_period);
-            end
-            else begin
-              repeat (delay) @(posedge hclk);
-              #(real'(rng.range(300, 16300)) / 1000.0);
-              bus_reset(RESET_PERIODS * HCLK_PERIOD);
-            end
-          end
-        join
-        first_cycle_read(which == 0 ? STATUS : ID_REGISTER, result);
-        if (which == 1 && (result.error || result.data !== ID_VALUE))
-          fail($sformatf("first read after a bus reset %0d cycles into APPLY", delay));
-        wait_status(CORE_READY, 1, 2000, "reset during APPLY");
-        wait_status(APPLY_BUSY, 0, 2000, "reset during APPLY");
-        if (which == 1) check_registers("after a bus reset during APPLY");
-      end
-
-    for (int delay = 0; delay < 16; delay++)
-      for (int which = 0; which < 2; which++) begin
-        int bin;
-        logic [63:0] old_value;
-        logic [63:0] new_value;
-        logic [63:0] read_back;
+    static task automatic check_state(int bin_list [$], string when);
+      model.settle_clear();
+      foreach (bin_list[position]) begin
+        logic [63:0] value;
         bit error;
-        ahb_result_t low_result;
-        ahb_result_t high_result;
-        bin = rng.range(0, BINS - 1);
-        old_value = model.state_lo[bin];
-        new_value = {rng.next()};
-        ahb_transfer(state_address(0, bin), 1, new_value[31:0], 3'd2, low_result);
-        fork
-          ahb_transfer(state_address(0, bin) + 16'd4, 1, new_value[63:32], 3'd2, high_result);
-          begin
-            @(posedge hclk iff ahb_htrans == 2'b10);
-            if (which == 0) begin
-              wait_core_cycles(delay);
-              #(real'(rng.range(300, 7900)) / 1000.0);
-              core_reset(RESET_PERIODS * core_period);
-            end
-            else begin
-              repeat (delay) @(posedge hclk);
-              #(real'(rng.range(300, 16300)) / 1000.0);
-              bus_reset(RESET_PERIODS * HCLK_PERIOD);
-            end
-          end
-        join
-        wait_status(CORE_READY, 1, 2000, "reset during a window write");
-        state_read(0, bin, read_back, error);
-        if (error) fail("state read after a reset answered ERROR");
-        if (read_back !== old_value && read_back !== new_value)
-          fail($sformatf("state_lo bin %0d torn by a %s reset %0d cycles into the write: %h, old %h, new %h",
-                         bin, which ? "bus" : "core", delay, read_back, old_value, new_value));
-        if (read_back === new_value && which == 0 && high_result.error && !high_result.interrupted)
-          $display("[%t] window write answered ERROR but landed", $time);
-        model.state_write(0, bin, read_back);
-        if (which == 1) begin
-          write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
-          apply_settings();
+        int bin;
+        bin = bin_list[position];
+        for (int high = 0; high < 2; high++) begin
+          state_read(high[0], bin, value, error);
+          if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
+          if (value !== (high ? model.state_hi[bin] : model.state_lo[bin]))
+            fail($sformatf("%s: state_%s bin %0d reads %h, model %h", when, high ? "hi" : "lo", bin, value,
+                           high ? model.state_hi[bin] : model.state_lo[bin]));
         end
       end
+    endtask
 
-    // adc reset at each quarter of the adc_clk period, with the stream running
-    write_settings(make_settings(3, 60, 9, 200, 6, 7, 2, 3));
-    apply_settings();
-    wait_status(APPLY_BUSY, 0, 2000, "APPLY before the adc resets");
-    start_run();
-    wait_markers(1);
-    for (int phase = 0; phase < 3; phase++) begin
+    // After the output FIFO was lost, some bins may have been written back
+    // without reaching the port. Each state word must then be either untouched
+    // or exactly the loop's result, the written ones in order from the first.
+    static task automatic resolve_unseen(string when);
+      nueces_pulse pulse;
+      int from_bin;
+      int fused [2];
+      pulse = scoreboard.unseen(from_bin);
+      if (pulse == null) return;
+      fused[0] = 0;
+      fused[1] = 0;
+      for (int bin = from_bin; bin < from_bin + 16 && bin < BINS; bin++) begin
+        logic [31:0] word;
+        logic [63:0] old_word [2];
+        logic [63:0] new_word [2];
+        if (!pulse.ready(bin)) break;
+        model.state_for(pulse, bin, old_word[0], old_word[1]);
+        model.predict(pulse, bin, word, new_word[0], new_word[1]);
+        for (int high = 0; high < 2; high++) begin
+          logic [63:0] value;
+          bit error;
+          state_read(high[0], bin, value, error);
+          if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
+          if (value === new_word[high] && value !== old_word[high]) begin
+            if (bin != from_bin + fused[high])
+              fail($sformatf("%s: %s bin %0d written back after an unwritten bin", when, scoreboard.name_of(pulse), bin));
+            fused[high]++;
+          end
+          else if (value !== old_word[high])
+            fail($sformatf("%s: state_%s bin %0d of %s reads %h, neither %h nor %h", when, high ? "hi" : "lo",
+                           bin, scoreboard.name_of(pulse), value, old_word[high], new_word[high]));
+          model.state_write(high[0], bin, value);
+        end
+      end
+      if (fused[0] - fused[1] > 1 || fused[1] - fused[0] > 1)
+        fail($sformatf("%s: state_lo and state_hi disagree on the bins written back", when));
+      if (scoreboard.open == pulse) scoreboard.forget_open(from_bin + fused[0]);
+      else if (fused[0] > 0) begin
+        pulse.emitted = fused[0];
+        pulse.matched = 1;
+        for (int index = scoreboard.next_pulse; index < model.pulses.size(); index++)
+          if (model.pulses[index] == pulse) scoreboard.next_pulse = index + 1;
+      end
+      open_bins = -1;
+      note($sformatf("%s: %0d bins of %s were written back but not seen", when, fused[0],
+                     scoreboard.name_of(pulse)));
+    endtask
+
+    static task automatic traffic();
+      traffic_running = 1;
+      while (traffic_on) begin
+        ahb_result_t result;
+        int choice;
+        int band;
+        int address;
+        #(real'(rng.range(400, 2500)));
+        if (!traffic_on) break;
+        choice = rng.range(0, 2);
+        band = rng.range(0, BANDS - 1);
+        if (choice == 0 && loaded_sets.size() > 0) begin
+          address = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
+          ahb_transfer(replica_address(band, address), 0, 32'h0, 3'd2, result);
+          if (!result.error && !result.interrupted && result.data !== {16'h0, model.replica[band][address]})
+            fail($sformatf("replica %0d word %0d reads %h, model %h", band, address, result.data,
+                           model.replica[band][address]));
+        end
+        else if (choice == 1) begin
+          address = rng.range(0, BINS - 1);
+          ahb_transfer(trace_address(band, address), 0, 32'h0, 3'd2, result);
+          if (!result.error && !result.interrupted && !trace_plausible(band, address, result.data, 0))
+            fail($sformatf("trace %0d bin %0d reads %h, which the band never wrote there", band, address, result.data));
+        end
+        else begin
+          ahb_transfer(CTRL, 0, 32'h0, 3'd2, result);
+          if (result.error) fail("CTRL read answered ERROR");
+          if (!result.interrupted && result.data !== {31'h0, run_bit}) fail("CTRL changed under window traffic");
+          continue;
+        end
+        if (result.error && !window_errors_allowed) fail("window read answered ERROR while the core runs");
+        if (result.cycles > 520) fail($sformatf("window read took %0d hclk cycles", result.cycles));
+      end
+      traffic_running = 0;
+    endtask
+
+    static task automatic traffic_start();
+      traffic_on = 1;
+      fork
+        traffic();
+      join_none
+    endtask
+
+    static task automatic traffic_stop();
+      traffic_on = 0;
+      wait (!traffic_running);
+    endtask
+
+    // The resets fall 1 ns in, so that every simulator sees an edge on them
+    // before the first clock edge.
+    static task automatic power_on();
+      #1;
+      core_rst_n = 0;
+      adc_rst_n = 0;
+      hresetn = 0;
+      #(RESET_PERIODS * ADC_PERIOD + 5.0);
+      core_rst_n = 1;
+      #(real'(rng.range(1, 20)));
+      adc_rst_n = 1;
+      @(posedge hclk);
+      #2;
+      hresetn = 1;
+      applied = reset_settings();
+      staged = reset_settings();
+      run_bit = 0;
+      irq_enable_bits = '0;
+      repeat (4) @(posedge hclk);
+    endtask
+
+    static task automatic bring_up(settings_t settings, int first_set, int last_set, int tap_limit);
+      power_on();
+      wait_status(CORE_READY, 1, 4000, "bring-up");
+      for (int set = first_set; set <= last_set; set++) load_probe_set(set, tap_limit);
+      write_settings(settings);
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 4000, "first APPLY");
+      clear_state();
+      model.settle_clear();
+      start_run();
+    endtask
+
+    static task automatic default_return();
+      stimulus.gain_re = '{64, 40, -22, 30};
+      stimulus.gain_im = '{0, 32, 44, -38};
+      stimulus.random_reflectors(5, 5.0);
+      stimulus.add_reflector(rng.range(100, 400), 60.0, 0.3, 0.2);
+    endtask
+
+    static task automatic counters_snapshot();
+      repeat (80) @(posedge hclk);
+      reg_read(PULSE_COUNT, count_pulse);
+      reg_read(DROP_COUNT, count_drop);
+      reg_read(FLUSH_COUNT, count_flush);
+      count_complete = scoreboard.complete_pulses;
+    endtask
+
+    static task automatic counters_check(int drop_low, int drop_high, int flush_low, int flush_high, string when);
+      logic [31:0] pulse_now;
+      logic [31:0] drop_now;
+      logic [31:0] flush_now;
+      repeat (80) @(posedge hclk);
+      reg_read(PULSE_COUNT, pulse_now);
+      reg_read(DROP_COUNT, drop_now);
+      reg_read(FLUSH_COUNT, flush_now);
+      if (pulse_now - count_pulse != 32'(scoreboard.complete_pulses - count_complete))
+        fail($sformatf("%s: PULSE_COUNT advanced by %0d, %0d complete pulses were taken", when,
+                       pulse_now - count_pulse, scoreboard.complete_pulses - count_complete));
+      if (drop_now - count_drop < 32'(drop_low) || drop_now - count_drop > 32'(drop_high))
+        fail($sformatf("%s: DROP_COUNT advanced by %0d, expected %0d to %0d", when, drop_now - count_drop,
+                       drop_low, drop_high));
+      if (flush_now - count_flush < 32'(flush_low) || flush_now - count_flush > 32'(flush_high))
+        fail($sformatf("%s: FLUSH_COUNT advanced by %0d, expected %0d to %0d", when, flush_now - count_flush,
+                       flush_low, flush_high));
+    endtask
+
+    static task automatic core_reset(real length);
+      model.core_reset(applied);
+      core_rst_n = 0;
+      core_reset_seen = 1;
+      #(length);
+      core_rst_n = 1;
+    endtask
+
+    static task automatic adc_reset(real length);
+      adc_rst_n = 0;
+      model.flush();
+      #(length);
+      adc_rst_n = 1;
+    endtask
+
+    static task automatic bus_reset(real length);
+      hresetn = 0;
+      bus_resets++;
+      #(length);
+      hresetn = 1;
+      staged = reset_settings();
+      applied = reset_settings();
+      // RUN survives a bus reset alone; only both resets together clear it
+      irq_enable_bits = '0;
+    endtask
+
+    // A transfer in the first hclk cycle after a reset ends: address phase at
+    // the first rising edge.
+    static task automatic first_cycle_read(logic [15:0] address, output ahb_result_t result);
+      ahb_transfer(address, 0, 32'h0, 3'd2, result);
+    endtask
+
+    static task automatic test_workload();
+      real cycles;
+      int  bin_list [$];
+      int  first_pulse;
+      settings_t settings;
+      settings = make_settings(0, 40, 80, 120, 2, 4, 3, 4);
+      default_return();
+      ready_percent = 85;
+      bring_up(settings, 2, 4, 127);
+      set_irq_enable(3'b111);
+      traffic_start();
+      wait_markers(2);
+      counters_snapshot();
+      wait_status(SYNCED, 1, 100, "streaming");
+      first_pulse = scoreboard.first_cycle.size();
+      wait_markers(6);
+      traffic_stop();
+      cycles = bin_cycles(first_pulse);
+      stop_and_drain();
+      if (scoreboard.missing(model.now - 1200) > 0) fail(scoreboard.first_error);
+      counters_check(0, 0, 1, 1, "workload");
+      wait_status(SYNCED, 0, 100, "RUN = 0");
+      add_random_bins(bin_list, 24);
+      check_state(bin_list, "after the workload");
+      if (cycles <= 0.0) fail("no two consecutive complete pulses to time");
+      // 8.333 ns against 125 ns a slot gives 15.0006, which prints as 15.00
+      $display("FIGURE bin_cycles %0.2f", cycles);
+      if ($rtoi(cycles * 100.0 + 0.5) > 1500) fail($sformatf("%0.2f core cycles per fused bin, more than 15.00", cycles));
+    endtask
+
+    static task automatic test_ppm();
+      int bin_list [$];
+      default_return();
+      ready_percent = 70;
+      adc_ppm = 100.0;
+      bring_up(random_settings(0, 1), 0, 1, 90);
+      wait_markers(2);
+      counters_snapshot();
+      wait_markers(3);
+      adc_ppm = -100.0;
+      wait_markers(4);
+      stop_and_drain();
+      if (scoreboard.missing(model.now - 1200) > 0) fail(scoreboard.first_error);
+      counters_check(0, 0, 1, 1, "adc_clk at +100 and -100 ppm");
+      add_random_bins(bin_list, 16);
+      check_state(bin_list, "after the ppm run");
+    endtask
+
+    // core_clk stop through the drain handshake, at a random phase
+    static task automatic wait_ack(bit value, real limit, string what);
+      real started;
+      started = $realtime;
+      while (core_stop_ack !== value) begin
+        #10;
+        if ($realtime - started > limit) fail($sformatf("core_stop_ack not %0b within %0.0f ns %s", value, limit, what));
+      end
+    endtask
+
+    static task automatic core_stop_cycle(bit apply_before);
       int segment_before;
+      longint markers_before;
+      int in_flight_cycles;
+      bit in_flight_done;
+      logic [31:0] status;
+
       wait_position(1150, 1400);
       segment_before = model.segment;
-      @(posedge adc_clk);
-      #(ADC_PERIOD * (phase + 1) / 4.0);
-      note($sformatf("adc reset %0d/4 of a period after a rising edge", phase + 1));
-      adc_reset(RESET_PERIODS * ADC_PERIOD);
-      expect_complete_after(segment_before, 3, "an adc reset");
-    end
-    stop_and_drain();
-    add_random_bins(bin_list, 8);
-    check_state(bin_list, "after the sweep");
-  endtask
+      if (apply_before) apply_settings();
+      #(real'(rng.range(0, 8000)) / 1000.0);
+      note("core_stop_req");
+      core_stop_req = 1;
+      window_errors_allowed = 1;
+      model.mark_end();
 
-  // Each band faded in turn, then dark periods
-  task automatic test_bands();
-    real reference;
-    real three_band [BANDS];
-    real gain_power;
-    int bin_list [$];
-    settings_t settings;
+      // a window access already on its way when the window closes
+      in_flight_done = 0;
+      fork
+        begin
+          ahb_result_t late;
+          ahb_transfer(state_address(1, rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, late);
+          in_flight_cycles = late.cycles;
+          in_flight_done = 1;
+        end
+      join_none
 
-    stimulus.gain_re = '{60, 34, -30, 20};
-    stimulus.gain_im = '{0, 40, 30, -26};
-    stimulus.noise = 2;
-    stimulus.add_reflector(60, 12.0, 0.4, 0.15);
-    stimulus.add_reflector(220, 10.0, 2.0, -0.1);
-    stimulus.add_reflector(390, 14.0, -1.2, 0.05);
-    foreach (stimulus.reflector_bin[r])
-      for (int bin = stimulus.reflector_bin[r] - 1; bin <= stimulus.reflector_bin[r] + 2; bin++) watch_bin[bin] = 1;
-    watch_amplitude = 1;
-    ready_percent = 90;
-    settings = make_settings(0, 16, 32, 48, 5, 5, 1, 2);
-    bring_up(settings, 5, 5, 60);
-    wait_markers(6);
-    reference = last_amplitude();
+      wait_ack(1, 20000.0, "after the stop request");
+      if (fus_valid !== 1'b0) fail("fus_valid is high when core_stop_ack rises");
+      #(real'(rng.range(0, 8000)) / 1000.0);
+      core_hold = 1;
+      note($sformatf("core_clk stopped at level %0b", core_clk));
+      #(real'(rng.range(200, 3000)));
+      wait (in_flight_done);
+      if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
 
-    // Loss bound: with band z gone, maximum-ratio combining of the other
-    // three gives sqrt(1 - |g_z|^2 / G) of the full sum. We require at least
-    // half of that, which allows the factor of two of the leading-one estimate.
-    gain_power = 0.0;
-    for (int k = 0; k < BANDS; k++)
-      gain_power += real'(stimulus.gain_re[k] ** 2 + stimulus.gain_im[k] ** 2);
-    for (int k = 0; k < BANDS; k++) begin
-      real band_power;
-      real bound;
-      band_power = real'(stimulus.gain_re[k] ** 2 + stimulus.gain_im[k] ** 2);
-      bound = 0.5 * $sqrt(1.0 - band_power / gain_power) * reference;
-      stimulus.band_on[k] = 0;
-      wait_markers(3);
-      three_band[k] = last_amplitude();
-      $display("band %0d held at zero: amplitude %0.0f of %0.0f, bound %0.0f", k, three_band[k], reference, bound);
-      if (three_band[k] < bound)
-        fail($sformatf("band %0d at zero: fused amplitude %0.0f below the bound %0.0f", k, three_band[k], bound));
-      stimulus.band_on[k] = 1;
-    end
-    wait_markers(2);
-    reference = last_amplitude();
+      expect_error(trace_address(rng.range(0, 3), rng.range(0, BINS - 1)), 0, 3'd2, 3, "window read during a stop");
+      expect_error(replica_address(rng.range(0, 3), 5), 1, 3'd2, 3, "window write during a stop");
+      expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a stop");
+      reg_read(STATUS, status);
+      if (!status[WINDOW_CLOSED]) fail("STATUS.WINDOW_CLOSED is 0 during a stop");
+      if (status[APPLY_BUSY]) fail("an APPLY transfer is still open while core_stop_ack is high");
+      check_registers("during a stop");
+      #(real'(rng.range(1000, 8000)));
 
-    // dark without a clear, then light
-    for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 0;
-    stimulus.noise = 0;
-    wait_markers(3);
-    if (last_amplitude() != 0.0) fail("fused output is not zero in the dark");
-    for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 1;
-    stimulus.noise = 2;
-    wait_markers(3);
-    $display("light after dark: amplitude %0.0f of %0.0f", last_amplitude(), reference);
-    if (last_amplitude() < 0.5 * reference) fail("fused output did not recover after a dark period");
+      core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
+      core_hold = 0;
+      wait_core_cycles(rng.range(3, 20));
+      markers_before = markers;
+      note("core_stop_req released");
+      core_stop_req = 0;
+      model.flush();
+      wait_ack(0, 5000.0, "after the restart");
+      repeat (6) @(posedge hclk);
+      window_errors_allowed = 0;
+      check_registers("after a stop");
 
-    // STATE_CLEAR, dark, then light
-    for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 0;
-    stimulus.noise = 0;
-    wait_position(600, 1200);
-    clear_state();
-    wait_markers(3);
-    if (last_amplitude() != 0.0) fail("fused output is not zero in the dark after STATE_CLEAR");
-    for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 1;
-    stimulus.noise = 2;
-    wait_markers(4);
-    $display("light after STATE_CLEAR and dark: amplitude %0.0f of %0.0f", last_amplitude(), reference);
-    if (last_amplitude() < 0.5 * reference) fail("fused output did not recover after STATE_CLEAR and a dark period");
-    stop_and_drain();
-    add_random_bins(bin_list, 8);
-    check_state(bin_list, "after the band fades");
-  endtask
+      wait (markers >= markers_before + 2);
+      if (scoreboard.last_segment <= segment_before)
+        fail("no output from the new segment by the second frame marker after a core restart");
+      expect_complete_after(segment_before, 2, "a core restart");
+    endtask
 
-  // Offsets and probe sets changed while streaming
-  task automatic check_abandoned(string when);
-    int bin_list [$];
-    nueces_pulse pulse;
-    pulse = null;
-    for (int index = model.pulses.size() - 1; index >= 0; index--)
-      if (model.pulses[index].matched && model.pulses[index].emitted < BINS
-          && model.pulses[index].segment < model.segment) begin
-        pulse = model.pulses[index];
-        break;
-      end
-    if (pulse == null) return;
-    for (int bin = pulse.emitted - 2; bin < pulse.emitted + 6; bin++)
-      if (bin >= 0 && bin < BINS) bin_list.push_back(bin);
-    check_state(bin_list, when);
-  endtask
-
-  task automatic change_settings(settings_t settings, string when);
-    bit restart;
-    write_settings(settings);
-    wait_position(700, 1000);
-    restart = settings_restart(applied, settings);
-    apply_settings();
-    wait_markers(1);
-    // the old pulse is abandoned at this marker; its tail must not be written
-    repeat (200) @(posedge core_clk);
-    if (restart) check_abandoned(when);
-    wait_markers(2);
-  endtask
-
-  task automatic test_apply();
-    int bin_list [$];
-    settings_t settings;
-    int partial_before;
-    default_return();
-    ready_percent = 90;
-    bring_up(make_settings(0, 40, 80, 120, 1, 3, 3, 4), 1, 3, 110);
-    for (int set = 4; set <= 9; set++) load_probe_set(set, 110);
-    wait_markers(2);
-    change_settings(make_settings(255, 0, 0, 0, 1, 3, 3, 4), "offsets to 255, 0, 0, 0");
-    change_settings(make_settings(3, 77, 141, 201, 4, 4, 3, 4), "odd offsets");
-    change_settings(make_settings(3, 77, 141, 201, 6, 9, 3, 4), "probe sets only");
-    settings = make_settings(3, 77, 141, 201, 6, 9, 3, 4);
-    write_settings(settings);
-    wait_position(700, 1000);
-    partial_before = scoreboard.partial_pulses;
-    apply_settings();
-    wait_markers(2);
-    if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
-
-    stop_and_drain();
-    write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));
-    apply_settings();
-    start_run();
-    wait_markers(3);
-    stop_and_drain();
-    add_random_bins(bin_list, 16);
-    check_state(bin_list, "after the APPLY changes");
-    if (scoreboard.complete_pulses < 6) fail("fewer than six complete pulses in the APPLY run");
-  endtask
-
-  task automatic test_pause();
-    logic [31:0] value;
-    int segment_before;
-    default_return();
-    ready_percent = 80;
-    bring_up(random_settings(0, 3), 0, 3, 100);
-    set_irq_enable(3'b100);
-    wait_markers(1);
-    counters_snapshot();
-    for (int edges = 1; edges <= 3; edges++) begin
+    static task automatic adc_vanish();
+      logic [31:0] value;
+      int segment_before;
+      longint markers_before;
       wait_position(1150, 1400);
       segment_before = model.segment;
       reg_write(IRQ_STATUS, 32'h7);
-      note($sformatf("adc_clk pause of %0d edges", edges));
-      adc_skip = edges;
-      @(posedge adc_clk);
+      note("adc_clk stops");
+      adc_run = 0;
+      #(2 * ADC_PERIOD);
       model.flush();
-      repeat (200) @(posedge hclk);
+      #(real'(rng.range(3000, 12000)));
+      reg_read(STATUS, value);
+      if (!value[ADC_HOLD]) fail("STATUS.ADC_HOLD is 0 while adc_clk is stopped");
       reg_read(IRQ_STATUS, value);
-      if (!value[IRQ_FLUSH]) fail($sformatf("an adc_clk pause of %0d edges set no FLUSH interrupt", edges));
-      if (irq !== 1'b1) fail("irq low with FLUSH pending and enabled");
-      expect_complete_after(segment_before, 2, $sformatf("an adc_clk pause of %0d edges", edges));
-    end
-    counters_check(0, 0, 3, 6, "adc_clk pauses");
-    reg_write(IRQ_STATUS, 32'h7);
-    repeat (4) @(posedge hclk);
-    if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
+      if (!value[IRQ_ADC_LOSS]) fail("IRQ_STATUS.ADC_LOSS not set by an adc_clk loss");
+      if (irq !== 1'b1 && irq_enable_bits[IRQ_ADC_LOSS]) fail("irq low with ADC_LOSS pending and enabled");
+      adc_resume_delay = real'(rng.range(0, 30000)) / 1000.0;
+      markers_before = markers;
+      note("adc_clk returns");
+      adc_run = 1;
+      wait_status(ADC_HOLD, 0, 400, "adc_clk restart");
+      wait (markers >= markers_before + 2);
+      if (scoreboard.last_segment <= segment_before)
+        fail("no output from the new segment by the second frame marker after adc_clk returned");
+      expect_complete_after(segment_before, 2, "adc_clk returned");
+    endtask
 
-    // a marker out of place starts a segment itself
-    wait_position(1150, 1400);
-    segment_before = model.segment;
-    note("early frame marker");
-    stimulus.force_marker = 1;
-    wait_markers(1);
-    if (model.segment != segment_before + 1) fail("the model did not see the early marker");
-    expect_complete_after(segment_before, 2, "an early frame marker");
+    static task automatic test_stop();
+      int bin_list [$];
+      default_return();
+      ready_percent = 70;
+      bring_up(random_settings(1, 2), 1, 2, 100);
+      set_irq_enable(3'b010);
+      traffic_start();
+      fork
+        while (traffic_on) begin
+          #(real'(rng.range(5000, 15000)));
+          stall_cycles = rng.range(20, 600);
+        end
+      join_none
+      wait_markers(1);
+      adc_vanish();
+      core_stop_cycle(0);
+      adc_vanish();
+      ready_percent = 100;
+      core_stop_cycle(1);
+      ready_percent = 70;
+      traffic_stop();
+      stop_and_drain();
+      check_registers("after the stops");
+      add_random_bins(bin_list, 24);
+      check_state(bin_list, "after the stops");
+    endtask
 
-    // a missing marker ends the segment; the next one starts it again
-    wait_position(1500, 1600);
-    segment_before = model.segment;
-    note("missing frame marker");
-    stimulus.skip_marker = 1;
-    expect_complete_after(segment_before, 3, "a missing frame marker");
-    stop_and_drain();
-  endtask
+    static task automatic test_resets();
+      ahb_result_t result;
+      settings_t next_settings;
+      logic [31:0] value;
+      int bin_list [$];
+      int segment_before;
 
-  task automatic test_stall();
-    int bin_list [$];
-    settings_t settings;
-    default_return();
-    ready_percent = 100;
-    settings = make_settings(255, 0, 0, 0, 8, 9, 3, 4);
-    bring_up(settings, 8, 9, 100);
-    wait_markers(2);
-    counters_snapshot();
+      default_return();
+      ready_percent = 80;
+      bring_up(random_settings(3, 5), 3, 5, 100);
+      wait_markers(1);
 
-    // a stall within the stated limit at the worst offsets: W = 257, S + 16 <= W
-    for (int stall = 0; stall < 2; stall++) begin
-      int start_bin;
-      start_bin = rng.range(20, 480);
-      wait (open_bins > start_bin);
-      stall_cycles = 241 * SLOT_CYCLES;
-      wait (stall_cycles == 0);
-      wait_markers(2);
-    end
-    counters_check(0, 0, 0, 0, "stalls within the limit");
-    if (scoreboard.partial_pulses > 0 || scoreboard.skipped_pulses > 0) fail("a stall within the limit lost bins");
+      // core reset alone at its minimum length; staged registers differ from the applied copy
+      next_settings = random_settings(4, 5);
+      write_settings(next_settings);
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("core reset");
+      core_reset(RESET_PERIODS * core_period);
+      first_cycle_read(trace_address(0, 3), result);
+      if (!result.error && !trace_plausible(0, 3, result.data, 0))
+        fail("window read in the first cycle after a core reset returns a wrong word");
+      reg_expect(ID_REGISTER, ID_VALUE, "first register read after a core reset");
+      wait_status(CORE_READY, 1, 2000, "core reset");
+      resolve_unseen("core reset");
+      check_registers("after a core reset");
+      expect_complete_after(segment_before, 3, "a core reset");
 
-    // 40 us beyond it: the pulse is dropped, never mixed with the next one
-    counters_snapshot();
-    scoreboard.drops_allowed = 1;
-    wait (open_bins > 100);
-    stall_cycles = int'(40000.0 / core_period);
-    wait (stall_cycles == 0);
-    wait_markers(2);
-    scoreboard.drops_allowed = 0;
-    wait_markers(1);
-    counters_check(1, 2, 0, 0, "a 40 us stall");
-    if (scoreboard.partial_pulses + scoreboard.skipped_pulses == 0) fail("a 40 us stall lost nothing");
+      // a long core reset: no port takes a transfer meanwhile
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("long core reset");
+      model.core_reset(applied);
+      core_rst_n = 0;
+      core_reset_seen = 1;
+      repeat (8) @(posedge hclk);
+      expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
+      expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
+      reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
+      wait_status(CORE_READY, 0, 100, "core reset");
+      #1000;
+      core_rst_n = 1;
+      wait_status(CORE_READY, 1, 2000, "core reset");
+      resolve_unseen("long core reset");
+      expect_complete_after(segment_before, 3, "a long core reset");
 
-    stop_and_drain();
-    add_random_bins(bin_list, 12);
-    check_state(bin_list, "after the stalls");
-  endtask
+      // core reset inside an APPLY transfer: the core reloads the new applied copy
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("core reset during APPLY");
+      apply_settings();
+      wait_core_cycles(rng.range(0, 6));
+      core_reset(RESET_PERIODS * core_period);
+      wait_status(CORE_READY, 1, 2000, "core reset during APPLY");
+      wait_status(APPLY_BUSY, 0, 2000, "core reset during APPLY");
+      resolve_unseen("core reset during APPLY");
+      expect_complete_after(segment_before, 3, "a core reset during APPLY");
 
-  task automatic test_windows();
-    logic [31:0] value;
-    int bin_list [$];
-    int checked;
-    settings_t settings;
-    default_return();
-    ready_percent = 85;
-    power_on();
-    wait_status(CORE_READY, 1, 4000, "bring-up");
+      // adc reset alone, then a frame marker soon after the gap word
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("adc reset");
+      adc_reset(RESET_PERIODS * ADC_PERIOD);
+      first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
+      if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
+        fail("replica word lost or window refused after an adc reset");
+      repeat (40) @(posedge adc_clk);
+      stimulus.force_marker = 1;
+      expect_complete_after(segment_before, 3, "an adc reset");
+      check_registers("after an adc reset");
 
-    // register reset values, unused bits and read-only behaviour
-    reg_expect(ID_REGISTER, ID_VALUE, "ID");
-    reg_expect(CTRL, 32'h0, "CTRL reset");
-    reg_expect(LOOP_GAIN, 32'h0403, "LOOP_GAIN reset");
-    reg_expect(PROBE_SEQ, 32'h0, "PROBE_SEQ reset");
-    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
-    for (int k = 0; k < BANDS; k++) reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'h0, "BAND_OFFSET reset");
-    reg_write(ID_REGISTER, 32'h1234_5678);
-    reg_expect(ID_REGISTER, ID_VALUE, "ID after a write");
-    reg_write(LOOP_GAIN, 32'hffff_ffff);
-    reg_expect(LOOP_GAIN, 32'h0f07, "LOOP_GAIN unused bits");
-    reg_write(PROBE_SEQ, 32'hffff_ffff);
-    reg_expect(PROBE_SEQ, 32'h0f0f, "PROBE_SEQ unused bits");
-    reg_write(BAND_OFFSET0 + 16'd8, 32'hffff_ffff);
-    reg_expect(BAND_OFFSET0 + 16'd8, 32'h00ff, "BAND_OFFSET unused bits");
-    reg_write(IRQ_ENABLE, 32'hffff_ffff);
-    reg_expect(IRQ_ENABLE, 32'h7, "IRQ_ENABLE unused bits");
-    reg_expect(COMMAND, 32'h0, "COMMAND reads 0");
+      // all three together at their minimum lengths
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("all three resets");
+      model.core_reset(reset_settings());
+      fork
+        bus_reset(RESET_PERIODS * HCLK_PERIOD);
+        adc_reset(RESET_PERIODS * ADC_PERIOD);
+        begin
+          core_rst_n = 0;
+          core_reset_seen = 1;
+          #(RESET_PERIODS * core_period);
+          core_rst_n = 1;
+        end
+      join
+      model.set_run(0);
+      run_bit = 0;
+      first_cycle_read(CTRL, result);
+      if (result.error || result.data !== 32'h0) fail("CTRL not cleared by a bus reset");
+      wait_status(CORE_READY, 1, 2000, "all resets");
+      resolve_unseen("all resets");
+      for (int k = 0; k < BANDS; k++) begin
+        reg_read(replica_address(k, 16 * loaded_sets[1] + 2), value);
+        if (value !== {16'h0, model.replica[k][16 * loaded_sets[1] + 2]}) fail("replica RAM lost in a reset");
+      end
+      write_settings(random_settings(3, 4));
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 2000, "APPLY after all resets");
+      start_run();
+      expect_complete_after(segment_before, 3, "all resets");
 
-    // ERROR cases
-    expect_error(CTRL, 0, 3'd0, 2, "byte read");
-    expect_error(CTRL, 1, 3'd1, 2, "halfword write");
-    expect_error(replica_address(2, 4), 0, 3'd3, 2, "doubleword read");
-    expect_error(CTRL + 16'd2, 0, 3'd2, 2, "misaligned read");
-    expect_error(CTRL + 16'd1, 1, 3'd2, 2, "misaligned write");
-    expect_error(trace_address(1, 9) + 16'd3, 0, 3'd2, 2, "misaligned window read");
-    expect_error(16'h0024, 0, 3'd2, 2, "unmapped register");
-    expect_error(16'h003c, 1, 3'd2, 2, "unmapped register");
-    expect_error(16'h0058, 0, 3'd2, 2, "unmapped register");
-    expect_error(16'h0ffc, 0, 3'd2, 2, "unmapped register");
-    expect_error(16'h6000, 0, 3'd2, 2, "unmapped window");
-    expect_error(16'hfffc, 1, 3'd2, 2, "unmapped window");
-    expect_error(trace_address(0, 0), 1, 3'd2, 2, "trace window write");
-    expect_error(trace_address(3, 511), 1, 3'd2, 2, "trace window write");
-    reg_expect(CTRL, 32'h0, "CTRL after refused writes");
-    reg_write(IRQ_ENABLE, 32'h0);
+      // bus reset alone: the core keeps running without a flush
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      next_settings = applied;
+      note("bus reset");
+      fork
+        bus_reset(RESET_PERIODS * HCLK_PERIOD);
+        begin
+          // a write presented while the bus is in reset must not be taken
+          @(negedge hclk);
+          ahb_hsel = 1'b1;
+          ahb_haddr = BAND_OFFSET0;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = 1'b1;
+          @(posedge hclk);
+          #1;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwdata = 32'h55;
+        end
+      join
+      first_cycle_read(ID_REGISTER, result);
+      if (result.error || result.data !== ID_VALUE) fail("first read after a bus reset does not return ID");
+      check_registers("after a bus reset");
+      begin
+        int complete_before;
+        longint words_before;
+        complete_before = scoreboard.complete_pulses;
+        words_before = scoreboard.words;
+        wait_markers(2);
+        if (scoreboard.complete_pulses == complete_before || scoreboard.last_complete_segment != segment_before)
+          fail($sformatf("the fused stream did not run on through a bus reset (%0d words in the two frames after it)",
+                         scoreboard.words - words_before));
+      end
+      write_settings(next_settings);
+      apply_settings();
+      reg_write(CTRL, 32'h1);
+      run_bit = 1;
 
-    // replica words through the window, every band
-    load_probe_set(2, 127);
-    load_probe_set(3, 127);
-    for (int k = 0; k < BANDS; k++)
-      for (int i = 0; i < TAPS; i++) begin
-        logic [15:0] word;
-        word = model.replica[k][16 * 2 + i];
-        reg_expect(replica_address(k, 16 * 2 + i), {16'h0, word}, "replica read back");
+      stop_and_drain();
+      add_random_bins(bin_list, 16);
+      check_state(bin_list, "after the resets");
+    endtask
+
+    // Resets swept over the cycles of an APPLY transfer and of a state window write
+    static task automatic test_sweep();
+      ahb_result_t result;
+      logic [31:0] value;
+      int bin_list [$];
+
+      default_return();
+      ready_percent = 90;
+      power_on();
+      wait_status(CORE_READY, 1, 4000, "bring-up");
+      load_probe_set(6, 100);
+      load_probe_set(7, 100);
+      write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
+      apply_settings();
+      clear_state();
+      model.settle_clear();
+
+      for (int delay = 0; delay < 24; delay++)
+        for (int which = 0; which < 2; which++) begin
+          settings_t settings;
+          settings = random_settings(6, 7);
+          write_settings(settings);
+          fork
+            begin
+              ahb_result_t apply_result;
+              ahb_transfer(COMMAND, 1, 32'h1, 3'd2, apply_result);
+              if (!apply_result.error) begin
+                applied = staged;
+                model.apply(staged);
+              end
+            end
+            begin
+              @(posedge hclk iff ahb_htrans == 2'b10);
+              if (which == 0) begin
+                wait_core_cycles(delay);
+                #(real'(rng.range(300, 7900)) / 1000.0);
+                core_reset(RESET_PERIODS * core_period);
+              end
+              else begin
+                repeat (delay) @(posedge hclk);
+                #(real'(rng.range(300, 16300)) / 1000.0);
+                bus_reset(RESET_PERIODS * HCLK_PERIOD);
+              end
+            end
+          join
+          first_cycle_read(which == 0 ? STATUS : ID_REGISTER, result);
+          if (which == 1 && (result.error || result.data !== ID_VALUE))
+            fail($sformatf("first read after a bus reset %0d cycles into APPLY", delay));
+          wait_status(CORE_READY, 1, 2000, "reset during APPLY");
+          wait_status(APPLY_BUSY, 0, 2000, "reset during APPLY");
+          if (which == 1) check_registers("after a bus reset during APPLY");
+        end
+
+      for (int delay = 0; delay < 24; delay++)
+        for (int which = 0; which < 2; which++) begin
+          int bin;
+          logic [63:0] old_value;
+          logic [63:0] new_value;
+          logic [63:0] read_back;
+          bit error;
+          ahb_result_t low_result;
+          ahb_result_t high_result;
+          bin = rng.range(0, BINS - 1);
+          old_value = model.state_lo[bin];
+          new_value = {rng.next()};
+          ahb_transfer(state_address(0, bin), 1, new_value[31:0], 3'd2, low_result);
+          fork
+            ahb_transfer(state_address(0, bin) + 16'd4, 1, new_value[63:32], 3'd2, high_result);
+            begin
+              @(posedge hclk iff ahb_htrans == 2'b10);
+              if (which == 0) begin
+                wait_core_cycles(delay);
+                #(real'(rng.range(300, 7900)) / 1000.0);
+                core_reset(RESET_PERIODS * core_period);
+              end
+              else begin
+                repeat (delay) @(posedge hclk);
+                #(real'(rng.range(300, 16300)) / 1000.0);
+                bus_reset(RESET_PERIODS * HCLK_PERIOD);
+              end
+            end
+          join
+          wait_status(CORE_READY, 1, 2000, "reset during a window write");
+          state_read(0, bin, read_back, error);
+          if (error) fail("state read after a reset answered ERROR");
+          if (read_back !== old_value && read_back !== new_value)
+            fail($sformatf("state_lo bin %0d torn by a %s reset %0d cycles into the write: %h, old %h, new %h",
+                           bin, which ? "bus" : "core", delay, read_back, old_value, new_value));
+          if (!high_result.error && !high_result.interrupted && read_back !== new_value)
+            fail($sformatf("state_lo bin %0d: window write answered OKAY but did not land", bin));
+          model.state_write(0, bin, read_back);
+          if (which == 1) begin
+            write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
+            apply_settings();
+          end
+        end
+
+      // adc reset in each core cycle of a FIFO word's way to the read side
+      write_settings(make_settings(3, 60, 9, 200, 6, 7, 2, 3));
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 2000, "APPLY before the adc resets");
+      start_run();
+      wait_markers(1);
+      for (int phase = 0; phase < 8; phase++) begin
+        int segment_before;
+        wait_position(1150, 1400);
+        segment_before = model.segment;
+        @(posedge adc_clk);
+        #(core_period * phase + 1.0);
+        note($sformatf("adc reset %0d core cycles after a rising edge of adc_clk", phase));
+        adc_reset(RESET_PERIODS * ADC_PERIOD);
+        expect_complete_after(segment_before, 3, "an adc reset");
+      end
+      stop_and_drain();
+      add_random_bins(bin_list, 8);
+      check_state(bin_list, "after the sweep");
+    endtask
+
+    // Each band faded in turn, then dark periods
+    static task automatic test_bands();
+      real amplitude;
+      real ideal;
+      int bin_list [$];
+
+      stimulus.gain_re = '{60, 34, -30, 20};
+      stimulus.gain_im = '{0, 40, 30, -26};
+      stimulus.noise = 2;
+      stimulus.add_reflector(60, 12.0, 0.4, 0.15);
+      stimulus.add_reflector(220, 10.0, 2.0, -0.1);
+      stimulus.add_reflector(390, 14.0, -1.2, 0.05);
+      foreach (stimulus.reflector_bin[r])
+        for (int bin = stimulus.reflector_bin[r] - 1; bin <= stimulus.reflector_bin[r] + 2; bin++) watch_bin[bin] = 1;
+      watch_amplitude = 1;
+      ready_percent = 90;
+      bring_up(make_settings(0, 16, 32, 48, 5, 5, 1, 2), 5, 5, 60);
+      wait_markers(6);
+      note($sformatf("all bands: amplitude %0.0f, settled value %0.0f", last_amplitude(), last_ideal()));
+
+      // Loss bound: with band z at zero the loop settles at sqrt(f G' / 2) of
+      // the three bands left. We require half of the f = 1 value, which leaves
+      // room for a loop that has not settled again within two pulses.
+      for (int k = 0; k < BANDS; k++) begin
+        stimulus.band_on[k] = 0;
+        wait_markers(2);
+        amplitude = last_amplitude();
+        ideal = last_ideal();
+        note($sformatf("band %0d held at zero: amplitude %0.0f, settled value %0.0f", k, amplitude, ideal));
+        if (amplitude < 0.5 * ideal)
+          fail($sformatf("band %0d at zero: fused amplitude %0.0f below half of %0.0f", k, amplitude, ideal));
+        stimulus.band_on[k] = 1;
       end
 
-    settings = make_settings(5, 50, 100, 150, 2, 3, 3, 4);
-    write_settings(settings);
-    apply_settings();
-    clear_state();
-    model.settle_clear();
-    set_irq_enable(3'b100);
-    start_run();
-    wait_markers(2);
+      // dark without a clear: the phasors are kept
+      for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 0;
+      stimulus.noise = 0;
+      wait_markers(2);
+      if (last_amplitude() != 0.0) fail("fused output is not zero in the dark");
+      for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 1;
+      stimulus.noise = 2;
+      wait_markers(2);
+      amplitude = last_amplitude();
+      ideal = last_ideal();
+      note($sformatf("light after dark: amplitude %0.0f, settled value %0.0f", amplitude, ideal));
+      if (amplitude < 0.5 * ideal) fail("fused output did not recover after a dark period");
 
-    // replica writes to sets not in use, while streaming
-    for (int i = 0; i < 8; i++) begin
-      int band;
-      int word;
-      logic [15:0] data;
-      band = rng.range(0, 3);
-      word = 16 * rng.range(10, 15) + rng.range(0, 15);
-      data = 16'(rng.next());
-      reg_write(replica_address(band, word), {16'hbeef, data});
-      model.replica_write(band, word, data);
-      reg_expect(replica_address(band, word), {16'h0, data}, "replica written while streaming");
-    end
+      // STATE_CLEAR, then dark: the first light pulse is summed unrotated and
+      // seeds p, the pulses after it turn the phasors, and by the third the
+      // loop must be back at half of the settled value.
+      for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 0;
+      stimulus.noise = 0;
+      wait_position(1150, 1400);
+      clear_state();
+      wait_markers(3);
+      if (last_amplitude() != 0.0) fail("fused output is not zero in the dark after STATE_CLEAR");
+      for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 1;
+      stimulus.noise = 2;
+      wait_markers(2);
+      note($sformatf("first light after STATE_CLEAR and dark: amplitude %0.0f, settled value %0.0f",
+                     last_amplitude(), last_ideal()));
+      if (last_amplitude() <= 0.0) fail("fused output stays zero when light returns after STATE_CLEAR");
+      wait_markers(2);
+      amplitude = last_amplitude();
+      ideal = last_ideal();
+      note($sformatf("third light pulse after STATE_CLEAR and dark: amplitude %0.0f, settled value %0.0f",
+                     amplitude, ideal));
+      if (amplitude < 0.5 * ideal) fail("fused output did not recover after STATE_CLEAR and a dark period");
+      stop_and_drain();
+      add_random_bins(bin_list, 8);
+      check_state(bin_list, "after the band fades");
+    endtask
 
-    // trace reads at the address each band is writing now
-    checked = 0;
-    for (int i = 0; i < 40; i++) begin
-      int band;
-      int bin;
-      ahb_result_t result;
-      band = i % BANDS;
-      bin = model.slot_index - int'(applied.offset[band]) - DELAY - rng.range(0, 4);
-      if (!model.synced || bin < 0) continue;
-      bin = bin % BINS;
-      ahb_transfer(trace_address(band, bin), 0, 32'h0, 3'd2, result);
-      if (result.error) fail("trace read answered ERROR while streaming");
-      if (!trace_plausible(band, bin, result.data, 1))
-        fail($sformatf("trace %0d bin %0d reads %h, model has %h then %h", band, bin, result.data,
-                       model.trace_value[band][bin][1], model.trace_value[band][bin][0]));
-      checked++;
-    end
-    if (checked < 20) fail("too few trace reads against the writers");
+    // Offsets and probe sets changed while streaming
+    static task automatic check_abandoned(string when);
+      int bin_list [$];
+      nueces_pulse pulse;
+      pulse = null;
+      for (int index = model.pulses.size() - 1; index >= 0; index--)
+        if (model.pulses[index].matched && model.pulses[index].emitted < BINS
+            && model.pulses[index].segment < model.segment) begin
+          pulse = model.pulses[index];
+          break;
+        end
+      if (pulse == null) return;
+      for (int bin = pulse.emitted - 2; bin < pulse.emitted + 6; bin++)
+        if (bin >= 0 && bin < BINS) bin_list.push_back(bin);
+      check_state(bin_list, when);
+    endtask
 
-    // state writes while streaming, well away from the bin being fused
-    for (int i = 0; i < 6; i++) begin
-      int bin;
-      logic [63:0] value;
-      logic [63:0] read_back;
-      bit error;
-      wait (open_bins >= 0);
-      bin = scoreboard.open.emitted + 120 < BINS ? scoreboard.open.emitted + 120 : scoreboard.open.emitted - 200;
-      value = {8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)),
-               8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90))};
-      state_write(0, bin, value);
-      state_read(0, bin, read_back, error);
-      if (read_back !== value) fail($sformatf("state_lo bin %0d reads %h after writing %h", bin, read_back, value));
-      value = {16'(rng.range(-3000, 3000)), 16'(rng.range(-3000, 3000)), 32'(rng.range(0, 1 << 30))};
-      state_write(1, bin, value);
-    end
+    static task automatic change_settings(settings_t settings, string when);
+      bit restart;
+      write_settings(settings);
+      wait_position(700, 1000);
+      restart = settings_restart(applied, settings);
+      apply_settings();
+      wait_markers(1);
+      // the old pulse is abandoned at this marker; its tail must not be written
+      repeat (200) @(posedge core_clk);
+      if (restart) check_abandoned(when);
+      wait_markers(2);
+    endtask
 
-    // a high half alone writes the low half held last
-    stop_and_drain();
-    begin
-      logic [63:0] read_back;
-      bit error;
-      reg_write(state_address(1, 33), 32'h1234_5678);
-      reg_write(state_address(1, 44) + 16'd4, 32'h0bad_cafe);
-      model.state_write(1, 44, 64'h0bad_cafe_1234_5678);
-      state_read(1, 44, read_back, error);
-      if (read_back !== 64'h0bad_cafe_1234_5678) fail($sformatf("high-half write alone gives %h", read_back));
-    end
+    static task automatic test_apply();
+      int bin_list [$];
+      settings_t settings;
+      int partial_before;
+      default_return();
+      ready_percent = 90;
+      bring_up(make_settings(0, 40, 80, 120, 1, 3, 3, 4), 1, 3, 110);
+      for (int set = 4; set <= 9; set++) load_probe_set(set, 110);
+      wait_markers(2);
+      change_settings(make_settings(255, 0, 0, 0, 1, 3, 3, 4), "offsets to 255, 0, 0, 0");
+      change_settings(make_settings(3, 77, 141, 201, 4, 4, 3, 4), "odd offsets");
+      change_settings(make_settings(3, 77, 141, 201, 6, 9, 3, 4), "probe sets only");
+      settings = make_settings(3, 77, 141, 201, 6, 9, 3, 4);
+      write_settings(settings);
+      wait_position(700, 1000);
+      partial_before = scoreboard.partial_pulses;
+      apply_settings();
+      wait_markers(2);
+      if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
 
-    // STATE_CLEAR while streaming
-    start_run();
-    wait_markers(2);
-    wait_position(600, 800);
-    reg_write(IRQ_STATUS, 32'h7);
-    clear_state();
-    reg_read(IRQ_STATUS, value);
-    if (!value[IRQ_FLUSH]) fail("STATE_CLEAR set no FLUSH interrupt");
-    if (irq !== 1'b1) fail("irq low with FLUSH pending and enabled");
-    reg_write(IRQ_STATUS, 32'h4);
-    reg_read(IRQ_STATUS, value);
-    if (value[IRQ_FLUSH]) fail("IRQ_STATUS.FLUSH not cleared by writing 1");
-    wait_output_quiet();
-    begin
-      int cleared [$];
-      cleared.push_back(0);
-      cleared.push_back(511);
-      check_state(cleared, "just after STATE_CLEAR");
-    end
-    wait_markers(3);
-    stop_and_drain();
-    add_random_bins(bin_list, 16);
-    check_state(bin_list, "after the window run");
-    if (scoreboard.complete_pulses < 3) fail("fewer than three complete pulses in the window run");
-  endtask
+      stop_and_drain();
+      write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));
+      apply_settings();
+      start_run();
+      wait_markers(3);
+      stop_and_drain();
+      add_random_bins(bin_list, 16);
+      check_state(bin_list, "after the APPLY changes");
+      if (scoreboard.complete_pulses < 6) fail("fewer than six complete pulses in the APPLY run");
+    endtask
+
+    static task automatic test_pause();
+      logic [31:0] value;
+      int segment_before;
+      default_return();
+      ready_percent = 80;
+      bring_up(random_settings(0, 3), 0, 3, 100);
+      set_irq_enable(3'b100);
+      wait_markers(1);
+      counters_snapshot();
+      for (int edges = 1; edges <= 3; edges++) begin
+        wait_position(1150, 1400);
+        segment_before = model.segment;
+        reg_write(IRQ_STATUS, 32'h7);
+        note($sformatf("adc_clk pause of %0d edges", edges));
+        adc_skip = edges;
+        @(posedge adc_clk);
+        model.flush();
+        repeat (200) @(posedge hclk);
+        reg_read(IRQ_STATUS, value);
+        if (!value[IRQ_FLUSH]) fail($sformatf("an adc_clk pause of %0d edges set no FLUSH interrupt", edges));
+        if (irq !== 1'b1) fail("irq low with FLUSH pending and enabled");
+        expect_complete_after(segment_before, 2, $sformatf("an adc_clk pause of %0d edges", edges));
+      end
+      counters_check(0, 0, 3, 6, "adc_clk pauses");
+      reg_write(IRQ_STATUS, 32'h7);
+      repeat (4) @(posedge hclk);
+      if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
+
+      // a marker out of place starts a segment itself
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("early frame marker");
+      stimulus.force_marker = 1;
+      wait_markers(1);
+      if (model.segment != segment_before + 1) fail("the model did not see the early marker");
+      expect_complete_after(segment_before, 2, "an early frame marker");
+
+      // a missing marker ends the segment; the next one starts it again
+      wait_position(1500, 1600);
+      segment_before = model.segment;
+      note("missing frame marker");
+      stimulus.skip_marker = 1;
+      expect_complete_after(segment_before, 3, "a missing frame marker");
+      stop_and_drain();
+    endtask
+
+    static task automatic test_stall();
+      logic [31:0] value;
+      int bin_list [$];
+      settings_t settings;
+      default_return();
+      ready_percent = 100;
+      settings = make_settings(255, 0, 0, 0, 8, 9, 3, 4);
+      bring_up(settings, 8, 9, 100);
+      wait_markers(2);
+      counters_snapshot();
+
+      // a stall within the stated limit at the worst offsets: W = 257, S + 16 <= W
+      for (int stall = 0; stall < 2; stall++) begin
+        int start_bin;
+        start_bin = rng.range(20, 480);
+        wait (open_bins > start_bin);
+        stall_cycles = 241 * SLOT_CYCLES;
+        wait (stall_cycles == 0);
+        wait_markers(2);
+      end
+      counters_check(0, 0, 0, 0, "stalls within the limit");
+      if (scoreboard.partial_pulses > 0 || scoreboard.skipped_pulses > 0) fail("a stall within the limit lost bins");
+
+      // 40 us beyond it: the pulse is dropped, never mixed with the next one
+      counters_snapshot();
+      scoreboard.drops_allowed = 1;
+      wait (open_bins > 100);
+      stall_cycles = int'(40000.0 / core_period);
+      wait (stall_cycles == 0);
+      wait_markers(2);
+      scoreboard.drops_allowed = 0;
+      wait_markers(1);
+      counters_check(1, 2, 0, 0, "a 40 us stall");
+      reg_read(IRQ_STATUS, value);
+      if (!value[IRQ_DROP]) fail("a dropped pulse set no DROP interrupt");
+      note($sformatf("40 us stall: %0d pulses cut short, %0d never started", scoreboard.partial_pulses,
+                     scoreboard.skipped_pulses));
+      if (scoreboard.partial_pulses + scoreboard.skipped_pulses == 0) fail("a 40 us stall lost nothing");
+
+      stop_and_drain();
+      add_random_bins(bin_list, 12);
+      check_state(bin_list, "after the stalls");
+    endtask
+
+    static task automatic test_windows();
+      logic [31:0] value;
+      int bin_list [$];
+      int checked;
+      int segment_before;
+      settings_t settings;
+      default_return();
+      ready_percent = 85;
+      power_on();
+      wait_status(CORE_READY, 1, 4000, "bring-up");
+
+      // register reset values, unused bits and read-only behaviour
+      reg_expect(ID_REGISTER, ID_VALUE, "ID");
+      reg_expect(CTRL, 32'h0, "CTRL reset");
+      reg_expect(LOOP_GAIN, 32'h0403, "LOOP_GAIN reset");
+      reg_expect(PROBE_SEQ, 32'h0, "PROBE_SEQ reset");
+      reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
+      for (int k = 0; k < BANDS; k++) reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'h0, "BAND_OFFSET reset");
+      reg_write(ID_REGISTER, 32'h1234_5678);
+      reg_expect(ID_REGISTER, ID_VALUE, "ID after a write");
+      reg_write(LOOP_GAIN, 32'hffff_ffff);
+      reg_expect(LOOP_GAIN, 32'h0f07, "LOOP_GAIN unused bits");
+      reg_write(PROBE_SEQ, 32'hffff_ffff);
+      reg_expect(PROBE_SEQ, 32'h0f0f, "PROBE_SEQ unused bits");
+      reg_write(BAND_OFFSET0 + 16'd8, 32'hffff_ffff);
+      reg_expect(BAND_OFFSET0 + 16'd8, 32'h00ff, "BAND_OFFSET unused bits");
+      reg_write(IRQ_ENABLE, 32'hffff_ffff);
+      reg_expect(IRQ_ENABLE, 32'h7, "IRQ_ENABLE unused bits");
+      reg_expect(COMMAND, 32'h0, "COMMAND reads 0");
+      for (int i = 0; i < 4; i++) begin
+        ahb_result_t result;
+        ahb_transfer(i % 2 ? CTRL : STATUS, i >= 2, 32'h0, 3'd2, result);
+        if (result.cycles != 1) fail($sformatf("register access with %0d wait states", result.cycles - 1));
+      end
+
+      // ERROR cases
+      expect_error(CTRL, 0, 3'd0, 2, "byte read");
+      expect_error(CTRL, 1, 3'd1, 2, "halfword write");
+      expect_error(replica_address(2, 4), 0, 3'd3, 2, "doubleword read");
+      expect_error(CTRL + 16'd2, 0, 3'd2, 2, "misaligned read");
+      expect_error(CTRL + 16'd1, 1, 3'd2, 2, "misaligned write");
+      expect_error(trace_address(1, 9) + 16'd3, 0, 3'd2, 2, "misaligned window read");
+      expect_error(16'h0024, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h003c, 1, 3'd2, 2, "unmapped register");
+      expect_error(16'h0058, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h0ffc, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h6000, 0, 3'd2, 2, "unmapped window");
+      expect_error(16'hfffc, 1, 3'd2, 2, "unmapped window");
+      expect_error(trace_address(0, 0), 1, 3'd2, 2, "trace window write");
+      expect_error(trace_address(3, 511), 1, 3'd2, 2, "trace window write");
+      reg_expect(CTRL, 32'h0, "CTRL after refused writes");
+      reg_write(IRQ_ENABLE, 32'h0);
+
+      // replica words through the window, every band
+      load_probe_set(2, 127);
+      load_probe_set(3, 127);
+      for (int k = 0; k < BANDS; k++)
+        for (int i = 0; i < TAPS; i++) begin
+          logic [15:0] word;
+          word = model.replica[k][16 * 2 + i];
+          reg_expect(replica_address(k, 16 * 2 + i), {16'h0, word}, "replica read back");
+        end
+
+      // a second APPLY while the first is busy waits, and both complete
+      settings = make_settings(5, 50, 100, 150, 2, 3, 3, 4);
+      write_settings(settings);
+      apply_settings();
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 200, "two APPLYs");
+      clear_state();
+      model.settle_clear();
+      set_irq_enable(3'b100);
+      start_run();
+      expect_complete_after(0, 3, "the start");
+
+      // replica writes to sets not in use, while streaming
+      note("replica writes while streaming");
+      for (int i = 0; i < 8; i++) begin
+        int band;
+        int word;
+        logic [15:0] data;
+        band = rng.range(0, 3);
+        word = 16 * rng.range(10, 15) + rng.range(0, 15);
+        data = 16'(rng.next());
+        reg_write(replica_address(band, word), {16'hbeef, data});
+        model.replica_write(band, word, data);
+        reg_expect(replica_address(band, word), {16'h0, data}, "replica written while streaming");
+      end
+
+      // trace reads at the address each band is writing now
+      note("trace reads against the writers");
+      checked = 0;
+      for (int i = 0; i < 40; i++) begin
+        int band;
+        int bin;
+        ahb_result_t result;
+        band = i % BANDS;
+        bin = model.slot_index - int'(applied.offset[band]) - DELAY - rng.range(0, 4);
+        if (!model.synced || bin < 0) continue;
+        bin = bin % BINS;
+        ahb_transfer(trace_address(band, bin), 0, 32'h0, 3'd2, result);
+        if (result.error) fail("trace read answered ERROR while streaming");
+        if (!trace_plausible(band, bin, result.data, 1))
+          fail($sformatf("trace %0d bin %0d reads %h, model has %h then %h", band, bin, result.data,
+                         model.trace_value[band][bin][1], model.trace_value[band][bin][0]));
+        checked++;
+      end
+      if (checked < 20) fail("too few trace reads against the writers");
+
+      // state writes while streaming, well away from the bin being fused; the
+      // next loop on each bin must use the written word
+      note("state writes while streaming");
+      for (int i = 0; i < 6; i++) begin
+        int bin;
+        logic [63:0] value;
+        logic [63:0] read_back;
+        bit error;
+        wait (open_bins >= 0);
+        bin = open_bins + 120 < BINS ? open_bins + 120 : open_bins - 200;
+        value = {8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)),
+                 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90)), 8'(rng.range(-90, 90))};
+        state_write(0, bin, value);
+        state_read(0, bin, read_back, error);
+        if (error || read_back !== value) fail($sformatf("state_lo bin %0d reads %h after writing %h", bin, read_back, value));
+        value = {16'(rng.range(-3000, 3000)), 16'(rng.range(-3000, 3000)), 32'(rng.range(0, 1 << 30))};
+        state_write(1, bin, value);
+      end
+      wait_more_complete(2, 3, "after the state writes");
+      stop_and_drain();
+
+      // a high half alone writes the low half held last
+      begin
+        logic [63:0] read_back;
+        bit error;
+        reg_write(state_address(1, 33), 32'h1234_5678);
+        reg_write(state_address(1, 44) + 16'd4, 32'h0bad_cafe);
+        model.state_write(1, 44, 64'h0bad_cafe_1234_5678);
+        state_read(1, 44, read_back, error);
+        if (read_back !== 64'h0bad_cafe_1234_5678) fail($sformatf("high-half write alone gives %h", read_back));
+      end
+
+      // full phasors at the strong reflector drive the fused sum into saturation
+      state_write(0, stimulus.reflector_bin[$], 64'h7f00_7f00_7f00_7f00);
+
+      // STATE_CLEAR while streaming
+      segment_before = model.segment;
+      start_run();
+      expect_complete_after(segment_before, 3, "a restart");
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("STATE_CLEAR while streaming");
+      reg_write(IRQ_STATUS, 32'h7);
+      clear_state();
+      reg_read(IRQ_STATUS, value);
+      if (!value[IRQ_FLUSH]) fail("STATE_CLEAR set no FLUSH interrupt");
+      if (irq !== 1'b1) fail("irq low with FLUSH pending and enabled");
+      reg_write(IRQ_STATUS, 32'h4);
+      reg_read(IRQ_STATUS, value);
+      if (value[IRQ_FLUSH]) fail("IRQ_STATUS.FLUSH not cleared by writing 1");
+      wait_output_quiet();
+      begin
+        int cleared [$];
+        cleared.push_back(0);
+        cleared.push_back(511);
+        check_state(cleared, "just after STATE_CLEAR");
+      end
+      expect_complete_after(segment_before, 3, "STATE_CLEAR");
+      stop_and_drain();
+      add_random_bins(bin_list, 16);
+      check_state(bin_list, "after the window run");
+    endtask
+
+  endclass
 
   // -------------------------------------------------------------------------
   // Main
@@ -1697,19 +1790,19 @@ module nueces_tb;
     join_none
 
     case (test_name)
-      "workload": test_workload();
-      "ppm":      test_ppm();
-      "stop":     test_stop();
-      "resets":   test_resets();
-      "sweep":    test_sweep();
-      "bands":    test_bands();
-      "apply":    test_apply();
-      "pause":    test_pause();
-      "stall":    test_stall();
-      "windows":  test_windows();
+      "workload": steps::test_workload();
+      "ppm":      steps::test_ppm();
+      "stop":     steps::test_stop();
+      "resets":   steps::test_resets();
+      "sweep":    steps::test_sweep();
+      "bands":    steps::test_bands();
+      "apply":    steps::test_apply();
+      "pause":    steps::test_pause();
+      "stall":    steps::test_stall();
+      "windows":  steps::test_windows();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
-    pass();
+    steps::pass();
   end
 
 endmodule

@@ -174,6 +174,9 @@ package nueces_tb_pkg;
     int          next_pulse;
     nueces_pulse open;
     bit          drops_allowed;
+
+    // How far, in samples, fusion may trail the band writers when a segment
+    // ends; 128 slots covers the short stalls of these tests.
     longint      lag_margin;
 
     int          errors;
@@ -184,8 +187,8 @@ package nueces_tb_pkg;
     int          skipped_pulses;
     int          last_segment;
     int          last_complete_segment;
+    nueces_pulse last_complete;
     longint      first_cycle [$];
-    longint      first_now [$];
     int          complete_index [$];
 
     function new(nueces_model model);
@@ -202,6 +205,7 @@ package nueces_tb_pkg;
       skipped_pulses = 0;
       last_segment = 0;
       last_complete_segment = 0;
+      last_complete = null;
     endfunction
 
     function void error(string text);
@@ -238,6 +242,9 @@ package nueces_tb_pkg;
       open = null;
     endfunction
 
+    // The pulse of a fus_first word is the first one not yet seen, among
+    // those whose bin 0 every band has written, that the model predicts as
+    // this word. Any pulse passed over must be excused.
     function void start_pulse(logic [31:0] data, longint cycle);
       int chosen;
       chosen = -1;
@@ -278,7 +285,6 @@ package nueces_tb_pkg;
       next_pulse = chosen + 1;
       last_segment = open.segment;
       first_cycle.push_back(cycle);
-      first_now.push_back(model.now);
     endfunction
 
     function void take(logic [31:0] data, bit first, bit last, longint cycle);
@@ -308,6 +314,7 @@ package nueces_tb_pkg;
       if (bin == BINS - 1) begin
         complete_pulses++;
         last_complete_segment = open.segment;
+        last_complete = open;
         complete_index.push_back(first_cycle.size() - 1);
         open = null;
       end

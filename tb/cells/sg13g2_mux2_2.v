@@ -1,0 +1,9 @@
+// Two-input multiplexer of the IHP SG13G2 library, function only
+module sg13g2_mux2_2 (
+  output X,
+  input  A0,
+  input  A1,
+  input  S
+);
+  assign X = S ? A1 : A0;
+endmodule
