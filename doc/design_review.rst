@@ -33,20 +33,20 @@ First review
      - serious
      - phasors referenced to the bin's previous fused value, one 16x16
        estimate a pulse in round robin
-     - ``fade``
+     - ``bands``
    * - O3
      - compressed return peaks DELAY samples after the launch point, so each
        frame began with the previous pulse's last bins
      - serious
      - bins and the probe-set switch count from launch point plus DELAY, fusion
        waits on each band's write counter
-     - ``reconfig``, ``workload``
+     - ``apply``, ``workload``
    * - O4
      - ``fus_ready`` low for 2 us drops 8 bins without a flag
      - serious
      - fusion stalls and catches up at two bins a slot, longer stalls drop and
        count the pulse
-     - ``stalls``
+     - ``stall``
    * - O5
      - a window write to the state RAM inside a loop is overwritten by the
        write-back
@@ -67,40 +67,40 @@ First review
      - an offset change leaves bins unwritten, and fusion combines stale data
      - serious
      - pulse-valid rule, an offset or probe change is a discontinuity
-     - ``reconfig``
+     - ``apply``
    * - L1
      - the drain ends with ``fus_valid`` high, and the consumer takes the word
        again on every pad edge while the gate is shut
      - serious
      - ``fus_valid`` masked by a flop on the ungated clock
-     - ``stop_restart``
+     - ``stop``
    * - L2
      - ``adc_rst_n`` for one adc period mid-stream: the read side reads stale
        entries with no gap flag
      - serious
      - every adc reset source resets the read side through its own
        synchronizer, the gap flop resets to 1
-     - ``resets``
+     - ``resets``, ``sweep``
    * - L3
      - a bus reset after an odd number of APPLYs loads defaults into the core,
        a refused window write executes later, a copied register is torn
      - serious
      - both handshake halves cleared by either reset, APPLY sends an applied
        copy, reload after a core reset
-     - ``resets``
+     - ``resets``, ``sweep``
    * - L4
      - a window read issued as the gate shuts holds HREADYOUT low for the whole
        stop
      - serious
      - window-closed level at the stop request, ERROR for new accesses,
        time-out in hclk cycles
-     - ``stop_restart``
+     - ``stop``
    * - L5
      - BAND_OFFSET[3] changed from 200 to 50: 150 bins of band 3 are never
        written
      - serious
      - as O8
-     - ``reconfig``
+     - ``apply``
    * - L6
      - as O1 at 15 taps: the MAC is busy 15 of 15 cycles
      - serious
@@ -111,12 +111,12 @@ First review
      - moderate
      - loss after six cycles without an edge, a misplaced marker is a
        discontinuity
-     - ``pauses``
+     - ``pause``
    * - L8
      - an asynchronous core reset inside a RAM write window writes a torn word
      - moderate
      - RAM-input enables take a synchronous clear only (see R2)
-     - ``resets``
+     - ``resets``, ``sweep``
    * - L9
      - at 16 taps a pair of outputs straddles the launch point for an odd offset
      - moderate
@@ -128,7 +128,7 @@ First review
      - moderate
      - address-phase flops on ``hresetn``, wait states until the register file
        leaves reset
-     - ``resets``
+     - ``resets``, ``sweep``
    * - B1
      - the plan under-estimated the 16x16 multipliers, giving 59 to 62%
        utilization
@@ -186,38 +186,38 @@ Second reading
      - serious
      - phasors unchanged while p is zero, bands summed unrotated when all
        phasors are zero
-     - ``fade``
+     - ``bands``
    * - R2
      - a core reset asserting near a write-back can capture the write enable
        with a half-cleared address and write a word to the wrong bin
      - serious
      - only the RAM-input enables are cleared (synchronously), address and data
        registers take no reset, so a write lands whole or not at all
-     - ``resets``
+     - ``resets``, ``sweep``
    * - R3
      - an APPLY while core_clk is stopped waits for an acknowledge that never
        comes and holds the bus
      - serious
      - APPLY answers ERROR while the window is closed, a transfer in progress
        completes before the stop is acknowledged
-     - ``stop_restart``
+     - ``stop``
    * - R4
      - with offsets {255, 0, 0, 0} and a 40 us stall, a check against band 0
        alone lets fusion mix two pulses
      - serious
      - fusion checks every band's write counter and drops the pulse as soon as
        any band reaches its next unread bin
-     - ``stalls``
+     - ``stall``
    * - R5
      - a core reset after a half-written configuration activates registers
        that were never applied
      - moderate
      - the reload after a core reset sends the applied copy
-     - ``resets``
+     - ``resets``, ``sweep``
    * - R6
      - a core stop withdraws ``fus_valid`` while the offered word has not been
        taken
      - moderate
      - the mask is cleared only at an edge where ``fus_valid`` is low or
        ``fus_ready`` is high
-     - ``stop_restart``
+     - ``stop``

@@ -42,5 +42,21 @@ hold at global route ns    0.10              0.10
 
 The 500 um column is from route-sram-clocks and the 800 um column from the
 next RTL, so the two differ by about 600 cells. Every clock-path slew stayed
-under 0.17 ns at the slow corner. Sign-off's timing check has not yet been run
-on an 800 um layout.
+under 0.17 ns at the slow corner.
+
+The whole flow then ran with 800 um on the RTL of the time (56,706 placed
+cells, route-distance-800). The layout and timing groups of sign-off passed
+every item, and the project's reports passed in both modes and at every
+corner:
+
+.. code-block:: text
+
+   ok    core_clk insertion 1.852 ns (limit 3.0) at u_ahb_regs.u_core.events_q[1]$_DFF_PN0_/CLK, 6044 sinks
+   ok    scan_clk insertion 1.987 ns (limit 2.7) at u_adc_fifo.words[0][6]$_DFFE_PP_/CLK, 6893 sinks
+   figures: ... setup_slack_ns=0.34653 hold_slack_ns=0.041083 timed_endpoints=30392
+
+Setup slack fell from 0.45 to 0.35 ns with the RTL of that run. The worst
+paths now run from the state RAM's read registers into the fusion estimate
+(``u_state_hi.rdata_q[57]`` to ``u_fuse.estimate_high_q[24]``, 0.347 ns),
+ahead of the trace RAM reads (0.380 ns). DRC, LVS and the logic checks were not run
+on this layout.
