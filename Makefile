@@ -279,7 +279,7 @@ include $(PROJECT_ROOT)/tools/equiv.mk
 
 # Landing checks
 # The test command runs the bench checks of the sign-off command on the RTL.
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,coverage,mutants
 
 test:
 	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
