@@ -6,8 +6,8 @@ the coherent receiver's I/Q samples, splits them into four probe bands,
 compresses each band against its chirp slice, realigns the bands by their launch
 offsets and sums them coherently into one range profile of 512 bins per probe
 pulse. It is one flat block, ``nueces_csc``, on IHP SG13G2 at 120 MHz, with ten
-SRAMs. The ports and registers are specified in the interface specification
-(``interface.rst`` beside this file). This document gives the function bit by
+SRAMs. The ports and registers are specified in the Nueces-CSC interface
+specification. This document gives the function bit by
 bit, the schedule, the clocks and resets, and the floorplan.
 
 .. contents::
@@ -456,5 +456,17 @@ Size
 ----
 
 The plan estimated about 40,000 cells at 12 taps against the requirement's
-32,000. The first synthesis counts the cells, TAPS is then set within 8 to 16 to
-come nearest 32,000, and the figures are recorded in ``runs/``.
+32,000. The first synthesis counted 42,103 cells at 12 taps and 40,987 at 8,
+because a tap costs only about 45 cells a band once the multiplier is shared
+by all taps. TAPS is therefore 8, the setting nearest 32,000. Pipelining the
+fusion loop and the correlator products for the 120 MHz clock (one rotator a
+band, as the schedule above draws it) then brought the block to about 47,900
+synthesized cells, which is about 50% over the estimate. The figures are in
+``runs/``. Nothing was cut or padded to reach a size.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1ea8b94, once the testbench passed all its runs
+and covered 90% of the RTL's lines and branches. A later RTL change needs a
+reason from a report, a review or a failing test, stated in its commit.
