@@ -15,6 +15,7 @@ route-sram-clocks            GDS            0.429    0.00      0.042     2 d    
 signoff-whole-500            sign-off       0.449    0.00      0.033     n/a        0         56,240      1,898,789
 cts-distance-800             detailed route 0.41 g   0.00 g    0.10 g    4 d        0         56,311      1,897,600
 route-distance-800           GDS            0.347    0.00      0.041     4 d        0         56,706      1,913,574
+signoff-frozen               sign-off       0.347    0.00      0.041     4 d        n/a       56,706      1,913,574
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires

@@ -15,7 +15,35 @@ four clocks and ten SRAMs.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures are from the sign-off run `signoff-frozen` (runs/06-signoff-frozen.rst)
+on the layout rebuilt from the frozen RTL, unless the last column names
+another run. Timing is the sign-off command's own, on its extraction, with 5%
+OCV and 3% setup uncertainty.
+
+| target | required | measured | run |
+|---|---|---|---|
+| core_clk setup, slow corner, func | 8.333 ns, slack >= 0 | +0.347 ns | signoff-frozen |
+| hold, fast corner, both modes | slack >= 0 | +0.041 ns | signoff-frozen |
+| shift mode setup (scan_clk 40 ns) | slack >= 0 | +7.29 ns | signoff-frozen |
+| recovery and removal, every reset pin | slack >= 0 | pass, worst recovery +0.84 ns | reset release report, route-distance-800 |
+| clock skew per domain | <= 0.6 ns | 0.224 ns (core_clk, slow) | clock tree report, route-distance-800 |
+| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 2.18 / 1.99 ns | clock tree report, route-distance-800 |
+| port budgets (ADC, AHB, fused stream) | as specified | pass, port skew 0.073 ns | signoff-frozen |
+| throughput | <= 15.0 cycles a bin | 15.00 | bench workload |
+| outline | rectangle 1.5:1 to 2:1 | 2295.84 x 1459.08 um die, 1.60:1 core | signoff-frozen |
+| starting utilization | 56% | 55.9% at the floorplan, 60.0% final | ci-flow check, signoff-frozen |
+| signal layers | Metal1 to Metal5, TopMetal2 empty | no wire above Metal5 | signoff-frozen |
+| static IR drop | <= 3% per rail | 0.09% (fed at the TopMetal1 pins) | signoff-frozen |
+| DRC (kit deck, main and extra rules) | no marker | 0 | signoff-whole-500 |
+| LVS | clean | pass | signoff-frozen |
+| size | about 32,000 cells | 47,879 logic cells | signoff-frozen |
+| power (workload) | reported | 58.5 mW | signoff-frozen |
+| mutants | 26 of 30, 14 of 20 control | 22 of 30, 13 of 20 | CI |
+
+The open items are listed in `signoff/pending` and in the runs' records.
+The block is not signed off: the mutant bars are not met yet, and DRC was last
+run on the previous layout (the flow only changed the clock tree's repeater
+distance since). RTL freeze is at commit 1ea8b94.
 
 ## Documents
 
