@@ -163,6 +163,7 @@ module nueces_tb;
     end
   end
 
+  real adc_period = ADC_PERIOD;
   real adc_ppm = 0.0;
   bit  adc_run = 1;
   int  adc_skip = 0;
@@ -172,11 +173,11 @@ module nueces_tb;
     real edge_time;
     edge_time = 0.0;
     forever begin
-      edge_time += ADC_PERIOD / 2.0 / (1.0 + adc_ppm * 1.0e-6);
+      edge_time += adc_period / 2.0 / (1.0 + adc_ppm * 1.0e-6);
       #(edge_time - $realtime);
       if (!adc_clk && adc_skip > 0) begin
         adc_skip--;
-        edge_time += ADC_PERIOD / 2.0 / (1.0 + adc_ppm * 1.0e-6);
+        edge_time += adc_period / 2.0 / (1.0 + adc_ppm * 1.0e-6);
         continue;
       end
       if (!adc_clk && !adc_run) begin
@@ -1047,6 +1048,25 @@ module nueces_tb;
       expect_complete_after(segment_before, 2, "a core restart");
     endtask
 
+    // The first edge after a pause is irregular and sixteen regular ones
+    // follow, so the hold falls 17 edges after adc_clk returns. The status
+    // transfer adds up to 64 hclk cycles, about 35 edges.
+    static task automatic check_hold_release(string when);
+      logic [31:0] value;
+      longint edges_before;
+      longint edges;
+      edges_before = adc_edges;
+      forever begin
+        reg_read(STATUS, value);
+        edges = adc_edges - edges_before;
+        if (!value[ADC_HOLD]) begin
+          if (edges < 17) fail($sformatf("%s: STATUS.ADC_HOLD fell %0d edges after adc_clk returned", when, edges));
+          break;
+        end
+        if (edges > 17 + 36) fail($sformatf("%s: STATUS.ADC_HOLD still set %0d edges after adc_clk returned", when, edges));
+      end
+    endtask
+
     static task automatic adc_vanish();
       logic [31:0] value;
       int segment_before;
@@ -1068,7 +1088,7 @@ module nueces_tb;
       markers_before = markers;
       note("adc_clk returns");
       adc_run = 1;
-      wait_status(ADC_HOLD, 0, 400, "adc_clk restart");
+      check_hold_release("adc_clk restart");
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after adc_clk returned");
@@ -1437,6 +1457,48 @@ module nueces_tb;
       stop_and_drain();
       add_random_bins(bin_list, 8);
       check_state(bin_list, "after the band fades");
+      correlator_saturation();
+    endtask
+
+    // Band 0 alone, with a run of reflectors that clips the ADC at -2048 for
+    // longer than the filter and the taps reach. Every tap is -128 - j128, so
+    // the trace word's I part exceeds 32767 by a few counts and must clip.
+    static task automatic correlator_saturation();
+      int clipped;
+      for (int k = 0; k < BANDS; k++)
+        for (int i = 0; i < TAPS; i++) begin
+          reg_write(replica_address(k, 16 * 6 + i), 32'h8080);
+          model.replica_write(k, 16 * 6 + i, 16'h8080);
+        end
+      write_settings(make_settings(0, 16, 32, 48, 6, 6, 1, 2));
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 4000, "APPLY of the saturating set");
+
+      stimulus.reflector_bin.delete();
+      stimulus.reflector_amplitude.delete();
+      stimulus.reflector_phase.delete();
+      stimulus.reflector_drift.delete();
+      for (int bin = 100; bin < 124; bin++) stimulus.add_reflector(bin, 20.0, 0.0, 0.0);
+      stimulus.band_on = '{1, 0, 0, 0};
+      stimulus.gain_re[0] = 64;
+      stimulus.gain_im[0] = 0;
+      stimulus.noise = 0;
+      note("correlator saturation");
+      start_run();
+      wait_markers(3);
+      stop_and_drain();
+
+      clipped = 0;
+      for (int bin = 96; bin < 136; bin++) begin
+        logic [31:0] value;
+        reg_read(trace_address(0, bin), value);
+        if (!trace_plausible(0, bin, value, 1))
+          fail($sformatf("saturating set: trace 0 bin %0d reads %h, model %h", bin, value,
+                         model.trace_value[0][bin][0]));
+        if (value[31:16] == 16'h7fff) clipped++;
+      end
+      note($sformatf("saturating set: %0d trace words clipped at 7fff", clipped));
+      if (clipped == 0) fail("the saturating set clipped no trace word");
     endtask
 
     // Offsets and probe sets changed while streaming
@@ -1523,7 +1585,7 @@ module nueces_tb;
         if (irq !== 1'b1) fail("irq low with FLUSH pending and enabled");
         expect_complete_after(segment_before, 2, $sformatf("an adc_clk pause of %0d edges", edges));
       end
-      counters_check(0, 0, 3, 6, "adc_clk pauses");
+      counters_check(0, 0, 3, 3, "adc_clk pauses");
       reg_write(IRQ_STATUS, 32'h7);
       repeat (4) @(posedge hclk);
       if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
@@ -1544,6 +1606,32 @@ module nueces_tb;
       stimulus.skip_marker = 1;
       expect_complete_after(segment_before, 3, "a missing frame marker");
       stop_and_drain();
+      slow_adc_clock();
+    endtask
+
+    // An edge every six core cycles is one cycle short of a loss and one
+    // cycle too slow to count as regular, so the hold must never fall.
+    static task automatic slow_adc_clock();
+      logic [31:0] value;
+      note("adc_clk at six core cycles an edge");
+      adc_run = 0;
+      adc_resume_delay = 0.0;
+      adc_period = 6.0 * core_period;
+      #(1000.0);
+      model.flush();
+      reg_read(STATUS, value);
+      if (!value[ADC_HOLD]) fail("STATUS.ADC_HOLD is 0 while adc_clk is stopped");
+      adc_run = 1;
+      repeat (8) begin
+        repeat (12) @(posedge adc_clk);
+        reg_read(STATUS, value);
+        if (!value[ADC_HOLD]) fail($sformatf("STATUS.ADC_HOLD fell with adc_clk at %0.3f ns", adc_period));
+      end
+      adc_run = 0;
+      #(1000.0);
+      adc_period = ADC_PERIOD;
+      adc_run = 1;
+      check_hold_release("adc_clk back at its own rate");
     endtask
 
     static task automatic test_stall();
@@ -1578,7 +1666,7 @@ module nueces_tb;
       wait_markers(2);
       scoreboard.drops_allowed = 0;
       wait_markers(1);
-      counters_check(1, 2, 0, 0, "a 40 us stall");
+      counters_check(1, 1, 0, 0, "a 40 us stall");
       reg_read(IRQ_STATUS, value);
       if (!value[IRQ_DROP]) fail("a dropped pulse set no DROP interrupt");
       note($sformatf("40 us stall: %0d pulses cut short, %0d never started", scoreboard.partial_pulses,

@@ -38,10 +38,10 @@ OCV and 3% setup uncertainty.
 | LVS | clean | pass | signoff-frozen |
 | size | about 32,000 cells | 47,879 logic cells | signoff-frozen |
 | power (workload) | reported | 58.5 mW | signoff-frozen |
-| mutants | 26 of 30, 14 of 20 control | 22 of 30, 13 of 20 | CI |
+| mutants | 26 of 30, 14 of 20 control | 25 of 30, 14 of 20 | mutant check on the final bench |
 
 The open items are listed in `signoff/pending` and in the runs' records.
-The block is not signed off: the mutant bars are not met yet, and DRC was last
+The block is not signed off: the mutant bar over all modules is one short, and DRC was last
 run on the previous layout (the flow only changed the clock tree's repeater
 distance since). RTL freeze is at commit 1ea8b94.
 
