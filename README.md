@@ -25,9 +25,9 @@ OCV and 3% setup uncertainty.
 | core_clk setup, slow corner, func | 8.333 ns, slack >= 0 | +0.347 ns | signoff-frozen |
 | hold, fast corner, both modes | slack >= 0 | +0.041 ns | signoff-frozen |
 | shift mode setup (scan_clk 40 ns) | slack >= 0 | +7.29 ns | signoff-frozen |
-| recovery and removal, every reset pin | slack >= 0 | pass, worst recovery +0.84 ns | reset release report, route-distance-800 |
-| clock skew per domain | <= 0.6 ns | 0.224 ns (core_clk, slow) | clock tree report, route-distance-800 |
-| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 2.18 / 1.99 ns | clock tree report, route-distance-800 |
+| recovery and removal, every reset pin | slack >= 0 | pass, both modes, slow and fast | reset release report, signoff-frozen layout |
+| clock skew per domain | <= 0.6 ns | 0.197 ns worst (scan_clk) | clock tree report, signoff-frozen layout |
+| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 1.85 / 1.99 ns | clock tree report, signoff-frozen layout |
 | port budgets (ADC, AHB, fused stream) | as specified | pass, port skew 0.073 ns | signoff-frozen |
 | throughput | <= 15.0 cycles a bin | 15.00 | bench workload |
 | outline | rectangle 1.5:1 to 2:1 | 2295.84 x 1459.08 um die, 1.60:1 core | signoff-frozen |
