@@ -75,3 +75,8 @@ output_ns = [0.0, 4.2]
 [[goal]]
 figure = "bench_bin_cycles"
 max = 15.0
+
+# outline at 56% starting utilization, fixed at RTL freeze (2295.84 x 1459.08 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 3350000
