@@ -7,9 +7,10 @@ set adc_period 31.25
 set bus_period 16.667
 
 # Mode
-# test_mode low selects the functional clocks at the three clock muxes and the synchronized resets
+# test_mode is held low, because in operation the three clock muxes pass the functional clocks and every
+# reset comes through its synchronizer.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en low holds every scan flop on its functional input
+# scan_en is held low, because the chains shift only in test, so every scan flop is timed on its functional input.
 set_case_analysis 0 [get_ports scan_en]
 
 # Clocks
@@ -60,19 +61,21 @@ set_output_delay {*}$stream -max 4.2 $fus_outputs
 set_output_delay {*}$stream -min 0.0 $fus_outputs
 
 # Stop handshake
-# The chip's controller raises core_stop_req at any time, and clkctl takes it through a two-flop synchronizer.
+# core_stop_req is bounded to a core period without a hold check, because the chip's controller raises it
+# at any time and clkctl takes it through a two-flop synchronizer.
 set stop_sync_pins [get_pins u_clkctl.u_sync.stage1_q*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_stop_req] -to $stop_sync_pins
 set_false_path -hold -from [get_ports core_stop_req] -to $stop_sync_pins
 
-# The controller reads core_stop_ack through its own synchronizer, so the flop only has to reach the pin within a core period.
+# core_stop_ack is bounded to a core period without a hold check, because the controller reads it through
+# its own synchronizer.
 set_max_delay $core_period -ignore_clock_latency -to [get_ports core_stop_ack]
 set_false_path -hold -to [get_ports core_stop_ack]
 
 # Scan ports
-# scan_en is low, so the chains carry nothing, yet the timer still reaches the scan input of each chain's
-# first flop. The chain ends are held to a core period to keep them constrained. Until the layout stitches
-# the chains the scan pins reach no register, and these lines are skipped.
+# The chain ends are bounded to a core period without a hold check. scan_en is low, so the chains carry
+# nothing, yet the timer still reaches the scan input of each chain's first flop and would leave it
+# unconstrained. Until the layout stitches the chains the scan pins reach no register, and these lines are skipped.
 set functional_clocks [get_clocks {core_clk adc_clk hclk}]
 set chain_heads [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]
 if {[llength $chain_heads]} {
@@ -83,70 +86,78 @@ if {[llength $chain_heads]} {
 }
 
 # Reset synchronizers
-# Each path below asserts a reset synchronizer asynchronously, and the synchronizer times the release,
-# so only the assertion is bounded.
+# Each path below asserts a reset synchronizer asynchronously and the synchronizer times the release, so
+# only the assertion is bounded and its hold check is dropped.
 set reset_sync_pins [get_pins {u_core_rst_sync.stage*/RESET_B u_core_rst_hclk_sync.stage*/RESET_B
   u_adc_rst_sync.stage*/RESET_B u_adc_hb_rst_sync.stage*/RESET_B u_fifo_rd_rst_sync.stage*/RESET_B}]
 set adc_reset_pins [get_pins {u_adc_rst_sync.stage*/RESET_B u_adc_hb_rst_sync.stage*/RESET_B}]
 set bus_reset_core_pins [get_pins u_bus_rst_core_sync.stage*/RESET_B]
 
-# core_rst_n and adc_rst_n come from outside with no clock. They get the shortest receiving period, a core period.
+# core_rst_n and adc_rst_n get a core period, the shortest receiving period, because they come from outside
+# with no clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n adc_rst_n}] -to $reset_sync_pins
 set_false_path -hold -from [get_ports {core_rst_n adc_rst_n}] -to $reset_sync_pins
 
-# The synchronized core reset and the clock-loss hold assert both adc_clk synchronizers from core_clk flops.
+# The synchronized core reset and the clock-loss hold get a core period into both adc_clk synchronizers,
+# because they assert them from core_clk flops at any adc_clk phase.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $adc_reset_pins
 set_false_path -hold -from [get_clocks core_clk] -to $adc_reset_pins
 
-# hresetn asserts its core_clk synchronizer. It counts from hclk with the 7.5 ns input delay, so it gets an hclk period.
+# hresetn gets an hclk period into its core_clk synchronizer, because it counts from hclk with the 7.5 ns
+# input delay.
 set_max_delay $bus_period -ignore_clock_latency -from [get_clocks hclk] -to $bus_reset_core_pins
 set_false_path -hold -from [get_clocks hclk] -to $bus_reset_core_pins
 
 # ADC FIFO
-# Gray write pointer into core_clk. A core period keeps two successive values apart at the synchronizer.
+# The Gray write pointer into core_clk is bounded to a core period without a hold check. One bit changes
+# a step, and the bound keeps two successive values apart at the synchronizer.
 set write_pointer_sync [get_pins u_adc_fifo.u_wr_gray_sync.stage1_q*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_clk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks adc_clk] -to $write_pointer_sync
 
-# Gray read pointer into adc_clk. It can move every core cycle, so it gets the same bound.
+# The Gray read pointer into adc_clk gets the same bound and no hold check, because it can move every core cycle.
 set read_pointer_sync [get_pins u_adc_fifo.u_rd_gray_sync.stage1_q*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
 
-# A FIFO word is read two core cycles after its write at the earliest, once the synchronized write pointer shows it.
+# FIFO words are bounded to a core period without a hold check, because a word is read two core cycles
+# after its write at the earliest, once the synchronized write pointer shows it.
 set fifo_words [get_cells u_adc_fifo.words*]
 set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
 set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 
 # Clock-loss monitor
-# The adc heartbeat toggle reaches its core_clk synchronizer within a core period, so the loss count holds.
+# The adc heartbeat toggle is bounded to a core period without a hold check, because the loss count of
+# six core cycles holds only if every edge reaches the synchronizer within a core period.
 set heartbeat_sync [get_pins u_clk_monitor.u_heartbeat_sync.stage1_q*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks adc_clk] -to $heartbeat_sync
 set_false_path -hold -from [get_clocks adc_clk] -to $heartbeat_sync
 
 # Register handshakes, hclk to core_clk
 # Request toggles for configuration, windows and the status acknowledge, the CTRL.RUN level and the
-# window-closing acknowledge, each into a core_clk synchronizer
+# window-closing acknowledge are bounded to a core period without a hold check, because each enters a
+# core_clk synchronizer and changes at most once per handshake.
 set core_syncs [get_pins {u_ahb_regs.u_core.u_toggle_sync.stage1_q*/D u_ahb_regs.u_core.u_run_sync.stage1_q*/D
   u_clkctl.u_sync.stage1_q*/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to $core_syncs
 set_false_path -hold -from [get_clocks hclk] -to $core_syncs
 
-# The applied configuration and the window request are held while their toggle is pending, and the core
-# copies them only behind the synchronized toggle.
+# The applied configuration and the window request get a core period and no hold check, because they are
+# held while their toggle is pending and the core copies them only behind the synchronized toggle.
 set bus_held [get_cells {u_ahb_regs.applied_q* u_ahb_regs.cfg_load_flag_q* u_ahb_regs.cfg_clear_flag_q*
   u_ahb_regs.hold_*_q* u_ahb_regs.state_low_q*}]
 set_max_delay $core_period -ignore_clock_latency -from $bus_held -to [get_clocks core_clk]
 set_false_path -hold -from $bus_held -to [get_clocks core_clk]
 
 # Register handshakes, core_clk to hclk
-# Acknowledge toggles, the reload level and the window-closed level, each into an hclk synchronizer
+# Acknowledge toggles, the reload level and the window-closed level are bounded to an hclk period without
+# a hold check, because each enters an hclk synchronizer and changes at most once per handshake.
 set bus_syncs [get_pins {u_ahb_regs.u_toggle_sync.stage1_q*/D u_ahb_regs.u_level_sync.stage1_q*/D}]
 set_max_delay $bus_period -ignore_clock_latency -from [get_clocks core_clk] -to $bus_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $bus_syncs
 
-# Window answers and status snapshots are held until hclk acknowledges them, and hclk takes them only
-# behind the synchronized toggle.
+# Window answers and status snapshots get an hclk period and no hold check, because they are held until
+# hclk acknowledges them and hclk takes them only behind the synchronized toggle.
 set core_held [get_cells {u_ahb_regs.u_core.win_answer* u_ahb_regs.u_core.snap_*}]
 set_max_delay $bus_period -ignore_clock_latency -from $core_held -to [get_clocks hclk]
 set_false_path -hold -from $core_held -to [get_clocks hclk]

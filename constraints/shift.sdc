@@ -5,9 +5,10 @@ source /opt/signoff/sdc.tcl
 set scan_period 40.0
 
 # Mode
-# test_mode high puts scan_clk on all three clock roots and bypasses every reset synchronizer to its pin
+# test_mode is held high, because in shift mode scan_clk drives all three clock roots and every reset
+# synchronizer is bypassed to its pin.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high selects the scan input of every scan flop
+# scan_en is held high, because shift mode times the scan input of every scan flop.
 set_case_analysis 1 [get_ports scan_en]
 
 # Clock
@@ -44,12 +45,13 @@ set_output_delay {*}$tester -add_delay -max 10.0 $test_outputs
 set_output_delay {*}$tester -add_delay -min 0.0 $test_outputs
 
 # Stop handshake
-# The chip's controller stays asynchronous in test, so its two signals keep the bound of the functional mode.
+# core_stop_req keeps the functional mode's core period and has no hold check, because the chip's
+# controller stays asynchronous in test and clkctl takes it through a two-flop synchronizer.
 set stop_bound 8.333
 set stop_sync_pins [get_pins u_clkctl.u_sync.stage1_q*/D]
 set_max_delay $stop_bound -ignore_clock_latency -from [get_ports core_stop_req] -to $stop_sync_pins
 set_false_path -hold -from [get_ports core_stop_req] -to $stop_sync_pins
 
-# core_stop_ack is read through the controller's own synchronizer.
+# core_stop_ack has the same bound and no hold check, because the controller reads it through its own synchronizer.
 set_max_delay $stop_bound -ignore_clock_latency -to [get_ports core_stop_ack]
 set_false_path -hold -to [get_ports core_stop_ack]
