@@ -23,6 +23,10 @@ VIEWS_DIR     := $(BUILD)/views
 REPORTS_DIR   := $(BUILD)/reports
 ORFS_RESULTS  := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 FINAL_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/final
+ORFS_REPORTS  := $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base
+SRAM_MACROS   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["macros"]))')
+SLOW_LIBS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # The ECO stage runs on the routed database and feeds the GDS. With ECO=0 the routed database is streamed as it is.
 ECO ?= 1
@@ -31,7 +35,7 @@ ECO ?= 1
 # so it gets a one-line file that sources ours in place.
 ORFS_SDC := $(BUILD)/orfs/flow.sdc
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) SDC_FILE=$(ORFS_SDC)
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) SDC_FILE=$(ORFS_SDC)
 
 # The flow SDC sources the mode files beside it, so all of them count as inputs.
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
@@ -89,8 +93,8 @@ $(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/inputs.sha256
 
 # Placement: global and detailed, with scan stitching between the two global passes
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk \
-  flow/util.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clock_root.tcl flow/release_regions.tcl \
-  scripts/export_def.tcl scripts/placed_image.tcl scripts/png_palette.py
+  flow/util.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl flow/clock_root.tcl flow/release_regions.tcl \
+  scripts/export_def.tcl scripts/placed_image.tcl scripts/png_palette.py scripts/placed_timing.tcl
 
 place: $(PLACE_DIR)/$(DESIGN).def
 
@@ -105,6 +109,10 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 	DEF=$@ IMAGE=$(PLACE_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(PLACE_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(PLACE_DIR)/placed.png doc/images/placed.png
+	DB=$(ORFS_RESULTS)/3_place.odb SDC=$(ORFS_SDC) REPORT=$(PLACE_DIR)/timing.txt \
+	  LIBS="$(SLOW_LIBS)" $(LAYOUT_BATCH) scripts/placed_timing.tcl > $(PLACE_DIR)/timing.log 2>&1 \
+	  || { tail -n 30 $(PLACE_DIR)/timing.log; exit 1; }
+	cat $(PLACE_DIR)/timing.txt
 
 # Clock trees, and timing repair against them
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk flow/util.tcl \
@@ -123,7 +131,8 @@ $(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/inputs.sha256
 # Global route, with repair and antenna diodes on the global routes
 # The route stops the flow on overflow that the layers can't take, so detailed routing starts only from a
 # global route that fits. The congestion table and the slack go to summary.txt for the run records.
-GRT_INPUTS = $(CTS_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/fastroute.tcl scripts/export_def.tcl
+GRT_INPUTS = $(CTS_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/fastroute.tcl scripts/export_def.tcl \
+  scripts/congestion_map.py scripts/png_palette.py
 
 grt: $(GRT_DIR)/$(DESIGN).def
 
@@ -131,13 +140,19 @@ $(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).def FORCE
 	$(call content_stamp,$(GRT_INPUTS))
 
 $(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
-	rm -f $@
+	rm -f $@ $(ORFS_REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt > $(GRT_DIR)/flow.log 2>&1 || { tail -n 30 $(GRT_DIR)/flow.log; exit 1; }
 	sed -n '/Final congestion report/,/^Total/p' $(GRT_DIR)/flow.log > $(GRT_DIR)/summary.txt
 	grep -A2 -h 'report_tns\|report_wns\|report_worst_slack' \
-	  $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base/5_global_route.rpt | grep '^tns\|^wns\|^worst' >> $(GRT_DIR)/summary.txt
+	  $(ORFS_REPORTS)/5_global_route.rpt | grep '^tns\|^wns\|^worst' >> $(GRT_DIR)/summary.txt
 	cat $(GRT_DIR)/summary.txt
 	$(call save_stage,$(ORFS_RESULTS)/5_1_grt.odb)
+	# The router writes its list of overflowed cells only when there are some.
+	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(GRT_DIR)/congestion.rpt; \
+	  else : > $(GRT_DIR)/congestion.rpt; fi
+	python3 scripts/congestion_map.py $@ $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(GRT_DIR)/congestion.rpt $(GRT_DIR)/congestion.png \
+	  $(foreach macro,$(SRAM_MACROS),--macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 # Detailed route on Metal2 to Metal5, then fill cells
 ROUTE_INPUTS = $(GRT_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk scripts/export_def.tcl

@@ -8,13 +8,16 @@ FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/..)
 include $(PROJECT_ROOT)/tools/tools.mk
 
+# The build folder is the top Makefile's, which may be moved on its command line.
+BUILD ?= $(PROJECT_ROOT)/build
+
 export FLOW_DIR
 export OPENROAD_EXE = $(LAYOUT_TOOL)
 export NUM_CORES    = $(THREADS)
-export WORK_HOME    = $(PROJECT_ROOT)/build/orfs
+export WORK_HOME    = $(BUILD)/orfs
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/$(DESIGN_NAME).v
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/$(DESIGN_NAME).v
 # The top Makefile writes this file, which sources constraints/flow.sdc where it stands.
 export SDC_FILE ?= $(WORK_HOME)/flow.sdc
 
@@ -63,6 +66,9 @@ export IO_PLACER_H                   = Metal3
 # The 93 AHB pins share a gap of about 90 um in the north row, so vertical pins take two layers.
 export IO_PLACER_V                   = Metal2 Metal4
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/clock_root.tcl
+# Ports are buffered in the hook, so that each buffer can join its unit's region before global placement.
+export DONT_BUFFER_PORTS             = 1
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/port_buffers.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/release_regions.tcl
 
 # Clock tree

@@ -50,7 +50,8 @@ place_on_grid u_state_hi [expr { $core_x1 - $state_width }] $core_y0 MX
 set seam_x [expr { $core_x0 + $trace_width + $row_gap / 2.0 }]
 set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set middle_y [expr { $core_y0 + round(($core_y1 - $core_y0) / 2.0 / $row_height) * $row_height }]
-set replica_gap 10.0
+# The seam between the columns carries the shared correlator nets from the upper bands to the lower ones.
+set replica_gap 20.0
 set west_x [expr { $seam_x - $replica_gap / 2.0 - $replica_width }]
 set east_x [expr { $seam_x + $replica_gap / 2.0 }]
 place_on_grid u_replica_0 $west_x $middle_y MX

@@ -16,7 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Two cuts a via level keep each rail's stack to 0.7 um below TopMetal1. The stock five-cut stacks took a third of
+# the vertical tracks under every strap, and each overflowed global-route cell lay under one.
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grids
 # Each macro brings VDD!, VDDARRAY! and VSS! up as Metal4 columns, which Metal5 stripes cross.
