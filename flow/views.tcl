@@ -8,7 +8,9 @@ read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics of this corner, extracted by the first session that needs them
-# The kit has one set of extraction rules, so the files of the three corners hold the same wires.
+# Only the flow's extraction rules are calibrated against a reference extractor, and they are nominal, so
+# the files of the three corners hold the same wires. The kit's open min, nom and max rules give about
+# 2.4 times their capacitance on this layout, so they are not used.
 set spef $::env(VIEW_SPEF)
 if { ![file exists $spef] } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -34,4 +36,19 @@ if { [info exists ::env(VIEW_SDC_OUT)] } {
 }
 if { [info exists ::env(VIEW_LEF)] } {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# Netlist without fill
+# The antenna diodes stay in, because the SPEF names their pins and a netlist without them loses those
+# branches of the wire trees.
+if { [info exists ::env(VIEW_NETLIST)] } {
+  set fill {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [$master getType] eq "CORE_SPACER" } {
+        lappend fill [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill $::env(VIEW_NETLIST)
 }
