@@ -229,7 +229,7 @@ $(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN).gds FORCE
 	$(call content_stamp,$(VIEWS_INPUTS))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
-	rm -rf $(VIEWS_DIR)/spef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc $@ $(VIEW_SDC_DIR)
+	rm -rf $(VIEWS_DIR)/spef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/$(DESIGN).v $@ $(VIEW_SDC_DIR)
 	mkdir -p $(VIEWS_DIR)/spef $(VIEW_SDC_DIR)
 	for mode in $(VIEW_MODES); do \
 	  sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/$$mode.sdc > $(VIEW_SDC_DIR)/$$mode.sdc; \
@@ -249,9 +249,10 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
 	    $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$mode > $(VIEWS_DIR)/$$mode.log 2>&1 \
 	    || { tail -n 30 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(VIEWS_DIR)/
+	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
 	VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_DIR)/spef/slow_1p08V_125C.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
-	  VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef.part $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(VIEWS_DIR)/lef.log 2>&1 \
+	  VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef.part VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
+	  $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(VIEWS_DIR)/lef.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_DIR)/lef.log; exit 1; }
 	mv $(VIEWS_DIR)/$(DESIGN).lef.part $@
 
