@@ -16,11 +16,20 @@ signoff-whole-500            sign-off       0.449    0.00      0.033     n/a    
 cts-distance-800             detailed route 0.41 g   0.00 g    0.10 g    4 d        0         56,311      1,897,600
 route-distance-800           GDS            0.347    0.00      0.041     4 d        0         56,706      1,913,574
 signoff-frozen               sign-off       0.347    0.00      0.041     4 d        n/a       56,706      1,913,574
+grt-frozen-rebuilt           global route   0.42 g   0.00 g    n/a       4          n/a       n/a         n/a
+grt-port-buffers             global route   0.39 g   0.00 g    n/a       3          n/a       n/a         n/a
+grt-regions-seam             global route   0.46 g   0.00 g    n/a       1          n/a       n/a         n/a
+place-two-cut-stacks         placement      0.335 s  0.00 s    n/a       n/a        n/a       n/a         n/a
+grt-two-cut-stacks           global route   0.45 g   0.00 g    n/a       0          n/a       n/a         n/a
+signoff-grt                  sign-off       0.410    0.00      0.046     0          0         56,162      1,910,339
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
 estimated from placement, after the repair that follows the clock tree, and a
 "g" timing on global routes.
+The global-route rows and the cause of their overflow are in
+``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
+ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
 The GDS rows give the worst slack of sign-off's timing check over both
 modes and all three corners, on its own extraction. A "d" counts tracks over
 the derated capacity of the global router's layers (Metal2 0.65, Metal3 0.5,

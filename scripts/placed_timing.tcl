@@ -22,6 +22,6 @@ estimate_parasitics -placement
 record repaired
 
 puts $report ""
-puts $report "Worst core_clk paths after repair:"
+puts $report "Worst paths into core_clk registers after repair, by path group:"
 close $report
 report_checks -path_delay max -group_path_count 3 -to [get_clocks core_clk] -format end >> $::env(REPORT)
