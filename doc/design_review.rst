@@ -1,15 +1,16 @@
 Nueces-CSC design review
 ========================
 
-The plan was reviewed before design work by engineers who had no part in it and
-got only the requirements and the plan. They worked concrete cases through it and
-reported the faults that they could show. A second reading of the plan added the
-cases R1 to R6. Each row gives the failing case, its severity, the fix that the
-specification now holds (or the reason for none), and the bench run (``+test=``)
-or layout run that covers it.
+The plan was read against the requirements alone, before design work started,
+and concrete cases were worked through it to find faults that could be shown.
+A second reading of the plan added the cases R1 to R6. Each row gives the
+failing case, its severity, the fix that the specification now holds (or the
+reason for none), and the bench run (``+test=``) or layout run that covers it.
+Every run named passes on the frozen RTL; the layout runs are rows of the runs
+table.
 
-First review
-------------
+First reading
+-------------
 
 .. list-table::
    :header-rows: 1
