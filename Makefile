@@ -306,3 +306,13 @@ early: place
 ci-flow: place check_floorplan equiv early xprop
 
 .PHONY: test early ci-flow
+
+# Bench runs of design.json at the correlator lengths that the build does not use
+TAP_RANGE ?= 12 16
+
+tap-range:
+	failed=0; for taps in $(TAP_RANGE); do \
+	  scripts/tap_range.sh $$taps $(BUILD)/tap_range || failed=1; \
+	done; exit $$failed
+
+.PHONY: tap-range

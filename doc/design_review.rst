@@ -122,7 +122,8 @@ First reading
      - at 16 taps a pair of outputs straddles the launch point for an odd offset
      - moderate
      - pair phase follows the offset's parity
-     - not run: the built tap count is below 15 (see Size in the specification)
+     - ``make tap-range`` at 16 taps (all bench runs pass; the built tap count
+       is 8, see Size in the specification)
    * - L10
      - an AHB transfer in the first cycle after ``hresetn`` rises completes
        while the slave is in reset
