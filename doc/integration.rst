@@ -1,70 +1,270 @@
 Nueces-CSC integration notes
 ============================
 
-Nueces-CSC is delivered as one hard block, ``nueces_csc``, with its GDS, LEF,
-Liberty for each mode and corner, netlist, SPEF and SDC. ``make views`` writes
-them into ``build/views``. This note lists what the chip must provide around
-the block. Ports, registers and behaviour are in the Nueces-CSC interface
-specification.
+Nueces-CSC is one hard block, ``nueces_csc``, of 2295.84 x 1459.08 um on IHP
+SG13G2. It holds its ten SRAMs, its own clock trees and reset synchronizers,
+and a power grid that ends on TopMetal1. The chip places it, joins its supply
+straps from TopMetal2, and drives its ports as the Nueces-CSC interface
+specification describes. This note gives what the chip needs beyond that
+specification: where the pins are, the clock and reset figures, test, and the
+views.
 
-Placement and pins
-------------------
+Pins
+----
 
-The pins lie on the edges that face their partners: ADC pins west, AHB-Lite
-north, the fused stream, ``core_clk`` and the stop handshake east, scan south.
-All signal pins are on Metal2 to Metal4. The block routes its signals on
-Metal1 to Metal5 and keeps TopMetal2 free for the chip.
+Each group of pins faces its partner. The signal pins sit on Metal2 to Metal4,
+the block routes on Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+====== ================================================ ========= ===================== ======
+edge   ports                                            layers    span along edge (um)  pins
+====== ================================================ ========= ===================== ======
+west   ``adc_clk``, ``adc_rst_n``, ``adc_i``,           Metal3    y 316 to 1086         27
+       ``adc_q``, ``adc_frame``
+north  ``hclk``, ``hresetn``, ``ahb_*``, ``irq``        Metal2,   x 1401 to 1490        93
+                                                        Metal4
+east   ``core_clk``, ``core_rst_n``, ``core_stop_req``, Metal3    y 392 to 1084         40
+       ``core_stop_ack``, ``fus_*``
+south  ``scan_clk``, ``scan_en``, ``scan_in``,          Metal2,   x 1401 to 1490        19
+       ``scan_out``, ``test_mode``                      Metal4
+====== ================================================ ========= ===================== ======
+
+The north and south pins each fill a gap of about 90 um in a macro row, so
+they alternate between Metal2 and Metal4. Every input is timed with a
+``sg13g2_buf_4`` driving it and every output with 15 fF on it.
 
 Power
 -----
 
-The supply straps are vertical TopMetal1 stripes at about 75 um pitch, brought
-out as block pins for VDD and VSS. The chip's grid must join every stripe from
-TopMetal2. The block's static IR-drop limit is 3% of the supply on each rail
-(requirements); in a hierarchy that limit is shared between the levels, so the
-chip's own drop down to the TopMetal1 pins must come out of the same 3%.
+The block has one supply. VDD and VSS are block pins on TopMetal1: 30 straps
+each, 2.2 um wide, running north to south from y = 22.46 to 1436.62 um, at a
+pitch of 75.6 um (the first VSS strap at x = 32.66 um, the first VDD strap at
+x = 70.46 um). The LEF also lists three short TopMetal1 pieces of the same
+nets near x = 710 um. The chip's grid must join every strap from TopMetal2.
+
+The requirements allow a static IR drop of 3% of the supply on each rail, and
+in a hierarchy that limit is shared between the levels. The block takes
+0.13% of it (1.6 mV), measured by the sign-off IR check with ideal supplies on
+every TopMetal1 pin shape, on the layout that made the views below. The chip's
+own drop down to the TopMetal1 pins may therefore be up to 2.87%.
 
 Clocks
 ------
 
-============ ========== ================================================================
-clock        period     notes
-============ ========== ================================================================
-core_clk     8.333 ns   from the chip clock pad; may be stopped only after core_stop_ack
-adc_clk      31.25 ns   forwarded with the samples; may stop at any time
-hclk         16.667 ns  never stops
-scan_clk     40 ns      shift mode only
-============ ========== ================================================================
+Each clock enters at its pin, passes a clock mux that selects scan_clk in test
+mode, and then fans out through the block's own tree. core_clk passes the mux
+``u_core_clk_mux`` and then two gate cells at the core's register centroid:
+``u_core_root_gate``, which ``clkctl`` shuts during a stop, and
+``u_core_free_gate``, which is always on and clocks the ungated sinks. adc_clk
+and hclk have only their muxes (``u_adc_clk_mux``, ``u_hclk_mux``). scan_clk
+reaches all three muxes.
 
-The four clocks are asynchronous to each other, and the block's constraints
-time no path between them except through its synchronizers. The insertion
-delay budget is 3.0 ns on core_clk and 2.7 ns on the others, so the chip can
-balance the block's clock pins against its own trees with those figures.
+The insertion delay below is the latest arrival at any register or SRAM clock
+pin, counted from the block's pin, and the skew is the spread of the sinks'
+mean arrivals. The figures come from the project's clock tree report on the
+layout that made the views below. They are measured with the nominal wires at
+every corner (see Views).
 
-Resets and the stop handshake
------------------------------
+========== ========= ========= ========= ========= ========== =========
+clock      period    sinks     slow ns   typ ns    fast ns    skew ns
+                                                              (slow)
+========== ========= ========= ========= ========= ========== =========
+core_clk   8.333 ns  6044      1.915     1.227     0.833      0.193
+adc_clk    31.25 ns  469       1.388     0.891     0.609      0.033
+hclk       16.667 ns 380       0.949     0.608     0.407      0.011
+scan_clk   40 ns     6893      2.153     1.364     0.914      0.257
+========== ========= ========= ========= ========= ========== =========
+
+The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
+are asynchronous to each other, and the block times no path between them
+except through its synchronizers. core_clk may be stopped only after
+``core_stop_ack``, adc_clk may stop at any time, and hclk never stops.
+
+Resets
+------
 
 ``core_rst_n``, ``adc_rst_n`` and ``hresetn`` are asynchronous and active low.
-Each must stay low for two periods of its own clock (specification, Resets).
-The block synchronizes their release itself. ``core_stop_req`` is asynchronous;
-the controller must see ``core_stop_ack`` through its own synchronizer before
-it stops ``core_clk``, and must run ``core_clk`` again before lowering
-``core_stop_req``.
+Each asserts at once, with or without a clock, and is released through a
+two-flop synchronizer in its own domain, so the chip may release it at any
+time. Each must stay low for at least two periods of its own clock (Nueces-CSC
+specification, Resets):
+
+============== ========================= =============================================
+reset          minimum low               releases in
+============== ========================= =============================================
+core_rst_n     16.7 ns (2 x core_clk)    core_clk, and hclk for the hclk halves of the
+                                         register handshakes; also holds the adc side
+adc_rst_n      62.5 ns (2 x adc_clk)     adc_clk, and core_clk for the FIFO read side
+hresetn        33.3 ns (2 x hclk)        hclk, and core_clk for the core halves of the
+                                         register handshakes
+============== ========================= =============================================
+
+No order is required between them. Two cases need care at power-up. CTRL.RUN
+is cleared only when the core and bus resets are low together, so the chip
+should hold ``core_rst_n`` and ``hresetn`` low at the same time once. After a
+core reset the adc side stays in reset until adc_clk has shown sixteen regular
+edges, because the clock-loss monitor starts with its hold asserted. In test
+mode the synchronizers are bypassed and the pins drive the reset trees
+directly, so all three must be held high while shifting.
+
+Stop handshake
+--------------
+
+The chip's controller raises ``core_stop_req`` with core_clk running. The block
+finishes the work in flight, shuts its root gate and raises ``core_stop_ack``,
+after which core_clk may be stopped at any phase. To restart, the controller
+runs core_clk first and then lowers ``core_stop_req``, and ``core_stop_ack``
+falls once the core runs again. ``core_stop_req`` enters a two-flop
+synchronizer. ``core_stop_ack`` comes from a core_clk flop and reaches its pin
+within one core period after that flop is clocked, so the controller must read
+it through a synchronizer of its own. ``fus_valid`` is low from before
+``core_stop_ack`` rises until after it falls.
 
 Test
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are 1, all functional clocks are
-replaced by ``scan_clk`` inside the block, the reset synchronizers are bypassed
-and the three reset pins must be held high. Eight chains run from
-``scan_in[k]`` to ``scan_out[k]``, each within one clock domain. The chain
-lengths are written by ``make scan-shift`` into ``build/scan/chains.txt``.
+Shift mode has ``test_mode`` and ``scan_en`` at 1, the functional clocks
+replaced by scan_clk inside the block, and the tester's ports timed a quarter
+period (10 ns) either side of scan_clk. ``test_mode`` and ``scan_en`` are 0 in
+operation. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, each within
+one clock domain, and none ends on a synchronizer's first stage:
+
+======== ========= ========
+chain    domain    flops
+======== ========= ========
+0 to 5   core_clk  1005 each
+6        adc_clk   469
+7        hclk      380
+======== ========= ========
+
+``make scan-shift`` traces the chains on the final netlist into
+``build/scan/chains.txt`` and shifts a pattern through each.
 
 Port timing
 -----------
 
-The SDC in ``constraints/`` holds the budgets that the block was closed
-against: ADC data 3 to 15 ns after the adc_clk rise at the pin, AHB-Lite inputs
-7.5 ns and outputs 6.7 ns, ``fus_ready`` 3.7 ns and the fused stream outputs
-4.2 ns, each counted from the mean clock arrival at the block's registers.
-Every input is driven by a ``sg13g2_buf_4`` and every output sees 15 fF.
+The block was closed against these budgets, each counted from the mean clock
+arrival at the block's registers except the ADC inputs, which count from the
+adc_clk pin:
+
+======================== ========= ============ ============
+ports                    clock     input (ns)   output (ns)
+======================== ========= ============ ============
+``adc_i``, ``adc_q``,    adc_clk   3 to 15
+``adc_frame``
+``ahb_*`` inputs,        hclk      0 to 7.5
+``hresetn``
+``ahb_*`` outputs,       hclk                   0 to 6.7
+``irq``
+``fus_ready``            core_clk  0 to 3.7
+``fus_*`` outputs        core_clk               0 to 4.2
+other data ports         scan_clk  0 to 10      0 to 10
+(shift)
+======================== ========= ============ ============
+
+Timing exceptions
+-----------------
+
+Every exception of the constraints is listed below, with the written reason
+that stands beside it in the SDC. Unless a mode is named, the row belongs to
+the functional mode. Each bound is a ``set_max_delay -ignore_clock_latency``
+paired with a ``set_false_path -hold``, so the path keeps a length limit but no
+hold check. The sign-off configuration names each crossing with its scheme,
+and the handshake assertions in the RTL check that held data stays stable
+while it is read.
+
+None of these exceptions lies inside one clock. Each runs between two clocks,
+or from or to a port that has no clock, and the constraints set no multicycle
+path. So no exception needs a proof or a testbench assertion of the kind a
+same-clock false or multicycle path would, and none exists.
+
+=============================== =============================== ========= ===================== ===============================
+from                            to                              bound     reason                backing
+=============================== =============================== ========= ===================== ===============================
+``core_stop_req`` (both modes)  ``u_clkctl.u_sync`` stage 1     8.333 ns  raised at any time,   crossing, synchroniser
+                                                                          two-flop synchronizer
+any (core_clk flop, both        ``core_stop_ack``               8.333 ns  read through the      none needed
+modes)                                                                    controller's own
+                                                                          synchronizer
+``scan_in``                     functional clocks               8.333 ns  chains idle with      scan inserted in the layout,
+                                                                          ``scan_en`` low       held at ``scan_en`` 0
+functional clocks               ``scan_out``                    8.333 ns  same                  same
+``core_rst_n``, ``adc_rst_n``   reset synchronizer pins         8.333 ns  assertion only, the   crossing, reset
+                                                                          synchronizer times
+                                                                          the release
+core_clk (synchronized core     ``u_adc_rst_sync``,             8.333 ns  same                  crossing, reset
+reset, clock-loss hold)         ``u_adc_hb_rst_sync`` resets
+hclk (``hresetn``)              ``u_bus_rst_core_sync`` resets  16.667 ns same                  crossing, reset
+adc_clk write pointer           ``u_wr_gray_sync`` (core_clk)   8.333 ns  Gray code, one bit a  crossing, synchroniser
+                                                                          step
+core_clk read pointer           ``u_rd_gray_sync`` (adc_clk)    8.333 ns  Gray code, moves      crossing, synchroniser
+                                                                          every core cycle
+``u_adc_fifo.words`` (adc_clk)  core_clk                        8.333 ns  read two cycles after crossing, qualified
+                                                                          the pointer shows it
+adc_clk heartbeat               ``u_heartbeat_sync``            8.333 ns  keeps the six-cycle   crossing, synchroniser
+                                (core_clk)                                loss count
+hclk toggles and levels         core_clk synchronizers          8.333 ns  one change per        crossing, synchroniser
+                                                                          handshake
+hclk held configuration and     core_clk                        8.333 ns  held while the toggle crossing, qualified;
+window request                                                            is pending            ``a_cfg_stable``,
+                                                                                                ``a_win_stable``
+core_clk toggles and levels     hclk synchronizers              16.667 ns one change per        crossing, synchroniser
+                                                                          handshake
+core_clk window answers and     hclk                            16.667 ns held until hclk       crossing, qualified;
+status snapshots                                                          acknowledges          ``a_status_stable``
+=============================== =============================== ========= ===================== ===============================
+
+The mode settings and the constraints of the layout flow add these:
+
+================================ ======================================== ================================================
+setting                          where                                    reason
+================================ ======================================== ================================================
+``test_mode``, ``scan_en`` at 0  functional mode                          the clock muxes pass the functional clocks and
+                                                                          every scan flop takes its functional input
+``test_mode``, ``scan_en`` at 1  shift mode                               scan_clk drives all three roots, the reset
+                                                                          synchronizers are bypassed, the chains shift
+scan_clk logically exclusive     layout flow, which overlays both modes   the clocks meet only behind the muxes, which
+with the functional clocks                                                pass one at a time
+functional bounds removed from   layout flow                              there the pins carry scan_clk, and the bounds
+the reset and scan pins                                                   would count the tester's delay against a core
+                                                                          period
+root gate test enables at 0      layout flow                              ``test_mode`` changes only between tests
+================================ ======================================== ================================================
+
+Views
+-----
+
+``make views`` writes the views from the final database into ``build/views``,
+each mode at each corner in a session of its own, and
+``python3 scripts/check_views.py build/views`` reads them back with OpenROAD
+and fails on a bad one.
+
+=================================== ===============================================================
+file                                content
+=================================== ===============================================================
+``nueces_csc.gds``                  layout with the SRAMs merged in
+``nueces_csc.lef``                  abstract with the pins above and the TopMetal1 supply pins;
+                                    every layer that the block uses is blocked over its whole area
+``nueces_csc_MODE_CORNER.lib``      timing model for ``func`` and ``shift`` at
+                                    ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``nueces_csc.v``                    flat netlist with the antenna diodes and without fill
+``spef/CORNER.spef``                parasitics for each corner
+``nueces_csc_MODE.sdc``             constraints of each mode as read on the final layout
+=================================== ===============================================================
+
+The three SPEF files hold the same nominal extraction. The flow's extraction
+rules are the only ones calibrated against a reference extractor, and they
+have no minimum or maximum corner. The kit's open rules put the capacitance
+about 2.4 times higher, with their minimum and maximum 11.5% either side of
+their nominal for capacitance and 17% for resistance. A chip that needs RC
+corners can scale the wires of the block by that spread.
+
+The views listed here were made by the run views-60b1130: a full rebuild from
+synthesis of commit 60b1130 with four threads. The read-back passed every
+check: the LEF loads and its 179 signal pins lie on the edges above, every
+Liberty file loads with the LEF's pins, the netlist links 56,172 instances
+with the ten SRAMs against the kit's cells, and each SPEF annotates every
+loaded net. The fast models' clock-to-output is at most 0.44 of the slow
+ones' (``fus_valid`` 4.756 ns slow, 3.059 ns typical, 2.044 ns fast in the
+functional mode). Read back with these views, the functional mode's worst
+setup slack is 0.44 ns at the slow corner and its worst hold slack 0.05 ns at
+the fast corner.
