@@ -144,6 +144,7 @@ module nueces_tb;
   // Clocks
 
   real core_period = 8.333;
+  real core_last_edge = 0.0;
   bit  core_hold = 0;
   real core_resume_delay = 0.0;
 
@@ -160,6 +161,7 @@ module nueces_tb;
         edge_time = $realtime;
       end
       core_clk = ~core_clk;
+      core_last_edge = $realtime;
     end
   end
 
@@ -208,6 +210,7 @@ module nueces_tb;
   // ADC samples
 
   longint adc_edges = 0;
+  real    adc_last_rise = 0.0;
   int     frame_position = 0;
   longint markers = 0;
 
@@ -218,6 +221,7 @@ module nueces_tb;
     logic [11:0] next_q;
     bit          next_frame;
     adc_edges++;
+    adc_last_rise = $realtime;
     if (adc_frame) begin
       frame_position = 0;
       markers++;
@@ -242,6 +246,7 @@ module nueces_tb;
   int  open_bins = -1;
   int  complete_segment = 0;
   int  complete_count = 0;
+  longint segment_marker [int];
   bit  watch_amplitude = 0;
   bit  watch_bin [BINS];
   real pulse_amplitude [$];
@@ -296,6 +301,7 @@ module nueces_tb;
       scoreboard.take(fus_data, fus_first, fus_last, core_cycles);
       if (scoreboard.errors > 0) fail(scoreboard.first_error);
       open_bins = scoreboard.open != null ? scoreboard.open.emitted : -1;
+      if (!segment_marker.exists(scoreboard.last_segment)) segment_marker[scoreboard.last_segment] = markers;
       complete_segment = scoreboard.last_complete_segment;
       complete_count = scoreboard.complete_pulses;
       while (pulse_amplitude.size() < scoreboard.first_cycle.size()) pulse_amplitude.push_back(0.0);
@@ -404,6 +410,62 @@ module nueces_tb;
   end
 
   // -------------------------------------------------------------------------
+  // Test mode with scan_clk still
+
+  // In test mode every clock root takes scan_clk, so with scan_clk held low no
+  // flop of the bus slave may move. A read is put on the bus in the low phase
+  // of hclk and test_mode rises before hclk does, then the bus goes idle and
+  // test_mode falls again in a low phase of hclk. The read must never be
+  // answered. The pins are driven from this module process, because the
+  // simulator does not settle the clock muxes after a write from a class task.
+  bit    scan_request = 0;
+  bit    scan_finished = 0;
+  string scan_error = "";
+
+  initial begin
+    logic [31:0] data_before;
+    logic        ready_before;
+    wait (scan_request);
+    #1;
+    core_rst_n = 1'b0;
+    adc_rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (2) @(posedge hclk);
+    #2;
+    hresetn = 1'b1;
+    repeat (8) @(posedge hclk);
+    data_before = ahb_hrdata;
+    ready_before = ahb_hreadyout;
+    if (ready_before !== 1'b1) scan_error = "HREADYOUT low before the switch to test mode";
+
+    @(negedge hclk);
+    #2;
+    ahb_hsel = 1'b1;
+    ahb_haddr = ID_REGISTER;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    #2;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #2;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    repeat (6) begin
+      @(posedge hclk);
+      #2;
+      if (ahb_hrdata !== data_before || ahb_hreadyout !== ready_before || ahb_hresp !== 1'b0)
+        if (scan_error == "")
+          scan_error = $sformatf("test mode with scan_clk still: the slave answered a read (HRDATA %h, HREADYOUT %b)",
+                                 ahb_hrdata, ahb_hreadyout);
+    end
+    @(negedge hclk);
+    #2;
+    test_mode = 1'b0;
+    scan_finished = 1;
+  end
+
+  // -------------------------------------------------------------------------
   // Registers as software keeps them
 
   settings_t   staged;
@@ -479,6 +541,19 @@ module nueces_tb;
     if (value === model.trace_value[band][bin][1] && (recent || !strict)) return 1;
     return !strict && writes > 2 && value === model.trace_value[band][bin][2];
   endfunction
+
+  // -------------------------------------------------------------------------
+  // Stop and clock-loss events
+
+  localparam int STOP_PLAIN = 0;
+  localparam int STOP_CLOCK_RUNNING = 1;
+  localparam int STOP_CORE_RESET = 2;
+
+  string  event_text = "";
+  int     event_segment;
+  longint event_markers;
+  int     event_complete;
+  int     events_logged = 0;
 
   // -------------------------------------------------------------------------
   // Background window traffic
@@ -985,18 +1060,78 @@ module nueces_tb;
       end
     endtask
 
-    static task automatic core_stop_cycle(bit apply_before);
+    // One line a stop or clock loss, printed when the next event begins, so
+    // that it can count the complete pulses compared after the restart.
+    static function void event_open(string text, int segment_before, longint markers_at_restart);
+      event_text = text;
+      event_segment = segment_before;
+      event_markers = markers_at_restart;
+      event_complete = scoreboard.complete_pulses;
+    endfunction
+
+    static function void event_close();
+      int resumed;
+      if (event_text == "") return;
+      resumed = -1;
+      foreach (segment_marker[segment])
+        if (segment > event_segment) begin
+          resumed = int'(segment_marker[segment] - event_markers);
+          break;
+        end
+      events_logged++;
+      $display("EVENT %0d %s; output resumed after marker %0d; %0d complete pulses after the restart matched the model",
+               events_logged, event_text, resumed, scoreboard.complete_pulses - event_complete);
+      event_text = "";
+    endfunction
+
+    static function string clock_phase(logic level, real last_edge, real period);
+      return $sformatf("level %0b, %0.2f ns after its last edge (%0.0f deg)", level, $realtime - last_edge,
+                       360.0 * (level ? 0.0 : 0.5) + 360.0 * ($realtime - last_edge) / period);
+    endfunction
+
+    // Control registers and a sample of state bins straight after a restart,
+    // before the new segment fuses them; words still in the skid FIFO are taken
+    // first, so that the model holds every written-back bin.
+    static task automatic check_after_restart(string when, output string registers, output int bin_count);
+      int bin_list [$];
+      check_registers(when);
+      registers = "CTRL, IRQ_ENABLE, BAND_OFFSET0-3, PROBE_SEQ and LOOP_GAIN";
+      wait_output_quiet();
+      repeat (8) bin_list.push_back(rng.range(300, BINS - 1));
+      check_state(bin_list, when);
+      bin_count = bin_list.size();
+    endtask
+
+    // Stop variants: the pad clock stopped, the pad clock left running while an
+    // adc_clk loss happens inside the stop, and a core reset while the pad
+    // clock is stopped.
+    static task automatic core_stop_cycle(int variant, bit apply_before);
       int segment_before;
       longint markers_before;
       int in_flight_cycles;
       bit in_flight_done;
       logic [31:0] status;
+      logic [15:0] held_address [5] = '{STATUS, IRQ_STATUS, PULSE_COUNT, DROP_COUNT, FLUSH_COUNT};
+      logic [31:0] held [5];
+      real request_time;
+      real ack_time;
+      real stop_time;
+      real stopped_for;
+      int request_position;
+      string stop_phase;
+      string registers;
+      string what;
+      string clock_state;
+      int bin_count;
 
+      event_close();
       wait_position(1150, 1400);
       segment_before = model.segment;
       if (apply_before) apply_settings();
       #(real'(rng.range(0, 8000)) / 1000.0);
       note("core_stop_req");
+      request_time = $realtime;
+      request_position = frame_position;
       core_stop_req = 1;
       window_errors_allowed = 1;
       model.mark_end();
@@ -1013,10 +1148,15 @@ module nueces_tb;
       join_none
 
       wait_ack(1, 20000.0, "after the stop request");
+      ack_time = $realtime;
       if (fus_valid !== 1'b0) fail("fus_valid is high when core_stop_ack rises");
       #(real'(rng.range(0, 8000)) / 1000.0);
-      core_hold = 1;
-      note($sformatf("core_clk stopped at level %0b", core_clk));
+      stop_time = $realtime;
+      stop_phase = clock_phase(core_clk, core_last_edge, core_period);
+      if (variant != STOP_CLOCK_RUNNING) begin
+        core_hold = 1;
+        note($sformatf("core_clk stopped at %s", stop_phase));
+      end
       #(real'(rng.range(200, 3000)));
       wait (in_flight_done);
       if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
@@ -1028,7 +1168,49 @@ module nueces_tb;
       if (!status[WINDOW_CLOSED]) fail("STATUS.WINDOW_CLOSED is 0 during a stop");
       if (status[APPLY_BUSY]) fail("an APPLY transfer is still open while core_stop_ack is high");
       check_registers("during a stop");
+
+      if (variant == STOP_CLOCK_RUNNING) begin
+        // The status crossing runs on the gated clock, so nothing the core
+        // reports may change while the gate is shut, even with core_clk running
+        // and adc_clk gone.
+        reg_write(IRQ_STATUS, 32'h7);
+        foreach (held_address[index]) reg_read(held_address[index], held[index]);
+        note("adc_clk stops inside the stop");
+        adc_run = 0;
+        #(2 * ADC_PERIOD);
+        model.flush();
+        #(real'(rng.range(2000, 6000)));
+        foreach (held_address[index]) begin
+          logic [31:0] value;
+          reg_read(held_address[index], value);
+          if (value !== held[index])
+            fail($sformatf("register %h changed from %h to %h while core_stop_ack was high", held_address[index],
+                           held[index], value));
+        end
+        if (core_stop_ack !== 1'b1) fail("core_stop_ack fell during an adc_clk loss inside a stop");
+      end
+      else if (variant == STOP_CORE_RESET) begin
+        logic [31:0] count_in_reset;
+        note("core reset while core_clk is stopped");
+        core_reset(RESET_PERIODS * core_period);
+        if (core_stop_ack !== 1'b0) fail("core_stop_ack stays high through a core reset");
+        reg_read(PULSE_COUNT, count_in_reset);
+        // The core leaves reset only on core_clk edges, so it has no
+        // configuration and counts nothing until the clock runs again.
+        repeat (8) begin
+          logic [31:0] value;
+          repeat (rng.range(10, 60)) @(posedge hclk);
+          reg_read(STATUS, value);
+          if (value[CORE_READY]) fail("STATUS.CORE_READY is 1 while the core waits in reset for core_clk");
+          reg_read(PULSE_COUNT, value);
+          if (value !== count_in_reset)
+            fail($sformatf("PULSE_COUNT moved from %h to %h while the core waits in reset for core_clk",
+                           count_in_reset, value));
+        end
+        check_registers("after a core reset in a stop");
+      end
       #(real'(rng.range(1000, 8000)));
+      stopped_for = $realtime - stop_time;
 
       core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
       core_hold = 0;
@@ -1040,12 +1222,39 @@ module nueces_tb;
       wait_ack(0, 5000.0, "after the restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
-      check_registers("after a stop");
 
+      if (variant == STOP_CORE_RESET) begin
+        wait_status(CORE_READY, 1, 2000, "core reset in a stop");
+        resolve_unseen("core reset in a stop");
+      end
+      check_after_restart("after a stop", registers, bin_count);
+      if (variant == STOP_CLOCK_RUNNING) begin
+        wait_status(ADC_HOLD, 1, 200, "adc_clk loss reported after the restart");
+        reg_read(IRQ_STATUS, status);
+        if (!status[IRQ_ADC_LOSS]) fail("an adc_clk loss inside a stop set no ADC_LOSS after the restart");
+        adc_resume_delay = real'(rng.range(0, 30000)) / 1000.0;
+        markers_before = markers;
+        note("adc_clk returns");
+        adc_run = 1;
+        check_hold_release("adc_clk return after a stop");
+      end
+
+      what = "core stop";
+      clock_state = "stopped at";
+      if (variant == STOP_CLOCK_RUNNING) begin
+        what = "core stop with core_clk running and adc_clk lost";
+        clock_state = "left running, ack seen at";
+      end
+      else if (variant == STOP_CORE_RESET) what = "core stop with a core reset";
+      event_open($sformatf("%s at %0.1f ns (frame sample %0d), acknowledged after %0.1f ns; core_clk %s %s; held %0.1f ns, restarted %0.3f ns late; %s and %0d state bins read back unchanged",
+                           what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
+                           stopped_for, core_resume_delay, registers, bin_count),
+                 segment_before, markers_before);
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after a core restart");
       expect_complete_after(segment_before, 2, "a core restart");
+      wait_markers(1);
     endtask
 
     // The first edge after a pause is irregular and sixteen regular ones
@@ -1071,12 +1280,17 @@ module nueces_tb;
       logic [31:0] value;
       int segment_before;
       longint markers_before;
+      real stop_time;
+      string stop_phase;
+      event_close();
       wait_position(1150, 1400);
       segment_before = model.segment;
       reg_write(IRQ_STATUS, 32'h7);
       note("adc_clk stops");
       adc_run = 0;
       #(2 * ADC_PERIOD);
+      stop_time = adc_last_rise;
+      stop_phase = $sformatf("frame sample %0d", frame_position);
       model.flush();
       #(real'(rng.range(3000, 12000)));
       reg_read(STATUS, value);
@@ -1089,10 +1303,14 @@ module nueces_tb;
       note("adc_clk returns");
       adc_run = 1;
       check_hold_release("adc_clk restart");
+      event_open($sformatf("adc_clk loss after its rise at %0.1f ns (%s), gone %0.1f ns, returned %0.3f ns late",
+                           stop_time, stop_phase, $realtime - stop_time, adc_resume_delay),
+                 segment_before, markers_before);
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after adc_clk returned");
       expect_complete_after(segment_before, 2, "adc_clk returned");
+      wait_markers(1);
     endtask
 
     static task automatic test_stop();
@@ -1110,11 +1328,14 @@ module nueces_tb;
       join_none
       wait_markers(1);
       adc_vanish();
-      core_stop_cycle(0);
+      core_stop_cycle(STOP_PLAIN, 0);
       adc_vanish();
       ready_percent = 100;
-      core_stop_cycle(1);
+      core_stop_cycle(STOP_PLAIN, 1);
       ready_percent = 70;
+      core_stop_cycle(STOP_CLOCK_RUNNING, 0);
+      core_stop_cycle(STOP_CORE_RESET, 0);
+      event_close();
       traffic_stop();
       stop_and_drain();
       check_registers("after the stops");
@@ -1124,6 +1345,7 @@ module nueces_tb;
 
     static task automatic test_resets();
       ahb_result_t result;
+      int command_delay;
       settings_t next_settings;
       logic [31:0] value;
       int bin_list [$];
@@ -1149,6 +1371,35 @@ module nueces_tb;
       resolve_unseen("core reset");
       check_registers("after a core reset");
       expect_complete_after(segment_before, 3, "a core reset");
+
+      // STATE_CLEAR in the first cycles after a core reset: the command is
+      // refused while the bus side still sees the core in reset, and once taken
+      // it must clear the state although the core is still reloading. The bus
+      // side learns of the reset two hclk cycles late, and a command taken in
+      // those cycles answers OKAY but is lost, so the first try waits for them
+      // unless +command_delay says otherwise.
+      if (!$value$plusargs("command_delay=%d", command_delay)) command_delay = 2;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        int refused;
+        wait_position(1150, 1400);
+        segment_before = model.segment;
+        note("STATE_CLEAR straight after a core reset");
+        core_reset(RESET_PERIODS * core_period);
+        repeat (command_delay + attempt) @(posedge hclk);
+        refused = 0;
+        forever begin
+          ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
+          if (!result.error) break;
+          if (++refused > 40) fail("STATE_CLEAR refused for 40 transfers after a core reset");
+        end
+        model.state_clear();
+        wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR after a core reset");
+        wait_status(CORE_READY, 1, 2000, "STATE_CLEAR after a core reset");
+        // the clear overwrote whatever the reset left unseen
+        if (scoreboard.open != null) scoreboard.forget_open(scoreboard.open.emitted);
+        open_bins = -1;
+        expect_complete_after(segment_before, 3, "STATE_CLEAR after a core reset");
+      end
 
       // a long core reset: no port takes a transfer meanwhile
       wait_position(1150, 1400);
@@ -1359,6 +1610,42 @@ module nueces_tb;
           if (!high_result.error && !high_result.interrupted && read_back !== new_value)
             fail($sformatf("state_lo bin %0d: window write answered OKAY but did not land", bin));
           model.state_write(0, bin, read_back);
+          if (which == 1) begin
+            write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
+            apply_settings();
+          end
+        end
+
+      // core and bus resets in each cycle of a replica window read: the read
+      // answers ERROR or the right word, and the next read is right
+      for (int delay = 0; delay < 24; delay++)
+        for (int which = 0; which < 2; which++) begin
+          int band;
+          int word;
+          ahb_result_t read_result;
+          band = rng.range(0, BANDS - 1);
+          word = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
+          fork
+            ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, read_result);
+            begin
+              @(posedge hclk iff ahb_htrans == 2'b10);
+              if (which == 0) begin
+                wait_core_cycles(delay);
+                #(real'(rng.range(300, 7900)) / 1000.0);
+                core_reset(RESET_PERIODS * core_period);
+              end
+              else begin
+                repeat (delay) @(posedge hclk);
+                #(real'(rng.range(300, 16300)) / 1000.0);
+                bus_reset(RESET_PERIODS * HCLK_PERIOD);
+              end
+            end
+          join
+          if (!read_result.error && !read_result.interrupted && read_result.data !== {16'h0, model.replica[band][word]})
+            fail($sformatf("replica %0d word %0d reads %h across a %s reset %0d cycles in, model %h", band, word,
+                           read_result.data, which ? "bus" : "core", delay, model.replica[band][word]));
+          wait_status(CORE_READY, 1, 2000, "reset during a replica read");
+          reg_expect(replica_address(band, word), {16'h0, model.replica[band][word]}, "replica read after a reset");
           if (which == 1) begin
             write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
             apply_settings();
@@ -1678,6 +1965,13 @@ module nueces_tb;
       check_state(bin_list, "after the stalls");
     endtask
 
+    static task automatic scan_still();
+      note("test mode with scan_clk still");
+      scan_request = 1;
+      wait (scan_finished);
+      if (scan_error != "") fail(scan_error);
+    endtask
+
     static task automatic test_windows();
       logic [31:0] value;
       int bin_list [$];
@@ -1686,6 +1980,7 @@ module nueces_tb;
       settings_t settings;
       default_return();
       ready_percent = 85;
+      scan_still();
       power_on();
       wait_status(CORE_READY, 1, 4000, "bring-up");
 
@@ -1806,6 +2101,16 @@ module nueces_tb;
         state_write(1, bin, value);
       end
       wait_more_complete(2, 3, "after the state writes");
+
+      // state reads while streaming, each between two loops
+      note("state reads while streaming");
+      for (int i = 0; i < 48; i++) begin
+        int bin_list [$];
+        wait (open_bins >= 0);
+        bin_list.push_back((open_bins + rng.range(100, 300)) % BINS);
+        check_state(bin_list, "state read while streaming");
+      end
+      wait_more_complete(1, 3, "after the state reads");
       stop_and_drain();
 
       // a high half alone writes the low half held last
@@ -1845,6 +2150,21 @@ module nueces_tb;
         check_state(cleared, "just after STATE_CLEAR");
       end
       expect_complete_after(segment_before, 3, "STATE_CLEAR");
+
+      // STATE_CLEAR just before a frame marker, with offsets so small that bin
+      // 0 of the next segment is written while the clear still runs
+      segment_before = model.segment;
+      write_settings(make_settings(rng.range(0, 3), rng.range(0, 3), rng.range(0, 3), rng.range(0, 3), 2, 3, 3, 4));
+      wait_position(700, 1000);
+      apply_settings();
+      expect_complete_after(segment_before, 3, "the small offsets");
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        wait_position(1995, 2005);
+        segment_before = model.segment;
+        note("STATE_CLEAR just before a frame marker");
+        clear_state();
+        expect_complete_after(segment_before, 2, "STATE_CLEAR just before a frame marker");
+      end
       stop_and_drain();
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the window run");
