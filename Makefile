@@ -220,7 +220,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/inputs.sha256
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_SDC_DIR := $(BUILD)/views_sdc
-VIEWS_INPUTS  = $(FINAL_DIR)/$(DESIGN).gds $(SDC_FILES) tools/tools.mk flow/config.mk flow/views.tcl
+VIEWS_INPUTS  = $(FINAL_DIR)/$(DESIGN).gds $(SDC_FILES) tools/tools.mk flow/config.mk flow/views.tcl scripts/check_views.py
 VIEW_SESSION  = VIEW_DB=$(FINAL_DIR)/$(DESIGN).odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl
 
 views: $(VIEWS_DIR)/$(DESIGN).lef
@@ -255,6 +255,8 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
 	  $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(VIEWS_DIR)/lef.log 2>&1 \
 	  || { tail -n 30 $(VIEWS_DIR)/lef.log; exit 1; }
 	mv $(VIEWS_DIR)/$(DESIGN).lef.part $@
+	python3 scripts/check_views.py $(VIEWS_DIR) > $(VIEWS_DIR)/check.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/check.log; rm -f $@; exit 1; }
+	tail -n 3 $(VIEWS_DIR)/check.log
 
 # Picture of the routed layout
 image: doc/images/layout.png
