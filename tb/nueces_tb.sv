@@ -548,6 +548,7 @@ module nueces_tb;
   localparam int STOP_PLAIN = 0;
   localparam int STOP_CLOCK_RUNNING = 1;
   localparam int STOP_CORE_RESET = 2;
+  localparam int STOP_IN_CLEAR = 3;
 
   string  event_text = "";
   int     event_segment;
@@ -1103,8 +1104,8 @@ module nueces_tb;
     endtask
 
     // Stop variants: the pad clock stopped, the pad clock left running while an
-    // adc_clk loss happens inside the stop, and a core reset while the pad
-    // clock is stopped.
+    // adc_clk loss happens inside the stop, a core reset while the pad clock is
+    // stopped, and a stop requested while STATE_CLEAR sweeps the state RAMs.
     static task automatic core_stop_cycle(int variant, bit apply_before);
       int segment_before;
       longint markers_before;
@@ -1122,12 +1123,17 @@ module nueces_tb;
       string registers;
       string what;
       string clock_state;
+      string state_outcome;
       int bin_count;
 
       event_close();
       wait_position(1150, 1400);
       segment_before = model.segment;
       if (apply_before) apply_settings();
+      if (variant == STOP_IN_CLEAR) begin
+        reg_write(COMMAND, 32'h2);
+        model.state_clear();
+      end
       #(real'(rng.range(0, 8000)) / 1000.0);
       note("core_stop_req");
       request_time = $realtime;
@@ -1227,6 +1233,8 @@ module nueces_tb;
         wait_status(CORE_READY, 1, 2000, "core reset in a stop");
         resolve_unseen("core reset in a stop");
       end
+      // the sweep finished before the acknowledge, so the bins read back cleared
+      if (variant == STOP_IN_CLEAR) wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR across a stop");
       check_after_restart("after a stop", registers, bin_count);
       if (variant == STOP_CLOCK_RUNNING) begin
         wait_status(ADC_HOLD, 1, 200, "adc_clk loss reported after the restart");
@@ -1241,14 +1249,16 @@ module nueces_tb;
 
       what = "core stop";
       clock_state = "stopped at";
+      state_outcome = variant == STOP_IN_CLEAR ? "cleared" : "unchanged";
       if (variant == STOP_CLOCK_RUNNING) begin
         what = "core stop with core_clk running and adc_clk lost";
         clock_state = "left running, ack seen at";
       end
       else if (variant == STOP_CORE_RESET) what = "core stop with a core reset";
-      event_open($sformatf("%s at %0.1f ns (frame sample %0d), acknowledged after %0.1f ns; core_clk %s %s; held %0.1f ns, restarted %0.3f ns late; %s and %0d state bins read back unchanged",
+      else if (variant == STOP_IN_CLEAR) what = "core stop during STATE_CLEAR";
+      event_open($sformatf("%s at %0.1f ns (frame sample %0d), acknowledged after %0.1f ns; core_clk %s %s; held %0.1f ns, restarted %0.3f ns late; %s read back unchanged, %0d state bins read back %s",
                            what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
-                           stopped_for, core_resume_delay, registers, bin_count),
+                           stopped_for, core_resume_delay, registers, bin_count, state_outcome),
                  segment_before, markers_before);
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
@@ -1335,6 +1345,7 @@ module nueces_tb;
       ready_percent = 70;
       core_stop_cycle(STOP_CLOCK_RUNNING, 0);
       core_stop_cycle(STOP_CORE_RESET, 0);
+      core_stop_cycle(STOP_IN_CLEAR, 0);
       event_close();
       traffic_stop();
       stop_and_drain();
@@ -1513,6 +1524,33 @@ module nueces_tb;
       apply_settings();
       reg_write(CTRL, 32'h1);
       run_bit = 1;
+
+      // core and bus resets alone again, with window reads in flight
+      expect_complete_after(model.segment - 1, 3, "the APPLY after the bus reset");
+      window_errors_allowed = 1;
+      traffic_start();
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      #(real'(rng.range(0, 2000)));
+      note("core reset under window traffic");
+      core_reset(RESET_PERIODS * core_period);
+      wait_status(CORE_READY, 1, 2000, "core reset under window traffic");
+      resolve_unseen("core reset under window traffic");
+      expect_complete_after(segment_before, 3, "a core reset under window traffic");
+
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      next_settings = applied;
+      #(real'(rng.range(0, 2000)));
+      note("bus reset under window traffic");
+      bus_reset(RESET_PERIODS * HCLK_PERIOD);
+      check_registers("after a bus reset under window traffic");
+      wait_more_complete(1, 2, "after a bus reset under window traffic");
+      if (scoreboard.last_complete_segment != segment_before) fail("a bus reset under window traffic ended the segment");
+      traffic_stop();
+      window_errors_allowed = 0;
+      write_settings(next_settings);
+      apply_settings();
 
       stop_and_drain();
       add_random_bins(bin_list, 16);
