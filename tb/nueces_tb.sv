@@ -1562,6 +1562,7 @@ module nueces_tb;
       ahb_result_t result;
       logic [31:0] value;
       int bin_list [$];
+      int answered [3];
 
       default_return();
       ready_percent = 90;
@@ -1574,6 +1575,7 @@ module nueces_tb;
       clear_state();
       model.settle_clear();
 
+      answered = '{0, 0, 0};
       for (int delay = 0; delay < 24; delay++)
         for (int which = 0; which < 2; which++) begin
           settings_t settings;
@@ -1587,6 +1589,7 @@ module nueces_tb;
                 applied = staged;
                 model.apply(staged);
               end
+              answered[apply_result.interrupted ? 2 : apply_result.error ? 1 : 0]++;
             end
             begin
               @(posedge hclk iff ahb_htrans == 2'b10);
@@ -1609,7 +1612,10 @@ module nueces_tb;
           wait_status(APPLY_BUSY, 0, 2000, "reset during APPLY");
           if (which == 1) check_registers("after a bus reset during APPLY");
         end
+      note($sformatf("APPLY under a core or a bus reset in each of 24 cycles: %0d OKAY, %0d ERROR, %0d cut by the bus reset",
+                     answered[0], answered[1], answered[2]));
 
+      answered = '{0, 0, 0};
       for (int delay = 0; delay < 24; delay++)
         for (int which = 0; which < 2; which++) begin
           int bin;
@@ -1648,14 +1654,19 @@ module nueces_tb;
           if (!high_result.error && !high_result.interrupted && read_back !== new_value)
             fail($sformatf("state_lo bin %0d: window write answered OKAY but did not land", bin));
           model.state_write(0, bin, read_back);
+          answered[read_back === new_value && read_back !== old_value ? 0 : 1]++;
           if (which == 1) begin
             write_settings(make_settings(10, 20, 30, 40, 6, 7, 2, 3));
             apply_settings();
           end
         end
 
+      note($sformatf("state window write under a core or a bus reset in each of 24 cycles: %0d landed whole, %0d left the word untouched",
+                     answered[0], answered[1]));
+
       // core and bus resets in each cycle of a replica window read: the read
       // answers ERROR or the right word, and the next read is right
+      answered = '{0, 0, 0};
       for (int delay = 0; delay < 24; delay++)
         for (int which = 0; which < 2; which++) begin
           int band;
@@ -1682,6 +1693,7 @@ module nueces_tb;
           if (!read_result.error && !read_result.interrupted && read_result.data !== {16'h0, model.replica[band][word]})
             fail($sformatf("replica %0d word %0d reads %h across a %s reset %0d cycles in, model %h", band, word,
                            read_result.data, which ? "bus" : "core", delay, model.replica[band][word]));
+          answered[read_result.interrupted ? 2 : read_result.error ? 1 : 0]++;
           wait_status(CORE_READY, 1, 2000, "reset during a replica read");
           reg_expect(replica_address(band, word), {16'h0, model.replica[band][word]}, "replica read after a reset");
           if (which == 1) begin
@@ -1689,6 +1701,9 @@ module nueces_tb;
             apply_settings();
           end
         end
+
+      note($sformatf("replica window read under a core or a bus reset in each of 24 cycles: %0d right word, %0d ERROR, %0d cut by the bus reset",
+                     answered[0], answered[1], answered[2]));
 
       // adc reset in each core cycle of a FIFO word's way to the read side
       write_settings(make_settings(3, 60, 9, 200, 6, 7, 2, 3));
