@@ -113,13 +113,23 @@ module ahb_regs
   logic win_ack_sync;
   logic status_request_sync;
 
-  // The level synchronizers leave reset with the front end, so they hold valid
-  // levels by the time the register file does.
-  sync_2ff #(.WIDTH(2)) u_level_sync (
+  // The level synchronizer leaves reset with the front end, so it holds a valid
+  // level by the time the register file does.
+  sync_2ff #(.WIDTH(1)) u_level_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     ({window_closed, core_rst_hclk_n}),
-    .q     ({window_closed_sync, core_up})
+    .d     (window_closed),
+    .q     (window_closed_sync)
+  );
+
+  // core_up falls with the core reset itself and rises two cycles after its
+  // release. Sampled as a level, it stayed high for two cycles into a short
+  // reset and let a command through while the hclk half was held in reset.
+  sync_2ff #(.WIDTH(1)) u_core_up_sync (
+    .clk   (hclk),
+    .rst_n (core_rst_hclk_n),
+    .d     (1'b1),
+    .q     (core_up)
   );
 
   sync_2ff #(.WIDTH(4)) u_toggle_sync (
