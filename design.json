@@ -77,6 +77,7 @@
       "+test=stop +seed=3",
       "+test=stop +seed=11",
       "+test=resets +seed=4",
+      "+test=resets +seed=12 +command_delay=0",
       "+test=sweep +seed=5 +verilator+rand+reset+2",
       "+test=bands +seed=6",
       "+test=apply +seed=7",

@@ -243,6 +243,7 @@ module nueces_tb;
   bit  offered = 0;
   logic [33:0] offered_word;
   bit  core_reset_seen = 0;
+  bit  core_reset_held = 0;
   int  open_bins = -1;
   int  complete_segment = 0;
   int  complete_count = 0;
@@ -294,7 +295,10 @@ module nueces_tb;
         fail("the offered word changed before it was taken");
     end
     core_reset_seen = 0;
-    if (!core_rst_n && fus_valid !== 1'b0) fail("fus_valid is not low during a core reset");
+    // A reset that falls in this time step may not have reached fus_valid when this block runs,
+    // so the check starts at the second edge of the reset.
+    if (!core_rst_n && core_reset_held && fus_valid !== 1'b0) fail("fus_valid is not low during a core reset");
+    core_reset_held = !core_rst_n;
     if (core_stop_ack === 1'b1 && fus_valid !== 1'b0) fail("fus_valid is high while core_stop_ack is high");
 
     if (fus_valid === 1'b1 && fus_ready) begin
@@ -311,7 +315,7 @@ module nueces_tb;
         if (watch_bin[bin]) pulse_amplitude[$] += word_amplitude(fus_data);
       end
     end
-    offered = fus_valid === 1'b1 && !fus_ready;
+    offered = fus_valid === 1'b1 && !fus_ready && core_rst_n;
     offered_word = {fus_data, fus_first, fus_last};
 
     if (stall_cycles > 0) begin
