@@ -176,7 +176,9 @@ APPLY against a staged register write            Free: the transfer carries the 
                                                  staged write before or after APPLY is never torn.
 APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done.
 APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
-APPLY or window access during a core reset       ERROR at once.
+APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until two
+core reset                                       hclk cycles after its release has passed the reset
+                                                 synchronizer into hclk.
 any access in the first cycles after             Wait states until the register file is out of reset,
 ``hresetn`` rises                                then completed normally.
 core reset during a window access                The access answers ERROR, the RAM word is either fully

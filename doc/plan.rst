@@ -470,3 +470,12 @@ RTL freeze
 The RTL was frozen at commit 1ea8b94, once the testbench passed all its runs
 and covered 90% of the RTL's lines and branches. A later RTL change needs a
 reason from a report, a review or a failing test, stated in its commit.
+
+One change was made after the freeze. The bench run ``+test=resets +seed=4
++command_delay=0`` showed a STATE_CLEAR, issued in the first hclk cycle after a
+core reset of the minimum length, answered OKAY while the hclk half of the
+handshake was still held in reset, so the state was never cleared. The bus side
+had sampled the synchronized core reset through a second two-flop level
+synchronizer, which kept it unaware of a short reset for two cycles.
+``ahb_regs`` now clears that flag with the synchronized reset itself and
+releases it two cycles after the reset's release.

@@ -56,8 +56,8 @@ and passed there as well.
 13  the same over a replica window read                         ``+test=sweep ...``                      pass
 14  adc reset 0 to 7 core cycles after an adc_clk rise, across  ``+test=sweep ...``                      pass
     the way of a FIFO word to the read side
-15  STATE_CLEAR taken in the two hclk cycles after core_rst_n   ``+test=resets +seed=4                   fail
-    falls                                                       +command_delay=0``
+15  STATE_CLEAR taken in the two hclk cycles after core_rst_n   ``+test=resets +seed=12                  pass
+    falls (failed on the frozen RTL, see below)                 +command_delay=0``
 === =========================================================== ======================================== =======
 
 Cases 3, 9, 10, 13 and 15 are new. Case 3 catches mutant 101 (a reload
@@ -95,12 +95,12 @@ configuration handshake that follows it, not the bus transfer.
 A command lost after a core reset
 ---------------------------------
 
-Case 15 is a miss. The bus side learns of a core reset through the reset
-synchronizer into hclk and then the two-flop level synchronizer behind it, so
-it still sees the core up for two hclk cycles after core_rst_n falls. A
-STATE_CLEAR whose address phase falls in those cycles finishes OKAY in the
-cycle where the hclk half of the handshake is held in reset, its request
-toggle never leaves, and the state is not cleared. With the reset pulse at
+Case 15 was a miss on the frozen RTL. The bus side learned of a core reset
+through the reset synchronizer into hclk and then a two-flop level synchronizer
+behind it, so it still saw the core up for two hclk cycles after core_rst_n
+fell. A STATE_CLEAR whose address phase fell in those cycles finished OKAY in
+the cycle where the hclk half of the handshake was held in reset, its request
+toggle never left, and the state was not cleared. With the reset pulse at
 16.7 ns the address phase came 14 ns after core_rst_n rose again:
 
 .. code-block:: text
@@ -109,15 +109,20 @@ toggle never leaves, and the state is not cleared. With the reset pulse at
    [282526.0 ns] scoreboard: segment 3 pulse 0 bin 4: got 0020ffca, model 0020ffcb
    BENCH FAIL: segment 3 pulse 0 bin 4: got 0020ffca, model 0020ffcb (at 282526.2 ns, test resets)
 
-The interface specification wants APPLY and window accesses during a core reset
-to answer ERROR at once, and a command that answers OKAY must take effect. An
-APPLY in the same cycles still updates the applied copy, which the reload after
-the reset sends, so we expect only STATE_CLEAR to be lost. That APPLY case was
-not run. Refusing commands from the
-asynchronous assertion of the core reset in hclk, rather than from the level
-synchronizer, would close the gap. The RTL is frozen, so case 15 stays in the
-bench behind ``+command_delay=0``, and the ``resets`` run of ``design.json``
-waits two hclk cycles before its first try (``+command_delay`` defaults to 2).
+The requirements allow no port to accept a transfer while the logic behind it
+is in reset, so the RTL was changed (see RTL freeze in the specification): the
+flag that refuses commands and window accesses is now cleared by the
+synchronized core reset itself and released two hclk cycles after it. The
+case now runs in ``design.json`` as ``+test=resets +seed=12
++command_delay=0``, which fails on the frozen RTL and passes on the changed
+one:
+
+.. code-block:: text
+
+   frozen RTL:  BENCH FAIL: segment 3 pulse 0 bin 2: got ffc9ffde, model ffcaffde (at 284026.1 ns, test resets)
+   changed RTL: BENCH PASS
+
+An APPLY in the same cycles was not run as its own case.
 
 Not run
 -------
