@@ -22,6 +22,7 @@ grt-regions-seam             global route   0.46 g   0.00 g    n/a       1      
 place-two-cut-stacks         placement      0.335 s  0.00 s    n/a       n/a        n/a       n/a         n/a
 grt-two-cut-stacks           global route   0.45 g   0.00 g    n/a       0          n/a       n/a         n/a
 signoff-grt                  sign-off       0.410    0.00      0.046     0          0         56,162      1,910,339
+signoff-rtl-change           sign-off       0.378    0.00      0.053     0          0         56,907      1,915,400
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
