@@ -170,12 +170,14 @@ module nueces_tb;
   bit  adc_run = 1;
   int  adc_skip = 0;
   real adc_resume_delay = 0.0;
+  real adc_next_edge = 0.0;
 
   initial begin
     real edge_time;
     edge_time = 0.0;
     forever begin
       edge_time += adc_period / 2.0 / (1.0 + adc_ppm * 1.0e-6);
+      adc_next_edge = edge_time;
       #(edge_time - $realtime);
       if (!adc_clk && adc_skip > 0) begin
         adc_skip--;
@@ -191,6 +193,8 @@ module nueces_tb;
     end
   end
 
+  real hclk_last_edge = 0.0;
+
   initial begin
     real edge_time;
     edge_time = 0.0;
@@ -198,6 +202,7 @@ module nueces_tb;
       edge_time += HCLK_PERIOD / 2.0;
       #(edge_time - $realtime);
       hclk = ~hclk;
+      hclk_last_edge = $realtime;
     end
   end
 
@@ -467,6 +472,43 @@ module nueces_tb;
     #2;
     test_mode = 1'b0;
     scan_finished = 1;
+  end
+
+  // -------------------------------------------------------------------------
+  // Test-mode pulse with every clock low
+
+  // test_mode is high for 2 ns inside a low phase of core_clk, with hclk and
+  // adc_clk low as well and no clock due to rise for another 3 ns. All three
+  // roots then stay at 0 throughout and no flop may take an edge.
+  bit    pulse_request = 0;
+  bit    pulse_finished = 0;
+  string pulse_error = "";
+
+  initial begin
+    int tries;
+    wait (pulse_request);
+    tries = 0;
+    forever begin
+      real now;
+      @(negedge core_clk);
+      #0.5;
+      now = $realtime;
+      if (!core_clk && !hclk && !adc_clk && core_last_edge + core_period / 2.0 > now + 3.0
+          && hclk_last_edge + HCLK_PERIOD / 2.0 > now + 3.0 && adc_next_edge > now + 3.0)
+        break;
+      tries++;
+      if (tries > 100) begin
+        pulse_error = "no low phase of all three clocks found for the test_mode pulse";
+        break;
+      end
+    end
+    if (pulse_error == "") begin
+      scan_en = 1'b0;
+      test_mode = 1'b1;
+      #2;
+      test_mode = 1'b0;
+    end
+    pulse_finished = 1;
   end
 
   // -------------------------------------------------------------------------
@@ -1951,6 +1993,7 @@ module nueces_tb;
       expect_complete_after(segment_before, 3, "a missing frame marker");
       stop_and_drain();
       slow_adc_clock();
+      test_mode_pulse();
     endtask
 
     // An edge every six core cycles is one cycle short of a loss and one
@@ -1976,6 +2019,48 @@ module nueces_tb;
       adc_period = ADC_PERIOD;
       adc_run = 1;
       check_hold_release("adc_clk back at its own rate");
+    endtask
+
+    // Once the hold is off, an edge every six core cycles leaves each gap one
+    // cycle short of a loss. A single extra core edge, such as a clock root
+    // that rises during a test_mode pulse, stretches one gap to seven cycles
+    // and raises ADC_HOLD, which then stays set at this rate.
+    static task automatic test_mode_pulse();
+      logic [31:0] value;
+      int tries;
+      note("test_mode pulse with adc_clk at six core cycles an edge");
+
+      // The rate changes from the fall after the chosen rise on, so that fall is
+      // kept clear of core_clk rises. Every later edge keeps its phase, and the
+      // synchronizer sees each gap as exactly six cycles.
+      tries = 0;
+      forever begin
+        real core_rise;
+        real fall_phase;
+        @(posedge adc_clk);
+        core_rise = core_clk ? core_last_edge : core_last_edge - core_period / 2.0;
+        fall_phase = ($realtime + adc_period / 2.0 / (1.0 + adc_ppm * 1.0e-6) - core_rise) / core_period;
+        fall_phase -= $floor(fall_phase);
+        if (fall_phase > 0.3 && fall_phase < 0.7) break;
+        tries++;
+        if (tries > 16) fail("no adc_clk rise found to slow the clock at a safe phase");
+      end
+      adc_period = 6.0 * core_period;
+      repeat (8) @(posedge adc_clk);
+      reg_write(IRQ_STATUS, 32'h7);
+      repeat (80) @(posedge hclk);
+      reg_read(STATUS, value);
+      if (value[ADC_HOLD]) fail("STATUS.ADC_HOLD rose with adc_clk at six core cycles an edge");
+
+      pulse_request = 1;
+      wait (pulse_finished);
+      if (pulse_error != "") fail(pulse_error);
+      repeat (100) @(posedge hclk);
+      reg_read(STATUS, value);
+      if (value[ADC_HOLD]) fail("STATUS.ADC_HOLD rose after a test_mode pulse with every clock low");
+      reg_read(IRQ_STATUS, value);
+      if (value[IRQ_ADC_LOSS]) fail("IRQ_STATUS.ADC_LOSS set by a test_mode pulse with every clock low");
+      adc_period = ADC_PERIOD;
     endtask
 
     static task automatic test_stall();
