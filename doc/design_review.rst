@@ -6,8 +6,9 @@ and concrete cases were worked through it to find faults that could be shown.
 A second reading of the plan added the cases R1 to R6. Each row gives the
 failing case, its severity, the fix that the specification now holds (or the
 reason for none), and the bench run (``+test=``) or layout run that covers it.
-Every run named passes on the frozen RTL; the layout runs are rows of the runs
-table.
+Every run named passes on the RTL as it stands after the one change made since
+the freeze (see RTL freeze in the specification). The layout runs are rows of
+the runs table.
 
 First reading
 -------------
@@ -58,12 +59,12 @@ First reading
      - state RAM starts unknown, so the first pulses fuse incoherently
      - moderate
      - STATE_CLEAR before RUN
-     - every run, four-state simulation
+     - every bench run, and the four-state reset simulation of ``signoff-whole-3922ed1``
    * - O7
      - per-band normalization gives weights 1 to 2.8 and steps at powers of two
      - minor
      - one shift per bin, common to all bands
-     - model comparison in every run
+     - the model comparison of every bench run
    * - O8
      - an offset change leaves bins unwritten, and fusion combines stale data
      - serious
@@ -136,18 +137,18 @@ First reading
        utilization
      - serious
      - size table corrected, outline derived from the first synthesis
-     - first synthesis in ``runs/``
+     - size check of ``signoff-whole-3922ed1``
    * - B2
      - ungated sinks clocked 1.6 ns before the gated tree fail removal near the
        root
      - serious
      - ungated sinks behind a second gate cell, balanced by the tree builder
-     - reset release report
+     - reset release report of ``signoff-whole-3922ed1``
    * - B3
      - RAM data inputs need about 1.05 ns of hold at slow, not 0.85
      - moderate
      - whole-word writes, masks tied high, about 1,000 delay cells budgeted
-     - hold slack after routing
+     - hold slack of ``signoff-whole-3922ed1``
    * - B4
      - as O1
      - serious
@@ -157,12 +158,12 @@ First reading
      - trace RAM port registers fenced to one half give 340 to 680 um wires
      - moderate
      - registers spread along the whole pin edge
-     - placed timing of the RAM read paths
+     - setup slack of the RAM read paths in ``signoff-whole-3922ed1``
    * - B6
      - scan_clk had core_clk's 2.7 ns insertion budget
      - minor
      - scan_clk trunk budgeted separately
-     - clock tree report
+     - clock tree report of ``signoff-whole-3922ed1``
    * - B7
      - a port B window read of the address that port A writes returns undefined
        data
