@@ -59,7 +59,7 @@ First reading
      - state RAM starts unknown, so the first pulses fuse incoherently
      - moderate
      - STATE_CLEAR before RUN
-     - every bench run, and the four-state reset simulation of ``signoff-whole-3922ed1``
+     - every bench run, and the four-state reset simulation of ``signoff-release``
    * - O7
      - per-band normalization gives weights 1 to 2.8 and steps at powers of two
      - minor
@@ -137,18 +137,18 @@ First reading
        utilization
      - serious
      - size table corrected, outline derived from the first synthesis
-     - size check of ``signoff-whole-3922ed1``
+     - size check of ``signoff-release``
    * - B2
      - ungated sinks clocked 1.6 ns before the gated tree fail removal near the
        root
      - serious
      - ungated sinks behind a second gate cell, balanced by the tree builder
-     - reset release report of ``signoff-whole-3922ed1``
+     - reset release report of ``signoff-release``
    * - B3
      - RAM data inputs need about 1.05 ns of hold at slow, not 0.85
      - moderate
      - whole-word writes, masks tied high, about 1,000 delay cells budgeted
-     - hold slack of ``signoff-whole-3922ed1``
+     - hold slack of ``signoff-release``
    * - B4
      - as O1
      - serious
@@ -158,12 +158,12 @@ First reading
      - trace RAM port registers fenced to one half give 340 to 680 um wires
      - moderate
      - registers spread along the whole pin edge
-     - setup slack of the RAM read paths in ``signoff-whole-3922ed1``
+     - setup slack of the RAM read paths in ``signoff-release``
    * - B6
      - scan_clk had core_clk's 2.7 ns insertion budget
      - minor
      - scan_clk trunk budgeted separately
-     - clock tree report of ``signoff-whole-3922ed1``
+     - clock tree report of ``signoff-release``
    * - B7
      - a port B window read of the address that port A writes returns undefined
        data

@@ -37,3 +37,24 @@ the derated capacity of the global router's layers (Metal2 0.65, Metal3 0.5,
 above 0.15) on edges that still had free tracks. DRC is the detailed router's
 final count. Cells are placed standard cells without fill. Areas include the
 1,015,314 um2 of macros.
+
+Bench and check runs
+--------------------
+
+These runs need no layout, or only read one. Each has its record beside this
+file.
+
+=========================== ================================================ ======================================
+run                         what it decided                                  outcome
+=========================== ================================================ ======================================
+stop-restart                stop and restart in the sustained workload,      7 events a run, seeds 3, 11 and 21 on
+                            seeds 3, 11 and 21 (``07-stop-restart.rst``)     the RTL and seed 3 on a routed netlist
+                                                                             pass
+reset-cases                 every reset case of the bench                    15 cases pass; case 15 failed on the
+                            (``08-reset-cases.rst``)                         frozen RTL and led to the one RTL
+                                                                             change after the freeze
+tap-range                   the bench at 12 and 16 taps                      all 11 runs pass at both lengths
+                            (``09-tap-range.rst``)
+reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
+                            modes, slow and fast (``10-reset-release.rst``)  +0.256 ns (shift, fast)
+=========================== ================================================ ======================================
