@@ -113,7 +113,7 @@ band 3 on +fs/4. Multiplying by -j maps (a, b) to (b, -a).
 
 The band sample is b_k[t] = B_k[t] >>> 13 for I and Q separately (arithmetic
 shift, rounding towards minus infinity). It never overflows 16 bits, because the
-sum of |h[m]| is 42558, so |B_k| is at most 42558 x 2048 and |b_k| at most 10640.
+sum of \|h[m]\| is 42558, so \|B_k\| is at most 42558 x 2048 and \|b_k\| at most 10640.
 
 The channelizer's delay in band samples is D_chan = 3 (the prototype's group
 delay of 11.5 samples, rounded to slots).
@@ -203,7 +203,7 @@ and j = f mod 4, the loop computes:
    r_k = (b_k * conj(q_k)) >>> 6, exact product, each component shifted.
 2. Sum. f_sum = r_0 + r_1 + r_2 + r_3 (21 bits). The fused value is
    F = sat16(f_sum >>> 1) for I and Q.
-3. Estimate. c = b_j * conj(p), exact (33 bits). L = max(|pI|, |pQ|) as an
+3. Estimate. c = b_j * conj(p), exact (33 bits). L = max(\|pI\|, \|pQ\|) as an
    unsigned 16-bit number, msb(L) the index of its leading one, and the shift
    s = max(0, 2 msb(L) - 6). The estimate is c_n = sat8(c >>> s) for I and Q,
    where sat8 clips to -128..127.
@@ -211,7 +211,7 @@ and j = f mod 4, the loop computes:
    q_j' = q_j + ((c_n - q_j) >>> ALPHA) for I and Q, and the other phasors are
    unchanged. The result stays within -128..127 because it lies between q_j and
    c_n.
-5. Amplitude. a = max(|FI|, |FQ|) + (min(|FI|, |FQ|) >> 1), a 17-bit unsigned
+5. Amplitude. a = max(\|FI\|, \|FQ\|) + (min(\|FI\|, \|FQ\|) >> 1), a 17-bit unsigned
    number, and A' = A + ((a * 65536 - A) >>> BETA), the difference taken as a
    34-bit signed number.
 6. Write-back. p' = F, and q', A' are written to bin n.
@@ -223,9 +223,9 @@ Why it converges
 ~~~~~~~~~~~~~~~~
 
 Let band k see g_k u at some bin, with a common signal u and a channel gain g_k,
-and let G be the sum of |g_k|^2. The shift s makes c_n about 64 b_j conj(p) /
-|p|^2, so the phasors settle at q_k = 64 g_k / sqrt(G) up to a factor of two
-from the leading-one estimate. Then r_k is |g_k|^2 u / sqrt(G), the sum is a
+and let G be the sum of \|g_k\|^2. The shift s makes c_n about 64 b_j conj(p) /
+\|p\|^2, so the phasors settle at q_k = 64 g_k / sqrt(G) up to a factor of two
+from the leading-one estimate. Then r_k is \|g_k\|^2 u / sqrt(G), the sum is a
 maximum-ratio combination, and a faded band gets a small phasor and adds little.
 The shift is common to the bin, so the bands keep their relative weights.
 
