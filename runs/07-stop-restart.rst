@@ -64,6 +64,10 @@ for seed 3.
    summary: 7206 words, 13 complete pulses, 7 partial, 0 skipped, 8 flushes in the model
    BENCH PASS
 
+The three seeds ran again on the RTL at da95080, after the change to
+``ahb_regs`` and the later bench changes. Each passed and printed the same
+seven ``EVENT`` lines, with the times, phases and outcomes of the table below.
+
 The phase is the time since core_clk's last edge, in degrees of its period from
 the last rising edge. For an adc_clk loss the line gives the time of the last
 rising edge before the clock stopped.
