@@ -44,7 +44,7 @@ nets near x = 710 um. The chip's grid must join every strap from TopMetal2.
 The requirements allow a static IR drop of 3% of the supply on each rail, and
 in a hierarchy that limit is shared between the levels. The block takes
 0.13% of it (1.6 mV), measured by the sign-off IR check with ideal supplies on
-every TopMetal1 pin shape, on the layout that made the views below. The chip's
+every TopMetal1 pin shape, in the release run ``signoff-release``. The chip's
 own drop down to the TopMetal1 pins may therefore be up to 2.87%.
 
 Clocks
@@ -61,17 +61,17 @@ reaches all three muxes.
 The insertion delay below is the latest arrival at any register or SRAM clock
 pin, counted from the block's pin, and the skew is the spread of the sinks'
 mean arrivals. The figures come from the project's clock tree report on the
-layout that made the views below. They are measured with the nominal wires at
+layout of the release run ``signoff-release``. They are measured with the nominal wires at
 every corner (see Views).
 
 ========== ========= ========= ========= ========= ========== =========
 clock      period    sinks     slow ns   typ ns    fast ns    skew ns
                                                               (slow)
 ========== ========= ========= ========= ========= ========== =========
-core_clk   8.333 ns  6044      1.915     1.227     0.833      0.193
-adc_clk    31.25 ns  469       1.388     0.891     0.609      0.033
-hclk       16.667 ns 380       0.949     0.608     0.407      0.011
-scan_clk   40 ns     6893      2.153     1.364     0.914      0.257
+core_clk   8.333 ns  6044      1.867     1.211     0.831      0.178
+adc_clk    31.25 ns  469       1.177     0.769     0.538      0.052
+hclk       16.667 ns 380       0.885     0.571     0.386      0.012
+scan_clk   40 ns     6893      1.970     1.263     0.863      0.239
 ========== ========= ========= ========= ========= ========== =========
 
 The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
@@ -258,13 +258,14 @@ about 2.4 times higher, with their minimum and maximum 11.5% either side of
 their nominal for capacitance and 17% for resistance. A chip that needs RC
 corners can scale the wires of the block by that spread.
 
-The views listed here were made by the run views-60b1130: a full rebuild from
-synthesis of commit 60b1130 with four threads. The read-back passed every
-check: the LEF loads and its 179 signal pins lie on the edges above, every
-Liberty file loads with the LEF's pins, the netlist links 56,172 instances
-with the ten SRAMs against the kit's cells, and each SPEF annotates every
-loaded net. The fast models' clock-to-output is at most 0.44 of the slow
-ones' (``fus_valid`` 4.756 ns slow, 3.059 ns typical, 2.044 ns fast in the
-functional mode). Read back with these views, the functional mode's worst
-setup slack is 0.44 ns at the slow corner and its worst hold slack 0.05 ns at
-the fast corner.
+The views listed here were made by the release run ``signoff-release`` (a
+clean checkout of commit 3aa5edd, ``make signoff SIGNOFF_FLAGS=--release``,
+which builds the views and reads them back). The read-back passed every
+check: the LEF loads and its 179 signal pins lie on the edges above, VDD and
+VSS each have 30 straps across the block on TopMetal1, every Liberty file
+loads with the LEF's pins, the netlist links 56,917 instances with the ten
+SRAMs against the kit's cells, and each SPEF annotates every loaded net. The
+fast models' clock-to-output is at most 0.45 of the slow ones' (``fus_valid``
+4.345 ns slow, 2.812 ns typical, 1.871 ns fast in the functional mode). Read
+back with these views, the functional mode's worst setup slack is 0.41 ns at
+the slow corner and its worst hold slack 0.07 ns at the fast corner.

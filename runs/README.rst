@@ -23,11 +23,14 @@ place-two-cut-stacks         placement      0.335 s  0.00 s    n/a       n/a    
 grt-two-cut-stacks           global route   0.45 g   0.00 g    n/a       0          n/a       n/a         n/a
 signoff-grt                  sign-off       0.410    0.00      0.046     0          0         56,162      1,910,339
 signoff-rtl-change           sign-off       0.378    0.00      0.053     0          0         56,907      1,915,400
+signoff-release              sign-off       0.378    0.00      0.053     0          0         56,907      1,915,400
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
 estimated from placement, after the repair that follows the clock tree, and a
 "g" timing on global routes.
+``signoff-release`` is the release run, a clean checkout of 3aa5edd through
+``make signoff SIGNOFF_FLAGS=--release`` (``12-signoff-release.rst``).
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
