@@ -68,6 +68,12 @@ The three seeds ran again on the RTL at da95080, after the change to
 ``ahb_regs`` and the later bench changes. Each passed and printed the same
 seven ``EVENT`` lines, with the times, phases and outcomes of the table below.
 
+The release run (``signoff-release``, commit 3aa5edd) ran both ``stop`` runs of
+``design.json`` (seeds 3 and 11) on its routed netlist (``build/final/nueces_csc.v``,
+sha256 ``fa02333b345e9b27...``) through the sign-off gate-level check, from three
+random start states and from all ones. All eight runs ended in ``BENCH PASS``,
+and the first of each seed printed the same seven ``EVENT`` lines as the RTL.
+
 The phase is the time since core_clk's last edge, in degrees of its period from
 the last rising edge. For an adc_clk loss the line gives the time of the last
 rising edge before the clock stopped.
@@ -121,4 +127,4 @@ Not covered
   random time.
 * Timing. The gate-level run has no delays, and the acknowledge time is
   polled every 10 ns.
-* Seeds 11 and 21 were not run on the netlist.
+* Seed 21 was not run on a netlist.
