@@ -89,10 +89,22 @@ DRC, main rules                     0 markers outside the kit's SRAMs
 LVS                                 pass, 331,335 instances and 57,440 nets
 =================================== ================================================
 
-The worst core_clk setup paths are the trace RAM port B reads into
-``u_trace_*.rd_data_q``, where the RAM's 6.9 ns clock-to-output at the slow
-corner leaves 0.4 ns. The worst hold is at the state RAM's data inputs, which
-the flow pads with delay cells to its 0.1 ns margin.
+The worst paths of core_clk:
+
+======================================================= ======== =======================================
+path (func)                                             slack ns limited by
+======================================================= ======== =======================================
+setup, slow: ``u_trace_2.u_macro`` to ``rd_data_q[11]`` +0.378   the RAM's port B read, 6.97 ns of 8.33
+setup, slow: ``u_trace_2.u_macro`` to ``rd_data_q[5]``  +0.389   the same read path, another bit
+setup, slow: ``u_trace_3.u_macro`` to ``rd_data_q[18]`` +0.407   the same read path in the next RAM
+hold, fast: ``u_state_lo.wdata_q[29]`` to the RAM       +0.053   the RAM's data hold, met by delay cells
+======================================================= ======== =======================================
+
+On the read paths the RAM's clock pin sees its edge 0.10 ns after the
+capturing register (1.77 against 1.67 ns), behind the delay buffer that the
+flow adds for the write side's hold. The hold path is padded by the flow to
+its 0.1 ns margin at its own estimate, and sign-off's extraction leaves
+0.053 ns.
 
 What the run left out
 ---------------------
