@@ -106,6 +106,30 @@ flow adds for the write side's hold. The hold path is padded by the flow to
 its 0.1 ns margin at its own estimate, and sign-off's extraction leaves
 0.053 ns.
 
+Mutants
+-------
+
+The mutant check of the release run reported
+
+.. code-block:: text
+
+   all : 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   control : 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   survivor 9 (all): rtl/sram_replica.sv:23: u_ahb_regs.u_core.u_run_sync.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_replica_3.read_done_q
+   survivor 19 (all): rtl/fuse.sv:114: 'active && !lead[12]' stuck at 1, in the logic of u_fuse.band_overrun
+   survivor 28 (all): rtl/corr.sv:475: u_corr_0.wr_active_q stuck at 1
+   survivor 96 (control): rtl/fuse.sv:317: u_fuse.trace_pending stuck at 0 in 'assign busy = (stage != '0)', in the logic of u_fuse.busy
+   survivor 98 (control): rtl/sram_replica.sv:22: u_replica_0.read_done_q stuck at 1
+
+By reading the RTL, no legal stimulus tells these five from the design, which
+was not proved. The replica read flag of 9 and 98 only loads a register that
+the next read overwrites before any use. The gate of 19 only changes the start
+branch, where every band is ready. ``wr_active`` of 28 is 0 only while the
+band's count and fusion's position are both 0, where the sign test gives the
+same flags. For 96 a stop cannot finish while a window read is outstanding,
+except after a bus reset, and then nothing differs at the ports. The bench
+steps added for this release catch 14, 16, 17, 91, 94, 101 and 111.
+
 What the run left out
 ---------------------
 
