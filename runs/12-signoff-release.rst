@@ -127,8 +127,9 @@ the next read overwrites before any use. The gate of 19 only changes the start
 branch, where every band is ready. ``wr_active`` of 28 is 0 only while the
 band's count and fusion's position are both 0, where the sign test gives the
 same flags. For 96 a stop cannot finish while a window read is outstanding,
-except after a bus reset, and then nothing differs at the ports. The bench
-steps added for this release catch 14, 16, 17, 91, 94, 101 and 111.
+except after a bus reset, and then nothing differs at the ports. Mutants 14,
+16, 17, 91, 94, 101 and 111, which survived earlier draws or needed stimulus
+that the bench lacked, are caught in this one.
 
 What the run left out
 ---------------------
