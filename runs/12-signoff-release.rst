@@ -85,7 +85,7 @@ die                                 2295.84 x 1459.08 um (3,349,814 um2)
 coverage                            98.98% of lines, 98.86% of branches
 mutants                             27 of 30 (all), 18 of 20 (control)
 global-route overflow               0
-DRC, main rules                     0 markers outside the kit's SRAMs
+DRC, main and extra rules           0 markers outside the kit's SRAMs
 LVS                                 pass, 331,335 instances and 57,440 nets
 =================================== ================================================
 
@@ -149,4 +149,16 @@ Extra DRC rules
 ---------------
 
 The extra rules ran on the release run's GDS in a run of their own
-(``signoff-release-drc-extra``).
+(``signoff-release-drc-extra``, ``signoff run signoff/nueces_csc.toml -j 8
+--only drc`` in the release checkout). It took 103 minutes, most of it in two
+single-threaded parts of the extra rules, and found nothing outside the SRAMs:
+
+.. code-block:: text
+
+   gds/wires : 0 shapes of the database are missing from the GDS
+   gds/cells : 0 cells differ between the GDS and the database
+   deck : ran 862 KLayout rules; markers in .../drc_extra/drc
+   PASS  drc          3 of 3 items passed, 6194 s
+
+As in the release run, the only markers are the 264 NW.b1 places inside the
+replica RAMs, and density was not checked.

@@ -58,6 +58,8 @@ reset-cases                 every reset case of the bench                    15 
                                                                              change after the freeze
 tap-range                   the bench at 12 and 16 taps                      all 11 runs pass at both lengths
                             (``09-tap-range.rst``)
+signoff-release-drc-extra   the kit's main and extra DRC rules on the        862 rules, 0 markers outside the
+                            release run's GDS (``12-signoff-release.rst``)   kit's SRAMs
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.256 ns (shift, fast)
 =========================== ================================================ ======================================

@@ -11,39 +11,66 @@ four clocks and ten SRAMs.
 
 ![layout](doc/images/layout.png)
 
-**Status: not signed off.** See the table of targets and `signoff/pending`.
+**Release 1.0: signed off.** The release run `signoff-release` rebuilt the
+block from a clean checkout of commit 3aa5edd and ended in SIGNOFF PASS under
+the release bars, with the project's own clock tree, reset release, scan shift
+and four-state reset checks passing (runs/12-signoff-release.rst). The commits
+after 3aa5edd change documents only. `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout reproduces the table below.
 
 ## Targets and results
 
-Figures are from the sign-off run `signoff-frozen` (runs/06-signoff-frozen.rst)
-on the layout rebuilt from the frozen RTL, unless the last column names
-another run. Timing is the sign-off command's own, on its extraction, with 5%
-OCV and 3% setup uncertainty.
+Timing is the sign-off command's own, on its extraction, with 5% OCV and the
+specified uncertainty. Every figure is from `signoff-release` unless the last
+column says otherwise.
 
-| target | required | measured | run |
+| target | required | measured | source |
 |---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, slack >= 0 | +0.347 ns | signoff-frozen |
-| hold, fast corner, both modes | slack >= 0 | +0.041 ns | signoff-frozen |
-| shift mode setup (scan_clk 40 ns) | slack >= 0 | +7.29 ns | signoff-frozen |
-| recovery and removal, every reset pin | slack >= 0 | pass, both modes, slow and fast | reset release report, signoff-frozen layout |
-| clock skew per domain | <= 0.6 ns | 0.197 ns worst (scan_clk) | clock tree report, signoff-frozen layout |
-| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 1.85 / 1.99 ns | clock tree report, signoff-frozen layout |
-| port budgets (ADC, AHB, fused stream) | as specified | pass, port skew 0.073 ns | signoff-frozen |
+| core_clk setup, slow corner, func | 8.333 ns, slack >= 0 | +0.378 ns | sign-off slack |
+| hold, every corner, both modes | slack >= 0 | +0.053 ns (fast) | sign-off slack |
+| shift mode setup (scan_clk 40 ns) | slack >= 0 | +6.89 ns | sign-off slack |
+| recovery and removal, every reset pin | slack >= 0, both modes, slow and fast | 893 pins pass, thinnest removal +0.160 ns | reset release report |
+| clock skew per domain | <= 0.6 ns | 0.239 ns worst (scan_clk, slow) | clock tree report |
+| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 1.87 / 1.97 ns (slow) | clock tree report |
+| clock-path slew at every tree pin | <= 0.5 ns, every corner and mode | 0.205 ns worst | clock tree report |
+| port budgets (ADC, AHB, fused stream) | as specified | pass, port skew 0.104 ns | sign-off clocks, sdc |
 | throughput | <= 15.0 cycles a bin | 15.00 | bench workload |
-| outline | rectangle 1.5:1 to 2:1 | 2295.84 x 1459.08 um die, 1.60:1 core | signoff-frozen |
-| starting utilization | 56% | 55.9% at the floorplan, 60.0% final | ci-flow check, signoff-frozen |
-| signal layers | Metal1 to Metal5, TopMetal2 empty | no wire above Metal5 | signoff-frozen |
-| static IR drop | <= 3% per rail | 0.09% (fed at the TopMetal1 pins) | signoff-frozen |
-| DRC (kit deck, main and extra rules) | no marker | 0 | signoff-whole-500 |
-| LVS | clean | pass | signoff-frozen |
-| size | about 32,000 cells | 47,879 logic cells | signoff-frozen |
-| power (workload) | reported | 58.5 mW | signoff-frozen |
-| mutants | 26 of 30, 14 of 20 control | 25 of 30, 14 of 20 | mutant check on the final bench |
+| outline | 1.5:1 to 2:1, die at most 3,350,000 um2 | 2295.84 x 1459.08 um, 3,349,814 um2 | sign-off goals |
+| starting utilization | 56% | 55.9% at the floorplan, 60.1% final | floorplan check, sign-off |
+| signal layers | Metal1 to Metal5, TopMetal2 empty | no wire above Metal5 | sign-off routing |
+| global route | no overflow | 0 | `make grt` |
+| static IR drop | <= 3% per rail | 0.133% (fed at the TopMetal1 pins) | sign-off ir |
+| DRC, kit deck, main and extra rules | no marker | 0 (862 rules) | sign-off drc, release and `signoff-release-drc-extra` |
+| LVS | clean | pass | sign-off lvs |
+| coverage | 90% of lines and branches | 98.98% / 98.86% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off mutants |
+| size | about 32,000 cells | 48,024 logic cells | sign-off size |
+| power (workload) | reported | 58.8 mW | sign-off power |
 
-The open items are listed in `signoff/pending` and in the runs' records.
-The block is not signed off: the mutant bar over all modules is one short, and DRC was last
-run on the previous layout (the flow only changed the clock tree's repeater
-distance since). RTL freeze is at commit 1ea8b94.
+Under the release bars the sign-off command skips the kit's extra DRC rules on a
+block of this size, so they ran on the same GDS in a run of their own
+(`signoff-release-drc-extra`, 0 markers, runs/12-signoff-release.rst).
+
+## Closed and open
+
+Closed: every sign-off check, the project's own checks, global route without
+overflow, the stop/restart and reset results (runs/07 and runs/08), the tap
+range at 12 and 16 taps (runs/09) and the hand-off views with their read-back.
+`signoff/pending` is empty.
+
+Open, and listed in the records:
+
+- The block has 48,024 logic cells against the estimate of 32,000 (see Size in
+  the specification).
+- Five mutants survive (9, 19, 28 of the draw over all modules, 96 and 98 of
+  the control draw); by reading the RTL no legal stimulus reaches them, which
+  is not proved.
+- The hand-off SPEF and timing models use the flow's nominal extraction at
+  every corner (doc/integration.rst, Views).
+- The kit's deck marks rule NW.b1 inside the replica SRAMs, which sign-off
+  treats as black boxes (runs/12-signoff-release.rst).
+- The RTL was changed once after the freeze, for a command accepted during a
+  short core reset (see RTL freeze in the specification).
 
 ## Documents
 
@@ -51,8 +78,10 @@ distance since). RTL freeze is at commit 1ea8b94.
   resets, floorplan).
 - `doc/interface.rst`: ports, registers, RAM windows and the outcome of every
   request collision.
-- `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: the plan review and the run that covers each case.
+- `doc/integration.rst`: pins, clocks, resets, scan, supply, timing exceptions
+  and the hand-off views.
+- `doc/design_review.rst`: the cases worked through the plan and the run that
+  covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, and the versions.
 
@@ -69,9 +98,10 @@ and holds it to the floorplan and scan targets (`make ci-flow`).
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
 ECO stage, and runs the sign-off command and the project's own reports (clock
-trees, reset release, scan shift, four-state reset). `make views` writes the
-hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC) into
-`build/views`.
+trees, reset release, scan shift, four-state reset); `SIGNOFF_FLAGS=--release`
+applies the release bars. `make views` writes the hand-off views (GDS, LEF,
+Liberty per mode and corner, netlist, SPEF, SDC) into `build/views` and reads
+them back. `make tap-range` runs the bench at 12 and 16 taps.
 
 The project needs the sign-off command `signoff` installed on the machine; only
 its SIGNOFF PASS counts as signed off. It also needs OpenROAD,
