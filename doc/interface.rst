@@ -101,6 +101,7 @@ address  name             access fields
 0x004C   BAND_OFFSET3     RW     band 3
 0x0050   PROBE_SEQ        RW     bits 3:0 SET_FIRST, bits 11:8 SET_LAST (reset 0)
 0x0054   LOOP_GAIN        RW     bits 2:0 ALPHA (reset 3), bits 11:8 BETA (reset 4)
+0x0058   BAND_ENABLE      RW     bits 3:0, 1 for each band that is fused (reset 0xF), from release 1.1
 ======== ================ ====== ======================================================================
 
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
@@ -113,7 +114,7 @@ the counters follow the core within 64 hclk cycles.
 Configuration and APPLY
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-BAND_OFFSET0..3, PROBE_SEQ and LOOP_GAIN are staged registers: writing them
+BAND_OFFSET0..3, PROBE_SEQ, LOOP_GAIN and BAND_ENABLE are staged registers: writing them
 changes nothing in the core. Writing APPLY copies them into the applied copy in
 ``ahb_regs`` and sends that copy to the core, where it becomes active at the next
 frame marker. APPLY_BUSY is 1 until the core has acknowledged the transfer. A
@@ -122,8 +123,11 @@ is 0. Staged registers can be written at any time, because the transfer carries
 the applied copy, not the staged registers.
 
 If the new configuration changes an offset or PROBE_SEQ, the marker where it
-becomes active starts a new segment. A change of LOOP_GAIN alone takes effect
-at that marker without a flush.
+becomes active starts a new segment. A change of LOOP_GAIN or BAND_ENABLE alone
+takes effect at that marker without a flush. Fusion takes BAND_ENABLE for a
+whole pulse: every bin of pulse f uses the value that became active at pulse
+f's marker, even when bin 0 of pulse f is fused after the next marker. Release
+1.0 has no BAND_ENABLE, and its address answers ERROR there.
 
 STATE_CLEAR writes q_k = (64, 0), p = 0 and A = 0 into all 512 state words in
 about 520 core cycles, flushes, and sets CLEAR_BUSY until it is done. Software

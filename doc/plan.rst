@@ -197,20 +197,22 @@ writes q_k = (64, 0), p = 0 and A = 0 to all 512 words.
 
 Bin n of pulse f is fused once every band has written it. With b_k the four
 trace words of bin n (16-bit I and Q), q_k, p and A read from the state RAMs,
-and j = f mod 4, the loop computes:
+j = f mod 4 and E the band set of the pulse (see Band enable below; all four
+bands unless software has left some out), the loop computes:
 
-1. Rotation. If all four q_k are (0, 0), every band uses (64, 0) instead.
-   r_k = (b_k * conj(q_k)) >>> 6, exact product, each component shifted.
+1. Rotation. If every q_k of a band in E is (0, 0), every band uses (64, 0)
+   instead. r_k = (b_k * conj(q_k)) >>> 6, exact product, each component
+   shifted, for k in E, and r_k = 0 for a band outside E.
 2. Sum. f_sum = r_0 + r_1 + r_2 + r_3 (21 bits). The fused value is
    F = sat16(f_sum >>> 1) for I and Q.
 3. Estimate. c = b_j * conj(p), exact (33 bits). L = max(\|pI\|, \|pQ\|) as an
    unsigned 16-bit number, msb(L) the index of its leading one, and the shift
    s = max(0, 2 msb(L) - 6). The estimate is c_n = sat8(c >>> s) for I and Q,
    where sat8 clips to -128..127.
-4. Phasor update. If p is (0, 0), all q_k are unchanged. Otherwise
-   q_j' = q_j + ((c_n - q_j) >>> ALPHA) for I and Q, and the other phasors are
-   unchanged. The result stays within -128..127 because it lies between q_j and
-   c_n.
+4. Phasor update. If p is (0, 0), or band j is not in E, all q_k are
+   unchanged. Otherwise q_j' = q_j + ((c_n - q_j) >>> ALPHA) for I and Q, and
+   the other phasors are unchanged. The result stays within -128..127 because
+   it lies between q_j and c_n.
 5. Amplitude. a = max(\|FI\|, \|FQ\|) + (min(\|FI\|, \|FQ\|) >> 1), a 17-bit unsigned
    number, and A' = A + ((a * 65536 - A) >>> BETA), the difference taken as a
    34-bit signed number.
@@ -218,6 +220,47 @@ and j = f mod 4, the loop computes:
 
 The fused output word is F (I in bits 31:16, Q in 15:0), with ``fus_first`` on
 bin 0 and ``fus_last`` on bin 511.
+
+Band enable
+~~~~~~~~~~~
+
+A probe laser can fail, or a band can be jammed, and software then leaves that
+band out of the fused profile with the staged register BAND_ENABLE (one bit a
+band, reset 0xF, added in release 1.1). APPLY copies it with the other staged
+registers, and it becomes active at the next frame marker. It is not an
+offset or the probe sequence, so a change of BAND_ENABLE alone starts no new
+segment.
+
+Fusion applies one band set E to a whole pulse. When it starts bin 0 of pulse f,
+it latches the BAND_ENABLE value that became active at pulse f's marker, and
+every bin of that pulse uses it. Bin 0 of pulse f can start after marker f + 1
+when ``fus_ready`` has stalled, so the channelizer keeps the value that was
+active before the last marker and the parity of the frame count, and fusion
+takes the older value when the frame parity no longer equals the parity of f.
+Bin 0 of pulse f always starts before marker f + 2 (see the overwrite rule
+below), so two values are enough. A change at APPLY therefore never splits a
+pulse.
+
+A band outside E keeps running its channelizer branch, correlator and trace
+RAM, and its trace window still reads, but it adds nothing to F, and its
+phasor q_k is neither used nor updated. The rest follows from the steps above:
+
+* F is not rescaled. The phasors of the remaining bands were normalized to the
+  energy of all four, so F drops at once (by 2.5 dB when one of four equal
+  bands is left out). Because p is now the fused value of the bands in E, the
+  estimate pulls their phasors up over the next pulses, and F settles at the
+  maximum-ratio sum of the bands in E (1.2 dB below the four-band sum in that
+  example).
+* In a pulse with j = f mod 4 on a band outside E, no phasor moves, while p and
+  A are written as usual.
+* The all-zero rule looks at the bands in E only. When every band in E holds
+  (0, 0), the bands in E are summed unrotated. A disabled band whose phasor is
+  (0, 0) does not trigger the rule, and a disabled band with a non-zero phasor
+  does not prevent it.
+* With E empty (BAND_ENABLE = 0), every fused word is 0. The pulse is still
+  emitted with ``fus_first`` and ``fus_last`` and counted, p' = 0 is written,
+  A decays towards 0 and no phasor moves. After a band is enabled again, the
+  first pulse seeds p, as after a dark period.
 
 Why it converges
 ~~~~~~~~~~~~~~~~
