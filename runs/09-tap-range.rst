@@ -25,48 +25,54 @@ non-zero. For example::
 
     scripts/tap_range.sh 16 build/tap_range
 
-The runs were made at commit 13806a8, with ``rtl/``, ``tb/`` and ``model/``
-unchanged since that commit (the RTL is the frozen one of 1ea8b94). The copied
-packages held ``localparam int TAPS = 12;`` and ``16;``, and only the 16-tap
-model contains the ``g_paired`` branch of ``corr``.
+The runs below were made at commit 7cd5a24, whose ``rtl/``, ``tb/`` and
+``model/`` are those of release 1.0 (the frozen RTL of 1ea8b94 with the one
+change after the freeze, and the bench with the reset-edge change described
+under "Miss at 13 taps"). The copied packages held ``localparam int TAPS =
+12;``, ``13;`` and ``16;``, and only the 16-tap model contains the
+``g_paired`` branch of ``corr``. The command was ``make tap-range
+TAP_RANGE="12 13 16"``.
 
 Results
 -------
 
-Every run of ``design.json`` passed at both lengths.
+Every one of the twelve runs of ``design.json`` passed at each length.
 
-============================================ ========== ==========
-run                                          12 taps    16 taps
-============================================ ========== ==========
-``test=workload,seed=1``                     pass 0.5 s pass 0.5 s
-``test=ppm,seed=2``                          pass 0.5 s pass 0.5 s
-``test=stop,seed=3``                         pass 0.5 s pass 0.6 s
-``test=stop,seed=11``                        pass 0.6 s pass 0.6 s
-``test=resets,seed=4``                       pass 0.7 s pass 0.7 s
-``test=sweep,seed=5,verilator+rand+reset+2`` pass 1.0 s pass 1.0 s
-``test=bands,seed=6``                        pass 1.5 s pass 1.6 s
-``test=apply,seed=7``                        pass 0.9 s pass 1.0 s
-``test=pause,seed=8``                        pass 0.6 s pass 0.8 s
-``test=stall,seed=9``                        pass 0.5 s pass 0.6 s
-``test=windows,seed=10``                     pass 0.5 s pass 0.5 s
-bench build                                  12 s       13 s
-whole script, wall clock                     14.3 s     14.6 s
-============================================ ========== ==========
+============================================ ========== ========== ==========
+run                                          12 taps    13 taps    16 taps
+============================================ ========== ========== ==========
+``test=workload,seed=1``                     pass 0.6 s pass 0.6 s pass 0.6 s
+``test=ppm,seed=2``                          pass 0.7 s pass 0.6 s pass 0.6 s
+``test=stop,seed=3``                         pass 1.5 s pass 1.4 s pass 1.5 s
+``test=stop,seed=11``                        pass 1.5 s pass 1.5 s pass 1.5 s
+``test=resets,seed=4``                       pass 1.6 s pass 1.6 s pass 1.6 s
+``test=resets,seed=12,command_delay=0``      pass 1.6 s pass 1.6 s pass 1.6 s
+``test=sweep,seed=5,verilator+rand+reset+2`` pass 1.3 s pass 1.3 s pass 1.3 s
+``test=bands,seed=6``                        pass 1.8 s pass 1.8 s pass 1.9 s
+``test=apply,seed=7``                        pass 1.2 s pass 1.1 s pass 1.2 s
+``test=pause,seed=8``                        pass 0.9 s pass 0.8 s pass 0.9 s
+``test=stall,seed=9``                        pass 0.6 s pass 0.6 s pass 0.6 s
+``test=windows,seed=10``                     pass 1.0 s pass 0.9 s pass 1.0 s
+bench build                                  11 s       10 s       11 s
+whole command, wall clock                    45 s for the three lengths
+============================================ ========== ========== ==========
 
 .. code-block:: text
 
-   tap_range: TAPS 16, commit 13806a8
-   test=workload,seed=1                             PASS        0.5  FIGURE bin_cycles 15.00
-   test=apply,seed=7                                PASS        1.0
-   TAP RANGE PASS taps=16: 11 runs
+   tap_range: TAPS 16, commit 7cd5a24
+   test=workload,seed=1                             PASS        0.6  FIGURE bin_cycles 15.00
+   test=apply,seed=7                                PASS        1.2
+   TAP RANGE PASS taps=16: 12 runs
 
 The workload run printed ``FIGURE bin_cycles 15.00`` at both lengths, so the
 paired MAC keeps the slot rate, and the ``ppm`` run (case L6) passed at 16 taps.
 As a second opinion we ran the sign-off command's design and bench checks on
-each copied tree, with a configuration of its own in the build folder. Both
-gave ``PASS bench 17 of 17 items passed`` and ``bench_bin_cycles=15``.
+the 12- and 16-tap trees of an earlier run (commit 13806a8, eleven bench runs
+then), with a configuration of its own in the build folder. Both gave ``PASS
+bench 17 of 17 items passed`` and ``bench_bin_cycles=15``. That second opinion
+was not repeated at 7cd5a24.
 
-The script was seen to fail. On a copy whose correlator takes the pair phase
+The script was seen to fail, in the run at 13806a8. On a copy whose correlator takes the pair phase
 from the slot's parity instead of the launch point (``first_of_pair = writing
 && !in_slot[0]``), the 16-tap run failed 9 of 11 runs and exited 1. The two
 runs that passed, ``workload`` and ``bands``, use only even offsets, while the
@@ -81,8 +87,8 @@ into a time-out failure.
 Miss at 13 taps
 ---------------
 
-We also ran the lengths in between once. 8 to 12 and 14 to 16 passed, but 13
-failed one run::
+At commit 13806a8 we also ran the lengths in between once. 8 to 12 and 14 to
+16 passed, but 13 failed one run::
 
    test=resets,seed=4    FAIL  0.3  BENCH FAIL: fus_valid is not low during a core reset (at 356064.9 ns, test resets)
 
@@ -119,11 +125,9 @@ tap count resets failing, before   resets failing, after
 ========= ======================== ========================
 
 ``sweep`` passed all 60 seeds at every one of these lengths, before and after.
-With the change, all eleven runs passed at every length from 8 to 16. A copy
-whose ``fus_valid`` stays high during reset still fails every run with the
-changed check. The change is not applied yet, because the testbench is being
-edited for other tests, and the 13-tap resets run stays a listed miss until it
-lands::
+With the change, all eleven runs of that time passed at every length from 8
+to 16. The change landed in the bench at commit ad3f758, as it stands below,
+and the 13-tap ``resets`` runs passed at 7cd5a24 (table above)::
 
    @@ -239,6 +239,7 @@
       bit  core_reset_seen = 0;
@@ -147,5 +151,5 @@ synthesis, so there is no gate-level run, equivalence check, size or layout at
 these lengths. The scan-shift and four-state reset checks, which run in the
 team's simulator, were not repeated, and Verilator is the only simulator that
 ran these benches. Beyond the seed sweep above, only the seeds of
-``design.json`` were run. Lengths 9 to 11, 14 and 15 ran once each on the same
-commit and passed.
+``design.json`` were run. Lengths 9 to 11, 14 and 15 ran once each at 13806a8
+and passed, and were not run at 7cd5a24.

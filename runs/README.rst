@@ -51,15 +51,15 @@ file.
 run                         what it decided                                  outcome
 =========================== ================================================ ======================================
 stop-restart                stop and restart in the sustained workload,      7 events a run, seeds 3, 11 and 21 on
-                            seeds 3, 11 and 21 (``07-stop-restart.rst``)     the RTL and seed 3 on a routed netlist
-                                                                             pass
+                            seeds 3, 11 and 21 (``07-stop-restart.rst``)     the RTL and seeds 3 and 11 on the
+                                                                             release run's routed netlist pass
 reset-cases                 every reset case of the bench                    15 cases pass; case 15 failed on the
                             (``08-reset-cases.rst``)                         frozen RTL and led to the one RTL
                                                                              change after the freeze
-tap-range                   the bench at 12 and 16 taps                      all 11 runs pass at both lengths
+tap-range                   the bench at 12, 13 and 16 taps                  all 12 runs pass at each length
                             (``09-tap-range.rst``)
 signoff-release-drc-extra   the kit's main and extra DRC rules on the        862 rules, 0 markers outside the
                             release run's GDS (``12-signoff-release.rst``)   kit's SRAMs
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
-                            modes, slow and fast (``10-reset-release.rst``)  +0.256 ns (shift, fast)
+                            modes, slow and fast (``10-reset-release.rst``)  +0.160 ns (shift, fast)
 =========================== ================================================ ======================================
