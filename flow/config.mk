@@ -56,7 +56,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
-# Timing-driven placement is left off on this kit while scan flops are in the netlist.
+# Timing-driven placement stays off. With it the flow removes every buffer after the port buffer hook (RSZ-0026), so the
+# port buffers are lost, and the placer's repair buffers join no region, which made the placed wire a third longer.
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
