@@ -51,9 +51,10 @@ all: final
 
 # Content stamps
 # A stamp is rewritten only when the sums of its inputs change, so make's dates follow content.
+# Paths inside the build folder are written relative to it, so a moved build folder stays current.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|$(BUILD)/|build/|' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -219,8 +220,17 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/inputs.sha256
 # driver into every arc of the other corners.
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+# The kit's extraction rules are nominal only. The slow corner is timed with maximum RC and the fast one with
+# minimum RC, taken as the nominal capacitance times 1.12 and 0.88, which the SPEF header's unit carries.
+VIEW_RC_SCALE := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
+# The open extractor reads the final DEF with the same rules as sign-off, so the nominal file equals sign-off's.
+# The layout tool's own extraction gave 2.7% more wire capacitance on the release layout.
+EXTRACT_LAYOUT = LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)" \
+  DEF=$(FINAL_DIR)/$(DESIGN).def RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 VIEW_SDC_DIR := $(BUILD)/views_sdc
-VIEWS_INPUTS  = $(FINAL_DIR)/$(DESIGN).gds $(SDC_FILES) tools/tools.mk flow/config.mk flow/views.tcl scripts/check_views.py
+VIEWS_INPUTS  = $(FINAL_DIR)/$(DESIGN).gds $(SDC_FILES) tools/tools.mk flow/config.mk flow/views.tcl scripts/check_views.py \
+  scripts/extract_spef.tcl
 VIEW_SESSION  = VIEW_DB=$(FINAL_DIR)/$(DESIGN).odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl
 
 views: $(VIEWS_DIR)/$(DESIGN).lef
@@ -234,6 +244,15 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
 	for mode in $(VIEW_MODES); do \
 	  sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/$$mode.sdc > $(VIEW_SDC_DIR)/$$mode.sdc; \
 	done
+	$(EXTRACT_LAYOUT) SPEF=$(VIEWS_DIR)/spef/nominal.spef \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/extract_spef.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
+	  || { tail -n 30 $(VIEWS_DIR)/extract.log; exit 1; }
+	for pair in $(VIEW_RC_SCALE); do \
+	  name=$${pair%%:*}; scale=$${pair#*:}; \
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT '$$scale' PF/' $(VIEWS_DIR)/spef/nominal.spef > $(VIEWS_DIR)/spef/$$name.spef; \
+	  grep -qx "\*C_UNIT $$scale PF" $(VIEWS_DIR)/spef/$$name.spef || { echo "no C_UNIT line in the extraction"; exit 1; }; \
+	done
+	rm $(VIEWS_DIR)/spef/nominal.spef
 	for pair in $(VIEW_CORNERS); do \
 	  corner=$${pair%%:*}; name=$${pair#*:}; \
 	  for mode in $(VIEW_MODES); do \
@@ -320,3 +339,11 @@ tap-range:
 	done; exit $$failed
 
 .PHONY: tap-range
+
+# NW.b1 at the replica RAMs: the kit's well rules on small layouts of the RAM alone, in pairs and cut from the block
+nwell-cases:
+	python3 tests/cases/replica_nwell_layouts.py build $(BUILD)/nwell_cases \
+	  $(if $(wildcard $(FINAL_DIR)/$(DESIGN).gds),--block $(FINAL_DIR)/$(DESIGN).gds)
+	python3 tests/cases/replica_nwell_layouts.py check $(BUILD)/nwell_cases
+
+.PHONY: nwell-cases

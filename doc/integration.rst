@@ -61,17 +61,17 @@ reaches all three muxes.
 The insertion delay below is the latest arrival at any register or SRAM clock
 pin, counted from the block's pin, and the skew is the spread of the sinks'
 mean arrivals. The figures come from the project's clock tree report on the
-layout of the release run ``signoff-release``. They are measured with the nominal wires at
-every corner (see Views).
+layout of release 1.0, rebuilt from its sources (run ``views-rc``), with the
+views' parasitics at sign-off's RC corners (see Views).
 
 ========== ========= ========= ========= ========= ========== =========
 clock      period    sinks     slow ns   typ ns    fast ns    skew ns
                                                               (slow)
 ========== ========= ========= ========= ========= ========== =========
-core_clk   8.333 ns  6044      1.867     1.211     0.831      0.178
-adc_clk    31.25 ns  469       1.177     0.769     0.538      0.052
-hclk       16.667 ns 380       0.885     0.571     0.386      0.012
-scan_clk   40 ns     6893      1.970     1.263     0.863      0.239
+core_clk   8.333 ns  6044      1.985     1.279     0.890      0.157
+adc_clk    31.25 ns  469       1.252     0.819     0.575      0.037
+hclk       16.667 ns 380       0.935     0.597     0.400      0.013
+scan_clk   40 ns     6893      2.055     1.310     0.905      0.207
 ========== ========= ========= ========= ========= ========== =========
 
 The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
@@ -251,12 +251,18 @@ file                                content
 ``nueces_csc_MODE.sdc``             constraints of each mode as read on the final layout
 =================================== ===============================================================
 
-The three SPEF files hold the same nominal extraction. The flow's extraction
-rules are the only ones calibrated against a reference extractor, and they
-have no minimum or maximum corner. The kit's open rules put the capacitance
-about 2.4 times higher, with their minimum and maximum 11.5% either side of
-their nominal for capacitance and 17% for resistance. A chip that needs RC
-corners can scale the wires of the block by that spread.
+The SPEF files are at the RC corners that sign-off times. The kit's extraction
+rules are nominal only, and sign-off takes maximum and minimum RC as the
+nominal capacitance times 1.12 and 0.88. The views recipe therefore extracts
+the final DEF once with the open extractor and the same rules, which gives the
+same file as sign-off's own extraction (compared line by line on the release
+layout, apart from the header), and writes it three times with the unit line
+``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF``. Resistance is nominal at every
+corner, as at sign-off. The Liberty models of each corner are written from its
+SPEF, and the project's clock tree and reset release reports read the same
+files. The layout tool's own extraction gave 2.7% more wire capacitance on the
+release layout (432.2 against 420.8 pF nominal), so it is not used for the
+views.
 
 The views listed here were made by the release run ``signoff-release`` (a
 clean checkout of commit 3aa5edd, ``make signoff SIGNOFF_FLAGS=--release``,

@@ -5,19 +5,10 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics of this corner, extracted by the first session that needs them
-# Only the flow's extraction rules are calibrated against a reference extractor, and they are nominal, so
-# the files of the three corners hold the same wires. The kit's open min, nom and max rules give about
-# 2.4 times their capacitance on this layout, so they are not used.
+# Parasitics of this corner, written by the views recipe before the sessions start
+source $::env(PLATFORM_DIR)/setRC.tcl
 set spef $::env(VIEW_SPEF)
-if { ![file exists $spef] } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  file mkdir [file dirname $spef]
-  write_spef $spef.part
-  file rename -force $spef.part $spef
-}
 read_spef $spef
 
 # The port budgets follow the tree, and set_load is timed wrongly until the parasitics are read again.

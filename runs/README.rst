@@ -61,5 +61,6 @@ tap-range                   the bench at 12, 13 and 16 taps                  all
 signoff-release-drc-extra   the kit's main and extra DRC rules on the        862 rules, 0 markers outside the
                             release run's GDS (``12-signoff-release.rst``)   kit's SRAMs
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
-                            modes, slow and fast (``10-reset-release.rst``)  +0.160 ns (shift, fast)
+                            modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
+                                                                             RC corners (views-rc)
 =========================== ================================================ ======================================
