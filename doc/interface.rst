@@ -71,7 +71,27 @@ Stop handshake
 ``core_stop_ack`` rises, core_clk may be stopped at any phase. To restart, the
 controller runs core_clk first and then lowers ``core_stop_req``;
 ``core_stop_ack`` falls when the core runs again. ``fus_valid`` is low from
-before ``core_stop_ack`` rises until after it falls.
+before ``core_stop_ack`` rises until after it falls. Each level of
+``core_stop_req`` must last at least two core_clk periods with core_clk
+running, or it may go unseen.
+
+The controller may withdraw a request by lowering it before ``core_stop_ack``
+rises. The stop is then abandoned: ``core_stop_ack`` stays low, the RAM windows
+and APPLY are served again, and the core carries on with its segment without a
+flush. Because the request passes a synchronizer, a fall in the last cycles of
+the drain can meet the acknowledge. ``core_stop_ack`` then rises and falls
+again within eight core_clk cycles of the fall, and the core restarts with a
+flush exactly as after a stop. The controller must not stop core_clk on such an
+acknowledge.
+
+While a request is seen the core starts no slots, so the 16-sample adc FIFO
+fills. A request withdrawn within 0.25 us of its rise loses no sample. One
+held for more than 0.5 us always loses samples, and the segment then ends at
+the gap as for any loss of samples (see Discontinuities in the specification).
+
+A request raised again before ``core_stop_ack`` has fallen does not cancel the
+restart. ``core_stop_ack`` falls, the core flushes, and a new stop follows with
+its own drain and acknowledge.
 
 Register map
 ------------
@@ -190,6 +210,26 @@ core reset during a window access                The access answers ERROR, the R
 bus reset during a window access                 The core side drops the request. A write already
                                                  started lands whole.
 ``core_stop_req`` during an APPLY transfer        The transfer completes before ``core_stop_ack`` rises.
+``core_stop_req`` withdrawn before               The stop is abandoned and ``core_stop_ack`` stays low.
+``core_stop_ack`` rises                          The segment goes on without a flush, so no word is lost
+                                                 or repeated, and a word is offered again within 100
+                                                 core_clk cycles of the fall. FLUSH_COUNT advances only
+                                                 if samples were lost (request held over 0.25 us). If
+                                                 the fall meets the acknowledge, ``core_stop_ack`` rises
+                                                 and falls within eight core_clk cycles of the fall and
+                                                 the core restarts as after a stop (one flush, output
+                                                 before the second frame marker).
+APPLY or window access during a withdrawn stop   ERROR at once while the window is closed, from the
+                                                 request until at most eight hclk cycles after its
+                                                 fall. A refused write, read or APPLY has no effect and
+                                                 is not retried (APPLY_BUSY stays 0, the staged
+                                                 registers stay staged), so software repeats it. An
+                                                 access or APPLY transfer already under way when the
+                                                 request rises completes normally.
+``core_stop_req`` raised again before            The restart completes first: ``core_stop_ack`` falls
+``core_stop_ack`` falls                          and the core flushes. The request is then taken as a
+                                                 new stop, and ``core_stop_ack`` rises again after its
+                                                 drain. FLUSH_COUNT counts one flush for the two stops.
 ================================================ =========================================================
 
 Limits for software

@@ -117,11 +117,91 @@ back to the count before the reset and CORE_READY reads 1 while the core waits
 in reset. Mutants 16 and 108 are still caught, now first by the ``pause`` and
 ``workload`` runs.
 
+Withdrawn requests
+------------------
+
+The interface now states what a request withdrawn before ``core_stop_ack``
+rises must do (Stop handshake and Where requests meet, in the Nueces-CSC
+interface). The ``stop`` run gained eight events after event 7, with the
+background window reads paused so that the drain time is the core's own. Six
+withdraw the request at different points of the drain: 3 to 12 core cycles in,
+a few nanoseconds after an APPLY of new band offsets, while a replica window
+read is in flight, after a window write, a state window read and an APPLY were
+refused (the drain held for 1 us by a consumer stall, so samples are lost), and
+1.5 or 0.5 core cycles before or 0.5 cycles after the consumer takes the word
+that holds the drain. Event 14 lowers the request after a stop and raises it
+again two or three cycles later, before ``core_stop_ack`` has fallen. Every
+event checks the acknowledge, FLUSH_COUNT, the window and APPLY eight hclk
+cycles after the fall, the eight control registers and 8 state bins, and the
+words at the port against the model. For the last three events the request is
+placed one adc period before a slot start, and a probe of ``clkctl``'s step
+(kept out of the bench) showed that the fall reached the masked step, the
+stopped step and the shut step, in that order, on seeds 3, 5, 11 and 21.
+
+Both ``stop`` runs of ``design.json`` fail at event 15 on the RTL of aeab2cc.
+The first fourteen events pass, and events 1 to 7 print the same lines as
+before. Seed 3:
+
+.. code-block:: text
+
+   EVENT 8 stop withdrawn 7 core cycles after its request at 1452256.8 ns (frame sample 302),
+     held 57.4 ns; core_stop_ack stayed low, no flush, a word offered 13 core cycles after the
+     withdrawal; window and APPLY served 8 hclk cycles after the withdrawal; ...
+   EVENT 9 stop requested 0.4 ns after an APPLY of new band offsets, withdrawn 4 core cycles
+     later ...; core_stop_ack stayed low, no flush, ...; the new segment began output after marker 1
+   EVENT 10 stop withdrawn 4 core cycles after its request, a replica window read in flight (OKAY
+     after 10 hclk cycles) ...; core_stop_ack stayed low, no flush, ...
+   EVENT 11 stop held by a consumer stall, withdrawn after a window write, a state window read and
+     an APPLY were refused ..., held 1014.7 ns; core_stop_ack stayed low, samples lost, one flush; ...
+   EVENT 12 stop withdrawn 1.5 core cycles before the consumer took the word that held the drain
+     ..., held 226.7 ns; core_stop_ack stayed low, no flush, ...
+   EVENT 13 stop withdrawn 0.5 core cycles after the consumer took the word that held the drain
+     ..., held 245.8 ns; core_stop_ack rose 12.5 ns after the withdrawal and fell 16.7 ns later,
+     one flush; ...; output resumed after marker 1
+   EVENT 14 core stop at 2054816.5 ns ...; request released and raised again 2 core cycles later
+     with core_stop_ack still high; core_stop_ack fell 37 ns after the release and rose again
+     140 ns later; ...; output resumed after marker 1
+   BENCH FAIL: stop withdrawn 235.7 ns after its request, core_stop_ack stayed low: FLUSH_COUNT
+     advanced by 1, expected 0 (at 2222419.4 ns, test stop)
+
+Seed 11 prints the same outcomes and fails the same way at 2214119.3 ns
+(request withdrawn 234.2 ns after it rose). The fault is in ``clkctl``. When the
+fall of the request reaches it in the cycle after the root gate shut, the shut
+step sends the block through the opening step, which raises ``restart_flush``,
+although ``core_stop_ack`` never rose and no sample was lost (at most 10 words
+in the adc FIFO). On seed 3 the request falls at 2220653.4 ns, the gate shuts
+at the edge of 2220665.9 ns with the synchronized request already low, the
+opening step follows at 2220674.2 ns and ``restart_flush`` is high at
+2220682.5 ns. The segment ends, the pulse in progress is abandoned and
+FLUSH_COUNT advances. The acknowledge stays low throughout, so the controller
+sees a withdrawn stop that cost up to two frames of output. The check stays in
+as a listed miss. A withdrawal that reaches ``clkctl`` one cycle earlier
+(masked step, event 12) or one cycle later (stopped step, event 13) behaves as
+stated.
+
+A bench fault was put in once to show that the new checks bite: with
+``core_stop_ack`` expected to rise after every withdrawal, both seeds failed at
+event 8 (``BENCH FAIL: injected: core_stop_ack expected to rise after every
+withdrawal``). The fault was then removed.
+
+===================================== ===================== =======================
+stop run                              before                after
+===================================== ===================== =======================
+events                                7                     15 (fails at 15)
+simulated time, seed 3                1.47 ms               2.22 ms (to the failure)
+run time on the RTL, seed 3           1.2 s                 1.9 s
+run time on the RTL, seed 11          1.2 s                 1.9 s
+===================================== ===================== =======================
+
+With event 15 left out, both seeds ran to ``BENCH PASS`` in 2.0 and 2.1 s
+(about 2.24 ms simulated), well inside the 40 s budget and the bench's 3 ms watchdog.
+
 Not covered
 -----------
 
-* A stop request withdrawn before the acknowledge. ``clkctl`` handles the early
-  fall in the draining and masked steps, and those lines stay uncovered.
+* A withdrawal between 0.25 and 0.5 us after the request, where a sample may or
+  may not be lost. The bench refuses to place one there.
+* Withdrawals on the routed netlist. Only the RTL was run.
 * A stop during an adc reset or a bus reset, and a stop request at each cycle
   of a window access. Only one window read is in flight at each stop, at a
   random time.

@@ -245,6 +245,9 @@ module nueces_tb;
 
   int  ready_percent = 100;
   int  stall_cycles = 0;
+  bit  consumer_held = 0;
+  bit  valid_watch = 0;
+  longint valid_seen_cycle = 0;
   bit  offered = 0;
   logic [33:0] offered_word;
   bit  core_reset_seen = 0;
@@ -305,6 +308,10 @@ module nueces_tb;
     if (!core_rst_n && core_reset_held && fus_valid !== 1'b0) fail("fus_valid is not low during a core reset");
     core_reset_held = !core_rst_n;
     if (core_stop_ack === 1'b1 && fus_valid !== 1'b0) fail("fus_valid is high while core_stop_ack is high");
+    if (valid_watch && fus_valid === 1'b1) begin
+      valid_watch = 0;
+      valid_seen_cycle = core_cycles;
+    end
 
     if (fus_valid === 1'b1 && fus_ready) begin
       scoreboard.take(fus_data, fus_first, fus_last, core_cycles);
@@ -570,6 +577,14 @@ module nueces_tb;
     repeat (count) bin_list.push_back(rng.range(0, BINS - 1));
   endfunction
 
+  // State bins at least 64 bins from the next one the port shows, so that a
+  // running segment does not fuse them while they are read
+  function automatic void add_bins_clear_of_fusion(ref int bin_list [$], input int count);
+    int next_bin;
+    next_bin = scoreboard.open != null ? scoreboard.open.emitted : 0;
+    repeat (count) bin_list.push_back((next_bin + rng.range(64, BINS - 64)) % BINS);
+  endfunction
+
   // -------------------------------------------------------------------------
   // Trace window
 
@@ -601,11 +616,47 @@ module nueces_tb;
   longint event_markers;
   int     event_complete;
   int     events_logged = 0;
+  int     event_kind = 0;
+
+  // Stop requests withdrawn before the acknowledge
+  localparam int WITHDRAW_EARLY = 0;
+  localparam int WITHDRAW_APPLY = 1;
+  localparam int WITHDRAW_WINDOW = 2;
+  localparam int WITHDRAW_REFUSED = 3;
+  localparam int WITHDRAW_DRAIN_END = 4;
+  localparam int WITHDRAW_AT_ACK = 5;
+  localparam int WITHDRAW_BEFORE_ACK = 6;
+
+  // A request held up to NO_LOSS_NS loses no sample, one held past LOSS_NS
+  // overruns the 16-sample adc FIFO.
+  localparam real NO_LOSS_NS = 250.0;
+  localparam real LOSS_NS = 500.0;
+  localparam int  REOPEN_HCLK = 8;
+  localparam int  ACK_FALL_CYCLES = 8;
+  localparam int  RESUME_CYCLES = 100;
+
+  // Core cycles from the request to the cycle before the consumer releases
+  // the held word. The rest of the drain is over by then, and the request
+  // still falls within NO_LOSS_NS.
+  localparam int  DRAIN_HOLD_CYCLES = 27;
+
+  int ack_rises = 0;
+
+  real ack_rise_last = 0.0;
+  real ack_fall_last = 0.0;
+
+  always @(posedge core_stop_ack) begin
+    ack_rises++;
+    ack_rise_last = $realtime;
+  end
+
+  always @(negedge core_stop_ack) ack_fall_last = $realtime;
 
   // -------------------------------------------------------------------------
   // Background window traffic
 
   bit traffic_on = 0;
+  bit traffic_paused = 0;
   bit traffic_running = 0;
   bit window_errors_allowed = 0;
 
@@ -911,6 +962,7 @@ module nueces_tb;
         int address;
         #(real'(rng.range(400, 2500)));
         if (!traffic_on) break;
+        if (traffic_paused) continue;
         choice = rng.range(0, 2);
         band = rng.range(0, BANDS - 1);
         if (choice == 0 && loaded_sets.size() > 0) begin
@@ -1109,15 +1161,19 @@ module nueces_tb;
 
     // One line a stop or clock loss, printed when the next event begins, so
     // that it can count the complete pulses compared after the restart.
-    static function void event_open(string text, int segment_before, longint markers_at_restart);
+    // kind 0 ends in a restart, 1 leaves the segment running, 2 starts a new
+    // segment at a marker without a restart
+    static function void event_open(string text, int segment_before, longint markers_at_restart, int kind = 0);
       event_text = text;
       event_segment = segment_before;
       event_markers = markers_at_restart;
       event_complete = scoreboard.complete_pulses;
+      event_kind = kind;
     endfunction
 
     static function void event_close();
       int resumed;
+      int matched;
       if (event_text == "") return;
       resumed = -1;
       foreach (segment_marker[segment])
@@ -1125,9 +1181,17 @@ module nueces_tb;
           resumed = int'(segment_marker[segment] - event_markers);
           break;
         end
+      matched = scoreboard.complete_pulses - event_complete;
       events_logged++;
-      $display("EVENT %0d %s; output resumed after marker %0d; %0d complete pulses after the restart matched the model",
-               events_logged, event_text, resumed, scoreboard.complete_pulses - event_complete);
+      if (event_kind == 1)
+        $display("EVENT %0d %s; %0d complete pulses matched the model before the next event", events_logged,
+                 event_text, matched);
+      else if (event_kind == 2)
+        $display("EVENT %0d %s; the new segment began output after marker %0d; %0d complete pulses matched the model",
+                 events_logged, event_text, resumed, matched);
+      else
+        $display("EVENT %0d %s; output resumed after marker %0d; %0d complete pulses after the restart matched the model",
+                 events_logged, event_text, resumed, matched);
       event_text = "";
     endfunction
 
@@ -1369,6 +1433,368 @@ module nueces_tb;
       wait_markers(1);
     endtask
 
+    // The consumer stops with a word offered, and the drain cannot end until
+    // the word is taken.
+    static task automatic hold_consumer();
+      int waited;
+      consumer_held = 1;
+      ready_percent = 100;
+      stall_cycles = 1000000;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 300) fail("no word offered for the consumer to hold");
+      end while (!(fus_valid === 1'b1 && fus_ready === 1'b0));
+    endtask
+
+    static task automatic release_consumer();
+      consumer_held = 0;
+      stall_cycles = 0;
+      ready_percent = 70;
+    endtask
+
+    // A stop request that falls before core_stop_ack rises, at one phase of
+    // the drain. Unless the fall meets the acknowledge, the segment carries on
+    // without a flush; a request held past LOSS_NS ends it at the gap instead.
+    static task automatic withdrawn_stop(int phase);
+      int segment_before;
+      longint markers_before;
+      int rises_before;
+      logic [31:0] flush_before;
+      logic [31:0] flush_after;
+      logic [31:0] status;
+      logic [31:0] expected_flushes;
+      real request_time;
+      real fall_time;
+      real apply_time;
+      real held;
+      int request_position;
+      int delay_cycles;
+      longint fall_cycle;
+      bit restarted;
+      bit samples_lost;
+      bit read_done;
+      ahb_result_t read_result;
+      ahb_result_t result;
+      int read_band;
+      int read_word;
+      int bin_list [$];
+      int bin_count;
+      settings_t settings;
+      string what;
+      string outcome;
+      string registers;
+      string text;
+      string ack_seen;
+
+      event_close();
+      wait_position(phase == WITHDRAW_APPLY || phase == WITHDRAW_REFUSED || phase == WITHDRAW_AT_ACK ? 1150 : 300, 1400);
+      segment_before = model.segment;
+      rises_before = ack_rises;
+      reg_read(FLUSH_COUNT, flush_before);
+      read_band = rng.range(0, BANDS - 1);
+      do read_word = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
+      while (model.replica[read_band][read_word] == 16'h1);
+      delay_cycles = 0;
+      if (phase >= WITHDRAW_REFUSED) hold_consumer();
+
+      // A slot starts about 40 ns after the adc edge that delivers its last
+      // sample. A request one adc period earlier stops that slot, so the
+      // drain only waits for the slot before it, about 23 core cycles.
+      if (phase >= WITHDRAW_DRAIN_END)
+        do begin
+          @(posedge adc_clk);
+          #1;
+        end while (frame_position % 4 != 3);
+
+      if (phase == WITHDRAW_APPLY) begin
+        settings = staged;
+        for (int k = 0; k < BANDS; k++) settings.offset[k] = 8'(rng.range(0, 255));
+        write_settings(settings);
+        apply_settings();
+        apply_time = $realtime;
+      end
+
+      // a replica read whose address phase has just been taken
+      read_done = 0;
+      if (phase == WITHDRAW_WINDOW) begin
+        fork
+          begin
+            ahb_transfer(replica_address(read_band, read_word), 0, 32'h0, 3'd2, read_result);
+            read_done = 1;
+          end
+        join_none
+        @(posedge hclk iff (ahb_hsel === 1'b1 && ahb_htrans == 2'b10 && ahb_hready === 1'b1));
+      end
+      #(real'(rng.range(0, 8000)) / 1000.0);
+
+      note("core_stop_req");
+      request_time = $realtime;
+      request_position = frame_position;
+      core_stop_req = 1;
+      window_errors_allowed = 1;
+      if (phase == WITHDRAW_REFUSED) model.mark_end();
+
+      case (phase)
+        WITHDRAW_EARLY: begin
+          delay_cycles = rng.range(3, 12);
+          wait_core_cycles(delay_cycles);
+          #(real'(rng.range(0, 8000)) / 1000.0);
+        end
+
+        WITHDRAW_APPLY, WITHDRAW_WINDOW: begin
+          delay_cycles = rng.range(3, 5);
+          wait_core_cycles(delay_cycles);
+          #1;
+        end
+
+        // Refused accesses leave no trace: the write does not land and the
+        // staged change behind the APPLY never reaches the core.
+        WITHDRAW_REFUSED: begin
+          wait_status(WINDOW_CLOSED, 1, 60, "stop request with the drain held");
+          expect_error(replica_address(read_band, read_word), 1, 3'd2, 3, "window write during a withdrawn stop");
+          expect_error(state_address(rng.chance(50), rng.range(0, BINS - 1)), 0, 3'd2, 3,
+                       "state window read during a withdrawn stop");
+          reg_write(BAND_OFFSET0, 32'(staged.offset[0] ^ 8'h5a));
+          expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a withdrawn stop");
+          reg_read(STATUS, status);
+          if (status[APPLY_BUSY]) fail("a refused APPLY set STATUS.APPLY_BUSY");
+          reg_write(BAND_OFFSET0, 32'(staged.offset[0]));
+          while ($realtime - request_time < 2.0 * LOSS_NS) @(posedge hclk);
+          #(real'(rng.range(0, 8000)) / 1000.0);
+        end
+
+        // The consumer takes the held word at edge E1, so the drain can end
+        // there. The fall is placed 1.5, 0.5 or -0.5 cycles before E1.
+        default: begin
+          wait_core_cycles(DRAIN_HOLD_CYCLES);
+          #(core_period / 2.0);
+          stall_cycles = 0;
+          if (phase != WITHDRAW_DRAIN_END) begin
+            @(posedge core_clk);
+            #(core_period / 2.0);
+          end
+          if (phase == WITHDRAW_AT_ACK) begin
+            @(posedge core_clk);
+            #(core_period / 2.0);
+          end
+        end
+      endcase
+
+      fall_time = $realtime;
+      held = fall_time - request_time;
+      if (held > NO_LOSS_NS && held < LOSS_NS)
+        fail($sformatf("withdrawal phase %0d held the request %0.1f ns, between the loss limits", phase, held));
+      note("core_stop_req withdrawn");
+      core_stop_req = 0;
+      fall_cycle = core_cycles;
+      markers_before = markers;
+      valid_watch = 1;
+
+      // The acknowledge stays low unless the fall met it, and then it falls again at once
+      wait_core_cycles(ACK_FALL_CYCLES);
+      restarted = ack_rises != rises_before;
+      if (core_stop_ack !== 1'b0)
+        fail($sformatf("core_stop_ack is high %0d core cycles after the request was withdrawn", ACK_FALL_CYCLES));
+      if (ack_rises - rises_before > 1) fail("core_stop_ack rose twice for one withdrawn request");
+      samples_lost = !restarted && held > LOSS_NS;
+      if (restarted || samples_lost) model.flush();
+      if (phase >= WITHDRAW_REFUSED) release_consumer();
+
+      // window and APPLY served again
+      while ($realtime < fall_time + REOPEN_HCLK * HCLK_PERIOD) @(posedge hclk);
+      if (phase == WITHDRAW_WINDOW) begin
+        wait (read_done);
+        if (read_result.error) fail("a window read in flight across a withdrawn stop answered ERROR");
+        if (read_result.data !== {16'h0, model.replica[read_band][read_word]})
+          fail($sformatf("a window read in flight across a withdrawn stop returned %h, model %h", read_result.data,
+                         model.replica[read_band][read_word]));
+      end
+      reg_read(STATUS, status);
+      if (status[WINDOW_CLOSED])
+        fail($sformatf("STATUS.WINDOW_CLOSED still 1 %0d hclk cycles after a withdrawn stop", REOPEN_HCLK));
+      ahb_transfer(replica_address(read_band, read_word), 0, 32'h0, 3'd2, result);
+      if (result.error) fail("window read after a withdrawn stop answered ERROR");
+      if (result.data !== {16'h0, model.replica[read_band][read_word]})
+        fail($sformatf("replica %0d word %0d reads %h after a withdrawn stop, model %h", read_band, read_word,
+                       result.data, model.replica[read_band][read_word]));
+      if (phase == WITHDRAW_APPLY) wait_status(APPLY_BUSY, 0, 200, "APPLY across a withdrawn stop");
+      apply_settings();
+      window_errors_allowed = 0;
+
+      if (!restarted && !samples_lost) begin
+        wait (!valid_watch || core_cycles > fall_cycle + RESUME_CYCLES);
+        if (valid_watch) fail($sformatf("no word offered within %0d core cycles of a withdrawn stop", RESUME_CYCLES));
+      end
+      valid_watch = 0;
+
+      // one flush for a restart or lost samples, none otherwise
+      repeat (80) @(posedge hclk);
+      reg_read(FLUSH_COUNT, flush_after);
+      expected_flushes = (restarted || samples_lost) ? 1 : 0;
+      ack_seen = "stayed low";
+      if (restarted) ack_seen = "rose and fell";
+      if (flush_after - flush_before != expected_flushes)
+        fail($sformatf("stop withdrawn %0.1f ns after its request, core_stop_ack %s: FLUSH_COUNT advanced by %0d, expected %0d",
+                       held, ack_seen, flush_after - flush_before, expected_flushes));
+
+      if (restarted || samples_lost) check_after_restart("after a withdrawn stop", registers, bin_count);
+      else begin
+        check_registers("after a withdrawn stop");
+        registers = "CTRL, IRQ_ENABLE, BAND_OFFSET0-3, PROBE_SEQ and LOOP_GAIN";
+        add_bins_clear_of_fusion(bin_list, 8);
+        check_state(bin_list, "after a withdrawn stop");
+        bin_count = bin_list.size();
+      end
+      if (ack_rises != rises_before + (restarted ? 1 : 0)) fail("core_stop_ack rose after the request was withdrawn");
+
+      case (phase)
+        WITHDRAW_EARLY: what = $sformatf("stop withdrawn %0d core cycles after its request", delay_cycles);
+        WITHDRAW_APPLY: what = $sformatf("stop requested %0.1f ns after an APPLY of new band offsets, withdrawn %0d core cycles later",
+                                         request_time - apply_time, delay_cycles);
+        WITHDRAW_WINDOW: what = $sformatf("stop withdrawn %0d core cycles after its request, a replica window read in flight (OKAY after %0d hclk cycles)",
+                                          delay_cycles, read_result.cycles);
+        WITHDRAW_REFUSED: what = "stop held by a consumer stall, withdrawn after a window write, a state window read and an APPLY were refused";
+        WITHDRAW_DRAIN_END: what = "stop withdrawn 1.5 core cycles before the consumer took the word that held the drain";
+        WITHDRAW_BEFORE_ACK: what = "stop withdrawn 0.5 core cycles before the consumer took the word that held the drain";
+        default: what = "stop withdrawn 0.5 core cycles after the consumer took the word that held the drain";
+      endcase
+      if (restarted)
+        outcome = $sformatf("core_stop_ack rose %0.1f ns after the withdrawal and fell %0.1f ns later, one flush",
+                            ack_rise_last - fall_time, ack_fall_last - ack_rise_last);
+      else if (samples_lost) outcome = "core_stop_ack stayed low, samples lost, one flush";
+      else outcome = $sformatf("core_stop_ack stayed low, no flush, a word offered %0d core cycles after the withdrawal",
+                               valid_seen_cycle - fall_cycle);
+      text = $sformatf("%s at %0.1f ns (frame sample %0d), held %0.1f ns; %s; window and APPLY served %0d hclk cycles after the withdrawal; %s read back unchanged, %0d state bins read back unchanged",
+                       what, request_time, request_position, held, outcome, REOPEN_HCLK, registers, bin_count);
+
+      if (restarted || samples_lost) begin
+        event_open(text, segment_before, markers_before);
+        wait (markers >= markers_before + 2);
+        if (scoreboard.last_segment <= segment_before)
+          fail("no output from the new segment by the second frame marker after a withdrawn stop");
+        expect_complete_after(segment_before, 2, "a withdrawn stop");
+        wait_markers(1);
+      end
+      else if (phase == WITHDRAW_APPLY) begin
+        event_open(text, segment_before, markers_before, 2);
+        wait (markers >= markers_before + 2);
+        if (scoreboard.last_segment <= segment_before)
+          fail("no output with the new band offsets by the second frame marker after a withdrawn stop");
+        expect_complete_after(segment_before, 2, "an APPLY across a withdrawn stop");
+        wait_markers(1);
+      end
+      else begin
+        event_open(text, segment_before, markers_before, 1);
+        wait_more_complete(1, 2, "after a withdrawn stop");
+        if (scoreboard.last_complete_segment != segment_before)
+          fail("the segment running at a withdrawn stop gave no further complete pulse");
+      end
+    endtask
+
+    // The controller restarts the core and raises the request again two or
+    // three core cycles later. The restart completes, and a new stop follows.
+    static task automatic stop_raised_again();
+      int segment_before;
+      longint markers_before;
+      int rises_before;
+      int low_cycles;
+      logic [31:0] flush_before;
+      logic [31:0] flush_after;
+      logic [31:0] status;
+      real request_time;
+      real ack_time;
+      real released_time;
+      real low_time;
+      real again_time;
+      real stop_time;
+      string ack_state;
+      int request_position;
+      string stop_phase;
+      string registers;
+      int bin_count;
+
+      event_close();
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      rises_before = ack_rises;
+      reg_read(FLUSH_COUNT, flush_before);
+      #(real'(rng.range(0, 8000)) / 1000.0);
+      note("core_stop_req");
+      request_time = $realtime;
+      request_position = frame_position;
+      core_stop_req = 1;
+      window_errors_allowed = 1;
+      model.mark_end();
+      wait_ack(1, 20000.0, "after the stop request");
+      ack_time = $realtime;
+      #(real'(rng.range(0, 8000)) / 1000.0);
+      stop_phase = clock_phase(core_clk, core_last_edge, core_period);
+      core_hold = 1;
+      #(real'(rng.range(1000, 3000)));
+
+      core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
+      core_hold = 0;
+      wait_core_cycles(rng.range(3, 20));
+      #1;
+      note("core_stop_req released and raised again");
+      released_time = $realtime;
+      core_stop_req = 0;
+      model.flush();
+      low_cycles = rng.range(2, 3);
+      wait_core_cycles(low_cycles);
+      #1;
+      ack_state = "still high";
+      if (core_stop_ack !== 1'b1) ack_state = "already low";
+      core_stop_req = 1;
+      wait_ack(0, 1000.0, "after a restart with the request raised again");
+      low_time = $realtime;
+      wait_ack(1, 20000.0, "for the stop requested again during a restart");
+      again_time = $realtime;
+      if (ack_rises != rises_before + 2) fail("core_stop_ack did not rise once for each stop");
+      if (fus_valid !== 1'b0) fail("fus_valid is high when core_stop_ack rises");
+      expect_error(trace_address(rng.range(0, 3), rng.range(0, BINS - 1)), 0, 3'd2, 3,
+                   "window read during a stop requested again");
+      expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a stop requested again");
+      reg_read(STATUS, status);
+      if (!status[WINDOW_CLOSED]) fail("STATUS.WINDOW_CLOSED is 0 during a stop requested again");
+
+      #(real'(rng.range(0, 8000)) / 1000.0);
+      core_hold = 1;
+      stop_time = $realtime;
+      #(real'(rng.range(1000, 3000)));
+      core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
+      core_hold = 0;
+      wait_core_cycles(rng.range(3, 20));
+      markers_before = markers;
+      note("core_stop_req released");
+      core_stop_req = 0;
+      model.flush();
+      wait_ack(0, 5000.0, "after the second restart");
+      repeat (6) @(posedge hclk);
+      window_errors_allowed = 0;
+
+      // the first restart ends the segment, the second finds none to end
+      repeat (80) @(posedge hclk);
+      reg_read(FLUSH_COUNT, flush_after);
+      if (flush_after - flush_before != 1)
+        fail($sformatf("FLUSH_COUNT advanced by %0d across a stop requested again during its restart, expected 1",
+                       flush_after - flush_before));
+      check_after_restart("after a stop requested again", registers, bin_count);
+
+      event_open($sformatf("core stop at %0.1f ns (frame sample %0d), acknowledged after %0.1f ns; core_clk stopped at %s; request released and raised again %0d core cycles later with core_stop_ack %s; core_stop_ack fell %0.0f ns after the release and rose again %0.0f ns later; second stop held %0.1f ns; %s read back unchanged, %0d state bins read back unchanged",
+                           request_time, request_position, ack_time - request_time, stop_phase, low_cycles,
+                           ack_state, low_time - released_time, again_time - low_time,
+                           $realtime - stop_time, registers, bin_count),
+                 segment_before, markers_before);
+      wait (markers >= markers_before + 2);
+      if (scoreboard.last_segment <= segment_before)
+        fail("no output from the new segment by the second frame marker after a stop requested again");
+      expect_complete_after(segment_before, 2, "a stop requested again");
+      wait_markers(1);
+    endtask
+
     static task automatic test_stop();
       int bin_list [$];
       default_return();
@@ -1378,8 +1804,10 @@ module nueces_tb;
       traffic_start();
       fork
         while (traffic_on) begin
+          int length;
           #(real'(rng.range(5000, 15000)));
-          stall_cycles = rng.range(20, 600);
+          length = rng.range(20, 600);
+          if (!consumer_held) stall_cycles = length;
         end
       join_none
       wait_markers(1);
@@ -1392,7 +1820,21 @@ module nueces_tb;
       core_stop_cycle(STOP_CLOCK_RUNNING, 0);
       core_stop_cycle(STOP_CORE_RESET, 0);
       core_stop_cycle(STOP_IN_CLEAR, 0);
+
+      // withdrawn requests, with the bus free so that the drain timing is the core's own
       event_close();
+      traffic_paused = 1;
+      wait (ahb_served == ahb_issued);
+      withdrawn_stop(WITHDRAW_EARLY);
+      withdrawn_stop(WITHDRAW_APPLY);
+      withdrawn_stop(WITHDRAW_WINDOW);
+      withdrawn_stop(WITHDRAW_REFUSED);
+      withdrawn_stop(WITHDRAW_DRAIN_END);
+      withdrawn_stop(WITHDRAW_AT_ACK);
+      stop_raised_again();
+      withdrawn_stop(WITHDRAW_BEFORE_ACK);
+      event_close();
+      traffic_paused = 0;
       traffic_stop();
       stop_and_drain();
       check_registers("after the stops");
