@@ -105,7 +105,7 @@ states, except in the first cycles after ``hresetn`` rises (see Resets).
 ======== ================ ====== ======================================================================
 address  name             access fields
 ======== ================ ====== ======================================================================
-0x0000   ID               RO     0x4E430100
+0x0000   ID               RO     0x4E430101 (release 1.1), 0x4E430100 (release 1.0)
 0x0004   CTRL             RW     bit 0 RUN (reset 0 only when core and bus are reset together)
 0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
 0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
@@ -199,6 +199,13 @@ state window access against the loop             Served only between loops. A wr
 APPLY against a staged register write            Free: the transfer carries the applied copy, so a
                                                  staged write before or after APPLY is never torn.
 APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done.
+APPLY against a frame marker                     An APPLY whose data phase ends more than 1 us before the
+                                                 adc_clk edge that samples ``adc_frame`` takes effect at
+                                                 that marker, and one that ends more than 1 us after it
+                                                 at the next marker. Within 1 us either side, which of
+                                                 the two markers is free, because the marker passes the
+                                                 FIFO and the slot spacing while the transfer crosses
+                                                 into core_clk.
 APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
 APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until two
 core reset                                       hclk cycles after its release has passed the reset

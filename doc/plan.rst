@@ -235,10 +235,11 @@ Fusion applies one band set E to a whole pulse. When it starts bin 0 of pulse f,
 it latches the BAND_ENABLE value that became active at pulse f's marker, and
 every bin of that pulse uses it. Bin 0 of pulse f can start after marker f + 1
 when ``fus_ready`` has stalled, so the channelizer keeps the value that was
-active before the last marker and the parity of the frame count, and fusion
-takes the older value when the frame parity no longer equals the parity of f.
-Bin 0 of pulse f always starts before marker f + 2 (see the overwrite rule
-below), so two values are enough. A change at APPLY therefore never splits a
+active before the last marker and the parity of the segment's frame count (0
+from the segment's first marker, toggled at every later one), and fusion takes
+the older value when that parity no longer equals the parity of f. Bin 0 of
+pulse f always starts, or is dropped, before marker f + 2 (see the overwrite
+rule below), so two values are enough. A change at APPLY therefore never splits a
 pulse.
 
 A band outside E keeps running its channelizer branch, correlator and trace
@@ -248,9 +249,11 @@ phasor q_k is neither used nor updated. The rest follows from the steps above:
 * F is not rescaled. The phasors of the remaining bands were normalized to the
   energy of all four, so F drops at once (by 2.5 dB when one of four equal
   bands is left out). Because p is now the fused value of the bands in E, the
-  estimate pulls their phasors up over the next pulses, and F settles at the
-  maximum-ratio sum of the bands in E (1.2 dB below the four-band sum in that
-  example).
+  estimate pulls their phasors up over the next pulses, towards the
+  maximum-ratio sum of the bands in E (ideally 1.2 dB below the four-band sum
+  in that example). The leading-one estimate leaves F within a factor of about
+  1.4 of that, so in the example F can settle anywhere from about 3 dB below to
+  slightly above the four-band value, depending on the amplitude.
 * In a pulse with j = f mod 4 on a band outside E, no phasor moves, while p and
   A are written as usual.
 * The all-zero rule looks at the bands in E only. When every band in E holds
@@ -274,7 +277,8 @@ The shift is common to the bin, so the bands keep their relative weights.
 
 Two rules keep the loop from locking at zero. While p is zero (after
 STATE_CLEAR, or after a dark pulse) the phasors are left alone, and when all
-four stored phasors are zero the bands are summed unrotated. A dark period
+stored phasors of the enabled bands are zero those bands are summed
+unrotated. A dark period
 therefore leaves the phasors where they were, and light that returns after any
 dark period seeds p again in one pulse.
 
