@@ -225,57 +225,62 @@ VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 VIEW_RC_SCALE := slow_1p08V_125C:1.12 typ_1p20V_25C:1 fast_1p32V_m40C:0.88
 # The open extractor reads the final DEF with the same rules as sign-off, so the nominal file equals sign-off's.
 # The layout tool's own extraction gave 2.7% more wire capacitance on the release layout.
-EXTRACT_LAYOUT = LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)" \
-  DEF=$(FINAL_DIR)/$(DESIGN).def RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+EXTRACT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+EXTRACT_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 VIEW_SDC_DIR := $(BUILD)/views_sdc
-VIEWS_INPUTS  = $(FINAL_DIR)/$(DESIGN).gds $(SDC_FILES) tools/tools.mk flow/config.mk flow/views.tcl scripts/check_views.py \
-  scripts/extract_spef.tcl
-VIEW_SESSION  = VIEW_DB=$(FINAL_DIR)/$(DESIGN).odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl
+VIEW_SCRIPTS  = tools/tools.mk flow/config.mk flow/views.tcl scripts/check_views.py scripts/extract_spef.tcl
 
-views: $(VIEWS_DIR)/$(DESIGN).lef
+# views_rules TARGET FINAL_DIR VIEWS_DIR SDC_DIR CONSTRAINTS_DIR
+define views_rules
+$(1): $(3)/$(DESIGN).lef
 
-$(VIEWS_DIR)/inputs.sha256: $(FINAL_DIR)/$(DESIGN).gds FORCE
-	$(call content_stamp,$(VIEWS_INPUTS))
+$(3)/inputs.sha256: $(2)/$(DESIGN).gds FORCE
+	$$(call content_stamp,$(2)/$(DESIGN).gds $$(wildcard $(5)/*.sdc) $$(VIEW_SCRIPTS))
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/inputs.sha256
-	rm -rf $(VIEWS_DIR)/spef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/$(DESIGN).v $@ $(VIEW_SDC_DIR)
-	mkdir -p $(VIEWS_DIR)/spef $(VIEW_SDC_DIR)
-	for mode in $(VIEW_MODES); do \
-	  sed '/set_driving_cell/d' $(PROJECT_ROOT)/constraints/$$mode.sdc > $(VIEW_SDC_DIR)/$$mode.sdc; \
+$(3)/$(DESIGN).lef: $(3)/inputs.sha256
+	rm -rf $(3)/spef $(3)/*.lib $(3)/*.sdc $(3)/$(DESIGN).v $$@ $(4)
+	mkdir -p $(3)/spef $(4)
+	for mode in $$(VIEW_MODES); do \
+	  sed '/set_driving_cell/d' $(5)/$$$$mode.sdc > $(4)/$$$$mode.sdc; \
 	done
-	$(EXTRACT_LAYOUT) SPEF=$(VIEWS_DIR)/spef/nominal.spef \
-	  openroad -exit -no_init -no_splash -threads $(THREADS) scripts/extract_spef.tcl > $(VIEWS_DIR)/extract.log 2>&1 \
-	  || { tail -n 30 $(VIEWS_DIR)/extract.log; exit 1; }
-	for pair in $(VIEW_RC_SCALE); do \
-	  name=$${pair%%:*}; scale=$${pair#*:}; \
-	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT '$$scale' PF/' $(VIEWS_DIR)/spef/nominal.spef > $(VIEWS_DIR)/spef/$$name.spef; \
-	  grep -qx "\*C_UNIT $$scale PF" $(VIEWS_DIR)/spef/$$name.spef || { echo "no C_UNIT line in the extraction"; exit 1; }; \
+	LEFS="$$(EXTRACT_LEFS)" DEF=$(2)/$(DESIGN).def RCX_RULES=$$(EXTRACT_RULES) SPEF=$(3)/spef/nominal.spef \
+	  openroad -exit -no_init -no_splash -threads $$(THREADS) scripts/extract_spef.tcl > $(3)/extract.log 2>&1 \
+	  || { tail -n 30 $(3)/extract.log; exit 1; }
+	for pair in $$(VIEW_RC_SCALE); do \
+	  name=$$$${pair%%:*}; scale=$$$${pair#*:}; \
+	  sed 's/^\*C_UNIT 1 PF$$$$/*C_UNIT '$$$$scale' PF/' $(3)/spef/nominal.spef > $(3)/spef/$$$$name.spef; \
+	  grep -qx "\*C_UNIT $$$$scale PF" $(3)/spef/$$$$name.spef || { echo "no C_UNIT line in the extraction"; exit 1; }; \
 	done
-	rm $(VIEWS_DIR)/spef/nominal.spef
-	for pair in $(VIEW_CORNERS); do \
-	  corner=$${pair%%:*}; name=$${pair#*:}; \
-	  for mode in $(VIEW_MODES); do \
-	    VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS_DIR)/spef/$$name.spef VIEW_SDC=$(VIEW_SDC_DIR)/$$mode.sdc \
-	      VIEW_LIB=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$name.lib \
-	      $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$${mode}_$$corner > $(VIEWS_DIR)/$${mode}_$$corner.log 2>&1 \
-	      || { tail -n 30 $(VIEWS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	rm $(3)/spef/nominal.spef
+	for pair in $$(VIEW_CORNERS); do \
+	  corner=$$$${pair%%:*}; name=$$$${pair#*:}; \
+	  for mode in $$(VIEW_MODES); do \
+	    VIEW_DB=$(2)/$(DESIGN).odb VIEW_CORNER=$$$$corner VIEW_SPEF=$(3)/spef/$$$$name.spef VIEW_SDC=$(4)/$$$$mode.sdc \
+	      VIEW_LIB=$(3)/$(DESIGN)_$$$${mode}_$$$$name.lib \
+	      $$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$$${mode}_$$$$corner > $(3)/$$$${mode}_$$$$corner.log 2>&1 \
+	      || { tail -n 30 $(3)/$$$${mode}_$$$$corner.log; exit 1; }; \
 	  done; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_DIR)/spef/slow_1p08V_125C.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
-	    VIEW_SDC_OUT=$(VIEWS_DIR)/$(DESIGN)_$$mode.sdc \
-	    $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$mode > $(VIEWS_DIR)/$$mode.log 2>&1 \
-	    || { tail -n 30 $(VIEWS_DIR)/$$mode.log; exit 1; }; \
+	for mode in $$(VIEW_MODES); do \
+	  VIEW_DB=$(2)/$(DESIGN).odb VIEW_CORNER=slow VIEW_SPEF=$(3)/spef/slow_1p08V_125C.spef VIEW_SDC=$(5)/$$$$mode.sdc \
+	    VIEW_SDC_OUT=$(3)/$(DESIGN)_$$$$mode.sdc \
+	    $$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_$$$$mode > $(3)/$$$$mode.log 2>&1 \
+	    || { tail -n 30 $(3)/$$$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_DIR)/$(DESIGN).gds $(VIEWS_DIR)/
-	VIEW_CORNER=slow VIEW_SPEF=$(VIEWS_DIR)/spef/slow_1p08V_125C.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/func.sdc \
-	  VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef.part VIEW_NETLIST=$(VIEWS_DIR)/$(DESIGN).v \
-	  $(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(VIEWS_DIR)/lef.log 2>&1 \
-	  || { tail -n 30 $(VIEWS_DIR)/lef.log; exit 1; }
-	mv $(VIEWS_DIR)/$(DESIGN).lef.part $@
-	python3 scripts/check_views.py $(VIEWS_DIR) > $(VIEWS_DIR)/check.log 2>&1 || { tail -n 30 $(VIEWS_DIR)/check.log; rm -f $@; exit 1; }
-	tail -n 3 $(VIEWS_DIR)/check.log
+	cp $(2)/$(DESIGN).gds $(3)/
+	VIEW_DB=$(2)/$(DESIGN).odb VIEW_CORNER=slow VIEW_SPEF=$(3)/spef/slow_1p08V_125C.spef VIEW_SDC=$(5)/func.sdc \
+	  VIEW_LEF=$(3)/$(DESIGN).lef.part VIEW_NETLIST=$(3)/$(DESIGN).v \
+	  $$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(3)/lef.log 2>&1 \
+	  || { tail -n 30 $(3)/lef.log; exit 1; }
+	mv $(3)/$(DESIGN).lef.part $$@
+	python3 scripts/check_views.py $(3) > $(3)/check.log 2>&1 || { tail -n 30 $(3)/check.log; rm -f $$@; exit 1; }
+	tail -n 3 $(3)/check.log
+endef
+
+VIEW_SESSION = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl
+
+$(eval $(call views_rules,views,$(FINAL_DIR),$(VIEWS_DIR),$(VIEW_SDC_DIR),$(PROJECT_ROOT)/constraints))
 
 # Picture of the routed layout
 image: doc/images/layout.png
@@ -285,7 +290,8 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scrip
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
 
-# Sign-off: the sign-off command and the project's own clock tree and reset release reports
+# Sign-off: the sign-off command and the project's own clock tree and reset release reports, on the 1.0
+# layout and then on the band-enable ECO layout
 # Every check runs even after a failure, and the target fails if any of them did.
 SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.
@@ -301,6 +307,7 @@ signoff: final views image
 	  openroad -exit -no_init -no_splash scripts/reset_release_report.tcl || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
+	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	exit $$failed
 
 # Floorplan and scan targets
@@ -347,3 +354,6 @@ nwell-cases:
 	python3 tests/cases/replica_nwell_layouts.py check $(BUILD)/nwell_cases
 
 .PHONY: nwell-cases
+
+# Band-enable ECO on the 1.0 database
+include $(PROJECT_ROOT)/eco/eco.mk
