@@ -224,3 +224,122 @@ Second reading
      - the mask is cleared only at an edge where ``fus_valid`` is low or
        ``fus_ready`` is high
      - ``stop``
+
+Band enable, the first change after release 1.0
+-----------------------------------------------
+
+The BAND_ENABLE change (specification, Band enable) was read twice before and
+while its RTL was written: once against the requirements with the cases E1 to
+E5, and once against the requirements, the specification and the RTL change
+with the cases B1 to B10. "Patched bench" means the bench run of the ECO's
+patched copy (``make eco-test``), which passed all twelve runs on the patched
+RTL. The ECO layout did not reach sign-off in this release attempt, so the
+rows whose cover is an ECO sign-off item are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - BAND_ENABLE 0xE applied before marker f+1 at TAPS 8 and offsets
+       0/16/32/48 splits pulse f at a bin that moves with offsets and stalls
+     - serious
+     - fusion latches the band set when it starts bin 0 of a pulse and keeps
+       it for the whole pulse, from the value active at the pulse's marker
+     - patched ``apply`` (plain and during a 432-slot stall)
+   * - E2
+     - corrections to 1.0 that edit layout scripts leave the ECO's start
+       database unbuildable
+     - serious
+     - part A changed only a comment of the layout settings; the rebuilt 1.0
+       final DEF is identical to the release run's
+     - run ``views-rc``
+   * - E3
+     - BAND_ENABLE 0x0 or one enabled band with q = (0, 0) reaches the
+       unrotated branch and lets disabled bands in; the stop run does not read
+       the new register back
+     - serious
+     - all-zero rule over the enabled bands only; all four off, each band
+       alone, an enabled pair at (0, 0), the read-back in stop and resets
+     - patched ``bands``, ``stop``, ``resets``
+   * - E4
+     - the [frozen] placement item counts removed and moved start cells
+     - moderate
+     - except lists the removed cones and the moved or resized cells by
+       group
+     - open: ECO sign-off not run
+   * - E5
+     - the router moves neighbouring wires and clock trunks; scan_clk is at
+       1.97 of 2.7 ns
+     - moderate
+     - rerouted-net goal from a global-route trial; skew and insertion of all
+       four clocks in the ECO record
+     - open: ECO sign-off not run
+   * - B1
+     - the applied copy is a new register, so the qualified crossing entry
+       and the held-data exception do not name it
+     - moderate
+     - ``applied_band_enable_q`` added to the ECO's crossing list and to
+       ``bus_held`` in the patched constraints
+     - open: ECO sign-off not run
+   * - B2
+     - the older-value path (bin 0 after the next marker) is never run
+       without loss at the bench's offsets
+     - moderate
+     - a BAND_ENABLE change during a stall that holds bin 0 of pulse 5 past
+       marker 6
+     - patched ``apply``
+   * - B3
+     - an APPLY near a frame marker lands on pulse f or f+1 and the
+       specification did not say which
+     - moderate
+     - interface row "APPLY against a frame marker": free within 1 us,
+       fixed outside
+     - not tested: the bench applies far from markers
+   * - B4
+     - 732 of 753 leaves of the gated core tree are full, so hooking new
+       flops onto the nearest leaf stretches a far leaf
+     - moderate
+     - the ECO groups the new flops by place and hangs new leaf buffers of
+       the tree's own kind on inner nets with room and the right polarity
+     - ECO insertion stage (4 new leaves); clock report not run
+   * - B5
+     - a core_clk register inside ``u_ahb_regs`` put on an hclk chain
+       mixes domains; scan enable nets are at the fanout limit
+     - minor
+     - chain and scan-enable net chosen by clock domain, enable nets with
+       room only
+     - ECO insertion stage; scan shift not run on the ECO layout
+   * - B6
+     - "parity of the frame count" did not say where the count starts
+     - minor
+     - 0 at the segment's first marker
+     - specification; patched ``pause`` not extended
+   * - B7
+     - the convergence note still named all four phasors for the all-zero
+       rule
+     - minor
+     - worded for the enabled bands
+     - specification
+   * - B8
+     - the settled level (1.2 dB) is not what the leading-one arithmetic gives
+     - minor
+     - stated as the ideal value, with the spread
+     - specification
+   * - B9
+     - ID still reads 0x4E430100, so software cannot tell 1.1
+     - minor
+     - ID 0x4E430101 in 1.1
+     - patched ``windows``
+   * - B10
+     - E = 0 and the all-zero rule with a disabled band were tested only in
+       the model's self-test
+     - minor
+     - one pulse at E = 0 and re-enable, window-written (0, 0) phasors on
+       enabled and disabled bands
+     - patched ``bands``
