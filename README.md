@@ -14,9 +14,19 @@ four clocks and ten SRAMs.
 **Release 1.0: signed off.** The release run `signoff-release` rebuilt the
 block from a clean checkout of commit 3aa5edd and ended in SIGNOFF PASS under
 the release bars, with the project's own clock tree, reset release, scan shift
-and four-state reset checks passing (runs/12-signoff-release.rst). The commits
-after 3aa5edd change documents only. `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout reproduces the table below.
+and four-state reset checks passing (runs/12-signoff-release.rst). The table
+below is from that run. Since then a rebuild of the 1.0 sources gave the same
+final DEF (run `views-rc`).
+
+**Release 1.1 (BAND_ENABLE as an ECO on the 1.0 layout): not released.** The
+specification, the patch (`eco/band_enable.patch`: register, fusion, the
+withdrawn-stop fix, ID 0x4E430101, model and bench) and the ECO stages
+(`eco/`) are in, and the patched bench passes all twelve runs (`make
+eco-test`). The ECO layout misses setup by 0.81 ns on `u_fuse.phasor_next`,
+so its sign-off, views and release run were not made (runs/15-eco-band-enable.rst).
+The 1.0 bench now also fails its two stop runs on a stop request withdrawn in
+the cycle after the root gate shuts, which the patch fixes; the base sign-off
+reads OPEN with those rows in `signoff/pending`.
 
 ## Targets and results
 
@@ -53,22 +63,28 @@ block of this size, so they ran on the same GDS in a run of their own
 
 ## Closed and open
 
-Closed: every sign-off check, the project's own checks, global route without
-overflow, the stop/restart and reset results (runs/07 and runs/08), the tap
-range at 12 and 16 taps (runs/09) and the hand-off views with their read-back.
-`signoff/pending` is empty.
+Closed for 1.0: every sign-off check of the release run, the project's own
+checks, global route without overflow, the stop/restart and reset results
+(runs/07 and runs/08), the tap range at 12, 13 and 16 taps (runs/09) and the
+hand-off views with their read-back. The hand-off SPEF and timing models are
+now at sign-off's RC corners (nominal capacitance times 1.12 and 0.88), and
+the clock tree and reset release reports were rerun on them (runs/10,
+doc/integration.rst). The NW.b1 markers at the replica SRAMs come from the
+sign-off decks' black-box cut of the kit RAM, not from any real layout
+(runs/13). Timing-driven placement stays off, for the recorded cause (runs/14).
 
 Open, and listed in the records:
 
+- Release 1.1: the ECO layout misses setup by 0.81 ns (runs/15); its sign-off
+  configuration `signoff/nueces_csc_eco.toml` has not run, and `make signoff`
+  fails at the ECO until it closes.
+- `signoff/pending`: the two stop runs of the 1.0 bench fail on the withdrawn
+  stop request, so coverage and mutants can't run on the 1.0 RTL.
 - The block has 48,024 logic cells against the estimate of 32,000 (see Size in
   the specification).
 - Five mutants survive (9, 19, 28 of the draw over all modules, 96 and 98 of
   the control draw); by reading the RTL no legal stimulus reaches them, which
   is not proved.
-- The hand-off SPEF and timing models use the flow's nominal extraction at
-  every corner (doc/integration.rst, Views).
-- The kit's deck marks rule NW.b1 inside the replica SRAMs, which sign-off
-  treats as black boxes (runs/12-signoff-release.rst).
 - The RTL was changed once after the freeze, for a command accepted during a
   short core reset (see RTL freeze in the specification).
 
@@ -98,10 +114,14 @@ and holds it to the floorplan and scan targets (`make ci-flow`).
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
 ECO stage, and runs the sign-off command and the project's own reports (clock
-trees, reset release, scan shift, four-state reset); `SIGNOFF_FLAGS=--release`
-applies the release bars. `make views` writes the hand-off views (GDS, LEF,
+trees, reset release, scan shift, four-state reset), then builds the
+band-enable ECO on that layout (`make eco-fix`, `eco/eco.mk`) and signs it off
+with `signoff/nueces_csc_eco.toml` from the patched copy;
+`SIGNOFF_FLAGS=--release` applies the release bars. `.ci/run` also runs the
+patched copy's bench (`make eco-test`). `make views` writes the hand-off views (GDS, LEF,
 Liberty per mode and corner, netlist, SPEF, SDC) into `build/views` and reads
-them back. `make tap-range` runs the bench at 12 and 16 taps.
+them back. `make tap-range` runs the bench at 12 and 16 taps, and `make nwell-cases` the
+kit's well rules on small layouts of the replica SRAMs.
 
 The project needs the sign-off command `signoff` installed on the machine; only
 its SIGNOFF PASS counts as signed off. It also needs OpenROAD,
