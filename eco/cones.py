@@ -7,7 +7,12 @@ between the two netlists. Random simulation finds most differences, and z3 check
 simulation leaves equal, within a conflict budget. The cones of changed and new endpoints are written as a
 Tcl file for the insertion stage, with every boundary signal named by the pin that drives it.
 
-usage: cones.py OLD.v NEW.v LIBERTY... --tcl OUT.tcl --report OUT.txt
+A cone stops at an internal net of the patched netlist that equals a net of the 1.0 database's own netlist
+(BASE.v, the final netlist): the two have the same simulation signature and z3 proves them equal within the
+budget. The insertion stage then connects to the 1.0 cell that drives that net, so only the logic that
+differs is added and the unchanged logic keeps the place and size that the full flow gave it.
+
+usage: cones.py OLD.v NEW.v LIBERTY... --base BASE.v --tcl OUT.tcl --report OUT.txt
 """
 
 import argparse
@@ -328,11 +333,11 @@ class Design:
         # Registers keep their names, but the cell-type suffix can follow the RTL's coding.
         return re.sub(r"\$_[A-Z_]+_$", "", name)
 
-    def cone(self, net, cells):
+    def cone(self, net, cells, stops=()):
         stack = [net]
         while stack:
             net = self.netlist.resolve(stack.pop())
-            if net.startswith("1'b") or net in self.boundary or net not in self.driver:
+            if net.startswith("1'b") or net in self.boundary or net not in self.driver or net in stops:
                 continue
             name, _ = self.driver[net]
             if name in cells:
@@ -343,7 +348,7 @@ class Design:
             stack += [pin_net for pin, pin_net in pins.items() if pin not in outputs]
         return cells
 
-    def order(self, cells):
+    def order(self, cells, stops=()):
         # logic cells of a cone, drivers first
         placed = set()
         result = []
@@ -364,7 +369,8 @@ class Design:
                     if pin in outputs:
                         continue
                     net = self.netlist.resolve(net)
-                    if net in self.driver and net not in self.boundary and self.driver[net][0] in cells:
+                    if net in self.driver and net not in self.boundary and self.driver[net][0] in cells \
+                            and net not in stops:
                         stack.append((self.driver[net][0], False))
         return result
 
@@ -474,6 +480,7 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("liberty", nargs="+")
+    parser.add_argument("--base", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -576,12 +583,83 @@ def main():
             if candidates:
                 shared[key] = candidates
 
-    # Cones of changed and new endpoints in the patched netlist
+    # Cones of changed and new endpoints in the patched netlist, first whole
     cells = set()
     for key in changed + added:
         if key not in shared:
             new.cone(new.endpoints[key], cells)
-    ordered = new.order(cells)
+
+    # Nets of the 1.0 database's netlist by signature. Of several nets with one signature (a net and the
+    # buffers that repair put behind it), the one nearest its logic driver is taken: a buffer's output comes
+    # after its input, and a delay cell's output is never taken.
+    base = Design(Netlist(args.base), library)
+    base_value = simulate(base, values, mask)
+    by_signature = {}
+    for net, (name, pin) in sorted(base.driver.items()):
+        if net in base.boundary:
+            continue
+        master = base.netlist.cells[name][0]
+        if master.startswith("sg13g2_dlygate"):
+            continue
+        signature = base_value(net)
+        if signature in (0, mask):
+            continue
+        rank = 1 if master.startswith("sg13g2_buf_") else 0
+        if signature not in by_signature or rank < by_signature[signature][0]:
+            by_signature[signature] = (rank, net, name, pin)
+
+    # Candidates in the whole cones, proved by z3 in four processes; an undecided or failed proof leaves the
+    # net in the cone
+    match_candidates = []
+    for name in sorted(cells):
+        master, pins = new.netlist.cells[name]
+        for pin in library.output_pins(master, pins):
+            net = new.netlist.resolve(pins[pin])
+            signature = new_value(net)
+            if signature in by_signature:
+                match_candidates.append((net, by_signature[signature]))
+    matched = {}
+    chunks = [match_candidates[i::SOLVERS] for i in range(SOLVERS)]
+    processes = []
+    for chunk in chunks:
+        out = []
+        declared = set()
+        base_name = smt_terms(base, "o", [entry[1][1] for entry in chunk], out, declared)
+        new_name = smt_terms(new, "n", [entry[0] for entry in chunk], out, declared)
+        for net, (_, base_net, _, _) in chunk:
+            out.append("(push 1)")
+            out.append(f"(assert (xor {base_name(base_net)} {new_name(net)}))")
+            out.append(f"(check-sat-using (using-params smt :max_conflicts {CONFLICTS}))")
+            out.append("(pop 1)")
+        process = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                   stderr=subprocess.PIPE, text=True)
+        process.stdin.write("\n".join(out))
+        process.stdin.close()
+        processes.append(process)
+    match_undecided = 0
+    for chunk, process in zip(chunks, processes):
+        results = process.stdout.read().split()
+        process.wait()
+        if len(results) != len(chunk) or any(r not in ("sat", "unsat", "unknown") for r in results):
+            sys.exit(f"cones: z3 gave {len(results)} answers for {len(chunk)} nets: {process.stderr.read()[:500]}")
+        for (net, (_, _, name, pin)), result in zip(chunk, results):
+            if result == "unsat":
+                matched[net] = (base.key(name), pin)
+            elif result == "unknown":
+                match_undecided += 1
+
+    # Cones again, stopping at the proved nets
+    whole = len(cells)
+    cells = set()
+    for key in changed + added:
+        if key not in shared and new.netlist.resolve(new.endpoints[key]) not in matched:
+            new.cone(new.endpoints[key], cells, matched)
+    ordered = new.order(cells, matched)
+    cone_nets = {new.netlist.resolve(n) for name in cells for n in new.netlist.cells[name][1].values()}
+    used = {net for net in matched if net in cone_nets}
+    for key in changed + added:
+        if key not in shared and new.netlist.resolve(new.endpoints[key]) in matched:
+            used.add(new.netlist.resolve(new.endpoints[key]))
 
     # Net references for the insertion stage
     def reference(net):
@@ -590,6 +668,8 @@ def main():
             return ["const", "0"]
         if net == "1'b1":
             return ["const", "1"]
+        if net in matched:
+            return ["pin", matched[net][0], matched[net][1]]
         if net in new.boundary:
             owner, pin = new.boundary[net]
             if owner == "port":
@@ -647,7 +727,11 @@ def main():
         report.write(f"changed: {len(changed)}\nadded: {len(added)}\nproved equal by z3: {proved}\n")
         report.write(f"equal in simulation, undecided by z3: {len(unknown)}\n")
         report.write(f"only in the 1.0 netlist: {len(removed)}\n")
-        report.write(f"new registers: {len(new_registers)}\ncone cells: {len(ordered)}\n")
+        report.write(f"new registers: {len(new_registers)}\n")
+        report.write(f"cone cells back to registers: {whole}\n")
+        report.write(f"cone nets equal to a 1.0 net in simulation: {len(match_candidates)}, proved by z3: {len(matched)}, "
+                     f"undecided: {match_undecided}\n")
+        report.write(f"1.0 nets that the cones connect to: {len(used)}\ncone cells: {len(ordered)}\n")
         for key in changed:
             report.write(f"changed {key[0]} {key[1]}\n")
         for key in added:
@@ -656,6 +740,8 @@ def main():
             report.write(f"removed {key[0]} {key[1]}\n")
         for key in unknown:
             report.write(f"undecided {key[0]} {key[1]}\n")
+        for net in sorted(used):
+            report.write(f"reused {net} = {matched[net][0]} {matched[net][1]}\n")
         for key in sorted(new_registers):
             report.write(f"new register {new_registers[key][0]} {new_registers[key][1]}\n")
     print(open(args.report).read().split("changed ")[0].strip())

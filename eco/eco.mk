@@ -13,7 +13,8 @@ ECO_STAGE    = $(ORFS) FLOW_VARIANT=$(ECO_NAME) run ECO_CONES=$(ECO_BUILD)/cones
 
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: eco-src eco-synth eco-cones eco-insert eco-grt eco-route eco-fix eco-final eco-views eco-test eco-signoff
+.PHONY: eco-src eco-synth eco-cones eco-insert eco-grt eco-route eco-fix eco-final eco-views eco-test eco-signoff \
+  eco-frozen-table eco-frozen-check
 
 # Patched sources
 # The copy holds the committed tree as it stands, without the build folder, and links its own build
@@ -40,11 +41,11 @@ $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_SRC)/.patched
 # Changed and new endpoints, and their cones
 eco-cones: $(ECO_BUILD)/cones/cones.tcl
 
-$(ECO_BUILD)/cones/cones.tcl: $(SYNTH_DIR)/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v eco/cones.py
+$(ECO_BUILD)/cones/cones.tcl: $(SYNTH_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).gds $(ECO_BUILD)/synth/$(DESIGN).v eco/cones.py
 	mkdir -p $(@D)
 	python3 eco/cones.py $(SYNTH_DIR)/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).v \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS) \
-	  --tcl $@.part --report $(@D)/cones.txt
+	  --base $(FINAL_DIR)/$(DESIGN).v --tcl $@.part --report $(@D)/cones.txt
 	mv $@.part $@
 
 # Stage 1: cones into the 1.0 database, dead logic swept, new registers on clock trees and scan chains,
@@ -120,6 +121,20 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_BUILD)/fix/$(DESIGN).def
 	cp $(ECO_FINAL_RESULTS)/6_final.sdc $(ECO_FINAL)/$(DESIGN).sdc
 	cp $(ECO_FINAL_RESULTS)/6_final.gds $@
 
+# The [frozen] table of the ECO's sign-off configuration, from the stages' reports
+# eco-frozen-table rewrites the committed table; eco-frozen-check fails when the stages no longer give it.
+ECO_FROZEN       := signoff/$(DESIGN)_eco.frozen.toml
+ECO_FROZEN_INPUT  = $(FINAL_DIR)/$(DESIGN).def $(ECO_BUILD)/cones/cones.txt $(ECO_BUILD)/insert/insert.txt \
+  $(ECO_BUILD)/grt/repair.txt $(ECO_BUILD)/fix/fix.txt
+
+eco-frozen-table: $(ECO_BUILD)/fix/$(DESIGN).def
+	python3 eco/frozen_table.py $(ECO_FROZEN_INPUT) --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_BUILD)/fix/$(DESIGN).def
+	python3 eco/frozen_table.py $(ECO_FROZEN_INPUT) --out $(ECO_BUILD)/frozen.toml
+	diff -u $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the stages' reports"; exit 1; }
+	@echo "eco-frozen-check: PASS"
+
 # Hand-off views of the ECO layout, with the patched constraints
 $(eval $(call views_rules,eco-views,$(ECO_FINAL),$(ECO_BUILD)/views,$(ECO_BUILD)/views_sdc,$(ECO_SRC)/constraints))
 
@@ -133,6 +148,7 @@ ECO_LAYOUT = LAYOUT=$(ECO_FINAL)/$(DESIGN).def SPEF_DIR=$(ECO_BUILD)/views/spef
 eco-signoff: eco-final eco-views
 	mkdir -p $(ECO_BUILD)/reports
 	failed=0; \
+	$(MAKE) --no-print-directory eco-frozen-check || failed=1; \
 	( cd $(ECO_SRC) && signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) \
 	    --out $(BUILD)/signoff/$(DESIGN)-eco ) || failed=1; \
 	$(ECO_LAYOUT) REPORT=$(ECO_BUILD)/reports/clock_tree.rpt \
