@@ -383,7 +383,7 @@ proc net_place { net } {
   return [middle $places]
 }
 
-# New registers on a tree: in groups of at most 8 by place, each group on a leaf of the same tree within
+# New registers on a tree: in groups of at most 8 within 50 um, each group on a leaf of the same tree within
 # 60 um that has room, else on a new leaf buffer, a copy of the tree's nearest leaf buffer, hung on the
 # nearest inner net with room. Hooking onto a far leaf would stretch that leaf and its seven sinks.
 set clock_groups [dict create]
@@ -405,8 +405,18 @@ dict for { root flops } $clock_groups {
     set flops [lsort -command [list apply {{here a b} {
       expr { [distance $here [dict get $::placed $a]] - [distance $here [dict get $::placed $b]] }
     }} $here] $flops]
-    set group [lrange $flops 0 7]
-    set flops [lrange $flops 8 end]
+    # A leaf spans at most 50 um from its first register, as the tree builder's sink clusters do; a leaf
+    # stretched across the die broke the clock slew limit.
+    set group {}
+    set rest {}
+    foreach flop $flops {
+      if { [llength $group] < 8 && [distance $here [dict get $placed $flop]] <= [um 50] } {
+        lappend group $flop
+      } else {
+        lappend rest $flop
+      }
+    }
+    set flops $rest
     set center [middle [lmap flop $group { dict get $placed $flop }]]
 
     set target ""
