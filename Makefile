@@ -294,13 +294,16 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scrip
 # layout and then on the band-enable ECO layout
 # Every check runs even after a failure, and the target fails if any of them did.
 SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
-# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open, to the ECO layout.
+# The 1.0 configuration keeps the rows of signoff/pending for the withdrawn-stop miss of the 1.0 RTL, which
+# only the ECO fixes, so it runs under the normal bars and reads OPEN.
 SIGNOFF_FLAGS ?=
+BASE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 
 signoff: final views image
 	mkdir -p $(REPORTS_DIR)
 	failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(BASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed=1; \
 	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_tree.rpt \
 	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl || failed=1; \
 	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/reset_release.rpt \
