@@ -14,7 +14,7 @@ ECO_STAGE    = $(ORFS) FLOW_VARIANT=$(ECO_NAME) run ECO_CONES=$(ECO_BUILD)/cones
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: eco-src eco-synth eco-cones eco-insert eco-grt eco-route eco-fix eco-final eco-views eco-test eco-signoff \
-  eco-frozen-table eco-frozen-check
+  eco-frozen-table eco-frozen-check eco-image
 
 # Patched sources
 # The copy holds the committed tree as it stands, without the build folder, and links its own build
@@ -134,6 +134,14 @@ eco-frozen-check: $(ECO_BUILD)/fix/$(DESIGN).def
 	python3 eco/frozen_table.py $(ECO_FROZEN_INPUT) --out $(ECO_BUILD)/frozen.toml
 	diff -u $(ECO_FROZEN) $(ECO_BUILD)/frozen.toml || { echo "eco-frozen-check: FAIL, $(ECO_FROZEN) differs from the stages' reports"; exit 1; }
 	@echo "eco-frozen-check: PASS"
+
+# Picture of the routed ECO layout
+eco-image: doc/images/layout_eco.png
+
+doc/images/layout_eco.png: $(ECO_FINAL)/$(DESIGN).gds scripts/placed_image.tcl scripts/png_palette.py
+	DEF=$(ECO_FINAL)/$(DESIGN).def IMAGE=$(ECO_FINAL)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(ECO_FINAL)/image.log 2>&1
+	python3 scripts/png_palette.py $(ECO_FINAL)/layout.png $@
 
 # Hand-off views of the ECO layout, with the patched constraints
 $(eval $(call views_rules,eco-views,$(ECO_FINAL),$(ECO_BUILD)/views,$(ECO_BUILD)/views_sdc,$(ECO_SRC)/constraints))
