@@ -233,8 +233,9 @@ while its RTL was written: once against the requirements with the cases E1 to
 E5, and once against the requirements, the specification and the RTL change
 with the cases B1 to B10. "Patched bench" means the bench run of the ECO's
 patched copy (``make eco-test``), which passed all twelve runs on the patched
-RTL. The ECO layout did not reach sign-off in this release attempt, so the
-rows whose cover is an ECO sign-off item are open.
+RTL. "ECO sign-off" means the sign-off run of the ECO layout with
+``signoff/nueces_csc_eco.toml`` (run ``eco-signoff-record``, every group but
+DRC) and the project's own reports on that layout (runs/15).
 
 .. list-table::
    :header-rows: 1
@@ -271,22 +272,25 @@ rows whose cover is an ECO sign-off item are open.
      - the [frozen] placement item counts removed and moved start cells
      - moderate
      - except lists the removed cones and the moved or resized cells by
-       group
-     - open: ECO sign-off not run
+       group, generated from the stages' reports
+     - ECO sign-off, ``frozen`` (392 removed, 6 moved, 43 added to the clock
+       trees, all listed; 0 unlisted changes)
    * - E5
      - the router moves neighbouring wires and clock trunks; scan_clk is at
        1.97 of 2.7 ns
      - moderate
      - rerouted-net goal from a global-route trial; skew and insertion of all
        four clocks in the ECO record
-     - open: ECO sign-off not run
+     - ECO sign-off, ``goals`` (3,899 rerouted, at most 4,500) and
+       ``clocks``; clock tree report on the ECO layout (scan_clk insertion
+       2.069 of 2.7 ns)
    * - B1
      - the applied copy is a new register, so the qualified crossing entry
        and the held-data exception do not name it
      - moderate
      - ``applied_band_enable_q`` added to the ECO's crossing list and to
        ``bus_held`` in the patched constraints
-     - open: ECO sign-off not run
+     - ECO sign-off, ``crossings`` (14 of 14) and ``exceptions``
    * - B2
      - the older-value path (bin 0 after the next marker) is never run
        without loss at the bench's offsets
@@ -307,14 +311,16 @@ rows whose cover is an ECO sign-off item are open.
      - moderate
      - the ECO groups the new flops by place and hangs new leaf buffers of
        the tree's own kind on inner nets with room and the right polarity
-     - ECO insertion stage (4 new leaves); clock report not run
+     - ECO sign-off, ``clocks``; clock tree report on the ECO layout. The
+       first grouping (8 nearest registers) gave 0.79 ns of slew on a leaf
+       across the die; groups now span at most 50 um (14 new leaves)
    * - B5
      - a core_clk register inside ``u_ahb_regs`` put on an hclk chain
        mixes domains; scan enable nets are at the fanout limit
      - minor
      - chain and scan-enable net chosen by clock domain, enable nets with
        room only
-     - ECO insertion stage; scan shift not run on the ECO layout
+     - scan shift on the ECO layout (8 chains, 0 mismatches)
    * - B6
      - "parity of the frame count" did not say where the count starts
      - minor

@@ -275,3 +275,22 @@ fast models' clock-to-output is at most 0.45 of the slow ones' (``fus_valid``
 4.345 ns slow, 2.812 ns typical, 1.871 ns fast in the functional mode). Read
 back with these views, the functional mode's worst setup slack is 0.41 ns at
 the slow corner and its worst hold slack 0.07 ns at the fast corner.
+
+Views of release 1.1
+--------------------
+
+Release 1.1 is the band-enable ECO on the 1.0 layout (runs/15). ``make
+eco-views`` writes the same set of views from the ECO's final database into
+``build/band_enable/views``, with the patched constraints, the same RC corners
+and the same read-back. The pins, the outline and the supply straps are those
+of 1.0. On the ECO layout of run ``eco-signoff-record`` the read-back passed
+every check: 179 signal pins on their planned edges, 30 straps a supply on
+TopMetal1, the netlist links 58,008 instances with the ten SRAMs, every loaded
+net annotated at each corner, and the fast models' clock-to-output at most
+0.44 of the slow ones' (``fus_valid`` 4.489 ns slow, 2.854 ns typical,
+1.876 ns fast, functional mode). Read back with these views, the functional
+mode's worst setup slack is 0.19 ns at the slow corner and its worst hold
+slack 0.13 ns at the fast corner. A user of 1.0 views who takes 1.1 needs the
+new Liberty and netlist. The LEF keeps its pins, shapes and outline; only the
+antenna figures of the pins whose nets the ECO rerouted differ (compared line by
+line with the 1.0 LEF of run ``views-rc``).

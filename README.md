@@ -18,15 +18,17 @@ and four-state reset checks passing (runs/12-signoff-release.rst). The table
 below is from that run. Since then a rebuild of the 1.0 sources gave the same
 final DEF (run `views-rc`).
 
-**Release 1.1 (BAND_ENABLE as an ECO on the 1.0 layout): not released.** The
-specification, the patch (`eco/band_enable.patch`: register, fusion, the
-withdrawn-stop fix, ID 0x4E430101, model and bench) and the ECO stages
-(`eco/`) are in, and the patched bench passes all twelve runs (`make
-eco-test`). The ECO layout misses setup by 0.81 ns on `u_fuse.phasor_next`,
-so its sign-off, views and release run were not made (runs/15-eco-band-enable.rst).
-The 1.0 bench now also fails its two stop runs on a stop request withdrawn in
-the cycle after the root gate shuts, which the patch fixes; the base sign-off
-reads OPEN with those rows in `signoff/pending`.
+**Release 1.1: band enable as an ECO on the 1.0 layout.** Register
+BAND_ENABLE (0x0058, reset 0xF) leaves chosen bands out of the fused profile
+(specification, Band enable; register map in doc/interface.rst), and the
+clock controller no longer flushes on a stop request withdrawn before its
+acknowledge. ID reads 0x4E430101. The change is one patch
+(`eco/band_enable.patch`: RTL, model, bench, constraints) applied to a copy of
+the sources; `eco/eco.mk` synthesizes the copy and carries the changed cones
+into the routed 1.0 database with every other cell held (runs/15). The
+release run is recorded in runs/16-release-1-1.rst, with its commit.
+
+![ECO layout](doc/images/layout_eco.png)
 
 ## Targets and results
 
