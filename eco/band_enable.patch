@@ -764,14 +764,17 @@ index 2322072..35a3444 100644
  
    sram_state u_state_lo (
 diff --git a/signoff/pending b/signoff/pending
-index 0b044df..e69de29 100644
 --- a/signoff/pending
 +++ b/signoff/pending
-@@ -1,4 +0,0 @@
+@@ -1,8 +0,0 @@
 -nueces_csc:bench:run/test=stop,seed=3    a stop request withdrawn half a cycle before the drain's last word is taken ends the segment with a flush though core_stop_ack never rose (FLUSH_COUNT +1 at 2222419.4 ns); the 1.0 clock controller restarts on the request's fall in the cycle after the root gate shut; fixed in the band-enable ECO
 -nueces_csc:bench:run/test=stop,seed=11   the same withdrawal case (FLUSH_COUNT +1 at 2214119.3 ns)
 -nueces_csc:coverage:run   coverage runs the bench, whose two stop runs fail on the withdrawn-stop miss above, so it can't be measured on the 1.0 RTL
 -nueces_csc:mutants:run    the mutant draw needs the bench to pass without mutants; the two stop runs fail on the withdrawn-stop miss above
+-nueces_csc:gatesim:synth/test=stop,seed=3    the withdrawn-stop miss above, on the synthesized netlist (the same FLUSH_COUNT +1 at 2222419.4 ns)
+-nueces_csc:gatesim:synth/test=stop,seed=11   the withdrawn-stop miss above, on the synthesized netlist (FLUSH_COUNT +1 at 2214119.3 ns)
+-nueces_csc:gatesim:final/test=stop,seed=3    the withdrawn-stop miss above, on the final netlist (FLUSH_COUNT +1 at 2222419.4 ns)
+-nueces_csc:gatesim:final/test=stop,seed=11   the withdrawn-stop miss above, on the final netlist (FLUSH_COUNT +1 at 2214119.3 ns)
 diff --git a/tb/nueces_tb.sv b/tb/nueces_tb.sv
 index f6d87cc..385c9c0 100644
 --- a/tb/nueces_tb.sv
