@@ -75,12 +75,22 @@ insertion and placement         648 cells added (605 cone cells, 29 registers as
                                 domain (21 core_clk, 8 hclk)
 repair and global route         835 cells added, 128 1.0 cells resized, 6 of them moved by
                                 legalization; setup -7.348 ns before (the fusion stage-3 enable
-                                with 128 new loads), +0.062 ns after; hold +0.100 ns; no overflow
+                                with 128 new loads), +0.062 ns after; hold +0.100 ns; the global
+                                routes end 5 tracks over the derated capacity (see below)
 detailed route                  0 violations, 0 antenna violations; setup +0.307 ns, hold
                                 +0.095 ns
 last repairs on the routed      nothing to repair (0 nets touched)
 layout
 =============================== =================================================================
+
+The repair stage ends the incremental global route without printing a total.
+The route stage, which reloads those routes, warns that they overflow their
+gcell edges by 5 tracks (layout tool's message GRT-1276, against the derated
+capacity of 0.65 on Metal2, 0.5 on Metal3 and 0.15 above). Detailed routing
+was started on that global route anyway, and ended with 0 violations after
+its optimization passes (637 in the first pass). Detailed routing from a
+global route with overflow is against the project's rule; it is listed here
+and in the README, and was not mended.
 
 New registers hang on the tree of the 1.0 register that they resemble. The
 leaves of 1.0 are full (cluster size 8), so each group of new registers, at

@@ -24,9 +24,9 @@ grt-two-cut-stacks           global route   0.45 g   0.00 g    n/a       0      
 signoff-grt                  sign-off       0.410    0.00      0.046     0          0         56,162      1,910,339
 signoff-rtl-change           sign-off       0.378    0.00      0.053     0          0         56,907      1,915,400
 signoff-release              sign-off       0.378    0.00      0.053     0          0         56,907      1,915,400
-eco-first-cones              routed ECO     -0.810 x n/a       0.093 x   0          n/a       n/a         n/a
-eco-matched-cones            sign-off       0.174    0.00      0.098     0          0         58,004      1,925,767
-eco-signoff-record           sign-off       0.191    0.00      0.105     0          0         57,998      1,925,644
+eco-first-cones              routed ECO     -0.810 x n/a       0.093 x   n/a        n/a       n/a         n/a
+eco-matched-cones            sign-off       0.174    0.00      0.098     n/a        0         58,004      1,925,767
+eco-signoff-record           sign-off       0.191    0.00      0.105     5 w        0         57,998      1,925,644
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -36,7 +36,9 @@ estimated from placement, after the repair that follows the clock tree, and a
 ``make signoff SIGNOFF_FLAGS=--release`` (``12-signoff-release.rst``).
 The ``eco-`` rows are layouts of the band-enable ECO on the 1.0 database
 (``15-eco-band-enable.rst``); an "x" marks the layout tool's own extraction
-at the slow corner. ``eco-matched-cones`` failed sign-off's clock slew limit,
+at the slow corner, a "w" the tracks over derated capacity that the layout
+tool warned of when detailed routing reloaded the ECO's global routes.
+``eco-matched-cones`` failed sign-off's clock slew limit,
 ``eco-signoff-record`` ran every sign-off group but DRC.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
