@@ -27,6 +27,7 @@ signoff-release              sign-off       0.378    0.00      0.053     0      
 eco-first-cones              routed ECO     -0.810 x n/a       0.093 x   n/a        n/a       n/a         n/a
 eco-matched-cones            sign-off       0.174    0.00      0.098     n/a        0         58,004      1,925,767
 eco-signoff-record           sign-off       0.191    0.00      0.105     5 w        0         57,998      1,925,644
+release-1.1                  sign-off       0.191    0.00      0.105     5 w        0         57,998      1,925,644
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -39,7 +40,10 @@ The ``eco-`` rows are layouts of the band-enable ECO on the 1.0 database
 at the slow corner, a "w" the tracks over derated capacity that the layout
 tool warned of when detailed routing reloaded the ECO's global routes.
 ``eco-matched-cones`` failed sign-off's clock slew limit,
-``eco-signoff-record`` ran every sign-off group but DRC.
+``eco-signoff-record`` ran every sign-off group but DRC. ``release-1.1`` is the
+1.1 release run, a clean checkout of b2874ae through ``make signoff
+SIGNOFF_FLAGS=--release``, whose row is its ECO layout
+(``16-release-1-1.rst``).
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
@@ -69,6 +73,8 @@ tap-range                   the bench at 12, 13 and 16 taps                  all
                             (``09-tap-range.rst``)
 signoff-release-drc-extra   the kit's main and extra DRC rules on the        862 rules, 0 markers outside the
                             release run's GDS (``12-signoff-release.rst``)   kit's SRAMs
+eco-drc-extra               the kit's main and extra DRC rules on the ECO    862 rules, 0 markers outside the
+                            GDS (``16-release-1-1.rst``)                     kit's SRAMs
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)

@@ -11,84 +11,111 @@ four clocks and ten SRAMs.
 
 ![layout](doc/images/layout.png)
 
-**Release 1.0: signed off.** The release run `signoff-release` rebuilt the
-block from a clean checkout of commit 3aa5edd and ended in SIGNOFF PASS under
-the release bars, with the project's own clock tree, reset release, scan shift
-and four-state reset checks passing (runs/12-signoff-release.rst). The table
-below is from that run. Since then a rebuild of the 1.0 sources gave the same
-final DEF (run `views-rc`).
-
-**Release 1.1: band enable as an ECO on the 1.0 layout.** Register
+**Release 1.1: band enable, as an ECO on the 1.0 layout.** Register
 BAND_ENABLE (0x0058, reset 0xF) leaves chosen bands out of the fused profile
 (specification, Band enable; register map in doc/interface.rst), and the
 clock controller no longer flushes on a stop request withdrawn before its
 acknowledge. ID reads 0x4E430101. The change is one patch
 (`eco/band_enable.patch`: RTL, model, bench, constraints) applied to a copy of
-the sources; `eco/eco.mk` synthesizes the copy and carries the changed cones
-into the routed 1.0 database with every other cell held (runs/15). The
-release run is recorded in runs/16-release-1-1.rst, with its commit.
+the sources; `eco/eco.mk` synthesizes the copy and carries the changed logic
+into the routed 1.0 database with every other cell held, stopping each cone at
+nets proved equal to 1.0 nets (runs/15-eco-band-enable.rst). **Signed off:**
+the release run `release-1.1` rebuilt 1.0 and the ECO from a clean checkout of
+commit b2874ae (`make signoff SIGNOFF_FLAGS=--release`, exit 0) and ended in
+SIGNOFF PASS for `nueces_csc-eco` under the release bars, with the project's
+own checks passing on both layouts (runs/16-release-1-1.rst). Later commits
+change documents and the layout-picture rule only; the release is tagged
+v1.1.
+
+**Release 1.0** (commit aeab2cc, tag v1.0, runs/12-signoff-release.rst) was
+signed off from commit 3aa5edd. Rebuilt from the current sources it gives the
+same final DEF; its configuration `signoff/nueces_csc.toml` now reads OPEN,
+because the 1.0 bench has eight more stop-withdrawal events and the 1.0 RTL
+fails one of them (listed in `signoff/pending`, fixed in 1.1).
 
 ![ECO layout](doc/images/layout_eco.png)
 
 ## Targets and results
 
 Timing is the sign-off command's own, on its extraction, with 5% OCV and the
-specified uncertainty. Every figure is from `signoff-release` unless the last
+specified uncertainty. The 1.1 column is from the 1.1 release run `release-1.1`
+on the ECO layout, the 1.0 column from `signoff-release`, unless the last
 column says otherwise.
 
-| target | required | measured | source |
-|---|---|---|---|
-| core_clk setup, slow corner, func | 8.333 ns, slack >= 0 | +0.378 ns | sign-off slack |
-| hold, every corner, both modes | slack >= 0 | +0.053 ns (fast) | sign-off slack |
-| shift mode setup (scan_clk 40 ns) | slack >= 0 | +6.89 ns | sign-off slack |
-| recovery and removal, every reset pin | slack >= 0, both modes, slow and fast | 893 pins pass, thinnest removal +0.160 ns | reset release report |
-| clock skew per domain | <= 0.6 ns | 0.239 ns worst (scan_clk, slow) | clock tree report |
-| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 1.87 / 1.97 ns (slow) | clock tree report |
-| clock-path slew at every tree pin | <= 0.5 ns, every corner and mode | 0.205 ns worst | clock tree report |
-| port budgets (ADC, AHB, fused stream) | as specified | pass, port skew 0.104 ns | sign-off clocks, sdc |
-| throughput | <= 15.0 cycles a bin | 15.00 | bench workload |
-| outline | 1.5:1 to 2:1, die at most 3,350,000 um2 | 2295.84 x 1459.08 um, 3,349,814 um2 | sign-off goals |
-| starting utilization | 56% | 55.9% at the floorplan, 60.1% final | floorplan check, sign-off |
-| signal layers | Metal1 to Metal5, TopMetal2 empty | no wire above Metal5 | sign-off routing |
-| global route | no overflow | 0 | `make grt` |
-| static IR drop | <= 3% per rail | 0.133% (fed at the TopMetal1 pins) | sign-off ir |
-| DRC, kit deck, main and extra rules | no marker | 0 (862 rules) | sign-off drc, release and `signoff-release-drc-extra` |
-| LVS | clean | pass | sign-off lvs |
-| coverage | 90% of lines and branches | 98.98% / 98.86% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | sign-off mutants |
-| size | about 32,000 cells | 48,024 logic cells | sign-off size |
-| power (workload) | reported | 58.8 mW | sign-off power |
+| target | required | 1.1 (ECO layout) | 1.0 | source |
+|---|---|---|---|---|
+| core_clk setup, slow corner, func | 8.333 ns, slack >= 0 | +0.191 ns | +0.378 ns | sign-off slack |
+| hold, every corner, both modes | slack >= 0 | +0.105 ns (shift, fast) | +0.053 ns (fast) | sign-off slack |
+| shift mode setup (scan_clk 40 ns) | slack >= 0 | +6.77 ns | +6.89 ns | sign-off slack |
+| recovery and removal, every reset pin | slack >= 0, both modes, slow and fast | 914 pins pass, thinnest removal +0.162 ns | 893 pins, +0.163 ns (`views-rc`) | reset release report |
+| clock skew per domain | <= 0.6 ns | 0.214 ns worst (scan_clk, slow) | 0.207 ns (`views-rc`) | clock tree report |
+| insertion delay core_clk / others | <= 3.0 / 2.7 ns | 2.001 / 2.069 ns (slow) | 1.985 / 2.055 ns (`views-rc`) | clock tree report |
+| clock-path slew at every tree pin | <= 0.5 ns, every corner and mode | 0.212 ns worst | 0.212 ns (`views-rc`) | clock tree report |
+| port budgets (ADC, AHB, fused stream) | as specified | pass, port skew 0.109 ns | pass, 0.104 ns | sign-off clocks, sdc |
+| throughput | <= 15.0 cycles a bin | 15.00 | 15.00 | bench workload |
+| outline | 1.5:1 to 2:1, die at most 3,350,000 um2 | 2295.84 x 1459.08 um, 3,349,814 um2 | the same | sign-off goals |
+| utilization, final | reported | 60.4% | 60.1% | sign-off placement |
+| signal layers | Metal1 to Metal5, TopMetal2 empty | no wire above Metal5 | the same | sign-off routing |
+| global route | no overflow | 5 tracks over derated capacity (ECO routes, see open items) | 0 | runs/15, `make grt` |
+| static IR drop | <= 3% per rail | 0.133% (fed at the TopMetal1 pins) | 0.133% | sign-off ir |
+| DRC, kit deck, main and extra rules | no marker | 0 (862 rules, `eco-drc-extra`) | 0 (862 rules) | sign-off drc |
+| LVS | clean | pass | pass | sign-off lvs |
+| equivalence | final netlist equal to the RTL | pass (patched RTL) | pass | sign-off equiv |
+| unchanged 1.0 layout | only listed changes | pass: 392 removed, 6 moved, 43 clock tree cells added, all listed | n/a | sign-off frozen |
+| size of the change | goals from the global-route trial | 1,483 added, 392 removed, 128 resized, 6 moved, 3,899 nets rerouted | n/a | sign-off goals |
+| coverage | 90% of lines and branches | 99.64% / 99.34% | 98.98% / 98.86% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| size | about 32,000 cells | 48,186 logic cells | 48,024 | sign-off size |
+| power (workload) | reported | 59.2 mW | 58.8 mW | sign-off power |
 
 Under the release bars the sign-off command skips the kit's extra DRC rules on a
-block of this size, so they ran on the same GDS in a run of their own
-(`signoff-release-drc-extra`, 0 markers, runs/12-signoff-release.rst).
+block of this size, so they ran on the same GDS in runs of their own
+(`signoff-release-drc-extra` for 1.0, `eco-drc-extra` for 1.1, 0 markers
+each).
+
+## What changed from 1.0
+
+- RTL, model and bench: BAND_ENABLE and its path to fusion (per-pulse band
+  set, masked band words, phasor held on a disabled band, all-zero rule over
+  the enabled bands), ID 0x4E430101, and the clock controller's flush only
+  after an acknowledge. Constraints: the applied band enable joins the held
+  handshake data.
+- Layout: 648 cells inserted (605 logic, 29 scan flops, 14 clock leaf
+  buffers), 392 1.0 cells removed, 835 repair cells, 128 1.0 cells resized,
+  6 of them moved; all other 1.0 cells in place; pins, outline, supply grid
+  and clock roots unchanged.
+- Views: new Liberty, netlist, SPEF, SDC and GDS; the LEF's pins and outline
+  are those of 1.0 (doc/integration.rst, Views of release 1.1).
 
 ## Closed and open
 
-Closed for 1.0: every sign-off check of the release run, the project's own
-checks, global route without overflow, the stop/restart and reset results
-(runs/07 and runs/08), the tap range at 12, 13 and 16 taps (runs/09) and the
-hand-off views with their read-back. The hand-off SPEF and timing models are
-now at sign-off's RC corners (nominal capacitance times 1.12 and 0.88), and
-the clock tree and reset release reports were rerun on them (runs/10,
-doc/integration.rst). The NW.b1 markers at the replica SRAMs come from the
-sign-off decks' black-box cut of the kit RAM, not from any real layout
-(runs/13). Timing-driven placement stays off, for the recorded cause (runs/14).
+Closed: every sign-off check of the 1.1 release run on the ECO layout and the
+project's own checks on both layouts; the corrections to 1.0 (hand-off SPEF and
+models at sign-off's RC corners, runs/10; NW.b1 markers at the replica SRAMs
+traced to the sign-off decks' black-box cut of the kit RAM, runs/13; stale
+records; the stop-withdrawal outcome, doc/interface.rst; timing-driven
+placement's cause, runs/14). The design review of band enable (E1 to E5, B1
+to B10) is in doc/design_review.rst.
 
 Open, and listed in the records:
 
-- Release 1.1: the ECO layout misses setup by 0.81 ns (runs/15); its sign-off
-  configuration `signoff/nueces_csc_eco.toml` has not run, and `make signoff`
-  fails at the ECO until it closes.
-- `signoff/pending`: the two stop runs of the 1.0 bench fail on the withdrawn
-  stop request, so coverage and mutants can't run on the 1.0 RTL.
-- The block has 48,024 logic cells against the estimate of 32,000 (see Size in
-  the specification).
-- Five mutants survive (9, 19, 28 of the draw over all modules, 96 and 98 of
-  the control draw); by reading the RTL no legal stimulus reaches them, which
-  is not proved.
-- The RTL was changed once after the freeze, for a command accepted during a
-  short core reset (see RTL freeze in the specification).
+- The ECO's global routes end 5 tracks over the derated capacity, and
+  detailed routing was started on them (it ended with 0 violations); the
+  project's rule is no overflow before detailed routing (runs/15).
+- `signoff/pending` (1.0 configuration): the two stop runs of the 1.0 bench
+  and their gate-level runs fail on the withdrawn stop request, so coverage and
+  mutants can't run on the 1.0 RTL. 1.1 fixes it; 1.0 stays as released.
+- B3 of the review (an APPLY within 1 us of a frame marker lands on either
+  pulse) is specified and not run by the bench.
+- The cone finder leaves 700 unchanged multiplier endpoints to random
+  simulation; the sign-off equivalence check proves the whole ECO netlist.
+- The block has 48,186 logic cells against the estimate of 32,000 (see Size
+  in the specification).
+- Five mutants survive on each release (9, 19, 28/29, 96, 98: the corr
+  write-active mutant has number 28 in the 1.0 draw and 29 in the 1.1 draw);
+  by reading the RTL no legal stimulus reaches them, which is not proved.
+- The RTL was changed once after the 1.0 freeze, for a command accepted during
+  a short core reset (see RTL freeze in the specification).
 
 ## Documents
 
@@ -116,17 +143,22 @@ and holds it to the floorplan and scan targets (`make ci-flow`).
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
 ECO stage, and runs the sign-off command and the project's own reports (clock
-trees, reset release, scan shift, four-state reset), then builds the
-band-enable ECO on that layout (`make eco-fix`, `eco/eco.mk`) and signs it off
-with `signoff/nueces_csc_eco.toml` from the patched copy;
-`SIGNOFF_FLAGS=--release` applies the release bars. `.ci/run` also runs the
-patched copy's bench (`make eco-test`). `make views` writes the hand-off views (GDS, LEF,
-Liberty per mode and corner, netlist, SPEF, SDC) into `build/views` and reads
-them back. `make tap-range` runs the bench at 12 and 16 taps, and `make nwell-cases` the
-kit's well rules on small layouts of the replica SRAMs.
+trees, reset release, scan shift, four-state reset) on the 1.0 layout; it then
+builds the band-enable ECO on that layout (`eco/eco.mk`: `eco-cones`,
+`eco-insert`, `eco-grt`, `eco-route`, `eco-fix`, `eco-final`, each saving a
+database), checks the committed [frozen] table against the stages' reports
+(`make eco-frozen-check`), writes the ECO's views and signs it off with
+`signoff/nueces_csc_eco.toml` from the patched copy, with the same own reports.
+`SIGNOFF_FLAGS=--release` applies the release bars to the ECO configuration;
+the 1.0 configuration runs under the normal bars, since it keeps the rows of
+`signoff/pending`. `.ci/run` also runs the patched copy's bench (`make
+eco-test`). `make views` and `make eco-views` write the hand-off views (GDS,
+LEF, Liberty per mode and corner, netlist, SPEF, SDC) of each layout and read
+them back. `make tap-range` runs the bench at 12 and 16 taps, and `make
+nwell-cases` the kit's well rules on small layouts of the replica SRAMs.
 
 The project needs the sign-off command `signoff` installed on the machine; only
-its SIGNOFF PASS counts as signed off. It also needs OpenROAD,
+its SIGNOFF PASS counts as signed off. It also needs z3 (the ECO's cone finder), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, KLayout and the IHP
 SG13G2 kit in `$PDK_ROOT`. The synthesis, layout, simulation and equivalence
 tools are named in `tools/`. `build/` is scratch space and is never committed.
