@@ -144,7 +144,7 @@ set_false_path -hold -from [get_clocks hclk] -to $core_syncs
 
 # The applied configuration and the window request get a core period and no hold check, because they are
 # held while their toggle is pending and the core copies them only behind the synchronized toggle.
-set bus_held [get_cells {u_ahb_regs.applied_q* u_ahb_regs.cfg_load_flag_q* u_ahb_regs.cfg_clear_flag_q*
+set bus_held [get_cells {u_ahb_regs.applied_q* u_ahb_regs.applied_band_enable_q* u_ahb_regs.cfg_load_flag_q* u_ahb_regs.cfg_clear_flag_q*
   u_ahb_regs.hold_*_q* u_ahb_regs.state_low_q*}]
 set_max_delay $core_period -ignore_clock_latency -from $bus_held -to [get_clocks core_clk]
 set_false_path -hold -from $bus_held -to [get_clocks core_clk]

@@ -32,6 +32,7 @@ package nueces_model_pkg;
     logic [3:0]      set_last;
     logic [2:0]      alpha;
     logic [3:0]      beta;
+    logic [3:0]      enable;
   } settings_t;
 
   typedef struct {
@@ -103,6 +104,7 @@ package nueces_model_pkg;
     value = '0;
     value.alpha = 3'd3;
     value.beta = 4'd4;
+    value.enable = 4'hf;
     return value;
   endfunction
 
@@ -124,6 +126,7 @@ package nueces_model_pkg;
       input  int          band_select,
       input  int          alpha,
       input  int          beta,
+      input  logic [3:0]  enable,
       output logic [31:0] fused_word,
       output logic [63:0] next_lo,
       output logic [63:0] next_hi);
@@ -155,14 +158,19 @@ package nueces_model_pkg;
     previous.im = signed_field(state_hi, 32, 16);
     stored_amplitude = longint'(state_hi[31:0]);
 
-    // rotation and sum
+    // rotation and sum over the enabled bands
     all_zero = 1'b1;
     for (int k = 0; k < BANDS; k++)
-      if (phasor[k].re != 0 || phasor[k].im != 0) all_zero = 1'b0;
+      if (enable[k] && (phasor[k].re != 0 || phasor[k].im != 0)) all_zero = 1'b0;
     sum.re = 0;
     sum.im = 0;
     for (int k = 0; k < BANDS; k++) begin
       complex_t q;
+      if (!enable[k]) begin
+        rotation[k].re = 0;
+        rotation[k].im = 0;
+        continue;
+      end
       q = phasor[k];
       if (all_zero) begin
         q.re = 64;
@@ -186,9 +194,9 @@ package nueces_model_pkg;
     estimate.re = saturate(product.re >>> shift, 8);
     estimate.im = saturate(product.im >>> shift, 8);
 
-    // phasor update, skipped while p is zero
+    // phasor update, skipped while p is zero or band j is left out
     new_lo = state_lo;
-    if (previous.re != 0 || previous.im != 0) begin
+    if (enable[band_select] && (previous.re != 0 || previous.im != 0)) begin
       logic [7:0] re_byte;
       logic [7:0] im_byte;
       updated.re = phasor[band_select].re + ((estimate.re - phasor[band_select].re) >>> alpha);
@@ -286,18 +294,20 @@ package nueces_model_pkg;
     int          probe;
     int          alpha;
     int          beta;
+    logic [3:0]  enable;
     logic [31:0] trace [BANDS][BINS];
     int          written [BANDS];
     longint      ready_time [BINS];
     int          emitted;
     bit          matched;
 
-    function new(int segment, int index, int probe, int alpha, int beta);
+    function new(int segment, int index, int probe, int alpha, int beta, logic [3:0] enable);
       this.segment = segment;
       this.index = index;
       this.probe = probe;
       this.alpha = alpha;
       this.beta = beta;
+      this.enable = enable;
       for (int k = 0; k < BANDS; k++) written[k] = 0;
       for (int n = 0; n < BINS; n++) ready_time[n] = NEVER;
       emitted = 0;
@@ -504,14 +514,20 @@ package nueces_model_pkg;
     // A pulse keeps the loop gains that were active when its first bin was
     // written. Which bin of a pulse in flight takes a LOOP_GAIN change is not
     // fixed, so the testbench changes the gains only while no segment runs.
+    // The band set is fixed per pulse instead. A pulse is created after its
+    // own marker and before the next one, so it takes the set active at its
+    // marker, however late fusion starts it.
     function nueces_pulse pulse_of(int index);
       nueces_pulse pulse;
       int probe;
+      logic [3:0] bands;
       if (current.exists(index)) return current[index];
       // Computed apart, because Verilator 5.046 passes a wrong value when a
-      // function result goes straight into new().
+      // function result goes straight into new(). A struct member passed
+      // straight in arrives with the bits above it as well.
       probe = probe_set(active, index);
-      pulse = new(segment, index, probe, int'(active.alpha), int'(active.beta));
+      bands = active.enable;
+      pulse = new(segment, index, probe, int'(active.alpha), int'(active.beta), bands);
       current[index] = pulse;
       pulses.push_back(pulse);
       return pulse;
@@ -586,7 +602,7 @@ package nueces_model_pkg;
       logic [63:0] old_hi;
       for (int k = 0; k < BANDS; k++) band_word[k] = pulse.trace[k][bin];
       state_for(pulse, bin, old_lo, old_hi);
-      fuse_bin(band_word, old_lo, old_hi, pulse.index % 4, pulse.alpha, pulse.beta, word, lo, hi);
+      fuse_bin(band_word, old_lo, old_hi, pulse.index % 4, pulse.alpha, pulse.beta, pulse.enable, word, lo, hi);
     endfunction
 
     function logic [31:0] fuse(nueces_pulse pulse, int bin);
@@ -673,12 +689,12 @@ package nueces_model_pkg;
 
       // hand-worked loop: cleared state, then one estimate against p = (2000, 0)
       for (int k = 0; k < BANDS; k++) band_word[k] = {16'sd1000, 16'sd0};
-      fuse_bin(band_word, CLEARED_LO, CLEARED_HI, 0, 3, 4, word, lo, hi);
+      fuse_bin(band_word, CLEARED_LO, CLEARED_HI, 0, 3, 4, 4'hf, word, lo, hi);
       if (word != {16'sd2000, 16'sd0} || lo != CLEARED_LO || hi != {16'sd2000, 16'sd0, 32'd8192000}) begin
         failures++;
         if (report == "") $sformat(report, "fusion from a cleared state: %h %h %h", word, lo, hi);
       end
-      fuse_bin(band_word, CLEARED_LO, hi, 1, 3, 4, word, lo, hi);
+      fuse_bin(band_word, CLEARED_LO, hi, 1, 3, 4, 4'hf, word, lo, hi);
       if (lo != 64'h4000_4700_4000_4000 || hi[31:0] != 32'd15872000) begin
         failures++;
         if (report == "") $sformat(report, "fusion estimate: %h %h", lo, hi);
@@ -686,10 +702,40 @@ package nueces_model_pkg;
 
       // all-zero phasors sum unrotated, and a saturating sum clips
       for (int k = 0; k < BANDS; k++) band_word[k] = {16'sh7fff, -16'sd32768};
-      fuse_bin(band_word, 64'h0, {16'sd100, 16'sd0, 32'd0}, 2, 0, 0, word, lo, hi);
+      fuse_bin(band_word, 64'h0, {16'sd100, 16'sd0, 32'd0}, 2, 0, 0, 4'hf, word, lo, hi);
       if (word != {16'sh7fff, 16'sh8000} || lo[31:16] != 16'h7f80 || hi[31:0] != 32'(49151 * 65536)) begin
         failures++;
         if (report == "") $sformat(report, "fusion saturation: %h %h %h", word, lo, hi);
+      end
+
+      // band 0 left out: three bands summed, and its phasor stays put
+      for (int k = 0; k < BANDS; k++) band_word[k] = {16'sd1000, 16'sd0};
+      fuse_bin(band_word, CLEARED_LO, {16'sd2000, 16'sd0, 32'd0}, 0, 3, 4, 4'b1110, word, lo, hi);
+      if (word != {16'sd1500, 16'sd0} || lo != CLEARED_LO) begin
+        failures++;
+        if (report == "") $sformat(report, "band 0 left out: %h %h", word, lo);
+      end
+
+      // bands 1 and 2 at zero and enabled alone are summed unrotated, while
+      // the disabled bands hold (32, 0)
+      fuse_bin(band_word, 64'h2000_0000_0000_2000, CLEARED_HI, 0, 3, 4, 4'b0110, word, lo, hi);
+      if (word != {16'sd1000, 16'sd0}) begin
+        failures++;
+        if (report == "") $sformat(report, "all-zero rule over the enabled bands: %h", word);
+      end
+
+      // band 3 at zero but left out: no unrotated sum for the other three
+      fuse_bin(band_word, 64'h2000_2000_2000_0000, CLEARED_HI, 0, 3, 4, 4'b0111, word, lo, hi);
+      if (word != {16'sd750, 16'sd0}) begin
+        failures++;
+        if (report == "") $sformat(report, "disabled band at zero: %h", word);
+      end
+
+      // no band: zero word, p' = 0, A decays and no phasor moves
+      fuse_bin(band_word, CLEARED_LO, {16'sd2000, 16'sd0, 32'd8192000}, 1, 3, 4, 4'b0000, word, lo, hi);
+      if (word != 32'h0 || lo != CLEARED_LO || hi != {32'h0, 32'd7680000}) begin
+        failures++;
+        if (report == "") $sformat(report, "empty band set: %h %h %h", word, lo, hi);
       end
       return failures;
     endfunction

@@ -29,6 +29,7 @@ module ahb_regs
   input  logic        rst_n,
   input  logic        bus_rst_core_n,
   output config_t     cfg_out,
+  output logic [3:0]  band_enable_out,
   output logic        cfg_load,
   output logic        clear_req,
   output logic        run,
@@ -50,7 +51,7 @@ module ahb_regs
   input  logic        flush_event
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E43_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4E43_0101;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
@@ -68,9 +69,11 @@ module ahb_regs
   localparam logic [4:0] REG_OFFSET3     = 5'd19;
   localparam logic [4:0] REG_PROBE_SEQ   = 5'd20;
   localparam logic [4:0] REG_LOOP_GAIN   = 5'd21;
+  localparam logic [4:0] REG_BAND_ENABLE = 5'd22;
 
   localparam logic [2:0] ALPHA_RESET = 3'd3;
   localparam logic [3:0] BETA_RESET  = 4'd4;
+  localparam logic [3:0] BANDS_RESET = 4'hF;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -159,7 +162,7 @@ module ahb_regs
   assign addr_index    = ahb_haddr[6:2];
   assign addr_register = (ahb_haddr[15:7] == '0)
                          && ((addr_index <= REG_FLUSH_COUNT)
-                             || ((addr_index >= REG_OFFSET0) && (addr_index <= REG_LOOP_GAIN)));
+                             || ((addr_index >= REG_OFFSET0) && (addr_index <= REG_BAND_ENABLE)));
   assign addr_replica  = (ahb_haddr[15:12] == 4'h1);
   assign addr_trace    = (ahb_haddr[15:13] == 3'b001);
   assign addr_state    = (ahb_haddr[15:13] == 3'b010);
@@ -333,7 +336,9 @@ module ahb_regs
   logic [3:0]      set_last_q;
   logic [2:0]      alpha_q;
   logic [3:0]      beta_q;
+  logic [3:0]      band_enable_q;
   config_t         applied_q;
+  logic [3:0]      applied_band_enable_q;
   logic [31:0]     state_low_q;
   logic [2:0]      event_pulse_q;
   logic            register_write;
@@ -356,13 +361,14 @@ module ahb_regs
 
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      irq_enable_q <= '0;
-      offset_q     <= '0;
-      set_first_q  <= '0;
-      set_last_q   <= '0;
-      alpha_q      <= ALPHA_RESET;
-      beta_q       <= BETA_RESET;
-      state_low_q  <= '0;
+      irq_enable_q  <= '0;
+      offset_q      <= '0;
+      set_first_q   <= '0;
+      set_last_q    <= '0;
+      alpha_q       <= ALPHA_RESET;
+      beta_q        <= BETA_RESET;
+      band_enable_q <= BANDS_RESET;
+      state_low_q   <= '0;
     end else begin
       if (register_write) begin
         case (xfer_index_q)
@@ -375,6 +381,7 @@ module ahb_regs
             alpha_q <= ahb_hwdata[2:0];
             beta_q  <= ahb_hwdata[11:8];
           end
+          REG_BAND_ENABLE: band_enable_q <= ahb_hwdata[3:0];
           default: begin
             if ((xfer_index_q >= REG_OFFSET0) && (xfer_index_q <= REG_OFFSET3)) begin
               offset_q[xfer_index_q[1:0]] <= ahb_hwdata[7:0];
@@ -403,6 +410,15 @@ module ahb_regs
       applied_q.set_last    <= set_last_q;
       applied_q.alpha       <= alpha_q;
       applied_q.beta        <= beta_q;
+    end
+  end
+
+  // Applied band enable, kept out of config_t so that the configuration flops keep their layout
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      applied_band_enable_q <= BANDS_RESET;
+    end else if (command_start && ahb_hwdata[0]) begin
+      applied_band_enable_q <= band_enable_q;
     end
   end
 
@@ -580,6 +596,7 @@ module ahb_regs
         register_rdata[2:0]  = alpha_q;
         register_rdata[11:8] = beta_q;
       end
+      REG_BAND_ENABLE: register_rdata[3:0] = band_enable_q;
       default: begin
         if ((xfer_index_q >= REG_OFFSET0) && (xfer_index_q <= REG_OFFSET3)) begin
           register_rdata[7:0] = offset_q[xfer_index_q[1:0]];
@@ -603,6 +620,7 @@ module ahb_regs
     .ctrl_run         (ctrl_run_q),
     .cfg_request      (cfg_request_q),
     .cfg_applied      (applied_q),
+    .cfg_band_enable  (applied_band_enable_q),
     .cfg_load_flag    (cfg_load_flag_q),
     .cfg_clear_flag   (cfg_clear_flag_q),
     .cfg_ack          (cfg_ack_core),
@@ -625,6 +643,7 @@ module ahb_regs
     .snap_events      (snap_events),
     .snap_cfg_ack     (snap_cfg_ack),
     .cfg_out          (cfg_out),
+    .band_enable_out  (band_enable_out),
     .cfg_load         (cfg_load),
     .clear_req        (clear_req),
     .run              (run),
@@ -650,7 +669,8 @@ module ahb_regs
 
   a_cfg_stable: assert property (@(posedge hclk) disable iff (!hrst_n)
     ($past(cfg_pending) !== 1'b1) || (cfg_pending !== 1'b1)
-    || ($past({applied_q, cfg_load_flag_q, cfg_clear_flag_q}) === {applied_q, cfg_load_flag_q, cfg_clear_flag_q}));
+    || ($past({applied_q, applied_band_enable_q, cfg_load_flag_q, cfg_clear_flag_q})
+        === {applied_q, applied_band_enable_q, cfg_load_flag_q, cfg_clear_flag_q}));
 
   a_win_single: assert property (@(posedge hclk) disable iff (!hrst_n)
     !((window_start === 1'b1) && (win_pending === 1'b1)));

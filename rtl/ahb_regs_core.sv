@@ -12,6 +12,7 @@ module ahb_regs_core
   input  logic        ctrl_run,
   input  logic        cfg_request,
   input  config_t     cfg_applied,
+  input  logic [3:0]  cfg_band_enable,
   input  logic        cfg_load_flag,
   input  logic        cfg_clear_flag,
   output logic        cfg_ack,
@@ -35,6 +36,7 @@ module ahb_regs_core
   output logic        snap_cfg_ack,
 
   output config_t     cfg_out,
+  output logic [3:0]  band_enable_out,
   output logic        cfg_load,
   output logic        clear_req,
   output logic        run,
@@ -109,7 +111,8 @@ module ahb_regs_core
 
   always_ff @(posedge clk) begin
     if (cfg_arrived_q && cfg_load_flag) begin
-      cfg_out <= cfg_applied;
+      cfg_out         <= cfg_applied;
+      band_enable_out <= cfg_band_enable;
     end
   end
 

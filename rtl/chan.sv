@@ -19,9 +19,13 @@ module chan
   input  logic             flush_req,
 
   input  config_t          cfg_in,
+  input  logic [3:0]       band_enable_in,
   input  logic             cfg_load,
   output config_t          cfg,
   output logic             cfg_ready,
+  output logic [3:0]       band_enable,
+  output logic [3:0]       band_enable_previous,
+  output logic             frame_parity,
 
   output logic             band_valid,
   output logic [3:0][31:0] band_data,
@@ -84,6 +88,10 @@ module chan
 
   config_t    active_q;
   config_t    pending_q;
+  logic [3:0] active_band_enable_q;
+  logic [3:0] pending_band_enable_q;
+  logic [3:0] previous_band_enable_q;
+  logic       frame_parity_q;
   logic       pending_valid_q;
   logic       cfg_ready_q;
   logic       activate;
@@ -180,15 +188,17 @@ module chan
 
   always_ff @(posedge clk) begin
     if (cfg_load) begin
-      pending_q <= cfg_in;
+      pending_q             <= cfg_in;
+      pending_band_enable_q <= band_enable_in;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q        <= '0;
-      pending_valid_q <= 1'b0;
-      cfg_ready_q     <= 1'b0;
+      active_q             <= '0;
+      active_band_enable_q <= 4'hF;
+      pending_valid_q      <= 1'b0;
+      cfg_ready_q          <= 1'b0;
     end else begin
       if (cfg_load) begin
         pending_valid_q <= 1'b1;
@@ -197,14 +207,38 @@ module chan
       end
 
       if (activate) begin
-        active_q    <= pending_q;
-        cfg_ready_q <= 1'b1;
+        active_q             <= pending_q;
+        active_band_enable_q <= pending_band_enable_q;
+        cfg_ready_q          <= 1'b1;
       end
     end
   end
 
-  assign cfg       = active_q;
-  assign cfg_ready = cfg_ready_q;
+  // Band enable before the last marker, and the frame parity
+  // Fusion can reach bin 0 of a pulse after the next marker, so it needs the value that was active
+  // before that marker too. The parity is 0 from the segment's first marker, like pulse 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_band_enable_q <= 4'hF;
+      frame_parity_q         <= 1'b0;
+    end else begin
+      if (at_marker) begin
+        previous_band_enable_q <= active_band_enable_q;
+      end
+
+      if (restart_here || search_hit) begin
+        frame_parity_q <= 1'b0;
+      end else if (at_marker) begin
+        frame_parity_q <= !frame_parity_q;
+      end
+    end
+  end
+
+  assign cfg                  = active_q;
+  assign cfg_ready            = cfg_ready_q;
+  assign band_enable          = active_band_enable_q;
+  assign band_enable_previous = previous_band_enable_q;
+  assign frame_parity         = frame_parity_q;
 
   // Flush, one cycle after the event, together with a configuration that it brings
   always_ff @(posedge clk or negedge rst_n) begin

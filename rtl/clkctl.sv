@@ -2,7 +2,8 @@
 // closes the RAM windows, stops new slots and fusion loops, waits for the core
 // to drain and for the bus side to acknowledge the closing, masks the output
 // valid, shuts the root gate and then acknowledges. When the request falls the
-// gate opens first and the core resumes one cycle later with a flush.
+// gate opens first and the core resumes one cycle later, with a flush only if
+// the stop was acknowledged.
 module clkctl (
   input  logic       clk,
   input  logic       rst_n,
@@ -110,8 +111,9 @@ module clkctl (
           end
         end
 
-        // Once the gate has shut, an early fall of the request goes through
-        // the normal restart, flush included, and the acknowledge never rises.
+        // A fall seen here abandons the stop before the acknowledge. The gate
+        // reopens through OPENING, which leaves out the flush because the drain
+        // only stopped reading the FIFO.
         STEP_SHUT: begin
           if (!stop_sync) begin
             gate_q <= 1'b1;
@@ -133,7 +135,7 @@ module clkctl (
           mask_q   <= 1'b1;
           ack_q    <= 1'b0;
           closed_q <= 1'b0;
-          flush_q  <= 1'b1;
+          flush_q  <= ack_q;
           step_q   <= STEP_RUNNING;
         end
 

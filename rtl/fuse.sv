@@ -10,6 +10,9 @@ module fuse (
   input  logic             flush,
   input  logic [2:0]       cfg_alpha,
   input  logic [3:0]       cfg_beta,
+  input  logic [3:0]       band_enable,
+  input  logic [3:0]       band_enable_previous,
+  input  logic             frame_parity,
   input  logic             fuse_enable,
 
   input  logic [3:0][12:0] wr_count,
@@ -103,6 +106,8 @@ module fuse (
   logic [8:0]       loop_bin;
   logic [1:0]       loop_j;
   logic [3:0]       loop_beta;
+  logic             pulse_start;
+  logic [3:0]       band_set;
 
   assign position_bin  = position[8:0];
   assign position_step = position + 13'd1;
@@ -206,6 +211,20 @@ module fuse (
       loop_bin  <= position_bin;
       loop_j    <= position[10:9];
       loop_beta <= cfg_beta;
+    end
+  end
+
+  // band set of the pulse
+  // A stall can hold bin 0 back past the next marker. The frame parity then
+  // differs from the pulse's, and the value from before that marker is the
+  // one that became active at the pulse's own marker.
+  assign pulse_start = start && (position_bin == 9'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_set <= 4'hF;
+    end else if (pulse_start) begin
+      band_set <= (frame_parity == position[9]) ? band_enable : band_enable_previous;
     end
   end
 
@@ -343,15 +362,26 @@ module fuse (
     end
   end
 
+  // A band outside the set neither starts nor prevents the all-zero rule
+  logic [3:0] phasor_idle;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      phasor_idle[k] = !band_set[k] || (lo_rdata[63 - 16*k -: 16] == '0);
+    end
+  end
+
   assign previous_i    = hi_rdata[63:48];
   assign previous_q    = hi_rdata[47:32];
   assign amplitude     = hi_rdata[31:0];
-  assign phasors_zero  = (lo_rdata == '0);
+  assign phasors_zero  = (phasor_idle == 4'hF);
   assign previous_zero = (hi_rdata[63:32] == '0);
 
   // stage 3: band words, and band j for the estimate
   // A trace window read may follow the loop read by one cycle, so the words
-  // are taken in this stage only.
+  // are taken in this stage only. A band outside the set enters as zero,
+  // which zeroes its rotation and its unrotated term alike. The mask sits
+  // here rather than on the state words, which feed the multipliers directly.
   logic signed [15:0] band_i [4];
   logic signed [15:0] band_q [4];
   logic signed [15:0] reference_i;
@@ -360,8 +390,8 @@ module fuse (
   always_ff @(posedge clk) begin
     if (stage[3]) begin
       for (int k = 0; k < 4; k++) begin
-        band_i[k] <= tr_rd_data[k][31:16];
-        band_q[k] <= tr_rd_data[k][15:0];
+        band_i[k] <= band_set[k] ? tr_rd_data[k][31:16] : '0;
+        band_q[k] <= band_set[k] ? tr_rd_data[k][15:0] : '0;
       end
       reference_i <= tr_rd_data[loop_j][31:16];
       reference_q <= tr_rd_data[loop_j][15:0];
@@ -565,7 +595,7 @@ module fuse (
   assign moved_q      = 8'(stored_q + step_q);
 
   always_ff @(posedge clk) begin
-    if (previous_zero) begin
+    if (previous_zero || !band_set[loop_j]) begin
       phasor_next <= {stored_i, stored_q};
     end else begin
       phasor_next <= {moved_i, moved_q};
@@ -696,6 +726,9 @@ module fuse (
     assert property (@(posedge clk) disable iff (!rst_n)
       tr_wr_req[k] |-> (wr_count[k][8:0] == tr_wr_addr[k]) || (wr_count[k][8:0] == tr_wr_addr[k] + 9'd1));
   end
+
+  // the band set changes only when a pulse starts
+  assert property (@(posedge clk) disable iff (!rst_n) !pulse_start |=> $stable(band_set));
 
   // the bands restart their counts with the segment
   assert property (@(posedge clk) disable iff (!rst_n) $past(flush) |-> (wr_active == '0));

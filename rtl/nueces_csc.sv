@@ -231,6 +231,7 @@ module nueces_csc (
 
   // Registers and windows
   config_t     cfg_pending;
+  logic [3:0]  band_enable_pending;
   logic        cfg_load;
   logic        clear_req;
   logic        run;
@@ -271,6 +272,7 @@ module nueces_csc (
     .rst_n           (core_rst_sync_n),
     .bus_rst_core_n  (bus_rst_core_n),
     .cfg_out         (cfg_pending),
+    .band_enable_out (band_enable_pending),
     .cfg_load        (cfg_load),
     .clear_req       (clear_req),
     .run             (run),
@@ -306,32 +308,39 @@ module nueces_csc (
 
   // Channelizer
   logic             flush;
+  logic [3:0]       band_enable;
+  logic [3:0]       band_enable_previous;
+  logic             frame_parity;
   logic             band_valid;
   logic [3:0][31:0] band_data;
   logic [8:0]       band_slot;
   logic             band_first;
 
   chan u_chan (
-    .clk         (core_gclk),
-    .rst_n       (core_rst_sync_n),
-    .fifo_count  (fifo_count),
-    .fifo_data   (fifo_data),
-    .fifo_pop    (fifo_pop),
-    .run         (run),
-    .slot_enable (slot_enable),
-    .flush_req   (restart_flush | clear_req | fifo_restart),
-    .cfg_in      (cfg_pending),
-    .cfg_load    (cfg_load),
-    .cfg         (cfg),
-    .cfg_ready   (cfg_ready),
-    .band_valid  (band_valid),
-    .band_data   (band_data),
-    .band_slot   (band_slot),
-    .band_first  (band_first),
-    .flush       (flush),
-    .synced      (synced),
-    .flush_event (flush_event),
-    .busy        (chan_busy)
+    .clk                  (core_gclk),
+    .rst_n                (core_rst_sync_n),
+    .fifo_count           (fifo_count),
+    .fifo_data            (fifo_data),
+    .fifo_pop             (fifo_pop),
+    .run                  (run),
+    .slot_enable          (slot_enable),
+    .flush_req            (restart_flush | clear_req | fifo_restart),
+    .cfg_in               (cfg_pending),
+    .band_enable_in       (band_enable_pending),
+    .cfg_load             (cfg_load),
+    .cfg                  (cfg),
+    .cfg_ready            (cfg_ready),
+    .band_enable          (band_enable),
+    .band_enable_previous (band_enable_previous),
+    .frame_parity         (frame_parity),
+    .band_valid           (band_valid),
+    .band_data            (band_data),
+    .band_slot            (band_slot),
+    .band_first           (band_first),
+    .flush                (flush),
+    .synced               (synced),
+    .flush_event          (flush_event),
+    .busy                 (chan_busy)
   );
 
   // Bands: correlator, replica and trace RAMs
@@ -587,51 +596,54 @@ module nueces_csc (
   assign stw_req = win_req & (win_target[3:1] == 3'b100);
 
   fuse u_fuse (
-    .clk          (core_gclk),
-    .rst_n        (core_rst_sync_n),
-    .flush        (flush),
-    .cfg_alpha    (cfg.alpha),
-    .cfg_beta     (cfg.beta),
-    .fuse_enable  (fuse_enable),
-    .wr_count     (wr_count),
-    .wr_active    (wr_active),
-    .tr_wr_req    (tr_wr_req),
-    .tr_wr_addr   (tr_wr_addr),
-    .tr_rd_req    (tr_rd_req),
-    .tr_rd_addr   (tr_rd_addr),
-    .tr_rd_data   (tr_rd_data),
-    .lo_req       (lo_req),
-    .lo_write     (lo_write),
-    .lo_addr      (lo_addr),
-    .lo_wdata     (lo_wdata),
-    .lo_rdata     (lo_rdata),
-    .hi_req       (hi_req),
-    .hi_write     (hi_write),
-    .hi_addr      (hi_addr),
-    .hi_wdata     (hi_wdata),
-    .hi_rdata     (hi_rdata),
-    .trw_req      (trw_req),
-    .trw_band     (win_target[1:0]),
-    .trw_addr     (win_addr),
-    .trw_done     (trw_done),
-    .trw_rdata    (trw_rdata),
-    .stw_req      (stw_req),
-    .stw_hi       (win_target[0]),
-    .stw_write    (win_write),
-    .stw_addr     (win_addr),
-    .stw_wdata    (win_wdata),
-    .stw_done     (stw_done),
-    .stw_rdata    (stw_rdata),
-    .clear_req    (clear_req),
-    .clear_busy   (clear_busy),
-    .out_space    (out_space),
-    .out_valid    (out_valid),
-    .out_data     (out_data),
-    .out_first    (out_first),
-    .out_last     (out_last),
-    .pulse_done   (pulse_done),
-    .drop_event   (drop_event),
-    .busy         (fuse_busy)
+    .clk                  (core_gclk),
+    .rst_n                (core_rst_sync_n),
+    .flush                (flush),
+    .cfg_alpha            (cfg.alpha),
+    .cfg_beta             (cfg.beta),
+    .band_enable          (band_enable),
+    .band_enable_previous (band_enable_previous),
+    .frame_parity         (frame_parity),
+    .fuse_enable          (fuse_enable),
+    .wr_count             (wr_count),
+    .wr_active            (wr_active),
+    .tr_wr_req            (tr_wr_req),
+    .tr_wr_addr           (tr_wr_addr),
+    .tr_rd_req            (tr_rd_req),
+    .tr_rd_addr           (tr_rd_addr),
+    .tr_rd_data           (tr_rd_data),
+    .lo_req               (lo_req),
+    .lo_write             (lo_write),
+    .lo_addr              (lo_addr),
+    .lo_wdata             (lo_wdata),
+    .lo_rdata             (lo_rdata),
+    .hi_req               (hi_req),
+    .hi_write             (hi_write),
+    .hi_addr              (hi_addr),
+    .hi_wdata             (hi_wdata),
+    .hi_rdata             (hi_rdata),
+    .trw_req              (trw_req),
+    .trw_band             (win_target[1:0]),
+    .trw_addr             (win_addr),
+    .trw_done             (trw_done),
+    .trw_rdata            (trw_rdata),
+    .stw_req              (stw_req),
+    .stw_hi               (win_target[0]),
+    .stw_write            (win_write),
+    .stw_addr             (win_addr),
+    .stw_wdata            (win_wdata),
+    .stw_done             (stw_done),
+    .stw_rdata            (stw_rdata),
+    .clear_req            (clear_req),
+    .clear_busy           (clear_busy),
+    .out_space            (out_space),
+    .out_valid            (out_valid),
+    .out_data             (out_data),
+    .out_first            (out_first),
+    .out_last             (out_last),
+    .pulse_done           (pulse_done),
+    .drop_event           (drop_event),
+    .busy                 (fuse_busy)
   );
 
   sram_state u_state_lo (

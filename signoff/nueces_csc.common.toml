@@ -96,6 +96,11 @@ reason = "applied configuration and window request, held while their toggle is p
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_ahb_regs.applied_band_enable_q"]
+reason = "applied band enable, held with the applied configuration while its toggle is pending and copied behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_ahb_regs.u_core.win_answer", "u_ahb_regs.u_core.snap_pulse_count", "u_ahb_regs.u_core.snap_drop_count", "u_ahb_regs.u_core.snap_flush_count", "u_ahb_regs.u_core.snap_flags", "u_ahb_regs.u_core.snap_events", "u_ahb_regs.u_core.snap_cfg_ack"]
 reason = "window answer and status snapshot, held until hclk acknowledges them and taken behind the synchronized toggle"
 

@@ -9,12 +9,6 @@ synth = "build/band_enable/synth/nueces_csc.v"
 def = "build/band_enable/final/nueces_csc.def"
 gds = "build/band_enable/final/nueces_csc.gds"
 
-# The applied band enable crosses as the applied configuration does
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_regs.applied_band_enable_q"]
-reason = "applied band enable, held with the applied configuration while its toggle is pending and copied behind the synchronized toggle"
-
 # Unchanged 1.0 layout: the [frozen] table, with its exceptions, is generated from the ECO stages'
 # reports (eco/frozen_table.py, make eco-frozen-table) into signoff/nueces_csc_eco.frozen.toml.
 

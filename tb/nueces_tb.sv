@@ -23,11 +23,12 @@ module nueces_tb;
   localparam logic [15:0] BAND_OFFSET0 = 16'h0040;
   localparam logic [15:0] PROBE_SEQ = 16'h0050;
   localparam logic [15:0] LOOP_GAIN = 16'h0054;
+  localparam logic [15:0] BAND_ENABLE = 16'h0058;
   localparam logic [15:0] REPLICA_WINDOW = 16'h1000;
   localparam logic [15:0] TRACE_WINDOW = 16'h2000;
   localparam logic [15:0] STATE_LO_WINDOW = 16'h4000;
   localparam logic [15:0] STATE_HI_WINDOW = 16'h5000;
-  localparam logic [31:0] ID_VALUE = 32'h4e43_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4e43_0101;
 
   localparam int APPLY_BUSY = 0;
   localparam int CLEAR_BUSY = 1;
@@ -255,10 +256,15 @@ module nueces_tb;
   int  open_bins = -1;
   int  complete_segment = 0;
   int  complete_count = 0;
+  logic [3:0] complete_bands = 4'hf;
   longint segment_marker [int];
   bit  watch_amplitude = 0;
   bit  watch_bin [BINS];
   real pulse_amplitude [$];
+  int  first_word_segment = 0;
+  int  first_word_index = -1;
+  longint first_word_markers = 0;
+  int  first_word_position = 0;
 
   function automatic real word_amplitude(logic [31:0] word);
     longint re;
@@ -316,10 +322,17 @@ module nueces_tb;
     if (fus_valid === 1'b1 && fus_ready) begin
       scoreboard.take(fus_data, fus_first, fus_last, core_cycles);
       if (scoreboard.errors > 0) fail(scoreboard.first_error);
+      if (fus_first && scoreboard.open != null) begin
+        first_word_segment = scoreboard.open.segment;
+        first_word_index = scoreboard.open.index;
+        first_word_markers = markers;
+        first_word_position = frame_position;
+      end
       open_bins = scoreboard.open != null ? scoreboard.open.emitted : -1;
       if (!segment_marker.exists(scoreboard.last_segment)) segment_marker[scoreboard.last_segment] = markers;
       complete_segment = scoreboard.last_complete_segment;
       complete_count = scoreboard.complete_pulses;
+      if (scoreboard.last_complete != null) complete_bands = scoreboard.last_complete.enable;
       while (pulse_amplitude.size() < scoreboard.first_cycle.size()) pulse_amplitude.push_back(0.0);
       if (watch_amplitude && pulse_amplitude.size() > 0) begin
         int bin;
@@ -674,7 +687,13 @@ module nueces_tb;
     value.set_last = 4'(set_last);
     value.alpha = 3'(alpha);
     value.beta = 4'(beta);
+    value.enable = 4'hf;
     return value;
+  endfunction
+
+  // A band set other than 0xF and 0, fixed by the seed
+  function automatic logic [3:0] partial_bands(int shift);
+    return 4'(1 + (seed + shift) % 14);
   endfunction
 
   function automatic settings_t random_settings(int set_first, int set_last);
@@ -748,7 +767,13 @@ module nueces_tb;
       for (int k = 0; k < BANDS; k++) reg_write(BAND_OFFSET0 + 16'(4 * k), 32'(settings.offset[k]));
       reg_write(PROBE_SEQ, {20'h0, settings.set_last, 4'h0, settings.set_first});
       reg_write(LOOP_GAIN, {20'h0, settings.beta, 5'h0, settings.alpha});
+      reg_write(BAND_ENABLE, {28'h0, settings.enable});
       staged = settings;
+    endtask
+
+    static task automatic set_bands(logic [3:0] bands);
+      reg_write(BAND_ENABLE, {28'h0, bands});
+      staged.enable = bands;
     endtask
 
     static task automatic check_registers(string when);
@@ -756,6 +781,7 @@ module nueces_tb;
         reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'(staged.offset[k]), when);
       reg_expect(PROBE_SEQ, {20'h0, staged.set_last, 4'h0, staged.set_first}, when);
       reg_expect(LOOP_GAIN, {20'h0, staged.beta, 5'h0, staged.alpha}, when);
+      reg_expect(BAND_ENABLE, {28'h0, staged.enable}, when);
       reg_expect(CTRL, {31'h0, run_bit}, when);
       reg_expect(IRQ_ENABLE, {29'h0, irq_enable_bits}, when);
     endtask
@@ -1206,7 +1232,7 @@ module nueces_tb;
     static task automatic check_after_restart(string when, output string registers, output int bin_count);
       int bin_list [$];
       check_registers(when);
-      registers = "CTRL, IRQ_ENABLE, BAND_OFFSET0-3, PROBE_SEQ and LOOP_GAIN";
+      registers = "CTRL, IRQ_ENABLE, BAND_OFFSET0-3, PROBE_SEQ, LOOP_GAIN and BAND_ENABLE";
       wait_output_quiet();
       repeat (8) bin_list.push_back(rng.range(300, BINS - 1));
       check_state(bin_list, when);
@@ -1797,9 +1823,13 @@ module nueces_tb;
 
     static task automatic test_stop();
       int bin_list [$];
+      settings_t settings;
       default_return();
       ready_percent = 70;
-      bring_up(random_settings(1, 2), 1, 2, 100);
+      settings = random_settings(1, 2);
+      settings.enable = partial_bands(0);
+      bring_up(settings, 1, 2, 100);
+      note($sformatf("BAND_ENABLE %h through the stops", settings.enable));
       set_irq_enable(3'b010);
       traffic_start();
       fork
@@ -1852,11 +1882,16 @@ module nueces_tb;
 
       default_return();
       ready_percent = 80;
-      bring_up(random_settings(3, 5), 3, 5, 100);
+      next_settings = random_settings(3, 5);
+      next_settings.enable = partial_bands(0);
+      bring_up(next_settings, 3, 5, 100);
+      // probe set 0 is what the reset values select
+      load_probe_set(0, 100);
       wait_markers(1);
 
       // core reset alone at its minimum length; staged registers differ from the applied copy
       next_settings = random_settings(4, 5);
+      next_settings.enable = partial_bands(5);
       write_settings(next_settings);
       wait_position(1150, 1400);
       segment_before = model.segment;
@@ -1962,13 +1997,16 @@ module nueces_tb;
       run_bit = 0;
       first_cycle_read(CTRL, result);
       if (result.error || result.data !== 32'h0) fail("CTRL not cleared by a bus reset");
+      check_registers("after all resets");
       wait_status(CORE_READY, 1, 2000, "all resets");
       resolve_unseen("all resets");
       for (int k = 0; k < BANDS; k++) begin
         reg_read(replica_address(k, 16 * loaded_sets[1] + 2), value);
         if (value !== {16'h0, model.replica[k][16 * loaded_sets[1] + 2]}) fail("replica RAM lost in a reset");
       end
-      write_settings(random_settings(3, 4));
+      next_settings = random_settings(3, 4);
+      next_settings.enable = partial_bands(9);
+      write_settings(next_settings);
       apply_settings();
       wait_status(APPLY_BUSY, 0, 2000, "APPLY after all resets");
       start_run();
@@ -2008,6 +2046,17 @@ module nueces_tb;
           fail($sformatf("the fused stream did not run on through a bus reset (%0d words in the two frames after it)",
                          scoreboard.words - words_before));
       end
+
+      // The bus reset also reset the applied copy, so a core reset now loads
+      // the reset values and fuses all four bands.
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("core reset after a bus reset");
+      core_reset(RESET_PERIODS * core_period);
+      wait_status(CORE_READY, 1, 2000, "core reset after a bus reset");
+      resolve_unseen("core reset after a bus reset");
+      check_registers("after a core reset following a bus reset");
+      expect_complete_after(segment_before, 3, "a core reset after a bus reset");
       write_settings(next_settings);
       apply_settings();
       reg_write(CTRL, 32'h1);
@@ -2068,6 +2117,7 @@ module nueces_tb;
         for (int which = 0; which < 2; which++) begin
           settings_t settings;
           settings = random_settings(6, 7);
+          settings.enable = partial_bands(delay);
           write_settings(settings);
           fork
             begin
@@ -2098,7 +2148,7 @@ module nueces_tb;
             fail($sformatf("first read after a bus reset %0d cycles into APPLY", delay));
           wait_status(CORE_READY, 1, 2000, "reset during APPLY");
           wait_status(APPLY_BUSY, 0, 2000, "reset during APPLY");
-          if (which == 1) check_registers("after a bus reset during APPLY");
+          check_registers(which == 1 ? "after a bus reset during APPLY" : "after a core reset during APPLY");
         end
       note($sformatf("APPLY under a core or a bus reset in each of 24 cycles: %0d OKAY, %0d ERROR, %0d cut by the bus reset",
                      answered[0], answered[1], answered[2]));
@@ -2282,10 +2332,91 @@ module nueces_tb;
       note($sformatf("third light pulse after STATE_CLEAR and dark: amplitude %0.0f, settled value %0.0f",
                      amplitude, ideal));
       if (amplitude < 0.5 * ideal) fail("fused output did not recover after STATE_CLEAR and a dark period");
+      band_enable_steps();
+      all_zero_rule();
       stop_and_drain();
       add_random_bins(bin_list, 8);
       check_state(bin_list, "after the band fades");
       correlator_saturation();
+    endtask
+
+    // Each value is applied in mid-frame and so governs exactly one pulse:
+    // every band left out in turn, every band alone, then two pulses with no
+    // band at all. None of it may start a segment or cut a pulse.
+    static task automatic band_enable_steps();
+      logic [3:0] band_sets [$];
+      int partial_before;
+      longint limit;
+
+      for (int k = 0; k < BANDS; k++) band_sets.push_back(4'hf & ~(4'b1 << k));
+      for (int k = 0; k < BANDS; k++) band_sets.push_back(4'b1 << k);
+      band_sets.push_back(4'h0);
+      counters_snapshot();
+      partial_before = scoreboard.partial_pulses;
+      foreach (band_sets[position]) begin
+        wait_position(700, 1000);
+        note($sformatf("BAND_ENABLE %h", band_sets[position]));
+        set_bands(band_sets[position]);
+        apply_settings();
+        wait_markers(1);
+      end
+
+      // no band: the pulse is emitted whole with zero words, and p' = 0 is
+      // written, which the state reads ahead of the second such pulse see
+      limit = markers + 2;
+      wait (complete_bands == 4'h0 || markers > limit);
+      if (complete_bands != 4'h0)
+        fail($sformatf("no complete pulse with BAND_ENABLE = 0; the last was %s, BAND_ENABLE %h, %0d words since",
+                       scoreboard.name_of(scoreboard.last_complete), scoreboard.last_complete.enable,
+                       scoreboard.open != null ? scoreboard.open.emitted : -1));
+      if (last_amplitude() != 0.0)
+        fail($sformatf("fused amplitude %0.0f with BAND_ENABLE = 0", last_amplitude()));
+      for (int i = 0; i < 6; i++) begin
+        int bin_list [$];
+        wait (open_bins >= 0);
+        bin_list.push_back((open_bins + rng.range(100, 300)) % BINS);
+        check_state(bin_list, "state read with BAND_ENABLE = 0");
+      end
+
+      wait_position(700, 1000);
+      note("BAND_ENABLE f again");
+      set_bands(4'hf);
+      apply_settings();
+      wait_markers(1);
+      wait_more_complete(2, 2, "after all bands were enabled again");
+      if (scoreboard.last_complete.enable != 4'hf) fail("no complete pulse after all bands were enabled again");
+      note($sformatf("first pulse with all bands again: amplitude %0.0f", last_amplitude()));
+      if (last_amplitude() <= 0.0) fail("fused output stays zero after all bands were enabled again");
+
+      counters_check(0, 0, 0, 0, "BAND_ENABLE changes");
+      if (scoreboard.partial_pulses != partial_before) fail("a BAND_ENABLE change cut a pulse");
+    endtask
+
+    // The all-zero rule looks at the enabled bands only. At the watched bins
+    // the phasors are written through the state window before a segment
+    // starts: bands 1 and 2 at (0, 0) and alone enabled, so they are summed
+    // unrotated, then band 3 at (0, 0) but disabled, so the rule stays off.
+    // Pulse 0 of each segment fuses with the written words, because band 0
+    // is either left out or takes no update while p is zero.
+    static task automatic all_zero_rule();
+      logic [63:0] phasors [2];
+      logic [3:0]  band_sets [2];
+      phasors[0] = 64'h3a10_0000_0000_c4f0;
+      phasors[1] = 64'h3a10_2cd8_e522_0000;
+      band_sets[0] = 4'b0110;
+      band_sets[1] = 4'b0111;
+      for (int test_case = 0; test_case < 2; test_case++) begin
+        int segment_before;
+        stop_and_drain();
+        for (int bin = 0; bin < BINS; bin++)
+          if (watch_bin[bin]) state_write(0, bin, phasors[test_case]);
+        set_bands(band_sets[test_case]);
+        apply_settings();
+        segment_before = model.segment;
+        note($sformatf("phasors %h at the watched bins, BAND_ENABLE %h", phasors[test_case], band_sets[test_case]));
+        start_run();
+        expect_complete_after(segment_before, 3, "written phasors");
+      end
     endtask
 
     // Band 0 alone, with a run of reflectors that clips the ADC at -2048 for
@@ -2359,6 +2490,55 @@ module nueces_tb;
       wait_markers(2);
     endtask
 
+    // BAND_ENABLE alone changed at APPLY, once plainly and once while a
+    // fus_ready stall holds fusion back, so that bin 0 of pulse f is fused
+    // after marker f + 1, when the new value is already active. Equal offsets
+    // of 200 give W = 512. The stall starts at slot 150 of frame f, with
+    // fusion near bin 460 of pulse f - 1, and lasts 432 slots; fusion then
+    // gains a bin a slot and reaches bin 0 of pulse f (written at slot 210)
+    // near slot 608, about 100 slots after marker f + 1 and well before the
+    // writers come back to bin 0 at slot 722.
+    static task automatic band_enable_changes();
+      settings_t settings;
+      int segment_before;
+      int partial_before;
+      int pulse_index;
+      longint marker_count;
+      longint limit;
+
+      settings = make_settings(200, 200, 200, 200, 6, 9, 3, 4);
+      change_settings(settings, "equal offsets of 200");
+      counters_snapshot();
+      segment_before = model.segment;
+      partial_before = scoreboard.partial_pulses;
+      settings.enable = 4'b1011;
+      change_settings(settings, "band 2 left out");
+
+      wait_position(596, 604);
+      pulse_index = model.slot_index / BINS;
+      marker_count = markers;
+      stall_cycles = 432 * SLOT_CYCLES;
+      wait_position(700, 1000);
+      note($sformatf("BAND_ENABLE 5 at APPLY while fusion is held back on pulse %0d", pulse_index));
+      set_bands(4'b0101);
+      apply_settings();
+      limit = markers + 2;
+      wait ((first_word_segment == segment_before && first_word_index >= pulse_index) || markers > limit);
+      if (first_word_segment != segment_before || first_word_index != pulse_index)
+        fail($sformatf("pulse %0d was not emitted after the stall", pulse_index));
+      if (first_word_markers != marker_count + 1)
+        fail($sformatf("bin 0 of pulse %0d was taken %0d markers after its own, not one", pulse_index,
+                       first_word_markers - marker_count));
+      note($sformatf("bin 0 of pulse %0d taken at frame sample %0d after marker %0d", pulse_index,
+                     first_word_position, pulse_index + 1));
+      wait_markers(2);
+
+      settings.enable = 4'hf;
+      change_settings(settings, "all bands again");
+      counters_check(0, 0, 0, 0, "BAND_ENABLE changes at APPLY");
+      if (scoreboard.partial_pulses != partial_before) fail("a BAND_ENABLE change at APPLY cut a pulse");
+    endtask
+
     static task automatic test_apply();
       int bin_list [$];
       settings_t settings;
@@ -2378,6 +2558,7 @@ module nueces_tb;
       apply_settings();
       wait_markers(2);
       if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
+      band_enable_changes();
 
       stop_and_drain();
       write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));
@@ -2572,6 +2753,7 @@ module nueces_tb;
       reg_expect(ID_REGISTER, ID_VALUE, "ID");
       reg_expect(CTRL, 32'h0, "CTRL reset");
       reg_expect(LOOP_GAIN, 32'h0403, "LOOP_GAIN reset");
+      reg_expect(BAND_ENABLE, 32'hf, "BAND_ENABLE reset");
       reg_expect(PROBE_SEQ, 32'h0, "PROBE_SEQ reset");
       reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
       for (int k = 0; k < BANDS; k++) reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'h0, "BAND_OFFSET reset");
@@ -2581,6 +2763,10 @@ module nueces_tb;
       reg_expect(LOOP_GAIN, 32'h0f07, "LOOP_GAIN unused bits");
       reg_write(PROBE_SEQ, 32'hffff_ffff);
       reg_expect(PROBE_SEQ, 32'h0f0f, "PROBE_SEQ unused bits");
+      reg_write(BAND_ENABLE, 32'hffff_fff0);
+      reg_expect(BAND_ENABLE, 32'h0, "BAND_ENABLE unused bits");
+      reg_write(BAND_ENABLE, 32'hffff_ffff);
+      reg_expect(BAND_ENABLE, 32'hf, "BAND_ENABLE unused bits");
       reg_write(BAND_OFFSET0 + 16'd8, 32'hffff_ffff);
       reg_expect(BAND_OFFSET0 + 16'd8, 32'h00ff, "BAND_OFFSET unused bits");
       reg_write(IRQ_ENABLE, 32'hffff_ffff);
@@ -2601,7 +2787,7 @@ module nueces_tb;
       expect_error(trace_address(1, 9) + 16'd3, 0, 3'd2, 2, "misaligned window read");
       expect_error(16'h0024, 0, 3'd2, 2, "unmapped register");
       expect_error(16'h003c, 1, 3'd2, 2, "unmapped register");
-      expect_error(16'h0058, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h005c, 0, 3'd2, 2, "unmapped register");
       expect_error(16'h0ffc, 0, 3'd2, 2, "unmapped register");
       expect_error(16'h6000, 0, 3'd2, 2, "unmapped window");
       expect_error(16'hfffc, 1, 3'd2, 2, "unmapped window");
@@ -2773,7 +2959,7 @@ module nueces_tb;
 
     if (model.self_test(report) != 0) fail($sformatf("model self-test: %s", report));
 
-    limit_us = 3000.0;
+    limit_us = 4000.0;
     fork
       begin
         #(limit_us * 1000.0);
