@@ -290,27 +290,23 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scrip
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
 
-# Sign-off: the sign-off command and the project's own clock tree and reset release reports, on the 1.0
-# layout and then on the band-enable ECO layout
+# Sign-off: the sign-off command and the project's own clock tree, reset release, scan shift and four-state
+# reset reports
 # Every check runs even after a failure, and the target fails if any of them did.
 SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
-# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open, to the ECO layout.
-# The 1.0 configuration keeps the rows of signoff/pending for the withdrawn-stop miss of the 1.0 RTL, which
-# only the ECO fixes, so it runs under the normal bars and reads OPEN.
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open (signoff/pending empty).
 SIGNOFF_FLAGS ?=
-BASE_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 
 signoff: final views image
 	mkdir -p $(REPORTS_DIR)
 	failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(BASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed=1; \
 	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_tree.rpt \
 	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl || failed=1; \
 	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/reset_release.rpt \
 	  openroad -exit -no_init -no_splash scripts/reset_release_report.tcl || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
-	$(MAKE) --no-print-directory eco-signoff || failed=1; \
 	exit $$failed
 
 # Floorplan and scan targets
@@ -357,6 +353,3 @@ nwell-cases:
 	python3 tests/cases/replica_nwell_layouts.py check $(BUILD)/nwell_cases
 
 .PHONY: nwell-cases
-
-# Band-enable ECO on the 1.0 database
-include $(PROJECT_ROOT)/eco/eco.mk

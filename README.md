@@ -11,29 +11,19 @@ four clocks and ten SRAMs.
 
 ![layout](doc/images/layout.png)
 
-**Release 1.1: band enable, as an ECO on the 1.0 layout.** Register
-BAND_ENABLE (0x0058, reset 0xF) leaves chosen bands out of the fused profile
-(specification, Band enable; register map in doc/interface.rst), and the
-clock controller no longer flushes on a stop request withdrawn before its
-acknowledge. ID reads 0x4E430101. The change is one patch
-(`eco/band_enable.patch`: RTL, model, bench, constraints) applied to a copy of
-the sources; `eco/eco.mk` synthesizes the copy and carries the changed logic
-into the routed 1.0 database with every other cell held, stopping each cone at
-nets proved equal to 1.0 nets (runs/15-eco-band-enable.rst). **Signed off:**
-the release run `release-1.1` rebuilt 1.0 and the ECO from a clean checkout of
-commit b2874ae (`make signoff SIGNOFF_FLAGS=--release`, exit 0) and ended in
-SIGNOFF PASS for `nueces_csc-eco` under the release bars, with the project's
-own checks passing on both layouts (runs/16-release-1-1.rst). Later commits
-change documents and the layout-picture rule only; the release is tagged
-v1.1.
+**Release 2.0, in progress: band enable in the sources, clock gating and
+power recovery.** The band-enable change of 1.1 (register BAND_ENABLE at
+0x0058, reset 0xF; the clock controller's flush only after an acknowledge; ID
+0x4E430101) is now part of the RTL, model, bench and constraints, so the main
+line builds it from synthesis on. The targets below are still those of 1.1.
 
-**Release 1.0** (commit aeab2cc, tag v1.0, runs/12-signoff-release.rst) was
-signed off from commit 3aa5edd. Rebuilt from the current sources it gives the
-same final DEF; its configuration `signoff/nueces_csc.toml` now reads OPEN,
-because the 1.0 bench has eight more stop-withdrawal events and the 1.0 RTL
-fails one of them (listed in `signoff/pending`, fixed in 1.1).
+**Releases 1.0 and 1.1** are rebuilt from their tags with `make signoff
+SIGNOFF_FLAGS=--release`, as their release runs were: tag v1.0 (release run
+`signoff-release`, runs/12-signoff-release.rst) and tag v1.1 (release run
+`release-1.1`, runs/16-release-1-1.rst: 1.1 was a functional ECO on the 1.0
+layout, `nueces_csc-eco`, and its ECO build lives in that tag).
 
-![ECO layout](doc/images/layout_eco.png)
+![1.1 ECO layout](doc/images/layout_eco.png)
 
 ## Targets and results
 
@@ -142,23 +132,17 @@ placed netlist equal to the RTL, runs the early sign-off on the placed layout
 and holds it to the floorplan and scan targets (`make ci-flow`).
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
-ECO stage, and runs the sign-off command and the project's own reports (clock
-trees, reset release, scan shift, four-state reset) on the 1.0 layout; it then
-builds the band-enable ECO on that layout (`eco/eco.mk`: `eco-cones`,
-`eco-insert`, `eco-grt`, `eco-route`, `eco-fix`, `eco-final`, each saving a
-database), checks the committed [frozen] table against the stages' reports
-(`make eco-frozen-check`), writes the ECO's views and signs it off with
-`signoff/nueces_csc_eco.toml` from the patched copy, with the same own reports.
-`SIGNOFF_FLAGS=--release` applies the release bars to the ECO configuration;
-the 1.0 configuration runs under the normal bars, since it keeps the rows of
-`signoff/pending`. `.ci/run` also runs the patched copy's bench (`make
-eco-test`). `make views` and `make eco-views` write the hand-off views (GDS,
-LEF, Liberty per mode and corner, netlist, SPEF, SDC) of each layout and read
-them back. `make tap-range` runs the bench at 12 and 16 taps, and `make
-nwell-cases` the kit's well rules on small layouts of the replica SRAMs.
+ECO stage (the flow's last timing repairs on the routed database), writes the
+hand-off views and runs the sign-off command and the project's own reports
+(clock trees, reset release, scan shift, four-state reset).
+`SIGNOFF_FLAGS=--release` applies the release bars, under which nothing may be
+open in `signoff/pending`. `make views` writes the hand-off views (GDS, LEF,
+Liberty per mode and corner, netlist, SPEF, SDC) and reads them back. `make
+tap-range` runs the bench at 12 and 16 taps, and `make nwell-cases` the kit's
+well rules on small layouts of the replica SRAMs.
 
 The project needs the sign-off command `signoff` installed on the machine; only
-its SIGNOFF PASS counts as signed off. It also needs z3 (the ECO's cone finder), OpenROAD,
+its SIGNOFF PASS counts as signed off. It also needs OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys, KLayout and the IHP
 SG13G2 kit in `$PDK_ROOT`. The synthesis, layout, simulation and equivalence
 tools are named in `tools/`. `build/` is scratch space and is never committed.
