@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
+    "rtl/gated_register.sv",
     "rtl/sram_replica.sv",
     "rtl/sram_trace.sv",
     "rtl/sram_state.sv",

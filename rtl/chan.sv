@@ -9,6 +9,7 @@ module chan
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [4:0]       fifo_count,
   input  logic [25:0]      fifo_data,
@@ -273,20 +274,21 @@ module chan
   logic       window_start;
   logic       window_end;
 
-  // The rings shift every cycle, and the window starts two cycles after the slot on an even
-  // position, an I entry, which keeps I and Q in step with the accumulator pairs.
+  // The history is read at the free-running position, and the window starts two cycles after
+  // the slot on an even position, an I entry, which keeps I and Q in step with the accumulator
+  // pairs.
   assign window_start = window_due_q;
   assign window_end   = window_q && (phase_q == 4'd11);
 
-  // Ring slot s holds u[t'] with t' = s mod 5, so the slot of the oldest sample gets u[t]
+  // History slot s holds u[t'] with t' = s mod 5, so the slot of the oldest sample gets u[t]
   assign ring_slot     = 3'(position_q >> 1);
   assign ring_distance = (ring_slot >= oldest_q) ? ring_slot - oldest_q : ring_slot + 3'd5 - oldest_q;
   assign use_new       = phase_q >= 4'd10;
   assign tap           = use_new ? 3'd0 : 3'd5 - ring_distance;
   assign tap_live      = (tap == 3'd0) || (tap <= history_depth_q);
 
-  // The first two entries of the window pass the head again in its last two cycles, so the
-  // oldest sample is replaced on its last pass, after it has been read.
+  // The first two entries of the window come round again in its last two cycles, so the
+  // oldest sample is replaced on its last read.
   assign insert = window_q && (phase_q >= 4'd2) && (ring_slot == oldest_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -349,10 +351,16 @@ module chan
   // A word is taken here even if it ends the segment, which keeps the word checks off these
   // enables. Such a word never reaches the filter, because the segment end stops the window and
   // the next segment reads all four words again before its first window.
-  always_ff @(posedge clk) begin
-    if (word_taken) begin
-      new_sample_q[3 - word_index_q] <= fifo_data[23:0];
-    end
+  for (genvar p = 0; p < 4; p++) begin : g_new_sample
+    gated_register #(
+      .WIDTH (24)
+    ) u_sample (
+      .clk         (clk),
+      .enable      (word_taken && (word_index_q == 2'(3 - p))),
+      .test_enable (test_mode),
+      .d           (fifo_data[23:0]),
+      .q           (new_sample_q[p])
+    );
   end
 
   always_comb begin
@@ -362,15 +370,20 @@ module chan
   end
 
   // Branch histories, five samples of I and Q entries each
-  logic [3:0][9:0][11:0] ring_q;
+  // Entry e of every branch loads only when the position stands at e during an insert, through
+  // its own clock gates.
+  logic [9:0][3:0][11:0] history;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      for (int e = 0; e < 9; e++) begin
-        ring_q[p][e] <= ring_q[p][e + 1];
-      end
-      ring_q[p][9] <= insert ? new_component[p] : ring_q[p][0];
-    end
+  for (genvar e = 0; e < 10; e++) begin : g_history
+    gated_register #(
+      .WIDTH (48)
+    ) u_entry (
+      .clk         (clk),
+      .enable      (insert && (position_q == 4'(e))),
+      .test_enable (test_mode),
+      .d           (new_component),
+      .q           (history[e])
+    );
   end
 
   // Operands; a tap before the segment start reads zero
@@ -387,7 +400,7 @@ module chan
       end else if (use_new) begin
         operand_x_q[p] <= new_component[p];
       end else begin
-        operand_x_q[p] <= ring_q[p][0];
+        operand_x_q[p] <= history[position_q][p];
       end
     end
     operand_tap_q <= tap;
@@ -488,18 +501,29 @@ module chan
     band_q[3] = BAND_WIDTH'(sum_new_q[1]) + BAND_WIDTH'(sum_old_q[3]);
   end
 
-  // band_data is only read with band_valid, so it loads every cycle
+  // band_data is only read with band_valid, so it loads with the sums' last cycle
   logic             band_valid_q;
+  logic [3:0][31:0] band_data_next;
   logic [3:0][31:0] band_data_q;
   logic [8:0]       band_slot_q;
   logic             band_first_q;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      band_data_q[k] <= {band_i[k][BAND_WIDTH-1], band_i[k][BAND_WIDTH-1:13],
-                         band_q[k][BAND_WIDTH-1], band_q[k][BAND_WIDTH-1:13]};
+      band_data_next[k] = {band_i[k][BAND_WIDTH-1], band_i[k][BAND_WIDTH-1:13],
+                           band_q[k][BAND_WIDTH-1], band_q[k][BAND_WIDTH-1:13]};
     end
   end
+
+  gated_register #(
+    .WIDTH (128)
+  ) u_band_data (
+    .clk         (clk),
+    .enable      (sum_done_q),
+    .test_enable (test_mode),
+    .d           (band_data_next),
+    .q           (band_data_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

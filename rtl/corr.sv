@@ -1,7 +1,7 @@
 // The correlator compresses one band against TAPS taps of its replica slice and, from the band's
 // launch point on, writes one bin a slot into the band trace at the bin's address. A slot reads its
-// taps from the replica RAM one a cycle, and the band history, held in a ring of registers, feeds
-// each sample to a complex multiply-accumulate as its coefficient arrives. From 15 taps a second
+// taps from the replica RAM one a cycle, and the band history, held in registers that each take one
+// sample, feeds each sample to a complex multiply-accumulate as its coefficient arrives. From 15 taps a second
 // MAC computes the next output from the same coefficient reads, so outputs come in pairs and a
 // pair takes two slots of reads.
 module corr
@@ -11,6 +11,7 @@ module corr
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        flush,
   input  logic [7:0]  cfg_offset,
   input  logic [3:0]  cfg_set_first,
@@ -166,10 +167,11 @@ module corr
 
   if (!PAIRED) begin : g_single
 
-    // The ring shifts every cycle and slot s of it holds b[t'] with t' = s mod TAP_COUNT. The
-    // reads follow the ring, so each coefficient meets its sample at the head. A new sample
-    // replaces the oldest one when that passes the head, within TAP_COUNT cycles of arriving.
-    logic [TAP_COUNT-1:0][31:0] ring_q;
+    // Entry s of the history holds b[t'] with t' = s mod TAP_COUNT, and the reads step through
+    // the entries with the free-running position, so each coefficient meets its sample. A new
+    // sample replaces the oldest one when the position passes its entry, within TAP_COUNT cycles
+    // of arriving. Each entry loads only then, through its own clock gates.
+    logic [TAP_COUNT-1:0][31:0] history;
     logic [TAP_BITS-1:0]        position_q;
     logic [TAP_BITS-1:0]        slot_mod_q;
     logic [TAP_BITS-1:0]        insert_slot_q;
@@ -183,6 +185,7 @@ module corr
     logic [TAP_BITS-1:0]        insert_slot_next;
     logic                       insert_pending_next;
     logic                       newest_at_head_next;
+    logic [31:0]                mac_data_next;
     logic [31:0]                mac_data_q;
 
     function automatic logic [TAP_BITS-1:0] wrap(input logic [TAP_BITS:0] value);
@@ -222,23 +225,39 @@ module corr
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int e = 0; e < TAP_COUNT - 1; e++) begin
-        ring_q[e] <= ring_q[e + 1];
-      end
-      ring_q[TAP_COUNT-1] <= insert ? sample_q : ring_q[0];
+    for (genvar e = 0; e < TAP_COUNT; e++) begin : g_entry
+      gated_register #(
+        .WIDTH (32)
+      ) u_history (
+        .clk         (clk),
+        .enable      (insert && (insert_slot_q == TAP_BITS'(e))),
+        .test_enable (test_mode),
+        .d           (sample_q),
+        .q           (history[e])
+      );
     end
 
-    // The newest sample may reach the head in the cycle it goes in, and is then taken from
-    // sample_q. An insert in any other MAC cycle belongs to the next slot. The MAC sample is
-    // chosen a cycle ahead into a register, so the multipliers start from flops.
-    always_ff @(posedge clk) begin
+    // The newest sample may reach the read position in the cycle it goes in, and is then taken
+    // from sample_q. An insert in any other MAC cycle belongs to the next slot. The MAC sample is
+    // chosen a cycle ahead into a register, so the multipliers start from flops. It loads only
+    // ahead of a coefficient, so the multipliers are still between bursts.
+    always_comb begin
       if (newest_at_head_next) begin
-        mac_data_q <= slot_valid ? in_data : sample_q;
+        mac_data_next = slot_valid ? in_data : sample_q;
       end else begin
-        mac_data_q <= ring_q[1];
+        mac_data_next = history[position_next];
       end
     end
+
+    gated_register #(
+      .WIDTH (32)
+    ) u_mac_data (
+      .clk         (clk),
+      .enable      (coef_valid_q[1]),
+      .test_enable (test_mode),
+      .d           (mac_data_next),
+      .q           (mac_data_q)
+    );
 
     assign mac_data = mac_data_q;
 
@@ -373,12 +392,18 @@ module corr
       logic signed [15:0]           b_q;
       logic signed [7:0]            c_i;
       logic signed [7:0]            c_q;
+      logic signed [23:0]           product_ii;
+      logic signed [23:0]           product_qq;
+      logic signed [23:0]           product_qi;
+      logic signed [23:0]           product_iq;
       logic signed [23:0]           product_ii_q;
       logic signed [23:0]           product_qq_q;
       logic signed [23:0]           product_qi_q;
       logic signed [23:0]           product_iq_q;
       logic signed [ACC_WIDTH-1:0]  acc_i_q;
       logic signed [ACC_WIDTH-1:0]  acc_q_q;
+      logic signed [ACC_WIDTH-1:0]  acc_i_next;
+      logic signed [ACC_WIDTH-1:0]  acc_q_next;
       logic                         term_valid_q;
       logic                         term_first_q;
       logic                         term_last_q;
@@ -401,19 +426,36 @@ module corr
       assign c_i = step_coef[15:8];
       assign c_q = step_coef[7:0];
 
-      // The four real products are registered and summed into the accumulator in the next cycle,
-      // because a 16x8 product and its add do not fit one cycle.
-      always_ff @(posedge clk) begin
-        product_ii_q <= b_i * c_i;
-        product_qq_q <= b_q * c_q;
-        product_qi_q <= b_q * c_i;
-        product_iq_q <= b_i * c_q;
-      end
+      assign product_ii = b_i * c_i;
+      assign product_qq = b_q * c_q;
+      assign product_qi = b_q * c_i;
+      assign product_iq = b_i * c_q;
 
-      always_ff @(posedge clk) begin
-        acc_i_q <= (term_first_q ? ACC_WIDTH'(0) : acc_i_q) + ACC_WIDTH'(product_ii_q) + ACC_WIDTH'(product_qq_q);
-        acc_q_q <= (term_first_q ? ACC_WIDTH'(0) : acc_q_q) + ACC_WIDTH'(product_qi_q) - ACC_WIDTH'(product_iq_q);
-      end
+      // The four real products are registered and summed into the accumulator in the next cycle,
+      // because a 16x8 product and its add do not fit one cycle. Products load with a
+      // coefficient and the accumulators with a term, so both hold between bursts.
+      gated_register #(
+        .WIDTH (96)
+      ) u_products (
+        .clk         (clk),
+        .enable      (step_valid),
+        .test_enable (test_mode),
+        .d           ({product_ii, product_qq, product_qi, product_iq}),
+        .q           ({product_ii_q, product_qq_q, product_qi_q, product_iq_q})
+      );
+
+      assign acc_i_next = (term_first_q ? ACC_WIDTH'(0) : acc_i_q) + ACC_WIDTH'(product_ii_q) + ACC_WIDTH'(product_qq_q);
+      assign acc_q_next = (term_first_q ? ACC_WIDTH'(0) : acc_q_q) + ACC_WIDTH'(product_qi_q) - ACC_WIDTH'(product_iq_q);
+
+      gated_register #(
+        .WIDTH (2 * ACC_WIDTH)
+      ) u_accumulators (
+        .clk         (clk),
+        .enable      (term_valid_q),
+        .test_enable (test_mode),
+        .d           ({acc_i_next, acc_q_next}),
+        .q           ({acc_i_q, acc_q_q})
+      );
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -3,6 +3,7 @@ sync_2ff.sv
 reset_sync.sv
 clock_mux.sv
 clock_gate.sv
+gated_register.sv
 sram_replica.sv
 sram_trace.sv
 sram_state.sv

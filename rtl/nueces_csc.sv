@@ -319,6 +319,7 @@ module nueces_csc (
   chan u_chan (
     .clk                  (core_gclk),
     .rst_n                (core_rst_sync_n),
+    .test_mode            (test_mode),
     .fifo_count           (fifo_count),
     .fifo_data            (fifo_data),
     .fifo_pop             (fifo_pop),
@@ -368,6 +369,7 @@ module nueces_csc (
   corr u_corr_0 (
     .clk           (core_gclk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .flush         (flush),
     .cfg_offset    (cfg.band_offset[0]),
     .cfg_set_first (cfg.set_first),
@@ -396,29 +398,32 @@ module nueces_csc (
   );
 
   sram_replica u_replica_0 (
-    .clk   (core_gclk),
-    .rst_n (core_rst_sync_n),
-    .req   (rep_req[0]),
-    .write (rep_write[0]),
-    .addr  (rep_addr[0]),
-    .wdata (rep_wdata[0]),
-    .rdata (rep_rdata[0])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .req       (rep_req[0]),
+    .write     (rep_write[0]),
+    .addr      (rep_addr[0]),
+    .wdata     (rep_wdata[0]),
+    .rdata     (rep_rdata[0])
   );
 
   sram_trace u_trace_0 (
-    .clk     (core_gclk),
-    .rst_n   (core_rst_sync_n),
-    .wr_req  (tr_wr_req[0]),
-    .wr_addr (tr_wr_addr[0]),
-    .wr_data (tr_wr_data[0]),
-    .rd_req  (tr_rd_req[0]),
-    .rd_addr (tr_rd_addr[0]),
-    .rd_data (tr_rd_data[0])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .wr_req    (tr_wr_req[0]),
+    .wr_addr   (tr_wr_addr[0]),
+    .wr_data   (tr_wr_data[0]),
+    .rd_req    (tr_rd_req[0]),
+    .rd_addr   (tr_rd_addr[0]),
+    .rd_data   (tr_rd_data[0])
   );
 
   corr u_corr_1 (
     .clk           (core_gclk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .flush         (flush),
     .cfg_offset    (cfg.band_offset[1]),
     .cfg_set_first (cfg.set_first),
@@ -447,29 +452,32 @@ module nueces_csc (
   );
 
   sram_replica u_replica_1 (
-    .clk   (core_gclk),
-    .rst_n (core_rst_sync_n),
-    .req   (rep_req[1]),
-    .write (rep_write[1]),
-    .addr  (rep_addr[1]),
-    .wdata (rep_wdata[1]),
-    .rdata (rep_rdata[1])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .req       (rep_req[1]),
+    .write     (rep_write[1]),
+    .addr      (rep_addr[1]),
+    .wdata     (rep_wdata[1]),
+    .rdata     (rep_rdata[1])
   );
 
   sram_trace u_trace_1 (
-    .clk     (core_gclk),
-    .rst_n   (core_rst_sync_n),
-    .wr_req  (tr_wr_req[1]),
-    .wr_addr (tr_wr_addr[1]),
-    .wr_data (tr_wr_data[1]),
-    .rd_req  (tr_rd_req[1]),
-    .rd_addr (tr_rd_addr[1]),
-    .rd_data (tr_rd_data[1])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .wr_req    (tr_wr_req[1]),
+    .wr_addr   (tr_wr_addr[1]),
+    .wr_data   (tr_wr_data[1]),
+    .rd_req    (tr_rd_req[1]),
+    .rd_addr   (tr_rd_addr[1]),
+    .rd_data   (tr_rd_data[1])
   );
 
   corr u_corr_2 (
     .clk           (core_gclk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .flush         (flush),
     .cfg_offset    (cfg.band_offset[2]),
     .cfg_set_first (cfg.set_first),
@@ -498,29 +506,32 @@ module nueces_csc (
   );
 
   sram_replica u_replica_2 (
-    .clk   (core_gclk),
-    .rst_n (core_rst_sync_n),
-    .req   (rep_req[2]),
-    .write (rep_write[2]),
-    .addr  (rep_addr[2]),
-    .wdata (rep_wdata[2]),
-    .rdata (rep_rdata[2])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .req       (rep_req[2]),
+    .write     (rep_write[2]),
+    .addr      (rep_addr[2]),
+    .wdata     (rep_wdata[2]),
+    .rdata     (rep_rdata[2])
   );
 
   sram_trace u_trace_2 (
-    .clk     (core_gclk),
-    .rst_n   (core_rst_sync_n),
-    .wr_req  (tr_wr_req[2]),
-    .wr_addr (tr_wr_addr[2]),
-    .wr_data (tr_wr_data[2]),
-    .rd_req  (tr_rd_req[2]),
-    .rd_addr (tr_rd_addr[2]),
-    .rd_data (tr_rd_data[2])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .wr_req    (tr_wr_req[2]),
+    .wr_addr   (tr_wr_addr[2]),
+    .wr_data   (tr_wr_data[2]),
+    .rd_req    (tr_rd_req[2]),
+    .rd_addr   (tr_rd_addr[2]),
+    .rd_data   (tr_rd_data[2])
   );
 
   corr u_corr_3 (
     .clk           (core_gclk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .flush         (flush),
     .cfg_offset    (cfg.band_offset[3]),
     .cfg_set_first (cfg.set_first),
@@ -549,24 +560,26 @@ module nueces_csc (
   );
 
   sram_replica u_replica_3 (
-    .clk   (core_gclk),
-    .rst_n (core_rst_sync_n),
-    .req   (rep_req[3]),
-    .write (rep_write[3]),
-    .addr  (rep_addr[3]),
-    .wdata (rep_wdata[3]),
-    .rdata (rep_rdata[3])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .req       (rep_req[3]),
+    .write     (rep_write[3]),
+    .addr      (rep_addr[3]),
+    .wdata     (rep_wdata[3]),
+    .rdata     (rep_rdata[3])
   );
 
   sram_trace u_trace_3 (
-    .clk     (core_gclk),
-    .rst_n   (core_rst_sync_n),
-    .wr_req  (tr_wr_req[3]),
-    .wr_addr (tr_wr_addr[3]),
-    .wr_data (tr_wr_data[3]),
-    .rd_req  (tr_rd_req[3]),
-    .rd_addr (tr_rd_addr[3]),
-    .rd_data (tr_rd_data[3])
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .wr_req    (tr_wr_req[3]),
+    .wr_addr   (tr_wr_addr[3]),
+    .wr_data   (tr_wr_data[3]),
+    .rd_req    (tr_rd_req[3]),
+    .rd_addr   (tr_rd_addr[3]),
+    .rd_data   (tr_rd_data[3])
   );
 
   // Fusion and state RAMs
@@ -647,23 +660,25 @@ module nueces_csc (
   );
 
   sram_state u_state_lo (
-    .clk   (core_gclk),
-    .rst_n (core_rst_sync_n),
-    .req   (lo_req),
-    .write (lo_write),
-    .addr  (lo_addr),
-    .wdata (lo_wdata),
-    .rdata (lo_rdata)
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .req       (lo_req),
+    .write     (lo_write),
+    .addr      (lo_addr),
+    .wdata     (lo_wdata),
+    .rdata     (lo_rdata)
   );
 
   sram_state u_state_hi (
-    .clk   (core_gclk),
-    .rst_n (core_rst_sync_n),
-    .req   (hi_req),
-    .write (hi_write),
-    .addr  (hi_addr),
-    .wdata (hi_wdata),
-    .rdata (hi_rdata)
+    .clk       (core_gclk),
+    .rst_n     (core_rst_sync_n),
+    .test_mode (test_mode),
+    .req       (hi_req),
+    .write     (hi_write),
+    .addr      (hi_addr),
+    .wdata     (hi_wdata),
+    .rdata     (hi_rdata)
   );
 
   // Window answers, selected by the target that stays stable until done
@@ -683,6 +698,7 @@ module nueces_csc (
   out_stream u_out_stream (
     .clk           (core_gclk),
     .rst_n         (core_rst_sync_n),
+    .test_mode     (test_mode),
     .in_valid      (out_valid),
     .in_data       (out_data),
     .in_first      (out_first),

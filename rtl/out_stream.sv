@@ -5,6 +5,7 @@
 module out_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   input  logic        in_first,
@@ -21,7 +22,7 @@ module out_stream (
 
   // Eight slots behind the head, so the pointers wrap by themselves. At most
   // seven are occupied, because the head holds the eighth word.
-  logic [33:0] entry [8];
+  logic [7:0][33:0] entry;
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
   logic [2:0]  count;
@@ -102,11 +103,17 @@ module out_stream (
 
   // Every arriving word is written at the write pointer, which only advances
   // when the word really joins the queue. That keeps fus_ready, which arrives
-  // late, off the enables of the 238 queue flops.
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      entry[write_pointer] <= {in_first, in_last, in_data};
-    end
+  // late, off the gate enables of the queue flops.
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    gated_register #(
+      .WIDTH (34)
+    ) u_entry (
+      .clk         (clk),
+      .enable      (in_valid && (write_pointer == 3'(k))),
+      .test_enable (test_mode),
+      .d           ({in_first, in_last, in_data}),
+      .q           (entry[k])
+    );
   end
 
   // fuse never pushes into a full FIFO

@@ -2,6 +2,7 @@
 module sram_replica (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -33,18 +34,29 @@ module sram_replica (
     end
   end
 
-  // Address and data at the macro pins
-  always_ff @(posedge clk) begin
-    addr_q  <= addr;
-    wdata_q <= wdata;
-  end
+  // Address and data at the macro pins, loaded with a request
+  // The enables above stay on the free clock, because the macro acts one edge after the request
+  // and the read data loads two edges after it.
+  gated_register #(
+    .WIDTH (24)
+  ) u_request (
+    .clk         (clk),
+    .enable      (req),
+    .test_enable (test_mode),
+    .d           ({addr, wdata}),
+    .q           ({addr_q, wdata_q})
+  );
 
   // Read data register
-  always_ff @(posedge clk) begin
-    if (read_done_q) begin
-      rdata_q <= macro_dout;
-    end
-  end
+  gated_register #(
+    .WIDTH (16)
+  ) u_read_data (
+    .clk         (clk),
+    .enable      (read_done_q),
+    .test_enable (test_mode),
+    .d           (macro_dout),
+    .q           (rdata_q)
+  );
 
   assign rdata = rdata_q;
 

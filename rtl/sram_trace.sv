@@ -2,6 +2,7 @@
 module sram_trace (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        wr_req,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -33,19 +34,39 @@ module sram_trace (
     end
   end
 
-  // Addresses and data at the macro pins
-  always_ff @(posedge clk) begin
-    wr_addr_q <= wr_addr;
-    wr_data_q <= wr_data;
-    rd_addr_q <= rd_addr;
-  end
+  // Addresses and data at the macro pins, loaded with a request
+  // The enables above stay on the free clock, because the macro acts one edge after the request
+  // and the read data loads two edges after it.
+  gated_register #(
+    .WIDTH (41)
+  ) u_write_request (
+    .clk         (clk),
+    .enable      (wr_req),
+    .test_enable (test_mode),
+    .d           ({wr_addr, wr_data}),
+    .q           ({wr_addr_q, wr_data_q})
+  );
+
+  gated_register #(
+    .WIDTH (9)
+  ) u_read_request (
+    .clk         (clk),
+    .enable      (rd_req),
+    .test_enable (test_mode),
+    .d           (rd_addr),
+    .q           (rd_addr_q)
+  );
 
   // Read data register
-  always_ff @(posedge clk) begin
-    if (read_done_q) begin
-      rd_data_q <= port_b_dout;
-    end
-  end
+  gated_register #(
+    .WIDTH (32)
+  ) u_read_data (
+    .clk         (clk),
+    .enable      (read_done_q),
+    .test_enable (test_mode),
+    .d           (port_b_dout),
+    .q           (rd_data_q)
+  );
 
   assign rd_data = rd_data_q;
 
