@@ -56,8 +56,12 @@ set west_x [expr { $seam_x - $replica_gap / 2.0 - $replica_width }]
 set east_x [expr { $seam_x + $replica_gap / 2.0 }]
 place_on_grid u_replica_0 $west_x $middle_y MX
 place_on_grid u_replica_1 $east_x $middle_y MX
-place_on_grid u_replica_2 $west_x [expr { $middle_y - $replica_height }] R0
-place_on_grid u_replica_3 $east_x [expr { $middle_y - $replica_height }] R0
+# The lower pair stands one more row down, 5.96 um from the upper pair. At the 2.18 um left by the grid snap,
+# sign-off's black-box cut of the RAMs keeps their facing well columns without the ties, which breaks NW.b1
+# (runs/13). Beyond 3 um the cut keeps none of them.
+set lower_y [expr { $middle_y - $replica_height - $row_height }]
+place_on_grid u_replica_2 $west_x $lower_y R0
+place_on_grid u_replica_3 $east_x $lower_y R0
 
 # Halos as hard placement blockages, clipped to the core
 foreach inst [$block getInsts] {

@@ -110,10 +110,11 @@ proc unit_area { units } {
   return $area
 }
 
-# West columns for the ADC side and the channelizer, sized from their cells at 55% over the channel height
+# West columns for the ADC side and the channelizer, sized from their cells at 57% over the channel height
 # At 70% the channelizer's west edge and the bus region overflowed global route by a track or two, while the
-# band regions stood at 47%.
-set fill 0.55
+# band regions stood at 47%. At 55% the channelizer with its gated history no longer fits west of the
+# replica block.
+set fill 0.57
 set channel_height [expr { $channel_y1 - $channel_y0 }]
 set adc_x1 [expr { $core_x0 + max(40.0, [unit_area {u_adc_capture u_adc_fifo}] / $fill / $channel_height) }]
 set chan_x1 [expr { $adc_x1 + [unit_area u_chan] / $fill / $channel_height }]
