@@ -290,8 +290,8 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scrip
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
 
-# Sign-off: the sign-off command and the project's own clock tree, reset release, scan shift and four-state
-# reset reports
+# Sign-off: the sign-off command and the project's own clock tree, reset release, leaf clock gate, scan shift
+# and four-state reset reports, and the workload power by unit, domain and register group
 # Every check runs even after a failure, and the target fails if any of them did.
 SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open (signoff/pending empty).
@@ -305,6 +305,9 @@ signoff: final views image
 	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl || failed=1; \
 	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/reset_release.rpt \
 	  openroad -exit -no_init -no_splash scripts/reset_release_report.tcl || failed=1; \
+	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_gates.rpt \
+	  openroad -exit -no_init -no_splash scripts/clock_gate_report.tcl || failed=1; \
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN) > $(REPORTS_DIR)/power_breakdown.txt || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
 	exit $$failed
