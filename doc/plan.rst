@@ -346,7 +346,8 @@ synchronized reset, and the address and data registers take no reset at all.
 That synchronized reset asserts asynchronously, so clearing address bits could
 tear an address near a clock edge while the write enable still captures a 1.
 With only the enables cleared, a write in flight either lands whole at its own
-address or not at all, and a core or bus reset keeps the RAM contents intact.
+address or not at all, and a core or bus reset keeps the RAM contents intact. The address and data registers load only with a request, and the read data
+register with the read-done flop, each through leaf clock gates (see Power).
 
 The 2P RAM has no conflict handling. A window read on port B of the address that
 port A writes in the same cycle is deferred by one cycle. Fusion never reads an
@@ -464,6 +465,162 @@ meanwhile set the gap flag. Output resumes before the second frame marker after
 the restart, because a segment's pulse 0 is fused from slot OFF + DELAY onwards.
 RAM window time-outs count hclk cycles (512), so no access can hold the bus while
 core_clk is stopped.
+
+Power
+-----
+
+The block's power goes into its flops. In the workload of the testbench the
+merged 1.1 RTL, laid out with the 1.0 scripts (run ``power-base``), draws
+58.61 mW: 38.53 mW in flops, 9.53 mW in the clock tree, 8.39 mW in
+combinational cells, 2.17 mW in the RAMs and 0.013 mW of leakage. The 6,051
+core_clk flops take 36.99 mW, the 388 hclk flops 0.96 mW and the 469 adc_clk
+flops 0.58 mW. A scan flop (``sg13g2_sdfrbpq_1``) takes about 6.1 uW at
+120 MHz from its clock pin alone, whether its data changes or not, so the power
+follows the number of flops that see every edge, not the data. The RAMs are
+not a candidate, because their enables already rise only for an access and an
+idle macro draws no power in the kit's model.
+
+Release 2.0 must stay at or below 47.4 mW in the same workload. It does so by
+giving each group of flops that loads on one enable a leaf clock gate, and by
+turning the two rotating histories into addressed ones, so that they can be
+gated at all.
+
+Loads in the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+A slot takes 15 core cycles in the workload (four ADC words at 32 MHz), and
+the schedule above fixes how often each group really needs to load. The
+figures are from ``power-base``.
+
+========================== ====== ======= ============================================ ==================================
+group                      flops  mW      needed loads                                 change
+========================== ====== ======= ============================================ ==================================
+``chan`` history           480    3.67    two 12-bit entries a branch a slot           addressed, gate per entry
+``corr`` history (x4)      1,024  7.79    one 32-bit entry a slot                      addressed, gate per entry
+``corr`` MAC sample (x4)   128    1.13    the TAPS cycles ahead of a coefficient       gate on the coefficient's approach
+``corr`` products (x4)     384    2.96    TAPS cycles a slot                           gate on a coefficient
+``corr`` accumulators (x4) 224    1.41    TAPS cycles a slot                           gate on a term
+``chan`` band data         128    1.27    once a slot                                  gate on the sums' last cycle
+``chan`` newest samples    96     0.41    each once a slot                             gate per sample
+``out_stream`` queue       272    1.36    one entry a fused word                       gate per entry
+RAM wrapper registers      762    3.82    with each request and each read              gate on the request and read-done
+``chan`` filter pipeline   364    2.96    12 cycles a slot                             none
+``fuse``                   1,043  4.50    seven-cycle loop a bin, most stages per loop none
+``ahb_regs``               770    2.85    at APPLY, status transfer, window access     none
+``adc_fifo``               510    0.89    a word each adc_clk cycle, head every cycle  none
+========================== ====== ======= ============================================ ==================================
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is the kit's latch-based cell with a test enable
+(``sg13g2_slgcp_1``) behind the ``clock_gate`` wrapper, instantiated by hand
+in ``gated_register``, a register without reset that loads on one enable.
+``gated_register`` puts one gate on every eight bits. The kit has this cell in
+one drive strength only, and the library's fanout limit of eight binds clock
+nets too, so a gate drives no more flops than a leaf buffer of the tree would,
+and the tree builder treats the gate as the leaf. Every gate's test enable is
+``test_mode``, so all gates are open in shift and capture, and every flop
+shifts.
+
+In the first gated layout (run ``gated-1``) a gate took 1.8 to 3.9 uW (2.4 uW
+on average) and a gated flop 1.6 uW, against 6.1 uW for a flop that sees every
+edge. A group therefore repays its gate once its flops stand idle for more
+than about half a gate's cost, which one flop idle for most cycles already
+does. ``gated_register`` shares the bits of a register evenly among its gates,
+so the smallest gated group is four bits of a trace RAM's read address.
+We did not gate the groups that load in 12 or more cycles of 15, where the
+saving is under a fifth of the flops' power.
+
+==================== ================================================= =========== ===== =======
+unit                 gated register, enable                            flops       gates saved
+==================== ================================================= =========== ===== =======
+``chan``             history entry e: insert while the position is e   10 x 48     60    2.50
+``chan``             newest sample p: a word taken at index 3 - p      4 x 24      12    0.28
+``chan``             band data: ``sum_done_q``                         128         16    0.88
+``corr`` (each)      history entry e: insert at ``insert_slot_q`` = e  8 x 32      32    1.84
+``corr`` (each)      MAC sample: ``coef_valid_q[1]``                   32          4     0.11
+``corr`` (each)      products: the MAC's step valid                    96          12    0.33
+``corr`` (each)      accumulators: ``term_valid_q``                    56          7     0.15
+``out_stream``       entry k: ``in_valid`` at write pointer k          8 x 34      40    1.23
+``sram_state``       address and data: ``req``; read data: read done   73, 64      18    0.51
+``sram_trace``       write, read address: the port's request; data     41, 9, 32   12    0.31
+``sram_replica``     address and data: ``req``; read data: read done   24, 16      5     0.08
+==================== ================================================= =========== ===== =======
+
+The saving is the run ``gated-1`` against ``power-base``, flops and gates
+together, in mW; for ``corr`` and the wrappers it is per instance. The 452
+gates clock 3,498 flops, 7.7 on average. Flops, combinational cells and the
+clock tree together came to 38.00 mW in that run. Combinational power fell by
+1.6 mW as well, nearly all in ``corr``, whose multipliers stop between bursts
+because their operands hold.
+
+Addressed histories
+~~~~~~~~~~~~~~~~~~~
+
+The histories in ``chan`` and ``corr`` were rings that rotated on every edge.
+Their taps are found from the free-running position counter, so a gate on the
+sample strobe would have left the ring's head off the entry that the position
+points to. We therefore keep the entries in place. Entry s holds what ring
+slot s held, it loads only when the ring would have replaced it (an insert
+while the position stands at s), and the reads take entry ``position`` in
+``chan`` and entry ``position + 1`` in ``corr`` through a multiplexer. For
+every position and every insert this gives the value that the ring held at its
+head, so the band samples and the MAC operands are unchanged, cycle for cycle.
+The multiplexers (10 to 1 on 48 bits in ``chan``, 8 to 1 on 32 bits in each
+``corr``) start from the position flops and end at operand flops, with most of
+the period to spare at the slow corner. The paired correlator of 15 taps and
+more keeps its ring, which moves only with the reads.
+
+What is left
+~~~~~~~~~~~~
+
+The remaining 38 mW are mostly the flops that see every edge: the filter
+pipeline of ``chan``, the fusion loop, the core half of the register file with
+its counters and snapshots, the ADC FIFO and the clock tree above the gates.
+The goal is met with 9.4 mW to spare, so we left them ungated. Each of them
+holds a reset or a synchronous clear (counters, segment flushes,
+STATE_CLEAR), data that crosses from hclk, or loads in most cycles, and a gate
+there would have to carry every clear in its enable for under 2 mW more.
+
+Hazards
+~~~~~~~
+
+- A clear under a closed gate would be lost. No gated register has a reset or
+  a synchronous clear. Their content is qualified by control flops that stay
+  on the free clock and take every clear: ``history_depth_q``, ``oldest_q``,
+  ``insert_pending_q``, the tap and segment state, the queue pointers and the
+  RAM enables. A reset, a segment flush, the restart flush, STATE_CLEAR, a
+  change of ``CTRL.RUN``, a gap word and the FIFO read reset after adc_clk
+  loss all act on those flops, as in 1.1. Covered by the bench's stop, pause,
+  apply, windows and resets runs.
+- A RAM wrapper needs edges after its request falls. Its enable, request and
+  read-done flops stay on the free clock, so the macro still acts one edge
+  after the request and the read data loads two edges after it, on the
+  read-done flop's own enable. Only the address and data registers load on
+  the request. Covered by the windows and workload runs.
+- A gate's enable is formed in the gate's own clock domain from the terms that
+  chose the register's load in 1.1, so no enable crosses a clock. The gating
+  check at the slow corner has the period less the gate's insertion delay for
+  it, and the enables start at flops a few gates away (the slowest, a newest
+  sample of ``chan``, takes the FIFO level from its synchronizer). Covered by
+  sign-off's setup check, which includes the gating checks.
+- While the root gate is shut, every leaf gate sees its clock low, so its latch
+  follows its enable, whose flops do not change. The first edge after the
+  restart passes exactly the gates whose enables are high, as in a running
+  clock. A reset while the root is shut only clears control flops, which
+  close the enables of the history, queue and wrapper registers. adc_clk has
+  no leaf gate. Covered by the stop runs and the reset runs.
+- The configuration and window data that cross from hclk, and the applied band
+  enable, are not gated, so they stay as stable as in 1.1.
+- No gated flop has a reset pin in use, so the reset release still reaches the
+  same flops as in 1.1 through the same tree. Covered by the reset release
+  report.
+- A gate drives eight flops at most, which keeps the clock-pin slew under the
+  SDC's 0.5 ns at the slow corner. The gate sits at the leaf of the tree in
+  place of a leaf buffer, so scan_clk, which runs through the whole core tree,
+  keeps its insertion within 2.7 ns. Covered by the project's clock tree
+  report, which reads the slew at every gate pin.
 
 Modes and scan
 --------------
