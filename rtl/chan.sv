@@ -386,6 +386,18 @@ module chan
     );
   end
 
+  // Entry at the position, which counts 0 to 9 only
+  logic [3:0][11:0] history_head;
+
+  always_comb begin
+    history_head = history[0];
+    for (int e = 1; e < 10; e++) begin
+      if (position_q == 4'(e)) begin
+        history_head = history[e];
+      end
+    end
+  end
+
   // Operands; a tap before the segment start reads zero
   logic signed [11:0]      operand_x_q [4];
   logic        [2:0]       operand_tap_q;
@@ -400,7 +412,7 @@ module chan
       end else if (use_new) begin
         operand_x_q[p] <= new_component[p];
       end else begin
-        operand_x_q[p] <= history[position_q][p];
+        operand_x_q[p] <= history_head[p];
       end
     end
     operand_tap_q <= tap;
