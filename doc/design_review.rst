@@ -349,3 +349,118 @@ DRC) and the project's own reports on that layout (runs/15).
      - one pulse at E = 0 and re-enable, window-written (0, 0) phasors on
        enabled and disabled bands
      - patched ``bands``
+
+Clock gating and power recovery, release 2.0
+--------------------------------------------
+
+The power plan of release 2.0 (specification, Power) was read twice. The
+reading of the request itself found P1 to P6, which shaped the plan before its
+RTL was written. The plan, the RTL change and the first gated layout were then
+read against the requirements by a reviewer with no part in the plan, who
+worked the cases below through them. Beside the bench, that reading compared
+the 1.1 ``chan``, ``corr`` and RAM wrappers with the gated ones cycle by cycle
+from random power-up contents (1.5 million cycles a seed, with gap words,
+misplaced markers, CTRL.RUN changes, flushes, window accesses and resets in
+the middle of an access), with every output equal; the comparison failed on
+each of three planted faults. It also forced the eleven power-only enables to
+1 at once, which the bench passed, as it should, and forced the queue entry
+enables of ``out_stream`` to 0, which the ``stop``, ``apply`` and ``stall``
+runs caught. "Release run" means the 2.0 release run ``release-2.0``
+(runs/18) and the project's own reports on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - the histories of ``chan`` (480 flops) and ``corr`` (8 x 32 bits a band)
+       rotate on every edge with the tap found from the free-running
+       position, so a gate on the sample strobe leaves the ring's head off
+       the entry the position points to and every band sample is wrong from
+       the second slot; the RAM enables already rise only for an access
+     - serious
+     - the histories are addressed (one entry written a sample, read through
+       the position), with their own rows below; RAM enables are no candidate
+     - ``workload``, ``bands``; power record runs/17
+   * - P2
+     - a restart flush (or STATE_CLEAR, a CTRL.RUN change, a gap word, the
+       FIFO read reset) arrives while per-slot gates are closed, so history
+       depth, oldest entry and launch state keep pre-stop values and pulse 0
+       of the new segment misses the model
+     - serious
+     - no gated register has a reset or a synchronous clear; every clear acts
+       on ungated control flops, as in 1.1
+     - ``stop``, ``pause``, ``apply``, ``windows``, ``resets``
+   * - P3
+     - a RAM wrapper gated on its request drops the enable and read-done
+       loads that follow the request, so a one-cycle window read returns stale
+       data and the last two taps of a burst are lost
+     - serious
+     - only the address and data registers load on the request, and the read
+       data on read-done; the enable and read-done flops stay ungated
+     - ``windows``, ``workload``
+   * - P4
+     - with a missed goal or a bench weakness listed as pending, a release run
+       under the release bars fails, which contradicts the fallback
+     - moderate
+     - the release bars only with an empty pending list, the normal bars
+       otherwise, and the README says so
+     - release run
+   * - P5
+     - the kit's gate with a test enable has one drive strength; eight flops
+       and 80 um reach the clock-pin slew, and a buffer under each gate costs
+       insertion where scan_clk had 0.63 ns left of its 2.7 ns
+     - moderate
+     - scan_clk's 2.7 ns is the binding budget; eight flops a gate at most;
+       the buffer that the tree builder puts under each gate stays, since
+       without it the slew reached 0.58 ns (runs/17)
+     - clock tree report of the release run; sign-off clocks
+   * - P6
+     - the crossing entry of ``u_ahb_regs.applied_band_enable_q`` lived only
+       in the ECO configuration, so the first 2.0 sign-off would fail
+       crossings
+     - moderate
+     - the entry moved into the common configuration with the merge
+     - sign-off crossings (release run)
+   * - G1
+     - the plan said the gate replaces a leaf buffer; the layout has a buffer
+       or inverter pair under each of the 452 leaf gates, and scan_clk's
+       insertion rose from 2.069 to 2.370 ns, core_clk's skew from 0.214 to
+       0.354 ns
+     - moderate
+     - the specification describes the gate, its buffer and the measured
+       margin; taking the buffer out broke the 0.5 ns slew (runs/17)
+     - clock tree report of the release run
+   * - G2
+     - the Power section gave 38.00 mW as flops, combinational cells and
+       clock tree alone; that is the whole block with RAMs and leakage
+     - minor
+     - corrected
+     - sign-off power
+   * - G3
+     - the plan named a newest sample of ``chan`` as the slowest enable; the
+       worst gating setup runs from fusion's loop stage to a trace RAM's read
+       request gate, and several enables are new valid flags, not 1.1's load
+       terms
+     - minor
+     - corrected
+     - sign-off slack; clock gate report of the release run
+   * - G4
+     - the Hazards called the core clock "free" and said the enables cannot
+       change while the root is shut; the newest-sample enables take
+       ``slot_enable`` and the flush request from the ungated ``clkctl``, and
+       the RAM enable flops clear only at the first edge
+     - minor
+     - reworded; the first edge still sees the enable that 1.1's load saw
+     - ``stop`` (seeds 3 and 11), ``resets`` (seeds 4 and 12)
+   * - G5
+     - the plan cited the runs ``power-base`` and ``gated-1``, which had no
+       record
+     - minor
+     - both are rows of the runs table and in runs/17
+     - runs/17

@@ -516,12 +516,16 @@ Clock gates
 Every gate is the kit's latch-based cell with a test enable
 (``sg13g2_slgcp_1``) behind the ``clock_gate`` wrapper, instantiated by hand
 in ``gated_register``, a register without reset that loads on one enable.
-``gated_register`` puts one gate on every eight bits. The kit has this cell in
-one drive strength only, and the library's fanout limit of eight binds clock
-nets too, so a gate drives no more flops than a leaf buffer of the tree would,
-and the tree builder treats the gate as the leaf. Every gate's test enable is
-``test_mode``, so all gates are open in shift and capture, and every flop
-shifts.
+``gated_register`` puts one gate on every eight bits or fewer. The library's
+fanout limit of eight binds clock nets too, so a gate's flops make one leaf
+cluster. The tree builder treats each gate as a sink of the tree above it and
+puts one buffer under it, which drives the gate's flops. The kit has the gate
+in one drive strength only, and without that buffer eight flops left the gate
+with a 0.58 ns slew at the slow corner, over the SDC's 0.5 ns (runs/17). The
+buffer is the stage that the gated flops have more than the others, and it
+costs scan_clk about 0.3 ns of its 2.7 ns insertion budget. Every gate's test
+enable is ``test_mode``, so all gates are open in shift and capture, and every
+flop shifts.
 
 In the first gated layout (run ``gated-1``) a gate took 1.8 to 3.9 uW (2.4 uW
 on average) and a gated flop 1.6 uW, against 6.1 uW for a flop that sees every
@@ -550,8 +554,8 @@ unit                 gated register, enable                            flops    
 
 The saving is the run ``gated-1`` against ``power-base``, flops and gates
 together, in mW; for ``corr`` and the wrappers it is per instance. The 452
-gates clock 3,498 flops, 7.7 on average. Flops, combinational cells and the
-clock tree together came to 38.00 mW in that run. Combinational power fell by
+gates clock 3,498 flops, 7.7 on average. The block came to 38.00 mW in that
+run, 20.6 mW below ``power-base``. Combinational power fell by
 1.6 mW as well, nearly all in ``corr``, whose multipliers stop between bursts
 because their operands hold.
 
@@ -588,39 +592,48 @@ Hazards
 
 - A clear under a closed gate would be lost. No gated register has a reset or
   a synchronous clear. Their content is qualified by control flops that stay
-  on the free clock and take every clear: ``history_depth_q``, ``oldest_q``,
+  ungated (on the root-gated core clock, like the rest of the core) and take
+  every clear: ``history_depth_q``, ``oldest_q``,
   ``insert_pending_q``, the tap and segment state, the queue pointers and the
   RAM enables. A reset, a segment flush, the restart flush, STATE_CLEAR, a
   change of ``CTRL.RUN``, a gap word and the FIFO read reset after adc_clk
   loss all act on those flops, as in 1.1. Covered by the bench's stop, pause,
   apply, windows and resets runs.
 - A RAM wrapper needs edges after its request falls. Its enable, request and
-  read-done flops stay on the free clock, so the macro still acts one edge
+  read-done flops stay ungated, so the macro still acts one edge
   after the request and the read data loads two edges after it, on the
   read-done flop's own enable. Only the address and data registers load on
   the request. Covered by the windows and workload runs.
-- A gate's enable is formed in the gate's own clock domain from the terms that
-  chose the register's load in 1.1, so no enable crosses a clock. The gating
-  check at the slow corner has the period less the gate's insertion delay for
-  it, and the enables start at flops a few gates away (the slowest, a newest
-  sample of ``chan``, takes the FIFO level from its synchronizer). Covered by
-  sign-off's setup check, which includes the gating checks.
+- A gate's enable is formed in the gate's own clock domain from control flops
+  of that domain, so no enable crosses a clock. It is the load condition that
+  the register had in 1.1 (histories, newest samples, queue entries) or the
+  valid flag that already marked its data as used (band data, MAC sample,
+  products, accumulators, RAM requests and read-done). The gating check at the
+  slow corner has the period less the gate's insertion delay for it. The
+  worst gating setup path runs from fusion's loop stage to a trace RAM's read
+  request gate, with more than 2 ns to spare (runs/17). Covered by sign-off's
+  setup check, which includes the gating checks, and by the project's clock
+  gate report.
 - While the root gate is shut, every leaf gate sees its clock low, so its latch
-  follows its enable, whose flops do not change. The first edge after the
-  restart passes exactly the gates whose enables are high, as in a running
-  clock. A reset while the root is shut only clears control flops, which
-  close the enables of the history, queue and wrapper registers. adc_clk has
-  no leaf gate. Covered by the stop runs and the reset runs.
+  follows its enable. Most enables come from core flops, which do not change
+  then. The newest-sample enables of ``chan`` also take ``slot_enable`` and the
+  flush request from ``clkctl`` on the ungated clock, which can change while
+  the root is shut. Either way the first edge after the restart passes exactly
+  the gates whose enables are high at that edge, which is the load that 1.1
+  made at that edge. A reset while the root is shut clears the control flops
+  with asynchronous resets at once, and the RAM enable flops, which clear
+  synchronously, at the first edge. adc_clk has no leaf gate. Covered by the
+  stop runs and the reset runs.
 - The configuration and window data that cross from hclk, and the applied band
   enable, are not gated, so they stay as stable as in 1.1.
 - No gated flop has a reset pin in use, so the reset release still reaches the
   same flops as in 1.1 through the same tree. Covered by the reset release
   report.
-- A gate drives eight flops at most, which keeps the clock-pin slew under the
-  SDC's 0.5 ns at the slow corner. The gate sits at the leaf of the tree in
-  place of a leaf buffer, so scan_clk, which runs through the whole core tree,
-  keeps its insertion within 2.7 ns. Covered by the project's clock tree
-  report, which reads the slew at every gate pin.
+- A gate clocks eight flops at most, through the one buffer below it, which
+  keeps the clock-pin slew under the SDC's 0.5 ns at the slow corner. That
+  buffer adds a stage to the gated flops, and scan_clk, which runs through the
+  whole core tree, still keeps its insertion within 2.7 ns (runs/17). Covered
+  by the project's clock tree report, which reads the slew at every gate pin.
 
 Modes and scan
 --------------
