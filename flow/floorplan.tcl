@@ -47,15 +47,24 @@ set row_height [dbu_to_um [$site getHeight]]
 set core_width [expr { max($row_width, sqrt(1.5 * $core_area)) }]
 set core_width [expr { ceil($core_width / $site_width) * $site_width }]
 set core_height [expr { ceil($core_area / $core_width / $row_height) * $row_height }]
-set aspect [expr { $core_width / $core_height }]
-if { $aspect > 2.0 } {
-  utl::error FLW 902 [format "Core of %.0f x %.0f um is flatter than 2:1; the macro rows need %.0f um." \
-    $core_width $core_height $row_width]
-}
+utl::info FLW 903 [format "The netlist's area at %.0f%% asks for a core of %.2f x %.2f um." \
+  $::env(CORE_TARGET_UTILIZATION) $core_width $core_height]
 
+# Frozen outline
+# The die was fixed at RTL freeze from the synthesized area at 56%. Later netlists, such as the clock gates of
+# release 2.0, keep it, so the pins, the supply grid and the macro rows stay where the chip expects them.
 set margin $::env(CORE_MARGIN_UM)
 set margin_x [expr { ceil($margin / $site_width) * $site_width }]
 set margin_y [expr { ceil($margin / $row_height) * $row_height }]
+set die_width 2295.84
+set die_height 1459.08
+set core_width [expr { $die_width - 2 * $margin_x }]
+set core_height [expr { $die_height - 2 * $margin_y }]
+set aspect [expr { $core_width / $core_height }]
+if { $core_width < $row_width } {
+  utl::error FLW 902 [format "Core of %.0f um is narrower than the %.0f um that the macro rows need." \
+    $core_width $row_width]
+}
 set core_x1 [expr { $margin_x + $core_width }]
 set core_y1 [expr { $margin_y + $core_height }]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y $core_x1 $core_y1]
