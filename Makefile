@@ -307,7 +307,8 @@ signoff: final views image
 	  openroad -exit -no_init -no_splash scripts/reset_release_report.tcl || failed=1; \
 	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_gates.rpt \
 	  openroad -exit -no_init -no_splash scripts/clock_gate_report.tcl || failed=1; \
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN) > $(REPORTS_DIR)/power_breakdown.txt || failed=1; \
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN) --netlist $(FINAL_DIR)/$(DESIGN).v \
+	  > $(REPORTS_DIR)/power_breakdown.txt || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
 	exit $$failed

@@ -68,6 +68,31 @@ def register_domain(instance, rate):
     return domain or "stopped or other"
 
 
+def gated_clock_cells(netlist):
+    """Clock cells below a leaf clock gate, found from the final netlist: followed down from each gate's output."""
+    text = open(netlist).read()
+    cells = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s)]+)\s*\)", match.group(3)))
+        cells[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    if not cells:
+        sys.exit(f"no cells read from {netlist}")
+    loads = collections.defaultdict(list)
+    for name, (cell, pins) in cells.items():
+        if re.match(r"sg13g2_(buf|inv)_", cell) and "A" in pins:
+            loads[pins["A"]].append(name)
+    below = set()
+    for name, (cell, pins) in cells.items():
+        if cell.startswith("sg13g2_slgcp") and ".g_slice[" in name:
+            front = [pins["GCLK"]]
+            while front:
+                for load in loads.get(front.pop(), []):
+                    if load not in below:
+                        below.add(load)
+                        front.extend(net for pin, net in cells[load][1].items() if pin in ("X", "Y"))
+    return below
+
+
 def unit_of(instance):
     match = re.match(r"(u_[a-z_0-9]+)\.", instance)
     return match.group(1) if match else "(top)"
@@ -125,6 +150,7 @@ def main():
     parser.add_argument("run", help="sign-off output folder that holds report.json, power/ and activity/")
     parser.add_argument("--groups", type=int, default=60, help="register groups to list, largest power first")
     parser.add_argument("--before", help="an earlier run, compared group by group with this one")
+    parser.add_argument("--netlist", help="the final netlist, to count the buffers below leaf gates as gated")
     args = parser.parse_args()
 
     run = Path(args.run)
@@ -134,6 +160,7 @@ def main():
     if missing:
         sys.exit(f"report.json has no {', '.join(missing)}")
     toggles = read_activity(run / "activity" / "activity.tcl")
+    below_gates = gated_clock_cells(args.netlist) if args.netlist else set()
 
     units = collections.defaultdict(lambda: [0.0, 0, 0.0, 0])
     rams = {}
@@ -170,7 +197,7 @@ def main():
                 units[unit][3] += 1
                 output = toggles.get((instance, "X"), toggles.get((instance, "GCLK"), toggles.get((instance, "Y"))))
                 domain = domain_of(output) if output is not None else None
-                if domain is None and cell.startswith("sg13g2_slgcp"):
+                if domain is None and (cell.startswith("sg13g2_slgcp") or instance in below_gates):
                     domain = "core_clk gated"
                 domain = domain or "stopped or other"
                 domains[domain][2] += watts
