@@ -28,6 +28,11 @@ eco-first-cones              routed ECO     -0.810 x n/a       0.093 x   n/a    
 eco-matched-cones            sign-off       0.174    0.00      0.098     n/a        0         58,004      1,925,767
 eco-signoff-record           sign-off       0.191    0.00      0.105     5 w        0         57,998      1,925,644
 release-1.1                  sign-off       0.191    0.00      0.105     5 w        0         57,998      1,925,644
+power-base                   GDS            n/a      n/a       n/a       n/a        n/a       n/a         n/a
+gated-1                      GDS            0.558    0.00      0.057     0          n/a       n/a         n/a
+gated-check                  sign-off       0.570    0.00      0.042     0          0         n/a         1,932,898
+cts-unbuffered               GDS            0.00 f   0.00 f    0.06 f    0          n/a       n/a         n/a
+gated-outline                sign-off       0.378    0.00      0.047     0          0         57,580      1,937,644
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -44,6 +49,14 @@ tool warned of when detailed routing reloaded the ECO's global routes.
 1.1 release run, a clean checkout of b2874ae through ``make signoff
 SIGNOFF_FLAGS=--release``, whose row is its ECO layout
 (``16-release-1-1.rst``).
+``power-base`` is the 1.1 RTL in the sources laid out with the 1.0 scripts,
+with only sign-off's power check run on it (58.61 mW). ``gated-1`` is the
+first gated layout (power, slack, clocks and electrical only; 38.00 mW),
+``gated-check`` the same RTL with every group but bench, coverage, mutants and
+DRC, which failed the die goal, ``cts-unbuffered`` a trial without the buffers
+under the leaf gates, whose clock slew broke the limit (an "f" marks the
+flow's own figures), and ``gated-outline`` the gated RTL on the frozen
+outline (38.49 mW). Their record is ``17-power.rst``.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
