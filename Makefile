@@ -156,7 +156,7 @@ $(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
 	  $(foreach macro,$(SRAM_MACROS),--macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 # Detailed route on Metal2 to Metal5, then fill cells
-ROUTE_INPUTS = $(GRT_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk scripts/export_def.tcl
+ROUTE_INPUTS = $(GRT_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/decap.tcl scripts/export_def.tcl
 
 route: $(ROUTE_DIR)/$(DESIGN).def
 
@@ -357,3 +357,22 @@ nwell-cases:
 	python3 tests/cases/replica_nwell_layouts.py check $(BUILD)/nwell_cases
 
 .PHONY: nwell-cases
+
+# M1.b beside decap cells: the kit's main rules on small layouts of decap cells with their neighbours and with routed
+# Via1 pads, and on the places of the block where a pad comes closest to a decap cell. DECAP_FILL_BLOCK can name a
+# block GDS built with the decap cells in FILL_CELLS, placed after routing.
+DECAP_FILL_BLOCK ?=
+
+decap-cases:
+	python3 tests/cases/decap_m1_layouts.py build $(BUILD)/decap_cases \
+	  $(if $(wildcard $(FINAL_DIR)/$(DESIGN).gds),--placed-block $(FINAL_DIR)/$(DESIGN).gds) \
+	  $(if $(DECAP_FILL_BLOCK),--fill-block $(DECAP_FILL_BLOCK))
+	python3 tests/cases/decap_m1_layouts.py check $(BUILD)/decap_cases --threads $(THREADS)
+
+.PHONY: decap-cases
+
+# Supply capacitance of the decap cells at each corner, and the block's total
+decap-capacitance: $(FINAL_DIR)/$(DESIGN).gds
+	python3 scripts/decap_capacitance.py $(BUILD)/decap_capacitance --def $(FINAL_DIR)/$(DESIGN).def
+
+.PHONY: decap-capacitance

@@ -366,7 +366,7 @@ each of three planted faults. It also forced the eleven power-only enables to
 1 at once, which the bench passed, as it should, and forced the queue entry
 enables of ``out_stream`` to 0, which the ``stop``, ``apply`` and ``stall``
 runs caught. "Release run" means the 2.0 release run ``release-2.0``
-(runs/18) and the project's own reports on its layout.
+(runs/19) and the project's own reports on its layout.
 
 .. list-table::
    :header-rows: 1

@@ -95,5 +95,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route and fill
-# Decap cells break rule M1.b on this kit, so rows are filled with plain fill cells.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells go into the free sites before detailed routing (decap.tcl), so that the router sees their Metal1, which
+# comes within 0.13 um of their outline. Placed after routing, they would break M1.b beside any Via1 pad that ends
+# less than 0.05 um inside its own cell. The router kept its pads further in on this block anyway (make decap-cases),
+# so the hook guards against that rather than repairs it. Plain fill cells close the rest after routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS          = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
