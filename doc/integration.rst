@@ -43,9 +43,28 @@ nets near x = 710 um. The chip's grid must join every strap from TopMetal2.
 
 The requirements allow a static IR drop of 3% of the supply on each rail, and
 in a hierarchy that limit is shared between the levels. The block takes
-0.13% of it (1.6 mV), measured by the sign-off IR check with ideal supplies on
-every TopMetal1 pin shape, in the release run ``signoff-release``. The chip's
-own drop down to the TopMetal1 pins may therefore be up to 2.87%.
+0.13% of it (1.55 mV), measured by the sign-off IR check with ideal supplies
+on every TopMetal1 pin shape, in the 2.0 release run ``release-2.0``. The
+chip's own drop down to the TopMetal1 pins may therefore be up to 2.87%.
+
+In the testbench's workload (sign-off's power check, typical corner, run
+``release-2.0``) release 2.0 draws 38.55 mW, against 59.22 mW for 1.1 and a
+goal of at most 47.4 mW. By clock domain:
+
+=================== ====== ========= =========== ========================
+domain              flops  flops mW  tree mW     tree cells
+=================== ====== ========= =========== ========================
+core_clk, ungated   2,553  13.10     7.03        593 buffers and gates
+core_clk, gated     3,498  5.54      1.67        452 leaf gates, 449 buffers
+hclk                388    0.97      0.52        59
+adc_clk             469    0.58      0.29        86
+=================== ====== ========= =========== ========================
+
+The rest is combinational logic (6.86 mW, with the decap cells' leakage),
+the RAMs (1.93 mW) and leakage (0.07 mW). The rows carry 73,554 decap cells
+(10,184 ``sg13g2_decap_4`` and 63,370 ``sg13g2_decap_8``), 2.43 nF between VDD
+and VSS at the typical corner, 2.31 nF at slow and 2.53 nF at fast (``make
+decap-capacitance``).
 
 Clocks
 ------
@@ -58,21 +77,31 @@ mode, and then fans out through the block's own tree. core_clk passes the mux
 and hclk have only their muxes (``u_adc_clk_mux``, ``u_hclk_mux``). scan_clk
 reaches all three muxes.
 
+Below the root gate, 452 leaf clock gates (``sg13g2_slgcp_1``) clock 3,498 of
+the core's flops, four to eight each, through one buffer under each gate (see
+Power in the specification). Their test enable is ``test_mode``, so in test
+mode every gate is open. The tree above treats each gate as a sink, so the
+gated flops have one stage more than the others, and the figures below
+include it.
+
 The insertion delay below is the latest arrival at any register or SRAM clock
 pin, counted from the block's pin, and the skew is the spread of the sinks'
 mean arrivals. The figures come from the project's clock tree report on the
-layout of release 1.0, rebuilt from its sources (run ``views-rc``), with the
-views' parasitics at sign-off's RC corners (see Views).
+2.0 layout (run ``release-2.0``), with the views' parasitics at sign-off's RC
+corners (see Views).
 
 ========== ========= ========= ========= ========= ========== =========
 clock      period    sinks     slow ns   typ ns    fast ns    skew ns
                                                               (slow)
 ========== ========= ========= ========= ========= ========== =========
-core_clk   8.333 ns  6044      1.985     1.279     0.890      0.157
-adc_clk    31.25 ns  469       1.252     0.819     0.575      0.037
-hclk       16.667 ns 380       0.935     0.597     0.400      0.013
-scan_clk   40 ns     6893      2.055     1.310     0.905      0.207
+core_clk   8.333 ns  6065      2.333     1.489     0.993      0.261
+adc_clk    31.25 ns  469       1.437     0.908     0.606      0.020
+hclk       16.667 ns 388       1.007     0.637     0.426      0.013
+scan_clk   40 ns     6922      2.474     1.574     1.053      0.261
 ========== ========= ========= ========= ========= ========== =========
+
+The worst clock-path slew is 0.183 ns (slow, at a buffer under a leaf gate),
+against the constraints' 0.5 ns.
 
 The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
 are asynchronous to each other, and the block times no path between them
@@ -279,8 +308,8 @@ the slow corner and its worst hold slack 0.07 ns at the fast corner.
 Views of release 1.1
 --------------------
 
-Release 1.1 is the band-enable ECO on the 1.0 layout (runs/15). ``make
-eco-views`` writes the same set of views from the ECO's final database into
+Release 1.1 is the band-enable ECO on the 1.0 layout (runs/15). In tag v1.1,
+``make eco-views`` writes the same set of views from the ECO's final database into
 ``build/band_enable/views``, with the patched constraints, the same RC corners
 and the same read-back. The pins, the outline and the supply straps are those
 of 1.0. On the ECO layout of run ``eco-signoff-record`` the read-back passed
@@ -294,3 +323,19 @@ slack 0.13 ns at the fast corner. A user of 1.0 views who takes 1.1 needs the
 new Liberty and netlist. The LEF keeps its pins, shapes and outline; only the
 antenna figures of the pins whose nets the ECO rerouted differ (compared line by
 line with the 1.0 LEF of run ``views-rc``).
+
+Views of release 2.0
+--------------------
+
+Release 2.0 is built from its sources with ``make views``, as 1.0 was. The
+outline, the pins and the supply straps are those of 1.0 and 1.1. On the 2.0
+layout (run ``release-2.0``) the read-back passed every check: the LEF's
+signal pins on their planned edges, 30 straps a supply on TopMetal1, the
+netlist links 57,591 instances with the ten SRAMs, every loaded net annotated
+at each corner, and the fast models' clock-to-output at most 0.44 of the slow
+ones' (``fus_valid`` 4.832 ns slow, 3.057 ns typical, 2.003 ns fast,
+functional mode). Read back with these views, the functional mode's worst
+setup slack is 0.38 ns at the slow corner and its worst hold slack 0.05 ns at
+the fast corner. The netlist leaves out the decap cells with the fill, as
+physical cells. A user of 1.1 views needs the new Liberty, netlist and SPEF;
+the register map and the ports are those of 1.1.

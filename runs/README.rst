@@ -33,6 +33,8 @@ gated-1                      GDS            0.558    0.00      0.057     0      
 gated-check                  sign-off       0.570    0.00      0.042     0          0         n/a         1,932,898
 cts-unbuffered               GDS            0.00 f   0.00 f    0.06 f    0          n/a       n/a         n/a
 gated-outline                sign-off       0.378    0.00      0.047     0          0         57,580      1,937,644
+signoff-record-2.0           sign-off       0.378    0.00      0.047     0          0         57,591 c    1,937,679
+release-2.0                  sign-off       0.378    0.00      0.047     0          0         57,591 c    1,937,679
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -56,7 +58,12 @@ first gated layout (power, slack, clocks and electrical only; 38.00 mW),
 DRC, which failed the die goal, ``cts-unbuffered`` a trial without the buffers
 under the leaf gates, whose clock slew broke the limit (an "f" marks the
 flow's own figures), and ``gated-outline`` the gated RTL on the frozen
-outline (38.49 mW). Their record is ``17-power.rst``.
+outline (38.49 mW). Their record is ``17-power.rst``. ``signoff-record-2.0``
+is the same RTL with decap cells placed before detailed routing, every sign-off
+group but DRC with ``--record``, and ``release-2.0`` the 2.0 release run, a
+clean checkout of 1973e96 through ``make signoff SIGNOFF_FLAGS=--release``,
+which rebuilt the same DEF (``19-release-2-0.rst``). A "c" counts the cells that
+the views' netlist links, without the decap cells.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
@@ -88,6 +95,12 @@ signoff-release-drc-extra   the kit's main and extra DRC rules on the        862
                             release run's GDS (``12-signoff-release.rst``)   kit's SRAMs
 eco-drc-extra               the kit's main and extra DRC rules on the ECO    862 rules, 0 markers outside the
                             GDS (``16-release-1-1.rst``)                     kit's SRAMs
+decap-cases                 the kit's main rules on small layouts of decap   22 cases as expected; M1.b only where a
+                            cells and drawn Via1 pads (``18-decap.rst``)     pad ends at the decap cell's outline
+stop-restart-2.0            the stop runs on the 2.0 RTL, seeds 3, 11, 21    15 events a run, all pass
+                            (``19-release-2-0.rst``)
+drc-extra-2.0               the kit's main and extra DRC rules on the 2.0    862 rules, 0 markers, the well report
+                            GDS (``19-release-2-0.rst``)                     included
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)
