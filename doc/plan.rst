@@ -649,9 +649,10 @@ Floorplan
 
 The macros take 1.015 mm2 (four replica RAMs of 236.8 x 118.78 um, four trace
 RAMs of 685.49 x 219.77 um and two state RAMs of 784.48 x 191.34 um). The
-outline follows from the synthesized cell area at 56% starting utilization
-(cells and macros over the core) and is fixed after the first synthesis; the
-layout scripts derive it.
+outline followed from the synthesized cell area at 56% starting utilization
+(cells and macros over the core) and was fixed at the RTL freeze at 2295.84 x
+1459.08 um. The layout scripts keep it, whatever the netlist's area, and
+report the core that the area alone would ask for.
 
 The six large RAMs line the north and south core edges with their pins facing
 the centre (north row R0, south row MX). North from west: ``u_trace_0``,
@@ -661,13 +662,15 @@ interleave port A and port B data bits along their whole pin edge, so each
 port's registers are spread along the edge just outside the 40 um halo. The
 central channel holds the logic from west to east: capture and FIFO at the ADC
 pins, the channelizer, the four correlators around a 2x2 block of replica RAMs
-(upper pair MX for bands 0 and 1, lower pair R0 for bands 2 and 3), then fusion
+(upper pair MX for bands 0 and 1, lower pair R0 for bands 2 and 3, 5.96 um
+below the upper pair), then fusion
 between the two state RAMs, with ``out_stream`` at the east pins.
 ``ahb_regs`` sits under the north gap.
 
 Power uses Metal1 follow-pin rails, TopMetal1 vertical straps at about 75 um as
 block pins, and Metal5 horizontal straps over each SRAM to join its Metal4
-supply pins. Signals use Metal1 to Metal5, and TopMetal2 stays empty.
+supply pins. Decap cells fill the free sites of the rows before detailed
+routing, so the router sees their Metal1, and plain fill cells close the rest. Signals use Metal1 to Metal5, and TopMetal2 stays empty.
 
 Size
 ----
