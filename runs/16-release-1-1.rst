@@ -45,7 +45,7 @@ The sign-off command, run from the patched copy with
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         the locked files lie outside a clean checkout, so nothing was compared (line reworded)
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 11 s
