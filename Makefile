@@ -28,6 +28,21 @@ SRAM_MACROS   := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SLOW_LIBS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
+# Clock periods in ns, which the constraints read. The defaults are the specification's clocks, which the
+# released build uses. The 133 MHz grade sets core_clk to 7.5 and adc_clk to 28.125.
+export CORE_CLK_PERIOD_NS ?= 8.333
+export ADC_CLK_PERIOD_NS  ?= 31.25
+export HCLK_PERIOD_NS     ?= 16.667
+export SCAN_CLK_PERIOD_NS ?= 40.0
+
+# Lead that the clock tree hook lets each SRAM type keep on its registers, as MACRO:NS pairs. Types not
+# named keep half of the 0.2 ns offset limit.
+export SRAM_CLOCK_LEAD_NS ?=
+
+# Settings that reach the constraints or the hooks through the environment, counted with each stage's inputs
+FLOW_SETTINGS = core_clk=$(CORE_CLK_PERIOD_NS) adc_clk=$(ADC_CLK_PERIOD_NS) hclk=$(HCLK_PERIOD_NS) \
+  scan_clk=$(SCAN_CLK_PERIOD_NS) sram_lead=$(strip $(SRAM_CLOCK_LEAD_NS))
+
 # The ECO stage runs on the routed database and feeds the GDS. With ECO=0 the routed database is streamed as it is.
 ECO ?= 1
 
@@ -50,11 +65,11 @@ RTL_FILES = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' -e '/^ *+/d' $(RTL_LIST)
 all: final
 
 # Content stamps
-# A stamp is rewritten only when the sums of its inputs change, so make's dates follow content.
+# A stamp is rewritten only when the sums of its inputs or the flow settings change, so make's dates follow content.
 # Paths inside the build folder are written relative to it, so a moved build folder stays current.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sed 's|$(BUILD)/|build/|' > $@.new
+	@{ sha256sum $(1) | sed 's|$(BUILD)/|build/|'; echo "settings $(FLOW_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -154,6 +169,39 @@ $(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
 	python3 scripts/congestion_map.py $@ $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(GRT_DIR)/congestion.rpt $(GRT_DIR)/congestion.png \
 	  $(foreach macro,$(SRAM_MACROS),--macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# Paths at or near their limit after global route, by class, in both modes: setup at the slow corner and hold at
+# the fast one, one corner a session, with the trees built and wires estimated from the global routes
+TIMING_MARGIN ?= 0.3
+
+timing-classes: $(GRT_DIR)/$(DESIGN).def
+	rm -rf $(GRT_DIR)/timing
+	mkdir -p $(GRT_DIR)/timing
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    TIMING_CORNER=$$corner TIMING_DB=$(GRT_DIR)/$(DESIGN).odb TIMING_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
+	      TIMING_MARGIN=$(TIMING_MARGIN) TIMING_JSON=$(GRT_DIR)/timing/$${mode}_$$corner.json \
+	      $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_paths.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	      > $(GRT_DIR)/timing/$${mode}_$$corner.log 2>&1 || { tail -n 30 $(GRT_DIR)/timing/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/timing_classes.py $(GRT_DIR)/timing > $(GRT_DIR)/timing/classes.txt \
+	  || { cat $(GRT_DIR)/timing/classes.txt; exit 1; }
+	cat $(GRT_DIR)/timing/classes.txt
+
+.PHONY: timing-classes
+
+# Timing trial of the 133 MHz grade at global route, each in a build folder of its own: the hooks as they stand,
+# and with the SRAM clock leads derived for the grade in the specification (Speed grade at 133 MHz)
+GRADE_133_CLOCKS := CORE_CLK_PERIOD_NS=7.5 ADC_CLK_PERIOD_NS=28.125
+GRADE_133_LEADS  := RM_IHPSG13_2P_512x32_c2_bm_bist:0.45 RM_IHPSG13_1P_512x64_c2_bm_bist:0.2
+
+trial-133:
+	$(MAKE) --no-print-directory timing-classes BUILD=$(BUILD)/trial_133_base $(GRADE_133_CLOCKS)
+	$(MAKE) --no-print-directory timing-classes BUILD=$(BUILD)/trial_133_lead $(GRADE_133_CLOCKS) \
+	  SRAM_CLOCK_LEAD_NS="$(GRADE_133_LEADS)"
+
+.PHONY: trial-133
 
 # Detailed route on Metal2 to Metal5, then fill cells
 ROUTE_INPUTS = $(GRT_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/decap.tcl scripts/export_def.tcl
@@ -330,11 +378,21 @@ include $(PROJECT_ROOT)/tools/equiv.mk
 # The test command runs the bench checks of the sign-off command on the RTL.
 TEST_CHECKS ?= lock,design,bench,coverage,mutants
 
-test:
-	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test
+# The 133 MHz grade's bench runs at the grade's clocks from its own design file.
+GRADE_TEST_CHECKS ?= design,bench
 
+test:
+	failed=0; \
+	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test || failed=1; \
+	signoff run signoff/$(DESIGN)_133.toml --only $(GRADE_TEST_CHECKS) --out $(BUILD)/signoff/test_133 || failed=1; \
+	exit $$failed
+
+# The early sign-off of both configurations judges the constraints on the same placement.
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+	failed=0; \
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early || failed=1; \
+	signoff run signoff/$(DESIGN)_133.toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_133 || failed=1; \
+	exit $$failed
 
 ci-flow: place check_floorplan equiv early xprop
 

@@ -2,9 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 8.333
-set adc_period 31.25
-set bus_period 16.667
+# Clock periods in ns, from the mode's settings in the sign-off configuration or from the build
+set core_period $::env(CORE_CLK_PERIOD_NS)
+set adc_period $::env(ADC_CLK_PERIOD_NS)
+set bus_period $::env(HCLK_PERIOD_NS)
 
 # Mode
 # test_mode is held low, because in operation the three clock muxes pass the functional clocks and every

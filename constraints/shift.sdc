@@ -2,7 +2,8 @@
 
 source /opt/signoff/sdc.tcl
 
-set scan_period 40.0
+# Clock period in ns, from the mode's settings in the sign-off configuration or from the build
+set scan_period $::env(SCAN_CLK_PERIOD_NS)
 
 # Mode
 # test_mode is held high, because in shift mode scan_clk drives all three clock roots and every reset
@@ -46,8 +47,9 @@ set_output_delay {*}$tester -add_delay -min 0.0 $test_outputs
 
 # Stop handshake
 # core_stop_req keeps the functional mode's core period and has no hold check, because the chip's
-# controller stays asynchronous in test and clkctl takes it through a two-flop synchronizer.
-set stop_bound 8.333
+# controller stays asynchronous in test and clkctl takes it through a two-flop synchronizer. The bound is
+# the same core period as in func.sdc, so that flow.sdc, which reads both files, keeps one value.
+set stop_bound $::env(CORE_CLK_PERIOD_NS)
 set stop_sync_pins [get_pins u_clkctl.u_sync.stage1_q*/D]
 set_max_delay $stop_bound -ignore_clock_latency -from [get_ports core_stop_req] -to $stop_sync_pins
 set_false_path -hold -from [get_ports core_stop_req] -to $stop_sync_pins

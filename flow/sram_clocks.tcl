@@ -47,6 +47,20 @@ proc sram_clock_offsets { } {
   return $offsets
 }
 
+# Lead that a clock pin may keep on its registers: its macro type's entry in SRAM_CLOCK_LEAD_NS, else half the limit
+proc sram_allowed_lead { pin } {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if { [info exists ::env(SRAM_CLOCK_LEAD_NS)] } {
+    foreach entry $::env(SRAM_CLOCK_LEAD_NS) {
+      lassign [split $entry :] name lead
+      if { $name eq $master } {
+        return $lead
+      }
+    }
+  }
+  return [expr { $::sram_offset_limit / 2 }]
+}
+
 proc report_sram_clocks { } {
   set worst 0.0
   foreach entry [sram_clock_offsets] {

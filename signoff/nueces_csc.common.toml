@@ -1,13 +1,4 @@
-# Nueces-CSC sign-off settings shared by the 1.0 layout and the band-enable ECO
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Nueces-CSC sign-off settings shared by the specification's clocks and the 133 MHz grade
 
 # Ten SRAMs: four replica, four trace and two state RAMs
 [[macro]]
@@ -116,3 +107,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Release 2.0 power: 80% of release 1.1's 59.22 mW in the same workload, rounded to 0.1 mW, held at both grades
+[[goal]]
+figure = "power_mw"
+max = 47.4

@@ -1,4 +1,4 @@
-# Nueces-CSC sign-off configuration
+# Nueces-CSC sign-off configuration at the specification's clocks
 include = ["signoff/nueces_csc.limits.toml", "signoff/nueces_csc.common.toml"]
 design = "design.json"
 
@@ -7,8 +7,13 @@ synth = "build/synth/nueces_csc.v"
 def = "build/final/nueces_csc.def"
 gds = "build/final/nueces_csc.gds"
 
+# Modes, with the clock periods that the constraints read
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD_NS = "8.333", ADC_CLK_PERIOD_NS = "31.25", HCLK_PERIOD_NS = "16.667", SCAN_CLK_PERIOD_NS = "40.0" }
 
-# Release 2.0 power: 80% of release 1.1's 59.22 mW in the same workload, rounded to 0.1 mW
-[[goal]]
-figure = "power_mw"
-max = 47.4
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_CLK_PERIOD_NS = "8.333", ADC_CLK_PERIOD_NS = "31.25", HCLK_PERIOD_NS = "16.667", SCAN_CLK_PERIOD_NS = "40.0" }

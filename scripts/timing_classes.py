@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Endpoints at or near their limit, by class, from the JSON paths of timing_paths.tcl."""
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+RAM_TYPES = {
+    "RM_IHPSG13_2P_512x32_c2_bm_bist": "trace RAM 2P 512x32",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": "state RAM 1P 512x64",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist": "replica RAM 1P 256x16",
+}
+UNITS = [
+    ("u_fuse.", "fusion loop"),
+    ("u_corr", "correlator MAC"),
+    ("u_chan.", "channelizer"),
+]
+GROUPS = {
+    "asynchronous": "resets (recovery, removal)",
+    "path delay": "crossings and bounded inputs",
+    "gated clock": "clock gating checks",
+}
+
+
+def path_class(check):
+    group = check.get("path_group", "")
+    if group in GROUPS:
+        return GROUPS[group]
+    source = check["source_path"]
+    start_cell = source[0].get("cell", "") if source else ""
+    end_cell = source[-1].get("cell", "") if source else ""
+    start, end = check["startpoint"], check["endpoint"]
+    if start_cell in RAM_TYPES:
+        return "RAM read, " + RAM_TYPES[start_cell]
+    if end_cell in RAM_TYPES:
+        return "RAM write side, " + RAM_TYPES[end_cell]
+    if re.search(r"lgcp", end_cell) and end.endswith("/GATE"):
+        return "clock gating checks"
+    if "/" not in start or "/" not in end:
+        return "ports"
+    for prefix, name in UNITS:
+        if end.startswith(prefix):
+            return name
+    unit = end.split(".")[0].split("/")[0]
+    return "other logic (" + unit + ")"
+
+
+def limiting_element(check):
+    """The largest single step of the data path, and the clock skew between launch and capture."""
+    source = check["source_path"]
+    # The launching clock pin comes first, so that a RAM's clock-to-output counts as a step.
+    steps = check.get("source_clock_path", [])[-1:] + source
+    worst = (0.0, "")
+    for before, after in zip(steps, steps[1:]):
+        step = after["arrival"] - before["arrival"]
+        if after.get("instance") == before.get("instance"):
+            what = "%s %s" % (after.get("cell", ""), after["instance"])
+        else:
+            what = "wire to %s" % after["pin"]
+        if step > worst[0]:
+            worst = (step, what)
+    launch = check["source_clock_path"][-1]["arrival"] if check.get("source_clock_path") else 0.0
+    capture = check["target_clock_path"][-1]["arrival"] if check.get("target_clock_path") else 0.0
+    levels = sum(1 for node in source if node["pin"].endswith(("/Y", "/X", "/Q", "/Q_N", "/CO", "/S")))
+    return "%s %.3f ns; %d stages; launch clock %.3f, capture clock %.3f ns" % (
+        worst[1], worst[0] * 1e9, levels, launch * 1e9, capture * 1e9)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=Path, help="folder with MODE_CORNER.json files")
+    args = parser.parse_args()
+
+    files = sorted(args.folder.glob("*_*.json"))
+    if not files:
+        sys.exit("no path files in %s" % args.folder)
+    failed = False
+    for path in files:
+        mode, corner = path.stem.split("_", 1)
+        try:
+            checks = json.loads(path.read_text())["checks"]
+        except (ValueError, KeyError) as error:
+            print("%s: unreadable: %s" % (path, error))
+            failed = True
+            continue
+        kind = "hold" if corner == "fast" else "setup"
+        classes = {}
+        for check in checks:
+            if check.get("path_type") not in ("max", "min"):
+                print("%s: path of unknown type %r" % (path, check.get("path_type")))
+                failed = True
+                continue
+            name = path_class(check)
+            entry = classes.setdefault(name, {"violating": 0, "near": 0, "worst": None})
+            slack = check["slack"] * 1e9
+            if slack < 0:
+                entry["violating"] += 1
+            else:
+                entry["near"] += 1
+            if entry["worst"] is None or slack < entry["worst"][0]:
+                entry["worst"] = (slack, check)
+
+        print("%s mode, %s corner, %s: %d endpoints within the margin" % (mode, corner, kind, len(checks)))
+        print("%-36s %9s %6s %9s  %s" % ("class", "violating", "near", "worst ns", "worst path"))
+        for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"][0]):
+            slack, check = entry["worst"]
+            print("%-36s %9d %6d %+9.3f  %s -> %s" % (
+                name, entry["violating"], entry["near"], slack, check["startpoint"], check["endpoint"]))
+            print("%-36s %9s %6s %9s  %s" % ("", "", "", "", limiting_element(check)))
+        print()
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
