@@ -172,7 +172,9 @@ $(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
 
 # Paths at or near their limit after global route, by class, in both modes: setup at the slow corner and hold at
 # the fast one, one corner a session, with the trees built and wires estimated from the global routes
-TIMING_MARGIN ?= 0.3
+# Setup paths are kept up to 1 ns from their limit, so that every class shows its worst, and hold paths up to 0.15 ns.
+TIMING_MARGIN      ?= 1.0
+TIMING_HOLD_MARGIN ?= 0.15
 
 timing-classes: $(GRT_DIR)/$(DESIGN).def
 	rm -rf $(GRT_DIR)/timing
@@ -180,7 +182,8 @@ timing-classes: $(GRT_DIR)/$(DESIGN).def
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    TIMING_CORNER=$$corner TIMING_DB=$(GRT_DIR)/$(DESIGN).odb TIMING_SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc \
-	      TIMING_MARGIN=$(TIMING_MARGIN) TIMING_JSON=$(GRT_DIR)/timing/$${mode}_$$corner.json \
+	      TIMING_MARGIN=$$(if [ $$corner = fast ]; then echo $(TIMING_HOLD_MARGIN); else echo $(TIMING_MARGIN); fi) \
+	      TIMING_JSON=$(GRT_DIR)/timing/$${mode}_$$corner.json \
 	      $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/timing_paths.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
 	      > $(GRT_DIR)/timing/$${mode}_$$corner.log 2>&1 || { tail -n 30 $(GRT_DIR)/timing/$${mode}_$$corner.log; exit 1; }; \
 	  done; \

@@ -67,9 +67,17 @@ def limiting_element(check):
         worst[1], worst[0] * 1e9, levels, launch * 1e9, capture * 1e9)
 
 
+def register_group(pin):
+    """Endpoint register without bit, slice and cell suffixes: u_fuse.pair_sum_q[0][19]$_DFF_P_/D -> u_fuse.pair_sum_q"""
+    name = pin.split("$")[0].split("/")[0]
+    return re.sub(r"(\[\d+\])+", "", re.sub(r"\.g_slice\[\d+\]\.value_q.*", "", name))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="folder with MODE_CORNER.json files")
+    parser.add_argument("--groups", type=int, default=0, metavar="N",
+                        help="also list the N worst endpoint register groups of each setup class")
     args = parser.parse_args()
 
     files = sorted(args.folder.glob("*_*.json"))
@@ -92,8 +100,11 @@ def main():
                 failed = True
                 continue
             name = path_class(check)
-            entry = classes.setdefault(name, {"violating": 0, "near": 0, "worst": None})
+            entry = classes.setdefault(name, {"violating": 0, "near": 0, "worst": None, "groups": {}})
             slack = check["slack"] * 1e9
+            group = entry["groups"].setdefault(register_group(check["endpoint"]), [0, slack])
+            group[0] += 1
+            group[1] = min(group[1], slack)
             if slack < 0:
                 entry["violating"] += 1
             else:
@@ -108,6 +119,10 @@ def main():
             print("%-36s %9d %6d %+9.3f  %s -> %s" % (
                 name, entry["violating"], entry["near"], slack, check["startpoint"], check["endpoint"]))
             print("%-36s %9s %6s %9s  %s" % ("", "", "", "", limiting_element(check)))
+            if args.groups and kind == "setup":
+                ranked = sorted(entry["groups"].items(), key=lambda item: item[1][1])[:args.groups]
+                for register, (count, worst) in ranked:
+                    print("%-36s %9s %6d %+9.3f  into %s" % ("", "", count, worst, register))
         print()
     sys.exit(1 if failed else 0)
 
