@@ -41,9 +41,7 @@ module nueces_tb;
   localparam int IRQ_ADC_LOSS = 1;
   localparam int IRQ_FLUSH = 2;
 
-  localparam real ADC_PERIOD = 31.25;
   localparam real HCLK_PERIOD = 16.667;
-  localparam int SLOT_CYCLES = 15;
 
   // minimum reset lengths, in the period of each reset's own clock
   localparam int RESET_PERIODS = 2;
@@ -144,6 +142,7 @@ module nueces_tb;
   // -------------------------------------------------------------------------
   // Clocks
 
+  // +period_ns sets the core_clk period and +adc_period_ns the adc_clk period
   real core_period = 8.333;
   real core_last_edge = 0.0;
   bit  core_hold = 0;
@@ -166,7 +165,8 @@ module nueces_tb;
     end
   end
 
-  real adc_period = ADC_PERIOD;
+  real adc_nominal_period = 31.25;
+  real adc_period = 31.25;
   real adc_ppm = 0.0;
   bit  adc_run = 1;
   int  adc_skip = 0;
@@ -175,6 +175,8 @@ module nueces_tb;
 
   initial begin
     real edge_time;
+    if (!$value$plusargs("adc_period_ns=%f", adc_nominal_period)) adc_nominal_period = 31.25;
+    adc_period = adc_nominal_period;
     edge_time = 0.0;
     forever begin
       edge_time += adc_period / 2.0 / (1.0 + adc_ppm * 1.0e-6);
@@ -559,6 +561,11 @@ module nueces_tb;
     $display("[%t] %s: %s", $realtime, test_name, text);
   endfunction
 
+  // Whole core cycles in a slot of four samples
+  function automatic int slot_cycles();
+    return $rtoi(4.0 * adc_nominal_period / core_period);
+  endfunction
+
   // Core cycles between the first words of consecutive complete pulses, per bin
   function real bin_cycles(int from_pulse);
     int first_index;
@@ -640,17 +647,23 @@ module nueces_tb;
   localparam int WITHDRAW_AT_ACK = 5;
   localparam int WITHDRAW_BEFORE_ACK = 6;
 
-  // A request held up to NO_LOSS_NS loses no sample, one held past LOSS_NS
-  // overruns the 16-sample adc FIFO.
-  localparam real NO_LOSS_NS = 250.0;
-  localparam real LOSS_NS = 500.0;
+  // A request held up to eight adc periods loses no sample, one held past
+  // sixteen overruns the 16-sample adc FIFO.
+  function automatic real no_loss_ns();
+    return 8.0 * adc_nominal_period;
+  endfunction
+
+  function automatic real loss_ns();
+    return 16.0 * adc_nominal_period;
+  endfunction
+
   localparam int  REOPEN_HCLK = 8;
   localparam int  ACK_FALL_CYCLES = 8;
   localparam int  RESUME_CYCLES = 100;
 
   // Core cycles from the request to the cycle before the consumer releases
   // the held word. The rest of the drain is over by then, and the request
-  // still falls within NO_LOSS_NS.
+  // still falls within the no-loss time.
   localparam int  DRAIN_HOLD_CYCLES = 27;
 
   int ack_rises = 0;
@@ -1035,7 +1048,7 @@ module nueces_tb;
       core_rst_n = 0;
       adc_rst_n = 0;
       hresetn = 0;
-      #(RESET_PERIODS * ADC_PERIOD + 5.0);
+      #(RESET_PERIODS * adc_nominal_period + 5.0);
       core_rst_n = 1;
       #(real'(rng.range(1, 20)));
       adc_rst_n = 1;
@@ -1152,7 +1165,8 @@ module nueces_tb;
       add_random_bins(bin_list, 24);
       check_state(bin_list, "after the workload");
       if (cycles <= 0.0) fail("no two consecutive complete pulses to time");
-      // 8.333 ns against 125 ns a slot gives 15.0006, which prints as 15.00
+      // Four adc periods over the core period: 125 ns against 8.333 ns gives
+      // 15.0006, which prints as 15.00.
       $display("FIGURE bin_cycles %0.2f", cycles);
       if ($rtoi(cycles * 100.0 + 0.5) > 1500) fail($sformatf("%0.2f core cycles per fused bin, more than 15.00", cycles));
     endtask
@@ -1176,12 +1190,13 @@ module nueces_tb;
     endtask
 
     // core_clk stop through the drain handshake, at a random phase
-    static task automatic wait_ack(bit value, real limit, string what);
+    static task automatic wait_ack(bit value, int limit_cycles, string what);
       real started;
       started = $realtime;
       while (core_stop_ack !== value) begin
         #10;
-        if ($realtime - started > limit) fail($sformatf("core_stop_ack not %0b within %0.0f ns %s", value, limit, what));
+        if ($realtime - started > limit_cycles * core_period)
+          fail($sformatf("core_stop_ack not %0b within %0d core cycles %s", value, limit_cycles, what));
       end
     endtask
 
@@ -1289,7 +1304,7 @@ module nueces_tb;
         end
       join_none
 
-      wait_ack(1, 20000.0, "after the stop request");
+      wait_ack(1, 2400, "after the stop request");
       ack_time = $realtime;
       if (fus_valid !== 1'b0) fail("fus_valid is high when core_stop_ack rises");
       #(real'(rng.range(0, 8000)) / 1000.0);
@@ -1319,7 +1334,7 @@ module nueces_tb;
         foreach (held_address[index]) reg_read(held_address[index], held[index]);
         note("adc_clk stops inside the stop");
         adc_run = 0;
-        #(2 * ADC_PERIOD);
+        #(2 * adc_nominal_period);
         model.flush();
         #(real'(rng.range(2000, 6000)));
         foreach (held_address[index]) begin
@@ -1361,7 +1376,7 @@ module nueces_tb;
       note("core_stop_req released");
       core_stop_req = 0;
       model.flush();
-      wait_ack(0, 5000.0, "after the restart");
+      wait_ack(0, 600, "after the restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
 
@@ -1405,11 +1420,14 @@ module nueces_tb;
 
     // The first edge after a pause is irregular and sixteen regular ones
     // follow, so the hold falls 17 edges after adc_clk returns. The status
-    // transfer adds up to 64 hclk cycles, about 35 edges.
+    // transfer adds up to 64 hclk cycles, counted in whole edges at the
+    // present rate and one more (36 edges at 31.25 ns).
     static task automatic check_hold_release(string when);
       logic [31:0] value;
       longint edges_before;
       longint edges;
+      int transfer_edges;
+      transfer_edges = $rtoi($ceil(64.0 * HCLK_PERIOD / adc_period)) + 1;
       edges_before = adc_edges;
       forever begin
         reg_read(STATUS, value);
@@ -1418,7 +1436,7 @@ module nueces_tb;
           if (edges < 17) fail($sformatf("%s: STATUS.ADC_HOLD fell %0d edges after adc_clk returned", when, edges));
           break;
         end
-        if (edges > 17 + 36) fail($sformatf("%s: STATUS.ADC_HOLD still set %0d edges after adc_clk returned", when, edges));
+        if (edges > 17 + transfer_edges) fail($sformatf("%s: STATUS.ADC_HOLD still set %0d edges after adc_clk returned", when, edges));
       end
     endtask
 
@@ -1434,7 +1452,7 @@ module nueces_tb;
       reg_write(IRQ_STATUS, 32'h7);
       note("adc_clk stops");
       adc_run = 0;
-      #(2 * ADC_PERIOD);
+      #(2 * adc_nominal_period);
       stop_time = adc_last_rise;
       stop_phase = $sformatf("frame sample %0d", frame_position);
       model.flush();
@@ -1482,7 +1500,7 @@ module nueces_tb;
 
     // A stop request that falls before core_stop_ack rises, at one phase of
     // the drain. Unless the fall meets the acknowledge, the segment carries on
-    // without a flush; a request held past LOSS_NS ends it at the gap instead.
+    // without a flush; a request held past the loss time ends it at the gap instead.
     static task automatic withdrawn_stop(int phase);
       int segment_before;
       longint markers_before;
@@ -1587,7 +1605,7 @@ module nueces_tb;
           reg_read(STATUS, status);
           if (status[APPLY_BUSY]) fail("a refused APPLY set STATUS.APPLY_BUSY");
           reg_write(BAND_OFFSET0, 32'(staged.offset[0]));
-          while ($realtime - request_time < 2.0 * LOSS_NS) @(posedge hclk);
+          while ($realtime - request_time < 2.0 * loss_ns()) @(posedge hclk);
           #(real'(rng.range(0, 8000)) / 1000.0);
         end
 
@@ -1610,7 +1628,7 @@ module nueces_tb;
 
       fall_time = $realtime;
       held = fall_time - request_time;
-      if (held > NO_LOSS_NS && held < LOSS_NS)
+      if (held > no_loss_ns() && held < loss_ns())
         fail($sformatf("withdrawal phase %0d held the request %0.1f ns, between the loss limits", phase, held));
       note("core_stop_req withdrawn");
       core_stop_req = 0;
@@ -1624,7 +1642,7 @@ module nueces_tb;
       if (core_stop_ack !== 1'b0)
         fail($sformatf("core_stop_ack is high %0d core cycles after the request was withdrawn", ACK_FALL_CYCLES));
       if (ack_rises - rises_before > 1) fail("core_stop_ack rose twice for one withdrawn request");
-      samples_lost = !restarted && held > LOSS_NS;
+      samples_lost = !restarted && held > loss_ns();
       if (restarted || samples_lost) model.flush();
       if (phase >= WITHDRAW_REFUSED) release_consumer();
 
@@ -1753,7 +1771,7 @@ module nueces_tb;
       core_stop_req = 1;
       window_errors_allowed = 1;
       model.mark_end();
-      wait_ack(1, 20000.0, "after the stop request");
+      wait_ack(1, 2400, "after the stop request");
       ack_time = $realtime;
       #(real'(rng.range(0, 8000)) / 1000.0);
       stop_phase = clock_phase(core_clk, core_last_edge, core_period);
@@ -1774,9 +1792,9 @@ module nueces_tb;
       ack_state = "still high";
       if (core_stop_ack !== 1'b1) ack_state = "already low";
       core_stop_req = 1;
-      wait_ack(0, 1000.0, "after a restart with the request raised again");
+      wait_ack(0, 120, "after a restart with the request raised again");
       low_time = $realtime;
-      wait_ack(1, 20000.0, "for the stop requested again during a restart");
+      wait_ack(1, 2400, "for the stop requested again during a restart");
       again_time = $realtime;
       if (ack_rises != rises_before + 2) fail("core_stop_ack did not rise once for each stop");
       if (fus_valid !== 1'b0) fail("fus_valid is high when core_stop_ack rises");
@@ -1797,7 +1815,7 @@ module nueces_tb;
       note("core_stop_req released");
       core_stop_req = 0;
       model.flush();
-      wait_ack(0, 5000.0, "after the second restart");
+      wait_ack(0, 600, "after the second restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
 
@@ -1969,7 +1987,7 @@ module nueces_tb;
       wait_position(1150, 1400);
       segment_before = model.segment;
       note("adc reset");
-      adc_reset(RESET_PERIODS * ADC_PERIOD);
+      adc_reset(RESET_PERIODS * adc_nominal_period);
       first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
       if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
         fail("replica word lost or window refused after an adc reset");
@@ -1985,7 +2003,7 @@ module nueces_tb;
       model.core_reset(reset_settings());
       fork
         bus_reset(RESET_PERIODS * HCLK_PERIOD);
-        adc_reset(RESET_PERIODS * ADC_PERIOD);
+        adc_reset(RESET_PERIODS * adc_nominal_period);
         begin
           core_rst_n = 0;
           core_reset_seen = 1;
@@ -2094,6 +2112,12 @@ module nueces_tb;
       check_state(bin_list, "after the resets");
     endtask
 
+    // A core reset falls within the core cycle after an edge, 0.3 ns after it
+    // and 0.433 ns before the next one.
+    static function real reset_phase();
+      return real'(rng.range(300, $rtoi(core_period * 1000.0 + 0.5) - 433)) / 1000.0;
+    endfunction
+
     // Resets swept over the cycles of an APPLY transfer and of a state window write
     static task automatic test_sweep();
       ahb_result_t result;
@@ -2133,7 +2157,7 @@ module nueces_tb;
               @(posedge hclk iff ahb_htrans == 2'b10);
               if (which == 0) begin
                 wait_core_cycles(delay);
-                #(real'(rng.range(300, 7900)) / 1000.0);
+                #(reset_phase());
                 core_reset(RESET_PERIODS * core_period);
               end
               else begin
@@ -2173,7 +2197,7 @@ module nueces_tb;
               @(posedge hclk iff ahb_htrans == 2'b10);
               if (which == 0) begin
                 wait_core_cycles(delay);
-                #(real'(rng.range(300, 7900)) / 1000.0);
+                #(reset_phase());
                 core_reset(RESET_PERIODS * core_period);
               end
               else begin
@@ -2218,7 +2242,7 @@ module nueces_tb;
               @(posedge hclk iff ahb_htrans == 2'b10);
               if (which == 0) begin
                 wait_core_cycles(delay);
-                #(real'(rng.range(300, 7900)) / 1000.0);
+                #(reset_phase());
                 core_reset(RESET_PERIODS * core_period);
               end
               else begin
@@ -2256,7 +2280,7 @@ module nueces_tb;
         @(posedge adc_clk);
         #(core_period * phase + 1.0);
         note($sformatf("adc reset %0d core cycles after a rising edge of adc_clk", phase));
-        adc_reset(RESET_PERIODS * ADC_PERIOD);
+        adc_reset(RESET_PERIODS * adc_nominal_period);
         expect_complete_after(segment_before, 3, "an adc reset");
       end
       stop_and_drain();
@@ -2517,7 +2541,7 @@ module nueces_tb;
       wait_position(596, 604);
       pulse_index = model.slot_index / BINS;
       marker_count = markers;
-      stall_cycles = 432 * SLOT_CYCLES;
+      stall_cycles = 432 * slot_cycles();
       wait_position(700, 1000);
       note($sformatf("BAND_ENABLE 5 at APPLY while fusion is held back on pulse %0d", pulse_index));
       set_bands(4'b0101);
@@ -2639,7 +2663,7 @@ module nueces_tb;
       end
       adc_run = 0;
       #(1000.0);
-      adc_period = ADC_PERIOD;
+      adc_period = adc_nominal_period;
       adc_run = 1;
       check_hold_release("adc_clk back at its own rate");
     endtask
@@ -2683,13 +2707,14 @@ module nueces_tb;
       if (value[ADC_HOLD]) fail("STATUS.ADC_HOLD rose after a test_mode pulse with every clock low");
       reg_read(IRQ_STATUS, value);
       if (value[IRQ_ADC_LOSS]) fail("IRQ_STATUS.ADC_LOSS set by a test_mode pulse with every clock low");
-      adc_period = ADC_PERIOD;
+      adc_period = adc_nominal_period;
     endtask
 
     static task automatic test_stall();
       logic [31:0] value;
       int bin_list [$];
       settings_t settings;
+      string long_stall;
       default_return();
       ready_percent = 100;
       settings = make_settings(255, 0, 0, 0, 8, 9, 3, 4);
@@ -2702,28 +2727,30 @@ module nueces_tb;
         int start_bin;
         start_bin = rng.range(20, 480);
         wait (open_bins > start_bin);
-        stall_cycles = 241 * SLOT_CYCLES;
+        stall_cycles = 241 * slot_cycles();
         wait (stall_cycles == 0);
         wait_markers(2);
       end
       counters_check(0, 0, 0, 0, "stalls within the limit");
       if (scoreboard.partial_pulses > 0 || scoreboard.skipped_pulses > 0) fail("a stall within the limit lost bins");
 
-      // 40 us beyond it: the pulse is dropped, never mixed with the next one
+      // 320 slots, 40 us at the nominal rates, well beyond it: the pulse is
+      // dropped, never mixed with the next one
       counters_snapshot();
       scoreboard.drops_allowed = 1;
       wait (open_bins > 100);
-      stall_cycles = int'(40000.0 / core_period);
+      stall_cycles = 320 * slot_cycles();
+      long_stall = $sformatf("%0.0f us stall", stall_cycles * core_period / 1000.0);
       wait (stall_cycles == 0);
       wait_markers(2);
       scoreboard.drops_allowed = 0;
       wait_markers(1);
-      counters_check(1, 1, 0, 0, "a 40 us stall");
+      counters_check(1, 1, 0, 0, {"a ", long_stall});
       reg_read(IRQ_STATUS, value);
       if (!value[IRQ_DROP]) fail("a dropped pulse set no DROP interrupt");
-      note($sformatf("40 us stall: %0d pulses cut short, %0d never started", scoreboard.partial_pulses,
+      note($sformatf("%s: %0d pulses cut short, %0d never started", long_stall, scoreboard.partial_pulses,
                      scoreboard.skipped_pulses));
-      if (scoreboard.partial_pulses + scoreboard.skipped_pulses == 0) fail("a 40 us stall lost nothing");
+      if (scoreboard.partial_pulses + scoreboard.skipped_pulses == 0) fail({"a ", long_stall, " lost nothing"});
 
       stop_and_drain();
       add_random_bins(bin_list, 12);
