@@ -699,3 +699,213 @@ had sampled the synchronized core reset through a second two-flop level
 synchronizer, which kept it unaware of a short reset for two cycles.
 ``ahb_regs`` now clears that flag with the synchronized reset itself and
 releases it two cycles after the reset's release.
+
+Speed grade at 133 MHz
+----------------------
+
+The chip's faster part runs the block's whole data path 11% faster from the
+same die. core_clk runs at 133.3 MHz (7.5 ns) and adc_clk, from a faster ADC,
+at 35.56 MHz (28.125 ns), so a sample still enters every 3.75 core cycles, a
+slot still takes 15 core cycles on average and a fused bin still leaves every
+15 cycles. hclk (16.667 ns) and scan_clk (40 ns) stay. The function, the
+register map, ``ID`` (0x4E430101), the pins, the outline, the supply grid and
+every target of release 2.0 stay too, the 47.4 mW power goal included. One
+layout is built for the grade and signed off twice: as ``nueces_csc`` at the
+clocks above (Clocks) and as ``nueces_csc_133`` at the grade's clocks.
+
+============ ========== ========== ===================== =====================
+clock        120 MHz    133 MHz    setup uncertainty     ratio to core_clk
+============ ========== ========== ===================== =====================
+core_clk     8.333 ns   7.5 ns     0.25 / 0.225 ns       1
+adc_clk      31.25 ns   28.125 ns  0.9375 / 0.84375 ns   3.75
+hclk         16.667 ns  16.667 ns  0.5 ns                2.0 / 2.22
+scan_clk     40 ns      40 ns      1.2 ns                shift mode only
+============ ========== ========== ===================== =====================
+
+The constraints read one period a clock (``CORE_CLK_PERIOD_NS``,
+``ADC_CLK_PERIOD_NS``, ``HCLK_PERIOD_NS``, ``SCAN_CLK_PERIOD_NS``). Each
+sign-off configuration sets them in its modes, and the build takes them from
+make's command line, with this specification's clocks as the defaults. Every
+exception bounded by a period follows its clock, and each reason holds at both
+grades, because it rests on the synchronizers and handshakes and not on a
+figure. The stop bound of the shift mode is the same core period, so the flow
+constraints, which read both modes, keep one value. The testbench takes the
+core period from ``+period_ns`` and the adc_clk period from
+``+adc_period_ns`` (31.25 ns unless given). The grade's design file runs every
+bench run at 7.5 and 28.125 ns, so the bench, the gate-level runs and the
+power check measure the grade.
+
+ADC at 35.56 MHz
+~~~~~~~~~~~~~~~~
+
+Everything on the ADC side counts in adc_clk edges or core cycles, and their
+ratio is unchanged, so no RTL constant moves:
+
+* The input window keeps its 3 ns hold and 15 ns setup against the adc_clk
+  pin. At 28.125 ns that leaves 12.3 ns, after the 0.84 ns uncertainty, from
+  the pin to the capture flops, against 15.3 ns at 31.25 ns. The capture
+  registers sit at the west pins, and the trial below has more than 1 ns of
+  slack on every adc_clk path.
+* The 16-word FIFO fills in 16 adc_clk periods (450 ns, against 500 ns). A
+  slot starts once four words are in and 14 core cycles have passed, so the
+  core still keeps up with an adc_clk up to 7% fast.
+* The heartbeat reaches ``clk_monitor`` every 3 to 5 core cycles at both
+  grades. Six core cycles without an edge (45 ns, against 50 ns) raise
+  ``adc_hold``, sixteen regular edges release it, and a pause of one to three
+  edges is still caught.
+* The minimum adc reset is two adc_clk periods (56.25 ns).
+
+Budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+Setup is timed at the slow corner with the late derate of 1.05 on the launch
+and data path and the early derate of 0.95 on the capture path, less the
+common path's credit. A RAM read starts at the macro's clock pin and ends at
+the read-data register of its wrapper. The capture flop's setup is the scan
+flop's, which reads 0.33 ns at the slow corner behind its scan mux. The
+trace and state figures are the kit's slow views at a nominal load, and the
+replica figure is the trial's derated arc divided by 1.05.
+
+=============================== ========== ========== =========== ========== ==================
+RAM read (slow corner)          clock to   derated    left at     left at    bound of the wire
+                                output     x 1.05     8.333 ns    7.5 ns     and clock skew
+=============================== ========== ========== =========== ========== ==================
+trace, 2P 512x32, port B        6.56 ns    6.89 ns    0.87 ns     0.06 ns    0.06 ns
+state, 1P 512x64                6.42 ns    6.74 ns    1.02 ns     0.21 ns    0.21 ns
+replica, 1P 256x16              5.05 ns    5.30 ns    2.46 ns     1.65 ns    1.65 ns
+=============================== ========== ========== =========== ========== ==================
+
+"Left" is the period less the setup uncertainty, the capture setup and the
+derated clock-to-output. It must pay for the wire from the macro pin to the
+read-data flop (0.07 to 0.17 ns in the trial) and for the clock skew between
+the macro and that flop after derates, about 0.11 ns net of the common path.
+At 7.5 ns the trace read therefore misses by about 0.2 ns on a tree that
+holds the macro pin level with its registers, and the state read by up to
+0.1 ns. A macro clock that leads its registers by L adds L to the read.
+
+The write side has room. The address, data and enable registers of a wrapper
+stand beside the macro. The macros' setup times at the slow corner are below
+zero for address and data and up to 0.97 ns for ``MEN`` and ``WEN``, so a
+write path leaves more than 4 ns at 7.5 ns. Their hold times at the slow corner
+reach 1.38 ns (address) and 1.2 ns (data), which the flow covers with hold
+buffers. A leading macro clock takes L from the write setup and gives L to the
+write hold, so it shortens those buffer chains. At the fast corner the read
+data changes no sooner than 1.8 ns (replica) and 2.35 ns (trace) after the
+macro's clock, so a lead of well under 1 ns leaves the read hold intact.
+
+The lead is bounded by the tree's skew instead. Macro clock pins are sinks of
+the core tree, and its skew must stay within 0.6 ns. The registers of release
+2.0 spread over 0.26 ns at the slow corner, about 0.13 ns either side of
+their mean, so a macro can lead its neighbours' mean by at most 0.47 ns. The
+grade allows 0.45 ns on the trace RAMs and 0.2 ns on the state RAMs, which
+need less. The replica RAMs keep half of the 0.2 ns offset limit.
+
+The other budgets follow the period directly:
+
+==================================== ============= ============= ===============================================
+path                                 8.333 ns      7.5 ns        note
+==================================== ============= ============= ===============================================
+``fus_ready`` to the skid FIFO       4.38 ns       3.58 ns       3.7 ns input delay from the mean arrival
+``fus_*`` outputs                    3.88 ns       3.08 ns       4.2 ns output delay from the mean arrival
+crossings into core_clk              8.333 ns      7.5 ns        max-delay, FIFO pointers and words, toggles
+``core_stop_req``, ``core_stop_ack`` 8.333 ns      7.5 ns        max-delay, in both modes
+reset assertion into core and adc    8.333 ns      7.5 ns        max-delay from the pins and the core reset
+crossings into hclk, ``hresetn``     16.667 ns     16.667 ns     max-delay, unchanged
+leaf gate enables (slow)             +2.50 ns      about +1.7    release 2.0 slack less 0.83 ns
+recovery at the core registers       +1.72 ns      about +0.9    release 2.0 slack less 0.83 ns
+==================================== ============= ============= ===============================================
+
+The trees do not depend on the period. Their budgets stay 3.0 ns of insertion
+on core_clk and 2.7 ns on the others (scan_clk runs through the core tree),
+0.6 ns of skew a domain and 0.5 ns of slew at every tree pin. Release 2.0 had
+2.333 ns on core_clk, 2.474 ns on scan_clk, 0.261 ns of skew and 0.183 ns of
+slew (run ``release-2.0``). Hold at the fast corner does not depend on the
+period either. The workload draws about 11% more at 133 MHz, an estimate of
+about 42.8 mW from the 38.55 mW of release 2.0, against the same 47.4 mW goal.
+
+Trial at global route
+~~~~~~~~~~~~~~~~~~~~~
+
+The 2.0 sources were laid out unchanged at the grade's clocks to global route
+(``make trial-133``) and timed after the tree, its hooks and repair, once with
+the hooks as they stand and once with the leads above (runs
+``trial-133-base`` and ``trial-133-lead``). The same steps at 8.333 ns give
++0.594 ns at global route where sign-off read +0.378 ns on the routed 2.0
+layout, so a RAM read at global route reads about 0.2 ns better than at
+sign-off. Worst setup slack by class at the slow corner (``make
+timing-classes``, ``runs/20-grade-133-trial.rst``):
+
+============================== ========= ========================= ========================= ==========================
+class                          8.333 ns  7.5 ns, hooks as they are 7.5 ns, grade's leads     limiting element
+============================== ========= ========================= ========================= ==========================
+trace RAM reads                +0.594    -0.277 (105 endpoints)    -0.176 (60 endpoints)     clock to output 6.95 ns
+state RAM reads                +0.783    +0.036                    -0.019 (1)                clock to output 6.81 ns
+replica RAM reads              > 1       +0.887                    +0.862                    clock to output 5.31 ns
+fusion loop, stages 4 and 5    +0.633    -0.006 (1)                -0.023 (1)                16x8 products and sums
+state write data, stage 7      +0.659    +0.310                    +0.067                    amplitude compare and add
+channelizer                    +0.624    +0.011                    +0.105                    12x16 products, sums
+correlator MAC                 +0.703    +0.230                    +0.130                    8x16 products
+``fus_ready`` port             +0.895    +0.336                    +0.026                    skid FIFO's head mux
+RAM write side, gating checks, > 1       > 1                       > 1
+crossings, resets
+============================== ========= ========================= ========================= ==========================
+
+Hold at the fast corner meets everywhere in both trials, with the flow's
+0.1 ns margin (worst +0.099 ns). With the hooks as they stand, every one of
+the 14 macro clock pins led its registers by more than 0.1 ns and got a buffer
+of its own (0.13 ns), which left leads of 0.07 to 0.18 ns, as on the 2.0
+layout. With the grade's leads the trace pins kept the 0.17 to 0.26 ns that
+the tree builder gave them and the trace read gained 0.10 ns. A lead comes
+only where the tree happens to give one, so the closure builds it.
+At 7.5 ns the repair also grew the fusion logic, and global route left six
+gcells over capacity in the middle of ``fuse``, against none at 8.333 ns.
+
+Closure plan
+~~~~~~~~~~~~
+
+Each fix goes to the cause of its class. The loop keeps its seven stages, so
+the alignment-state update still runs six cycles from the state RAMs' read
+(stage 1, cycle r) to the write-back (stage 7, cycle r+6), within the 15-cycle
+bin frame, and fusion still fuses two bins a slot while it catches up. No fix
+changes a RAM access, the loop's schedule or a latency visible at a port.
+
+============================== =================================================================== ==================
+class                          fix                                                                 expected gain
+============================== =================================================================== ==================
+trace RAM reads                Each trace RAM's clock pins are taken from one level above the     0.30 to 0.45 ns
+                               leaf buffers, so that the macro leads its registers by 0.35 to
+                               0.45 ns, and the hook keeps that lead (limit 0.45 ns). The tree
+                               report reads the lead and the skew at every corner.
+trace RAM reads                The read-data registers of each wrapper stand in a fence along      about 0.1 ns
+                               the port B pins, just outside the halo, with no repair buffer
+                               between pin and flop.
+state RAM reads                Lead of up to 0.2 ns, and the read-data registers at the pins,     0.2 to 0.3 ns
+                               as for the trace RAMs.
+fusion stage 4                 The estimate's two high products are registered apart and added    about 0.3 ns
+                               in stage 5, whose estimate sum and shift have 0.7 ns spare.
+fusion stage 5                 The pair sums leave stage 5 in carry-save form, and stage 6 adds   about 0.3 ns
+                               them with the sum of the two pairs (0.74 ns spare in stage 6).
+fusion stage 7                 The larger of \|FI\| and \|FQ\| is chosen in stage 6 and           about 0.4 ns
+                               registered, so stage 7 adds without the compare.
+fusion placement               The stage fixes take back most of the repair's growth in ``fuse``. overflow 0
+                               Where global route still overflows there, its cells get placement
+                               padding in their region.
+channelizer                    Each 12x16 multiplier gets one pipeline register. The products     about 0.4 ns
+                               then take 13 of the 14 cycles a slot.
+correlator MAC                 The 8x16 complex product gets one pipeline register. The taps      about 0.4 ns
+                               still run one a cycle, TAPS + 1 cycles a slot.
+``fus_ready`` port             The skid FIFO's head loads through one mux level whose select is   about 0.3 ns
+                               ``fus_ready`` alone.
+clock trees                    Unchanged budgets. The macro leads count against the 0.6 ns skew,  none
+                               and scan_clk keeps its 0.23 ns under 2.7 ns.
+hold, fast corner              Unchanged. The lead eases the RAM write hold and leaves the read   none
+                               hold over 1.3 ns.
+============================== =================================================================== ==================
+
+The channelizer and correlator registers add one cycle of latency to every
+band alike, and no unit's occupancy of a slot grows, so the band delays in
+slots, DELAY and the bins stay as they are, provided each unit's work for a
+slot still ends within 14 cycles. The closure checks that on the bench (the
+slot and stall runs) before any layout. It is judged at global route first,
+then routed and signed off at both grades. The RTL changes come with the
+closure and are reviewed with it.
