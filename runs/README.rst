@@ -35,6 +35,9 @@ cts-unbuffered               GDS            0.00 f   0.00 f    0.06 f    0      
 gated-outline                sign-off       0.378    0.00      0.047     0          0         57,580      1,937,644
 signoff-record-2.0           sign-off       0.378    0.00      0.047     0          0         57,591 c    1,937,679
 release-2.0                  sign-off       0.378    0.00      0.047     0          0         57,591 c    1,937,679
+grt-2.0-classes              global route   0.594 g  0.00 g    0.099 g   0          n/a       57,570      1,937,581
+trial-133-base               global route   -0.277 g -15.65 g  0.100 g   6          n/a       57,941      1,939,134
+trial-133-lead               global route   -0.176 g -6.13 g   0.099 g   6          n/a       57,641      1,936,428
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -64,6 +67,12 @@ group but DRC with ``--record``, and ``release-2.0`` the 2.0 release run, a
 clean checkout of 1973e96 through ``make signoff SIGNOFF_FLAGS=--release``,
 which rebuilt the same DEF (``19-release-2-0.rst``). A "c" counts the cells that
 the views' netlist links, without the decap cells.
+``grt-2.0-classes`` is the 2.0 build at 8.333 ns timed by class at global
+route, and ``trial-133-base`` and ``trial-133-lead`` the same sources at the
+133 MHz grade's 7.5 ns, with the SRAM clock hook as released and with the
+grade's leads (``20-grade-133-trial.rst``). Their WNS and TNS are the func
+mode at the slow corner and their hold the fast corner, from ``make
+timing-classes``, and their overflow counts gcells over capacity.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
@@ -101,6 +110,9 @@ stop-restart-2.0            the stop runs on the 2.0 RTL, seeds 3, 11, 21    15 
                             (``19-release-2-0.rst``)
 drc-extra-2.0               the kit's main and extra DRC rules on the 2.0    862 rules, 0 markers, the well report
                             GDS (``19-release-2-0.rst``)                     included
+bench-133                   the 12 bench runs at the 133 MHz grade's clocks  all pass, 15.00 cycles a bin; at the
+                            on the 2.0 RTL (``20-grade-133-trial.rst``)      default clocks every run prints the
+                                                                             same lines as before
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)
