@@ -134,6 +134,11 @@ the same with the workload at ``+adc_period_ns``     BENCH FAIL, 16.67 core cycl
                                                      mutants 27/30 and 17/20
 ==================================================== ===================================
 
+The class report was seen to fail on bad inputs: a cut-off JSON file and an
+empty folder stop ``scripts/timing_classes.py`` with exit 1, and the timing
+session on a placed database, which has no global routes, stops with
+FLW-0950 instead of timing on placement estimates.
+
 What was not run
 ----------------
 

@@ -23,6 +23,16 @@ an empty `signoff/pending`, ended in SIGNOFF PASS with the project's own checks
 passing (runs/19-release-2-0.rst). Later commits change documents only. The
 release is tagged v2.0.
 
+**133 MHz grade, in preparation.** A faster grade of the same layout runs
+core_clk at 7.5 ns and adc_clk at 28.125 ns and keeps every other clock,
+target, pin and the outline (specification, Speed grade at 133 MHz). Its
+limits, design file and sign-off configuration (`signoff/nueces_csc_133.toml`)
+are in place, its bench runs pass at the grade's clocks on the 2.0 RTL, and a
+trial at global route found the trace RAM reads 0.18 to 0.28 ns short and the
+logic within 0.1 ns of its limit (runs/20-grade-133-trial.rst). The closure
+plan is in the specification; the grade is not closed, and `make signoff`
+still builds and signs off release 2.0 at 120 MHz.
+
 **Releases 1.0 and 1.1** are rebuilt from their tags with `make signoff
 SIGNOFF_FLAGS=--release`, as their release runs were: tag v1.0 (release run
 `signoff-release`, runs/12-signoff-release.rst) and tag v1.1 (release run
@@ -117,6 +127,10 @@ Open, and listed in the records:
   at the typical corner.
 - The block has 47,968 logic cells against the estimate of 32,000 (see Size
   in the specification).
+- The 133 MHz grade is open: at 7.5 ns the 2.0 layout misses setup on the
+  trace and state RAM reads, and global route leaves six gcells over capacity
+  in `fuse` (runs/20). Its closure (RTL retiming, SRAM clock lead, read-data
+  registers at the macro pins) follows the plan in the specification.
 
 ## Documents
 
@@ -137,10 +151,19 @@ The test command is
 
     make test
 
-which runs the sign-off command's bench, coverage and mutant checks on the RTL.
-`.ci/run` calls it, then builds the flow through global placement, proves the
-placed netlist equal to the RTL, runs the early sign-off on the placed layout
+which runs the sign-off command's bench, coverage and mutant checks on the RTL,
+and the design and bench checks of the 133 MHz grade's configuration, whose
+design file runs the bench at the grade's clocks. `.ci/run` calls it, then
+builds the flow through global placement, proves the placed netlist equal to
+the RTL, runs the early sign-off of both configurations on the placed layout
 and holds it to the floorplan and scan targets (`make ci-flow`).
+
+The clock periods are make variables (`CORE_CLK_PERIOD_NS`,
+`ADC_CLK_PERIOD_NS`, `HCLK_PERIOD_NS`, `SCAN_CLK_PERIOD_NS`) with the
+specification's clocks as defaults, and the sign-off configurations set them
+in their modes. `make timing-classes` times the global-route database by
+class, and `make trial-133` builds the grade's trial in folders of its own
+under `build/` (runs/20).
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
 ECO stage (the flow's last timing repairs on the routed database), writes the
