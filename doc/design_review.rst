@@ -464,3 +464,80 @@ runs caught. "Release run" means the 2.0 release run ``release-2.0``
      - minor
      - both are rows of the runs table and in runs/17
      - runs/17
+
+Speed grade at 133 MHz
+----------------------
+
+The request for a 133 MHz grade of the 2.0 layout was read once against the
+requirements, the 2.0 sources, constraints, flow hooks, testbench and the
+sign-off notes before any work on it. That reading found S1 to S5, which
+shaped the grade's configuration and its trial. The grade's section of the
+specification and its closure plan were then read against the requirements by
+a reviewer with no part in them, who worked the cases below through them. The
+closure itself, with its RTL changes, is not yet built, so several rows name
+the run that will cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - adc_clk kept at 32 MHz with core_clk at 7.5 ns gives a slot of 125 ns,
+       16.67 core cycles, and the workload fails above 15.00 cycles a bin;
+       sign-off's power check and the gate-level stop runs would run at the
+       grade's core period with the slow ADC, so no layout could pass
+     - serious
+     - adc_clk scales with core_clk (28.125 ns, 3.75 cycles a sample); the
+       bench takes ``+adc_period_ns``; ``design_133.json`` runs every run at
+       the grade's clocks, so bench, gate-level runs and power measure the
+       grade
+     - ``bench-133`` (12 of 12, 15.00 cycles a bin; the slow ADC gives 16.67
+       and fails); gatesim, power and goals of ``nueces_csc_133`` at the
+       closure
+   * - S2
+     - the hook in the tree stage buffers every SRAM clock pin that leads its
+       registers by more than half of the 0.2 ns offset limit, a rule made for
+       8.333 ns; at 7.5 ns every macro was buffered back to a lead of 0.07 to
+       0.18 ns and the trace read stood at -0.28 ns at global route
+     - serious
+     - the hook's allowed lead is set per macro type (``SRAM_CLOCK_LEAD_NS``),
+       0.45 ns for the trace RAMs and 0.2 ns for the state RAMs, bounded by
+       the 0.6 ns skew with macro pins among the sinks and by the write and
+       read sides' setup and hold in the kit's Liberty (specification,
+       Budgets at 7.5 ns)
+     - ``trial-133-base`` and ``trial-133-lead`` (runs/20); clock tree report
+       and sign-off slack at the closure
+   * - S3
+     - ``shift.sdc`` fixed the stop bound at 8.333 ns, and ``flow.sdc`` reads
+       it after ``func.sdc``, so a layout built for 7.5 ns would time the stop
+       paths at 8.333 ns while the grade's func mode times them at 7.5 ns
+     - moderate
+     - one period variable a clock, read by the func, shift and flow
+       constraints and set by each configuration's modes; every exception
+       bounded by a period follows it
+     - early sign-off of both configurations (sdc, constrained, exceptions
+       pass); sdc, constrained and slack of both at the closure
+   * - S4
+     - a trial at placement or with ``--early`` cannot rank the classes,
+       because ``--early`` judges no slack and placement has ideal clocks,
+       which hide the macro-to-register skew and the clock-path derates that
+       make up most of a RAM read's budget
+     - moderate
+     - the trial is timed at global route after the tree and its hooks, one
+       corner a session; ``--early`` serves the constraint checks only
+     - runs/20
+   * - S5
+     - a trial that switched the flow to 7.5 ns on the main line would change
+       what ``make signoff`` builds before the grade is closed, and the
+       README's 2.0 figures would no longer come from the main build
+     - moderate
+     - the periods are make variables whose defaults are the 2.0 clocks; the
+       trial builds in folders of its own
+     - at the defaults synthesis, placement, tree and global route are
+       byte-identical to the 2.0 build (runs/20); the closure's clean-checkout
+       release run

@@ -204,41 +204,45 @@ while it is read.
 None of these exceptions lies inside one clock. Each runs between two clocks,
 or from or to a port that has no clock, and the constraints set no multicycle
 path. So no exception needs a proof or a testbench assertion of the kind a
-same-clock false or multicycle path would, and none exists.
+same-clock false or multicycle path would, and none exists. Each bound is one
+period of the clock named, read from the period settings: 8.333 ns for
+core_clk at the specification's clocks and 7.5 ns at the 133 MHz grade, and
+16.667 ns for hclk at both. Each reason rests on a synchronizer or a
+handshake, so it holds at both grades.
 
 =============================== =============================== ========= ===================== ===============================
 from                            to                              bound     reason                backing
 =============================== =============================== ========= ===================== ===============================
-``core_stop_req`` (both modes)  ``u_clkctl.u_sync`` stage 1     8.333 ns  raised at any time,   crossing, synchroniser
+``core_stop_req`` (both modes)  ``u_clkctl.u_sync`` stage 1     core_clk  raised at any time,   crossing, synchroniser
                                                                           two-flop synchronizer
-any (core_clk flop, both        ``core_stop_ack``               8.333 ns  read through the      none needed
+any (core_clk flop, both        ``core_stop_ack``               core_clk  read through the      none needed
 modes)                                                                    controller's own
                                                                           synchronizer
-``scan_in``                     functional clocks               8.333 ns  chains idle with      scan inserted in the layout,
+``scan_in``                     functional clocks               core_clk  chains idle with      scan inserted in the layout,
                                                                           ``scan_en`` low       held at ``scan_en`` 0
-functional clocks               ``scan_out``                    8.333 ns  same                  same
-``core_rst_n``, ``adc_rst_n``   reset synchronizer pins         8.333 ns  assertion only, the   crossing, reset
+functional clocks               ``scan_out``                    core_clk  same                  same
+``core_rst_n``, ``adc_rst_n``   reset synchronizer pins         core_clk  assertion only, the   crossing, reset
                                                                           synchronizer times
                                                                           the release
-core_clk (synchronized core     ``u_adc_rst_sync``,             8.333 ns  same                  crossing, reset
+core_clk (synchronized core     ``u_adc_rst_sync``,             core_clk  same                  crossing, reset
 reset, clock-loss hold)         ``u_adc_hb_rst_sync`` resets
-hclk (``hresetn``)              ``u_bus_rst_core_sync`` resets  16.667 ns same                  crossing, reset
-adc_clk write pointer           ``u_wr_gray_sync`` (core_clk)   8.333 ns  Gray code, one bit a  crossing, synchroniser
+hclk (``hresetn``)              ``u_bus_rst_core_sync`` resets  hclk      same                  crossing, reset
+adc_clk write pointer           ``u_wr_gray_sync`` (core_clk)   core_clk  Gray code, one bit a  crossing, synchroniser
                                                                           step
-core_clk read pointer           ``u_rd_gray_sync`` (adc_clk)    8.333 ns  Gray code, moves      crossing, synchroniser
+core_clk read pointer           ``u_rd_gray_sync`` (adc_clk)    core_clk  Gray code, moves      crossing, synchroniser
                                                                           every core cycle
-``u_adc_fifo.words`` (adc_clk)  core_clk                        8.333 ns  read two cycles after crossing, qualified
+``u_adc_fifo.words`` (adc_clk)  core_clk                        core_clk  read two cycles after crossing, qualified
                                                                           the pointer shows it
-adc_clk heartbeat               ``u_heartbeat_sync``            8.333 ns  keeps the six-cycle   crossing, synchroniser
+adc_clk heartbeat               ``u_heartbeat_sync``            core_clk  keeps the six-cycle   crossing, synchroniser
                                 (core_clk)                                loss count
-hclk toggles and levels         core_clk synchronizers          8.333 ns  one change per        crossing, synchroniser
+hclk toggles and levels         core_clk synchronizers          core_clk  one change per        crossing, synchroniser
                                                                           handshake
-hclk held configuration and     core_clk                        8.333 ns  held while the toggle crossing, qualified;
+hclk held configuration and     core_clk                        core_clk  held while the toggle crossing, qualified;
 window request                                                            is pending            ``a_cfg_stable``,
                                                                                                 ``a_win_stable``
-core_clk toggles and levels     hclk synchronizers              16.667 ns one change per        crossing, synchroniser
+core_clk toggles and levels     hclk synchronizers              hclk      one change per        crossing, synchroniser
                                                                           handshake
-core_clk window answers and     hclk                            16.667 ns held until hclk       crossing, qualified;
+core_clk window answers and     hclk                            hclk      held until hclk       crossing, qualified;
 status snapshots                                                          acknowledges          ``a_status_stable``
 =============================== =============================== ========= ===================== ===============================
 
