@@ -473,9 +473,17 @@ requirements, the 2.0 sources, constraints, flow hooks, testbench and the
 sign-off notes before any work on it. That reading found S1 to S5, which
 shaped the grade's configuration and its trial. The grade's section of the
 specification and its closure plan were then read against the requirements by
-a reviewer with no part in them, who worked the cases below through them. The
-closure itself, with its RTL changes, is not yet built, so several rows name
-the run that will cover them.
+a reviewer with no part in them, who worked the cases below through them
+against the RTL, the trial's paths and the kit's SRAM Liberty, and found C1 to
+C7. The reviewer ran no simulation or timing. The cases found sound were the
+loop's six cycles from state read to write-back and its seven-cycle spacing,
+the held state words, window accesses between loops and a trace window read
+one cycle after a loop read, flushes, stop and restart with the macro pins
+below the root gate, the channelizer's and correlator's occupancy, the skid
+FIFO, the Liberty figures and every budget of the grade's section, each within
+0.01 ns. The plan was corrected as each fix column says. The closure itself,
+with its RTL changes, is not yet built, so several rows name the run that will
+cover them.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +549,73 @@ the run that will cover them.
      - at the defaults synthesis, placement, tree and global route are
        byte-identical to the 2.0 build (runs/20); the closure's clean-checkout
        release run
+   * - C1
+     - by the trial's own figures the trace read's planned fixes fall short:
+       ``u_trace_0`` needs 0.39 ns more at global route to allow for the
+       0.22 ns gap to sign-off, one tree level of lead gives about 0.18 ns and
+       read-data flops at the pins about 0.13 to 0.16 ns, which leaves -0.04 to
+       -0.07 ns at sign-off; ``u_state_hi`` already had a 0.2 ns lead and read
+       -0.019 ns, so a lead of up to 0.2 ns gains nothing there
+     - serious
+     - acceptance at +0.22 ns at global route for every class and group; port
+       B reads become two-cycle paths (trace read in r-2, read data loaded two
+       edges after the macro acts, multicycle 2 with a testbench assertion, no
+       port B read in the cycle after a read, window reads two cycles after a
+       loop read); the state read closes by placement (C3)
+     - closure: bench (workload, windows, stall, stop) with the assertion;
+       global route and sign-off slack of both configurations
+   * - C2
+     - two fixes spent the same 0.74 ns of stage 6 in series: the carry-save
+       finish of the pair sums and the magnitude compare, which the trial shows
+       taking about 1.1 to 1.3 ns (``fused_mag_q`` to the state write data)
+     - serious
+     - the order bit is formed in stage 6 beside the magnitudes from the signs
+       and half sums; the pair sums stay in stage 5 and lose the fanout of
+       their ``unrotated`` select instead
+     - closure: global route by register group, bench
+   * - C3
+     - flops fenced at the state RAM pins move the pin-to-flop wire (0.13 to
+       0.25 ns on ``u_state_hi``) into stage 4, whose rotations and low
+       products use the state words straight from those flops and had no fix
+     - moderate
+     - the read-data flops and the whole stage 4 cone stand in a region beside
+       each state RAM's pin row, with the stage 3 registers, so the long wire
+       falls on the trace-to-stage-3 path, which has over 1 ns to spare
+     - closure: global route, state reads and stage 4 judged together
+   * - C4
+     - the plan fixed only the worst register group of each class; after those
+       fixes ``low_ii`` (+0.007 ns), ``low_qq``, ``amplitude_kept``,
+       ``rotation_iq``, ``u_chan.sum_new_q`` and the correlator accumulators
+       still bound their classes below the 0.22 ns gap to sign-off
+     - moderate
+     - every group within 0.3 ns of zero gets a stage change or a placement
+       rule (kept amplitude, phasor update, channelizer sums, correlator
+       accumulators added) and is accepted at +0.22 ns at global route
+     - closure: ``make timing-classes`` with ``--groups``
+   * - C5
+     - the skew bound on the lead read release 2.0's 0.261 ns as the
+       registers' spread about their mean; it already ran from
+       ``u_state_hi``'s clock pin to the latest register, and in
+       ``trial-133-lead`` ``u_trace_1``'s pin was 0.435 ns ahead of a late
+       register, so one more level of lead would pass 0.6 ns
+     - moderate
+     - the hook bounds each macro's lead against the latest sink of the domain
+       at every corner, for core_clk and scan_clk; its report names the bound
+       and the clock tree report fails on a lead over it
+     - closure: clock tree report, sign-off clocks
+   * - C6
+     - the specification's Schedule section put the state read data in r+1,
+       the multipliers over r+2 and r+3 and the write-back in r+6 with the
+       update in r+4; the RTL has the data in r+3, every product in r+3, the
+       pair sums in r+4, the fused value and phasor update in r+5 and the
+       amplitude with the write-back in r+6
+     - minor
+     - the Schedule section rewritten cycle by cycle from the RTL
+     - reading of ``fuse`` against the specification
+   * - C7
+     - "TAPS + 1 cycles a slot" read as occupancy breaks the single MAC at 14
+       taps, and the bench runs only 8 taps
+     - minor
+     - occupancy stays TAPS cycles and only latency grows; ``make tap-range``
+       at 14 and 16 taps at the grade's clocks after the change
+     - closure: tap-range at the grade's clocks

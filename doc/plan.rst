@@ -285,16 +285,23 @@ dark period seeds p again in one pulse.
 Schedule
 ~~~~~~~~
 
-The four trace RAMs are read one cycle ahead of the state RAMs. Cycle r reads
-both state RAMs, and their outputs are registered at r+1, because the RAM
-clock-to-output is 6.4 ns of the 8.33 ns period at the slow corner. Cycles r+2
-and r+3 hold the multipliers (four 16x8 complex rotations, one per band, and
-the 16x16 complex estimate, each split over the two cycles). Cycle r+4 forms
-the sum and the phasor update, r+5 the amplitude, and r+6 writes the state word
-back. One bin's loop ends before the next bin's loop starts, so a loop takes
-seven cycles and fusion can fuse two bins a slot while it catches up. RAM
-window accesses to the state RAMs are served only between loops, so a window
-write lands after the loop's write-back.
+A loop starts in cycle r-1 with a read of the four trace RAMs at the bin. In
+cycle r (stage 1) it reads both state RAMs. A wrapper takes a request at the
+end of its cycle and its read data is valid two cycles later, so the trace
+words arrive in r+2 and are registered in ``fuse`` at the end of that cycle
+(stage 3), and the state words arrive in r+3. They are used straight from the
+wrappers' read-data registers, which hold them until the next state read.
+Cycle r+3 (stage 4) holds all the multipliers: four 16x8 complex rotations,
+one per band, and the partial products of the 16x16 complex estimate. Cycle
+r+4 (stage 5) sums the rotations in pairs and adds up and shifts the
+estimate, r+5 (stage 6) forms the fused value, its magnitudes, the phasor
+update and the amplitude's kept part, and r+6 (stage 7) forms the amplitude
+and writes the state word back, six cycles after the state read. The next
+loop's trace read may share r+6 with the write-back, and its state read comes
+at r+7 at the earliest, so a loop takes seven cycles and fusion can fuse two
+bins a slot while it catches up. RAM window accesses to the state RAMs are
+served only between loops, so a window write lands after the loop's
+write-back.
 
 Fusion timing and the overwrite rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,11 +801,18 @@ data changes no sooner than 1.8 ns (replica) and 2.35 ns (trace) after the
 macro's clock, so a lead of well under 1 ns leaves the read hold intact.
 
 The lead is bounded by the tree's skew instead. Macro clock pins are sinks of
-the core tree, and its skew must stay within 0.6 ns. The registers of release
-2.0 spread over 0.26 ns at the slow corner, about 0.13 ns either side of
-their mean, so a macro can lead its neighbours' mean by at most 0.47 ns. The
-grade allows 0.45 ns on the trace RAMs and 0.2 ns on the state RAMs, which
-need less. The replica RAMs keep half of the 0.2 ns offset limit.
+the core tree, and its skew, from the earliest to the latest sink of the
+domain, must stay within 0.6 ns at every corner, for core_clk and for
+scan_clk, which has the same sinks. A leading macro pin is the earliest sink,
+so its lead counts against the latest register of the whole domain, not
+against the mean of its neighbours. On release 2.0 the 0.261 ns of core_clk
+skew already ran from ``u_state_hi``'s clock pin to the latest register. In
+``trial-133-lead`` the clock pin of ``u_trace_1`` (lead 0.26 ns on its
+neighbours) was already 0.435 ns ahead of a late channelizer register, so at
+most about 0.16 ns more lead is left there. The limits that the trial's hook
+took (0.45 ns for the trace RAMs and 0.2 ns for the state RAMs, on the
+neighbours' mean) are therefore not the bound, and the closure bounds each
+macro against the latest sink instead.
 
 The other budgets follow the period directly:
 
@@ -828,7 +842,8 @@ Trial at global route
 
 The 2.0 sources were laid out unchanged at the grade's clocks to global route
 (``make trial-133``) and timed after the tree, its hooks and repair, once with
-the hooks as they stand and once with the leads above (runs
+the hooks as they stand and once with leads of 0.45 ns (trace) and 0.2 ns
+(state) on the neighbours' mean (runs
 ``trial-133-base`` and ``trial-133-lead``). The same steps at 8.333 ns give
 +0.594 ns at global route where sign-off read +0.378 ns on the routed 2.0
 layout, so a RAM read at global route reads about 0.2 ns better than at
@@ -856,56 +871,124 @@ the 14 macro clock pins led its registers by more than 0.1 ns and got a buffer
 of its own (0.13 ns), which left leads of 0.07 to 0.18 ns, as on the 2.0
 layout. With the grade's leads the trace pins kept the 0.17 to 0.26 ns that
 the tree builder gave them and the trace read gained 0.10 ns. A lead comes
-only where the tree happens to give one, so the closure builds it.
+only where the tree happens to give one, and the skew bound leaves little more
+(Budgets at 7.5 ns).
 At 7.5 ns the repair also grew the fusion logic, and global route left six
 gcells over capacity in the middle of ``fuse``, against none at 8.333 ns.
 
 Closure plan
 ~~~~~~~~~~~~
 
-Each fix goes to the cause of its class. The loop keeps its seven stages, so
-the alignment-state update still runs six cycles from the state RAMs' read
-(stage 1, cycle r) to the write-back (stage 7, cycle r+6), within the 15-cycle
-bin frame, and fusion still fuses two bins a slot while it catches up. No fix
-changes a RAM access, the loop's schedule or a latency visible at a port.
+Each fix goes to the cause of its class or register group. Global route reads
+about 0.22 ns better than sign-off on the RAM reads (+0.594 against +0.378 ns
+on 2.0), so a class or register group is accepted at global route only at
++0.22 ns or better, and every register group within 0.3 ns of zero in the
+trial has a fix or a placement rule below. The state RAMs keep six cycles from
+their read (stage 1, cycle r) to the write-back (stage 7, cycle r+6), a loop
+keeps seven cycles, so fusion still fuses two bins in 14 cycles, and no
+latency visible at a port changes. The cycles below are those of the Schedule
+section.
+
+RAM reads
+^^^^^^^^^
+
+By the trial's figures a macro clock lead and read-data flops at the pins do
+not close the trace read. ``u_trace_0`` needs 0.39 ns more at global route.
+One tree level more of lead gives about 0.18 ns, which the skew bound allows
+only where the latest sink leaves room, and the pin-to-flop wire (0.17 ns on
+that bit) can give back about 0.13 to 0.16 ns. The trace reads therefore get
+a second cycle.
 
 ============================== =================================================================== ==================
-class                          fix                                                                 expected gain
+class or group                 fix                                                                 expected gain
 ============================== =================================================================== ==================
-trace RAM reads                Each trace RAM's clock pins are taken from one level above the     0.30 to 0.45 ns
-                               leaf buffers, so that the macro leads its registers by 0.35 to
-                               0.45 ns, and the hook keeps that lead (limit 0.45 ns). The tree
-                               report reads the lead and the skew at every corner.
-trace RAM reads                The read-data registers of each wrapper stand in a fence along      about 0.1 ns
-                               the port B pins, just outside the halo, with no repair buffer
-                               between pin and flop.
-state RAM reads                Lead of up to 0.2 ns, and the read-data registers at the pins,     0.2 to 0.3 ns
-                               as for the trace RAMs.
-fusion stage 4                 The estimate's two high products are registered apart and added    about 0.3 ns
-                               in stage 5, whose estimate sum and shift have 0.7 ns spare.
-fusion stage 5                 The pair sums leave stage 5 in carry-save form, and stage 6 adds   about 0.3 ns
-                               them with the sum of the two pairs (0.74 ns spare in stage 6).
-fusion stage 7                 The larger of \|FI\| and \|FQ\| is chosen in stage 6 and           about 0.4 ns
-                               registered, so stage 7 adds without the compare.
-fusion placement               The stage fixes take back most of the repair's growth in ``fuse``. overflow 0
-                               Where global route still overflows there, its cells get placement
-                               padding in their region.
-channelizer                    Each 12x16 multiplier gets one pipeline register. The products     about 0.4 ns
-                               then take 13 of the 14 cycles a slot.
-correlator MAC                 The 8x16 complex product gets one pipeline register. The taps      about 0.4 ns
-                               still run one a cycle, TAPS + 1 cycles a slot.
+trace RAM reads (port B)       Fusion issues its trace read in r-2 instead of r-1, and            a whole period
+                               ``sram_trace`` loads its port B read data two edges after the
+                               macro acts, so the data still reaches stage 3 in r+2. The path
+                               from ``B_DOUT`` to the read-data register becomes a two-cycle
+                               path (a multicycle exception of 2 for setup and 1 for hold, with
+                               its reason), and a testbench assertion holds the read-data
+                               register's load to the second edge after each port B read. A
+                               loop's trace read then shares r+5 with the previous loop's stage
+                               6, so fusion decides to start a loop one cycle earlier, from the
+                               same registered conditions. A trace window read is served two
+                               cycles after a loop read instead of one, and the wrapper keeps
+                               port B from starting a read in the cycle after a read.
+state RAM reads                The read-data registers and the whole stage 4 cone that takes      0.15 to 0.25 ns
+                               their words stand in a region beside each state RAM's pin row:
+                               the rotators, the ``unrotated`` term and the stored phasor by
+                               ``u_state_lo``, the estimate's products and its shift by
+                               ``u_state_hi``, with the stage 3 band and reference registers.
+                               The long wire then falls on the path from the trace wrappers to
+                               stage 3, which has over 1 ns to spare. No repair buffer stands
+                               between a ``DOUT`` pin and its flop. The lead stays within the
+                               skew bound. A two-cycle state read would make the loop eight
+                               cycles, which the bin frame does not allow, so the state read
+                               must close by placement.
+SRAM clock hook                The hook bounds each macro's lead so that the latest sink of the   none; a guard
+                               domain stays within 0.6 ns less a margin of the macro pin, at
+                               every corner, for core_clk and scan_clk, instead of a limit on
+                               the neighbours' mean. Its report names that bound, and the clock
+                               tree report fails on a lead over it.
+============================== =================================================================== ==================
+
+Logic
+^^^^^
+
+============================== =================================================================== ==================
+class or group                 fix                                                                 expected gain
+============================== =================================================================== ==================
+fusion stage 4, estimate       The estimate's two high products are registered apart and added    about 0.3 ns
+(``estimate_high``)            in stage 5, whose estimate sum and shift have 0.7 ns spare.
+fusion stage 4, low products   Placement beside ``u_state_hi`` as above, which shortens the       0.15 to 0.25 ns
+and rotations                  operand wire from the state words.
+fusion stage 5 and 6, phasor   The estimate is saturated to eight bits in stage 5, which          about 0.2 ns
+update (``phasor_next``)       registers the normalized word instead of the scaled one, so
+                               stage 6 starts from the error.
+fusion stage 5, pair sums      The ``unrotated`` flag, which selects 288 term bits, is registered about 0.15 ns
+                               once for each band and term, so its select needs no fanout tree.
+                               Stage 6 gets nothing from stage 5.
+fusion stage 6, kept           The shifted amplitude and its round bit are registered in stage    about 0.4 ns
+amplitude                      5 from the held state words, and stage 6 subtracts.
+fusion stage 7, write data     The order of \|FI\| and \|FQ\| is formed in stage 6 beside the  about 0.4 ns
+                               magnitudes, from the signs and the half sums with their
+                               saturation, and registered, so stage 7 adds without the compare.
+                               Stage 6 gets nothing else, because the compare alone takes
+                               about 1.1 ns.
+fusion placement               The fixes above take back most of the repair's growth in           overflow 0
+                               ``fuse``. Where global route still overflows there, its cells
+                               get placement padding in their region.
+channelizer products           Each 12x16 multiplier gets one pipeline register.                  about 0.4 ns
+channelizer sums               The butterfly sign of each product is registered with it, and      about 0.2 ns
+(``sum_new``)                  the fresh-product select is duplicated per branch.
+correlator products            The 8x16 complex product gets one pipeline register.               about 0.4 ns
+correlator accumulators        The first-term select is registered with the product, so the       about 0.2 ns
+                               accumulator adds or loads without decoding it.
 ``fus_ready`` port             The skid FIFO's head loads through one mux level whose select is   about 0.3 ns
                                ``fus_ready`` alone.
-clock trees                    Unchanged budgets. The macro leads count against the 0.6 ns skew,  none
-                               and scan_clk keeps its 0.23 ns under 2.7 ns.
-hold, fast corner              Unchanged. The lead eases the RAM write hold and leaves the read   none
-                               hold over 1.3 ns.
 ============================== =================================================================== ==================
 
 The channelizer and correlator registers add one cycle of latency to every
-band alike, and no unit's occupancy of a slot grows, so the band delays in
-slots, DELAY and the bins stay as they are, provided each unit's work for a
-slot still ends within 14 cycles. The closure checks that on the bench (the
-slot and stall runs) before any layout. It is judged at global route first,
-then routed and signed off at both grades. The RTL changes come with the
-closure and are reviewed with it.
+band alike. Occupancy stays the same: the channelizer's multipliers stay busy
+12 cycles a slot and a correlator's MAC TAPS cycles a slot, up to 14 at 14
+taps. So the band delays in slots, DELAY, the bins and the overwrite rule stay
+as they are, provided each unit's work for a slot still ends within 14 cycles.
+The bench checks that at the grade's clocks before any layout, including
+``make tap-range`` at 14 and 16 taps.
+
+Trees and hold
+^^^^^^^^^^^^^^
+
+The trees keep their budgets: 3.0 ns of insertion on core_clk and 2.7 ns on
+the others, with scan_clk through the core tree (0.23 ns to spare on 2.0),
+0.6 ns of skew a domain with the macro pins among the sinks, and 0.5 ns of
+slew at every tree pin. The added flops join existing leaves. Hold at the fast
+corner keeps the flow's 0.1 ns margin. The two-cycle trace read keeps its
+hold check at the launching edge, where the read data changes no sooner than
+2.35 ns after the macro's clock, and the wrapper starts no port B read in the
+cycle after a read, so the data holds until the second edge. A lead eases the
+RAM write hold.
+
+The closure is judged at global route first, group by group against the
++0.22 ns acceptance, then routed and signed off at both grades. The RTL
+changes come with the closure and are reviewed with it.

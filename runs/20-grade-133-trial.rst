@@ -85,8 +85,11 @@ repair left one ``sg13g2_buf_1`` on that bit's wire (0.24 ns, with a slew of
 0.18 ns that raised the flop's setup to 0.35 ns) where the base run had two
 inverters (0.13 ns). The wire between pin and flop matters as much as the
 lead. A lead
-that the tree builder happens to give is not enough: the trace read needs
-0.35 to 0.45 ns, which the closure builds on purpose.
+that the tree builder happens to give is not enough. The trace read needs
+about 0.39 ns more at global route to allow for the gap to sign-off, and the
+0.6 ns skew bound, counted from the latest sink of the domain, leaves only
+about 0.16 ns more lead, so the closure plan gives the trace reads a second
+cycle (specification, Closure plan; design review C1 and C5).
 
 Logic
 ~~~~~

@@ -30,7 +30,8 @@ limits, design file and sign-off configuration (`signoff/nueces_csc_133.toml`)
 are in place, its bench runs pass at the grade's clocks on the 2.0 RTL, and a
 trial at global route found the trace RAM reads 0.18 to 0.28 ns short and the
 logic within 0.1 ns of its limit (runs/20-grade-133-trial.rst). The closure
-plan is in the specification; the grade is not closed, and `make signoff`
+plan, corrected by its design review (C1 to C7), is in the specification; the
+grade is not closed, and `make signoff`
 still builds and signs off release 2.0 at 120 MHz.
 
 **Releases 1.0 and 1.1** are rebuilt from their tags with `make signoff
