@@ -559,7 +559,8 @@ cover them.
      - serious
      - acceptance at +0.22 ns at global route for every class and group; port
        B reads become two-cycle paths (trace read in r-2, read data loaded two
-       edges after the macro acts, multicycle 2 with a testbench assertion, no
+       edges after the macro acts, multicycle 2 with an assertion in the wrapper
+       that every bench run checks, no
        port B read in the cycle after a read, window reads two cycles after a
        loop read); the state read closes by placement (C3)
      - closure: bench (workload, windows, stall, stop) with the assertion;

@@ -907,8 +907,9 @@ trace RAM reads (port B)       Fusion issues its trace read in r-2 instead of r-
                                macro acts, so the data still reaches stage 3 in r+2. The path
                                from ``B_DOUT`` to the read-data register becomes a two-cycle
                                path (a multicycle exception of 2 for setup and 1 for hold, with
-                               its reason), and a testbench assertion holds the read-data
-                               register's load to the second edge after each port B read. A
+                               its reason), and an assertion in ``sram_trace``, checked in every
+                               bench run, holds the read-data register's load to the second
+                               edge after each port B read. A
                                loop's trace read then shares r+5 with the previous loop's stage
                                6, so fusion decides to start a loop one cycle earlier, from the
                                same registered conditions. A trace window read is served two
