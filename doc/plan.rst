@@ -834,8 +834,9 @@ on core_clk and 2.7 ns on the others (scan_clk runs through the core tree),
 0.6 ns of skew a domain and 0.5 ns of slew at every tree pin. Release 2.0 had
 2.333 ns on core_clk, 2.474 ns on scan_clk, 0.261 ns of skew and 0.183 ns of
 slew (run ``release-2.0``). Hold at the fast corner does not depend on the
-period either. The workload draws about 11% more at 133 MHz, an estimate of
-about 42.8 mW from the 38.55 mW of release 2.0, against the same 47.4 mW goal.
+period either. The workload draws 42.61 mW at the grade's clocks on the 2.0
+layout (run ``grade-133-on-2.0``), 10.5% more than at 120 MHz, against the
+same 47.4 mW goal. The closure's added flops will add to that.
 
 Trial at global route
 ~~~~~~~~~~~~~~~~~~~~~
@@ -874,7 +875,11 @@ the tree builder gave them and the trace read gained 0.10 ns. A lead comes
 only where the tree happens to give one, and the skew bound leaves little more
 (Budgets at 7.5 ns).
 At 7.5 ns the repair also grew the fusion logic, and global route left six
-gcells over capacity in the middle of ``fuse``, against none at 8.333 ns.
+gcells over capacity in the middle of ``fuse``, against none at 8.333 ns. The
+sign-off command's grade configuration on the routed 2.0 layout, which was
+never repaired for 7.5 ns, reads -0.430 ns with 204 endpoints short, led by
+the same register groups: the state words into stage 4, the kept amplitude,
+the pair sums, the state write data and the trace reads (runs/20).
 
 Closure plan
 ~~~~~~~~~~~~
@@ -902,35 +907,35 @@ a second cycle.
 ============================== =================================================================== ==================
 class or group                 fix                                                                 expected gain
 ============================== =================================================================== ==================
-trace RAM reads (port B)       Fusion issues its trace read in r-2 instead of r-1, and            a whole period
-                               ``sram_trace`` loads its port B read data two edges after the
-                               macro acts, so the data still reaches stage 3 in r+2. The path
-                               from ``B_DOUT`` to the read-data register becomes a two-cycle
-                               path (a multicycle exception of 2 for setup and 1 for hold, with
-                               its reason), and an assertion in ``sram_trace``, checked in every
-                               bench run, holds the read-data register's load to the second
-                               edge after each port B read. A
-                               loop's trace read then shares r+5 with the previous loop's stage
-                               6, so fusion decides to start a loop one cycle earlier, from the
-                               same registered conditions. A trace window read is served two
-                               cycles after a loop read instead of one, and the wrapper keeps
-                               port B from starting a read in the cycle after a read.
-state RAM reads                The read-data registers and the whole stage 4 cone that takes      0.15 to 0.25 ns
-                               their words stand in a region beside each state RAM's pin row:
-                               the rotators, the ``unrotated`` term and the stored phasor by
+trace RAM reads (port B)       Fusion issues its trace read in r-2 instead of r-1, and             a whole period
+                               ``sram_trace`` loads its port B read data two edges after the macro
+                               acts, so the data still reaches stage 3 in r+2. The path from
+                               ``B_DOUT`` to the read-data register becomes a two-cycle path (a
+                               multicycle exception of 2 for setup and 1 for hold, with its
+                               reason), and an assertion in ``sram_trace``, checked in every bench
+                               run, holds the read-data register's load to the second edge after
+                               each port B read. A loop's trace read then shares r+5 with the
+                               previous loop's stage 6, so fusion decides to start a loop one
+                               cycle earlier, from the same registered conditions. A trace window
+                               read is served two cycles after a loop read instead of one, and the
+                               wrapper keeps port B from starting a read in the cycle after a
+                               read.
+state RAM reads                The read-data registers and the whole stage 4 cone that takes their 0.15 to 0.25 ns
+                               words stand in a region beside each state RAM's pin row: the
+                               rotators, the ``unrotated`` term and the stored phasor by
                                ``u_state_lo``, the estimate's products and its shift by
-                               ``u_state_hi``, with the stage 3 band and reference registers.
-                               The long wire then falls on the path from the trace wrappers to
-                               stage 3, which has over 1 ns to spare. No repair buffer stands
-                               between a ``DOUT`` pin and its flop. The lead stays within the
-                               skew bound. A two-cycle state read would make the loop eight
-                               cycles, which the bin frame does not allow, so the state read
-                               must close by placement.
-SRAM clock hook                The hook bounds each macro's lead so that the latest sink of the   none; a guard
-                               domain stays within 0.6 ns less a margin of the macro pin, at
-                               every corner, for core_clk and scan_clk, instead of a limit on
-                               the neighbours' mean. Its report names that bound, and the clock
-                               tree report fails on a lead over it.
+                               ``u_state_hi``, with the stage 3 band and reference registers. The
+                               long wire then falls on the path from the trace wrappers to stage
+                               3, which has over 1 ns to spare. No repair buffer stands between a
+                               ``DOUT`` pin and its flop. The lead stays within the skew bound. A
+                               two-cycle state read would make the loop eight cycles, which the
+                               bin frame does not allow, so the state read must close by
+                               placement.
+SRAM clock hook                The hook bounds each macro's lead so that the latest sink of the    none; a guard
+                               domain stays within 0.6 ns less a margin of the macro pin, at every
+                               corner, for core_clk and scan_clk, instead of a limit on the
+                               neighbours' mean. Its report names that bound, and the clock tree
+                               report fails on a lead over it.
 ============================== =================================================================== ==================
 
 Logic
@@ -939,33 +944,33 @@ Logic
 ============================== =================================================================== ==================
 class or group                 fix                                                                 expected gain
 ============================== =================================================================== ==================
-fusion stage 4, estimate       The estimate's two high products are registered apart and added    about 0.3 ns
+fusion stage 4, estimate       The estimate's two high products are registered apart and added     about 0.3 ns
 (``estimate_high``)            in stage 5, whose estimate sum and shift have 0.7 ns spare.
-fusion stage 4, low products   Placement beside ``u_state_hi`` as above, which shortens the       0.15 to 0.25 ns
+fusion stage 4, low products   Placement beside ``u_state_hi`` as above, which shortens the        0.15 to 0.25 ns
 and rotations                  operand wire from the state words.
-fusion stage 5 and 6, phasor   The estimate is saturated to eight bits in stage 5, which          about 0.2 ns
-update (``phasor_next``)       registers the normalized word instead of the scaled one, so
-                               stage 6 starts from the error.
-fusion stage 5, pair sums      The ``unrotated`` flag, which selects 288 term bits, is registered about 0.15 ns
+fusion stage 5 and 6, phasor   The estimate is saturated to eight bits in stage 5, which           about 0.2 ns
+update (``phasor_next``)       registers the normalized word instead of the scaled one, so stage 6
+                               starts from the error.
+fusion stage 5, pair sums      The ``unrotated`` flag, which selects 288 term bits, is registered  about 0.15 ns
                                once for each band and term, so its select needs no fanout tree.
                                Stage 6 gets nothing from stage 5.
-fusion stage 6, kept           The shifted amplitude and its round bit are registered in stage    about 0.4 ns
+fusion stage 6, kept           The shifted amplitude and its round bit are registered in stage     about 0.4 ns
 amplitude                      5 from the held state words, and stage 6 subtracts.
-fusion stage 7, write data     The order of \|FI\| and \|FQ\| is formed in stage 6 beside the  about 0.4 ns
-                               magnitudes, from the signs and the half sums with their
+fusion stage 7, write data     The order of \|FI\| and \|FQ\| is formed in stage 6 beside    about 0.4 ns
+                               the magnitudes, from the signs and the half sums with their
                                saturation, and registered, so stage 7 adds without the compare.
-                               Stage 6 gets nothing else, because the compare alone takes
-                               about 1.1 ns.
-fusion placement               The fixes above take back most of the repair's growth in           overflow 0
-                               ``fuse``. Where global route still overflows there, its cells
-                               get placement padding in their region.
-channelizer products           Each 12x16 multiplier gets one pipeline register.                  about 0.4 ns
-channelizer sums               The butterfly sign of each product is registered with it, and      about 0.2 ns
+                               Stage 6 gets nothing else, because the compare alone takes about
+                               1.1 ns.
+fusion placement               The fixes above take back most of the repair's growth in ``fuse``.  overflow 0
+                               Where global route still overflows there, its cells get placement
+                               padding in their region.
+channelizer products           Each 12x16 multiplier gets one pipeline register.                   about 0.4 ns
+channelizer sums               The butterfly sign of each product is registered with it, and       about 0.2 ns
 (``sum_new``)                  the fresh-product select is duplicated per branch.
-correlator products            The 8x16 complex product gets one pipeline register.               about 0.4 ns
-correlator accumulators        The first-term select is registered with the product, so the       about 0.2 ns
+correlator products            The 8x16 complex product gets one pipeline register.                about 0.4 ns
+correlator accumulators        The first-term select is registered with the product, so the        about 0.2 ns
                                accumulator adds or loads without decoding it.
-``fus_ready`` port             The skid FIFO's head loads through one mux level whose select is   about 0.3 ns
+``fus_ready`` port             The skid FIFO's head loads through one mux level whose select is    about 0.3 ns
                                ``fus_ready`` alone.
 ============================== =================================================================== ==================
 

@@ -111,6 +111,51 @@ inside ``fuse`` between x = 1692 and 1771 um and y = 785 and 828 um
 (``images/congestion_trial_133_base.png``, ``images/congestion_trial_133_lead.png``).
 Neither trial went on to detailed routing.
 
+The 2.0 layout judged at the grade's clocks (grade-133-on-2.0)
+---------------------------------------------------------------
+
+To see the trial's classes on a routed and extracted layout, we ran the
+sign-off command's grade configuration on the released 2.0 layout, rebuilt at
+8.333 ns (final DEF identical to the 2.0 build's), with ``signoff run
+signoff/nueces_csc_133.toml --only gatesim,power,slack,goals`` (15 min). That
+layout was never repaired for 7.5 ns, so its slack is a bound, not a result of
+the grade (``reports/grade_133_on_2_0_excerpt.txt``):
+
+============================== =============================================================
+check                          result at 7.5 ns and 28.125 ns
+============================== =============================================================
+gatesim                        24 of 24 runs pass on the synthesized and the final netlist,
+                               the stop seeds 3 and 11 among them
+power                          42.61 mW in the workload, against the goal of 47.4 mW
+slack                          setup -0.430 ns (func, slow), 204 of 14,733 endpoints miss;
+                               hold +0.047 ns (fast), as at 8.333 ns
+goals                          power passes; bin cycles and die area could not be judged,
+                               because bench and size were left out of the selection
+============================== =============================================================
+
+Worst setup by class on the extracted layout, with the groups that bound them:
+
+============================== ========= =========== ================================================
+class                          worst ns  violating   worst groups
+============================== ========= =========== ================================================
+fusion loop                    -0.430    47          rotation_iq -0.430, amplitude_kept -0.428,
+                                                     pair_sum_q -0.407, rotation_qi -0.267
+state write data (stage 7)     -0.404    5           from ``fused_mag_i``
+trace RAM reads                -0.397    122         u_trace_2 -0.397, u_trace_0 -0.279
+correlator MAC                 -0.179    9           products -0.179, accumulators -0.148
+channelizer                    -0.160    8           sum_new -0.160, products -0.010
+state RAM reads                -0.037    13          u_state_lo -0.037, u_state_hi +0.004
+``fus_ready`` port             +0.217    0
+============================== ========= =========== ================================================
+
+The order agrees with the trial and with the closure plan's groups: the state
+words into stage 4, the kept amplitude, the pair sums behind the ``unrotated``
+select, the magnitude compare ahead of the state write data and the trace
+reads lead, and the worst trace read lost 0.775 ns against the 2.0 figure at
+8.333 ns, close to the 0.808 ns that the period and uncertainty take. The
+grade's power is 10.5% over 2.0's 38.55 mW, under the 11% that the clock
+ratio gives, because hclk does not speed up.
+
 Bench at the grade's clocks (bench-133)
 ---------------------------------------
 
@@ -137,16 +182,19 @@ the same with the workload at ``+adc_period_ns``     BENCH FAIL, 16.67 core cycl
                                                      mutants 27/30 and 17/20
 ==================================================== ===================================
 
-The class report was seen to fail on bad inputs: a cut-off JSON file and an
-empty folder stop ``scripts/timing_classes.py`` with exit 1, and the timing
+The class report was seen to fail on bad inputs: a cut-off JSON file, an
+empty folder, an empty slack table and a short table row stop
+``scripts/timing_classes.py`` with exit 1, and the timing
 session on a placed database, which has no global routes, stops with
 FLW-0950 instead of timing on placement estimates.
 
 What was not run
 ----------------
 
-No trial was routed, extracted or signed off, so the figures are global-route
-estimates. At 8.333 ns the same steps read 0.22 ns better on the trace read
+No trial was routed, extracted or signed off, so the trial figures are
+global-route estimates; only the unrepaired 2.0 layout was judged at the
+grade's clocks. At 8.333 ns the same steps read 0.22 ns better on the trace read
 than sign-off did on the routed 2.0 layout, and we expect a similar gap at
 7.5 ns. The clock tree report, the clock gate report and the reset release
-report were not run on the trials. The grade's power was not measured.
+report were not run on the trials. The grade's power was measured only on the
+2.0 layout.

@@ -110,6 +110,9 @@ stop-restart-2.0            the stop runs on the 2.0 RTL, seeds 3, 11, 21    15 
                             (``19-release-2-0.rst``)
 drc-extra-2.0               the kit's main and extra DRC rules on the 2.0    862 rules, 0 markers, the well report
                             GDS (``19-release-2-0.rst``)                     included
+grade-133-on-2.0            gatesim, power and slack of the grade's sign-off gatesim 24 of 24, power 42.61 mW;
+                            configuration on the routed 2.0 layout           setup -0.430 ns, 204 endpoints miss
+                            (``20-grade-133-trial.rst``)                     (a layout built for 8.333 ns)
 bench-133                   the 12 bench runs at the 133 MHz grade's clocks  all pass, 15.00 cycles a bin; at the
                             on the 2.0 RTL (``20-grade-133-trial.rst``)      default clocks every run prints the
                                                                              same lines as before

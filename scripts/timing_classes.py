@@ -67,6 +67,44 @@ def limiting_element(check):
         worst[1], worst[0] * 1e9, levels, launch * 1e9, capture * 1e9)
 
 
+RAM_INSTANCES = [
+    ("u_trace_", "RM_IHPSG13_2P_512x32_c2_bm_bist"),
+    ("u_state_", "RM_IHPSG13_1P_512x64_c2_bm_bist"),
+    ("u_replica_", "RM_IHPSG13_1P_256x16_c2_bm_bist"),
+]
+
+
+def table_check(kind, slack, endpoint, startpoint):
+    """A row of a per-endpoint slack table as a path with its first and last cell, named from the pins."""
+    def cell(pin):
+        for prefix, master in RAM_INSTANCES:
+            if pin.startswith(prefix) and ".u_macro/" in pin:
+                return master
+        return ""
+    group = {"recovery": "asynchronous", "removal": "asynchronous"}.get(kind, "")
+    return {"path_group": group, "path_type": "max", "startpoint": startpoint, "endpoint": endpoint,
+            "slack": slack * 1e-9,
+            "source_path": [{"cell": cell(startpoint), "pin": startpoint, "arrival": 0.0},
+                            {"cell": cell(endpoint), "pin": endpoint, "arrival": 0.0}]}
+
+
+def read_table(path, margin):
+    """Setup and recovery rows of a tab-separated slack table: slack, max, KIND, _, NS, ENDPOINT, STARTPOINT."""
+    checks = []
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[:2] != ["slack", "max"]:
+            continue
+        if len(fields) < 7:
+            raise ValueError("short slack row: %r" % line)
+        slack = float(fields[4])
+        if slack <= margin:
+            checks.append(table_check(fields[2], slack, fields[5], fields[6]))
+    if not checks and "slack\tmax" not in path.read_text():
+        raise ValueError("no slack rows")
+    return checks
+
+
 def register_group(pin):
     """Endpoint register without bit, slice and cell suffixes: u_fuse.pair_sum_q[0][19]$_DFF_P_/D -> u_fuse.pair_sum_q"""
     name = pin.split("$")[0].split("/")[0]
@@ -75,20 +113,30 @@ def register_group(pin):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", type=Path, help="folder with MODE_CORNER.json files")
+    parser.add_argument("folder", type=Path, nargs="?", help="folder with MODE_CORNER.json files")
+    parser.add_argument("--table", type=Path, metavar="TSV",
+                        help="rank the setup rows of a per-endpoint slack table instead (slow corner, routed)")
+    parser.add_argument("--margin", type=float, default=1.0, help="with --table, the slack kept, in ns")
     parser.add_argument("--groups", type=int, default=0, metavar="N",
                         help="also list the N worst endpoint register groups of each setup class")
     args = parser.parse_args()
 
-    files = sorted(args.folder.glob("*_*.json"))
+    if args.table:
+        files = [args.table]
+    else:
+        files = sorted(args.folder.glob("*_*.json"))
     if not files:
         sys.exit("no path files in %s" % args.folder)
     failed = False
     for path in files:
-        mode, corner = path.stem.split("_", 1)
         try:
-            checks = json.loads(path.read_text())["checks"]
-        except (ValueError, KeyError) as error:
+            if args.table:
+                mode, corner = "func", "slow"
+                checks = read_table(path, args.margin)
+            else:
+                mode, corner = path.stem.split("_", 1)
+                checks = json.loads(path.read_text())["checks"]
+        except (ValueError, KeyError, OSError) as error:
             print("%s: unreadable: %s" % (path, error))
             failed = True
             continue
@@ -118,7 +166,8 @@ def main():
             slack, check = entry["worst"]
             print("%-36s %9d %6d %+9.3f  %s -> %s" % (
                 name, entry["violating"], entry["near"], slack, check["startpoint"], check["endpoint"]))
-            print("%-36s %9s %6s %9s  %s" % ("", "", "", "", limiting_element(check)))
+            if not args.table:
+                print("%-36s %9s %6s %9s  %s" % ("", "", "", "", limiting_element(check)))
             if args.groups and kind == "setup":
                 ranked = sorted(entry["groups"].items(), key=lambda item: item[1][1])[:args.groups]
                 for register, (count, worst) in ranked:
