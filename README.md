@@ -29,7 +29,8 @@ target, pin and the outline (specification, Speed grade at 133 MHz). Its
 limits, design file and sign-off configuration (`signoff/nueces_csc_133.toml`)
 are in place, its bench runs pass at the grade's clocks on the 2.0 RTL, and a
 trial at global route found the trace RAM reads 0.18 to 0.28 ns short and the
-logic within 0.1 ns of its limit (runs/20-grade-133-trial.rst). The closure
+logic within 0.1 ns of its limit, and the 2.0 layout judged at the grade's
+clocks draws 42.61 mW and misses setup by 0.43 ns (runs/20-grade-133-trial.rst). The closure
 plan, corrected by its design review (C1 to C7), is in the specification; the
 grade is not closed, and `make signoff`
 still builds and signs off release 2.0 at 120 MHz.
