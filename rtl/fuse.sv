@@ -1,9 +1,10 @@
 // Fusion of the four band traces and the per-bin alignment loop.
-// A loop starts on the next bin once every band has written it and reads the
-// four trace words, then both state words of the bin one cycle later. The
-// updated state goes back six cycles after the state read while the fused word
-// goes to the output FIFO. State loops never overlap, and the state RAMs are
-// free between them for window accesses and the STATE_CLEAR sweep.
+// A loop is launched on the next bin once every band has written it and reads
+// the four trace words, then both state words of the bin two cycles later, so
+// the trace words get two cycles from the macro to their register. The updated
+// state goes back six cycles after the state read while the fused word goes to
+// the output FIFO. State loops never overlap, and the state RAMs are free
+// between them for window accesses and the STATE_CLEAR sweep.
 module fuse (
   input  logic             clk,
   input  logic             rst_n,
@@ -81,7 +82,7 @@ module fuse (
   logic             drop;
   logic             bin_ready;
   logic             start;
-  logic [7:1]       stage;
+  logic [7:0]       stage;
   logic             stages_clear_next;
 
   logic             sweeping;
@@ -100,9 +101,12 @@ module fuse (
   logic             trace_issue;
   logic             trace_collision;
   logic [1:0]       trace_band;
-  logic [2:0]       trace_flight;
+  logic [3:0]       trace_flight;
 
   logic             writeback_select;
+  logic [8:0]       launch_bin;
+  logic [1:0]       launch_j;
+  logic [3:0]       launch_beta;
   logic [8:0]       loop_bin;
   logic [1:0]       loop_j;
   logic [3:0]       loop_beta;
@@ -167,15 +171,19 @@ module fuse (
   assign drop      = !flush && (band_overrun != '0);
   assign bin_ready = (band_ready == 4'hF) && (band_overrun == '0) && (port_a_collision == '0);
 
-  // loop start
-  // The next loop may start in the write-back cycle, because its state read
-  // comes one cycle later.
-  assign start = (stage[6:1] == '0)
+  // loop launch
+  // A loop is launched with its trace read, two cycles ahead of its state
+  // read, so the next one may launch while the last is in stage 6. That loop's
+  // word is not yet in the output FIFO's count, so it must leave room for two.
+  // No trace read may follow a window read by one cycle, because the window's
+  // data is still on its way to the read-data register.
+  assign start = (stage[5:0] == '0)
+              && !trace_flight[0]
               && !clear_busy
               && !state_pending
               && !state_issue
               && fuse_enable
-              && (out_space != '0)
+              && (stage[6] ? (out_space > 4'd1) : (out_space != '0))
               && bin_ready
               && !flush;
 
@@ -192,25 +200,35 @@ module fuse (
     end
   end
 
-  // Stage 1 reads the state RAMs and stage 7 writes them back. A flush kills
-  // every stage up to the last, so a loop either emits its word and writes
-  // back together or does neither.
+  // Stage 0 waits for the trace words, stage 1 reads the state RAMs and stage
+  // 7 writes them back. A flush kills every stage up to the last, so a loop
+  // either emits its word and writes back together or does neither.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage[1] <= start;
-      for (int i = 2; i <= 7; i++) begin
+      stage[0] <= start;
+      for (int i = 1; i <= 7; i++) begin
         stage[i] <= stage[i-1] && !flush;
       end
     end
   end
 
+  // The last loop still writes back with its own bin, set and BETA while the
+  // next one waits in stage 0, so the launch values move over only then.
   always_ff @(posedge clk) begin
     if (start) begin
-      loop_bin  <= position_bin;
-      loop_j    <= position[10:9];
-      loop_beta <= cfg_beta;
+      launch_bin  <= position_bin;
+      launch_j    <= position[10:9];
+      launch_beta <= cfg_beta;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      loop_bin  <= launch_bin;
+      loop_j    <= launch_j;
+      loop_beta <= launch_beta;
     end
   end
 
@@ -237,8 +255,8 @@ module fuse (
   end
 
   // The state RAMs are free in the next cycle when no loop stage will hold
-  // them. A start in this cycle is excluded by the pending window or clear.
-  assign stages_clear_next = (stage[6:1] == '0);
+  // them. A launch in this cycle is excluded by the pending window or clear.
+  assign stages_clear_next = (stage[6:0] == '0);
 
   // state window
   assign state_issue_next = state_pending && stages_clear_next && !sweeping;
@@ -305,7 +323,7 @@ module fuse (
 
   // trace window
   assign trace_collision = tr_wr_req[trace_band] && (tr_wr_addr[trace_band] == trw_addr);
-  assign trace_issue     = trace_pending && !start && !trace_collision;
+  assign trace_issue     = trace_pending && !start && !stage[0] && !trace_collision;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,7 +331,7 @@ module fuse (
       trace_flight  <= '0;
     end else begin
       trace_pending <= trw_req || (trace_pending && !trace_issue);
-      trace_flight  <= {trace_flight[1:0], trace_issue};
+      trace_flight  <= {trace_flight[2:0], trace_issue};
     end
   end
 
@@ -323,7 +341,7 @@ module fuse (
     end
   end
 
-  assign trw_done  = trace_flight[2];
+  assign trw_done  = trace_flight[3];
   assign trw_rdata = trw_done ? tr_rd_data[trace_band] : '0;
 
   always_comb begin
@@ -378,7 +396,7 @@ module fuse (
   assign previous_zero = (hi_rdata[63:32] == '0);
 
   // stage 3: band words, and band j for the estimate
-  // A trace window read may follow the loop read by one cycle, so the words
+  // A trace window read may follow the loop read by two cycles, so the words
   // are taken in this stage only. A band outside the set enters as zero,
   // which zeroes its rotation and its unrotated term alike. The mask sits
   // here rather than on the state words, which feed the multipliers directly.

@@ -14,6 +14,9 @@ module sram_trace (
   logic        wr_en_q;
   logic        rd_en_q;
   logic        read_done_q;
+  logic        read_wait_q;
+  logic        port_b_enable;
+  logic        read_load;
   logic [8:0]  wr_addr_q;
   logic [31:0] wr_data_q;
   logic [8:0]  rd_addr_q;
@@ -27,16 +30,18 @@ module sram_trace (
       wr_en_q     <= 1'b0;
       rd_en_q     <= 1'b0;
       read_done_q <= 1'b0;
+      read_wait_q <= 1'b0;
     end else begin
       wr_en_q     <= wr_req;
       rd_en_q     <= rd_req;
       read_done_q <= rd_en_q;
+      read_wait_q <= read_done_q;
     end
   end
 
   // Addresses and data at the macro pins, loaded with a request
   // The enables above stay on the free clock, because the macro acts one edge after the request
-  // and the read data loads two edges after it.
+  // and the read data loads three edges after it.
   gated_register #(
     .WIDTH (41)
   ) u_write_request (
@@ -58,11 +63,17 @@ module sram_trace (
   );
 
   // Read data register
+  // Port B's clock to output leaves no room for wire at the slow corner, so the read data loads on the
+  // second edge after the macro acts, and the path from B_DOUT is timed over two cycles. That holds only
+  // while no read follows another by one cycle, which the checks below keep.
+  assign port_b_enable = rd_en_q;
+  assign read_load     = read_wait_q;
+
   gated_register #(
     .WIDTH (32)
   ) u_read_data (
     .clk         (clk),
-    .enable      (read_done_q),
+    .enable      (read_load),
     .test_enable (test_mode),
     .d           (port_b_dout),
     .q           (rd_data_q)
@@ -89,9 +100,9 @@ module sram_trace (
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
-    .B_MEN       (rd_en_q),
+    .B_MEN       (port_b_enable),
     .B_WEN       (1'b0),
-    .B_REN       (rd_en_q),
+    .B_REN       (port_b_enable),
     .B_ADDR      (rd_addr_q),
     .B_DIN       (32'd0),
     .B_DLY       (1'b1),
@@ -106,5 +117,10 @@ module sram_trace (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+
+  // two-cycle read on port B
+  assert property (@(posedge clk) disable iff (!rst_n) rd_req |=> !rd_req);
+  assert property (@(posedge clk) disable iff (!rst_n) port_b_enable |=> !port_b_enable);
+  assert property (@(posedge clk) disable iff (!rst_n) read_load == $past(port_b_enable, 2));
 
 endmodule
