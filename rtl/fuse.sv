@@ -421,7 +421,6 @@ module fuse (
   logic signed [23:0] rotation_qq [4];
   logic signed [23:0] rotation_qi [4];
   logic signed [23:0] rotation_iq [4];
-  logic               unrotated;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -430,19 +429,33 @@ module fuse (
       rotation_qi[k] <= band_q[k] * phasor_i[k];
       rotation_iq[k] <= band_i[k] * phasor_q[k];
     end
-    unrotated <= phasors_zero;
+  end
+
+  // The all-zero rule selects 288 term bits in stage 5, so its flag is kept
+  // once for each band and term instead of driving them through a buffer tree.
+  logic [3:0] unrotated_ii;
+  logic [3:0] unrotated_qq;
+  logic [3:0] unrotated_qi;
+  logic [3:0] unrotated_iq;
+
+  always_ff @(posedge clk) begin
+    unrotated_ii <= {4{phasors_zero}};
+    unrotated_qq <= {4{phasors_zero}};
+    unrotated_qi <= {4{phasors_zero}};
+    unrotated_iq <= {4{phasors_zero}};
   end
 
   // stage 4: estimate partial products of band j against p
-  // Each 16x16 product is split at the low byte of p, which is unsigned. The
-  // high products are summed before the register, while the low ones, one
-  // bit wider, are registered alone. Stage 5 adds them up.
+  // Each 16x16 product is split at the low byte of p, which is unsigned. Every
+  // partial product is registered alone and stage 5 adds them up.
   logic signed [7:0]  previous_high_i;
   logic signed [7:0]  previous_high_q;
   logic signed [8:0]  previous_low_i;
   logic signed [8:0]  previous_low_q;
-  logic signed [24:0] estimate_high_i;
-  logic signed [24:0] estimate_high_q;
+  logic signed [23:0] high_ii;
+  logic signed [23:0] high_qq;
+  logic signed [23:0] high_qi;
+  logic signed [23:0] high_iq;
   logic signed [23:0] low_ii;
   logic signed [23:0] low_qq;
   logic signed [23:0] low_qi;
@@ -454,8 +467,10 @@ module fuse (
   assign previous_low_q  = {1'b0, previous_q[7:0]};
 
   always_ff @(posedge clk) begin
-    estimate_high_i <= reference_i * previous_high_i + reference_q * previous_high_q;
-    estimate_high_q <= reference_q * previous_high_i - reference_i * previous_high_q;
+    high_ii         <= reference_i * previous_high_i;
+    high_qq         <= reference_q * previous_high_q;
+    high_qi         <= reference_q * previous_high_i;
+    high_iq         <= reference_i * previous_high_q;
     low_ii          <= 24'(reference_i * previous_low_i);
     low_qq          <= 24'(reference_q * previous_low_q);
     low_qi          <= 24'(reference_q * previous_low_i);
@@ -523,21 +538,12 @@ module fuse (
     for (int k = 0; k < 4; k++) begin
       low_sum_i[k] = {1'b0, rotation_ii[k][5:0]} + {1'b0, rotation_qq[k][5:0]};
       low_sum_q[k] = {1'b0, rotation_qi[k][5:0]} + {1'b0, ~rotation_iq[k][5:0]} + 7'd1;
-      if (unrotated) begin
-        term_ii[k] = 18'(band_i[k]);
-        term_qq[k] = '0;
-        term_qi[k] = 18'(band_q[k]);
-        term_iq[k] = '0;
-        carry_i[k] = 1'b0;
-        carry_q[k] = 1'b0;
-      end else begin
-        term_ii[k] = rotation_ii[k][23:6];
-        term_qq[k] = rotation_qq[k][23:6];
-        term_qi[k] = rotation_qi[k][23:6];
-        term_iq[k] = ~rotation_iq[k][23:6];
-        carry_i[k] = low_sum_i[k][6];
-        carry_q[k] = low_sum_q[k][6];
-      end
+      term_ii[k] = unrotated_ii[k] ? 18'(band_i[k]) : rotation_ii[k][23:6];
+      term_qq[k] = unrotated_qq[k] ? '0 : rotation_qq[k][23:6];
+      term_qi[k] = unrotated_qi[k] ? 18'(band_q[k]) : rotation_qi[k][23:6];
+      term_iq[k] = unrotated_iq[k] ? '0 : ~rotation_iq[k][23:6];
+      carry_i[k] = unrotated_qq[k] ? 1'b0 : low_sum_i[k][6];
+      carry_q[k] = unrotated_iq[k] ? 1'b0 : low_sum_q[k][6];
     end
   end
 
@@ -550,18 +556,47 @@ module fuse (
     end
   end
 
-  // stage 5: estimate and its shift
+  // stage 5: estimate, its shift and its saturation
   logic signed [32:0] estimate_i;
   logic signed [32:0] estimate_q;
   logic signed [32:0] scaled_i;
   logic signed [32:0] scaled_q;
+  logic signed [7:0]  normalized_i;
+  logic signed [7:0]  normalized_q;
 
-  assign estimate_i = (33'(estimate_high_i) <<< 8) + 33'(low_ii) + 33'(low_qq);
-  assign estimate_q = (33'(estimate_high_q) <<< 8) + 33'(low_qi) - 33'(low_iq);
+  assign estimate_i = ((33'(high_ii) + 33'(high_qq)) <<< 8) + 33'(low_ii) + 33'(low_qq);
+  assign estimate_q = ((33'(high_qi) - 33'(high_iq)) <<< 8) + 33'(low_qi) - 33'(low_iq);
+  assign scaled_i   = estimate_i >>> {estimate_half_shift, 1'b0};
+  assign scaled_q   = estimate_q >>> {estimate_half_shift, 1'b0};
+
+  // The scaled word fits eight bits when the estimate's bits from 7 + s up
+  // are all sign. That is found for every shift beside the shifter and
+  // selected after it, so the saturation adds only a mux to the stage.
+  logic [15:0]        fits_i;
+  logic [15:0]        fits_q;
+  logic signed [32:0] upper_i;
+  logic signed [32:0] upper_q;
+
+  always_comb begin
+    for (int h = 0; h < 16; h++) begin
+      upper_i   = estimate_i >>> (7 + 2*h);
+      upper_q   = estimate_q >>> (7 + 2*h);
+      fits_i[h] = (upper_i == '0) || (upper_i == '1);
+      fits_q[h] = (upper_q == '0) || (upper_q == '1);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    scaled_i <= estimate_i >>> {estimate_half_shift, 1'b0};
-    scaled_q <= estimate_q >>> {estimate_half_shift, 1'b0};
+    if (fits_i[estimate_half_shift]) begin
+      normalized_i <= scaled_i[7:0];
+    end else begin
+      normalized_i <= estimate_i[32] ? 8'sh80 : 8'sh7F;
+    end
+    if (fits_q[estimate_half_shift]) begin
+      normalized_q <= scaled_q[7:0];
+    end else begin
+      normalized_q <= estimate_q[32] ? 8'sh80 : 8'sh7F;
+    end
   end
 
   // stage 6: fused value and its magnitudes
@@ -575,8 +610,11 @@ module fuse (
   logic signed [15:0] fused_next_q;
   logic signed [15:0] fused_i;
   logic signed [15:0] fused_q;
+  logic [15:0]        fused_mag_next_i;
+  logic [15:0]        fused_mag_next_q;
   logic [15:0]        fused_mag_i;
   logic [15:0]        fused_mag_q;
+  logic               fused_i_larger;
 
   assign sum_i        = 21'(pair_sum_i[0]) + 21'(pair_sum_i[1]);
   assign sum_q        = 21'(pair_sum_q[0]) + 21'(pair_sum_q[1]);
@@ -585,16 +623,19 @@ module fuse (
   assign fused_next_i = saturate16(half_i);
   assign fused_next_q = saturate16(half_q);
 
+  assign fused_mag_next_i = fused_next_i[15] ? 16'(-fused_next_i) : fused_next_i;
+  assign fused_mag_next_q = fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
+
+  // The order of the magnitudes is settled here, so stage 7 only selects a sum
   always_ff @(posedge clk) begin
-    fused_i     <= fused_next_i;
-    fused_q     <= fused_next_q;
-    fused_mag_i <= fused_next_i[15] ? 16'(-fused_next_i) : fused_next_i;
-    fused_mag_q <= fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
+    fused_i        <= fused_next_i;
+    fused_q        <= fused_next_q;
+    fused_mag_i    <= fused_mag_next_i;
+    fused_mag_q    <= fused_mag_next_q;
+    fused_i_larger <= fused_mag_next_i > fused_mag_next_q;
   end
 
   // stage 6: phasor update
-  logic signed [7:0] normalized_i;
-  logic signed [7:0] normalized_q;
   logic signed [8:0] error_i;
   logic signed [8:0] error_q;
   logic signed [8:0] step_i;
@@ -603,8 +644,6 @@ module fuse (
   logic signed [7:0] moved_q;
   logic [15:0]       phasor_next;
 
-  assign normalized_i = saturate8(scaled_i);
-  assign normalized_q = saturate8(scaled_q);
   assign error_i      = normalized_i - stored_i;
   assign error_q      = normalized_q - stored_q;
   assign step_i       = error_i >>> cfg_alpha;
@@ -620,14 +659,15 @@ module fuse (
     end
   end
 
-  // stages 6 and 7: amplitude
+  // stages 5 to 7: amplitude
   // A + ((a * 65536 - A) >>> BETA) is computed as (A - ceil(A / 2^BETA)) plus
   // a * 2^(16 - BETA), which is exact because the low 16 bits of a * 65536 are
-  // zero. The first term depends on A alone and is registered early. Stage 7
-  // forms the result for either order of |FI| and |FQ| while it compares them,
-  // so the compare only picks one sum.
+  // zero. The first term depends on A alone, which holds from stage 4 on, so
+  // its shift and round bit are registered first and the difference next.
+  // Stage 7 forms the result for either order of |FI| and |FQ| and picks one.
   logic [31:0] amplitude_mask;
-  logic        amplitude_round;
+  logic [31:0] amplitude_shifted;
+  logic        amplitude_round_q;
   logic [31:0] amplitude_kept;
   logic [31:0] whole_gain_i;
   logic [31:0] whole_gain_q;
@@ -638,10 +678,11 @@ module fuse (
   logic [31:0] amplitude_next;
 
   assign amplitude_mask  = ~(32'hFFFF_FFFF << loop_beta);
-  assign amplitude_round = (amplitude & amplitude_mask) != '0;
 
   always_ff @(posedge clk) begin
-    amplitude_kept <= amplitude - (amplitude >> loop_beta) - 32'(amplitude_round);
+    amplitude_shifted <= amplitude >> loop_beta;
+    amplitude_round_q <= (amplitude & amplitude_mask) != '0;
+    amplitude_kept    <= amplitude - amplitude_shifted - 32'(amplitude_round_q);
   end
 
   assign whole_gain_i       = {fused_mag_i, 16'd0} >> loop_beta;
@@ -650,7 +691,7 @@ module fuse (
   assign half_gain_q        = {1'b0, fused_mag_q[15:1], 16'd0} >> loop_beta;
   assign amplitude_i_larger = amplitude_kept + whole_gain_i + half_gain_q;
   assign amplitude_q_larger = amplitude_kept + whole_gain_q + half_gain_i;
-  assign amplitude_next     = (fused_mag_i > fused_mag_q) ? amplitude_i_larger : amplitude_q_larger;
+  assign amplitude_next     = fused_i_larger ? amplitude_i_larger : amplitude_q_larger;
 
   // stage 7: write-back words
   logic [63:0] writeback_lo;
@@ -711,16 +752,6 @@ module fuse (
       return 16'sh8000;
     end
     return value[15:0];
-  endfunction
-
-  function automatic logic signed [7:0] saturate8(input logic signed [32:0] value);
-    if (!value[32] && (value[31:7] != '0)) begin
-      return 8'sh7F;
-    end
-    if (value[32] && (value[31:7] != '1)) begin
-      return 8'sh80;
-    end
-    return value[7:0];
   endfunction
 
   // checks
