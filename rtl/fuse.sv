@@ -556,47 +556,46 @@ module fuse (
     end
   end
 
-  // stage 5: estimate, its shift and its saturation
+  // stage 5: estimate and its shift
+  // The scaled word fits eight bits when the estimate's bits from 7 + s up
+  // are all sign. That test is made here for every shift, beside the
+  // shifter, and stage 6 picks the one for s and saturates.
   logic signed [32:0] estimate_i;
   logic signed [32:0] estimate_q;
-  logic signed [32:0] scaled_i;
-  logic signed [32:0] scaled_q;
-  logic signed [7:0]  normalized_i;
-  logic signed [7:0]  normalized_q;
+  logic signed [32:0] shifted_i;
+  logic signed [32:0] shifted_q;
+  logic signed [32:0] upper_i;
+  logic signed [32:0] upper_q;
+  logic [15:0]        fits_next_i;
+  logic [15:0]        fits_next_q;
+  logic signed [7:0]  scaled_i;
+  logic signed [7:0]  scaled_q;
+  logic [15:0]        fits_i;
+  logic [15:0]        fits_q;
+  logic               estimate_negative_i;
+  logic               estimate_negative_q;
 
   assign estimate_i = ((33'(high_ii) + 33'(high_qq)) <<< 8) + 33'(low_ii) + 33'(low_qq);
   assign estimate_q = ((33'(high_qi) - 33'(high_iq)) <<< 8) + 33'(low_qi) - 33'(low_iq);
-  assign scaled_i   = estimate_i >>> {estimate_half_shift, 1'b0};
-  assign scaled_q   = estimate_q >>> {estimate_half_shift, 1'b0};
-
-  // The scaled word fits eight bits when the estimate's bits from 7 + s up
-  // are all sign. That is found for every shift beside the shifter and
-  // selected after it, so the saturation adds only a mux to the stage.
-  logic [15:0]        fits_i;
-  logic [15:0]        fits_q;
-  logic signed [32:0] upper_i;
-  logic signed [32:0] upper_q;
+  assign shifted_i  = estimate_i >>> {estimate_half_shift, 1'b0};
+  assign shifted_q  = estimate_q >>> {estimate_half_shift, 1'b0};
 
   always_comb begin
     for (int h = 0; h < 16; h++) begin
-      upper_i   = estimate_i >>> (7 + 2*h);
-      upper_q   = estimate_q >>> (7 + 2*h);
-      fits_i[h] = (upper_i == '0) || (upper_i == '1);
-      fits_q[h] = (upper_q == '0) || (upper_q == '1);
+      upper_i        = estimate_i >>> (7 + 2*h);
+      upper_q        = estimate_q >>> (7 + 2*h);
+      fits_next_i[h] = (upper_i == '0) || (upper_i == '1);
+      fits_next_q[h] = (upper_q == '0) || (upper_q == '1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fits_i[estimate_half_shift]) begin
-      normalized_i <= scaled_i[7:0];
-    end else begin
-      normalized_i <= estimate_i[32] ? 8'sh80 : 8'sh7F;
-    end
-    if (fits_q[estimate_half_shift]) begin
-      normalized_q <= scaled_q[7:0];
-    end else begin
-      normalized_q <= estimate_q[32] ? 8'sh80 : 8'sh7F;
-    end
+    scaled_i            <= shifted_i[7:0];
+    scaled_q            <= shifted_q[7:0];
+    fits_i              <= fits_next_i;
+    fits_q              <= fits_next_q;
+    estimate_negative_i <= estimate_i[32];
+    estimate_negative_q <= estimate_q[32];
   end
 
   // stage 6: fused value and its magnitudes
@@ -636,6 +635,10 @@ module fuse (
   end
 
   // stage 6: phasor update
+  // The shift still holds here, because the state words hold until the
+  // next state read.
+  logic signed [7:0] normalized_i;
+  logic signed [7:0] normalized_q;
   logic signed [8:0] error_i;
   logic signed [8:0] error_q;
   logic signed [8:0] step_i;
@@ -644,6 +647,8 @@ module fuse (
   logic signed [7:0] moved_q;
   logic [15:0]       phasor_next;
 
+  assign normalized_i = fits_i[estimate_half_shift] ? scaled_i : (estimate_negative_i ? 8'sh80 : 8'sh7F);
+  assign normalized_q = fits_q[estimate_half_shift] ? scaled_q : (estimate_negative_q ? 8'sh80 : 8'sh7F);
   assign error_i      = normalized_i - stored_i;
   assign error_q      = normalized_q - stored_q;
   assign step_i       = error_i >>> cfg_alpha;
