@@ -28,10 +28,11 @@ SRAM_MACROS   := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SLOW_LIBS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# Clock periods in ns, which the constraints read. The defaults are the specification's clocks, which the
-# released build uses. The 133 MHz grade sets core_clk to 7.5 and adc_clk to 28.125.
-export CORE_CLK_PERIOD_NS ?= 8.333
-export ADC_CLK_PERIOD_NS  ?= 31.25
+# Clock periods in ns, which the constraints read. The build is made for the 133 MHz grade (specification,
+# Speed grade at 133 MHz) and signed off at both grades' clocks, which each sign-off configuration sets in
+# its modes.
+export CORE_CLK_PERIOD_NS ?= 7.5
+export ADC_CLK_PERIOD_NS  ?= 28.125
 export HCLK_PERIOD_NS     ?= 16.667
 export SCAN_CLK_PERIOD_NS ?= 40.0
 
@@ -341,25 +342,37 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scrip
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
 
-# Sign-off: the sign-off command and the project's own clock tree, reset release, leaf clock gate, scan shift
-# and four-state reset reports, and the workload power by unit, domain and register group
-# Every check runs even after a failure, and the target fails if any of them did.
+# Sign-off: both configurations of the sign-off command on the one layout, side by side, and at each one's
+# clocks the project's own clock tree, reset release and leaf clock gate reports and the workload power by
+# unit, domain and register group; then the scan shift and four-state reset simulations, which take no clock
+# period. Every check runs even after a failure, and the target fails if any of them did.
 SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open (signoff/pending empty).
 SIGNOFF_FLAGS ?=
+# Configuration:core_clk:adc_clk for each grade, and the threads of each of the two runs
+SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25 $(DESIGN)_133:7.5:28.125
+SIGNOFF_THREADS ?= 7
 
 signoff: final views image
-	mkdir -p $(REPORTS_DIR)
-	failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || failed=1; \
-	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_tree.rpt \
-	  openroad -exit -no_init -no_splash scripts/clock_tree_report.tcl || failed=1; \
-	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/reset_release.rpt \
-	  openroad -exit -no_init -no_splash scripts/reset_release_report.tcl || failed=1; \
-	$(SIGNOFF_LAYOUT) REPORT=$(REPORTS_DIR)/clock_gates.rpt \
-	  openroad -exit -no_init -no_splash scripts/clock_gate_report.tcl || failed=1; \
-	python3 scripts/power_breakdown.py $(BUILD)/signoff/$(DESIGN) --netlist $(FINAL_DIR)/$(DESIGN).v \
-	  > $(REPORTS_DIR)/power_breakdown.txt || failed=1; \
+	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
+	failed=0; pids=; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  config=$${grade%%:*}; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
+	    > $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  config=$${grade%%:*}; periods=$${grade#*:}; core=$${periods%%:*}; adc=$${periods#*:}; \
+	  tail -n 3 $(BUILD)/signoff/$$config.log; \
+	  mkdir -p $(REPORTS_DIR)/$$config; \
+	  for report in clock_tree reset_release clock_gate; do \
+	    $(SIGNOFF_LAYOUT) CORE_CLK_PERIOD_NS=$$core ADC_CLK_PERIOD_NS=$$adc REPORT=$(REPORTS_DIR)/$$config/$$report.rpt \
+	      openroad -exit -no_init -no_splash scripts/$${report}_report.tcl || failed=1; \
+	  done; \
+	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$config --netlist $(FINAL_DIR)/$(DESIGN).v \
+	    > $(REPORTS_DIR)/$$config/power_breakdown.txt || failed=1; \
+	done; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
 	exit $$failed

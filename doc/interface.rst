@@ -189,8 +189,9 @@ replica window write against the correlator      The write takes effect for read
                                                  are not in use, or the affected pulses are undefined.
 replica window read against the correlator       Served in a free cycle (at least one a slot). The order
                                                  is free and the data is correct.
-trace window read against fusion                 Served in a cycle when fusion does not read. The data is
-                                                 the trace word at the time of the read.
+trace window read against fusion                 Served in a cycle when fusion does not read and did not
+                                                 read in the cycle before. The data is the trace word at
+                                                 the time of the read.
 trace window read against a port A write         If port A writes the same address in that cycle, the
 of the same address                              read is deferred by one cycle and returns the new word.
 state window access against the loop             Served only between loops. A write lands after the

@@ -285,23 +285,39 @@ dark period seeds p again in one pulse.
 Schedule
 ~~~~~~~~
 
-A loop starts in cycle r-1 with a read of the four trace RAMs at the bin. In
-cycle r (stage 1) it reads both state RAMs. A wrapper takes a request at the
-end of its cycle and its read data is valid two cycles later, so the trace
-words arrive in r+2 and are registered in ``fuse`` at the end of that cycle
-(stage 3), and the state words arrive in r+3. They are used straight from the
-wrappers' read-data registers, which hold them until the next state read.
+A loop is launched in cycle r-2 with a read of the four trace RAMs at the bin
+and waits in stage 0 during r-1. In cycle r (stage 1) it reads both state
+RAMs. A wrapper takes a request at the end of its cycle and the macro acts at
+the end of the next, so the state words are valid in r+3. Port B of a trace RAM
+is too slow for one cycle at 7.5 ns (Speed grade at 133 MHz), so ``sram_trace``
+loads its read data on the second edge after the macro acts, and the trace
+words are valid in r+2, four cycles after their request. They are registered in
+``fuse`` at the end of that cycle (stage 3). The state words are used straight
+from the wrappers' read-data registers, which hold them until the next state
+read.
+
 Cycle r+3 (stage 4) holds all the multipliers: four 16x8 complex rotations,
-one per band, and the partial products of the 16x16 complex estimate. Cycle
-r+4 (stage 5) sums the rotations in pairs and adds up and shifts the
-estimate, r+5 (stage 6) forms the fused value, its magnitudes, the phasor
-update and the amplitude's kept part, and r+6 (stage 7) forms the amplitude
-and writes the state word back, six cycles after the state read. The next
-loop's trace read may share r+6 with the write-back, and its state read comes
-at r+7 at the earliest, so a loop takes seven cycles and fusion can fuse two
-bins a slot while it catches up. RAM window accesses to the state RAMs are
+one per band, and the eight partial products of the 16x16 complex estimate,
+each registered alone. It also registers the estimate's shift, the
+all-zero flag once for each band and term, and the amplitude shifted by BETA
+with its round bit. Cycle r+4 (stage 5) sums the rotations in pairs, adds up
+the estimate, shifts it and saturates it to eight bits, and forms the
+amplitude's kept part. Cycle r+5 (stage 6) forms the fused value, its
+magnitudes and their order, and the phasor update, and r+6 (stage 7) forms the
+amplitude and writes the state word back, six cycles after the state read.
+
+The next loop may be launched in r+5, while this one is in stage 6, so its
+state read comes at r+7 at the earliest. A loop therefore takes seven cycles
+and fusion can fuse two bins a slot while it catches up. A loop launched during
+stage 6 of the last one needs room for two words in the output FIFO, because
+the last word is not counted there yet. The bin, band j and BETA of a launched
+loop move into the loop's registers only in stage 0, because the last loop
+still writes back with its own. RAM window accesses to the state RAMs are
 served only between loops, so a window write lands after the loop's
-write-back.
+write-back. Port B of a trace RAM never starts reads in two successive cycles:
+a trace window read waits until two cycles after a loop's trace read, and no
+loop is launched in the cycle after a window read. ``sram_trace`` asserts this
+in simulation, together with the load of its read data on the second edge.
 
 Fusion timing and the overwrite rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +360,7 @@ instances                macro                             use per slot
 Every macro stands behind a wrapper (``sram_replica``, ``sram_trace``,
 ``sram_state``) that registers its inputs and its outputs. A request in cycle c
 is captured at the end of c, the macro acts at the end of c+1 and the read data
-is valid in cycle c+3. BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY``
+is valid in cycle c+3, or in c+4 on port B of a trace RAM (Schedule). BIST inputs are tied inactive, ``A_DLY`` and ``B_DLY``
 are tied to 1, and every write is a whole word, so the bit masks are tied high
 (an AHB write of a 64-bit state word is staged until its second half arrives).
 

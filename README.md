@@ -20,32 +20,26 @@ of 1.1 held at the same outline, pins and supply grid (specification, Power;
 runs/17-power.rst). **Signed off:** the release run `release-2.0`, a clean
 checkout of commit 1973e96 through `make signoff SIGNOFF_FLAGS=--release` with
 an empty `signoff/pending`, ended in SIGNOFF PASS with the project's own checks
-passing (runs/19-release-2-0.rst). Later commits change documents only. The
-release is tagged v2.0.
+passing (runs/19-release-2-0.rst).
 
-**133 MHz grade, in preparation.** A faster grade of the same layout runs
+**133 MHz grade, in closure.** A faster grade of the same layout runs
 core_clk at 7.5 ns and adc_clk at 28.125 ns and keeps every other clock,
-target, pin and the outline (specification, Speed grade at 133 MHz). Its
-limits, design file and sign-off configuration (`signoff/nueces_csc_133.toml`)
-are in place, its bench runs pass at the grade's clocks on the 2.0 RTL, and a
-trial at global route found the trace RAM reads 0.18 to 0.28 ns short and the
-logic within 0.1 ns of its limit, and the 2.0 layout judged at the grade's
-clocks draws 42.61 mW and misses setup by 0.43 ns (runs/20-grade-133-trial.rst). The closure
-plan, corrected by its design review (C1 to C7), is in the specification; the
-grade is not closed, and `make signoff`
-still builds and signs off release 2.0 at 120 MHz.
+target, pin and the outline (specification, Speed grade at 133 MHz). The
+closure's RTL is going in, and the build now lays the block out for the
+grade's clocks by default; both sign-off configurations judge that one layout.
+Release 2.0 is therefore no longer what `make signoff` builds on the main line:
+it is rebuilt from its commit, as below.
 
-**Releases 1.0 and 1.1** are rebuilt from their tags with `make signoff
-SIGNOFF_FLAGS=--release`, as their release runs were: tag v1.0 (release run
-`signoff-release`, runs/12-signoff-release.rst) and tag v1.1 (release run
-`release-1.1`, runs/16-release-1-1.rst; 1.1 was a functional ECO on the 1.0
-layout, `nueces_csc-eco`, and its ECO build lives in that tag).
+**Earlier releases** are rebuilt from the commit that each release run signed
+off: in a clean clone, `git checkout COMMIT`, link or create an empty `build/`,
+and run `make signoff SIGNOFF_FLAGS=--release`, as the release runs did. The
+repository keeps only the main line, so the commits below are the references.
 
-| release | tag | commit signed off | what it is |
+| release | commit signed off | release run | what it is |
 |---|---|---|---|
-| 1.0 | v1.0 | 3aa5edd | first release, SIGNOFF PASS under the release bars |
-| 1.1 | v1.1 | b2874ae | band enable as a functional ECO on the 1.0 layout (`nueces_csc-eco`) |
-| 2.0 | v2.0 | 1973e96 | band enable in the sources, leaf clock gates, decap cells, wider replica RAM gap |
+| 1.0 | 3aa5edd | `signoff-release`, runs/12-signoff-release.rst | first release, SIGNOFF PASS under the release bars |
+| 1.1 | b2874ae | `release-1.1`, runs/16-release-1-1.rst | band enable as a functional ECO on the 1.0 layout (`nueces_csc-eco`; its ECO build lives in that commit) |
+| 2.0 | 1973e96 | `release-2.0`, runs/19-release-2-0.rst | band enable in the sources, leaf clock gates, decap cells, wider replica RAM gap |
 
 ## Targets and results
 
@@ -86,7 +80,7 @@ a block of this size, so they ran on the same GDS in a run of their own
 
 - Sources: the band-enable change of 1.1 moved from its ECO patch into the
   RTL, model, bench, constraints and sign-off configuration; the ECO build
-  left the main line (it stays in tag v1.1).
+  left the main line (it stays in commit b2874ae).
 - Power: the rotating histories of `chan` and `corr` became addressed entries
   that load once a sample, and 3,498 flops (histories, correlator operands,
   products and accumulators, channelizer band data and newest samples, the
@@ -161,17 +155,18 @@ the RTL, runs the early sign-off of both configurations on the placed layout
 and holds it to the floorplan and scan targets (`make ci-flow`).
 
 The clock periods are make variables (`CORE_CLK_PERIOD_NS`,
-`ADC_CLK_PERIOD_NS`, `HCLK_PERIOD_NS`, `SCAN_CLK_PERIOD_NS`) with the
-specification's clocks as defaults, and the sign-off configurations set them
-in their modes. `make timing-classes` times the global-route database by
+`ADC_CLK_PERIOD_NS`, `HCLK_PERIOD_NS`, `SCAN_CLK_PERIOD_NS`). The build uses
+the 133 MHz grade's (7.5, 28.125, 16.667 and 40 ns), and the sign-off
+configurations set each grade's in their modes. `make timing-classes` times the global-route database by
 class, and `make trial-133` builds the grade's trial in folders of its own
 under `build/` (runs/20).
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
 ECO stage (the flow's last timing repairs on the routed database), writes the
-hand-off views and runs the sign-off command and the project's own reports
-(clock trees, reset release, leaf clock gates, power by unit and domain,
-scan shift, four-state reset).
+hand-off views, runs both sign-off configurations (`nueces_csc` at 120 MHz and
+`nueces_csc_133` at 133 MHz) side by side on the one layout, and at each
+grade's clocks the project's own reports (clock trees, reset release, leaf
+clock gates, power by unit and domain), then scan shift and four-state reset.
 `SIGNOFF_FLAGS=--release` applies the release bars, under which nothing may be
 open in `signoff/pending`. `make views` writes the hand-off views (GDS, LEF,
 Liberty per mode and corner, netlist, SPEF, SDC) and reads them back. `make
