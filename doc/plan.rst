@@ -301,10 +301,12 @@ one per band, and the eight partial products of the 16x16 complex estimate,
 each registered alone. It also registers the estimate's shift, the
 all-zero flag once for each band and term, and the amplitude shifted by BETA
 with its round bit. Cycle r+4 (stage 5) sums the rotations in pairs, adds up
-the estimate, shifts it and saturates it to eight bits, and forms the
-amplitude's kept part. Cycle r+5 (stage 6) forms the fused value, its
-magnitudes and their order, and the phasor update, and r+6 (stage 7) forms the
-amplitude and writes the state word back, six cycles after the state read.
+the estimate and shifts it, tests for every possible shift whether the result
+fits eight bits, and forms the amplitude's kept part. Cycle r+5 (stage 6)
+forms the fused value, its magnitudes and their order, and saturates the
+estimate with the test for its shift and updates the phasor. Cycle r+6 (stage
+7) forms the amplitude and writes the state word back, six cycles after the
+state read.
 
 The next loop may be launched in r+5, while this one is in stage 6, so its
 state read comes at r+7 at the earliest. A loop therefore takes seven cycles
