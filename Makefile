@@ -334,6 +334,14 @@ VIEW_SESSION = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl
 
 $(eval $(call views_rules,views,$(FINAL_DIR),$(VIEWS_DIR),$(VIEW_SDC_DIR),$(PROJECT_ROOT)/constraints))
 
+# The 120 MHz grade's views of the same layout, whose Liberty and SDC are written at that grade's clocks
+VIEWS_120_DIR := $(BUILD)/views_120
+$(eval $(call views_rules,views-120,$(FINAL_DIR),$(VIEWS_120_DIR),$(BUILD)/views_sdc_120,$(PROJECT_ROOT)/constraints))
+$(VIEWS_120_DIR)/inputs.sha256 $(VIEWS_120_DIR)/$(DESIGN).lef: CORE_CLK_PERIOD_NS = 8.333
+$(VIEWS_120_DIR)/inputs.sha256 $(VIEWS_120_DIR)/$(DESIGN).lef: ADC_CLK_PERIOD_NS = 31.25
+
+.PHONY: views-120
+
 # Picture of the routed layout
 image: doc/images/layout.png
 
@@ -353,7 +361,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25 $(DESIGN)_133:7.5:28.125
 SIGNOFF_THREADS ?= 7
 
-signoff: final views image
+signoff: final views views-120 image
 	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
 	failed=0; pids=; \
 	for grade in $(SIGNOFF_GRADES); do \
