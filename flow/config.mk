@@ -89,7 +89,11 @@ export FLOW_CONSTRAINTS       = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Timing repair
 # The SRAM data inputs need about 1 ns of hold at the slow corner, so hold is repaired with margin.
+# Setup is repaired to 0.25 ns, because a path accepted at global route needs 0.22 ns there (specification,
+# Speed grade at 133 MHz, Closure plan), and repair to zero left the fusion, channelizer and correlator
+# groups at +0.17 to +0.19 ns.
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.25
 
 # Global route, with antenna repair on the global routes
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
