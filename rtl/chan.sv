@@ -430,40 +430,73 @@ module chan
     endcase
   endfunction
 
-  // Products
+  // Products, in two halves of the coefficient
+  // Each multiplier is cut at its coefficient's bit 7: the halves' products are registered and
+  // summed in the next cycle, which keeps about half of the 12x16 product on either side. The sum
+  // is registered twice for branches 2 and 3, once negated, so every butterfly only adds.
+  localparam int PART_WIDTH = 19;
+
+  logic signed [PART_WIDTH-1:0]    part_low [4];
+  logic signed [PART_WIDTH-1:0]    part_high [4];
+  logic signed [PART_WIDTH-1:0]    part_low_q [4];
+  logic signed [PART_WIDTH-1:0]    part_high_q [4];
+  logic                             part_valid_q;
+  logic                             part_fresh_q;
+  logic                             part_last_q;
   logic signed [PRODUCT_WIDTH-1:0] product [4];
   logic signed [PRODUCT_WIDTH-1:0] product_q [4];
+  logic signed [PRODUCT_WIDTH-1:0] product_negated [2];
+  logic signed [PRODUCT_WIDTH-1:0] product_negated_q [2];
   logic                             product_valid_q;
-  logic                             product_fresh_q;
+  logic [3:0]                       product_fresh_q;
   logic                             product_last_q;
+
+  logic signed [13:0] coef [4];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      product[p] = operand_x_q[p] * coefficient(p, operand_tap_q);
+      coef[p]      = coefficient(p, operand_tap_q);
+      part_low[p]  = operand_x_q[p] * $signed({1'b0, coef[p][6:0]});
+      part_high[p] = operand_x_q[p] * $signed(coef[p][13:7]);
     end
   end
 
   always_ff @(posedge clk) begin
-    product_q <= product;
+    part_low_q  <= part_low;
+    part_high_q <= part_high;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      product[p] = (PRODUCT_WIDTH'(part_high_q[p]) <<< 7) + PRODUCT_WIDTH'(part_low_q[p]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      product_negated[n] = -(PRODUCT_WIDTH'(part_high_q[n + 2]) <<< 7) - PRODUCT_WIDTH'(part_low_q[n + 2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_q         <= product;
+    product_negated_q <= product_negated;
   end
 
   // Butterfly sums, I and Q alternating through a two-deep pair per butterfly:
   // 0 is x0 + x2, 1 is x0 - x2, 2 is x1 + x3, 3 is x1 - x3.
-  logic signed [SUM_WIDTH-1:0] butterfly [4];
-  logic signed [SUM_WIDTH-1:0] sum_new_q [4];
-  logic signed [SUM_WIDTH-1:0] sum_old_q [4];
-  logic                        sum_done_q;
+  // Each butterfly has its own copy of the fresh flag, so the 27-bit select needs no fanout tree.
+  logic signed [PRODUCT_WIDTH-1:0] butterfly_term [4];
+  logic signed [SUM_WIDTH-1:0]     sum_new_q [4];
+  logic signed [SUM_WIDTH-1:0]     sum_old_q [4];
+  logic                            sum_done_q;
 
-  always_comb begin
-    butterfly[0] = SUM_WIDTH'(product_q[0]) + SUM_WIDTH'(product_q[2]);
-    butterfly[1] = SUM_WIDTH'(product_q[0]) - SUM_WIDTH'(product_q[2]);
-    butterfly[2] = SUM_WIDTH'(product_q[1]) + SUM_WIDTH'(product_q[3]);
-    butterfly[3] = SUM_WIDTH'(product_q[1]) - SUM_WIDTH'(product_q[3]);
-  end
+  assign butterfly_term[0] = product_q[2];
+  assign butterfly_term[1] = product_negated_q[0];
+  assign butterfly_term[2] = product_q[3];
+  assign butterfly_term[3] = product_negated_q[1];
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      sum_new_q[b] <= (product_fresh_q ? SUM_WIDTH'(0) : sum_old_q[b]) + butterfly[b];
+      sum_new_q[b] <= (product_fresh_q[b] ? SUM_WIDTH'(0) : sum_old_q[b])
+                    + SUM_WIDTH'(product_q[b / 2]) + SUM_WIDTH'(butterfly_term[b]);
       sum_old_q[b] <= sum_new_q[b];
     end
   end
@@ -474,25 +507,34 @@ module chan
       operand_valid_q <= 1'b0;
       operand_fresh_q <= 1'b0;
       operand_last_q  <= 1'b0;
+      part_valid_q    <= 1'b0;
+      part_fresh_q    <= 1'b0;
+      part_last_q     <= 1'b0;
       product_valid_q <= 1'b0;
-      product_fresh_q <= 1'b0;
+      product_fresh_q <= '0;
       product_last_q  <= 1'b0;
       sum_done_q      <= 1'b0;
     end else if (segment_end) begin
       operand_valid_q <= 1'b0;
       operand_fresh_q <= 1'b0;
       operand_last_q  <= 1'b0;
+      part_valid_q    <= 1'b0;
+      part_fresh_q    <= 1'b0;
+      part_last_q     <= 1'b0;
       product_valid_q <= 1'b0;
-      product_fresh_q <= 1'b0;
+      product_fresh_q <= '0;
       product_last_q  <= 1'b0;
       sum_done_q      <= 1'b0;
     end else begin
       operand_valid_q <= window_q;
       operand_fresh_q <= window_q && (phase_q < 4'd2);
       operand_last_q  <= window_end;
-      product_valid_q <= operand_valid_q;
-      product_fresh_q <= operand_fresh_q;
-      product_last_q  <= operand_last_q;
+      part_valid_q    <= operand_valid_q;
+      part_fresh_q    <= operand_fresh_q;
+      part_last_q     <= operand_last_q;
+      product_valid_q <= part_valid_q;
+      product_fresh_q <= {4{part_fresh_q}};
+      product_last_q  <= part_last_q;
       sum_done_q      <= product_valid_q && product_last_q;
     end
   end
@@ -560,6 +602,7 @@ module chan
              || window_due_q
              || window_q
              || operand_valid_q
+             || part_valid_q
              || product_valid_q
              || sum_done_q
              || band_valid_q
