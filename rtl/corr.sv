@@ -382,32 +382,41 @@ module corr
     return shifted[15:0];
   endfunction
 
+  // Real product from its coefficient halves
+  function automatic logic signed [TERM_WIDTH-1:0] joined(input logic signed [19:0] low,
+                                                          input logic signed [19:0] high);
+    return (TERM_WIDTH'(high) <<< 4) + TERM_WIDTH'(low);
+  endfunction
+
   for (genvar m = 0; m < 2; m++) begin : g_mac
     if (m == 0 || PAIRED) begin : g_built
-      logic                         step_valid;
-      logic                         step_first;
-      logic                         step_last;
-      logic [15:0]                  step_coef;
-      logic signed [15:0]           b_i;
-      logic signed [15:0]           b_q;
-      logic signed [7:0]            c_i;
-      logic signed [7:0]            c_q;
-      logic signed [23:0]           product_ii;
-      logic signed [23:0]           product_qq;
-      logic signed [23:0]           product_qi;
-      logic signed [23:0]           product_iq;
-      logic signed [23:0]           product_ii_q;
-      logic signed [23:0]           product_qq_q;
-      logic signed [23:0]           product_qi_q;
-      logic signed [23:0]           product_iq_q;
-      logic signed [ACC_WIDTH-1:0]  acc_i_q;
-      logic signed [ACC_WIDTH-1:0]  acc_q_q;
-      logic signed [ACC_WIDTH-1:0]  acc_i_next;
-      logic signed [ACC_WIDTH-1:0]  acc_q_next;
-      logic                         term_valid_q;
-      logic                         term_first_q;
-      logic                         term_last_q;
-      logic                         done_q;
+      logic                          step_valid;
+      logic                          step_first;
+      logic                          step_last;
+      logic [15:0]                   step_coef;
+      logic signed [15:0]            b_i;
+      logic signed [15:0]            b_q;
+      logic signed [7:0]             c_i;
+      logic signed [7:0]             c_q;
+      logic signed [3:0][19:0]       part_low;
+      logic signed [3:0][19:0]       part_high;
+      logic signed [3:0][19:0]       part_low_q;
+      logic signed [3:0][19:0]       part_high_q;
+      logic signed [TERM_WIDTH-1:0]  term_i;
+      logic signed [TERM_WIDTH-1:0]  term_q;
+      logic signed [TERM_WIDTH-1:0]  term_i_q;
+      logic signed [TERM_WIDTH-1:0]  term_q_q;
+      logic signed [ACC_WIDTH-1:0]   acc_i_q;
+      logic signed [ACC_WIDTH-1:0]   acc_q_q;
+      logic signed [ACC_WIDTH-1:0]   acc_i_next;
+      logic signed [ACC_WIDTH-1:0]   acc_q_next;
+      logic                          part_valid_q;
+      logic                          part_first_q;
+      logic                          part_last_q;
+      logic                          term_valid_q;
+      logic [1:0]                    term_first_q;
+      logic                          term_last_q;
+      logic                          done_q;
 
       if (m == 0) begin : g_first
         assign step_valid = coef_valid;
@@ -426,26 +435,50 @@ module corr
       assign c_i = step_coef[15:8];
       assign c_q = step_coef[7:0];
 
-      assign product_ii = b_i * c_i;
-      assign product_qq = b_q * c_q;
-      assign product_qi = b_q * c_i;
-      assign product_iq = b_i * c_q;
+      // Real products in coefficient halves, ii, qq, qi and iq: b times the low nibble, unsigned,
+      // and times the high nibble, signed
+      always_comb begin
+        part_low[0]  = b_i * $signed({1'b0, c_i[3:0]});
+        part_low[1]  = b_q * $signed({1'b0, c_q[3:0]});
+        part_low[2]  = b_q * $signed({1'b0, c_i[3:0]});
+        part_low[3]  = b_i * $signed({1'b0, c_q[3:0]});
+        part_high[0] = b_i * $signed(c_i[7:4]);
+        part_high[1] = b_q * $signed(c_q[7:4]);
+        part_high[2] = b_q * $signed(c_i[7:4]);
+        part_high[3] = b_i * $signed(c_q[7:4]);
+      end
 
-      // The four real products are registered and summed into the accumulator in the next cycle,
-      // because a 16x8 product and its add do not fit one cycle. Products load with a
-      // coefficient and the accumulators with a term, so both hold between bursts.
+      // A 16x8 product and its add do not fit one cycle, so the product is cut at the
+      // coefficient's nibble: the halves are registered, and the next cycle forms the complex
+      // product, which the accumulators take a cycle later. Each stage loads with its term, so
+      // all hold between bursts.
       gated_register #(
-        .WIDTH (96)
-      ) u_products (
+        .WIDTH (160)
+      ) u_parts (
         .clk         (clk),
         .enable      (step_valid),
         .test_enable (test_mode),
-        .d           ({product_ii, product_qq, product_qi, product_iq}),
-        .q           ({product_ii_q, product_qq_q, product_qi_q, product_iq_q})
+        .d           ({part_low, part_high}),
+        .q           ({part_low_q, part_high_q})
       );
 
-      assign acc_i_next = (term_first_q ? ACC_WIDTH'(0) : acc_i_q) + ACC_WIDTH'(product_ii_q) + ACC_WIDTH'(product_qq_q);
-      assign acc_q_next = (term_first_q ? ACC_WIDTH'(0) : acc_q_q) + ACC_WIDTH'(product_qi_q) - ACC_WIDTH'(product_iq_q);
+      assign term_i = joined(part_low_q[0], part_high_q[0]) + joined(part_low_q[1], part_high_q[1]);
+      assign term_q = joined(part_low_q[2], part_high_q[2]) - joined(part_low_q[3], part_high_q[3]);
+
+      gated_register #(
+        .WIDTH (2 * TERM_WIDTH)
+      ) u_products (
+        .clk         (clk),
+        .enable      (part_valid_q),
+        .test_enable (test_mode),
+        .d           ({term_i, term_q}),
+        .q           ({term_i_q, term_q_q})
+      );
+
+      // The first term loads the accumulator and the rest add to it. Each accumulator has its
+      // own copy of the flag, which selects after the adder.
+      assign acc_i_next = term_first_q[0] ? ACC_WIDTH'(term_i_q) : acc_i_q + ACC_WIDTH'(term_i_q);
+      assign acc_q_next = term_first_q[1] ? ACC_WIDTH'(term_q_q) : acc_q_q + ACC_WIDTH'(term_q_q);
 
       gated_register #(
         .WIDTH (2 * ACC_WIDTH)
@@ -459,24 +492,33 @@ module corr
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+          part_valid_q <= 1'b0;
+          part_first_q <= 1'b0;
+          part_last_q  <= 1'b0;
           term_valid_q <= 1'b0;
-          term_first_q <= 1'b0;
+          term_first_q <= '0;
           term_last_q  <= 1'b0;
           done_q       <= 1'b0;
         end else if (flush) begin
+          part_valid_q <= 1'b0;
+          part_first_q <= 1'b0;
+          part_last_q  <= 1'b0;
           term_valid_q <= 1'b0;
-          term_first_q <= 1'b0;
+          term_first_q <= '0;
           term_last_q  <= 1'b0;
           done_q       <= 1'b0;
         end else begin
-          term_valid_q <= step_valid;
-          term_first_q <= step_valid && step_first;
-          term_last_q  <= step_valid && step_last;
+          part_valid_q <= step_valid;
+          part_first_q <= step_valid && step_first;
+          part_last_q  <= step_valid && step_last;
+          term_valid_q <= part_valid_q;
+          term_first_q <= {2{part_first_q}};
+          term_last_q  <= part_last_q;
           done_q       <= term_valid_q && term_last_q;
         end
       end
 
-      assign term_active[m] = term_valid_q;
+      assign term_active[m] = part_valid_q || term_valid_q;
       assign mac_done[m]    = done_q;
       assign mac_word[m]    = {trace_component(acc_i_q[ACC_WIDTH-1:9]), trace_component(acc_q_q[ACC_WIDTH-1:9])};
 
