@@ -56,32 +56,72 @@ module out_stream (
   assign dequeue    = refill;
   assign queue_word = entry[read_pointer];
 
+  // Head register
+  // fus_ready comes late from the port, so the head's next value is formed from flops for both of
+  // its levels and fus_ready picks one of them in the last mux before the head flops. The queue
+  // control below may still take fus_ready deeper, as it has the time.
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        last;
+    logic [31:0] data;
+  } head_t;
+
+  head_t head_held;
+  head_t head_fill;
+  (* keep *) head_t head_if_ready;
+  (* keep *) head_t head_if_waiting;
+  head_t head_next;
+  logic  fill_ready;
+  logic  free_if_ready;
+  logic  pop_if_ready;
+
+  assign head_held     = '{valid: head_valid, first: head_first, last: head_last, data: head_data};
+  assign fill_ready    = (count != '0) || in_valid;
+  assign free_if_ready = !head_valid || valid_mask;
+  assign pop_if_ready  = head_valid && valid_mask;
+
+  // The queue goes first, so a word that arrives behind it waits its turn
+  always_comb begin
+    if (count != '0) begin
+      head_fill = '{valid: 1'b1, first: queue_word[33], last: queue_word[32], data: queue_word[31:0]};
+    end else begin
+      head_fill = '{valid: 1'b1, first: in_first, last: in_last, data: in_data};
+    end
+  end
+
+  always_comb begin
+    if (free_if_ready && fill_ready) begin
+      head_if_ready = head_fill;
+    end else if (pop_if_ready) begin
+      head_if_ready = '{valid: 1'b0, first: 1'b0, last: 1'b0, data: head_data};
+    end else begin
+      head_if_ready = head_held;
+    end
+
+    if (!head_valid && fill_ready) begin
+      head_if_waiting = head_fill;
+    end else begin
+      head_if_waiting = head_held;
+    end
+  end
+
+  assign head_next = fus_ready ? head_if_ready : head_if_waiting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_first <= 1'b0;
       head_last  <= 1'b0;
-    end else if (refill) begin
-      head_valid <= 1'b1;
-      head_first <= queue_word[33];
-      head_last  <= queue_word[32];
-    end else if (bypass) begin
-      head_valid <= 1'b1;
-      head_first <= in_first;
-      head_last  <= in_last;
-    end else if (pop) begin
-      head_valid <= 1'b0;
-      head_first <= 1'b0;
-      head_last  <= 1'b0;
+    end else begin
+      head_valid <= head_next.valid;
+      head_first <= head_next.first;
+      head_last  <= head_next.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill) begin
-      head_data <= queue_word[31:0];
-    end else if (bypass) begin
-      head_data <= in_data;
-    end
+    head_data <= head_next.data;
   end
 
   // Queue behind the head
