@@ -422,12 +422,16 @@ ci-flow: place check_floorplan equiv early xprop
 
 .PHONY: test early ci-flow
 
-# Bench runs of design.json at the correlator lengths that the build does not use
-TAP_RANGE ?= 12 16
+# Bench runs at correlator lengths that the build does not use, at both grades' clocks: 14 taps is the longest
+# single MAC, 16 the longest pair
+TAP_RANGE   ?= 14 16
+TAP_DESIGNS ?= design.json design_133.json
 
 tap-range:
-	failed=0; for taps in $(TAP_RANGE); do \
-	  scripts/tap_range.sh $$taps $(BUILD)/tap_range || failed=1; \
+	failed=0; for design in $(TAP_DESIGNS); do \
+	  for taps in $(TAP_RANGE); do \
+	    scripts/tap_range.sh --design $$design $$taps $(BUILD)/tap_range || failed=1; \
+	  done; \
 	done; exit $$failed
 
 .PHONY: tap-range

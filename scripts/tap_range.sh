@@ -1,12 +1,19 @@
 #!/usr/bin/env bash
-# Bench runs of design.json on a copy of the RTL built with another TAPS
+# Bench runs of a design file (design.json unless given) on a copy of the RTL built with another TAPS
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 TAPS [BUILD_DIR]   (TAPS from 8 to 16, BUILD_DIR defaults to build/tap_range)" >&2
+  echo "usage: $0 [--design FILE] TAPS [BUILD_DIR]   (TAPS from 8 to 16, FILE defaults to design.json," >&2
+  echo "       BUILD_DIR to build/tap_range)" >&2
   exit 2
 }
 
+design=design.json
+if [ $# -ge 1 ] && [ "$1" = --design ]; then
+  [ $# -ge 2 ] || usage
+  design=$2
+  shift 2
+fi
 [ $# -ge 1 ] && [ $# -le 2 ] || usage
 taps=$1
 case $taps in
@@ -19,9 +26,17 @@ if [ "$taps" -lt 8 ] || [ "$taps" -gt 16 ]; then
 fi
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+case $design in
+  */* | '' | *[!A-Za-z0-9_.-]* | .*) echo "tap_range: $design is not a file name in the project's root" >&2; exit 2 ;;
+esac
+[ -f "$root/$design" ] || { echo "tap_range: no $design in $root" >&2; exit 1; }
 build=${2:-$root/build/tap_range}
 mkdir -p "$build"
-out=$(cd "$build" && pwd)/taps$taps
+
+# design.json keeps the folder name of earlier runs, another file adds its own name
+suffix=
+[ "$design" = design.json ] || suffix=_${design%.json}
+out=$(cd "$build" && pwd)/taps$taps$suffix
 parallel=${JOBS:-4}
 run_limit=${RUN_SECONDS:-600}
 
@@ -32,9 +47,9 @@ done
 # Copy of the sources
 rm -rf "$out"
 mkdir -p "$out/logs"
-cp -r "$root/rtl" "$root/tb" "$root/model" "$root/design.json" "$out/"
+cp -r "$root/rtl" "$root/tb" "$root/model" "$root/$design" "$out/"
 commit=$(git -C "$root" rev-parse --short HEAD 2> /dev/null || echo unknown)
-changed=$( (git -C "$root" status --porcelain -- rtl tb model design.json 2> /dev/null || true) | awk '{ print $2 }' | xargs)
+changed=$( (git -C "$root" status --porcelain -- rtl tb model "$design" 2> /dev/null || true) | awk '{ print $2 }' | xargs)
 
 # Correlator length
 package=$out/rtl/nueces_pkg.sv
@@ -50,12 +65,12 @@ grep -qE "^ *localparam int TAPS = $taps;" "$package" || { echo "tap_range: TAPS
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 (
   cd "$out"
-  KIT=$kit python3 - << 'EOF'
+  KIT=$kit DESIGN=$design python3 - << 'EOF'
 import glob
 import json
 import os
 kit = os.environ["KIT"]
-design = json.load(open("design.json"))
+design = json.load(open(os.environ["DESIGN"]))
 bench = design["bench"]
 options = ["+incdir+" + path for path in design.get("inc", []) + bench.get("inc", [])]
 options += ["-D" + name for name in design.get("defines", []) + bench.get("defines", [])]
@@ -74,7 +89,7 @@ EOF
 read -r bench_top timescale period < "$out/bench.txt"
 
 # Build
-echo "tap_range: TAPS $taps, commit $commit${changed:+, uncommitted changes in $changed}"
+echo "tap_range: TAPS $taps, $design, commit $commit${changed:+, uncommitted changes in $changed}"
 echo "tap_range: building $bench_top in $out"
 build_start=$(date +%s)
 if ! (cd "$out" && verilator --binary --timing -Wno-fatal -DFUNCTIONAL --x-initial unique --x-assign unique \
@@ -109,7 +124,7 @@ done < "$out/plusargs.txt"
 wait
 
 if [ "${#names[@]}" -eq 0 ]; then
-  echo "TAP RANGE FAIL taps=$taps: design.json lists no bench run"
+  echo "TAP RANGE FAIL taps=$taps $design: it lists no bench run"
   exit 1
 fi
 
@@ -140,7 +155,7 @@ for name in "${names[@]}"; do
 done
 
 if [ "$failed" -gt 0 ]; then
-  echo "TAP RANGE FAIL taps=$taps: $failed of ${#names[@]} runs failed, logs in $out/logs"
+  echo "TAP RANGE FAIL taps=$taps $design: $failed of ${#names[@]} runs failed, logs in $out/logs"
   exit 1
 fi
-echo "TAP RANGE PASS taps=$taps: ${#names[@]} runs"
+echo "TAP RANGE PASS taps=$taps $design: ${#names[@]} runs"

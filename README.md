@@ -170,7 +170,8 @@ clock gates, power by unit and domain), then scan shift and four-state reset.
 `SIGNOFF_FLAGS=--release` applies the release bars, under which nothing may be
 open in `signoff/pending`. `make views` writes the hand-off views (GDS, LEF,
 Liberty per mode and corner, netlist, SPEF, SDC) and reads them back. `make
-tap-range` runs the bench at 12 and 16 taps, `make nwell-cases` the kit's well
+tap-range` runs the bench at 14 and 16 taps with `design.json` and
+`design_133.json` (`scripts/tap_range.sh --design FILE TAPS` runs one), `make nwell-cases` the kit's well
 rules on small layouts of the replica SRAMs, `make decap-cases` the kit's main
 rules on small layouts of the decap cells, and `make decap-capacitance` the
 decap cells' supply capacitance.
