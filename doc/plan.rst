@@ -119,6 +119,10 @@ The channelizer's delay in band samples is D_chan = 3 (the prototype's group
 delay of 11.5 samples, rounded to slots).
 
 Budget: four real 12x16 multipliers work 12 cycles a slot (48 real products).
+Each multiplier is cut at bit 7 of its coefficient: the two half products are
+registered and added in the next cycle (``product_q``), and branches 2 and 3
+also register their negated sum, so the butterflies only add. The band samples
+are therefore ready one cycle later than the multipliers' last product.
 
 Correlator and realignment
 --------------------------
@@ -170,7 +174,10 @@ same pulse, each with its own slice. The set switches at the slot where the band
 starts bin 0 of the next pulse.
 
 Budget: one complex multiply-accumulate per band (16-bit data times 8-bit
-coefficient), one tap a cycle, so up to 14 taps fit the 14-cycle budget. From 15
+coefficient), one tap a cycle, so up to 14 taps fit the 14-cycle budget. The
+four real 16x8 products are cut at the coefficient's nibble and their halves
+registered (``u_parts``); the next cycle forms the complex product, which the
+accumulator loads or adds with the first-term flag registered beside it. From 15
 taps a second MAC computes the next output from the same coefficient read, so
 outputs come in pairs and the replica RAM is read TAPS times in two slots. The
 pair phase follows OFF_k mod 2, so a pair never straddles a launch point. The
@@ -992,8 +999,9 @@ correlator accumulators        The first-term select is registered with the prod
                                ``fus_ready`` alone.
 ============================== =================================================================== ==================
 
-The channelizer and correlator registers add one cycle of latency to every
-band alike. Occupancy stays the same: the channelizer's multipliers stay busy
+The channelizer's and the correlator's registers each add one cycle of
+latency, so a band's trace word is written two core cycles later than in 2.0,
+every band alike. Occupancy stays the same: the channelizer's multipliers stay busy
 12 cycles a slot and a correlator's MAC TAPS cycles a slot, up to 14 at 14
 taps. So the band delays in slots, DELAY, the bins and the overwrite rule stay
 as they are, provided each unit's work for a slot still ends within 14 cycles.
