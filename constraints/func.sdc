@@ -38,6 +38,18 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
+# Trace RAM reads
+# The words of port B are timed over two core cycles, because each trace wrapper loads its read-data register on
+# the second edge after the macro acts and starts no port B read in the cycle after a read. An assertion in the
+# trace wrapper checks both in every bench run. Hold stays at the launching edge, where the read data changes no
+# sooner than 2.35 ns after the macro clock at the fast corner.
+foreach trace {u_trace_0 u_trace_1 u_trace_2 u_trace_3} {
+  set read_pins [get_pins $trace.u_macro/B_DOUT*]
+  set read_data [get_cells $trace.u_read_data.g_slice*value_q*]
+  set_multicycle_path -setup 2 -through $read_pins -to $read_data
+  set_multicycle_path -hold 1 -through $read_pins -to $read_data
+}
+
 # ADC samples, against the adc_clk pin
 set adc_inputs [get_ports {adc_i[*] adc_q[*] adc_frame}]
 set_input_delay -clock adc_clk -max 15.0 $adc_inputs
