@@ -189,6 +189,11 @@ timing-classes: $(GRT_DIR)/$(DESIGN).def
 	      > $(GRT_DIR)/timing/$${mode}_$$corner.log 2>&1 || { tail -n 30 $(GRT_DIR)/timing/$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
+	# No cell may stand between a state RAM's output pin and its read-data flop.
+	READ_CHECK_DB=$(GRT_DIR)/$(DESIGN).odb $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/read_data_check.tcl \
+	  RUN_LOG_NAME_STEM=read_data_check > $(GRT_DIR)/timing/read_data.log 2>&1 \
+	  || { tail -n 30 $(GRT_DIR)/timing/read_data.log; exit 1; }
+	grep -h "FLW-096" $(GRT_DIR)/timing/read_data.log
 	python3 scripts/timing_classes.py $(GRT_DIR)/timing > $(GRT_DIR)/timing/classes.txt \
 	  || { cat $(GRT_DIR)/timing/classes.txt; exit 1; }
 	cat $(GRT_DIR)/timing/classes.txt

@@ -91,6 +91,32 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
   array set ::unit_of $joined
 }
 
+# State read cones
+# The read-data flops of each state RAM, the logic that takes their words up to the first fusion registers, and
+# the stage 3 registers that feed the same multipliers stand in a region of their own beside the RAM's pin row,
+# so that the long wire falls on the trace words into stage 3. No repair may buffer a read-data net. These
+# regions are released with the others before repair, because after global placement only legalization moves
+# the cells, by a row or two. The read check of make timing-classes measures where they end up.
+foreach wrapper {u_state_lo u_state_hi} {
+  set cone [read_data_cone $wrapper u_fuse]
+  foreach kind {logic registers feeders} {
+    foreach inst [dict get $cone $kind] {
+      set ::unit_of([$inst getName]) ${wrapper}_read
+    }
+  }
+  foreach inst [dict get $cone flops] {
+    set ::unit_of([$inst getName]) ${wrapper}_flops
+  }
+  foreach pin [[find_macro $wrapper] getITerms] {
+    if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+      [$pin getNet] setDoNotTouch 1
+    }
+  }
+  utl::info FLW 934 [format "%s read cone: %d read-data flops, %d logic cells, %d registers, %d stage 3 registers" \
+    $wrapper [llength [dict get $cone flops]] [llength [dict get $cone logic]] \
+    [llength [dict get $cone registers]] [llength [dict get $cone feeders]]]
+}
+
 proc unit_members { units } {
   set members {}
   foreach { name unit } [array get ::unit_of] {
@@ -143,10 +169,94 @@ set lower_split [band_split {u_corr_2 u_replica_2 u_trace_2} {u_corr_3 u_replica
 
 # Fusion between the state RAMs, the bus under the north gap, the stream at the east pins
 set bus_x1 [expr { $trace1_x1 + $bus_width }]
-set bus_y0 [expr { $state_lo_y0 - $halo_y - max(120.0, [unit_area u_ahb_regs] / $fill / $bus_width) }]
 set fuse_y0 [expr { $state_hi_y1 + $halo_y }]
 set fuse_y1 [expr { $state_lo_y0 - $halo_y }]
 set stream_x0 [expr { $core_x1 - $stream_width }]
+
+# State read regions across each pin row, past the halo, as deep as their cells need at the same fill
+proc pin_row { wrapper } {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach pin [[find_macro $wrapper] getITerms] {
+    if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+      set box [$pin getBBox]
+      set x0 [expr { min($x0, [$box xMin]) }]
+      set y0 [expr { min($y0, [$box yMin]) }]
+      set x1 [expr { max($x1, [$box xMax]) }]
+      set y1 [expr { max($y1, [$box yMax]) }]
+    }
+  }
+  return [lmap value [list $x0 $y0 $x1 $y1] { dbu_to_um $value }]
+}
+
+# The read-data flops take whole rows next to the halo, two at least, and their cone the rows behind them.
+set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set read_boxes [dict create]
+set yielded 0.0
+foreach wrapper {u_state_lo u_state_hi} {
+  lassign [pin_row $wrapper] pin_x0 pin_y0 pin_x1 pin_y1
+  lassign [macro_box $wrapper] macro_x0 macro_y0 macro_x1 macro_y1
+  set x0 [expr { max($pin_x0, $trace1_x1) }]
+  set x1 [expr { min($pin_x1, $stream_x0) }]
+  set rows [expr { max(2, ceil([unit_area ${wrapper}_flops] / $fill / ($x1 - $x0) / $row_height)) }]
+  if { $pin_y0 - $macro_y0 < $macro_y1 - $pin_y1 } {
+    set edge [expr { $macro_y0 - $halo_y }]
+    set flop_depth [expr { $edge - ($core_y0 + (floor(($edge - $core_y0) / $row_height) - $rows) * $row_height) }]
+  } else {
+    set edge [expr { $macro_y1 + $halo_y }]
+    set flop_depth [expr { $core_y0 + (ceil(($edge - $core_y0) / $row_height) + $rows) * $row_height - $edge }]
+  }
+  set depth [expr { $flop_depth + [unit_area ${wrapper}_read] / $fill / ($x1 - $x0) }]
+  if { $depth > ($fuse_y1 - $fuse_y0) / 3.0 } {
+    utl::error FLW 935 [format "The read region of %s needs %.0f um beside its pins." $wrapper $depth]
+  }
+  if { $pin_y0 - $macro_y0 < $macro_y1 - $pin_y1 } {
+    dict set read_boxes ${wrapper}_flops [list $x0 [expr { $edge - $flop_depth }] $x1 $edge]
+    dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge - $depth }] $x1 [expr { $edge - $flop_depth }]]
+  } else {
+    dict set read_boxes ${wrapper}_flops [list $x0 $edge $x1 [expr { $edge + $flop_depth }]]
+    dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge + $flop_depth }] $x1 [expr { $edge + $depth }]]
+  }
+
+  # The bus region yields the part of it that lies under the pins of u_state_lo, and grows south by as much.
+  if { $wrapper eq "u_state_lo" } {
+    set yielded [expr { max(0.0, min($bus_x1, $x1) - max($trace1_x1, $x0)) * $depth }]
+  }
+}
+set bus_y0 [expr { $fuse_y1 - max(120.0, [unit_area u_ahb_regs] / $fill / $bus_width) - $yielded / $bus_width }]
+
+# Parts of the boxes that lie outside every cut
+proc boxes_outside { boxes cuts } {
+  foreach cut $cuts {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    set pieces {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0 } {
+        lappend pieces $box
+        continue
+      }
+      set middle_y0 [expr { max($y0, $cut_y0) }]
+      set middle_y1 [expr { min($y1, $cut_y1) }]
+      if { $cut_y1 < $y1 } {
+        lappend pieces [list $x0 $cut_y1 $x1 $y1]
+      }
+      if { $cut_y0 > $y0 } {
+        lappend pieces [list $x0 $y0 $x1 $cut_y0]
+      }
+      if { $cut_x0 > $x0 } {
+        lappend pieces [list $x0 $middle_y0 $cut_x0 $middle_y1]
+      }
+      if { $cut_x1 < $x1 } {
+        lappend pieces [list $cut_x1 $middle_y0 $x1 $middle_y1]
+      }
+    }
+    set boxes $pieces
+  }
+  return $boxes
+}
 
 set regions [dict create]
 dict set regions {u_adc_capture u_adc_fifo} [list [list $core_x0 $channel_y0 $adc_x1 $channel_y1]]
@@ -159,13 +269,16 @@ dict set regions {u_corr_2 u_replica_2 u_trace_2} [list \
   [list $chan_x1 $channel_y0 $lower_split $block_y0] \
   [list $chan_x1 $block_y0 $block_x0 $middle_y]]
 dict set regions {u_corr_3 u_replica_3 u_trace_3} [list [list $lower_split $channel_y0 $trace1_x1 $block_y0]]
-dict set regions {u_fuse u_state_lo u_state_hi} [list \
+dict set regions {u_fuse u_state_lo u_state_hi} [boxes_outside [list \
   [list $trace1_x1 $fuse_y0 $stream_x0 $bus_y0] \
-  [list $bus_x1 $bus_y0 $stream_x0 $fuse_y1]]
+  [list $bus_x1 $bus_y0 $stream_x0 $fuse_y1]] [dict values $read_boxes]]
+dict for { name box } $read_boxes {
+  dict set regions $name [list $box]
+}
 dict set regions u_out_stream [list [list $stream_x0 $fuse_y0 $core_x1 $fuse_y1]]
-dict set regions u_ahb_regs [list \
+dict set regions u_ahb_regs [boxes_outside [list \
   [list $trace1_x1 $bus_y0 $bus_x1 $fuse_y1] \
-  [list [expr { $trace1_x1 + $halo_x }] $fuse_y1 [expr { $state_lo_x0 - $halo_x }] $core_y1]]
+  [list [expr { $trace1_x1 + $halo_x }] $fuse_y1 [expr { $state_lo_x0 - $halo_x }] $core_y1]] [dict values $read_boxes]]
 
 # Placement blockages, for the room that each region really offers
 set blocked {}
@@ -218,4 +331,75 @@ dict for { units boxes } $regions {
   if { $fill > 0.8 } {
     utl::error FLW 932 "Region $name is too small for its cells."
   }
+}
+
+# Read-data flops at their pins
+# Global placement spread the flops of each strip along it by their fanout, up to 390 um from their own pins.
+# So each flop is set beside its pin, in the two rows nearest the macro in pin order, and held (FIRM) until the
+# regions are released.
+proc place_read_flops { wrapper box } {
+  set block [ord::get_db_block]
+  set macro [find_macro $wrapper]
+  lassign $box x0 y0 x1 y1
+  lassign [macro_box $wrapper] macro_x0 macro_y0 macro_x1 macro_y1
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [dbu_to_um [$row_box yMin]] >= $y0 - 1e-3 && [dbu_to_um [$row_box yMax]] <= $y1 + 1e-3
+      && [dbu_to_um [$row_box xMin]] <= $x0 && [dbu_to_um [$row_box xMax]] >= $x1 } {
+      lappend rows [list [expr { abs([dbu_to_um [$row_box yMin]] - ($macro_y0 + $macro_y1) / 2.0) }] $row]
+    }
+  }
+  set rows [lmap entry [lsort -real -index 0 $rows] { lindex $entry 1 }]
+  if { [llength $rows] < 2 } {
+    utl::error FLW 936 "The flop strip of $wrapper holds [llength $rows] full rows."
+  }
+
+  set flops {}
+  dict for { name entry } [read_data_flops $wrapper] {
+    lassign $entry flop mterm
+    set pin_box [[$macro findITerm [$mterm getName]] getBBox]
+    lappend flops [list [dbu_to_um [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]] $flop]
+  }
+  set flops [lsort -real -index 0 $flops]
+
+  set near {}
+  set far {}
+  foreach { first second } $flops {
+    lappend near $first
+    if { $second ne "" } {
+      lappend far $second
+    }
+  }
+
+  foreach row [lrange $rows 0 1] share [list $near $far] {
+    set site_width [dbu_to_um [[$row getSite] getWidth]]
+    set origin [dbu_to_um [lindex [$row getOrigin] 0]]
+    set placed {}
+    set cursor $x0
+    foreach entry $share {
+      lassign $entry pin_x flop
+      set width [dbu_to_um [[$flop getMaster] getWidth]]
+      set x [expr { max($cursor, min($pin_x - $width / 2.0, $x1 - $width)) }]
+      set x [expr { $origin + ceil(($x - $origin) / $site_width - 1e-6) * $site_width }]
+      lappend placed [list $x $width $flop]
+      set cursor [expr { $x + $width }]
+    }
+    # Flops pushed past the end move back from the right.
+    set limit $x1
+    for { set index [expr { [llength $placed] - 1 }] } { $index >= 0 } { incr index -1 } {
+      lassign [lindex $placed $index] x width flop
+      if { $x + $width > $limit } {
+        set x [expr { $origin + floor(($limit - $width - $origin) / $site_width + 1e-6) * $site_width }]
+      }
+      set limit $x
+      $flop setOrient [$row getOrient]
+      $flop setLocation [um $x] [lindex [$row getOrigin] 1]
+      $flop setPlacementStatus FIRM
+    }
+  }
+}
+
+foreach wrapper {u_state_lo u_state_hi} {
+  place_read_flops $wrapper [dict get $read_boxes ${wrapper}_flops]
 }

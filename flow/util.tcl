@@ -121,3 +121,223 @@ proc buffer_bare_inputs { } {
   }
   utl::info FLW 905 "Buffered $count input ports that drove logic directly."
 }
+
+# Buffers and inverters of the kit, which pass a signal on unchanged
+proc is_repeater { inst } {
+  return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc repeater_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Loads of a net, counted through the buffers that drive them
+proc tree_fanout { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![string match "sg13g2_buf_*" [[$inst getMaster] getName]] } {
+      incr count
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        incr count [tree_fanout [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+
+# Registers that the outputs of a wrapper's macro load, each with the number of cells between pin and register
+proc read_data_flops { wrapper } {
+  set flops [dict create]
+  foreach pin [[find_macro $wrapper] getITerms] {
+    if { ![$pin isOutputSignal] || [$pin getNet] eq "NULL" } {
+      continue
+    }
+    set front [list [list [$pin getNet] 0]]
+    while { [llength $front] } {
+      set front [lassign $front entry]
+      lassign $entry net depth
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set inst [$load getInst]
+        if { [[$inst getMaster] isSequential] } {
+          dict set flops [$inst getName] [list $inst [$pin getMTerm] $depth]
+        } elseif { [is_repeater $inst] && $depth < 8 } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend front [list [$output getNet] [expr { $depth + 1 }]]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# Cone of a wrapper's read data in one unit: the read-data registers, the logic between them and the first
+# registers of the unit, those registers, and the unit's registers that feed the same logic with words from
+# another RAM's read-data registers
+# Logic that reaches no register of the unit (bus answers, write-back into the wrappers) is left out. Nets
+# that fan out through buffers to more than 16 loads carry control, such as a zero flag that selects a
+# whole word, and are not followed.
+proc read_data_cone { wrapper unit } {
+  set flops [lmap entry [dict values [read_data_flops $wrapper]] { lindex $entry 0 }]
+  set logic [dict create]
+  set registers [dict create]
+  set front {}
+  foreach flop $flops {
+    foreach output [$flop getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        lappend front [list [$output getNet] ""]
+      }
+    }
+  }
+
+  # Forward, with the cells that feed each logic cell
+  array set feeds {}
+  while { [llength $front] } {
+    set front [lassign $front entry]
+    lassign $entry net from
+    if { [$net getSigType] ne "SIGNAL" || ($from ne "" && [tree_fanout $net] > 16) } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { [$master isSequential] } {
+        if { [string match "${unit}\[./\]*" $name] && [$load getSigType] eq "SIGNAL" } {
+          dict set registers $name $inst
+          lappend feeds($name) $from
+        }
+        continue
+      }
+      lappend feeds($name) $from
+      if { [dict exists $logic $name] } {
+        continue
+      }
+      dict set logic $name $inst
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend front [list [$output getNet] $name]
+        }
+      }
+    }
+  }
+
+  # Backward from the unit's registers, so that only logic that reaches one stays
+  set kept [dict create]
+  set back [dict keys $registers]
+  while { [llength $back] } {
+    set back [lassign $back name]
+    foreach from [lsort -unique $feeds($name)] {
+      if { $from ne "" && ![dict exists $kept $from] } {
+        dict set kept $from [dict get $logic $from]
+        lappend back $from
+      }
+    }
+  }
+
+  # Registers of the unit that feed the kept logic with another RAM's read data
+  set feeders [dict create]
+  foreach inst [dict values $kept] {
+    foreach input [$inst getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+        continue
+      }
+      set driver [net_driver [$input getNet]]
+      while { [string match "*dbITerm*" $driver] && [is_repeater [$driver getInst]] } {
+        set driver [net_driver [[repeater_input [$driver getInst]] getNet]]
+      }
+      if { ![string match "*dbITerm*" $driver] } {
+        continue
+      }
+      set source [$driver getInst]
+      set name [$source getName]
+      if { [[$source getMaster] isSequential] && [string match "${unit}\[./\]*" $name]
+        && ![dict exists $registers $name] && [fed_by_read_data $source] } {
+        dict set feeders $name $source
+      }
+    }
+  }
+
+  return [dict create flops $flops logic [dict values $kept] registers [dict values $registers] \
+    feeders [dict values $feeders]]
+}
+
+# Whether a register's data input comes, within a few levels of logic, from a RAM's read-data register
+proc fed_by_read_data { register } {
+  if { [info exists ::read_data_registers] == 0 } {
+    set ::read_data_registers [dict create]
+    foreach macro [[ord::get_db_block] getInsts] {
+      if { ![[$macro getMaster] isBlock] } {
+        continue
+      }
+      foreach pin [$macro getITerms] {
+        if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+          foreach load [[$pin getNet] getITerms] {
+            if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
+              dict set ::read_data_registers [[$load getInst] getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  set front {}
+  foreach input [$register getITerms] {
+    if { [$input isInputSignal] && [$input getSigType] eq "SIGNAL" && [$input getNet] ne "NULL" } {
+      lappend front [list [$input getNet] 0]
+    }
+  }
+  set seen [dict create]
+  while { [llength $front] } {
+    set front [lassign $front entry]
+    lassign $entry net depth
+    set driver [net_driver $net]
+    if { ![string match "*dbITerm*" $driver] } {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { [dict exists $seen $name] } {
+      continue
+    }
+    dict set seen $name 1
+    if { [[$inst getMaster] isSequential] } {
+      if { [dict exists $::read_data_registers $name] } {
+        return 1
+      }
+      continue
+    }
+    if { $depth >= 12 } {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        lappend front [list [$input getNet] [expr { $depth + 1 }]]
+      }
+    }
+  }
+  return 0
+}
