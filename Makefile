@@ -36,13 +36,12 @@ export ADC_CLK_PERIOD_NS  ?= 28.125
 export HCLK_PERIOD_NS     ?= 16.667
 export SCAN_CLK_PERIOD_NS ?= 40.0
 
-# Lead that the clock tree hook lets each SRAM type keep on its registers, as MACRO:NS pairs. Types not
-# named keep half of the 0.2 ns offset limit.
-export SRAM_CLOCK_LEAD_NS ?=
+# Part of the 0.6 ns skew budget that the clock tree hook keeps free between an SRAM clock pin and the latest sink
+export SRAM_CLOCK_MARGIN_NS ?= 0.1
 
 # Settings that reach the constraints or the hooks through the environment, counted with each stage's inputs
 FLOW_SETTINGS = core_clk=$(CORE_CLK_PERIOD_NS) adc_clk=$(ADC_CLK_PERIOD_NS) hclk=$(HCLK_PERIOD_NS) \
-  scan_clk=$(SCAN_CLK_PERIOD_NS) sram_lead=$(strip $(SRAM_CLOCK_LEAD_NS))
+  scan_clk=$(SCAN_CLK_PERIOD_NS) sram_margin=$(SRAM_CLOCK_MARGIN_NS)
 
 # The ECO stage runs on the routed database and feeds the GDS. With ECO=0 the routed database is streamed as it is.
 ECO ?= 1
@@ -200,15 +199,11 @@ timing-classes: $(GRT_DIR)/$(DESIGN).def
 
 .PHONY: timing-classes
 
-# Timing trial of the 133 MHz grade at global route, each in a build folder of its own: the hooks as they stand,
-# and with the SRAM clock leads derived for the grade in the specification (Speed grade at 133 MHz)
+# Timing trial of the 133 MHz grade at global route, in a build folder of its own
 GRADE_133_CLOCKS := CORE_CLK_PERIOD_NS=7.5 ADC_CLK_PERIOD_NS=28.125
-GRADE_133_LEADS  := RM_IHPSG13_2P_512x32_c2_bm_bist:0.45 RM_IHPSG13_1P_512x64_c2_bm_bist:0.2
 
 trial-133:
-	$(MAKE) --no-print-directory timing-classes BUILD=$(BUILD)/trial_133_base $(GRADE_133_CLOCKS)
-	$(MAKE) --no-print-directory timing-classes BUILD=$(BUILD)/trial_133_lead $(GRADE_133_CLOCKS) \
-	  SRAM_CLOCK_LEAD_NS="$(GRADE_133_LEADS)"
+	$(MAKE) --no-print-directory timing-classes BUILD=$(BUILD)/trial_133 $(GRADE_133_CLOCKS)
 
 .PHONY: trial-133
 

@@ -36,11 +36,11 @@ report_wns
 
 # SRAM clock pins
 # The tree builder leaves each SRAM clock pin about 0.25 ns ahead of its registers once routed. A pin that
-# leads by more than its type allows gets a buffer of its own, kept from the repairs that follow.
+# leads by more than its bound at some corner gets a buffer of its own, kept from the repairs that follow.
 source $::env(FLOW_DIR)/sram_clocks.tcl
-foreach entry [sram_clock_offsets] {
-  lassign $entry pin offset
-  if { $offset < -[sram_allowed_lead $pin] } {
+foreach entry [sram_clock_bounds] {
+  lassign $entry pin lead bound
+  if { $lead > $bound } {
     set name [regsub -all {[./]} [get_full_name $pin] _]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name ${name}_delay \
       -net_name ${name}_delayed]

@@ -1,8 +1,11 @@
-# SRAM clock pins against the registers that drive and take their pins
-# The read paths have 0.15 to 0.3 ns of slack, so each SRAM clock pin is held within 0.2 ns of the mean
-# arrival at those registers.
+# SRAM clock pins against their neighbouring registers and the latest sink of their clock
+# A macro clock pin that leads its registers is the earliest sink of its tree, so its lead counts against the
+# latest register of the whole domain, whose skew budget is 0.6 ns at every corner. scan_clk runs through the
+# same tree in shift mode and has the same budget. The hook keeps SRAM_CLOCK_MARGIN_NS of it (0.1 ns) for the
+# change from the placement estimate after the tree, where it judges, to the routed and extracted tree.
 
-set ::sram_offset_limit 0.2
+set ::sram_skew_limit 0.6
+set ::sram_gap_limit [expr { $::sram_skew_limit - $::env(SRAM_CLOCK_MARGIN_NS) }]
 
 # {clock pin, offset in ns, neighbouring registers} for each SRAM clock pin
 proc sram_clock_offsets { } {
@@ -47,26 +50,78 @@ proc sram_clock_offsets { } {
   return $offsets
 }
 
-# Lead that a clock pin may keep on its registers: its macro type's entry in SRAM_CLOCK_LEAD_NS, else half the limit
-proc sram_allowed_lead { pin } {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if { [info exists ::env(SRAM_CLOCK_LEAD_NS)] } {
-    foreach entry $::env(SRAM_CLOCK_LEAD_NS) {
-      lassign [split $entry :] name lead
-      if { $name eq $master } {
-        return $lead
-      }
+# Late arrival of a clock's rising edge at a pin in one scene, in ns, or "" where the clock does not reach it
+proc late_arrival { pin clock scene } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if { [regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late] } {
+    return $late
+  }
+  return ""
+}
+
+# Latest late arrival at any sink of a clock in one scene, in ns
+proc latest_sink { clock scene } {
+  with_output_to_variable text { report_clock_latency -clocks $clock -scenes $scene -digits 4 }
+  set latest ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^( +)([-0-9.]+) network latency} $line -> indent value] && [string length $indent] > 6 } {
+      set latest [expr { $latest eq "" ? $value : max($latest, $value) }]
     }
   }
-  return [expr { $::sram_offset_limit / 2 }]
+  if { $latest eq "" } {
+    utl::error FLW 943 "No latest sink of $clock in scene $scene."
+  }
+  return $latest
+}
+
+# {clock pin, lead on its neighbours, bound on that lead, neighbours, scene and clock of the bound, gap to the latest sink}
+# The bound is the lead at which the latest sink would stand exactly the gap limit after the pin.
+proc sram_clock_bounds { } {
+  set clocks [get_clocks -quiet {core_clk scan_clk}]
+  set latest [dict create]
+  foreach scene $::env(CORNERS) {
+    foreach clock $clocks {
+      dict set latest $scene [get_name $clock] [latest_sink [get_name $clock] $scene]
+    }
+  }
+  set bounds {}
+  foreach entry [sram_clock_offsets] {
+    lassign $entry pin offset count
+    set lead [expr { -$offset }]
+    set bound ""
+    foreach scene $::env(CORNERS) {
+      foreach clock $clocks {
+        set name [get_name $clock]
+        set arrival [late_arrival $pin $name $scene]
+        if { $arrival eq "" } {
+          continue
+        }
+        set gap [expr { [dict get $latest $scene $name] - $arrival }]
+        set allowed [expr { $lead + $::sram_gap_limit - $gap }]
+        if { $bound eq "" || $allowed < $bound } {
+          set bound $allowed
+          set where [list $scene $name $gap]
+        }
+      }
+    }
+    if { $bound eq "" } {
+      utl::error FLW 944 "[get_full_name $pin] is reached by neither core_clk nor scan_clk."
+    }
+    lappend bounds [list $pin $lead $bound $count {*}$where]
+  }
+  return $bounds
 }
 
 proc report_sram_clocks { } {
-  set worst 0.0
-  foreach entry [sram_clock_offsets] {
-    lassign $entry pin offset count
-    set worst [expr { max($worst, abs($offset)) }]
-    utl::info FLW 941 [format "%-28s %+.3f ns from %d neighbouring registers" [get_full_name $pin] $offset $count]
+  set over 0
+  foreach entry [sram_clock_bounds] {
+    lassign $entry pin lead bound count scene clock gap
+    if { $lead > $bound } {
+      incr over
+    }
+    utl::info FLW 941 [format "%-28s lead %+.3f ns on %3d neighbours, bound %+.3f ns (%s %s, latest sink %.3f ns later)" \
+      [get_full_name $pin] $lead $count $bound $clock $scene $gap]
   }
-  utl::info FLW 942 [format "Largest SRAM clock offset %.3f ns (%.1f allowed)." $worst $::sram_offset_limit]
+  utl::info FLW 942 [format "%d SRAM clock pins lead by more than their bound (latest sink within %.2f ns)." \
+    $over $::sram_gap_limit]
 }

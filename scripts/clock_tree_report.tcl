@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] layout_session.tcl]
 
 set skew_limit 0.6
+# A macro clock pin may lead, but the latest sink of its clock stays within the skew limit less the margin that
+# the flow keeps for it.
+set margin [expr {[info exists ::env(SRAM_CLOCK_MARGIN_NS)] ? $::env(SRAM_CLOCK_MARGIN_NS) : 0.1}]
+set gap_limit [expr {$skew_limit - $margin}]
 array set insertion_limit {core_clk 3.0 adc_clk 2.7 hclk 2.7 scan_clk 2.7}
 
 # Every mode and corner, each in its own session
@@ -15,7 +19,8 @@ if {![info exists ::env(REPORT_MODE)]} {
   set channel [open $report w]
   puts $channel "Clock trees of $::env(LAYOUT)"
   puts $channel "Skew over every sink of a clock, from the mean of early and late arrival, at most $skew_limit ns."
-  puts $channel "Insertion delay, the latest late arrival at a sink, at most [array get insertion_limit] ns.\n"
+  puts $channel "Insertion delay, the latest late arrival at a sink, at most [array get insertion_limit] ns."
+  puts $channel "Macro clock pins lead the mean sink by at most their bound, which keeps the latest sink within $gap_limit ns.\n"
   puts -nonewline $channel [join $sections ""]
   foreach scene $missing {
     puts $channel "missing $scene"
@@ -123,6 +128,29 @@ foreach clock [all_clocks] {
   }
   if {[llength $unclocked]} {
     puts $out "over  $name does not reach [llength $unclocked] sinks, such as [lindex $unclocked 0]"
+  }
+
+  # Macro clock pins against the latest sink, in late arrivals
+  set late_sum 0.0
+  set late_count 0
+  foreach sink $sinks {
+    set late [get_property $sink arrival_max_rise]
+    if {[string is double -strict $late] && abs($late) < 1e6} {
+      set late_sum [expr {$late_sum + $late}]
+      incr late_count
+    }
+  }
+  set mean [expr {$late_sum / $late_count}]
+  foreach sink $sinks {
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+    if {![[$cell getMaster] isBlock]} continue
+    set late [get_property $sink arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} continue
+    set lead [expr {$mean - $late}]
+    set bound [expr {$lead + $gap_limit - ($latest - $late)}]
+    set status [expr {$lead > $bound ? "over" : "ok  "}]
+    puts $out [format "%s  %-8s macro %s lead %+.3f ns, bound %+.3f ns, latest sink %.3f ns later" \
+      $status $name [get_full_name $sink] $lead $bound [expr {$latest - $late}]]
   }
 
   set skew [expr {$highest - $lowest}]
