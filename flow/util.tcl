@@ -191,11 +191,14 @@ proc read_data_flops { wrapper } {
 # Cone of a wrapper's read data in one unit: the read-data registers, the logic between them and the first
 # registers of the unit, those registers, and the unit's registers that feed the same logic with words from
 # another RAM's read-data registers
-# Logic that reaches no register of the unit (bus answers, write-back into the wrappers) is left out. Nets
-# that fan out through buffers to more than 16 loads carry control, such as a zero flag that selects a
-# whole word, and are not followed.
+# Logic that reaches no register of the unit (bus answers, write-back into the wrappers) is left out. So are
+# control nets, which are not followed: those that fan out through buffers to more than 16 loads, and flags
+# formed from 32 read-data bits or more that reach more than four loads, such as the zero flag of a word
+# that selects another register's input. Synthesis splits such a flag into copies of five to seven loads at
+# 8.333 ns and buffers it to 20 at 7.5 ns.
 proc read_data_cone { wrapper unit } {
   set flops [lmap entry [dict values [read_data_flops $wrapper]] { lindex $entry 0 }]
+  set support [read_data_support $flops]
   set logic [dict create]
   set registers [dict create]
   set front {}
@@ -212,8 +215,14 @@ proc read_data_cone { wrapper unit } {
   while { [llength $front] } {
     set front [lassign $front entry]
     lassign $entry net from
-    if { [$net getSigType] ne "SIGNAL" || ($from ne "" && [tree_fanout $net] > 16) } {
+    if { [$net getSigType] ne "SIGNAL" } {
       continue
+    }
+    if { $from ne "" } {
+      set fanout [tree_fanout $net]
+      if { $fanout > 16 || ($fanout > 4 && [dict get $support [$net getName]] >= 32) } {
+        continue
+      }
     }
     foreach load [$net getITerms] {
       if { ![$load isInputSignal] } {
@@ -283,6 +292,72 @@ proc read_data_cone { wrapper unit } {
 
   return [dict create flops $flops logic [dict values $kept] registers [dict values $registers] \
     feeders [dict values $feeders]]
+}
+
+# Number of the given registers that each net of their combinational fan-out depends on
+proc read_data_support { flops } {
+  set masks [dict create]
+  set front {}
+  set bit 0
+  foreach flop $flops {
+    foreach output [$flop getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        dict set masks [[$output getNet] getName] [expr { 1 << $bit }]
+        lappend front [$output getNet]
+      }
+    }
+    incr bit
+  }
+
+  # Cells in the order reached, then masks relaxed over them until none changes
+  set cells [dict create]
+  while { [llength $front] } {
+    set front [lassign $front net]
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if { ![$load isInputSignal] || [$master isBlock] || [$master isSequential]
+        || [dict exists $cells [$inst getName]] } {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
+    foreach inst [dict values $cells] {
+      set mask 0
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" && [dict exists $masks [[$input getNet] getName]] } {
+          set mask [expr { $mask | [dict get $masks [[$input getNet] getName]] }]
+        }
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set name [[$output getNet] getName]
+          if { ![dict exists $masks $name] || [dict get $masks $name] != $mask } {
+            dict set masks $name $mask
+            set changed 1
+          }
+        }
+      }
+    }
+  }
+
+  set counts [dict create]
+  dict for { name mask } $masks {
+    dict set counts $name [string length [string map {0 {}} [format %llb $mask]]]
+  }
+  return $counts
 }
 
 # Whether a register's data input comes, within a few levels of logic, from a RAM's read-data register
