@@ -38,6 +38,7 @@ release-2.0                  sign-off       0.378    0.00      0.047     0      
 grt-2.0-classes              global route   0.594 g  0.00 g    0.099 g   0          n/a       57,570      1,937,581
 trial-133-base               global route   -0.277 g -15.65 g  0.100 g   6          n/a       57,941      1,939,134
 trial-133-lead               global route   -0.176 g -6.13 g   0.099 g   6          n/a       57,641      1,936,428
+grt-closure-flow             global route   0.183 g  0.00 g    0.100 g   7          n/a       58,044      1,939,812
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -70,7 +71,9 @@ the views' netlist links, without the decap cells.
 ``grt-2.0-classes`` is the 2.0 build at 8.333 ns timed by class at global
 route, and ``trial-133-base`` and ``trial-133-lead`` the same sources at the
 133 MHz grade's 7.5 ns, with the SRAM clock hook as released and with the
-grade's leads (``20-grade-133-trial.rst``). Their WNS and TNS are the func
+grade's leads (``20-grade-133-trial.rst``). ``grt-closure-flow`` is the same
+sources with the closure's two-cycle trace read, state read regions and SRAM
+clock bound (record "Closure flow of the 133 MHz grade at global route"). Their WNS and TNS are the func
 mode at the slow corner and their hold the fast corner, from ``make
 timing-classes``, and their overflow counts gcells over capacity.
 The global-route rows and the cause of their overflow are in

@@ -157,9 +157,13 @@ and holds it to the floorplan and scan targets (`make ci-flow`).
 The clock periods are make variables (`CORE_CLK_PERIOD_NS`,
 `ADC_CLK_PERIOD_NS`, `HCLK_PERIOD_NS`, `SCAN_CLK_PERIOD_NS`). The build uses
 the 133 MHz grade's (7.5, 28.125, 16.667 and 40 ns), and the sign-off
-configurations set each grade's in their modes. `make timing-classes` times the global-route database by
-class, and `make trial-133` builds the grade's trial in folders of its own
-under `build/` (runs/20).
+configurations set each grade's in their modes. `make timing-classes` times
+the global-route database by class after checking that no cell stands between
+a state RAM's output pin and its read-data flop, and `make trial-133` builds
+the grade's trial in a folder of its own under `build/` (runs/20).
+`SRAM_CLOCK_MARGIN_NS` (0.1 ns) is the part of the 0.6 ns skew budget that the
+clock tree hook and the clock tree report keep free between an SRAM clock pin
+and the latest sink of its clock.
 
 `make signoff` rebuilds the level from a clean checkout to GDS, including the
 ECO stage (the flow's last timing repairs on the routed database), writes the
