@@ -144,8 +144,18 @@ set fill 0.57
 set channel_height [expr { $channel_y1 - $channel_y0 }]
 set adc_x1 [expr { $core_x0 + max(40.0, [unit_area {u_adc_capture u_adc_fifo}] / $fill / $channel_height) }]
 set chan_x1 [expr { $adc_x1 + [unit_area u_chan] / $fill / $channel_height }]
+
+# The channelizer's multiplier registers grew it past the replica block at 57%, so its column then stops
+# 20 um west of the block and fills more densely, up to 65%.
 if { $chan_x1 > $block_x0 - 20.0 } {
-  utl::error FLW 933 [format "The channelizer column ends at %.0f um, on the replica block." $chan_x1]
+  set chan_x1 [expr { $block_x0 - 20.0 }]
+  set chan_fill [expr { [unit_area u_chan] / (($chan_x1 - $adc_x1) * $channel_height) }]
+  if { $chan_fill > 0.65 } {
+    utl::error FLW 933 [format "The channelizer needs %.0f%% of its column west of the replica block." \
+      [expr { 100.0 * $chan_fill }]]
+  }
+  utl::info FLW 935 [format "The channelizer column ends 20 um west of the replica block, at %.0f%%." \
+    [expr { 100.0 * $chan_fill }]]
 }
 
 # Bands above and below the replica block, the western ones with a piece beside it
