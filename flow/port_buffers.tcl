@@ -84,3 +84,15 @@ utl::info FLW 940 "Port buffers: $joined joined the region of their unit, [lleng
 if { [llength $left_free] > 0 } {
   utl::info FLW 941 "Free port buffers: [lsort $left_free]"
 }
+
+# Fusion cells outside the state read regions get one site of padding on each side
+# The trace words of the lower bands cross fusion's middle on their way to the u_state_lo read region, and
+# global route left two gcell edges there one track over at 7.5 ns. The padding spreads fusion's own cells
+# over its region, which stands at a third full.
+set fuse_group [$block findGroup u_fuse_u_state_lo_u_state_hi]
+if { $fuse_group eq "NULL" } {
+  utl::error FLW 946 "No fusion region to pad."
+}
+set padded [lmap inst [$fuse_group getInsts] { $inst getName }]
+set_placement_padding -instances $padded -left 1 -right 1
+utl::info FLW 947 "Fusion cells padded: [llength $padded]"

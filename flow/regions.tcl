@@ -154,7 +154,7 @@ if { $chan_x1 > $block_x0 - 20.0 } {
     utl::error FLW 933 [format "The channelizer needs %.0f%% of its column west of the replica block." \
       [expr { 100.0 * $chan_fill }]]
   }
-  utl::info FLW 935 [format "The channelizer column ends 20 um west of the replica block, at %.0f%%." \
+  utl::info FLW 937 [format "The channelizer column ends 20 um west of the replica block, at %.0f%%." \
     [expr { 100.0 * $chan_fill }]]
 }
 
@@ -202,6 +202,9 @@ proc pin_row { wrapper } {
 }
 
 # The read-data flops take whole rows next to the halo, two at least, and their cone the rows behind them.
+# The cones fill their regions to 53%: at 57% the u_state_lo cone's wires left global route nine gcell edges
+# over capacity along its south edge, and the state reads had 0.13 ns beyond their acceptance to give.
+set read_fill 0.53
 set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set read_boxes [dict create]
 set yielded 0.0
@@ -218,7 +221,7 @@ foreach wrapper {u_state_lo u_state_hi} {
     set edge [expr { $macro_y1 + $halo_y }]
     set flop_depth [expr { $core_y0 + (ceil(($edge - $core_y0) / $row_height) + $rows) * $row_height - $edge }]
   }
-  set depth [expr { $flop_depth + [unit_area ${wrapper}_read] / $fill / ($x1 - $x0) }]
+  set depth [expr { $flop_depth + [unit_area ${wrapper}_read] / $read_fill / ($x1 - $x0) }]
   if { $depth > ($fuse_y1 - $fuse_y0) / 3.0 } {
     utl::error FLW 935 [format "The read region of %s needs %.0f um beside its pins." $wrapper $depth]
   }
@@ -235,7 +238,10 @@ foreach wrapper {u_state_lo u_state_hi} {
     set yielded [expr { max(0.0, min($bus_x1, $x1) - max($trace1_x1, $x0)) * $depth }]
   }
 }
-set bus_y0 [expr { $fuse_y1 - max(120.0, [unit_area u_ahb_regs] / $fill / $bus_width) - $yielded / $bus_width }]
+# The bus region is sized at 50%: at 57% its south-east corner, which the lower bands' trace words cross on
+# their way to the u_state_lo read region, kept one gcell edge over capacity after repair.
+set bus_fill 0.50
+set bus_y0 [expr { $fuse_y1 - max(120.0, [unit_area u_ahb_regs] / $bus_fill / $bus_width) - $yielded / $bus_width }]
 
 # Parts of the boxes that lie outside every cut
 proc boxes_outside { boxes cuts } {
