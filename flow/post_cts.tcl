@@ -48,6 +48,70 @@ foreach entry [sram_clock_bounds] {
   }
 }
 estimate_parasitics -placement
+
+# State RAM clock pins ahead of their read-data flops
+# The state read leaves about 0.2 ns at 7.5 ns, and at global route the tree builder left the u_state_hi
+# pin 0.08 ns behind its earliest read-data flop in one build and 0.09 ns ahead in another. A state RAM pin
+# that does not lead its earliest read-data flop by SRAM_CLOCK_MARGIN_NS, the change seen from this estimate
+# to the routed tree, takes its clock from the input of its leaf buffer, one level up, and goes back if that
+# lead is over its bound.
+proc read_flop_lag { clock_pin } {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      foreach flop_clock [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
+        lappend arrivals [get_property $flop_clock arrival_max_rise]
+      }
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::error FLW 948 "[get_full_name $clock_pin] drives no read-data flops."
+  }
+  return [expr { [get_property $clock_pin arrival_max_rise] - [tcl::mathfunc::min {*}$arrivals] }]
+}
+
+foreach wrapper {u_state_lo u_state_hi} {
+  set clock_pin [get_pins -of_objects [get_cells $wrapper.u_macro] -filter "is_register_clock == 1"]
+  set lag [read_flop_lag $clock_pin]
+  if { $lag <= -$::env(SRAM_CLOCK_MARGIN_NS) } {
+    utl::info FLW 949 [format "%s clock pin %.3f ns ahead of its earliest read-data flop" $wrapper [expr { -$lag }]]
+    continue
+  }
+  set iterm [$block findITerm [get_full_name $clock_pin]]
+  set leaf_net [$iterm getNet]
+  set leaf_driver [net_driver $leaf_net]
+  if { ![string match "*dbITerm*" $leaf_driver] } {
+    utl::error FLW 952 "The clock of $wrapper comes from no cell."
+  }
+  set upper_net ""
+  foreach input [[$leaf_driver getInst] getITerms] {
+    if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+      set upper_net [$input getNet]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $upper_net
+  estimate_parasitics -placement
+  set lead ""
+  foreach entry [sram_clock_bounds] {
+    if { [get_full_name [lindex $entry 0]] eq [get_full_name $clock_pin] } {
+      lassign $entry pin lead bound
+    }
+  }
+  if { $lead eq "" } {
+    utl::error FLW 953 "No bound for the clock pin of $wrapper."
+  }
+  if { $lead > $bound } {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    estimate_parasitics -placement
+    utl::info FLW 951 [format "%s clock pin %+.3f ns after its earliest read-data flop stays on its leaf: lead %.3f ns over its bound %.3f ns one level up" \
+      $wrapper $lag $lead $bound]
+  } else {
+    utl::info FLW 951 [format "%s clock pin %+.3f ns after its earliest read-data flop now hangs on %s, %.3f ns ahead of it" \
+      $wrapper $lag [$upper_net getName] [expr { -[read_flop_lag $clock_pin] }]]
+  }
+}
 report_sram_clocks
 
 # Timing repair
