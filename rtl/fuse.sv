@@ -8,6 +8,7 @@
 module fuse (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             flush,
   input  logic [2:0]       cfg_alpha,
   input  logic [3:0]       cfg_beta,
@@ -405,16 +406,38 @@ module fuse (
   logic signed [15:0] reference_i;
   logic signed [15:0] reference_q;
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      for (int k = 0; k < 4; k++) begin
-        band_i[k] <= band_set[k] ? tr_rd_data[k][31:16] : '0;
-        band_q[k] <= band_set[k] ? tr_rd_data[k][15:0] : '0;
-      end
-      reference_i <= tr_rd_data[loop_j][31:16];
-      reference_q <= tr_rd_data[loop_j][15:0];
+  // The loop registers of stages 3 to 6 load only in their stage, through
+  // leaf clock gates, since a loop takes 7 of every 15 cycles at most.
+  logic [159:0] band_words_next;
+  logic [159:0] band_words_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      band_words_next[32*k + 16 +: 16] = band_set[k] ? tr_rd_data[k][31:16] : '0;
+      band_words_next[32*k +: 16]      = band_set[k] ? tr_rd_data[k][15:0] : '0;
+    end
+    band_words_next[159:128] = tr_rd_data[loop_j];
+  end
+
+  gated_register #(
+    .WIDTH (160)
+  ) u_band_words (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (test_mode),
+    .d           (band_words_next),
+    .q           (band_words_q)
+  );
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      band_i[k] = band_words_q[32*k + 16 +: 16];
+      band_q[k] = band_words_q[32*k +: 16];
     end
   end
+
+  assign reference_i = band_words_q[159:144];
+  assign reference_q = band_words_q[143:128];
 
   // stage 4: rotation products, one complex rotator per band
   logic signed [23:0] rotation_ii [4];
@@ -422,14 +445,10 @@ module fuse (
   logic signed [23:0] rotation_qi [4];
   logic signed [23:0] rotation_iq [4];
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      rotation_ii[k] <= band_i[k] * phasor_i[k];
-      rotation_qq[k] <= band_q[k] * phasor_q[k];
-      rotation_qi[k] <= band_q[k] * phasor_i[k];
-      rotation_iq[k] <= band_i[k] * phasor_q[k];
-    end
-  end
+  logic signed [23:0] product_ii [4];
+  logic signed [23:0] product_qq [4];
+  logic signed [23:0] product_qi [4];
+  logic signed [23:0] product_iq [4];
 
   // The all-zero rule selects 288 term bits in stage 5, so its flag is kept
   // once for each band and term instead of driving them through a buffer tree.
@@ -438,11 +457,39 @@ module fuse (
   logic [3:0] unrotated_qi;
   logic [3:0] unrotated_iq;
 
-  always_ff @(posedge clk) begin
-    unrotated_ii <= {4{phasors_zero}};
-    unrotated_qq <= {4{phasors_zero}};
-    unrotated_qi <= {4{phasors_zero}};
-    unrotated_iq <= {4{phasors_zero}};
+  // stage 4: phasor j for the update
+  logic signed [7:0] stored_i;
+  logic signed [7:0] stored_q;
+
+  logic [399:0] rotations_next;
+  logic [399:0] rotations_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      product_ii[k] = band_i[k] * phasor_i[k];
+      product_qq[k] = band_q[k] * phasor_q[k];
+      product_qi[k] = band_q[k] * phasor_i[k];
+      product_iq[k] = band_i[k] * phasor_q[k];
+      rotations_next[96*k +: 96] = {product_ii[k], product_qq[k], product_qi[k], product_iq[k]};
+    end
+    rotations_next[399:384] = {{4{phasors_zero}}, {4{phasors_zero}}, {4{phasors_zero}}, {4{phasors_zero}}};
+  end
+
+  gated_register #(
+    .WIDTH (400)
+  ) u_rotations (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (test_mode),
+    .d           (rotations_next),
+    .q           (rotations_q)
+  );
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      {rotation_ii[k], rotation_qq[k], rotation_qi[k], rotation_iq[k]} = rotations_q[96*k +: 96];
+    end
+    {unrotated_ii, unrotated_qq, unrotated_qi, unrotated_iq} = rotations_q[399:384];
   end
 
   // stage 4: estimate partial products of band j against p
@@ -466,16 +513,41 @@ module fuse (
   assign previous_low_i  = {1'b0, previous_i[7:0]};
   assign previous_low_q  = {1'b0, previous_q[7:0]};
 
-  always_ff @(posedge clk) begin
-    high_ii         <= reference_i * previous_high_i;
-    high_qq         <= reference_q * previous_high_q;
-    high_qi         <= reference_q * previous_high_i;
-    high_iq         <= reference_i * previous_high_q;
-    low_ii          <= 24'(reference_i * previous_low_i);
-    low_qq          <= 24'(reference_q * previous_low_q);
-    low_qi          <= 24'(reference_q * previous_low_i);
-    low_iq          <= 24'(reference_i * previous_low_q);
+  logic signed [23:0] high_next_ii;
+  logic signed [23:0] high_next_qq;
+  logic signed [23:0] high_next_qi;
+  logic signed [23:0] high_next_iq;
+  logic signed [23:0] low_next_ii;
+  logic signed [23:0] low_next_qq;
+  logic signed [23:0] low_next_qi;
+  logic signed [23:0] low_next_iq;
+  logic [207:0]       estimate_parts_q;
+
+  always_comb begin
+    high_next_ii = reference_i * previous_high_i;
+    high_next_qq = reference_q * previous_high_q;
+    high_next_qi = reference_q * previous_high_i;
+    high_next_iq = reference_i * previous_high_q;
+    low_next_ii  = 24'(reference_i * previous_low_i);
+    low_next_qq  = 24'(reference_q * previous_low_q);
+    low_next_qi  = 24'(reference_q * previous_low_i);
+    low_next_iq  = 24'(reference_i * previous_low_q);
   end
+
+  // The stored phasor j rides with the estimate's products
+  gated_register #(
+    .WIDTH (208)
+  ) u_estimate_parts (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (test_mode),
+    .d           ({high_next_ii, high_next_qq, high_next_qi, high_next_iq,
+                   low_next_ii, low_next_qq, low_next_qi, low_next_iq,
+                   phasor_i[loop_j], phasor_q[loop_j]}),
+    .q           (estimate_parts_q)
+  );
+
+  assign {high_ii, high_qq, high_qi, high_iq, low_ii, low_qq, low_qi, low_iq, stored_i, stored_q} = estimate_parts_q;
 
   // stage 4: estimate shift
   // The OR of |pI| and |pQ| has the same leading one as their maximum, so no
@@ -508,14 +580,6 @@ module fuse (
     end
   end
 
-  // stage 4: phasor j for the update
-  logic signed [7:0] stored_i;
-  logic signed [7:0] stored_q;
-
-  always_ff @(posedge clk) begin
-    stored_i <= phasor_i[loop_j];
-    stored_q <= phasor_q[loop_j];
-  end
 
   // stage 5: rotations summed in pairs
   // floor((x + y) / 64) is floor(x / 64) + floor(y / 64) plus the carry out of
@@ -547,14 +611,30 @@ module fuse (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic signed [19:0] pair_next_i [2];
+  logic signed [19:0] pair_next_q [2];
+  logic [79:0]        pair_sums_q;
+
+  always_comb begin
     for (int m = 0; m < 2; m++) begin
-      pair_sum_i[m] <= 20'(term_ii[2*m]) + 20'(term_qq[2*m]) + 20'(term_ii[2*m + 1]) + 20'(term_qq[2*m + 1])
+      pair_next_i[m] = 20'(term_ii[2*m]) + 20'(term_qq[2*m]) + 20'(term_ii[2*m + 1]) + 20'(term_qq[2*m + 1])
                      + 20'(carry_i[2*m]) + 20'(carry_i[2*m + 1]);
-      pair_sum_q[m] <= 20'(term_qi[2*m]) + 20'(term_iq[2*m]) + 20'(term_qi[2*m + 1]) + 20'(term_iq[2*m + 1])
+      pair_next_q[m] = 20'(term_qi[2*m]) + 20'(term_iq[2*m]) + 20'(term_qi[2*m + 1]) + 20'(term_iq[2*m + 1])
                      + 20'(carry_q[2*m]) + 20'(carry_q[2*m + 1]);
     end
   end
+
+  gated_register #(
+    .WIDTH (80)
+  ) u_pair_sums (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (test_mode),
+    .d           ({pair_next_i[0], pair_next_i[1], pair_next_q[0], pair_next_q[1]}),
+    .q           (pair_sums_q)
+  );
+
+  assign {pair_sum_i[0], pair_sum_i[1], pair_sum_q[0], pair_sum_q[1]} = pair_sums_q;
 
   // stage 5: estimate and its shift
   // The scaled word fits eight bits when the estimate's bits from 7 + s up
@@ -589,14 +669,15 @@ module fuse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    scaled_i            <= shifted_i[7:0];
-    scaled_q            <= shifted_q[7:0];
-    fits_i              <= fits_next_i;
-    fits_q              <= fits_next_q;
-    estimate_negative_i <= estimate_i[32];
-    estimate_negative_q <= estimate_q[32];
-  end
+  gated_register #(
+    .WIDTH (50)
+  ) u_scaled (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (test_mode),
+    .d           ({shifted_i[7:0], shifted_q[7:0], fits_next_i, fits_next_q, estimate_i[32], estimate_q[32]}),
+    .q           ({scaled_i, scaled_q, fits_i, fits_q, estimate_negative_i, estimate_negative_q})
+  );
 
   // stage 6: fused value and its magnitudes
   // Four rotated terms of up to 2^17 each can reach 2^19, so the sum keeps a
@@ -626,13 +707,15 @@ module fuse (
   assign fused_mag_next_q = fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
 
   // The order of the magnitudes is settled here, so stage 7 only selects a sum
-  always_ff @(posedge clk) begin
-    fused_i        <= fused_next_i;
-    fused_q        <= fused_next_q;
-    fused_mag_i    <= fused_mag_next_i;
-    fused_mag_q    <= fused_mag_next_q;
-    fused_i_larger <= fused_mag_next_i > fused_mag_next_q;
-  end
+  gated_register #(
+    .WIDTH (65)
+  ) u_fused (
+    .clk         (clk),
+    .enable      (stage[6]),
+    .test_enable (test_mode),
+    .d           ({fused_next_i, fused_next_q, fused_mag_next_i, fused_mag_next_q, fused_mag_next_i > fused_mag_next_q}),
+    .q           ({fused_i, fused_q, fused_mag_i, fused_mag_q, fused_i_larger})
+  );
 
   // stage 6: phasor update
   // The shift still holds here, because the state words hold until the
@@ -684,11 +767,25 @@ module fuse (
 
   assign amplitude_mask  = ~(32'hFFFF_FFFF << loop_beta);
 
-  always_ff @(posedge clk) begin
-    amplitude_shifted <= amplitude >> loop_beta;
-    amplitude_round_q <= (amplitude & amplitude_mask) != '0;
-    amplitude_kept    <= amplitude - amplitude_shifted - 32'(amplitude_round_q);
-  end
+  gated_register #(
+    .WIDTH (33)
+  ) u_amplitude_shifted (
+    .clk         (clk),
+    .enable      (stage[4]),
+    .test_enable (test_mode),
+    .d           ({amplitude >> loop_beta, (amplitude & amplitude_mask) != '0}),
+    .q           ({amplitude_shifted, amplitude_round_q})
+  );
+
+  gated_register #(
+    .WIDTH (32)
+  ) u_amplitude_kept (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (test_mode),
+    .d           (amplitude - amplitude_shifted - 32'(amplitude_round_q)),
+    .q           (amplitude_kept)
+  );
 
   assign whole_gain_i       = {fused_mag_i, 16'd0} >> loop_beta;
   assign whole_gain_q       = {fused_mag_q, 16'd0} >> loop_beta;

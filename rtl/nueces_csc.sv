@@ -611,6 +611,7 @@ module nueces_csc (
   fuse u_fuse (
     .clk                  (core_gclk),
     .rst_n                (core_rst_sync_n),
+    .test_mode            (test_mode),
     .flush                (flush),
     .cfg_alpha            (cfg.alpha),
     .cfg_beta             (cfg.beta),
