@@ -50,11 +50,13 @@ foreach entry [sram_clock_bounds] {
 estimate_parasitics -placement
 
 # State RAM clock pins ahead of their read-data flops
-# The state read leaves about 0.2 ns at 7.5 ns, and at global route the tree builder left the u_state_hi
-# pin 0.08 ns behind its earliest read-data flop in one build and 0.09 ns ahead in another. A state RAM pin
-# that does not lead its earliest read-data flop by SRAM_CLOCK_MARGIN_NS, the change seen from this estimate
-# to the routed tree, takes its clock from the input of its leaf buffer, one level up, and goes back if that
-# lead is over its bound.
+# The state read leaves about 0.2 ns at 7.5 ns, and at global route the tree left the u_state_hi pin up to
+# 0.08 ns behind its earliest read-data flop, where this estimate had seen it 0.13 to 0.18 ns ahead (runs
+# closure-m3, m5 and m6). A state RAM pin that does not lead its earliest read-data flop by 0.3 ns here
+# therefore takes its clock from the input of its leaf buffer, one level up, and goes back if that lead
+# is over its bound.
+set ::state_clock_lead 0.3
+
 proc read_flop_lag { clock_pin } {
   set arrivals {}
   foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == output"] {
@@ -73,7 +75,7 @@ proc read_flop_lag { clock_pin } {
 foreach wrapper {u_state_lo u_state_hi} {
   set clock_pin [get_pins -of_objects [get_cells $wrapper.u_macro] -filter "is_register_clock == 1"]
   set lag [read_flop_lag $clock_pin]
-  if { $lag <= -$::env(SRAM_CLOCK_MARGIN_NS) } {
+  if { $lag <= -$::state_clock_lead } {
     utl::info FLW 949 [format "%s clock pin %.3f ns ahead of its earliest read-data flop" $wrapper [expr { -$lag }]]
     continue
   }
