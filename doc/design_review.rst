@@ -481,9 +481,11 @@ the held state words, window accesses between loops and a trace window read
 one cycle after a loop read, flushes, stop and restart with the macro pins
 below the root gate, the channelizer's and correlator's occupancy, the skid
 FIFO, the Liberty figures and every budget of the grade's section, each within
-0.01 ns. The plan was corrected as each fix column says. The closure itself,
-with its RTL changes, is not yet built, so several rows name the run that will
-cover them.
+0.01 ns. The plan was corrected as each fix column says. The request for the
+closure and release 2.1 was then read against the closure plan, the
+sign-off command's notes and the repository, which found S6 to S10. Each row
+names the run that covers it; the runs are in runs/22-grade-133-closure.rst
+and runs/23-release-2-1.rst.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +565,11 @@ cover them.
        that every bench run checks, no
        port B read in the cycle after a read, window reads two cycles after a
        loop read); the state read closes by placement (C3)
-     - closure: bench (workload, windows, stall, stop) with the assertion;
-       global route and sign-off slack of both configurations
+     - every bench run at both grades with the assertion in ``sram_trace``;
+       ``assert-first-edge`` and ``assert-back-to-back`` (scratch wrappers
+       that load on the first edge or hold the port B enable two cycles: all
+       12 runs fail on the assertion); ``closure-m5`` (trace reads over 1 ns
+       at global route); ``release-2.1`` (slack of both configurations)
    * - C2
      - two fixes spent the same 0.74 ns of stage 6 in series: the carry-save
        finish of the pair sums and the magnitude compare, which the trial shows
@@ -573,7 +578,9 @@ cover them.
      - the order bit is formed in stage 6 beside the magnitudes from the signs
        and half sums; the pair sums stay in stage 5 and lose the fanout of
        their ``unrotated`` select instead
-     - closure: global route by register group, bench
+     - ``closure-trial-1`` to ``closure-m5`` by register group
+       (``fused_i_larger`` and the state write data over +0.3 ns from
+       trial 2 on); bench at both grades
    * - C3
      - flops fenced at the state RAM pins move the pin-to-flop wire (0.13 to
        0.25 ns on ``u_state_hi``) into stage 4, whose rotations and low
@@ -582,7 +589,10 @@ cover them.
      - the read-data flops and the whole stage 4 cone stand in a region beside
        each state RAM's pin row, with the stage 3 registers, so the long wire
        falls on the trace-to-stage-3 path, which has over 1 ns to spare
-     - closure: global route, state reads and stage 4 judged together
+     - ``grt-closure-flow`` and ``closure-m1`` to ``closure-m5``: state
+       reads +0.243 ns and stage 4 over +0.45 ns at global route in m5, the
+       read-data check passing; the state reads still move with the tree
+       (runs/22, Weaknesses)
    * - C4
      - the plan fixed only the worst register group of each class; after those
        fixes ``low_ii`` (+0.007 ns), ``low_qq``, ``amplitude_kept``,
@@ -592,7 +602,8 @@ cover them.
      - every group within 0.3 ns of zero gets a stage change or a placement
        rule (kept amplitude, phasor update, channelizer sums, correlator
        accumulators added) and is accepted at +0.22 ns at global route
-     - closure: ``make timing-classes`` with ``--groups``
+     - ``closure-m5``: every group of every setup class at +0.243 ns or
+       better at global route (``reports/closure_m5_classes.txt``)
    * - C5
      - the skew bound on the lead read release 2.0's 0.261 ns as the
        registers' spread about their mean; it already ran from
@@ -603,7 +614,8 @@ cover them.
      - the hook bounds each macro's lead against the latest sink of the domain
        at every corner, for core_clk and scan_clk; its report names the bound
        and the clock tree report fails on a lead over it
-     - closure: clock tree report, sign-off clocks
+     - ``grt-closure-flow`` (bad input: a bound of zero fails the report);
+       clock tree reports of ``release-2.1`` at both grades, sign-off clocks
    * - C6
      - the specification's Schedule section put the state read data in r+1,
        the multipliers over r+2 and r+3 and the write-back in r+6 with the
@@ -612,11 +624,61 @@ cover them.
        amplitude with the write-back in r+6
      - minor
      - the Schedule section rewritten cycle by cycle from the RTL
-     - reading of ``fuse`` against the specification
+     - reading of ``fuse`` against the specification, again after the
+       closure's changes (Schedule section)
    * - C7
      - "TAPS + 1 cycles a slot" read as occupancy breaks the single MAC at 14
        taps, and the bench runs only 8 taps
      - minor
      - occupancy stays TAPS cycles and only latency grows; ``make tap-range``
        at 14 and 16 taps at the grade's clocks after the change
-     - closure: tap-range at the grade's clocks
+     - ``tap-range-2.1``: 14 and 16 taps with both design files, 48 runs
+       pass
+   * - S6
+     - ``runs/signoff.csv`` held rows for ``nueces_csc`` alone, from 2.0; the
+       record check stops on a configuration without rows, and a layout built
+       for 7.5 ns moves ``nueces_csc``'s figures by more than 2%, so both
+       configurations would fail the release run; ``--record`` cannot be
+       combined with ``--release``
+     - serious
+     - both configurations recorded once on the final layout (every group but
+       DRC, with ``--record``), and the file committed with both sets of rows
+       before the release run
+     - ``record-2.1-120`` and ``record-2.1-133``; the record check of
+       ``release-2.1`` at both grades
+   * - S7
+     - the global-route gate was written as ``make timing-classes --groups``,
+       which make does not take, and its +0.22 ns bar read over hold too,
+       where the flow repairs to 0.1 ns and the report keeps hold paths within
+       0.15 ns
+     - moderate
+     - ``scripts/timing_classes.py --groups N`` on the timing folder; +0.22 ns
+       for setup classes and groups at the slow corner, no negative hold at
+       the fast corner
+     - ``closure-m1`` to ``closure-m5`` (runs/22)
+   * - S8
+     - a bench or mutant item listed in ``signoff/pending`` under the locked
+       bench would fail the release bars, while the request asked for an
+       empty list with no end for that case
+     - moderate
+     - such a row keeps the release from passing; the rest is finished, the
+       release made with it listed, and the bench change follows in its own
+       request
+     - no such row was needed: the locked bench passes, coverage and mutants
+       meet their bars (``release-2.1``), and ``signoff/pending`` is empty
+   * - S9
+     - ``scripts/tap_range.sh`` copied ``design.json`` alone, so its runs at
+       14 and 16 taps used 8.333 and 31.25 ns and C7 stayed unchecked at the
+       grade
+     - moderate
+     - the script takes the design file (``--design``); ``make tap-range``
+       runs 14 and 16 taps with both design files
+     - ``tap-range-2.1``
+   * - S10
+     - the README named tags v1.0, v1.1 and v2.0, but only the main branch is
+       kept and the repository holds no tag, so "rebuilt from tag v2.0" fails
+       once the default periods move
+     - minor
+     - the README and the release records give each release's commit (1.0
+       3aa5edd, 1.1 b2874ae, 2.0 1973e96) and how to rebuild from it
+     - reading of the README from commit 86f9ab5 on

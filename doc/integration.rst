@@ -77,10 +77,11 @@ mode, and then fans out through the block's own tree. core_clk passes the mux
 and hclk have only their muxes (``u_adc_clk_mux``, ``u_hclk_mux``). scan_clk
 reaches all three muxes.
 
-Below the root gate, 452 leaf clock gates (``sg13g2_slgcp_1``) clock 3,498 of
-the core's flops, four to eight each, through one buffer under each gate (see
-Power in the specification). Their test enable is ``test_mode``, so in test
-mode every gate is open. The tree above treats each gate as a sink, so the
+Below the root gate, leaf clock gates (``sg13g2_slgcp_1``) clock most of the
+core's flops, four to eight each, through one buffer under each gate (see
+Power in the specification). The leaf gates' test enable is ``test_mode``, so
+every gate is open in any test-mode cycle, and a scan capture, if the chip
+adds one, exercises no gate enable. The tree above treats each gate as a sink, so the
 gated flops have one stage more than the others, and the figures below
 include it.
 
@@ -201,18 +202,33 @@ hold check. The sign-off configuration names each crossing with its scheme,
 and the handshake assertions in the RTL check that held data stays stable
 while it is read.
 
-None of these exceptions lies inside one clock. Each runs between two clocks,
-or from or to a port that has no clock, and the constraints set no multicycle
-path. So no exception needs a proof or a testbench assertion of the kind a
-same-clock false or multicycle path would, and none exists. Each bound is one
-period of the clock named, read from the period settings: 8.333 ns for
-core_clk at the specification's clocks and 7.5 ns at the 133 MHz grade, and
+One exception lies inside one clock: the trace RAMs' read data is timed over
+two core cycles. Port B's clock-to-output at the slow corner (6.89 ns with the
+derate) leaves no room for wire at 7.5 ns, so each trace wrapper
+(``sram_trace``) loads its read-data register on the second edge after the
+macro acts, and no port B read follows another by one cycle. ``func.sdc``
+sets a multicycle of 2 for setup and 1 for hold from each trace macro's
+``B_DOUT`` pins to its own read-data register, so hold stays checked at the
+launching edge, where the data changes no sooner than 2.35 ns after the macro
+clock at the fast corner. Three assertions in ``sram_trace`` back it in every
+bench run: no read request and no port B enable follows another by one
+cycle, and the read-data register loads exactly two edges after the macro
+acts. Scratch wrappers that load on the first edge, or that hold the enable
+two cycles, fail all twelve bench runs on them (runs/22, review C1). The chip
+needs nothing for this path, which stays inside the block.
+
+Every other exception runs between two clocks, or from or to a port that has
+no clock. Each bound is one period of the clock named, read from the period
+settings: 8.333 ns for core_clk at 120 MHz and 7.5 ns at 133 MHz, and
 16.667 ns for hclk at both. Each reason rests on a synchronizer or a
 handshake, so it holds at both grades.
 
 =============================== =============================== ========= ===================== ===============================
 from                            to                              bound     reason                backing
 =============================== =============================== ========= ===================== ===============================
+``u_trace_k.u_macro/B_DOUT``    ``u_trace_k.u_read_data``       two       read data loads two   ``sram_trace`` assertions,
+                                                                core_clk  edges after the macro every bench run
+                                                                periods   acts
 ``core_stop_req`` (both modes)  ``u_clkctl.u_sync`` stage 1     core_clk  raised at any time,   crossing, synchroniser
                                                                           two-flop synchronizer
 any (core_clk flop, both        ``core_stop_ack``               core_clk  read through the      none needed
@@ -312,7 +328,7 @@ the slow corner and its worst hold slack 0.07 ns at the fast corner.
 Views of release 1.1
 --------------------
 
-Release 1.1 is the band-enable ECO on the 1.0 layout (runs/15). In tag v1.1,
+Release 1.1 is the band-enable ECO on the 1.0 layout (runs/15). In commit b2874ae,
 ``make eco-views`` writes the same set of views from the ECO's final database into
 ``build/band_enable/views``, with the patched constraints, the same RC corners
 and the same read-back. The pins, the outline and the supply straps are those
@@ -343,3 +359,35 @@ setup slack is 0.38 ns at the slow corner and its worst hold slack 0.05 ns at
 the fast corner. The netlist leaves out the decap cells with the fill, as
 physical cells. A user of 1.1 views needs the new Liberty, netlist and SPEF;
 the register map and the ports are those of 1.1.
+
+Views of release 2.1 and its two grades
+---------------------------------------
+
+Release 2.1 is one layout, signed off at two sets of clocks: as
+``nueces_csc`` at 120 MHz (core_clk 8.333 ns, adc_clk 31.25 ns) and as
+``nueces_csc_133`` at 133 MHz (core_clk 7.5 ns, adc_clk 28.125 ns), with hclk
+at 16.667 ns and scan_clk at 40 ns in both. The chip picks the grade's SDC and
+Liberty and nothing else changes:
+
+================== ===================== ==========================================================
+grade              views folder          SDC and Liberty
+================== ===================== ==========================================================
+133 MHz            ``build/views``       ``nueces_csc_MODE.sdc``, ``nueces_csc_MODE_CORNER.lib``
+                                         written at 7.5 / 28.125 ns (``make views``)
+120 MHz            ``build/views_120``   the same names, written at 8.333 / 31.25 ns (``make
+                                         views-120``)
+================== ===================== ==========================================================
+
+The GDS, LEF, netlist and SPEF are the same in both folders. A part run at
+120 MHz may use the 133 MHz SDC and Liberty too, which are stricter.
+
+Latency
+~~~~~~~
+
+Against release 2.0, the channelizer's and the correlator's new multiplier
+registers write each band's trace words two core cycles later, and a fusion
+loop reads its state and emits its fused word one cycle later after its trace
+read. A fused word therefore leaves three core cycles later after the samples
+that it comes from, at both grades. A trace window read answers one core cycle
+later, inside the AHB wait states. The register map, the throughput of 15.00
+core cycles a bin and the ports' handshakes are unchanged.

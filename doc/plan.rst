@@ -1024,3 +1024,34 @@ RAM write hold.
 The closure is judged at global route first, group by group against the
 +0.22 ns acceptance, then routed and signed off at both grades. The RTL
 changes come with the closure and are reviewed with it.
+
+As built
+^^^^^^^^
+
+The closure was built as planned, with these differences, each found in a
+build at global route (runs/22-grade-133-closure.rst):
+
+* Stage 5 registers the shifted estimate's low byte, a test for every
+  possible shift of whether the result fits eight bits, and the sign. Stage 6
+  selects the test for the shift, which holds with the state words, and
+  saturates before the error. Saturating in stage 5, as planned, left the
+  estimate's 33-bit add, its shift and the select in one cycle at +0.12 ns.
+* Fusion's loop registers of stages 3 to 6 load through leaf clock gates
+  enabled by their stage flag, with ``test_mode`` as the test enable. Without
+  them the workload drew 48.61 mW at 7.5 ns, because fusion's 1,139 flops ran
+  free while a loop holds them 7 of every 15 cycles at most.
+* The flow repairs setup to a 0.25 ns margin, so that groups near the limit
+  reach the acceptance at global route.
+* The state read cones fill their regions to 53%, fusion's other cells get a
+  site of padding on each side in global placement, and the bus region is
+  sized at 50%, so that the lower bands' trace words can cross fusion to the
+  ``u_state_lo`` read region without global route overflow. The channelizer's
+  column stops 20 um west of the replica block and fills up to 65%.
+* The tree hook moves a state RAM clock pin one level up its tree when it does
+  not lead its earliest read-data flop by 0.3 ns at the estimate after the
+  tree, within the pin's bound. The estimate read the ``u_state_hi`` pin 0.2 to
+  0.25 ns earlier than global route did in three builds, and the state read
+  followed the tree by up to 0.15 ns.
+* The channelizer's and the correlator's registers each add a cycle, so the
+  band words reach the trace RAMs two core cycles later than in 2.0, every
+  band alike (Channelizer; Correlator and realignment).

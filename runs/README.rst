@@ -39,6 +39,16 @@ grt-2.0-classes              global route   0.594 g  0.00 g    0.099 g   0      
 trial-133-base               global route   -0.277 g -15.65 g  0.100 g   6          n/a       57,941      1,939,134
 trial-133-lead               global route   -0.176 g -6.13 g   0.099 g   6          n/a       57,641      1,936,428
 grt-closure-flow             global route   0.183 g  0.00 g    0.100 g   7          n/a       58,044      1,939,812
+closure-trial-1              global route   0.061 g  0.00 g    0.100 g   n/r        n/a       n/r         n/a
+closure-trial-2              global route   0.090 g  0.00 g    0.099 g   0          n/a       58,080      n/a
+closure-trial-3              global route   0.059 g  0.00 g    0.099 g   0          n/a       58,252      n/a
+closure-trial-3-signoff      sign-off       0.053    0.00      0.048     0          n/a       n/a         n/a
+closure-m1                   global route   0.349 g  0.00 g    0.087 g   4          n/a       61,096      n/a
+closure-m2                   global route   0.227 g  0.00 g    0.108 g   2          n/a       61,291      n/a
+closure-m3                   global route   0.201 g  0.00 g    0.109 g   1          n/a       61,131      n/a
+closure-m4                   global route   0.201 g  0.00 g    0.109 g   1          n/a       61,131      n/a
+closure-m5                   global route   0.243 g  0.00 g    0.069 g   0          n/a       62,294      n/a
+closure-m5-slack             sign-off       0.267    0.00      0.048     0          n/a       n/a         n/a
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -76,6 +86,14 @@ sources with the closure's two-cycle trace read, state read regions and SRAM
 clock bound (record "Closure flow of the 133 MHz grade at global route"). Their WNS and TNS are the func
 mode at the slow corner and their hold the fast corner, from ``make
 timing-classes``, and their overflow counts gcells over capacity.
+The ``closure-`` rows are the closure of the 133 MHz grade at 7.5 ns
+(``22-grade-133-closure.rst``): ``closure-trial-1`` to ``-3`` in a scratch
+clone with a local copy of the trace multicycle, ``closure-m1`` to ``-m5``
+builds of the main line, whose overflow counts gcell edges still over
+capacity after the repair at global route. An "n/r" was not read before the
+build was replaced. The ``-signoff`` and ``-slack`` rows are ``signoff run
+--only slack`` of the grade's configuration on the routed layout, worst over
+both modes and all corners at 7.5 ns.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
@@ -119,6 +137,17 @@ grade-133-on-2.0            gatesim, power and slack of the grade's sign-off gat
 bench-133                   the 12 bench runs at the 133 MHz grade's clocks  all pass, 15.00 cycles a bin; at the
                             on the 2.0 RTL (``20-grade-133-trial.rst``)      default clocks every run prints the
                                                                              same lines as before
+assert-first-edge           a scratch copy of ``sram_trace`` that loads its  all 12 bench runs fail: "Assertion
+                            read data on the first edge, on the closure RTL  failed in nueces_tb.dut.u_trace_1"
+                            (``22-grade-133-closure.rst``)                   (``sram_trace.sv:124``)
+assert-back-to-back         a scratch copy that holds the port B enable two  all 12 bench runs fail:
+                            cycles (``22-grade-133-closure.rst``)            ``sram_trace.sv:123``
+tap-range-2.1               the bench at 14 and 16 taps with both design     48 runs pass, 15.00 cycles a bin
+                            files on the closure RTL
+                            (``22-grade-133-closure.rst``)
+stop-restart-2.1            the stop runs on the closure RTL, seeds 3, 11,   15 events a run, all pass
+                            21, at 7.5 / 28.125 and at 8.333 / 31.25 ns
+                            (``22-grade-133-closure.rst``)
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)
