@@ -186,6 +186,29 @@ loop holds them 7 of every 15 cycles at most. Commit 6fc5694 clocks the loop
 registers of stages 3 to 6 through leaf gates enabled by their stage flag
 (``closure-m6``). The records of m5 were not committed.
 
+Records of m7
+-------------
+
+m7 was routed and finished (``make final``), and both configurations were
+run on it with every group but DRC and ``--record``, side by side, each in a
+folder of its own (``record-2.1-120``, ``record-2.1-133``); ``signoff.csv``
+holds both sets of rows. Every group passed at both grades:
+
+=========================== ==================== ====================
+figure                      120 MHz              133 MHz
+=========================== ==================== ====================
+setup slack, worst          +1.083 ns            +0.275 ns
+hold slack, worst           +0.006 ns            +0.006 ns
+power in the workload       38.83 mW             42.84 mW
+gatesim                     24 of 24             24 of 24
+mutants (all, control)      bars met             bars met
+=========================== ==================== ====================
+
+The worst hold at both grades is the removal check from the ``hresetn`` pin
+to ``u_ahb_regs.u_level_sync`` in shift mode at the fast corner, +0.006 ns,
+which the flow's hold repair did not raise to its 0.1 ns margin; the cause
+was not traced. It was +0.047 ns on 2.0.
+
 Weaknesses and what was not run
 -------------------------------
 
@@ -197,3 +220,4 @@ Weaknesses and what was not run
 * Synthesis makes the estimate's and the amplitude's adders as ripple chains;
   the stage splits and the repair margin were the fix, not a faster adder.
 * The trial builds' multicycle was a local copy, not the committed file.
+* The hold margin at the ``hresetn`` removal check is 6 ps at sign-off.

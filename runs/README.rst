@@ -49,6 +49,12 @@ closure-m3                   global route   0.201 g  0.00 g    0.109 g   1      
 closure-m4                   global route   0.201 g  0.00 g    0.109 g   1          n/a       61,131      n/a
 closure-m5                   global route   0.243 g  0.00 g    0.069 g   0          n/a       62,294      n/a
 closure-m5-slack             sign-off       0.267    0.00      0.048     0          n/a       n/a         n/a
+record-m5-120                sign-off       1.075    0.00      0.048     0          n/a       n/a         2,023,114
+record-m5-133                sign-off       0.267    0.00      0.048     0          n/a       n/a         2,023,114
+closure-m6                   global route   0.209 g  0.00 g    0.100 g   0          n/a       61,261      n/a
+closure-m7                   global route   0.301 g  0.00 g    0.101 g   0          n/a       61,240      n/a
+record-2.1-120               sign-off       1.083    0.00      0.006     0          n/a       n/a         2,016,154
+record-2.1-133               sign-off       0.275    0.00      0.006     0          n/a       n/a         2,016,154
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -93,7 +99,13 @@ builds of the main line, whose overflow counts gcell edges still over
 capacity after the repair at global route. An "n/r" was not read before the
 build was replaced. The ``-signoff`` and ``-slack`` rows are ``signoff run
 --only slack`` of the grade's configuration on the routed layout, worst over
-both modes and all corners at 7.5 ns.
+both modes and all corners at 7.5 ns. ``record-m5-120`` and ``-133`` are every
+sign-off group but DRC on the m5 layout at each grade; the grade's run failed
+the power goal (48.61 mW, 44.01 mW at 120 MHz), and its rows were not
+committed. ``record-2.1-120`` and ``record-2.1-133`` are the same groups on the
+m7 layout, with ``--record``, whose rows are in ``signoff.csv``: every group
+passed at both grades (38.83 and 42.84 mW); the worst hold is the removal
+check from ``hresetn`` in shift mode at the fast corner (22-grade-133-closure.rst). An "x" marks sign-off's cell area without the macros.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
