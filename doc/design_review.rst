@@ -568,7 +568,7 @@ and runs/23-release-2-1.rst.
      - every bench run at both grades with the assertion in ``sram_trace``;
        ``assert-first-edge`` and ``assert-back-to-back`` (scratch wrappers
        that load on the first edge or hold the port B enable two cycles: all
-       12 runs fail on the assertion); ``closure-m5`` (trace reads over 1 ns
+       12 runs fail on the assertion); ``closure-m7`` (trace reads over 1 ns
        at global route); ``release-2.1`` (slack of both configurations)
    * - C2
      - two fixes spent the same 0.74 ns of stage 6 in series: the carry-save
@@ -578,7 +578,7 @@ and runs/23-release-2-1.rst.
      - the order bit is formed in stage 6 beside the magnitudes from the signs
        and half sums; the pair sums stay in stage 5 and lose the fanout of
        their ``unrotated`` select instead
-     - ``closure-trial-1`` to ``closure-m5`` by register group
+     - ``closure-trial-1`` to ``closure-m7`` by register group
        (``fused_i_larger`` and the state write data over +0.3 ns from
        trial 2 on); bench at both grades
    * - C3
@@ -589,10 +589,11 @@ and runs/23-release-2-1.rst.
      - the read-data flops and the whole stage 4 cone stand in a region beside
        each state RAM's pin row, with the stage 3 registers, so the long wire
        falls on the trace-to-stage-3 path, which has over 1 ns to spare
-     - ``grt-closure-flow`` and ``closure-m1`` to ``closure-m5``: state
-       reads +0.243 ns and stage 4 over +0.45 ns at global route in m5, the
-       read-data check passing; the state reads still move with the tree
-       (runs/22, Weaknesses)
+     - ``grt-closure-flow`` and ``closure-m1`` to ``closure-m7``: state
+       reads +0.301 ns and fusion over +0.48 ns at global route in m7, the
+       read-data check passing; the state reads move with the tree, which
+       the hook now corrects from a target taken from three builds (runs/22,
+       Weaknesses)
    * - C4
      - the plan fixed only the worst register group of each class; after those
        fixes ``low_ii`` (+0.007 ns), ``low_qq``, ``amplitude_kept``,
@@ -602,8 +603,8 @@ and runs/23-release-2-1.rst.
      - every group within 0.3 ns of zero gets a stage change or a placement
        rule (kept amplitude, phasor update, channelizer sums, correlator
        accumulators added) and is accepted at +0.22 ns at global route
-     - ``closure-m5``: every group of every setup class at +0.243 ns or
-       better at global route (``reports/closure_m5_classes.txt``)
+     - ``closure-m7``: every group of every setup class at +0.301 ns or
+       better at global route (``reports/closure_m7_classes.txt``)
    * - C5
      - the skew bound on the lead read release 2.0's 0.261 ns as the
        registers' spread about their mean; it already ran from
@@ -655,7 +656,7 @@ and runs/23-release-2-1.rst.
      - ``scripts/timing_classes.py --groups N`` on the timing folder; +0.22 ns
        for setup classes and groups at the slow corner, no negative hold at
        the fast corner
-     - ``closure-m1`` to ``closure-m5`` (runs/22)
+     - ``closure-m1`` to ``closure-m7`` (runs/22)
    * - S8
      - a bench or mutant item listed in ``signoff/pending`` under the locked
        bench would fail the release bars, while the request asked for an

@@ -87,22 +87,26 @@ include it.
 
 The insertion delay below is the latest arrival at any register or SRAM clock
 pin, counted from the block's pin, and the skew is the spread of the sinks'
-mean arrivals. The figures come from the project's clock tree report on the
-2.0 layout (run ``release-2.0``), with the views' parasitics at sign-off's RC
-corners (see Views).
+mean arrivals, macro clock pins included. The figures come from the project's
+clock tree report on the 2.1 layout (build ``closure-m7``, rebuilt by
+``release-2.1``), with the views' parasitics at sign-off's RC corners (see
+Views). The trees do not depend on the grade.
 
-========== ========= ========= ========= ========= ========== =========
-clock      period    sinks     slow ns   typ ns    fast ns    skew ns
-                                                              (slow)
-========== ========= ========= ========= ========= ========== =========
-core_clk   8.333 ns  6065      2.333     1.489     0.993      0.261
-adc_clk    31.25 ns  469       1.437     0.908     0.606      0.020
-hclk       16.667 ns 388       1.007     0.637     0.426      0.013
-scan_clk   40 ns     6922      2.474     1.574     1.053      0.261
-========== ========= ========= ========= ========= ========== =========
+========== ================== ========= ========= ========= ========== =========
+clock      period             sinks     slow ns   typ ns    fast ns    skew ns
+                                                                       (slow)
+========== ================== ========= ========= ========= ========== =========
+core_clk   8.333 / 7.5 ns     6841      2.178     1.390     0.934      0.451
+adc_clk    31.25 / 28.125 ns  469       1.428     0.914     0.624      0.029
+hclk       16.667 ns          388       1.133     0.716     0.480      0.024
+scan_clk   40 ns              7698      2.374     1.494     0.991      0.451
+========== ================== ========= ========= ========= ========== =========
 
-The worst clock-path slew is 0.183 ns (slow, at a buffer under a leaf gate),
-against the constraints' 0.5 ns.
+The worst clock-path slew is 0.166 ns (slow), against the constraints' 0.5 ns.
+The core_clk and scan_clk skew runs from the ``u_state_lo`` clock pin, which
+the tree hook moved one level up so that it leads its read-data flops, to the
+latest register; each SRAM clock pin's lead stays within the bound that keeps
+the latest sink within 0.5 ns of it.
 
 The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
 are asynchronous to each other, and the block times no path between them
@@ -380,6 +384,21 @@ grade              views folder          SDC and Liberty
 
 The GDS, LEF, netlist and SPEF are the same in both folders. A part run at
 120 MHz may use the 133 MHz SDC and Liberty too, which are stricter.
+
+On the 2.1 layout (build ``closure-m7``, rebuilt by ``release-2.1``) the
+read-back of both folders passed every check: 179 signal pins on their planned
+edges, 30 straps a supply on TopMetal1, the netlist links 61,258 instances
+with the ten SRAMs, every loaded net annotated at each corner, and the fast
+models' clock-to-output at most 0.44 of the slow ones' (``fus_valid`` 4.771 ns
+slow, 3.036 ns typical, 1.991 ns fast, functional mode). Read back with these
+views, the functional mode's worst setup slack at the slow corner is 0.27 ns
+at 7.5 ns and 1.08 ns at 8.333 ns, and its worst hold slack 0.01 ns at the
+fast corner. A user of 2.0 views needs the new Liberty, netlist and SPEF;
+the LEF keeps the pins and the outline of 2.0.
+
+In the testbench's workload (sign-off's power check, typical corner) release
+2.1 draws 38.83 mW at 120 MHz and 42.84 mW at 133 MHz, against the goal of at
+most 47.4 mW at each grade (run ``release-2.1``).
 
 Latency
 ~~~~~~~
