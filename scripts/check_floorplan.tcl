@@ -76,9 +76,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 set sized_utilization [expr { 100.0 * ($sized_area + $macro_area) / $core_area }]
+# The outline is frozen, so the utilization follows the netlist. Its regions fill to 50 to 65%, and the
+# channelizer's column cannot go past 65%, so a netlist that needs more than 65% of the core no longer fits
+# the floorplan.
+set utilization_limit 65.0
 if { $stage eq "floorplan" } {
-  verdict [expr { abs($sized_utilization - 56.0) <= 1.0 }] [format \
-    "utilization %.1f%% as sized (56%% +- 1), %.1f%% with scan flops" $sized_utilization $utilization]
+  verdict [expr { $sized_utilization <= $utilization_limit }] [format \
+    "utilization %.1f%% as sized (at most %.0f%% on the frozen outline), %.1f%% with scan flops" \
+    $sized_utilization $utilization_limit $utilization]
 } else {
   puts [format "INFO utilization %.1f%% placed" $utilization]
 }
