@@ -55,6 +55,7 @@ closure-m6                   global route   0.209 g  0.00 g    0.100 g   0      
 closure-m7                   global route   0.301 g  0.00 g    0.101 g   0          n/a       61,240      n/a
 record-2.1-120               sign-off       1.083    0.00      0.006     0          n/a       n/a         2,016,154
 record-2.1-133               sign-off       0.275    0.00      0.006     0          n/a       n/a         2,016,154
+release-2.1                  sign-off       0.275    0.00      0.006     0          0         61,258 c    2,016,154
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -105,7 +106,11 @@ the power goal (48.61 mW, 44.01 mW at 120 MHz), and its rows were not
 committed. ``record-2.1-120`` and ``record-2.1-133`` are the same groups on the
 m7 layout, with ``--record``, whose rows are in ``signoff.csv``: every group
 passed at both grades (38.83 and 42.84 mW); the worst hold is the removal
-check from ``hresetn`` in shift mode at the fast corner (22-grade-133-closure.rst). An "x" marks sign-off's cell area without the macros.
+check from ``hresetn`` in shift mode at the fast corner (22-grade-133-closure.rst).
+``release-2.1`` is the 2.1 release run, a clean checkout of 002f796 through
+``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS for both configurations;
+its row gives the 133 MHz figures, the 120 MHz setup slack being +1.083 ns
+(``23-release-2-1.rst``). An "x" marks sign-off's cell area without the macros.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).

@@ -26,7 +26,9 @@ throughput stays at 15.00 cycles a bin. **Signed off:** the release run
 `release-2.1`, a clean checkout of commit 002f796 through `make signoff
 SIGNOFF_FLAGS=--release` with an empty `signoff/pending`, ended in SIGNOFF
 PASS for both configurations with the project's own checks passing at each
-grade's clocks (runs/23-release-2-1.rst). Later commits change documents only.
+grade's clocks (runs/23-release-2-1.rst). Later commits change documents
+and the CI's floorplan check (whose utilization bar of 56% no longer fitted
+the frozen outline), not the build.
 
 **Release 2.0** (clock gating and power recovery, band enable in the sources)
 was signed off at 120 MHz by the release run `release-2.0`
@@ -70,7 +72,7 @@ column is from `release-2.0`.
 | outline | die at most 3,350,000 um2 | 2295.84 x 1459.08 um, 3,349,814 um2 | the same | the same | sign-off goals |
 | global route | no overflow | 0 (`closure-m7`) | the same | 0 | `make timing-classes` |
 | static IR drop | <= 3% per rail | 0.122% | 0.136% | 0.129% | sign-off ir |
-| DRC, kit deck, main and extra rules | no marker | {DRC} | the same layout | 0 (862 rules) | sign-off drc |
+| DRC, kit deck, main and extra rules | no marker | main rules: 0 (release run); extra rules: run `drc-extra-2.1` not ended | the same layout | 0 (862 rules) | sign-off drc |
 | LVS | clean | pass | pass | pass | sign-off lvs |
 | equivalence | final netlist equal to the RTL | pass | pass | pass | sign-off equiv |
 | coverage | 90% of lines and branches | 99.64% / 99.36% | 99.64% / 99.36% | 99.63% / 99.33% | sign-off coverage |
