@@ -48,8 +48,9 @@ on every TopMetal1 pin shape, in the 2.0 release run ``release-2.0``. The
 chip's own drop down to the TopMetal1 pins may therefore be up to 2.87%.
 
 In the testbench's workload (sign-off's power check, typical corner, run
-``release-2.0``) release 2.0 draws 38.55 mW, against 59.22 mW for 1.1 and a
-goal of at most 47.4 mW. By clock domain:
+``release-2.1``) release 2.1 draws 38.83 mW at 120 MHz and 42.84 mW at
+133 MHz, against a goal of at most 47.4 mW at each (2.0: 38.55 mW, 1.1:
+59.22 mW). By clock domain on release 2.0 (run ``release-2.0``):
 
 =================== ====== ========= =========== ========================
 domain              flops  flops mW  tree mW     tree cells

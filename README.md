@@ -35,7 +35,7 @@ was signed off at 120 MHz by the release run `release-2.0`
 (runs/19-release-2-0.rst). The main line now builds the 2.1 layout, so 2.0 is
 rebuilt from its commit, as below.
 
-**Earlier releases** are rebuilt from the commit that each release run signed
+**Each release** is rebuilt from the commit that its release run signed
 off: in a clean clone, `git checkout COMMIT`, link or create an empty `build/`,
 and run `make signoff SIGNOFF_FLAGS=--release`, as the release runs did. The
 repository keeps only the main line, so the commits below are the references.
