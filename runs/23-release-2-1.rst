@@ -31,7 +31,11 @@ Sign-off
 
 Under the release bars the command leaves out the kit's extra DRC rules for a
 block of this size. They ran on the same GDS in run ``drc-extra-2.1``
-(``signoff run --only drc`` on the build of ``closure-m7``), which had not ended when this record was written.
+(``signoff run --only drc`` on the build of ``closure-m7``, whose DEF the
+release run rebuilt byte for byte and whose GDS ``strmcmp`` finds equal): 862
+rules, 0 markers in every report, the well report included, in 101 minutes
+beside the other runs. The command notes that density was not checked and
+that the kit's RAMs are black boxes.
 
 Own checks
 ----------

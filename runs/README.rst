@@ -162,6 +162,8 @@ assert-back-to-back         a scratch copy that holds the port B enable two  all
 tap-range-2.1               the bench at 14 and 16 taps with both design     48 runs pass, 15.00 cycles a bin
                             files on the closure RTL
                             (``22-grade-133-closure.rst``)
+drc-extra-2.1               the kit's main and extra DRC rules on the 2.1    862 rules, 0 markers, the well report
+                            GDS (``23-release-2-1.rst``)                     included
 stop-restart-2.1            the stop runs on the closure RTL, seeds 3, 11,   15 events a run, all pass
                             21, at 7.5 / 28.125 and at 8.333 / 31.25 ns
                             (``22-grade-133-closure.rst``)

@@ -72,7 +72,7 @@ column is from `release-2.0`.
 | outline | die at most 3,350,000 um2 | 2295.84 x 1459.08 um, 3,349,814 um2 | the same | the same | sign-off goals |
 | global route | no overflow | 0 (`closure-m7`) | the same | 0 | `make timing-classes` |
 | static IR drop | <= 3% per rail | 0.122% | 0.136% | 0.129% | sign-off ir |
-| DRC, kit deck, main and extra rules | no marker | main rules: 0 (release run); extra rules: run `drc-extra-2.1` not ended | the same layout | 0 (862 rules) | sign-off drc |
+| DRC, kit deck, main and extra rules | no marker | 0 in every report, the well report included (862 rules, `drc-extra-2.1`) | the same layout | 0 (862 rules) | sign-off drc |
 | LVS | clean | pass | pass | pass | sign-off lvs |
 | equivalence | final netlist equal to the RTL | pass | pass | pass | sign-off equiv |
 | coverage | 90% of lines and branches | 99.64% / 99.36% | 99.64% / 99.36% | 99.63% / 99.33% | sign-off coverage |
