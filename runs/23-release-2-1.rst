@@ -70,12 +70,14 @@ The stop runs of the bench ran on the released RTL at seeds 3, 11 and 21, at
 7.5 / 28.125 ns and at 8.333 / 31.25 ns (``stop-restart-2.1``,
 ``reports/stop_restart_2_1_excerpt.txt``): 15 events each, all pass. Seeds 3
 and 11 ran on the final netlist at each grade's clocks inside sign-off's
-gatesim (24 of 24 at each grade).
+gatesim (24 of 24 at each grade). Seed 21 ran on the final netlist after the
+release, from the release run's own gate-level bench builds with the options
+that gatesim gives its stop runs: at 7.5 / 28.125 ns with the flops starting at
+one and at random, and at 8.333 ns starting at one; 15 events each, all pass
+(``stop-restart-2.1``).
 
 Not run or open
 ---------------
 
-* Seed 21 on the final netlist: the gate-level runs are sign-off's, which take
-  the design file's twelve runs, and seed 21 is not among them.
 * The hold margin at the ``hresetn`` removal check in shift mode is 6 ps
   (runs/22, Records of m7).

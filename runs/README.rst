@@ -164,9 +164,9 @@ tap-range-2.1               the bench at 14 and 16 taps with both design     48 
                             (``22-grade-133-closure.rst``)
 drc-extra-2.1               the kit's main and extra DRC rules on the 2.1    862 rules, 0 markers, the well report
                             GDS (``23-release-2-1.rst``)                     included
-stop-restart-2.1            the stop runs on the closure RTL, seeds 3, 11,   15 events a run, all pass
-                            21, at 7.5 / 28.125 and at 8.333 / 31.25 ns
-                            (``22-grade-133-closure.rst``)
+stop-restart-2.1            the stop runs on the closure RTL, seeds 3, 11,   15 events a run, all pass; seed 21
+                            21, at 7.5 / 28.125 and at 8.333 / 31.25 ns      also on the final netlist at both
+                            (``22-grade-133-closure.rst``)                   grades (``23-release-2-1.rst``)
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)

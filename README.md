@@ -68,7 +68,7 @@ column is from `release-2.0`.
 | SRAM clock lead against the latest sink | within each pin's bound | 14 pins within their bounds, closest `u_state_lo` +0.311 of +0.331 ns | the same layout | not checked | clock tree report |
 | trace RAM read over two core cycles | assertion in every bench run | 12 of 12 runs | 12 of 12 runs | one cycle | bench; runs/22 |
 | throughput | <= 15.0 cycles a bin | 15.00 | 15.00 | 15.00 | bench workload |
-| stop and restart, seeds 3, 11, 21 | pass | RTL 3/11/21, netlist 3/11 | RTL 3/11/21, netlist 3/11 | RTL 3/11/21, netlist 3/11 | `stop-restart-2.1`, sign-off gatesim |
+| stop and restart, seeds 3, 11, 21 | pass | RTL and final netlist, 3/11/21 | RTL and final netlist, 3/11/21 | RTL 3/11/21, netlist 3/11 | `stop-restart-2.1`, sign-off gatesim |
 | outline | die at most 3,350,000 um2 | 2295.84 x 1459.08 um, 3,349,814 um2 | the same | the same | sign-off goals |
 | global route | no overflow | 0 (`closure-m7`) | the same | 0 | `make timing-classes` |
 | static IR drop | <= 3% per rail | 0.122% | 0.136% | 0.129% | sign-off ir |
@@ -136,8 +136,8 @@ Closed: every sign-off check of both configurations in the 2.1 release run
 and the project's own checks at each grade's clocks (clock trees with the SRAM
 clock leads, reset release, leaf gates, power by unit, scan shift, four-state
 reset), the power goal at both grades, the stop and restart runs (seeds 3, 11
-and 21 on the RTL at both grades, 3 and 11 on the final netlist through
-sign-off's gate-level check), the tap range at 14 and 16 taps at both grades,
+and 21 on the RTL and on the final netlist at both grades, 3 and 11 of them
+through sign-off's gate-level check), the tap range at 14 and 16 taps at both grades,
 the kit's extra DRC rules on the new layout and the hand-off views of both
 grades with read-back. `signoff/pending` is empty.
 
