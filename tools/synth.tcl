@@ -77,6 +77,10 @@ foreach wrapper {u_core_clk_mux u_core_root_gate u_core_free_gate u_adc_clk_mux 
   set_dont_touch [get_cells $wrapper]
 }
 
+# Revision tie cells and their nets stay as instantiated, so that a metal change can move each bit.
+set_dont_touch [get_cells {u_ahb_regs.u_revision.g_bit[*].u_high u_ahb_regs.u_revision.g_bit[*].u_low}]
+set_dont_touch [get_nets {u_ahb_regs.u_revision.g_bit[*].high u_ahb_regs.u_revision.g_bit[*].low}]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Inner stages beside the netlist, as hints for eqcheck
