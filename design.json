@@ -14,6 +14,7 @@
     "rtl/adc_fifo.sv",
     "rtl/clk_monitor.sv",
     "rtl/clkctl.sv",
+    "rtl/revision_ties.sv",
     "rtl/ahb_regs_core.sv",
     "rtl/ahb_regs.sv",
     "rtl/chan.sv",

@@ -51,7 +51,10 @@ module ahb_regs
   input  logic        flush_event
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E43_0101;
+  // Part and major version, then the revision, which comes from tie cells so that a metal-only change can
+  // move it
+  localparam logic [23:0] ID_PART = 24'h4E43_01;
+  localparam logic [7:0]  ID_REVISION = 8'h01;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
@@ -567,7 +570,12 @@ module ahb_regs
 
   // Read data
   logic [31:0] status_value;
+  logic [7:0]  revision;
   logic [31:0] register_rdata;
+
+  revision_ties #(.VALUE(ID_REVISION)) u_revision (
+    .revision (revision)
+  );
 
   assign status_value = {26'd0,
                          core_synced_q,
@@ -580,7 +588,7 @@ module ahb_regs
   always_comb begin
     register_rdata = '0;
     case (xfer_index_q)
-      REG_ID:          register_rdata = ID_VALUE;
+      REG_ID:          register_rdata = {ID_PART, revision};
       REG_CTRL:        register_rdata[0] = ctrl_run_q;
       REG_STATUS:      register_rdata = status_value;
       REG_IRQ_STATUS:  register_rdata[2:0] = irq_status_q;

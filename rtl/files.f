@@ -11,6 +11,7 @@ adc_capture.sv
 adc_fifo.sv
 clk_monitor.sv
 clkctl.sv
+revision_ties.sv
 ahb_regs_core.sv
 ahb_regs.sv
 chan.sv
