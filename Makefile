@@ -110,6 +110,7 @@ $(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/inputs.sha256
 # Placement: global and detailed, with scan stitching between the two global passes
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk \
   flow/util.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl flow/clock_root.tcl flow/release_regions.tcl \
+  flow/post_global_place.tcl flow/spares.tcl scripts/spare_grid.py \
   scripts/export_def.tcl scripts/placed_image.tcl scripts/png_palette.py scripts/placed_timing.tcl
 
 place: $(PLACE_DIR)/$(DESIGN).def

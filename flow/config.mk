@@ -66,7 +66,12 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H                   = Metal3
 # The 93 AHB pins share a gap of about 90 um in the north row, so vertical pins take two layers.
 export IO_PLACER_V                   = Metal2 Metal4
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/clock_root.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
+# Spare clusters: no point of a domain's standard-cell area lies farther than this from one (specification,
+# Spare cells). The output stream's pointer paths have about 0.5 ns of slack at 7.5 ns, so its column gets the
+# shorter reach.
+export SPARE_REACH_UM      = 360
+export SPARE_NEAR_REACH_UM = 150
 # Ports are buffered in the hook, so that each buffer can join its unit's region before global placement.
 export DONT_BUFFER_PORTS             = 1
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/port_buffers.tcl

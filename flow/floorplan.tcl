@@ -73,3 +73,20 @@ set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 [expr { $core_x1 + $margin
 utl::info FLW 900 [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.2f:1) at %.1f%%" \
   $cell_area $macro_area $core_width $core_height $aspect \
   [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]]
+
+# Revision ties
+# Each revision bit has a tie-high and a tie-low cell, of which one drives nothing. Dead-logic removal would
+# take the idle one, and tie-fanout repair would replace the other by a copy beside its load, so both keep
+# their cells and nets.
+set revision_cells [find_unit_insts {u_ahb_regs.u_revision}]
+if { [llength $revision_cells] != 16 } {
+  utl::error FLW 906 "Expected 16 revision tie cells, found [llength $revision_cells]."
+}
+foreach inst $revision_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}

@@ -8,6 +8,47 @@ source $::env(FLOW_CONSTRAINTS)
 # since both root gates hang on the mux output by design.
 source $::env(FLOW_DIR)/util.tcl
 set block [ord::get_db_block]
+
+# Spare flops leave their taps
+# Each spare flop was a sink of its branch and a load of its reset while these were built. Tied low now, it
+# leaves a leaf and a reset net with a free load beside its cluster, which an ECO can join again by metal.
+set taps [open $::env(RESULTS_DIR)/spare_taps.txt w]
+puts $taps "# spare flop, clock tap net, reset tap net (written by the clock tree hook)"
+set tapped 0
+foreach inst [$block getInsts] {
+  if { ![string match "spare_*_flop_*" [$inst getName]] } {
+    continue
+  }
+  regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> prefix
+  set names {}
+  foreach pin {CLK RESET_B} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [string match "${prefix}_tie_*" [$net getName]] } {
+      utl::error FLW 980 "Spare flop [$inst getName] has no tap on $pin."
+    }
+    lappend names [$net getName]
+    $iterm disconnect
+    set tie NULL
+    for { set index 0 } { $index < 9 } { incr index } {
+      set candidate [$block findNet ${prefix}_tie_$index]
+      if { $candidate ne "NULL" && [llength [$candidate getITerms]] < 9 } {
+        set tie $candidate
+        break
+      }
+    }
+    if { $tie eq "NULL" } {
+      utl::error FLW 981 "No tie net of $prefix has room for [$inst getName]/$pin."
+    }
+    $tie setDoNotTouch 0
+    $iterm connect $tie
+    $tie setDoNotTouch 1
+  }
+  puts $taps "[$inst getName] [join $names { }]"
+  incr tapped
+}
+close $taps
+utl::info FLW 982 "$tapped spare flops tied off their clock and reset taps."
 foreach net [$block getNets] {
   set driver [net_driver $net]
   if { $driver eq "NULL" } {

@@ -10,8 +10,14 @@ foreach region [$block getRegions] {
 }
 
 # The read-data flops that the floorplan set at their pins are free again for legalization and repair.
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
+# Nothing else is released, since the spare cells and the revision ties keep their places for good.
+source $::env(FLOW_DIR)/util.tcl
+
+foreach wrapper {u_state_lo u_state_hi} {
+  foreach entry [dict values [read_data_flops $wrapper]] {
+    set flop [lindex $entry 0]
+    if { [$flop getPlacementStatus] eq "FIRM" } {
+      $flop setPlacementStatus PLACED
+    }
   }
 }
