@@ -9,9 +9,6 @@ import re
 import sys
 from pathlib import Path
 
-# Clock pins toggle twice a period: edges per second at each clock's frequency
-DOMAINS = {"core_clk": 2 / 8.333e-9, "hclk": 2 / 16.667e-9, "adc_clk": 2 / 31.25e-9}
-
 FIGURES = ["power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw",
            "internal_power_mw", "switching_power_mw", "leakage_power_mw", "workload_ns"]
 
@@ -34,6 +31,10 @@ PLAN_GROUPS = [
     ("adc_fifo", r"u_adc_fifo\."),
 ]
 
+CELL = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s)]+)\s*\)")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
 
 
@@ -43,6 +44,8 @@ def read_activity(path):
     for line in open(path):
         match = ACTIVITY.match(line.strip())
         if not match:
+            if line.startswith('set "::so::activity'):
+                sys.exit(f"unparsed activity line in {path}: {line.strip()}")
             continue
         name = match.group(1).replace("\\", "")
         instance, _, pin = name.rpartition(".")
@@ -52,45 +55,115 @@ def read_activity(path):
     return toggles
 
 
-def domain_of(rate):
-    """The clock whose edge rate is nearest, within 5%, or None."""
-    for name, edges in DOMAINS.items():
-        if abs(rate - edges) <= 0.05 * edges:
-            return name
-    return None
+class ClockTree:
+    """Clock nets of the final netlist, followed from each clock port through the muxes, gates and buffers."""
+
+    def __init__(self, netlist, clocks):
+        text = open(netlist).read()
+        self.cells = {}
+        for match in CELL.finditer(text):
+            pins = {pin: net.lstrip("\\") for pin, net in PIN.findall(match.group(3))}
+            self.cells[match.group(2).lstrip("\\")] = (match.group(1), pins)
+        if not self.cells:
+            sys.exit(f"no cells read from {netlist}")
+        inputs = set()
+        for declaration in re.findall(r"^\s*input\s+([^;]*);", text, re.M):
+            inputs.update(name.strip() for name in declaration.split(",") if "[" not in name)
+        missing = [clock for clock in clocks if clock not in inputs]
+        if missing:
+            sys.exit(f"{netlist} has no input port {', '.join(missing)}")
+
+        self.drivers = {}
+        loads = collections.defaultdict(list)
+        for name, (cell, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = name
+                else:
+                    loads[net].append((name, pin))
+
+        # Tree cells, forward from the clock ports
+        self.tree = set()
+        front = list(clocks)
+        while front:
+            net = front.pop()
+            for name, pin in loads.get(net, []):
+                if name not in self.tree and pin in tree_inputs(self.cells[name][0]):
+                    self.tree.add(name)
+                    front.extend(net for pin, net in self.cells[name][1].items() if pin in OUTPUT_PINS)
+        self.clocks = clocks
+        self.found = {}
+
+    def source(self, net):
+        """Clock port, leaf gate (or None) and the number of gates behind a clock net."""
+        # A mux is followed on A0, which test_mode = 0 selects. The first gate below the port is a root gate
+        # (u_core_root_gate, u_core_free_gate), and a gate below another one is a leaf gate.
+        path = []
+        while net not in self.found:
+            if net in self.clocks:
+                self.found[net] = (net, None, 0)
+                break
+            driver = self.drivers.get(net)
+            if driver is None or driver not in self.tree:
+                what = f"{self.cells[driver][0]} {driver}" if driver else "no cell"
+                sys.exit(f"clock net {net} is driven by {what}, which no clock port reaches through the tree")
+            if len(path) > 100:
+                sys.exit(f"clock net {net} lies on a loop of tree cells")
+            path.append((net, driver))
+            cell, pins = self.cells[driver]
+            net = pins.get(clock_input(cell))
+            if net is None:
+                sys.exit(f"clock tree cell {driver} has no net on {clock_input(cell)}")
+        clock, leaf_gate, gates = self.found[net]
+        for net, driver in reversed(path):
+            cell = self.cells[driver][0]
+            if cell.startswith("sg13g2_slgcp"):
+                gates += 1
+                if gates > 1 and leaf_gate is None:
+                    leaf_gate = driver
+            elif cell.startswith("sg13g2_mux2"):
+                named = re.match(r"u_(\w+)_mux\.", driver)
+                if named and named.group(1) != clock:
+                    sys.exit(f"clock mux {driver} passes {clock} on A0")
+            self.found[net] = (clock, leaf_gate, gates)
+        return self.found[net]
+
+    def flop(self, instance):
+        if instance not in self.cells:
+            sys.exit(f"flop {instance} is not in the netlist")
+        net = self.cells[instance][1].get("CLK")
+        if net is None:
+            sys.exit(f"flop {instance} has no clock net")
+        return self.source(net)[:2]
+
+    def tree_cell(self, instance):
+        cell, pins = self.cells[instance]
+        clock, leaf_gate, gates = self.source(pins[clock_input(cell)])
+        if cell.startswith("sg13g2_slgcp") and leaf_gate is None and gates > 0:
+            leaf_gate = instance
+        return clock, leaf_gate
 
 
-def register_domain(instance, rate):
-    """A flop behind a leaf clock gate gets fewer edges than its clock, and is counted apart."""
-    domain = domain_of(rate)
-    if domain is None and ".g_slice[" in instance:
-        return "core_clk gated"
-    return domain or "stopped or other"
+def tree_inputs(cell):
+    if re.match(r"sg13g2_(buf|inv)_", cell):
+        return ("A",)
+    if cell.startswith("sg13g2_slgcp"):
+        return ("CLK",)
+    if cell.startswith("sg13g2_mux2"):
+        return ("A0", "A1")
+    return ()
 
 
-def gated_clock_cells(netlist):
-    """Clock cells below a leaf clock gate, found from the final netlist: followed down from each gate's output."""
-    text = open(netlist).read()
-    cells = {}
-    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
-        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s)]+)\s*\)", match.group(3)))
-        cells[match.group(2).lstrip("\\")] = (match.group(1), pins)
-    if not cells:
-        sys.exit(f"no cells read from {netlist}")
-    loads = collections.defaultdict(list)
-    for name, (cell, pins) in cells.items():
-        if re.match(r"sg13g2_(buf|inv)_", cell) and "A" in pins:
-            loads[pins["A"]].append(name)
-    below = set()
-    for name, (cell, pins) in cells.items():
-        if cell.startswith("sg13g2_slgcp") and ".g_slice[" in name:
-            front = [pins["GCLK"]]
-            while front:
-                for load in loads.get(front.pop(), []):
-                    if load not in below:
-                        below.add(load)
-                        front.extend(net for pin, net in cells[load][1].items() if pin in ("X", "Y"))
-    return below
+def clock_input(cell):
+    return "A0" if cell.startswith("sg13g2_mux2") else tree_inputs(cell)[0]
+
+
+def tree_kind(cell):
+    if cell.startswith("sg13g2_slgcp"):
+        return "gates"
+    if cell.startswith("sg13g2_mux2"):
+        return "muxes"
+    return "buffers"
 
 
 def unit_of(instance):
@@ -107,11 +180,6 @@ def register_group(instance):
 
 def is_register(cell):
     return bool(re.match(r"sg13g2_s?df", cell))
-
-
-def is_clock_cell(instance, cell):
-    return instance.startswith("clkbuf_") or instance.startswith("clkload") or cell.startswith("sg13g2_slgcp") \
-        or "clock_gate" in instance or instance.endswith("u_cell")
 
 
 def plan_groups(run):
@@ -145,72 +213,111 @@ def compare(before, after):
               f"{gate_watts * 1e3:8.3f} {saved * 1e3:8.3f}")
 
 
+def clock_periods(figures):
+    """Periods of the mode's clocks, in ns, from the sign-off report."""
+    periods = {}
+    for name, value in figures.items():
+        match = re.fullmatch(r"period_(\w+)_ns", name)
+        if match and value:
+            periods[match.group(1)] = float(value)
+    if not periods:
+        sys.exit("report.json gives no clock periods (period_<clock>_ns)")
+    return periods
+
+
+def domain_name(clock, leaf_gate):
+    return f"{clock} gated" if leaf_gate else clock
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="sign-off output folder that holds report.json, power/ and activity/")
     parser.add_argument("--groups", type=int, default=60, help="register groups to list, largest power first")
     parser.add_argument("--before", help="an earlier run, compared group by group with this one")
-    parser.add_argument("--netlist", help="the final netlist, to count the buffers below leaf gates as gated")
+    parser.add_argument("--netlist", help="the final netlist (default: the run's own layout/final.v)")
+    parser.add_argument("--json", help="also write the domain and group figures to this file")
     args = parser.parse_args()
 
     run = Path(args.run)
+    netlist = Path(args.netlist or run / "layout" / "final.v")
+    absent = [str(path) for path in (run / "report.json", run / "activity" / "activity.tcl",
+                                     run / "power" / "instances.tsv", netlist) if not path.is_file()]
+    if absent:
+        sys.exit(f"missing {', '.join(absent)}: the sign-off run did not finish its power check")
     report = json.load(open(run / "report.json"))
     figures = report.get("figures", {})
     missing = [name for name in FIGURES if name not in figures]
     if missing:
         sys.exit(f"report.json has no {', '.join(missing)}")
+    periods = clock_periods(figures)
     toggles = read_activity(run / "activity" / "activity.tcl")
-    below_gates = gated_clock_cells(args.netlist) if args.netlist else set()
+    tree = ClockTree(netlist, periods)
+
+    # Domain of every flop and tree cell
+    with open(run / "power" / "instances.tsv") as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    if not rows:
+        sys.exit("power/instances.tsv has no rows")
+    listed = {row["instance"] for row in rows}
+    flops = {name for name, (cell, _) in tree.cells.items() if is_register(cell)}
+    unlisted = sorted((tree.tree | flops) - listed)
+    if unlisted:
+        sys.exit(f"{len(unlisted)} flops and tree cells missing from power/instances.tsv: {', '.join(unlisted[:5])}")
+    sources = {}
+    for row in rows:
+        if is_register(row["cell"]):
+            sources[row["instance"]] = tree.flop(row["instance"])
+        elif row["instance"] in tree.tree:
+            sources[row["instance"]] = tree.tree_cell(row["instance"])
 
     units = collections.defaultdict(lambda: [0.0, 0, 0.0, 0])
     rams = {}
-    domains = collections.defaultdict(lambda: [0.0, 0, 0.0, 0])
-    groups = collections.defaultdict(lambda: [0.0, 0, 0.0, 0.0, None])
+    domains = collections.defaultdict(lambda: {"flops": 0, "flop_w": 0.0, "flop_edges": 0.0, "tree_w": 0.0,
+                                               "gates": 0, "buffers": 0, "muxes": 0})
+    groups = collections.defaultdict(lambda: [0.0, 0, 0.0, 0.0, set()])
     total = 0.0
-    rows = 0
-    with open(run / "power" / "instances.tsv") as table:
-        for row in csv.DictReader(table, delimiter="\t"):
-            rows += 1
-            instance, cell = row["instance"], row["cell"]
-            watts = float(row["total_w"])
-            total += watts
-            unit = unit_of(instance)
-            units[unit][0] += watts
-            if cell.startswith("RM_IHPSG13"):
-                rams[instance] = (cell, watts)
-            if is_register(cell):
-                units[unit][1] += 1
-                units[unit][2] += watts
-                clock = toggles.get((instance, "CLK"))
-                if clock is None:
-                    sys.exit(f"no clock activity for {instance}")
-                domain = register_domain(instance, clock)
-                domains[domain][0] += watts
-                domains[domain][1] += 1
-                group = groups[register_group(instance)]
-                group[0] += watts
-                group[1] += 1
-                group[2] += toggles.get((instance, "Q"), 0.0)
-                group[3] += (DOMAINS["core_clk"] if domain == "core_clk gated" else clock) / 2
-                group[4] = domain
-            elif is_clock_cell(instance, cell):
-                units[unit][3] += 1
-                output = toggles.get((instance, "X"), toggles.get((instance, "GCLK"), toggles.get((instance, "Y"))))
-                domain = domain_of(output) if output is not None else None
-                if domain is None and (cell.startswith("sg13g2_slgcp") or instance in below_gates):
-                    domain = "core_clk gated"
-                domain = domain or "stopped or other"
-                domains[domain][2] += watts
-                domains[domain][3] += 1
-    if rows == 0:
-        sys.exit("power/instances.tsv has no rows")
+    for row in rows:
+        instance, cell = row["instance"], row["cell"]
+        watts = float(row["total_w"])
+        total += watts
+        unit = unit_of(instance)
+        units[unit][0] += watts
+        if cell.startswith("RM_IHPSG13"):
+            rams[instance] = (cell, watts)
+        if instance not in sources:
+            continue
+        clock, leaf_gate = sources[instance]
+        domain = domains[domain_name(clock, leaf_gate)]
+        cycles = 1e9 / periods[clock]
+        if is_register(cell):
+            edges = toggles.get((instance, "CLK"))
+            if edges is None:
+                sys.exit(f"no clock activity for {instance}")
+            units[unit][1] += 1
+            units[unit][2] += watts
+            domain["flops"] += 1
+            domain["flop_w"] += watts
+            domain["flop_edges"] += edges / (2 * cycles)
+            group = groups[register_group(instance)]
+            group[0] += watts
+            group[1] += 1
+            changes = toggles.get((instance, "Q"))
+            if changes is None:
+                sys.exit(f"no activity for {instance}.Q")
+            group[2] += changes
+            group[3] += cycles
+            group[4].add(domain_name(clock, leaf_gate))
+        else:
+            units[unit][3] += 1
+            domain["tree_w"] += watts
+            domain[tree_kind(cell)] += 1
 
     print(f"Sign-off figures of {run.name}")
     for name in FIGURES:
         print(f"  {name:24s} {figures[name]:12.3f}")
     print(f"  instance sum (mW)        {total * 1e3:12.3f}")
     print()
-    print("By unit (mW; clock cells are tree buffers and gates)")
+    print("By unit (mW; clock cells are tree buffers, gates and muxes)")
     print(f"  {'unit':22s} {'total':>8s} {'flops':>6s} {'flop mW':>8s} {'clock cells':>11s}")
     for unit, (watts, flops, flop_watts, clock_cells) in sorted(units.items(), key=lambda item: -item[1][0]):
         print(f"  {unit:22s} {watts * 1e3:8.3f} {flops:6d} {flop_watts * 1e3:8.3f} {clock_cells:11d}")
@@ -219,17 +326,41 @@ def main():
     for instance, (cell, watts) in sorted(rams.items()):
         print(f"  {instance:22s} {cell:34s} {watts * 1e3:7.3f}")
     print()
-    print("By clock domain (mW)")
-    print(f"  {'domain':18s} {'flops':>6s} {'flop mW':>8s} {'clock cells':>11s} {'clock cell mW':>13s}")
-    for domain, (flop_watts, flops, clock_watts, clock_cells) in sorted(domains.items()):
-        print(f"  {domain:18s} {flops:6d} {flop_watts * 1e3:8.3f} {clock_cells:11d} {clock_watts * 1e3:13.3f}")
+    print("Clock periods of the run (ns): " + ", ".join(f"{clock} {period:g}" for clock, period in periods.items()))
     print()
-    print("Register groups by power: flops, mW, and Q changes a clock cycle per flop (a floor on the loads)")
-    print("  A gated flop's changes count against its domain's clock.")
-    print(f"  {'group':46s} {'domain':9s} {'flops':>5s} {'mW':>7s} {'changes':>8s}")
-    for name, (watts, flops, q_rate, cycles, domain) in sorted(groups.items(), key=lambda item: -item[1][0])[:args.groups]:
-        changes = q_rate / cycles if cycles else 0.0
-        print(f"  {name:46s} {domain or '':9s} {flops:5d} {watts * 1e3:7.3f} {changes:8.4f}")
+    print("By clock domain, traced from each clock pin to its port (mW; edges are the share of the clock's edges")
+    print("that reach the flops, on average)")
+    print(f"  {'domain':18s} {'flops':>6s} {'flop mW':>8s} {'edges':>6s} {'tree mW':>8s} {'gates':>6s} "
+          f"{'buffers':>8s} {'muxes':>6s}")
+    for name in sorted(domains, key=lambda name: (periods[name.split()[0]], name.split()[0], name.endswith(" gated"))):
+        domain = domains[name]
+        edges = domain["flop_edges"] / domain["flops"] if domain["flops"] else 0.0
+        print(f"  {name:18s} {domain['flops']:6d} {domain['flop_w'] * 1e3:8.3f} {edges:6.3f} "
+              f"{domain['tree_w'] * 1e3:8.3f} {domain['gates']:6d} {domain['buffers']:8d} {domain['muxes']:6d}")
+    flop_total = sum(domain["flop_w"] for domain in domains.values()) * 1e3
+    tree_total = sum(domain["tree_w"] for domain in domains.values()) * 1e3
+    print(f"  flops {flop_total:.3f} mW against sign-off's sequential {figures['sequential_power_mw']:.3f} mW, "
+          f"tree {tree_total:.3f} mW against its clock {figures['clock_power_mw']:.3f} mW")
+    print()
+    print("Register groups by power: flops, mW, and Q changes a cycle of the domain's clock per flop")
+    print("(a floor on the loads)")
+    print(f"  {'group':54s} {'domain':16s} {'flops':>5s} {'mW':>7s} {'changes':>8s}")
+    for name, (watts, flops, q_rate, cycles, names) in sorted(groups.items(), key=lambda item: -item[1][0])[:args.groups]:
+        print(f"  {name:54s} {'/'.join(sorted(names)):16s} {flops:5d} {watts * 1e3:7.3f} {q_rate / cycles:8.4f}")
+
+    if args.json:
+        result = {
+            "periods_ns": periods,
+            "domains": {name: {"flops": domain["flops"], "flop_mw": domain["flop_w"] * 1e3,
+                               "edges": domain["flop_edges"] / domain["flops"] if domain["flops"] else 0.0,
+                               "tree_mw": domain["tree_w"] * 1e3, "gates": domain["gates"],
+                               "buffers": domain["buffers"], "muxes": domain["muxes"]}
+                        for name, domain in domains.items()},
+            "groups": {name: {"domain": "/".join(sorted(names)), "flops": flops, "mw": watts * 1e3,
+                              "changes": q_rate / cycles}
+                       for name, (watts, flops, q_rate, cycles, names) in groups.items()},
+        }
+        Path(args.json).write_text(json.dumps(result, indent=1) + "\n")
 
     if args.before:
         compare(Path(args.before), run)
