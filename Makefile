@@ -463,3 +463,9 @@ decap-capacitance: $(FINAL_DIR)/$(DESIGN).gds
 	python3 scripts/decap_capacitance.py $(BUILD)/decap_capacitance --def $(FINAL_DIR)/$(DESIGN).def
 
 .PHONY: decap-capacitance
+
+# Clock domains of the power breakdown on small generated sign-off folders with known answers, at both grades
+power-cases:
+	python3 tests/cases/power_breakdown/run_cases.py $(BUILD)/power_cases
+
+.PHONY: power-cases
