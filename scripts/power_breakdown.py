@@ -263,8 +263,14 @@ def main():
     unlisted = sorted((tree.tree | flops) - listed)
     if unlisted:
         sys.exit(f"{len(unlisted)} flops and tree cells missing from power/instances.tsv: {', '.join(unlisted[:5])}")
+    # Spare cells are held by ties and clock nothing, so they are summed apart rather than traced.
     sources = {}
+    spares = [0, 0.0]
     for row in rows:
+        if row["instance"].startswith("spare_"):
+            spares[0] += 1
+            spares[1] += float(row["total_w"])
+            continue
         if is_register(row["cell"]):
             sources[row["instance"]] = tree.flop(row["instance"])
         elif row["instance"] in tree.tree:
@@ -280,7 +286,7 @@ def main():
         instance, cell = row["instance"], row["cell"]
         watts = float(row["total_w"])
         total += watts
-        unit = unit_of(instance)
+        unit = "(spare cells)" if instance.startswith("spare_") else unit_of(instance)
         units[unit][0] += watts
         if cell.startswith("RM_IHPSG13"):
             rams[instance] = (cell, watts)
@@ -321,6 +327,8 @@ def main():
     print(f"  {'unit':22s} {'total':>8s} {'flops':>6s} {'flop mW':>8s} {'clock cells':>11s}")
     for unit, (watts, flops, flop_watts, clock_cells) in sorted(units.items(), key=lambda item: -item[1][0]):
         print(f"  {unit:22s} {watts * 1e3:8.3f} {flops:6d} {flop_watts * 1e3:8.3f} {clock_cells:11d}")
+    print()
+    print(f"Spare cells (spare_*): {spares[0]} cells, {spares[1] * 1e3:.3f} mW")
     print()
     print("RAMs (mW)")
     for instance, (cell, watts) in sorted(rams.items()):
