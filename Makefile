@@ -200,6 +200,31 @@ timing-classes: $(GRT_DIR)/$(DESIGN).def
 
 .PHONY: timing-classes
 
+# State RAM clock pins against their earliest read-data flop, on the tree database with wires from placement (as
+# the tree hook judged them) and on the global-route database with wires from its routes
+state-clock-leads: $(GRT_DIR)/$(DESIGN).def
+	rm -f $(GRT_DIR)/state_clock_leads.txt
+	for stage in cts:placement grt:global_routing; do \
+	  dir=$${stage%%:*}; wires=$${stage#*:}; \
+	  LEAD_DB=$(BUILD)/$$dir/$(DESIGN).odb LEAD_SDC=$(PROJECT_ROOT)/constraints/func.sdc LEAD_WIRES=$$wires \
+	    LEAD_REPORT=$(BUILD)/$$dir/state_clock_lead.txt \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/state_clock_lead.tcl RUN_LOG_NAME_STEM=state_clock_lead_$$dir \
+	    > $(BUILD)/$$dir/state_clock_lead.log 2>&1 || { tail -n 30 $(BUILD)/$$dir/state_clock_lead.log; exit 1; }; \
+	  cat $(BUILD)/$$dir/state_clock_lead.txt >> $(GRT_DIR)/state_clock_leads.txt; \
+	done
+	cat $(GRT_DIR)/state_clock_leads.txt
+
+.PHONY: state-clock-leads
+
+# Delay that a spare gate or two and a spare buffer add with their wires, for the spare clusters' reach
+spare-delay:
+	@mkdir -p $(BUILD)/spare_delay
+	CASE_DIR=$(PROJECT_ROOT)/tests/cases sta -no_init -no_splash -exit scripts/spare_path_delay.tcl \
+	  > $(BUILD)/spare_delay/spare_delay.log 2>&1 || { tail -n 20 $(BUILD)/spare_delay/spare_delay.log; exit 1; }
+	grep -A12 '^um ' $(BUILD)/spare_delay/spare_delay.log
+
+.PHONY: spare-delay
+
 # Timing trial of the 133 MHz grade at global route, in a build folder of its own
 GRADE_133_CLOCKS := CORE_CLK_PERIOD_NS=7.5 ADC_CLK_PERIOD_NS=28.125
 

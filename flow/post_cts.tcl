@@ -9,46 +9,42 @@ source $::env(FLOW_CONSTRAINTS)
 source $::env(FLOW_DIR)/util.tcl
 set block [ord::get_db_block]
 
-# Spare flops leave their taps
-# Each spare flop was a sink of its branch and a load of its reset while these were built. Tied low now, it
-# leaves a leaf and a reset net with a free load beside its cluster, which an ECO can join again by metal.
+# Spare flops leave their clock taps
+# Each spare flop was a sink of its branch while the tree was built. Tied low now, it leaves a leaf with a free
+# load beside its cluster, which an ECO can join again by metal. Its reset pin stays on its reset net.
 set taps [open $::env(RESULTS_DIR)/spare_taps.txt w]
-puts $taps "# spare flop, clock tap net, reset tap net (written by the clock tree hook)"
+puts $taps "# spare flop, clock tap net, reset net (written by the clock tree hook)"
 set tapped 0
 foreach inst [$block getInsts] {
   if { ![string match "spare_*_flop_*" [$inst getName]] } {
     continue
   }
   regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> prefix
-  set names {}
-  foreach pin {CLK RESET_B} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [string match "${prefix}_tie_*" [$net getName]] } {
-      utl::error FLW 980 "Spare flop [$inst getName] has no tap on $pin."
-    }
-    lappend names [$net getName]
-    $iterm disconnect
-    set tie NULL
-    for { set index 0 } { $index < 9 } { incr index } {
-      set candidate [$block findNet ${prefix}_tie_$index]
-      if { $candidate ne "NULL" && [llength [$candidate getITerms]] < 9 } {
-        set tie $candidate
-        break
-      }
-    }
-    if { $tie eq "NULL" } {
-      utl::error FLW 981 "No tie net of $prefix has room for [$inst getName]/$pin."
-    }
-    $tie setDoNotTouch 0
-    $iterm connect $tie
-    $tie setDoNotTouch 1
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if { $net eq "NULL" || [string match "${prefix}_tie_*" [$net getName]] } {
+    utl::error FLW 980 "Spare flop [$inst getName] has no clock tap."
   }
-  puts $taps "[$inst getName] [join $names { }]"
+  set reset [[$inst findITerm RESET_B] getNet]
+  puts $taps "[$inst getName] [$net getName] [expr { $reset eq "NULL" ? "none" : [$reset getName] }]"
+  $iterm disconnect
+  set tie NULL
+  for { set index 0 } { [set candidate [$block findNet ${prefix}_tie_$index]] ne "NULL" } { incr index } {
+    if { [llength [$candidate getITerms]] < 9 } {
+      set tie $candidate
+      break
+    }
+  }
+  if { $tie eq "NULL" } {
+    utl::error FLW 981 "No tie net of $prefix has room for the clock of [$inst getName]."
+  }
+  $tie setDoNotTouch 0
+  $iterm connect $tie
+  $tie setDoNotTouch 1
   incr tapped
 }
 close $taps
-utl::info FLW 982 "$tapped spare flops tied off their clock and reset taps."
+utl::info FLW 982 "$tapped spare flops tied off their clock taps."
 foreach net [$block getNets] {
   set driver [net_driver $net]
   if { $driver eq "NULL" } {
@@ -91,12 +87,15 @@ foreach entry [sram_clock_bounds] {
 estimate_parasitics -placement
 
 # State RAM clock pins ahead of their read-data flops
-# The state read leaves about 0.2 ns at 7.5 ns, and at global route the tree left the u_state_hi pin up to
-# 0.08 ns behind its earliest read-data flop, where this estimate had seen it 0.13 to 0.18 ns ahead (runs
-# closure-m3, m5 and m6). A state RAM pin that does not lead its earliest read-data flop by 0.3 ns here
-# therefore takes its clock from the input of its leaf buffer, one level up, and goes back if that lead
+# The state read leaves about 0.2 ns at 7.5 ns. Setup takes the RAM pin's late arrival against the flop's early
+# one, and the 5% derates of the constraints put the early arrival at 0.95/1.05 of the late one, 0.2 to 0.22 ns
+# below it on these trees. Both arrivals are read late here, since this session holds both corners and an early
+# arrival would be the fast corner's, so the flop's early arrival is taken as that share of its late one. A state
+# RAM pin that does not lead its earliest read-data flop by 0.08 ns so measured, which left the reads +0.36 ns
+# at global route, takes its clock from the input of its leaf buffer, one level up, and goes back if that lead
 # is over its bound.
-set ::state_clock_lead 0.3
+set ::state_clock_lead 0.08
+set ::early_share [expr { 0.95 / 1.05 }]
 
 proc read_flop_lag { clock_pin } {
   set arrivals {}
@@ -110,7 +109,7 @@ proc read_flop_lag { clock_pin } {
   if { [llength $arrivals] == 0 } {
     utl::error FLW 948 "[get_full_name $clock_pin] drives no read-data flops."
   }
-  return [expr { [get_property $clock_pin arrival_max_rise] - [tcl::mathfunc::min {*}$arrivals] }]
+  return [expr { [get_property $clock_pin arrival_max_rise] - $::early_share * [tcl::mathfunc::min {*}$arrivals] }]
 }
 
 foreach wrapper {u_state_lo u_state_hi} {

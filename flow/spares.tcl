@@ -17,7 +17,8 @@ set ::spare_kinds {
   xor2  sg13g2_xor2_1    2
   xnor2 sg13g2_xnor2_1   2
   buf   sg13g2_buf_4     2
-  tielo sg13g2_tielo     9
+  diode sg13g2_antennanp 2
+  tielo sg13g2_tielo     8
 }
 set cluster_width 44.0
 set cluster_rows 4
@@ -52,6 +53,19 @@ foreach name {u_adc_capture_u_adc_fifo u_ahb_regs u_out_stream u_state_lo_read u
 }
 set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 
+# Flops of adc_clk and hclk, whose areas reach beyond their regions, and the ungated core_clk sinks
+set domain_names {u_core_clk_mux core u_adc_clk_mux adc u_hclk_mux hclk}
+set flop_places [dict create core {} adc {} hclk {}]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" } {
+    set root [clock_domain $inst]
+    if { [dict exists $domain_names $root] } {
+      lassign [$inst getLocation] x y
+      dict lappend flop_places [dict get $domain_names $root] [format "\[%.1f, %.1f\]" [dbu_to_um $x] [dbu_to_um $y]]
+    }
+  }
+}
+
 set results $::env(RESULTS_DIR)
 set channel [open $results/spare_geometry.json w]
 puts $channel "{"
@@ -63,6 +77,7 @@ puts $channel "\"keepout_margin\": 5.0,"
 puts $channel "\"regions\": {[join $regions ,]},"
 puts $channel "\"adc_region\": \"u_adc_capture_u_adc_fifo\", \"hclk_region\": \"u_ahb_regs\", \"near_region\": \"u_out_stream\","
 puts $channel "\"reach\": $::env(SPARE_REACH_UM), \"near_reach\": $::env(SPARE_NEAR_REACH_UM),"
+puts $channel "\"flop_margin\": 20.0, \"flops\": {\"adc\": \[[join [dict get $flop_places adc] ,]\], \"hclk\": \[[join [dict get $flop_places hclk] ,]\]},"
 puts $channel "\"cluster\": \[[expr { $cluster_width + 2.0 }], [expr { $cluster_rows * $row_height + 2.0 }]\]"
 puts $channel "}"
 close $channel
@@ -82,9 +97,9 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 
 # Clock branches and resets for the taps
-# A spare flop is a sink of its branch while the tree is built and a load of its reset while repair buffers it,
-# so that each cluster gets a leaf and a reset net of its own beside it. The tree hook then ties both pins low,
-# which leaves those nets with free fanout for an ECO.
+# A spare flop is a sink of its branch while the tree is built, so that each cluster gets a leaf beside it. The
+# tree hook then ties its clock low, which leaves that leaf a free load for an ECO. Its reset stays on the
+# nearest net of its domain's reset for good: with the clock and D low it only clears a flop that is clear.
 proc unit_output_net { unit pin } {
   foreach inst [find_unit_insts [list $unit]] {
     set iterm [$inst findITerm $pin]
@@ -95,11 +110,29 @@ proc unit_output_net { unit pin } {
   utl::error FLW 972 "No $pin net in $unit."
 }
 
-set branches [dict create \
-  core [list [unit_output_net u_core_root_gate GCLK] [unit_output_net u_core_root_gate GCLK] \
-         [unit_output_net u_core_root_gate GCLK] [unit_output_net u_core_free_gate GCLK]] \
-  adc  [lrepeat 4 [unit_output_net u_adc_clk_mux X]] \
-  hclk [lrepeat 4 [unit_output_net u_hclk_mux X]]]
+set gated_net [unit_output_net u_core_root_gate GCLK]
+set free_net [unit_output_net u_core_free_gate GCLK]
+set branches [dict create adc [unit_output_net u_adc_clk_mux X] hclk [unit_output_net u_hclk_mux X]]
+
+# The ungated branch clocks clkctl, clk_monitor, the reset synchronizers and the valid mask near the clock root.
+# Only clusters that reach one of those sinks get a tap on it; the others put all four flops on the gated tree.
+set free_sinks {}
+foreach iterm [$free_net getITerms] {
+  if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+    lappend free_sinks [[$iterm getInst] getLocation]
+  }
+}
+proc reaches_free_sink { x y } {
+  upvar free_sinks free_sinks
+  foreach place $free_sinks {
+    lassign $place sink_x sink_y
+    if { abs($sink_x - $x) + abs($sink_y - $y) <= [um $::env(SPARE_REACH_UM)] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set domain_roots {core u_core_clk_mux adc u_adc_clk_mux hclk u_hclk_mux}
 
 # Reset nets of each domain: the leaf nets of the reset that clears most of its flops
@@ -263,6 +296,10 @@ foreach cluster $clusters {
         $inst setDoNotTouch 1
         continue
       }
+      if { $kind eq "diode" } {
+        $inst setDoNotTouch 1
+        continue
+      }
       if { $kind eq "flop" } {
         lappend flops $inst
         foreach pin {D SCD SCE} {
@@ -289,12 +326,19 @@ foreach cluster $clusters {
   foreach inst $gates {
     $inst setDoNotTouch 1
   }
-  if { $index + 2 * [llength $flops] > $tie_loads * [llength $tie_nets] } {
+  if { $index + [llength $flops] > $tie_loads * [llength $tie_nets] } {
     utl::error FLW 976 "$prefix needs more tie cells for $index inputs and [llength $flops] flops."
   }
 
   # Taps
-  foreach flop $flops net [dict get $branches $domain] {
+  if { $domain ne "core" } {
+    set nets [lrepeat 4 [dict get $branches $domain]]
+  } elseif { [reaches_free_sink $centre_x $centre_y] } {
+    set nets [list $gated_net $gated_net $gated_net $free_net]
+  } else {
+    set nets [lrepeat 4 $gated_net]
+  }
+  foreach flop $flops net $nets {
     [$flop findITerm CLK] connect $net
     [$flop findITerm RESET_B] connect [nearest_reset_net [dict get $domain_roots $domain] $centre_x $centre_y]
   }

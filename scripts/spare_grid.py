@@ -39,10 +39,16 @@ def main():
     # Standard-cell area: the rows less the hard blockages (macros and halos)
     cells = inside(x, y, geometry["rows"]) & ~inside(x, y, geometry["blockages"])
     regions = geometry["regions"]
-    adc = inside(x, y, regions[geometry["adc_region"]])
-    hclk = inside(x, y, regions[geometry["hclk_region"]])
+    # Domain areas: core_clk logic stands everywhere, the FIFO read side in the west column included. The adc_clk
+    # and hclk areas are their regions and the rows around each of their flops outside them, such as the reset
+    # synchronizers at the clock root.
     near = inside(x, y, regions[geometry["near_region"]])
-    areas = {"adc": cells & adc, "hclk": cells & hclk & ~adc, "core": cells & ~adc & ~hclk}
+    flop_margin = geometry["flop_margin"]
+    areas = {"core": cells}
+    for domain, region in (("adc", geometry["adc_region"]), ("hclk", geometry["hclk_region"])):
+        around = [(fx - flop_margin, fy - flop_margin, fx + flop_margin, fy + flop_margin)
+                  for fx, fy in geometry["flops"][domain]]
+        areas[domain] = cells & (inside(x, y, regions[region]) | inside(x, y, around))
     reach = np.where(near, geometry["near_reach"], geometry["reach"])
 
     # A cluster centre needs room for the whole cluster in rows, clear of every keep-out.
@@ -59,7 +65,6 @@ def main():
     fits[-reach_y:, :] = False
     fits[:, :reach_x] = False
     fits[:, -reach_x:] = False
-    hosts = {"adc": fits & adc, "hclk": fits & hclk & ~adc, "core": fits & ~adc}
 
     pitch = geometry["reach"]
     clusters = []
@@ -67,13 +72,14 @@ def main():
     spacing = (geometry["cluster"][0] + 2 * STEP, geometry["cluster"][1] + 2 * STEP)
     taken = []
     # The core goes first: the points along the state RAM pin rows can be reached from a narrow strip only.
+    # A cluster of any domain may stand wherever it fits.
     for domain in ("core", "adc", "hclk"):
         # Area points on a 10 um grid, with the reach shortened by one step so that the points between them are
         # reached too
         area = areas[domain][::2, ::2]
         points = np.column_stack([x[::2, ::2][area], y[::2, ::2][area]])
         point_reach = reach[::2, ::2][area] - 2 * STEP
-        host = np.column_stack([x[hosts[domain]], y[hosts[domain]]])
+        host = np.column_stack([x[fits], y[fits]])
         host = host[apart(host, taken, spacing)]
         if not len(points):
             continue
