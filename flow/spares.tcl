@@ -20,7 +20,7 @@ set ::spare_kinds {
   diode sg13g2_antennanp 2
   tielo sg13g2_tielo     8
 }
-set cluster_width 44.0
+set cluster_width 48.0
 set cluster_rows 4
 set tie_loads 8
 
