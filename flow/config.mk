@@ -70,7 +70,7 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
 # Spare clusters: no point of a domain's standard-cell area lies farther than this from one (specification,
 # Spare cells). The output stream's pointer paths have about 0.5 ns of slack at 7.5 ns, so its column gets the
 # shorter reach.
-export SPARE_REACH_UM      = 360
+export SPARE_REACH_UM      = 380
 export SPARE_NEAR_REACH_UM = 150
 # Ports are buffered in the hook, so that each buffer can join its unit's region before global placement.
 export DONT_BUFFER_PORTS             = 1

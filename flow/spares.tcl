@@ -73,7 +73,9 @@ puts $channel "\"core\": [box_list [$block getCoreArea]],"
 puts $channel "\"rows\": \[[join $rows ,]\],"
 puts $channel "\"blockages\": \[[join $blockages ,]\],"
 puts $channel "\"keepouts\": \[[join $keepouts ,]\],"
-puts $channel "\"keepout_margin\": 5.0,"
+# Clusters stand 20 um clear of the keep-outs: at 5 um, two clusters at the south edge of the u_state_lo read
+# region left global route three gcell edges over capacity where fusion's wires enter the region.
+puts $channel "\"keepout_margin\": 20.0,"
 puts $channel "\"regions\": {[join $regions ,]},"
 puts $channel "\"adc_region\": \"u_adc_capture_u_adc_fifo\", \"hclk_region\": \"u_ahb_regs\", \"near_region\": \"u_out_stream\","
 puts $channel "\"reach\": $::env(SPARE_REACH_UM), \"near_reach\": $::env(SPARE_NEAR_REACH_UM),"

@@ -27,7 +27,7 @@ proc arrival { flop } {
 set nets {source_one buffered_one source_two buffered_two}
 set direct [arrival u_capture_direct]
 puts [format "%-7s %-8s %-22s %-22s" "um" "cap fF" "one level: added ns" "two levels: added ns"]
-foreach length {0 50 100 150 200 250 300 330 360 400} {
+foreach length {0 50 100 150 200 250 300 330 360 380 400} {
   set cap [expr { $length * $wire_pf }]
   set_load $cap [get_nets $nets]
   set elmore [expr { 1.05 * 2 * 0.5 * $length * $wire_kohm * $cap }]
