@@ -30,11 +30,18 @@ proc output_net { inst pin } {
 
 # Flops by clock domain
 set domains [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [is_scan_flop $inst] } {
-    dict lappend domains [clock_domain $inst] $inst
+  if { ![is_scan_flop $inst] } {
+    continue
   }
+  if { [is_spare $inst] } {
+    incr spare_flops
+    continue
+  }
+  dict lappend domains [clock_domain $inst] $inst
 }
+utl::info FLW 914 "Left $spare_flops spare flops out of the scan chains."
 
 # Chains per domain: one each, the rest by flop count
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]

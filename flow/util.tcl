@@ -96,6 +96,12 @@ proc is_scan_flop { inst } {
   return [string match "sg13g2_sdfrbp*" [[$inst getMaster] getName]]
 }
 
+# Spare cells for metal-only ECOs. Their flops are scan flops of the kit but join no chain and, once the clock
+# tree is built, no clock, so they are never walked to a clock root.
+proc is_spare { inst } {
+  return [string match "spare_*" [$inst getName]]
+}
+
 # A buffer on every data input port that timing repair left driving logic directly
 # Sign-off asks for a buffer or pad between each switching port and its logic.
 proc buffer_bare_inputs { } {
