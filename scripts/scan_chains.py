@@ -19,6 +19,11 @@ def display(net):
     return net[1:] if net.startswith("\\") else net
 
 
+# Spare cells for metal-only ECOs share one name pattern, which no functional cell matches.
+def is_spare(name):
+    return display(name).startswith("spare_")
+
+
 # A buffer or inverter is a model with one input, one output and a single buf or not gate.
 class Cell:
     def __init__(self, name, directions, gates):
@@ -269,6 +274,8 @@ def trace(index, netlist, cells, drivers, doubles, owner):
             net = (pins.get(cell.input) or ["(unconnected)"])[0]
             continue
         if cell.kind == "scan_flop" and pin in ("Q", "Q_N"):
+            if is_spare(name):
+                raise ChainError(f"chain {index} passes through spare flop {display(name)}")
             if name in owner:
                 if owner[name] == index:
                     raise ChainError(f"chain {index} loops at flop {display(name)}")
@@ -284,10 +291,14 @@ def trace(index, netlist, cells, drivers, doubles, owner):
     return flops, inversions % 2
 
 
+def scan_flops(netlist, cells):
+    return [name for name, (cell_name, _) in netlist.instances.items()
+            if cells.get(cell_name) and cells[cell_name].kind == "scan_flop"]
+
+
 # Flops off every chain, and whether they close on themselves
 def stray_flops(netlist, cells, drivers, owner):
-    flops = [name for name, (cell_name, _) in netlist.instances.items()
-             if cells.get(cell_name) and cells[cell_name].kind == "scan_flop" and name not in owner]
+    flops = [name for name in scan_flops(netlist, cells) if name not in owner and not is_spare(name)]
     problems = []
     if not flops:
         return problems
@@ -369,6 +380,8 @@ def main():
             print(f"scan_chains: {problem}", file=sys.stderr)
         return 1
 
+    spares = sum(is_spare(name) for name in scan_flops(netlist, cells))
+    print(f"# {sum(len(flops) for _, flops, _ in chains)} scan flops on chains, {spares} spare flops counted apart")
     lines = ["# chain length parity first_flop last_flop"]
     for index, flops, parity in chains:
         lines.append(f"{index} {len(flops)} {parity} {display(flops[0])} {display(flops[-1])}")
