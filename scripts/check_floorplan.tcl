@@ -1,7 +1,12 @@
 # Floorplan and scan targets held against a stage's DEF and the flow settings
-# Usage: CHECK_STAGE=floorplan|place CHECK_DEF=file openroad -exit -no_init scripts/check_floorplan.tcl
+# Usage: CHECK_STAGE=floorplan|place|final CHECK_DEF=file openroad -exit -no_init scripts/check_floorplan.tcl
+# The spare reach is measured over the regions of CHECK_REGIONS_DEF (build/floorplan/nueces_csc.def by default).
 
 set stage $::env(CHECK_STAGE)
+if { $stage ni {floorplan place final} } {
+  puts "FAIL unknown stage $stage"
+  exit 1
+}
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/util.tcl
 
@@ -48,6 +53,12 @@ proc setting { file name } {
 }
 
 # Outline and utilization
+# The die is held to the RTL freeze's.
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_width [expr { $die_x1 - $die_x0 }]
+set die_height [expr { $die_y1 - $die_y0 }]
+verdict [expr { abs($die_width - 2295.84) < 0.005 && abs($die_height - 1459.08) < 0.005 }] \
+  [format "die %.2f x %.2f um (2295.84 x 1459.08 at the RTL freeze)" $die_width $die_height]
 set aspect [expr { ($core_x1 - $core_x0) / ($core_y1 - $core_y0) }]
 verdict [expr { $aspect >= 1.5 && $aspect <= 2.0 }] [format "core %.1f x %.1f um, aspect %.2f:1" \
   [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }] $aspect]
@@ -80,12 +91,13 @@ set sized_utilization [expr { 100.0 * ($sized_area + $macro_area) / $core_area }
 # channelizer's column cannot go past 65%, so a netlist that needs more than 65% of the core no longer fits
 # the floorplan.
 set utilization_limit 65.0
+set starting_utilization 56.0
 if { $stage eq "floorplan" } {
   verdict [expr { $sized_utilization <= $utilization_limit }] [format \
-    "utilization %.1f%% as sized (at most %.0f%% on the frozen outline), %.1f%% with scan flops" \
-    $sized_utilization $utilization_limit $utilization]
+    "utilization %.1f%% as sized (specification starts from %.0f%%), within the regions' fill bound of %.0f%%, %.1f%% with scan flops" \
+    $sized_utilization $starting_utilization $utilization_limit $utilization]
 } else {
-  puts [format "INFO utilization %.1f%% placed" $utilization]
+  puts [format "INFO utilization %.1f%% at %s (specification starts from %.0f%%)" $utilization $stage $starting_utilization]
 }
 
 # Macro rows and orientation
@@ -164,8 +176,7 @@ if { $stage eq "floorplan" } {
 }
 
 # Pin sides
-if { $stage eq "place" } {
-  lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+if { $stage in {place final} } {
   set sides {
     adc_* left
     hclk top hresetn top ahb_* top irq top
@@ -209,8 +220,201 @@ if { $stage eq "place" } {
   verdict [expr { $misplaced == 0 }] "$counted signal pins on their edges, $misplaced misplaced"
 }
 
+# Spare cells
+# Cells per cluster by kind, with their masters
+set spare_kinds {
+  nand2 {sg13g2_nand2_1 4} nor2 {sg13g2_nor2_1 4} inv {sg13g2_inv_1 4} aoi21 {sg13g2_a21oi_1 2}
+  oai21 {sg13g2_o21ai_1 2} mux2 {sg13g2_mux2_1 2} xor2 {sg13g2_xor2_1 2} xnor2 {sg13g2_xnor2_1 2}
+  buf {sg13g2_buf_4 2} flop {sg13g2_sdfrbpq_1 4} tielo {sg13g2_tielo 9}
+}
+# Before the clock tree, a spare flop's clock hangs on its branch's root, so that the tree builder leaves a
+# leaf with free fanout beside the cluster.
+array set spare_clock_root {core u_core_root_gate core_free u_core_free_gate adc u_adc_clk_mux hclk u_hclk_mux}
+set tie_load_limit 8
+
+set spare_insts {}
+foreach inst [$block getInsts] {
+  if { [is_spare $inst] } {
+    lappend spare_insts $inst
+  }
+}
+set spare_count [llength $spare_insts]
+set cluster_domain [dict create]
+set cluster_insts [dict create]
+set cluster_kinds [dict create]
+
+proc spare_problem { count_name text } {
+  upvar $count_name count
+  incr count
+  if { $count <= 5 } {
+    puts "  $text"
+  }
+}
+
+if { $stage eq "floorplan" } {
+  puts "INFO no spares at the floorplan stage ($spare_count found), so the spare checks start at placement"
+} elseif { $spare_count == 0 } {
+  verdict 0 "no spare cells in the layout"
+} else {
+  set unnamed 0
+  set wrong_master 0
+  set unlocked 0
+  set untied 0
+  set driven 0
+  set anchored 0
+  set by_kind [dict create]
+  foreach inst $spare_insts {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(spare_(core|adc|hclk)_([0-9][0-9]))_([a-z0-9]+)_([0-9]+)$} $name -> cluster domain number kind index]
+      || ![dict exists $spare_kinds $kind] } {
+      spare_problem unnamed "$name does not read as spare_<domain>_<NN>_<kind>_<i>"
+      continue
+    }
+    dict set cluster_domain $cluster $domain
+    dict lappend cluster_insts $cluster $inst
+    dict incr cluster_kinds "$cluster $kind"
+    dict incr by_kind $kind
+    set expected_master [lindex [dict get $spare_kinds $kind] 0]
+    if { $master ne $expected_master } {
+      spare_problem wrong_master "$name is $master, expected $expected_master"
+    }
+    if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
+      spare_problem unlocked "$name is [string tolower [$inst getPlacementStatus]], not fixed"
+    }
+
+    # Inputs on the cluster's own tie nets; before the tree, flop clock and reset on their branch root and reset net
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] } {
+        if { $kind ne "tielo" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          spare_problem driven "$name $pin drives net [$net getName]"
+        }
+        continue
+      }
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set driver [expr { $net eq "NULL" ? "NULL" : [net_driver $net] }]
+      set tied [expr { [string match "*dbITerm*" $driver] && [is_spare [$driver getInst]]
+        && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"
+        && [string match "${cluster}_tie_*" [$net getName]] && [string match "${cluster}_tielo_*" [[$driver getInst] getName]] }]
+      if { $tied } {
+        continue
+      }
+      if { $stage eq "place" && $kind eq "flop" && $pin in {CLK RESET_B} && [string match "*dbITerm*" $driver] } {
+        set source [[$driver getInst] getName]
+        if { $pin eq "RESET_B" || [string match "$spare_clock_root([expr { $domain eq {core} && $index == 3 ? {core_free} : $domain }]).*" $source] } {
+          incr anchored
+          continue
+        }
+      }
+      spare_problem untied "$name $pin is on [expr { $net eq {NULL} ? {no net} : [$net getName] }], not on a tie net of $cluster"
+    }
+  }
+  verdict [expr { $unnamed == 0 }] "$spare_count spare cells, $unnamed with a name outside the pattern"
+  verdict [expr { $wrong_master == 0 }] "$wrong_master spare cells of the wrong master"
+  verdict [expr { $unlocked == 0 }] "$unlocked spare cells not fixed"
+  verdict [expr { $untied == 0 }] "$untied spare inputs off their cluster's tie nets"
+  verdict [expr { $driven == 0 }] "$driven spare outputs connected"
+  if { $stage eq "place" } {
+    puts "INFO $anchored spare flop clock and reset pins on their branch root and reset nets until the tree is built"
+  }
+
+  # Mix of each cluster
+  set kinds_line {}
+  foreach kind [dict keys $spare_kinds] {
+    lappend kinds_line "$kind [expr { [dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0 }]"
+  }
+  puts "INFO spares by kind: [join $kinds_line {, }]"
+  set per_domain [dict create]
+  foreach cluster [lsort [dict keys $cluster_insts]] {
+    dict incr per_domain [dict get $cluster_domain $cluster]
+    set differences {}
+    dict for { kind expected } $spare_kinds {
+      set count [lindex $expected 1]
+      set found [expr { [dict exists $cluster_kinds "$cluster $kind"] ? [dict get $cluster_kinds "$cluster $kind"] : 0 }]
+      if { $found != $count } {
+        lappend differences "$found $kind (expected $count)"
+      }
+    }
+    verdict [expr { [llength $differences] == 0 }] \
+      "$cluster: [llength [dict get $cluster_insts $cluster]] cells[expr { [llength $differences] ? ", [join $differences {, }]" : ", mix as listed" }]"
+  }
+  puts "INFO spare clusters by domain: $per_domain"
+
+  # Tie nets: one tie cell each, at most eight loads, all of them spares
+  set heavy 0
+  set foreign 0
+  set tie_nets 0
+  foreach inst $spare_insts {
+    if { [[$inst getMaster] getName] ne "sg13g2_tielo" } {
+      continue
+    }
+    set net [[$inst findITerm L_LO] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    incr tie_nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+        if { ![is_spare [$iterm getInst]] } {
+          spare_problem foreign "tie net [$net getName] feeds [[$iterm getInst] getName]"
+        }
+      }
+    }
+    if { $loads > $tie_load_limit } {
+      spare_problem heavy "tie net [$net getName] has $loads loads"
+    }
+  }
+  verdict [expr { $heavy == 0 && $foreign == 0 }] \
+    "$tie_nets spare tie nets, $heavy over $tie_load_limit loads, $foreign feeding other cells"
+
+  # Reach of each domain's clusters, measured by the helper over the floorplan's regions
+  set regions_def [expr { [info exists ::env(CHECK_REGIONS_DEF)] ? $::env(CHECK_REGIONS_DEF) : "$root/build/floorplan/nueces_csc.def" }]
+  if { ![file readable $regions_def] } {
+    verdict 0 "spare reach: no floorplan DEF with the regions at $regions_def"
+  } else {
+    set centres [file tempfile centres_file]
+    foreach cluster [lsort [dict keys $cluster_insts]] {
+      set x0 1e12
+      set y0 1e12
+      set x1 -1e12
+      set y1 -1e12
+      foreach inst [dict get $cluster_insts $cluster] {
+        lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+        set x0 [expr { min($x0, $bx0) }]
+        set y0 [expr { min($y0, $by0) }]
+        set x1 [expr { max($x1, $bx1) }]
+        set y1 [expr { max($y1, $by1) }]
+      }
+      puts $centres [format "%s %s %.3f %.3f" $cluster [dict get $cluster_domain $cluster] \
+        [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+    }
+    close $centres
+    set status [catch { exec python3 $root/scripts/spare_reach.py $regions_def $centres_file 2>@1 } output]
+    file delete $centres_file
+    set judged 0
+    foreach line [split $output "\n"] {
+      if { [regexp {^(PASS|FAIL) (.*)$} $line -> word text] } {
+        verdict [expr { $word eq "PASS" }] "spare reach, $text"
+        incr judged
+      } elseif { [string trim $line] ni {"" "child process exited abnormally"} } {
+        puts "  $line"
+      }
+    }
+    if { $judged == 0 || ($status != 0 && ![regexp -line {^FAIL } $output]) } {
+      verdict 0 "spare reach helper gave no verdict (exit status $status)"
+    }
+  }
+}
+
 # Scan chains
-# Repair may have put buffers on the chain wires, so each link is followed through buffers.
+# Repair may have put buffers on the chain wires, and after routing inverter pairs too, so each link is followed
+# through both.
 proc scan_loads { net } {
   set found {}
   set nets [list $net]
@@ -226,13 +430,13 @@ proc scan_loads { net } {
         continue
       }
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
       if { [[$iterm getMTerm] getName] eq "SCD" } {
         lappend found $inst
-      } elseif { [string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master] } {
-        set output [$inst findITerm X]
-        if { [$output getNet] ne "NULL" } {
-          lappend nets [$output getNet]
+      } elseif { [is_repeater $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
         }
       }
     }
@@ -245,13 +449,21 @@ proc scan_loads { net } {
   return $found
 }
 
-if { $stage eq "place" } {
+if { $stage in {place final} } {
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if { [is_scan_flop $inst] } {
+    if { ![is_scan_flop $inst] } {
+      continue
+    }
+    if { [is_spare $inst] } {
+      incr spare_flops
+    } else {
       incr scan_flops
     }
   }
+  puts "INFO $scan_flops scan flops, $spare_flops spare flops counted apart"
+  set chained_spares {}
   set in_chains 0
   set chain 0
   while { [set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL" } {
@@ -273,6 +485,11 @@ if { $stage eq "place" } {
         }
         break
       }
+      if { [is_spare $load] } {
+        lappend chained_spares "[$load getName] on chain $chain"
+        set net [[$load findITerm Q] getNet]
+        continue
+      }
       incr length
       set last $load
       lappend domains [clock_domain $load]
@@ -292,11 +509,14 @@ if { $stage eq "place" } {
   }
   verdict [expr { $chain == 8 }] "$chain scan chains (8)"
   verdict [expr { $in_chains == $scan_flops }] "$in_chains of $scan_flops scan flops in chains"
+  verdict [expr { [llength $chained_spares] == 0 }] \
+    "[llength $chained_spares] spare flops on a chain[expr { [llength $chained_spares] ? ": [lindex $chained_spares 0]" : "" }]"
 
   # scan_en tree: no net of it drives more than eight pins
   set nets [list [[$block findBTerm scan_en] getNet]]
   set widest 0
   set enables 0
+  set spare_enables 0
   while { [llength $nets] > 0 } {
     set nets [lassign $nets net]
     set fanout 0
@@ -307,15 +527,24 @@ if { $stage eq "place" } {
       incr fanout
       set inst [$iterm getInst]
       if { [[$iterm getMTerm] getName] eq "SCE" } {
-        incr enables
-      } elseif { [string match "sg13g2_buf_*" [[$inst getMaster] getName]] } {
-        lappend nets [[$inst findITerm X] getNet]
+        if { [is_spare $inst] } {
+          incr spare_enables
+        } else {
+          incr enables
+        }
+      } elseif { [is_repeater $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
       }
     }
     set widest [expr { max($widest, $fanout) }]
   }
   verdict [expr { $widest <= 8 && $enables == $scan_flops }] \
     "scan_en tree reaches $enables of $scan_flops scan enables, widest fanout $widest (8 at most)"
+  verdict [expr { $spare_enables == 0 }] "scan_en reaches $spare_enables spare flop enables (their SCE is tied low)"
 }
 
 # Routing layers and the grid
