@@ -8,6 +8,8 @@ set skew_limit 0.6
 set margin [expr {[info exists ::env(SRAM_CLOCK_MARGIN_NS)] ? $::env(SRAM_CLOCK_MARGIN_NS) : 0.1}]
 set gap_limit [expr {$skew_limit - $margin}]
 array set insertion_limit {core_clk 3.0 adc_clk 2.7 hclk 2.7 scan_clk 2.7}
+set tap_fanout 8
+set tap_reach 100.0
 
 # Every mode and corner, each in its own session
 if {![info exists ::env(REPORT_MODE)]} {
@@ -20,7 +22,9 @@ if {![info exists ::env(REPORT_MODE)]} {
   puts $channel "Clock trees of $::env(LAYOUT)"
   puts $channel "Skew over every sink of a clock, from the mean of early and late arrival, at most $skew_limit ns."
   puts $channel "Insertion delay, the latest late arrival at a sink, at most [array get insertion_limit] ns."
-  puts $channel "Macro clock pins lead the mean sink by at most their bound, which keeps the latest sink within $gap_limit ns.\n"
+  puts $channel "Macro clock pins lead the mean sink by at most their bound, which keeps the latest sink within $gap_limit ns."
+  puts $channel "Every spare cluster has a tap on each clock branch of its domain and on its domain's reset, a net of fewer"
+  puts $channel "than $tap_fanout loads with a pin within $tap_reach um of the cluster's centre.\n"
   puts -nonewline $channel [join $sections ""]
   foreach scene $missing {
     puts $channel "missing $scene"
@@ -182,6 +186,350 @@ foreach clock [all_clocks] {
   }
   set status [expr {$over_count || !$count ? "over" : "ok  "}]
   puts $out [format "%s  %-8s slew %.3f ns (limit %.3f) at %s, %d of %d tree pins over" $status $name $worst $slew_limit($name) $worst_pin $over_count $count]
+}
+
+# Spare clusters and the taps beside them
+# A tap is a net of a clock branch or of a domain's reset with fewer than eight loads, so that an ECO can hang
+# a spare flop on it without a new buffer.
+set block [ord::get_db_block]
+
+proc centre_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$::block getDbUnitsPerMicron] }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$::block getDbUnitsPerMicron] }]]
+}
+
+proc load_count { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc drives_repeater { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_source { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clusters by name, with their domain and the centre of their cells' bounding box
+set cluster_box [dict create]
+set cluster_domain [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(spare_(core|adc|hclk)_[0-9][0-9])_} [$inst getName] -> cluster domain] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if { [dict exists $cluster_box $cluster] } {
+    lassign [dict get $cluster_box $cluster] x0 y0 x1 y1
+    set bounds [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+      [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+  }
+  dict set cluster_box $cluster $bounds
+  dict set cluster_domain $cluster $domain
+}
+set units [$block getDbUnitsPerMicron]
+set cluster_centre [dict create]
+dict for { cluster bounds } $cluster_box {
+  lassign $bounds x0 y0 x1 y1
+  dict set cluster_centre $cluster [list [expr { ($x0 + $x1) / 2.0 / $units }] [expr { ($y0 + $y1) / 2.0 / $units }]]
+}
+
+# Clock branches: the root cell whose output starts each, and its domain
+set branches {
+  core_gated u_core_root_gate.u_cell core
+  core_free u_core_free_gate.u_cell core
+  adc u_adc_clk_mux.u_cell adc
+  hclk u_hclk_mux.u_cell hclk
+}
+set branch_names {}
+set branch_nets [dict create]
+set branch_sinks [dict create]
+set flop_domain [dict create]
+foreach { branch root domain } $branches {
+  lappend branch_names $branch
+  dict set branch_nets $branch {}
+  dict set branch_sinks $branch {}
+  set root_inst [$block findInst $root]
+  set front {}
+  if { $root_inst ne "NULL" } {
+    foreach iterm [$root_inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  if { ![llength $front] } {
+    puts $out "over  spare taps: no root $root for the $branch branch"
+    continue
+  }
+  set seen [dict create]
+  while { [llength $front] } {
+    set front [lassign $front net]
+    if { [dict exists $seen [$net getName]] } continue
+    dict set seen [$net getName] 1
+    dict lappend branch_nets $branch $net
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      set pin [[$load getMTerm] getName]
+      set follow [expr { [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]
+        || ([regexp {^sg13g2_s?lgcp} [$master getName]] && $pin eq "CLK") }]
+      if { $follow } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend front [$output getNet]
+          }
+        }
+      } elseif { [$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]] } {
+        dict lappend branch_sinks $branch $load
+        if { ![string match "spare_*" [$inst getName]] } {
+          dict set flop_domain [$inst getName] $domain
+        }
+      }
+    }
+  }
+}
+
+# Reset trees: from every functional flop's RESET_B up through buffers to the net that starts the tree, then down
+# again, so that a buffer left with no load still counts as its parent's
+set reset_roots [dict create]
+set reset_up [dict create]
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] } continue
+  set reset [$inst findITerm RESET_B]
+  if { $reset eq "NULL" || [$reset getNet] eq "NULL" } continue
+  set net [$reset getNet]
+  while { ![dict exists $reset_up [$net getName]] } {
+    dict set reset_up [$net getName] 1
+    set driver [net_source $net]
+    if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+      dict set reset_roots [$net getName] $net
+      break
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "NULL" } {
+      dict set reset_roots [$net getName] $net
+      break
+    }
+    set net $input
+  }
+}
+
+# Domains of the reset pins below a net: a domain name, "other" for any other load, "mixed" for several
+proc reset_domains { net } {
+  global reset_summary reset_children flop_domain
+  set name [$net getName]
+  if { [info exists reset_summary($name)] } {
+    return $reset_summary($name)
+  }
+  set found {}
+  set reset_children($name) {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } continue
+    set inst [$load getInst]
+    if { [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend reset_children($name) [$output getNet]
+          set found [concat $found [reset_domains [$output getNet]]]
+        }
+      }
+    } elseif { [[$load getMTerm] getName] eq "RESET_B" && [dict exists $flop_domain [$inst getName]] } {
+      lappend found [dict get $flop_domain [$inst getName]]
+    } else {
+      lappend found other
+    }
+  }
+  if { [llength [$net getBTerms]] } {
+    lappend found other
+  }
+  set reset_summary($name) [lsort -unique $found]
+  return $reset_summary($name)
+}
+
+set reset_nets [dict create]
+dict for { name root } $reset_roots {
+  set front [list [list $root ""]]
+  while { [llength $front] } {
+    set front [lassign $front entry]
+    lassign $entry net inherited
+    set domains [reset_domains $net]
+    set domain [expr { [llength $domains] == 1 && [lindex $domains 0] ne "other" ? [lindex $domains 0] : "" }]
+    if { ![llength $domains] } {
+      set domain $inherited
+    }
+    if { $domain ne "" } {
+      dict lappend reset_nets $domain $net
+    }
+    foreach child $reset_children([$net getName]) {
+      lappend front [list $child $domain]
+    }
+  }
+}
+
+# Taps of one set of nets near one point: the count and the nearest, with its distance
+# Trunk nets, which drive tree buffers, are left out, since a flop there would lead every sink below it.
+proc taps_near { nets x y } {
+  global tap_fanout tap_reach
+  set count 0
+  set best ""
+  set best_distance 1e9
+  set found {}
+  foreach net $nets {
+    if { [load_count $net] >= $tap_fanout || [drives_repeater $net] } continue
+    set nearest 1e9
+    foreach iterm [$net getITerms] {
+      lassign [centre_of [$iterm getInst]] px py
+      set nearest [expr { min($nearest, abs($px - $x) + abs($py - $y)) }]
+    }
+    if { $nearest > $tap_reach } continue
+    incr count
+    lappend found $net
+    if { $nearest < $best_distance } {
+      set best_distance $nearest
+      set best [$net getName]
+    }
+  }
+  return [list $count $best $best_distance $found]
+}
+
+# Taps per cluster, once for the layout, in the first session
+set first_session [expr { $mode eq "func" && $corner eq "slow" }]
+set branch_taps [dict create]
+if { ![dict size $cluster_centre] } {
+  puts $out "over  spare taps: no spare clusters in the layout"
+}
+foreach cluster [lsort [dict keys $cluster_centre]] {
+  lassign [dict get $cluster_centre $cluster] x y
+  set domain [dict get $cluster_domain $cluster]
+  set parts {}
+  set missing 0
+  foreach { branch root branch_domain } $branches {
+    if { $branch_domain ne $domain } continue
+    lassign [taps_near [dict get $branch_nets $branch] $x $y] count best distance found
+    foreach net $found {
+      dict set branch_taps $branch [$net getName] $net
+    }
+    lappend parts [expr { $count ? [format "%s %d (nearest %s, %.0f um)" $branch $count $best $distance] : "$branch none" }]
+    incr missing [expr { $count == 0 }]
+  }
+  set reset_candidates [expr { [dict exists $reset_nets $domain] ? [dict get $reset_nets $domain] : {} }]
+  lassign [taps_near $reset_candidates $x $y] count best distance found
+  lappend parts [expr { $count ? [format "reset %d (nearest %s, %.0f um)" $count $best $distance] : "reset none" }]
+  incr missing [expr { $count == 0 }]
+  if { $first_session } {
+    puts $out [format "%s  %-13s at (%.1f, %.1f) taps: %s" [expr { $missing ? "over" : "ok  " }] $cluster $x $y [join $parts {, }]]
+  }
+}
+
+# Arrival at the taps of each branch, and the branch's skew and insertion with a spare flop on its earliest and
+# latest tap. A tap's arrival is its loads' clock pins, or its driver's output when it has none.
+set sta_pins [dict create]
+foreach clock [all_clocks] {
+  foreach pin [tree_pins $clock $registers] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm ne "NULL" && $iterm ne "" } {
+      dict set sta_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+    }
+  }
+}
+proc arrival { iterm } {
+  set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if { ![dict exists $::sta_pins $key] } {
+    return {}
+  }
+  set pin [dict get $::sta_pins $key]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if { ![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 } {
+    return {}
+  }
+  return [list $late $early]
+}
+
+foreach branch $branch_names {
+  set late_max -1e9
+  set middle_min 1e9
+  set middle_max -1e9
+  set timed 0
+  foreach sink [dict get $branch_sinks $branch] {
+    if { [string match "spare_*" [[$sink getInst] getName]] } continue
+    set times [arrival $sink]
+    if { ![llength $times] } continue
+    lassign $times late early
+    incr timed
+    set late_max [expr { max($late_max, $late) }]
+    set middle [expr { ($late + $early) / 2 }]
+    set middle_min [expr { min($middle_min, $middle) }]
+    set middle_max [expr { max($middle_max, $middle) }]
+  }
+  if { !$timed } {
+    puts $out "over  $branch branch: no timed sink"
+    continue
+  }
+  set taps {}
+  if { [dict exists $branch_taps $branch] } {
+    dict for { name net } [dict get $branch_taps $branch] {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend pins $iterm
+        }
+      }
+      if { ![llength $pins] } {
+        set pins [list [net_source $net]]
+      }
+      set late -1e9
+      set early 1e9
+      foreach iterm $pins {
+        set times [arrival $iterm]
+        if { [llength $times] } {
+          set late [expr { max($late, [lindex $times 0]) }]
+          set early [expr { min($early, [lindex $times 1]) }]
+        }
+      }
+      if { $late > -1e9 } {
+        lappend taps [list $late $early $name]
+      }
+    }
+  }
+  set sink_line [format "%d sinks, insertion %.3f ns, skew %.3f ns" $timed $late_max [expr { $middle_max - $middle_min }]]
+  if { ![llength $taps] } {
+    puts $out [format "note  %-10s %s, no timed tap beside a cluster" $branch $sink_line]
+    continue
+  }
+  set taps [lsort -real -index 0 $taps]
+  foreach { label tap } [list earliest [lindex $taps 0] latest [lindex $taps end]] {
+    lassign $tap late early name
+    set middle [expr { ($late + $early) / 2 }]
+    set skew [expr { max($middle_max, $middle) - min($middle_min, $middle) }]
+    set insertion [expr { max($late_max, $late) }]
+    puts $out [format "note  %-10s %s; %d taps, %s %s at %.3f ns: with a spare flop there skew %.3f ns, insertion %.3f ns" \
+      $branch $sink_line [llength $taps] $label $name $late $skew $insertion]
+  }
 }
 
 puts $out "end $mode $corner"
