@@ -79,6 +79,13 @@ define save_stage
 	DB=$(1) DEF=$@ $(LAYOUT_BATCH) scripts/export_def.tcl > $(@D)/export.log 2>&1
 endef
 
+# Spare cells stay as placement fixed them. A stage whose DEF has one missing, new, moved or resized stops here.
+SPARE_LIST = $(PLACE_DIR)/spares.txt
+define check_spares
+	python3 scripts/check_spares.py check $(1) $(SPARE_LIST) > $(@D)/spares.log || { cat $(@D)/spares.log; rm -f $@; exit 1; }
+	tail -n 1 $(@D)/spares.log
+endef
+
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -122,6 +129,7 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 	mkdir -p $(dir $(ORFS_SDC)) && echo "source $(abspath $(FLOW_SDC))" > $(ORFS_SDC)
 	$(ORFS) do-place > $(PLACE_DIR)/flow.log 2>&1 || { tail -n 30 $(PLACE_DIR)/flow.log; exit 1; }
 	DB=$(ORFS_RESULTS)/3_place.odb DEF=$@ $(LAYOUT_BATCH) scripts/export_def.tcl > $(PLACE_DIR)/export.log 2>&1
+	python3 scripts/check_spares.py write $@ $(SPARE_LIST) || { rm -f $@; exit 1; }
 	DEF=$@ IMAGE=$(PLACE_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(PLACE_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(PLACE_DIR)/placed.png doc/images/placed.png
@@ -143,6 +151,7 @@ $(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/inputs.sha256
 	rm -f $@
 	$(ORFS) do-cts > $(CTS_DIR)/flow.log 2>&1 || { tail -n 30 $(CTS_DIR)/flow.log; exit 1; }
 	$(call save_stage,$(ORFS_RESULTS)/4_cts.odb)
+	$(call check_spares,$@)
 
 # Global route, with repair and antenna diodes on the global routes
 # The route stops the flow on overflow that the layers can't take, so detailed routing starts only from a
@@ -163,6 +172,7 @@ $(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
 	  $(ORFS_REPORTS)/5_global_route.rpt | grep '^tns\|^wns\|^worst' >> $(GRT_DIR)/summary.txt
 	cat $(GRT_DIR)/summary.txt
 	$(call save_stage,$(ORFS_RESULTS)/5_1_grt.odb)
+	$(call check_spares,$@)
 	# The router writes its list of overflowed cells only when there are some.
 	if [ -f $(ORFS_REPORTS)/congestion.rpt ]; then cp $(ORFS_REPORTS)/congestion.rpt $(GRT_DIR)/congestion.rpt; \
 	  else : > $(GRT_DIR)/congestion.rpt; fi
@@ -221,6 +231,7 @@ $(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
 	  || { tail -n 30 $(ROUTE_DIR)/flow.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_route.sdc $(ROUTE_DIR)/$(DESIGN).sdc
 	$(call save_stage,$(ORFS_RESULTS)/5_route.odb)
+	$(call check_spares,$@)
 
 # ECO on the routed database: last repairs, routed again where they touched
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/eco.tcl flow/sram_clocks.tcl \
@@ -237,6 +248,7 @@ $(ECO_DIR)/$(DESIGN).def: $(ECO_DIR)/inputs.sha256
 	  || { tail -n 30 $(ECO_DIR)/flow.log; exit 1; }
 	cp $(ORFS_RESULTS)/5_4_eco.sdc $(ECO_DIR)/$(DESIGN).sdc
 	$(call save_stage,$(ORFS_RESULTS)/5_4_eco.odb)
+	$(call check_spares,$@)
 
 # Final database, DEF, netlist, SDC and GDS
 # The flow's last steps run in a variant of their own, which starts from the routed or the ECO database.
@@ -263,6 +275,7 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/inputs.sha256
 	  || { tail -n 30 $(FINAL_DIR)/flow.log; exit 1; }
 	cp $(FINAL_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
 	cp $(FINAL_RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN).def
+	$(call check_spares,$(FINAL_DIR)/$(DESIGN).def)
 	cp $(FINAL_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
 	cp $(FINAL_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
 	cp $(FINAL_RESULTS)/6_final.gds $@
@@ -381,16 +394,25 @@ signoff: final views views-120 image
 	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$config --netlist $(FINAL_DIR)/$(DESIGN).v \
 	    > $(REPORTS_DIR)/$$config/power_breakdown.txt || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory check_final || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
 	exit $$failed
 
-# Floorplan and scan targets
+# Floorplan, spare and scan targets, the spare reach measured over the floorplan's regions
+CHECK_REGIONS = CHECK_REGIONS_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def
+
 check_floorplan: place
-	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def \
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CHECK_REGIONS) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
-	CHECK_STAGE=place CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def \
+	CHECK_STAGE=place CHECK_DEF=$(PLACE_DIR)/$(DESIGN).def $(CHECK_REGIONS) \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check_final: final
+	CHECK_STAGE=final CHECK_DEF=$(FINAL_DIR)/$(DESIGN).def $(CHECK_REGIONS) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: check_final
 
 FORCE:
 
