@@ -479,6 +479,22 @@ decap-cases:
 
 .PHONY: decap-cases
 
+# Spare checks on fabricated layouts: fresh spare clusters on the placed, clock tree and final layouts and the final
+# netlist of a full build (this one by default), which must pass every check, and bad variants (an edge cluster
+# removed, a spare flop on a chain, a wrong mix, a spare moved or resized, clusters added to a clock tree built
+# without them, so that some have no tap) that must fail
+SPARE_CASE_BUILD ?= $(BUILD)
+
+spare-cases:
+	python3 tests/cases/spare_layouts.py build $(BUILD)/spare_cases --place $(SPARE_CASE_BUILD)/place/$(DESIGN).def \
+	  --regions $(SPARE_CASE_BUILD)/floorplan/$(DESIGN).def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --tree $(SPARE_CASE_BUILD)/cts/$(DESIGN).def --final $(SPARE_CASE_BUILD)/final/$(DESIGN).def \
+	  --netlist $(SPARE_CASE_BUILD)/final/$(DESIGN).v
+	python3 tests/cases/spare_layouts.py check $(BUILD)/spare_cases --regions $(SPARE_CASE_BUILD)/floorplan/$(DESIGN).def \
+	  --models $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS)
+
+.PHONY: spare-cases
+
 # Supply capacitance of the decap cells at each corner, and the block's total
 decap-capacitance: $(FINAL_DIR)/$(DESIGN).gds
 	python3 scripts/decap_capacitance.py $(BUILD)/decap_capacitance --def $(FINAL_DIR)/$(DESIGN).def
