@@ -185,6 +185,15 @@ def main():
         print(f"{verdict} {domain} domain: worst site ({x:.1f}, {y:.1f}) um at {distance:.1f} um from its "
               f"nearest cluster (reach {reach:.0f}), {len(centres[domain])} clusters, {sites} sites "
               f"every {arguments.step:g} um")
+
+        # The worst site of each region with a shorter reach, which the domain's worst may hide
+        for name, limit in TIGHT_REGIONS.items():
+            tight = points[domain][2] == limit
+            if not tight.any():
+                continue
+            x, y, distance, reach, excess = worst(tuple(values[tight] for values in points[domain]), centres[domain])
+            print(f"{'PASS' if excess <= 0 else 'FAIL'} {domain} domain in {name}: worst site ({x:.1f}, {y:.1f}) um "
+                  f"at {distance:.1f} um (reach {reach:.0f}), {int(tight.sum())} sites")
     return 1 if failures else 0
 
 
