@@ -137,21 +137,15 @@ class Layout:
                         self.blockages.append(tuple(numbers[:4]))
                 break
 
-    # Pins of each net named in `wanted`, and every RESET_B pin with its net
-    def net_pins(self, wanted=()):
-        found = {}
+    # Net of every RESET_B pin, by instance
+    def reset_nets(self):
         resets = {}
         for first, last in statements(self.lines, self.section["NETS"]):
-            head = self.lines[first].split()
-            name = head[1]
             text = " ".join(self.lines[first:last]).split(" + ")[0]
-            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
-            if name in wanted:
-                found[name] = pins
-            for inst, pin in pins:
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
                 if pin == "RESET_B":
-                    resets[inst] = name
-        return found, resets
+                    resets[inst] = self.lines[first].split()[1]
+        return resets
 
     # One scan link: a net from one scan flop's Q to exactly one other's SCD
     def scan_link(self):
@@ -360,7 +354,7 @@ def escape(name):
 
 
 # One DEF variant of a layout with spares
-def write_def(layout, spares, path, tied_clock, resets=None, drop=(), unlocked=(), moved=(), resized=(),
+def write_def(layout, spares, path, tied_clock, resets=None, drop=(), removed=(), unlocked=(), moved=(), resized=(),
               chain=None, untied=None, heavy=None):
     components = []
     nets = {}
@@ -370,6 +364,8 @@ def write_def(layout, spares, path, tied_clock, resets=None, drop=(), unlocked=(
         if cluster["name"] in drop:
             continue
         for name, kind, master, x, y, orient in cluster["cells"]:
+            if name in removed:
+                continue
             if name in moved:
                 x += 10 * SITE
             if name in resized:
@@ -377,7 +373,7 @@ def write_def(layout, spares, path, tied_clock, resets=None, drop=(), unlocked=(
             status = "PLACED" if name in unlocked else "FIXED"
             components.append(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;\n")
         for net, (tie, loads) in spares.ties(cluster, tied_clock).items():
-            nets[net] = [(tie, "L_LO")] + list(loads)
+            nets[net] = [(tie, "L_LO")] + [load for load in loads if load[0] not in removed]
         if not tied_clock:
             for name, kind, *_ in cluster["cells"]:
                 if kind != "flop":
@@ -559,7 +555,7 @@ def build(arguments):
             out.write("{} {} {:.3f} {:.3f}\n".format(cluster["name"], cluster["domain"], *spares.centre(cluster)))
 
     # Placed layouts, flop clocks and resets on their nets
-    _, resets = layout.net_pins()
+    resets = layout.reset_nets()
     reset_of = nearest_resets(layout, spares, resets, floorplan)
     link = layout.scan_link()
     first_core = spares.clusters[0]["name"]
@@ -569,22 +565,10 @@ def build(arguments):
     place("place_good.def")
     place("place_no_edge.def", drop={edge[2]})
     place("place_chained.def", chain=(link[0], link[1], f"{first_core}_flop_0"))
-    place("place_mix.def", drop=set(), unlocked={f"{second_core}_nand2_0"}, resized={},
+    place("place_mix.def", removed={f"{second_core}_inv_3"}, unlocked={f"{second_core}_nand2_0"},
           untied=((f"{second_core}_nor2_1", "A"), reset_of[second_core]), heavy=(f"{second_core}_tie_1", f"{second_core}_tie_0"))
     place("place_moved.def", moved={f"{first_core}_nand2_0"})
     place("place_resized.def", resized={f"{first_core}_buf_0": "sg13g2_buf_8"})
-
-    # A cluster short of one inverter is a mix error of its own.
-    mix = os.path.join(arguments.out, "place_mix.def")
-    with open(mix) as handle:
-        text = handle.read()
-    victim = f"    - {second_core}_inv_3 "
-    start = text.index(victim)
-    text = text[:start] + text[text.index("\n", start) + 1:]
-    text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - 1} ;", text, flags=re.M)
-    text = text.replace(f" ( {second_core}_inv_3 A )", "")
-    with open(mix, "w") as out:
-        out.write(text)
 
     # Later stages, the spares at the same sites and tied
     for option, name in ((arguments.tree, "tree_good.def"), (arguments.final, "final_good.def")):
