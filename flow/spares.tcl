@@ -241,7 +241,8 @@ foreach cluster $clusters {
   # Four rows around the centre, each with room for the cluster's width
   set x0 [expr { $centre_x - [um [expr { $cluster_width / 2 }]] }]
   set x1 [expr { $x0 + [um $cluster_width] }]
-  set first [lsearch -integer -sorted -bisect $levels [expr { $centre_y - [um [expr { $cluster_rows * $row_height / 2 }]] }]]
+  set first [lsearch -integer -sorted -bisect $levels \
+    [expr { $centre_y - [um [expr { ($cluster_rows - 1) * $row_height / 2 }]] }]]
   set first [expr { max(0, $first) }]
   set cluster_row_list {}
   foreach level [lrange $levels $first [expr { $first + $cluster_rows - 1 }]] {

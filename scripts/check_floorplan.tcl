@@ -63,9 +63,12 @@ set aspect [expr { ($core_x1 - $core_x0) / ($core_y1 - $core_y0) }]
 verdict [expr { $aspect >= 1.5 && $aspect <= 2.0 }] [format "core %.1f x %.1f um, aspect %.2f:1" \
   [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }] $aspect]
 
-# The outline is sized from the netlist before scan, so scan flops count at the size of their plain twins.
+# Starting utilization: the netlist's cells with scan flops at the size of their plain twins, as the outline was
+# sized, and macros over the core. The die is frozen, so this follows the netlist and sets no bound here: the
+# fit binds in the regions, which the floorplan step sizes from their cells.
 set cell_area 0.0
 set sized_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -78,6 +81,10 @@ foreach inst [$block getInsts] {
   if { [string match "sg13g2_fill*" [$master getName]] || [string match "sg13g2_decap*" [$master getName]] } {
     continue
   }
+  if { [is_spare $inst] } {
+    set spare_area [expr { $spare_area + $area }]
+    continue
+  }
   set cell_area [expr { $cell_area + $area }]
   if { [regsub {^sg13g2_sdf} [$master getName] {sg13g2_df} plain] } {
     set twin [$db findMaster $plain]
@@ -85,20 +92,11 @@ foreach inst [$block getInsts] {
   }
   set sized_area [expr { $sized_area + $area }]
 }
-set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-set sized_utilization [expr { 100.0 * ($sized_area + $macro_area) / $core_area }]
-# The outline is frozen, so the utilization follows the netlist. Its regions fill to 50 to 65%, and the
-# channelizer's column cannot go past 65%, so a netlist that needs more than 65% of the core no longer fits
-# the floorplan.
-set utilization_limit 65.0
 set starting_utilization 56.0
-if { $stage eq "floorplan" } {
-  verdict [expr { $sized_utilization <= $utilization_limit }] [format \
-    "utilization %.1f%% as sized (specification starts from %.0f%%), within the regions' fill bound of %.0f%%, %.1f%% with scan flops" \
-    $sized_utilization $starting_utilization $utilization_limit $utilization]
-} else {
-  puts [format "INFO utilization %.1f%% at %s (specification starts from %.0f%%)" $utilization $stage $starting_utilization]
-}
+puts [format "INFO utilization at %s: %.1f%% as the outline was sized (specification: %.0f%% at the RTL freeze), %.1f%% with the spares (%.0f um2), %.1f%% with scan flops and spares" \
+  $stage [expr { 100.0 * ($sized_area + $macro_area) / $core_area }] $starting_utilization \
+  [expr { 100.0 * ($sized_area + $spare_area + $macro_area) / $core_area }] $spare_area \
+  [expr { 100.0 * ($cell_area + $spare_area + $macro_area) / $core_area }]]
 
 # Macro rows and orientation
 set expected {
@@ -225,10 +223,11 @@ if { $stage in {place final} } {
 set spare_kinds {
   nand2 {sg13g2_nand2_1 4} nor2 {sg13g2_nor2_1 4} inv {sg13g2_inv_1 4} aoi21 {sg13g2_a21oi_1 2}
   oai21 {sg13g2_o21ai_1 2} mux2 {sg13g2_mux2_1 2} xor2 {sg13g2_xor2_1 2} xnor2 {sg13g2_xnor2_1 2}
-  buf {sg13g2_buf_4 2} flop {sg13g2_sdfrbpq_1 4} tielo {sg13g2_tielo 9}
+  buf {sg13g2_buf_4 2} diode {sg13g2_antennanp 2} flop {sg13g2_sdfrbpq_1 4} tielo {sg13g2_tielo 8}
 }
 # Before the clock tree, a spare flop's clock hangs on its branch's root, so that the tree builder leaves a
-# leaf with free fanout beside the cluster.
+# leaf with free fanout beside the cluster. Its reset pin stays on a reset net of its domain for good, and the
+# diodes are left unconnected.
 array set spare_clock_root {core u_core_root_gate core_free u_core_free_gate adc u_adc_clk_mux hclk u_hclk_mux}
 set tie_load_limit 8
 
@@ -296,6 +295,12 @@ if { $stage eq "floorplan" } {
       if { ![$iterm isInputSignal] } {
         continue
       }
+      if { $kind eq "diode" } {
+        if { $net ne "NULL" } {
+          spare_problem untied "$name $pin is on [$net getName], not unconnected"
+        }
+        continue
+      }
       set driver [expr { $net eq "NULL" ? "NULL" : [net_driver $net] }]
       set tied [expr { [string match "*dbITerm*" $driver] && [is_spare [$driver getInst]]
         && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"
@@ -303,9 +308,17 @@ if { $stage eq "floorplan" } {
       if { $tied } {
         continue
       }
-      if { $stage eq "place" && $kind eq "flop" && $pin in {CLK RESET_B} && [string match "*dbITerm*" $driver] } {
+      if { $kind eq "flop" && $pin eq "RESET_B" && $net ne "NULL" && ![string match "spare_*" [$net getName]] } {
+        incr anchored
+        continue
+      }
+      if { $stage eq "place" && $kind eq "flop" && $pin eq "CLK" && [string match "*dbITerm*" $driver] } {
         set source [[$driver getInst] getName]
-        if { $pin eq "RESET_B" || [string match "$spare_clock_root([expr { $domain eq {core} && $index == 3 ? {core_free} : $domain }]).*" $source] } {
+        set roots [list $spare_clock_root($domain)]
+        if { $domain eq "core" && $index == 3 } {
+          lappend roots $spare_clock_root(core_free)
+        }
+        if { [lindex [split $source .] 0] in $roots } {
           incr anchored
           continue
         }
@@ -318,9 +331,7 @@ if { $stage eq "floorplan" } {
   verdict [expr { $unlocked == 0 }] "$unlocked spare cells not fixed"
   verdict [expr { $untied == 0 }] "$untied spare inputs off their cluster's tie nets"
   verdict [expr { $driven == 0 }] "$driven spare outputs connected"
-  if { $stage eq "place" } {
-    puts "INFO $anchored spare flop clock and reset pins on their branch root and reset nets until the tree is built"
-  }
+  puts "INFO $anchored spare flop pins on their reset nets, and before the tree on their branch roots"
 
   # Mix of each cluster
   set kinds_line {}
@@ -395,8 +406,34 @@ if { $stage eq "floorplan" } {
         [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
     }
     close $centres
-    set status [catch { exec python3 $root/scripts/spare_reach.py $regions_def $centres_file 2>@1 } output]
-    file delete $centres_file
+    # adc_clk and hclk flops, whose areas reach beyond their regions
+    set flops [file tempfile flops_file]
+    set domain_names {u_core_clk_mux core u_adc_clk_mux adc u_hclk_mux hclk}
+    foreach inst [$block getInsts] {
+      if { ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [is_spare $inst] } {
+        continue
+      }
+      set clock_root [clock_domain $inst]
+      if { [dict exists $domain_names $clock_root] } {
+        lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+        puts $flops [format "%s %.3f %.3f" [dict get $domain_names $clock_root] [expr { ($bx0 + $bx1) / 2 }] [expr { ($by0 + $by1) / 2 }]]
+      }
+    }
+    close $flops
+
+    # The reach is the layout's setting.
+    set channel [open $root/flow/config.mk]
+    set settings [read $channel]
+    close $channel
+    if { ![regexp -line {^export SPARE_REACH_UM *= *([0-9.]+)} $settings -> reach]
+      || ![regexp -line {^export SPARE_NEAR_REACH_UM *= *([0-9.]+)} $settings -> near_reach] } {
+      verdict 0 "spare reach: no SPARE_REACH_UM or SPARE_NEAR_REACH_UM in flow/config.mk"
+      set reach 0
+      set near_reach 0
+    }
+    set status [catch { exec python3 $root/scripts/spare_reach.py $regions_def $centres_file --reach $reach \
+      --near-reach $near_reach --flops $flops_file 2>@1 } output]
+    file delete $centres_file $flops_file
     set judged 0
     foreach line [split $output "\n"] {
       if { [regexp {^(PASS|FAIL) (.*)$} $line -> word text] } {

@@ -23,8 +23,9 @@ if {![info exists ::env(REPORT_MODE)]} {
   puts $channel "Skew over every sink of a clock, from the mean of early and late arrival, at most $skew_limit ns."
   puts $channel "Insertion delay, the latest late arrival at a sink, at most [array get insertion_limit] ns."
   puts $channel "Macro clock pins lead the mean sink by at most their bound, which keeps the latest sink within $gap_limit ns."
-  puts $channel "Every spare cluster has a tap on each clock branch of its domain and on its domain's reset, a net of fewer"
-  puts $channel "than $tap_fanout loads with a pin within $tap_reach um of the cluster's centre.\n"
+  puts $channel "Every spare cluster has a tap on each clock branch of its domain, a net of fewer than $tap_fanout loads with a"
+  puts $channel "pin within $tap_reach um of the cluster's centre (the ungated core branch only where the cluster reaches one"
+  puts $channel "of its sinks), and every spare flop's reset pin on a reset net of its domain.\n"
   puts -nonewline $channel [join $sections ""]
   foreach scene $missing {
     puts $channel "missing $scene"
@@ -230,6 +231,7 @@ proc net_source { net } {
 # Clusters by name, with their domain and the centre of their cells' bounding box
 set cluster_box [dict create]
 set cluster_domain [dict create]
+set cluster_flops [dict create]
 foreach inst [$block getInsts] {
   if { ![regexp {^(spare_(core|adc|hclk)_[0-9][0-9])_} [$inst getName] -> cluster domain] } {
     continue
@@ -243,6 +245,9 @@ foreach inst [$block getInsts] {
   }
   dict set cluster_box $cluster $bounds
   dict set cluster_domain $cluster $domain
+  if { [string match "*_flop_*" [$inst getName]] } {
+    dict lappend cluster_flops $cluster $inst
+  }
 }
 set units [$block getDbUnitsPerMicron]
 set cluster_centre [dict create]
@@ -350,6 +355,8 @@ proc reset_domains { net } {
   foreach load [$net getITerms] {
     if { ![$load isInputSignal] } continue
     set inst [$load getInst]
+    # Spare flops hang on the reset nets of their domain and decide nothing here.
+    if { [string match "spare_*" [$inst getName]] } continue
     if { [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
@@ -416,6 +423,28 @@ proc taps_near { nets x y } {
   return [list $count $best $best_distance $found]
 }
 
+# Reach of the spare clusters, the layout's setting
+set channel [open [file join [file dirname [info script]] .. flow config.mk]]
+set settings [read $channel]
+close $channel
+if { ![regexp -line {^export SPARE_REACH_UM *= *([0-9.]+)} $settings -> spare_reach] } {
+  puts $out "over  spare taps: no SPARE_REACH_UM in flow/config.mk"
+  set spare_reach 0
+}
+
+proc reaches_sink { branch x y } {
+  global branch_sinks spare_reach
+  foreach sink [dict get $branch_sinks $branch] {
+    set inst [$sink getInst]
+    if { [string match "spare_*" [$inst getName]] } continue
+    lassign [centre_of $inst] sink_x sink_y
+    if { abs($sink_x - $x) + abs($sink_y - $y) <= $spare_reach } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Taps per cluster, once for the layout, in the first session
 set first_session [expr { $mode eq "func" && $corner eq "slow" }]
 set branch_taps [dict create]
@@ -429,6 +458,11 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
   set missing 0
   foreach { branch root branch_domain } $branches {
     if { $branch_domain ne $domain } continue
+    # The ungated branch stays near the clock root; only clusters that reach one of its sinks need a tap on it.
+    if { $branch eq "core_free" && ![reaches_sink core_free $x $y] } {
+      lappend parts "core_free beyond reach"
+      continue
+    }
     lassign [taps_near [dict get $branch_nets $branch] $x $y] count best distance found
     foreach net $found {
       dict set branch_taps $branch [$net getName] $net
@@ -436,10 +470,20 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
     lappend parts [expr { $count ? [format "%s %d (nearest %s, %.0f um)" $branch $count $best $distance] : "$branch none" }]
     incr missing [expr { $count == 0 }]
   }
+  # Each spare flop keeps its reset pin on a reset net of its domain, so an ECO finds its reset in place.
   set reset_candidates [expr { [dict exists $reset_nets $domain] ? [dict get $reset_nets $domain] : {} }]
-  lassign [taps_near $reset_candidates $x $y] count best distance found
-  lappend parts [expr { $count ? [format "reset %d (nearest %s, %.0f um)" $count $best $distance] : "reset none" }]
-  incr missing [expr { $count == 0 }]
+  set reset_names [lmap net $reset_candidates { $net getName }]
+  set on_reset 0
+  set spare_flops 0
+  foreach inst [dict get $cluster_flops $cluster] {
+    incr spare_flops
+    set net [[$inst findITerm RESET_B] getNet]
+    if { $net ne "NULL" && [$net getName] in $reset_names } {
+      incr on_reset
+    }
+  }
+  lappend parts [format "reset on %d of %d flops" $on_reset $spare_flops]
+  incr missing [expr { $on_reset != $spare_flops || $spare_flops == 0 }]
   if { $first_session } {
     puts $out [format "%s  %-13s at (%.1f, %.1f) taps: %s" [expr { $missing ? "over" : "ok  " }] $cluster $x $y [join $parts {, }]]
   }

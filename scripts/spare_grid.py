@@ -74,11 +74,11 @@ def main():
     # The core goes first: the points along the state RAM pin rows can be reached from a narrow strip only.
     # A cluster of any domain may stand wherever it fits.
     for domain in ("core", "adc", "hclk"):
-        # Area points on a 10 um grid, with the reach shortened by one step so that the points between them are
-        # reached too
+        # Area points on a 10 um grid, with the reach shortened by that step, so that the points between them are
+        # reached too, and by 5 um more for the cluster's snap to rows and sites
         area = areas[domain][::2, ::2]
         points = np.column_stack([x[::2, ::2][area], y[::2, ::2][area]])
-        point_reach = reach[::2, ::2][area] - 2 * STEP
+        point_reach = reach[::2, ::2][area] - 2 * STEP - 5.0
         host = np.column_stack([x[fits], y[fits]])
         host = host[apart(host, taken, spacing)]
         if not len(points):

@@ -7,12 +7,12 @@ import sys
 
 import numpy
 
-# Reach in um, Manhattan, from a cluster's centre
-REACH = 300.0
-# The output stream's pointer paths have about 0.5 ns of slack at 7.5 ns, so an ECO there must stay short.
-TIGHT_REGIONS = {"u_out_stream": 100.0}
+# The output stream's region has the shorter reach (its pointer paths have about 0.5 ns of slack at 7.5 ns).
+TIGHT_REGION = "u_out_stream"
 DOMAIN_REGIONS = {"adc": "u_adc_capture_u_adc_fifo", "hclk": "u_ahb_regs"}
 DOMAINS = ("core", "adc", "hclk")
+# Rows within this distance of an adc_clk or hclk flop outside its region belong to that domain's area too.
+FLOP_MARGIN = 20.0
 
 
 class Floorplan:
@@ -87,7 +87,9 @@ def inside(x, y, rects):
 
 
 # Row sites on a grid of `step` um, outside hard blockages, by domain, each with its reach
-def sample(floorplan, step):
+# core_clk logic stands in every row. The adc_clk and hclk areas are their regions and the rows around their
+# flops outside them.
+def sample(floorplan, step, reach_um, tight_um, flops):
     xs, ys = [], []
     height = 3.78
     for x0, y0, x1, _ in floorplan.rows:
@@ -98,17 +100,17 @@ def sample(floorplan, step):
     y = numpy.concatenate(ys)
     keep = ~inside(x, y, floorplan.blockages)
     x, y = x[keep], y[keep]
-    reach = numpy.full(x.shape, REACH)
-    for name, limit in TIGHT_REGIONS.items():
-        if name not in floorplan.regions:
-            raise ValueError(f"no region {name} in the floorplan")
-        reach[inside(x, y, floorplan.regions[name])] = limit
-    domain = numpy.full(x.shape, "core", dtype=object)
+    reach = numpy.full(x.shape, reach_um)
+    if TIGHT_REGION not in floorplan.regions:
+        raise ValueError(f"no region {TIGHT_REGION} in the floorplan")
+    reach[inside(x, y, floorplan.regions[TIGHT_REGION])] = tight_um
+    areas = {"core": numpy.ones(x.shape, dtype=bool)}
     for name, region in DOMAIN_REGIONS.items():
         if region not in floorplan.regions:
             raise ValueError(f"no region {region} in the floorplan")
-        domain[inside(x, y, floorplan.regions[region])] = name
-    return {name: (x[domain == name], y[domain == name], reach[domain == name]) for name in DOMAINS}
+        around = [(fx - FLOP_MARGIN, fy - FLOP_MARGIN, fx + FLOP_MARGIN, fy + FLOP_MARGIN) for fx, fy in flops[name]]
+        areas[name] = inside(x, y, floorplan.regions[region]) | inside(x, y, around)
+    return {name: (x[area], y[area], reach[area]) for name, area in areas.items()}
 
 
 # Worst point of one domain: the largest distance less reach, and the nearest cluster's distance there
@@ -129,22 +131,13 @@ def worst(points, centres):
     return float(x[index]), float(y[index]), float(nearest[index]), float(reach[index]), float(excess[index])
 
 
-# Where a domain's clusters may stand
-def allowed(floorplan, domain, x, y):
-    def within(region):
-        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in floorplan.regions[region])
-    in_adc = within(DOMAIN_REGIONS["adc"])
-    if domain == "core":
-        return not in_adc
-    if domain == "adc":
-        return in_adc
-    return within(DOMAIN_REGIONS["hclk"])
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("floorplan", help="floorplan DEF with the regions")
     parser.add_argument("clusters", help="lines of cluster, domain, centre x and y in um")
+    parser.add_argument("--reach", type=float, required=True, help="reach in um")
+    parser.add_argument("--near-reach", type=float, required=True, help=f"reach in {TIGHT_REGION}, in um")
+    parser.add_argument("--flops", required=True, help="lines of domain and flop centre x and y in um")
     parser.add_argument("--step", type=float, default=5.0)
     arguments = parser.parse_args()
     if arguments.step > 10.0:
@@ -153,7 +146,17 @@ def main():
 
     try:
         floorplan = Floorplan(arguments.floorplan)
-        points = sample(floorplan, arguments.step)
+        flops = {"adc": [], "hclk": []}
+        with open(arguments.flops) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if len(words) != 3 or words[0] not in ("core", "adc", "hclk"):
+                    raise ValueError(f"{arguments.flops}:{number}: cannot read '{line.strip()}'")
+                if words[0] in flops:
+                    flops[words[0]].append((float(words[1]), float(words[2])))
+        if not flops["adc"] or not flops["hclk"]:
+            raise ValueError(f"{arguments.flops} lists no adc_clk or no hclk flop")
+        points = sample(floorplan, arguments.step, arguments.reach, arguments.near_reach, flops)
         centres = {name: [] for name in DOMAINS}
         with open(arguments.clusters) as handle:
             for number, line in enumerate(handle, 1):
@@ -169,10 +172,6 @@ def main():
 
     failures = 0
     for domain in DOMAINS:
-        misplaced = [name for x, y, name in centres[domain] if not allowed(floorplan, domain, x, y)]
-        if misplaced:
-            failures += 1
-            print(f"FAIL {len(misplaced)} {domain} clusters outside their domain's area, such as {misplaced[0]}")
         found = worst(points[domain], centres[domain])
         sites = len(points[domain][0])
         if found is None:
@@ -187,7 +186,7 @@ def main():
               f"every {arguments.step:g} um")
 
         # The worst site of each region with a shorter reach, which the domain's worst may hide
-        for name, limit in TIGHT_REGIONS.items():
+        for name, limit in ((TIGHT_REGION, arguments.near_reach),):
             tight = points[domain][2] == limit
             if not tight.any():
                 continue
