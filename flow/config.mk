@@ -72,6 +72,9 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/post_global_place.tcl
 # shorter reach.
 export SPARE_REACH_UM      = 380
 export SPARE_NEAR_REACH_UM = 150
+# A spare flop joined to a clock leaf up to this far away comes about 0.075 ns late (make spare-delay), which the
+# 0.6 ns skew budget takes.
+export SPARE_TAP_UM        = 150
 # Ports are buffered in the hook, so that each buffer can join its unit's region before global placement.
 export DONT_BUFFER_PORTS             = 1
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/port_buffers.tcl

@@ -79,6 +79,8 @@ puts $channel "\"keepout_margin\": 20.0,"
 puts $channel "\"regions\": {[join $regions ,]},"
 puts $channel "\"adc_region\": \"u_adc_capture_u_adc_fifo\", \"hclk_region\": \"u_ahb_regs\", \"near_region\": \"u_out_stream\","
 puts $channel "\"reach\": $::env(SPARE_REACH_UM), \"near_reach\": $::env(SPARE_NEAR_REACH_UM),"
+lassign [[lindex [find_unit_insts u_core_free_gate] 0] getLocation] free_x free_y
+puts $channel [format "\"seeds\": {\"core\": \[\[%.1f, %.1f\]\]}," [dbu_to_um $free_x] [dbu_to_um $free_y]]
 puts $channel "\"flop_margin\": 20.0, \"flops\": {\"adc\": \[[join [dict get $flop_places adc] ,]\], \"hclk\": \[[join [dict get $flop_places hclk] ,]\]},"
 puts $channel "\"cluster\": \[[expr { $cluster_width + 2.0 }], [expr { $cluster_rows * $row_height + 2.0 }]\]"
 puts $channel "}"
@@ -117,7 +119,8 @@ set free_net [unit_output_net u_core_free_gate GCLK]
 set branches [dict create adc [unit_output_net u_adc_clk_mux X] hclk [unit_output_net u_hclk_mux X]]
 
 # The ungated branch clocks clkctl, clk_monitor, the reset synchronizers and the valid mask near the clock root.
-# Only clusters that reach one of those sinks get a tap on it; the others put all four flops on the gated tree.
+# Only clusters within a tap's distance of one of those sinks get a tap on it, the first cluster of the grid
+# stands at the root for that, and the others put all four flops on the gated tree.
 set free_sinks {}
 foreach iterm [$free_net getITerms] {
   if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
@@ -128,7 +131,7 @@ proc reaches_free_sink { x y } {
   upvar free_sinks free_sinks
   foreach place $free_sinks {
     lassign $place sink_x sink_y
-    if { abs($sink_x - $x) + abs($sink_y - $y) <= [um $::env(SPARE_REACH_UM)] } {
+    if { abs($sink_x - $x) + abs($sink_y - $y) <= [um $::env(SPARE_TAP_UM)] } {
       return 1
     }
   }

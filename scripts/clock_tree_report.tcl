@@ -9,7 +9,13 @@ set margin [expr {[info exists ::env(SRAM_CLOCK_MARGIN_NS)] ? $::env(SRAM_CLOCK_
 set gap_limit [expr {$skew_limit - $margin}]
 array set insertion_limit {core_clk 3.0 adc_clk 2.7 hclk 2.7 scan_clk 2.7}
 set tap_fanout 8
-set tap_reach 100.0
+# Taps lie within a tap's distance of their cluster, the layout's setting.
+set channel [open [file join [file dirname [info script]] .. flow config.mk]]
+set settings [read $channel]
+close $channel
+if { ![regexp -line {^export SPARE_TAP_UM *= *([0-9.]+)} $settings -> tap_reach] } {
+  error "no SPARE_TAP_UM in flow/config.mk"
+}
 
 # Every mode and corner, each in its own session
 if {![info exists ::env(REPORT_MODE)]} {
@@ -24,8 +30,8 @@ if {![info exists ::env(REPORT_MODE)]} {
   puts $channel "Insertion delay, the latest late arrival at a sink, at most [array get insertion_limit] ns."
   puts $channel "Macro clock pins lead the mean sink by at most their bound, which keeps the latest sink within $gap_limit ns."
   puts $channel "Every spare cluster has a tap on each clock branch of its domain, a net of fewer than $tap_fanout loads with a"
-  puts $channel "pin within $tap_reach um of the cluster's centre (the ungated core branch only where the cluster reaches one"
-  puts $channel "of its sinks), and every spare flop's reset pin on a reset net of its domain.\n"
+  puts $channel "pin within $tap_reach um of the cluster's centre (the ungated core branch only where one of its sinks lies"
+  puts $channel "that near), and every spare flop's reset pin on a reset net whose tree clears flops of its domain.\n"
   puts -nonewline $channel [join $sections ""]
   foreach scene $missing {
     puts $channel "missing $scene"
@@ -423,22 +429,13 @@ proc taps_near { nets x y } {
   return [list $count $best $best_distance $found]
 }
 
-# Reach of the spare clusters, the layout's setting
-set channel [open [file join [file dirname [info script]] .. flow config.mk]]
-set settings [read $channel]
-close $channel
-if { ![regexp -line {^export SPARE_REACH_UM *= *([0-9.]+)} $settings -> spare_reach] } {
-  puts $out "over  spare taps: no SPARE_REACH_UM in flow/config.mk"
-  set spare_reach 0
-}
-
 proc reaches_sink { branch x y } {
-  global branch_sinks spare_reach
+  global branch_sinks tap_reach
   foreach sink [dict get $branch_sinks $branch] {
     set inst [$sink getInst]
     if { [string match "spare_*" [$inst getName]] } continue
     lassign [centre_of $inst] sink_x sink_y
-    if { abs($sink_x - $x) + abs($sink_y - $y) <= $spare_reach } {
+    if { abs($sink_x - $x) + abs($sink_y - $y) <= $tap_reach } {
       return 1
     }
   }
@@ -458,9 +455,10 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
   set missing 0
   foreach { branch root branch_domain } $branches {
     if { $branch_domain ne $domain } continue
-    # The ungated branch stays near the clock root; only clusters that reach one of its sinks need a tap on it.
+    # The ungated branch stays near the clock root; only clusters within a tap's distance of one of its sinks need a
+    # tap on it.
     if { $branch eq "core_free" && ![reaches_sink core_free $x $y] } {
-      lappend parts "core_free beyond reach"
+      lappend parts "core_free far from its sinks"
       continue
     }
     lassign [taps_near [dict get $branch_nets $branch] $x $y] count best distance found
@@ -471,14 +469,27 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
     incr missing [expr { $count == 0 }]
   }
   # Each spare flop keeps its reset pin on a reset net of its domain, so an ECO finds its reset in place.
-  set reset_candidates [expr { [dict exists $reset_nets $domain] ? [dict get $reset_nets $domain] : {} }]
-  set reset_names [lmap net $reset_candidates { $net getName }]
+  # A reset net serves the cluster when the functional reset pins of its tree include the cluster's domain; the
+  # bus reset, for one, also clears the core halves of the handshakes.
   set on_reset 0
   set spare_flops 0
   foreach inst [dict get $cluster_flops $cluster] {
     incr spare_flops
     set net [[$inst findITerm RESET_B] getNet]
-    if { $net ne "NULL" && [$net getName] in $reset_names } {
+    while { $net ne "NULL" && (![info exists reset_summary([$net getName])] || ![llength $reset_summary([$net getName])]) } {
+      set driver [net_source $net]
+      if { $driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]] } {
+        set net NULL
+        break
+      }
+      set net NULL
+      foreach input [[$driver getInst] getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          set net [$input getNet]
+        }
+      }
+    }
+    if { $net ne "NULL" && $domain in $reset_summary([$net getName]) && "other" ni $reset_summary([$net getName]) } {
       incr on_reset
     }
   }

@@ -88,7 +88,8 @@ def main():
         best = None
         for phase_x in np.arange(0.0, 2 * pitch, pitch / 4):
             for phase_y in np.arange(0.0, pitch, pitch / 4):
-                chosen, grid_count = cover(points, point_reach, host, pitch, phase_x, phase_y, spacing)
+                chosen, grid_count = cover(points, point_reach, host, pitch, phase_x, phase_y, spacing,
+                                           geometry.get("seeds", {}).get(domain, []))
                 if best is None or len(chosen) < len(best[0]):
                     best = (chosen, grid_count, phase_x, phase_y)
         chosen, grid_count, phase_x, phase_y = best
@@ -123,13 +124,19 @@ def covered_by(points, point_reach, centres):
     return (distance <= point_reach[:, None]).any(axis=1)
 
 
-def cover(points, point_reach, host, pitch, phase_x, phase_y, spacing):
-    """Staggered grid at one phase, snapped to room for a cluster, then filled where points are left."""
+def cover(points, point_reach, host, pitch, phase_x, phase_y, spacing, seeds):
+    """Seeded clusters, then a staggered grid at one phase snapped to room for a cluster, then filled where points
+    are left."""
     # Rows one reach apart, clusters two apart along a row, every other row offset by one: the diamonds of
     # Manhattan reach around them tile the plane.
     x0, y0 = points[:, 0].min() - phase_x, points[:, 1].min() - phase_y
     x1, y1 = points[:, 0].max(), points[:, 1].max()
+    # A seed takes the nearest place where a cluster fits.
     chosen = []
+    for seed_x, seed_y in seeds:
+        nearest = int((np.abs(host[:, 0] - seed_x) + np.abs(host[:, 1] - seed_y)).argmin())
+        chosen.append(tuple(host[nearest]))
+        host = host[apart(host, chosen[-1:], spacing)]
     row = 0
     grid_y = y0
     while grid_y < y1 + pitch:

@@ -35,3 +35,16 @@ foreach length {0 50 100 150 200 250 300 330 360 380 400} {
   set two [expr { [arrival u_capture_two] + $elmore - $direct }]
   puts [format "%-7d %-8.1f %-22.3f %-22.3f" $length [expr { $cap * 1000 }] $one $two]
 }
+
+# A spare flop joined to a clock leaf of seven sinks (sg13g2_buf_2, the tree's most common leaf buffer) by a wire
+set_load 0.0 [get_nets $nets]
+set_propagated_clock [get_clocks clk]
+set base [get_property [get_pins u_sink_0/CLK] arrival_max_rise]
+puts [format "\n%-7s %-8s %s" "um" "cap fF" "leaf arrival later by, ns (sg13g2_buf_2, seven sinks)"]
+foreach length {0 100 200 300 380} {
+  set cap [expr { $length * $wire_pf + 0.0025 }]
+  set_load $cap [get_nets leaf_clock]
+  set later [expr { [get_property [get_pins u_sink_0/CLK] arrival_max_rise] - $base }]
+  set elmore [expr { 1.05 * 0.5 * $length * $wire_kohm * $length * $wire_pf }]
+  puts [format "%-7d %-8.1f %.3f at the leaf's sinks, %.3f at the spare flop" $length [expr { $cap * 1000 }] $later [expr { $later + $elmore }]]
+}

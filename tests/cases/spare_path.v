@@ -5,7 +5,8 @@ module spare_path (
   input  a,
   output y_direct,
   output y_one,
-  output y_two
+  output y_two,
+  output [6:0] y_leaf
 );
   wire launched, source_direct;
   wire source_one, gate_one, buffered_one;
@@ -32,4 +33,15 @@ module spare_path (
   sg13g2_buf_4 u_buffer_two (.A(gate_two), .X(buffered_two));
   sg13g2_sdfrbpq_1 u_capture_two (.CLK(clk), .D(buffered_two), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1),
                                   .Q(y_two));
+
+  // A clock leaf of seven flops, whose buffer takes the wire to a spare flop joined by an ECO
+  wire leaf_clock;
+  sg13g2_buf_2 u_leaf (.A(clk), .X(leaf_clock));
+  sg13g2_sdfrbpq_1 u_sink_0 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[0]));
+  sg13g2_sdfrbpq_1 u_sink_1 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[1]));
+  sg13g2_sdfrbpq_1 u_sink_2 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[2]));
+  sg13g2_sdfrbpq_1 u_sink_3 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[3]));
+  sg13g2_sdfrbpq_1 u_sink_4 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[4]));
+  sg13g2_sdfrbpq_1 u_sink_5 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[5]));
+  sg13g2_sdfrbpq_1 u_sink_6 (.CLK(leaf_clock), .D(a), .SCD(1'b0), .SCE(1'b0), .RESET_B(1'b1), .Q(y_leaf[6]));
 endmodule
