@@ -7,10 +7,27 @@ source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
 # Extracted wires reach the timer only through a SPEF file.
+# Sign-off times the slow corner at maximum and the fast one at minimum RC, the kit's nominal capacitance times
+# 1.12 and 0.88, as in the hand-off views. Each corner here reads a copy of the extraction with its capacitance
+# unit scaled the same way. At the nominal capacitance the fast corner's hold read 0.025 ns better than sign-off.
+set rc_corner_scale { slow 1.12 fast 0.88 }
+
 proc extract_for_timing { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  foreach { corner scale } $::rc_corner_scale {
+    if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1 } {
+      utl::error FLW 954 "No capacitance unit of 1 PF in $spef."
+    }
+    set channel [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
 }
 
 # Slack on extracted wires
@@ -48,8 +65,45 @@ repair_design_helper
 if { [sta::worst_slack -max] < 0 } {
   repair_timing_helper -setup
 }
-if { [sta::worst_slack -min] < 0 } {
-  repair_timing_helper -hold
+# Hold is repaired up to its margin and 0.02 ns beyond. The routed wires take up to 0.1 ns from the margin
+# that global route left at the SRAM data inputs, and a pass only on a miss left 0.006 ns at sign-off. This
+# extraction reads those inputs 0.005 to 0.012 ns better than sign-off's.
+set hold_margin [format %.3f [expr { $::env(HOLD_SLACK_MARGIN) + 0.02 }]]
+if { [sta::worst_slack -min] < $hold_margin } {
+  # The decap cells fill the free sites, so hold cells found room only far from their paths, and their wires
+  # broke the slew limit at an SRAM data input. The decap cells within 10 um of the driver of each end under
+  # the margin are removed, and plain fill closes their sites after routing.
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set net [get_nets -of_objects [get_property $path endpoint]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set reach [um 10]
+  set boxes {}
+  foreach name [dict keys $drivers] {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+      [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ni $::env(DECAP_CELLS) } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  utl::info FLW 955 "Removed $removed decap cells beside [llength $boxes] drivers of ends under the hold margin."
+  repair_timing_helper -hold -hold_margin $hold_margin
 }
 buffer_bare_inputs
 detailed_placement
