@@ -466,7 +466,7 @@ early: place
 	signoff run signoff/$(DESIGN)_133.toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_133 || failed=1; \
 	exit $$failed
 
-ci-flow: place check_floorplan equiv early xprop
+ci-flow: place check_floorplan equiv early xprop power-cases spare-delay
 
 .PHONY: test early ci-flow
 
