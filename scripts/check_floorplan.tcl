@@ -301,15 +301,20 @@ if { $stage eq "floorplan" } {
         }
         continue
       }
+      # A spare flop's reset stays on a reset net of its domain, never on a tie.
+      if { $kind eq "flop" && $pin eq "RESET_B" } {
+        if { $net ne "NULL" && ![string match "spare_*" [$net getName]] } {
+          incr anchored
+        } else {
+          spare_problem untied "$name $pin is on [expr { $net eq {NULL} ? {no net} : [$net getName] }], not on a reset net"
+        }
+        continue
+      }
       set driver [expr { $net eq "NULL" ? "NULL" : [net_driver $net] }]
       set tied [expr { [string match "*dbITerm*" $driver] && [is_spare [$driver getInst]]
         && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"
         && [string match "${cluster}_tie_*" [$net getName]] && [string match "${cluster}_tielo_*" [[$driver getInst] getName]] }]
       if { $tied } {
-        continue
-      }
-      if { $kind eq "flop" && $pin eq "RESET_B" && $net ne "NULL" && ![string match "spare_*" [$net getName]] } {
-        incr anchored
         continue
       }
       if { $stage eq "place" && $kind eq "flop" && $pin eq "CLK" && [string match "*dbITerm*" $driver] } {

@@ -469,8 +469,8 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
     incr missing [expr { $count == 0 }]
   }
   # Each spare flop keeps its reset pin on a reset net of its domain, so an ECO finds its reset in place.
-  # A reset net serves the cluster when the functional reset pins of its tree include the cluster's domain; the
-  # bus reset, for one, also clears the core halves of the handshakes.
+  # A reset net serves the cluster when the flops that its tree clears include the cluster's domain. The bus reset,
+  # for one, also clears the core halves of the handshakes, and logic reads it too.
   set on_reset 0
   set spare_flops 0
   foreach inst [dict get $cluster_flops $cluster] {
@@ -489,7 +489,7 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
         }
       }
     }
-    if { $net ne "NULL" && $domain in $reset_summary([$net getName]) && "other" ni $reset_summary([$net getName]) } {
+    if { $net ne "NULL" && $domain in $reset_summary([$net getName]) } {
       incr on_reset
     }
   }
