@@ -505,18 +505,17 @@ decap-cases:
 
 .PHONY: decap-cases
 
-# Spare checks on fabricated layouts: fresh spare clusters on the placed, clock tree and final layouts and the final
-# netlist of a full build (this one by default), which must pass every check, and bad variants (an edge cluster
-# removed, a spare flop on a chain, a wrong mix, a spare moved or resized, clusters added to a clock tree built
-# without them, so that some have no tap) that must fail
+# Spare checks on a full build (this one by default): its own spares make the good layouts, with a cluster added
+# wherever the build misses the core reach and, for the clock tree report, without the clusters that the report
+# finds short on the build itself. Bad variants (a cluster removed, a spare flop on a chain, a wrong mix, a spare
+# moved or resized, a tap filled by spare flop clocks, a spare flop's reset tied low) must fail.
+# Four cases run at a time, and the whole target takes about two minutes.
 SPARE_CASE_BUILD ?= $(BUILD)
 
 spare-cases:
-	python3 tests/cases/spare_layouts.py build $(BUILD)/spare_cases --place $(SPARE_CASE_BUILD)/place/$(DESIGN).def \
-	  --regions $(SPARE_CASE_BUILD)/floorplan/$(DESIGN).def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --tree $(SPARE_CASE_BUILD)/cts/$(DESIGN).def --final $(SPARE_CASE_BUILD)/final/$(DESIGN).def \
-	  --netlist $(SPARE_CASE_BUILD)/final/$(DESIGN).v
-	python3 tests/cases/spare_layouts.py check $(BUILD)/spare_cases --regions $(SPARE_CASE_BUILD)/floorplan/$(DESIGN).def \
+	python3 tests/cases/spare_layouts.py build $(BUILD)/spare_cases --build $(SPARE_CASE_BUILD) --design $(DESIGN) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	python3 tests/cases/spare_layouts.py check $(BUILD)/spare_cases --build $(SPARE_CASE_BUILD) --design $(DESIGN) \
 	  --models $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS)
 
 .PHONY: spare-cases

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare clusters added to a built layout and netlist, with the bad variants that the spare checks must reject."""
+"""Spare cell cases on a full build: its own spares as the good layouts, and bad variants that the spare checks
+must reject."""
 
 import argparse
 import bisect
@@ -10,29 +11,26 @@ import subprocess
 import sys
 import time
 
-import numpy
-
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import spare_reach  # noqa: E402
 
-KINDS = [("nand2", "sg13g2_nand2_1", 4), ("nor2", "sg13g2_nor2_1", 4), ("inv", "sg13g2_inv_1", 4),
-         ("aoi21", "sg13g2_a21oi_1", 2), ("oai21", "sg13g2_o21ai_1", 2), ("mux2", "sg13g2_mux2_1", 2),
-         ("xor2", "sg13g2_xor2_1", 2), ("xnor2", "sg13g2_xnor2_1", 2), ("buf", "sg13g2_buf_4", 2),
-         ("flop", "sg13g2_sdfrbpq_1", 4), ("tielo", "sg13g2_tielo", 9)]
+KINDS = [("flop", "sg13g2_sdfrbpq_1", 4), ("nand2", "sg13g2_nand2_1", 4), ("nor2", "sg13g2_nor2_1", 4),
+         ("inv", "sg13g2_inv_1", 4), ("aoi21", "sg13g2_a21oi_1", 2), ("oai21", "sg13g2_o21ai_1", 2),
+         ("mux2", "sg13g2_mux2_1", 2), ("xor2", "sg13g2_xor2_1", 2), ("xnor2", "sg13g2_xnor2_1", 2),
+         ("buf", "sg13g2_buf_4", 2), ("diode", "sg13g2_antennanp", 2), ("tielo", "sg13g2_tielo", 8)]
 TIE_LOADS = 8
-CLOCK_ROOTS = {"core": "u_core_root_gate.gclk", "core_free": "u_core_free_gate.gclk",
-               "adc": "u_adc_clk_mux.clk", "hclk": "u_hclk_mux.clk"}
-UNITS = 1000
+TAP_LOADS = 8
 SITE = 480
-ROW_HEIGHT = 3780
-# Lattice pitch of the cluster centres, under the 300 um reach so that a cluster's spread keeps its sites covered
-PITCH = 250.0
-MARGIN = 15.0
+SPARE_NAME = re.compile(r"^(spare_(core|adc|hclk)_\d\d)_([a-z0-9]+)_(\d+)$")
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+FILLER = re.compile(r"^sg13g2_(fill|decap)_")
 
 
 class Library:
     def __init__(self, path):
         self.width = {}
+        self.height = {}
         self.pins = {}
         master = pin = None
         with open(path) as handle:
@@ -44,7 +42,8 @@ class Library:
                     master = words[1]
                     self.pins[master] = []
                 elif words[0] == "SIZE" and master:
-                    self.width[master] = round(float(words[1]) * UNITS)
+                    self.width[master] = round(float(words[1]) * 1000)
+                    self.height[master] = round(float(words[3]) * 1000)
                 elif words[0] == "PIN" and master:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and master and pin:
@@ -53,14 +52,20 @@ class Library:
     def inputs(self, master):
         return [pin for pin, direction in self.pins[master] if direction == "INPUT"]
 
-    def outputs(self, master):
-        return [pin for pin, direction in self.pins[master] if direction == "OUTPUT"]
+    def is_input(self, master, pin):
+        return (pin, "INPUT") in self.pins.get(master, [])
 
 
-# Statements of a DEF section, each with the lines it spans
-def statements(lines, start):
+# Centre in um of the bounding box of cells
+def box_centre(boxes):
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2000,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2000)
+
+
+# Statements of a DEF section as line ranges
+def statements(lines, start, end):
     index = start + 1
-    while not lines[index].startswith("END "):
+    while index < end:
         first = index
         while not lines[index].rstrip().endswith(";"):
             index += 1
@@ -68,99 +73,156 @@ def statements(lines, start):
         yield first, index
 
 
-# A layout that already holds spares is taken back to none: their components, their nets and their pins on
-# other nets go, and the section counts follow.
-SPARE_PIN = re.compile(r" \( spare_\S+ \S+ \)")
-
-
-def strip_spares(lines):
-    kept = []
-    section = None
-    dropped = {"COMPONENTS": 0, "NETS": 0}
-    skipping = False
-    heads = {}
-    for line in lines:
-        if not line.startswith(" "):
-            words = line.split()
-            if words and words[0] in dropped:
-                section = words[0]
-                heads[section] = len(kept)
-            elif words[:1] == ["END"]:
-                section = None
-        if section and line.startswith("    - spare_"):
-            dropped[section] += 1
-            skipping = not line.rstrip().endswith(";")
-            continue
-        if skipping:
-            skipping = not line.rstrip().endswith(";")
-            continue
-        if section == "NETS" and " ( spare_" in line:
-            line = SPARE_PIN.sub("", line)
-        kept.append(line)
-    for section, index in heads.items():
-        count = int(kept[index].split()[1]) - dropped[section]
-        kept[index] = f"{section} {count} ;\n"
-    return kept, dropped["COMPONENTS"]
-
-
 class Layout:
     def __init__(self, path, library):
-        with open(path) as handle:
-            self.lines, self.stripped = strip_spares(handle.readlines())
         self.path = path
         self.library = library
-        self.section = {}
+        with open(path) as handle:
+            self.lines = handle.readlines()
+        self.at = {}
         for index, line in enumerate(self.lines):
-            word = line.split(" ", 1)[0].strip()
-            if word in ("COMPONENTS", "NETS", "END") and not line.startswith(" "):
-                self.section[line.split()[0] if word != "END" else "END " + line.split()[1]] = index
+            if line.startswith(("COMPONENTS ", "NETS ", "END COMPONENTS", "END NETS", "BLOCKAGES ", "END BLOCKAGES")):
+                self.at[" ".join(line.split()[:2]) if line.startswith("END") else line.split()[0]] = index
+        self.units = 1000
         self.rows = []
-        self.blockages = []
-        for line in self.lines[:self.section["COMPONENTS"]]:
+        for line in self.lines[:self.at["COMPONENTS"]]:
             words = line.split()
-            if words and words[0] == "ROW":
+            if words[:1] == ["UNITS"]:
+                self.units = int(words[3])
+            elif words[:1] == ["ROW"]:
                 self.rows.append((int(words[3]), int(words[4]), int(words[3]) + int(words[7]) * int(words[11]),
                                   words[5]))
+        if self.units != 1000:
+            raise ValueError(f"{path}: {self.units} units per micron, 1000 expected")
+
         self.components = {}
-        for first, last in statements(self.lines, self.section["COMPONENTS"]):
+        for first, last in statements(self.lines, self.at["COMPONENTS"], self.at["END COMPONENTS"]):
             text = " ".join(self.lines[first:last])
             match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
             if match:
                 name, master, status, x, y, orient = match.groups()
-                self.components[name] = (master, int(x), int(y), orient, status)
-        for index, line in enumerate(self.lines):
-            if line.startswith("BLOCKAGES"):
-                for first, last in statements(self.lines, index):
-                    statement = " ".join(self.lines[first:last])
-                    if "PLACEMENT" in statement and "SOFT" not in statement and "PARTIAL" not in statement:
-                        numbers = [int(value) for value in re.findall(r"-?\d+", statement.split("RECT", 1)[1])]
-                        self.blockages.append(tuple(numbers[:4]))
-                break
+                self.components[name] = (master, int(x), int(y), orient, status, first)
 
-    # Net of every RESET_B pin, by instance
-    def reset_nets(self):
-        resets = {}
-        for first, last in statements(self.lines, self.section["NETS"]):
-            text = " ".join(self.lines[first:last]).split(" + ")[0]
-            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
-                if pin == "RESET_B":
-                    resets[inst] = self.lines[first].split()[1]
-        return resets
+        self.blockages = []
+        if "BLOCKAGES" in self.at:
+            for first, last in statements(self.lines, self.at["BLOCKAGES"], self.at["END BLOCKAGES"]):
+                text = " ".join(self.lines[first:last])
+                if "PLACEMENT" in text and "SOFT" not in text and "PARTIAL" not in text:
+                    numbers = [int(value) for value in re.findall(r"-?\d+", text.split("RECT", 1)[1])]
+                    self.blockages.append(tuple(numbers[:4]))
 
-    # One scan link: a net from one scan flop's Q to exactly one other's SCD
+        self.net_pins = {}
+        self.pin_net = {}
+        for first, last in statements(self.lines, self.at["NETS"], self.at["END NETS"]):
+            text = "".join(self.lines[first:last])
+            name = text.split()[1]
+            pins = PIN.findall(re.split(r"\s\+\s|;", text, 1)[0])
+            self.net_pins[name] = pins
+            for pin in pins:
+                self.pin_net[pin] = name
+
+        self.clusters = {}
+        for name in self.components:
+            match = SPARE_NAME.match(name)
+            if match:
+                self.clusters.setdefault(match.group(1), []).append(name)
+
+    def box(self, name):
+        master, x, y = self.components[name][:3]
+        return x, y, x + self.library.width[master], y + self.library.height[master]
+
+    def centre(self, cluster):
+        return box_centre([self.box(name) for name in self.clusters[cluster]])
+
+    def loads(self, net):
+        return sum(1 for inst, pin in self.net_pins[net]
+                   if inst == "PIN" or self.library.is_input(self.components.get(inst, ("",))[0], pin))
+
+    # One scan link: a net from one functional scan flop's Q to exactly one other's SCD
     def scan_link(self):
-        for first, last in statements(self.lines, self.section["NETS"]):
-            text = " ".join(self.lines[first:last]).split(" + ")[0]
-            pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+        for net, pins in self.net_pins.items():
             ends = {pin: inst for inst, pin in pins if pin in ("Q", "SCD")}
             if [pin for _, pin in pins].count("SCD") == 1 and len(ends) == 2:
-                if all(self.components.get(inst, ("",))[0].startswith("sg13g2_sdfrbp") for inst in ends.values()):
-                    return self.lines[first].split()[1], ends
-        raise ValueError("no scan link between two scan flops")
+                if all(self.components.get(inst, ("",))[0].startswith("sg13g2_sdfrbp") and not inst.startswith("spare_")
+                       for inst in ends.values()):
+                    return net, ends["SCD"]
+        raise ValueError(f"{self.path}: no scan link between two scan flops")
+
+
+class Edit:
+    """Changes to a layout: components dropped, replaced or added, pins moved between nets, nets dropped or added."""
+
+    def __init__(self, layout):
+        self.layout = layout
+        self.dropped = set()
+        self.dropped_nets = set()
+        self.replaced = {}
+        self.added = []
+        self.removals = {}
+        self.additions = {}
+        self.new_nets = {}
+
+    def drop_cluster(self, cluster):
+        self.dropped |= set(self.layout.clusters[cluster])
+        self.dropped_nets |= {net for net in self.layout.net_pins if net.startswith(cluster + "_tie_")}
+
+    def move(self, inst, pin, target):
+        source = self.layout.pin_net.get((inst, pin))
+        if source:
+            self.removals.setdefault(source, []).append((inst, pin))
+        if target in self.new_nets:
+            self.new_nets[target].append((inst, pin))
+        else:
+            self.additions.setdefault(target, []).append((inst, pin))
+
+    def write(self, path):
+        layout = self.layout
+        removals = {net: list(pins) for net, pins in self.removals.items()}
+        for inst in self.dropped:
+            for pin, _ in layout.library.pins[layout.components[inst][0]]:
+                net = layout.pin_net.get((inst, pin))
+                if net and net not in self.dropped_nets:
+                    removals.setdefault(net, []).append((inst, pin))
+        unknown = (set(removals) | set(self.additions)) - set(layout.net_pins)
+        if unknown:
+            raise ValueError(f"nets not found in {layout.path}: {sorted(unknown)[:3]}")
+        dropped = len(self.dropped & set(layout.components))
+        dropped_nets = len(self.dropped_nets & set(layout.net_pins))
+        lines = layout.lines
+        with open(path + ".part", "w") as out:
+            out.write(f"# Written by tests/cases/spare_layouts.py from {os.path.abspath(layout.path)}\n")
+            out.writelines(lines[:layout.at["COMPONENTS"]])
+            out.write(f"COMPONENTS {int(lines[layout.at['COMPONENTS']].split()[1]) - dropped + len(self.added)} ;\n")
+            for first, last in statements(lines, layout.at["COMPONENTS"], layout.at["END COMPONENTS"]):
+                name = lines[first].split()[1]
+                if name in self.dropped:
+                    continue
+                out.writelines(self.replaced.get(name, lines[first:last]))
+            out.writelines(self.added)
+            out.writelines(lines[layout.at["END COMPONENTS"]:layout.at["NETS"]])
+            out.write(f"NETS {int(lines[layout.at['NETS']].split()[1]) - dropped_nets + len(self.new_nets)} ;\n")
+            for first, last in statements(lines, layout.at["NETS"], layout.at["END NETS"]):
+                name = lines[first].split()[1]
+                if name in self.dropped_nets:
+                    continue
+                if name not in removals and name not in self.additions:
+                    out.writelines(lines[first:last])
+                    continue
+                text = "".join(lines[first:last])
+                for inst, pin in removals.get(name, []):
+                    text, count = re.subn(r"\(\s*" + re.escape(inst) + r"\s+" + re.escape(pin) + r"\s*\) ?", "", text, 1)
+                    if not count:
+                        raise ValueError(f"no pin {inst} {pin} on net {name}")
+                extra = "".join(f"( {inst} {pin} ) " for inst, pin in self.additions.get(name, []))
+                out.write(text.replace(f"- {name} ", f"- {name} {extra}", 1))
+            for name, pins in self.new_nets.items():
+                out.write(f"    - {name} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;\n")
+            out.writelines(lines[layout.at["END NETS"]:])
+        os.replace(path + ".part", path)
 
 
 class Sites:
-    """Free row sites of a placed layout, as gaps per row."""
+    """Free row sites of a placed layout, as gaps per row. Filler and decap cells count as free."""
 
     def __init__(self, layout):
         self.rows = {}
@@ -168,13 +230,13 @@ class Sites:
         for x0, y, x1, orient in layout.rows:
             self.rows.setdefault(y, []).append((x0, x1, orient))
             taken.setdefault(y, [])
-        for master, x, y, _, _ in layout.components.values():
+        for name, (master, x, y, *_) in layout.components.items():
             width = layout.library.width.get(master)
-            if width is not None and y in taken:
+            if width is not None and y in taken and not FILLER.match(master):
                 taken[y].append((x, x + width))
         for bx0, by0, bx1, by1 in layout.blockages:
             for y in taken:
-                if y < by1 and y + ROW_HEIGHT > by0:
+                if y < by1 and y + layout.library.height["sg13g2_inv_1"] > by0:
                     taken[y].append((bx0, bx1))
         self.gaps = {}
         for y, segments in self.rows.items():
@@ -193,13 +255,13 @@ class Sites:
         self.ys = sorted(self.gaps)
 
     # Nearest legal free site for a cell of `width` to (x, y), taken from its gap
-    def take(self, x, y, width, fits):
-        for window in (60000, 150000, 400000):
-            best = self.search(x, y, width, window, fits)
+    def take(self, x, y, width):
+        for window in (30000, 80000, 200000):
+            best = self.search(x, y, width, window)
             if best:
                 break
         if best is None:
-            raise ValueError(f"no free site near ({x / UNITS:.1f}, {y / UNITS:.1f}) um")
+            raise ValueError(f"no free site near ({x / 1000:.1f}, {y / 1000:.1f}) um")
         _, row_y, index, place, orient = best
         start, end, origin, row_orient = self.gaps[row_y].pop(index)
         if place > start:
@@ -209,7 +271,7 @@ class Sites:
         self.gaps[row_y].sort()
         return place, row_y, orient
 
-    def search(self, x, y, width, window, fits):
+    def search(self, x, y, width, window):
         best = None
         first = bisect.bisect_left(self.ys, y - window)
         for row_y in self.ys[first:bisect.bisect_right(self.ys, y + window)]:
@@ -219,404 +281,330 @@ class Sites:
                 if high < low:
                     continue
                 place = min(max(origin + round((x - origin) / SITE) * SITE, low), high)
-                if not fits((place + width / 2) / UNITS, (row_y + ROW_HEIGHT / 2) / UNITS):
-                    continue
                 cost = abs(place - x) + abs(row_y - y)
                 if best is None or cost < best[0]:
                     best = (cost, row_y, index, place, orient)
         return best
 
 
-# Cluster centres: a staggered lattice over the core domain's sites and a start near the middle of the others,
-# then clusters added near the worst site until every site is within reach less the margin
-def cluster_targets(floorplan, points):
-    targets = []
-    for domain in spare_reach.DOMAINS:
-        x, y, reach = points[domain]
-        room = interior(floorplan, domain, x, y)
-        centres = []
-        if domain == "core":
-            for row, along in enumerate(numpy_range(y.min(), y.max(), PITCH)):
-                offset = PITCH if row % 2 else 0.0
-                for across in numpy_range(x.min() + offset, x.max(), 2 * PITCH):
-                    centres.append(nearest_site(points[domain], room, across, along))
-        else:
-            centres.append(nearest_site(points[domain], room, x.mean(), y.mean()))
-        centres = sorted(set(centres))
-        while True:
-            found = spare_reach.worst(points[domain], centres)
-            if found[4] <= -MARGIN:
-                break
-            centres.append(best_cover(points[domain], room, centres, found))
-        targets += [(domain, cx, cy) for cx, cy in centres]
-    return targets
-
-
-# Sites with room for a cluster around them: 25 um inside the domain's own region, or clear of the adc region
-def interior(floorplan, domain, x, y):
-    edge = 25.0
-    if domain == "core":
-        grown = [(x0 - edge, y0 - edge, x1 + edge, y1 + edge)
-                 for x0, y0, x1, y1 in floorplan.regions[spare_reach.DOMAIN_REGIONS["adc"]]]
-        return ~spare_reach.inside(x, y, grown)
-    shrunk = [(x0 + edge, y0 + edge, x1 - edge, y1 - edge)
-              for x0, y0, x1, y1 in floorplan.regions[spare_reach.DOMAIN_REGIONS[domain]] if x1 - x0 > 2 * edge]
-    return spare_reach.inside(x, y, shrunk)
-
-
-# Of the roomy sites near an uncovered one, the one that would bring the most uncovered sites within reach
-def best_cover(points, room, centres, found):
-    x, y, reach = points
-    cx = numpy.array([centre[0] for centre in centres])
-    cy = numpy.array([centre[1] for centre in centres])
-    nearest = numpy.full(x.shape, numpy.inf)
-    for start in range(0, len(cx), 64):
-        block = numpy.abs(x[:, None] - cx[None, start:start + 64]) + numpy.abs(y[:, None] - cy[None, start:start + 64])
-        nearest = numpy.minimum(nearest, block.min(axis=1))
-    open_sites = nearest - reach > -MARGIN
-    ox, oy, oreach = x[open_sites], y[open_sites], reach[open_sites]
-    near = room & (numpy.abs(x - found[0]) + numpy.abs(y - found[1]) <= found[3] - MARGIN - 40.0)
-    candidates = numpy.flatnonzero(near)[::7]
-    if not len(candidates):
-        return nearest_site(points, room, found[0], found[1])
-    best, best_count = None, -1
-    for index in candidates:
-        count = int((numpy.abs(ox - x[index]) + numpy.abs(oy - y[index]) <= oreach - MARGIN - 40.0).sum())
-        if count > best_count:
-            best, best_count = index, count
-    return float(x[best]), float(y[best])
-
-
-def numpy_range(low, high, step):
-    values = []
-    value = low
-    while value <= high + step / 2:
-        values.append(value)
-        value += step
-    return values
-
-
-def nearest_site(points, room, x, y):
-    px, py = points[0][room], points[1][room]
-    index = int(((px - x) ** 2 + (py - y) ** 2).argmin())
-    return float(px[index]), float(py[index])
-
-
-class Spares:
-    def __init__(self, library, sites, targets, floorplan):
-        self.library = library
-        self.clusters = []
-        counts = {}
-        ordered = sorted(targets, key=lambda target: (spare_reach.DOMAINS.index(target[0]), -target[2], target[1]))
-        for domain, x, y in ordered:
-            number = counts.get(domain, 0)
-            counts[domain] = number + 1
-            prefix = f"spare_{domain}_{number:02d}"
-            cells = []
-            for kind, master, count in sorted(KINDS, key=lambda kind: -library.width[kind[1]]):
-                for index in range(count):
-                    place = sites.take(round(x * UNITS), round(y * UNITS), library.width[master],
-                                       lambda px, py: spare_reach.allowed(floorplan, domain, px, py))
-                    cells.append((f"{prefix}_{kind}_{index}", kind, master) + place)
-            cells.sort(key=lambda cell: [KINDS.index(next(k for k in KINDS if k[0] == cell[1])), cell[0]])
-            self.clusters.append({"name": prefix, "domain": domain, "cells": cells})
-            if not spare_reach.allowed(floorplan, domain, *self.centre(self.clusters[-1])):
-                raise ValueError(f"{prefix} stands outside its domain's area")
-
-    def centre(self, cluster):
-        xs = [cell[3] for cell in cluster["cells"]] + [cell[3] + self.library.width[cell[2]] for cell in cluster["cells"]]
-        ys = [cell[4] for cell in cluster["cells"]] + [cell[4] + ROW_HEIGHT for cell in cluster["cells"]]
-        return (min(xs) + max(xs)) / 2 / UNITS, (min(ys) + max(ys)) / 2 / UNITS
-
-    # Tie connections: every input in order, eight to a tie net; flop clock and reset come last, so that
-    # before the tree is built they can sit on the clock and reset nets instead
-    def ties(self, cluster, tied_clock):
-        inputs = []
-        late = []
-        for name, kind, master, *_ in cluster["cells"]:
-            if kind == "tielo":
-                continue
-            for pin in self.library.inputs(master):
-                (late if pin in ("CLK", "RESET_B") else inputs).append((name, pin))
-        order = inputs + late
-        nets = {}
-        for index, (name, pin) in enumerate(order):
-            if not tied_clock and pin in ("CLK", "RESET_B"):
-                continue
-            nets.setdefault(f"{cluster['name']}_tie_{index // TIE_LOADS}", []).append((name, pin))
-        ties = [cell[0] for cell in cluster["cells"] if cell[1] == "tielo"]
-        return {f"{cluster['name']}_tie_{index}": (tie, nets.get(f"{cluster['name']}_tie_{index}", []))
-                for index, tie in enumerate(ties)}
-
-
-def escape(name):
-    return name.replace("[", "\\[").replace("]", "\\]")
-
-
-# One DEF variant of a layout with spares
-def write_def(layout, spares, path, tied_clock, resets=None, drop=(), removed=(), unlocked=(), moved=(), resized=(),
-              chain=None, untied=None, heavy=None):
-    components = []
-    nets = {}
-    additions = {}
-    removals = {}
-    for cluster in spares.clusters:
-        if cluster["name"] in drop:
-            continue
-        for name, kind, master, x, y, orient in cluster["cells"]:
-            if name in removed:
-                continue
-            if name in moved:
-                x += 10 * SITE
-            if name in resized:
-                master = resized[name]
-            status = "PLACED" if name in unlocked else "FIXED"
-            components.append(f"    - {name} {master} + {status} ( {x} {y} ) {orient} ;\n")
-        for net, (tie, loads) in spares.ties(cluster, tied_clock).items():
-            nets[net] = [(tie, "L_LO")] + [load for load in loads if load[0] not in removed]
-        if not tied_clock:
-            for name, kind, *_ in cluster["cells"]:
-                if kind != "flop":
-                    continue
-                index = int(name.rsplit("_", 1)[1])
-                root = CLOCK_ROOTS["core_free" if cluster["domain"] == "core" and index == 3 else cluster["domain"]]
-                additions.setdefault(root, []).append((name, "CLK"))
-                additions.setdefault(resets[cluster["name"]], []).append((name, "RESET_B"))
-
-    # A spare flop in the middle of a scan link
-    if chain:
-        link, ends, flop = chain
-        removals[link] = [(ends["SCD"], "SCD")]
-        additions.setdefault(link, []).append((flop, "SCD"))
-        nets["spare_chain_link"] = [(flop, "Q"), (ends["SCD"], "SCD")]
-        for net, pins in nets.items():
-            if (flop, "SCD") in pins and net != "spare_chain_link":
-                pins.remove((flop, "SCD"))
-
-    # An input taken off its tie net onto a functional net, and a tie net given a ninth load
-    if untied:
-        pin, target = untied
-        for pins in nets.values():
-            if pin in pins:
-                pins.remove(pin)
-        additions.setdefault(target, []).append(pin)
-    if heavy:
-        source, target = heavy
-        moving = [pin for pin in nets[source] if pin[1] != "L_LO"][0]
-        nets[source].remove(moving)
-        nets[target].append(moving)
-
-    lines = layout.lines
-    components_at = layout.section["COMPONENTS"]
-    nets_at = layout.section["NETS"]
-    with open(path + ".part", "w") as out:
-        out.write(f"# Written by tests/cases/spare_layouts.py from {os.path.abspath(layout.path)}\n")
-        index = 0
-        while index < len(lines):
-            line = lines[index]
-            if index == components_at:
-                count = int(line.split()[1])
-                out.write(f"COMPONENTS {count + len(components)} ;\n")
-            elif index == nets_at:
-                count = int(line.split()[1])
-                out.write(f"NETS {count + len(nets)} ;\n")
-            elif line.startswith("END COMPONENTS"):
-                out.writelines(components)
-                out.write(line)
-            elif line.startswith("END NETS"):
-                for net, pins in nets.items():
-                    out.write(f"    - {net} " + " ".join(f"( {inst} {pin} )" for inst, pin in pins) + " + USE SIGNAL ;\n")
-                out.write(line)
-            elif index > nets_at and line.startswith("    - ") and line.split()[1] in (set(additions) | set(removals)):
-                name = line.split()[1]
-                last = index
-                while not lines[last].rstrip().endswith(";"):
-                    last += 1
-                text = "".join(lines[index:last + 1])
-                for inst, pin in removals.get(name, []):
-                    if f" ( {inst} {pin} )" not in text:
-                        raise ValueError(f"no pin {inst} {pin} on net {name}")
-                    text = text.replace(f" ( {inst} {pin} )", "")
-                extra = " ".join(f"( {inst} {pin} )" for inst, pin in additions.get(name, []))
-                out.write(text.replace(f"- {name} ", f"- {name} {extra} ", 1))
-                index = last
-            else:
-                out.write(line)
-            index += 1
-    missing = (set(additions) | set(removals)) - {line.split()[1] for line in lines[nets_at + 1:layout.section["END NETS"]]
-                                                  if line.startswith("    - ")}
-    if missing:
-        raise ValueError(f"nets not found in {layout.path}: {sorted(missing)[:3]}")
-    os.replace(path + ".part", path)
-
-
-# Spare instances at the end of a flat netlist, tied as after the clock tree
-def write_netlist(source, spares, path, chain=False):
-    with open(source) as handle:
-        text = handle.read()
-    text = re.sub(r"^\s*wire\s+spare_\w+\s*;\n", "", text, flags=re.M)
-    text = re.sub(r"^\s*sg13g2_\w+\s+spare_\w+\s*\([^;]*\);\n", "", text, flags=re.M)
-    end = text.rindex("endmodule")
-    wires = []
+# A cluster of the listed mix added at free sites around (x, y) um, tied as the spare hook ties it. Its flops take
+# the clock and reset nets of the nearest cluster's flops, or after the tree a tie net for the clock.
+def add_cluster(edit, sites, prefix, x, y, neighbour, tied_clock):
+    layout = edit.layout
+    library = layout.library
     cells = []
-    first_flop = None
-    for cluster in spares.clusters:
-        ties = spares.ties(cluster, True)
-        connection = {}
-        for net, (tie, loads) in ties.items():
-            wires.append(net)
-            connection[(tie, "L_LO")] = net
-            for load in loads:
-                connection[load] = net
-        for name, kind, master, *_ in cluster["cells"]:
-            if kind == "flop" and first_flop is None:
-                first_flop = name
-            pins = [(pin, connection.get((name, pin), "")) for pin, direction in spares.library.pins[master]
-                    if direction in ("INPUT", "OUTPUT")]
-            cells.append([master, name, pins])
+    for kind, master, count in sorted(KINDS, key=lambda kind: -library.width[kind[1]]):
+        for index in range(count):
+            place = sites.take(round(x * 1000), round(y * 1000), library.width[master])
+            cells.append((f"{prefix}_{kind}_{index}", kind, master) + place)
+    fillers = {}
+    for name, (master, cx, cy, *_) in layout.components.items():
+        if FILLER.match(master):
+            fillers.setdefault(cy, []).append((cx, cx + library.width[master], name))
+    for name, kind, master, cx, cy, orient in cells:
+        edit.added.append(f"    - {name} {master} + FIXED ( {cx} {cy} ) {orient} ;\n")
+        edit.dropped |= {filler for start, end, filler in fillers.get(cy, [])
+                         if start < cx + library.width[master] and end > cx}
+    centre = box_centre([(cx, cy, cx + library.width[master], cy + library.height[master])
+                         for _, _, master, cx, cy, _ in cells])
 
-    if chain:
-        # A spare flop between a scan flop's SCD and the net that fed it
-        match = re.search(r"sg13g2_sdfrbpq_\d\s+(\S+)\s*\(([^;]*?)\.SCD\(([A-Za-z_][\w$]*)\)", text)
-        if not match:
-            raise ValueError("no scan flop with a plain SCD net")
-        head = text[:match.start(3)]
-        text = head + "spare_chain_link" + text[match.end(3):]
-        end = text.rindex("endmodule")
-        wires.append("spare_chain_link")
-        for cell in cells:
-            if cell[1] == first_flop:
-                cell[2] = [(pin, match.group(3) if pin == "SCD" else "spare_chain_link" if pin == "Q" else net)
-                           for pin, net in cell[2]]
-
-    lines = [f" wire {wire};\n" for wire in wires]
-    for master, name, pins in cells:
-        lines.append(f" {master} {name} (" + ",\n    ".join(f".{pin}({net})" for pin, net in pins) + ");\n")
-    with open(path + ".part", "w") as out:
-        out.write(f"// Written by tests/cases/spare_layouts.py from {os.path.abspath(source)}\n")
-        out.write(text[:end])
-        out.writelines(lines)
-        out.write(text[end:])
-    os.replace(path + ".part", path)
+    order = {kind: number for number, (kind, *_) in enumerate(KINDS)}
+    cells.sort(key=lambda cell: (order[cell[1]], cell[0]))
+    inputs = []
+    for name, kind, master, *_ in cells:
+        if kind == "flop":
+            inputs += [(name, pin) for pin in ("D", "SCD", "SCE")]
+        elif kind not in ("tielo", "diode"):
+            inputs += [(name, pin) for pin in library.inputs(master)]
+    if tied_clock:
+        inputs += [(name, "CLK") for name, kind, *_ in cells if kind == "flop"]
+    ties = [name for name, kind, *_ in cells if kind == "tielo"]
+    for index, tie in enumerate(ties):
+        edit.new_nets[f"{prefix}_tie_{index}"] = [(tie, "L_LO")] + inputs[index * TIE_LOADS:(index + 1) * TIE_LOADS]
+    if len(inputs) > TIE_LOADS * len(ties):
+        raise ValueError(f"{prefix}: {len(inputs)} tied pins on {len(ties)} tie cells")
+    for name, kind, *_ in cells:
+        if kind == "flop":
+            twin = f"{neighbour}_flop_{name.rsplit('_', 1)[1]}"
+            edit.move(name, "RESET_B", layout.pin_net[(twin, "RESET_B")])
+            if not tied_clock:
+                edit.move(name, "CLK", layout.pin_net[(twin, "CLK")])
+    return centre
 
 
-def nearest_resets(layout, spares, resets, floorplan):
-    found = {}
-    flops = []
-    for inst, net in resets.items():
-        if inst in layout.components:
-            _, x, y, _, _ = layout.components[inst]
-            flops.append((x / UNITS, y / UNITS, net))
-    for cluster in spares.clusters:
-        cx, cy = spares.centre(cluster)
-        best = None
-        for x, y, net in flops:
-            domain = "core"
-            for name, region in spare_reach.DOMAIN_REGIONS.items():
-                if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in floorplan.regions[region]):
-                    domain = name
-            if domain != cluster["domain"]:
-                continue
-            distance = abs(x - cx) + abs(y - cy)
-            if best is None or distance < best[0]:
-                best = (distance, net)
-        if best is None:
-            raise ValueError(f"no reset net for {cluster['name']}")
-        found[cluster["name"]] = best[1]
-    return found
+def setting(name):
+    with open(os.path.join(ROOT, "flow", "config.mk")) as handle:
+        match = re.search(rf"^export {name}\s*=\s*([0-9.]+)", handle.read(), re.M)
+    if not match:
+        raise ValueError(f"no {name} in flow/config.mk")
+    return float(match.group(1))
+
+
+# Core sites and their reach. The adc_clk and hclk areas are not measured here, so they get no flops.
+def core_points(regions):
+    floorplan = spare_reach.Floorplan(regions)
+    points = spare_reach.sample(floorplan, 5.0, setting("SPARE_REACH_UM"), setting("SPARE_NEAR_REACH_UM"),
+                                {"adc": [], "hclk": []})
+    return points["core"]
+
+
+def core_centres(layout, skip=()):
+    return [layout.centre(cluster) + (cluster,) for cluster in sorted(layout.clusters)
+            if cluster.startswith("spare_core_") and cluster not in skip]
+
+
+def nearest_cluster(layout, x, y, domain):
+    return min((abs(cx - x) + abs(cy - y), cluster) for cx, cy, cluster in
+               (layout.centre(cluster) + (cluster,) for cluster in layout.clusters if f"_{domain}_" in cluster))[1]
+
+
+def build_paths(build, design):
+    return {stage: os.path.join(build, stage, f"{design}.def") for stage in ("floorplan", "place", "cts", "final")} | {
+        "netlist": os.path.join(build, "final", f"{design}.v"), "spef": os.path.join(build, "views", "spef")}
+
+
+def tree_command(layout, section, spef):
+    return (["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
+             os.path.join(ROOT, "scripts", "clock_tree_report.tcl")],
+            {"LAYOUT": layout, "SPEF_DIR": spef, "REPORT_MODE": "func", "REPORT_CORNER": "slow",
+             "REPORT_SECTION": section})
 
 
 def build(arguments):
-    os.makedirs(arguments.out, exist_ok=True)
-
+    out = arguments.out
+    os.makedirs(out, exist_ok=True)
+    paths = build_paths(arguments.build, arguments.design)
     library = Library(arguments.lef)
-    floorplan = spare_reach.Floorplan(arguments.regions)
-    points = spare_reach.sample(floorplan, 5.0)
-    layout = Layout(arguments.place, library)
-    sites = Sites(layout)
-    spares = Spares(library, sites, cluster_targets(floorplan, points), floorplan)
 
-    # The cluster removed is the adc domain's northmost, where no neighbour reaches its sites.
-    centres = {domain: [] for domain in spare_reach.DOMAINS}
-    for cluster in spares.clusters:
-        centres[cluster["domain"]].append(spares.centre(cluster) + (cluster["name"],))
-    for domain in spare_reach.DOMAINS:
-        found = spare_reach.worst(points[domain], centres[domain])
-        if found[4] > 0:
-            raise ValueError(f"good layout misses the {domain} domain at ({found[0]:.1f}, {found[1]:.1f}) um")
-    edge = max(centres["adc"], key=lambda centre: centre[1])
-    rest = [centre for centre in centres["adc"] if centre[2] != edge[2]]
-    if spare_reach.worst(points["adc"], rest)[4] <= 0:
-        raise ValueError(f"removing {edge[2]} leaves the adc domain covered")
+    # Clock tree report on the build itself, in the background
+    survey = os.path.join(out, "survey_func_slow.txt")
+    if os.path.exists(survey):
+        os.remove(survey)
+    command, environment = tree_command(paths["final"], survey, paths["spef"])
+    survey_log = open(os.path.join(out, "survey.log"), "w")
+    report = subprocess.Popen(command, stdout=survey_log, stderr=subprocess.STDOUT, env=dict(os.environ, **environment))
+    try:
+        return write_cases(out, paths, library, report, survey, survey_log)
+    finally:
+        if report.poll() is None:
+            report.kill()
+            report.wait()
 
-    with open(os.path.join(arguments.out, "clusters.txt"), "w") as out:
-        out.write("# Written by tests/cases/spare_layouts.py: cluster, domain, centre x and y in um\n")
-        for cluster in spares.clusters:
-            out.write("{} {} {:.3f} {:.3f}\n".format(cluster["name"], cluster["domain"], *spares.centre(cluster)))
 
-    # Placed layouts, flop clocks and resets on their nets
-    resets = layout.reset_nets()
-    reset_of = nearest_resets(layout, spares, resets, floorplan)
-    link = layout.scan_link()
-    first_core = spares.clusters[0]["name"]
-    second_core = spares.clusters[1]["name"]
-    place = lambda name, **options: write_def(layout, spares, os.path.join(arguments.out, name), False,
-                                              resets=reset_of, **options)
-    place("place_good.def")
-    place("place_no_edge.def", drop={edge[2]})
-    place("place_chained.def", chain=(link[0], link[1], f"{first_core}_flop_0"))
-    place("place_mix.def", removed={f"{second_core}_inv_3"}, unlocked={f"{second_core}_nand2_0"},
-          untied=((f"{second_core}_nor2_1", "A"), reset_of[second_core]), heavy=(f"{second_core}_tie_1", f"{second_core}_tie_0"))
-    place("place_moved.def", moved={f"{first_core}_nand2_0"})
-    place("place_resized.def", resized={f"{first_core}_buf_0": "sg13g2_buf_8"})
+def write_cases(out, paths, library, report, survey, survey_log):
+    choices = {}
 
-    # Later stages, the spares at the same sites and tied
-    for option, name in ((arguments.tree, "tree_good.def"), (arguments.final, "final_good.def")):
-        later = Layout(option, library)
-        write_def(later, spares, os.path.join(arguments.out, name), True)
-    write_netlist(arguments.netlist, spares, os.path.join(arguments.out, "netlist_good.v"))
-    write_netlist(arguments.netlist, spares, os.path.join(arguments.out, "netlist_chained.v"), chain=True)
+    # Good placed layout
+    # Where the build misses the core reach, a cluster is added at the worst site, so that the good case holds
+    # the rest of the build to every rule.
+    placed = Layout(paths["place"], library)
+    points = core_points(paths["floorplan"])
+    good = Edit(placed)
+    sites = Sites(placed)
+    added = []
+    number = max(int(cluster[-2:]) for cluster in placed.clusters if cluster.startswith("spare_core_")) + 1
+    while True:
+        x, y, distance, reach, excess = spare_reach.worst(points, core_centres(placed) + added)
+        if excess <= 0:
+            break
+        if len(added) == 3:
+            raise ValueError(f"three clusters added and the core reach still misses ({x:.1f}, {y:.1f}) um")
+        prefix = f"spare_core_{number + len(added):02d}"
+        print(f"spare_layouts: core site ({x:.1f}, {y:.1f}) um lies {distance:.1f} um from its nearest cluster "
+              f"(reach {reach:.0f}), {prefix} added there")
+        added.append(add_cluster(good, sites, prefix, x, y, nearest_cluster(placed, x, y, "core"), False) + (prefix,))
+    good.write(os.path.join(out, "place_good.def"))
+    choices["added"] = " ".join(centre[2] for centre in added) or "none"
 
-    counts = {domain: len(values) for domain, values in centres.items()}
-    print(f"spare_layouts: {len(spares.clusters)} clusters ({counts}) in place of the {layout.stripped} spare cells "
-          f"found, removed {edge[2]} in place_no_edge.def, chained {first_core}_flop_0 on {link[0]}")
+    def variant():
+        edit = Edit(placed)
+        edit.dropped = set(good.dropped)
+        edit.added = list(good.added)
+        edit.new_nets = {net: list(pins) for net, pins in good.new_nets.items()}
+        edit.removals = {net: list(pins) for net, pins in good.removals.items()}
+        edit.additions = {net: list(pins) for net, pins in good.additions.items()}
+        return edit
+
+    # Cluster removed
+    # On the staggered grid most clusters' sites are still reached by their neighbours, so the one whose removal
+    # leaves the largest gap is taken.
+    gaps = []
+    for cluster in sorted(c for c in placed.clusters if c.startswith("spare_core_")):
+        gaps.append((spare_reach.worst(points, core_centres(placed, skip={cluster}) + added)[4], cluster))
+    gap, cut = max(gaps)
+    if gap <= 0:
+        raise ValueError("no core cluster whose removal leaves a site beyond reach")
+    edit = variant()
+    edit.drop_cluster(cut)
+    edit.write(os.path.join(out, "place_cut.def"))
+    choices["cut"] = f"{cut} {gap:.1f}"
+
+    # Spare flop on a chain
+    core = sorted(cluster for cluster in placed.clusters if cluster.startswith("spare_core_"))
+    link, scan_flop = placed.scan_link()
+    flop = f"{core[0]}_flop_0"
+    edit = variant()
+    edit.new_nets["chain_link_spare"] = [(flop, "Q")]
+    edit.move(scan_flop, "SCD", "chain_link_spare")
+    edit.move(flop, "SCD", link)
+    edit.write(os.path.join(out, "place_chained.def"))
+    choices["chained"] = f"{flop} {link}"
+
+    # Wrong mix, status and ties
+    mix = core[1]
+    edit = variant()
+    edit.dropped.add(f"{mix}_inv_3")
+    edit.replaced[f"{mix}_nand2_0"] = [placed.lines[placed.components[f"{mix}_nand2_0"][5]].replace("+ FIXED", "+ PLACED")]
+    edit.move(f"{mix}_nor2_1", "A", placed.pin_net[(f"{mix}_flop_0", "RESET_B")])
+    edit.move(*next(pin for pin in placed.net_pins[f"{mix}_tie_1"] if pin[1] != "L_LO"), f"{mix}_tie_0")
+    edit.write(os.path.join(out, "place_mix.def"))
+    choices["mix"] = mix
+
+    # Spare moved and spare resized, on the build's own placement
+    edit = Edit(placed)
+    master, x, y, orient, status, _ = placed.components[f"{core[0]}_nand2_0"]
+    edit.replaced[f"{core[0]}_nand2_0"] = [f"    - {core[0]}_nand2_0 {master} + {status} ( {x + 10 * SITE} {y} ) {orient} ;\n"]
+    edit.write(os.path.join(out, "place_moved.def"))
+    edit = Edit(placed)
+    line = placed.lines[placed.components[f"{core[0]}_buf_0"][5]]
+    edit.replaced[f"{core[0]}_buf_0"] = [line.replace("sg13g2_buf_4", "sg13g2_buf_8")]
+    edit.write(os.path.join(out, "place_resized.def"))
+    del placed
+
+    # Good final layout, with the same clusters added and their flop clocks tied
+    final = Layout(paths["final"], library)
+    edit = Edit(final)
+    sites = Sites(final)
+    for x, y, prefix in added:
+        add_cluster(edit, sites, prefix, x, y, nearest_cluster(final, x, y, "core"), True)
+    edit.write(os.path.join(out, "final_good.def"))
+
+    # Good clock tree layout
+    # It leaves out the clusters that the report finds short on the build itself. The SPEF still names their
+    # pins, so each session warns about them.
+    report.wait()
+    survey_log.close()
+    text = open(survey).read() if os.path.exists(survey) else ""
+    if not re.search(r"^end func slow$", text, re.M):
+        raise ValueError(f"the clock tree report on {paths['final']} wrote no complete section (see {survey_log.name})")
+    short = re.findall(r"^over  (spare_\w+) ", text, re.M)
+    others = [line for line in re.findall(r"^over .*", text, re.M) if not line.startswith("over  spare_")]
+    if others:
+        raise ValueError(f"the clock tree report on {paths['final']} finds more than spare taps short: {others[0]}")
+    passing = re.findall(r"^ok    (spare_\w+)\s+at \S+ \S+ taps: (.*)$", text, re.M)
+    if not passing:
+        raise ValueError(f"no spare cluster passes the clock tree report on {paths['final']}")
+    choices["tree_dropped"] = " ".join(short) or "none"
+    print(f"spare_layouts: the build's clock tree report finds {len(short)} of {len(short) + len(passing)} clusters "
+          f"short, left out of the clock tree cases: {' '.join(short) or 'none'}")
+    tree = Edit(final)
+    for cluster in short:
+        tree.drop_cluster(cluster)
+    tree.write(os.path.join(out, "tree_good.def"))
+
+    def tree_variant():
+        edit = Edit(final)
+        edit.dropped = set(tree.dropped)
+        edit.dropped_nets = set(tree.dropped_nets)
+        return edit
+
+    # Tap filled
+    # A cluster with a single tap on a branch hangs its spare flops' clocks back on it, as if the tree hook had
+    # left them there, until the tap has eight loads.
+    candidates = []
+    for cluster, parts in passing:
+        for branch, count, net in re.findall(r"(\w+) (\d+) \(nearest (\S+), ", parts):
+            flops = sorted(name for name in final.clusters[cluster] if "_flop_" in name)
+            need = TAP_LOADS - final.loads(net)
+            if count == "1" and 0 < need <= len(flops):
+                candidates.append((need, cluster, branch, net, flops[:need]))
+    if not candidates:
+        raise ValueError("no passing cluster with a single tap that its spare flops can fill")
+    need, untapped, branch, net, flops = min(candidates)
+    edit = tree_variant()
+    for flop in flops:
+        edit.move(flop, "CLK", net)
+    edit.write(os.path.join(out, "tree_untapped.def"))
+    choices["untapped"] = f"{untapped} {branch} {net} {need}"
+
+    # Spare flop reset tied
+    tied = next(cluster for cluster, _ in passing if cluster != untapped)
+    edit = tree_variant()
+    edit.move(f"{tied}_flop_0", "RESET_B", f"{tied}_tie_0")
+    edit.write(os.path.join(out, "tree_reset.def"))
+    choices["reset_tied"] = tied
+    del final
+
+    # Spare flop on a chain in the final netlist
+    with open(paths["netlist"]) as handle:
+        netlist = handle.read()
+    match = re.search(r"sg13g2_sdfrbp\w*\s+(?!spare_)(\S+)\s*\([^;]*?\.SCD\(([A-Za-z_][\w$]*)\)", netlist)
+    if not match:
+        raise ValueError(f"{paths['netlist']}: no scan flop with a plain SCD net")
+    flop = f"{core[0]}_flop_0"
+    netlist = netlist[:match.start(2)] + "chain_link_spare" + netlist[match.end(2):]
+    spare = re.search(r"sg13g2_sdfrbp\w*\s+" + flop + r"\s*\(([^;]*)\);", netlist)
+    if not spare:
+        raise ValueError(f"{paths['netlist']}: no {flop}")
+    pins = re.sub(r"\.SCD\([^)]*\)", f".SCD({match.group(2)})", spare.group(1)) + ",\n    .Q(chain_link_spare)"
+    netlist = netlist[:spare.start(1)] + pins + netlist[spare.end(1):]
+    module = netlist.index(";", re.search(r"^module\s", netlist, re.M).start()) + 1
+    netlist = netlist[:module] + "\n wire chain_link_spare;" + netlist[module:]
+    with open(os.path.join(out, "netlist_chained.v"), "w") as handle:
+        handle.write(f"// Written by tests/cases/spare_layouts.py from {os.path.abspath(paths['netlist'])}\n")
+        handle.write(netlist)
+    choices["netlist_chained"] = f"{flop} {match.group(1)}"
+
+    with open(os.path.join(out, "choices.txt"), "w") as handle:
+        handle.write("# Written by tests/cases/spare_layouts.py: the clusters and nets that each variant changed\n")
+        for key, value in choices.items():
+            handle.write(f"{key} {value}\n")
+    for key, value in choices.items():
+        print(f"spare_layouts: {key} {value}")
     return 0
 
 
 # Each check on the good layouts and on its bad variants: (name, command, expect failure, lines that must appear)
-def cases(folder, regions, models):
-    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-    scripts = os.path.join(root, "scripts")
+def cases(folder, paths, choices, models):
+    scripts = os.path.join(ROOT, "scripts")
     path = lambda name: os.path.join(folder, name)
-    floorplan_check = lambda stage, name: (
-        ["openroad", "-exit", "-no_init", "-no_splash", os.path.join(scripts, "check_floorplan.tcl")],
-        {"CHECK_STAGE": stage, "CHECK_DEF": path(name), "CHECK_REGIONS_DEF": regions})
-    spares_check = lambda action, name: ([sys.executable, os.path.join(scripts, "check_spares.py"), action, path(name),
-                                          path("spares.txt")], {})
-    chains = lambda name: ([sys.executable, os.path.join(scripts, "scan_chains.py"), path(name),
-                            path(name + ".chains"), "--models"] + models, {})
-    tree = (["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", os.path.join(scripts, "clock_tree_report.tcl")],
-            {"LAYOUT": path("tree_good.def"), "REPORT_MODE": "func", "REPORT_CORNER": "slow",
-             "REPORT_SECTION": path("tree_func_slow.txt")})
+    floorplan_check = lambda stage, layout: (
+        ["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", os.path.join(scripts, "check_floorplan.tcl")],
+        {"CHECK_STAGE": stage, "CHECK_DEF": layout, "CHECK_REGIONS_DEF": paths["floorplan"]})
+    spares_check = lambda action, layout: ([sys.executable, os.path.join(scripts, "check_spares.py"), action, layout,
+                                            path("spares.txt")], {})
+    chains = lambda netlist, name: ([sys.executable, os.path.join(scripts, "scan_chains.py"), netlist,
+                                     path(name + ".chains"), "--models"] + models, {})
+    tree = lambda name: tree_command(path(name + ".def"), path(name + "_func_slow.txt"), paths["spef"])
+    mix = choices["mix"]
+    untapped, branch = choices["untapped"].split()[:2]
     return [
-        ("floorplan check, placed", floorplan_check("place", "place_good.def"), False, []),
-        ("floorplan check, final", floorplan_check("final", "final_good.def"), False, []),
-        ("floorplan check, edge cluster removed", floorplan_check("place", "place_no_edge.def"), True,
-         [r"^FAIL spare reach, adc domain"]),
-        ("floorplan check, spare flop on a chain", floorplan_check("place", "place_chained.def"), True,
+        ("floorplan check, placed", floorplan_check("place", path("place_good.def")), False,
+         [r"^PASS spare reach, core domain: ", r"^PASS spare reach, core domain in u_out_stream"]),
+        ("floorplan check, final", floorplan_check("final", path("final_good.def")), False,
+         [r"^PASS spare reach, core domain in u_out_stream"]),
+        ("floorplan check, cluster removed", floorplan_check("place", path("place_cut.def")), True,
+         [r"^FAIL spare reach, core domain: "]),
+        ("floorplan check, spare flop on a chain", floorplan_check("place", path("place_chained.def")), True,
          [r"^FAIL 1 spare flops on a chain"]),
-        ("floorplan check, mix, status and ties", floorplan_check("place", "place_mix.def"), True,
-         [r"^FAIL spare_core_\d\d: 36 cells, 3 inv", r"^FAIL 1 spare cells not fixed",
+        ("floorplan check, mix, status and ties", floorplan_check("place", path("place_mix.def")), True,
+         [rf"^FAIL {mix}: 37 cells, 3 inv \(expected 4\)", r"^FAIL 1 spare cells not fixed",
           r"^FAIL 1 spare inputs off", r"^FAIL \d+ spare tie nets, 1 over 8 loads"]),
-        ("spare list written at placement", spares_check("write", "place_good.def"), False, []),
-        ("spare list, clock tree stage", spares_check("check", "tree_good.def"), False, []),
-        ("spare list, final", spares_check("check", "final_good.def"), False, []),
-        ("spare list, spare moved", spares_check("check", "place_moved.def"), True, [r" is at \(.*\) \S+, was at "]),
-        ("spare list, spare resized", spares_check("check", "place_resized.def"), True,
+        ("spare list written at placement", spares_check("write", paths["place"]), False, []),
+        ("spare list, clock tree stage", spares_check("check", paths["cts"]), False, []),
+        ("spare list, final", spares_check("check", paths["final"]), False, []),
+        ("spare list, spare moved", spares_check("check", path("place_moved.def")), True,
+         [r" is at \(.*\) \S+, was at "]),
+        ("spare list, spare resized", spares_check("check", path("place_resized.def")), True,
          [r" is sg13g2_buf_8, was sg13g2_buf_4"]),
-        ("scan chains, final netlist", chains("netlist_good.v"), False, [r"spare flops counted apart"]),
-        ("scan chains, spare flop on a chain", chains("netlist_chained.v"), True, [r"passes through spare flop"]),
-        ("clock tree taps, clusters added after the tree", tree, True, [r"^over  spare_\w+ .*none"]),
+        ("scan chains, final netlist", chains(paths["netlist"], "netlist_good"), False, [r"spare flops counted apart"]),
+        ("scan chains, spare flop on a chain", chains(path("netlist_chained.v"), "netlist_chained"), True,
+         [r"passes through spare flop"]),
+        ("clock tree taps, final", tree("tree_good"), False, [r"^ok    spare_"]),
+        ("clock tree taps, spare flop clocks left on their tap", tree("tree_untapped"), True,
+         [rf"^over  {untapped}\s.* {branch} none"]),
+        ("clock tree taps, spare flop reset tied", tree("tree_reset"), True,
+         [rf"^over  {choices['reset_tied']}\s.*reset on 3 of 4 flops"]),
     ]
 
 
@@ -624,20 +612,35 @@ def run_case(number, case, logs):
     _, (command, environment), _, _ = case
     log = os.path.join(logs, f"{number:02d}.log")
     start = time.time()
+    section = environment.get("REPORT_SECTION")
+    if section and os.path.exists(section):
+        os.remove(section)
     with open(log, "w") as out:
-        status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, env=dict(os.environ, **environment))
+        try:
+            status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT, env=dict(os.environ, **environment),
+                                     timeout=900)
+        except subprocess.TimeoutExpired:
+            out.write("spare_layouts: timed out after 900 s\n")
+            status = -1
     return log, status, time.time() - start
 
 
-# Two cases at a time, the spare list written before it is read
+# Four cases at a time, the spare list written before it is read
 def check(arguments):
     failures = 0
     logs = os.path.join(arguments.out, "logs")
     os.makedirs(logs, exist_ok=True)
-    listed = cases(arguments.out, arguments.regions, arguments.models)
+    choices = {}
+    with open(os.path.join(arguments.out, "choices.txt")) as handle:
+        for line in handle:
+            if not line.startswith("#"):
+                key, value = line.rstrip("\n").split(" ", 1)
+                choices[key] = value
+    listed = cases(arguments.out, build_paths(arguments.build, arguments.design), choices, arguments.models)
+    start = time.time()
     writer = next(number for number, case in enumerate(listed) if case[0] == "spare list written at placement")
     results = {writer: run_case(writer, listed[writer], logs)}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
         futures = {number: pool.submit(run_case, number, case, logs) for number, case in enumerate(listed)
                    if number != writer}
         results.update({number: future.result() for number, future in futures.items()})
@@ -647,9 +650,11 @@ def check(arguments):
             text = handle.read()
         section = environment.get("REPORT_SECTION")
         if section:
-            # A report session says what it found in its section, and passes only with no line over.
+            # A report session passes only with its closing line and no line over a limit.
             text = open(section).read() if os.path.exists(section) else ""
             status = 1 if re.search(r"^over ", text, re.M) or not re.search(r"^end func slow$", text, re.M) else status
+            if not re.search(r"^end func slow$", text, re.M):
+                wanted = wanted + [r"^end func slow$"]
         missing = [pattern for pattern in wanted if not re.search(pattern, text, re.M)]
         ok = (status != 0) == bad and not missing
         failures += not ok
@@ -657,13 +662,17 @@ def check(arguments):
               f"{seconds:.0f} s ({log})")
         for pattern in missing:
             print(f"  no line matching {pattern}")
+        lines = text.splitlines()
+        shown = [line for line in lines if any(re.search(pattern, line) for pattern in wanted)]
         if bad:
-            shown = [line for line in text.splitlines() if re.match(r"(FAIL|over |scan_chains: |  spare_)", line)]
-            for line in shown[:6]:
-                print(f"  {line[:160]}")
-            if len(shown) > 6:
-                print(f"  and {len(shown) - 6} more")
-    print(f"spare cases: {failures} failed")
+            shown += [line for line in lines if re.match(r"(FAIL|over |scan_chains: )", line) and line not in shown]
+        if not shown:
+            shown = [line for line in lines if line.strip()][-1:]
+        for line in shown[:5]:
+            print(f"  {line[:160]}")
+        if len(shown) > 5:
+            print(f"  and {len(shown) - 5} more")
+    print(f"spare cases: {len(listed)} run, {failures} failed, {time.time() - start:.0f} s")
     return 1 if failures else 0
 
 
@@ -672,18 +681,20 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     maker = commands.add_parser("build", help="write the layouts")
     maker.add_argument("out", help="folder for the layouts")
-    maker.add_argument("--place", required=True, help="placed DEF")
-    maker.add_argument("--regions", required=True, help="floorplan DEF with the regions")
+    maker.add_argument("--build", required=True, help="folder of a full build")
+    maker.add_argument("--design", required=True)
     maker.add_argument("--lef", required=True, help="standard-cell LEF")
-    maker.add_argument("--tree", required=True, help="DEF after clock tree synthesis")
-    maker.add_argument("--final", required=True, help="final DEF")
-    maker.add_argument("--netlist", required=True, help="final netlist")
     checker = commands.add_parser("check", help="run the checks on them")
     checker.add_argument("out", help="folder of the layouts")
-    checker.add_argument("--regions", required=True, help="floorplan DEF with the regions")
+    checker.add_argument("--build", required=True, help="folder of the full build")
+    checker.add_argument("--design", required=True)
     checker.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells and macros")
     arguments = parser.parse_args()
-    return build(arguments) if arguments.command == "build" else check(arguments)
+    try:
+        return build(arguments) if arguments.command == "build" else check(arguments)
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"FAIL spare cases: {error!r}")
+        return 1
 
 
 if __name__ == "__main__":
