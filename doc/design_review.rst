@@ -683,3 +683,193 @@ and runs/23-release-2-1.rst.
      - the README and the release records give each release's commit (1.0
        3aa5edd, 1.1 b2874ae, 2.0 1973e96) and how to rebuild from it
      - reading of the README from commit 86f9ab5 on
+
+Spare cells and a metal-programmable revision, release 2.2
+-----------------------------------------------------------
+
+The request for release 2.2 (spare cells, taps and revision ties as the base
+for metal-only ECOs, with corrections from the reading of 2.1) was read once
+against the requirements, the 2.1 sources, flow hooks, constraints, scan
+scripts, testbench and the sign-off notes before any work on it, which found
+M1 to M9. The specification's section Spare cells and metal-only ECOs and the
+first spare build (``spares-m1``: RTL, hooks and the placed, tree and final
+layouts) were then read against the requirements by a reviewer with no part
+in them, who worked the cases below through them and found K1 to K11. The
+reviewer ran no layout, timing or simulation, and parsed the DEFs of that
+build. The cases found sound were the cluster mix and its tie loads, the reach
+arithmetic, the staggered grid's cover of 2R^2, the deepest point of the
+``u_state_lo`` read region, the revision ties through synthesis and layout
+(each bit's net from its tie cell to one gate of the read multiplexer, the
+idle cell kept, the pairs side by side), the clock taps on the gated tree,
+adc_clk and hclk, the spares under scan shift and the four-state reset, and
+the order of the metal-only ECO's steps. Each row names the run that covers
+it; the runs are in runs/24-spare-cells.rst, runs/25-hold-margin.rst and
+runs/26-release-2-2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - a spare scan flop with a tied clock reaches the scan stitching, whose
+       clock-root walk stops on it (FLW 904); skipped there, it still fails
+       the floorplan check's chain members and scan enables and the chain
+       trace's flop on no chain
+     - serious
+     - the three scripts know the spares by ``spare_*`` and count them apart;
+       the chains keep their lengths
+     - floorplan check of ``spares-m4`` at placement and on the final DEF (7,684 scan flops in chains, 124 spare flops apart); scan shift of ``release-2.2``; ``make spare-cases`` (a spare flop on a chain fails)
+   * - M2
+     - an ECO joins a spare flop to a full clock leaf: the ninth sink breaks
+       the fanout limit of 8, and one level up the flop is early by 0.13 to
+       0.18 ns against 0.451 ns of skew and the 0.6 ns budget
+     - serious
+     - clock taps built in: each spare flop is a sink of its branch while the
+       tree is built, then tied off, leaving its leaf a free load; the clock
+       tree report counts the taps by cluster
+     - clock tree report of ``release-2.2``; ``make spare-cases`` (a tap filled to eight loads fails)
+   * - M3
+     - the region release set every FIRM cell back to PLACED before
+       resizing, so FIRM spares would move and the checked reach no longer
+       describe the layout; a dont_touch spare flop stops the tree builder
+     - serious
+     - spares LOCKED, the release frees only the state read-data flops;
+       dont_touch on gates, buffers, diodes and ties only; the spare flops
+       checked by name, master and place after each stage; the reach checked
+       on the final DEF too
+     - spare list check after every stage of ``spares-m4`` (1,178 spares, 0 differences); floorplan check on its final DEF; ``make spare-cases`` (a spare moved or resized fails)
+   * - M4
+     - the revision wrapper's tie cells have no model in ``tb/cells``, so the
+       tap range's Verilator build stops
+     - moderate
+     - function models of ``sg13g2_tiehi`` and ``sg13g2_tielo`` as new files
+       in ``tb/cells``
+     - ``tap-range-2.2``: 14 and 16 taps with both design files, 48 runs
+       pass; ``make test`` passes with the locked bench
+   * - M5
+     - ``rtl/`` modelling the revision after an ECO would make ``make``
+       rebuild a base with the new revision, and the locked bench's ID read
+       would fail
+     - serious
+     - ``rtl/`` keeps the 2.2 revision; an ECO's RTL and bench changes go in
+       a patch under ``eco/``, checked on a copy by the ECO's configuration
+     - specification, Metal-only ECO procedure; the ECO itself comes later
+   * - M6
+     - on a square grid an interior cluster's area is still reached by its
+       neighbours, so removing one passes the reach rule
+     - moderate
+     - the failing case removes a cluster where the rule must fail
+     - ``make spare-cases``: with ``spare_core_09`` removed a core site lies beyond reach
+   * - M7
+     - the power breakdown's domain test had a gated flop in each domain, but
+       hclk and adc_clk have none, and its edge rates were at 120 MHz
+     - moderate
+     - domains traced through the netlist; known cases of one ungated flop of
+       each domain, a gated core_clk flop and a flop that loads every second
+       cycle, at both grades
+     - ``make power-cases``, 12 cases pass, one wrong expectation fails
+   * - M8
+     - the hresetn removal margin was to be fixed at the tree step, but at
+       global route the reset class had no endpoint within 0.15 ns, so the
+       margin is lost later, and the ECO stage repairs hold only on a miss
+     - moderate
+     - the check recorded at global route, before and after the ECO stage and
+       at sign-off, and fixed where it drops
+     - runs/25-hold-margin.rst: the removal check keeps +0.265 ns or more at every stage; the margin was lost at a state RAM data input, and the ECO stage now repairs hold to 0.12 ns; sign-off hold of ``release-2.2``
+   * - M9
+     - a metal-only ECO that copies ``flow/eco.tcl`` removes fill, legalizes
+       and places fill again, which moves base-layer cells
+     - serious
+     - the procedure keeps every cell, fill and decap included, in place
+     - specification, Metal-only ECO procedure; the ECO's ``[frozen]`` check
+       comes with it
+   * - K1
+     - the tree hook tied each spare flop's reset off after the tree, and the
+       repair that followed removed 14 of the 30 reset buffers that the
+       spares had left and gave two of them eight functional loads, so most
+       listed reset taps no longer existed
+     - serious
+     - the reset pin stays on its reset net for good and only the clock is
+       tied off; the clock tree report checks every spare flop's reset
+     - clock tree report of ``release-2.2`` (every spare flop on a reset net of its domain); ``make spare-cases`` (a spare reset tied fails)
+   * - K2
+     - no scan script knew the spares yet, so the floorplan check (7,684 of
+       7,792 scan flops in chains) and the chain trace (108 flops on no chain)
+       failed
+     - serious
+     - as M1
+     - as M1
+   * - K3
+     - every core cluster put flop 3 on the ungated branch, which spread that
+       branch over the die: six of its leaves drove only spares and one served
+       five clusters over 600 um
+     - moderate
+     - an ungated tap only for clusters that reach an ungated sink; the others
+       put all four flops on the gated tree
+     - ``spares-m4``: a cluster at the ungated gate; clock tree report of ``release-2.2``
+   * - K4
+     - the domain areas followed the regions: ten core_clk flops of the FIFO
+       read side stood 361 to 382 um from a core cluster, and the adc reset
+       synchronizers at the clock root 1,258 um from an adc cluster; no tap
+       carries the FIFO read side's reset
+     - moderate
+     - areas from the domains' flops (core_clk every row, adc_clk and hclk
+       their regions and the rows around their flops), clusters anywhere;
+       the reset that each spare flop carries is given in the specification,
+       and an ECO flop that needs another reset moves its pin
+     - floorplan check on the final DEF of ``spares-m4`` (adc_clk's worst point 354 um of 380)
+   * - K5
+     - the reach table measured one gate without the late derate; two levels
+       or the derate use up the ``out_stream`` margin, and ``clkctl`` reads
+       distant sources
+     - moderate
+     - ``make spare-delay`` with the 1.05 derate and one and two levels; the
+       specification limits what fits where and counts buffers for distant
+       sources
+     - ``make spare-delay``; specification, Reach and grid
+   * - K6
+     - the hresetn removal margin had no fix in the plan, and the ECO stage
+       left hold between 0 and its margin alone
+     - moderate
+     - as M8
+     - as M8
+   * - K7
+     - a metal-only ECO cannot add a diode, and its procedure checked no
+       antenna
+     - moderate
+     - two unconnected diodes in each cluster; ``check_antennas`` after the
+       ECO's detailed route must find nothing
+     - ``spares-m4``: 62 diodes in 31 clusters; specification, Metal-only ECO procedure
+   * - K8
+     - the ECO procedure's connect would stop on the spares' dont_touch
+     - minor
+     - the procedure takes dont_touch off the touched cells and nets and
+       sets it again
+     - specification, Metal-only ECO procedure
+   * - K9
+     - ``[frozen]`` would compare against a rebuild, which on other tool
+       versions need not equal the released masks
+     - minor
+     - the release record gives the SHA-256 sums of the final DEF and GDS,
+       which the ECO checks first
+     - runs/26-release-2-2.rst
+   * - K10
+     - the stage check of the spares was not written yet, the starting
+       utilization missed the spares, and the text and the check disagreed on
+       the 65% bound
+     - minor
+     - ``scripts/check_spares.py`` after every stage; the floorplan check
+       prints the utilization with and without the spares and keeps no bound
+     - ``spares-m4``: the spare list check after the tree, global route, route, ECO and final stages; floorplan check (58.6% as sized, 59.1% with the spares)
+   * - K11
+     - the grid text gave sixteen phases for 32, the grid set only 7 of 22
+       core clusters, and the interface still gave ID as release 1.1's
+     - minor
+     - the specification says 32 phases and that the keep-outs decide most of
+       the count; the interface gives ID's revision field
+     - specification, Reach and grid; interface, registers

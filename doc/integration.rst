@@ -163,16 +163,54 @@ period (10 ns) either side of scan_clk. ``test_mode`` and ``scan_en`` are 0 in
 operation. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, each within
 one clock domain, and none ends on a synchronizer's first stage:
 
-======== ========= ========
-chain    domain    flops
-======== ========= ========
-0 to 5   core_clk  1005 each
+======== ========= ====================
+chain    domain    flops (release 2.2)
+======== ========= ====================
+0        core_clk  1137
+1 to 5   core_clk  1138 each
 6        adc_clk   469
-7        hclk      380
-======== ========= ========
+7        hclk      388
+======== ========= ====================
 
 ``make scan-shift`` traces the chains on the final netlist into
-``build/scan/chains.txt`` and shifts a pattern through each.
+``build/scan/chains.txt`` and shifts a pattern through each. The spare flops
+are on no chain and carry their scan enable and scan input tied low.
+
+Spare cells
+-----------
+
+Release 2.2 carries 31 clusters of spare cells for metal-only ECOs, 1,178
+cells in all, named ``spare_<domain>_<NN>_<kind>_<i>``. Each cluster holds four
+scan flops with reset (``sg13g2_sdfrbpq_1``), four NAND2, four NOR2, four
+inverters, two each of AOI21, OAI21, mux2, XOR2 and XNOR2, two ``sg13g2_buf_4``,
+two unconnected antenna diodes and eight tie-low cells that hold every spare
+input. 24 clusters serve core_clk (one of them at the ungated gate beside the
+clock root), four adc_clk in and beside the west column, and three hclk in and
+beside the bus region. No point of a domain's logic lies farther than 380 um
+from a cluster of that domain, 150 um in the ``out_stream`` column (the
+specification, Spare cells and metal-only ECOs, gives the derivation and the
+grid). The clock tree report of ``make signoff`` lists each cluster with its
+centre, its taps and its resets.
+
+A spare gate is used by moving its inputs from the cluster's tie nets to the
+functional nets and connecting its output. A spare flop's reset pin is already
+on a reset net of its domain; its clock pin moves from the tie net to the leaf
+that ``spare_taps.txt`` of the build names for it, or to another tap that the
+clock tree report lists for the cluster within 150 um. D, scan enable and scan
+input stay as the change needs; an ECO flop stays off the chains. After the
+change the ECO is checked as a release is: equivalence and rtl against the
+patched RTL, the bench with the patched bench, timing with the taps' arrival,
+the spare list and the ``[frozen]`` table with ``base_layers``, which holds
+every cell of the base layers where 2.2 has it.
+
+Revision bits
+-------------
+
+``ID`` bits 7:0 are the revision, 0x01 in release 2.2, and come from a pair of
+tie cells a bit (``u_ahb_regs.u_revision.g_bit[i].u_high`` and ``.u_low``),
+side by side and locked. A metal-only revision moves a bit's net from one
+cell of its pair to the other. Software should read the revision from ``ID``
+rather than assume it, since parts of one base layout may differ in it.
 
 Port timing
 -----------

@@ -105,7 +105,7 @@ states, except in the first cycles after ``hresetn`` rises (see Resets).
 ======== ================ ====== ======================================================================
 address  name             access fields
 ======== ================ ====== ======================================================================
-0x0000   ID               RO     0x4E430101 (release 1.1), 0x4E430100 (release 1.0)
+0x0000   ID               RO     bits 31:8 0x4E4301, bits 7:0 revision 0x01 (1.1 to 2.2), 0x00 (1.0)
 0x0004   CTRL             RW     bit 0 RUN (reset 0 only when core and bus are reset together)
 0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
 0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
@@ -123,6 +123,10 @@ address  name             access fields
 0x0054   LOOP_GAIN        RW     bits 2:0 ALPHA (reset 3), bits 11:8 BETA (reset 4)
 0x0058   BAND_ENABLE      RW     bits 3:0, 1 for each band that is fused (reset 0xF), from release 1.1
 ======== ================ ====== ======================================================================
+
+The revision field of ID comes from tie cells that a metal-only revision can
+change, so it is the one field whose value may differ between parts of one
+base layout.
 
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
 IRQ_STATUS bits are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD

@@ -684,7 +684,15 @@ RAMs of 685.49 x 219.77 um and two state RAMs of 784.48 x 191.34 um). The
 outline followed from the synthesized cell area at 56% starting utilization
 (cells and macros over the core) and was fixed at the RTL freeze at 2295.84 x
 1459.08 um. The layout scripts keep it, whatever the netlist's area, and
-report the core that the area alone would ask for.
+report the core that the area alone would ask for. Both grades share this die,
+so every later netlist fills it further: 58.6% in 2.1, and in 2.2 58.6%
+without the spare cells and 59.1% with them.
+The floorplan check prints the 56% of the freeze beside the measured figure
+and holds the die to the frozen outline. It sets no bound of its own on the
+utilization, because the fit binds in the regions, which the floorplan step
+sizes from their cells: it stops when the channelizer needs more than 65% of
+its column west of the replica block (the densest fill that routed) or when a
+region cannot hold its cells.
 
 The six large RAMs line the north and south core edges with their pins facing
 the centre (north row R0, south row MX). North from west: ``u_trace_0``,
@@ -1055,3 +1063,287 @@ build at global route (runs/22-grade-133-closure.rst):
 * The channelizer's and the correlator's registers each add a cycle, so the
   band words reach the trace RAMs two core cycles later than in 2.0, every
   band alike (Channelizer; Correlator and realignment).
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Once the block has shipped, its fixes go out as metal-only ECOs: new masks for
+the metal and via layers, with every cell of the base layers where it was.
+Release 2.2 is the base for such changes. Its function, register map, pins,
+outline, supply grid and both grades are those of 2.1. It adds clusters of
+spare cells with designed-in clock and reset taps, and an ``ID`` revision
+field that a metal change can move.
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+We plan for the changes that a control fault in this block would need:
+
+* a few gates of control logic, such as a missing term in the stop sequence of
+  ``clkctl`` (at the clock root, near the core's register centroid), in the
+  skid FIFO's pointers of ``out_stream`` (east column at the pins) or in the
+  window handshakes of ``ahb_regs``, ``corr`` and ``fuse``;
+* up to four flops in any of the three functional clock domains, such as a
+  delayed copy of a flag in the core, a held status bit in the bus domain or a
+  marker delay in ``adc_capture`` (west column);
+* a status or interrupt bit in ``ahb_regs`` (bus region, under the north gap);
+* a changed compare or select in a state machine, such as the slot start or
+  the stop steps of ``clkctl``, the window states of ``corr`` or the phase of
+  ``ahb_regs``;
+* a revision change in ``ID``.
+
+Data path changes (a wider word, another tap) are out of scope: they need new
+base layers anyway.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Each cluster holds cells that the design already uses, in the counts below.
+Four flops cover the largest planned change in one place. The gates give one
+or two levels of logic for a changed compare or select, the two buffers drive
+the longest spare wire (Reach and grid), and the two antenna diodes can be
+joined by metal to a net that the ECO's new wires break the antenna rule on,
+since the base layers have no free site left for one.
+
+================== ====================== ===== ====================================
+kind               cell                   count use
+================== ====================== ===== ====================================
+flop               ``sg13g2_sdfrbpq_1``   4     the design's scan flop with reset
+2-input NAND       ``sg13g2_nand2_1``     4
+2-input NOR        ``sg13g2_nor2_1``      4
+inverter           ``sg13g2_inv_1``       4
+AND-OR-invert      ``sg13g2_a21oi_1``     2
+OR-AND-invert      ``sg13g2_o21ai_1``     2
+2-input mux        ``sg13g2_mux2_1``      2     a changed select
+XOR, XNOR          ``sg13g2_xor2_1``,     2, 2  a changed compare
+                   ``sg13g2_xnor2_1``
+buffer             ``sg13g2_buf_4``       2     drives 380 um of wire (below)
+antenna diode      ``sg13g2_antennanp``   2     unconnected
+tie-low            ``sg13g2_tielo``       8     holds the 64 spare inputs
+================== ====================== ===== ====================================
+
+A cluster is 38 cells in four rows of 48 um. Every spare cell is named
+``spare_<domain>_<NN>_<kind>_<i>`` (``spare_core_07_flop_2``), and no
+functional cell matches ``spare_*``, so the scripts and an ECO find them by
+that one pattern.
+
+Reach and grid
+~~~~~~~~~~~~~~
+
+An ECO gate at a cluster adds the wire from its source to the cluster, the
+gate, a spare buffer and the wire from the cluster to its load. We measured
+that at the slow corner with the late derate of 1.05 and the kit's wire
+estimate (0.173 fF and 2.07 ohm a micron), for an ``sg13g2_inv_1`` source
+whose load is as far from the cluster as the source, against the source
+driving its load directly (``make spare-delay``):
+
+============================= =========== ============
+source and load from the      one level   two levels
+cluster                       (NAND2)     (NAND2, XOR2)
+============================= =========== ============
+0 um                          0.19 ns     0.39 ns
+150 um                        0.44 ns     0.64 ns
+300 um                        0.67 ns     0.87 ns
+380 um                        0.79 ns     1.00 ns
+400 um                        0.83 ns     1.03 ns
+============================= =========== ============
+
+The likely ECO paths have this much setup slack at 7.5 ns on the 2.1 layout
+(sign-off's extraction, slow corner): the ``out_stream`` pointers and count
+0.52 to 0.73 ns, ``clkctl`` 0.92 ns, the core half of ``ahb_regs`` 1.07 ns,
+the window and control registers of ``corr`` and ``chan`` 1.4 ns and more,
+the bus half of ``ahb_regs`` (16.667 ns) and ``adc_capture`` (28.125 ns)
+several nanoseconds.
+
+The reach is bounded from below by the floorplan. Clusters stay clear of the
+state read regions and their pin rows, of the macro halos (and so of the
+replica RAM gap and the 10 um channels in the north and south gaps), by
+20 um. At 5 um, two clusters at the south edge of the ``u_state_lo`` read
+region left global route three gcell edges over capacity where fusion's
+wires enter the region (build ``spares-m2``). The deepest point of that read
+region, under its pin rows, then lies 320 um from the nearest place where a
+cluster fits, so a reach under about 335 um cannot be met at all. We chose
+380 um, which leaves room beside that point for two or three clusters. At
+380 um one level of spare logic costs 0.79 ns, which leaves ``clkctl``
+0.13 ns and every slower path more. Two levels (1.00 ns) fit the paths with
+more than 1 ns. The ``out_stream``
+column gets a reach of 150 um, where one level costs 0.44 ns against its
+0.52 ns. A two-level change on ``clkctl`` or the ``out_stream`` pointers
+needs a cluster nearer than the reach, or a change that replaces a level
+rather than adds one. A new term from a distant source (``fus_ready`` at the
+east pins, the busy flags of the units) takes a spare buffer in each cluster
+on its way, about one for every 380 um. Note that ``clkctl`` does not all
+stand at the clock root: placement puts its step register near the units
+whose busy flags it reads.
+
+Distance counts in Manhattan measure from a cluster's centre. A staggered
+grid suits it: rows one reach apart, clusters two reaches apart along a row,
+every other row shifted by one reach, so that the diamonds of reach around the
+clusters tile the plane and a cluster covers 2R^2, twice what a square grid
+gives. The layout script lays that grid over each domain's area at 32 phases
+(a quarter reach apart), moves each grid point to the nearest place where a
+cluster fits, adds a cluster wherever the keep-outs, the domain's edges and
+the shorter reach of the ``out_stream`` column leave a point beyond reach, and
+keeps the phase that needs the fewest clusters. On this floorplan the
+keep-outs decide most of the count: the macro rows, the replica block and the
+state read regions leave the core_clk area in strips, and most clusters are
+added along them rather than set by the grid.
+
+A domain's area is where its logic stands. core_clk logic stands in every
+row, the FIFO read side in the west column included. The adc_clk area is the
+``u_adc_capture_u_adc_fifo`` region and the rows within 20 um of any adc_clk
+flop outside it (its reset synchronizers stand at the clock root), and the
+hclk area likewise the ``u_ahb_regs`` region and the rows around its flops
+outside it. A cluster of any domain may stand wherever it fits.
+
+In build ``spares-m4`` the grid gives these clusters, 1,178 cells in all:
+
+========== ============ ============ ======= ==============================
+domain     on the grid  added        total   worst point from a cluster
+========== ============ ============ ======= ==============================
+core_clk   8            16           24      144 um of 150 (``out_stream``)
+adc_clk    3            1            4       354 um of 380
+hclk       2            1            3       365 um of 380
+========== ============ ============ ======= ==============================
+
+The first core cluster stands at the ungated gate, as the taps below need.
+
+Ties, taps and scan
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low by a ``sg13g2_tielo`` of its own cluster, eight
+inputs a tie cell (the kit's fanout limit), and every spare output is left
+open, as are the diodes. A NAND, NOR or AOI with its inputs low drives high,
+the others drive low, and nothing reads them. The spares are placed with
+status LOCKED, which no step of the flow releases, and the gates, buffers,
+diodes and ties also carry dont_touch, so repair, buffer removal and resizing
+pass them by. The flops carry no dont_touch, because the tree builder stops on
+one (ODB-0370); a check after every stage finds each spare by name, master
+and place instead.
+
+A spare flop's D, scan input (SCD) and scan enable (SCE) are tied low from the
+start. Its reset pin (RESET_B) is a load of the nearest net of its domain's
+main reset (``u_core_rst_sync``, ``u_adc_rst_sync`` or ``u_bus_rst_sync``)
+from placement on and stays there, so the reset buffering counts it and an ECO
+finds the flop's reset already in place. With its clock and D low, the reset
+only clears a flop that is clear. An adc spare's reset therefore follows the
+adc reset, which the adc_clk loss hold asserts, like the capture flops beside
+it. An ECO flop that needs another reset (the FIFO read side's, the
+heartbeat's) must move its reset pin to a net of that reset with a free load.
+
+The clock pin builds the tap. While the trees are built, each spare flop is a
+sink of one clock branch of its domain: in an adc or hclk cluster all four on
+that domain's tree, in a core cluster all four on the root-gated tree below
+``u_core_root_gate``, except that a core cluster within reach of a sink of the
+ungated branch (``clkctl``, ``clk_monitor``, the reset synchronizers and the
+valid mask, near the clock root) puts flop 3 on that branch below
+``u_core_free_gate``. The tree builder therefore builds the spare flops into
+leaves, balanced with every other sink. Right after the tree is built, the
+tree hook ties each spare flop's clock low and lists the leaf that it leaves
+in ``spare_taps.txt`` beside the tree database. Each of those leaves then has
+a free load, so the kit's fanout limit of 8 still holds when an ECO joins the
+flop again. A spare flop is never a clock sink or a chain member until an ECO
+connects it.
+
+A tap is a leaf net of a branch with fewer than eight loads, and the clock
+tree report asks each cluster for one within its reach on every branch of its
+domain (on the ungated branch only where the cluster reaches one of its
+sinks), and for every spare flop's reset pin on a reset net whose tree clears
+flops of the cluster's domain. On the gated tree the nearest tap is within
+about 70 um of a cluster. Where a branch has few sinks (the ungated branch,
+hclk outside its region) the tree builder grouped spare flops of neighbouring
+clusters into one leaf, which may stand a few hundred microns from a cluster.
+
+To use a spare flop, an ECO connects its clock pin to the leaf that
+``spare_taps.txt`` names for it, or to the nearest tap of the same branch that
+the clock tree report lists for the cluster. On its own leaf the flop stands
+where the tree builder balanced it, so the branch's skew and insertion are
+those of the tree as built with the spare sinks. The clock tree report gives,
+at each corner, the arrival at the taps and the skew and insertion with a
+spare on the earliest and latest tap. The wire from a distant tap adds to
+that, about 0.05 ns for 300 um on a leaf buffer.
+
+=========== ======= ================ ================ ================
+branch      corner  skew of the      with a spare on  insertion, also
+                    branch's sinks   the earliest tap with a spare
+=========== ======= ================ ================ ================
+core gated  slow    0.453 ns         0.509 ns         2.663 ns
+core gated  typical 0.288 ns         0.318 ns         1.683 ns
+core gated  fast    0.199 ns         0.216 ns         1.120 ns
+core free   slow    0.029 ns         0.029 ns         2.611 ns
+adc_clk     slow    0.028 ns         0.028 ns         1.499 ns
+hclk        slow    0.028 ns         0.028 ns         1.045 ns
+=========== ======= ================ ================ ================
+
+(build ``spares-m4``, functional mode, sign-off's extraction; the shift mode
+gives the same skews, and scan_clk's insertion is 2.529 ns of 2.7 at the slow
+corner.) A spare on the latest tap changes neither figure, since it stands
+within the branch's spread. Skew is taken over a branch's own sinks here; over
+all of core_clk the report gives 0.453 ns at the slow corner, so a spare on the
+earliest gated tap leaves 0.09 ns of the 0.6 ns budget.
+
+The spare flops stay out of the scan chains, and an ECO flop stays unscanned:
+its scan enable and scan input keep their ties. Stitching it into a chain by
+metal would break a chain link and lengthen that chain by one, which changes
+the tester's shift program, for four flops out of 7,684. The scan scripts know
+the spares by their name pattern, count them apart and leave the chains'
+lengths as they are.
+
+Revision bits
+~~~~~~~~~~~~~
+
+``ID`` bits 7:0 hold the revision, 0x01 in 2.2. Each bit comes from a
+``sg13g2_tiehi`` and a ``sg13g2_tielo`` of its own (``revision_ties`` in
+``ahb_regs``), and is wired to the one that gives its value. The other cell of
+the pair drives nothing. Synthesis and the floorplan step keep all sixteen
+cells and their nets (dont_touch), so neither dead-logic removal nor tie
+fanout repair takes them, and the layout places each pair side by side where
+global placement put the bit's tie, locked. A revision change by metal then
+moves a bit's wire from one cell of its pair to the other, a few microns away.
+``ID`` resets and reads as before (0x4E430101).
+
+Cost
+~~~~
+
+@@COST@@
+
+Metal-only ECO procedure
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the 2.2 database as ``make`` rebuilds it from the 2.2
+sources (``build/final/nueces_csc.odb``, which equals the released layout). Its
+RTL and bench changes (the gates and flops that it adds, a flipped revision
+tie, the ``ID`` that the bench then expects) go into a patch under ``eco/``.
+Make applies the patch to a copy of the sources, and the ECO's own sign-off
+configuration runs the bench, equivalence and rtl on that copy, so that
+``rtl/`` and ``tb/`` keep 2.2 and ``make`` still rebuilds the base database
+from the frozen sources.
+
+The ECO stage is a script on the routed database:
+
+1. Read the 2.2 final database and its SDC, and sign-off's parasitics for
+   timing. Check first that the database's DEF and GDS equal the released ones
+   by their SHA-256 sums, which the release record gives, since a rebuild on
+   other tool versions need not.
+2. ``global_route -start_incremental``.
+3. Connect the spares: take dont_touch off each cell and net that the change
+   touches, take each used spare input off its tie net and onto its functional
+   net, connect its output, join a used flop's clock pin to its tap, and set
+   dont_touch again. A revision bit moves from one cell of its pair to the
+   other. Remove nothing and move nothing.
+4. ``odb::dbWire_destroy`` on every net whose pins changed: the functional
+   nets, the taps, the revision bit's net and the spare cluster's tie nets.
+5. ``global_route -end_incremental``, then ``detailed_route``, then
+   ``check_antennas``, which must find no violation. A net that breaks the
+   antenna rule gets a spare diode of its cluster by metal, and is routed
+   again.
+6. Write the result as ``6_1_fill.odb`` with its SDC in a flow variant of its
+   own and run the flow's final report and GDS steps from it.
+
+Unlike ``flow/eco.tcl``, the stage runs no filler removal, no detailed
+placement, no filler placement and no antenna repair that inserts diodes,
+because each of those changes the base layers. Sign-off's ``[frozen]`` table
+then starts from the 2.2 final DEF with ``keep = ["base_layers", "pins",
+"outline"]``: the same cells, fill and decap in the same places, the same pins
+and die. Every metal and via layer may change, and the figures cells_added
+and cells_moved must be 0.

@@ -209,6 +209,11 @@ to ``u_ahb_regs.u_level_sync`` in shift mode at the fast corner, +0.006 ns,
 which the flow's hold repair did not raise to its 0.1 ns margin; the cause
 was not traced. It was +0.047 ns on 2.0.
 
+Correction, from release 2.2: the +0.006 ns is the hold check at the state RAM
+data input ``u_state_lo.u_macro/A_DIN[63]``, which follows the removal check
+in the fast corner's hold report; the ``hresetn`` removal check was +0.285 ns
+(runs/25-hold-margin.rst).
+
 Weaknesses and what was not run
 -------------------------------
 

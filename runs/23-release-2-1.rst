@@ -81,3 +81,8 @@ Not run or open
 
 * The hold margin at the ``hresetn`` removal check in shift mode is 6 ps
   (runs/22, Records of m7).
+
+  Correction, from release 2.2: the +0.006 ns is the hold check at the state
+  RAM data input ``u_state_lo.u_macro/A_DIN[63]``, which follows the removal
+  check in the fast corner's hold report; the ``hresetn`` removal check was
+  +0.285 ns (runs/25-hold-margin.rst).
