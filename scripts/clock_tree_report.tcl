@@ -290,12 +290,17 @@ foreach { branch root domain } $branches {
     puts $out "over  spare taps: no root $root for the $branch branch"
     continue
   }
+  # Nets behind a leaf clock gate carry that gate's enable, so they serve no spare flop as a tap.
+  set front [lmap net $front { list $net 0 }]
   set seen [dict create]
   while { [llength $front] } {
-    set front [lassign $front net]
+    set front [lassign $front entry]
+    lassign $entry net behind_gate
     if { [dict exists $seen [$net getName]] } continue
     dict set seen [$net getName] 1
-    dict lappend branch_nets $branch $net
+    if { !$behind_gate } {
+      dict lappend branch_nets $branch $net
+    }
     foreach load [$net getITerms] {
       if { ![$load isInputSignal] } continue
       set inst [$load getInst]
@@ -304,9 +309,10 @@ foreach { branch root domain } $branches {
       set follow [expr { [regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]
         || ([regexp {^sg13g2_s?lgcp} [$master getName]] && $pin eq "CLK") }]
       if { $follow } {
+        set gate [regexp {^sg13g2_s?lgcp} [$master getName]]
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-            lappend front [$output getNet]
+            lappend front [list [$output getNet] [expr { $behind_gate || $gate }]]
           }
         }
       } elseif { [$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]] } {
