@@ -56,6 +56,11 @@ closure-m7                   global route   0.301 g  0.00 g    0.101 g   0      
 record-2.1-120               sign-off       1.083    0.00      0.006     0          n/a       n/a         2,016,154
 record-2.1-133               sign-off       0.275    0.00      0.006     0          n/a       n/a         2,016,154
 release-2.1                  sign-off       0.275    0.00      0.006     0          0         61,258 c    2,016,154
+spares-m1                    global route   0.362 g  0.00 g    0.099 g   0          n/a       n/r         n/a
+spares-m1-signoff            sign-off       0.343    0.00      0.046     0          n/a       n/r         n/a
+spares-m2                    global route   0.397 g  0.00 g    0.100 g   3          n/a       n/r         n/a
+spares-m3                    global route   0.332 g  0.00 g    0.100 g   0          n/a       n/r         n/a
+spares-m4                    global route   0.293 g  0.00 g    0.094 g   0          n/a       62,164      n/a
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -110,7 +115,12 @@ check from ``hresetn`` in shift mode at the fast corner (22-grade-133-closure.rs
 ``release-2.1`` is the 2.1 release run, a clean checkout of 002f796 through
 ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS for both configurations;
 its row gives the 133 MHz figures, the 120 MHz setup slack being +1.083 ns
-(``23-release-2-1.rst``). An "x" marks sign-off's cell area without the macros.
+(``23-release-2-1.rst``). The ``spares-`` rows are the builds of release 2.2
+with spare cells (``24-spare-cells.rst``); ``spares-m1-signoff`` is every group
+of ``nueces_csc_133`` but lock, design, DRC and record on the routed m1 layout
+(26 passed, 43.43 mW). Its hold of +0.046 ns and 2.1's +0.006 ns are state RAM
+data inputs, not the ``hresetn`` removal check, which 2.1 read wrongly from the
+hold report (``25-hold-margin.rst``). An "x" marks sign-off's cell area without the macros.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
