@@ -235,6 +235,16 @@ spare-delay:
 
 .PHONY: spare-delay
 
+# Setup slack of the register groups that a metal-only ECO is likely to touch, on the final layout at 7.5 ns
+register-slack:
+	mkdir -p $(REPORTS_DIR)
+	$(SIGNOFF_LAYOUT) CORE_CLK_PERIOD_NS=7.5 ADC_CLK_PERIOD_NS=28.125 REPORT=$(REPORTS_DIR)/register_slack.txt \
+	  openroad -exit -no_init -no_splash scripts/register_slack.tcl > $(BUILD)/register_slack.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/register_slack.log; exit 1; }
+	head -n 30 $(REPORTS_DIR)/register_slack.txt
+
+.PHONY: register-slack
+
 # Timing trial of the 133 MHz grade at global route, in a build folder of its own
 GRADE_133_CLOCKS := CORE_CLK_PERIOD_NS=7.5 ADC_CLK_PERIOD_NS=28.125
 

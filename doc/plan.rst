@@ -1148,12 +1148,20 @@ cluster                       (NAND2)     (NAND2, XOR2)
 400 um                        0.83 ns     1.03 ns
 ============================= =========== ============
 
-The likely ECO paths have this much setup slack at 7.5 ns on the 2.1 layout
-(sign-off's extraction, slow corner): the ``out_stream`` pointers and count
-0.52 to 0.73 ns, ``clkctl`` 0.92 ns, the core half of ``ahb_regs`` 1.07 ns,
-the window and control registers of ``corr`` and ``chan`` 1.4 ns and more,
-the bus half of ``ahb_regs`` (16.667 ns) and ``adc_capture`` (28.125 ns)
-several nanoseconds.
+The likely ECO paths have this much setup slack at 7.5 ns, read with the
+hand-off SPEF at the slow corner (``make register-slack``, runs
+``register-slack-2.1`` on the 2.1 layout and ``register-slack-2.2`` on build
+``spares-m4``):
+
+=========================================== ============= =============
+register group                              2.1           2.2
+=========================================== ============= =============
+``out_stream`` count and pointers           0.52 to 0.73  0.79 to 1.33
+``clkctl`` step register                    0.92          0.82
+core half of ``ahb_regs`` (event counters)  1.07          0.74
+``corr`` and ``chan`` control               1.4 and more  1.4 and more
+bus half of ``ahb_regs``, ``adc_capture``   several ns    several ns
+=========================================== ============= =============
 
 The reach is bounded from below by the floorplan. Clusters stay clear of the
 state read regions and their pin rows, of the macro halos (and so of the
@@ -1164,13 +1172,14 @@ wires enter the region (build ``spares-m2``). The deepest point of that read
 region, under its pin rows, then lies 320 um from the nearest place where a
 cluster fits, so a reach under about 335 um cannot be met at all. We chose
 380 um, which leaves room beside that point for two or three clusters. At
-380 um one level of spare logic costs 0.79 ns, which leaves ``clkctl``
-0.13 ns and every slower path more. Two levels (1.00 ns) fit the paths with
-more than 1 ns. The ``out_stream``
+380 um one level of spare logic costs 0.79 ns, which the paths with more
+than that take at full reach: on 2.1 every group above but the ``out_stream``
+pointers, on 2.2 ``clkctl`` (0.03 ns to spare) but not the event counters of
+``ahb_regs``'s core half, which need a cluster within about 300 um (0.67 ns).
+Two levels (1.00 ns) fit the paths with more than 1 ns. The ``out_stream``
 column gets a reach of 150 um, where one level costs 0.44 ns against its
-0.52 ns. A two-level change on ``clkctl`` or the ``out_stream`` pointers
-needs a cluster nearer than the reach, or a change that replaces a level
-rather than adds one. A new term from a distant source (``fus_ready`` at the
+0.52 ns on 2.1. A two-level change on the tight paths needs a cluster nearer
+than the reach, or a change that replaces a level rather than adds one. A new term from a distant source (``fus_ready`` at the
 east pins, the busy flags of the units) takes a spare buffer in each cluster
 on its way, about one for every 380 um. Note that ``clkctl`` does not all
 stand at the clock root: placement puts its step register near the units
@@ -1305,7 +1314,28 @@ moves a bit's wire from one cell of its pair to the other, a few microns away.
 Cost
 ~~~~
 
-@@COST@@
+The spares of build ``spares-m4`` cost this (sign-off records ``record-2.2-120``
+and ``record-2.2-133``):
+
+=============================== ==================================================
+item                            cost
+=============================== ==================================================
+cells                           1,178 (31 clusters), not counted in the synthesized
+                                51,736
+area                            17,436 um2, 0.55% of the core
+starting utilization            58.6% without them, 59.1% with them
+leakage in the workload         0.19 uW of the block's 62 uW (typical corner)
+switching                       none, every input is tied
+clock tree                      9.85 mW at 120 MHz and 10.87 mW at 133 MHz, 0.39
+                                and 0.58 mW more than in 2.1
+block power in the workload     39.22 mW at 120 MHz, 43.28 mW at 133 MHz (2.1:
+                                38.83 and 42.84 mW)
+=============================== ==================================================
+
+The spare flops were sinks while the trees were built, and the trees came out
+deeper than in 2.1: core_clk's insertion is 2.663 ns at the slow corner
+against 2.178 ns, and scan_clk's 2.529 ns of its 2.7 ns limit against
+2.374 ns. We did not trace which sinks set that depth.
 
 Metal-only ECO procedure
 ~~~~~~~~~~~~~~~~~~~~~~~~
