@@ -855,8 +855,9 @@ runs/26-release-2-2.rst.
      - ``[frozen]`` would compare against a rebuild, which on other tool
        versions need not equal the released masks
      - minor
-     - the release record gives the SHA-256 sums of the final DEF and GDS,
-       which the ECO checks first
+     - the release record gives the SHA-256 sum of the final DEF, which the
+       ECO checks first; GDS files streamed from it are compared with
+       ``strmcmp``
      - runs/26-release-2-2.rst
    * - K10
      - the stage check of the spares was not written yet, the starting

@@ -47,25 +47,34 @@ in a hierarchy that limit is shared between the levels. The block takes
 on every TopMetal1 pin shape, in the 2.0 release run ``release-2.0``. The
 chip's own drop down to the TopMetal1 pins may therefore be up to 2.87%.
 
-In the testbench's workload (sign-off's power check, typical corner, run
-``release-2.1``) release 2.1 draws 38.83 mW at 120 MHz and 42.84 mW at
-133 MHz, against a goal of at most 47.4 mW at each (2.0: 38.55 mW, 1.1:
-59.22 mW). By clock domain on release 2.0 (run ``release-2.0``):
+In the testbench's workload (sign-off's power check, typical corner, records
+``record-2.2-120`` and ``record-2.2-133`` on the released layout) release 2.2
+draws 39.22 mW at 120 MHz and 43.28 mW at 133 MHz, against a goal of at most
+47.4 mW at each (2.1: 38.83 and 42.84 mW, 2.0: 38.55 mW, 1.1: 59.22 mW). By
+clock domain, traced from each clock pin to its port (``scripts/power_breakdown.py``):
 
-=================== ====== ========= =========== ========================
-domain              flops  flops mW  tree mW     tree cells
-=================== ====== ========= =========== ========================
-core_clk, ungated   2,553  13.10     7.03        593 buffers and gates
-core_clk, gated     3,498  5.54      1.67        452 leaf gates, 449 buffers
-hclk                388    0.97      0.52        59
-adc_clk             469    0.58      0.29        86
-=================== ====== ========= =========== ========================
+=================== ====== ================= ================= =============================
+domain              flops  flops mW          tree mW           tree cells
+                           120 / 133 MHz     120 / 133 MHz
+=================== ====== ================= ================= =============================
+core_clk, ungated   1,845  10.71 / 11.86     6.36 / 7.07       mux, 2 root gates, 447 buffers
+core_clk, gated     4,982  7.78 / 8.62       2.52 / 2.79       643 leaf gates, 643 buffers
+hclk                388    0.97 / 0.97       0.58 / 0.58       mux, 62 buffers
+adc_clk             469    0.58 / 0.65       0.39 / 0.43       mux, 79 buffers
+=================== ====== ================= ================= =============================
 
-The rest is combinational logic (6.86 mW, with the decap cells' leakage),
-the RAMs (1.93 mW) and leakage (0.07 mW). The rows carry 73,554 decap cells
-(10,184 ``sg13g2_decap_4`` and 63,370 ``sg13g2_decap_8``), 2.43 nF between VDD
-and VSS at the typical corner, 2.31 nF at slow and 2.53 nF at fast (``make
-decap-capacitance``).
+The gated flops see 0.145 of core_clk's edges on average. The 1,178 spare
+cells draw 0.19 uW of leakage and nothing else. The rest is combinational
+logic (7.41 / 8.19 mW), the RAMs (1.93 / 2.13 mW) and leakage (0.06 mW). The
+2.0 figures by domain were the script's older rate-matched attribution, which
+named gated core_clk flops hclk's at 120 MHz.
+
+The rows of 2.2 carry 65,035 decap cells (9,880 ``sg13g2_decap_4`` and
+55,155 ``sg13g2_decap_8``), 2.13 nF between VDD and VSS at the typical corner,
+2.03 nF at slow and 2.22 nF at fast (``make decap-capacitance`` on build
+``spares-m4``). 2.0 had 73,554 and 2.43 nF. The spare cells take 17,436 um2
+of sites, and the ECO stage removed 972 decap cells to make room for hold
+cells; the count of 2.1 was not taken.
 
 Clocks
 ------

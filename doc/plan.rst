@@ -1352,9 +1352,10 @@ from the frozen sources.
 The ECO stage is a script on the routed database:
 
 1. Read the 2.2 final database and its SDC, and sign-off's parasitics for
-   timing. Check first that the database's DEF and GDS equal the released ones
-   by their SHA-256 sums, which the release record gives, since a rebuild on
-   other tool versions need not.
+   timing. Check first that the rebuilt DEF has the SHA-256 sum that the
+   release record gives, since a rebuild on other tool versions need not. The
+   GDS is streamed from that DEF, and its header holds the date of writing, so
+   two GDS files of one DEF are compared with ``strmcmp``, not by their sums.
 2. ``global_route -start_incremental``.
 3. Connect the spares: take dont_touch off each cell and net that the change
    touches, take each used spare input off its tie net and onto its functional

@@ -177,6 +177,27 @@ drc-extra-2.1               the kit's main and extra DRC rules on the 2.1    862
 stop-restart-2.1            the stop runs on the closure RTL, seeds 3, 11,   15 events a run, all pass; seed 21
                             21, at 7.5 / 28.125 and at 8.333 / 31.25 ns      also on the final netlist at both
                             (``22-grade-133-closure.rst``)                   grades (``23-release-2-1.rst``)
+tap-range-2.2               the bench at 14 and 16 taps with both design     48 runs pass
+                            files on the 2.2 RTL with the tie cell models
+                            (``24-spare-cells.rst``)
+stop-restart-2.2            the stop runs on the 2.2 RTL, seeds 3, 11, 21,   15 events a run, all pass; seed 21
+                            at both grades (``24-spare-cells.rst``)          also on the final netlist at both
+                                                                             grades (``26-release-2-2.rst``)
+power-cases                 the power breakdown's clock domains on small     12 cases pass; a wrong expectation
+                            generated sign-off folders at both grades        fails
+                            (``make power-cases``)
+spare-cases                 every spare check on the build's own layouts     15 cases as expected on spares-m3
+                            and on bad variants cut from them (``make        and spares-m4
+                            spare-cases``, ``24-spare-cells.rst``)
+spare-delay                 delay of spare gates and wires, and of a wire    one level 0.79 ns at 380 um; 0.075
+                            on a clock leaf (``make spare-delay``)           ns on a leaf at 150 um
+register-slack-2.1, -2.2    setup slack of the likely ECO paths at 7.5 ns    core half of ``ahb_regs`` 1.07 and
+                            (``make register-slack``)                        0.74 ns, ``clkctl`` 0.92 and 0.82 ns
+hreset-before, hreset-eco   the hold and removal checks by stage on          removal +0.265 ns or more at every
+                            closure-m7, before and after the ECO stage's     stage; hold +0.006 to +0.107 ns at
+                            hold repair (``25-hold-margin.rst``)             sign-off
+drc-extra-2.2               the kit's main and extra DRC rules on the        862 rules, 0 markers in 9 reports,
+                            spares-m4 GDS (``26-release-2-2.rst``)           the well report included
 reset-release               recovery and removal at every reset pin, both    893 pins pass, thinnest removal
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)
