@@ -86,6 +86,7 @@ foreach cell [all_registers -cells] {
 set details [open [file rootname $::env(REPORT_SECTION)].tsv w]
 puts $details "pin\ttree\trecovery\tremoval"
 set pin_count 0
+set spare_count 0
 foreach root [lsort [dict keys $trees]] {
   set sources {}
   if {[llength [get_ports -quiet $root]]} {
@@ -105,9 +106,16 @@ foreach root [lsort [dict keys $trees]] {
   set removal_pin ""
   set untimed {}
   set cut 0
+  set spares 0
   set clocks {}
   foreach entry [dict get $trees $root] {
     lassign $entry pin cell pin_clocks
+    # A spare flop's clock is tied low until an ECO joins it to a tap, so its reset pin has no check yet.
+    if {[string match "spare_*" $cell]} {
+      incr spares
+      incr spare_count
+      continue
+    }
     incr pin_count
     lappend clocks {*}$pin_clocks
     set name [get_full_name $pin]
@@ -145,6 +153,9 @@ foreach root [lsort [dict keys $trees]] {
   if {$cut} {
     puts $out "        removal cut at $cut synchronizer pins"
   }
+  if {$spares} {
+    puts $out "        $spares spare flop pins, unclocked until an ECO"
+  }
   if {[llength $untimed]} {
     puts $out "        [llength $untimed] pins without a check, such as [lindex $untimed 0]"
   }
@@ -155,6 +166,6 @@ close $details
 if {!$pin_count} {
   puts $out "fail  no asynchronous reset pin found"
 }
-puts $out "$pin_count reset pins in [dict size $trees] trees, $tied tied off"
+puts $out "$pin_count reset pins in [dict size $trees] trees, $tied tied off, $spare_count of spare flops apart"
 puts $out "end $mode $corner"
 close $out
