@@ -98,25 +98,30 @@ include it.
 The insertion delay below is the latest arrival at any register or SRAM clock
 pin, counted from the block's pin, and the skew is the spread of the sinks'
 mean arrivals, macro clock pins included. The figures come from the project's
-clock tree report on the 2.1 layout (build ``closure-m7``, rebuilt by
-``release-2.1``), with the views' parasitics at sign-off's RC corners (see
+clock tree report on the 2.2 layout (build ``spares-m4``, rebuilt by
+``release-2.2``), with the views' parasitics at sign-off's RC corners (see
 Views). The trees do not depend on the grade.
 
 ========== ================== ========= ========= ========= ========== =========
 clock      period             sinks     slow ns   typ ns    fast ns    skew ns
                                                                        (slow)
 ========== ================== ========= ========= ========= ========== =========
-core_clk   8.333 / 7.5 ns     6841      2.178     1.390     0.934      0.451
-adc_clk    31.25 / 28.125 ns  469       1.428     0.914     0.624      0.029
-hclk       16.667 ns          388       1.133     0.716     0.480      0.024
-scan_clk   40 ns              7698      2.374     1.494     0.991      0.451
+core_clk   8.333 / 7.5 ns     6841      2.663     1.683     1.120      0.453
+adc_clk    31.25 / 28.125 ns  469       1.499     0.960     0.654      0.028
+hclk       16.667 ns          388       1.045     0.660     0.439      0.028
+scan_clk   40 ns              7698      2.529     1.604     1.077      0.453
 ========== ================== ========= ========= ========= ========== =========
 
-The worst clock-path slew is 0.166 ns (slow), against the constraints' 0.5 ns.
-The core_clk and scan_clk skew runs from the ``u_state_lo`` clock pin, which
+The worst clock-path slew is 0.173 ns (slow), against the constraints' 0.5 ns.
+The core_clk and scan_clk skew runs from the ``u_state_hi`` clock pin, which
 the tree hook moved one level up so that it leads its read-data flops, to the
 latest register; each SRAM clock pin's lead stays within the bound that keeps
-the latest sink within 0.5 ns of it.
+the latest sink within 0.5 ns of it. The trees are deeper than 2.1's (core_clk
+2.178 ns, scan_clk 2.374 ns at the slow corner), which the spare flops, sinks
+while the trees were built, came with (specification, Spare cells and
+metal-only ECOs, Cost). The spare flops' clock taps (the clock tree report
+lists them by cluster) add up to 0.06 ns of skew on the gated tree when an ECO
+uses the earliest one.
 
 The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
 are asynchronous to each other, and the block times no path between them
@@ -458,3 +463,25 @@ read. A fused word therefore leaves three core cycles later after the samples
 that it comes from, at both grades. A trace window read answers one core cycle
 later, inside the AHB wait states. The register map, the throughput of 15.00
 core cycles a bin and the ports' handshakes are unchanged.
+
+Views of release 2.2
+--------------------
+
+Release 2.2 keeps the two grades of 2.1 and their folders (``build/views`` at
+133 MHz, ``build/views_120`` at 120 MHz), with the same pins, outline and
+supply straps. On the 2.2 layout (build ``spares-m4``, rebuilt by
+``release-2.2``) the read-back of both folders passed every check: 179 signal
+pins on their planned edges, 30 straps a supply on TopMetal1, the netlist
+links 62,567 instances with the ten SRAMs (the spare cells among them), every
+loaded net annotated at each corner, and the fast models' clock-to-output at
+most 0.45 of the slow ones'. Read back with these views, the functional
+mode's worst setup slack at the slow corner is 0.16 ns at 7.5 ns and 0.97 ns
+at 8.333 ns, and its worst hold slack 0.10 ns at the fast corner.
+
+The clock trees are deeper than in 2.1 (core_clk insertion 2.663 ns at the
+slow corner against 2.178 ns), so the clock-to-output delays grew: ``fus_valid``
+5.648 ns slow, 3.594 ns typical, 2.380 ns fast, against 4.771, 3.036 and
+1.991 ns in 2.1. The output budget of the ports (``fus_*`` by 4.2 ns after the
+mean clock arrival) is met, as sign-off's timing check shows. A user of 2.1
+views needs the new Liberty, netlist and SPEF; the LEF keeps the pins and the
+outline.
