@@ -61,6 +61,10 @@ spares-m1-signoff            sign-off       0.343    0.00      0.046     0      
 spares-m2                    global route   0.397 g  0.00 g    0.100 g   3          n/a       n/r         n/a
 spares-m3                    global route   0.332 g  0.00 g    0.100 g   0          n/a       n/r         n/a
 spares-m4                    global route   0.293 g  0.00 g    0.094 g   0          n/a       62,164      n/a
+record-2.2-120               sign-off       0.969    0.00      0.102     0          n/a       n/a         2,035,144
+record-2.2-133               sign-off       0.161    0.00      0.102     0          n/a       n/a         2,035,144
+release-2.2-first            sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
+release-2.2                  sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -120,7 +124,14 @@ with spare cells (``24-spare-cells.rst``); ``spares-m1-signoff`` is every group
 of ``nueces_csc_133`` but lock, design, DRC and record on the routed m1 layout
 (26 passed, 43.43 mW). Its hold of +0.046 ns and 2.1's +0.006 ns are state RAM
 data inputs, not the ``hresetn`` removal check, which 2.1 read wrongly from the
-hold report (``25-hold-margin.rst``). An "x" marks sign-off's cell area without the macros.
+hold report (``25-hold-margin.rst``). ``record-2.2-120`` and ``-133`` are every
+group but DRC on the spares-m4 layout with ``--record`` (27 passed at each
+grade). ``release-2.2-first`` (05abe3d) passed sign-off at both grades and
+failed the project's reset release report on the spare flops' unclocked reset
+pins; ``release-2.2`` (c4e0c85) repeated it with the report fixed, SIGNOFF PASS
+for both configurations and every own check passing; their rows give the 133
+MHz figures, the 120 MHz setup slack being +0.969 ns (``26-release-2-2.rst``).
+An "x" marks sign-off's cell area without the macros.
 The global-route rows and the cause of their overflow are in
 ``11-global-route.rst``. An "s" marks the placed slack at the slow corner with
 ideal clocks after a setup repair in a scratch session (-0.554 ns before it).
