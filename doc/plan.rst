@@ -722,7 +722,9 @@ by all taps. TAPS is therefore 8, the setting nearest 32,000. Pipelining the
 fusion loop and the correlator products for the 120 MHz clock (one rotator a
 band, as the schedule above draws it) then brought the block to about 47,900
 synthesized cells, which is about 50% over the estimate. The figures are in
-``runs/``. Nothing was cut or padded to reach a size.
+``runs/``. Nothing was cut or padded to reach a size. Release 2.2 synthesizes
+51,736 cells (51,243 logic cells); its 1,178 spare cells are added in the
+layout and counted apart (Spare cells and metal-only ECOs).
 
 RTL freeze
 ----------
