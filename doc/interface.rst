@@ -105,12 +105,12 @@ states, except in the first cycles after ``hresetn`` rises (see Resets).
 ======== ================ ====== ======================================================================
 address  name             access fields
 ======== ================ ====== ======================================================================
-0x0000   ID               RO     bits 31:8 0x4E4301, bits 7:0 revision 0x01 (1.1 to 2.2), 0x00 (1.0)
+0x0000   ID               RO     bits 31:8 0x4E4301, bits 7:0 revision 0x02 (2.3), 0x01 (1.1 to 2.2), 0x00 (1.0)
 0x0004   CTRL             RW     bit 0 RUN (reset 0 only when core and bus are reset together)
 0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
 0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
                                  bit 4 WINDOW_CLOSED, bit 5 SYNCED
-0x0010   IRQ_STATUS       W1C    bit 0 DROP, bit 1 ADC_LOSS, bit 2 FLUSH
+0x0010   IRQ_STATUS       W1C    bit 0 DROP, bit 1 ADC_LOSS, bit 2 FLUSH, bit 3 CORE_TIMEOUT (from revision 0x02)
 0x0014   IRQ_ENABLE       RW     same bits (reset 0)
 0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin 511), modulo 2^32
 0x001C   DROP_COUNT       RO     pulses dropped by the overwrite rule
@@ -129,8 +129,9 @@ change, so it is the one field whose value may differ between parts of one
 base layout.
 
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
-IRQ_STATUS bits are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
-rises, and cleared by writing 1. A discontinuity while no segment runs (the core
+IRQ_STATUS bits 0 to 2 are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
+rises, bit 3 when an access ends in ERROR by a time-out (see Waits on the core),
+and every bit is cleared by writing 1. A discontinuity while no segment runs (the core
 is still searching for a marker) ends nothing and is not counted. CORE_READY is 1 when the core is out of reset
 and holds a configuration. SYNCED is 1 while a segment is running. STATUS and
 the counters follow the core within 64 hclk cycles.
@@ -143,7 +144,8 @@ changes nothing in the core. Writing APPLY copies them into the applied copy in
 ``ahb_regs`` and sends that copy to the core, where it becomes active at the next
 frame marker. APPLY_BUSY is 1 until the core has acknowledged the transfer. A
 second APPLY or STATE_CLEAR while APPLY_BUSY is 1 inserts wait states until it
-is 0. Staged registers can be written at any time, because the transfer carries
+is 0, and from revision 0x02 answers ERROR if it is still 1 after 512 hclk
+cycles (see Waits on the core). Staged registers can be written at any time, because the transfer carries
 the applied copy, not the staged registers.
 
 If the new configuration changes an offset or PROBE_SEQ, the marker where it
@@ -164,8 +166,8 @@ The RAMs can be read and written through address windows. A window access waits
 (``ahb_hreadyout`` low) until the core has served it, which takes a few core
 cycles. It answers ERROR at once while the core is in reset or the window is
 closed for a core stop, and ERROR after 512 hclk cycles if the core has not
-answered. After a time-out the window answers ERROR until the core has answered
-the abandoned access or a reset has cleared it.
+answered (see Waits on the core). After a time-out the window answers ERROR
+until the core has answered the abandoned access or a reset has cleared it.
 
 =============== ================= ====== ==========================================================
 address         window            access word
@@ -181,6 +183,66 @@ A state word is written whole: a write to the low half (+0) is held in
 A high-half write without a preceding low-half write writes the last held low
 half (0 after a bus reset). Each read returns one half of a fresh read of the
 word.
+
+Waits on the core
+-----------------
+
+Two kinds of access wait on the core: a window access, and from revision 0x02
+a COMMAND write with APPLY or STATE_CLEAR set that arrives while APPLY_BUSY is
+1. In normal operation the core answers within a few core cycles, and a stop
+with the drain handshake closes the window only once every transfer is done.
+A core_clk that stops without the handshake, which is a fault of the chip's
+controller, would hold the bus. Both waits are therefore bounded by one 9-bit
+counter of hclk cycles, so no access can hold the bus while core_clk is
+stopped.
+
+=============== ========================================= =============================================
+access          counted cycles                            after 512 cycles without an answer
+=============== ========================================= =============================================
+window access   from the cycle after the first wait state  ERROR (two cycles), the access is abandoned
+                (513 wait states in all before the ERROR)
+COMMAND write   from the first wait state                  ERROR (two cycles), the command is not carried
+(0x02)          (512 wait states before the ERROR)         out: no transfer, APPLY_BUSY and CLEAR_BUSY
+                                                           unchanged, the staged registers stay staged
+=============== ========================================= =============================================
+
+The counter restarts at 0 for every access, so one wait never shortens the
+next. The other wait states, those in the first cycles after ``hresetn`` rises,
+end within three hclk cycles.
+
+An access that ends in ERROR by a time-out sets IRQ_STATUS bit 3
+(CORE_TIMEOUT) in the same hclk edge that starts the ERROR response, and
+``irq`` follows one cycle later if IRQ_ENABLE bit 3 is 1. The ERRORs answered
+at once (core in reset, window closed for a stop, window blocked behind an
+abandoned access, bad address, size or alignment) do not set it, nor does a
+core reset or window closing that ends a wait before its 512th cycle. Where the
+core reset, the window closing or the core's answer meets the time-out in the
+512th counted cycle, the outcome is:
+
+================================================ =========================================================
+case in the 512th counted cycle                  outcome
+================================================ =========================================================
+the core answers (window data or transfer done)  The access completes normally (OKAY), bit 3 stays 0.
+core reset or window closing, no answer          ERROR, and bit 3 is set, as for a time-out alone.
+================================================ =========================================================
+
+CORE_TIMEOUT is written like bits 0 to 2: a write of 1 clears it, and a set in
+the same cycle as the clearing write wins. A time-out and a register write can
+never meet in one cycle, though, because a register write acts in the cycle
+that completes its data phase, a time-out ends a wait of another access, and
+the slave serves one transfer at a time. The first transfer after the ERROR can
+therefore read or clear the bit. CORE_TIMEOUT and IRQ_ENABLE bit 3 are hclk
+registers cleared by the bus reset alone, like bits 0 to 2. A core reset leaves
+them as they are.
+
+A part of revision 0x01 (releases 1.1 to 2.2) bounds only the window access: a
+COMMAND write behind a pending transfer waits until the transfer is done,
+without limit. Bit 3 of IRQ_STATUS and IRQ_ENABLE reads 0 there, and writes to
+it are ignored. Software tells the two apart by the revision field of ID.
+
+A lost core_clk with no access in progress is still not seen by the bus side:
+it shows up only as a time-out of the next window access or waiting COMMAND
+write.
 
 Where requests meet
 -------------------
@@ -203,7 +265,8 @@ state window access against the loop             Served only between loops. A wr
                                                  read, so that loop uses the written value.
 APPLY against a staged register write            Free: the transfer carries the applied copy, so a
                                                  staged write before or after APPLY is never torn.
-APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done.
+APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done, and
+                                                 from revision 0x02 at most 512 (see Waits on the core).
 APPLY against a frame marker                     An APPLY whose data phase ends more than 1 us before the
                                                  adc_clk edge that samples ``adc_frame`` takes effect at
                                                  that marker, and one that ends more than 1 us after it

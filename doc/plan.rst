@@ -712,6 +712,59 @@ block pins, and Metal5 horizontal straps over each SRAM to join its Metal4
 supply pins. Decap cells fill the free sites of the rows before detailed
 routing, so the router sees their Metal1, and plain fill cells close the rest. Signals use Metal1 to Metal5, and TopMetal2 stays empty.
 
+Column east of the replica block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between the replica block's halo and the fusion and bus regions lies a column
+that no region covers: x 997.28 to 1400.69 um (from the block's east halo edge
+to the east edge of ``u_trace_1``) and y 564.80 to 888.32 um (the block with its
+halo), 403.4 x 323.5 um, with 130,511 um2 of rows and no blockage or halo in
+it. The band regions of ``u_corr_1`` and ``u_corr_3`` border it on the north
+and south. The floorplan leaves it to the cells of no unit, and because every
+unit is fenced in its own region during global placement, only those cells
+stand there. These are the clock root at the core register centroid (the
+clock muxes, the root gates, the reset synchronizers, ``clkctl`` and
+``clk_monitor``), cells that the unit vote left without a unit, the repair and
+clock buffers added after the regions are released, three spare clusters
+(``spare_core_00`` at the ungated gate, ``spare_adc_01``, ``spare_hclk_00``)
+and a few strays of the bands, ``ahb_regs`` and fusion. It is the fences that
+keep the column empty, not timing-driven placement: after the regions are
+released only repair, the tree and legalization place cells. In release 2.2 it
+holds
+(tiles of 100.9 x 107.8 um, cells other than decap and filler over the rows):
+
+================================ ================== ==================
+release 2.2                      placed             final layout
+================================ ================== ==================
+repair buffers                   166                155
+spare cells                      114 (3 clusters)   114
+clock root and synchronizers     46                 45
+logic of no unit                 51                 45
+strays of the units              67                 45
+clock tree buffers               0                  30
+decap and filler                 0                  10,070
+fill of the column               6.0% (tiles 0.3    5.8% (tiles 0.5
+                                 to 13.2%)          to 11.4%)
+channelizer column               64.1% (58.4 to     65.4% (58.7 to
+                                 69.8%)             71.8%)
+whole core, all rows             46.7%              47.7%
+================================ ================== ==================
+
+Release 2.1 had the same column at 4.3% placed and 3.9% in the final layout.
+A later base release can give the column to the regions around it. Split at
+the block's middle (y = 726.56 um, as the western pieces are), it adds
+65,256 um2 to each of the ``u_corr_1`` and ``u_corr_3`` regions. The bands'
+split then moves east, and the channelizer can take about 54 um of the strips
+above and below the replica block from the western bands. At 57%, like the
+other columns, the channelizer needs 276,614 um2, which is 30,442 um2 more than
+its 246,172 um2. The four bands would then hold their 367,240 um2 of cells in
+672,253 um2 (55% instead of 64%). Three things must come with it. The clock
+root and ``spare_core_00`` need a cut in the fence at the register centroid,
+since a fence keeps out cells of no unit. The spare grid must be laid again
+over the new keep-outs. The routing demand that the denser column adds to the
+band words' way east to fusion must be checked at global route, where 2.2 has
+no overflow.
+
 Size
 ----
 
@@ -1337,46 +1390,150 @@ block power in the workload     39.22 mW at 120 MHz, 43.28 mW at 133 MHz (2.1:
 The spare flops were sinks while the trees were built, and the trees came out
 deeper than in 2.1: core_clk's insertion is 2.663 ns at the slow corner
 against 2.178 ns, and scan_clk's 2.529 ns of its 2.7 ns limit against
-2.374 ns. We did not trace which sinks set that depth.
+2.374 ns.
+
+Depth of the trees with the spare sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the spare flops among its sinks, the tree builder built a different
+core_clk tree (runs/27-clock-tree-depth.rst). Of the 0.485 ns that core_clk's
+insertion grew from 2.1 to 2.2, 0.394 ns lies in the trunk from the core_clk
+pin to ``u_core_root_gate``. Its two buffers are ``sg13g2_buf_4`` in 2.2
+(``sg13g2_buf_16`` in 2.1) on about 1,610 um of wire instead of 1,360 um,
+and the root gate reaches the clock at 0.956 ns instead of 0.562 ns. The other
+0.091 ns lies below the root gate, where the tree has one more H-tree level of
+single repeaters on branches up to 705 um long. scan_clk enters the core tree
+at the mux and so misses the trunk. It grew by 0.064 ns up to the root gate and
+by the same 0.091 ns below it. The spare flops hang on 27 leaves of the last gated level
+(level 11, the flops at 12), 5 to 217 um from their leaf buffer, and two of
+those leaves carried spares only. Built again on the 2.2 placement without the
+spare sinks, the same settings give 2.530 ns on core_clk and 2.560 ns on
+scan_clk, estimated from placement, against 3.052 ns and 2.815 ns with them.
+
+A later base release can build the trees without the spare sinks and give
+the clusters their taps afterwards. Scaled by 2.2's ratio of signed-off to
+estimated insertion (0.873 for core_clk, 0.898 for scan_clk), that is about
+0.45 ns and 0.23 ns, so about 2.21 ns on core_clk and 2.30 ns on scan_clk of
+its 2.7 ns. Without spare sinks, 7 of the 31 clusters have no tap within
+150 um, and a spare on the earliest gated tap would take the skew to 0.639 ns,
+so the tree hook must join those clusters' flops to the nearest leaf of their
+branch with a free load, or add leaves for them. That gives back part of the
+gain. Keeping the trunk at the strength of 2.1 alone would gain 0.394 ns on
+core_clk and nothing on scan_clk. Both changes move cells and wires in the
+base layers, so neither fits a metal-only ECO.
 
 Metal-only ECO procedure
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO starts from the 2.2 database as ``make`` rebuilds it from the 2.2
-sources (``build/final/nueces_csc.odb``, which equals the released layout). Its
-RTL and bench changes (the gates and flops that it adds, a flipped revision
-tie, the ``ID`` that the bench then expects) go into a patch under ``eco/``.
-Make applies the patch to a copy of the sources, and the ECO's own sign-off
-configuration runs the bench, equivalence and rtl on that copy, so that
-``rtl/`` and ``tb/`` keep 2.2 and ``make`` still rebuilds the base database
-from the frozen sources.
+A metal-only revision keeps the base layers of 2.2 exactly as they are and
+changes only metal and via masks, so one set of base masks carries every
+revision. ``make`` rebuilds the 2.2 layout from the 2.2 sources and then runs
+the ECO stage on it. The RTL and bench changes of a revision go into a patch
+under ``eco/``, which make applies to a copy of the sources. The copy's
+synthesis gives the netlist that sign-off's ``equiv`` compares with the ECO's
+final netlist, and its RTL is what ``rtl`` compares with. ``rtl/`` and ``tb/``
+keep 2.2.
 
-The ECO stage is a script on the routed database:
+The stage, in ``eco/``:
 
-1. Read the 2.2 final database and its SDC, and sign-off's parasitics for
-   timing. Check first that the rebuilt DEF has the SHA-256 sum that the
-   release record gives, since a rebuild on other tool versions need not. The
-   GDS is streamed from that DEF, and its header holds the date of writing, so
-   two GDS files of one DEF are compared with ``strmcmp``, not by their sums.
-2. ``global_route -start_incremental``.
-3. Connect the spares: take dont_touch off each cell and net that the change
-   touches, take each used spare input off its tie net and onto its functional
-   net, connect its output, join a used flop's clock pin to its tap, and set
-   dont_touch again. A revision bit moves from one cell of its pair to the
-   other. Remove nothing and move nothing.
-4. ``odb::dbWire_destroy`` on every net whose pins changed: the functional
-   nets, the taps, the revision bit's net and the spare cluster's tie nets.
-5. ``global_route -end_incremental``, then ``detailed_route``, then
-   ``check_antennas``, which must find no violation. A net that breaks the
-   antenna rule gets a spare diode of its cluster by metal, and is routed
-   again.
-6. Write the result as ``6_1_fill.odb`` with its SDC in a flow variant of its
-   own and run the flow's final report and GDS steps from it.
+1. Base check. The rebuilt 2.2 final DEF must have the SHA-256 sum of the
+   release run ``release-2.2`` (ca273a75...ac888), since a rebuild on other
+   tool versions need not give the same layout. The GDS is streamed from the
+   DEF and holds its date of writing, so GDS files are compared layer by
+   layer, never by their sums.
+2. Mapping. ``eco/spare_map.txt`` is written by hand, row by row: which spare
+   pin joins which net, with that net's loads and routing layers in 2.2, and
+   which tap a used flop's clock joins. No tool computes it. The rules are
+   below. ``eco/check_map.py`` compares the table's loads and layers with the
+   2.2 DEF and checks the rules, so a stale figure stops the stage.
+3. Connection (``eco/connect.tcl``). Each row's pin leaves its 2.2 net and
+   joins its new one. A pin that is not on the net the table gives for 2.2
+   stops the stage. Every net whose pins changed loses its wiring. No cell is
+   added, removed, moved or resized.
+4. Routing with the other nets held. The router moves neighbours and clock
+   trunks whatever their wire type, so the changed nets are routed in a
+   scratch session of their own. ``eco/hold_nets.py`` turns every other routed
+   net of the patched DEF into a special net whose wires keep their shapes.
+   ``eco/route_changed.tcl`` routes the changed nets globally and in detail on
+   Metal1 to Metal4, with the held nets as fixed metal, and checks the
+   antennas. ``eco/splice.py`` then copies only the changed nets' wiring into
+   the patched DEF and stops on a changed net left unrouted or wired on a held
+   layer. Every other net keeps its 2.2 statement byte for byte.
+5. Final steps. The spliced DEF becomes the database of a flow variant of its
+   own (``rev02_final``), where the flow's final report and GDS steps run, and
+   the hand-off views are written for each grade.
+6. Comparisons. ``eco/compare_gds.py`` compares the 2.2 and ECO GDS layer by
+   layer and lists the masks that changed. ``eco/compare_def.py`` lists the
+   nets whose wiring or pins changed, by class (functional, clock tap, tie,
+   revision), and checks that they are exactly the table's.
 
-Unlike ``flow/eco.tcl``, the stage runs no filler removal, no detailed
-placement, no filler placement and no antenna repair that inserts diodes,
-because each of those changes the base layers. Sign-off's ``[frozen]`` table
-then starts from the 2.2 final DEF with ``keep = ["base_layers", "pins",
-"outline"]``: the same cells, fill and decap in the same places, the same pins
-and die. Every metal and via layer may change, and the figures cells_added
-and cells_moved must be 0.
+Rules for the mapping:
+
+* Flops come from the three hclk clusters only (12 flops), because a spare
+  flop's tap and reset are those of its own cluster's domain. A used flop
+  keeps the reset net that 2.2 gave it, joins the tap that ``spare_taps.txt``
+  names for it, and keeps its scan pins tied, so it is not scanned. Gates may
+  come from any cluster within reach.
+* A net may be joined only while it has fewer than 8 loads, the kit's fanout
+  limit. A full net gets a spare ``sg13g2_buf_4`` that takes some of its loads
+  by metal, and that buffer's level is timed.
+* Clusters are chosen by reach and by the slack of the paths
+  (``make register-slack``, ``make spare-delay``).
+* No delay cell can be added, so hold on the new paths must be met with the
+  spare cells as placed, with a spare buffer or an inverter pair where a
+  margin is short.
+* Metal5 carries signals as well as the SRAM straps, so holding it is a
+  choice to save masks, not a grid rule. No wire, via or fill changes on Via4,
+  Metal5, TopVia1, TopMetal1, TopVia2 or TopMetal2. A changed net whose 2.2
+  wiring uses Via4 or Metal5 would have to keep that wiring and gain only its
+  new branch, so the mapping avoids such nets.
+* A new wire that breaks the antenna rule takes a spare diode of its cluster
+  by metal. The diode's pin then joins the net, and the table says so.
+
+Sign-off runs the configurations ``nueces_csc-eco`` (120 MHz) and
+``nueces_csc_133-eco`` (133 MHz) from the patched copy, with the grades'
+locked limits and the common settings. Their ``[frozen]`` table starts from
+the 2.2 final DEF of the same build, keeps ``base_layers``, ``pins`` and
+``outline``, and holds the six layers above. Their goals bound
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0
+and ``nets_rerouted`` at the count of changed nets in the table. They add no
+exception, waiver or limit to those of 2.2.
+
+Revision 0x02
+~~~~~~~~~~~~~
+
+Revision 0x02 bounds the COMMAND write's wait on the core and reports either
+time-out in IRQ_STATUS bit 3 (interface, Waits on the core). In ``ahb_regs``
+the window wait counter now counts in the window phase and in the stall phase
+after the window start, and clears in every other cycle. The stall phase
+holds a COMMAND write that waits behind a pending transfer, so a next phase
+of STALL from STALL with the count at 511 becomes ERROR_FIRST. Only a COMMAND
+write can stay that long in the stall phase, because the other stalls end
+with ``hrst_n`` or after one cycle. A wait that ends in ERROR in its 512th
+cycle sets CORE_TIMEOUT. IRQ_ENABLE bit 3 and ``irq`` follow the form of bits
+0 to 2, and ``ID`` bits 7:0 read 0x02.
+
+The 2.2 netlist already holds most of that logic, so the change is small in
+cells: 18 spare gates and 2 spare flops of three clusters next to the bus
+registers, and pin changes on 53 nets.
+
+=============== ================================================ ==================================
+cluster         used                                             function
+=============== ================================================ ==================================
+spare_hclk_01   flops 0 and 1, four NAND2, one NOR2, one MUX2    CORE_TIMEOUT and IRQ_ENABLE bit 3
+                                                                 with their set, clear and write
+                                                                 terms
+spare_core_22   one NAND2, one NOR2, two AOI21, one OAI21        counter enable, command time-out
+                                                                 in next phase bits 1 and 2
+spare_core_15   two NAND2, one NOR2, two AOI21, two inverters    ``irq`` and read data bit 3
+=============== ================================================ ==================================
+
+In the counter, the 2.2 net that tells the nine count bits "not in the window
+phase" gets a new driver, an AOI21 of "stall without a window start" and
+"window". The count bits' hold terms are forced off through one input of
+their shared gate, which joins a tie net of the cluster, and bit 8, which took
+the window decode directly, takes the new enable through the existing
+inverter of that net. Revision bit 1 moves to its tie-high cell. Revision bit
+0 moves to the tie-low cell of bit 1, because the pin of its own tie-low cell
+lies under a Metal2 wire of a neighbouring net that the ECO must keep. The
+table in ``eco/spare_map.txt`` is the full mapping.
