@@ -541,3 +541,17 @@ power-cases:
 	python3 tests/cases/power_breakdown/run_cases.py $(BUILD)/power_cases
 
 .PHONY: power-cases
+
+# Picture of the routed layout with the spare clusters marked. Highlighting needs the GUI, so openroad runs with
+# -gui on the offscreen platform, and -exit ends it with an error status if the script fails.
+spare-image: doc/images/spares_2_2.png
+
+doc/images/spares_2_2.png: $(FINAL_DIR)/$(DESIGN).gds scripts/marked_image.tcl scripts/png_palette.py
+	DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE=$(FINAL_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash scripts/marked_image.tcl > $(FINAL_DIR)/spare_image.log 2>&1
+	python3 scripts/png_palette.py $(FINAL_DIR)/spares.png $@
+
+.PHONY: spare-image
+
+# ECO picture: files of the used spares and the rerouted nets (one name a line), and AREA in um to zoom in
+# ECO_IMAGE_VARS = USED_LIST=FILE NET_LIST=FILE AREA="X0 Y0 X1 Y1"
