@@ -399,6 +399,9 @@ doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scrip
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
 
+# Revision 0x02 on the 2.2 layout
+include $(PROJECT_ROOT)/eco/eco.mk
+
 # Sign-off: both configurations of the sign-off command on the one layout, side by side, and at each one's
 # clocks the project's own clock tree, reset release and leaf clock gate reports and the workload power by
 # unit, domain and register group; then the scan shift and four-state reset simulations, which take no clock
@@ -410,7 +413,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25 $(DESIGN)_133:7.5:28.125
 SIGNOFF_THREADS ?= 7
 
-signoff: final views views-120 image
+# Revision 0x02, the metal-only ECO on this layout, is signed off in the same run by its own two configurations
+# from the patched copy, side by side with these two (eco/eco.mk).
+signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
 	failed=0; pids=; \
 	for grade in $(SIGNOFF_GRADES); do \
@@ -418,6 +423,7 @@ signoff: final views views-120 image
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
 	    > $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	$(ECO_SIGNOFF_RUNS) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  config=$${grade%%:*}; periods=$${grade#*:}; core=$${periods%%:*}; adc=$${periods#*:}; \
@@ -433,6 +439,7 @@ signoff: final views views-120 image
 	$(MAKE) --no-print-directory check_final || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
+	$(MAKE) --no-print-directory eco-reports || failed=1; \
 	exit $$failed
 
 # Floorplan, spare and scan targets, the spare reach measured over the floorplan's regions
