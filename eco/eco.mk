@@ -78,14 +78,19 @@ $(REV02)/connect/$(DESIGN).def: $(REV02)/map/changed_nets.txt eco/connect.tcl
 eco-route: $(REV02)/route/$(DESIGN).def
 
 $(REV02)/route/$(DESIGN).def: $(REV02)/connect/$(DESIGN).def eco/hold_nets.py eco/route_changed.tcl eco/splice.py \
-  eco/route_check.py
+  eco/route_check.py eco/ndr_check.py
 	mkdir -p $(@D)/reports
 	python3 eco/hold_nets.py $< $(REV02)/connect/changed_nets.txt $(@D)/scratch.def > $(@D)/hold.log
 	SCRATCH_DEF=$(@D)/scratch.def ROUTED_DEF=$(@D)/scratch_routed.def REPORT_DIR=$(@D)/reports \
+	  CHANGED_NETS=$(REV02)/connect/changed_nets.txt \
 	  $(LAYOUT_BATCH) eco/route_changed.tcl > $(@D)/route.log 2>&1 || { tail -n 30 $(@D)/route.log; exit 1; }
 	python3 eco/route_check.py $(REV02)/connect/changed_nets.txt $(@D)/reports/route_drc.rpt $(@D)/reports/antenna_count.txt \
-	  | tee $(@D)/route_check.txt
+	  > $(@D)/route_check.txt || { cat $(@D)/route_check.txt; exit 1; }
+	cat $(@D)/route_check.txt
 	python3 eco/splice.py $< $(@D)/scratch_routed.def $(REV02)/connect/changed_nets.txt $@.part
+	python3 eco/ndr_check.py $@.part $(REV02)/connect/changed_nets.txt > $(@D)/ndr_check.txt \
+	  || { cat $(@D)/ndr_check.txt; exit 1; }
+	cat $(@D)/ndr_check.txt
 	mv $@.part $@
 
 # Stage 3: final database, DEF, netlist, SDC and GDS, from the flow's last steps in a variant of their own

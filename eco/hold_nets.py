@@ -3,7 +3,8 @@
 
 Every routed net that is not in the list of changed nets moves from NETS to SPECIALNETS, its wiring
 written as special wires of the same shapes, so that the router treats it as fixed metal and leaves it
-alone. The changed nets stay in NETS, unrouted.
+alone. The wires of a net with a non-default rule (the clock tree's) grow by the rule's extra spacing, so
+the new wires keep that spacing from them. The changed nets stay in NETS, unrouted.
 """
 
 import argparse
@@ -14,11 +15,18 @@ import sys
 LAYER_WIDTH = {"Metal1": 160, "Metal2": 200, "Metal3": 200, "Metal4": 200, "Metal5": 200,
                "TopMetal1": 1640, "TopMetal2": 2000}
 
+# Default spacing of the routing layers, which the router keeps from a held shape
+LAYER_SPACING = {"Metal1": 180, "Metal2": 210, "Metal3": 210, "Metal4": 210, "Metal5": 210}
+
 TOKEN = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\S+)")
 
 
-def segment(layer, x1, y1, x2, y2, width):
-    """A regular wire segment, extended by half its width at both ends, as a special path."""
+def segment(layer, x1, y1, x2, y2, width, grow=0):
+    """A regular wire segment, extended by half its width at both ends, as a special path.
+
+    grow widens the obstacle on every side, so that the router keeps a wider spacing from it.
+    """
+    width += 2 * grow
     half = width // 2
     if y1 == y2:
         low, high = sorted((x1, x2))
@@ -41,8 +49,13 @@ def patch(layer, x, y, dx1, dy1, dx2, dy2):
     return f"+ RECT {layer} ( {x + dx1} {y + dy1} ) ( {x + dx2} {y + dy2} )"
 
 
-def convert(routing):
-    """Special wiring for the text after + ROUTED of a regular net."""
+def convert(routing, extra_spacing=None):
+    """Special wiring for the text after + ROUTED of a regular net.
+
+    extra_spacing gives, by layer, how much wider than the default a non-default rule spaces the net's
+    wires. Those wires grow by it, except after TAPER, where the default rule applies.
+    """
+    extra_spacing = extra_spacing or {}
     shapes = []
     for element in re.split(r"\bNEW\b", routing):
         element = element.strip()
@@ -50,6 +63,7 @@ def convert(routing):
             continue
         layer, rest = element.split(None, 1)
         width = LAYER_WIDTH[layer]
+        grow = 0 if rest.startswith("TAPER") else extra_spacing.get(layer, 0)
         last = None
         for match in TOKEN.finditer(rest):
             x_text, y_text, rx1, ry1, rx2, ry2, word = match.groups()
@@ -57,7 +71,7 @@ def convert(routing):
                 x = last[0] if x_text == "*" else int(x_text)
                 y = last[1] if y_text == "*" else int(y_text)
                 if last is not None and last_was_point:
-                    shapes.append(segment(layer, last[0], last[1], x, y, width))
+                    shapes.append(segment(layer, last[0], last[1], x, y, width, grow))
                 last = (x, y)
                 last_was_point = True
             elif rx1 is not None:
@@ -80,6 +94,21 @@ def main():
 
     changed = {line.strip().replace("\\", "") for line in open(args.changed) if line.strip()}
     lines = open(args.def_in).read().split("\n")
+
+    # Spacing of each non-default rule beyond the layer's default
+    rules = {}
+    text = "\n".join(lines)
+    section = re.search(r"\nNONDEFAULTRULES \d+ ;(.*?)\nEND NONDEFAULTRULES", text, re.S)
+    if section:
+        for rule in section.group(1).split(";"):
+            name = re.search(r"-\s+(\S+)", rule)
+            if not name:
+                continue
+            extra = {}
+            for layer, spacing in re.findall(r"\+ LAYER (\w+) WIDTH \d+ SPACING (\d+)", rule):
+                if layer in LAYER_SPACING:
+                    extra[layer] = max(0, int(spacing) - LAYER_SPACING[layer])
+            rules[name.group(1)] = extra
 
     start = next(i for i, line in enumerate(lines) if re.match(r"NETS \d+ ;", line))
     end = lines.index("END NETS")
@@ -106,8 +135,12 @@ def main():
             kept.append(statement)
             continue
         routing = routing.rstrip().rstrip(";")
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        extra = rules.get(rule.group(1)) if rule else None
+        if rule and extra is None:
+            sys.exit(f"hold_nets: rule {rule.group(1)} of net {name} is not in the DEF")
         head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head).rstrip()
-        shapes = convert(routing)
+        shapes = convert(routing, extra)
         paths = [shape for shape in shapes if not shape.startswith("+ RECT")]
         rectangles = [shape for shape in shapes if shape.startswith("+ RECT")]
         body = ""

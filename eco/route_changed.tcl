@@ -20,8 +20,21 @@ global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal4 \
   -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 
-# Antenna check of the new wires: the count of violating nets goes to a file of its own
-set antenna_nets [check_antennas -report_file $::env(REPORT_DIR)/antenna.rpt]
+# Antenna check of the changed nets, whose wires are new. The held nets' widened clock wires are obstacles
+# only, so they are not judged here. The count of violating nets goes to a file of its own.
+set antenna_nets 0
+set names [open $::env(CHANGED_NETS)]
+foreach name [split [string trim [read $names]] "\n"] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "changed net $name is not in the scratch DEF"
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr antenna_nets [check_antennas -net [$net getName] -report_file $::env(REPORT_DIR)/antenna_[regsub -all {[^A-Za-z0-9_]} $name _].rpt]
+}
+close $names
 set count [open $::env(REPORT_DIR)/antenna_count.txt w]
 puts $count $antenna_nets
 close $count
