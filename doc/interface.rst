@@ -224,6 +224,12 @@ case in the 512th counted cycle                  outcome
 ================================================ =========================================================
 the core answers (window data or transfer done)  The access completes normally (OKAY), bit 3 stays 0.
 core reset or window closing, no answer          ERROR, and bit 3 is set, as for a time-out alone.
+COMMAND write: the transfer is done and a core   The core reset or window closing wins: ERROR, bit 3 set,
+reset or window closing arrives in the same      the command is not carried out.
+cycle
+window access: the core answers and a core       The core reset clears the answer: ERROR, bit 3 set. A
+reset arrives in the same cycle                  window closing does not end a window access that is
+                                                 already waiting.
 ================================================ =========================================================
 
 CORE_TIMEOUT is written like bits 0 to 2: a write of 1 clears it, and a set in
@@ -243,6 +249,16 @@ it are ignored. Software tells the two apart by the revision field of ID.
 A lost core_clk with no access in progress is still not seen by the bus side:
 it shows up only as a time-out of the next window access or waiting COMMAND
 write.
+
+A core reset during a stop, with core_clk stopped, also ends in time-outs. The
+bus side sees the core leave reset two hclk cycles after ``core_rst_n`` rises
+and opens the windows and APPLY again, but the core's own reset releases only
+in core_clk, so the core stays in reset until core_clk runs. Until then a
+window access waits and ends by the time-out, an APPLY with nothing pending
+completes with APPLY_BUSY left at 1, and a later APPLY or STATE_CLEAR waits and
+ends by the time-out. Each such time-out sets CORE_TIMEOUT. Software that
+resets the core during a stop should therefore wait for STATUS.CORE_READY
+before it uses the windows or APPLY.
 
 Where requests meet
 -------------------
@@ -274,7 +290,9 @@ APPLY against a frame marker                     An APPLY whose data phase ends 
                                                  the two markers is free, because the marker passes the
                                                  FIFO and the slot spacing while the transfer crosses
                                                  into core_clk.
-APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
+APPLY or window access during a core stop        ERROR at once, from the stop request until the restart,
+                                                 unless the core is reset during the stop (see Waits on
+                                                 the core).
 APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until two
 core reset                                       hclk cycles after its release has passed the reset
                                                  synchronizer into hclk.
