@@ -100,7 +100,11 @@ Every access is a 32-bit word access (``ahb_hsize`` = 2) at an address that is a
 multiple of four. Any other size or alignment, an unmapped address, or a write
 to a read-only window answers ERROR (two cycles, as AHB-Lite requires). Writes
 to read-only registers are ignored. Register accesses complete without wait
-states, except in the first cycles after ``hresetn`` rises (see Resets).
+states, except in the first cycles after ``hresetn`` rises (see Resets) and a
+COMMAND write that arrives while it cannot be taken at once (APPLY_BUSY, a core
+reset or a closed window). Such a write takes at least one wait state even when
+it sets neither command bit, because the slave decides on the wait in the
+address phase, before it sees the data.
 
 ======== ================ ====== ======================================================================
 address  name             access fields
