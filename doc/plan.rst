@@ -1537,3 +1537,29 @@ inverter of that net. Revision bit 1 moves to its tie-high cell. Revision bit
 0 moves to the tie-low cell of bit 1, because the pin of its own tie-low cell
 lies under a Metal2 wire of a neighbouring net that the ECO must keep. The
 table in ``eco/spare_map.txt`` is the full mapping.
+
+A metal-only change cannot remove a cell, so the 2.2 cells that the new logic
+replaces stay in the layout. Their outputs are left open or their inputs held,
+and they draw leakage only:
+
+========================================== =============================================================
+cells                                      state in revision 0x02
+========================================== =============================================================
+``_05962_``, ``_09836_`` (inverters)       output left open, input still on ``_01015_`` and ``_05343_``
+``rebuffer15142`` (inverter)               drives ``net15134``, which has no load any more
+``_09940_`` (NAND2)                        one input on a tie net, so its output is constant 1, and the
+                                           hold terms of the count bits behind it (``_09941_``,
+                                           ``_09942_``, ``_09943_``, ``_09945_`` and the inputs of
+                                           ``_09947_``, ``_09949_``, ``_09951_``, ``_09952_``,
+                                           ``_09954_``, ``_09956_``, ``_09981_``) are constant
+``g_bit[0].u_high``, ``g_bit[0].u_low``    revision bit 0's pair drives nothing
+========================================== =============================================================
+
+The constant nets make the stuck-at faults on them redundant. The two used
+flops are not scanned, since their scan pins stay tied. In shift mode they take
+scan_clk through the hclk mux and load functional data, so their state at
+capture does not come from a chain. Besides the flops' own logic, this hides
+part of the 2.2 interrupt logic from scan test: the ``irq`` flop sees bits 0
+to 2 only while CORE_TIMEOUT or IRQ_ENABLE bit 3 is known to be 0, so the
+stuck-at-1 faults behind ``_04724_`` lose observability. No metal-only change can put
+the flops on a chain without changing the chains' lengths.
