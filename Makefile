@@ -470,10 +470,12 @@ TEST_CHECKS ?= lock,design,bench,coverage,mutants
 # The 133 MHz grade's bench runs at the grade's clocks from its own design file.
 GRADE_TEST_CHECKS ?= design,bench
 
+# Revision 0x02's bench runs on the patched copy of the sources (eco/eco.mk).
 test:
 	failed=0; \
 	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test || failed=1; \
 	signoff run signoff/$(DESIGN)_133.toml --only $(GRADE_TEST_CHECKS) --out $(BUILD)/signoff/test_133 || failed=1; \
+	$(MAKE) --no-print-directory eco-test || failed=1; \
 	exit $$failed
 
 # The early sign-off of both configurations judges the constraints on the same placement.

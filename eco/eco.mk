@@ -120,19 +120,19 @@ eco-compare: $(REV02)/compare/masks.txt
 
 $(REV02)/compare/masks.txt: $(REV02_FINAL)/$(DESIGN).gds eco/compare_gds.py eco/compare_def.py
 	mkdir -p $(@D)
-	python3 eco/compare_def.py $(FINAL_DIR)/$(DESIGN).def $(REV02_FINAL)/$(DESIGN).def --map $(REV02_MAP) \
-	  > $(@D)/nets.txt || { tail -n 30 $(@D)/nets.txt; exit 1; }
-	python3 eco/compare_gds.py $(FINAL_DIR)/$(DESIGN).gds $(REV02_FINAL)/$(DESIGN).gds > $@.part \
-	  || { tail -n 40 $@.part; exit 1; }
+	python3 eco/compare_def.py --map $(REV02_MAP) --report $(@D)/nets.txt $(FINAL_DIR)/$(DESIGN).def \
+	  $(REV02_FINAL)/$(DESIGN).def > $(@D)/nets.log 2>&1 || { tail -n 30 $(@D)/nets.log; exit 1; }
+	python3 eco/compare_gds.py --threads 4 --report $@.part $(FINAL_DIR)/$(DESIGN).gds $(REV02_FINAL)/$(DESIGN).gds \
+	  > $(@D)/masks.log 2>&1 || { tail -n 40 $(@D)/masks.log; exit 1; }
 	mv $@.part $@
-	tail -n 5 $(@D)/nets.txt
+	tail -n 2 $(@D)/nets.txt
 	tail -n 5 $@
 
 # Picture of revision 0x02 for the run record: the used spares and the rerouted nets over the free spares
 eco-image: doc/images/rev02_spares.png
 
 doc/images/rev02_spares.png: $(REV02)/compare/masks.txt scripts/marked_image.tcl scripts/png_palette.py
-	sed -n 's/^net  *\([^ ]*\) .*/\1/p' $(REV02)/compare/nets.txt > $(REV02)/compare/net_list.txt
+	cp $(REV02)/connect/changed_nets.txt $(REV02)/compare/net_list.txt
 	awk '!/^#/ && NF && $$1 ~ /^spare_/ { print $$1 }' $(REV02_MAP) | sort -u > $(REV02)/compare/used_list.txt
 	DEF=$(REV02_FINAL)/$(DESIGN).def IMAGE=$(REV02)/compare/rev02_spares.png USED_LIST=$(REV02)/compare/used_list.txt \
 	  NET_LIST=$(REV02)/compare/net_list.txt AREA="1480 740 1860 920" QT_QPA_PLATFORM=offscreen \
