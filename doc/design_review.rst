@@ -874,3 +874,160 @@ runs/26-release-2-2.rst.
      - the specification says 32 phases and that the keep-outs decide most of
        the count; the interface gives ID's revision field
      - specification, Reach and grid; interface, registers
+
+Metal-only ECO on the 2.2 layout, release 2.3
+----------------------------------------------
+
+The request for release 2.3 (revision 0x02 as a metal-only ECO on the 2.2
+layout, with corrections from the reading of 2.2) was read once against the
+requirements, the 2.2 specification, ``ahb_regs``, the spare and tap scripts,
+the power grid and routing settings, the sign-off configurations and the
+sign-off command's notes on ECOs before any work on it, which found N1 to N9.
+The interface's Waits on the core, the specification's Metal-only ECO
+procedure and Revision 0x02, the RTL change, the spare mapping, the ECO
+scripts and a first ECO layout (``eco-try3``) were then read against the
+requirements by a reviewer with no part in them, who worked the cases below
+through them and found T1 to T6. The reviewer ran no layout, synthesis or
+sign-off run, and ran a timing query of its own on the trial layout. The cases
+found sound were the wait-state counts of both waits, the stall after
+``hresetn`` (at most three cycles, the count cleared in every idle cycle, no
+pending transfer after the bus reset), the bus reset and the core reset alone
+in mid-wait, the 512th-cycle outcomes, the set, clear, read and ``irq`` of bit
+3, the load counts and fanout of every joined net (``net7663`` at the limit of
+8), the reach of the three clusters (at most 281 um), the setup, hold and
+reset timing of the new paths with no delay cell, the taps and the flops'
+clock arrival, the confinement of the rerouting to the table's 53 nets, the
+recoded next phase and the revision ties under equivalence. The runs are in
+runs/28-revision-0x02.rst and runs/29-release-2-3.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Metal5 held "because it holds the supply grid", though the core grid
+       runs from Metal1 to TopMetal1 and Metal5 carries the SRAM straps and
+       signals; a plain incremental route destroys the changed nets and moves
+       neighbours and clock trunks, and lowering the top layer on a routed
+       database stops at old guides; Via4 was not held
+     - serious
+     - Metal5 held to save masks; held layers Via4, Metal5, TopVia1,
+       TopMetal1, TopVia2, TopMetal2; the changed nets routed on Metal1 to
+       Metal4 in a scratch session with every other net held as a special
+       net and spliced back; nets with Via4 or Metal5 in 2.2 avoided in the
+       mapping; the procedure rewritten first
+     - ``[frozen]`` of both ECO configurations (``record-2.3-120``,
+       ``record-2.3-133``, ``release-2.3``); ``make eco-compare``: 7 masks
+       changed, none held
+   * - N2
+     - a window time-out bit alone leaves an APPLY behind a pending transfer
+       stalling the bus without bound when core_clk is lost without the
+       handshake (``PHASE_STALL`` waits with no limit)
+     - serious
+     - the COMMAND wait bounded at 512 cycles (ERROR, not carried out) and
+       CORE_TIMEOUT for either time-out; the interface says that a lost
+       core_clk with no access still goes unseen
+     - 0x02 bench, windows run (both time-outs with core_clk held); equiv
+       and rtl on the ECO netlist
+   * - N3
+     - a test of a time-out and a clearing write to bit 3 in one cycle cannot
+       be built, and a mutant of that priority would be unkillable
+     - moderate
+     - the interface says why the two never meet; bit 3 written in the form
+       of bits 0 to 2; the bench clears it in the first transfer after the
+       ERROR
+     - 0x02 bench, windows run; mutants on the patched copy
+   * - N4
+     - ``ahb_hwdata[3]`` already loads eight registers in the RTL, so two
+       more loads could break the fanout limit
+     - moderate
+     - the table gives each joined net's loads in 2.2, checked by
+       ``eco/check_map.py``; a full net would get a spare ``buf_4``
+       (``net7663`` joins at 6 + 2 = 8)
+     - ``make eco-map``; sign-off electrical on the ECO layout
+   * - N5
+     - a core or adc cluster's spare flop has its own domain's tap and reset,
+       so an hclk register there would be clocked from another domain
+     - serious
+     - flops from the hclk clusters only (both from ``spare_hclk_01``)
+     - ``eco/check_map.py``; crossings and clocks of both ECO configurations;
+       clock tree report on the ECO layout
+   * - N6
+     - the design files already hold twelve bench runs, the sign-off
+       command's maximum
+     - moderate
+     - the new tests go into the windows, resets and stop runs
+     - design and bench checks of both ECO configurations
+   * - N7
+     - only each reset alone was to be tested, not both together at their
+       minimum length
+     - moderate
+     - both resets together at their minimum lengths in an APPLY wait with
+       bit 3 set
+     - 0x02 bench, resets runs (seeds 4 and 12)
+   * - N8
+     - nothing checked that no clock net but a tap is rerouted, and a
+       ``nets_rerouted`` bound from a trial would admit moved neighbours
+     - moderate
+     - bound 53, the table's count; the DEF comparison lists the rerouted
+       nets by class
+     - ``nets_rerouted`` goal of both ECO configurations; ``make
+       eco-compare``
+   * - N9
+     - changing the placement's picture scripts to mark spares would rebuild
+       the frozen 2.2 layout
+     - minor
+     - the pictures come from ``scripts/marked_image.tcl``
+     - the release run's check of the 2.2 DEF sum (``eco-base``)
+   * - T1
+     - the ECO patch held only the RTL, so the bench still expected ID
+       0x4E430101 and three-bit IRQ registers and tested no time-out
+     - serious
+     - the bench change went into ``eco/core_timeout.patch``: ID, four-bit
+       registers, both time-outs, the 512th-cycle sweeps, the immediate
+       ERRORs, the resets alone and together
+     - 0x02 bench at both grades (12 of 12 runs); fifteen planted faults each
+       fail a run (runs/28-revision-0x02.rst)
+   * - T2
+     - the scratch session dropped the clock tree's non-default rule, so
+       ``net7663`` ran 27 um beside ``clknet_0_u_hclk_mux_clk`` at 0.28 um
+       against the rule's 0.56 um, which neither sign-off's routing check
+       nor the kit's deck flags
+     - moderate
+     - the held wires of rule nets grow by the rule's extra spacing in the
+       scratch session; ``eco/ndr_check.py`` measures the changed nets
+       against the rule
+     - ``eco-route``: 0.275 um before, 0.658 um after against 0.560 um
+   * - T3
+     - a core reset during a stop with core_clk stopped reopens the windows
+       and APPLY on the bus side, so accesses wait, time out and set
+       CORE_TIMEOUT in a legal sequence, against "ERROR at once until the
+       restart"
+     - moderate
+     - the interface says so and tells software to wait for CORE_READY; a
+       later base release can keep the window closed with the stop request
+       synchronized into hclk
+     - interface, Waits on the core; the 0x02 bench's stop runs, which meet
+       the case (open for a base release)
+   * - T4
+     - the 512th-cycle table said an answer gives OKAY, but a COMMAND whose
+       transfer ends as the window closes gets ERROR with bit 3
+     - minor
+     - the table gives the priority for each kind of access
+     - interface, Waits on the core
+   * - T5
+     - the cells that the change leaves open or constant were not listed
+     - minor
+     - listed with their state
+     - specification, Revision 0x02
+   * - T6
+     - the two unscanned flops also hide part of the 2.2 interrupt logic from
+       scan test, not only their own
+     - minor
+     - stated; no metal-only change keeps the chains' lengths and scans them
+     - specification, Revision 0x02; integration notes

@@ -485,3 +485,58 @@ slow corner against 2.178 ns), so the clock-to-output delays grew: ``fus_valid``
 mean clock arrival) is met, as sign-off's timing check shows. A user of 2.1
 views needs the new Liberty, netlist and SPEF; the LEF keeps the pins and the
 outline.
+
+Revision 0x02 (release 2.3)
+---------------------------
+
+Revision 0x02 is a metal-only change of the 2.2 layout: the same base masks
+carry both revisions, and a part tells its revision by ``ID`` bits 7:0 (0x01
+or 0x02). It bounds a COMMAND write's wait behind a pending configuration
+transfer at 512 hclk cycles (ERROR, the command not carried out), and sets
+IRQ_STATUS bit 3, CORE_TIMEOUT, when a window access or such a COMMAND write
+ends by the time-out (interface, Waits on the core). IRQ_ENABLE bit 3 enables
+it onto ``irq``. Pins, outline, supply straps and timing budgets are those of
+2.2.
+
+The masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4. Every base layer (Activ, GatPoly, Cont, NWell, pSD and the rest) and
+Via4, Metal5, TopVia1 and TopMetal1 are identical to 2.2, layer by layer
+(``make eco-compare``; TopVia2 and TopMetal2 hold no shapes in either). The
+change joins 18 spare gates and 2 spare flops of three clusters and changes
+the pins of 53 nets. What is left free in the three clusters:
+
+=============== =============================================== ==================================================
+cluster         used by 0x02                                    free
+=============== =============================================== ==================================================
+spare_hclk_01   flops 0 and 1, NAND2 0 to 3, NOR2 0, MUX2 0     flops 2 and 3, NOR2 1 to 3, 4 inverters, 2 AOI21,
+                                                                2 OAI21, MUX2 1, 2 XOR2, 2 XNOR2, 2 buf_4
+spare_core_22   NAND2 2, NOR2 0, AOI21 0 and 1, OAI21 0         4 flops, NAND2 0, 1 and 3, NOR2 1 to 3,
+                                                                4 inverters, OAI21 1, 2 MUX2, 2 XOR2, 2 XNOR2,
+                                                                2 buf_4
+spare_core_15   NAND2 2 and 3, NOR2 0, AOI21 0 and 1,           4 flops, NAND2 0 and 1, NOR2 1 to 3, inverters 2
+                inverters 0 and 1                               and 3, 2 OAI21, 2 MUX2, 2 XOR2, 2 XNOR2, 2 buf_4
+=============== =============================================== ==================================================
+
+The other 28 clusters are untouched, and every cluster keeps its diodes and
+tie cells. The next hclk flops for a later revision are the two left in
+``spare_hclk_01`` and the eight of ``spare_hclk_00`` and ``spare_hclk_02``.
+
+The two used flops (CORE_TIMEOUT and IRQ_ENABLE bit 3) are not on a scan
+chain, since their scan pins stay tied, so the chains keep their lengths. Scan
+test loses their state and, because ``irq`` now depends on them, the
+observability of the stuck-at-1 faults of the 2.2 interrupt logic of bits 0
+to 2 at the ``irq`` flop. Functional test reaches them through IRQ_STATUS,
+IRQ_ENABLE and ``irq``.
+
+What the bus side still does not see: a core_clk lost with no access in
+progress goes unseen until the next window access or waiting COMMAND write
+times out. A core reset during a stop, with core_clk stopped, reopens the
+windows and APPLY on the bus side although the core stays in reset until
+core_clk runs, so accesses in that time end by the time-out and set
+CORE_TIMEOUT. Software that resets the core during a stop should wait for
+STATUS.CORE_READY first.
+
+The views of revision 0x02 are written for each grade, ``build/rev02/views``
+at 133 MHz and ``build/rev02/views_120`` at 120 MHz, from the patched copy's
+constraints, which equal those of 2.2. The LEF keeps the pins and the outline
+of 2.2, and the Liberty, netlist and SPEF are those of the ECO layout.
