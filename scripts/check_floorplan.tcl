@@ -231,6 +231,22 @@ set spare_kinds {
 array set spare_clock_root {core u_core_root_gate core_free u_core_free_gate adc u_adc_clk_mux hclk u_hclk_mux}
 set tie_load_limit 8
 
+# Used spares of an ECO, from the list that USED_SPARES names (instance, then its function). They keep their
+# name, master and place, and are listed apart; the tie and reach rules hold for the free ones.
+set used_spares [dict create]
+if { [info exists ::env(USED_SPARES)] } {
+  set channel [open $::env(USED_SPARES)]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*(spare_\S+)\s*(.*)$} $line -> name function] } {
+      dict set used_spares $name [string trim $function]
+    }
+  }
+  close $channel
+}
+proc is_used { inst } {
+  dict exists $::used_spares [$inst getName]
+}
+
 set spare_insts {}
 foreach inst [$block getInsts] {
   if { [is_spare $inst] } {
@@ -262,6 +278,8 @@ if { $stage eq "floorplan" } {
   set driven 0
   set anchored 0
   set by_kind [dict create]
+  set cluster_used [dict create]
+  set idle_used {}
   foreach inst $spare_insts {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -280,6 +298,42 @@ if { $stage eq "floorplan" } {
     }
     if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
       spare_problem unlocked "$name is [string tolower [$inst getPlacementStatus]], not fixed"
+    }
+
+    # A used cell must be wired into the logic: an input off its cluster's ties or an output that reaches more
+    # than free spares. Its reset pin, if any, stays on a reset net.
+    if { [is_used $inst] } {
+      dict lappend cluster_used $cluster $kind
+      set wired 0
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if { $net eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal]) } {
+          continue
+        }
+        if { $kind eq "flop" && $pin eq "RESET_B" } {
+          if { [string match "spare_*" [$net getName]] } {
+            spare_problem untied "$name $pin is on [$net getName], not on a reset net"
+          } else {
+            incr anchored
+          }
+          continue
+        }
+        if { [$iterm isInputSignal] && ![string match "${cluster}_tie_*" [$net getName]] } {
+          set wired 1
+        }
+        if { [$iterm isOutputSignal] } {
+          foreach load [$net getITerms] {
+            if { [$load isInputSignal] && (![is_spare [$load getInst]] || [is_used [$load getInst]]) } {
+              set wired 1
+            }
+          }
+        }
+      }
+      if { !$wired } {
+        lappend idle_used $name
+      }
+      continue
     }
 
     # Inputs on the cluster's own tie nets; before the tree, flop clock and reset on their branch root and reset net
@@ -338,6 +392,23 @@ if { $stage eq "floorplan" } {
   verdict [expr { $driven == 0 }] "$driven spare outputs connected"
   puts "INFO $anchored spare flop pins on their reset nets, and before the tree on their branch roots"
 
+  # Used spares by name
+  if { [info exists ::env(USED_SPARES)] } {
+    set absent {}
+    foreach name [lsort [dict keys $used_spares]] {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" || ![is_spare $inst] } {
+        lappend absent $name
+        continue
+      }
+      puts "INFO used $name [[$inst getMaster] getName]: [dict get $used_spares $name]"
+    }
+    verdict [expr { [llength $absent] == 0 }] \
+      "[dict size $used_spares] used spares listed, [llength $absent] not in the layout[expr { [llength $absent] ? ": [lindex $absent 0]" : "" }]"
+    verdict [expr { [llength $idle_used] == 0 }] \
+      "[llength $idle_used] used spares still idle on their ties[expr { [llength $idle_used] ? ": [lindex $idle_used 0]" : "" }]"
+  }
+
   # Mix of each cluster
   set kinds_line {}
   foreach kind [dict keys $spare_kinds] {
@@ -355,8 +426,18 @@ if { $stage eq "floorplan" } {
         lappend differences "$found $kind (expected $count)"
       }
     }
+    set used_text ""
+    if { [dict exists $cluster_used $cluster] } {
+      set used_kinds [dict create]
+      foreach kind [dict get $cluster_used $cluster] {
+        dict incr used_kinds $kind
+      }
+      set used_count [llength [dict get $cluster_used $cluster]]
+      set used_text [format "; %d used (%s), %d free" $used_count [join [lmap {kind count} [lsort -stride 2 $used_kinds] {list $kind $count}] {, }] \
+        [expr { [llength [dict get $cluster_insts $cluster]] - $used_count }]]
+    }
     verdict [expr { [llength $differences] == 0 }] \
-      "$cluster: [llength [dict get $cluster_insts $cluster]] cells[expr { [llength $differences] ? ", [join $differences {, }]" : ", mix as listed" }]"
+      "$cluster: [llength [dict get $cluster_insts $cluster]] cells[expr { [llength $differences] ? ", [join $differences {, }]" : ", mix as listed" }]$used_text"
   }
   puts "INFO spare clusters by domain: $per_domain"
 
@@ -377,7 +458,7 @@ if { $stage eq "floorplan" } {
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
         incr loads
-        if { ![is_spare [$iterm getInst]] } {
+        if { ![is_spare [$iterm getInst]] && ![is_used $inst] } {
           spare_problem foreign "tie net [$net getName] feeds [[$iterm getInst] getName]"
         }
       }
@@ -401,11 +482,17 @@ if { $stage eq "floorplan" } {
       set x1 -1e12
       set y1 -1e12
       foreach inst [dict get $cluster_insts $cluster] {
+        if { [is_used $inst] } {
+          continue
+        }
         lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
         set x0 [expr { min($x0, $bx0) }]
         set y0 [expr { min($y0, $by0) }]
         set x1 [expr { max($x1, $bx1) }]
         set y1 [expr { max($y1, $by1) }]
+      }
+      if { $x1 < $x0 } {
+        continue
       }
       puts $centres [format "%s %s %.3f %.3f" $cluster [dict get $cluster_domain $cluster] \
         [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
@@ -504,7 +591,17 @@ if { $stage in {place final} } {
       incr scan_flops
     }
   }
-  puts "INFO $scan_flops scan flops, $spare_flops spare flops counted apart"
+  if { [info exists ::env(USED_SPARES)] } {
+    set used_flops 0
+    foreach inst [$block getInsts] {
+      if { [is_scan_flop $inst] && [is_used $inst] } {
+        incr used_flops
+      }
+    }
+    puts "INFO $scan_flops scan flops, $spare_flops spare flops counted apart, $used_flops of them used"
+  } else {
+    puts "INFO $scan_flops scan flops, $spare_flops spare flops counted apart"
+  }
   set chained_spares {}
   set in_chains 0
   set chain 0

@@ -69,6 +69,17 @@ def read_reference(path):
     return spares
 
 
+# Used spares of an ECO: instance, then its function
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(maxsplit=1)
+            if words and not words[0].startswith("#"):
+                used[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("write", "check"))
@@ -80,6 +91,7 @@ def main():
         found = read_spares(arguments.def_file)
         if arguments.action == "check":
             expected = read_reference(arguments.reference)
+        used = read_used(os.environ["USED_SPARES"]) if os.environ.get("USED_SPARES") else None
     except (OSError, ValueError) as error:
         print(f"FAIL spares: {error}")
         return 1
@@ -107,13 +119,23 @@ def main():
             problems.append(f"{name} is at ({now[1]}, {now[2]}) {now[3]}, was at ({was[1]}, {was[2]}) {was[3]}")
         if was[4] != now[4]:
             problems.append(f"{name} is {now[4]}, was {was[4]}")
+    if used is not None:
+        for name in sorted(used):
+            if name not in expected:
+                problems.append(f"{name} is on the used list but was not placed as a spare")
+            elif name in found:
+                print(f"  used {name} {found[name][0]}: {used[name]}")
     for problem in problems[:20]:
         print(f"  {problem}")
     if len(problems) > 20:
         print(f"  and {len(problems) - 20} more")
     verdict = "FAIL" if problems else "PASS"
+    counts = ""
+    if used is not None:
+        in_use = len(set(used) & set(found))
+        counts = f", {in_use} used and {len(found) - in_use} free"
     print(f"{verdict} spares: {len(found)} in {arguments.def_file} against {len(expected)} placed, "
-          f"{len(problems)} differences")
+          f"{len(problems)} differences{counts}")
     return 1 if problems else 0
 
 

@@ -17,6 +17,21 @@ if { ![regexp -line {^export SPARE_TAP_UM *= *([0-9.]+)} $settings -> tap_reach]
   error "no SPARE_TAP_UM in flow/config.mk"
 }
 
+# Used spares of an ECO, from the list that USED_SPARES names (instance, then its function)
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(spare_\S+)\s*(.*)$} $line -> name function]} {
+      dict set used_spares $name [string trim $function]
+    }
+  }
+  close $channel
+}
+proc is_free_spare {name} {
+  expr {[string match "spare_*" $name] && ![dict exists $::used_spares $name]}
+}
+
 # Every mode and corner, each in its own session
 if {![info exists ::env(REPORT_MODE)]} {
   set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/reports/clock_tree.rpt"}]
@@ -31,7 +46,13 @@ if {![info exists ::env(REPORT_MODE)]} {
   puts $channel "Macro clock pins lead the mean sink by at most their bound, which keeps the latest sink within $gap_limit ns."
   puts $channel "Every spare cluster has a tap on each clock branch of its domain, a net of fewer than $tap_fanout loads with a"
   puts $channel "pin within $tap_reach um of the cluster's centre (the ungated core branch only where one of its sinks lies"
-  puts $channel "that near), and every spare flop's reset pin on a reset net whose tree clears flops of its domain.\n"
+  if {[info exists ::env(USED_SPARES)]} {
+    puts $channel "that near), and every spare flop's reset pin on a reset net whose tree clears flops of its domain."
+    puts $channel "The [dict size $used_spares] used spares of $::env(USED_SPARES) are functional cells: a used flop is a sink of"
+    puts $channel "its branch and must hang on a clock tap of its domain, and no other spare flop may be clocked.\n"
+  } else {
+    puts $channel "that near), and every spare flop's reset pin on a reset net whose tree clears flops of its domain.\n"
+  }
   puts -nonewline $channel [join $sections ""]
   foreach scene $missing {
     puts $channel "missing $scene"
@@ -317,7 +338,7 @@ foreach { branch root domain } $branches {
         }
       } elseif { [$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]] } {
         dict lappend branch_sinks $branch $load
-        if { ![string match "spare_*" [$inst getName]] } {
+        if { ![is_free_spare [$inst getName]] } {
           dict set flop_domain [$inst getName] $domain
         }
       }
@@ -330,7 +351,7 @@ foreach { branch root domain } $branches {
 set reset_roots [dict create]
 set reset_up [dict create]
 foreach inst [$block getInsts] {
-  if { [string match "spare_*" [$inst getName]] } continue
+  if { [is_free_spare [$inst getName]] } continue
   set reset [$inst findITerm RESET_B]
   if { $reset eq "NULL" || [$reset getNet] eq "NULL" } continue
   set net [$reset getNet]
@@ -368,7 +389,7 @@ proc reset_domains { net } {
     if { ![$load isInputSignal] } continue
     set inst [$load getInst]
     # Spare flops hang on the reset nets of their domain and decide nothing here.
-    if { [string match "spare_*" [$inst getName]] } continue
+    if { [is_free_spare [$inst getName]] } continue
     if { [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
       foreach output [$inst getITerms] {
         if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
@@ -421,6 +442,8 @@ proc taps_near { nets x y } {
     if { [load_count $net] >= $tap_fanout || [drives_repeater $net] } continue
     set nearest 1e9
     foreach iterm [$net getITerms] {
+      # A used spare flop sits in its cluster, so the tap's distance is measured without it.
+      if { [dict exists $::used_spares [[$iterm getInst] getName]] } continue
       lassign [centre_of [$iterm getInst]] px py
       set nearest [expr { min($nearest, abs($px - $x) + abs($py - $y)) }]
     }
@@ -439,7 +462,7 @@ proc reaches_sink { branch x y } {
   global branch_sinks tap_reach
   foreach sink [dict get $branch_sinks $branch] {
     set inst [$sink getInst]
-    if { [string match "spare_*" [$inst getName]] } continue
+    if { [is_free_spare [$inst getName]] } continue
     lassign [centre_of $inst] sink_x sink_y
     if { abs($sink_x - $x) + abs($sink_y - $y) <= $tap_reach } {
       return 1
@@ -451,6 +474,7 @@ proc reaches_sink { branch x y } {
 # Taps per cluster, once for the layout, in the first session
 set first_session [expr { $mode eq "func" && $corner eq "slow" }]
 set branch_taps [dict create]
+set cluster_taps [dict create]
 if { ![dict size $cluster_centre] } {
   puts $out "over  spare taps: no spare clusters in the layout"
 }
@@ -470,6 +494,7 @@ foreach cluster [lsort [dict keys $cluster_centre]] {
     lassign [taps_near [dict get $branch_nets $branch] $x $y] count best distance found
     foreach net $found {
       dict set branch_taps $branch [$net getName] $net
+      dict lappend cluster_taps $cluster [$net getName]
     }
     lappend parts [expr { $count ? [format "%s %d (nearest %s, %.0f um)" $branch $count $best $distance] : "$branch none" }]
     incr missing [expr { $count == 0 }]
@@ -537,7 +562,7 @@ foreach branch $branch_names {
   set middle_max -1e9
   set timed 0
   foreach sink [dict get $branch_sinks $branch] {
-    if { [string match "spare_*" [[$sink getInst] getName]] } continue
+    if { [is_free_spare [[$sink getInst] getName]] } continue
     set times [arrival $sink]
     if { ![llength $times] } continue
     lassign $times late early
@@ -590,6 +615,59 @@ foreach branch $branch_names {
     set insertion [expr { max($late_max, $late) }]
     puts $out [format "note  %-10s %s; %d taps, %s %s at %.3f ns: with a spare flop there skew %.3f ns, insertion %.3f ns" \
       $branch $sink_line [llength $taps] $label $name $late $skew $insertion]
+  }
+}
+
+# Used spare flops: each on a clock net of its domain's branch and timed there, with the cluster whose tap it took.
+# The list and the unlisted clocked spares are checked once, in the first session.
+if { [info exists ::env(USED_SPARES)] } {
+  set clock_nets [dict create]
+  foreach { branch root branch_domain } $branches {
+    foreach net [dict get $branch_nets $branch] {
+      dict set clock_nets [$net getName] [list $branch $branch_domain]
+    }
+  }
+  if { $first_session } {
+    foreach name [lsort [dict keys $used_spares]] {
+      if { [$block findInst $name] eq "NULL" } {
+        puts $out "over  used  $name is not in the layout"
+      }
+    }
+    foreach inst [$block getInsts] {
+      set clock_pin [$inst findITerm CLK]
+      if { ![is_free_spare [$inst getName]] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } continue
+      if { [dict exists $clock_nets [[$clock_pin getNet] getName]] } {
+        puts $out "over  [$inst getName] is clocked by [[$clock_pin getNet] getName] but is not on the used list"
+      }
+    }
+  }
+  foreach name [lsort [dict keys $used_spares]] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [$inst findITerm CLK] eq "NULL" } continue
+    regexp {^(spare_(core|adc|hclk)_[0-9][0-9])_} $name -> cluster domain
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set net_name [expr { $net eq "NULL" ? "no net" : [$net getName] }]
+    set function [dict get $used_spares $name]
+    if { ![dict exists $clock_nets $net_name] || [lindex [dict get $clock_nets $net_name] 1] ne $domain } {
+      puts $out "over  used  $name ($function) has its clock pin on $net_name, not on a clock net of $domain"
+      continue
+    }
+    set branch [lindex [dict get $clock_nets $net_name] 0]
+    set owner "no cluster"
+    dict for { other names } $cluster_taps {
+      if { $net_name in $names } {
+        set owner $other
+        if { $other eq $cluster } break
+      }
+    }
+    set times [arrival $clock_pin]
+    if { ![llength $times] } {
+      puts $out "over  used  $name ($function) on $branch $net_name is not timed"
+      continue
+    }
+    puts $out [format "ok    used  %s (%s) on %s %s, %d loads, tap of %s, arrival %.3f ns (early %.3f)" \
+      $name $function $branch $net_name [load_count $net] $owner {*}$times]
   }
 }
 

@@ -2,6 +2,21 @@
 
 source [file join [file dirname [info script]] layout_session.tcl]
 
+# Used spares of an ECO, from the list that USED_SPARES names (instance, then its function)
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(spare_\S+)\s*(.*)$} $line -> name function]} {
+      dict set used_spares $name [string trim $function]
+    }
+  }
+  close $channel
+}
+proc is_free_spare {name} {
+  expr {[string match "spare_*" $name] && ![dict exists $::used_spares $name]}
+}
+
 # Every mode and corner, each in its own session
 if {![info exists ::env(REPORT_MODE)]} {
   set report [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/reports/reset_release.rpt"}]
@@ -12,7 +27,13 @@ if {![info exists ::env(REPORT_MODE)]} {
   set channel [open $report w]
   puts $channel "Reset release of $::env(LAYOUT)"
   puts $channel "Worst recovery and removal slack of the reset pins behind each reset tree, in ns."
-  puts $channel "The first stages of the reset synchronizers assert asynchronously, so their removal is cut in func.\n"
+  puts $channel "The first stages of the reset synchronizers assert asynchronously, so their removal is cut in func."
+  if {[info exists ::env(USED_SPARES)]} {
+    puts $channel "Used spare flops of $::env(USED_SPARES) are timed with their trees and listed by name; a free spare"
+    puts $channel "flop must have no check, since its clock stays tied.\n"
+  } else {
+    puts $channel ""
+  }
   puts -nonewline $channel [join $sections ""]
   foreach scene $missing {
     puts $channel "missing $scene"
@@ -87,6 +108,8 @@ set details [open [file rootname $::env(REPORT_SECTION)].tsv w]
 puts $details "pin\ttree\trecovery\tremoval"
 set pin_count 0
 set spare_count 0
+set used_pins [dict create]
+set clocked_spares {}
 foreach root [lsort [dict keys $trees]] {
   set sources {}
   if {[llength [get_ports -quiet $root]]} {
@@ -111,9 +134,12 @@ foreach root [lsort [dict keys $trees]] {
   foreach entry [dict get $trees $root] {
     lassign $entry pin cell pin_clocks
     # A spare flop's clock is tied low until an ECO joins it to a tap, so its reset pin has no check yet.
-    if {[string match "spare_*" $cell]} {
+    if {[is_free_spare $cell]} {
       incr spares
       incr spare_count
+      if {[dict size $used_spares] && [slack_text [get_property $pin slack_max]] ne "none"} {
+        lappend clocked_spares $cell
+      }
       continue
     }
     incr pin_count
@@ -121,6 +147,9 @@ foreach root [lsort [dict keys $trees]] {
     set name [get_full_name $pin]
     set max_slack [get_property $pin slack_max]
     set min_slack [get_property $pin slack_min]
+    if {[dict exists $used_spares $cell]} {
+      dict set used_pins $cell [list $root [slack_text $max_slack] [slack_text $min_slack]]
+    }
     puts $details "$name\t$root\t[slack_text $max_slack]\t[slack_text $min_slack]"
     if {[slack_text $max_slack] eq "none"} {
       lappend untimed $name
@@ -163,9 +192,35 @@ foreach root [lsort [dict keys $trees]] {
 
 close $details
 
+# Used spare flops by name, and free ones that a clock reaches although the list leaves them out
+foreach name [lsort [dict keys $used_spares]] {
+  if {![string match "*_flop_*" $name]} continue
+  if {![dict exists $used_pins $name]} {
+    puts $out "fail  used  $name ([dict get $used_spares $name]) has no reset pin on a reset tree"
+    continue
+  }
+  lassign [dict get $used_pins $name] root recovery removal
+  set status [expr {$recovery eq "none" || $removal eq "none" || $recovery < 0 || $removal < 0 ? "fail" : "ok  "}]
+  if {$recovery ne "none"} {
+    set recovery [format %.3f $recovery]
+  }
+  if {$removal ne "none"} {
+    set removal [format %.3f $removal]
+  }
+  puts $out [format "%s  used  %s (%s) on %s, recovery %s, removal %s" $status $name [dict get $used_spares $name] \
+    $root $recovery $removal]
+}
+foreach cell [lsort -unique $clocked_spares] {
+  puts $out "fail  $cell has a timed reset pin but is not on the used list"
+}
+
 if {!$pin_count} {
   puts $out "fail  no asynchronous reset pin found"
 }
-puts $out "$pin_count reset pins in [dict size $trees] trees, $tied tied off, $spare_count of spare flops apart"
+if {[info exists ::env(USED_SPARES)]} {
+  puts $out "$pin_count reset pins in [dict size $trees] trees, $tied tied off, $spare_count of spare flops apart, [dict size $used_pins] of used spare flops among the timed"
+} else {
+  puts $out "$pin_count reset pins in [dict size $trees] trees, $tied tied off, $spare_count of spare flops apart"
+}
 puts $out "end $mode $corner"
 close $out

@@ -375,13 +375,24 @@ def main():
         problems += stray_flops(netlist, cells, drivers, owner)
         problems += [f"chain {index} holds no flop" for index, flops, _ in chains if not flops]
 
+    # Used spares of an ECO, named first on each line of the list that USED_SPARES gives
+    used = set()
+    if os.environ.get("USED_SPARES"):
+        with open(os.environ["USED_SPARES"]) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        problems += [f"used spare {name} is not in the netlist" for name in sorted(used)
+                     if name not in netlist.instances and "\\" + name not in netlist.instances]
+
     if problems:
         for problem in problems:
             print(f"scan_chains: {problem}", file=sys.stderr)
         return 1
 
     spares = sum(is_spare(name) for name in scan_flops(netlist, cells))
-    print(f"# {sum(len(flops) for _, flops, _ in chains)} scan flops on chains, {spares} spare flops counted apart")
+    counts = f"# {sum(len(flops) for _, flops, _ in chains)} scan flops on chains, {spares} spare flops counted apart"
+    if os.environ.get("USED_SPARES"):
+        counts += f", {sum(display(name) in used for name in scan_flops(netlist, cells))} of them used"
+    print(counts)
     lines = ["# chain length parity first_flop last_flop"]
     for index, flops, parity in chains:
         lines.append(f"{index} {len(flops)} {parity} {display(flops[0])} {display(flops[-1])}")
