@@ -47,5 +47,17 @@ xprop:
 	  > $(XPROP_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(XPROP_DIR)/sim.log,XPROP)
 
+# Four-state reset check on a gate netlist, with the kit's cell models
+XPROP_NETLIST     ?= $(SIM_ROOT)/build/final/nueces_csc.v
+XPROP_NETLIST_DIR ?= $(SIM_ROOT)/build/xprop_netlist
+
+.PHONY: xprop-netlist
+
+xprop-netlist:
+	@mkdir -p $(XPROP_NETLIST_DIR)
+	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv \
+	  > $(XPROP_NETLIST_DIR)/sim.log 2>&1; \
+	  $(call sim_result,$(XPROP_NETLIST_DIR)/sim.log,XPROP)
+
 # The including Makefile keeps its own default goal, wherever the include stands.
 .DEFAULT_GOAL := $(SIM_GOAL)
