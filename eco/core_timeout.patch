@@ -188,11 +188,9 @@
        REG_PULSE_COUNT: register_rdata = pulse_count_q;
        REG_DROP_COUNT:  register_rdata = drop_count_q;
        REG_FLUSH_COUNT: register_rdata = flush_count_q;
-diff --git a/tb/nueces_tb.sv b/tb/nueces_tb.sv
-index 7f577cf..b1926b5 100644
 --- a/tb/nueces_tb.sv
 +++ b/tb/nueces_tb.sv
-@@ -28,7 +28,7 @@ module nueces_tb;
+@@ -28,7 +28,7 @@
    localparam logic [15:0] TRACE_WINDOW = 16'h2000;
    localparam logic [15:0] STATE_LO_WINDOW = 16'h4000;
    localparam logic [15:0] STATE_HI_WINDOW = 16'h5000;
@@ -201,7 +199,7 @@ index 7f577cf..b1926b5 100644
  
    localparam int APPLY_BUSY = 0;
    localparam int CLEAR_BUSY = 1;
-@@ -40,6 +40,7 @@ module nueces_tb;
+@@ -40,6 +40,7 @@
    localparam int IRQ_DROP = 0;
    localparam int IRQ_ADC_LOSS = 1;
    localparam int IRQ_FLUSH = 2;
@@ -209,7 +207,7 @@ index 7f577cf..b1926b5 100644
  
    localparam real HCLK_PERIOD = 16.667;
  
-@@ -121,6 +122,7 @@ module nueces_tb;
+@@ -121,6 +122,7 @@
    nueces_model      model;
    nueces_random     rng;
    nueces_random     ready_rng;
@@ -217,7 +215,7 @@ index 7f577cf..b1926b5 100644
    nueces_stimulus   stimulus;
    nueces_scoreboard scoreboard;
  
-@@ -358,11 +360,17 @@ module nueces_tb;
+@@ -358,11 +360,17 @@
    // -------------------------------------------------------------------------
    // AHB-Lite master
  
@@ -235,7 +233,7 @@ index 7f577cf..b1926b5 100644
    } ahb_result_t;
  
    typedef struct {
-@@ -396,6 +404,9 @@ module nueces_tb;
+@@ -396,6 +404,9 @@
      result.error = 0;
      result.cycles = 0;
      result.interrupted = 0;
@@ -245,7 +243,7 @@ index 7f577cf..b1926b5 100644
  
      // address phase, taken at the rising edge after a cycle with HREADY high
      if (hclk) @(negedge hclk);
-@@ -422,6 +433,7 @@ module nueces_tb;
+@@ -422,6 +433,7 @@
          result.interrupted = 1;
          break;
        end
@@ -253,7 +251,7 @@ index 7f577cf..b1926b5 100644
        if (ahb_hreadyout === 1'b1) begin
          result.data = ahb_hrdata;
          result.error = ahb_hresp === 1'b1;
-@@ -431,6 +443,8 @@ module nueces_tb;
+@@ -431,6 +443,8 @@
          break;
        end
        error_seen = ahb_hresp === 1'b1;
@@ -262,7 +260,7 @@ index 7f577cf..b1926b5 100644
        @(negedge hclk);
        result.cycles++;
        if (result.cycles > 2000) fail($sformatf("AHB transfer at %h hangs the bus", request.address));
-@@ -539,7 +553,7 @@ module nueces_tb;
+@@ -539,7 +553,7 @@
    settings_t   staged;
    settings_t   applied;
    logic        run_bit = 0;
@@ -271,7 +269,7 @@ index 7f577cf..b1926b5 100644
    int          loaded_sets [$];
  
    function automatic logic [15:0] replica_address(int band, int word);
-@@ -661,6 +675,16 @@ module nueces_tb;
+@@ -661,6 +675,16 @@
    localparam int  ACK_FALL_CYCLES = 8;
    localparam int  RESUME_CYCLES = 100;
  
@@ -288,7 +286,7 @@ index 7f577cf..b1926b5 100644
    // Core cycles from the request to the cycle before the consumer releases
    // the held word. The rest of the drain is over by then, and the request
    // still falls within the no-loss time.
-@@ -776,6 +800,91 @@ module nueces_tb;
+@@ -776,6 +800,91 @@
          fail($sformatf("%s: ERROR at %h took %0d cycles", what, address, result.cycles));
      endtask
  
@@ -380,7 +378,7 @@ index 7f577cf..b1926b5 100644
      static task automatic write_settings(settings_t settings);
        for (int k = 0; k < BANDS; k++) reg_write(BAND_OFFSET0 + 16'(4 * k), 32'(settings.offset[k]));
        reg_write(PROBE_SEQ, {20'h0, settings.set_last, 4'h0, settings.set_first});
-@@ -796,7 +905,7 @@ module nueces_tb;
+@@ -796,7 +905,7 @@
        reg_expect(LOOP_GAIN, {20'h0, staged.beta, 5'h0, staged.alpha}, when);
        reg_expect(BAND_ENABLE, {28'h0, staged.enable}, when);
        reg_expect(CTRL, {31'h0, run_bit}, when);
@@ -389,7 +387,7 @@ index 7f577cf..b1926b5 100644
      endtask
  
      static task automatic wait_status(int bit_index, bit value, int max_cycles, string what);
-@@ -867,8 +976,8 @@ module nueces_tb;
+@@ -867,8 +976,8 @@
        model.set_run(value);
      endtask
  
@@ -400,7 +398,62 @@ index 7f577cf..b1926b5 100644
        irq_enable_bits = bits;
      endtask
  
-@@ -1318,9 +1427,13 @@ module nueces_tb;
+@@ -947,14 +1056,21 @@
+     // After the output FIFO was lost, some bins may have been written back
+     // without reaching the port. Each state word must then be either untouched
+     // or exactly the loop's result, the written ones in order from the first.
++    // A word whose loop result equals its old value tells nothing, so each RAM
++    // gives a range of counts, from after its last written bin to its first
++    // unwritten one, and the two ranges must come within one bin.
+     static task automatic resolve_unseen(string when);
+       nueces_pulse pulse;
+       int from_bin;
+       int fused [2];
++      int written_to [2];
++      int unwritten_from [2];
++      int checked;
+       pulse = scoreboard.unseen(from_bin);
+       if (pulse == null) return;
+-      fused[0] = 0;
+-      fused[1] = 0;
++      written_to = '{0, 0};
++      unwritten_from = '{-1, -1};
++      checked = 0;
+       for (int bin = from_bin; bin < from_bin + 16 && bin < BINS; bin++) begin
+         logic [31:0] word;
+         logic [63:0] old_word [2];
+@@ -968,18 +1084,27 @@
+           state_read(high[0], bin, value, error);
+           if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
+           if (value === new_word[high] && value !== old_word[high]) begin
+-            if (bin != from_bin + fused[high])
++            if (unwritten_from[high] >= 0)
+               fail($sformatf("%s: %s bin %0d written back after an unwritten bin", when, scoreboard.name_of(pulse), bin));
+-            fused[high]++;
++            written_to[high] = checked + 1;
++          end
++          else if (value === old_word[high] && value !== new_word[high]) begin
++            if (unwritten_from[high] < 0) unwritten_from[high] = checked;
+           end
+           else if (value !== old_word[high])
+             fail($sformatf("%s: state_%s bin %0d of %s reads %h, neither %h nor %h", when, high ? "hi" : "lo",
+                            bin, scoreboard.name_of(pulse), value, old_word[high], new_word[high]));
+           model.state_write(high[0], bin, value);
+         end
++        checked++;
+       end
+-      if (fused[0] - fused[1] > 1 || fused[1] - fused[0] > 1)
++      for (int high = 0; high < 2; high++)
++        if (unwritten_from[high] < 0) unwritten_from[high] = checked;
++      if (written_to[0] > unwritten_from[1] + 1 || written_to[1] > unwritten_from[0] + 1)
+         fail($sformatf("%s: state_lo and state_hi disagree on the bins written back", when));
++      // state_lo's count, as near to state_hi's as its range allows
++      fused[0] = written_to[0] > written_to[1] ? written_to[0] : written_to[1];
++      if (fused[0] > unwritten_from[0]) fused[0] = unwritten_from[0];
+       if (scoreboard.open == pulse) scoreboard.forget_open(from_bin + fused[0]);
+       else if (fused[0] > 0) begin
+         pulse.emitted = fused[0];
+@@ -1318,9 +1443,13 @@
        wait (in_flight_done);
        if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
  
@@ -414,7 +467,7 @@ index 7f577cf..b1926b5 100644
        reg_read(STATUS, status);
        if (!status[WINDOW_CLOSED]) fail("STATUS.WINDOW_CLOSED is 0 during a stop");
        if (status[APPLY_BUSY]) fail("an APPLY transfer is still open while core_stop_ack is high");
-@@ -1963,6 +2076,7 @@ module nueces_tb;
+@@ -1963,6 +2092,7 @@
        repeat (8) @(posedge hclk);
        expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
        expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
@@ -422,7 +475,7 @@ index 7f577cf..b1926b5 100644
        reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
        wait_status(CORE_READY, 0, 100, "core reset");
        #1000;
-@@ -2110,6 +2224,103 @@ module nueces_tb;
+@@ -2110,6 +2240,103 @@
        stop_and_drain();
        add_random_bins(bin_list, 16);
        check_state(bin_list, "after the resets");
@@ -526,7 +579,7 @@ index 7f577cf..b1926b5 100644
      endtask
  
      // A core reset falls within the core cycle after an edge, 0.3 ns after it
-@@ -2764,6 +2975,188 @@ module nueces_tb;
+@@ -2764,6 +2991,188 @@
        if (scan_error != "") fail(scan_error);
      endtask
  
@@ -715,7 +768,7 @@ index 7f577cf..b1926b5 100644
      static task automatic test_windows();
        logic [31:0] value;
        int bin_list [$];
-@@ -2797,7 +3190,7 @@ module nueces_tb;
+@@ -2797,7 +3206,7 @@
        reg_write(BAND_OFFSET0 + 16'd8, 32'hffff_ffff);
        reg_expect(BAND_OFFSET0 + 16'd8, 32'h00ff, "BAND_OFFSET unused bits");
        reg_write(IRQ_ENABLE, 32'hffff_ffff);
@@ -724,7 +777,7 @@ index 7f577cf..b1926b5 100644
        reg_expect(COMMAND, 32'h0, "COMMAND reads 0");
        for (int i = 0; i < 4; i++) begin
          ahb_result_t result;
-@@ -2821,6 +3214,7 @@ module nueces_tb;
+@@ -2821,6 +3230,7 @@
        expect_error(trace_address(0, 0), 1, 3'd2, 2, "trace window write");
        expect_error(trace_address(3, 511), 1, 3'd2, 2, "trace window write");
        reg_expect(CTRL, 32'h0, "CTRL after refused writes");
@@ -732,7 +785,7 @@ index 7f577cf..b1926b5 100644
        reg_write(IRQ_ENABLE, 32'h0);
  
        // replica words through the window, every band
-@@ -2923,6 +3317,7 @@ module nueces_tb;
+@@ -2923,6 +3333,7 @@
  
        // full phasors at the strong reflector drive the fused sum into saturation
        state_write(0, stimulus.reflector_bin[$], 64'h7f00_7f00_7f00_7f00);
@@ -740,7 +793,7 @@ index 7f577cf..b1926b5 100644
  
        // STATE_CLEAR while streaming
        segment_before = model.segment;
-@@ -2965,6 +3360,11 @@ module nueces_tb;
+@@ -2965,6 +3376,11 @@
        stop_and_drain();
        add_random_bins(bin_list, 16);
        check_state(bin_list, "after the window run");
@@ -752,7 +805,7 @@ index 7f577cf..b1926b5 100644
      endtask
  
    endclass
-@@ -2981,6 +3381,7 @@ module nueces_tb;
+@@ -2981,6 +3397,7 @@
      model = new();
      rng = new(seed);
      ready_rng = new(seed + 1000);
@@ -760,3 +813,17 @@ index 7f577cf..b1926b5 100644
      stimulus = new(rng, model);
      scoreboard = new(model);
  
+--- a/tb/xprop_tb.sv
++++ b/tb/xprop_tb.sv
+@@ -66,8 +66,10 @@
+   endtask
+ 
+   // Control outputs
++  // In operation scan_out carries the last register of each chain, which on a netlist may be a datapath
++  // register without reset, so it is no control output here.
+   always @(negedge core_clk) begin
+-    if (checking && $isunknown({fus_valid, fus_first, fus_last, core_stop_ack, scan_out})) begin
++    if (checking && $isunknown({fus_valid, fus_first, fus_last, core_stop_ack})) begin
+       errors++;
+       if (errors < 10) $display("unknown core-side control output at %t", $time);
+     end
