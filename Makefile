@@ -414,7 +414,8 @@ SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25 $(DESIGN)_133:7.5:28.125
 SIGNOFF_THREADS ?= 7
 
 # Revision 0x02, the metal-only ECO on this layout, is signed off in the same run by its own two configurations
-# from the patched copy, side by side with these two (eco/eco.mk).
+# from the patched copy (eco/eco.mk). They start once these two have ended, two runs at a time to stay within
+# the machine's memory, and the project's reports on the 2.2 layout run beside them.
 signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
 	failed=0; pids=; \
@@ -423,8 +424,10 @@ signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config \
 	    > $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	$(ECO_SIGNOFF_RUNS) \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
+	pids=; \
+	$(ECO_SIGNOFF_RUNS) \
+	eco_pids=$$pids; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  config=$${grade%%:*}; periods=$${grade#*:}; core=$${periods%%:*}; adc=$${periods#*:}; \
 	  tail -n 3 $(BUILD)/signoff/$$config.log; \
@@ -439,6 +442,8 @@ signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory check_final || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
 	$(MAKE) --no-print-directory xprop || failed=1; \
+	for pid in $$eco_pids; do wait $$pid || failed=1; done; \
+	for grade in $(ECO_SIGNOFF_GRADES); do tail -n 3 $(BUILD)/signoff/$${grade%%:*}.log; done; \
 	$(MAKE) --no-print-directory eco-reports || failed=1; \
 	exit $$failed
 

@@ -160,3 +160,41 @@ ECO_SIGNOFF_RUNS = \
 	  ( cd $(REV02_SRC) && signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	      --out $(BUILD)/signoff/$$config ) > $(BUILD)/signoff/$$config.log 2>&1 & pids="$$pids $$!"; \
 	done;
+
+# The project's own reports on the ECO layout at each grade's clocks, with the used spares counted apart:
+# clock trees, reset release, leaf gates, the new paths and power by domain; then the floorplan and spare
+# checks on the final DEF, scan shift through every chain and the four-state reset on the ECO netlist
+ECO_USED   := $(REV02)/used_spares.txt
+ECO_LAYOUT  = LAYOUT=$(REV02_FINAL)/$(DESIGN).def SPEF_DIR=$(REV02)/views/spef USED_SPARES=$(ECO_USED)
+
+$(ECO_USED): $(REV02_MAP) eco/used_spares.py
+	mkdir -p $(@D)
+	python3 eco/used_spares.py $(REV02_MAP) -o $@
+
+eco-reports: $(ECO_USED) $(REV02_SRC)/.patched
+	mkdir -p $(REPORTS_DIR)
+	failed=0; \
+	for grade in $(ECO_SIGNOFF_GRADES); do \
+	  config=$${grade%%:*}; periods=$${grade#*:}; core=$${periods%%:*}; adc=$${periods#*:}; \
+	  mkdir -p $(REPORTS_DIR)/$$config; \
+	  for report in clock_tree reset_release clock_gate; do \
+	    $(ECO_LAYOUT) CORE_CLK_PERIOD_NS=$$core ADC_CLK_PERIOD_NS=$$adc REPORT=$(REPORTS_DIR)/$$config/$$report.rpt \
+	      openroad -exit -no_init -no_splash scripts/$${report}_report.tcl || failed=1; \
+	  done; \
+	  $(ECO_LAYOUT) MAP=$(REV02_MAP) CORE_CLK_PERIOD_NS=$$core ADC_CLK_PERIOD_NS=$$adc \
+	    REPORT=$(REPORTS_DIR)/$$config/new_paths.rpt openroad -exit -no_init -no_splash eco/new_paths.tcl || failed=1; \
+	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$config --netlist $(REV02_FINAL)/$(DESIGN).v \
+	    > $(REPORTS_DIR)/$$config/power_breakdown.txt || failed=1; \
+	done; \
+	USED_SPARES=$(ECO_USED) CHECK_STAGE=final CHECK_DEF=$(REV02_FINAL)/$(DESIGN).def $(CHECK_REGIONS) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl || failed=1; \
+	USED_SPARES=$(ECO_USED) python3 scripts/check_spares.py check $(REV02_FINAL)/$(DESIGN).def $(SPARE_LIST) \
+	  > $(REV02)/spares.log || failed=1; \
+	tail -n 1 $(REV02)/spares.log; \
+	USED_SPARES=$(ECO_USED) $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REV02_FINAL)/$(DESIGN).v \
+	  SCAN_DIR=$(REV02)/scan || failed=1; \
+	$(MAKE) --no-print-directory -C $(REV02_SRC) xprop-netlist XPROP_NETLIST=$(REV02_FINAL)/$(DESIGN).v \
+	  XPROP_NETLIST_DIR=$(REV02)/xprop || failed=1; \
+	exit $$failed
+
+.PHONY: eco-reports
