@@ -65,6 +65,12 @@ record-2.2-120               sign-off       0.969    0.00      0.102     0      
 record-2.2-133               sign-off       0.161    0.00      0.102     0          n/a       n/a         2,035,144
 release-2.2-first            sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
 release-2.2                  sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
+eco-try1                     ECO route      n/a      n/a       n/a       n/a        1 r       62,567 c    n/a
+eco-try2                     ECO final      n/a      n/a       n/a       n/a        0 r       62,567 c    n/a
+eco-try3                     sign-off part  0.161    0.00      0.102     0          0 r       62,567 c    n/a
+record-2.3-120               sign-off       0.969    0.00      0.102     0          n/a       62,567 c    2,035,144
+record-2.3-133               sign-off       0.161    0.00      0.102     0          n/a       62,567 c    2,035,144
+drc-extra-2.3                sign-off drc   n/a      n/a       n/a       n/a        0         62,567 c    n/a
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -213,3 +219,12 @@ reset-release               recovery and removal at every reset pin, both    893
                             modes, slow and fast (``10-reset-release.rst``)  +0.163 ns (shift, fast) at sign-off's
                                                                              RC corners (views-rc)
 =========================== ================================================ ======================================
+
+The ``eco-try`` rows are trials of the metal-only ECO of revision 0x02 on the
+2.2 layout, and ``record-2.3-120`` and ``-133`` are every group but DRC of
+``nueces_csc-eco`` and ``nueces_csc_133-eco`` with ``--record`` on its final
+layout (28 passed each; ``28-revision-0x02.rst``). An "r" marks the router's
+count on the changed nets of the ECO's scratch session; ``eco-try2`` failed
+equivalence on one register. ``drc-extra-2.3`` is the kit's extra DRC rules
+on the ECO's GDS. ``27-clock-tree-depth.rst`` traces the depth of the 2.2
+trees on the release-2.1 and release-2.2 databases.
