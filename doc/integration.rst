@@ -220,10 +220,12 @@ every cell of the base layers where 2.2 has it.
 Revision bits
 -------------
 
-``ID`` bits 7:0 are the revision, 0x01 in release 2.2, and come from a pair of
-tie cells a bit (``u_ahb_regs.u_revision.g_bit[i].u_high`` and ``.u_low``),
-side by side and locked. A metal-only revision moves a bit's net from one
-cell of its pair to the other. Software should read the revision from ``ID``
+``ID`` bits 7:0 are the revision, 0x01 in release 2.2 and 0x02 in 2.3, and
+come from a pair of tie cells a bit (``u_ahb_regs.u_revision.g_bit[i].u_high``
+and ``.u_low``), side by side and locked. A metal-only revision moves a bit's
+net from one cell of its pair to the other. In 0x02 bit 0 takes the tie-low
+cell of bit 1, because a wire of a neighbouring net covers the pin of its own
+(Revision 0x02 below). Software should read the revision from ``ID``
 rather than assume it, since parts of one base layout may differ in it.
 
 Port timing

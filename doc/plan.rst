@@ -1364,7 +1364,8 @@ cells and their nets (dont_touch), so neither dead-logic removal nor tie
 fanout repair takes them, and the layout places each pair side by side where
 global placement put the bit's tie, locked. A revision change by metal then
 moves a bit's wire from one cell of its pair to the other, a few microns away.
-``ID`` resets and reads as before (0x4E430101).
+``ID`` resets and reads as before (0x4E430101), and 0x4E430102 in revision
+0x02 (Revision 0x02 below).
 
 Cost
 ~~~~
