@@ -152,7 +152,7 @@ ECO_TEST_CHECKS ?= design,bench,coverage,mutants
 
 # Sign-off of revision 0x02: both grades' configurations from the patched copy, started beside the 2.2
 # configurations by the signoff target, then the project's own reports on the ECO layout (eco-reports)
-ECO_SIGNOFF_INPUTS = eco-final eco-views eco-views-120 eco-compare eco-image
+ECO_SIGNOFF_INPUTS = eco-synth eco-final eco-views eco-views-120 eco-compare eco-image
 ECO_SIGNOFF_GRADES = $(DESIGN)_eco:8.333:31.25 $(DESIGN)_133_eco:7.5:28.125
 ECO_SIGNOFF_RUNS = \
 	for grade in $(ECO_SIGNOFF_GRADES); do \
