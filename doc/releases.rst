@@ -7,6 +7,42 @@ an empty ``signoff/pending``. The newest release comes first. The README holds
 the present release's figures against the targets and tells how a release is
 rebuilt from its commit.
 
+Release 2.3
+-----------
+
+Commit 7f07759, release run ``release-2.3`` (runs/29-release-2-3.rst).
+
+Release 2.3 is revision 0x02, the first metal-only ECO on the 2.2 layout: the
+base masks of 2.2 stay as they are and only Metal1 to Metal4 and Via1 to Via3
+change, so one set of base masks carries both revisions, told apart by ``ID``
+bits 7:0 (0x01 in 2.2, 0x02 in 2.3). A COMMAND write that waits behind a
+pending configuration transfer now answers ERROR after 512 hclk cycles and is
+not carried out, and IRQ_STATUS bit 3, CORE_TIMEOUT, with its enable, reports a
+window access or such a COMMAND write that ended by the time-out (interface,
+Waits on the core). The change uses 18 gates and 2 flops of three spare
+clusters and changes the pins of 53 nets (``eco/spare_map.txt``), routed on
+Metal1 to Metal4 with every other net of 2.2 held (specification, Metal-only
+ECO procedure; runs/28-revision-0x02.rst). ``rtl/`` and ``tb/`` keep 2.2, and
+the RTL and bench change is the patch ``eco/core_timeout.patch``.
+
+The release run ``release-2.3``, a clean checkout through ``make signoff
+SIGNOFF_FLAGS=--release`` with an empty ``signoff/pending``, rebuilt the 2.2
+layout (its DEF has release-2.2's SHA-256 sum), ran the ECO stage on it and
+ended in SIGNOFF PASS for all four configurations (``nueces_csc``,
+``nueces_csc_133``, ``nueces_csc-eco``, ``nueces_csc_133-eco``), with the
+project's own checks passing on both layouts at each grade's clocks.
+
+The same release corrected the reading of 2.2: the depth of the 2.2 clock
+trees is traced to the spare flops as sinks (runs/27-clock-tree-depth.rst),
+the specification says what stands in the column east of the replica block,
+the README is short and the release history is this document.
+
+The used spares and the rerouted nets of revision 0x02 are marked below
+(``make eco-image``): free spares in cyan, used ones in red and the rerouted
+nets in yellow, around the three clusters by the bus registers.
+
+.. image:: images/rev02_spares.png
+
 Release 2.2
 -----------
 

@@ -97,7 +97,7 @@ Own checks on the final layout at both grades (``make eco-reports``): clock
 trees PASS (hclk 390 sinks, insertion 1.047 ns, skew 0.029 ns; the two flops
 on the taps ``clknet_leaf_36`` and ``clknet_leaf_43`` of their own cluster, 7
 loads each), reset release PASS (940 pins; the two flops' recovery 13.998 ns
-and removal 0.636 ns or more), leaf gates PASS, new paths PASS.
+and removal 0.625 ns or more, both modes), leaf gates PASS, new paths PASS.
 
 Testbench
 ---------
@@ -113,7 +113,7 @@ draw (``--seed 2``) gave 28 of 30 and 18 of 20 and caught its three mutants in
    bit 3 cleared by core reset  resets: APPLY with a core reset in the 512th counted cycle: irq rose in data cycle 0, expected 514
    time-out after 511 cycles    resets: APPLY with a core reset in the 511th counted cycle: irq rose in data cycle 513
 
-The stop runs at seed 21 (``stop-restart-2.3``, from the record runs' builds)
+The stop runs at seed 21 (``stop-restart-2.3-first``, from the record runs' builds)
 failed at 120 MHz on the RTL and on the final netlist, and passed at
 133 MHz::
 
@@ -126,7 +126,8 @@ counted 0 bins against state_hi's 7, though both RAMs agreed with either
 count. The check now takes each RAM's range of counts, from after its last
 changed bin to its first unchanged one, and requires the ranges to come
 within a bin. Seed 21 then passes at 120 MHz (7 bins written back but not
-seen). The check of the 2.2 bench has the same weakness, which its seeds do
+seen), and in the release run's builds every stop run passes
+(``stop-restart-2.3``, runs/29-release-2-3.rst). The check of the 2.2 bench has the same weakness, which its seeds do
 not reach.
 
 Other runs

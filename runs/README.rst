@@ -71,6 +71,8 @@ eco-try3                     sign-off part  0.161    0.00      0.102     0      
 record-2.3-120               sign-off       0.969    0.00      0.102     0          n/a       62,567 c    2,035,144
 record-2.3-133               sign-off       0.161    0.00      0.102     0          n/a       62,567 c    2,035,144
 drc-extra-2.3                sign-off drc   n/a      n/a       n/a       n/a        0         62,567 c    n/a
+release-2.3-first            sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
+release-2.3                  sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -228,3 +230,11 @@ count on the changed nets of the ECO's scratch session; ``eco-try2`` failed
 equivalence on one register. ``drc-extra-2.3`` is the kit's extra DRC rules
 on the ECO's GDS. ``27-clock-tree-depth.rst`` traces the depth of the 2.2
 trees on the release-2.1 and release-2.2 databases.
+``release-2.3-first`` (50819bc) signed off both 2.2 configurations and failed
+both ECO configurations on size, equiv, gate-level simulation and record for
+want of the patched RTL's synthesis; ``release-2.3`` (7f07759) repeated it
+with that synthesis in the sign-off target, SIGNOFF PASS for all four
+configurations and every own check passing on both layouts
+(``29-release-2-3.rst``). Their rows give the 133 MHz figures of both layouts,
+which are equal; the stop runs at seeds 3, 11 and 21 of that run are
+``stop-restart-2.3``.
