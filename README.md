@@ -14,7 +14,7 @@ with four clocks and ten SRAMs.
 This is release 2.3, revision 0x02: a metal-only ECO on the 2.2 layout that
 bounds a COMMAND write's wait on the core and reports either time-out in
 IRQ_STATUS bit 3. It changes only Metal1 to Metal4 and Via1 to Via3, so 2.2
-and 2.3 share their base masks and tell themselves apart by `ID` bits 7:0
+and 2.3 share their base masks and are told apart by `ID` bits 7:0
 (0x01, 0x02). The release run `release-2.3` signed off the 2.2 layout and
 revision 0x02 at both grades on commit 7f07759
 ([runs/29-release-2-3.rst](runs/29-release-2-3.rst)). Later commits change
