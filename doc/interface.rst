@@ -6,6 +6,13 @@ register map, the RAM windows, and the outcome wherever two requests meet on one
 address or resource. The function behind it is in the Nueces-CSC
 specification.
 
+Two parts are built from the same sources: ``nueces_csc`` with 512 range bins a
+pulse and ``nueces_csc_long``, for fibers up to 12.8 km, with 1,024 bins. They
+have the same ports, clocks, registers and function. They differ in the bin
+count B, in the frame length (4B samples) and in the RAM window map. Where this
+document gives a figure that depends on the part, it is written with B or given
+for both parts.
+
 Ports
 -----
 
@@ -36,7 +43,7 @@ port                dir   bits  clock     meaning
 ``core_stop_ack``   out   1     core_clk  core_clk may be stopped
 ``fus_data``        out   32    core_clk  fused bin, I in 31:16, Q in 15:0
 ``fus_first``       out   1     core_clk  bin 0 of a pulse
-``fus_last``        out   1     core_clk  bin 511 of a pulse
+``fus_last``        out   1     core_clk  bin B - 1 of a pulse (511 or 1,023)
 ``fus_valid``       out   1     core_clk  a word is offered
 ``fus_ready``       in    1     core_clk  the consumer takes it
 ``scan_clk``        in    1               scan shift clock, 25 MHz
@@ -51,8 +58,8 @@ Fused stream
 
 A word moves when ``fus_valid`` and ``fus_ready`` are both 1 at a core_clk rise.
 Once ``fus_valid`` is 1 it stays 1, with the word unchanged, until the word is
-taken, also across a core stop. A pulse is 512 words, bin 0 (``fus_first``) to
-bin 511 (``fus_last``). A pulse that was abandoned (see Discontinuities in the
+taken, also across a core stop. A pulse is B words, bin 0 (``fus_first``) to
+bin B - 1 (``fus_last``). A pulse that was abandoned (see Discontinuities in the
 specification) ends early without ``fus_last``, and the next word with
 ``fus_first`` starts a new pulse. At the nominal rates a word is offered every
 15 core cycles on average.
@@ -61,7 +68,7 @@ ADC input
 ~~~~~~~~~
 
 One sample is taken on every adc_clk rise while the adc side is out of reset.
-``adc_frame`` marks the first sample of each 2048-sample frame. adc_clk may stop
+``adc_frame`` marks the first sample of each frame of 4B samples (2,048 or 4,096). adc_clk may stop
 at any time and for any length.
 
 Stop handshake
@@ -109,16 +116,17 @@ address phase, before it sees the data.
 ======== ================ ====== ======================================================================
 address  name             access fields
 ======== ================ ====== ======================================================================
-0x0000   ID               RO     bits 31:8 0x4E4301, bits 7:0 revision 0x02 (2.3), 0x01 (1.1 to 2.2), 0x00 (1.0)
+0x0000   ID               RO     bits 31:16 0x4E43, bits 15:8 part, bits 7:0 revision (see below)
 0x0004   CTRL             RW     bit 0 RUN (reset 0 only when core and bus are reset together)
 0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
 0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
                                  bit 4 WINDOW_CLOSED, bit 5 SYNCED
 0x0010   IRQ_STATUS       W1C    bit 0 DROP, bit 1 ADC_LOSS, bit 2 FLUSH, bit 3 CORE_TIMEOUT (from revision 0x02)
 0x0014   IRQ_ENABLE       RW     same bits (reset 0)
-0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin 511), modulo 2^32
+0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin B - 1), modulo 2^32
 0x001C   DROP_COUNT       RO     pulses dropped by the overwrite rule
 0x0020   FLUSH_COUNT      RO     segments ended by a discontinuity
+0x0024   BIN_COUNT        RO     B, the bins a pulse (512 or 1,024), from revision 0x03
 0x0040   BAND_OFFSET0     RW     bits 7:0, launch offset of band 0 in band samples (reset 0)
 0x0044   BAND_OFFSET1     RW     band 1
 0x0048   BAND_OFFSET2     RW     band 2
@@ -128,7 +136,22 @@ address  name             access fields
 0x0058   BAND_ENABLE      RW     bits 3:0, 1 for each band that is fused (reset 0xF), from release 1.1
 ======== ================ ====== ======================================================================
 
-The revision field of ID comes from tie cells that a metal-only revision can
+ID tells the parts and revisions apart:
+
+=========== ==================== ===== ======== =============================================
+ID          part                 bins  release  difference to the row above
+=========== ==================== ===== ======== =============================================
+0x4E430100  ``nueces_csc``       512   1.0
+0x4E430101  ``nueces_csc``       512   1.1-2.2  BAND_ENABLE
+0x4E430102  ``nueces_csc``       512   2.3      bounded COMMAND wait, CORE_TIMEOUT
+0x4E430103  ``nueces_csc``       512   3.0      core reset during a stop, BIN_COUNT
+0x4E430203  ``nueces_csc_long``  1,024 3.0      the part itself (same function as 0x4E430103)
+=========== ==================== ===== ======== =============================================
+
+Software reads ID first. A part code (bits 15:8) of 0x01 has 512 bins and the
+2.x window map, 0x02 has 1,024 bins and the long window map. From revision 0x03
+BIN_COUNT gives the bin count directly; on earlier revisions its address answers
+ERROR. The revision field comes from tie cells that a metal-only revision can
 change, so it is the one field whose value may differ between parts of one
 base layout.
 
@@ -159,8 +182,10 @@ whole pulse: every bin of pulse f uses the value that became active at pulse
 f's marker, even when bin 0 of pulse f is fused after the next marker. Release
 1.0 has no BAND_ENABLE, and its address answers ERROR there.
 
-STATE_CLEAR writes q_k = (64, 0), p = 0 and A = 0 into all 512 state words in
-about 520 core cycles, flushes, and sets CLEAR_BUSY until it is done. Software
+STATE_CLEAR writes q_k = (64, 0), p = 0 and A = 0 into all B state words in
+about 520 core cycles, flushes, and sets CLEAR_BUSY until it is done. In
+``nueces_csc_long`` each state RAM is two banks of 512 words, and STATE_CLEAR
+writes both banks at once, so it takes the same time in both parts. Software
 normally writes the configuration, APPLY, STATE_CLEAR and then RUN = 1.
 
 RAM windows
@@ -173,6 +198,9 @@ closed for a core stop, and ERROR after 512 hclk cycles if the core has not
 answered (see Waits on the core). After a time-out the window answers ERROR
 until the core has answered the abandoned access or a reset has cleared it.
 
+The windows of ``nueces_csc`` (part 0x01, the map of every 2.x part) hold 512
+words each:
+
 =============== ================= ====== ==========================================================
 address         window            access word
 =============== ================= ====== ==========================================================
@@ -181,6 +209,24 @@ address         window            access word
 0x4000          state_lo          RW     0x4000 + 8n: bits 31:0 of word n, 0x4004 + 8n: bits 63:32
 0x5000          state_hi          RW     0x5000 + 8n: bits 31:0 of word n, 0x5004 + 8n: bits 63:32
 =============== ================= ====== ==========================================================
+
+The trace and state windows of ``nueces_csc_long`` (part 0x02) hold 1,024 words
+each, so they move. The map ends at 0x9FFF (40 KB of the 64 KB that
+``ahb_haddr`` covers):
+
+================ ================= ====== ==========================================================
+address          window            access word
+================ ================= ====== ==========================================================
+0x1000 + 0x400k  replica RAM k     RW     as in ``nueces_csc``
+0x2000 + 0x1000k trace RAM k       RO     0x2000 + 0x1000k + 4n: bin n, I in 31:16, Q in 15:0
+0x6000           state_lo          RW     0x6000 + 8n: bits 31:0 of word n, 0x6004 + 8n: bits 63:32
+0x8000           state_hi          RW     0x8000 + 8n: bits 31:0 of word n, 0x8004 + 8n: bits 63:32
+================ ================= ====== ==========================================================
+
+In both parts an address in 0x0000 to 0x0FFF that names no register, and every
+address above the last window (0x6000 and up in ``nueces_csc``, 0xA000 and up
+in ``nueces_csc_long``), answers ERROR at once, like a bad size or alignment,
+and sets no CORE_TIMEOUT.
 
 A state word is written whole: a write to the low half (+0) is held in
 ``ahb_regs``, and the write to the high half (+4) writes both halves to the RAM.
@@ -254,15 +300,31 @@ A lost core_clk with no access in progress is still not seen by the bus side:
 it shows up only as a time-out of the next window access or waiting COMMAND
 write.
 
-A core reset during a stop, with core_clk stopped, also ends in time-outs. The
-bus side sees the core leave reset two hclk cycles after ``core_rst_n`` rises
-and opens the windows and APPLY again, but the core's own reset releases only
-in core_clk, so the core stays in reset until core_clk runs. Until then a
-window access waits and ends by the time-out, an APPLY with nothing pending
-completes with APPLY_BUSY left at 1, and a later APPLY or STATE_CLEAR waits and
-ends by the time-out. Each such time-out sets CORE_TIMEOUT. Software that
-resets the core during a stop should therefore wait for STATUS.CORE_READY
-before it uses the windows or APPLY.
+From revision 0x03 the bus side takes the core as out of reset only once the
+core has left reset in its own clock. The core raises a flag on the first
+core_clk edge after its reset synchronizer releases, and the windows, APPLY and
+STATE_CLEAR open when that flag has passed a two-stage synchronizer into hclk. Until then they answer ERROR at once, like during the core reset itself,
+and set no CORE_TIMEOUT. With core_clk running at the nominal clocks they open
+at most 8 hclk cycles after ``core_rst_n`` rises. A core reset during a stop,
+with core_clk stopped, therefore keeps them closed until core_clk runs again:
+each window access, APPLY or STATE_CLEAR in that time answers ERROR at once and
+has no effect, and STATUS shows CORE_READY = 0.
+
+A part of revision 0x02 (release 2.3) opens them two hclk cycles after
+``core_rst_n`` rises even when core_clk is stopped. A core reset during a stop
+there ends in time-outs: a window access waits and ends by the time-out, an
+APPLY with nothing pending completes with APPLY_BUSY left at 1, and a later
+APPLY or STATE_CLEAR waits and ends by the time-out, each setting CORE_TIMEOUT.
+Software for such parts waits for STATUS.CORE_READY before it uses the windows
+or APPLY after a core reset during a stop.
+
+Every wait on the core ends long before the time-out in normal operation,
+because none of them grows with the bin count. A window access behind the loop
+waits at most one loop (7 core cycles), a COMMAND write behind a pending
+transfer waits for one transfer, and STATE_CLEAR takes about 520 core cycles
+(260 hclk cycles) in both parts, because the long part clears both banks of a
+state RAM at once. The derivation for each wait and each part is in the
+specification (Waits against the time-out).
 
 Where requests meet
 -------------------
@@ -294,12 +356,14 @@ APPLY against a frame marker                     An APPLY whose data phase ends 
                                                  the two markers is free, because the marker passes the
                                                  FIFO and the slot spacing while the transfer crosses
                                                  into core_clk.
-APPLY or window access during a core stop        ERROR at once, from the stop request until the restart,
-                                                 unless the core is reset during the stop (see Waits on
-                                                 the core).
-APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until two
-core reset                                       hclk cycles after its release has passed the reset
-                                                 synchronizer into hclk.
+APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
+                                                 A core reset during the stop keeps them closed until
+                                                 core_clk runs again (revision 0x03, see Waits on the
+                                                 core).
+APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until the
+core reset                                       core has left reset in core_clk and that has reached
+                                                 hclk (at most 8 hclk cycles after ``core_rst_n`` rises
+                                                 with core_clk running, see Waits on the core).
 any access in the first cycles after             Wait states until the register file is out of reset,
 ``hresetn`` rises                                then completed normally.
 core reset during a window access                The access answers ERROR, the RAM word is either fully
@@ -332,7 +396,9 @@ APPLY or window access during a withdrawn stop   ERROR at once while the window 
 Limits for software
 -------------------
 
-* A ``fus_ready`` stall of up to 241 slots (about 30 us) loses nothing at any
-  offsets, and up to 512 - (max offset - min offset) - 16 slots in general.
+* A ``fus_ready`` stall of up to B - 271 slots (241 slots or about 30 us in
+  ``nueces_csc``, 753 slots or about 94 us in ``nueces_csc_long``) loses
+  nothing at any offsets, and up to B - (max offset - min offset) - 16 slots in
+  general.
 * A probe set's replica words must be written before a pulse that uses it.
 * ``BAND_OFFSET`` values are 0 to 255 band samples.
