@@ -413,9 +413,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25 $(DESIGN)_133:7.5:28.125
 SIGNOFF_THREADS ?= 7
 
-# Revision 0x02, the metal-only ECO on this layout, is signed off in the same run by its own two configurations
-# from the patched copy (eco/eco.mk). They start once these two have ended, two runs at a time to stay within
-# the machine's memory, and the project's reports on the 2.2 layout run beside them.
+# A metal-only ECO named on the command line (eco/eco.mk) is signed off in the same run by its own two
+# configurations from the patched copy. They start once these two have ended, two runs at a time to stay within
+# the machine's memory, and the project's reports on the base layout run beside them.
 signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
 	failed=0; pids=; \
@@ -444,7 +444,7 @@ signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory xprop || failed=1; \
 	for pid in $$eco_pids; do wait $$pid || failed=1; done; \
 	for grade in $(ECO_SIGNOFF_GRADES); do tail -n 3 $(BUILD)/signoff/$${grade%%:*}.log; done; \
-	$(MAKE) --no-print-directory eco-reports || failed=1; \
+	$(if $(METAL_ECO),$(MAKE) --no-print-directory eco-reports || failed=1;) \
 	exit $$failed
 
 # Floorplan, spare and scan targets, the spare reach measured over the floorplan's regions
@@ -475,12 +475,12 @@ TEST_CHECKS ?= lock,design,bench,coverage,mutants
 # The 133 MHz grade's bench runs at the grade's clocks from its own design file.
 GRADE_TEST_CHECKS ?= design,bench
 
-# Revision 0x02's bench runs on the patched copy of the sources (eco/eco.mk).
+# A metal-only ECO's bench runs on the patched copy of the sources (eco/eco.mk).
 test:
 	failed=0; \
 	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test || failed=1; \
 	signoff run signoff/$(DESIGN)_133.toml --only $(GRADE_TEST_CHECKS) --out $(BUILD)/signoff/test_133 || failed=1; \
-	$(MAKE) --no-print-directory eco-test || failed=1; \
+	$(if $(METAL_ECO),$(MAKE) --no-print-directory eco-test || failed=1;) \
 	exit $$failed
 
 # The early sign-off of both configurations judges the constraints on the same placement.

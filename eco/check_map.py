@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Checks the hand-written spare mapping against the 2.2 final DEF and the mapping rules.
+"""Checks the hand-written spare mapping against the base final DEF and the mapping rules.
 
-For every row: the pin is on the named 2.2 net, and the loads and layers given for the net it joins (or
-leaves, for a pin left open) are those of the 2.2 DEF. Then the rules: flops only from hclk clusters, each
-used flop's clock on the tap that spare_taps.txt names for it and its reset on its 2.2 net, every changed net at
-most 8 loads after the change, no changed net wired on Via4 or Metal5 in 2.2, and no spare pin on a tie net
+For every row: the pin is on the named base net, and the loads and layers given for the net it joins (or
+leaves, for a pin left open) are those of the base DEF. Then the rules: flops only from hclk clusters, each
+used flop's clock on the tap that spare_taps.txt names for it and its reset on its base net, every changed net at
+most 8 loads after the change, no changed net wired on Via4 or Metal5 in the base, and no spare pin on a tie net
 once its cell is used. Prints the changed nets and exits 1 on the first list of problems.
 """
 
@@ -77,7 +77,7 @@ def main():
         inst, pin, old, new, loads, layers = fields[:6]
         rows.append((number, inst, pin, old, new, loads, layers))
 
-    # Connectivity after the change, from 2.2 and the rows in order
+    # Connectivity after the change, from the base and the rows in order
     members = {name: set(pins) for name, (pins, _) in nets.items()}
     current = dict(pin_net)
     changed = set()
@@ -92,14 +92,14 @@ def main():
             pins, wired = nets[described]
             sinks = sum(1 for i, p in pins if p not in OUTPUT_PINS and i != "PIN")
             if loads != str(sinks):
-                problems.append(f"line {number}: {described} has {sinks} loads in 2.2, the table says {loads}")
+                problems.append(f"line {number}: {described} has {sinks} loads in the base, the table says {loads}")
             if layers != layer_text(wired):
-                problems.append(f"line {number}: {described} is on layers {layer_text(wired)} in 2.2, the table says {layers}")
+                problems.append(f"line {number}: {described} is on layers {layer_text(wired)} in the base, the table says {layers}")
             held = sorted(wired & HELD)
             if held:
-                problems.append(f"line {number}: {described} is wired on {', '.join(held)} in 2.2")
+                problems.append(f"line {number}: {described} is wired on {', '.join(held)} in the base")
         elif loads != "new":
-            problems.append(f"line {number}: {described} is not a 2.2 net, the table says {loads} loads")
+            problems.append(f"line {number}: {described} is not a base net, the table says {loads} loads")
         if old != "-":
             members[old].discard(key)
             changed.add(old)
@@ -126,7 +126,7 @@ def main():
             if current.get((inst, "CLK")) != tap:
                 problems.append(f"{inst}: clock on {current.get((inst, 'CLK'))}, its tap is {tap}")
             if current.get((inst, "RESET_B")) != pin_net.get((inst, "RESET_B")):
-                problems.append(f"{inst}: reset moved off its 2.2 net {pin_net.get((inst, 'RESET_B'))}")
+                problems.append(f"{inst}: reset moved off its base net {pin_net.get((inst, 'RESET_B'))}")
         for (cell, pin), net in current.items():
             if cell == inst and re.match(r"spare_\w+_tie_\d+$", net) and pin not in ("SCD", "SCE"):
                 problems.append(f"{inst}/{pin}: still on tie net {net}")

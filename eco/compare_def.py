@@ -289,7 +289,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the nets and components of two DEF files")
     parser.add_argument("before", help="DEF of the base layout")
     parser.add_argument("after", help="DEF of the ECO layout")
-    parser.add_argument("--map", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "spare_map.txt"))
+    parser.add_argument("--map", required=True)
     parser.add_argument("--tech-lef", default=os.path.join(platform, "lef", "sg13g2_tech.lef"))
     parser.add_argument("--held", default=",".join(HELD_LAYERS),
                         help="comma-separated layers that no added or removed wire or via may touch")

@@ -1,4 +1,4 @@
-# Revision 0x02: the spare cell connections of eco/spare_map.txt on the 2.2 final layout
+# Metal-only ECO: the spare cell connections of a mapping table on the base final layout
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -37,7 +37,7 @@ while {[gets $table line] >= 0} {
 close $table
 puts "rows: [llength $rows]"
 
-# Pins move one by one. A pin that is not on the net that the table gives for 2.2 stops the stage.
+# Pins move one by one. A pin that is not on the net that the table gives for the base stops the stage.
 set changed [dict create]
 foreach row $rows {
   lassign $row inst_name pin_name old_name new_name

@@ -1,4 +1,4 @@
-# Setup and hold of the paths that revision 0x02 made, per mode and corner: through every used spare cell's
+# Setup and hold of the paths that the revision made, per mode and corner: through every used spare cell's
 # output and into every pin whose net the mapping changed on a register or port
 
 source [file join [file dirname [info script]] .. scripts layout_session.tcl]
@@ -9,7 +9,7 @@ if {![info exists ::env(REPORT_MODE)]} {
   set negative [regexp -all -line {^fail } [join $sections ""]]
   set verdict [expr {$negative == 0 && [llength $missing] == 0 ? "PASS" : "FAIL"}]
   set channel [open $report w]
-  puts $channel "Paths of revision 0x02 on $::env(LAYOUT)"
+  puts $channel "Paths of the revision on $::env(LAYOUT)"
   puts $channel "Worst setup and hold slack through each used spare cell, and at each register or port pin that the"
   puts $channel "mapping joined to a new net, in ns.\n"
   puts $channel [join $sections "\n"]

@@ -47,7 +47,7 @@ def read_map(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("spare_map", nargs="?", default="eco/spare_map.txt")
+    parser.add_argument("spare_map")
     parser.add_argument("-o", "--output", help="file to write, else standard output")
     arguments = parser.parse_args()
 
