@@ -10,9 +10,9 @@ EQUIV_INPUTS       := $(EQUIV_DIR)/inputs
 EQUIV_THREADS      := 4
 EQUIV_WALL_SECONDS := 300
 
-# Sources, clocks and macros as design.json lists them
+# Sources, clocks and macros as the part's design file lists them
 design_json_list = $(shell python3 -c 'import json, sys; \
-  print(" ".join(eval(sys.argv[2], {"d": json.load(open(sys.argv[1]))})))' $(PROJECT_ROOT)/design.json '$(1)')
+  print(" ".join(eval(sys.argv[2], {"d": json.load(open(sys.argv[1]))})))' $(PROJECT_ROOT)/$(DESIGN_JSON) '$(1)')
 EQUIV_RTL    := $(addprefix $(PROJECT_ROOT)/,$(call design_json_list,d["files"]))
 EQUIV_CLOCKS := $(call design_json_list,[clock["port"] for clock in d["clocks"]])
 EQUIV_MACROS := $(call design_json_list,d["macros"])
@@ -65,13 +65,14 @@ $(EQUIV_INPUTS)/placed.v $(EQUIV_INPUTS)/placed_no_scan.v &: $(PLACE_DIR)/$(DESI
 	  || { tail -n 30 $(EQUIV_DIR)/export.log; rm -f $(EQUIV_INPUTS)/placed*.v; exit 1; }
 
 # Reference from the RTL, without the scan outputs, which the RTL ties low
-$(EQUIV_INPUTS)/reference.v: $(EQUIV_RTL) $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/tools/equiv.mk | $(EQUIV_INPUTS)
+$(EQUIV_INPUTS)/reference.v: $(EQUIV_RTL) $(PROJECT_ROOT)/$(DESIGN_JSON) $(PROJECT_ROOT)/tools/equiv.mk | $(EQUIV_INPUTS)
 	rm -f $@ $@.boxes
 	$(SYNTH_TOOL) ref --top $(DESIGN) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBRARIES)) \
+	  $(addprefix -D ,$(SYNTH_DEFINES)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $@ $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -n 30 $(EQUIV_DIR)/reference.log; rm -f $@ $@.boxes; exit 1; }
 
-$(EQUIV_DIR)/job.yaml: $(PROJECT_ROOT)/tools/equiv.mk $(PROJECT_ROOT)/design.json | $(EQUIV_INPUTS)
+$(EQUIV_DIR)/job.yaml: $(PROJECT_ROOT)/tools/equiv.mk $(PROJECT_ROOT)/$(DESIGN_JSON) | $(EQUIV_INPUTS)
 	$(file > $@,$(equiv_job))
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real folder with

@@ -1,18 +1,28 @@
-# gatesyn script: nueces_csc at the slow corner
+# gatesyn script: one part of Nueces-CSC at the slow corner
 # Usage: gatesyn tools/synth.tcl FILE_LIST SDC NETLIST REPORT_DIR
+# The part comes from the environment (tools.mk): SYNTH_TOP, SYNTH_DEFINES, SYNTH_MACROS, SYNTH_THREADS.
 
 lassign $argv file_list sdc_file netlist report_dir
 
-set top nueces_csc
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set top [setting SYNTH_TOP nueces_csc]
+set defines [setting SYNTH_DEFINES {}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {
+set macros [setting SYNTH_MACROS {
   RM_IHPSG13_1P_256x16_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_1P_512x64_c2_bm_bist
-}
+}]
 
-set_thread_count 8
+# The netlist is the same at any thread count.
+set_thread_count [setting SYNTH_THREADS 8]
 
 # Libraries, cells first since the first file sets the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -68,6 +78,9 @@ close $handle
 set rtl_args [list -top $top]
 foreach dir $includes {
   lappend rtl_args -include $dir
+}
+foreach define $defines {
+  lappend rtl_args -define $define
 }
 read_rtl {*}$rtl_args {*}$sources
 

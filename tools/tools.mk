@@ -8,7 +8,9 @@ SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
 # synthesis: FILE_LIST SDC NETLIST REPORT_DIR
-SYNTH_CMD = $(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl
+# The part's top, defines and macros come from the Makefile. The netlist does not depend on the thread count.
+SYNTH_CMD = SYNTH_TOP=$(DESIGN) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_MACROS="$(SRAM_MACROS)" \
+  SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(PROJECT_ROOT)/tools/synth.tcl
 
 # layout tool in batch, for database exports between stages
 LAYOUT_BATCH = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS)
