@@ -3,8 +3,34 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/tools/tools.mk
 
-DESIGN   := nueces_csc
-BUILD    := $(PROJECT_ROOT)/build
+# Parts
+# The 512-bin part builds in build/ as nueces_csc. PART=long builds the 1,024-bin part from the same RTL with its
+# define, in build/long/ as nueces_csc_long, at the specification's clocks.
+PART ?=
+ifeq ($(PART),)
+DESIGN        := nueces_csc
+DESIGN_JSON   := design.json
+SYNTH_DEFINES :=
+BUILD         := $(PROJECT_ROOT)/build
+PLACED_IMAGE  := doc/images/placed.png
+LAYOUT_IMAGE  := doc/images/layout.png
+else ifeq ($(PART),long)
+DESIGN        := nueces_csc_long
+DESIGN_JSON   := design_long.json
+SYNTH_DEFINES := NUECES_LONG=1
+BUILD         := $(PROJECT_ROOT)/build/long
+PLACED_IMAGE  := doc/images/placed_long.png
+LAYOUT_IMAGE  := doc/images/layout_long.png
+PART_FLOW_FILES = flow/long.mk flow/long_floorplan.tcl flow/long_macros.tcl flow/long_regions.tcl flow/spare_taps.tcl
+# Its clocks are the specification's. They are set here and not taken from the environment, which holds the
+# 133 MHz build's periods when the 512-bin part's sign-off starts this part's.
+export CORE_CLK_PERIOD_NS = 8.333
+export ADC_CLK_PERIOD_NS  = 31.25
+else
+$(error PART is empty for the 512-bin part or long for the 1,024-bin part)
+endif
+export PART
+
 RTL_LIST ?= rtl/files.f
 FLOW_SDC ?= constraints/flow.sdc
 
@@ -24,7 +50,8 @@ REPORTS_DIR   := $(BUILD)/reports
 ORFS_RESULTS  := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 FINAL_RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/final
 ORFS_REPORTS  := $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base
-SRAM_MACROS   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["macros"]))')
+SRAM_MACROS   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/$(DESIGN_JSON)"))["macros"]))')
+export SRAM_MACROS
 SLOW_LIBS      = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -50,7 +77,8 @@ ECO ?= 1
 # so it gets a one-line file that sources ours in place.
 ORFS_SDC := $(BUILD)/orfs/flow.sdc
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) SDC_FILE=$(ORFS_SDC)
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk PROJECT_ROOT=$(PROJECT_ROOT) BUILD=$(BUILD) SDC_FILE=$(ORFS_SDC) \
+  $(if $(PART),PART=$(PART))
 
 # The flow SDC sources the mode files beside it, so all of them count as inputs.
 SDC_FILES = $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
@@ -100,7 +128,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 # Floorplan: outline, macros, scan flops, power grid
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILES) tools/tools.mk flow/config.mk \
   flow/util.tcl flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl \
-  flow/macros.tcl flow/regions.tcl flow/pdn.tcl scripts/export_def.tcl
+  flow/macros.tcl flow/regions.tcl flow/pdn.tcl scripts/export_def.tcl $(PART_FLOW_FILES)
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
 
@@ -118,7 +146,7 @@ $(FLOORPLAN_DIR)/$(DESIGN).def: $(FLOORPLAN_DIR)/inputs.sha256
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk \
   flow/util.tcl flow/scan_stitch.tcl flow/pins.tcl flow/port_buffers.tcl flow/clock_root.tcl flow/release_regions.tcl \
   flow/post_global_place.tcl flow/spares.tcl scripts/spare_grid.py \
-  scripts/export_def.tcl scripts/placed_image.tcl scripts/png_palette.py scripts/placed_timing.tcl
+  scripts/export_def.tcl scripts/placed_image.tcl scripts/png_palette.py scripts/placed_timing.tcl $(PART_FLOW_FILES)
 
 place: $(PLACE_DIR)/$(DESIGN).def
 
@@ -133,7 +161,7 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 	python3 scripts/check_spares.py write $@ $(SPARE_LIST) || { rm -f $@; exit 1; }
 	DEF=$@ IMAGE=$(PLACE_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(PLACE_DIR)/image.log 2>&1
-	python3 scripts/png_palette.py $(PLACE_DIR)/placed.png doc/images/placed.png
+	python3 scripts/png_palette.py $(PLACE_DIR)/placed.png $(PLACED_IMAGE)
 	DB=$(ORFS_RESULTS)/3_place.odb SDC=$(ORFS_SDC) REPORT=$(PLACE_DIR)/timing.txt \
 	  LIBS="$(SLOW_LIBS)" $(LAYOUT_BATCH) scripts/placed_timing.tcl > $(PLACE_DIR)/timing.log 2>&1 \
 	  || { tail -n 30 $(PLACE_DIR)/timing.log; exit 1; }
@@ -141,7 +169,7 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 
 # Clock trees, and timing repair against them
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk flow/util.tcl \
-  flow/post_cts.tcl flow/sram_clocks.tcl scripts/export_def.tcl
+  flow/post_cts.tcl flow/sram_clocks.tcl scripts/export_def.tcl $(PART_FLOW_FILES)
 
 cts: $(CTS_DIR)/$(DESIGN).def
 
@@ -330,6 +358,7 @@ EXTRACT_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOM
   $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 EXTRACT_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 VIEW_SDC_DIR := $(BUILD)/views_sdc
+VIEW_CHECK_ARGS = $(if $(PART),--design $(DESIGN) --memories $(SRAM_MACROS) --memory-count 12)
 VIEW_SCRIPTS  = tools/tools.mk flow/config.mk flow/views.tcl scripts/check_views.py scripts/extract_spef.tcl
 
 # views_rules TARGET FINAL_DIR VIEWS_DIR SDC_DIR CONSTRAINTS_DIR
@@ -375,7 +404,7 @@ $(3)/$(DESIGN).lef: $(3)/inputs.sha256
 	  $$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_lef > $(3)/lef.log 2>&1 \
 	  || { tail -n 30 $(3)/lef.log; exit 1; }
 	mv $(3)/$(DESIGN).lef.part $$@
-	python3 scripts/check_views.py $(3) > $(3)/check.log 2>&1 || { tail -n 30 $(3)/check.log; rm -f $$@; exit 1; }
+	python3 scripts/check_views.py $(3) $$(VIEW_CHECK_ARGS) > $(3)/check.log 2>&1 || { tail -n 30 $(3)/check.log; rm -f $$@; exit 1; }
 	tail -n 3 $(3)/check.log
 endef
 
@@ -392,9 +421,9 @@ $(VIEWS_120_DIR)/inputs.sha256 $(VIEWS_120_DIR)/$(DESIGN).lef: ADC_CLK_PERIOD_NS
 .PHONY: views-120
 
 # Picture of the routed layout
-image: doc/images/layout.png
+image: $(LAYOUT_IMAGE)
 
-doc/images/layout.png: $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scripts/png_palette.py
+$(LAYOUT_IMAGE): $(FINAL_DIR)/$(DESIGN).gds scripts/placed_image.tcl scripts/png_palette.py
 	DEF=$(FINAL_DIR)/$(DESIGN).def IMAGE=$(FINAL_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/placed_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	python3 scripts/png_palette.py $(FINAL_DIR)/layout.png $@
@@ -410,12 +439,42 @@ SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open (signoff/pending empty).
 SIGNOFF_FLAGS ?=
 # Configuration:core_clk:adc_clk for each grade, and the threads of each of the two runs
+ifeq ($(PART),long)
+SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25
+SIGNOFF_THREADS ?= 4
+else
 SIGNOFF_GRADES  ?= $(DESIGN):8.333:31.25 $(DESIGN)_133:7.5:28.125
 SIGNOFF_THREADS ?= 7
+endif
+
+# Own reports of one grade on the final layout: $(call own_reports,CONFIGURATION,CORE_PERIOD,ADC_PERIOD)
+define own_reports
+mkdir -p $(REPORTS_DIR)/$(1); \
+for report in clock_tree reset_release clock_gate; do \
+  $(SIGNOFF_LAYOUT) CORE_CLK_PERIOD_NS=$(2) ADC_CLK_PERIOD_NS=$(3) REPORT=$(REPORTS_DIR)/$(1)/$$report.rpt \
+    openroad -exit -no_init -no_splash scripts/$${report}_report.tcl || failed=1; \
+done; \
+python3 scripts/power_breakdown.py $(BUILD)/signoff/$(1) --netlist $(FINAL_DIR)/$(DESIGN).v \
+  > $(REPORTS_DIR)/$(1)/power_breakdown.txt || failed=1;
+endef
 
 # A metal-only ECO named on the command line (eco/eco.mk) is signed off in the same run by its own two
 # configurations from the patched copy. They start once these two have ended, two runs at a time to stay within
-# the machine's memory, and the project's reports on the base layout run beside them.
+# the machine's memory, and the project's reports on the base layout run beside them. The long part is signed off
+# after the 512-bin pair, from its own build.
+ifeq ($(PART),long)
+signoff: final views image
+	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
+	failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) \
+	  > $(BUILD)/signoff/$(DESIGN).log 2>&1 || failed=1; \
+	tail -n 3 $(BUILD)/signoff/$(DESIGN).log; \
+	$(call own_reports,$(DESIGN),$(CORE_CLK_PERIOD_NS),$(ADC_CLK_PERIOD_NS)) \
+	$(MAKE) --no-print-directory check_final || failed=1; \
+	$(MAKE) --no-print-directory scan-shift || failed=1; \
+	$(MAKE) --no-print-directory xprop || failed=1; \
+	exit $$failed
+else
 signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	mkdir -p $(REPORTS_DIR) $(BUILD)/signoff
 	failed=0; pids=; \
@@ -431,13 +490,7 @@ signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	for grade in $(SIGNOFF_GRADES); do \
 	  config=$${grade%%:*}; periods=$${grade#*:}; core=$${periods%%:*}; adc=$${periods#*:}; \
 	  tail -n 3 $(BUILD)/signoff/$$config.log; \
-	  mkdir -p $(REPORTS_DIR)/$$config; \
-	  for report in clock_tree reset_release clock_gate; do \
-	    $(SIGNOFF_LAYOUT) CORE_CLK_PERIOD_NS=$$core ADC_CLK_PERIOD_NS=$$adc REPORT=$(REPORTS_DIR)/$$config/$$report.rpt \
-	      openroad -exit -no_init -no_splash scripts/$${report}_report.tcl || failed=1; \
-	  done; \
-	  python3 scripts/power_breakdown.py $(BUILD)/signoff/$$config --netlist $(FINAL_DIR)/$(DESIGN).v \
-	    > $(REPORTS_DIR)/$$config/power_breakdown.txt || failed=1; \
+	  $(call own_reports,$$config,$$core,$$adc) \
 	done; \
 	$(MAKE) --no-print-directory check_final || failed=1; \
 	$(MAKE) --no-print-directory scan-shift || failed=1; \
@@ -445,10 +498,12 @@ signoff: final views views-120 image $(ECO_SIGNOFF_INPUTS)
 	for pid in $$eco_pids; do wait $$pid || failed=1; done; \
 	for grade in $(ECO_SIGNOFF_GRADES); do tail -n 3 $(BUILD)/signoff/$${grade%%:*}.log; done; \
 	$(if $(METAL_ECO),$(MAKE) --no-print-directory eco-reports || failed=1;) \
+	$(MAKE) --no-print-directory signoff PART=long || failed=1; \
 	exit $$failed
+endif
 
 # Floorplan, spare and scan targets, the spare reach measured over the floorplan's regions
-CHECK_REGIONS = CHECK_REGIONS_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def
+CHECK_REGIONS = CHECK_REGIONS_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def CHECK_MACROS="$(SRAM_MACROS)"
 
 check_floorplan: place
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CHECK_REGIONS) \
@@ -484,13 +539,22 @@ test:
 	exit $$failed
 
 # The early sign-off of both configurations judges the constraints on the same placement.
+ifeq ($(PART),long)
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+
+ci-flow: place check_floorplan equiv early
+else
 early: place
 	failed=0; \
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early || failed=1; \
 	signoff run signoff/$(DESIGN)_133.toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_133 || failed=1; \
 	exit $$failed
 
+# The long part follows, from its own build folder.
 ci-flow: place check_floorplan equiv early xprop power-cases spare-delay
+	$(MAKE) --no-print-directory ci-flow PART=long
+endif
 
 .PHONY: test early ci-flow
 

@@ -114,3 +114,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_CELLS          = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+
+# Long-fiber part
+# Its settings follow the 512-bin part's and replace those that differ.
+ifeq ($(PART),long)
+include $(FLOW_DIR)/long.mk
+endif

@@ -23,14 +23,15 @@ proc edge_span { low high } {
 }
 
 # Channel between the macro rows, and the gaps inside the rows
+# A state wrapper of the long part holds two banks side by side, so its box spans both.
 set north_gap_x0 [dbu_to_um [[[find_macro u_trace_1] getBBox] xMax]]
-set north_gap_x1 [dbu_to_um [[[find_macro u_state_lo] getBBox] xMin]]
+set north_gap_x1 [dbu_to_um [lindex [wrapper_box u_state_lo] 0]]
 set south_gap_x0 [dbu_to_um [[[find_macro u_trace_3] getBBox] xMax]]
-set south_gap_x1 [dbu_to_um [[[find_macro u_state_hi] getBBox] xMin]]
+set south_gap_x1 [dbu_to_um [lindex [wrapper_box u_state_hi] 0]]
 set west_y0 [dbu_to_um [[[find_macro u_trace_2] getBBox] yMax]]
 set west_y1 [dbu_to_um [[[find_macro u_trace_0] getBBox] yMin]]
-set east_y0 [dbu_to_um [[[find_macro u_state_hi] getBBox] yMax]]
-set east_y1 [dbu_to_um [[[find_macro u_state_lo] getBBox] yMin]]
+set east_y0 [dbu_to_um [lindex [wrapper_box u_state_hi] 3]]
+set east_y1 [dbu_to_um [lindex [wrapper_box u_state_lo] 1]]
 
 set adc_ports [port_names {adc_*}]
 set ahb_ports [port_names {hclk hresetn ahb_* irq}]

@@ -12,39 +12,43 @@ set block [ord::get_db_block]
 # Spare flops leave their clock taps
 # Each spare flop was a sink of its branch while the tree was built. Tied low now, it leaves a leaf with a free
 # load beside its cluster, which an ECO can join again by metal. Its reset pin stays on its reset net.
-set taps [open $::env(RESULTS_DIR)/spare_taps.txt w]
-puts $taps "# spare flop, clock tap net, reset net (written by the clock tree hook)"
-set tapped 0
-foreach inst [$block getInsts] {
-  if { ![string match "spare_*_flop_*" [$inst getName]] } {
-    continue
-  }
-  regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> prefix
-  set iterm [$inst findITerm CLK]
-  set net [$iterm getNet]
-  if { $net eq "NULL" || [string match "${prefix}_tie_*" [$net getName]] } {
-    utl::error FLW 980 "Spare flop [$inst getName] has no clock tap."
-  }
-  set reset [[$inst findITerm RESET_B] getNet]
-  puts $taps "[$inst getName] [$net getName] [expr { $reset eq "NULL" ? "none" : [$reset getName] }]"
-  $iterm disconnect
-  set tie NULL
-  for { set index 0 } { [set candidate [$block findNet ${prefix}_tie_$index]] ne "NULL" } { incr index } {
-    if { [llength [$candidate getITerms]] < 9 } {
-      set tie $candidate
-      break
+if { ![info exists ::env(SPARE_FLOP_SINKS)] || $::env(SPARE_FLOP_SINKS) } {
+  set taps [open $::env(RESULTS_DIR)/spare_taps.txt w]
+  puts $taps "# spare flop, clock tap net, reset net (written by the clock tree hook)"
+  set tapped 0
+  foreach inst [$block getInsts] {
+    if { ![string match "spare_*_flop_*" [$inst getName]] } {
+      continue
     }
+    regexp {^(spare_[a-z]+_[0-9]+)_} [$inst getName] -> prefix
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [string match "${prefix}_tie_*" [$net getName]] } {
+      utl::error FLW 980 "Spare flop [$inst getName] has no clock tap."
+    }
+    set reset [[$inst findITerm RESET_B] getNet]
+    puts $taps "[$inst getName] [$net getName] [expr { $reset eq "NULL" ? "none" : [$reset getName] }]"
+    $iterm disconnect
+    set tie NULL
+    for { set index 0 } { [set candidate [$block findNet ${prefix}_tie_$index]] ne "NULL" } { incr index } {
+      if { [llength [$candidate getITerms]] < 9 } {
+        set tie $candidate
+        break
+      }
+    }
+    if { $tie eq "NULL" } {
+      utl::error FLW 981 "No tie net of $prefix has room for the clock of [$inst getName]."
+    }
+    $tie setDoNotTouch 0
+    $iterm connect $tie
+    $tie setDoNotTouch 1
+    incr tapped
   }
-  if { $tie eq "NULL" } {
-    utl::error FLW 981 "No tie net of $prefix has room for the clock of [$inst getName]."
-  }
-  $tie setDoNotTouch 0
-  $iterm connect $tie
-  $tie setDoNotTouch 1
-  incr tapped
+  close $taps
+  utl::info FLW 982 "$tapped spare flops tied off their clock taps."
+} else {
+  source $::env(FLOW_DIR)/spare_taps.tcl
 }
-close $taps
-utl::info FLW 982 "$tapped spare flops tied off their clock taps."
 foreach net [$block getNets] {
   set driver [net_driver $net]
   if { $driver eq "NULL" } {
@@ -112,8 +116,10 @@ proc read_flop_lag { clock_pin } {
   return [expr { [get_property $clock_pin arrival_max_rise] - $::early_share * [tcl::mathfunc::min {*}$arrivals] }]
 }
 
-foreach wrapper {u_state_lo u_state_hi} {
-  set clock_pin [get_pins -of_objects [get_cells $wrapper.u_macro] -filter "is_register_clock == 1"]
+# A state wrapper of the long part holds two banks, each with its own read-data flops.
+foreach bank [get_cells {u_state_lo.u_macro* u_state_hi.u_macro*}] {
+  set wrapper [get_full_name $bank]
+  set clock_pin [get_pins -of_objects $bank -filter "is_register_clock == 1"]
   set lag [read_flop_lag $clock_pin]
   if { $lag <= -$::state_clock_lead } {
     utl::info FLW 949 [format "%s clock pin %.3f ns ahead of its earliest read-data flop" $wrapper [expr { -$lag }]]

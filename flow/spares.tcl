@@ -104,6 +104,9 @@ close $channel
 # A spare flop is a sink of its branch while the tree is built, so that each cluster gets a leaf beside it. The
 # tree hook then ties its clock low, which leaves that leaf a free load for an ECO. Its reset stays on the
 # nearest net of its domain's reset for good: with the clock and D low it only clears a flop that is clear.
+# With SPARE_FLOP_SINKS = 0 the clock is tied low here, the trees are built without the spare flops, and the
+# tree hook gives each cluster its taps afterwards (spare_taps.tcl).
+set ::spare_flop_sinks [expr { [info exists ::env(SPARE_FLOP_SINKS)] ? $::env(SPARE_FLOP_SINKS) : 1 }]
 proc unit_output_net { unit pin } {
   foreach inst [find_unit_insts [list $unit]] {
     set iterm [$inst findITerm $pin]
@@ -345,7 +348,14 @@ foreach cluster $clusters {
     set nets [lrepeat 4 $gated_net]
   }
   foreach flop $flops net $nets {
-    [$flop findITerm CLK] connect $net
+    if { $::spare_flop_sinks } {
+      [$flop findITerm CLK] connect $net
+    } else {
+      set tie [lindex $tie_nets [expr { [llength $tie_nets] - 1 }]]
+      $tie setDoNotTouch 0
+      [$flop findITerm CLK] connect $tie
+      $tie setDoNotTouch 1
+    }
     [$flop findITerm RESET_B] connect [nearest_reset_net [dict get $domain_roots $domain] $centre_x $centre_y]
   }
 }

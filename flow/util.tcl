@@ -14,6 +14,30 @@ proc find_macro { wrapper } {
   return [lindex $found 0]
 }
 
+# Every macro of a wrapper, west to east: the state wrappers of the long part hold two banks
+proc find_macros { wrapper } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] && [string match "${wrapper}\[./\]*" [$inst getName]] } {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  if { [llength $found] == 0 } {
+    utl::error FLW 907 "No macro in $wrapper."
+  }
+  return [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
+}
+
+# Box around every macro of a wrapper, in database units
+proc wrapper_box { wrapper } {
+  set boxes [lmap inst [find_macros $wrapper] { $inst getBBox }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  return [list $x0 $y0 $x1 $y1]
+}
+
 # Every instance whose name lies below one of the given wrappers or units
 proc find_unit_insts { units } {
   set found {}
@@ -163,10 +187,11 @@ proc tree_fanout { net } {
   return $count
 }
 
-# Registers that the outputs of a wrapper's macro load, each with the number of cells between pin and register
+# Registers that the outputs of a wrapper's macros load, each with the pin, the number of cells between pin and
+# register, and the macro
 proc read_data_flops { wrapper } {
   set flops [dict create]
-  foreach pin [[find_macro $wrapper] getITerms] {
+  foreach pin [concat {*}[lmap macro [find_macros $wrapper] { $macro getITerms }]] {
     if { ![$pin isOutputSignal] || [$pin getNet] eq "NULL" } {
       continue
     }
@@ -180,7 +205,7 @@ proc read_data_flops { wrapper } {
         }
         set inst [$load getInst]
         if { [[$inst getMaster] isSequential] } {
-          dict set flops [$inst getName] [list $inst [$pin getMTerm] $depth]
+          dict set flops [$inst getName] [list $inst [$pin getMTerm] $depth [$pin getInst]]
         } elseif { [is_repeater $inst] && $depth < 8 } {
           foreach output [$inst getITerms] {
             if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {

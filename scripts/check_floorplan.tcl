@@ -24,12 +24,18 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if { [info exists ::env(CHECK_MACROS)] } {
+  set macros $::env(CHECK_MACROS)
+}
+foreach macro $macros {
   read_lef $sram_views/lef/$macro.lef
 }
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
+# The long part's outline is derived from its own netlist and not frozen yet, and its state wrappers hold two banks.
+set long_part [expr { [$block getName] eq "nueces_csc_long" }]
 set core [$block getCoreArea]
 set core_x0 [dbu_to_um [$core xMin]]
 set core_y0 [dbu_to_um [$core yMin]]
@@ -57,8 +63,12 @@ proc setting { file name } {
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set die_width [expr { $die_x1 - $die_x0 }]
 set die_height [expr { $die_y1 - $die_y0 }]
-verdict [expr { abs($die_width - 2295.84) < 0.005 && abs($die_height - 1459.08) < 0.005 }] \
-  [format "die %.2f x %.2f um (2295.84 x 1459.08 at the RTL freeze)" $die_width $die_height]
+if { $long_part } {
+  puts [format "INFO die %.2f x %.2f um, derived from the netlist at the floorplan and not frozen" $die_width $die_height]
+} else {
+  verdict [expr { abs($die_width - 2295.84) < 0.005 && abs($die_height - 1459.08) < 0.005 }] \
+    [format "die %.2f x %.2f um (2295.84 x 1459.08 at the RTL freeze)" $die_width $die_height]
+}
 set aspect [expr { ($core_x1 - $core_x0) / ($core_y1 - $core_y0) }]
 verdict [expr { $aspect >= 1.5 && $aspect <= 2.0 }] [format "core %.1f x %.1f um, aspect %.2f:1" \
   [expr { $core_x1 - $core_x0 }] [expr { $core_y1 - $core_y0 }] $aspect]
@@ -93,8 +103,9 @@ foreach inst [$block getInsts] {
   set sized_area [expr { $sized_area + $area }]
 }
 set starting_utilization 56.0
-puts [format "INFO utilization at %s: %.1f%% as the outline was sized (specification: %.0f%% at the RTL freeze), %.1f%% with the spares (%.0f um2), %.1f%% with scan flops and spares" \
-  $stage [expr { 100.0 * ($sized_area + $macro_area) / $core_area }] $starting_utilization \
+set sizing [expr { $long_part ? "the outline's target" : "specification" }]
+puts [format "INFO utilization at %s: %.1f%% as the outline was sized (%s: %.0f%% at the RTL freeze), %.1f%% with the spares (%.0f um2), %.1f%% with scan flops and spares" \
+  $stage [expr { 100.0 * ($sized_area + $macro_area) / $core_area }] $sizing $starting_utilization \
   [expr { 100.0 * ($sized_area + $spare_area + $macro_area) / $core_area }] $spare_area \
   [expr { 100.0 * ($cell_area + $spare_area + $macro_area) / $core_area }]]
 
@@ -104,20 +115,46 @@ set expected {
   u_trace_2 MX u_trace_3 MX u_state_hi MX
   u_replica_0 MX u_replica_1 MX u_replica_2 R0 u_replica_3 R0
 }
+# In the long part u_state_lo and u_state_hi name the west bank (u_macro), and the east banks follow.
+if { $long_part } {
+  foreach wrapper {u_state_lo u_state_hi} orientation {R0 MX} {
+    lappend expected ${wrapper}_east $orientation
+  }
+}
+proc wrapper_macro { wrapper } {
+  if { !$::long_part || ![regexp {^(u_state_(lo|hi))(_east)?$} $wrapper -> name - east] } {
+    return [find_macro $wrapper]
+  }
+  set banks [lsort -command { apply { { a b } { expr { [string match "*.u_macro" [$a getName]] ? -1 : 1 } } } } \
+    [find_macros $name]]
+  if { [llength $banks] != 2 } {
+    verdict 0 "$name holds [llength $banks] banks, expected 2"
+    return [lindex $banks 0]
+  }
+  return [lindex $banks [expr { $east eq "" ? 0 : 1 }]]
+}
 foreach { wrapper orientation } $expected {
-  set inst [find_macro $wrapper]
+  set inst [wrapper_macro $wrapper]
   set outline($wrapper) [box_um [$inst getBBox]]
   verdict [expr { [$inst getOrient] eq $orientation && [$inst getPlacementStatus] in {FIRM LOCKED COVER} }] \
     "$wrapper [$inst getOrient] [string tolower [$inst getPlacementStatus]], expected $orientation fixed"
 }
-foreach wrapper {u_trace_0 u_trace_1 u_state_lo} {
+set north_row {u_trace_0 u_trace_1 u_state_lo}
+set south_row {u_trace_2 u_trace_3 u_state_hi}
+set west_east {u_trace_0 u_trace_1 u_trace_1 u_state_lo u_trace_2 u_trace_3 u_trace_3 u_state_hi
+  u_replica_0 u_replica_1 u_replica_2 u_replica_3}
+if { $long_part } {
+  lappend north_row u_state_lo_east
+  lappend south_row u_state_hi_east
+  lappend west_east u_state_lo u_state_lo_east u_state_hi u_state_hi_east
+}
+foreach wrapper $north_row {
   verdict [expr { $core_y1 - [lindex $outline($wrapper) 3] < 3.78 }] "$wrapper on the north core edge"
 }
-foreach wrapper {u_trace_2 u_trace_3 u_state_hi} {
+foreach wrapper $south_row {
   verdict [expr { [lindex $outline($wrapper) 1] - $core_y0 < 3.78 }] "$wrapper on the south core edge"
 }
-foreach { west east } {u_trace_0 u_trace_1 u_trace_1 u_state_lo u_trace_2 u_trace_3 u_trace_3 u_state_hi
-  u_replica_0 u_replica_1 u_replica_2 u_replica_3} {
+foreach { west east } $west_east {
   verdict [expr { [lindex $outline($west) 2] <= [lindex $outline($east) 0] }] "$west west of $east"
 }
 foreach { upper lower } {u_replica_0 u_replica_2 u_replica_1 u_replica_3} {

@@ -467,10 +467,17 @@ def check_timing_session(checks, mode, corner, session, spef):
 
 
 def main():
+    global DESIGN, MEMORIES, MEMORY_COUNT
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("views", nargs="?", default="build/views", help="folder of the views")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--design", default=DESIGN, help="top of the part")
+    parser.add_argument("--memories", nargs="+", default=MEMORIES, help="SRAM masters of the part")
+    parser.add_argument("--memory-count", type=int, default=MEMORY_COUNT, help="SRAM instances of the part")
     arguments = parser.parse_args()
+
+    # The long part has its own top and twelve SRAMs.
+    DESIGN, MEMORIES, MEMORY_COUNT = arguments.design, tuple(arguments.memories), arguments.memory_count
 
     views = Path(arguments.views).resolve()
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))

@@ -7,6 +7,9 @@ if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 }
 set memories {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(SRAM_MACROS)]} {
+  set memories $::env(SRAM_MACROS)
+}
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set memory_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 

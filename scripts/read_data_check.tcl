@@ -7,13 +7,15 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $::env(READ_CHECK_DB)
 
 set failed 0
+# A state wrapper of the long part holds two banks in one row.
 foreach wrapper {u_state_lo u_state_hi} {
-  set macro [find_macro $wrapper]
   set pins 0
-  foreach pin [$macro getITerms] {
-    if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
-      incr pins
-      set row_y [[$pin getBBox] yMin]
+  foreach macro [find_macros $wrapper] {
+    foreach pin [$macro getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+        incr pins
+        set row_y [[$pin getBBox] yMin]
+      }
     }
   }
 
@@ -23,11 +25,11 @@ foreach wrapper {u_state_lo u_state_hi} {
   set longest 0.0
   set reached [dict create]
   dict for { name entry } $flops {
-    lassign $entry flop mterm depth
-    dict set reached [$mterm getName] 1
+    lassign $entry flop mterm depth macro
+    dict set reached "[$macro getName] [$mterm getName]" 1
     if { $depth > 0 } {
       incr between
-      utl::warn FLW 961 "$depth cells stand between $wrapper [$mterm getName] and $name."
+      utl::warn FLW 961 "$depth cells stand between [$macro getName] [$mterm getName] and $name."
     }
     set pin_box [[$macro findITerm [$mterm getName]] getBBox]
     lassign [$flop getLocation] x y

@@ -15,11 +15,13 @@ if { [catch { estimate_parasitics -$wires } message] } {
 }
 
 set channel [open $::env(LEAD_REPORT) w]
-foreach wrapper {u_state_lo u_state_hi} {
-  set clock_pin [get_pins -of_objects [get_cells $wrapper.u_macro] -filter "is_register_clock == 1"]
+# Each bank of the long part's state wrappers on its own
+foreach bank [get_cells {u_state_lo.u_macro* u_state_hi.u_macro*}] {
+  set wrapper [get_full_name $bank]
+  set clock_pin [get_pins -of_objects $bank -filter "is_register_clock == 1"]
   set pin_arrival [get_property $clock_pin arrival_max_rise]
   set earliest ""
-  foreach pin [get_pins -of_objects [get_cells $wrapper.u_macro] -filter "direction == output"] {
+  foreach pin [get_pins -of_objects $bank -filter "direction == output"] {
     foreach end [get_fanout -from $pin -endpoints_only -flat] {
       foreach flop_clock [get_pins -of_objects [get_cells -of_objects $end] -filter "is_register_clock == 1"] {
         set arrival [get_property $flop_clock arrival_min_rise]

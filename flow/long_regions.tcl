@@ -1,0 +1,474 @@
+# Placement regions of the long part, drawn around the placed SRAMs
+# The units and rules are those of the 512-bin part (regions.tcl). What differs: the west channel is lower
+# between the taller trace RAMs, so the channelizer also takes the strips above and below the replica block,
+# the column east of the block goes to the eastern bands, a hole at the core register centroid stays free for
+# the clock root, and each state wrapper's read regions run along the pin rows of both its banks.
+
+source $::env(FLOW_DIR)/util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [dbu_to_um [$core xMin]]
+set core_y0 [dbu_to_um [$core yMin]]
+set core_x1 [dbu_to_um [$core xMax]]
+set core_y1 [dbu_to_um [$core yMax]]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+proc macro_box { wrapper } {
+  return [lmap value [wrapper_box $wrapper] { dbu_to_um $value }]
+}
+
+lassign [macro_box u_trace_0] trace0_x0 trace0_y0 trace0_x1 trace0_y1
+lassign [macro_box u_trace_1] trace1_x0 trace1_y0 trace1_x1 trace1_y1
+lassign [macro_box u_trace_2] trace2_x0 trace2_y0 trace2_x1 trace2_y1
+lassign [macro_box u_state_lo] state_lo_x0 state_lo_y0 state_lo_x1 state_lo_y1
+lassign [macro_box u_state_hi] state_hi_x0 state_hi_y0 state_hi_x1 state_hi_y1
+lassign [macro_box u_replica_0] replica0_x0 replica0_y0 replica0_x1 replica0_y1
+lassign [macro_box u_replica_3] replica3_x0 replica3_y0 replica3_x1 replica3_y1
+
+# Channel between the trace rows, and the replica block with its halo
+set channel_y0 [expr { $trace2_y1 + $halo_y }]
+set channel_y1 [expr { $trace0_y0 - $halo_y }]
+set block_x0 [expr { $replica0_x0 - $halo_x }]
+set block_x1 [expr { $replica3_x1 + $halo_x }]
+set block_y0 [expr { $replica3_y0 - $halo_y }]
+set block_y1 [expr { $replica0_y1 + $halo_y }]
+set middle_y [expr { ($block_y0 + $block_y1) / 2.0 }]
+
+set stream_width 80.0
+set bus_width 450.0
+
+# Members of each unit, by name and by the vote of their neighbours, as in the 512-bin part
+set unit_names {u_adc_capture u_adc_fifo u_chan u_corr_0 u_corr_1 u_corr_2 u_corr_3 u_replica_0 u_replica_1
+  u_replica_2 u_replica_3 u_trace_0 u_trace_1 u_trace_2 u_trace_3 u_fuse u_state_lo u_state_hi u_out_stream
+  u_ahb_regs}
+array set ::unit_of {}
+foreach unit $unit_names {
+  foreach inst [find_unit_insts $unit] {
+    if { ![[$inst getMaster] isBlock] } {
+      set ::unit_of([$inst getName]) $unit
+    }
+  }
+}
+for { set pass 0 } { $pass < 6 } { incr pass } {
+  set joined {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists ::unit_of($name)] || [string match "u_*" $name] } {
+      continue
+    }
+    array unset votes
+    set total 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if { [info exists ::unit_of($other_name)] } {
+          incr votes($::unit_of($other_name))
+          incr total
+        }
+      }
+    }
+    set best ""
+    set best_votes 0
+    foreach { unit count } [array get votes] {
+      if { $count > $best_votes } {
+        set best $unit
+        set best_votes $count
+      }
+    }
+    if { $best ne "" && $best_votes >= 0.6 * $total } {
+      lappend joined $name $best
+    }
+  }
+  if { [llength $joined] == 0 } {
+    break
+  }
+  array set ::unit_of $joined
+}
+
+# State read cones of both banks of each wrapper, with the bank select behind the read-data flops
+foreach wrapper {u_state_lo u_state_hi} {
+  set cone [read_data_cone $wrapper u_fuse]
+  foreach kind {logic registers feeders} {
+    foreach inst [dict get $cone $kind] {
+      set ::unit_of([$inst getName]) ${wrapper}_read
+    }
+  }
+  foreach inst [dict get $cone flops] {
+    set ::unit_of([$inst getName]) ${wrapper}_flops
+  }
+  foreach macro [find_macros $wrapper] {
+    foreach pin [$macro getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+        [$pin getNet] setDoNotTouch 1
+      }
+    }
+  }
+  utl::info FLW 934 [format "%s read cone: %d read-data flops, %d logic cells, %d registers, %d stage 3 registers" \
+    $wrapper [llength [dict get $cone flops]] [llength [dict get $cone logic]] \
+    [llength [dict get $cone registers]] [llength [dict get $cone feeders]]]
+}
+
+proc unit_members { units } {
+  set members {}
+  foreach { name unit } [array get ::unit_of] {
+    if { $unit in $units } {
+      lappend members [[ord::get_db_block] findInst $name]
+    }
+  }
+  return $members
+}
+
+proc unit_area { units } {
+  set area 0.0
+  foreach inst [unit_members $units] {
+    set master [$inst getMaster]
+    set area [expr { $area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]] }]
+  }
+  return $area
+}
+
+# West columns
+# The ADC column and the channelizer fill to 57% over the channel height. The channelizer's column reaches the
+# replica block's halo, and what it needs beyond that it takes from the strips above and below the block, at
+# the same fill, so that the bands keep whole strips east of it.
+set fill 0.57
+set channel_height [expr { $channel_y1 - $channel_y0 }]
+set adc_x1 [expr { $core_x0 + max(40.0, [unit_area {u_adc_capture u_adc_fifo}] / $fill / $channel_height) }]
+set chan_need [expr { [unit_area u_chan] / $fill }]
+set chan_west [expr { ($block_x0 - $adc_x1) * $channel_height }]
+set strip_height [expr { ($channel_y1 - $block_y1) + ($block_y0 - $channel_y0) }]
+set chan_x1 [expr { $adc_x1 + $chan_need / $channel_height }]
+set chan_x2 $block_x0
+if { $chan_x1 > $block_x0 } {
+  set chan_x1 $block_x0
+  set chan_x2 [expr { $block_x0 + ($chan_need - $chan_west) / $strip_height }]
+  utl::info FLW 993 [format "The channelizer takes %.0f um of the strips above and below the replica block." \
+    [expr { $chan_x2 - $block_x0 }]]
+}
+
+# Bands above and below the replica block
+# The column east of the block, up to the east edge of u_trace_1, is split at the block's middle between the
+# eastern bands. The split between the two bands of a row moves from the seam so that each gets room in
+# proportion to its cells.
+set column_side [expr { ($trace1_x1 - $block_x1) * ($block_y1 - $middle_y) }]
+proc band_split { west_units east_units x0 strip_height west_side east_side } {
+  upvar trace1_x1 x1
+  set west_area [unit_area $west_units]
+  set east_area [unit_area $east_units]
+  set room [expr { ($x1 - $x0) * $strip_height + $west_side + $east_side }]
+  set west_room [expr { $room * $west_area / ($west_area + $east_area) }]
+  set split [expr { $x0 + ($west_room - $west_side) / $strip_height }]
+  return [expr { min(max($split, $x0 + 50.0), $x1 - 50.0) }]
+}
+set upper_split [band_split {u_corr_0 u_replica_0 u_trace_0} {u_corr_1 u_replica_1 u_trace_1} $chan_x2 \
+  [expr { $channel_y1 - $block_y1 }] 0.0 $column_side]
+set lower_split [band_split {u_corr_2 u_replica_2 u_trace_2} {u_corr_3 u_replica_3 u_trace_3} $chan_x2 \
+  [expr { $block_y0 - $channel_y0 }] 0.0 $column_side]
+
+# Fusion between the state rows, the bus under the north gap, the stream at the east pins
+set bus_x1 [expr { $trace1_x1 + $bus_width }]
+set fuse_y0 [expr { $state_hi_y1 + $halo_y }]
+set fuse_y1 [expr { $state_lo_y0 - $halo_y }]
+set stream_x0 [expr { $core_x1 - $stream_width }]
+
+# Output pin row of a wrapper, over all of its banks
+proc pin_row { wrapper } {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach macro [find_macros $wrapper] {
+    foreach pin [$macro getITerms] {
+      if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
+        set box [$pin getBBox]
+        set x0 [expr { min($x0, [$box xMin]) }]
+        set y0 [expr { min($y0, [$box yMin]) }]
+        set x1 [expr { max($x1, [$box xMax]) }]
+        set y1 [expr { max($y1, [$box yMax]) }]
+      }
+    }
+  }
+  return [lmap value [list $x0 $y0 $x1 $y1] { dbu_to_um $value }]
+}
+
+# State read regions across the pin rows of both banks, past the halo, filled to 53% as in the 512-bin part
+set read_fill 0.53
+set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set read_boxes [dict create]
+set yielded 0.0
+foreach wrapper {u_state_lo u_state_hi} {
+  lassign [pin_row $wrapper] pin_x0 pin_y0 pin_x1 pin_y1
+  lassign [macro_box $wrapper] macro_x0 macro_y0 macro_x1 macro_y1
+  set x0 [expr { max($pin_x0, $trace1_x1) }]
+  set x1 [expr { min($pin_x1, $stream_x0) }]
+  set rows [expr { max(2, ceil([unit_area ${wrapper}_flops] / $fill / ($x1 - $x0) / $row_height)) }]
+  if { $pin_y0 - $macro_y0 < $macro_y1 - $pin_y1 } {
+    set edge [expr { $macro_y0 - $halo_y }]
+    set flop_depth [expr { $edge - ($core_y0 + (floor(($edge - $core_y0) / $row_height) - $rows) * $row_height) }]
+  } else {
+    set edge [expr { $macro_y1 + $halo_y }]
+    set flop_depth [expr { $core_y0 + (ceil(($edge - $core_y0) / $row_height) + $rows) * $row_height - $edge }]
+  }
+  set depth [expr { $flop_depth + [unit_area ${wrapper}_read] / $read_fill / ($x1 - $x0) }]
+  if { $depth > ($fuse_y1 - $fuse_y0) / 3.0 } {
+    utl::error FLW 935 [format "The read region of %s needs %.0f um beside its pins." $wrapper $depth]
+  }
+  if { $pin_y0 - $macro_y0 < $macro_y1 - $pin_y1 } {
+    dict set read_boxes ${wrapper}_flops [list $x0 [expr { $edge - $flop_depth }] $x1 $edge]
+    dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge - $depth }] $x1 [expr { $edge - $flop_depth }]]
+  } else {
+    dict set read_boxes ${wrapper}_flops [list $x0 $edge $x1 [expr { $edge + $flop_depth }]]
+    dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge + $flop_depth }] $x1 [expr { $edge + $depth }]]
+  }
+  if { $wrapper eq "u_state_lo" } {
+    set yielded [expr { max(0.0, min($bus_x1, $x1) - max($trace1_x1, $x0)) * $depth }]
+  }
+}
+set bus_fill 0.50
+set bus_y0 [expr { $fuse_y1 - max(120.0, [unit_area u_ahb_regs] / $bus_fill / $bus_width) - $yielded / $bus_width }]
+
+# Parts of the boxes that lie outside every cut
+proc boxes_outside { boxes cuts } {
+  foreach cut $cuts {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    set pieces {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if { $cut_x0 >= $x1 || $cut_x1 <= $x0 || $cut_y0 >= $y1 || $cut_y1 <= $y0 } {
+        lappend pieces $box
+        continue
+      }
+      set middle_y0 [expr { max($y0, $cut_y0) }]
+      set middle_y1 [expr { min($y1, $cut_y1) }]
+      if { $cut_y1 < $y1 } {
+        lappend pieces [list $x0 $cut_y1 $x1 $y1]
+      }
+      if { $cut_y0 > $y0 } {
+        lappend pieces [list $x0 $y0 $x1 $cut_y0]
+      }
+      if { $cut_x0 > $x0 } {
+        lappend pieces [list $x0 $middle_y0 $cut_x0 $middle_y1]
+      }
+      if { $cut_x1 < $x1 } {
+        lappend pieces [list $cut_x1 $middle_y0 $x1 $middle_y1]
+      }
+    }
+    set boxes $pieces
+  }
+  return $boxes
+}
+
+set regions [dict create]
+dict set regions {u_adc_capture u_adc_fifo} [list [list $core_x0 $channel_y0 $adc_x1 $channel_y1]]
+dict set regions u_chan [list [list $adc_x1 $channel_y0 $chan_x1 $channel_y1] \
+  [list $block_x0 $block_y1 $chan_x2 $channel_y1] [list $block_x0 $channel_y0 $chan_x2 $block_y0]]
+dict set regions {u_corr_0 u_replica_0 u_trace_0} [list [list $chan_x2 $block_y1 $upper_split $channel_y1]]
+dict set regions {u_corr_1 u_replica_1 u_trace_1} [list [list $upper_split $block_y1 $trace1_x1 $channel_y1] \
+  [list $block_x1 $middle_y $trace1_x1 $block_y1]]
+dict set regions {u_corr_2 u_replica_2 u_trace_2} [list [list $chan_x2 $channel_y0 $lower_split $block_y0]]
+dict set regions {u_corr_3 u_replica_3 u_trace_3} [list [list $lower_split $channel_y0 $trace1_x1 $block_y0] \
+  [list $block_x1 $block_y0 $trace1_x1 $middle_y]]
+dict set regions {u_fuse u_state_lo u_state_hi} [boxes_outside [list \
+  [list $trace1_x1 $fuse_y0 $stream_x0 $bus_y0] \
+  [list $bus_x1 $bus_y0 $stream_x0 $fuse_y1]] [dict values $read_boxes]]
+dict for { name box } $read_boxes {
+  dict set regions $name [list $box]
+}
+dict set regions u_out_stream [list [list $stream_x0 $fuse_y0 $core_x1 $fuse_y1]]
+dict set regions u_ahb_regs [boxes_outside [list \
+  [list $trace1_x1 $bus_y0 $bus_x1 $fuse_y1] \
+  [list [expr { $trace1_x1 + $halo_x }] $fuse_y1 [expr { $state_lo_x0 - $halo_x }] $core_y1]] [dict values $read_boxes]]
+
+# Clock root
+# The clock muxes, root gates, reset synchronizers, clkctl and clk_monitor belong to no region. A fence keeps them
+# out, so a square at the core register centroid, estimated from each region's flops at its boxes' centre, is cut
+# from every region and holds them at the fill of the columns.
+proc box_centre { boxes } {
+  set area 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set piece [expr { ($x1 - $x0) * ($y1 - $y0) }]
+    set area [expr { $area + $piece }]
+    set sum_x [expr { $sum_x + $piece * ($x0 + $x1) / 2.0 }]
+    set sum_y [expr { $sum_y + $piece * ($y0 + $y1) / 2.0 }]
+  }
+  return [list [expr { $sum_x / $area }] [expr { $sum_y / $area }]]
+}
+set free_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![info exists ::unit_of([$inst getName])] } {
+    set free_area [expr { $free_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]] }]
+  }
+}
+set flop_count 0
+set sum_x 0.0
+set sum_y 0.0
+dict for { units boxes } $regions {
+  set count 0
+  foreach inst [unit_members $units] {
+    if { [[$inst getMaster] isSequential] && [clock_domain $inst] eq "u_core_clk_mux" } {
+      incr count
+    }
+  }
+  lassign [box_centre $boxes] x y
+  set flop_count [expr { $flop_count + $count }]
+  set sum_x [expr { $sum_x + $count * $x }]
+  set sum_y [expr { $sum_y + $count * $y }]
+}
+set root_x [expr { $sum_x / $flop_count }]
+set root_y [expr { $sum_y / $flop_count }]
+set root_side [expr { max(60.0, sqrt($free_area / $fill)) }]
+set root_box [list [expr { $root_x - $root_side / 2.0 }] [expr { $root_y - $root_side / 2.0 }] \
+  [expr { $root_x + $root_side / 2.0 }] [expr { $root_y + $root_side / 2.0 }]]
+utl::info FLW 994 [format "Clock root hole of %.0f um at (%.0f, %.0f) um for %.0f um2 of cells of no unit" \
+  $root_side $root_x $root_y $free_area]
+dict for { units boxes } $regions {
+  if { ![string match "u_state_*" $units] } {
+    dict set regions $units [boxes_outside $boxes [list $root_box]]
+  }
+}
+
+# Placement blockages, for the room that each region really offers
+set blocked {}
+foreach blockage [$block getBlockages] {
+  if { [$blockage isSoft] } {
+    continue
+  }
+  set box [$blockage getBBox]
+  lappend blocked [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { dbu_to_um $value }]
+}
+
+proc overlap { a b } {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr { min($ax1, $bx1) - max($ax0, $bx0) }]
+  set height [expr { min($ay1, $by1) - max($ay0, $by0) }]
+  return [expr { $width > 0 && $height > 0 ? $width * $height : 0.0 }]
+}
+
+dict for { units boxes } $regions {
+  set name [join $units _]
+  set insts [unit_members $units]
+  if { [llength $insts] == 0 } {
+    utl::error FLW 930 "Region $name finds no instances."
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set room 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    set room [expr { $room + ($x1 - $x0) * ($y1 - $y0) }]
+    foreach other $blocked {
+      set room [expr { $room - [overlap $box $other] }]
+    }
+  }
+  set group [odb::dbGroup_create $region $name]
+
+  set cell_area 0.0
+  foreach inst $insts {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr { $cell_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]] }]
+  }
+
+  set region_fill [expr { $room > 0 ? $cell_area / $room : 1.0 }]
+  utl::info FLW 931 [format "Region %-28s %5d cells, %8.0f um2 in %8.0f um2 (%2.0f%%)" \
+    $name [llength $insts] $cell_area $room [expr { 100.0 * $region_fill }]]
+  if { $region_fill > 0.8 } {
+    utl::error FLW 932 "Region $name is too small for its cells."
+  }
+}
+
+# Read-data flops at their pins
+# Each flop is set beside its own pin, in the two rows nearest its bank, in pin order, and held (FIRM) until
+# the regions are released. The flops of a bank stay within the bank's own span of the strip.
+proc place_read_flops { wrapper box } {
+  set block [ord::get_db_block]
+  lassign $box x0 y0 x1 y1
+  lassign [macro_box $wrapper] macro_x0 macro_y0 macro_x1 macro_y1
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [dbu_to_um [$row_box yMin]] >= $y0 - 1e-3 && [dbu_to_um [$row_box yMax]] <= $y1 + 1e-3
+      && [dbu_to_um [$row_box xMin]] <= $x0 && [dbu_to_um [$row_box xMax]] >= $x1 } {
+      lappend rows [list [expr { abs([dbu_to_um [$row_box yMin]] - ($macro_y0 + $macro_y1) / 2.0) }] $row]
+    }
+  }
+  set rows [lmap entry [lsort -real -index 0 $rows] { lindex $entry 1 }]
+  if { [llength $rows] < 2 } {
+    utl::error FLW 936 "The flop strip of $wrapper holds [llength $rows] full rows."
+  }
+
+  set read_flops [read_data_flops $wrapper]
+  set flops_of [dict create]
+  foreach macro [find_macros $wrapper] {
+    set bank_box [$macro getBBox]
+    set span [list [expr { max($x0, [dbu_to_um [$bank_box xMin]]) }] [expr { min($x1, [dbu_to_um [$bank_box xMax]]) }]]
+    foreach pin [$macro getITerms] {
+      if { ![$pin isOutputSignal] || [$pin getNet] eq "NULL" } {
+        continue
+      }
+      set pin_box [$pin getBBox]
+      set pin_x [dbu_to_um [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]]
+      foreach load [[$pin getNet] getITerms] {
+        set name [[$load getInst] getName]
+        if { [$load isInputSignal] && [dict exists $read_flops $name] } {
+          dict lappend flops_of [$macro getName] [list $pin_x [$load getInst] {*}$span]
+        }
+      }
+    }
+  }
+
+  dict for { bank flops } $flops_of {
+    set flops [lsort -real -index 0 $flops]
+    lassign [lindex $flops 0] - - span_x0 span_x1
+    set near {}
+    set far {}
+    foreach { first second } $flops {
+      lappend near $first
+      if { $second ne "" } {
+        lappend far $second
+      }
+    }
+    foreach row [lrange $rows 0 1] share [list $near $far] {
+      set site_width [dbu_to_um [[$row getSite] getWidth]]
+      set origin [dbu_to_um [lindex [$row getOrigin] 0]]
+      set placed {}
+      set cursor $span_x0
+      foreach entry $share {
+        lassign $entry pin_x flop
+        set width [dbu_to_um [[$flop getMaster] getWidth]]
+        set x [expr { max($cursor, min($pin_x - $width / 2.0, $span_x1 - $width)) }]
+        set x [expr { $origin + ceil(($x - $origin) / $site_width - 1e-6) * $site_width }]
+        lappend placed [list $x $width $flop]
+        set cursor [expr { $x + $width }]
+      }
+      # Flops pushed past the end move back from the right.
+      set limit $span_x1
+      for { set index [expr { [llength $placed] - 1 }] } { $index >= 0 } { incr index -1 } {
+        lassign [lindex $placed $index] x width flop
+        if { $x + $width > $limit } {
+          set x [expr { $origin + floor(($limit - $width - $origin) / $site_width + 1e-6) * $site_width }]
+        }
+        set limit $x
+        $flop setOrient [$row getOrient]
+        $flop setLocation [um $x] [lindex [$row getOrigin] 1]
+        $flop setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
+foreach wrapper {u_state_lo u_state_hi} {
+  place_read_flops $wrapper [dict get $read_boxes ${wrapper}_flops]
+}
