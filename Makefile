@@ -214,6 +214,11 @@ $(GRT_DIR)/$(DESIGN).def: $(GRT_DIR)/inputs.sha256
 # Setup paths are kept up to 1 ns from their limit, so that every class shows its worst, and hold paths up to 0.15 ns.
 TIMING_MARGIN      ?= 1.0
 TIMING_HOLD_MARGIN ?= 0.15
+# The long part's classes are accepted at global route at +0.22 ns, which global route reads better than
+# sign-off on the RAM reads (specification, Closure plan), with hold met.
+ifeq ($(PART),long)
+TIMING_ACCEPT_NS ?= 0.22
+endif
 
 timing-classes: $(GRT_DIR)/$(DESIGN).def
 	rm -rf $(GRT_DIR)/timing
@@ -232,7 +237,8 @@ timing-classes: $(GRT_DIR)/$(DESIGN).def
 	  RUN_LOG_NAME_STEM=read_data_check > $(GRT_DIR)/timing/read_data.log 2>&1 \
 	  || { tail -n 30 $(GRT_DIR)/timing/read_data.log; exit 1; }
 	grep -h "FLW-096" $(GRT_DIR)/timing/read_data.log
-	python3 scripts/timing_classes.py $(GRT_DIR)/timing > $(GRT_DIR)/timing/classes.txt \
+	python3 scripts/timing_classes.py $(GRT_DIR)/timing $(if $(TIMING_ACCEPT_NS),--accept $(TIMING_ACCEPT_NS)) \
+	  > $(GRT_DIR)/timing/classes.txt \
 	  || { cat $(GRT_DIR)/timing/classes.txt; exit 1; }
 	cat $(GRT_DIR)/timing/classes.txt
 

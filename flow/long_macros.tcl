@@ -1,5 +1,5 @@
 # SRAM placement of the long part: trace RAMs and state banks along the north and south edges, replica RAMs
-# in the channel
+# east of the trace columns
 
 source $::env(FLOW_DIR)/util.tcl
 
@@ -66,13 +66,17 @@ foreach bank [lsort -command bank_order $south_banks] x $bank_x {
   place_on_grid $bank $x $core_y0 MX
 }
 
-# Replica block under the seam between the two band trace columns, as in the 512-bin part
-set seam_x [expr { $core_x0 + $trace_width + $row_gap / 2.0 }]
+# Replica block east of u_trace_1, at the middle of the channel
+# The trace RAMs here are 385 um high, so the channel between the trace rows is about 190 um lower than in the
+# 512-bin part and holds the ADC column, the channelizer and the four bands only as full columns. The block
+# stands where the channel opens between the state rows, with its west halo on the east edge of u_trace_1.
+# Each pair keeps its orientation: the upper pair MX for bands 0 and 1, the lower pair R0 for bands 2 and 3.
+set trace1_x1 [dbu_to_um [[[find_macro u_trace_1] getBBox] xMax]]
 set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set middle_y [expr { $core_y0 + round(($core_y1 - $core_y0) / 2.0 / $row_height) * $row_height }]
 set replica_gap 20.0
-set west_x [expr { $seam_x - $replica_gap / 2.0 - $replica_width }]
-set east_x [expr { $seam_x + $replica_gap / 2.0 }]
+set west_x [expr { $trace1_x1 + $halo_x }]
+set east_x [expr { $west_x + $replica_width + $replica_gap }]
 place_on_grid [find_macro u_replica_0] $west_x $middle_y MX
 place_on_grid [find_macro u_replica_1] $east_x $middle_y MX
 # The lower pair stands one row further down, 5.96 um from the upper pair, which keeps sign-off's black-box
@@ -93,4 +97,16 @@ foreach inst [$block getInsts] {
   set x1 [expr { min($core_x1, [dbu_to_um [$box xMax]] + $halo_x) }]
   set y1 [expr { min($core_y1, [dbu_to_um [$box yMax]] + $halo_y) }]
   create_blockage -region [list $x0 $y0 $x1 $y1] -inst [$inst getName]
+}
+
+# Pin gaps
+# Between the halos of u_trace_1 and u_state_lo, and of u_trace_3 and u_state_hi, 10 um of rows are left down to
+# the end of the trace RAM's halo, too narrow for a spare cluster and too far from any other room for one. They
+# are blocked, so the port buffers of the AHB and scan pins stand where the gap opens.
+set gap_x0 [expr { [dbu_to_um [[[find_macro u_trace_1] getBBox] xMax]] + $halo_x }]
+set west_bank [lindex [lsort -command bank_order $north_banks] 0]
+set gap_x1 [expr { [dbu_to_um [[$west_bank getBBox] xMin]] - $halo_x }]
+if { $gap_x1 > $gap_x0 } {
+  create_blockage -region [list $gap_x0 [expr { $core_y1 - $trace_height - $halo_y }] $gap_x1 $core_y1]
+  create_blockage -region [list $gap_x0 $core_y0 $gap_x1 [expr { $core_y0 + $trace_height + $halo_y }]]
 }

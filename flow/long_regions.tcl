@@ -1,8 +1,8 @@
 # Placement regions of the long part, drawn around the placed SRAMs
-# The units and rules are those of the 512-bin part (regions.tcl). What differs: the west channel is lower
-# between the taller trace RAMs, so the channelizer also takes the strips above and below the replica block,
-# the column east of the block goes to the eastern bands, a hole at the core register centroid stays free for
-# the clock root, and each state wrapper's read regions run along the pin rows of both its banks.
+# The units and rules are those of the 512-bin part (regions.tcl). What differs: the channel between the trace
+# rows holds the ADC column, the channelizer and the four bands as full columns, since the replica block stands
+# east of u_trace_1; the bus region sits above the block; a hole at the core register centroid stays free for
+# the clock root; and each state wrapper's read regions run along the pin rows of both its banks.
 
 source $::env(FLOW_DIR)/util.tcl
 
@@ -33,10 +33,9 @@ set block_x0 [expr { $replica0_x0 - $halo_x }]
 set block_x1 [expr { $replica3_x1 + $halo_x }]
 set block_y0 [expr { $replica3_y0 - $halo_y }]
 set block_y1 [expr { $replica0_y1 + $halo_y }]
-set middle_y [expr { ($block_y0 + $block_y1) / 2.0 }]
+set middle_y [expr { ($channel_y0 + $channel_y1) / 2.0 }]
 
 set stream_width 80.0
-set bus_width 450.0
 
 # Members of each unit, by name and by the vote of their neighbours, as in the 512-bin part
 set unit_names {u_adc_capture u_adc_fifo u_chan u_corr_0 u_corr_1 u_corr_2 u_corr_3 u_replica_0 u_replica_1
@@ -133,45 +132,24 @@ proc unit_area { units } {
 }
 
 # West columns
-# The ADC column and the channelizer fill to 57% over the channel height. The channelizer's column reaches the
-# replica block's halo, and what it needs beyond that it takes from the strips above and below the block, at
-# the same fill, so that the bands keep whole strips east of it.
+# The ADC column and the channelizer fill to 57% over the channel height, and the bands share the rest of the
+# channel up to the east edge of u_trace_1: bands 0 and 1 above its middle, bands 2 and 3 below, each split
+# in proportion to their cells.
 set fill 0.57
 set channel_height [expr { $channel_y1 - $channel_y0 }]
 set adc_x1 [expr { $core_x0 + max(40.0, [unit_area {u_adc_capture u_adc_fifo}] / $fill / $channel_height) }]
-set chan_need [expr { [unit_area u_chan] / $fill }]
-set chan_west [expr { ($block_x0 - $adc_x1) * $channel_height }]
-set strip_height [expr { ($channel_y1 - $block_y1) + ($block_y0 - $channel_y0) }]
-set chan_x1 [expr { $adc_x1 + $chan_need / $channel_height }]
-set chan_x2 $block_x0
-if { $chan_x1 > $block_x0 } {
-  set chan_x1 $block_x0
-  set chan_x2 [expr { $block_x0 + ($chan_need - $chan_west) / $strip_height }]
-  utl::info FLW 993 [format "The channelizer takes %.0f um of the strips above and below the replica block." \
-    [expr { $chan_x2 - $block_x0 }]]
-}
+set chan_x1 [expr { $adc_x1 + [unit_area u_chan] / $fill / $channel_height }]
 
-# Bands above and below the replica block
-# The column east of the block, up to the east edge of u_trace_1, is split at the block's middle between the
-# eastern bands. The split between the two bands of a row moves from the seam so that each gets room in
-# proportion to its cells.
-set column_side [expr { ($trace1_x1 - $block_x1) * ($block_y1 - $middle_y) }]
-proc band_split { west_units east_units x0 strip_height west_side east_side } {
-  upvar trace1_x1 x1
+proc band_split { west_units east_units x0 x1 } {
   set west_area [unit_area $west_units]
   set east_area [unit_area $east_units]
-  set room [expr { ($x1 - $x0) * $strip_height + $west_side + $east_side }]
-  set west_room [expr { $room * $west_area / ($west_area + $east_area) }]
-  set split [expr { $x0 + ($west_room - $west_side) / $strip_height }]
+  set split [expr { $x0 + ($x1 - $x0) * $west_area / ($west_area + $east_area) }]
   return [expr { min(max($split, $x0 + 50.0), $x1 - 50.0) }]
 }
-set upper_split [band_split {u_corr_0 u_replica_0 u_trace_0} {u_corr_1 u_replica_1 u_trace_1} $chan_x2 \
-  [expr { $channel_y1 - $block_y1 }] 0.0 $column_side]
-set lower_split [band_split {u_corr_2 u_replica_2 u_trace_2} {u_corr_3 u_replica_3 u_trace_3} $chan_x2 \
-  [expr { $block_y0 - $channel_y0 }] 0.0 $column_side]
+set upper_split [band_split {u_corr_0 u_replica_0 u_trace_0} {u_corr_1 u_replica_1 u_trace_1} $chan_x1 $trace1_x1]
+set lower_split [band_split {u_corr_2 u_replica_2 u_trace_2} {u_corr_3 u_replica_3 u_trace_3} $chan_x1 $trace1_x1]
 
 # Fusion between the state rows, the bus under the north gap, the stream at the east pins
-set bus_x1 [expr { $trace1_x1 + $bus_width }]
 set fuse_y0 [expr { $state_hi_y1 + $halo_y }]
 set fuse_y1 [expr { $state_lo_y0 - $halo_y }]
 set stream_x0 [expr { $core_x1 - $stream_width }]
@@ -225,12 +203,19 @@ foreach wrapper {u_state_lo u_state_hi} {
     dict set read_boxes ${wrapper}_flops [list $x0 $edge $x1 [expr { $edge + $flop_depth }]]
     dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge + $flop_depth }] $x1 [expr { $edge + $depth }]]
   }
-  if { $wrapper eq "u_state_lo" } {
-    set yielded [expr { max(0.0, min($bus_x1, $x1) - max($trace1_x1, $x0)) * $depth }]
-  }
 }
+# The bus region stands on the replica block's halo and is as wide as its cells need at 50%, with the part of
+# it under the pins of u_state_lo given to the read region.
 set bus_fill 0.50
-set bus_y0 [expr { $fuse_y1 - max(120.0, [unit_area u_ahb_regs] / $bus_fill / $bus_width) - $yielded / $bus_width }]
+set bus_y0 $block_y1
+set bus_need [expr { [unit_area u_ahb_regs] / $bus_fill }]
+lassign [dict get $read_boxes u_state_lo_read] read_x0 read_y0 read_x1 read_y1
+set read_bottom [expr { min($read_y0, [lindex [dict get $read_boxes u_state_lo_flops] 1]) }]
+set bus_x1 [expr { $trace1_x1 + $bus_need / ($fuse_y1 - $bus_y0) }]
+for { set pass 0 } { $pass < 10 } { incr pass } {
+  set yielded [expr { max(0.0, $bus_x1 - max($trace1_x1, $read_x0)) * ($fuse_y1 - $read_bottom) }]
+  set bus_x1 [expr { $trace1_x1 + ($bus_need + $yielded) / ($fuse_y1 - $bus_y0) }]
+}
 
 # Parts of the boxes that lie outside every cut
 proc boxes_outside { boxes cuts } {
@@ -263,25 +248,22 @@ proc boxes_outside { boxes cuts } {
   return $boxes
 }
 
+set replica_block [list $block_x0 $block_y0 $block_x1 $block_y1]
 set regions [dict create]
 dict set regions {u_adc_capture u_adc_fifo} [list [list $core_x0 $channel_y0 $adc_x1 $channel_y1]]
-dict set regions u_chan [list [list $adc_x1 $channel_y0 $chan_x1 $channel_y1] \
-  [list $block_x0 $block_y1 $chan_x2 $channel_y1] [list $block_x0 $channel_y0 $chan_x2 $block_y0]]
-dict set regions {u_corr_0 u_replica_0 u_trace_0} [list [list $chan_x2 $block_y1 $upper_split $channel_y1]]
-dict set regions {u_corr_1 u_replica_1 u_trace_1} [list [list $upper_split $block_y1 $trace1_x1 $channel_y1] \
-  [list $block_x1 $middle_y $trace1_x1 $block_y1]]
-dict set regions {u_corr_2 u_replica_2 u_trace_2} [list [list $chan_x2 $channel_y0 $lower_split $block_y0]]
-dict set regions {u_corr_3 u_replica_3 u_trace_3} [list [list $lower_split $channel_y0 $trace1_x1 $block_y0] \
-  [list $block_x1 $block_y0 $trace1_x1 $middle_y]]
-dict set regions {u_fuse u_state_lo u_state_hi} [boxes_outside [list \
-  [list $trace1_x1 $fuse_y0 $stream_x0 $bus_y0] \
-  [list $bus_x1 $bus_y0 $stream_x0 $fuse_y1]] [dict values $read_boxes]]
+dict set regions u_chan [list [list $adc_x1 $channel_y0 $chan_x1 $channel_y1]]
+dict set regions {u_corr_0 u_replica_0 u_trace_0} [list [list $chan_x1 $middle_y $upper_split $channel_y1]]
+dict set regions {u_corr_1 u_replica_1 u_trace_1} [list [list $upper_split $middle_y $trace1_x1 $channel_y1]]
+dict set regions {u_corr_2 u_replica_2 u_trace_2} [list [list $chan_x1 $channel_y0 $lower_split $middle_y]]
+dict set regions {u_corr_3 u_replica_3 u_trace_3} [list [list $lower_split $channel_y0 $trace1_x1 $middle_y]]
+set bus_box [list $trace1_x1 $bus_y0 $bus_x1 $fuse_y1]
+dict set regions {u_fuse u_state_lo u_state_hi} [boxes_outside \
+  [list [list $trace1_x1 $fuse_y0 $stream_x0 $fuse_y1]] [concat [dict values $read_boxes] [list $bus_box $replica_block]]]
 dict for { name box } $read_boxes {
   dict set regions $name [list $box]
 }
 dict set regions u_out_stream [list [list $stream_x0 $fuse_y0 $core_x1 $fuse_y1]]
-dict set regions u_ahb_regs [boxes_outside [list \
-  [list $trace1_x1 $bus_y0 $bus_x1 $fuse_y1] \
+dict set regions u_ahb_regs [boxes_outside [list $bus_box \
   [list [expr { $trace1_x1 + $halo_x }] $fuse_y1 [expr { $state_lo_x0 - $halo_x }] $core_y1]] [dict values $read_boxes]]
 
 # Clock root

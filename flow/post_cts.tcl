@@ -117,7 +117,7 @@ proc read_flop_lag { clock_pin } {
 }
 
 # A state wrapper of the long part holds two banks, each with its own read-data flops.
-foreach bank [get_cells {u_state_lo.u_macro* u_state_hi.u_macro*}] {
+foreach bank [get_cells -quiet {u_state_lo.u_macro u_state_lo.u_macro_upper u_state_hi.u_macro u_state_hi.u_macro_upper}] {
   set wrapper [get_full_name $bank]
   set clock_pin [get_pins -of_objects $bank -filter "is_register_clock == 1"]
   set lag [read_flop_lag $clock_pin]

@@ -186,7 +186,7 @@ dict for { cluster cells } $cluster_cells {
     if { $parent eq "NULL" } {
       utl::error FLW 996 "No leaf parent of the $branch branch with a free load for $cluster."
     }
-    set name ${cluster}_tap_$branch
+    set name tap_${cluster}_$branch
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set tap_net [odb::dbNet_create $block $name]
     $tap_net setSigType CLOCK

@@ -10,7 +10,7 @@ set ::sram_gap_limit [expr { $::sram_skew_limit - $::env(SRAM_CLOCK_MARGIN_NS) }
 # {clock pin, offset in ns, neighbouring registers} for each SRAM clock pin
 proc sram_clock_offsets { } {
   set offsets {}
-  foreach macro [get_cells -hierarchical *.u_macro*] {
+  foreach macro [get_cells -quiet -hierarchical {*.u_macro *.u_macro_upper}] {
     set neighbours [dict create]
     set clock_pins {}
     foreach pin [get_pins -of_objects $macro] {

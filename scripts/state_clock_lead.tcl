@@ -16,7 +16,7 @@ if { [catch { estimate_parasitics -$wires } message] } {
 
 set channel [open $::env(LEAD_REPORT) w]
 # Each bank of the long part's state wrappers on its own
-foreach bank [get_cells {u_state_lo.u_macro* u_state_hi.u_macro*}] {
+foreach bank [get_cells -quiet {u_state_lo.u_macro u_state_lo.u_macro_upper u_state_hi.u_macro u_state_hi.u_macro_upper}] {
   set wrapper [get_full_name $bank]
   set clock_pin [get_pins -of_objects $bank -filter "is_register_clock == 1"]
   set pin_arrival [get_property $clock_pin arrival_max_rise]

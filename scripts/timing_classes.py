@@ -8,6 +8,7 @@ from pathlib import Path
 
 RAM_TYPES = {
     "RM_IHPSG13_2P_512x32_c2_bm_bist": "trace RAM 2P 512x32",
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist": "trace RAM 2P 1024x32",
     "RM_IHPSG13_1P_512x64_c2_bm_bist": "state RAM 1P 512x64",
     "RM_IHPSG13_1P_256x16_c2_bm_bist": "replica RAM 1P 256x16",
 }
@@ -15,6 +16,13 @@ UNITS = [
     ("u_fuse.", "fusion loop"),
     ("u_corr", "correlator MAC"),
     ("u_chan.", "channelizer"),
+    ("u_out_stream.", "output stream"),
+]
+# Starts that name a class of their own: the long part's bank select and the state words behind the read-data
+# registers, which reach fusion's stage 4 through the bank select
+STARTS = [
+    (re.compile(r"^u_state_(lo|hi)\.read_upper_q"), "state bank select"),
+    (re.compile(r"^u_state_(lo|hi)\.u_read_data"), "state read-data cone"),
 ]
 GROUPS = {
     "asynchronous": "resets (recovery, removal)",
@@ -39,6 +47,9 @@ def path_class(check):
         return "clock gating checks"
     if "/" not in start or "/" not in end:
         return "ports"
+    for pattern, name in STARTS:
+        if pattern.match(start):
+            return name
     for prefix, name in UNITS:
         if end.startswith(prefix):
             return name
@@ -119,6 +130,9 @@ def main():
     parser.add_argument("--margin", type=float, default=1.0, help="with --table, the slack kept, in ns")
     parser.add_argument("--groups", type=int, default=0, metavar="N",
                         help="also list the N worst endpoint register groups of each setup class")
+    parser.add_argument("--accept", type=float, metavar="NS",
+                        help="fail unless every setup class and register group has at least this slack, "
+                             "and every hold class is met")
     args = parser.parse_args()
 
     if args.table:
@@ -128,6 +142,7 @@ def main():
     if not files:
         sys.exit("no path files in %s" % args.folder)
     failed = False
+    short = []
     for path in files:
         try:
             if args.table:
@@ -172,8 +187,17 @@ def main():
                 ranked = sorted(entry["groups"].items(), key=lambda item: item[1][1])[:args.groups]
                 for register, (count, worst) in ranked:
                     print("%-36s %9s %6d %+9.3f  into %s" % ("", "", count, worst, register))
+            if args.accept is not None:
+                limit = args.accept if kind == "setup" else 0.0
+                if slack < limit:
+                    short.append("%s %s %s %+.3f ns" % (mode, kind, name, slack))
         print()
-    sys.exit(1 if failed else 0)
+    if args.accept is not None:
+        for line in short:
+            print("below acceptance: " + line)
+        print("acceptance at %+.2f ns setup and met hold: %s, %d classes short" % (
+            args.accept, "FAIL" if short or failed else "PASS", len(short)))
+    sys.exit(1 if failed or short else 0)
 
 
 if __name__ == "__main__":
