@@ -8,48 +8,48 @@
 module ahb_regs
   import nueces_pkg::*;
 (
-  input  logic        hclk,
-  input  logic        hresetn,
-  input  logic        hrst_n,
-  input  logic        core_rst_hclk_n,
-  input  logic        ahb_hsel,
-  input  logic [15:0] ahb_haddr,
-  input  logic [1:0]  ahb_htrans,
-  input  logic        ahb_hwrite,
-  input  logic [2:0]  ahb_hsize,
-  input  logic [31:0] ahb_hwdata,
-  input  logic        ahb_hready,
-  output logic [31:0] ahb_hrdata,
-  output logic        ahb_hreadyout,
-  output logic        ahb_hresp,
-  output logic        irq,
-  input  logic        window_closed,
-  output logic        close_ack,
+  input  logic                hclk,
+  input  logic                hresetn,
+  input  logic                hrst_n,
+  input  logic                core_rst_hclk_n,
+  input  logic                ahb_hsel,
+  input  logic [15:0]         ahb_haddr,
+  input  logic [1:0]          ahb_htrans,
+  input  logic                ahb_hwrite,
+  input  logic [2:0]          ahb_hsize,
+  input  logic [31:0]         ahb_hwdata,
+  input  logic                ahb_hready,
+  output logic [31:0]         ahb_hrdata,
+  output logic                ahb_hreadyout,
+  output logic                ahb_hresp,
+  output logic                irq,
+  input  logic                window_closed,
+  output logic                close_ack,
 
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        bus_rst_core_n,
-  output config_t     cfg_out,
-  output logic [3:0]  band_enable_out,
-  output logic        cfg_load,
-  output logic        clear_req,
-  output logic        run,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                bus_rst_core_n,
+  output config_t             cfg_out,
+  output logic [3:0]          band_enable_out,
+  output logic                cfg_load,
+  output logic                clear_req,
+  output logic                run,
 
-  output logic        win_req,
-  output logic [3:0]  win_target,
-  output logic        win_write,
-  output logic [8:0]  win_addr,
-  output logic [63:0] win_wdata,
-  input  logic        win_done,
-  input  logic [63:0] win_rdata,
+  output logic                win_req,
+  output logic [3:0]          win_target,
+  output logic                win_write,
+  output logic [BIN_BITS-1:0] win_addr,
+  output logic [63:0]         win_wdata,
+  input  logic                win_done,
+  input  logic [63:0]         win_rdata,
 
-  input  logic        cfg_ready,
-  input  logic        clear_busy,
-  input  logic        synced,
-  input  logic        adc_hold,
-  input  logic        pulse_done,
-  input  logic        drop_event,
-  input  logic        flush_event
+  input  logic                cfg_ready,
+  input  logic                clear_busy,
+  input  logic                synced,
+  input  logic                adc_hold,
+  input  logic                pulse_done,
+  input  logic                drop_event,
+  input  logic                flush_event
 );
 
   // Part and major version, then the revision, which comes from tie cells so that a metal-only change can
@@ -74,6 +74,13 @@ module ahb_regs
   localparam logic [4:0] REG_PROBE_SEQ   = 5'd20;
   localparam logic [4:0] REG_LOOP_GAIN   = 5'd21;
   localparam logic [4:0] REG_BAND_ENABLE = 5'd22;
+
+  // Window map
+  // The trace and state windows hold a word for every bin, so they grow with BINS, and the state
+  // windows start where the last trace window ends.
+  localparam logic [16:0] TRACE_BASE = 17'h2000;
+  localparam logic [16:0] STATE_BASE = TRACE_BASE + 17'(16 * BINS);
+  localparam logic [16:0] WINDOW_END = STATE_BASE + 17'(16 * BINS);
 
   localparam logic [2:0] ALPHA_RESET = 3'd3;
   localparam logic [3:0] BETA_RESET  = 4'd4;
@@ -149,18 +156,20 @@ module ahb_regs
   assign core_down = !core_up;
 
   // Address phase decode
-  logic       accept;
-  logic [4:0] addr_index;
-  logic       addr_register;
-  logic       addr_replica;
-  logic       addr_trace;
-  logic       addr_state;
-  logic       addr_window;
-  logic       addr_low_half;
-  logic       addr_bad;
-  logic       addr_command;
-  logic [3:0] addr_target;
-  logic [8:0] addr_word;
+  logic                accept;
+  logic [4:0]          addr_index;
+  logic                addr_register;
+  logic                addr_replica;
+  logic                addr_trace;
+  logic                addr_state;
+  logic                addr_window;
+  logic                addr_low_half;
+  logic                addr_bad;
+  logic                addr_command;
+  logic [3:0]          addr_target;
+  logic [15:0]         trace_offset;
+  logic [15:0]         state_offset;
+  logic [BIN_BITS-1:0] addr_word;
 
   assign accept        = ahb_hsel && ahb_hready && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
   assign addr_index    = ahb_haddr[6:2];
@@ -168,8 +177,8 @@ module ahb_regs
                          && ((addr_index <= REG_FLUSH_COUNT)
                              || ((addr_index >= REG_OFFSET0) && (addr_index <= REG_BAND_ENABLE)));
   assign addr_replica  = (ahb_haddr[15:12] == 4'h1);
-  assign addr_trace    = (ahb_haddr[15:13] == 3'b001);
-  assign addr_state    = (ahb_haddr[15:13] == 3'b010);
+  assign addr_trace    = ({1'b0, ahb_haddr} >= TRACE_BASE) && ({1'b0, ahb_haddr} < STATE_BASE);
+  assign addr_state    = ({1'b0, ahb_haddr} >= STATE_BASE) && ({1'b0, ahb_haddr} < WINDOW_END);
   assign addr_window   = addr_replica || addr_trace || addr_state;
   assign addr_low_half = addr_state && ahb_hwrite && !ahb_haddr[2];
   assign addr_command  = addr_register && (addr_index == REG_COMMAND) && ahb_hwrite;
@@ -179,34 +188,37 @@ module ahb_regs
                     || !(addr_register || addr_window)
                     || (addr_trace && ahb_hwrite);
 
+  assign trace_offset = ahb_haddr - TRACE_BASE[15:0];
+  assign state_offset = ahb_haddr - STATE_BASE[15:0];
+
   always_comb begin
     if (addr_replica) begin
       addr_target = {2'b00, ahb_haddr[11:10]};
-      addr_word   = {1'b0, ahb_haddr[9:2]};
+      addr_word   = BIN_BITS'(ahb_haddr[9:2]);
     end else if (addr_trace) begin
-      addr_target = {2'b01, ahb_haddr[12:11]};
-      addr_word   = ahb_haddr[10:2];
+      addr_target = {2'b01, trace_offset[BIN_BITS+3:BIN_BITS+2]};
+      addr_word   = trace_offset[BIN_BITS+1:2];
     end else begin
-      addr_target = {3'b100, ahb_haddr[12]};
-      addr_word   = ahb_haddr[11:3];
+      addr_target = {3'b100, state_offset[BIN_BITS+3]};
+      addr_word   = state_offset[BIN_BITS+2:3];
     end
   end
 
   // Data phase registers
-  phase_t     phase_q;
-  phase_t     phase_next;
-  phase_t     phase_d;
-  logic       hreadyout_q;
-  logic       hresp_q;
-  logic       xfer_write_q;
-  logic       xfer_bad_q;
-  logic       xfer_window_q;
-  logic       xfer_low_half_q;
-  logic       xfer_command_q;
-  logic [4:0] xfer_index_q;
-  logic [3:0] xfer_target_q;
-  logic [8:0] xfer_word_q;
-  logic       xfer_high_q;
+  phase_t              phase_q;
+  phase_t              phase_next;
+  phase_t              phase_d;
+  logic                hreadyout_q;
+  logic                hresp_q;
+  logic                xfer_write_q;
+  logic                xfer_bad_q;
+  logic                xfer_window_q;
+  logic                xfer_low_half_q;
+  logic                xfer_command_q;
+  logic [4:0]          xfer_index_q;
+  logic [3:0]          xfer_target_q;
+  logic [BIN_BITS-1:0] xfer_word_q;
+  logic                xfer_high_q;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -503,13 +515,13 @@ module ahb_regs
   end
 
   // Window request, hclk half
-  logic [3:0]  hold_target_q;
-  logic        hold_write_q;
-  logic [8:0]  hold_addr_q;
-  logic        hold_high_q;
-  logic [31:0] hold_data_q;
-  logic        win_ack_seen_q;
-  logic [31:0] window_rdata_q;
+  logic [3:0]          hold_target_q;
+  logic                hold_write_q;
+  logic [BIN_BITS-1:0] hold_addr_q;
+  logic                hold_high_q;
+  logic [31:0]         hold_data_q;
+  logic                win_ack_seen_q;
+  logic [31:0]         window_rdata_q;
 
   always_ff @(posedge hclk) begin
     if (window_start) begin

@@ -7,36 +7,36 @@
 module chan
   import nueces_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
 
-  input  logic [4:0]       fifo_count,
-  input  logic [25:0]      fifo_data,
-  output logic             fifo_pop,
+  input  logic [4:0]          fifo_count,
+  input  logic [25:0]         fifo_data,
+  output logic                fifo_pop,
 
-  input  logic             run,
-  input  logic             slot_enable,
-  input  logic             flush_req,
+  input  logic                run,
+  input  logic                slot_enable,
+  input  logic                flush_req,
 
-  input  config_t          cfg_in,
-  input  logic [3:0]       band_enable_in,
-  input  logic             cfg_load,
-  output config_t          cfg,
-  output logic             cfg_ready,
-  output logic [3:0]       band_enable,
-  output logic [3:0]       band_enable_previous,
-  output logic             frame_parity,
+  input  config_t             cfg_in,
+  input  logic [3:0]          band_enable_in,
+  input  logic                cfg_load,
+  output config_t             cfg,
+  output logic                cfg_ready,
+  output logic [3:0]          band_enable,
+  output logic [3:0]          band_enable_previous,
+  output logic                frame_parity,
 
-  output logic             band_valid,
-  output logic [3:0][31:0] band_data,
-  output logic [8:0]       band_slot,
-  output logic             band_first,
+  output logic                band_valid,
+  output logic [3:0][31:0]    band_data,
+  output logic [BIN_BITS-1:0] band_slot,
+  output logic                band_first,
 
-  output logic             flush,
-  output logic             synced,
-  output logic             flush_event,
-  output logic             busy
+  output logic                flush,
+  output logic                synced,
+  output logic                flush_event,
+  output logic                busy
 );
 
   // Prototype filter, Q15, symmetric
@@ -59,11 +59,11 @@ module chan
     RUNNING
   } segment_t;
 
-  segment_t   state_q;
-  logic [1:0] word_index_q;
-  logic [8:0] slot_q;
-  logic [3:0] spacing_q;
-  logic [3:0] position_q;
+  segment_t            state_q;
+  logic [1:0]          word_index_q;
+  logic [BIN_BITS-1:0] slot_q;
+  logic [3:0]          spacing_q;
+  logic [3:0]          position_q;
 
   logic       word_gap;
   logic       word_frame;
@@ -118,7 +118,7 @@ module chan
   assign slot_start    = slot_due && (fifo_count >= 5'd4);
   assign word_taken    = slot_start || (word_index_q != 2'd0);
   assign checked       = word_taken && (state_q == RUNNING);
-  assign expect_marker = (slot_q == 9'd0) && (word_index_q == 2'd0);
+  assign expect_marker = (slot_q == '0) && (word_index_q == 2'd0);
   assign at_marker     = checked && expect_marker && word_frame && !word_gap;
 
   assign config_differs = (pending_q.band_offset != active_q.band_offset)
@@ -153,7 +153,7 @@ module chan
     if (!rst_n) begin
       state_q      <= SEARCH;
       word_index_q <= 2'd0;
-      slot_q       <= 9'd0;
+      slot_q       <= '0;
       spacing_q    <= 4'(SLOT_MIN_CYCLES);
     end else begin
       if (stop_now || drop_segment) begin
@@ -171,9 +171,9 @@ module chan
       end
 
       if (restart_here || search_hit) begin
-        slot_q <= 9'd0;
+        slot_q <= '0;
       end else if (slot_pop && (word_index_q == 2'd3)) begin
-        slot_q <= slot_q + 9'd1;
+        slot_q <= slot_q + 1'b1;
       end
 
       if (mac_start) begin
@@ -255,15 +255,15 @@ module chan
   assign synced      = state_q != SEARCH;
 
   // Filter control
-  logic       window_due_q;
-  logic       window_q;
-  logic [3:0] phase_q;
-  logic [2:0] oldest_q;
-  logic [2:0] history_depth_q;
-  logic [8:0] mac_slot_q;
-  logic       mac_first_q;
-  logic [8:0] tail_slot_q;
-  logic       tail_first_q;
+  logic                window_due_q;
+  logic                window_q;
+  logic [3:0]          phase_q;
+  logic [2:0]          oldest_q;
+  logic [2:0]          history_depth_q;
+  logic [BIN_BITS-1:0] mac_slot_q;
+  logic                mac_first_q;
+  logic [BIN_BITS-1:0] tail_slot_q;
+  logic                tail_first_q;
 
   logic [2:0] ring_slot;
   logic [2:0] ring_distance;
@@ -299,9 +299,9 @@ module chan
       position_q      <= 4'd0;
       oldest_q        <= 3'd0;
       history_depth_q <= 3'd0;
-      mac_slot_q      <= 9'd0;
+      mac_slot_q      <= '0;
       mac_first_q     <= 1'b0;
-      tail_slot_q     <= 9'd0;
+      tail_slot_q     <= '0;
       tail_first_q    <= 1'b0;
     end else begin
       position_q <= (position_q == 4'd9) ? 4'd0 : position_q + 4'd1;
@@ -556,10 +556,10 @@ module chan
   end
 
   // band_data is only read with band_valid, so it loads with the sums' last cycle
-  logic             band_valid_q;
-  logic [3:0][31:0] band_data_next;
-  logic [3:0][31:0] band_data_q;
-  logic [8:0]       band_slot_q;
+  logic                band_valid_q;
+  logic [3:0][31:0]    band_data_next;
+  logic [3:0][31:0]    band_data_q;
+  logic [BIN_BITS-1:0] band_slot_q;
   logic             band_first_q;
 
   always_comb begin
@@ -582,7 +582,7 @@ module chan
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_valid_q <= 1'b0;
-      band_slot_q  <= 9'd0;
+      band_slot_q  <= '0;
       band_first_q <= 1'b0;
     end else begin
       band_valid_q <= sum_done_q && !segment_end;

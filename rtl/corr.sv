@@ -9,39 +9,39 @@ module corr
 #(
   parameter int TAP_COUNT = TAPS
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        flush,
-  input  logic [7:0]  cfg_offset,
-  input  logic [3:0]  cfg_set_first,
-  input  logic [3:0]  cfg_set_last,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  flush,
+  input  logic [7:0]            cfg_offset,
+  input  logic [3:0]            cfg_set_first,
+  input  logic [3:0]            cfg_set_last,
 
-  input  logic        in_valid,
-  input  logic [31:0] in_data,
-  input  logic [8:0]  in_slot,
-  input  logic        in_first,
+  input  logic                  in_valid,
+  input  logic [31:0]           in_data,
+  input  logic [BIN_BITS-1:0]   in_slot,
+  input  logic                  in_first,
 
-  output logic        rep_req,
-  output logic        rep_write,
-  output logic [7:0]  rep_addr,
-  output logic [15:0] rep_wdata,
-  input  logic [15:0] rep_rdata,
+  output logic                  rep_req,
+  output logic                  rep_write,
+  output logic [7:0]            rep_addr,
+  output logic [15:0]           rep_wdata,
+  input  logic [15:0]           rep_rdata,
 
-  input  logic        win_req,
-  input  logic        win_write,
-  input  logic [8:0]  win_addr,
-  input  logic [63:0] win_wdata,
-  output logic        win_done,
-  output logic [63:0] win_rdata,
+  input  logic                  win_req,
+  input  logic                  win_write,
+  input  logic [BIN_BITS-1:0]   win_addr,
+  input  logic [63:0]           win_wdata,
+  output logic                  win_done,
+  output logic [63:0]           win_rdata,
 
-  output logic        tr_wr_req,
-  output logic [8:0]  tr_wr_addr,
-  output logic [31:0] tr_wr_data,
+  output logic                  tr_wr_req,
+  output logic [BIN_BITS-1:0]   tr_wr_addr,
+  output logic [31:0]           tr_wr_data,
 
-  output logic [12:0] wr_count,
-  output logic        wr_active,
-  output logic        busy
+  output logic [COUNT_BITS-1:0] wr_count,
+  output logic                  wr_active,
+  output logic                  busy
 );
 
   localparam int  LAUNCH_DELAY = TAP_COUNT - 1 + CHAN_DELAY;
@@ -53,18 +53,18 @@ module corr
   localparam int  ACC_WIDTH  = TERM_WIDTH + TAP_BITS;
 
   // Slot classification
-  logic       segment_q;
-  logic       launched_q;
-  logic [3:0] set_q;
-  logic       slot_valid;
-  logic       at_launch;
-  logic       writing;
-  logic       launching;
-  logic       read_start;
-  logic [8:0] launch_slot;
-  logic [3:0] next_set;
+  logic                segment_q;
+  logic                launched_q;
+  logic [3:0]          set_q;
+  logic                slot_valid;
+  logic                at_launch;
+  logic                writing;
+  logic                launching;
+  logic                read_start;
+  logic [BIN_BITS-1:0] launch_slot;
+  logic [3:0]          next_set;
 
-  assign launch_slot = 9'(cfg_offset) + 9'(LAUNCH_DELAY);
+  assign launch_slot = BIN_BITS'(cfg_offset) + BIN_BITS'(LAUNCH_DELAY);
   assign slot_valid  = in_valid && (in_first || segment_q) && !flush;
   assign at_launch   = in_slot == launch_slot;
   assign launching   = slot_valid && !launched_q && at_launch;
@@ -543,15 +543,15 @@ module corr
 
   // Trace writes go out in the cycle after the last term, straight from the accumulator. The
   // address comes from a register without reset that follows wr_count, for the same reason.
-  logic [8:0]  tr_wr_addr_q;
-  logic [12:0] wr_count_q;
-  logic        wr_active_q;
-  logic        write_now;
+  logic [BIN_BITS-1:0]   tr_wr_addr_q;
+  logic [COUNT_BITS-1:0] wr_count_q;
+  logic                  wr_active_q;
+  logic                  write_now;
 
   assign write_now = mac_done != '0;
 
   always_ff @(posedge clk) begin
-    tr_wr_addr_q <= flush ? 9'd0 : wr_count_q[8:0] + 9'(write_now);
+    tr_wr_addr_q <= flush ? '0 : wr_count_q[BIN_BITS-1:0] + BIN_BITS'(write_now);
   end
 
   // A bin counts from the cycle after its write request, so fusion never reads it in the cycle
@@ -564,7 +564,7 @@ module corr
       wr_count_q  <= '0;
       wr_active_q <= 1'b0;
     end else if (write_now) begin
-      wr_count_q  <= wr_count_q + 13'd1;
+      wr_count_q  <= wr_count_q + 1'b1;
       wr_active_q <= 1'b1;
     end
   end

@@ -5,124 +5,132 @@
 // state goes back six cycles after the state read while the fused word goes to
 // the output FIFO. State loops never overlap, and the state RAMs are free
 // between them for window accesses and the STATE_CLEAR sweep.
-module fuse (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             test_mode,
-  input  logic             flush,
-  input  logic [2:0]       cfg_alpha,
-  input  logic [3:0]       cfg_beta,
-  input  logic [3:0]       band_enable,
-  input  logic [3:0]       band_enable_previous,
-  input  logic             frame_parity,
-  input  logic             fuse_enable,
+module fuse
+  import nueces_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+  input  logic                       flush,
+  input  logic [2:0]                 cfg_alpha,
+  input  logic [3:0]                 cfg_beta,
+  input  logic [3:0]                 band_enable,
+  input  logic [3:0]                 band_enable_previous,
+  input  logic                       frame_parity,
+  input  logic                       fuse_enable,
 
-  input  logic [3:0][12:0] wr_count,
-  input  logic [3:0]       wr_active,
-  input  logic [3:0]       tr_wr_req,
-  input  logic [3:0][8:0]  tr_wr_addr,
+  input  logic [3:0][COUNT_BITS-1:0] wr_count,
+  input  logic [3:0]                 wr_active,
+  input  logic [3:0]                 tr_wr_req,
+  input  logic [3:0][BIN_BITS-1:0]   tr_wr_addr,
 
-  output logic [3:0]       tr_rd_req,
-  output logic [3:0][8:0]  tr_rd_addr,
-  input  logic [3:0][31:0] tr_rd_data,
+  output logic [3:0]                 tr_rd_req,
+  output logic [3:0][BIN_BITS-1:0]   tr_rd_addr,
+  input  logic [3:0][31:0]           tr_rd_data,
 
-  output logic             lo_req,
-  output logic             lo_write,
-  output logic [8:0]       lo_addr,
-  output logic [63:0]      lo_wdata,
-  input  logic [63:0]      lo_rdata,
-  output logic             hi_req,
-  output logic             hi_write,
-  output logic [8:0]       hi_addr,
-  output logic [63:0]      hi_wdata,
-  input  logic [63:0]      hi_rdata,
+  output logic                       lo_req,
+  output logic                       lo_write,
+  output logic [BIN_BITS-1:0]        lo_addr,
+  output logic [63:0]                lo_wdata,
+  input  logic [63:0]                lo_rdata,
+  output logic                       hi_req,
+  output logic                       hi_write,
+  output logic [BIN_BITS-1:0]        hi_addr,
+  output logic [63:0]                hi_wdata,
+  input  logic [63:0]                hi_rdata,
+  output logic                       state_both_banks,
 
-  input  logic             trw_req,
-  input  logic [1:0]       trw_band,
-  input  logic [8:0]       trw_addr,
-  output logic             trw_done,
-  output logic [31:0]      trw_rdata,
+  input  logic                       trw_req,
+  input  logic [1:0]                 trw_band,
+  input  logic [BIN_BITS-1:0]        trw_addr,
+  output logic                       trw_done,
+  output logic [31:0]                trw_rdata,
 
-  input  logic             stw_req,
-  input  logic             stw_hi,
-  input  logic             stw_write,
-  input  logic [8:0]       stw_addr,
-  input  logic [63:0]      stw_wdata,
-  output logic             stw_done,
-  output logic [63:0]      stw_rdata,
+  input  logic                       stw_req,
+  input  logic                       stw_hi,
+  input  logic                       stw_write,
+  input  logic [BIN_BITS-1:0]        stw_addr,
+  input  logic [63:0]                stw_wdata,
+  output logic                       stw_done,
+  output logic [63:0]                stw_rdata,
 
-  input  logic             clear_req,
-  output logic             clear_busy,
+  input  logic                       clear_req,
+  output logic                       clear_busy,
 
-  input  logic [3:0]       out_space,
-  output logic             out_valid,
-  output logic [31:0]      out_data,
-  output logic             out_first,
-  output logic             out_last,
+  input  logic [3:0]                 out_space,
+  output logic                       out_valid,
+  output logic [31:0]                out_data,
+  output logic                       out_first,
+  output logic                       out_last,
 
-  output logic             pulse_done,
-  output logic             drop_event,
-  output logic             busy
+  output logic                       pulse_done,
+  output logic                       drop_event,
+  output logic                       busy
 );
 
   localparam logic [63:0] CLEARED_PHASORS = {4{8'sd64, 8'sd0}};
 
+  // STATE_CLEAR writes all banks of a state RAM together, so the sweep covers one bank
+  localparam int                    SWEEP_WORDS = BINS / STATE_BANKS;
+  localparam int                    SWEEP_BITS  = $clog2(SWEEP_WORDS);
+  localparam logic [SWEEP_BITS-1:0] SWEEP_LAST  = SWEEP_BITS'(SWEEP_WORDS - 1);
+
   // control
-  logic [12:0]      position;
-  logic [8:0]       position_bin;
-  logic [12:0]      position_step;
-  logic [12:0]      position_skip;
-  logic [3:0][12:0] count_next;
-  logic [3:0]       active_next;
-  logic [3:0][12:0] lead_hold;
-  logic [3:0][12:0] lead_step;
-  logic [3:0][12:0] lead_skip;
-  logic [3:0]       band_ready;
-  logic [3:0]       band_overrun;
-  logic [3:0]       port_a_collision;
-  logic             drop;
-  logic             bin_ready;
-  logic             start;
-  logic [7:0]       stage;
-  logic             stages_clear_next;
+  logic [COUNT_BITS-1:0]      position;
+  logic [BIN_BITS-1:0]        position_bin;
+  logic [COUNT_BITS-1:0]      position_step;
+  logic [COUNT_BITS-1:0]      position_skip;
+  logic [3:0][COUNT_BITS-1:0] count_next;
+  logic [3:0]                 active_next;
+  logic [3:0][COUNT_BITS-1:0] lead_hold;
+  logic [3:0][COUNT_BITS-1:0] lead_step;
+  logic [3:0][COUNT_BITS-1:0] lead_skip;
+  logic [3:0]                 band_ready;
+  logic [3:0]                 band_overrun;
+  logic [3:0]                 port_a_collision;
+  logic                       drop;
+  logic                       bin_ready;
+  logic                       start;
+  logic [7:0]                 stage;
+  logic                       stages_clear_next;
 
-  logic             sweeping;
-  logic             sweep_begin;
-  logic             sweep_select;
-  logic [8:0]       sweep_address;
+  logic                       sweeping;
+  logic                       sweep_begin;
+  logic                       sweep_select;
+  logic [SWEEP_BITS-1:0]      sweep_address;
 
-  logic             state_pending;
-  logic             state_issue;
-  logic             state_issue_next;
-  logic             state_select;
-  logic             state_on_hi;
-  logic [2:0]       state_flight;
+  logic                       state_pending;
+  logic                       state_issue;
+  logic                       state_issue_next;
+  logic                       state_select;
+  logic                       state_on_hi;
+  logic [2:0]                 state_flight;
 
-  logic             trace_pending;
-  logic             trace_issue;
-  logic             trace_collision;
-  logic [1:0]       trace_band;
-  logic [3:0]       trace_flight;
+  logic                       trace_pending;
+  logic                       trace_issue;
+  logic                       trace_collision;
+  logic [1:0]                 trace_band;
+  logic [3:0]                 trace_flight;
 
-  logic             writeback_select;
-  logic [8:0]       launch_bin;
-  logic [1:0]       launch_j;
-  logic [3:0]       launch_beta;
-  logic [8:0]       loop_bin;
-  logic [1:0]       loop_j;
-  logic [3:0]       loop_beta;
-  logic             pulse_start;
-  logic [3:0]       band_set;
+  logic                       writeback_select;
+  logic [BIN_BITS-1:0]        launch_bin;
+  logic [1:0]                 launch_j;
+  logic [3:0]                 launch_beta;
+  logic [BIN_BITS-1:0]        loop_bin;
+  logic [1:0]                 loop_j;
+  logic [3:0]                 loop_beta;
+  logic                       pulse_start;
+  logic [3:0]                 band_set;
 
-  assign position_bin  = position[8:0];
-  assign position_step = position + 13'd1;
-  assign position_skip = {position[12:9] + 4'd1, 9'd0};
+  assign position_bin  = position[BIN_BITS-1:0];
+  assign position_step = position + 1'b1;
+  assign position_skip = {position[COUNT_BITS-1:BIN_BITS] + 4'd1, BIN_BITS'(0)};
 
   // band flags {overrun, ready} from a lead
-  function automatic logic [1:0] lead_flags(input logic active, input logic [12:0] lead);
+  function automatic logic [1:0] lead_flags(input logic active, input logic [COUNT_BITS-1:0] lead);
     logic ahead;
-    ahead = active && !lead[12];
-    return {ahead && (lead[11:9] != '0), ahead && (lead != '0)};
+    ahead = active && !lead[COUNT_BITS-1];
+    return {ahead && (lead[COUNT_BITS-2:BIN_BITS] != '0), ahead && (lead != '0)};
   endfunction
 
   // band progress, one cycle ahead
@@ -134,7 +142,7 @@ module fuse (
   // after a drop is neither ready nor overrun.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      count_next[k]  = wr_count[k] + 13'(tr_wr_req[k]);
+      count_next[k]  = wr_count[k] + COUNT_BITS'(tr_wr_req[k]);
       active_next[k] = wr_active[k] || tr_wr_req[k];
       lead_hold[k]   = count_next[k] - position;
       lead_step[k]   = count_next[k] - position_step;
@@ -220,7 +228,7 @@ module fuse (
   always_ff @(posedge clk) begin
     if (start) begin
       launch_bin  <= position_bin;
-      launch_j    <= position[10:9];
+      launch_j    <= position[BIN_BITS+1:BIN_BITS];
       launch_beta <= cfg_beta;
     end
   end
@@ -237,13 +245,13 @@ module fuse (
   // A stall can hold bin 0 back past the next marker. The frame parity then
   // differs from the pulse's, and the value from before that marker is the
   // one that became active at the pulse's own marker.
-  assign pulse_start = start && (position_bin == 9'd0);
+  assign pulse_start = start && (position_bin == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_set <= 4'hF;
     end else if (pulse_start) begin
-      band_set <= (frame_parity == position[9]) ? band_enable : band_enable_previous;
+      band_set <= (frame_parity == position[BIN_BITS]) ? band_enable : band_enable_previous;
     end
   end
 
@@ -293,13 +301,13 @@ module fuse (
     end else begin
       if (clear_req) begin
         clear_busy <= 1'b1;
-      end else if (sweeping && (sweep_address == 9'd511)) begin
+      end else if (sweeping && (sweep_address == SWEEP_LAST)) begin
         clear_busy <= 1'b0;
       end
 
       if (sweep_begin) begin
         sweeping <= 1'b1;
-      end else if (sweeping && (sweep_address == 9'd511)) begin
+      end else if (sweeping && (sweep_address == SWEEP_LAST)) begin
         sweeping <= 1'b0;
       end
     end
@@ -309,7 +317,7 @@ module fuse (
     if (sweep_begin) begin
       sweep_address <= '0;
     end else if (sweeping) begin
-      sweep_address <= sweep_address + 9'd1;
+      sweep_address <= sweep_address + 1'b1;
     end
   end
 
@@ -318,7 +326,7 @@ module fuse (
   // and never tears an address or word on its way into the wrapper.
   always_ff @(posedge clk) begin
     writeback_select <= stage[6] && !flush;
-    sweep_select     <= sweep_begin || (sweeping && (sweep_address != 9'd511));
+    sweep_select     <= sweep_begin || (sweeping && (sweep_address != SWEEP_LAST));
     state_select     <= state_issue_next;
   end
 
@@ -822,7 +830,7 @@ module fuse (
       lo_wdata = writeback_lo;
       hi_wdata = writeback_hi;
     end else if (sweep_select) begin
-      lo_addr  = sweep_address;
+      lo_addr  = BIN_BITS'(sweep_address);
       lo_wdata = CLEARED_PHASORS;
       hi_wdata = '0;
     end else if (state_select) begin
@@ -836,13 +844,14 @@ module fuse (
     end
   end
 
-  assign hi_addr = lo_addr;
+  assign hi_addr          = lo_addr;
+  assign state_both_banks = sweep_select;
 
   // fused output
   assign out_valid  = stage[7];
   assign out_data   = {fused_i, fused_q};
-  assign out_first  = (loop_bin == 9'd0);
-  assign out_last   = (loop_bin == 9'd511);
+  assign out_first  = (loop_bin == '0);
+  assign out_last   = (loop_bin == BIN_BITS'(BINS - 1));
   assign pulse_done = stage[7] && out_last;
 
   // saturation
@@ -875,7 +884,7 @@ module fuse (
   // a band counts a bin no earlier than the cycle of its trace write
   for (genvar k = 0; k < 4; k++) begin : g_band_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      tr_wr_req[k] |-> (wr_count[k][8:0] == tr_wr_addr[k]) || (wr_count[k][8:0] == tr_wr_addr[k] + 9'd1));
+      tr_wr_req[k] |-> (wr_count[k][BIN_BITS-1:0] == tr_wr_addr[k]) || (wr_count[k][BIN_BITS-1:0] == tr_wr_addr[k] + 1'b1));
   end
 
   // the band set changes only when a pulse starts
@@ -888,7 +897,7 @@ module fuse (
   // A reset can clear the counts between two edges, as a flush does.
   for (genvar k = 0; k < 4; k++) begin : g_count_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      ((wr_count[k] == $past(flush ? 13'd0 : count_next[k])) && (wr_active[k] == $past(!flush && active_next[k])))
+      ((wr_count[k] == $past(flush ? '0 : count_next[k])) && (wr_active[k] == $past(!flush && active_next[k])))
       || ((wr_count[k] == '0) && !wr_active[k]));
   end
 

@@ -1,4 +1,8 @@
+`ifdef NUECES_LONG
+module nueces_csc_long (
+`else
 module nueces_csc (
+`endif
   // ADC, west
   input  logic        adc_clk,
   input  logic        adc_rst_n,
@@ -230,25 +234,25 @@ module nueces_csc (
   );
 
   // Registers and windows
-  config_t     cfg_pending;
-  logic [3:0]  band_enable_pending;
-  logic        cfg_load;
-  logic        clear_req;
-  logic        run;
-  config_t     cfg;
-  logic        cfg_ready;
-  logic        clear_busy;
-  logic        synced;
-  logic        pulse_done;
-  logic        drop_event;
-  logic        flush_event;
-  logic        win_req;
-  logic [3:0]  win_target;
-  logic        win_write;
-  logic [8:0]  win_addr;
-  logic [63:0] win_wdata;
-  logic        win_done;
-  logic [63:0] win_rdata;
+  config_t             cfg_pending;
+  logic [3:0]          band_enable_pending;
+  logic                cfg_load;
+  logic                clear_req;
+  logic                run;
+  config_t             cfg;
+  logic                cfg_ready;
+  logic                clear_busy;
+  logic                synced;
+  logic                pulse_done;
+  logic                drop_event;
+  logic                flush_event;
+  logic                win_req;
+  logic [3:0]          win_target;
+  logic                win_write;
+  logic [BIN_BITS-1:0] win_addr;
+  logic [63:0]         win_wdata;
+  logic                win_done;
+  logic [63:0]         win_rdata;
 
   ahb_regs u_ahb_regs (
     .hclk            (hclk_root),
@@ -307,14 +311,14 @@ module nueces_csc (
   assign fifo_restart = !fifo_live_q;
 
   // Channelizer
-  logic             flush;
-  logic [3:0]       band_enable;
-  logic [3:0]       band_enable_previous;
-  logic             frame_parity;
-  logic             band_valid;
-  logic [3:0][31:0] band_data;
-  logic [8:0]       band_slot;
-  logic             band_first;
+  logic                flush;
+  logic [3:0]          band_enable;
+  logic [3:0]          band_enable_previous;
+  logic                frame_parity;
+  logic                band_valid;
+  logic [3:0][31:0]    band_data;
+  logic [BIN_BITS-1:0] band_slot;
+  logic                band_first;
 
   chan u_chan (
     .clk                  (core_gclk),
@@ -345,22 +349,22 @@ module nueces_csc (
   );
 
   // Bands: correlator, replica and trace RAMs
-  logic [3:0]        rep_req;
-  logic [3:0]        rep_write;
-  logic [3:0][7:0]   rep_addr;
-  logic [3:0][15:0]  rep_wdata;
-  logic [3:0][15:0]  rep_rdata;
-  logic [3:0]        tr_wr_req;
-  logic [3:0][8:0]   tr_wr_addr;
-  logic [3:0][31:0]  tr_wr_data;
-  logic [3:0]        tr_rd_req;
-  logic [3:0][8:0]   tr_rd_addr;
-  logic [3:0][31:0]  tr_rd_data;
-  logic [3:0][12:0]  wr_count;
-  logic [3:0]        wr_active;
-  logic [3:0]        rep_win_req;
-  logic [3:0]        rep_win_done;
-  logic [3:0][63:0]  rep_win_rdata;
+  logic [3:0]                 rep_req;
+  logic [3:0]                 rep_write;
+  logic [3:0][7:0]            rep_addr;
+  logic [3:0][15:0]           rep_wdata;
+  logic [3:0][15:0]           rep_rdata;
+  logic [3:0]                 tr_wr_req;
+  logic [3:0][BIN_BITS-1:0]   tr_wr_addr;
+  logic [3:0][31:0]           tr_wr_data;
+  logic [3:0]                 tr_rd_req;
+  logic [3:0][BIN_BITS-1:0]   tr_rd_addr;
+  logic [3:0][31:0]           tr_rd_data;
+  logic [3:0][COUNT_BITS-1:0] wr_count;
+  logic [3:0]                 wr_active;
+  logic [3:0]                 rep_win_req;
+  logic [3:0]                 rep_win_done;
+  logic [3:0][63:0]           rep_win_rdata;
 
   for (genvar band = 0; band < 4; band++) begin : g_win
     assign rep_win_req[band] = win_req & (win_target == 4'(band));
@@ -583,27 +587,28 @@ module nueces_csc (
   );
 
   // Fusion and state RAMs
-  logic        lo_req;
-  logic        lo_write;
-  logic [8:0]  lo_addr;
-  logic [63:0] lo_wdata;
-  logic [63:0] lo_rdata;
-  logic        hi_req;
-  logic        hi_write;
-  logic [8:0]  hi_addr;
-  logic [63:0] hi_wdata;
-  logic [63:0] hi_rdata;
-  logic        trw_req;
-  logic        trw_done;
-  logic [31:0] trw_rdata;
-  logic        stw_req;
-  logic        stw_done;
-  logic [63:0] stw_rdata;
-  logic [3:0]  out_space;
-  logic        out_valid;
-  logic [31:0] out_data;
-  logic        out_first;
-  logic        out_last;
+  logic                lo_req;
+  logic                lo_write;
+  logic [BIN_BITS-1:0] lo_addr;
+  logic [63:0]         lo_wdata;
+  logic [63:0]         lo_rdata;
+  logic                hi_req;
+  logic                hi_write;
+  logic [BIN_BITS-1:0] hi_addr;
+  logic [63:0]         hi_wdata;
+  logic [63:0]         hi_rdata;
+  logic                state_both_banks;
+  logic                trw_req;
+  logic                trw_done;
+  logic [31:0]         trw_rdata;
+  logic                stw_req;
+  logic                stw_done;
+  logic [63:0]         stw_rdata;
+  logic [3:0]          out_space;
+  logic                out_valid;
+  logic [31:0]         out_data;
+  logic                out_first;
+  logic                out_last;
 
   assign trw_req = win_req & (win_target[3:2] == 2'b01);
   assign stw_req = win_req & (win_target[3:1] == 3'b100);
@@ -636,6 +641,7 @@ module nueces_csc (
     .hi_addr              (hi_addr),
     .hi_wdata             (hi_wdata),
     .hi_rdata             (hi_rdata),
+    .state_both_banks     (state_both_banks),
     .trw_req              (trw_req),
     .trw_band             (win_target[1:0]),
     .trw_addr             (win_addr),
@@ -661,25 +667,27 @@ module nueces_csc (
   );
 
   sram_state u_state_lo (
-    .clk       (core_gclk),
-    .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
-    .req       (lo_req),
-    .write     (lo_write),
-    .addr      (lo_addr),
-    .wdata     (lo_wdata),
-    .rdata     (lo_rdata)
+    .clk        (core_gclk),
+    .rst_n      (core_rst_sync_n),
+    .test_mode  (test_mode),
+    .req        (lo_req),
+    .write      (lo_write),
+    .addr       (lo_addr),
+    .both_banks (state_both_banks),
+    .wdata      (lo_wdata),
+    .rdata      (lo_rdata)
   );
 
   sram_state u_state_hi (
-    .clk       (core_gclk),
-    .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
-    .req       (hi_req),
-    .write     (hi_write),
-    .addr      (hi_addr),
-    .wdata     (hi_wdata),
-    .rdata     (hi_rdata)
+    .clk        (core_gclk),
+    .rst_n      (core_rst_sync_n),
+    .test_mode  (test_mode),
+    .req        (hi_req),
+    .write      (hi_write),
+    .addr       (hi_addr),
+    .both_banks (state_both_banks),
+    .wdata      (hi_wdata),
+    .rdata      (hi_rdata)
   );
 
   // Window answers, selected by the target that stays stable until done

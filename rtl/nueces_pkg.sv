@@ -8,7 +8,21 @@ package nueces_pkg;
   localparam int CHAN_DELAY = 3;
   localparam int DELAY = TAPS - 1 + CHAN_DELAY;
 
+  // Range bins a pulse, 1,024 in the long-fiber part
+`ifdef NUECES_LONG
+  localparam int BINS = 1024;
+`else
   localparam int BINS = 512;
+`endif
+
+  // Bin counters carry the pulse number modulo 16 above the bin
+  localparam int BIN_BITS   = $clog2(BINS);
+  localparam int COUNT_BITS = BIN_BITS + 4;
+
+  // A state RAM is one 512-word macro for each 512 bins
+  localparam int STATE_WORDS = 512;
+  localparam int STATE_BANKS = BINS / STATE_WORDS;
+
   localparam int SLOT_MIN_CYCLES = 14;
 
   // active configuration as the core uses it

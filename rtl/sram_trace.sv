@@ -1,28 +1,30 @@
-// Band trace RAM, 512 x 32, written on port A and read on port B
-module sram_trace (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        wr_req,
-  input  logic [8:0]  wr_addr,
-  input  logic [31:0] wr_data,
-  input  logic        rd_req,
-  input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data
+// Band trace RAM, one 32-bit word a bin, written on port A and read on port B
+module sram_trace
+  import nueces_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic                wr_req,
+  input  logic [BIN_BITS-1:0] wr_addr,
+  input  logic [31:0]         wr_data,
+  input  logic                rd_req,
+  input  logic [BIN_BITS-1:0] rd_addr,
+  output logic [31:0]         rd_data
 );
 
-  logic        wr_en_q;
-  logic        rd_en_q;
-  logic        read_done_q;
-  logic        read_wait_q;
-  logic        port_b_enable;
-  logic        read_load;
-  logic [8:0]  wr_addr_q;
-  logic [31:0] wr_data_q;
-  logic [8:0]  rd_addr_q;
-  logic [31:0] rd_data_q;
-  logic [31:0] port_b_dout;
-  logic [31:0] port_a_dout_unused;
+  logic                wr_en_q;
+  logic                rd_en_q;
+  logic                read_done_q;
+  logic                read_wait_q;
+  logic                port_b_enable;
+  logic                read_load;
+  logic [BIN_BITS-1:0] wr_addr_q;
+  logic [31:0]         wr_data_q;
+  logic [BIN_BITS-1:0] rd_addr_q;
+  logic [31:0]         rd_data_q;
+  logic [31:0]         port_b_dout;
+  logic [31:0]         port_a_dout_unused;
 
   // Only the enables are cleared, and synchronously, because an asynchronous clear could tear the address of a write that still lands.
   always_ff @(posedge clk) begin
@@ -43,7 +45,7 @@ module sram_trace (
   // The enables above stay on the free clock, because the macro acts one edge after the request
   // and the read data loads three edges after it.
   gated_register #(
-    .WIDTH (41)
+    .WIDTH (BIN_BITS + 32)
   ) u_write_request (
     .clk         (clk),
     .enable      (wr_req),
@@ -53,7 +55,7 @@ module sram_trace (
   );
 
   gated_register #(
-    .WIDTH (9)
+    .WIDTH (BIN_BITS)
   ) u_read_request (
     .clk         (clk),
     .enable      (rd_req),
@@ -81,7 +83,11 @@ module sram_trace (
 
   assign rd_data = rd_data_q;
 
+`ifdef NUECES_LONG
+  RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+`else
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
+`endif
     .A_CLK       (clk),
     .A_MEN       (wr_en_q),
     .A_WEN       (wr_en_q),
@@ -96,7 +102,7 @@ module sram_trace (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
+    .A_BIST_ADDR ({BIN_BITS{1'b0}}),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
     .B_CLK       (clk),
@@ -113,7 +119,7 @@ module sram_trace (
     .B_BIST_MEN  (1'b0),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (9'd0),
+    .B_BIST_ADDR ({BIN_BITS{1'b0}}),
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
