@@ -52,10 +52,10 @@ module ahb_regs
   input  logic                flush_event
 );
 
-  // Part and major version, then the revision, which comes from tie cells so that a metal-only change can
+  // Block code and part, then the revision, which comes from tie cells so that a metal-only change can
   // move it
-  localparam logic [23:0] ID_PART = 24'h4E43_01;
-  localparam logic [7:0]  ID_REVISION = 8'h02;
+  localparam logic [23:0] ID_PART     = {16'h4E43, PART_CODE};
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
@@ -69,6 +69,7 @@ module ahb_regs
   localparam logic [4:0] REG_PULSE_COUNT = 5'd6;
   localparam logic [4:0] REG_DROP_COUNT  = 5'd7;
   localparam logic [4:0] REG_FLUSH_COUNT = 5'd8;
+  localparam logic [4:0] REG_BIN_COUNT   = 5'd9;
   localparam logic [4:0] REG_OFFSET0     = 5'd16;
   localparam logic [4:0] REG_OFFSET3     = 5'd19;
   localparam logic [4:0] REG_PROBE_SEQ   = 5'd20;
@@ -174,7 +175,7 @@ module ahb_regs
   assign accept        = ahb_hsel && ahb_hready && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
   assign addr_index    = ahb_haddr[6:2];
   assign addr_register = (ahb_haddr[15:7] == '0)
-                         && ((addr_index <= REG_FLUSH_COUNT)
+                         && ((addr_index <= REG_BIN_COUNT)
                              || ((addr_index >= REG_OFFSET0) && (addr_index <= REG_BAND_ENABLE)));
   assign addr_replica  = (ahb_haddr[15:12] == 4'h1);
   assign addr_trace    = ({1'b0, ahb_haddr} >= TRACE_BASE) && ({1'b0, ahb_haddr} < STATE_BASE);
@@ -631,6 +632,7 @@ module ahb_regs
       REG_PULSE_COUNT: register_rdata = pulse_count_q;
       REG_DROP_COUNT:  register_rdata = drop_count_q;
       REG_FLUSH_COUNT: register_rdata = flush_count_q;
+      REG_BIN_COUNT:   register_rdata = 32'(BINS);
       REG_PROBE_SEQ: begin
         register_rdata[3:0]  = set_first_q;
         register_rdata[11:8] = set_last_q;

@@ -8,11 +8,13 @@ package nueces_pkg;
   localparam int CHAN_DELAY = 3;
   localparam int DELAY = TAPS - 1 + CHAN_DELAY;
 
-  // Range bins a pulse, 1,024 in the long-fiber part
+  // Range bins a pulse, 1,024 in the long-fiber part, and the part code in ID
 `ifdef NUECES_LONG
-  localparam int BINS = 1024;
+  localparam int         BINS      = 1024;
+  localparam logic [7:0] PART_CODE = 8'h02;
 `else
-  localparam int BINS = 512;
+  localparam int         BINS      = 512;
+  localparam logic [7:0] PART_CODE = 8'h01;
 `endif
 
   // Bin counters carry the pulse number modulo 16 above the bin

@@ -1,7 +1,7 @@
 // Revision field from tie cells, one tie-high and one tie-low beside each bit
 // Each bit is wired to one cell of its pair, so a metal change can move it to the other level.
 module revision_ties #(
-  parameter logic [7:0] VALUE = 8'h01
+  parameter logic [7:0] VALUE = 8'h03
 ) (
   output logic [7:0] revision
 );
