@@ -118,6 +118,7 @@ module ahb_regs
   logic [3:0]  snap_flags;
   logic [2:0]  snap_events;
   logic        snap_cfg_ack;
+  logic        core_up_core;
 
   // Level and toggle synchronizers
   logic window_closed_sync;
@@ -137,13 +138,16 @@ module ahb_regs
     .q     (window_closed_sync)
   );
 
-  // core_up falls with the core reset itself and rises two cycles after its
-  // release. Sampled as a level, it stayed high for two cycles into a short
-  // reset and let a command through while the hclk half was held in reset.
+  // core_up falls with the core reset itself and rises two cycles after the
+  // core has taken a core_clk edge out of reset. Sampled as a level, it stayed
+  // high for two cycles into a short reset and let a command through while the
+  // hclk half was held in reset. A core reset during a stop releases only the
+  // hclk copy of the reset, so the core's own flag keeps the windows and
+  // commands closed until core_clk runs again.
   sync_2ff #(.WIDTH(1)) u_core_up_sync (
     .clk   (hclk),
     .rst_n (core_rst_hclk_n),
-    .d     (1'b1),
+    .d     (core_up_core),
     .q     (core_up)
   );
 
@@ -486,7 +490,9 @@ module ahb_regs
   // The reload level falls in the core edge that toggles the acknowledge, but the
   // two synchronizers may resolve one cycle apart. Waiting one idle cycle keeps a
   // stale reload level from sending the applied copy twice.
-  assign reload_start = reload_sync && !cfg_pending && cfg_idle_q && !window_closed_sync
+  // The reload also waits for the core, so APPLY_BUSY stays 0 while a stopped
+  // core is held in reset.
+  assign reload_start = reload_sync && !core_down && !cfg_pending && cfg_idle_q && !window_closed_sync
                         && !command_busy && !(accept && addr_command);
   assign cfg_start    = command_start || reload_start;
 
@@ -687,6 +693,7 @@ module ahb_regs
     .snap_flags       (snap_flags),
     .snap_events      (snap_events),
     .snap_cfg_ack     (snap_cfg_ack),
+    .core_up          (core_up_core),
     .cfg_out          (cfg_out),
     .band_enable_out  (band_enable_out),
     .cfg_load         (cfg_load),

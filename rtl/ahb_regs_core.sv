@@ -34,6 +34,7 @@ module ahb_regs_core
   output logic [3:0]          snap_flags,
   output logic [2:0]          snap_events,
   output logic                snap_cfg_ack,
+  output logic                core_up,
 
   output config_t             cfg_out,
   output logic [3:0]          band_enable_out,
@@ -79,6 +80,19 @@ module ahb_regs_core
     .d     (ctrl_run),
     .q     (run)
   );
+
+  // Out of reset in core_clk, for the bus side
+  logic core_up_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
+  assign core_up = core_up_q;
 
   // Configuration delivery
   logic cfg_arrived_q;
