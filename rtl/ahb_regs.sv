@@ -2,59 +2,60 @@
 // every crossing to the core. Register accesses finish in the first data cycle,
 // while window accesses, COMMAND writes that must wait and every transfer in
 // the first cycles after hresetn go through a stall state that decides once
-// the data phase is known. Configuration, window requests and status snapshots
-// cross as toggle handshakes, and the core half lives in ahb_regs_core.
+// the data phase is known. A wait on the core ends in ERROR after 512 cycles.
+// Configuration, window requests and status snapshots cross as toggle
+// handshakes, and the core half lives in ahb_regs_core.
 module ahb_regs
   import nueces_pkg::*;
 (
-  input  logic        hclk,
-  input  logic        hresetn,
-  input  logic        hrst_n,
-  input  logic        core_rst_hclk_n,
-  input  logic        ahb_hsel,
-  input  logic [15:0] ahb_haddr,
-  input  logic [1:0]  ahb_htrans,
-  input  logic        ahb_hwrite,
-  input  logic [2:0]  ahb_hsize,
-  input  logic [31:0] ahb_hwdata,
-  input  logic        ahb_hready,
-  output logic [31:0] ahb_hrdata,
-  output logic        ahb_hreadyout,
-  output logic        ahb_hresp,
-  output logic        irq,
-  input  logic        window_closed,
-  output logic        close_ack,
+  input  logic                hclk,
+  input  logic                hresetn,
+  input  logic                hrst_n,
+  input  logic                core_rst_hclk_n,
+  input  logic                ahb_hsel,
+  input  logic [15:0]         ahb_haddr,
+  input  logic [1:0]          ahb_htrans,
+  input  logic                ahb_hwrite,
+  input  logic [2:0]          ahb_hsize,
+  input  logic [31:0]         ahb_hwdata,
+  input  logic                ahb_hready,
+  output logic [31:0]         ahb_hrdata,
+  output logic                ahb_hreadyout,
+  output logic                ahb_hresp,
+  output logic                irq,
+  input  logic                window_closed,
+  output logic                close_ack,
 
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        bus_rst_core_n,
-  output config_t     cfg_out,
-  output logic [3:0]  band_enable_out,
-  output logic        cfg_load,
-  output logic        clear_req,
-  output logic        run,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                bus_rst_core_n,
+  output config_t             cfg_out,
+  output logic [3:0]          band_enable_out,
+  output logic                cfg_load,
+  output logic                clear_req,
+  output logic                run,
 
-  output logic        win_req,
-  output logic [3:0]  win_target,
-  output logic        win_write,
-  output logic [8:0]  win_addr,
-  output logic [63:0] win_wdata,
-  input  logic        win_done,
-  input  logic [63:0] win_rdata,
+  output logic                win_req,
+  output logic [3:0]          win_target,
+  output logic                win_write,
+  output logic [BIN_BITS-1:0] win_addr,
+  output logic [63:0]         win_wdata,
+  input  logic                win_done,
+  input  logic [63:0]         win_rdata,
 
-  input  logic        cfg_ready,
-  input  logic        clear_busy,
-  input  logic        synced,
-  input  logic        adc_hold,
-  input  logic        pulse_done,
-  input  logic        drop_event,
-  input  logic        flush_event
+  input  logic                cfg_ready,
+  input  logic                clear_busy,
+  input  logic                synced,
+  input  logic                adc_hold,
+  input  logic                pulse_done,
+  input  logic                drop_event,
+  input  logic                flush_event
 );
 
-  // Part and major version, then the revision, which comes from tie cells so that a metal-only change can
+  // Block code and part, then the revision, which comes from tie cells so that a metal-only change can
   // move it
-  localparam logic [23:0] ID_PART = 24'h4E43_01;
-  localparam logic [7:0]  ID_REVISION = 8'h01;
+  localparam logic [23:0] ID_PART     = {16'h4E43, PART_CODE};
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
@@ -68,11 +69,19 @@ module ahb_regs
   localparam logic [4:0] REG_PULSE_COUNT = 5'd6;
   localparam logic [4:0] REG_DROP_COUNT  = 5'd7;
   localparam logic [4:0] REG_FLUSH_COUNT = 5'd8;
+  localparam logic [4:0] REG_BIN_COUNT   = 5'd9;
   localparam logic [4:0] REG_OFFSET0     = 5'd16;
   localparam logic [4:0] REG_OFFSET3     = 5'd19;
   localparam logic [4:0] REG_PROBE_SEQ   = 5'd20;
   localparam logic [4:0] REG_LOOP_GAIN   = 5'd21;
   localparam logic [4:0] REG_BAND_ENABLE = 5'd22;
+
+  // Window map
+  // The trace and state windows hold a word for every bin, so they grow with BINS, and the state
+  // windows start where the last trace window ends.
+  localparam logic [16:0] TRACE_BASE = 17'h2000;
+  localparam logic [16:0] STATE_BASE = TRACE_BASE + 17'(16 * BINS);
+  localparam logic [16:0] WINDOW_END = STATE_BASE + 17'(16 * BINS);
 
   localparam logic [2:0] ALPHA_RESET = 3'd3;
   localparam logic [3:0] BETA_RESET  = 4'd4;
@@ -109,6 +118,7 @@ module ahb_regs
   logic [3:0]  snap_flags;
   logic [2:0]  snap_events;
   logic        snap_cfg_ack;
+  logic        core_up_core;
 
   // Level and toggle synchronizers
   logic window_closed_sync;
@@ -128,13 +138,16 @@ module ahb_regs
     .q     (window_closed_sync)
   );
 
-  // core_up falls with the core reset itself and rises two cycles after its
-  // release. Sampled as a level, it stayed high for two cycles into a short
-  // reset and let a command through while the hclk half was held in reset.
+  // core_up falls with the core reset itself and rises two cycles after the
+  // core has taken a core_clk edge out of reset. Sampled as a level, it stayed
+  // high for two cycles into a short reset and let a command through while the
+  // hclk half was held in reset. A core reset during a stop releases only the
+  // hclk copy of the reset, so the core's own flag keeps the windows and
+  // commands closed until core_clk runs again.
   sync_2ff #(.WIDTH(1)) u_core_up_sync (
     .clk   (hclk),
     .rst_n (core_rst_hclk_n),
-    .d     (1'b1),
+    .d     (core_up_core),
     .q     (core_up)
   );
 
@@ -148,27 +161,29 @@ module ahb_regs
   assign core_down = !core_up;
 
   // Address phase decode
-  logic       accept;
-  logic [4:0] addr_index;
-  logic       addr_register;
-  logic       addr_replica;
-  logic       addr_trace;
-  logic       addr_state;
-  logic       addr_window;
-  logic       addr_low_half;
-  logic       addr_bad;
-  logic       addr_command;
-  logic [3:0] addr_target;
-  logic [8:0] addr_word;
+  logic                accept;
+  logic [4:0]          addr_index;
+  logic                addr_register;
+  logic                addr_replica;
+  logic                addr_trace;
+  logic                addr_state;
+  logic                addr_window;
+  logic                addr_low_half;
+  logic                addr_bad;
+  logic                addr_command;
+  logic [3:0]          addr_target;
+  logic [15:0]         trace_offset;
+  logic [15:0]         state_offset;
+  logic [BIN_BITS-1:0] addr_word;
 
   assign accept        = ahb_hsel && ahb_hready && ((ahb_htrans == HTRANS_NONSEQ) || (ahb_htrans == HTRANS_SEQ));
   assign addr_index    = ahb_haddr[6:2];
   assign addr_register = (ahb_haddr[15:7] == '0)
-                         && ((addr_index <= REG_FLUSH_COUNT)
+                         && ((addr_index <= REG_BIN_COUNT)
                              || ((addr_index >= REG_OFFSET0) && (addr_index <= REG_BAND_ENABLE)));
   assign addr_replica  = (ahb_haddr[15:12] == 4'h1);
-  assign addr_trace    = (ahb_haddr[15:13] == 3'b001);
-  assign addr_state    = (ahb_haddr[15:13] == 3'b010);
+  assign addr_trace    = ({1'b0, ahb_haddr} >= TRACE_BASE) && ({1'b0, ahb_haddr} < STATE_BASE);
+  assign addr_state    = ({1'b0, ahb_haddr} >= STATE_BASE) && ({1'b0, ahb_haddr} < WINDOW_END);
   assign addr_window   = addr_replica || addr_trace || addr_state;
   assign addr_low_half = addr_state && ahb_hwrite && !ahb_haddr[2];
   assign addr_command  = addr_register && (addr_index == REG_COMMAND) && ahb_hwrite;
@@ -178,33 +193,37 @@ module ahb_regs
                     || !(addr_register || addr_window)
                     || (addr_trace && ahb_hwrite);
 
+  assign trace_offset = ahb_haddr - TRACE_BASE[15:0];
+  assign state_offset = ahb_haddr - STATE_BASE[15:0];
+
   always_comb begin
     if (addr_replica) begin
       addr_target = {2'b00, ahb_haddr[11:10]};
-      addr_word   = {1'b0, ahb_haddr[9:2]};
+      addr_word   = BIN_BITS'(ahb_haddr[9:2]);
     end else if (addr_trace) begin
-      addr_target = {2'b01, ahb_haddr[12:11]};
-      addr_word   = ahb_haddr[10:2];
+      addr_target = {2'b01, trace_offset[BIN_BITS+3:BIN_BITS+2]};
+      addr_word   = trace_offset[BIN_BITS+1:2];
     end else begin
-      addr_target = {3'b100, ahb_haddr[12]};
-      addr_word   = ahb_haddr[11:3];
+      addr_target = {3'b100, state_offset[BIN_BITS+3]};
+      addr_word   = state_offset[BIN_BITS+2:3];
     end
   end
 
   // Data phase registers
-  phase_t     phase_q;
-  phase_t     phase_d;
-  logic       hreadyout_q;
-  logic       hresp_q;
-  logic       xfer_write_q;
-  logic       xfer_bad_q;
-  logic       xfer_window_q;
-  logic       xfer_low_half_q;
-  logic       xfer_command_q;
-  logic [4:0] xfer_index_q;
-  logic [3:0] xfer_target_q;
-  logic [8:0] xfer_word_q;
-  logic       xfer_high_q;
+  phase_t              phase_q;
+  phase_t              phase_next;
+  phase_t              phase_d;
+  logic                hreadyout_q;
+  logic                hresp_q;
+  logic                xfer_write_q;
+  logic                xfer_bad_q;
+  logic                xfer_window_q;
+  logic                xfer_low_half_q;
+  logic                xfer_command_q;
+  logic [4:0]          xfer_index_q;
+  logic [3:0]          xfer_target_q;
+  logic [BIN_BITS-1:0] xfer_word_q;
+  logic                xfer_high_q;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -267,73 +286,90 @@ module ahb_regs
 
   // Next bus phase
   always_comb begin
-    phase_d = phase_q;
+    phase_next = phase_q;
     case (phase_q)
       PHASE_STALL: begin
         if (!hrst_n) begin
-          phase_d = PHASE_STALL;
+          phase_next = PHASE_STALL;
         end else if (xfer_bad_q) begin
-          phase_d = PHASE_ERROR_FIRST;
+          phase_next = PHASE_ERROR_FIRST;
         end else if (xfer_window_q && window_blocked) begin
-          phase_d = PHASE_ERROR_FIRST;
+          phase_next = PHASE_ERROR_FIRST;
         end else if (xfer_window_q && !xfer_low_half_q) begin
-          phase_d = PHASE_WINDOW;
+          phase_next = PHASE_WINDOW;
         end else if (xfer_command_q && command_bits && (core_down || window_closed_sync)) begin
-          phase_d = PHASE_ERROR_FIRST;
+          phase_next = PHASE_ERROR_FIRST;
         end else if (xfer_command_q && command_bits && cfg_pending) begin
-          phase_d = PHASE_STALL;
+          phase_next = PHASE_STALL;
         end else begin
-          phase_d = PHASE_FINISH;
+          phase_next = PHASE_FINISH;
         end
       end
 
       PHASE_WINDOW: begin
         if (win_answered_q) begin
-          phase_d = PHASE_FINISH;
+          phase_next = PHASE_FINISH;
         end else if (core_down || (wait_count_q == '1)) begin
-          phase_d = PHASE_ERROR_FIRST;
+          phase_next = PHASE_ERROR_FIRST;
         end
       end
 
       PHASE_ERROR_FIRST: begin
-        phase_d = PHASE_ERROR_LAST;
+        phase_next = PHASE_ERROR_LAST;
       end
 
       default: begin
         if (!accept) begin
-          phase_d = PHASE_IDLE;
+          phase_next = PHASE_IDLE;
         end else if (!hrst_n) begin
-          phase_d = PHASE_STALL;
+          phase_next = PHASE_STALL;
         end else if (addr_bad) begin
-          phase_d = PHASE_ERROR_FIRST;
+          phase_next = PHASE_ERROR_FIRST;
         end else if (addr_window && window_blocked) begin
-          phase_d = PHASE_ERROR_FIRST;
+          phase_next = PHASE_ERROR_FIRST;
         end else if ((addr_window && !addr_low_half) || (addr_command && !command_clear)) begin
-          phase_d = PHASE_STALL;
+          phase_next = PHASE_STALL;
         end else begin
-          phase_d = PHASE_FINISH;
+          phase_next = PHASE_FINISH;
         end
       end
     endcase
   end
 
   assign finish        = (phase_q == PHASE_FINISH);
-  assign window_start  = (phase_q == PHASE_STALL) && (phase_d == PHASE_WINDOW);
+  assign window_start  = (phase_q == PHASE_STALL) && (phase_next == PHASE_WINDOW);
   assign command_start = finish && xfer_command_q && command_bits;
 
-  // Window wait counter
+  // Wait counter, for window accesses and for COMMAND writes behind a transfer
+  // It counts from the first stall cycle, and again from the first window cycle.
+  logic counting;
+  logic wait_end;
+  logic command_timeout;
+  logic wait_timeout;
+
+  assign counting = (phase_q == PHASE_WINDOW) || ((phase_q == PHASE_STALL) && !window_start);
+  assign wait_end = (wait_count_q == '1);
+
   always_ff @(posedge hclk) begin
-    if (window_start) begin
-      wait_count_q <= '0;
-    end else if (phase_q == PHASE_WINDOW) begin
+    if (counting) begin
       wait_count_q <= wait_count_q + 9'd1;
+    end else begin
+      wait_count_q <= '0;
     end
   end
 
+  // Only a COMMAND write can stay in the stall state for 512 cycles, since the
+  // other stalls end within a few cycles of hrst_n.
+  assign command_timeout = (phase_q == PHASE_STALL) && (phase_next == PHASE_STALL) && wait_end;
+  assign phase_d         = command_timeout ? PHASE_ERROR_FIRST : phase_next;
+
+  // A wait that ends in ERROR in its 512th cycle is a time-out, whatever else ended it
+  assign wait_timeout = counting && wait_end && (phase_d == PHASE_ERROR_FIRST);
+
   // Register file
   logic            ctrl_run_q;
-  logic [2:0]      irq_enable_q;
-  logic [2:0]      irq_status_q;
+  logic [3:0]      irq_enable_q;
+  logic [3:0]      irq_status_q;
   logic [3:0][7:0] offset_q;
   logic [3:0]      set_first_q;
   logic [3:0]      set_last_q;
@@ -375,7 +411,7 @@ module ahb_regs
     end else begin
       if (register_write) begin
         case (xfer_index_q)
-          REG_IRQ_ENABLE: irq_enable_q <= ahb_hwdata[2:0];
+          REG_IRQ_ENABLE: irq_enable_q <= ahb_hwdata[3:0];
           REG_PROBE_SEQ: begin
             set_first_q <= ahb_hwdata[3:0];
             set_last_q  <= ahb_hwdata[11:8];
@@ -425,16 +461,20 @@ module ahb_regs
     end
   end
 
-  // Interrupts, a set from the core wins over a clear in the same cycle
+  // Interrupts, a set wins over a clear in the same cycle
+  logic [3:0] irq_set;
+
+  assign irq_set = {wait_timeout, event_pulse_q};
+
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       irq_status_q <= '0;
       irq          <= 1'b0;
     end else begin
       if (register_write && (xfer_index_q == REG_IRQ_STATUS)) begin
-        irq_status_q <= (irq_status_q & ~ahb_hwdata[2:0]) | event_pulse_q;
+        irq_status_q <= (irq_status_q & ~ahb_hwdata[3:0]) | irq_set;
       end else begin
-        irq_status_q <= irq_status_q | event_pulse_q;
+        irq_status_q <= irq_status_q | irq_set;
       end
       irq <= |(irq_status_q & irq_enable_q);
     end
@@ -450,7 +490,9 @@ module ahb_regs
   // The reload level falls in the core edge that toggles the acknowledge, but the
   // two synchronizers may resolve one cycle apart. Waiting one idle cycle keeps a
   // stale reload level from sending the applied copy twice.
-  assign reload_start = reload_sync && !cfg_pending && cfg_idle_q && !window_closed_sync
+  // The reload also waits for the core, so APPLY_BUSY stays 0 while a stopped
+  // core is held in reset.
+  assign reload_start = reload_sync && !core_down && !cfg_pending && cfg_idle_q && !window_closed_sync
                         && !command_busy && !(accept && addr_command);
   assign cfg_start    = command_start || reload_start;
 
@@ -480,13 +522,13 @@ module ahb_regs
   end
 
   // Window request, hclk half
-  logic [3:0]  hold_target_q;
-  logic        hold_write_q;
-  logic [8:0]  hold_addr_q;
-  logic        hold_high_q;
-  logic [31:0] hold_data_q;
-  logic        win_ack_seen_q;
-  logic [31:0] window_rdata_q;
+  logic [3:0]          hold_target_q;
+  logic                hold_write_q;
+  logic [BIN_BITS-1:0] hold_addr_q;
+  logic                hold_high_q;
+  logic [31:0]         hold_data_q;
+  logic                win_ack_seen_q;
+  logic [31:0]         window_rdata_q;
 
   always_ff @(posedge hclk) begin
     if (window_start) begin
@@ -591,11 +633,12 @@ module ahb_regs
       REG_ID:          register_rdata = {ID_PART, revision};
       REG_CTRL:        register_rdata[0] = ctrl_run_q;
       REG_STATUS:      register_rdata = status_value;
-      REG_IRQ_STATUS:  register_rdata[2:0] = irq_status_q;
-      REG_IRQ_ENABLE:  register_rdata[2:0] = irq_enable_q;
+      REG_IRQ_STATUS:  register_rdata[3:0] = irq_status_q;
+      REG_IRQ_ENABLE:  register_rdata[3:0] = irq_enable_q;
       REG_PULSE_COUNT: register_rdata = pulse_count_q;
       REG_DROP_COUNT:  register_rdata = drop_count_q;
       REG_FLUSH_COUNT: register_rdata = flush_count_q;
+      REG_BIN_COUNT:   register_rdata = 32'(BINS);
       REG_PROBE_SEQ: begin
         register_rdata[3:0]  = set_first_q;
         register_rdata[11:8] = set_last_q;
@@ -650,6 +693,7 @@ module ahb_regs
     .snap_flags       (snap_flags),
     .snap_events      (snap_events),
     .snap_cfg_ack     (snap_cfg_ack),
+    .core_up          (core_up_core),
     .cfg_out          (cfg_out),
     .band_enable_out  (band_enable_out),
     .cfg_load         (cfg_load),

@@ -5,55 +5,56 @@
 module ahb_regs_core
   import nueces_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        bus_rst_core_n,
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                bus_rst_core_n,
 
-  input  logic        ctrl_run,
-  input  logic        cfg_request,
-  input  config_t     cfg_applied,
-  input  logic [3:0]  cfg_band_enable,
-  input  logic        cfg_load_flag,
-  input  logic        cfg_clear_flag,
-  output logic        cfg_ack,
-  output logic        reload_needed,
-  input  logic        win_request,
-  input  logic [3:0]  hold_target,
-  input  logic        hold_write,
-  input  logic [8:0]  hold_addr,
-  input  logic        hold_high,
-  input  logic [31:0] hold_data,
-  input  logic [31:0] state_low,
-  output logic        win_ack,
-  output logic [31:0] win_answer,
-  input  logic        status_ack,
-  output logic        status_request,
-  output logic [31:0] snap_pulse_count,
-  output logic [31:0] snap_drop_count,
-  output logic [31:0] snap_flush_count,
-  output logic [3:0]  snap_flags,
-  output logic [2:0]  snap_events,
-  output logic        snap_cfg_ack,
+  input  logic                ctrl_run,
+  input  logic                cfg_request,
+  input  config_t             cfg_applied,
+  input  logic [3:0]          cfg_band_enable,
+  input  logic                cfg_load_flag,
+  input  logic                cfg_clear_flag,
+  output logic                cfg_ack,
+  output logic                reload_needed,
+  input  logic                win_request,
+  input  logic [3:0]          hold_target,
+  input  logic                hold_write,
+  input  logic [BIN_BITS-1:0] hold_addr,
+  input  logic                hold_high,
+  input  logic [31:0]         hold_data,
+  input  logic [31:0]         state_low,
+  output logic                win_ack,
+  output logic [31:0]         win_answer,
+  input  logic                status_ack,
+  output logic                status_request,
+  output logic [31:0]         snap_pulse_count,
+  output logic [31:0]         snap_drop_count,
+  output logic [31:0]         snap_flush_count,
+  output logic [3:0]          snap_flags,
+  output logic [2:0]          snap_events,
+  output logic                snap_cfg_ack,
+  output logic                core_up,
 
-  output config_t     cfg_out,
-  output logic [3:0]  band_enable_out,
-  output logic        cfg_load,
-  output logic        clear_req,
-  output logic        run,
-  output logic        win_req,
-  output logic [3:0]  win_target,
-  output logic        win_write,
-  output logic [8:0]  win_addr,
-  output logic [63:0] win_wdata,
-  input  logic        win_done,
-  input  logic [63:0] win_rdata,
-  input  logic        cfg_ready,
-  input  logic        clear_busy,
-  input  logic        synced,
-  input  logic        adc_hold,
-  input  logic        pulse_done,
-  input  logic        drop_event,
-  input  logic        flush_event
+  output config_t             cfg_out,
+  output logic [3:0]          band_enable_out,
+  output logic                cfg_load,
+  output logic                clear_req,
+  output logic                run,
+  output logic                win_req,
+  output logic [3:0]          win_target,
+  output logic                win_write,
+  output logic [BIN_BITS-1:0] win_addr,
+  output logic [63:0]         win_wdata,
+  input  logic                win_done,
+  input  logic [63:0]         win_rdata,
+  input  logic                cfg_ready,
+  input  logic                clear_busy,
+  input  logic                synced,
+  input  logic                adc_hold,
+  input  logic                pulse_done,
+  input  logic                drop_event,
+  input  logic                flush_event
 );
 
   // Either reset clears the core half of the handshakes
@@ -79,6 +80,19 @@ module ahb_regs_core
     .d     (ctrl_run),
     .q     (run)
   );
+
+  // Out of reset in core_clk, for the bus side
+  logic core_up_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= 1'b1;
+    end
+  end
+
+  assign core_up = core_up_q;
 
   // Configuration delivery
   logic cfg_arrived_q;
