@@ -22,3 +22,9 @@ export SPARE_CLUSTERS_PER_MM2 = 9.7
 # The spare flops are no sinks while the trees are built, which kept release 2.2's scan_clk at 2.529 of 2.7 ns on a
 # narrower die. The tree hook gives every cluster its taps afterwards (spare_taps.tcl).
 export SPARE_FLOP_SINKS = 0
+# The clock root stands at the centre of the core registers' span, fixed before the tree is built.
+export CLOCK_ROOT_AT = span
+export PRE_CTS_TCL   = $(FLOW_DIR)/long_pre_cts.tcl
+# The trunks from the core_clk and scan_clk pins to the clock mux cross half the die, so their repeaters are
+# resized to the largest cells after the tree is built (clock_trunk.tcl).
+export CLOCK_TRUNK_PORTS = core_clk scan_clk

@@ -1,8 +1,9 @@
 # Placement regions of the long part, drawn around the placed SRAMs
 # The units and rules are those of the 512-bin part (regions.tcl). What differs: the channel between the trace
 # rows holds the ADC column, the channelizer and the four bands as full columns, since the replica block stands
-# east of u_trace_1; the bus region sits above the block; a hole at the core register centroid stays free for
-# the clock root; and each state wrapper's read regions run along the pin rows of both its banks.
+# east of u_trace_1; the bus region sits above the block; fusion takes a column between the read cones, which
+# leaves unfenced rows beside the replica block for the clock root; and each state wrapper's read regions run
+# along the pin rows of both its banks.
 
 source $::env(FLOW_DIR)/util.tcl
 
@@ -100,6 +101,30 @@ foreach wrapper {u_state_lo u_state_hi} {
   foreach inst [dict get $cone flops] {
     set ::unit_of([$inst getName]) ${wrapper}_flops
   }
+
+  # The wrapper's own registers that drive the cone, such as the bank select behind the read-data registers,
+  # stand in the cone's region too. Left with fusion, the select stood 350 um from its 64 multiplexers.
+  set selects 0
+  foreach inst [dict get $cone logic] {
+    foreach input [$inst getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+        continue
+      }
+      set driver [net_driver [$input getNet]]
+      while { [string match "*dbITerm*" $driver] && [is_repeater [$driver getInst]] } {
+        set driver [net_driver [[repeater_input [$driver getInst]] getNet]]
+      }
+      if { [string match "*dbITerm*" $driver] } {
+        set source [$driver getInst]
+        set name [$source getName]
+        if { [[$source getMaster] isSequential] && [string match "${wrapper}.*" $name]
+          && $::unit_of($name) eq $wrapper } {
+          set ::unit_of($name) ${wrapper}_read
+          incr selects
+        }
+      }
+    }
+  }
   foreach macro [find_macros $wrapper] {
     foreach pin [$macro getITerms] {
       if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" } {
@@ -107,9 +132,9 @@ foreach wrapper {u_state_lo u_state_hi} {
       }
     }
   }
-  utl::info FLW 934 [format "%s read cone: %d read-data flops, %d logic cells, %d registers, %d stage 3 registers" \
+  utl::info FLW 934 [format "%s read cone: %d read-data flops, %d logic cells, %d registers, %d stage 3 registers, %d of its own" \
     $wrapper [llength [dict get $cone flops]] [llength [dict get $cone logic]] \
-    [llength [dict get $cone registers]] [llength [dict get $cone feeders]]]
+    [llength [dict get $cone registers]] [llength [dict get $cone feeders]] $selects]
 }
 
 proc unit_members { units } {
@@ -174,7 +199,9 @@ proc pin_row { wrapper } {
   return [lmap value [list $x0 $y0 $x1 $y1] { dbu_to_um $value }]
 }
 
-# State read regions across the pin rows of both banks, past the halo, filled to 53% as in the 512-bin part
+# State read regions: the read-data flops along the pin rows of both banks, past the halo, and behind them the
+# cone, filled to 53% as in the 512-bin part. The cone is one bank wide and centred on the pair: spread over both
+# pin rows, 1,490 um, its products ran in a strip 80 um deep and zigzagged along it, and placement read -3.76 ns.
 set read_fill 0.53
 set row_height [dbu_to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set read_boxes [dict create]
@@ -192,16 +219,19 @@ foreach wrapper {u_state_lo u_state_hi} {
     set edge [expr { $macro_y1 + $halo_y }]
     set flop_depth [expr { $core_y0 + (ceil(($edge - $core_y0) / $row_height) + $rows) * $row_height - $edge }]
   }
-  set depth [expr { $flop_depth + [unit_area ${wrapper}_read] / $read_fill / ($x1 - $x0) }]
+  set bank_width [dbu_to_um [[[lindex [find_macros $wrapper] 0] getMaster] getWidth]]
+  set cone_x0 [expr { max($x0, ($pin_x0 + $pin_x1 - $bank_width) / 2.0) }]
+  set cone_x1 [expr { min($x1, ($pin_x0 + $pin_x1 + $bank_width) / 2.0) }]
+  set depth [expr { $flop_depth + [unit_area ${wrapper}_read] / $read_fill / ($cone_x1 - $cone_x0) }]
   if { $depth > ($fuse_y1 - $fuse_y0) / 3.0 } {
     utl::error FLW 935 [format "The read region of %s needs %.0f um beside its pins." $wrapper $depth]
   }
   if { $pin_y0 - $macro_y0 < $macro_y1 - $pin_y1 } {
     dict set read_boxes ${wrapper}_flops [list $x0 [expr { $edge - $flop_depth }] $x1 $edge]
-    dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge - $depth }] $x1 [expr { $edge - $flop_depth }]]
+    dict set read_boxes ${wrapper}_read [list $cone_x0 [expr { $edge - $depth }] $cone_x1 [expr { $edge - $flop_depth }]]
   } else {
     dict set read_boxes ${wrapper}_flops [list $x0 $edge $x1 [expr { $edge + $flop_depth }]]
-    dict set read_boxes ${wrapper}_read [list $x0 [expr { $edge + $flop_depth }] $x1 [expr { $edge + $depth }]]
+    dict set read_boxes ${wrapper}_read [list $cone_x0 [expr { $edge + $flop_depth }] $cone_x1 [expr { $edge + $depth }]]
   }
 }
 # The bus region stands on the replica block's halo and is as wide as its cells need at 50%, with the part of
@@ -209,11 +239,17 @@ foreach wrapper {u_state_lo u_state_hi} {
 set bus_fill 0.50
 set bus_y0 $block_y1
 set bus_need [expr { [unit_area u_ahb_regs] / $bus_fill }]
-lassign [dict get $read_boxes u_state_lo_read] read_x0 read_y0 read_x1 read_y1
-set read_bottom [expr { min($read_y0, [lindex [dict get $read_boxes u_state_lo_flops] 1]) }]
 set bus_x1 [expr { $trace1_x1 + $bus_need / ($fuse_y1 - $bus_y0) }]
 for { set pass 0 } { $pass < 10 } { incr pass } {
-  set yielded [expr { max(0.0, $bus_x1 - max($trace1_x1, $read_x0)) * ($fuse_y1 - $read_bottom) }]
+  set yielded 0.0
+  foreach name {u_state_lo_flops u_state_lo_read} {
+    lassign [dict get $read_boxes $name] x0 y0 x1 y1
+    set width [expr { min($x1, $bus_x1) - max($x0, $trace1_x1) }]
+    set height [expr { min($y1, $fuse_y1) - max($y0, $bus_y0) }]
+    if { $width > 0 && $height > 0 } {
+      set yielded [expr { $yielded + $width * $height }]
+    }
+  }
   set bus_x1 [expr { $trace1_x1 + ($bus_need + $yielded) / ($fuse_y1 - $bus_y0) }]
 }
 
@@ -257,66 +293,30 @@ dict set regions {u_corr_1 u_replica_1 u_trace_1} [list [list $upper_split $midd
 dict set regions {u_corr_2 u_replica_2 u_trace_2} [list [list $chan_x1 $channel_y0 $lower_split $middle_y]]
 dict set regions {u_corr_3 u_replica_3 u_trace_3} [list [list $lower_split $channel_y0 $trace1_x1 $middle_y]]
 set bus_box [list $trace1_x1 $bus_y0 $bus_x1 $fuse_y1]
+# Fusion stands in a column between the two read cones, centred on them and as wide as its cells need at the
+# 38% of the 512-bin part's fusion region. Spread over the whole east, 1.05 mm2 at 10%, its loop ran 800 um
+# between stages and placement read -1.98 ns.
+set fuse_fill 0.38
+lassign [dict get $read_boxes u_state_lo_read] cone_x0 - cone_x1 -
+set fuse_centre [expr { ($cone_x0 + $cone_x1) / 2.0 }]
+set fuse_height [expr { $fuse_y1 - $fuse_y0 }]
+foreach box [dict values $read_boxes] {
+  lassign $box x0 y0 x1 y1
+  if { $x0 < $fuse_centre && $x1 > $fuse_centre } {
+    set fuse_height [expr { $fuse_height - ($y1 - $y0) }]
+  }
+}
+set fuse_width [expr { [unit_area {u_fuse u_state_lo u_state_hi}] / $fuse_fill / $fuse_height }]
+set fuse_x0 [expr { max($bus_x1, $fuse_centre - $fuse_width / 2.0) }]
+set fuse_x1 [expr { min($stream_x0, $fuse_x0 + $fuse_width) }]
 dict set regions {u_fuse u_state_lo u_state_hi} [boxes_outside \
-  [list [list $trace1_x1 $fuse_y0 $stream_x0 $fuse_y1]] [concat [dict values $read_boxes] [list $bus_box $replica_block]]]
+  [list [list $fuse_x0 $fuse_y0 $fuse_x1 $fuse_y1]] [concat [dict values $read_boxes] [list $bus_box $replica_block]]]
 dict for { name box } $read_boxes {
   dict set regions $name [list $box]
 }
 dict set regions u_out_stream [list [list $stream_x0 $fuse_y0 $core_x1 $fuse_y1]]
 dict set regions u_ahb_regs [boxes_outside [list $bus_box \
   [list [expr { $trace1_x1 + $halo_x }] $fuse_y1 [expr { $state_lo_x0 - $halo_x }] $core_y1]] [dict values $read_boxes]]
-
-# Clock root
-# The clock muxes, root gates, reset synchronizers, clkctl and clk_monitor belong to no region. A fence keeps them
-# out, so a square at the core register centroid, estimated from each region's flops at its boxes' centre, is cut
-# from every region and holds them at the fill of the columns.
-proc box_centre { boxes } {
-  set area 0.0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set piece [expr { ($x1 - $x0) * ($y1 - $y0) }]
-    set area [expr { $area + $piece }]
-    set sum_x [expr { $sum_x + $piece * ($x0 + $x1) / 2.0 }]
-    set sum_y [expr { $sum_y + $piece * ($y0 + $y1) / 2.0 }]
-  }
-  return [list [expr { $sum_x / $area }] [expr { $sum_y / $area }]]
-}
-set free_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] && ![info exists ::unit_of([$inst getName])] } {
-    set free_area [expr { $free_area + [dbu_to_um [$master getWidth]] * [dbu_to_um [$master getHeight]] }]
-  }
-}
-set flop_count 0
-set sum_x 0.0
-set sum_y 0.0
-dict for { units boxes } $regions {
-  set count 0
-  foreach inst [unit_members $units] {
-    if { [[$inst getMaster] isSequential] && [clock_domain $inst] eq "u_core_clk_mux" } {
-      incr count
-    }
-  }
-  lassign [box_centre $boxes] x y
-  set flop_count [expr { $flop_count + $count }]
-  set sum_x [expr { $sum_x + $count * $x }]
-  set sum_y [expr { $sum_y + $count * $y }]
-}
-set root_x [expr { $sum_x / $flop_count }]
-set root_y [expr { $sum_y / $flop_count }]
-set root_side [expr { max(60.0, sqrt($free_area / $fill)) }]
-set root_box [list [expr { $root_x - $root_side / 2.0 }] [expr { $root_y - $root_side / 2.0 }] \
-  [expr { $root_x + $root_side / 2.0 }] [expr { $root_y + $root_side / 2.0 }]]
-utl::info FLW 994 [format "Clock root hole of %.0f um at (%.0f, %.0f) um for %.0f um2 of cells of no unit" \
-  $root_side $root_x $root_y $free_area]
-dict for { units boxes } $regions {
-  if { ![string match "u_state_*" $units] } {
-    dict set regions $units [boxes_outside $boxes [list $root_box]]
-  }
-}
 
 # Placement blockages, for the room that each region really offers
 set blocked {}

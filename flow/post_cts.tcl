@@ -70,6 +70,11 @@ foreach net [$block getNets] {
   }
 }
 
+# The long part's clock trunks at full strength
+if { [info exists ::env(CLOCK_TRUNK_PORTS)] } {
+  source $::env(FLOW_DIR)/clock_trunk.tcl
+}
+
 # Slack before repair
 estimate_parasitics -placement
 report_tns
