@@ -22,7 +22,7 @@ BUILD         := $(PROJECT_ROOT)/build/long
 PLACED_IMAGE  := doc/images/placed_long.png
 LAYOUT_IMAGE  := doc/images/layout_long.png
 PART_FLOW_FILES = flow/long.mk flow/long_floorplan.tcl flow/long_macros.tcl flow/long_regions.tcl flow/spare_taps.tcl \
-  flow/long_pre_cts.tcl flow/clock_trunk.tcl
+  flow/long_pre_cts.tcl flow/clock_trunk.tcl flow/long_read_flops.tcl
 # Its clocks are the specification's. They are set here and not taken from the environment, which holds the
 # 133 MHz build's periods when the 512-bin part's sign-off starts this part's.
 export CORE_CLK_PERIOD_NS = 8.333

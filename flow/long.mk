@@ -25,6 +25,11 @@ export SPARE_FLOP_SINKS = 0
 # The clock root stands at the centre of the core registers' span, fixed before the tree is built.
 export CLOCK_ROOT_AT = span
 export PRE_CTS_TCL   = $(FLOW_DIR)/long_pre_cts.tcl
-# The trunks from the core_clk and scan_clk pins to the clock mux cross half the die, so their repeaters are
-# resized to the largest cells after the tree is built (clock_trunk.tcl).
-export CLOCK_TRUNK_PORTS = core_clk scan_clk
+# The trunk from the core_clk pin to the clock mux crosses half the die, so its repeaters are resized to the
+# largest cells after the tree is built (clock_trunk.tcl), which took 0.5 ns off core_clk's insertion at the
+# estimate. scan_clk's trunk so resized sped up the bus and ADC branches more than the core branch, and its skew
+# reached 0.62 ns, so it stays as built.
+export CLOCK_TRUNK_PORTS = core_clk
+
+# Read-data flops of the state banks, placed once the rows are cut around the macros
+export POST_TAPCELL_TCL = $(FLOW_DIR)/long_read_flops.tcl

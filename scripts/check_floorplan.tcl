@@ -103,9 +103,9 @@ foreach inst [$block getInsts] {
   set sized_area [expr { $sized_area + $area }]
 }
 set starting_utilization 56.0
-set sizing [expr { $long_part ? "the outline's target" : "specification" }]
-puts [format "INFO utilization at %s: %.1f%% as the outline was sized (%s: %.0f%% at the RTL freeze), %.1f%% with the spares (%.0f um2), %.1f%% with scan flops and spares" \
-  $stage [expr { 100.0 * ($sized_area + $macro_area) / $core_area }] $sizing $starting_utilization \
+set sizing [expr { $long_part ? "target %.0f%%, outline not frozen" : "specification: %.0f%% at the RTL freeze" }]
+puts [format "INFO utilization at %s: %.1f%% as the outline was sized ($sizing), %.1f%% with the spares (%.0f um2), %.1f%% with scan flops and spares" \
+  $stage [expr { 100.0 * ($sized_area + $macro_area) / $core_area }] $starting_utilization \
   [expr { 100.0 * ($sized_area + $spare_area + $macro_area) / $core_area }] $spare_area \
   [expr { 100.0 * ($cell_area + $spare_area + $macro_area) / $core_area }]]
 
