@@ -1,6 +1,6 @@
 # Clock trunks at full strength
-# The tree builder drives the long trunks from the core_clk and scan_clk pins to the clock mux with its smallest
-# repeaters, about 0.3 ns for each 450 um on the long part. Each repeater between a pin and the mux takes the
+# The tree builder drives a long trunk from a clock pin to the clock mux with small repeaters, about 0.3 ns for
+# each 450 um on the long part. Each repeater between the pins of CLOCK_TRUNK_PORTS and the muxes takes the
 # largest cell of its kind here, as release 2.1's trunk had.
 
 source $::env(FLOW_DIR)/util.tcl
