@@ -186,8 +186,9 @@ dict for { cluster cells } $cluster_cells {
     if { $parent eq "NULL" } {
       utl::error FLW 996 "No leaf parent of the $branch branch with a free load for $cluster."
     }
+    # The net takes another name than its buffer: a netlist reader refuses a cell named like a wire.
     set name tap_${cluster}_$branch
-    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buf]
     set tap_net [odb::dbNet_create $block $name]
     $tap_net setSigType CLOCK
     foreach iterm [$buffer getITerms] {
