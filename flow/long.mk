@@ -33,3 +33,6 @@ export CLOCK_TRUNK_PORTS = core_clk
 
 # Read-data flops of the state banks, placed once the rows are cut around the macros
 export POST_TAPCELL_TCL = $(FLOW_DIR)/long_read_flops.tcl
+
+# Pins of the AHB and scan gaps stay 1 um inside the gaps.
+export PIN_GAP_INSET_UM = 1.0

@@ -39,6 +39,14 @@ set east_ports [port_names {core_* fus_*}]
 set scan_ports [port_names {scan_* test_mode}]
 
 set_io_pin_constraint -pin_names $adc_ports -region left:[edge_span $west_y0 $west_y1]
+# PIN_GAP_INSET_UM keeps the pins of the gaps that far inside them. The long part's 93 AHB pins filled its gap to
+# both ends, and a pin centred on the end reached 0.1 um over the state bank.
+set inset [expr { [info exists ::env(PIN_GAP_INSET_UM)] ? $::env(PIN_GAP_INSET_UM) : 0.0 }]
+set north_gap_x0 [expr { $north_gap_x0 + $inset }]
+set north_gap_x1 [expr { $north_gap_x1 - $inset }]
+set south_gap_x0 [expr { $south_gap_x0 + $inset }]
+set south_gap_x1 [expr { $south_gap_x1 - $inset }]
+
 set_io_pin_constraint -pin_names $ahb_ports -region top:[edge_span $north_gap_x0 $north_gap_x1]
 set_io_pin_constraint -pin_names $east_ports -region right:[edge_span $east_y0 $east_y1]
 set_io_pin_constraint -pin_names $scan_ports -region bottom:[edge_span $south_gap_x0 $south_gap_x1]

@@ -71,7 +71,8 @@ class Floorplan:
 
     def blockage(self, text):
         words = text.split()
-        if "PLACEMENT" in words and "+" in words and not {"SOFT", "PARTIAL"} & set(words):
+        # A hard blockage may stand alone, without a component: the long part blocks its pin-gap rows so.
+        if "PLACEMENT" in words and not {"SOFT", "PARTIAL"} & set(words):
             self.blockages += self.rects(text)
 
     def region(self, text):
