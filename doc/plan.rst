@@ -1564,3 +1564,162 @@ part of the 2.2 interrupt logic from scan test: the ``irq`` flop sees bits 0
 to 2 only while CORE_TIMEOUT or IRQ_ENABLE bit 3 is known to be 0, so the
 stuck-at-1 faults behind ``_04724_`` lose observability. No metal-only change can put
 the flops on a chain without changing the chains' lengths.
+
+Long-fiber part
+---------------
+
+``nueces_csc_long`` serves fibers up to 12.8 km. It keeps the 12.5 m bin of
+``nueces_csc``, so a pulse has 1,024 bins and a frame 4,096 samples. Both
+parts are built from the same sources: the define ``NUECES_LONG`` sets
+``BINS`` to 1,024 in ``nueces_pkg`` (Two parts), and ``design_long.json``
+names the top ``nueces_csc_long``, the define and the long part's macros. The
+ports, widths, clocks, modes, function, registers and targets are those of
+``nueces_csc``. The memories, the window map and the outline are its own. The
+part is signed off at 120 MHz first (``signoff/nueces_csc_long.toml``).
+
+Memories of the long part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The long part has twelve SRAMs. The replica RAMs stay as they are, each trace
+RAM holds 1,024 words in one macro, and each state RAM is two banks of the
+2.x macro, chosen by the top bit of the bin (bit 9):
+
+======================== ================================= ================ ==========================================
+instances                macro                             size (um)        use
+======================== ================================= ================ ==========================================
+``u_replica_0`` .. ``3`` RM_IHPSG13_1P_256x16_c2_bm_bist   236.8 x 118.78   as in ``nueces_csc``
+``u_trace_0`` .. ``3``   RM_IHPSG13_2P_1024x32_c2_bm_bist  685.49 x 385.37  port A one write a slot, port B fusion
+                                                                            and window reads, read over two cycles
+``u_state_lo``,          RM_IHPSG13_1P_512x64_c2_bm_bist,  784.48 x 191.34  bank 0 for bins 0 to 511, bank 1 for 512
+``u_state_hi``           two banks each                    each bank        to 1,023, one read and one write a loop
+======================== ================================= ================ ==========================================
+
+The macros take 1,769,587 um2 (1.770 mm2), against 1,015,314 um2 in
+``nueces_csc``. The figures that decided the choice are from the kit's SRAM
+Liberty files (``libs.ref/sg13g2_sram/lib``) and LEF. The clock to output is
+``A_CLK`` (``B_CLK`` for port B) to ``DOUT`` at the slow corner
+(``slow_1p08V_125C``) with the smallest input slew and load of the table, rise.
+The energies are the ``A_CLK`` internal power of a read (``MEN``, ``REN``) and
+of a write (``MEN``, ``WEN``) at the typical corner (``typ_1p20V_25C``), where
+sign-off's power check runs:
+
+================================ ================= ========== =========== ============ ============ ============
+macro                            size (um)         area (um2) clock to    derated      read, typ    write, typ
+                                                              output,     x 1.05
+                                                              slow
+================================ ================= ========== =========== ============ ============ ============
+RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34   150,102    6.42 ns     6.74 ns      68.90 pJ     80.02 pJ
+RM_IHPSG13_1P_1024x64_c2_bm_bist 784.48 x 336.46   263,946    7.27 ns     7.64 ns      91.83 pJ     110.92 pJ
+RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77   150,650    6.56 ns     6.88 ns      36.01 pJ     42.32 pJ
+RM_IHPSG13_2P_1024x32_c2_bm_bist 685.49 x 385.37   264,167    7.41 ns     7.78 ns      48.27 pJ     58.92 pJ
+RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78    28,127     4.99 ns     5.24 ns      14.19 pJ     18.46 pJ
+================================ ================= ========== =========== ============ ============ ============
+
+The same files give the idle macro no clock power (every enable low) and a
+leakage of 0.05 to 0.79 uW at the typical corner, so a bank that is not
+addressed costs next to nothing.
+
+The state read decides the state RAMs. It is a one-cycle path inside the
+fusion loop, from the macro's clock to the wrapper's read-data register, and
+in 2.1 it had +0.301 ns at global route at 7.5 ns (``closure-m7``, runs/22).
+At 8.333 ns the same path gains the 0.833 ns of period and loses 0.025 ns of
+uncertainty, so it would have +1.11 ns. A 1P 1024x64 macro is 0.86 ns slower
+to its output (0.90 ns derated), which leaves about +0.2 ns at global route.
+That is short of the +0.22 ns by which a RAM read must pass global route to
+pass sign-off (Closure plan), so it leaves nothing at sign-off. A second read
+cycle is no way out either, because it would make the loop eight cycles, and
+two loops must fit a slot while fusion catches up (Schedule). Two banks of the
+2.x macro keep the 2.x path: each bank's ``DOUT`` goes to its own read-data
+register, and the bank select, from bit 9 of the loop's bin, is a multiplexer
+behind those registers in the cone of stage 4. Stage 4 had +0.633 ns at
+8.333 ns in the 2.0 trial (``grt-2.0-classes``, runs/20) and more after the
+2.1 closure split it, so it can take a 2-to-1 select. Only the addressed bank
+is enabled for a loop or a window access, so the banks draw the energy of one
+2.x macro. STATE_CLEAR writes both banks of a half in the same cycle and
+sweeps 512 addresses, so it takes about 520 core cycles as in ``nueces_csc``.
+A sweep of 1,024 words one after another would take a state window access to
+the time-out (Waits against the time-out).
+
+The trace RAMs keep one macro each. Port B is read over two cycles, as in
+2.1, and in the long part the two cycles are needed at 120 MHz as well: the
+1024x32 macro's 7.78 ns derated leaves -0.03 ns in one cycle of 8.333 ns
+before any wire or skew (period less 0.25 ns of uncertainty and the scan
+flop's 0.33 ns setup), and 8.31 ns over two. One 1024x32 macro takes
+264,167 um2 where two 512x32 banks would take 301,300 um2, and it keeps the
+trace words free of a select.
+
+Waits against the time-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access that waits on the core ends in ERROR after 512 counted hclk
+cycles (Registers and waits on the core). The counter only guards against a
+core_clk stopped without the handshake, so no legal access may reach it. At
+the nominal clocks (core_clk 120 MHz, hclk 60 MHz) 512 hclk cycles are 1,024
+core cycles, and at 133 MHz about 1,137. Only one wait grows with the work of
+the core over all bins, the state window behind STATE_CLEAR, and it grows with
+the addresses swept and not with the bins, so it is the same in both parts.
+
+A window access runs through these steps once its first wait state has
+toggled the request:
+
+#. The request crosses into core_clk, at most three core edges.
+#. ``ahb_regs_core`` notes it and issues it to the RAM's owner, two edges.
+#. The owner (``corr``, or ``fuse`` for the trace and state RAMs) registers
+   it, one edge.
+#. The owner holds it for W core cycles until its RAM has a free cycle.
+#. The RAM access and its read data, three edges.
+#. The answer toggles back, one edge, and crosses into hclk, where the answer
+   flag is registered, at most four hclk edges.
+
+That is 11 + W core edges and four hclk edges. At 120/60 MHz an access
+therefore ends within 5 + (11 + W) / 2 counted cycles, rounded up. A COMMAND
+write that waits behind a pending transfer has no W. The core acknowledges a
+transfer as soon as it arrives and acts on it later (an APPLY at the next
+marker, a STATE_CLEAR by its sweep), so the write waits for one round trip:
+three core edges to cross, two to take and acknowledge, three hclk edges back
+and one to leave the stall, at most 7 wait states.
+
+=================================== ========================== ========================== ===================
+wait                                W, ``nueces_csc``          W, ``nueces_csc_long``     counted cycles at
+                                                                                          120/60 MHz, both
+=================================== ========================== ========================== ===================
+replica window against the          up to TAPS (8); a slot     the same                   15; 18 for a slot
+correlator's reads                  (15) at any tap count
+trace window against a loop's read  up to 3 (the launch cycle, the same                   12
+and a port A write                  the next one, a port A
+                                    write of the same word)
+state window behind a loop while    up to 8: a pending state   the same                   15
+fusion catches up on a pulse        access holds back the next
+                                    launch, so it waits for
+                                    one loop only
+state window during STATE_CLEAR     up to 513: the rest of a   up to 513: both banks are  267
+                                    sweep of 512 addresses     swept together
+                                                               (a sweep of 1,024 words:   (523, over 512)
+                                                               1,025)
+window access across a flush        a flush lasts one cycle    the same                   as above
+                                    and leaves a pending
+                                    access in place
+window access when a stop starts    served as above; the drain the same                   as above
+                                    waits for it (close
+                                    acknowledge), it does not
+                                    wait for the drain
+COMMAND write behind a pending      none, one round trip       the same                   at most 7
+transfer (APPLY, STATE_CLEAR, the
+reload after a core reset)
+=================================== ========================== ========================== ===================
+
+The longest legal wait is a state window access that arrives just after
+STATE_CLEAR has started its sweep: 267 of the 512 counted cycles in either
+part, 245 to spare. At 133 MHz the core's part takes 0.45 hclk cycles a core
+cycle instead of 0.5, so the same wait ends within 241 cycles. Note that the
+sweep is why the long part writes both banks at once: sweeping 1,024 words
+one after another would take 523 counted cycles at 120 MHz, past the
+time-out, while the same RAMs at 133 MHz would still end at 472.
+
+Nothing else on the bus waits for core work. The drain before a stop can last
+as long as a STATE_CLEAR sweep, but the window closes at the stop request, so
+a new window access, APPLY or STATE_CLEAR answers ERROR at once, and a COMMAND
+write that waits when the window closes ends in ERROR at once as well. The
+drain does not make fusion catch up on the pulse (Stop drain of the long
+part), and a flush is one cycle in every unit. A time-out therefore always
+means a core_clk that stopped without the handshake.
