@@ -4,11 +4,15 @@ Nueces-CSC specification
 Nueces-CSC is the chirp-sliced multiband correlator of the interrogator. It takes
 the coherent receiver's I/Q samples, splits them into four probe bands,
 compresses each band against its chirp slice, realigns the bands by their launch
-offsets and sums them coherently into one range profile of 512 bins per probe
-pulse. It is one flat block, ``nueces_csc``, on IHP SG13G2 at 120 MHz, with ten
-SRAMs. The ports and registers are specified in the Nueces-CSC interface
-specification. This document gives the function bit by
-bit, the schedule, the clocks and resets, and the floorplan.
+offsets and sums them coherently into one range profile of B bins per probe
+pulse. It is one flat block on IHP SG13G2 at 120 MHz, built as two parts from
+the same sources: ``nueces_csc`` with B = 512 bins and ten SRAMs, and
+``nueces_csc_long`` with B = 1,024 bins and twelve SRAMs for fibers up to
+12.8 km (Long-fiber part). The ports and registers are specified in the
+Nueces-CSC interface specification. This document gives the function bit by
+bit, the schedule, the clocks and resets, and the floorplan. Where a figure
+depends on the part, it is written with B or given for ``nueces_csc``, and the
+long part's figures are in its own chapter.
 
 .. contents::
    :local:
@@ -17,10 +21,10 @@ bit, the schedule, the clocks and resets, and the floorplan.
 Data flow
 ---------
 
-A frame is one probe pulse of 2048 samples. It starts at the sample that carries
-``adc_frame``. Four samples make one slot, so a frame has 512 slots, and every
-slot gives one sample in each band and, once the pipeline is full, one fused
-bin.
+A frame is one probe pulse of 4B samples (2,048 in ``nueces_csc``). It starts
+at the sample that carries ``adc_frame``. Four samples make one slot, so a
+frame has B slots, and every slot gives one sample in each band and, once the
+pipeline is full, one fused bin.
 
 =========== ================ ========== =====================================================
 step        unit             clock      work per slot
@@ -51,8 +55,8 @@ pulse in progress is abandoned and the core waits for a frame marker.
 * a FIFO word with the gap flag (the first word after any adc-side reset, and the
   first word after samples were lost to a full FIFO),
 * a reset of the FIFO read side,
-* a frame marker at any sample count other than 2048 since the previous one, or
-  a missing marker at count 2048,
+* a frame marker at any sample count other than 4B since the previous one, or
+  a missing marker at count 4B,
 * a restart after a core stop, and a core reset,
 * an APPLY whose new configuration changes a band offset or the probe sequence,
   at the marker where it takes effect,
@@ -70,6 +74,30 @@ cycles have passed since the previous slot started. Every unit finishes its
 work for one slot within 14 cycles, so the core keeps up with an adc_clk that is
 up to 7% fast and simply waits when it is slow. At the nominal rates a slot
 starts every 15 core cycles on average (3.75 cycles a sample).
+
+Two parts
+~~~~~~~~~
+
+The bin count is one constant, ``BINS`` in ``nueces_pkg``. It is 512, or 1,024
+when the part define ``NUECES_LONG`` is set, as ``design_long.json`` does.
+Everything that counts or addresses bins follows it, and no other file holds a
+bin count:
+
+* the frame length of 4 x ``BINS`` samples, against which the channelizer
+  checks the markers,
+* the bands' write counters and fusion's position, whose low log2(``BINS``)
+  bits are the bin and whose bits above give the pulse, with j = f mod 4 and
+  the frame parity of Band enable taken from the lowest pulse bits,
+* the trace RAM addresses, the state RAM addresses (in the long part the top
+  bit chooses the bank) and the STATE_CLEAR sweep, which covers one bank's
+  512 addresses in both parts,
+* the bin of ``fus_last``, the overwrite rule's drop to the next pulse and the
+  pulse count,
+* the window decode in ``ahb_regs`` (interface, RAM windows), ``BIN_COUNT``
+  and the part code in ``ID`` (Registers and waits on the core).
+
+A part is therefore chosen in one place, and the other constants of the
+package (TAPS, DELAY, the slot spacing) are the same in both parts.
 
 In a segment, slots are numbered from t = 0, which is the slot whose first
 sample x[0] carries the frame marker. Slot t holds the samples x[4t] to x[4t+3].
@@ -144,16 +172,17 @@ Launch point and bins
 
 A return from bin n of the pulse launched in band k appears at the correlator
 output DELAY = TAPS - 1 + D_chan = TAPS + 2 band samples after the band's launch
-point. Pulse f of a segment is launched in band k at slot 512f + OFF_k, where
+point. Pulse f of a segment is launched in band k at slot Bf + OFF_k, where
 OFF_k is ``BAND_OFFSET[k]`` (0 to 255). So band k writes bin n of pulse f from
 slot::
 
-    t = 512 f + OFF_k + DELAY + n,     n = 0 .. 511
+    t = B f + OFF_k + DELAY + n,     n = 0 .. B - 1
 
 into address n of its trace RAM (``u_trace_k``). After its first launch point a
 band writes one bin every slot. Before it (t < OFF_k + DELAY) the band writes
-nothing. The example below is for TAPS = 12 (DELAY = 14) and offsets 0, 40, 80
-and 120:
+nothing. The example below is for ``nueces_csc``, TAPS = 12 (DELAY = 14) and
+offsets 0, 40, 80 and 120. In ``nueces_csc_long`` bin 1,023 of pulse 0 is
+written 512 slots later than bin 511 here:
 
 ==== ======================= ============================
 band first write (pulse 0)   pulse 0, bin 511 written at
@@ -188,8 +217,9 @@ Fusion and the alignment loop
 
 The fused bin is referenced to the fused value of the same bin one pulse
 earlier, so no single band is the phase reference and a fade in any one band
-leaves the others aligned. Two 512 x 64 RAMs hold the alignment state for each
-bin n:
+leaves the others aligned. Two RAMs of B words of 64 bits hold the alignment
+state for each bin n (in ``nueces_csc_long`` each is two banks of 512 words,
+see Long-fiber part):
 
 ============== ======== ================================================================
 RAM            bits     content
@@ -200,7 +230,7 @@ RAM            bits     content
 ============== ======== ================================================================
 
 The phasors q_k are 8-bit signed I and Q with 64 meaning 1.0. ``STATE_CLEAR``
-writes q_k = (64, 0), p = 0 and A = 0 to all 512 words.
+writes q_k = (64, 0), p = 0 and A = 0 to all B words.
 
 Bin n of pulse f is fused once every band has written it. With b_k the four
 trace words of bin n (16-bit I and Q), q_k, p and A read from the state RAMs,
@@ -226,7 +256,7 @@ bands unless software has left some out), the loop computes:
 6. Write-back. p' = F, and q', A' are written to bin n.
 
 The fused output word is F (I in bits 31:16, Q in 15:0), with ``fus_first`` on
-bin 0 and ``fus_last`` on bin 511.
+bin 0 and ``fus_last`` on bin B - 1.
 
 Band enable
 ~~~~~~~~~~~
@@ -333,8 +363,9 @@ Fusion timing and the overwrite rule
 
 Each band keeps a write counter of pulse and bin. Fusion reads bin n of pulse f
 only when every band's counter has passed it. It must read it before any band
-writes bin n of pulse f+1, which is at slot 512(f+1) + OFF_k + DELAY + n. The
-window is therefore W = 512 - (max OFF - min OFF) slots, at least 257. Fusion
+writes bin n of pulse f+1, which is at slot B(f+1) + OFF_k + DELAY + n. The
+window is therefore W = B - (max OFF - min OFF) slots, at least B - 255 (257 in
+``nueces_csc``, 769 in ``nueces_csc_long``). Fusion
 checks its position against every band's counter. As soon as any band is about
 to write the next pulse's bin at fusion's next unread address, the rest of pulse
 f is dropped: its remaining bins are neither emitted nor written back,
@@ -352,8 +383,9 @@ Back-pressure
 When the output FIFO is full, fusion stalls and falls behind the band writers.
 It fuses two bins a slot afterwards, so it catches up in as many slots as the
 stall lasted. A stall of ``fus_ready`` of S slots is absorbed without loss when
-S + 16 is at most W, which is 241 slots (about 30 us) at the worst offsets and
-496 slots (62 us) with equal offsets. A longer stall drops the pulse as above.
+S + 16 is at most W. In ``nueces_csc`` that is 241 slots (about 30 us) at the
+worst offsets and 496 slots (62 us) with equal offsets, in general B - 271 and
+B - 16 slots. A longer stall drops the pulse as above.
 
 Memories
 --------
@@ -365,6 +397,10 @@ instances                macro                             use per slot
 ``u_trace_0`` .. ``3``   RM_IHPSG13_2P_512x32_c2_bm_bist   port A one write, port B fusion reads and window reads
 ``u_state_lo``, ``_hi``  RM_IHPSG13_1P_512x64_c2_bm_bist   one read and one write a loop, window between loops
 ======================== ================================= ===================================================
+
+These are the macros of ``nueces_csc``. The long part has 1,024-word trace
+RAMs and two banks of the same state macro in each state RAM (Memories of the
+long part).
 
 Every macro stands behind a wrapper (``sram_replica``, ``sram_trace``,
 ``sram_state``) that registers its inputs and its outputs. A request in cycle c
@@ -385,6 +421,68 @@ The 2P RAM has no conflict handling. A window read on port B of the address that
 port A writes in the same cycle is deferred by one cycle. Fusion never reads an
 address in the cycle that port A writes it, because the overwrite rule keeps it
 at least one bin behind every writer.
+
+Registers and waits on the core
+-------------------------------
+
+``ahb_regs`` is the AHB-Lite slave with the register file and the RAM
+windows. A register access completes without wait states. A window access, and
+a COMMAND write that cannot be taken at once, go to a stall state first,
+because the slave decides on the wait in the address phase, before it sees the
+data. The register map is in the interface specification.
+
+``ID`` reads 0x4E43 in bits 31:16, the part code in bits 15:8 and the revision
+in bits 7:0. The part code follows ``BINS`` (0x01 for 512 bins, 0x02 for
+1,024), and the revision comes from the tie cells of ``revision_ties``, so a
+metal-only change can move it (Revision bits). Release 3.0 is revision 0x03,
+so ``nueces_csc`` reads 0x4E430103 and ``nueces_csc_long`` 0x4E430203.
+``BIN_COUNT`` (0x0024, from revision 0x03) reads ``BINS``, so software can
+read the bin count instead of decoding the part code.
+
+Two kinds of access wait on the core: a window access, and a COMMAND write
+with APPLY or STATE_CLEAR set that arrives while a configuration transfer is
+pending (APPLY_BUSY). In normal operation the core answers within a few core
+cycles (Waits against the time-out derives every wait for both parts). A
+core_clk that stops without the stop handshake would hold the bus, so one
+9-bit counter of hclk cycles bounds both waits:
+
+* It counts in the window phase, from the cycle after the first wait state,
+  and in the stall phase of a COMMAND write, from the first wait state. It
+  clears in every other cycle, so each access starts from 0.
+* A window access still unanswered in its 512th counted cycle ends in ERROR.
+  The access is abandoned, and the window answers ERROR until the core has
+  answered it or a reset has cleared it.
+* A COMMAND write still waiting in its 512th counted cycle ends in ERROR and is
+  not carried out. No transfer starts, APPLY_BUSY and CLEAR_BUSY stay as they
+  were, and the staged registers stay staged.
+* A wait that ends in ERROR in its 512th counted cycle sets CORE_TIMEOUT
+  (``IRQ_STATUS`` bit 3), whatever else ended it in that cycle. The ERRORs
+  answered at once (a bad address, size or alignment, the core in reset, the
+  window closed, the window blocked behind an abandoned access) set nothing.
+  ``IRQ_ENABLE`` bit 3 and ``irq`` follow the form of bits 0 to 2, and the bus
+  reset alone clears both bits.
+
+Only a COMMAND write can stay in the stall phase that long, since the other
+stalls end within a few cycles of the bus reset's release. The outcome where
+the core's answer, a core reset or a window closing meets the 512th cycle is
+given in the interface (Waits on the core).
+
+The bus side takes the core as out of reset only once the core has left reset
+in its own clock. The core raises a flag on the first core_clk edge after its
+reset synchronizer releases, and the windows, APPLY and STATE_CLEAR open when
+that flag has passed a two-stage synchronizer into hclk. The core reset clears
+the flag and its synchronizer asynchronously. With core_clk running at the
+nominal clocks they open at most 8 hclk cycles after ``core_rst_n`` rises. Until
+then each of them answers ERROR at once, has no effect and sets no
+CORE_TIMEOUT, and STATUS shows CORE_READY = 0.
+
+History: releases 1.1 to 2.2 (revision 0x01) bounded only the window access,
+and a COMMAND write behind a pending transfer waited without limit. Release
+2.3 (revision 0x02) added the COMMAND bound and CORE_TIMEOUT by a metal-only
+change of the 2.2 layout (Revision 0x02), and it opened the windows and APPLY
+two hclk cycles after ``core_rst_n`` rose, whether core_clk ran or not.
+Release 3.0 carries the bound in the sources and adds the wait for the core's
+own clock. Release 2.3 is rebuilt from its own commit.
 
 Clocks
 ------
@@ -443,17 +541,35 @@ domain's reset. Each reset reaches the other domain through its own synchronizer
 (asynchronous assertion, synchronous release), so a request in flight is dropped
 on both sides and neither side sees a stale toggle afterwards.
 
+The minimum lengths are those of 2.x in both parts. The flag that tells the
+bus side that the core has left reset is cleared asynchronously on both sides,
+so a core reset of two core_clk periods clears it with core_clk running or
+stopped, and no reset action depends on the bin count (the RAMs are kept, not
+cleared).
+
 What each reset alone does:
 
 * Core reset. The pipeline, the FIFO read side and the skid FIFO are cleared
   (``fus_valid`` is low), the adc side is held in reset, and RAM window
-  accesses answer ERROR. The RAM contents are kept. After release the core asks
-  ``ahb_regs`` for the applied configuration (the set that the last APPLY sent,
-  not registers written since), waits for it, and starts a new segment at the
-  next marker.
+  accesses, APPLY and STATE_CLEAR answer ERROR at once until the core has left
+  reset in core_clk (Registers and waits on the core). The RAM contents are
+  kept. After release the core asks ``ahb_regs`` for the applied configuration
+  (the set that the last APPLY sent, not registers written since), waits for
+  it, and starts a new segment at the next marker.
 * adc reset. The capture stage and both FIFO sides are cleared. The first word
   written afterwards carries the gap flag, so the core flushes and resumes at
   the next marker. Registers and RAMs are untouched.
+* Core reset during a stop, with core_clk stopped. The reset clears
+  ``clkctl`` as well, so ``core_stop_ack`` falls at once and the root gate
+  opens, which passes no edge while core_clk is stopped. The windows, APPLY
+  and STATE_CLEAR stay closed until core_clk runs again and the core has left
+  reset, so every access in that time answers ERROR at once, has no effect and
+  sets no CORE_TIMEOUT. When the controller runs core_clk again with
+  ``core_stop_req`` still high, ``clkctl`` takes the request as a new stop: it
+  closes the windows, finds nothing in flight and raises ``core_stop_ack``
+  again. Lowering ``core_stop_req`` then restarts the core with a flush, as
+  after any stop, and the core fetches its configuration once the windows
+  have opened.
 * Bus reset. The register file returns to its reset values, including the
   applied copy, but not ``CTRL.RUN``, which only a reset of both domains
   together clears. The core keeps running on its active configuration, and
@@ -495,8 +611,8 @@ clock edge never takes a word twice while the gate is shut. The registers, the
 skid FIFO and the state RAMs keep their contents through a stop. Samples lost
 meanwhile set the gap flag. Output resumes before the second frame marker after
 the restart, because a segment's pulse 0 is fused from slot OFF + DELAY onwards.
-RAM window time-outs count hclk cycles (512), so no access can hold the bus while
-core_clk is stopped.
+The waits on the core count hclk cycles (Registers and waits on the core), so
+no access can hold the bus while core_clk is stopped.
 
 Power
 -----
@@ -679,7 +795,7 @@ stitching.
 Floorplan
 ---------
 
-The macros take 1.015 mm2 (four replica RAMs of 236.8 x 118.78 um, four trace
+In ``nueces_csc`` the macros take 1.015 mm2 (four replica RAMs of 236.8 x 118.78 um, four trace
 RAMs of 685.49 x 219.77 um and two state RAMs of 784.48 x 191.34 um). The
 outline followed from the synthesized cell area at 56% starting utilization
 (cells and macros over the core) and was fixed at the RTL freeze at 2295.84 x
@@ -1365,7 +1481,11 @@ fanout repair takes them, and the layout places each pair side by side where
 global placement put the bit's tie, locked. A revision change by metal then
 moves a bit's wire from one cell of its pair to the other, a few microns away.
 ``ID`` resets and reads as before (0x4E430101), and 0x4E430102 in revision
-0x02 (Revision 0x02 below).
+0x02 (Revision 0x02 below). Release 3.0 builds the revision 0x03 into the
+ties of both parts and takes the part code in bits 15:8 from ``BINS``, so
+``nueces_csc`` reads 0x4E430103 and ``nueces_csc_long`` 0x4E430203. The part
+code is no tie pair, because a metal change never turns one part into the
+other.
 
 Cost
 ~~~~
@@ -1502,6 +1622,10 @@ exception, waiver or limit to those of 2.2.
 
 Revision 0x02
 ~~~~~~~~~~~~~
+
+This is how release 2.3 carried the change on the 2.2 layout. From release
+3.0 the sources hold it (Registers and waits on the core). Release 2.3 is
+rebuilt from its own commit, which holds the patch.
 
 Revision 0x02 bounds the COMMAND write's wait on the core and reports either
 time-out in IRQ_STATUS bit 3 (interface, Waits on the core). In ``ahb_regs``
