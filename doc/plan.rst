@@ -1701,6 +1701,35 @@ ports, widths, clocks, modes, function, registers and targets are those of
 ``nueces_csc``. The memories, the window map and the outline are its own. The
 part is signed off at 120 MHz first (``signoff/nueces_csc_long.toml``).
 
+Figures that differ
+~~~~~~~~~~~~~~~~~~~
+
+================================ ============================ ============================ ==========================
+figure                           ``nueces_csc``               ``nueces_csc_long``          because
+================================ ============================ ============================ ==========================
+bins a pulse (B, ``BIN_COUNT``)  512                          1,024                        12.8 km at 12.5 m a bin
+frame                            2,048 samples, 512 slots,    4,096 samples, 1,024 slots,  4B samples, one slot a
+                                 64 us                        128 us                       bin
+``ID``                           0x4E430103                   0x4E430203                   part code from ``BINS``
+bin bits of counters and         9                            10                           ``BINS`` (Two parts)
+addresses
+trace RAMs                       2P 512x32                    2P 1024x32                   one word a bin
+state RAMs                       1P 512x64 each               two banks of 1P 512x64 each  the one-cycle state read
+SRAMs, macro area                10, 1.015 mm2                12, 1.770 mm2                (Memories of the long
+                                                                                           part)
+trace windows                    0x2000 + 0x800k              0x2000 + 0x1000k             1,024 words a window
+state windows                    0x4000, 0x5000               0x6000, 0x8000               1,024 words of 64 bits
+ERROR from                       0x6000                       0xA000                       end of the map
+fusion read window W             257 to 512 slots             769 to 1,024 slots           B - (max OFF - min OFF)
+``fus_ready`` stall absorbed     241 slots (30 us), 496 with  753 slots (94 us), 1,008     W - 16
+                                 equal offsets                with equal offsets
+pulse period                     64 us                        128 us                       B slots of 125 ns
+outline                          2295.84 x 1459.08 um         its own                      (Outline and floorplan)
+================================ ============================ ============================ ==========================
+
+Everything else is the same in both parts, and the sections below show it for
+the figures that could have grown with the bins.
+
 Memories of the long part
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1771,6 +1800,59 @@ before any wire or skew (period less 0.25 ns of uncertainty and the scan
 flop's 0.33 ns setup), and 8.31 ns over two. One 1024x32 macro takes
 264,167 um2 where two 512x32 banks would take 301,300 um2, and it keeps the
 trace words free of a select.
+
+Resets of the long part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths are those of ``nueces_csc``: two core_clk periods for the
+core reset, two adc_clk periods for the adc reset and two hclk periods for the
+bus reset (Resets). Each reset asserts asynchronously and releases through its
+own synchronizer, and none of them sweeps a RAM, so nothing in a reset takes
+longer with 1,024 bins. The state and trace RAMs keep their contents through a
+reset, and STATE_CLEAR remains the way to clear the state.
+
+Stop drain of the long part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the window closes at a stop request, ``clkctl`` starts no more slots and
+fusion launches no more loops (core_clk stop). The drain then waits for the
+slot in flight through the channelizer and the correlators with its trace
+writes, for the loop in flight to write back, for a STATE_CLEAR sweep if one
+runs, for the bus side to acknowledge the closing, and for an offered word to
+be taken. Fusion does not catch up on the pulse first: the bins it has not
+fused stay in the trace RAMs, and the restart's flush abandons the pulse. So
+the drain does not depend on the bin count. In the stop runs of release 2.3 at
+8.333 ns (seed 21, runs/29, ``reports/stop_restart_2_3_excerpt.txt``) a stop
+was acknowledged 240 ns after its request, and 4,430 ns after it when the
+request met a STATE_CLEAR sweep (event 7). The long part's sweep covers 512
+addresses as well, so the same figures hold for it. Output resumes before the
+second frame marker after the restart, which is within 256 us in the long part
+against 128 us.
+
+Fusion read window and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fusion must read bin n of pulse f before any band writes bin n of pulse f+1,
+B slots after the same band wrote bin n of pulse f (Fusion timing and the
+overwrite rule). The read window is W = B - (max OFF - min OFF) slots, 769
+slots at the worst offsets (255 apart) and 1,024 with equal offsets. A
+``fus_ready`` stall of S slots is absorbed when S + 16 is at most W (Back-pressure),
+which is 753 slots (94.1 us) at the worst offsets and 1,008 slots (126 us)
+with equal offsets. The offsets are still 0 to 255 band samples, so the long
+part absorbs 512 slots more in both cases. Fusion catches up at two bins a
+slot, as in ``nueces_csc``, so a stall of S slots takes S slots to recover.
+
+Pulse period and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is four samples, 125 ns at 32 MHz, or 15 core cycles on average, and
+it gives one fused bin once the pipeline is full, whatever the bin count. The
+long part therefore emits a fused bin every 15 core cycles, as
+``nueces_csc`` does, and its goal is the same: ``bin_cycles`` at most 15.0
+in the workload (four adc periods over the core period, 15.0006 at the nominal
+clocks, which the bench prints as 15.00). A pulse is 1,024 bins, so the pulse
+period is 128 us (7,812.5 pulses a second) against 64 us. The loop keeps its
+seven cycles, so fusion still fuses two bins in 14 cycles while it catches up.
 
 Waits against the time-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
