@@ -1929,3 +1929,156 @@ write that waits when the window closes ends in ERROR at once as well. The
 drain does not make fusion catch up on the pulse (Stop drain of the long
 part), and a flush is one cycle in every unit. A time-out therefore always
 means a core_clk that stopped without the handshake.
+
+Power of the long part
+~~~~~~~~~~~~~~~~~~~~~~
+
+The long part has the goal of ``nueces_csc``, at most 47.4 mW in the
+testbench's workload at the typical corner. Most of the block's power follows
+the slot rate, which the bin count leaves alone: every unit does the same work
+a slot, and only the RAMs, the bin counters and the wires of a wider die
+change. We start from release 2.2 and these records:
+
+=============================================== =================================== ===============================
+figure                                          value                               source
+=============================================== =================================== ===============================
+block at 120 MHz, release 2.2                   39.22 mW, clock trees 9.85 mW       ``record-2.2-120`` (runs/26;
+                                                                                    Spare cells and metal-only
+                                                                                    ECOs, Cost)
+by domain, 2.2: flops and tree                  core_clk ungated 10.71 and 6.36 mW, integration notes, Power
+                                                gated 7.78 and 2.52 mW, hclk 0.97
+                                                and 0.58 mW, adc_clk 0.58 and
+                                                0.39 mW
+the rest, 2.2                                   combinational 7.41 mW, RAMs         integration notes, Power
+                                                1.93 mW, leakage 0.06 mW
+by unit, 2.0 RTL on the frozen outline          ``chan`` 7.67, each ``corr`` 2.05   ``gated-outline`` (runs/17)
+                                                to 2.14, ``fuse`` 4.97,
+                                                ``ahb_regs`` 2.86, ``adc_fifo``
+                                                0.88, ``out_stream`` 0.34, each
+                                                state RAM unit 0.34 to 0.36, each
+                                                replica 0.49 to 0.52, each trace
+                                                0.15 to 0.16, trees, fill and
+                                                port buffers 9.77 mW
+by unit, 2.1 closure at 7.5 ns before fusion's  ``chan`` 10.25, each ``corr`` 2.93, ``record-m5-133`` (runs/22)
+leaf gates                                      ``fuse`` 6.08, trees and gates
+                                                11.56 mW
+spare sinks in the trees                        0.39 mW at 120 MHz (2.2 against     Spare cells and metal-only
+                                                2.1)                                ECOs, Cost
+a flop that sees every edge, a gated flop,      6.1, 1.6 and 2.4 uW at 120 MHz      ``power-base`` and ``gated-1``
+a leaf gate                                                                         (Power; Clock gates)
+=============================================== =================================== ===============================
+
+The changes against 2.2 at 120 MHz:
+
+=============================================== ================== ================================================
+change                                          mW                 derivation
+=============================================== ================== ================================================
+trace RAMs, 1024x32 instead of 512x32           +0.92              one write and one read a slot, 8 million slots a
+                                                                   second: (16.60 + 12.26) pJ more each at the
+                                                                   kit's typical energies, four RAMs
+state RAMs, two banks a half                    0                  one bank is enabled for each access, at the
+                                                                   energy of the 2.x macro
+second read-data register of each state half    +0.24              128 gated flops and 16 leaf gates that load
+                                                                   only with their bank
+one more bin bit in the counters and addresses  +0.1               about 10 flops on every edge and 10 gated
+trees built without the spare sinks             -0.39              as 2.1
+wider die, 18 to 36%                            0 to +5.31         bound: the ungated core_clk, hclk and adc_clk
+                                                                   trees (7.33 mW) and the combinational power
+                                                                   (7.41 mW) grown with the width
+total                                           40.1 to 45.4       against 47.4 mW
+=============================================== ================== ================================================
+
+The wide-die row is a bound, not an estimate. The leaf level of every tree
+drives the same sinks at the same row density, and most combinational power
+is in the multipliers, whose wires stay within their regions. Only the upper
+tree levels and the nets that cross the die (the trace words into fusion, the
+window and configuration buses) grow with it. Even the bound leaves 2.0 mW of
+the goal.
+
+Note that these figures are in the terms of sign-off's power check, in which
+the goal was set (80% of release 1.1 in the same workload). The check does
+not charge each RAM access at the energy that the kit's Liberty gives for it.
+At those energies the accesses of ``nueces_csc`` while streaming (TAPS = 8
+replica reads, one trace write and read, and one state read and write in each
+half, every 125 ns) come to 8.52 mW for the ten macros, against the 1.93 mW
+that the check gave 2.2's RAMs. The units of ``gated-outline`` show the same
+gap: a trace RAM unit drew 0.15 to 0.16 mW, wrapper included, where its macro
+alone takes 0.63 mW at the kit's energies, and a state RAM unit 0.34 to
+0.36 mW against 1.19 mW. We have not traced how the check weights the
+macros' conditional clock-pin energies. At the kit's energies the long part's
+twelve macros take 9.45 mW, 0.92 mW more than ``nueces_csc``'s, so a supply
+budget for the chip should add about 6.6 mW to the check's figure for either
+part. The trace row of the table above takes the full 0.92 mW, which is more
+than the check will charge.
+
+Clock trees of the long part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built on the first placement of the long part, so these figures
+are estimates to check the budgets against beforehand: 3.0 ns of insertion on
+core_clk, 2.7 ns on the others, 0.6 ns of skew a domain and 0.5 ns of slew,
+all at the slow corner. They start from release 2.2 (integration notes,
+Clocks; runs/26) and from the trees that runs/27 built on the 2.2 placement
+without the spare flops as sinks. The long part builds its trees that way and
+joins the spare clusters to their taps afterwards.
+
+A wider die adds wire between the clock pins, the clock root at the register
+centroid and the farthest sinks. The trunk of runs/27 gives the cost of that
+wire: 0.311 ns over 1,302 um with two ``sg13g2_buf_16`` in 2.1 and 0.595 ns
+over 1,465 um with two ``sg13g2_buf_4`` in 2.2, so 0.24 to 0.41 ns a
+millimetre. A die 18 to 36% wider than 2295.84 um adds 413 to 827 um. The
+trace RAMs are 165.6 um taller, so the macro rows push the central channel up
+to 166 um further from the north and south edges, unless the floorplan makes
+the channel lower.
+
+========== ============== =============== ============================== ============== ======
+clock      2.2, signed    without spare   added reach                    long part,     budget
+           off            sinks                                          estimate
+========== ============== =============== ============================== ============== ======
+core_clk   2.663 ns       about 2.21 ns   413 to 827 um: the pin is on   2.31 to        3.0 ns
+                                          the east edge and the latest   2.55 ns
+                                          sinks lie west of the root
+scan_clk   2.529 ns       about 2.30 ns   207 to 827 um below the root,  2.35 to        2.7 ns
+                                          up to 166 um from the south    2.71 ns
+                                          pins to the root
+adc_clk    1.499 ns       1.437 ns (2.0)  up to 166 um along the west    1.48 to        2.7 ns
+                                          column                         1.57 ns
+hclk       1.045 ns       1.007 ns (2.0)  up to 166 um from the north    1.05 to        2.7 ns
+                                          pins to the bus region         1.11 ns
+========== ============== =============== ============================== ============== ======
+
+The figures without spare sinks are runs/27's (the 2.2 trees rebuilt without
+them, scaled by 2.2's ratio of signed-off to estimated insertion) for core_clk
+and scan_clk, and release 2.0's, which had no spares, for adc_clk and hclk
+(runs/17). The low end of each estimate takes the narrow die, the faster wire
+and, below the root, half the added width, as when the die grows on both sides
+of the root. The high end takes the wide die, the slower wire and all of the
+added width on one side.
+
+scan_clk is the clock to watch. It keeps 0.16 to 0.35 ns of its 2.7 ns when
+the die grows on both sides of the root, and it reaches the budget when the
+die grows 36% on one side. The floorplan should therefore split the added width around
+the clock root, and the trial reads scan_clk's insertion first.
+
+Skew does not grow with the die in the same way, because the tree builder
+balances the sinks of each domain. In 2.2 core_clk and scan_clk had 0.453 ns,
+set by the lead of the ``u_state_hi`` clock pin, which the tree hook bounds so
+that the latest sink stays within 0.5 ns of it (integration notes, Clocks).
+The long part has four state bank pins under the same hook, so we expect 0.3
+to 0.5 ns against 0.6 ns. adc_clk and hclk had 0.028 ns each and stay near
+that. The spare taps need care: on the runs/27 tree without spare sinks, a
+spare on the earliest gated tap gave 0.639 ns, so the join after the tree must
+give each cluster a tap that keeps the skew within 0.6 ns, and the clock tree
+report must pass with a spare on every tap it lists.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The long part's outline, floorplan and cell counts follow from its first
+synthesis and the trial layout.
+
+RTL freeze
+~~~~~~~~~~
+
+The long part's RTL is frozen once its first synthesis and the trial have
+given the figures that this chapter estimates.
