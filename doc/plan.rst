@@ -6,7 +6,7 @@ the coherent receiver's I/Q samples, splits them into four probe bands,
 compresses each band against its chirp slice, realigns the bands by their launch
 offsets and sums them coherently into one range profile of B bins per probe
 pulse. It is one flat block on IHP SG13G2 at 120 MHz, built as two parts from
-the same sources: ``nueces_csc`` with B = 512 bins and ten SRAMs, and
+the same sources, ``nueces_csc`` with B = 512 bins and ten SRAMs and
 ``nueces_csc_long`` with B = 1,024 bins and twelve SRAMs for fibers up to
 12.8 km (Long-fiber part). The ports and registers are specified in the
 Nueces-CSC interface specification. This document gives the function bit by
@@ -476,7 +476,7 @@ nominal clocks they open at most 8 hclk cycles after ``core_rst_n`` rises. Until
 then each of them answers ERROR at once, has no effect and sets no
 CORE_TIMEOUT, and STATUS shows CORE_READY = 0.
 
-History: releases 1.1 to 2.2 (revision 0x01) bounded only the window access,
+Releases 1.1 to 2.2 (revision 0x01) bounded only the window access,
 and a COMMAND write behind a pending transfer waited without limit. Release
 2.3 (revision 0x02) added the COMMAND bound and CORE_TIMEOUT by a metal-only
 change of the 2.2 layout (Revision 0x02), and it opened the windows and APPLY
@@ -565,7 +565,7 @@ What each reset alone does:
   and STATE_CLEAR stay closed until core_clk runs again and the core has left
   reset, so every access in that time answers ERROR at once, has no effect and
   sets no CORE_TIMEOUT. When the controller runs core_clk again with
-  ``core_stop_req`` still high, ``clkctl`` takes the request as a new stop: it
+  ``core_stop_req`` still high, ``clkctl`` takes the request as a new stop. It
   closes the windows, finds nothing in flight and raises ``core_stop_ack``
   again. Lowering ``core_stop_req`` then restarts the core with a flush, as
   after any stop, and the core fetches its configuration once the windows
@@ -1694,7 +1694,7 @@ Long-fiber part
 
 ``nueces_csc_long`` serves fibers up to 12.8 km. It keeps the 12.5 m bin of
 ``nueces_csc``, so a pulse has 1,024 bins and a frame 4,096 samples. Both
-parts are built from the same sources: the define ``NUECES_LONG`` sets
+parts are built from the same sources. The define ``NUECES_LONG`` sets
 ``BINS`` to 1,024 in ``nueces_pkg`` (Two parts), and ``design_long.json``
 names the top ``nueces_csc_long``, the define and the long part's macros. The
 ports, widths, clocks, modes, function, registers and targets are those of
@@ -1782,7 +1782,7 @@ That is short of the +0.22 ns by which a RAM read must pass global route to
 pass sign-off (Closure plan), so it leaves nothing at sign-off. A second read
 cycle is no way out either, because it would make the loop eight cycles, and
 two loops must fit a slot while fusion catches up (Schedule). Two banks of the
-2.x macro keep the 2.x path: each bank's ``DOUT`` goes to its own read-data
+2.x macro keep the 2.x path. Each bank's ``DOUT`` goes to its own read-data
 register, and the bank select, from bit 9 of the loop's bin, is a multiplexer
 behind those registers in the cone of stage 4. Stage 4 had +0.633 ns at
 8.333 ns in the 2.0 trial (``grt-2.0-classes``, runs/20) and more after the
@@ -1794,7 +1794,7 @@ A sweep of 1,024 words one after another would take a state window access to
 the time-out (Waits against the time-out).
 
 The trace RAMs keep one macro each. Port B is read over two cycles, as in
-2.1, and in the long part the two cycles are needed at 120 MHz as well: the
+2.1, and in the long part the two cycles are needed at 120 MHz as well. The
 1024x32 macro's 7.78 ns derated leaves -0.03 ns in one cycle of 8.333 ns
 before any wire or skew (period less 0.25 ns of uncertainty and the scan
 flop's 0.33 ns setup), and 8.31 ns over two. One 1024x32 macro takes
@@ -1804,7 +1804,7 @@ trace words free of a select.
 Resets of the long part
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The minimum lengths are those of ``nueces_csc``: two core_clk periods for the
+The minimum lengths are those of ``nueces_csc``, two core_clk periods for the
 core reset, two adc_clk periods for the adc reset and two hclk periods for the
 bus reset (Resets). Each reset asserts asynchronously and releases through its
 own synchronizer, and none of them sweeps a RAM, so nothing in a reset takes
@@ -1819,7 +1819,7 @@ fusion launches no more loops (core_clk stop). The drain then waits for the
 slot in flight through the channelizer and the correlators with its trace
 writes, for the loop in flight to write back, for a STATE_CLEAR sweep if one
 runs, for the bus side to acknowledge the closing, and for an offered word to
-be taken. Fusion does not catch up on the pulse first: the bins it has not
+be taken. Fusion does not catch up on the pulse first. The bins it has not
 fused stay in the trace RAMs, and the restart's flush abandons the pulse. So
 the drain does not depend on the bin count. In the stop runs of release 2.3 at
 8.333 ns (seed 21, runs/29, ``reports/stop_restart_2_3_excerpt.txt``) a stop
@@ -1848,7 +1848,7 @@ Pulse period and throughput
 A slot is four samples, 125 ns at 32 MHz, or 15 core cycles on average, and
 it gives one fused bin once the pipeline is full, whatever the bin count. The
 long part therefore emits a fused bin every 15 core cycles, as
-``nueces_csc`` does, and its goal is the same: ``bin_cycles`` at most 15.0
+``nueces_csc`` does, and its goal is the same, ``bin_cycles`` at most 15.0
 in the workload (four adc periods over the core period, 15.0006 at the nominal
 clocks, which the bench prints as 15.00). A pulse is 1,024 bins, so the pulse
 period is 128 us (7,812.5 pulses a second) against 64 us. The loop keeps its
@@ -1862,8 +1862,8 @@ cycles (Registers and waits on the core). The counter only guards against a
 core_clk stopped without the handshake, so no legal access may reach it. At
 the nominal clocks (core_clk 120 MHz, hclk 60 MHz) 512 hclk cycles are 1,024
 core cycles, and at 133 MHz about 1,137. Only one wait grows with the work of
-the core over all bins, the state window behind STATE_CLEAR, and it grows with
-the addresses swept and not with the bins, so it is the same in both parts.
+the core over all bins, the state window behind STATE_CLEAR. Its length is
+set by the addresses swept, not by the bins, so it is the same in both parts.
 
 A window access runs through these steps once its first wait state has
 toggled the request:
@@ -1873,7 +1873,7 @@ toggled the request:
 #. The owner (``corr``, or ``fuse`` for the trace and state RAMs) registers
    it, one edge.
 #. The owner holds it for W core cycles until its RAM has a free cycle.
-#. The RAM access and its read data, three edges.
+#. The RAM access and its read data, four edges.
 #. The answer toggles back, one edge, and crosses into hclk, where the answer
    flag is registered, at most four hclk edges.
 
@@ -1889,36 +1889,35 @@ and one to leave the stall, at most 7 wait states.
 wait                                W, ``nueces_csc``          W, ``nueces_csc_long``     counted cycles at
                                                                                           120/60 MHz, both
 =================================== ========================== ========================== ===================
-replica window against the          up to TAPS (8); a slot     the same                   15; 18 for a slot
+replica window against the          up to TAPS (8), a slot     the same                   15, or 18 for a slot
 correlator's reads                  (15) at any tap count
 trace window against a loop's read  up to 3 (the launch cycle, the same                   12
 and a port A write                  the next one, a port A
                                     write of the same word)
-state window behind a loop while    up to 8: a pending state   the same                   15
-fusion catches up on a pulse        access holds back the next
-                                    launch, so it waits for
-                                    one loop only
-state window during STATE_CLEAR     up to 513: the rest of a   up to 513: both banks are  267
-                                    sweep of 512 addresses     swept together
-                                                               (a sweep of 1,024 words:   (523, over 512)
-                                                               1,025)
+state window behind a loop while    up to 8, since a pending   the same                   15
+fusion catches up on a pulse        state access holds back
+                                    the next launch and waits
+                                    for one loop only
+state window during STATE_CLEAR     up to 513, the rest of a   up to 513, both banks      267
+                                    sweep of 512 addresses     swept together (1,025 for  (523, over 512)
+                                                               a sweep of 1,024 words)
 window access across a flush        a flush lasts one cycle    the same                   as above
                                     and leaves a pending
                                     access in place
-window access when a stop starts    served as above; the drain the same                   as above
-                                    waits for it (close
-                                    acknowledge), it does not
-                                    wait for the drain
+window access when a stop starts    served as above, and the   the same                   as above
+                                    drain waits for it (close
+                                    acknowledge), not the
+                                    other way round
 COMMAND write behind a pending      none, one round trip       the same                   at most 7
 transfer (APPLY, STATE_CLEAR, the
 reload after a core reset)
 =================================== ========================== ========================== ===================
 
 The longest legal wait is a state window access that arrives just after
-STATE_CLEAR has started its sweep: 267 of the 512 counted cycles in either
+STATE_CLEAR has started its sweep, 267 of the 512 counted cycles in either
 part, 245 to spare. At 133 MHz the core's part takes 0.45 hclk cycles a core
 cycle instead of 0.5, so the same wait ends within 241 cycles. Note that the
-sweep is why the long part writes both banks at once: sweeping 1,024 words
+sweep is why the long part writes both banks at once, because sweeping 1,024 words
 one after another would take 523 counted cycles at 120 MHz, past the
 time-out, while the same RAMs at 133 MHz would still end at 472.
 
@@ -1935,17 +1934,17 @@ Power of the long part
 
 The long part has the goal of ``nueces_csc``, at most 47.4 mW in the
 testbench's workload at the typical corner. Most of the block's power follows
-the slot rate, which the bin count leaves alone: every unit does the same work
+the slot rate, which the bin count leaves alone. Every unit does the same work
 a slot, and only the RAMs, the bin counters and the wires of a wider die
 change. We start from release 2.2 and these records:
 
 =============================================== =================================== ===============================
 figure                                          value                               source
 =============================================== =================================== ===============================
-block at 120 MHz, release 2.2                   39.22 mW, clock trees 9.85 mW       ``record-2.2-120`` (runs/26;
-                                                                                    Spare cells and metal-only
-                                                                                    ECOs, Cost)
-by domain, 2.2: flops and tree                  core_clk ungated 10.71 and 6.36 mW, integration notes, Power
+block at 120 MHz, release 2.2                   39.22 mW, clock trees 9.85 mW       ``record-2.2-120`` (runs/26,
+                                                                                    and Cost under Spare cells
+                                                                                    and metal-only ECOs)
+by domain in 2.2, flops and tree                core_clk ungated 10.71 and 6.36 mW, integration notes, Power
                                                 gated 7.78 and 2.52 mW, hclk 0.97
                                                 and 0.58 mW, adc_clk 0.58 and
                                                 0.39 mW
@@ -1965,7 +1964,7 @@ leaf gates                                      ``fuse`` 6.08, trees and gates
 spare sinks in the trees                        0.39 mW at 120 MHz (2.2 against     Spare cells and metal-only
                                                 2.1)                                ECOs, Cost
 a flop that sees every edge, a gated flop,      6.1, 1.6 and 2.4 uW at 120 MHz      ``power-base`` and ``gated-1``
-a leaf gate                                                                         (Power; Clock gates)
+a leaf gate                                                                         (Power, Clock gates)
 =============================================== =================================== ===============================
 
 The changes against 2.2 at 120 MHz:
@@ -1974,7 +1973,7 @@ The changes against 2.2 at 120 MHz:
 change                                          mW                 derivation
 =============================================== ================== ================================================
 trace RAMs, 1024x32 instead of 512x32           +0.92              one write and one read a slot, 8 million slots a
-                                                                   second: (16.60 + 12.26) pJ more each at the
+                                                                   second, (16.60 + 12.26) pJ more each at the
                                                                    kit's typical energies, four RAMs
 state RAMs, two banks a half                    0                  one bank is enabled for each access, at the
                                                                    energy of the 2.x macro
@@ -1982,9 +1981,9 @@ second read-data register of each state half    +0.24              128 gated flo
                                                                    only with their bank
 one more bin bit in the counters and addresses  +0.1               about 10 flops on every edge and 10 gated
 trees built without the spare sinks             -0.39              as 2.1
-wider die, 18 to 36%                            0 to +5.31         bound: the ungated core_clk, hclk and adc_clk
-                                                                   trees (7.33 mW) and the combinational power
-                                                                   (7.41 mW) grown with the width
+wider die, 18 to 36%                            0 to +5.31         a bound that grows the ungated core_clk, hclk
+                                                                   and adc_clk trees (7.33 mW) and the
+                                                                   combinational power (7.41 mW) with the width
 total                                           40.1 to 45.4       against 47.4 mW
 =============================================== ================== ================================================
 
@@ -2002,7 +2001,7 @@ At those energies the accesses of ``nueces_csc`` while streaming (TAPS = 8
 replica reads, one trace write and read, and one state read and write in each
 half, every 125 ns) come to 8.52 mW for the ten macros, against the 1.93 mW
 that the check gave 2.2's RAMs. The units of ``gated-outline`` show the same
-gap: a trace RAM unit drew 0.15 to 0.16 mW, wrapper included, where its macro
+gap. A trace RAM unit drew 0.15 to 0.16 mW, wrapper included, where its macro
 alone takes 0.63 mW at the kit's energies, and a state RAM unit 0.34 to
 0.36 mW against 1.19 mW. We have not traced how the check weights the
 macros' conditional clock-pin energies. At the kit's energies the long part's
@@ -2015,16 +2014,16 @@ Clock trees of the long part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trees are built on the first placement of the long part, so these figures
-are estimates to check the budgets against beforehand: 3.0 ns of insertion on
-core_clk, 2.7 ns on the others, 0.6 ns of skew a domain and 0.5 ns of slew,
-all at the slow corner. They start from release 2.2 (integration notes,
+are estimates to check the budgets against beforehand. The budgets are 3.0 ns
+of insertion on core_clk, 2.7 ns on the others, 0.6 ns of skew a domain and
+0.5 ns of slew, all at the slow corner. They start from release 2.2 (integration notes,
 Clocks; runs/26) and from the trees that runs/27 built on the 2.2 placement
 without the spare flops as sinks. The long part builds its trees that way and
 joins the spare clusters to their taps afterwards.
 
 A wider die adds wire between the clock pins, the clock root at the register
-centroid and the farthest sinks. The trunk of runs/27 gives the cost of that
-wire: 0.311 ns over 1,302 um with two ``sg13g2_buf_16`` in 2.1 and 0.595 ns
+centroid and the farthest sinks. The trunks that runs/27 traced give the cost
+of that wire, 0.311 ns over 1,302 um with two ``sg13g2_buf_16`` in 2.1 and 0.595 ns
 over 1,465 um with two ``sg13g2_buf_4`` in 2.2, so 0.24 to 0.41 ns a
 millimetre. A die 18 to 36% wider than 2295.84 um adds 413 to 827 um. The
 trace RAMs are 165.6 um taller, so the macro rows push the central channel up
@@ -2035,9 +2034,10 @@ the channel lower.
 clock      2.2, signed    without spare   added reach                    long part,     budget
            off            sinks                                          estimate
 ========== ============== =============== ============================== ============== ======
-core_clk   2.663 ns       about 2.21 ns   413 to 827 um: the pin is on   2.31 to        3.0 ns
-                                          the east edge and the latest   2.55 ns
-                                          sinks lie west of the root
+core_clk   2.663 ns       about 2.21 ns   413 to 827 um, since the pin   2.31 to        3.0 ns
+                                          is on the east edge and the    2.55 ns
+                                          latest sinks lie west of the
+                                          root
 scan_clk   2.529 ns       about 2.30 ns   207 to 827 um below the root,  2.35 to        2.7 ns
                                           up to 166 um from the south    2.71 ns
                                           pins to the root
@@ -2066,7 +2066,7 @@ set by the lead of the ``u_state_hi`` clock pin, which the tree hook bounds so
 that the latest sink stays within 0.5 ns of it (integration notes, Clocks).
 The long part has four state bank pins under the same hook, so we expect 0.3
 to 0.5 ns against 0.6 ns. adc_clk and hclk had 0.028 ns each and stay near
-that. The spare taps need care: on the runs/27 tree without spare sinks, a
+that. The spare taps need care. On the runs/27 tree without spare sinks, a
 spare on the earliest gated tap gave 0.639 ns, so the join after the tree must
 give each cluster a tap that keeps the skew within 0.6 ns, and the clock tree
 report must pass with a spare on every tap it lists.
