@@ -1784,9 +1784,9 @@ cycle is no way out either, because it would make the loop eight cycles, and
 two loops must fit a slot while fusion catches up (Schedule). Two banks of the
 2.x macro keep the 2.x path. Each bank's ``DOUT`` goes to its own read-data
 register, and the bank select, from bit 9 of the loop's bin, is a multiplexer
-behind those registers in the cone of stage 4. Stage 4 had +0.633 ns at
-8.333 ns in the 2.0 trial (``grt-2.0-classes``, runs/20) and more after the
-2.1 closure split it, so it can take a 2-to-1 select. Only the addressed bank
+behind those registers in the cone of stage 4. Stages 4 and 5 had +0.633 ns
+at 8.333 ns in the 2.0 trial (``grt-2.0-classes``, runs/20), and the 2.1
+closure split them further, so stage 4 can take a 2-to-1 select at 120 MHz. Only the addressed bank
 is enabled for a loop or a window access, so the banks draw the energy of one
 2.x macro. STATE_CLEAR writes both banks of a half in the same cycle and
 sweeps 512 addresses, so it takes about 520 core cycles as in ``nueces_csc``.
