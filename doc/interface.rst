@@ -82,6 +82,12 @@ before ``core_stop_ack`` rises until after it falls. Each level of
 ``core_stop_req`` must last at least two core_clk periods with core_clk
 running, or it may go unseen.
 
+A core reset during a stop lowers ``core_stop_ack`` at once, with core_clk
+stopped. When the controller runs core_clk again with ``core_stop_req`` still
+high, the core takes the request as a new stop: it finds nothing in flight and
+raises ``core_stop_ack`` again, and lowering ``core_stop_req`` then restarts it
+with a flush as after any stop.
+
 The controller may withdraw a request by lowering it before ``core_stop_ack``
 rises. The stop is then abandoned: ``core_stop_ack`` stays low, the RAM windows
 and APPLY are served again, and the core carries on with its segment without a
@@ -320,7 +326,7 @@ or APPLY after a core reset during a stop.
 
 Every wait on the core ends long before the time-out in normal operation,
 because none of them grows with the bin count. A window access behind the loop
-waits at most one loop (7 core cycles), a COMMAND write behind a pending
+waits at most one loop (8 core cycles), a COMMAND write behind a pending
 transfer waits for one transfer, and STATE_CLEAR takes about 520 core cycles
 (260 hclk cycles) in both parts, because the long part clears both banks of a
 state RAM at once. The derivation for each wait and each part is in the
