@@ -159,7 +159,10 @@ Software reads ID first. A part code (bits 15:8) of 0x01 has 512 bins and the
 BIN_COUNT gives the bin count directly; on earlier revisions its address answers
 ERROR. The revision field comes from tie cells that a metal-only revision can
 change, so it is the one field whose value may differ between parts of one
-base layout.
+base layout. Revisions count up in one sequence for each part code, whatever
+the base layout: the 2.2 base takes no further metal-only revision, and the
+next revision of either 3.0 part is 0x04, so a feature given "from revision
+0x03" holds for every later revision.
 
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
 IRQ_STATUS bits 0 to 2 are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
@@ -318,9 +321,10 @@ has no effect, and STATUS shows CORE_READY = 0.
 
 A part of revision 0x02 (release 2.3) opens them two hclk cycles after
 ``core_rst_n`` rises even when core_clk is stopped. A core reset during a stop
-there ends in time-outs: a window access waits and ends by the time-out, an
-APPLY with nothing pending completes with APPLY_BUSY left at 1, and a later
-APPLY or STATE_CLEAR waits and ends by the time-out, each setting CORE_TIMEOUT.
+there ends in time-outs. The bus side starts its configuration transfer to
+the core by itself when it sees the core leave reset, so APPLY_BUSY reads 1
+without an APPLY, and a window access, an APPLY or a STATE_CLEAR waits and ends
+by the time-out, each setting CORE_TIMEOUT.
 Software for such parts waits for STATUS.CORE_READY before it uses the windows
 or APPLY after a core reset during a stop.
 
