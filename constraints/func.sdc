@@ -163,9 +163,11 @@ set_max_delay $core_period -ignore_clock_latency -from $bus_held -to [get_clocks
 set_false_path -hold -from $bus_held -to [get_clocks core_clk]
 
 # Register handshakes, core_clk to hclk
-# Acknowledge toggles, the reload level and the window-closed level are bounded to an hclk period without
-# a hold check, because each enters an hclk synchronizer and changes at most once per handshake.
-set bus_syncs [get_pins {u_ahb_regs.u_toggle_sync.stage1_q*/D u_ahb_regs.u_level_sync.stage1_q*/D}]
+# Acknowledge toggles, the reload level, the window-closed level and the core's out-of-reset flag are bounded
+# to an hclk period without a hold check, because each enters an hclk synchronizer and changes at most once
+# per handshake or reset.
+set bus_syncs [get_pins {u_ahb_regs.u_toggle_sync.stage1_q*/D u_ahb_regs.u_level_sync.stage1_q*/D
+  u_ahb_regs.u_core_up_sync.stage1_q*/D}]
 set_max_delay $bus_period -ignore_clock_latency -from [get_clocks core_clk] -to $bus_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $bus_syncs
 

@@ -319,7 +319,14 @@ with core_clk stopped, therefore keeps them closed until core_clk runs again:
 each window access, APPLY or STATE_CLEAR in that time answers ERROR at once and
 has no effect, and STATUS shows CORE_READY = 0.
 
-A part of revision 0x02 (release 2.3) opens them two hclk cycles after
+With core_clk running they open on the fourth hclk edge after ``core_rst_n``
+rises. When core_clk runs again after a core reset during a stop with
+``core_stop_req`` still high, the core takes the request as a new stop, and
+the windows can open for up to two hclk cycles before its closing reaches the
+bus side. An access that starts in that time is served before
+``core_stop_ack`` rises, like any access under way when a stop request rises.
+
+A part of revision 0x02 (release 2.3) opens them on the fourth hclk edge after
 ``core_rst_n`` rises even when core_clk is stopped. A core reset during a stop
 there ends in time-outs. The bus side starts its configuration transfer to
 the core by itself when it sees the core leave reset, so APPLY_BUSY reads 1

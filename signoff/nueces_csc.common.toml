@@ -77,8 +77,8 @@ reason = "request and acknowledge toggles, the CTRL.RUN level and the window-clo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.u_core.cfg_ack_q", "u_ahb_regs.u_core.reload_needed_q", "u_ahb_regs.u_core.win_ack_q", "u_ahb_regs.u_core.status_request_q", "u_clkctl.closed_q"]
-reason = "acknowledge and request toggles, the reload level and the window-closed level, from core_clk into hclk"
+from = ["u_ahb_regs.u_core.cfg_ack_q", "u_ahb_regs.u_core.reload_needed_q", "u_ahb_regs.u_core.win_ack_q", "u_ahb_regs.u_core.status_request_q", "u_clkctl.closed_q", "u_ahb_regs.u_core.core_up_q"]
+reason = "acknowledge and request toggles, the reload level, the window-closed level and the core's out-of-reset flag, from core_clk into hclk"
 
 [[crossing]]
 scheme = "qualified"
