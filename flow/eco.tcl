@@ -56,6 +56,39 @@ foreach net [$block getNets] {
   }
 }
 
+# Delay cells that no hold check needs
+# Hold repair after the tree strings delay cells that the later stages leave without use. In the first 3.0
+# build ten of them (6.5 ns at the slow corner) sat on adc_rst_n with 1.4 to 3.3 ns of hold slack on every
+# path through them, and broke the functional bound of one core period to the reset synchronizers, which this
+# flow cannot time because its ports carry the tester's delays (flow.sdc). A delay cell goes when every hold
+# path through it at the fast corner keeps 0.5 ns beyond the cell's own delay, which covers the gap to
+# sign-off's extraction. The cells are taken one at a time, so each decision sees the ones before it.
+set trim_margin 0.5
+set trimmed {}
+foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"] {
+  set name [get_full_name $cell]
+  set paths [find_timing_paths -path_delay min -corner fast -through [get_pins $name/X] \
+    -group_path_count 100 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    continue
+  }
+  set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+  set delay {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_full_name [get_property $point pin]]
+    if { $pin eq "$name/A" } {
+      set input_arrival [get_property $point arrival]
+    } elseif { $pin eq "$name/X" } {
+      set delay [expr { [get_property $point arrival] - $input_arrival }]
+    }
+  }
+  if { $delay ne {} && $slack - $delay >= $trim_margin } {
+    remove_buffers $name
+    lappend trimmed $name
+  }
+}
+utl::info FLW 956 "Removed [llength $trimmed] delay cells that no hold path needs."
+
 # Repairs
 # The fill cells go first, so that repair and legalization find free sites.
 remove_fillers
