@@ -66,8 +66,10 @@ module xprop_tb;
   endtask
 
   // Control outputs
+  // In operation scan_out carries the last register of each chain, which on a netlist may be a datapath
+  // register without reset, so it is no control output here.
   always @(negedge core_clk) begin
-    if (checking && $isunknown({fus_valid, fus_first, fus_last, core_stop_ack, scan_out})) begin
+    if (checking && $isunknown({fus_valid, fus_first, fus_last, core_stop_ack})) begin
       errors++;
       if (errors < 10) $display("unknown core-side control output at %t", $time);
     end
