@@ -32,21 +32,30 @@ module xprop_tb;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
+`ifdef NUECES_LONG
+  localparam int FRAME = 4096;
+`else
+  localparam int FRAME = 2048;
+`endif
   int          errors = 0;
   int          sample = 0;
   bit          checking = 1'b0;
 
+`ifdef NUECES_LONG
+  nueces_csc_long dut (.*);
+`else
   nueces_csc dut (.*);
+`endif
 
   always #4.1665 core_clk = ~core_clk;
   always #15.625 adc_clk = ~adc_clk;
   always #8.3335 hclk = ~hclk;
 
-  // Samples with a frame marker every 2048
+  // Samples with a frame marker every frame
   always @(posedge adc_clk) begin
     adc_i     <= 12'(sample * 37);
     adc_q     <= 12'(sample * 11);
-    adc_frame <= (sample % 2048) == 0;
+    adc_frame <= (sample % FRAME) == 0;
     sample    <= sample + 1;
   end
 
