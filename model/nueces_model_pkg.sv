@@ -5,8 +5,13 @@ package nueces_model_pkg;
   import nueces_pkg::TAPS;
   import nueces_pkg::DELAY;
 
-  localparam int FRAME_SAMPLES = 2048;
+  // bins a pulse of the part, and four samples a bin
+`ifdef NUECES_LONG
+  localparam int BINS = 1024;
+`else
   localparam int BINS = 512;
+`endif
+  localparam int FRAME_SAMPLES = 4 * BINS;
   localparam int BANDS = 4;
 
   // Time stamps are counted in delivered samples, so anything the model knows

@@ -20,15 +20,28 @@ module nueces_tb;
   localparam logic [15:0] PULSE_COUNT = 16'h0018;
   localparam logic [15:0] DROP_COUNT = 16'h001c;
   localparam logic [15:0] FLUSH_COUNT = 16'h0020;
+  localparam logic [15:0] BIN_COUNT = 16'h0024;
   localparam logic [15:0] BAND_OFFSET0 = 16'h0040;
   localparam logic [15:0] PROBE_SEQ = 16'h0050;
   localparam logic [15:0] LOOP_GAIN = 16'h0054;
   localparam logic [15:0] BAND_ENABLE = 16'h0058;
   localparam logic [15:0] REPLICA_WINDOW = 16'h1000;
   localparam logic [15:0] TRACE_WINDOW = 16'h2000;
+
+  // window map and ID of the part
+`ifdef NUECES_LONG
+  localparam logic [15:0] TRACE_STRIDE = 16'h1000;
+  localparam logic [15:0] STATE_LO_WINDOW = 16'h6000;
+  localparam logic [15:0] STATE_HI_WINDOW = 16'h8000;
+  localparam logic [15:0] MAP_END = 16'ha000;
+  localparam logic [31:0] ID_VALUE = 32'h4e43_0203;
+`else
+  localparam logic [15:0] TRACE_STRIDE = 16'h0800;
   localparam logic [15:0] STATE_LO_WINDOW = 16'h4000;
   localparam logic [15:0] STATE_HI_WINDOW = 16'h5000;
-  localparam logic [31:0] ID_VALUE = 32'h4e43_0102;
+  localparam logic [15:0] MAP_END = 16'h6000;
+  localparam logic [31:0] ID_VALUE = 32'h4e43_0103;
+`endif
 
   localparam int APPLY_BUSY = 0;
   localparam int CLEAR_BUSY = 1;
@@ -84,7 +97,11 @@ module nueces_tb;
   // single slave, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef NUECES_LONG
+  nueces_csc_long dut (
+`else
   nueces_csc dut (
+`endif
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
     .adc_i         (adc_i),
@@ -561,7 +578,7 @@ module nueces_tb;
   endfunction
 
   function automatic logic [15:0] trace_address(int band, int bin);
-    return TRACE_WINDOW + 16'(band * 16'h800 + bin * 4);
+    return TRACE_WINDOW + 16'(band * TRACE_STRIDE + bin * 4);
   endfunction
 
   function automatic logic [15:0] state_address(bit high, int bin);
@@ -570,6 +587,12 @@ module nueces_tb;
 
   // -------------------------------------------------------------------------
   // Progress and throughput
+
+  // A frame position given as in the 2,048-sample frame, kept at the same
+  // distance from the next marker in a longer frame
+  function automatic int late(int position);
+    return position + FRAME_SAMPLES - 2048;
+  endfunction
 
   function void note(string text);
     $display("[%t] %s: %s", $realtime, test_name, text);
@@ -644,6 +667,8 @@ module nueces_tb;
   localparam int STOP_CLOCK_RUNNING = 1;
   localparam int STOP_CORE_RESET = 2;
   localparam int STOP_IN_CLEAR = 3;
+  localparam int STOP_BUS_RESET = 4;
+  localparam int STOP_BOTH_RESETS = 5;
 
   string  event_text = "";
   int     event_segment;
@@ -691,6 +716,19 @@ module nueces_tb;
   localparam int  DRAIN_HOLD_CYCLES = 27;
 
   int ack_rises = 0;
+
+  // restart time for the reopening check after a reset in a stop
+  real reopen_after = 0.0;
+  bit  reopen_done = 0;
+
+  // Counts and times of the reopening checks. Verilator 5.046 loses a local
+  // that is set inside a loop around a timed call, so they are kept here.
+  real reopen_from = 0.0;
+  real reopen_issued = 0.0;
+  int  reopen_refused = 0;
+
+  // configuration that a stop with both resets restores
+  settings_t stop_settings;
 
   real ack_rise_last = 0.0;
   real ack_fall_last = 0.0;
@@ -995,7 +1033,7 @@ module nueces_tb;
     // Stop processing and let the output run dry, so that the model's state is exact.
     static task automatic stop_and_drain();
       int quiet;
-      wait_position(300, 1500);
+      wait_position(300, late(1500));
       set_run(0);
       ready_percent = 100;
       quiet = 0;
@@ -1017,7 +1055,7 @@ module nueces_tb;
     endtask
 
     static task automatic start_run();
-      wait_position(300, 1500);
+      wait_position(300, late(1500));
       set_run(1);
     endtask
 
@@ -1379,6 +1417,135 @@ module nueces_tb;
       bin_count = bin_list.size();
     endtask
 
+    // Resets while core_clk is stopped by the handshake, each at its minimum
+    // length. Until core_clk runs again, every window access, APPLY and
+    // STATE_CLEAR answers ERROR at once and leaves no trace, and no wait can
+    // build up to a time-out. The accesses are spread over more than 512 hclk
+    // cycles, so a wait on the stopped core would show as a time-out.
+    static task automatic reset_in_stop(int variant, output int band, output int word);
+      logic [31:0] count_before;
+      logic [31:0] value;
+      logic [7:0]  offset_kept;
+      logic [15:0] write_value;
+      ahb_result_t result;
+      int started;
+      bit core;
+
+      core = variant != STOP_BUS_RESET;
+      band = rng.range(0, BANDS - 1);
+      do word = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
+      while (model.replica[band][word] == 16'h1);
+      reg_read(PULSE_COUNT, count_before);
+      case (variant)
+        STOP_CORE_RESET: begin
+          note("core reset while core_clk is stopped");
+          core_reset(RESET_PERIODS * core_period);
+        end
+        STOP_BUS_RESET: begin
+          note("bus reset while core_clk is stopped");
+          bus_reset(RESET_PERIODS * HCLK_PERIOD);
+        end
+        default: begin
+          note("core and bus reset while core_clk is stopped");
+          model.core_reset(reset_settings());
+          fork
+            bus_reset(RESET_PERIODS * HCLK_PERIOD);
+            begin
+              core_rst_n = 0;
+              core_reset_seen = 1;
+              #(RESET_PERIODS * core_period);
+              core_rst_n = 1;
+            end
+          join
+          model.set_run(0);
+          run_bit = 0;
+        end
+      endcase
+      if (core && core_stop_ack !== 1'b0) fail("core_stop_ack stays high through a core reset");
+
+      // a state read in the first cycle after the reset
+      ahb_transfer(state_address(rng.chance(50), rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, result);
+      refused_at_once(result, variant == STOP_CORE_RESET ? 0 : 3, "state window read straight after a reset in a stop");
+
+      started = int'(hclk_cycles);
+      offset_kept = staged.offset[0];
+      for (int round = 0; round < 16; round++) begin
+        repeat (rng.range(30, 60)) @(posedge hclk);
+        case (round % 4)
+          0: begin
+            ahb_transfer(trace_address(rng.range(0, BANDS - 1), rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, result);
+            refused_at_once(result, 0, "trace window read after a reset in a stop");
+          end
+          1: begin
+            write_value = model.replica[band][word] ^ 16'h0101;
+            ahb_transfer(replica_address(band, word), 1, {16'h0, write_value}, 3'd2, result);
+            refused_at_once(result, 0, "replica window write after a reset in a stop");
+          end
+          2: begin
+            // a staged change that a carried-out APPLY would send to the core
+            reg_write(BAND_OFFSET0, 32'(offset_kept ^ 8'h5a));
+            ahb_transfer(COMMAND, 1, 32'h1, 3'd2, result);
+            refused_at_once(result, 1, "APPLY after a reset in a stop");
+            reg_write(BAND_OFFSET0, 32'(offset_kept));
+          end
+          default: begin
+            ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
+            refused_at_once(result, 1, "STATE_CLEAR after a reset in a stop");
+          end
+        endcase
+        reg_read(STATUS, value);
+        if (core && value[CORE_READY]) fail("STATUS.CORE_READY is 1 while the core waits in reset for core_clk");
+        if (value[APPLY_BUSY] || value[CLEAR_BUSY])
+          fail($sformatf("STATUS reads %h after a refused access in a stop: a transfer was started", value));
+        if (core) begin
+          reg_read(PULSE_COUNT, value);
+          if (value !== count_before)
+            fail($sformatf("PULSE_COUNT moved from %h to %h while the core waits in reset for core_clk",
+                           count_before, value));
+        end
+      end
+      if (int'(hclk_cycles) - started < 520) fail("the refused accesses in a stop spanned less than the time-out");
+      check_timeout_bit(0, "refused accesses after a reset in a stop");
+      check_registers("after a reset in a stop");
+      note($sformatf("16 window accesses, APPLYs and STATE_CLEARs refused at once over %0d hclk cycles",
+                     int'(hclk_cycles) - started));
+    endtask
+
+    // An ERROR without a wait on the core: at most the given wait states, which
+    // a COMMAND write and the first cycles after a bus reset take, then the two
+    // ERROR cycles
+    static function void refused_at_once(ahb_result_t result, int waits, string what);
+      if (!result.error) fail($sformatf("%s: answered OKAY, expected ERROR at once", what));
+      if (result.waits > waits || result.error_waits != 1)
+        fail($sformatf("%s: ERROR after %0d wait states, expected at most %0d", what, result.waits, waits));
+      if (result.irq_cycle != 0 && irq_enable_bits[IRQ_CORE_TIMEOUT]) fail($sformatf("%s: irq rose", what));
+    endfunction
+
+    // From the return of core_clk, replica reads are refused at once until the
+    // core has left reset and the stop is over, and a read whose address
+    // phase comes REOPEN_HCLK cycles after both must be served.
+    static task automatic reopen_after_stop(int band, output int cycles);
+      ahb_result_t result;
+      int word;
+      reopen_from = $realtime + core_resume_delay;
+      word = 16 * loaded_sets[0];
+      forever begin
+        reopen_issued = $realtime;
+        ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
+        if (!result.error) break;
+        refused_at_once(result, 0, "replica read while core_clk returns after a reset in a stop");
+        if (reopen_issued > reopen_from + REOPEN_HCLK * HCLK_PERIOD
+            && reopen_issued > reopen_after + REOPEN_HCLK * HCLK_PERIOD)
+          fail($sformatf("replica read refused %0.0f ns after core_clk returned and %0.0f ns after the restart",
+                         reopen_issued - reopen_from, reopen_issued - reopen_after));
+      end
+      if (result.data !== {16'h0, model.replica[band][word]})
+        fail($sformatf("replica %0d word %0d reads %h after a reset in a stop, model %h", band, word, result.data,
+                       model.replica[band][word]));
+      cycles = $rtoi(($realtime - reopen_from) / HCLK_PERIOD);
+      reopen_done = 1;
+    endtask
+
     // Stop variants: the pad clock stopped, the pad clock left running while an
     // adc_clk loss happens inside the stop, a core reset while the pad clock is
     // stopped, and a stop requested while STATE_CLEAR sweeps the state RAMs.
@@ -1401,9 +1568,14 @@ module nueces_tb;
       string clock_state;
       string state_outcome;
       int bin_count;
+      bit reset_variant;
+      int refused_band;
+      int refused_word;
+      int reopen_cycles;
+      logic [31:0] clear_status;
 
       event_close();
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       if (apply_before) apply_settings();
       if (variant == STOP_IN_CLEAR) begin
@@ -1475,43 +1647,40 @@ module nueces_tb;
         end
         if (core_stop_ack !== 1'b1) fail("core_stop_ack fell during an adc_clk loss inside a stop");
       end
-      else if (variant == STOP_CORE_RESET) begin
-        logic [31:0] count_in_reset;
-        note("core reset while core_clk is stopped");
-        core_reset(RESET_PERIODS * core_period);
-        if (core_stop_ack !== 1'b0) fail("core_stop_ack stays high through a core reset");
-        reg_read(PULSE_COUNT, count_in_reset);
-        // The core leaves reset only on core_clk edges, so it has no
-        // configuration and counts nothing until the clock runs again.
-        repeat (8) begin
-          logic [31:0] value;
-          repeat (rng.range(10, 60)) @(posedge hclk);
-          reg_read(STATUS, value);
-          if (value[CORE_READY]) fail("STATUS.CORE_READY is 1 while the core waits in reset for core_clk");
-          reg_read(PULSE_COUNT, value);
-          if (value !== count_in_reset)
-            fail($sformatf("PULSE_COUNT moved from %h to %h while the core waits in reset for core_clk",
-                           count_in_reset, value));
-        end
-        check_registers("after a core reset in a stop");
+      else if (variant == STOP_CORE_RESET || variant == STOP_BUS_RESET || variant == STOP_BOTH_RESETS) begin
+        traffic_paused = 1;
+        wait (ahb_served == ahb_issued);
+        stop_settings = applied;
+        reset_in_stop(variant, refused_band, refused_word);
       end
       #(real'(rng.range(1000, 8000)));
       stopped_for = $realtime - stop_time;
 
       core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
+      reset_variant = variant == STOP_CORE_RESET || variant == STOP_BUS_RESET || variant == STOP_BOTH_RESETS;
+      reopen_after = 1.0e18;
+      reopen_done = 0;
       core_hold = 0;
+      if (reset_variant)
+        fork
+          reopen_after_stop(refused_band, reopen_cycles);
+        join_none
       wait_core_cycles(rng.range(3, 20));
       markers_before = markers;
       note("core_stop_req released");
       core_stop_req = 0;
       model.flush();
+      reopen_after = $realtime;
       wait_ack(0, 600, "after the restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
 
-      if (variant == STOP_CORE_RESET) begin
-        wait_status(CORE_READY, 1, 2000, "core reset in a stop");
-        resolve_unseen("core reset in a stop");
+      if (reset_variant) begin
+        wait (reopen_done);
+        wait_status(CORE_READY, 1, 2000, "reset in a stop");
+        if (variant != STOP_BUS_RESET) resolve_unseen("core reset in a stop");
+        reg_expect(replica_address(refused_band, refused_word), {16'h0, model.replica[refused_band][refused_word]},
+                   "replica word after a window write refused in a stop");
       end
       // the sweep finished before the acknowledge, so the bins read back cleared
       if (variant == STOP_IN_CLEAR) wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR across a stop");
@@ -1527,6 +1696,27 @@ module nueces_tb;
         check_hold_release("adc_clk return after a stop");
       end
 
+      // once open, an APPLY and a STATE_CLEAR are served as usual; the APPLY
+      // brings back what a bus reset cleared without moving the offsets
+      if (reset_variant) begin
+        write_settings(stop_settings);
+        apply_settings();
+        wait_status(APPLY_BUSY, 0, 200, "APPLY after a reset in a stop");
+        if (variant == STOP_BOTH_RESETS) begin
+          wait_position(300, late(1500));
+          markers_before = markers;
+          set_run(1);
+        end
+        reg_write(COMMAND, 32'h2);
+        model.state_clear();
+        reg_read(STATUS, clear_status);
+        if (!clear_status[CLEAR_BUSY]) fail("STATE_CLEAR after a reset in a stop set no CLEAR_BUSY");
+        wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR after a reset in a stop");
+        check_timeout_bit(0, "accesses after a reset in a stop");
+        note($sformatf("reset in a stop: first window read served %0d hclk cycles after core_clk returned", reopen_cycles));
+        traffic_paused = 0;
+      end
+
       what = "core stop";
       clock_state = "stopped at";
       state_outcome = variant == STOP_IN_CLEAR ? "cleared" : "unchanged";
@@ -1535,6 +1725,8 @@ module nueces_tb;
         clock_state = "left running, ack seen at";
       end
       else if (variant == STOP_CORE_RESET) what = "core stop with a core reset";
+      else if (variant == STOP_BUS_RESET) what = "core stop with a bus reset";
+      else if (variant == STOP_BOTH_RESETS) what = "core stop with core and bus resets together";
       else if (variant == STOP_IN_CLEAR) what = "core stop during STATE_CLEAR";
       event_open($sformatf("%s at %0.1f ns (frame sample %0d), acknowledged after %0.1f ns; core_clk %s %s; held %0.1f ns, restarted %0.3f ns late; %s read back unchanged, %0d state bins read back %s",
                            what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
@@ -1576,7 +1768,7 @@ module nueces_tb;
       real stop_time;
       string stop_phase;
       event_close();
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       reg_write(IRQ_STATUS, 32'h7);
       note("adc_clk stops");
@@ -1662,7 +1854,8 @@ module nueces_tb;
       string ack_seen;
 
       event_close();
-      wait_position(phase == WITHDRAW_APPLY || phase == WITHDRAW_REFUSED || phase == WITHDRAW_AT_ACK ? 1150 : 300, 1400);
+      wait_position(phase == WITHDRAW_APPLY || phase == WITHDRAW_REFUSED || phase == WITHDRAW_AT_ACK ? late(1150) : 300,
+                    late(1400));
       segment_before = model.segment;
       rises_before = ack_rises;
       reg_read(FLUSH_COUNT, flush_before);
@@ -1889,7 +2082,7 @@ module nueces_tb;
       int bin_count;
 
       event_close();
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       rises_before = ack_rises;
       reg_read(FLUSH_COUNT, flush_before);
@@ -1996,6 +2189,8 @@ module nueces_tb;
       ready_percent = 70;
       core_stop_cycle(STOP_CLOCK_RUNNING, 0);
       core_stop_cycle(STOP_CORE_RESET, 0);
+      core_stop_cycle(STOP_BUS_RESET, 0);
+      core_stop_cycle(STOP_BOTH_RESETS, 0);
       core_stop_cycle(STOP_IN_CLEAR, 0);
 
       // withdrawn requests, with the bus free so that the drain timing is the core's own
@@ -2019,6 +2214,29 @@ module nueces_tb;
       check_state(bin_list, "after the stops");
     endtask
 
+    // With core_clk running, the windows open at most REOPEN_HCLK hclk cycles
+    // after core_rst_n rises, and reads before that are refused at once.
+    static task automatic reopen_after_reset();
+      ahb_result_t result;
+      int word;
+      reopen_from = $realtime;
+      word = 16 * loaded_sets[0];
+      reopen_refused = 0;
+      forever begin
+        reopen_issued = $realtime;
+        ahb_transfer(replica_address(2, word), 0, 32'h0, 3'd2, result);
+        if (!result.error) break;
+        refused_at_once(result, 0, "replica read straight after a core reset");
+        if (reopen_issued > reopen_from + REOPEN_HCLK * HCLK_PERIOD)
+          fail($sformatf("replica read refused %0.0f ns after core_rst_n rose", reopen_issued - reopen_from));
+        reopen_refused++;
+      end
+      if (result.data !== {16'h0, model.replica[2][word]})
+        fail($sformatf("replica 2 word %0d reads %h after a core reset, model %h", word, result.data, model.replica[2][word]));
+      note($sformatf("windows open after a core reset: %0d reads refused, the one issued %0.1f hclk cycles after the release served",
+                     reopen_refused, (reopen_issued - reopen_from) / HCLK_PERIOD));
+    endtask
+
     static task automatic test_resets();
       ahb_result_t result;
       int command_delay;
@@ -2040,7 +2258,7 @@ module nueces_tb;
       next_settings = random_settings(4, 5);
       next_settings.enable = partial_bands(5);
       write_settings(next_settings);
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("core reset");
       core_reset(RESET_PERIODS * core_period);
@@ -2062,7 +2280,7 @@ module nueces_tb;
       if (!$value$plusargs("command_delay=%d", command_delay)) command_delay = 2;
       for (int attempt = 0; attempt < 4; attempt++) begin
         int refused;
-        wait_position(1150, 1400);
+        wait_position(late(1150), late(1400));
         segment_before = model.segment;
         note("STATE_CLEAR straight after a core reset");
         core_reset(RESET_PERIODS * core_period);
@@ -2083,7 +2301,7 @@ module nueces_tb;
       end
 
       // a long core reset: no port takes a transfer meanwhile
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("long core reset");
       model.core_reset(applied);
@@ -2097,12 +2315,13 @@ module nueces_tb;
       wait_status(CORE_READY, 0, 100, "core reset");
       #1000;
       core_rst_n = 1;
+      reopen_after_reset();
       wait_status(CORE_READY, 1, 2000, "core reset");
       resolve_unseen("long core reset");
       expect_complete_after(segment_before, 3, "a long core reset");
 
       // core reset inside an APPLY transfer: the core reloads the new applied copy
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("core reset during APPLY");
       apply_settings();
@@ -2114,7 +2333,7 @@ module nueces_tb;
       expect_complete_after(segment_before, 3, "a core reset during APPLY");
 
       // adc reset alone, then a frame marker soon after the gap word
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("adc reset");
       adc_reset(RESET_PERIODS * adc_nominal_period);
@@ -2127,7 +2346,7 @@ module nueces_tb;
       check_registers("after an adc reset");
 
       // all three together at their minimum lengths
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("all three resets");
       model.core_reset(reset_settings());
@@ -2161,7 +2380,7 @@ module nueces_tb;
       expect_complete_after(segment_before, 3, "all resets");
 
       // bus reset alone: the core keeps running without a flush
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       next_settings = applied;
       note("bus reset");
@@ -2197,7 +2416,7 @@ module nueces_tb;
 
       // The bus reset also reset the applied copy, so a core reset now loads
       // the reset values and fuses all four bands.
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("core reset after a bus reset");
       core_reset(RESET_PERIODS * core_period);
@@ -2214,7 +2433,7 @@ module nueces_tb;
       expect_complete_after(model.segment - 1, 3, "the APPLY after the bus reset");
       window_errors_allowed = 1;
       traffic_start();
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       #(real'(rng.range(0, 2000)));
       note("core reset under window traffic");
@@ -2223,7 +2442,7 @@ module nueces_tb;
       resolve_unseen("core reset under window traffic");
       expect_complete_after(segment_before, 3, "a core reset under window traffic");
 
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       next_settings = applied;
       #(real'(rng.range(0, 2000)));
@@ -2502,7 +2721,7 @@ module nueces_tb;
       wait_markers(1);
       for (int phase = 0; phase < 8; phase++) begin
         int segment_before;
-        wait_position(1150, 1400);
+        wait_position(late(1150), late(1400));
         segment_before = model.segment;
         @(posedge adc_clk);
         #(core_period * phase + 1.0);
@@ -2567,7 +2786,7 @@ module nueces_tb;
       // loop must be back at half of the settled value.
       for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 0;
       stimulus.noise = 0;
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       clear_state();
       wait_markers(3);
       if (last_amplitude() != 0.0) fail("fused output is not zero in the dark after STATE_CLEAR");
@@ -2744,11 +2963,11 @@ module nueces_tb;
     // BAND_ENABLE alone changed at APPLY, once plainly and once while a
     // fus_ready stall holds fusion back, so that bin 0 of pulse f is fused
     // after marker f + 1, when the new value is already active. Equal offsets
-    // of 200 give W = 512. The stall starts at slot 150 of frame f, with
-    // fusion near bin 460 of pulse f - 1, and lasts 432 slots; fusion then
+    // of 200 give W = B. The stall starts at slot 150 of frame f, with fusion
+    // near bin B - 52 of pulse f - 1, and lasts B - 80 slots; fusion then
     // gains a bin a slot and reaches bin 0 of pulse f (written at slot 210)
-    // near slot 608, about 100 slots after marker f + 1 and well before the
-    // writers come back to bin 0 at slot 722.
+    // near slot B + 96, about 100 slots after marker f + 1 and well before
+    // the writers come back to bin 0 at slot B + 210.
     static task automatic band_enable_changes();
       settings_t settings;
       int segment_before;
@@ -2768,7 +2987,7 @@ module nueces_tb;
       wait_position(596, 604);
       pulse_index = model.slot_index / BINS;
       marker_count = markers;
-      stall_cycles = 432 * slot_cycles();
+      stall_cycles = (BINS - 80) * slot_cycles();
       wait_position(700, 1000);
       note($sformatf("BAND_ENABLE 5 at APPLY while fusion is held back on pulse %0d", pulse_index));
       set_bands(4'b0101);
@@ -2832,7 +3051,7 @@ module nueces_tb;
       wait_markers(1);
       counters_snapshot();
       for (int edges = 1; edges <= 3; edges++) begin
-        wait_position(1150, 1400);
+        wait_position(late(1150), late(1400));
         segment_before = model.segment;
         reg_write(IRQ_STATUS, 32'h7);
         note($sformatf("adc_clk pause of %0d edges", edges));
@@ -2851,7 +3070,7 @@ module nueces_tb;
       if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
 
       // a marker out of place starts a segment itself
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("early frame marker");
       stimulus.force_marker = 1;
@@ -2860,7 +3079,7 @@ module nueces_tb;
       expect_complete_after(segment_before, 2, "an early frame marker");
 
       // a missing marker ends the segment; the next one starts it again
-      wait_position(1500, 1600);
+      wait_position(late(1500), late(1600));
       segment_before = model.segment;
       note("missing frame marker");
       stimulus.skip_marker = 1;
@@ -2949,24 +3168,23 @@ module nueces_tb;
       wait_markers(2);
       counters_snapshot();
 
-      // a stall within the stated limit at the worst offsets: W = 257, S + 16 <= W
+      // a stall within the stated limit at the worst offsets: W = B - 255, S + 16 <= W
       for (int stall = 0; stall < 2; stall++) begin
         int start_bin;
-        start_bin = rng.range(20, 480);
+        start_bin = rng.range(20, BINS - 32);
         wait (open_bins > start_bin);
-        stall_cycles = 241 * slot_cycles();
+        stall_cycles = (BINS - 271) * slot_cycles();
         wait (stall_cycles == 0);
         wait_markers(2);
       end
       counters_check(0, 0, 0, 0, "stalls within the limit");
       if (scoreboard.partial_pulses > 0 || scoreboard.skipped_pulses > 0) fail("a stall within the limit lost bins");
 
-      // 320 slots, 40 us at the nominal rates, well beyond it: the pulse is
-      // dropped, never mixed with the next one
+      // B - 192 slots, well beyond it: the pulse is dropped, never mixed with the next one
       counters_snapshot();
       scoreboard.drops_allowed = 1;
       wait (open_bins > 100);
-      stall_cycles = 320 * slot_cycles();
+      stall_cycles = (BINS - 192) * slot_cycles();
       long_stall = $sformatf("%0.0f us stall", stall_cycles * core_period / 1000.0);
       wait (stall_cycles == 0);
       wait_markers(2);
@@ -3173,6 +3391,86 @@ module nueces_tb;
       set_irq_enable(4'b0100);
     endtask
 
+    // First and last words of every window at the part's addresses. The
+    // replica edge words are written first, the trace and state words come
+    // from the stream that ran before.
+    static task automatic window_edges();
+      int bin_list [$];
+      logic [31:0] value;
+      int edge_bins [4] = '{0, BINS / 2 - 1, BINS / 2, BINS - 1};
+      for (int k = 0; k < BANDS; k++)
+        for (int edge_index = 0; edge_index < 2; edge_index++) begin
+          int word;
+          logic [15:0] data;
+          word = 255 * edge_index;
+          data = 16'(rng.next());
+          reg_write(replica_address(k, word), {16'h0, data});
+          model.replica_write(k, word, data);
+          reg_expect(replica_address(k, word), {16'h0, data}, "replica window edge");
+        end
+      for (int k = 0; k < BANDS; k++)
+        foreach (edge_bins[position]) begin
+          int bin;
+          bin = edge_bins[position];
+          if (model.trace_writes[k][bin] == 0) fail($sformatf("trace %0d bin %0d was never written by the stream", k, bin));
+          reg_read(trace_address(k, bin), value);
+          if (!trace_plausible(k, bin, value, 1))
+            fail($sformatf("trace %0d bin %0d at %h reads %h, model %h", k, bin, trace_address(k, bin), value,
+                           model.trace_value[k][bin][0]));
+        end
+      foreach (edge_bins[position]) bin_list.push_back(edge_bins[position]);
+      check_state(bin_list, "window edges");
+      note($sformatf("window edges read at %h to %h", REPLICA_WINDOW, state_address(1, BINS - 1) + 16'd4));
+    endtask
+
+    // A state window read, and an APPLY with a STATE_CLEAR behind it, each
+    // straight after a STATE_CLEAR. The sweep takes the same time in both
+    // parts, so every wait ends well before the time-out. Run with RUN at 0,
+    // so that the words before the sweep are known.
+    static task automatic clear_waits();
+      ahb_result_t result;
+      ahb_result_t apply_result;
+      ahb_result_t clear_result;
+      logic [63:0] old_word;
+      logic [31:0] cleared_half;
+      int bin;
+      int bin_list [$];
+
+      reg_write(IRQ_STATUS, 32'h8);
+      bin = BINS - 1 - rng.range(0, 7);
+      old_word = model.state_hi[bin];
+      reg_write(COMMAND, 32'h2);
+      model.state_clear();
+      ahb_transfer(state_address(1, bin) + 16'd4, 0, 32'h0, 3'd2, result);
+      cleared_half = CLEARED_HI[63:32];
+      if (result.error) fail($sformatf("state window read during STATE_CLEAR answered ERROR after %0d wait states", result.waits));
+      if (result.data !== old_word[63:32] && result.data !== cleared_half)
+        fail($sformatf("state_hi bin %0d reads %h during STATE_CLEAR, neither %h nor %h", bin, result.data,
+                       old_word[63:32], cleared_half));
+      wait_status(CLEAR_BUSY, 0, 400, "STATE_CLEAR with a state read behind it");
+
+      reg_write(COMMAND, 32'h2);
+      model.state_clear();
+      ahb_transfer(COMMAND, 1, 32'h1, 3'd2, apply_result);
+      if (apply_result.error) fail($sformatf("APPLY during STATE_CLEAR answered ERROR after %0d wait states", apply_result.waits));
+      applied = staged;
+      model.apply(staged);
+      ahb_transfer(COMMAND, 1, 32'h2, 3'd2, clear_result);
+      if (clear_result.error)
+        fail($sformatf("STATE_CLEAR behind an APPLY answered ERROR after %0d wait states", clear_result.waits));
+      model.state_clear();
+      wait_status(CLEAR_BUSY, 0, 400, "STATE_CLEAR behind an APPLY");
+      check_timeout_bit(0, "waits during STATE_CLEAR");
+      $display("WAITS during STATE_CLEAR: state window read %0d, APPLY %0d, STATE_CLEAR behind the APPLY %0d wait states (time-out after %0d and %0d)",
+               result.waits, apply_result.waits, clear_result.waits, WINDOW_TIMEOUT_WAITS, COMMAND_TIMEOUT_WAITS);
+
+      // every word of both banks cleared
+      for (int n = 0; n < 8; n++) bin_list.push_back(n * BINS / 8 + rng.range(0, BINS / 8 - 1));
+      bin_list.push_back(BINS / 2);
+      bin_list.push_back(BINS - 1);
+      check_state(bin_list, "after STATE_CLEAR");
+    endtask
+
     static task automatic test_windows();
       logic [31:0] value;
       int bin_list [$];
@@ -3187,6 +3485,7 @@ module nueces_tb;
 
       // register reset values, unused bits and read-only behaviour
       reg_expect(ID_REGISTER, ID_VALUE, "ID");
+      reg_expect(BIN_COUNT, BINS, "BIN_COUNT");
       reg_expect(CTRL, 32'h0, "CTRL reset");
       reg_expect(LOOP_GAIN, 32'h0403, "LOOP_GAIN reset");
       reg_expect(BAND_ENABLE, 32'hf, "BAND_ENABLE reset");
@@ -3195,6 +3494,8 @@ module nueces_tb;
       for (int k = 0; k < BANDS; k++) reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'h0, "BAND_OFFSET reset");
       reg_write(ID_REGISTER, 32'h1234_5678);
       reg_expect(ID_REGISTER, ID_VALUE, "ID after a write");
+      reg_write(BIN_COUNT, ~32'(BINS));
+      reg_expect(BIN_COUNT, BINS, "BIN_COUNT after a write");
       reg_write(LOOP_GAIN, 32'hffff_ffff);
       reg_expect(LOOP_GAIN, 32'h0f07, "LOOP_GAIN unused bits");
       reg_write(PROBE_SEQ, 32'hffff_ffff);
@@ -3221,14 +3522,18 @@ module nueces_tb;
       expect_error(CTRL + 16'd2, 0, 3'd2, 2, "misaligned read");
       expect_error(CTRL + 16'd1, 1, 3'd2, 2, "misaligned write");
       expect_error(trace_address(1, 9) + 16'd3, 0, 3'd2, 2, "misaligned window read");
-      expect_error(16'h0024, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h0028, 0, 3'd2, 2, "unmapped register");
       expect_error(16'h003c, 1, 3'd2, 2, "unmapped register");
       expect_error(16'h005c, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h0080, 1, 3'd2, 2, "unmapped register");
       expect_error(16'h0ffc, 0, 3'd2, 2, "unmapped register");
-      expect_error(16'h6000, 0, 3'd2, 2, "unmapped window");
-      expect_error(16'hfffc, 1, 3'd2, 2, "unmapped window");
+      expect_error(MAP_END, 0, 3'd2, 2, "address above the last window");
+      expect_error(MAP_END, 1, 3'd2, 2, "address above the last window");
+      expect_error(MAP_END + 16'h0ffc, 0, 3'd2, 2, "address above the last window");
+      expect_error(16'hfffc, 1, 3'd2, 2, "address above the last window");
       expect_error(trace_address(0, 0), 1, 3'd2, 2, "trace window write");
-      expect_error(trace_address(3, 511), 1, 3'd2, 2, "trace window write");
+      expect_error(trace_address(2, 0), 1, 3'd2, 2, "trace window write");
+      expect_error(trace_address(3, BINS - 1), 1, 3'd2, 2, "trace window write");
       reg_expect(CTRL, 32'h0, "CTRL after refused writes");
       check_timeout_bit(0, "ERRORs for bad sizes, alignments and addresses");
       reg_write(IRQ_ENABLE, 32'h0);
@@ -3319,6 +3624,7 @@ module nueces_tb;
       end
       wait_more_complete(1, 3, "after the state reads");
       stop_and_drain();
+      window_edges();
 
       // a high half alone writes the low half held last
       begin
@@ -3339,7 +3645,7 @@ module nueces_tb;
       segment_before = model.segment;
       start_run();
       expect_complete_after(segment_before, 3, "a restart");
-      wait_position(1150, 1400);
+      wait_position(late(1150), late(1400));
       segment_before = model.segment;
       note("STATE_CLEAR while streaming");
       reg_write(IRQ_STATUS, 32'h7);
@@ -3354,7 +3660,8 @@ module nueces_tb;
       begin
         int cleared [$];
         cleared.push_back(0);
-        cleared.push_back(511);
+        cleared.push_back(BINS / 2);
+        cleared.push_back(BINS - 1);
         check_state(cleared, "just after STATE_CLEAR");
       end
       expect_complete_after(segment_before, 3, "STATE_CLEAR");
@@ -3367,7 +3674,7 @@ module nueces_tb;
       apply_settings();
       expect_complete_after(segment_before, 3, "the small offsets");
       for (int attempt = 0; attempt < 2; attempt++) begin
-        wait_position(1995, 2005);
+        wait_position(late(1995), late(2005));
         segment_before = model.segment;
         note("STATE_CLEAR just before a frame marker");
         clear_state();
@@ -3376,6 +3683,7 @@ module nueces_tb;
       stop_and_drain();
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the window run");
+      clear_waits();
       answer_sweep(0);
       answer_sweep(1);
       bin_list.delete();
@@ -3403,7 +3711,7 @@ module nueces_tb;
 
     if (model.self_test(report) != 0) fail($sformatf("model self-test: %s", report));
 
-    limit_us = 4000.0;
+    limit_us = 4000.0 * real'(BINS) / 512.0;
     fork
       begin
         #(limit_us * 1000.0);
