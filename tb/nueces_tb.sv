@@ -876,6 +876,16 @@ module nueces_tb;
       if (result.irq_cycle != 0) fail($sformatf("%s: irq rose in data cycle %0d", what, result.irq_cycle));
     endfunction
 
+    // From revision 0x03 a core reset with core_clk stopped keeps the windows
+    // and APPLY closed, so core_clk runs until the core has left reset and
+    // reloaded, and stops again.
+    static task automatic leave_core_reset();
+      run_core_clock();
+      wait_status(CORE_READY, 1, 200, "core_clk back after a core reset");
+      wait_status(APPLY_BUSY, 0, 200, "core_clk back after a core reset");
+      stop_core_clock();
+    endtask
+
     static task automatic check_timeout_bit(bit expected, string what);
       logic [31:0] value;
       reg_read(IRQ_STATUS, value);
@@ -1435,7 +1445,6 @@ module nueces_tb;
       band = rng.range(0, BANDS - 1);
       do word = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
       while (model.replica[band][word] == 16'h1);
-      reg_read(PULSE_COUNT, count_before);
       case (variant)
         STOP_CORE_RESET: begin
           note("core reset while core_clk is stopped");
@@ -1462,6 +1471,7 @@ module nueces_tb;
         end
       endcase
       if (core && core_stop_ack !== 1'b0) fail("core_stop_ack stays high through a core reset");
+      reg_read(PULSE_COUNT, count_before);
 
       // a state read in the first cycle after the reset
       ahb_transfer(state_address(rng.chance(50), rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, result);
@@ -1707,14 +1717,6 @@ module nueces_tb;
           markers_before = markers;
           set_run(1);
         end
-        reg_write(COMMAND, 32'h2);
-        model.state_clear();
-        reg_read(STATUS, clear_status);
-        if (!clear_status[CLEAR_BUSY]) fail("STATE_CLEAR after a reset in a stop set no CLEAR_BUSY");
-        wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR after a reset in a stop");
-        check_timeout_bit(0, "accesses after a reset in a stop");
-        note($sformatf("reset in a stop: first window read served %0d hclk cycles after core_clk returned", reopen_cycles));
-        traffic_paused = 0;
       end
 
       what = "core stop";
@@ -1736,6 +1738,19 @@ module nueces_tb;
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after a core restart");
       expect_complete_after(segment_before, 2, "a core restart");
+
+      // a STATE_CLEAR once the restart has given output
+      if (reset_variant) begin
+        wait_position(late(1150), late(1400));
+        reg_write(COMMAND, 32'h2);
+        model.state_clear();
+        reg_read(STATUS, clear_status);
+        if (!clear_status[CLEAR_BUSY]) fail("STATE_CLEAR after a reset in a stop set no CLEAR_BUSY");
+        wait_status(CLEAR_BUSY, 0, 1000, "STATE_CLEAR after a reset in a stop");
+        check_timeout_bit(0, "accesses after a reset in a stop");
+        note($sformatf("reset in a stop: first window read served %0d hclk cycles after core_clk returned", reopen_cycles));
+        traffic_paused = 0;
+      end
       wait_markers(1);
     endtask
 
@@ -2493,6 +2508,7 @@ module nueces_tb;
           check_timeout_bit(0, "APPLY with a core reset in the 511th counted cycle");
         end
         repeat (8) @(posedge hclk);
+        leave_core_reset();
       end
 
       // the same for a window read, whose count starts a cycle later
@@ -2507,6 +2523,7 @@ module nueces_tb;
           check_timeout_bit(0, "replica read with a core reset in the 511th counted cycle");
         end
         repeat (8) @(posedge hclk);
+        leave_core_reset();
       end
 
       // the core reset alone leaves CORE_TIMEOUT and its enable
@@ -2517,6 +2534,15 @@ module nueces_tb;
         fail($sformatf("IRQ_STATUS reads %h in the first cycle after a core reset, CORE_TIMEOUT lost", result.data));
       reg_expect(IRQ_ENABLE, 32'h8, "IRQ_ENABLE after a core reset");
       if (irq !== 1'b1) fail("irq fell in a core reset with CORE_TIMEOUT set and enabled");
+
+      // the window stays closed while the core waits in reset for core_clk
+      repeat (rng.range(8, 40)) @(posedge hclk);
+      expect_error(replica_address(band, word), 0, 3'd2, 2, "replica read after a core reset with core_clk stopped");
+      expect_error(COMMAND, 1, 3'd2, 3, "APPLY after a core reset with core_clk stopped");
+      reg_read(STATUS, result.data);
+      if (result.data[APPLY_BUSY] || result.data[CORE_READY])
+        fail($sformatf("STATUS reads %h after a core reset with core_clk stopped", result.data));
+      leave_core_reset();
 
       // the bus reset alone in the middle of a window wait clears both
       repeat (8) @(posedge hclk);
