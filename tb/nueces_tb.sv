@@ -2179,6 +2179,7 @@ module nueces_tb;
     static task automatic test_stop();
       int bin_list [$];
       settings_t settings;
+      string events;
       default_return();
       ready_percent = 70;
       settings = random_settings(1, 2);
@@ -2196,30 +2197,38 @@ module nueces_tb;
         end
       join_none
       wait_markers(1);
-      adc_vanish();
-      core_stop_cycle(STOP_PLAIN, 0);
-      adc_vanish();
-      ready_percent = 100;
-      core_stop_cycle(STOP_PLAIN, 1);
-      ready_percent = 70;
-      core_stop_cycle(STOP_CLOCK_RUNNING, 0);
-      core_stop_cycle(STOP_CORE_RESET, 0);
-      core_stop_cycle(STOP_BUS_RESET, 0);
-      core_stop_cycle(STOP_BOTH_RESETS, 0);
-      core_stop_cycle(STOP_IN_CLEAR, 0);
 
-      // withdrawn requests, with the bus free so that the drain timing is the core's own
-      event_close();
-      traffic_paused = 1;
-      wait (ahb_served == ahb_issued);
-      withdrawn_stop(WITHDRAW_EARLY);
-      withdrawn_stop(WITHDRAW_APPLY);
-      withdrawn_stop(WITHDRAW_WINDOW);
-      withdrawn_stop(WITHDRAW_REFUSED);
-      withdrawn_stop(WITHDRAW_DRAIN_END);
-      withdrawn_stop(WITHDRAW_AT_ACK);
-      stop_raised_again();
-      withdrawn_stop(WITHDRAW_BEFORE_ACK);
+      // +events=restarts or +events=withdrawn splits the events over two runs
+      if (!$value$plusargs("events=%s", events)) events = "all";
+      if (events != "all" && events != "restarts" && events != "withdrawn") fail($sformatf("unknown events %s", events));
+      if (events != "withdrawn") begin
+        adc_vanish();
+        core_stop_cycle(STOP_PLAIN, 0);
+        adc_vanish();
+        ready_percent = 100;
+        core_stop_cycle(STOP_PLAIN, 1);
+        ready_percent = 70;
+        core_stop_cycle(STOP_CORE_RESET, 0);
+        core_stop_cycle(STOP_BUS_RESET, 0);
+        core_stop_cycle(STOP_BOTH_RESETS, 0);
+      end
+      if (events != "restarts") begin
+        core_stop_cycle(STOP_CLOCK_RUNNING, 0);
+        core_stop_cycle(STOP_IN_CLEAR, 0);
+
+        // withdrawn requests, with the bus free so that the drain timing is the core's own
+        event_close();
+        traffic_paused = 1;
+        wait (ahb_served == ahb_issued);
+        withdrawn_stop(WITHDRAW_EARLY);
+        withdrawn_stop(WITHDRAW_APPLY);
+        withdrawn_stop(WITHDRAW_WINDOW);
+        withdrawn_stop(WITHDRAW_REFUSED);
+        withdrawn_stop(WITHDRAW_DRAIN_END);
+        withdrawn_stop(WITHDRAW_AT_ACK);
+        stop_raised_again();
+        withdrawn_stop(WITHDRAW_BEFORE_ACK);
+      end
       event_close();
       traffic_paused = 0;
       traffic_stop();
