@@ -549,8 +549,10 @@ module nueces_tb;
       if (!core_clk && !hclk && !adc_clk && core_last_edge + core_period / 2.0 > now + 3.0
           && hclk_last_edge + HCLK_PERIOD / 2.0 > now + 3.0 && adc_next_edge > now + 3.0)
         break;
+      // The phase of hclk against core_clk drifts by about 1 ns in 17 us, and
+      // for about 3 ns of it no low phase of core_clk has hclk low as well.
       tries++;
-      if (tries > 100) begin
+      if (tries > 12000) begin
         pulse_error = "no low phase of all three clocks found for the test_mode pulse";
         break;
       end
