@@ -147,6 +147,9 @@ module nueces_tb;
   int     seed;
   bit     failed = 0;
 
+  // +short: fewer pulses where a run soaks, for the long part's twice as long frames
+  bit     short_run = 0;
+
   // -------------------------------------------------------------------------
   // Verdict
 
@@ -728,6 +731,7 @@ module nueces_tb;
   real reopen_from = 0.0;
   real reopen_issued = 0.0;
   int  reopen_refused = 0;
+  int  reopen_stalled = 0;
 
   // configuration that a stop with both resets restores
   settings_t stop_settings;
@@ -1540,12 +1544,22 @@ module nueces_tb;
       ahb_result_t result;
       int word;
       reopen_from = $realtime + core_resume_delay;
+      reopen_stalled = 0;
       word = 16 * loaded_sets[0];
       forever begin
         reopen_issued = $realtime;
         ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
         if (!result.error) break;
-        refused_at_once(result, 0, "replica read while core_clk returns after a reset in a stop");
+        // The restarted core closes the window again for the stop request
+        // that is still high, and a read taken just before that closing
+        // reaches hclk is refused after one wait state. It never waits on
+        // the core, so it is allowed and counted.
+        refused_at_once(result, 1, "replica read while core_clk returns after a reset in a stop");
+        if (result.waits == 1) begin
+          reopen_stalled++;
+          note($sformatf("replica read refused after one wait state %0.1f ns after core_clk returned, core_stop_req %0b",
+                         reopen_issued - reopen_from, core_stop_req));
+        end
         if (reopen_issued > reopen_from + REOPEN_HCLK * HCLK_PERIOD
             && reopen_issued > reopen_after + REOPEN_HCLK * HCLK_PERIOD)
           fail($sformatf("replica read refused %0.0f ns after core_clk returned and %0.0f ns after the restart",
@@ -1677,6 +1691,12 @@ module nueces_tb;
         fork
           reopen_after_stop(refused_band, reopen_cycles);
         join_none
+
+      // after a core reset the core takes the request, still high, as a new stop
+      if (variant == STOP_CORE_RESET || variant == STOP_BOTH_RESETS) begin
+        wait_ack(1, 200, "for the new stop after a core reset in a stop");
+        note($sformatf("core_stop_ack rose again %0.1f ns after core_clk returned", $realtime - reopen_from));
+      end
       wait_core_cycles(rng.range(3, 20));
       markers_before = markers;
       note("core_stop_req released");
@@ -2325,6 +2345,11 @@ module nueces_tb;
         open_bins = -1;
         expect_complete_after(segment_before, 3, "STATE_CLEAR after a core reset");
       end
+      if (short_run) begin
+        stop_and_drain();
+        clock_loss_resets();
+        return;
+      end
 
       // a long core reset: no port takes a transfer meanwhile
       wait_position(late(1150), late(1400));
@@ -2788,7 +2813,7 @@ module nueces_tb;
       watch_amplitude = 1;
       ready_percent = 90;
       bring_up(make_settings(0, 16, 32, 48, 5, 5, 1, 2), 5, 5, 60);
-      wait_markers(6);
+      wait_markers(short_run ? 4 : 6);
       note($sformatf("all bands: amplitude %0.0f, settled value %0.0f", last_amplitude(), last_ideal()));
 
       // Loss bound: with band z at zero the loop settles at sqrt(f G' / 2) of
@@ -2856,7 +2881,7 @@ module nueces_tb;
       longint limit;
 
       for (int k = 0; k < BANDS; k++) band_sets.push_back(4'hf & ~(4'b1 << k));
-      for (int k = 0; k < BANDS; k++) band_sets.push_back(4'b1 << k);
+      if (!short_run) for (int k = 0; k < BANDS; k++) band_sets.push_back(4'b1 << k);
       band_sets.push_back(4'h0);
       counters_snapshot();
       partial_before = scoreboard.partial_pulses;
@@ -3054,7 +3079,7 @@ module nueces_tb;
       ready_percent = 90;
       bring_up(make_settings(0, 40, 80, 120, 1, 3, 3, 4), 1, 3, 110);
       for (int set = 4; set <= 9; set++) load_probe_set(set, 110);
-      wait_markers(2);
+      wait_markers(short_run ? 1 : 2);
       change_settings(make_settings(255, 0, 0, 0, 1, 3, 3, 4), "offsets to 255, 0, 0, 0");
       change_settings(make_settings(3, 77, 141, 201, 4, 4, 3, 4), "odd offsets");
       change_settings(make_settings(3, 77, 141, 201, 6, 9, 3, 4), "probe sets only");
@@ -3063,7 +3088,7 @@ module nueces_tb;
       wait_position(700, 1000);
       partial_before = scoreboard.partial_pulses;
       apply_settings();
-      wait_markers(2);
+      wait_markers(short_run ? 1 : 2);
       if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
       band_enable_changes();
 
@@ -3071,7 +3096,7 @@ module nueces_tb;
       write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));
       apply_settings();
       start_run();
-      wait_markers(3);
+      wait_markers(short_run ? 2 : 3);
       stop_and_drain();
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the APPLY changes");
@@ -3739,6 +3764,7 @@ module nueces_tb;
     $timeformat(-9, 1, " ns", 10);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    short_run = $test$plusargs("short");
     model = new();
     rng = new(seed);
     ready_rng = new(seed + 1000);
