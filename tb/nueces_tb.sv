@@ -1551,9 +1551,9 @@ module nueces_tb;
         ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
         if (!result.error) break;
         // The restarted core closes the window again for the stop request
-        // that is still high, and a read taken just before that closing
-        // reaches hclk is refused after one wait state. It never waits on
-        // the core, so it is allowed and counted.
+        // that is still high. A read taken just before that closing reaches
+        // hclk is refused after one wait state, where the interface has it
+        // served. It never waits on the core, so it is counted and printed.
         refused_at_once(result, 1, "replica read while core_clk returns after a reset in a stop");
         if (result.waits == 1) begin
           reopen_stalled++;
@@ -3526,7 +3526,7 @@ module nueces_tb;
       $display("WAITS during STATE_CLEAR: state window read %0d, APPLY %0d, STATE_CLEAR behind the APPLY %0d wait states (time-out after %0d and %0d)",
                result.waits, apply_result.waits, clear_result.waits, WINDOW_TIMEOUT_WAITS, COMMAND_TIMEOUT_WAITS);
 
-      // every word of both banks cleared
+      // bins spread over both banks read back cleared
       for (int n = 0; n < 8; n++) bin_list.push_back(n * BINS / 8 + rng.range(0, BINS / 8 - 1));
       bin_list.push_back(BINS / 2);
       bin_list.push_back(BINS - 1);
