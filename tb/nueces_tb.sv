@@ -2284,6 +2284,7 @@ module nueces_tb;
     endtask
 
     static task automatic test_resets();
+      string events;
       ahb_result_t result;
       int command_delay;
       settings_t next_settings;
@@ -2300,101 +2301,106 @@ module nueces_tb;
       load_probe_set(0, 100);
       wait_markers(1);
 
-      // core reset alone at its minimum length; staged registers differ from the applied copy
-      next_settings = random_settings(4, 5);
-      next_settings.enable = partial_bands(5);
-      write_settings(next_settings);
-      wait_position(late(1150), late(1400));
-      segment_before = model.segment;
-      note("core reset");
-      core_reset(RESET_PERIODS * core_period);
-      first_cycle_read(trace_address(0, 3), result);
-      if (!result.error && !trace_plausible(0, 3, result.data, 0))
-        fail("window read in the first cycle after a core reset returns a wrong word");
-      reg_expect(ID_REGISTER, ID_VALUE, "first register read after a core reset");
-      wait_status(CORE_READY, 1, 2000, "core reset");
-      resolve_unseen("core reset");
-      check_registers("after a core reset");
-      expect_complete_after(segment_before, 3, "a core reset");
-
-      // STATE_CLEAR in the first cycles after a core reset: the command is
-      // refused while the bus side still sees the core in reset, and once taken
-      // it must clear the state although the core is still reloading. The bus
-      // side learns of the reset two hclk cycles late, and a command taken in
-      // those cycles answers OKAY but is lost, so the first try waits for them
-      // unless +command_delay says otherwise.
-      if (!$value$plusargs("command_delay=%d", command_delay)) command_delay = 2;
-      for (int attempt = 0; attempt < 4; attempt++) begin
-        int refused;
+      // +events=first or +events=second splits the resets over two runs
+      if (!$value$plusargs("events=%s", events)) events = "all";
+      if (events != "all" && events != "first" && events != "second") fail($sformatf("unknown events %s", events));
+      if (events != "second") begin
+        // core reset alone at its minimum length; staged registers differ from the applied copy
+        next_settings = random_settings(4, 5);
+        next_settings.enable = partial_bands(5);
+        write_settings(next_settings);
         wait_position(late(1150), late(1400));
         segment_before = model.segment;
-        note("STATE_CLEAR straight after a core reset");
+        note("core reset");
         core_reset(RESET_PERIODS * core_period);
-        repeat (command_delay + attempt) @(posedge hclk);
-        refused = 0;
-        forever begin
-          ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
-          if (!result.error) break;
-          if (++refused > 40) fail("STATE_CLEAR refused for 40 transfers after a core reset");
+        first_cycle_read(trace_address(0, 3), result);
+        if (!result.error && !trace_plausible(0, 3, result.data, 0))
+          fail("window read in the first cycle after a core reset returns a wrong word");
+        reg_expect(ID_REGISTER, ID_VALUE, "first register read after a core reset");
+        wait_status(CORE_READY, 1, 2000, "core reset");
+        resolve_unseen("core reset");
+        check_registers("after a core reset");
+        expect_complete_after(segment_before, 3, "a core reset");
+
+        // STATE_CLEAR in the first cycles after a core reset: the command is
+        // refused while the bus side still sees the core in reset, and once taken
+        // it must clear the state although the core is still reloading. The bus
+        // side learns of the reset two hclk cycles late, and a command taken in
+        // those cycles answers OKAY but is lost, so the first try waits for them
+        // unless +command_delay says otherwise.
+        if (!$value$plusargs("command_delay=%d", command_delay)) command_delay = 2;
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          int refused;
+          wait_position(late(1150), late(1400));
+          segment_before = model.segment;
+          note("STATE_CLEAR straight after a core reset");
+          core_reset(RESET_PERIODS * core_period);
+          repeat (command_delay + attempt) @(posedge hclk);
+          refused = 0;
+          forever begin
+            ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
+            if (!result.error) break;
+            if (++refused > 40) fail("STATE_CLEAR refused for 40 transfers after a core reset");
+          end
+          model.state_clear();
+          wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR after a core reset");
+          wait_status(CORE_READY, 1, 2000, "STATE_CLEAR after a core reset");
+          // the clear overwrote whatever the reset left unseen
+          if (scoreboard.open != null) scoreboard.forget_open(scoreboard.open.emitted);
+          open_bins = -1;
+          expect_complete_after(segment_before, 3, "STATE_CLEAR after a core reset");
         end
-        model.state_clear();
-        wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR after a core reset");
-        wait_status(CORE_READY, 1, 2000, "STATE_CLEAR after a core reset");
-        // the clear overwrote whatever the reset left unseen
-        if (scoreboard.open != null) scoreboard.forget_open(scoreboard.open.emitted);
-        open_bins = -1;
-        expect_complete_after(segment_before, 3, "STATE_CLEAR after a core reset");
+
+        // a long core reset: no port takes a transfer meanwhile
+        wait_position(late(1150), late(1400));
+        segment_before = model.segment;
+        note("long core reset");
+        model.core_reset(applied);
+        core_rst_n = 0;
+        core_reset_seen = 1;
+        repeat (8) @(posedge hclk);
+        expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
+        expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
+        check_timeout_bit(0, "ERRORs during a core reset");
+        reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
+        wait_status(CORE_READY, 0, 100, "core reset");
+        #1000;
+        core_rst_n = 1;
+        reopen_after_reset();
+        wait_status(CORE_READY, 1, 2000, "core reset");
+        resolve_unseen("long core reset");
+        expect_complete_after(segment_before, 3, "a long core reset");
+
+        // core reset inside an APPLY transfer: the core reloads the new applied copy
+        wait_position(late(1150), late(1400));
+        segment_before = model.segment;
+        note("core reset during APPLY");
+        apply_settings();
+        wait_core_cycles(rng.range(0, 6));
+        core_reset(RESET_PERIODS * core_period);
+        wait_status(CORE_READY, 1, 2000, "core reset during APPLY");
+        wait_status(APPLY_BUSY, 0, 2000, "core reset during APPLY");
+        resolve_unseen("core reset during APPLY");
+        expect_complete_after(segment_before, 3, "a core reset during APPLY");
+
+        // adc reset alone, then a frame marker soon after the gap word
+        wait_position(late(1150), late(1400));
+        segment_before = model.segment;
+        note("adc reset");
+        adc_reset(RESET_PERIODS * adc_nominal_period);
+        first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
+        if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
+          fail("replica word lost or window refused after an adc reset");
+        repeat (40) @(posedge adc_clk);
+        stimulus.force_marker = 1;
+        expect_complete_after(segment_before, 3, "an adc reset");
+        check_registers("after an adc reset");
       end
-      if (short_run) begin
+      if (events == "first") begin
         stop_and_drain();
         clock_loss_resets();
         return;
       end
-
-      // a long core reset: no port takes a transfer meanwhile
-      wait_position(late(1150), late(1400));
-      segment_before = model.segment;
-      note("long core reset");
-      model.core_reset(applied);
-      core_rst_n = 0;
-      core_reset_seen = 1;
-      repeat (8) @(posedge hclk);
-      expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
-      expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
-      check_timeout_bit(0, "ERRORs during a core reset");
-      reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
-      wait_status(CORE_READY, 0, 100, "core reset");
-      #1000;
-      core_rst_n = 1;
-      reopen_after_reset();
-      wait_status(CORE_READY, 1, 2000, "core reset");
-      resolve_unseen("long core reset");
-      expect_complete_after(segment_before, 3, "a long core reset");
-
-      // core reset inside an APPLY transfer: the core reloads the new applied copy
-      wait_position(late(1150), late(1400));
-      segment_before = model.segment;
-      note("core reset during APPLY");
-      apply_settings();
-      wait_core_cycles(rng.range(0, 6));
-      core_reset(RESET_PERIODS * core_period);
-      wait_status(CORE_READY, 1, 2000, "core reset during APPLY");
-      wait_status(APPLY_BUSY, 0, 2000, "core reset during APPLY");
-      resolve_unseen("core reset during APPLY");
-      expect_complete_after(segment_before, 3, "a core reset during APPLY");
-
-      // adc reset alone, then a frame marker soon after the gap word
-      wait_position(late(1150), late(1400));
-      segment_before = model.segment;
-      note("adc reset");
-      adc_reset(RESET_PERIODS * adc_nominal_period);
-      first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
-      if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
-        fail("replica word lost or window refused after an adc reset");
-      repeat (40) @(posedge adc_clk);
-      stimulus.force_marker = 1;
-      expect_complete_after(segment_before, 3, "an adc reset");
-      check_registers("after an adc reset");
 
       // all three together at their minimum lengths
       wait_position(late(1150), late(1400));
@@ -2781,7 +2787,7 @@ module nueces_tb;
       wait_status(APPLY_BUSY, 0, 2000, "APPLY before the adc resets");
       start_run();
       wait_markers(1);
-      for (int phase = 0; phase < 8; phase++) begin
+      for (int phase = short_run ? seed % 2 : 0; phase < 8; phase += short_run ? 2 : 1) begin
         int segment_before;
         wait_position(late(1150), late(1400));
         segment_before = model.segment;
@@ -2820,6 +2826,7 @@ module nueces_tb;
       // the three bands left. We require half of the f = 1 value, which leaves
       // room for a loop that has not settled again within two pulses.
       for (int k = 0; k < BANDS; k++) begin
+        if (short_run && k % 2 == 1) continue;
         stimulus.band_on[k] = 0;
         wait_markers(2);
         amplitude = last_amplitude();
