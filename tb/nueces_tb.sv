@@ -2268,19 +2268,23 @@ module nueces_tb;
       reopen_from = $realtime;
       word = 16 * loaded_sets[0];
       reopen_refused = 0;
-      forever begin
+      for (int attempt = 0; attempt < 40; attempt++) begin
         reopen_issued = $realtime;
         ahb_transfer(replica_address(2, word), 0, 32'h0, 3'd2, result);
-        if (!result.error) break;
+        // reported here, because Verilator 5.046 loses the count on the way out of the loop
+        if (!result.error) begin
+          note($sformatf("windows open after a core reset: %0d reads refused, the one issued %0.1f hclk cycles after the release served",
+                         reopen_refused, (reopen_issued - reopen_from) / HCLK_PERIOD));
+          break;
+        end
         refused_at_once(result, 0, "replica read straight after a core reset");
         if (reopen_issued > reopen_from + REOPEN_HCLK * HCLK_PERIOD)
           fail($sformatf("replica read refused %0.0f ns after core_rst_n rose", reopen_issued - reopen_from));
-        reopen_refused++;
+        reopen_refused = attempt + 1;
       end
+      if (result.error) fail("replica read still refused after 40 tries following a core reset");
       if (result.data !== {16'h0, model.replica[2][word]})
         fail($sformatf("replica 2 word %0d reads %h after a core reset, model %h", word, result.data, model.replica[2][word]));
-      note($sformatf("windows open after a core reset: %0d reads refused, the one issued %0.1f hclk cycles after the release served",
-                     reopen_refused, (reopen_issued - reopen_from) / HCLK_PERIOD));
     endtask
 
     static task automatic test_resets();
