@@ -726,8 +726,9 @@ module nueces_tb;
   real reopen_after = 0.0;
   bit  reopen_done = 0;
 
-  // Counts and times of the reopening checks. Verilator 5.046 loses a local
-  // that is set inside a loop around a timed call, so they are kept here.
+  // Counts and times of the reopening checks. Verilator 5.046 can lose a
+  // value set inside a loop around a timed call once the loop is left, so
+  // the times are kept here and the counts are reported inside the loop.
   real reopen_from = 0.0;
   real reopen_issued = 0.0;
   int  reopen_refused = 0;
