@@ -24,6 +24,7 @@ module ahb_regs
   output logic                ahb_hresp,
   output logic                irq,
   input  logic                window_closed,
+  input  logic                stop_seen,
   output logic                close_ack,
 
   input  logic                clk,
@@ -694,6 +695,7 @@ module ahb_regs
     .snap_events      (snap_events),
     .snap_cfg_ack     (snap_cfg_ack),
     .core_up          (core_up_core),
+    .stop_seen        (stop_seen),
     .cfg_out          (cfg_out),
     .band_enable_out  (band_enable_out),
     .cfg_load         (cfg_load),

@@ -35,6 +35,7 @@ module ahb_regs_core
   output logic [2:0]          snap_events,
   output logic                snap_cfg_ack,
   output logic                core_up,
+  input  logic                stop_seen,
 
   output config_t             cfg_out,
   output logic [3:0]          band_enable_out,
@@ -82,13 +83,22 @@ module ahb_regs_core
   );
 
   // Out of reset in core_clk, for the bus side
-  logic core_up_q;
+  // The flag waits two cycles after the reset, until the stop request has
+  // passed its synchronizer, and rises only while no stop is requested. A core
+  // reset during a stop then keeps the windows closed through the new stop that
+  // the request still high brings, until the restart.
+  logic [1:0] started_q;
+  logic       core_up_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      started_q <= 2'b00;
       core_up_q <= 1'b0;
     end else begin
-      core_up_q <= 1'b1;
+      started_q <= {started_q[0], 1'b1};
+      if (started_q[1] && !stop_seen) begin
+        core_up_q <= 1'b1;
+      end
     end
   end
 

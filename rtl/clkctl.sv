@@ -12,6 +12,7 @@ module clkctl (
   output logic       gate_enable,
   output logic       valid_mask,
   output logic       window_closed,
+  output logic       stop_seen,
   input  logic       close_ack,
   output logic       slot_enable,
   output logic       fuse_enable,
@@ -150,6 +151,7 @@ module clkctl (
   assign gate_enable   = gate_q;
   assign valid_mask    = mask_q;
   assign window_closed = closed_q;
+  assign stop_seen     = stop_sync;
   assign slot_enable   = !closed_q;
   assign fuse_enable   = !closed_q;
   assign restart_flush = flush_q;

@@ -208,6 +208,7 @@ module nueces_csc (
   logic       restart_flush;
   logic       valid_mask;
   logic       window_closed;
+  logic       stop_seen;
   logic       close_ack;
   logic       chan_busy;
   logic [3:0] corr_busy;
@@ -222,6 +223,7 @@ module nueces_csc (
     .gate_enable   (gate_enable),
     .valid_mask    (valid_mask),
     .window_closed (window_closed),
+    .stop_seen     (stop_seen),
     .close_ack     (close_ack),
     .slot_enable   (slot_enable),
     .fuse_enable   (fuse_enable),
@@ -271,6 +273,7 @@ module nueces_csc (
     .ahb_hresp       (ahb_hresp),
     .irq             (irq),
     .window_closed   (window_closed),
+    .stop_seen       (stop_seen),
     .close_ack       (close_ack),
     .clk             (core_gclk),
     .rst_n           (core_rst_sync_n),
