@@ -310,21 +310,21 @@ it shows up only as a time-out of the next window access or waiting COMMAND
 write.
 
 From revision 0x03 the bus side takes the core as out of reset only once the
-core has left reset in its own clock. The core raises a flag on the first
+core has left reset in its own clock. The core raises a flag on the third
 core_clk edge after its reset synchronizer releases, and the windows, APPLY and
-STATE_CLEAR open when that flag has passed a two-stage synchronizer into hclk. Until then they answer ERROR at once, like during the core reset itself,
+STATE_CLEAR open when that flag has passed a two-stage synchronizer into hclk.
+Until then they answer ERROR at once, like during the core reset itself,
 and set no CORE_TIMEOUT. With core_clk running at the nominal clocks they open
 at most 8 hclk cycles after ``core_rst_n`` rises. A core reset during a stop,
 with core_clk stopped, therefore keeps them closed until core_clk runs again:
 each window access, APPLY or STATE_CLEAR in that time answers ERROR at once and
 has no effect, and STATUS shows CORE_READY = 0.
 
-With core_clk running they open on the fourth hclk edge after ``core_rst_n``
-rises. When core_clk runs again after a core reset during a stop with
-``core_stop_req`` still high, the core takes the request as a new stop, and
-the windows can open for up to two hclk cycles before its closing reaches the
-bus side. An access that starts in that time is served before
-``core_stop_ack`` rises, like any access under way when a stop request rises.
+The flag rises only once the stop request has passed the core's synchronizer
+after the reset, and only while no stop is requested. When core_clk runs
+again after a core reset during a stop with ``core_stop_req`` still high, the
+core takes the request as a new stop, and the windows stay closed through it:
+they open once the controller has lowered ``core_stop_req`` and the core runs.
 
 A part of revision 0x02 (release 2.3) opens them on the fourth hclk edge after
 ``core_rst_n`` rises even when core_clk is stopped. A core reset during a stop

@@ -468,10 +468,14 @@ the core's answer, a core reset or a window closing meets the 512th cycle is
 given in the interface (Waits on the core).
 
 The bus side takes the core as out of reset only once the core has left reset
-in its own clock. The core raises a flag on the first core_clk edge after its
+in its own clock. The core raises a flag on the third core_clk edge after its
 reset synchronizer releases, and the windows, APPLY and STATE_CLEAR open when
-that flag has passed a two-stage synchronizer into hclk. The core reset clears
-the flag and its synchronizer asynchronously. With core_clk running at the
+that flag has passed a two-stage synchronizer into hclk. The two extra edges
+let the stop request pass its own synchronizer in ``clkctl`` first, and the
+flag rises only while no stop is requested, so a core reset during a stop
+keeps the windows closed through the new stop that the request still high
+brings, until the controller lowers it. The core reset clears the flag and its
+synchronizer asynchronously. With core_clk running at the
 nominal clocks they open at most 8 hclk cycles after ``core_rst_n`` rises. Until
 then each of them answers ERROR at once, has no effect and sets no
 CORE_TIMEOUT, and STATUS shows CORE_READY = 0.
