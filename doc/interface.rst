@@ -82,6 +82,12 @@ before ``core_stop_ack`` rises until after it falls. Each level of
 ``core_stop_req`` must last at least two core_clk periods with core_clk
 running, or it may go unseen.
 
+A core reset during a stop lowers ``core_stop_ack`` at once, with core_clk
+stopped. When the controller runs core_clk again with ``core_stop_req`` still
+high, the core takes the request as a new stop: it finds nothing in flight and
+raises ``core_stop_ack`` again, and lowering ``core_stop_req`` then restarts it
+with a flush as after any stop.
+
 The controller may withdraw a request by lowering it before ``core_stop_ack``
 rises. The stop is then abandoned: ``core_stop_ack`` stays low, the RAM windows
 and APPLY are served again, and the core carries on with its segment without a
@@ -153,7 +159,10 @@ Software reads ID first. A part code (bits 15:8) of 0x01 has 512 bins and the
 BIN_COUNT gives the bin count directly; on earlier revisions its address answers
 ERROR. The revision field comes from tie cells that a metal-only revision can
 change, so it is the one field whose value may differ between parts of one
-base layout.
+base layout. Revisions count up in one sequence for each part code, whatever
+the base layout: the 2.2 base takes no further metal-only revision, and the
+next revision of either 3.0 part is 0x04, so a feature given "from revision
+0x03" holds for every later revision.
 
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
 IRQ_STATUS bits 0 to 2 are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
@@ -301,26 +310,34 @@ it shows up only as a time-out of the next window access or waiting COMMAND
 write.
 
 From revision 0x03 the bus side takes the core as out of reset only once the
-core has left reset in its own clock. The core raises a flag on the first
+core has left reset in its own clock. The core raises a flag on the third
 core_clk edge after its reset synchronizer releases, and the windows, APPLY and
-STATE_CLEAR open when that flag has passed a two-stage synchronizer into hclk. Until then they answer ERROR at once, like during the core reset itself,
+STATE_CLEAR open when that flag has passed a two-stage synchronizer into hclk.
+Until then they answer ERROR at once, like during the core reset itself,
 and set no CORE_TIMEOUT. With core_clk running at the nominal clocks they open
 at most 8 hclk cycles after ``core_rst_n`` rises. A core reset during a stop,
 with core_clk stopped, therefore keeps them closed until core_clk runs again:
 each window access, APPLY or STATE_CLEAR in that time answers ERROR at once and
 has no effect, and STATUS shows CORE_READY = 0.
 
-A part of revision 0x02 (release 2.3) opens them two hclk cycles after
+The flag rises only once the stop request has passed the core's synchronizer
+after the reset, and only while no stop is requested. When core_clk runs
+again after a core reset during a stop with ``core_stop_req`` still high, the
+core takes the request as a new stop, and the windows stay closed through it:
+they open once the controller has lowered ``core_stop_req`` and the core runs.
+
+A part of revision 0x02 (release 2.3) opens them on the fourth hclk edge after
 ``core_rst_n`` rises even when core_clk is stopped. A core reset during a stop
-there ends in time-outs: a window access waits and ends by the time-out, an
-APPLY with nothing pending completes with APPLY_BUSY left at 1, and a later
-APPLY or STATE_CLEAR waits and ends by the time-out, each setting CORE_TIMEOUT.
+there ends in time-outs. The bus side starts its configuration transfer to
+the core by itself when it sees the core leave reset, so APPLY_BUSY reads 1
+without an APPLY, and a window access, an APPLY or a STATE_CLEAR waits and ends
+by the time-out, each setting CORE_TIMEOUT.
 Software for such parts waits for STATUS.CORE_READY before it uses the windows
 or APPLY after a core reset during a stop.
 
 Every wait on the core ends long before the time-out in normal operation,
 because none of them grows with the bin count. A window access behind the loop
-waits at most one loop (7 core cycles), a COMMAND write behind a pending
+waits at most one loop (8 core cycles), a COMMAND write behind a pending
 transfer waits for one transfer, and STATE_CLEAR takes about 520 core cycles
 (260 hclk cycles) in both parts, because the long part clears both banks of a
 state RAM at once. The derivation for each wait and each part is in the

@@ -4,11 +4,15 @@ Nueces-CSC specification
 Nueces-CSC is the chirp-sliced multiband correlator of the interrogator. It takes
 the coherent receiver's I/Q samples, splits them into four probe bands,
 compresses each band against its chirp slice, realigns the bands by their launch
-offsets and sums them coherently into one range profile of 512 bins per probe
-pulse. It is one flat block, ``nueces_csc``, on IHP SG13G2 at 120 MHz, with ten
-SRAMs. The ports and registers are specified in the Nueces-CSC interface
-specification. This document gives the function bit by
-bit, the schedule, the clocks and resets, and the floorplan.
+offsets and sums them coherently into one range profile of B bins per probe
+pulse. It is one flat block on IHP SG13G2 at 120 MHz, built as two parts from
+the same sources, ``nueces_csc`` with B = 512 bins and ten SRAMs and
+``nueces_csc_long`` with B = 1,024 bins and twelve SRAMs for fibers up to
+12.8 km (Long-fiber part). The ports and registers are specified in the
+Nueces-CSC interface specification. This document gives the function bit by
+bit, the schedule, the clocks and resets, and the floorplan. Where a figure
+depends on the part, it is written with B or given for ``nueces_csc``, and the
+long part's figures are in its own chapter.
 
 .. contents::
    :local:
@@ -17,10 +21,10 @@ bit, the schedule, the clocks and resets, and the floorplan.
 Data flow
 ---------
 
-A frame is one probe pulse of 2048 samples. It starts at the sample that carries
-``adc_frame``. Four samples make one slot, so a frame has 512 slots, and every
-slot gives one sample in each band and, once the pipeline is full, one fused
-bin.
+A frame is one probe pulse of 4B samples (2,048 in ``nueces_csc``). It starts
+at the sample that carries ``adc_frame``. Four samples make one slot, so a
+frame has B slots, and every slot gives one sample in each band and, once the
+pipeline is full, one fused bin.
 
 =========== ================ ========== =====================================================
 step        unit             clock      work per slot
@@ -51,8 +55,8 @@ pulse in progress is abandoned and the core waits for a frame marker.
 * a FIFO word with the gap flag (the first word after any adc-side reset, and the
   first word after samples were lost to a full FIFO),
 * a reset of the FIFO read side,
-* a frame marker at any sample count other than 2048 since the previous one, or
-  a missing marker at count 2048,
+* a frame marker at any sample count other than 4B since the previous one, or
+  a missing marker at count 4B,
 * a restart after a core stop, and a core reset,
 * an APPLY whose new configuration changes a band offset or the probe sequence,
   at the marker where it takes effect,
@@ -70,6 +74,30 @@ cycles have passed since the previous slot started. Every unit finishes its
 work for one slot within 14 cycles, so the core keeps up with an adc_clk that is
 up to 7% fast and simply waits when it is slow. At the nominal rates a slot
 starts every 15 core cycles on average (3.75 cycles a sample).
+
+Two parts
+~~~~~~~~~
+
+The bin count is one constant, ``BINS`` in ``nueces_pkg``. It is 512, or 1,024
+when the part define ``NUECES_LONG`` is set, as ``design_long.json`` does.
+Everything that counts or addresses bins follows it, and no other file holds a
+bin count:
+
+* the frame length of 4 x ``BINS`` samples, against which the channelizer
+  checks the markers,
+* the bands' write counters and fusion's position, whose low log2(``BINS``)
+  bits are the bin and whose bits above give the pulse, with j = f mod 4 and
+  the frame parity of Band enable taken from the lowest pulse bits,
+* the trace RAM addresses, the state RAM addresses (in the long part the top
+  bit chooses the bank) and the STATE_CLEAR sweep, which covers one bank's
+  512 addresses in both parts,
+* the bin of ``fus_last``, the overwrite rule's drop to the next pulse and the
+  pulse count,
+* the window decode in ``ahb_regs`` (interface, RAM windows), ``BIN_COUNT``
+  and the part code in ``ID`` (Registers and waits on the core).
+
+A part is therefore chosen in one place, and the other constants of the
+package (TAPS, DELAY, the slot spacing) are the same in both parts.
 
 In a segment, slots are numbered from t = 0, which is the slot whose first
 sample x[0] carries the frame marker. Slot t holds the samples x[4t] to x[4t+3].
@@ -144,16 +172,17 @@ Launch point and bins
 
 A return from bin n of the pulse launched in band k appears at the correlator
 output DELAY = TAPS - 1 + D_chan = TAPS + 2 band samples after the band's launch
-point. Pulse f of a segment is launched in band k at slot 512f + OFF_k, where
+point. Pulse f of a segment is launched in band k at slot Bf + OFF_k, where
 OFF_k is ``BAND_OFFSET[k]`` (0 to 255). So band k writes bin n of pulse f from
 slot::
 
-    t = 512 f + OFF_k + DELAY + n,     n = 0 .. 511
+    t = B f + OFF_k + DELAY + n,     n = 0 .. B - 1
 
 into address n of its trace RAM (``u_trace_k``). After its first launch point a
 band writes one bin every slot. Before it (t < OFF_k + DELAY) the band writes
-nothing. The example below is for TAPS = 12 (DELAY = 14) and offsets 0, 40, 80
-and 120:
+nothing. The example below is for ``nueces_csc``, TAPS = 12 (DELAY = 14) and
+offsets 0, 40, 80 and 120. In ``nueces_csc_long`` bin 1,023 of pulse 0 is
+written 512 slots later than bin 511 here:
 
 ==== ======================= ============================
 band first write (pulse 0)   pulse 0, bin 511 written at
@@ -188,8 +217,9 @@ Fusion and the alignment loop
 
 The fused bin is referenced to the fused value of the same bin one pulse
 earlier, so no single band is the phase reference and a fade in any one band
-leaves the others aligned. Two 512 x 64 RAMs hold the alignment state for each
-bin n:
+leaves the others aligned. Two RAMs of B words of 64 bits hold the alignment
+state for each bin n (in ``nueces_csc_long`` each is two banks of 512 words,
+see Long-fiber part):
 
 ============== ======== ================================================================
 RAM            bits     content
@@ -200,7 +230,7 @@ RAM            bits     content
 ============== ======== ================================================================
 
 The phasors q_k are 8-bit signed I and Q with 64 meaning 1.0. ``STATE_CLEAR``
-writes q_k = (64, 0), p = 0 and A = 0 to all 512 words.
+writes q_k = (64, 0), p = 0 and A = 0 to all B words.
 
 Bin n of pulse f is fused once every band has written it. With b_k the four
 trace words of bin n (16-bit I and Q), q_k, p and A read from the state RAMs,
@@ -226,7 +256,7 @@ bands unless software has left some out), the loop computes:
 6. Write-back. p' = F, and q', A' are written to bin n.
 
 The fused output word is F (I in bits 31:16, Q in 15:0), with ``fus_first`` on
-bin 0 and ``fus_last`` on bin 511.
+bin 0 and ``fus_last`` on bin B - 1.
 
 Band enable
 ~~~~~~~~~~~
@@ -333,8 +363,9 @@ Fusion timing and the overwrite rule
 
 Each band keeps a write counter of pulse and bin. Fusion reads bin n of pulse f
 only when every band's counter has passed it. It must read it before any band
-writes bin n of pulse f+1, which is at slot 512(f+1) + OFF_k + DELAY + n. The
-window is therefore W = 512 - (max OFF - min OFF) slots, at least 257. Fusion
+writes bin n of pulse f+1, which is at slot B(f+1) + OFF_k + DELAY + n. The
+window is therefore W = B - (max OFF - min OFF) slots, at least B - 255 (257 in
+``nueces_csc``, 769 in ``nueces_csc_long``). Fusion
 checks its position against every band's counter. As soon as any band is about
 to write the next pulse's bin at fusion's next unread address, the rest of pulse
 f is dropped: its remaining bins are neither emitted nor written back,
@@ -352,8 +383,9 @@ Back-pressure
 When the output FIFO is full, fusion stalls and falls behind the band writers.
 It fuses two bins a slot afterwards, so it catches up in as many slots as the
 stall lasted. A stall of ``fus_ready`` of S slots is absorbed without loss when
-S + 16 is at most W, which is 241 slots (about 30 us) at the worst offsets and
-496 slots (62 us) with equal offsets. A longer stall drops the pulse as above.
+S + 16 is at most W. In ``nueces_csc`` that is 241 slots (about 30 us) at the
+worst offsets and 496 slots (62 us) with equal offsets, in general B - 271 and
+B - 16 slots. A longer stall drops the pulse as above.
 
 Memories
 --------
@@ -365,6 +397,10 @@ instances                macro                             use per slot
 ``u_trace_0`` .. ``3``   RM_IHPSG13_2P_512x32_c2_bm_bist   port A one write, port B fusion reads and window reads
 ``u_state_lo``, ``_hi``  RM_IHPSG13_1P_512x64_c2_bm_bist   one read and one write a loop, window between loops
 ======================== ================================= ===================================================
+
+These are the macros of ``nueces_csc``. The long part has 1,024-word trace
+RAMs and two banks of the same state macro in each state RAM (Memories of the
+long part).
 
 Every macro stands behind a wrapper (``sram_replica``, ``sram_trace``,
 ``sram_state``) that registers its inputs and its outputs. A request in cycle c
@@ -385,6 +421,72 @@ The 2P RAM has no conflict handling. A window read on port B of the address that
 port A writes in the same cycle is deferred by one cycle. Fusion never reads an
 address in the cycle that port A writes it, because the overwrite rule keeps it
 at least one bin behind every writer.
+
+Registers and waits on the core
+-------------------------------
+
+``ahb_regs`` is the AHB-Lite slave with the register file and the RAM
+windows. A register access completes without wait states. A window access, and
+a COMMAND write that cannot be taken at once, go to a stall state first,
+because the slave decides on the wait in the address phase, before it sees the
+data. The register map is in the interface specification.
+
+``ID`` reads 0x4E43 in bits 31:16, the part code in bits 15:8 and the revision
+in bits 7:0. The part code follows ``BINS`` (0x01 for 512 bins, 0x02 for
+1,024), and the revision comes from the tie cells of ``revision_ties``, so a
+metal-only change can move it (Revision bits). Release 3.0 is revision 0x03,
+so ``nueces_csc`` reads 0x4E430103 and ``nueces_csc_long`` 0x4E430203.
+``BIN_COUNT`` (0x0024, from revision 0x03) reads ``BINS``, so software can
+read the bin count instead of decoding the part code.
+
+Two kinds of access wait on the core: a window access, and a COMMAND write
+with APPLY or STATE_CLEAR set that arrives while a configuration transfer is
+pending (APPLY_BUSY). In normal operation the core answers within a few core
+cycles (Waits against the time-out derives every wait for both parts). A
+core_clk that stops without the stop handshake would hold the bus, so one
+9-bit counter of hclk cycles bounds both waits:
+
+* It counts in the window phase, from the cycle after the first wait state,
+  and in the stall phase of a COMMAND write, from the first wait state. It
+  clears in every other cycle, so each access starts from 0.
+* A window access still unanswered in its 512th counted cycle ends in ERROR.
+  The access is abandoned, and the window answers ERROR until the core has
+  answered it or a reset has cleared it.
+* A COMMAND write still waiting in its 512th counted cycle ends in ERROR and is
+  not carried out. No transfer starts, APPLY_BUSY and CLEAR_BUSY stay as they
+  were, and the staged registers stay staged.
+* A wait that ends in ERROR in its 512th counted cycle sets CORE_TIMEOUT
+  (``IRQ_STATUS`` bit 3), whatever else ended it in that cycle. The ERRORs
+  answered at once (a bad address, size or alignment, the core in reset, the
+  window closed, the window blocked behind an abandoned access) set nothing.
+  ``IRQ_ENABLE`` bit 3 and ``irq`` follow the form of bits 0 to 2, and the bus
+  reset alone clears both bits.
+
+Only a COMMAND write can stay in the stall phase that long, since the other
+stalls end within a few cycles of the bus reset's release. The outcome where
+the core's answer, a core reset or a window closing meets the 512th cycle is
+given in the interface (Waits on the core).
+
+The bus side takes the core as out of reset only once the core has left reset
+in its own clock. The core raises a flag on the third core_clk edge after its
+reset synchronizer releases, and the windows, APPLY and STATE_CLEAR open when
+that flag has passed a two-stage synchronizer into hclk. The two extra edges
+let the stop request pass its own synchronizer in ``clkctl`` first, and the
+flag rises only while no stop is requested, so a core reset during a stop
+keeps the windows closed through the new stop that the request still high
+brings, until the controller lowers it. The core reset clears the flag and its
+synchronizer asynchronously. With core_clk running at the
+nominal clocks they open at most 8 hclk cycles after ``core_rst_n`` rises. Until
+then each of them answers ERROR at once, has no effect and sets no
+CORE_TIMEOUT, and STATUS shows CORE_READY = 0.
+
+Releases 1.1 to 2.2 (revision 0x01) bounded only the window access,
+and a COMMAND write behind a pending transfer waited without limit. Release
+2.3 (revision 0x02) added the COMMAND bound and CORE_TIMEOUT by a metal-only
+change of the 2.2 layout (Revision 0x02), and it opened the windows and APPLY
+two hclk cycles after ``core_rst_n`` rose, whether core_clk ran or not.
+Release 3.0 carries the bound in the sources and adds the wait for the core's
+own clock. Release 2.3 is rebuilt from its own commit.
 
 Clocks
 ------
@@ -443,17 +545,35 @@ domain's reset. Each reset reaches the other domain through its own synchronizer
 (asynchronous assertion, synchronous release), so a request in flight is dropped
 on both sides and neither side sees a stale toggle afterwards.
 
+The minimum lengths are those of 2.x in both parts. The flag that tells the
+bus side that the core has left reset is cleared asynchronously on both sides,
+so a core reset of two core_clk periods clears it with core_clk running or
+stopped, and no reset action depends on the bin count (the RAMs are kept, not
+cleared).
+
 What each reset alone does:
 
 * Core reset. The pipeline, the FIFO read side and the skid FIFO are cleared
   (``fus_valid`` is low), the adc side is held in reset, and RAM window
-  accesses answer ERROR. The RAM contents are kept. After release the core asks
-  ``ahb_regs`` for the applied configuration (the set that the last APPLY sent,
-  not registers written since), waits for it, and starts a new segment at the
-  next marker.
+  accesses, APPLY and STATE_CLEAR answer ERROR at once until the core has left
+  reset in core_clk (Registers and waits on the core). The RAM contents are
+  kept. After release the core asks ``ahb_regs`` for the applied configuration
+  (the set that the last APPLY sent, not registers written since), waits for
+  it, and starts a new segment at the next marker.
 * adc reset. The capture stage and both FIFO sides are cleared. The first word
   written afterwards carries the gap flag, so the core flushes and resumes at
   the next marker. Registers and RAMs are untouched.
+* Core reset during a stop, with core_clk stopped. The reset clears
+  ``clkctl`` as well, so ``core_stop_ack`` falls at once and the root gate
+  opens, which passes no edge while core_clk is stopped. The windows, APPLY
+  and STATE_CLEAR stay closed until core_clk runs again and the core has left
+  reset, so every access in that time answers ERROR at once, has no effect and
+  sets no CORE_TIMEOUT. When the controller runs core_clk again with
+  ``core_stop_req`` still high, ``clkctl`` takes the request as a new stop. It
+  closes the windows, finds nothing in flight and raises ``core_stop_ack``
+  again. Lowering ``core_stop_req`` then restarts the core with a flush, as
+  after any stop, and the core fetches its configuration once the windows
+  have opened.
 * Bus reset. The register file returns to its reset values, including the
   applied copy, but not ``CTRL.RUN``, which only a reset of both domains
   together clears. The core keeps running on its active configuration, and
@@ -495,8 +615,8 @@ clock edge never takes a word twice while the gate is shut. The registers, the
 skid FIFO and the state RAMs keep their contents through a stop. Samples lost
 meanwhile set the gap flag. Output resumes before the second frame marker after
 the restart, because a segment's pulse 0 is fused from slot OFF + DELAY onwards.
-RAM window time-outs count hclk cycles (512), so no access can hold the bus while
-core_clk is stopped.
+The waits on the core count hclk cycles (Registers and waits on the core), so
+no access can hold the bus while core_clk is stopped.
 
 Power
 -----
@@ -679,7 +799,7 @@ stitching.
 Floorplan
 ---------
 
-The macros take 1.015 mm2 (four replica RAMs of 236.8 x 118.78 um, four trace
+In ``nueces_csc`` the macros take 1.015 mm2 (four replica RAMs of 236.8 x 118.78 um, four trace
 RAMs of 685.49 x 219.77 um and two state RAMs of 784.48 x 191.34 um). The
 outline followed from the synthesized cell area at 56% starting utilization
 (cells and macros over the core) and was fixed at the RTL freeze at 2295.84 x
@@ -1365,7 +1485,11 @@ fanout repair takes them, and the layout places each pair side by side where
 global placement put the bit's tie, locked. A revision change by metal then
 moves a bit's wire from one cell of its pair to the other, a few microns away.
 ``ID`` resets and reads as before (0x4E430101), and 0x4E430102 in revision
-0x02 (Revision 0x02 below).
+0x02 (Revision 0x02 below). Release 3.0 builds the revision 0x03 into the
+ties of both parts and takes the part code in bits 15:8 from ``BINS``, so
+``nueces_csc`` reads 0x4E430103 and ``nueces_csc_long`` 0x4E430203. The part
+code is no tie pair, because a metal change never turns one part into the
+other.
 
 Cost
 ~~~~
@@ -1503,6 +1627,10 @@ exception, waiver or limit to those of 2.2.
 Revision 0x02
 ~~~~~~~~~~~~~
 
+This is how release 2.3 carried the change on the 2.2 layout. From release
+3.0 the sources hold it (Registers and waits on the core). Release 2.3 is
+rebuilt from its own commit, which holds the patch.
+
 Revision 0x02 bounds the COMMAND write's wait on the core and reports either
 time-out in IRQ_STATUS bit 3 (interface, Waits on the core). In ``ahb_regs``
 the window wait counter now counts in the window phase and in the stall phase
@@ -1564,3 +1692,397 @@ part of the 2.2 interrupt logic from scan test: the ``irq`` flop sees bits 0
 to 2 only while CORE_TIMEOUT or IRQ_ENABLE bit 3 is known to be 0, so the
 stuck-at-1 faults behind ``_04724_`` lose observability. No metal-only change can put
 the flops on a chain without changing the chains' lengths.
+
+Long-fiber part
+---------------
+
+``nueces_csc_long`` serves fibers up to 12.8 km. It keeps the 12.5 m bin of
+``nueces_csc``, so a pulse has 1,024 bins and a frame 4,096 samples. Both
+parts are built from the same sources. The define ``NUECES_LONG`` sets
+``BINS`` to 1,024 in ``nueces_pkg`` (Two parts), and ``design_long.json``
+names the top ``nueces_csc_long``, the define and the long part's macros. The
+ports, widths, clocks, modes, function, registers and targets are those of
+``nueces_csc``. The memories, the window map and the outline are its own. The
+part is signed off at 120 MHz first (``signoff/nueces_csc_long.toml``).
+
+Figures that differ
+~~~~~~~~~~~~~~~~~~~
+
+================================ ============================ ============================ ==========================
+figure                           ``nueces_csc``               ``nueces_csc_long``          because
+================================ ============================ ============================ ==========================
+bins a pulse (B, ``BIN_COUNT``)  512                          1,024                        12.8 km at 12.5 m a bin
+frame                            2,048 samples, 512 slots,    4,096 samples, 1,024 slots,  4B samples, one slot a
+                                 64 us                        128 us                       bin
+``ID``                           0x4E430103                   0x4E430203                   part code from ``BINS``
+bin bits of counters and         9                            10                           ``BINS`` (Two parts)
+addresses
+trace RAMs                       2P 512x32                    2P 1024x32                   one word a bin
+state RAMs                       1P 512x64 each               two banks of 1P 512x64 each  the one-cycle state read
+SRAMs, macro area                10, 1.015 mm2                12, 1.770 mm2                (Memories of the long
+                                                                                           part)
+trace windows                    0x2000 + 0x800k              0x2000 + 0x1000k             1,024 words a window
+state windows                    0x4000, 0x5000               0x6000, 0x8000               1,024 words of 64 bits
+ERROR from                       0x6000                       0xA000                       end of the map
+fusion read window W             257 to 512 slots             769 to 1,024 slots           B - (max OFF - min OFF)
+``fus_ready`` stall absorbed     241 slots (30 us), 496 with  753 slots (94 us), 1,008     W - 16
+                                 equal offsets                with equal offsets
+pulse period                     64 us                        128 us                       B slots of 125 ns
+outline                          2295.84 x 1459.08 um         its own                      (Outline and floorplan)
+================================ ============================ ============================ ==========================
+
+Everything else is the same in both parts, and the sections below show it for
+the figures that could have grown with the bins.
+
+Memories of the long part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The long part has twelve SRAMs. The replica RAMs stay as they are, each trace
+RAM holds 1,024 words in one macro, and each state RAM is two banks of the
+2.x macro, chosen by the top bit of the bin (bit 9):
+
+======================== ================================= ================ ==========================================
+instances                macro                             size (um)        use
+======================== ================================= ================ ==========================================
+``u_replica_0`` .. ``3`` RM_IHPSG13_1P_256x16_c2_bm_bist   236.8 x 118.78   as in ``nueces_csc``
+``u_trace_0`` .. ``3``   RM_IHPSG13_2P_1024x32_c2_bm_bist  685.49 x 385.37  port A one write a slot, port B fusion
+                                                                            and window reads, read over two cycles
+``u_state_lo``,          RM_IHPSG13_1P_512x64_c2_bm_bist,  784.48 x 191.34  bank 0 for bins 0 to 511, bank 1 for 512
+``u_state_hi``           two banks each                    each bank        to 1,023, one read and one write a loop
+======================== ================================= ================ ==========================================
+
+The macros take 1,769,587 um2 (1.770 mm2), against 1,015,314 um2 in
+``nueces_csc``. The figures that decided the choice are from the kit's SRAM
+Liberty files (``libs.ref/sg13g2_sram/lib``) and LEF. The clock to output is
+``A_CLK`` (``B_CLK`` for port B) to ``DOUT`` at the slow corner
+(``slow_1p08V_125C``) with the smallest input slew and load of the table, rise.
+The energies are the ``A_CLK`` internal power of a read (``MEN``, ``REN``) and
+of a write (``MEN``, ``WEN``) at the typical corner (``typ_1p20V_25C``), where
+sign-off's power check runs:
+
+================================ ================= ========== =========== ============ ============ ============
+macro                            size (um)         area (um2) clock to    derated      read, typ    write, typ
+                                                              output,     x 1.05
+                                                              slow
+================================ ================= ========== =========== ============ ============ ============
+RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34   150,102    6.42 ns     6.74 ns      68.90 pJ     80.02 pJ
+RM_IHPSG13_1P_1024x64_c2_bm_bist 784.48 x 336.46   263,946    7.27 ns     7.64 ns      91.83 pJ     110.92 pJ
+RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77   150,650    6.56 ns     6.88 ns      36.01 pJ     42.32 pJ
+RM_IHPSG13_2P_1024x32_c2_bm_bist 685.49 x 385.37   264,167    7.41 ns     7.78 ns      48.27 pJ     58.92 pJ
+RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78    28,127     4.99 ns     5.24 ns      14.19 pJ     18.46 pJ
+================================ ================= ========== =========== ============ ============ ============
+
+The same files give the idle macro no clock power (every enable low) and a
+leakage of 0.05 to 0.79 uW at the typical corner, so a bank that is not
+addressed costs next to nothing.
+
+The state read decides the state RAMs. It is a one-cycle path inside the
+fusion loop, from the macro's clock to the wrapper's read-data register, and
+in 2.1 it had +0.301 ns at global route at 7.5 ns (``closure-m7``, runs/22).
+At 8.333 ns the same path gains the 0.833 ns of period and loses 0.025 ns of
+uncertainty, so it would have +1.11 ns. A 1P 1024x64 macro is 0.86 ns slower
+to its output (0.90 ns derated), which leaves about +0.2 ns at global route.
+That is short of the +0.22 ns by which a RAM read must pass global route to
+pass sign-off (Closure plan), so it leaves nothing at sign-off. A second read
+cycle is no way out either, because it would make the loop eight cycles, and
+two loops must fit a slot while fusion catches up (Schedule). Two banks of the
+2.x macro keep the 2.x path. Each bank's ``DOUT`` goes to its own read-data
+register, and the bank select, from bit 9 of the loop's bin, is a multiplexer
+behind those registers in the cone of stage 4. Stages 4 and 5 had +0.633 ns
+at 8.333 ns in the 2.0 trial (``grt-2.0-classes``, runs/20), and the 2.1
+closure split them further, so stage 4 can take a 2-to-1 select at 120 MHz. Only the addressed bank
+is enabled for a loop or a window access, so the banks draw the energy of one
+2.x macro. STATE_CLEAR writes both banks of a half in the same cycle and
+sweeps 512 addresses, so it takes about 520 core cycles as in ``nueces_csc``.
+A sweep of 1,024 words one after another would take a state window access to
+the time-out (Waits against the time-out).
+
+The trace RAMs keep one macro each. Port B is read over two cycles, as in
+2.1, and in the long part the two cycles are needed at 120 MHz as well. The
+1024x32 macro's 7.78 ns derated leaves -0.03 ns in one cycle of 8.333 ns
+before any wire or skew (period less 0.25 ns of uncertainty and the scan
+flop's 0.33 ns setup), and 8.31 ns over two. One 1024x32 macro takes
+264,167 um2 where two 512x32 banks would take 301,300 um2, and it keeps the
+trace words free of a select.
+
+Resets of the long part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths are those of ``nueces_csc``, two core_clk periods for the
+core reset, two adc_clk periods for the adc reset and two hclk periods for the
+bus reset (Resets). Each reset asserts asynchronously and releases through its
+own synchronizer, and none of them sweeps a RAM, so nothing in a reset takes
+longer with 1,024 bins. The state and trace RAMs keep their contents through a
+reset, and STATE_CLEAR remains the way to clear the state.
+
+Stop drain of the long part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the window closes at a stop request, ``clkctl`` starts no more slots and
+fusion launches no more loops (core_clk stop). The drain then waits for the
+slot in flight through the channelizer and the correlators with its trace
+writes, for the loop in flight to write back, for a STATE_CLEAR sweep if one
+runs, for the bus side to acknowledge the closing, and for an offered word to
+be taken. Fusion does not catch up on the pulse first. The bins it has not
+fused stay in the trace RAMs, and the restart's flush abandons the pulse. So
+the drain does not depend on the bin count. In the stop runs of release 2.3 at
+8.333 ns (seed 21, runs/29, ``reports/stop_restart_2_3_excerpt.txt``) a stop
+was acknowledged 240 ns after its request, and 4,430 ns after it when the
+request met a STATE_CLEAR sweep (event 7). The long part's sweep covers 512
+addresses as well, so the same figures hold for it. Output resumes before the
+second frame marker after the restart, which is within 256 us in the long part
+against 128 us.
+
+Fusion read window and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fusion must read bin n of pulse f before any band writes bin n of pulse f+1,
+B slots after the same band wrote bin n of pulse f (Fusion timing and the
+overwrite rule). The read window is W = B - (max OFF - min OFF) slots, 769
+slots at the worst offsets (255 apart) and 1,024 with equal offsets. A
+``fus_ready`` stall of S slots is absorbed when S + 16 is at most W (Back-pressure),
+which is 753 slots (94.1 us) at the worst offsets and 1,008 slots (126 us)
+with equal offsets. The offsets are still 0 to 255 band samples, so the long
+part absorbs 512 slots more in both cases. Fusion catches up at two bins a
+slot, as in ``nueces_csc``, so a stall of S slots takes S slots to recover.
+
+Pulse period and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is four samples, 125 ns at 32 MHz, or 15 core cycles on average, and
+it gives one fused bin once the pipeline is full, whatever the bin count. The
+long part therefore emits a fused bin every 15 core cycles, as
+``nueces_csc`` does, and its goal is the same, ``bin_cycles`` at most 15.0
+in the workload (four adc periods over the core period, 15.0006 at the nominal
+clocks, which the bench prints as 15.00). A pulse is 1,024 bins, so the pulse
+period is 128 us (7,812.5 pulses a second) against 64 us. The loop keeps its
+seven cycles, so fusion still fuses two bins in 14 cycles while it catches up.
+
+Waits against the time-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every access that waits on the core ends in ERROR after 512 counted hclk
+cycles (Registers and waits on the core). The counter only guards against a
+core_clk stopped without the handshake, so no legal access may reach it. At
+the nominal clocks (core_clk 120 MHz, hclk 60 MHz) 512 hclk cycles are 1,024
+core cycles, and at 133 MHz about 1,137. Only one wait grows with the work of
+the core over all bins, the state window behind STATE_CLEAR. Its length is
+set by the addresses swept, not by the bins, so it is the same in both parts.
+
+A window access runs through these steps once its first wait state has
+toggled the request:
+
+#. The request crosses into core_clk, at most three core edges.
+#. ``ahb_regs_core`` notes it and issues it to the RAM's owner, two edges.
+#. The owner (``corr``, or ``fuse`` for the trace and state RAMs) registers
+   it, one edge.
+#. The owner holds it for W core cycles until its RAM has a free cycle.
+#. The RAM access and its read data, four edges.
+#. The answer toggles back, one edge, and crosses into hclk, where the answer
+   flag is registered, at most four hclk edges.
+
+That is 11 + W core edges and four hclk edges. At 120/60 MHz an access
+therefore ends within 5 + (11 + W) / 2 counted cycles, rounded up. A COMMAND
+write that waits behind a pending transfer has no W. The core acknowledges a
+transfer as soon as it arrives and acts on it later (an APPLY at the next
+marker, a STATE_CLEAR by its sweep), so the write waits for one round trip:
+three core edges to cross, two to take and acknowledge, three hclk edges back
+and one to leave the stall, at most 7 wait states.
+
+=================================== ========================== ========================== ===================
+wait                                W, ``nueces_csc``          W, ``nueces_csc_long``     counted cycles at
+                                                                                          120/60 MHz, both
+=================================== ========================== ========================== ===================
+replica window against the          up to TAPS (8), a slot     the same                   15, or 18 for a slot
+correlator's reads                  (15) at any tap count
+trace window against a loop's read  up to 3 (the launch cycle, the same                   12
+and a port A write                  the next one, a port A
+                                    write of the same word)
+state window behind a loop while    up to 8, since a pending   the same                   15
+fusion catches up on a pulse        state access holds back
+                                    the next launch and waits
+                                    for one loop only
+state window during STATE_CLEAR     up to 513, the rest of a   up to 513, both banks      267
+                                    sweep of 512 addresses     swept together (1,025 for  (523, over 512)
+                                                               a sweep of 1,024 words)
+window access across a flush        a flush lasts one cycle    the same                   as above
+                                    and leaves a pending
+                                    access in place
+window access when a stop starts    served as above, and the   the same                   as above
+                                    drain waits for it (close
+                                    acknowledge), not the
+                                    other way round
+COMMAND write behind a pending      none, one round trip       the same                   at most 7
+transfer (APPLY, STATE_CLEAR, the
+reload after a core reset)
+=================================== ========================== ========================== ===================
+
+The longest legal wait is a state window access that arrives just after
+STATE_CLEAR has started its sweep, 267 of the 512 counted cycles in either
+part, 245 to spare. At 133 MHz the core's part takes 0.45 hclk cycles a core
+cycle instead of 0.5, so the same wait ends within 241 cycles. Note that the
+sweep is why the long part writes both banks at once, because sweeping 1,024 words
+one after another would take 523 counted cycles at 120 MHz, past the
+time-out, while the same RAMs at 133 MHz would still end at 472.
+
+Nothing else on the bus waits for core work. The drain before a stop can last
+as long as a STATE_CLEAR sweep, but the window closes at the stop request, so
+a new window access, APPLY or STATE_CLEAR answers ERROR at once, and a COMMAND
+write that waits when the window closes ends in ERROR at once as well. The
+drain does not make fusion catch up on the pulse (Stop drain of the long
+part), and a flush is one cycle in every unit. A time-out therefore always
+means a core_clk that stopped without the handshake.
+
+Power of the long part
+~~~~~~~~~~~~~~~~~~~~~~
+
+The long part has the goal of ``nueces_csc``, at most 47.4 mW in the
+testbench's workload at the typical corner. Most of the block's power follows
+the slot rate, which the bin count leaves alone. Every unit does the same work
+a slot, and only the RAMs, the bin counters and the wires of a wider die
+change. We start from release 2.2 and these records:
+
+=============================================== =================================== ===============================
+figure                                          value                               source
+=============================================== =================================== ===============================
+block at 120 MHz, release 2.2                   39.22 mW, clock trees 9.85 mW       ``record-2.2-120`` (runs/26,
+                                                                                    and Cost under Spare cells
+                                                                                    and metal-only ECOs)
+by domain in 2.2, flops and tree                core_clk ungated 10.71 and 6.36 mW, integration notes, Power
+                                                gated 7.78 and 2.52 mW, hclk 0.97
+                                                and 0.58 mW, adc_clk 0.58 and
+                                                0.39 mW
+the rest, 2.2                                   combinational 7.41 mW, RAMs         integration notes, Power
+                                                1.93 mW, leakage 0.06 mW
+by unit, 2.0 RTL on the frozen outline          ``chan`` 7.67, each ``corr`` 2.05   ``gated-outline`` (runs/17)
+                                                to 2.14, ``fuse`` 4.97,
+                                                ``ahb_regs`` 2.86, ``adc_fifo``
+                                                0.88, ``out_stream`` 0.34, each
+                                                state RAM unit 0.34 to 0.36, each
+                                                replica 0.49 to 0.52, each trace
+                                                0.15 to 0.16, trees, fill and
+                                                port buffers 9.77 mW
+by unit, 2.1 closure at 7.5 ns before fusion's  ``chan`` 10.25, each ``corr`` 2.93, ``record-m5-133`` (runs/22)
+leaf gates                                      ``fuse`` 6.08, trees and gates
+                                                11.56 mW
+spare sinks in the trees                        0.39 mW at 120 MHz (2.2 against     Spare cells and metal-only
+                                                2.1)                                ECOs, Cost
+a flop that sees every edge, a gated flop,      6.1, 1.6 and 2.4 uW at 120 MHz      ``power-base`` and ``gated-1``
+a leaf gate                                                                         (Power, Clock gates)
+=============================================== =================================== ===============================
+
+The changes against 2.2 at 120 MHz:
+
+=============================================== ================== ================================================
+change                                          mW                 derivation
+=============================================== ================== ================================================
+trace RAMs, 1024x32 instead of 512x32           +0.92              one write and one read a slot, 8 million slots a
+                                                                   second, (16.60 + 12.26) pJ more each at the
+                                                                   kit's typical energies, four RAMs
+state RAMs, two banks a half                    0                  one bank is enabled for each access, at the
+                                                                   energy of the 2.x macro
+second read-data register of each state half    +0.24              128 gated flops and 16 leaf gates that load
+                                                                   only with their bank
+one more bin bit in the counters and addresses  +0.1               about 10 flops on every edge and 10 gated
+trees built without the spare sinks             -0.39              as 2.1
+wider die, 18 to 36%                            0 to +5.31         a bound that grows the ungated core_clk, hclk
+                                                                   and adc_clk trees (7.33 mW) and the
+                                                                   combinational power (7.41 mW) with the width
+total                                           40.1 to 45.4       against 47.4 mW
+=============================================== ================== ================================================
+
+The wide-die row is a bound, not an estimate. The leaf level of every tree
+drives the same sinks at the same row density, and most combinational power
+is in the multipliers, whose wires stay within their regions. Only the upper
+tree levels and the nets that cross the die (the trace words into fusion, the
+window and configuration buses) grow with it. Even the bound leaves 2.0 mW of
+the goal.
+
+Note that these figures are in the terms of sign-off's power check, in which
+the goal was set (80% of release 1.1 in the same workload). The check does
+not charge each RAM access at the energy that the kit's Liberty gives for it.
+At those energies the accesses of ``nueces_csc`` while streaming (TAPS = 8
+replica reads, one trace write and read, and one state read and write in each
+half, every 125 ns) come to 8.52 mW for the ten macros, against the 1.93 mW
+that the check gave 2.2's RAMs. The units of ``gated-outline`` show the same
+gap. A trace RAM unit drew 0.15 to 0.16 mW, wrapper included, where its macro
+alone takes 0.63 mW at the kit's energies, and a state RAM unit 0.34 to
+0.36 mW against 1.19 mW. We have not traced how the check weights the
+macros' conditional clock-pin energies. At the kit's energies the long part's
+twelve macros take 9.45 mW, 0.92 mW more than ``nueces_csc``'s, so a supply
+budget for the chip should add about 6.6 mW to the check's figure for either
+part. The trace row of the table above takes the full 0.92 mW, which is more
+than the check will charge.
+
+Clock trees of the long part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built on the first placement of the long part, so these figures
+are estimates to check the budgets against beforehand. The budgets are 3.0 ns
+of insertion on core_clk, 2.7 ns on the others, 0.6 ns of skew a domain and
+0.5 ns of slew, all at the slow corner. They start from release 2.2 (integration notes,
+Clocks; runs/26) and from the trees that runs/27 built on the 2.2 placement
+without the spare flops as sinks. The long part builds its trees that way and
+joins the spare clusters to their taps afterwards.
+
+A wider die adds wire between the clock pins, the clock root at the register
+centroid and the farthest sinks. The trunks that runs/27 traced give the cost
+of that wire, 0.311 ns over 1,302 um with two ``sg13g2_buf_16`` in 2.1 and 0.595 ns
+over 1,465 um with two ``sg13g2_buf_4`` in 2.2, so 0.24 to 0.41 ns a
+millimetre. A die 18 to 36% wider than 2295.84 um adds 413 to 827 um. The
+trace RAMs are 165.6 um taller, so the macro rows push the central channel up
+to 166 um further from the north and south edges, unless the floorplan makes
+the channel lower.
+
+========== ============== =============== ============================== ============== ======
+clock      2.2, signed    without spare   added reach                    long part,     budget
+           off            sinks                                          estimate
+========== ============== =============== ============================== ============== ======
+core_clk   2.663 ns       about 2.21 ns   413 to 827 um, since the pin   2.31 to        3.0 ns
+                                          is on the east edge and the    2.55 ns
+                                          latest sinks lie west of the
+                                          root
+scan_clk   2.529 ns       about 2.30 ns   207 to 827 um below the root,  2.35 to        2.7 ns
+                                          up to 166 um from the south    2.71 ns
+                                          pins to the root
+adc_clk    1.499 ns       1.437 ns (2.0)  up to 166 um along the west    1.48 to        2.7 ns
+                                          column                         1.57 ns
+hclk       1.045 ns       1.007 ns (2.0)  up to 166 um from the north    1.05 to        2.7 ns
+                                          pins to the bus region         1.11 ns
+========== ============== =============== ============================== ============== ======
+
+The figures without spare sinks are runs/27's (the 2.2 trees rebuilt without
+them, scaled by 2.2's ratio of signed-off to estimated insertion) for core_clk
+and scan_clk, and release 2.0's, which had no spares, for adc_clk and hclk
+(runs/17). The low end of each estimate takes the narrow die, the faster wire
+and, below the root, half the added width, as when the die grows on both sides
+of the root. The high end takes the wide die, the slower wire and all of the
+added width on one side.
+
+scan_clk is the clock to watch. It keeps 0.16 to 0.35 ns of its 2.7 ns when
+the die grows on both sides of the root, and it reaches the budget when the
+die grows 36% on one side. The floorplan should therefore split the added width around
+the clock root, and the trial reads scan_clk's insertion first.
+
+Skew does not grow with the die in the same way, because the tree builder
+balances the sinks of each domain. In 2.2 core_clk and scan_clk had 0.453 ns,
+set by the lead of the ``u_state_hi`` clock pin, which the tree hook bounds so
+that the latest sink stays within 0.5 ns of it (integration notes, Clocks).
+The long part has four state bank pins under the same hook, so we expect 0.3
+to 0.5 ns against 0.6 ns. adc_clk and hclk had 0.028 ns each and stay near
+that. The spare taps need care. On the runs/27 tree without spare sinks, a
+spare on the earliest gated tap gave 0.639 ns, so the join after the tree must
+give each cluster a tap that keeps the skew within 0.6 ns, and the clock tree
+report must pass with a spare on every tap it lists.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The long part's outline, floorplan and cell counts follow from its first
+synthesis and the trial layout.
+
+RTL freeze
+~~~~~~~~~~
+
+The long part's RTL is frozen once its first synthesis and the trial have
+given the figures that this chapter estimates.
