@@ -21,18 +21,6 @@ SIM_SRAM_MODELS = $(foreach macro,$(SIM_MACROS),$(SIM_KIT)/sg13g2_sram/verilog/$
 SIM_RUN = cd $(SIM_ROOT) && $(SIM_TOOL) sim -nospecify -DFUNCTIONAL --threads $(SIM_THREADS) --seed $(SIM_SEED) \
   $(addprefix -D,$(SYNTH_DEFINES))
 
-# The benches instantiate nueces_csc. Another part runs them from a copy that names its own top.
-ifeq ($(SIM_PART_TOP),nueces_csc)
-sim_bench = tb/$(1)
-else
-sim_bench = $(SIM_BUILD)/benches/$(1)
-
-$(SIM_BUILD)/benches/%.sv: $(SIM_ROOT)/tb/%.sv
-	@mkdir -p $(@D)
-	sed 's/^\( *\)nueces_csc dut /\1$(SIM_PART_TOP) dut /' $< > $@
-	@grep -q '^ *$(SIM_PART_TOP) dut ' $@ || { echo "$<: no nueces_csc dut to rename"; rm -f $@; exit 1; }
-endif
-
 # Pass only on exit 0 together with the bench's own pass line: $(call sim_result,LOG,WORD)
 sim_result = status=$$?; grep -E '^chain [0-9]+:|$(2)|ERROR' $(1) | head -n 40; \
   test $$status -eq 0 && grep -q '^$(2) PASS' $(1)
@@ -44,22 +32,22 @@ SCAN_DIR      = $(SIM_BUILD)/scan
 SCAN_NETLIST ?= $(SIM_BUILD)/final/$(SIM_PART_TOP).v
 SCAN_PLUSARGS = awk '!/^\#/ { printf "+length%d=%d +parity%d=%d ", $$1, $$2, $$1, $$3 }' $(SCAN_DIR)/chains.txt
 
-scan-shift: $(call sim_bench,scan_shift_tb.sv)
+scan-shift:
 	@mkdir -p $(SCAN_DIR)
 	python3 $(SIM_ROOT)/scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt \
 	  --models $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) > $(SCAN_DIR)/chains.log
-	$(SIM_RUN) --top scan_shift_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(SCAN_NETLIST) $(call sim_bench,scan_shift_tb.sv) \
+	$(SIM_RUN) --top scan_shift_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
 	  $$($(SCAN_PLUSARGS)) > $(SCAN_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(SCAN_DIR)/sim.log,SCAN)
 
 # Four-state reset check on the RTL of the part's design file
 XPROP_DIR = $(SIM_BUILD)/xprop
 
-xprop: $(call sim_bench,xprop_tb.sv)
+xprop:
 	@mkdir -p $(XPROP_DIR)
 	cd $(SIM_ROOT) && python3 -c 'import json; design = json.load(open("$(SIM_DESIGN)")); \
 	  print("\n".join(["+incdir+" + path for path in design["inc"]] + design["files"]))' > $(XPROP_DIR)/rtl.f
-	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) -f $(XPROP_DIR)/rtl.f $(call sim_bench,xprop_tb.sv) \
+	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) -f $(XPROP_DIR)/rtl.f tb/xprop_tb.sv \
 	  > $(XPROP_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(XPROP_DIR)/sim.log,XPROP)
 
@@ -69,9 +57,9 @@ XPROP_NETLIST_DIR ?= $(SIM_BUILD)/xprop_netlist
 
 .PHONY: xprop-netlist
 
-xprop-netlist: $(call sim_bench,xprop_tb.sv)
+xprop-netlist:
 	@mkdir -p $(XPROP_NETLIST_DIR)
-	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(XPROP_NETLIST) $(call sim_bench,xprop_tb.sv) \
+	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv \
 	  > $(XPROP_NETLIST_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(XPROP_NETLIST_DIR)/sim.log,XPROP)
 
