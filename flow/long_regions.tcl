@@ -293,10 +293,11 @@ dict set regions {u_corr_1 u_replica_1 u_trace_1} [list [list $upper_split $midd
 dict set regions {u_corr_2 u_replica_2 u_trace_2} [list [list $chan_x1 $channel_y0 $lower_split $middle_y]]
 dict set regions {u_corr_3 u_replica_3 u_trace_3} [list [list $lower_split $channel_y0 $trace1_x1 $middle_y]]
 set bus_box [list $trace1_x1 $bus_y0 $bus_x1 $fuse_y1]
-# Fusion stands in a column between the two read cones, centred on them and as wide as its cells need at the
-# 38% of the 512-bin part's fusion region. Spread over the whole east, 1.05 mm2 at 10%, its loop ran 800 um
-# between stages and placement read -1.98 ns.
-set fuse_fill 0.38
+# Fusion stands in a column between the two read cones, centred on them and as wide as its cells need at 32%.
+# Spread over the whole east, 1.05 mm2 at 10%, its loop ran 800 um between stages and placement read -1.98 ns.
+# At the 512-bin part's 38% the column was half a cone wide, and the wires up into the u_state_lo cone left
+# one gcell edge a track over at global route.
+set fuse_fill 0.32
 lassign [dict get $read_boxes u_state_lo_read] cone_x0 - cone_x1 -
 set fuse_centre [expr { ($cone_x0 + $cone_x1) / 2.0 }]
 set fuse_height [expr { $fuse_y1 - $fuse_y0 }]
