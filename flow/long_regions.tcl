@@ -90,6 +90,12 @@ for { set pass 0 } { $pass < 6 } { incr pass } {
   array set ::unit_of $joined
 }
 
+# The adc_clk reset synchronizers join the ADC column. Left free they stood 450 um east of it, beyond the reach
+# of every adc_clk spare cluster, and their core reset comes from the clock root either way.
+foreach inst [find_unit_insts {u_adc_rst_sync u_adc_hb_rst_sync}] {
+  set ::unit_of([$inst getName]) u_adc_fifo
+}
+
 # State read cones of both banks of each wrapper, with the bank select behind the read-data flops
 foreach wrapper {u_state_lo u_state_hi} {
   set cone [read_data_cone $wrapper u_fuse]
