@@ -154,11 +154,23 @@ def cover(points, point_reach, host, pitch, phase_x, phase_y, spacing, seeds):
         row += 1
     grid_count = len(chosen)
 
-    # Each point left gets the cluster within its reach that reaches most of the others left.
+    # Each point left gets the cluster within its reach that reaches most of the others left. The point with the
+    # fewest places within its reach goes first, so that a cluster for an easier point cannot take the last
+    # places of a harder one (a point in the state RAM's flop strip has a 90 um window 320 um away). A new
+    # cluster changes the count only for the points near it.
     left = ~covered_by(points, point_reach, chosen)
+    places = np.full(len(points), np.iinfo(np.int64).max)
+
+    def count_places(indices):
+        for index in indices:
+            places[index] = ((np.abs(host[:, 0] - points[index, 0]) + np.abs(host[:, 1] - points[index, 1]))
+                             <= point_reach[index]).sum()
+
+    count_places(np.flatnonzero(left))
     while left.any():
-        first = points[left][0]
-        first_reach = point_reach[left][0]
+        hardest = int(np.where(left, places, np.iinfo(np.int64).max).argmin())
+        first = points[hardest]
+        first_reach = point_reach[hardest]
         candidates = host[(np.abs(host[:, 0] - first[0]) + np.abs(host[:, 1] - first[1])) <= first_reach]
         if not len(candidates):
             sys.exit(f"point ({first[0]:.0f}, {first[1]:.0f}) has no room for a cluster within {first_reach:.0f} um")
@@ -170,9 +182,13 @@ def cover(points, point_reach, host, pitch, phase_x, phase_y, spacing, seeds):
         reached = ((np.abs(target[None, :, 0] - candidates[:, None, 0])
                     + np.abs(target[None, :, 1] - candidates[:, None, 1]))
                    <= target_reach[None, :]).sum(axis=1)
-        chosen.append(tuple(candidates[int(reached.argmax())]))
+        centre = candidates[int(reached.argmax())]
+        chosen.append(tuple(centre))
         host = host[apart(host, chosen[-1:], spacing)]
         left &= ~covered_by(points, point_reach, chosen[-1:])
+        near = left & ((np.abs(points[:, 0] - centre[0]) + np.abs(points[:, 1] - centre[1]))
+                       <= point_reach + spacing[0] + spacing[1])
+        count_places(np.flatnonzero(near))
     return chosen, grid_count
 
 
