@@ -537,11 +537,21 @@ TEST_CHECKS ?= lock,design,bench,coverage,mutants
 # The 133 MHz grade's bench runs at the grade's clocks from its own design file.
 GRADE_TEST_CHECKS ?= design,bench
 
-# A metal-only ECO's bench runs on the patched copy of the sources (eco/eco.mk).
+# The long-fiber part's checks run beside the 512-bin part's, each on half of the machine's threads. A
+# metal-only ECO's bench runs on the patched copy of the sources (eco/eco.mk).
+LONG_TEST_CHECKS ?= design,bench,coverage,mutants
+TEST_THREADS     ?= 7
+
 test:
+	mkdir -p $(BUILD)/signoff
 	failed=0; \
-	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) --out $(BUILD)/signoff/test || failed=1; \
-	signoff run signoff/$(DESIGN)_133.toml --only $(GRADE_TEST_CHECKS) --out $(BUILD)/signoff/test_133 || failed=1; \
+	signoff run signoff/nueces_csc_long.toml --only $(LONG_TEST_CHECKS) -j $(TEST_THREADS) \
+	  --out $(BUILD)/signoff/test_long > $(BUILD)/signoff/test_long.log 2>&1 & long=$$!; \
+	signoff run signoff/$(DESIGN).toml --only $(TEST_CHECKS) -j $(TEST_THREADS) --out $(BUILD)/signoff/test || failed=1; \
+	signoff run signoff/$(DESIGN)_133.toml --only $(GRADE_TEST_CHECKS) -j $(TEST_THREADS) \
+	  --out $(BUILD)/signoff/test_133 || failed=1; \
+	wait $$long || failed=1; \
+	cat $(BUILD)/signoff/test_long.log; \
 	$(if $(METAL_ECO),$(MAKE) --no-print-directory eco-test || failed=1;) \
 	exit $$failed
 
