@@ -67,8 +67,8 @@
     "top": "nueces_tb",
     "files": [
       "model/nueces_model_pkg.sv",
-      "tb/nueces_tb_pkg.sv",
-      "tb/nueces_tb.sv"
+      "tb/bench/nueces_tb_pkg.sv",
+      "tb/bench/nueces_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -20,28 +20,15 @@ module nueces_tb;
   localparam logic [15:0] PULSE_COUNT = 16'h0018;
   localparam logic [15:0] DROP_COUNT = 16'h001c;
   localparam logic [15:0] FLUSH_COUNT = 16'h0020;
-  localparam logic [15:0] BIN_COUNT = 16'h0024;
   localparam logic [15:0] BAND_OFFSET0 = 16'h0040;
   localparam logic [15:0] PROBE_SEQ = 16'h0050;
   localparam logic [15:0] LOOP_GAIN = 16'h0054;
   localparam logic [15:0] BAND_ENABLE = 16'h0058;
   localparam logic [15:0] REPLICA_WINDOW = 16'h1000;
   localparam logic [15:0] TRACE_WINDOW = 16'h2000;
-
-  // window map and ID of the part
-`ifdef NUECES_LONG
-  localparam logic [15:0] TRACE_STRIDE = 16'h1000;
-  localparam logic [15:0] STATE_LO_WINDOW = 16'h6000;
-  localparam logic [15:0] STATE_HI_WINDOW = 16'h8000;
-  localparam logic [15:0] MAP_END = 16'ha000;
-  localparam logic [31:0] ID_VALUE = 32'h4e43_0203;
-`else
-  localparam logic [15:0] TRACE_STRIDE = 16'h0800;
   localparam logic [15:0] STATE_LO_WINDOW = 16'h4000;
   localparam logic [15:0] STATE_HI_WINDOW = 16'h5000;
-  localparam logic [15:0] MAP_END = 16'h6000;
-  localparam logic [31:0] ID_VALUE = 32'h4e43_0103;
-`endif
+  localparam logic [31:0] ID_VALUE = 32'h4e43_0101;
 
   localparam int APPLY_BUSY = 0;
   localparam int CLEAR_BUSY = 1;
@@ -53,7 +40,6 @@ module nueces_tb;
   localparam int IRQ_DROP = 0;
   localparam int IRQ_ADC_LOSS = 1;
   localparam int IRQ_FLUSH = 2;
-  localparam int IRQ_CORE_TIMEOUT = 3;
 
   localparam real HCLK_PERIOD = 16.667;
 
@@ -97,11 +83,7 @@ module nueces_tb;
   // single slave, so HREADY is its own HREADYOUT
   assign ahb_hready = ahb_hreadyout;
 
-`ifdef NUECES_LONG
-  nueces_csc_long dut (
-`else
   nueces_csc dut (
-`endif
     .adc_clk       (adc_clk),
     .adc_rst_n     (adc_rst_n),
     .adc_i         (adc_i),
@@ -139,16 +121,12 @@ module nueces_tb;
   nueces_model      model;
   nueces_random     rng;
   nueces_random     ready_rng;
-  nueces_random     fault_rng;
   nueces_stimulus   stimulus;
   nueces_scoreboard scoreboard;
 
   string  test_name;
   int     seed;
   bit     failed = 0;
-
-  // +short: fewer pulses where a run soaks, for the long part's twice as long frames
-  bit     short_run = 0;
 
   // -------------------------------------------------------------------------
   // Verdict
@@ -380,17 +358,11 @@ module nueces_tb;
   // -------------------------------------------------------------------------
   // AHB-Lite master
 
-  // cycles counts the data phase, waits its cycles with HREADYOUT low and
-  // HRESP low, error_waits those with HREADYOUT low and HRESP high, and
-  // irq_cycle the first data cycle that saw irq high (0 for none).
   typedef struct {
     logic [31:0] data;
     bit          error;
     int          cycles;
     bit          interrupted;
-    int          waits;
-    int          error_waits;
-    int          irq_cycle;
   } ahb_result_t;
 
   typedef struct {
@@ -424,9 +396,6 @@ module nueces_tb;
     result.error = 0;
     result.cycles = 0;
     result.interrupted = 0;
-    result.waits = 0;
-    result.error_waits = 0;
-    result.irq_cycle = 0;
 
     // address phase, taken at the rising edge after a cycle with HREADY high
     if (hclk) @(negedge hclk);
@@ -453,7 +422,6 @@ module nueces_tb;
         result.interrupted = 1;
         break;
       end
-      if (irq === 1'b1 && result.irq_cycle == 0) result.irq_cycle = result.cycles;
       if (ahb_hreadyout === 1'b1) begin
         result.data = ahb_hrdata;
         result.error = ahb_hresp === 1'b1;
@@ -463,8 +431,6 @@ module nueces_tb;
         break;
       end
       error_seen = ahb_hresp === 1'b1;
-      if (error_seen) result.error_waits++;
-      else result.waits++;
       @(negedge hclk);
       result.cycles++;
       if (result.cycles > 2000) fail($sformatf("AHB transfer at %h hangs the bus", request.address));
@@ -552,10 +518,8 @@ module nueces_tb;
       if (!core_clk && !hclk && !adc_clk && core_last_edge + core_period / 2.0 > now + 3.0
           && hclk_last_edge + HCLK_PERIOD / 2.0 > now + 3.0 && adc_next_edge > now + 3.0)
         break;
-      // The phase of hclk against core_clk drifts by about 1 ns in 17 us, and
-      // for about 3 ns of it no low phase of core_clk has hclk low as well.
       tries++;
-      if (tries > 12000) begin
+      if (tries > 100) begin
         pulse_error = "no low phase of all three clocks found for the test_mode pulse";
         break;
       end
@@ -575,7 +539,7 @@ module nueces_tb;
   settings_t   staged;
   settings_t   applied;
   logic        run_bit = 0;
-  logic [3:0]  irq_enable_bits = '0;
+  logic [2:0]  irq_enable_bits = '0;
   int          loaded_sets [$];
 
   function automatic logic [15:0] replica_address(int band, int word);
@@ -583,7 +547,7 @@ module nueces_tb;
   endfunction
 
   function automatic logic [15:0] trace_address(int band, int bin);
-    return TRACE_WINDOW + 16'(band * TRACE_STRIDE + bin * 4);
+    return TRACE_WINDOW + 16'(band * 16'h800 + bin * 4);
   endfunction
 
   function automatic logic [15:0] state_address(bit high, int bin);
@@ -592,12 +556,6 @@ module nueces_tb;
 
   // -------------------------------------------------------------------------
   // Progress and throughput
-
-  // A frame position given as in the 2,048-sample frame, kept at the same
-  // distance from the next marker in a longer frame
-  function automatic int late(int position);
-    return position + FRAME_SAMPLES - 2048;
-  endfunction
 
   function void note(string text);
     $display("[%t] %s: %s", $realtime, test_name, text);
@@ -672,8 +630,6 @@ module nueces_tb;
   localparam int STOP_CLOCK_RUNNING = 1;
   localparam int STOP_CORE_RESET = 2;
   localparam int STOP_IN_CLEAR = 3;
-  localparam int STOP_BUS_RESET = 4;
-  localparam int STOP_BOTH_RESETS = 5;
 
   string  event_text = "";
   int     event_segment;
@@ -705,37 +661,12 @@ module nueces_tb;
   localparam int  ACK_FALL_CYCLES = 8;
   localparam int  RESUME_CYCLES = 100;
 
-  // Waits on the core: hclk wait states before the ERROR of a time-out
-  localparam int  WINDOW_TIMEOUT_WAITS = 513;
-  localparam int  COMMAND_TIMEOUT_WAITS = 512;
-
-  // What happens inside a chosen data cycle of a transfer
-  localparam int  AT_CORE_RESET = 0;
-  localparam int  AT_BUS_RESET = 1;
-  localparam int  AT_BOTH_RESETS = 2;
-  localparam int  AT_CLOCK_RUN = 3;
-
   // Core cycles from the request to the cycle before the consumer releases
   // the held word. The rest of the drain is over by then, and the request
   // still falls within the no-loss time.
   localparam int  DRAIN_HOLD_CYCLES = 27;
 
   int ack_rises = 0;
-
-  // restart time for the reopening check after a reset in a stop
-  real reopen_after = 0.0;
-  bit  reopen_done = 0;
-
-  // Counts and times of the reopening checks. Verilator 5.046 can lose a
-  // value set inside a loop around a timed call once the loop is left, so
-  // the times are kept here and the counts are reported inside the loop.
-  real reopen_from = 0.0;
-  real reopen_issued = 0.0;
-  int  reopen_refused = 0;
-  int  reopen_stalled = 0;
-
-  // configuration that a stop with both resets restores
-  settings_t stop_settings;
 
   real ack_rise_last = 0.0;
   real ack_fall_last = 0.0;
@@ -845,101 +776,6 @@ module nueces_tb;
         fail($sformatf("%s: ERROR at %h took %0d cycles", what, address, result.cycles));
     endtask
 
-    // core_clk stopped without the stop handshake. It is held low, so that it
-    // always restarts with a rising edge.
-    static task automatic stop_core_clock();
-      @(negedge core_clk);
-      core_hold = 1;
-      repeat (4) @(posedge hclk);
-    endtask
-
-    static task automatic run_core_clock();
-      core_resume_delay = 0.0;
-      core_hold = 0;
-    endtask
-
-    // The ERROR of a time-out: exactly the given wait states, then the two
-    // ERROR cycles, and irq one cycle after the ERROR began if CORE_TIMEOUT is
-    // enabled, never if it is not.
-    static function void check_timeout(ahb_result_t result, int waits, string what);
-      if (!result.error)
-        fail($sformatf("%s: answered OKAY after %0d wait states, expected ERROR after %0d", what, result.waits, waits));
-      if (result.waits != waits) fail($sformatf("%s: ERROR after %0d wait states, expected %0d", what, result.waits, waits));
-      if (result.error_waits != 1)
-        fail($sformatf("%s: ERROR response with %0d cycles of HREADYOUT low, expected 1", what, result.error_waits));
-      if (irq_enable_bits[IRQ_CORE_TIMEOUT] && result.irq_cycle != result.cycles)
-        fail($sformatf("%s: irq rose in data cycle %0d, expected %0d, one cycle after the ERROR began", what,
-                       result.irq_cycle, result.cycles));
-      if (!irq_enable_bits[IRQ_CORE_TIMEOUT] && result.irq_cycle != 0)
-        fail($sformatf("%s: irq rose in data cycle %0d with IRQ_ENABLE.CORE_TIMEOUT at 0", what, result.irq_cycle));
-    endfunction
-
-    // An ERROR that ends a wait early: no CORE_TIMEOUT, so no irq either
-    static function void check_early_error(ahb_result_t result, int waits, string what);
-      if (!result.error) fail($sformatf("%s: answered OKAY, expected ERROR", what));
-      if (result.waits != waits) fail($sformatf("%s: ERROR after %0d wait states, expected %0d", what, result.waits, waits));
-      if (result.error_waits != 1)
-        fail($sformatf("%s: ERROR response with %0d cycles of HREADYOUT low, expected 1", what, result.error_waits));
-      if (result.irq_cycle != 0) fail($sformatf("%s: irq rose in data cycle %0d", what, result.irq_cycle));
-    endfunction
-
-    // From revision 0x03 a core reset with core_clk stopped keeps the windows
-    // and APPLY closed, so core_clk runs until the core has left reset and
-    // reloaded, and stops again.
-    static task automatic leave_core_reset();
-      run_core_clock();
-      wait_status(CORE_READY, 1, 200, "core_clk back after a core reset");
-      wait_status(APPLY_BUSY, 0, 200, "core_clk back after a core reset");
-      stop_core_clock();
-    endtask
-
-    static task automatic check_timeout_bit(bit expected, string what);
-      logic [31:0] value;
-      reg_read(IRQ_STATUS, value);
-      if (value[IRQ_CORE_TIMEOUT] != expected)
-        fail($sformatf("%s: IRQ_STATUS.CORE_TIMEOUT is %0b, expected %0b", what, value[IRQ_CORE_TIMEOUT], expected));
-    endtask
-
-    // A configuration transfer that the stopped core cannot acknowledge. After
-    // a core reset the register file may already be sending the applied copy.
-    static task automatic hold_transfer();
-      logic [31:0] status;
-      reg_read(STATUS, status);
-      if (!status[APPLY_BUSY]) begin
-        reg_write(COMMAND, 32'h1);
-        reg_read(STATUS, status);
-      end
-      if (!status[APPLY_BUSY]) fail("STATUS.APPLY_BUSY is 0 after an APPLY with core_clk stopped");
-    endtask
-
-    // One transfer, with a reset or the clock restart placed the given time
-    // into its data cycle number cycle (the first is 1)
-    static task automatic transfer_at(logic [15:0] address, bit write, logic [31:0] data, int kind, int cycle,
-                                      real offset, output ahb_result_t result);
-      fork
-        ahb_transfer(address, write, data, 3'd2, result);
-        begin
-          @(posedge hclk iff (ahb_hsel === 1'b1 && ahb_htrans == 2'b10 && ahb_hready === 1'b1));
-          repeat (cycle - 1) @(posedge hclk);
-          #(offset);
-          case (kind)
-            AT_CORE_RESET: core_reset(RESET_PERIODS * core_period);
-            AT_BUS_RESET: bus_reset(RESET_PERIODS * HCLK_PERIOD);
-            AT_BOTH_RESETS:
-              fork
-                core_reset(RESET_PERIODS * core_period);
-                bus_reset(RESET_PERIODS * HCLK_PERIOD);
-              join
-            default: run_core_clock();
-          endcase
-        end
-      join
-    endtask
-
-    static function real cycle_offset();
-      return real'(fault_rng.range(1000, 15000)) / 1000.0;
-    endfunction
-
     static task automatic write_settings(settings_t settings);
       for (int k = 0; k < BANDS; k++) reg_write(BAND_OFFSET0 + 16'(4 * k), 32'(settings.offset[k]));
       reg_write(PROBE_SEQ, {20'h0, settings.set_last, 4'h0, settings.set_first});
@@ -960,7 +796,7 @@ module nueces_tb;
       reg_expect(LOOP_GAIN, {20'h0, staged.beta, 5'h0, staged.alpha}, when);
       reg_expect(BAND_ENABLE, {28'h0, staged.enable}, when);
       reg_expect(CTRL, {31'h0, run_bit}, when);
-      reg_expect(IRQ_ENABLE, {28'h0, irq_enable_bits}, when);
+      reg_expect(IRQ_ENABLE, {29'h0, irq_enable_bits}, when);
     endtask
 
     static task automatic wait_status(int bit_index, bit value, int max_cycles, string what);
@@ -1031,8 +867,8 @@ module nueces_tb;
       model.set_run(value);
     endtask
 
-    static task automatic set_irq_enable(logic [3:0] bits);
-      reg_write(IRQ_ENABLE, {28'h0, bits});
+    static task automatic set_irq_enable(logic [2:0] bits);
+      reg_write(IRQ_ENABLE, {29'h0, bits});
       irq_enable_bits = bits;
     endtask
 
@@ -1050,7 +886,7 @@ module nueces_tb;
     // Stop processing and let the output run dry, so that the model's state is exact.
     static task automatic stop_and_drain();
       int quiet;
-      wait_position(300, late(1500));
+      wait_position(300, 1500);
       set_run(0);
       ready_percent = 100;
       quiet = 0;
@@ -1072,7 +908,7 @@ module nueces_tb;
     endtask
 
     static task automatic start_run();
-      wait_position(300, late(1500));
+      wait_position(300, 1500);
       set_run(1);
     endtask
 
@@ -1111,21 +947,14 @@ module nueces_tb;
     // After the output FIFO was lost, some bins may have been written back
     // without reaching the port. Each state word must then be either untouched
     // or exactly the loop's result, the written ones in order from the first.
-    // A word whose loop result equals its old value tells nothing, so each RAM
-    // gives a range of counts, from after its last written bin to its first
-    // unwritten one, and the two ranges must come within one bin.
     static task automatic resolve_unseen(string when);
       nueces_pulse pulse;
       int from_bin;
       int fused [2];
-      int written_to [2];
-      int unwritten_from [2];
-      int checked;
       pulse = scoreboard.unseen(from_bin);
       if (pulse == null) return;
-      written_to = '{0, 0};
-      unwritten_from = '{-1, -1};
-      checked = 0;
+      fused[0] = 0;
+      fused[1] = 0;
       for (int bin = from_bin; bin < from_bin + 16 && bin < BINS; bin++) begin
         logic [31:0] word;
         logic [63:0] old_word [2];
@@ -1139,27 +968,18 @@ module nueces_tb;
           state_read(high[0], bin, value, error);
           if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
           if (value === new_word[high] && value !== old_word[high]) begin
-            if (unwritten_from[high] >= 0)
+            if (bin != from_bin + fused[high])
               fail($sformatf("%s: %s bin %0d written back after an unwritten bin", when, scoreboard.name_of(pulse), bin));
-            written_to[high] = checked + 1;
-          end
-          else if (value === old_word[high] && value !== new_word[high]) begin
-            if (unwritten_from[high] < 0) unwritten_from[high] = checked;
+            fused[high]++;
           end
           else if (value !== old_word[high])
             fail($sformatf("%s: state_%s bin %0d of %s reads %h, neither %h nor %h", when, high ? "hi" : "lo",
                            bin, scoreboard.name_of(pulse), value, old_word[high], new_word[high]));
           model.state_write(high[0], bin, value);
         end
-        checked++;
       end
-      for (int high = 0; high < 2; high++)
-        if (unwritten_from[high] < 0) unwritten_from[high] = checked;
-      if (written_to[0] > unwritten_from[1] + 1 || written_to[1] > unwritten_from[0] + 1)
+      if (fused[0] - fused[1] > 1 || fused[1] - fused[0] > 1)
         fail($sformatf("%s: state_lo and state_hi disagree on the bins written back", when));
-      // state_lo's count, as near to state_hi's as its range allows
-      fused[0] = written_to[0] > written_to[1] ? written_to[0] : written_to[1];
-      if (fused[0] > unwritten_from[0]) fused[0] = unwritten_from[0];
       if (scoreboard.open == pulse) scoreboard.forget_open(from_bin + fused[0]);
       else if (fused[0] > 0) begin
         pulse.emitted = fused[0];
@@ -1434,145 +1254,6 @@ module nueces_tb;
       bin_count = bin_list.size();
     endtask
 
-    // Resets while core_clk is stopped by the handshake, each at its minimum
-    // length. Until core_clk runs again, every window access, APPLY and
-    // STATE_CLEAR answers ERROR at once and leaves no trace, and no wait can
-    // build up to a time-out. The accesses are spread over more than 512 hclk
-    // cycles, so a wait on the stopped core would show as a time-out.
-    static task automatic reset_in_stop(int variant, output int band, output int word);
-      logic [31:0] count_before;
-      logic [31:0] value;
-      logic [7:0]  offset_kept;
-      logic [15:0] write_value;
-      ahb_result_t result;
-      int started;
-      bit core;
-
-      core = variant != STOP_BUS_RESET;
-      band = rng.range(0, BANDS - 1);
-      do word = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
-      while (model.replica[band][word] == 16'h1);
-      case (variant)
-        STOP_CORE_RESET: begin
-          note("core reset while core_clk is stopped");
-          core_reset(RESET_PERIODS * core_period);
-        end
-        STOP_BUS_RESET: begin
-          note("bus reset while core_clk is stopped");
-          bus_reset(RESET_PERIODS * HCLK_PERIOD);
-        end
-        default: begin
-          note("core and bus reset while core_clk is stopped");
-          model.core_reset(reset_settings());
-          fork
-            bus_reset(RESET_PERIODS * HCLK_PERIOD);
-            begin
-              core_rst_n = 0;
-              core_reset_seen = 1;
-              #(RESET_PERIODS * core_period);
-              core_rst_n = 1;
-            end
-          join
-          model.set_run(0);
-          run_bit = 0;
-        end
-      endcase
-      if (core && core_stop_ack !== 1'b0) fail("core_stop_ack stays high through a core reset");
-      reg_read(PULSE_COUNT, count_before);
-
-      // a state read in the first cycle after the reset
-      ahb_transfer(state_address(rng.chance(50), rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, result);
-      refused_at_once(result, variant == STOP_CORE_RESET ? 0 : 3, "state window read straight after a reset in a stop");
-
-      started = int'(hclk_cycles);
-      offset_kept = staged.offset[0];
-      for (int round = 0; round < 16; round++) begin
-        repeat (rng.range(30, 60)) @(posedge hclk);
-        case (round % 4)
-          0: begin
-            ahb_transfer(trace_address(rng.range(0, BANDS - 1), rng.range(0, BINS - 1)), 0, 32'h0, 3'd2, result);
-            refused_at_once(result, 0, "trace window read after a reset in a stop");
-          end
-          1: begin
-            write_value = model.replica[band][word] ^ 16'h0101;
-            ahb_transfer(replica_address(band, word), 1, {16'h0, write_value}, 3'd2, result);
-            refused_at_once(result, 0, "replica window write after a reset in a stop");
-          end
-          2: begin
-            // a staged change that a carried-out APPLY would send to the core
-            reg_write(BAND_OFFSET0, 32'(offset_kept ^ 8'h5a));
-            ahb_transfer(COMMAND, 1, 32'h1, 3'd2, result);
-            refused_at_once(result, 1, "APPLY after a reset in a stop");
-            reg_write(BAND_OFFSET0, 32'(offset_kept));
-          end
-          default: begin
-            ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
-            refused_at_once(result, 1, "STATE_CLEAR after a reset in a stop");
-          end
-        endcase
-        reg_read(STATUS, value);
-        if (core && value[CORE_READY]) fail("STATUS.CORE_READY is 1 while the core waits in reset for core_clk");
-        if (value[APPLY_BUSY] || value[CLEAR_BUSY])
-          fail($sformatf("STATUS reads %h after a refused access in a stop: a transfer was started", value));
-        if (core) begin
-          reg_read(PULSE_COUNT, value);
-          if (value !== count_before)
-            fail($sformatf("PULSE_COUNT moved from %h to %h while the core waits in reset for core_clk",
-                           count_before, value));
-        end
-      end
-      if (int'(hclk_cycles) - started < 520) fail("the refused accesses in a stop spanned less than the time-out");
-      check_timeout_bit(0, "refused accesses after a reset in a stop");
-      check_registers("after a reset in a stop");
-      note($sformatf("16 window accesses, APPLYs and STATE_CLEARs refused at once over %0d hclk cycles",
-                     int'(hclk_cycles) - started));
-    endtask
-
-    // An ERROR without a wait on the core: at most the given wait states, which
-    // a COMMAND write and the first cycles after a bus reset take, then the two
-    // ERROR cycles
-    static function void refused_at_once(ahb_result_t result, int waits, string what);
-      if (!result.error) fail($sformatf("%s: answered OKAY, expected ERROR at once", what));
-      if (result.waits > waits || result.error_waits != 1)
-        fail($sformatf("%s: ERROR after %0d wait states, expected at most %0d", what, result.waits, waits));
-      if (result.irq_cycle != 0 && irq_enable_bits[IRQ_CORE_TIMEOUT]) fail($sformatf("%s: irq rose", what));
-    endfunction
-
-    // From the return of core_clk, replica reads are refused at once until the
-    // core has left reset and the stop is over, and a read whose address
-    // phase comes REOPEN_HCLK cycles after both must be served.
-    static task automatic reopen_after_stop(int band, output int cycles);
-      ahb_result_t result;
-      int word;
-      reopen_from = $realtime + core_resume_delay;
-      reopen_stalled = 0;
-      word = 16 * loaded_sets[0];
-      forever begin
-        reopen_issued = $realtime;
-        ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
-        if (!result.error) break;
-        // The restarted core closes the window again for the stop request
-        // that is still high. A read taken just before that closing reaches
-        // hclk is refused after one wait state, where the interface has it
-        // served. It never waits on the core, so it is counted and printed.
-        refused_at_once(result, 1, "replica read while core_clk returns after a reset in a stop");
-        if (result.waits == 1) begin
-          reopen_stalled++;
-          note($sformatf("replica read refused after one wait state %0.1f ns after core_clk returned, core_stop_req %0b",
-                         reopen_issued - reopen_from, core_stop_req));
-        end
-        if (reopen_issued > reopen_from + REOPEN_HCLK * HCLK_PERIOD
-            && reopen_issued > reopen_after + REOPEN_HCLK * HCLK_PERIOD)
-          fail($sformatf("replica read refused %0.0f ns after core_clk returned and %0.0f ns after the restart",
-                         reopen_issued - reopen_from, reopen_issued - reopen_after));
-      end
-      if (result.data !== {16'h0, model.replica[band][word]})
-        fail($sformatf("replica %0d word %0d reads %h after a reset in a stop, model %h", band, word, result.data,
-                       model.replica[band][word]));
-      cycles = $rtoi(($realtime - reopen_from) / HCLK_PERIOD);
-      reopen_done = 1;
-    endtask
-
     // Stop variants: the pad clock stopped, the pad clock left running while an
     // adc_clk loss happens inside the stop, a core reset while the pad clock is
     // stopped, and a stop requested while STATE_CLEAR sweeps the state RAMs.
@@ -1595,14 +1276,9 @@ module nueces_tb;
       string clock_state;
       string state_outcome;
       int bin_count;
-      bit reset_variant;
-      int refused_band;
-      int refused_word;
-      int reopen_cycles;
-      logic [31:0] clear_status;
 
       event_close();
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       if (apply_before) apply_settings();
       if (variant == STOP_IN_CLEAR) begin
@@ -1642,13 +1318,9 @@ module nueces_tb;
       wait (in_flight_done);
       if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
 
-      // Window traffic after a core reset inside the last stop waits on the
-      // stopped clock and may time out, so that bit is cleared first.
-      reg_write(IRQ_STATUS, 32'h8);
       expect_error(trace_address(rng.range(0, 3), rng.range(0, BINS - 1)), 0, 3'd2, 3, "window read during a stop");
       expect_error(replica_address(rng.range(0, 3), 5), 1, 3'd2, 3, "window write during a stop");
       expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a stop");
-      check_timeout_bit(0, "ERRORs during a stop");
       reg_read(STATUS, status);
       if (!status[WINDOW_CLOSED]) fail("STATUS.WINDOW_CLOSED is 0 during a stop");
       if (status[APPLY_BUSY]) fail("an APPLY transfer is still open while core_stop_ack is high");
@@ -1674,46 +1346,43 @@ module nueces_tb;
         end
         if (core_stop_ack !== 1'b1) fail("core_stop_ack fell during an adc_clk loss inside a stop");
       end
-      else if (variant == STOP_CORE_RESET || variant == STOP_BUS_RESET || variant == STOP_BOTH_RESETS) begin
-        traffic_paused = 1;
-        wait (ahb_served == ahb_issued);
-        stop_settings = applied;
-        reset_in_stop(variant, refused_band, refused_word);
+      else if (variant == STOP_CORE_RESET) begin
+        logic [31:0] count_in_reset;
+        note("core reset while core_clk is stopped");
+        core_reset(RESET_PERIODS * core_period);
+        if (core_stop_ack !== 1'b0) fail("core_stop_ack stays high through a core reset");
+        reg_read(PULSE_COUNT, count_in_reset);
+        // The core leaves reset only on core_clk edges, so it has no
+        // configuration and counts nothing until the clock runs again.
+        repeat (8) begin
+          logic [31:0] value;
+          repeat (rng.range(10, 60)) @(posedge hclk);
+          reg_read(STATUS, value);
+          if (value[CORE_READY]) fail("STATUS.CORE_READY is 1 while the core waits in reset for core_clk");
+          reg_read(PULSE_COUNT, value);
+          if (value !== count_in_reset)
+            fail($sformatf("PULSE_COUNT moved from %h to %h while the core waits in reset for core_clk",
+                           count_in_reset, value));
+        end
+        check_registers("after a core reset in a stop");
       end
       #(real'(rng.range(1000, 8000)));
       stopped_for = $realtime - stop_time;
 
       core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
-      reset_variant = variant == STOP_CORE_RESET || variant == STOP_BUS_RESET || variant == STOP_BOTH_RESETS;
-      reopen_after = 1.0e18;
-      reopen_done = 0;
       core_hold = 0;
-      if (reset_variant)
-        fork
-          reopen_after_stop(refused_band, reopen_cycles);
-        join_none
-
-      // after a core reset the core takes the request, still high, as a new stop
-      if (variant == STOP_CORE_RESET || variant == STOP_BOTH_RESETS) begin
-        wait_ack(1, 200, "for the new stop after a core reset in a stop");
-        note($sformatf("core_stop_ack rose again %0.1f ns after core_clk returned", $realtime - reopen_from));
-      end
       wait_core_cycles(rng.range(3, 20));
       markers_before = markers;
       note("core_stop_req released");
       core_stop_req = 0;
       model.flush();
-      reopen_after = $realtime;
       wait_ack(0, 600, "after the restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
 
-      if (reset_variant) begin
-        wait (reopen_done);
-        wait_status(CORE_READY, 1, 2000, "reset in a stop");
-        if (variant != STOP_BUS_RESET) resolve_unseen("core reset in a stop");
-        reg_expect(replica_address(refused_band, refused_word), {16'h0, model.replica[refused_band][refused_word]},
-                   "replica word after a window write refused in a stop");
+      if (variant == STOP_CORE_RESET) begin
+        wait_status(CORE_READY, 1, 2000, "core reset in a stop");
+        resolve_unseen("core reset in a stop");
       end
       // the sweep finished before the acknowledge, so the bins read back cleared
       if (variant == STOP_IN_CLEAR) wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR across a stop");
@@ -1729,19 +1398,6 @@ module nueces_tb;
         check_hold_release("adc_clk return after a stop");
       end
 
-      // once open, an APPLY and a STATE_CLEAR are served as usual; the APPLY
-      // brings back what a bus reset cleared without moving the offsets
-      if (reset_variant) begin
-        write_settings(stop_settings);
-        apply_settings();
-        wait_status(APPLY_BUSY, 0, 200, "APPLY after a reset in a stop");
-        if (variant == STOP_BOTH_RESETS) begin
-          wait_position(300, late(1500));
-          markers_before = markers;
-          set_run(1);
-        end
-      end
-
       what = "core stop";
       clock_state = "stopped at";
       state_outcome = variant == STOP_IN_CLEAR ? "cleared" : "unchanged";
@@ -1750,8 +1406,6 @@ module nueces_tb;
         clock_state = "left running, ack seen at";
       end
       else if (variant == STOP_CORE_RESET) what = "core stop with a core reset";
-      else if (variant == STOP_BUS_RESET) what = "core stop with a bus reset";
-      else if (variant == STOP_BOTH_RESETS) what = "core stop with core and bus resets together";
       else if (variant == STOP_IN_CLEAR) what = "core stop during STATE_CLEAR";
       event_open($sformatf("%s at %0.1f ns (frame sample %0d), acknowledged after %0.1f ns; core_clk %s %s; held %0.1f ns, restarted %0.3f ns late; %s read back unchanged, %0d state bins read back %s",
                            what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
@@ -1761,19 +1415,6 @@ module nueces_tb;
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after a core restart");
       expect_complete_after(segment_before, 2, "a core restart");
-
-      // a STATE_CLEAR once the restart has given output
-      if (reset_variant) begin
-        wait_position(late(1150), late(1400));
-        reg_write(COMMAND, 32'h2);
-        model.state_clear();
-        reg_read(STATUS, clear_status);
-        if (!clear_status[CLEAR_BUSY]) fail("STATE_CLEAR after a reset in a stop set no CLEAR_BUSY");
-        wait_status(CLEAR_BUSY, 0, 1000, "STATE_CLEAR after a reset in a stop");
-        check_timeout_bit(0, "accesses after a reset in a stop");
-        note($sformatf("reset in a stop: first window read served %0d hclk cycles after core_clk returned", reopen_cycles));
-        traffic_paused = 0;
-      end
       wait_markers(1);
     endtask
 
@@ -1806,7 +1447,7 @@ module nueces_tb;
       real stop_time;
       string stop_phase;
       event_close();
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       reg_write(IRQ_STATUS, 32'h7);
       note("adc_clk stops");
@@ -1892,8 +1533,7 @@ module nueces_tb;
       string ack_seen;
 
       event_close();
-      wait_position(phase == WITHDRAW_APPLY || phase == WITHDRAW_REFUSED || phase == WITHDRAW_AT_ACK ? late(1150) : 300,
-                    late(1400));
+      wait_position(phase == WITHDRAW_APPLY || phase == WITHDRAW_REFUSED || phase == WITHDRAW_AT_ACK ? 1150 : 300, 1400);
       segment_before = model.segment;
       rises_before = ack_rises;
       reg_read(FLUSH_COUNT, flush_before);
@@ -2120,7 +1760,7 @@ module nueces_tb;
       int bin_count;
 
       event_close();
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       rises_before = ack_rises;
       reg_read(FLUSH_COUNT, flush_before);
@@ -2202,7 +1842,6 @@ module nueces_tb;
     static task automatic test_stop();
       int bin_list [$];
       settings_t settings;
-      string events;
       default_return();
       ready_percent = 70;
       settings = random_settings(1, 2);
@@ -2220,38 +1859,28 @@ module nueces_tb;
         end
       join_none
       wait_markers(1);
+      adc_vanish();
+      core_stop_cycle(STOP_PLAIN, 0);
+      adc_vanish();
+      ready_percent = 100;
+      core_stop_cycle(STOP_PLAIN, 1);
+      ready_percent = 70;
+      core_stop_cycle(STOP_CLOCK_RUNNING, 0);
+      core_stop_cycle(STOP_CORE_RESET, 0);
+      core_stop_cycle(STOP_IN_CLEAR, 0);
 
-      // +events=restarts or +events=withdrawn splits the events over two runs
-      if (!$value$plusargs("events=%s", events)) events = "all";
-      if (events != "all" && events != "restarts" && events != "withdrawn") fail($sformatf("unknown events %s", events));
-      if (events != "withdrawn") begin
-        adc_vanish();
-        core_stop_cycle(STOP_PLAIN, 0);
-        adc_vanish();
-        ready_percent = 100;
-        core_stop_cycle(STOP_PLAIN, 1);
-        ready_percent = 70;
-        core_stop_cycle(STOP_CORE_RESET, 0);
-        core_stop_cycle(STOP_BUS_RESET, 0);
-        core_stop_cycle(STOP_BOTH_RESETS, 0);
-      end
-      if (events != "restarts") begin
-        core_stop_cycle(STOP_CLOCK_RUNNING, 0);
-        core_stop_cycle(STOP_IN_CLEAR, 0);
-
-        // withdrawn requests, with the bus free so that the drain timing is the core's own
-        event_close();
-        traffic_paused = 1;
-        wait (ahb_served == ahb_issued);
-        withdrawn_stop(WITHDRAW_EARLY);
-        withdrawn_stop(WITHDRAW_APPLY);
-        withdrawn_stop(WITHDRAW_WINDOW);
-        withdrawn_stop(WITHDRAW_REFUSED);
-        withdrawn_stop(WITHDRAW_DRAIN_END);
-        withdrawn_stop(WITHDRAW_AT_ACK);
-        stop_raised_again();
-        withdrawn_stop(WITHDRAW_BEFORE_ACK);
-      end
+      // withdrawn requests, with the bus free so that the drain timing is the core's own
+      event_close();
+      traffic_paused = 1;
+      wait (ahb_served == ahb_issued);
+      withdrawn_stop(WITHDRAW_EARLY);
+      withdrawn_stop(WITHDRAW_APPLY);
+      withdrawn_stop(WITHDRAW_WINDOW);
+      withdrawn_stop(WITHDRAW_REFUSED);
+      withdrawn_stop(WITHDRAW_DRAIN_END);
+      withdrawn_stop(WITHDRAW_AT_ACK);
+      stop_raised_again();
+      withdrawn_stop(WITHDRAW_BEFORE_ACK);
       event_close();
       traffic_paused = 0;
       traffic_stop();
@@ -2261,35 +1890,7 @@ module nueces_tb;
       check_state(bin_list, "after the stops");
     endtask
 
-    // With core_clk running, the windows open at most REOPEN_HCLK hclk cycles
-    // after core_rst_n rises, and reads before that are refused at once.
-    static task automatic reopen_after_reset();
-      ahb_result_t result;
-      int word;
-      reopen_from = $realtime;
-      word = 16 * loaded_sets[0];
-      reopen_refused = 0;
-      for (int attempt = 0; attempt < 40; attempt++) begin
-        reopen_issued = $realtime;
-        ahb_transfer(replica_address(2, word), 0, 32'h0, 3'd2, result);
-        // reported here, because Verilator 5.046 loses the count on the way out of the loop
-        if (!result.error) begin
-          note($sformatf("windows open after a core reset: %0d reads refused, the one issued %0.1f hclk cycles after the release served",
-                         reopen_refused, (reopen_issued - reopen_from) / HCLK_PERIOD));
-          break;
-        end
-        refused_at_once(result, 0, "replica read straight after a core reset");
-        if (reopen_issued > reopen_from + REOPEN_HCLK * HCLK_PERIOD)
-          fail($sformatf("replica read refused %0.0f ns after core_rst_n rose", reopen_issued - reopen_from));
-        reopen_refused = attempt + 1;
-      end
-      if (result.error) fail("replica read still refused after 40 tries following a core reset");
-      if (result.data !== {16'h0, model.replica[2][word]})
-        fail($sformatf("replica 2 word %0d reads %h after a core reset, model %h", word, result.data, model.replica[2][word]));
-    endtask
-
     static task automatic test_resets();
-      string events;
       ahb_result_t result;
       int command_delay;
       settings_t next_settings;
@@ -2306,109 +1907,97 @@ module nueces_tb;
       load_probe_set(0, 100);
       wait_markers(1);
 
-      // +events=first or +events=second splits the resets over two runs
-      if (!$value$plusargs("events=%s", events)) events = "all";
-      if (events != "all" && events != "first" && events != "second") fail($sformatf("unknown events %s", events));
-      if (events != "second") begin
-        // core reset alone at its minimum length; staged registers differ from the applied copy
-        next_settings = random_settings(4, 5);
-        next_settings.enable = partial_bands(5);
-        write_settings(next_settings);
-        wait_position(late(1150), late(1400));
-        segment_before = model.segment;
-        note("core reset");
-        core_reset(RESET_PERIODS * core_period);
-        first_cycle_read(trace_address(0, 3), result);
-        if (!result.error && !trace_plausible(0, 3, result.data, 0))
-          fail("window read in the first cycle after a core reset returns a wrong word");
-        reg_expect(ID_REGISTER, ID_VALUE, "first register read after a core reset");
-        wait_status(CORE_READY, 1, 2000, "core reset");
-        resolve_unseen("core reset");
-        check_registers("after a core reset");
-        expect_complete_after(segment_before, 3, "a core reset");
+      // core reset alone at its minimum length; staged registers differ from the applied copy
+      next_settings = random_settings(4, 5);
+      next_settings.enable = partial_bands(5);
+      write_settings(next_settings);
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("core reset");
+      core_reset(RESET_PERIODS * core_period);
+      first_cycle_read(trace_address(0, 3), result);
+      if (!result.error && !trace_plausible(0, 3, result.data, 0))
+        fail("window read in the first cycle after a core reset returns a wrong word");
+      reg_expect(ID_REGISTER, ID_VALUE, "first register read after a core reset");
+      wait_status(CORE_READY, 1, 2000, "core reset");
+      resolve_unseen("core reset");
+      check_registers("after a core reset");
+      expect_complete_after(segment_before, 3, "a core reset");
 
-        // STATE_CLEAR in the first cycles after a core reset: the command is
-        // refused while the bus side still sees the core in reset, and once taken
-        // it must clear the state although the core is still reloading. The bus
-        // side learns of the reset two hclk cycles late, and a command taken in
-        // those cycles answers OKAY but is lost, so the first try waits for them
-        // unless +command_delay says otherwise.
-        if (!$value$plusargs("command_delay=%d", command_delay)) command_delay = 2;
-        for (int attempt = 0; attempt < 4; attempt++) begin
-          int refused;
-          wait_position(late(1150), late(1400));
-          segment_before = model.segment;
-          note("STATE_CLEAR straight after a core reset");
-          core_reset(RESET_PERIODS * core_period);
-          repeat (command_delay + attempt) @(posedge hclk);
-          refused = 0;
-          forever begin
-            ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
-            if (!result.error) break;
-            if (++refused > 40) fail("STATE_CLEAR refused for 40 transfers after a core reset");
-          end
-          model.state_clear();
-          wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR after a core reset");
-          wait_status(CORE_READY, 1, 2000, "STATE_CLEAR after a core reset");
-          // the clear overwrote whatever the reset left unseen
-          if (scoreboard.open != null) scoreboard.forget_open(scoreboard.open.emitted);
-          open_bins = -1;
-          expect_complete_after(segment_before, 3, "STATE_CLEAR after a core reset");
+      // STATE_CLEAR in the first cycles after a core reset: the command is
+      // refused while the bus side still sees the core in reset, and once taken
+      // it must clear the state although the core is still reloading. The bus
+      // side learns of the reset two hclk cycles late, and a command taken in
+      // those cycles answers OKAY but is lost, so the first try waits for them
+      // unless +command_delay says otherwise.
+      if (!$value$plusargs("command_delay=%d", command_delay)) command_delay = 2;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        int refused;
+        wait_position(1150, 1400);
+        segment_before = model.segment;
+        note("STATE_CLEAR straight after a core reset");
+        core_reset(RESET_PERIODS * core_period);
+        repeat (command_delay + attempt) @(posedge hclk);
+        refused = 0;
+        forever begin
+          ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
+          if (!result.error) break;
+          if (++refused > 40) fail("STATE_CLEAR refused for 40 transfers after a core reset");
         end
-
-        // a long core reset: no port takes a transfer meanwhile
-        wait_position(late(1150), late(1400));
-        segment_before = model.segment;
-        note("long core reset");
-        model.core_reset(applied);
-        core_rst_n = 0;
-        core_reset_seen = 1;
-        repeat (8) @(posedge hclk);
-        expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
-        expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
-        check_timeout_bit(0, "ERRORs during a core reset");
-        reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
-        wait_status(CORE_READY, 0, 100, "core reset");
-        #1000;
-        core_rst_n = 1;
-        reopen_after_reset();
-        wait_status(CORE_READY, 1, 2000, "core reset");
-        resolve_unseen("long core reset");
-        expect_complete_after(segment_before, 3, "a long core reset");
-
-        // core reset inside an APPLY transfer: the core reloads the new applied copy
-        wait_position(late(1150), late(1400));
-        segment_before = model.segment;
-        note("core reset during APPLY");
-        apply_settings();
-        wait_core_cycles(rng.range(0, 6));
-        core_reset(RESET_PERIODS * core_period);
-        wait_status(CORE_READY, 1, 2000, "core reset during APPLY");
-        wait_status(APPLY_BUSY, 0, 2000, "core reset during APPLY");
-        resolve_unseen("core reset during APPLY");
-        expect_complete_after(segment_before, 3, "a core reset during APPLY");
-
-        // adc reset alone, then a frame marker soon after the gap word
-        wait_position(late(1150), late(1400));
-        segment_before = model.segment;
-        note("adc reset");
-        adc_reset(RESET_PERIODS * adc_nominal_period);
-        first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
-        if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
-          fail("replica word lost or window refused after an adc reset");
-        repeat (40) @(posedge adc_clk);
-        stimulus.force_marker = 1;
-        expect_complete_after(segment_before, 3, "an adc reset");
-        check_registers("after an adc reset");
+        model.state_clear();
+        wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR after a core reset");
+        wait_status(CORE_READY, 1, 2000, "STATE_CLEAR after a core reset");
+        // the clear overwrote whatever the reset left unseen
+        if (scoreboard.open != null) scoreboard.forget_open(scoreboard.open.emitted);
+        open_bins = -1;
+        expect_complete_after(segment_before, 3, "STATE_CLEAR after a core reset");
       end
-      if (events == "first") begin
-        stop_and_drain();
-        clock_loss_resets();
-        return;
-      end
+
+      // a long core reset: no port takes a transfer meanwhile
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("long core reset");
+      model.core_reset(applied);
+      core_rst_n = 0;
+      core_reset_seen = 1;
+      repeat (8) @(posedge hclk);
+      expect_error(state_address(0, 7), 0, 3'd2, 3, "window read during a core reset");
+      expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a core reset");
+      reg_expect(CTRL, {31'h0, run_bit}, "CTRL during a core reset");
+      wait_status(CORE_READY, 0, 100, "core reset");
+      #1000;
+      core_rst_n = 1;
+      wait_status(CORE_READY, 1, 2000, "core reset");
+      resolve_unseen("long core reset");
+      expect_complete_after(segment_before, 3, "a long core reset");
+
+      // core reset inside an APPLY transfer: the core reloads the new applied copy
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("core reset during APPLY");
+      apply_settings();
+      wait_core_cycles(rng.range(0, 6));
+      core_reset(RESET_PERIODS * core_period);
+      wait_status(CORE_READY, 1, 2000, "core reset during APPLY");
+      wait_status(APPLY_BUSY, 0, 2000, "core reset during APPLY");
+      resolve_unseen("core reset during APPLY");
+      expect_complete_after(segment_before, 3, "a core reset during APPLY");
+
+      // adc reset alone, then a frame marker soon after the gap word
+      wait_position(1150, 1400);
+      segment_before = model.segment;
+      note("adc reset");
+      adc_reset(RESET_PERIODS * adc_nominal_period);
+      first_cycle_read(replica_address(1, 16 * loaded_sets[0]), result);
+      if (result.error || result.data !== {16'h0, model.replica[1][16 * loaded_sets[0]]})
+        fail("replica word lost or window refused after an adc reset");
+      repeat (40) @(posedge adc_clk);
+      stimulus.force_marker = 1;
+      expect_complete_after(segment_before, 3, "an adc reset");
+      check_registers("after an adc reset");
 
       // all three together at their minimum lengths
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       note("all three resets");
       model.core_reset(reset_settings());
@@ -2442,7 +2031,7 @@ module nueces_tb;
       expect_complete_after(segment_before, 3, "all resets");
 
       // bus reset alone: the core keeps running without a flush
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       next_settings = applied;
       note("bus reset");
@@ -2478,7 +2067,7 @@ module nueces_tb;
 
       // The bus reset also reset the applied copy, so a core reset now loads
       // the reset values and fuses all four bands.
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       note("core reset after a bus reset");
       core_reset(RESET_PERIODS * core_period);
@@ -2495,7 +2084,7 @@ module nueces_tb;
       expect_complete_after(model.segment - 1, 3, "the APPLY after the bus reset");
       window_errors_allowed = 1;
       traffic_start();
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       #(real'(rng.range(0, 2000)));
       note("core reset under window traffic");
@@ -2504,7 +2093,7 @@ module nueces_tb;
       resolve_unseen("core reset under window traffic");
       expect_complete_after(segment_before, 3, "a core reset under window traffic");
 
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       next_settings = applied;
       #(real'(rng.range(0, 2000)));
@@ -2521,114 +2110,6 @@ module nueces_tb;
       stop_and_drain();
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the resets");
-      clock_loss_resets();
-    endtask
-
-    // core_clk stops without the stop handshake while RUN is 0, and the core
-    // never answers. Core and bus resets end the waits, alone and together, and
-    // a register read follows in the first hclk cycle after each reset.
-    static task automatic clock_loss_resets();
-      ahb_result_t result;
-      int band;
-      int word;
-      int cycle;
-
-      band = fault_rng.range(0, BANDS - 1);
-      word = 16 * loaded_sets[0] + fault_rng.range(0, TAPS - 1);
-      reg_write(IRQ_STATUS, 32'hf);
-      set_irq_enable(4'b1000);
-      note("core_clk stopped without the stop handshake");
-      stop_core_clock();
-
-      // A core reset in the 511th counted cycle of a COMMAND wait ends it
-      // early. One in the 512th meets the time-out, which still sets the bit.
-      for (int late = 0; late < 2; late++) begin
-        hold_transfer();
-        transfer_at(COMMAND, 1, 32'h1, AT_CORE_RESET, 511 + late, cycle_offset(), result);
-        if (late) begin
-          check_timeout(result, COMMAND_TIMEOUT_WAITS, "APPLY with a core reset in the 512th counted cycle");
-          check_timeout_bit(1, "APPLY with a core reset in the 512th counted cycle");
-          reg_write(IRQ_STATUS, 32'h8);
-        end
-        else begin
-          check_early_error(result, 511, "APPLY with a core reset in the 511th counted cycle");
-          check_timeout_bit(0, "APPLY with a core reset in the 511th counted cycle");
-        end
-        repeat (8) @(posedge hclk);
-        leave_core_reset();
-      end
-
-      // the same for a window read, whose count starts a cycle later
-      for (int late = 0; late < 2; late++) begin
-        transfer_at(replica_address(band, word), 0, 32'h0, AT_CORE_RESET, 512 + late, cycle_offset(), result);
-        if (late) begin
-          check_timeout(result, WINDOW_TIMEOUT_WAITS, "replica read with a core reset in the 512th counted cycle");
-          check_timeout_bit(1, "replica read with a core reset in the 512th counted cycle");
-        end
-        else begin
-          check_early_error(result, 512, "replica read with a core reset in the 511th counted cycle");
-          check_timeout_bit(0, "replica read with a core reset in the 511th counted cycle");
-        end
-        repeat (8) @(posedge hclk);
-        leave_core_reset();
-      end
-
-      // the core reset alone leaves CORE_TIMEOUT and its enable
-      note("core reset with CORE_TIMEOUT set");
-      core_reset(RESET_PERIODS * core_period);
-      first_cycle_read(IRQ_STATUS, result);
-      if (result.error || !result.data[IRQ_CORE_TIMEOUT])
-        fail($sformatf("IRQ_STATUS reads %h in the first cycle after a core reset, CORE_TIMEOUT lost", result.data));
-      reg_expect(IRQ_ENABLE, 32'h8, "IRQ_ENABLE after a core reset");
-      if (irq !== 1'b1) fail("irq fell in a core reset with CORE_TIMEOUT set and enabled");
-
-      // the window stays closed while the core waits in reset for core_clk
-      repeat (rng.range(8, 40)) @(posedge hclk);
-      expect_error(replica_address(band, word), 0, 3'd2, 2, "replica read after a core reset with core_clk stopped");
-      expect_error(COMMAND, 1, 3'd2, 3, "APPLY after a core reset with core_clk stopped");
-      reg_read(STATUS, result.data);
-      if (result.data[APPLY_BUSY] || result.data[CORE_READY])
-        fail($sformatf("STATUS reads %h after a core reset with core_clk stopped", result.data));
-      leave_core_reset();
-
-      // the bus reset alone in the middle of a window wait clears both
-      repeat (8) @(posedge hclk);
-      cycle = fault_rng.range(40, 480);
-      note($sformatf("bus reset in data cycle %0d of a replica read with CORE_TIMEOUT set", cycle));
-      transfer_at(replica_address(band, word), 0, 32'h0, AT_BUS_RESET, cycle, cycle_offset(), result);
-      first_cycle_read(IRQ_STATUS, result);
-      if (result.error || result.data !== 32'h0)
-        fail($sformatf("IRQ_STATUS reads %h in the first cycle after a bus reset in a wait, expected 0", result.data));
-      if (result.waits > 3) fail($sformatf("first read after a bus reset took %0d wait states", result.waits));
-      reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a bus reset in a wait");
-      if (irq !== 1'b0) fail("irq high after a bus reset");
-
-      // CORE_TIMEOUT set again, then core and bus reset together at their
-      // minimum lengths in the middle of a COMMAND wait
-      set_irq_enable(4'b1000);
-      ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
-      check_timeout(result, WINDOW_TIMEOUT_WAITS, "replica read after a bus reset with core_clk stopped");
-      hold_transfer();
-      cycle = fault_rng.range(40, 480);
-      note($sformatf("core and bus reset in data cycle %0d of an APPLY wait with CORE_TIMEOUT set", cycle));
-      transfer_at(COMMAND, 1, 32'h1, AT_BOTH_RESETS, cycle, cycle_offset(), result);
-      model.set_run(0);
-      run_bit = 0;
-      first_cycle_read(IRQ_STATUS, result);
-      if (result.error || result.data !== 32'h0)
-        fail($sformatf("IRQ_STATUS reads %h in the first cycle after both resets, expected 0", result.data));
-      if (result.waits > 3) fail($sformatf("first read after both resets took %0d wait states", result.waits));
-      reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
-      reg_expect(CTRL, 32'h0, "CTRL after both resets");
-      if (irq !== 1'b0) fail("irq high after both resets");
-
-      note("core_clk runs again");
-      run_core_clock();
-      wait_status(CORE_READY, 1, 2000, "core_clk back after the time-outs");
-      wait_status(APPLY_BUSY, 0, 200, "core_clk back after the time-outs");
-      reg_expect(replica_address(band, word), {16'h0, model.replica[band][word]}, "replica read after core_clk returned");
-      check_timeout_bit(0, "core_clk restart after the resets");
-      check_registers("after the time-outs and resets");
     endtask
 
     // A core reset falls within the core cycle after an edge, 0.3 ns after it
@@ -2792,9 +2273,9 @@ module nueces_tb;
       wait_status(APPLY_BUSY, 0, 2000, "APPLY before the adc resets");
       start_run();
       wait_markers(1);
-      for (int phase = short_run ? seed % 2 : 0; phase < 8; phase += short_run ? 2 : 1) begin
+      for (int phase = 0; phase < 8; phase++) begin
         int segment_before;
-        wait_position(late(1150), late(1400));
+        wait_position(1150, 1400);
         segment_before = model.segment;
         @(posedge adc_clk);
         #(core_period * phase + 1.0);
@@ -2824,14 +2305,13 @@ module nueces_tb;
       watch_amplitude = 1;
       ready_percent = 90;
       bring_up(make_settings(0, 16, 32, 48, 5, 5, 1, 2), 5, 5, 60);
-      wait_markers(short_run ? 4 : 6);
+      wait_markers(6);
       note($sformatf("all bands: amplitude %0.0f, settled value %0.0f", last_amplitude(), last_ideal()));
 
       // Loss bound: with band z at zero the loop settles at sqrt(f G' / 2) of
       // the three bands left. We require half of the f = 1 value, which leaves
       // room for a loop that has not settled again within two pulses.
       for (int k = 0; k < BANDS; k++) begin
-        if (short_run && k % 2 == 1) continue;
         stimulus.band_on[k] = 0;
         wait_markers(2);
         amplitude = last_amplitude();
@@ -2860,7 +2340,7 @@ module nueces_tb;
       // loop must be back at half of the settled value.
       for (int k = 0; k < BANDS; k++) stimulus.band_on[k] = 0;
       stimulus.noise = 0;
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       clear_state();
       wait_markers(3);
       if (last_amplitude() != 0.0) fail("fused output is not zero in the dark after STATE_CLEAR");
@@ -2893,7 +2373,7 @@ module nueces_tb;
       longint limit;
 
       for (int k = 0; k < BANDS; k++) band_sets.push_back(4'hf & ~(4'b1 << k));
-      if (!short_run) for (int k = 0; k < BANDS; k++) band_sets.push_back(4'b1 << k);
+      for (int k = 0; k < BANDS; k++) band_sets.push_back(4'b1 << k);
       band_sets.push_back(4'h0);
       counters_snapshot();
       partial_before = scoreboard.partial_pulses;
@@ -3037,11 +2517,11 @@ module nueces_tb;
     // BAND_ENABLE alone changed at APPLY, once plainly and once while a
     // fus_ready stall holds fusion back, so that bin 0 of pulse f is fused
     // after marker f + 1, when the new value is already active. Equal offsets
-    // of 200 give W = B. The stall starts at slot 150 of frame f, with fusion
-    // near bin B - 52 of pulse f - 1, and lasts B - 80 slots; fusion then
+    // of 200 give W = 512. The stall starts at slot 150 of frame f, with
+    // fusion near bin 460 of pulse f - 1, and lasts 432 slots; fusion then
     // gains a bin a slot and reaches bin 0 of pulse f (written at slot 210)
-    // near slot B + 96, about 100 slots after marker f + 1 and well before
-    // the writers come back to bin 0 at slot B + 210.
+    // near slot 608, about 100 slots after marker f + 1 and well before the
+    // writers come back to bin 0 at slot 722.
     static task automatic band_enable_changes();
       settings_t settings;
       int segment_before;
@@ -3061,7 +2541,7 @@ module nueces_tb;
       wait_position(596, 604);
       pulse_index = model.slot_index / BINS;
       marker_count = markers;
-      stall_cycles = (BINS - 80) * slot_cycles();
+      stall_cycles = 432 * slot_cycles();
       wait_position(700, 1000);
       note($sformatf("BAND_ENABLE 5 at APPLY while fusion is held back on pulse %0d", pulse_index));
       set_bands(4'b0101);
@@ -3091,7 +2571,7 @@ module nueces_tb;
       ready_percent = 90;
       bring_up(make_settings(0, 40, 80, 120, 1, 3, 3, 4), 1, 3, 110);
       for (int set = 4; set <= 9; set++) load_probe_set(set, 110);
-      wait_markers(short_run ? 1 : 2);
+      wait_markers(2);
       change_settings(make_settings(255, 0, 0, 0, 1, 3, 3, 4), "offsets to 255, 0, 0, 0");
       change_settings(make_settings(3, 77, 141, 201, 4, 4, 3, 4), "odd offsets");
       change_settings(make_settings(3, 77, 141, 201, 6, 9, 3, 4), "probe sets only");
@@ -3100,7 +2580,7 @@ module nueces_tb;
       wait_position(700, 1000);
       partial_before = scoreboard.partial_pulses;
       apply_settings();
-      wait_markers(short_run ? 1 : 2);
+      wait_markers(2);
       if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
       band_enable_changes();
 
@@ -3108,7 +2588,7 @@ module nueces_tb;
       write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));
       apply_settings();
       start_run();
-      wait_markers(short_run ? 2 : 3);
+      wait_markers(3);
       stop_and_drain();
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the APPLY changes");
@@ -3125,7 +2605,7 @@ module nueces_tb;
       wait_markers(1);
       counters_snapshot();
       for (int edges = 1; edges <= 3; edges++) begin
-        wait_position(late(1150), late(1400));
+        wait_position(1150, 1400);
         segment_before = model.segment;
         reg_write(IRQ_STATUS, 32'h7);
         note($sformatf("adc_clk pause of %0d edges", edges));
@@ -3144,7 +2624,7 @@ module nueces_tb;
       if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
 
       // a marker out of place starts a segment itself
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       note("early frame marker");
       stimulus.force_marker = 1;
@@ -3153,7 +2633,7 @@ module nueces_tb;
       expect_complete_after(segment_before, 2, "an early frame marker");
 
       // a missing marker ends the segment; the next one starts it again
-      wait_position(late(1500), late(1600));
+      wait_position(1500, 1600);
       segment_before = model.segment;
       note("missing frame marker");
       stimulus.skip_marker = 1;
@@ -3242,23 +2722,24 @@ module nueces_tb;
       wait_markers(2);
       counters_snapshot();
 
-      // a stall within the stated limit at the worst offsets: W = B - 255, S + 16 <= W
+      // a stall within the stated limit at the worst offsets: W = 257, S + 16 <= W
       for (int stall = 0; stall < 2; stall++) begin
         int start_bin;
-        start_bin = rng.range(20, BINS - 32);
+        start_bin = rng.range(20, 480);
         wait (open_bins > start_bin);
-        stall_cycles = (BINS - 271) * slot_cycles();
+        stall_cycles = 241 * slot_cycles();
         wait (stall_cycles == 0);
         wait_markers(2);
       end
       counters_check(0, 0, 0, 0, "stalls within the limit");
       if (scoreboard.partial_pulses > 0 || scoreboard.skipped_pulses > 0) fail("a stall within the limit lost bins");
 
-      // B - 192 slots, well beyond it: the pulse is dropped, never mixed with the next one
+      // 320 slots, 40 us at the nominal rates, well beyond it: the pulse is
+      // dropped, never mixed with the next one
       counters_snapshot();
       scoreboard.drops_allowed = 1;
       wait (open_bins > 100);
-      stall_cycles = (BINS - 192) * slot_cycles();
+      stall_cycles = 320 * slot_cycles();
       long_stall = $sformatf("%0.0f us stall", stall_cycles * core_period / 1000.0);
       wait (stall_cycles == 0);
       wait_markers(2);
@@ -3283,268 +2764,6 @@ module nueces_tb;
       if (scan_error != "") fail(scan_error);
     endtask
 
-    // core_clk stops without the stop handshake, with RUN at 0 and the output
-    // drained. A replica read, an APPLY and a STATE_CLEAR behind an APPLY that
-    // the stopped core cannot acknowledge all time out. Once the clock runs
-    // again, only that first APPLY may reach the core: the segment that
-    // follows must fuse with its offsets, and the state RAMs are not cleared.
-    static task automatic clock_loss_windows();
-      ahb_result_t result;
-      logic [31:0] value;
-      logic [15:0] old_word;
-      settings_t first;
-      settings_t second;
-      int band;
-      int word;
-      int bin_list [$];
-      int started;
-      bit busy_fell;
-
-      band = fault_rng.range(0, BANDS - 1);
-      do word = 16 * 2 + fault_rng.range(0, TAPS - 1);
-      while (model.replica[band][word] == 16'h1);
-      old_word = model.replica[band][word];
-      reg_write(IRQ_STATUS, 32'hf);
-      set_irq_enable(4'b0111);
-      note("core_clk stopped without the stop handshake");
-      stop_core_clock();
-
-      // window read, CORE_TIMEOUT not enabled
-      ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
-      check_timeout(result, WINDOW_TIMEOUT_WAITS, "replica read with core_clk stopped");
-      check_timeout_bit(1, "replica read with core_clk stopped");
-      if (irq !== 1'b0) fail("irq high after a window time-out with IRQ_ENABLE.CORE_TIMEOUT at 0");
-      reg_write(IRQ_STATUS, 32'h8);
-      check_timeout_bit(0, "IRQ_STATUS written with 8");
-
-      // the abandoned read blocks the window
-      expect_error(replica_address(band, word), 0, 3'd2, 2, "window read behind an abandoned read");
-      expect_error(replica_address(band, word), 1, 3'd2, 2, "window write behind an abandoned read");
-      check_timeout_bit(0, "ERRORs behind an abandoned window read");
-
-      // APPLY behind a transfer that the stopped core never acknowledges
-      first = make_settings(fault_rng.range(0, 255), fault_rng.range(0, 255), fault_rng.range(0, 255),
-                            fault_rng.range(0, 255), 2, 3, 3, 4);
-      second = first;
-      for (int k = 0; k < BANDS; k++) second.offset[k] = first.offset[k] + 8'(fault_rng.range(20, 230));
-      second.beta = 4'd6;
-      write_settings(first);
-      ahb_transfer(COMMAND, 1, 32'h1, 3'd2, result);
-      if (result.error || result.cycles != 1)
-        fail($sformatf("APPLY with no transfer pending took %0d cycles (ERROR %0b) with core_clk stopped",
-                       result.cycles, result.error));
-      applied = staged;
-      model.apply(staged);
-      reg_read(STATUS, value);
-      if (!value[APPLY_BUSY]) fail("STATUS.APPLY_BUSY is 0 with a transfer that the stopped core cannot acknowledge");
-      write_settings(second);
-      set_irq_enable(4'b1000);
-      ahb_transfer(COMMAND, 1, 32'h1, 3'd2, result);
-      check_timeout(result, COMMAND_TIMEOUT_WAITS, "APPLY behind a pending transfer");
-      reg_write(IRQ_STATUS, 32'h8);
-      repeat (2) @(posedge hclk);
-      if (irq !== 1'b0) fail("irq stays high after CORE_TIMEOUT was cleared in the first transfer after the ERROR");
-      check_timeout_bit(0, "IRQ_STATUS written with 8 straight after the ERROR");
-
-      // STATE_CLEAR behind it, CORE_TIMEOUT not enabled
-      set_irq_enable(4'b0111);
-      ahb_transfer(COMMAND, 1, 32'h2, 3'd2, result);
-      check_timeout(result, COMMAND_TIMEOUT_WAITS, "STATE_CLEAR behind a pending transfer");
-      check_timeout_bit(1, "STATE_CLEAR behind a pending transfer");
-      if (irq !== 1'b0) fail("irq high after a COMMAND time-out with IRQ_ENABLE.CORE_TIMEOUT at 0");
-      reg_write(IRQ_STATUS, 32'h8);
-      reg_read(STATUS, value);
-      if (!value[APPLY_BUSY] || value[CLEAR_BUSY])
-        fail($sformatf("STATUS reads %h after the timed-out commands, expected APPLY_BUSY 1 and CLEAR_BUSY 0", value));
-
-      note("core_clk runs again");
-      run_core_clock();
-      started = int'(hclk_cycles);
-      busy_fell = 0;
-      while (int'(hclk_cycles) - started < 120) begin
-        reg_read(STATUS, value);
-        if (value[CLEAR_BUSY]) fail("STATUS.CLEAR_BUSY rose after core_clk returned: the timed-out STATE_CLEAR was carried out");
-        if (value[APPLY_BUSY] && busy_fell)
-          fail("STATUS.APPLY_BUSY rose again after core_clk returned: the timed-out APPLY was carried out");
-        if (!value[APPLY_BUSY]) busy_fell = 1;
-      end
-      if (!busy_fell) fail("STATUS.APPLY_BUSY still 1 120 hclk cycles after core_clk returned");
-
-      // the abandoned read has been answered, and the refused write did not land
-      reg_expect(replica_address(band, word), {16'h0, old_word}, "replica word after a refused window write");
-      check_registers("after the time-outs");
-      check_timeout_bit(0, "core_clk restart");
-      bin_list.push_back(stimulus.reflector_bin[$]);
-      add_random_bins(bin_list, 4);
-      check_state(bin_list, "after a timed-out STATE_CLEAR");
-      set_irq_enable(4'b0100);
-    endtask
-
-    // The core's answer swept over the end of a wait. core_clk is stopped, a
-    // replica read or a STATE_CLEAR behind a pending APPLY waits, and the clock
-    // restarts in steps of 0.3 hclk periods around the cycle that makes the
-    // answer arrive in the 512th counted cycle, found from one early restart.
-    // The answer must win there (OKAY, no CORE_TIMEOUT), and be too late after.
-    static task automatic answer_sweep(bit command);
-      ahb_result_t result;
-      logic [31:0] value;
-      logic [15:0] address;
-      string what;
-      int limit;
-      int latency;
-      int answered_last;
-      int timeouts;
-      int band;
-      int word;
-      string outcomes;
-
-      limit = command ? COMMAND_TIMEOUT_WAITS : WINDOW_TIMEOUT_WAITS;
-      outcomes = "";
-      what = command ? "STATE_CLEAR behind a pending APPLY" : "replica read";
-      answered_last = 0;
-      timeouts = 0;
-      latency = 0;
-      reg_write(IRQ_STATUS, 32'hf);
-      set_irq_enable(4'b1000);
-      for (int attempt = -1; attempt < 9; attempt++) begin
-        int cycle;
-        real offset;
-        band = fault_rng.range(0, BANDS - 1);
-        word = 16 * 2 + fault_rng.range(0, TAPS - 1);
-        address = command ? COMMAND : replica_address(band, word);
-        stop_core_clock();
-        if (command) apply_settings();
-        if (attempt < 0) begin
-          cycle = 64;
-          offset = 0.2 * HCLK_PERIOD;
-        end
-        else begin
-          cycle = limit - latency - 1 + attempt / 3;
-          offset = (0.2 + 0.3 * real'(attempt % 3)) * HCLK_PERIOD;
-        end
-        transfer_at(address, command, command ? 32'h2 : 32'h0, AT_CLOCK_RUN, cycle, offset, result);
-        outcomes = {outcomes, $sformatf(" %0d+%0.1f:%s/%0d", cycle, offset, result.error ? "ERROR" : "OKAY", result.waits)};
-
-        if (!result.error) begin
-          if (result.waits > limit) fail($sformatf("%s: OKAY after %0d wait states, more than %0d", what, result.waits, limit));
-          if (result.irq_cycle != 0) fail($sformatf("%s answered by the core: irq rose", what));
-          if (command) begin
-            reg_read(STATUS, value);
-            if (!value[CLEAR_BUSY])
-              fail($sformatf("%s: OKAY after %0d wait states but no clear started", what, result.waits));
-            model.state_clear();
-            wait_status(CLEAR_BUSY, 0, 4000, "STATE_CLEAR in the answer sweep");
-          end
-          else if (result.data !== {16'h0, model.replica[band][word]})
-            fail($sformatf("%s: replica %0d word %0d reads %h after %0d wait states, model %h", what, band, word,
-                           result.data, result.waits, model.replica[band][word]));
-          check_timeout_bit(0, $sformatf("%s answered after %0d wait states", what, result.waits));
-          if (attempt < 0) latency = result.waits - cycle;
-          if (result.waits == limit) answered_last++;
-        end
-        else begin
-          if (attempt < 0) fail($sformatf("%s: ERROR with core_clk restarted in data cycle 64", what));
-          check_timeout(result, limit, $sformatf("%s, core_clk restarted in data cycle %0d", what, cycle));
-          if (command) begin
-            reg_read(STATUS, value);
-            if (value[CLEAR_BUSY]) fail($sformatf("%s: ERROR, but a clear started", what));
-          end
-          check_timeout_bit(1, what);
-          reg_write(IRQ_STATUS, 32'h8);
-          timeouts++;
-          repeat (40) @(posedge hclk);
-          if (!command) reg_expect(replica_address(band, word), {16'h0, model.replica[band][word]},
-                                   "replica read after an abandoned one was answered");
-        end
-        wait_status(APPLY_BUSY, 0, 200, "answer sweep");
-      end
-      note($sformatf("%s with the answer swept over the end of the wait: %0d answered in the 512th counted cycle, %0d timed out (restart cycle+ns:answer/wait states%s)",
-                     what, answered_last, timeouts, outcomes));
-      if (answered_last == 0) fail($sformatf("%s: no restart made the answer arrive in the 512th counted cycle", what));
-      if (timeouts == 0) fail($sformatf("%s: no restart came late enough for a time-out", what));
-      set_irq_enable(4'b0100);
-    endtask
-
-    // First and last words of every window at the part's addresses. The
-    // replica edge words are written first, the trace and state words come
-    // from the stream that ran before.
-    static task automatic window_edges();
-      int bin_list [$];
-      logic [31:0] value;
-      int edge_bins [4] = '{0, BINS / 2 - 1, BINS / 2, BINS - 1};
-      for (int k = 0; k < BANDS; k++)
-        for (int edge_index = 0; edge_index < 2; edge_index++) begin
-          int word;
-          logic [15:0] data;
-          word = 255 * edge_index;
-          data = 16'(rng.next());
-          reg_write(replica_address(k, word), {16'h0, data});
-          model.replica_write(k, word, data);
-          reg_expect(replica_address(k, word), {16'h0, data}, "replica window edge");
-        end
-      for (int k = 0; k < BANDS; k++)
-        foreach (edge_bins[position]) begin
-          int bin;
-          bin = edge_bins[position];
-          if (model.trace_writes[k][bin] == 0) fail($sformatf("trace %0d bin %0d was never written by the stream", k, bin));
-          reg_read(trace_address(k, bin), value);
-          if (!trace_plausible(k, bin, value, 1))
-            fail($sformatf("trace %0d bin %0d at %h reads %h, model %h", k, bin, trace_address(k, bin), value,
-                           model.trace_value[k][bin][0]));
-        end
-      foreach (edge_bins[position]) bin_list.push_back(edge_bins[position]);
-      check_state(bin_list, "window edges");
-      note($sformatf("window edges read at %h to %h", REPLICA_WINDOW, state_address(1, BINS - 1) + 16'd4));
-    endtask
-
-    // A state window read, and an APPLY with a STATE_CLEAR behind it, each
-    // straight after a STATE_CLEAR. The sweep takes the same time in both
-    // parts, so every wait ends well before the time-out. Run with RUN at 0,
-    // so that the words before the sweep are known.
-    static task automatic clear_waits();
-      ahb_result_t result;
-      ahb_result_t apply_result;
-      ahb_result_t clear_result;
-      logic [63:0] old_word;
-      logic [31:0] cleared_half;
-      int bin;
-      int bin_list [$];
-
-      reg_write(IRQ_STATUS, 32'h8);
-      bin = BINS - 1 - rng.range(0, 7);
-      old_word = model.state_hi[bin];
-      reg_write(COMMAND, 32'h2);
-      model.state_clear();
-      ahb_transfer(state_address(1, bin) + 16'd4, 0, 32'h0, 3'd2, result);
-      cleared_half = CLEARED_HI[63:32];
-      if (result.error) fail($sformatf("state window read during STATE_CLEAR answered ERROR after %0d wait states", result.waits));
-      if (result.data !== old_word[63:32] && result.data !== cleared_half)
-        fail($sformatf("state_hi bin %0d reads %h during STATE_CLEAR, neither %h nor %h", bin, result.data,
-                       old_word[63:32], cleared_half));
-      wait_status(CLEAR_BUSY, 0, 400, "STATE_CLEAR with a state read behind it");
-
-      reg_write(COMMAND, 32'h2);
-      model.state_clear();
-      ahb_transfer(COMMAND, 1, 32'h1, 3'd2, apply_result);
-      if (apply_result.error) fail($sformatf("APPLY during STATE_CLEAR answered ERROR after %0d wait states", apply_result.waits));
-      applied = staged;
-      model.apply(staged);
-      ahb_transfer(COMMAND, 1, 32'h2, 3'd2, clear_result);
-      if (clear_result.error)
-        fail($sformatf("STATE_CLEAR behind an APPLY answered ERROR after %0d wait states", clear_result.waits));
-      model.state_clear();
-      wait_status(CLEAR_BUSY, 0, 400, "STATE_CLEAR behind an APPLY");
-      check_timeout_bit(0, "waits during STATE_CLEAR");
-      $display("WAITS during STATE_CLEAR: state window read %0d, APPLY %0d, STATE_CLEAR behind the APPLY %0d wait states (time-out after %0d and %0d)",
-               result.waits, apply_result.waits, clear_result.waits, WINDOW_TIMEOUT_WAITS, COMMAND_TIMEOUT_WAITS);
-
-      // bins spread over both banks read back cleared
-      for (int n = 0; n < 8; n++) bin_list.push_back(n * BINS / 8 + rng.range(0, BINS / 8 - 1));
-      bin_list.push_back(BINS / 2);
-      bin_list.push_back(BINS - 1);
-      check_state(bin_list, "after STATE_CLEAR");
-    endtask
-
     static task automatic test_windows();
       logic [31:0] value;
       int bin_list [$];
@@ -3559,7 +2778,6 @@ module nueces_tb;
 
       // register reset values, unused bits and read-only behaviour
       reg_expect(ID_REGISTER, ID_VALUE, "ID");
-      reg_expect(BIN_COUNT, BINS, "BIN_COUNT");
       reg_expect(CTRL, 32'h0, "CTRL reset");
       reg_expect(LOOP_GAIN, 32'h0403, "LOOP_GAIN reset");
       reg_expect(BAND_ENABLE, 32'hf, "BAND_ENABLE reset");
@@ -3568,8 +2786,6 @@ module nueces_tb;
       for (int k = 0; k < BANDS; k++) reg_expect(BAND_OFFSET0 + 16'(4 * k), 32'h0, "BAND_OFFSET reset");
       reg_write(ID_REGISTER, 32'h1234_5678);
       reg_expect(ID_REGISTER, ID_VALUE, "ID after a write");
-      reg_write(BIN_COUNT, ~32'(BINS));
-      reg_expect(BIN_COUNT, BINS, "BIN_COUNT after a write");
       reg_write(LOOP_GAIN, 32'hffff_ffff);
       reg_expect(LOOP_GAIN, 32'h0f07, "LOOP_GAIN unused bits");
       reg_write(PROBE_SEQ, 32'hffff_ffff);
@@ -3581,7 +2797,7 @@ module nueces_tb;
       reg_write(BAND_OFFSET0 + 16'd8, 32'hffff_ffff);
       reg_expect(BAND_OFFSET0 + 16'd8, 32'h00ff, "BAND_OFFSET unused bits");
       reg_write(IRQ_ENABLE, 32'hffff_ffff);
-      reg_expect(IRQ_ENABLE, 32'hf, "IRQ_ENABLE unused bits");
+      reg_expect(IRQ_ENABLE, 32'h7, "IRQ_ENABLE unused bits");
       reg_expect(COMMAND, 32'h0, "COMMAND reads 0");
       for (int i = 0; i < 4; i++) begin
         ahb_result_t result;
@@ -3596,20 +2812,15 @@ module nueces_tb;
       expect_error(CTRL + 16'd2, 0, 3'd2, 2, "misaligned read");
       expect_error(CTRL + 16'd1, 1, 3'd2, 2, "misaligned write");
       expect_error(trace_address(1, 9) + 16'd3, 0, 3'd2, 2, "misaligned window read");
-      expect_error(16'h0028, 0, 3'd2, 2, "unmapped register");
+      expect_error(16'h0024, 0, 3'd2, 2, "unmapped register");
       expect_error(16'h003c, 1, 3'd2, 2, "unmapped register");
       expect_error(16'h005c, 0, 3'd2, 2, "unmapped register");
-      expect_error(16'h0080, 1, 3'd2, 2, "unmapped register");
       expect_error(16'h0ffc, 0, 3'd2, 2, "unmapped register");
-      expect_error(MAP_END, 0, 3'd2, 2, "address above the last window");
-      expect_error(MAP_END, 1, 3'd2, 2, "address above the last window");
-      expect_error(MAP_END + 16'h0ffc, 0, 3'd2, 2, "address above the last window");
-      expect_error(16'hfffc, 1, 3'd2, 2, "address above the last window");
+      expect_error(16'h6000, 0, 3'd2, 2, "unmapped window");
+      expect_error(16'hfffc, 1, 3'd2, 2, "unmapped window");
       expect_error(trace_address(0, 0), 1, 3'd2, 2, "trace window write");
-      expect_error(trace_address(2, 0), 1, 3'd2, 2, "trace window write");
-      expect_error(trace_address(3, BINS - 1), 1, 3'd2, 2, "trace window write");
+      expect_error(trace_address(3, 511), 1, 3'd2, 2, "trace window write");
       reg_expect(CTRL, 32'h0, "CTRL after refused writes");
-      check_timeout_bit(0, "ERRORs for bad sizes, alignments and addresses");
       reg_write(IRQ_ENABLE, 32'h0);
 
       // replica words through the window, every band
@@ -3698,7 +2909,6 @@ module nueces_tb;
       end
       wait_more_complete(1, 3, "after the state reads");
       stop_and_drain();
-      window_edges();
 
       // a high half alone writes the low half held last
       begin
@@ -3713,13 +2923,12 @@ module nueces_tb;
 
       // full phasors at the strong reflector drive the fused sum into saturation
       state_write(0, stimulus.reflector_bin[$], 64'h7f00_7f00_7f00_7f00);
-      clock_loss_windows();
 
       // STATE_CLEAR while streaming
       segment_before = model.segment;
       start_run();
       expect_complete_after(segment_before, 3, "a restart");
-      wait_position(late(1150), late(1400));
+      wait_position(1150, 1400);
       segment_before = model.segment;
       note("STATE_CLEAR while streaming");
       reg_write(IRQ_STATUS, 32'h7);
@@ -3734,8 +2943,7 @@ module nueces_tb;
       begin
         int cleared [$];
         cleared.push_back(0);
-        cleared.push_back(BINS / 2);
-        cleared.push_back(BINS - 1);
+        cleared.push_back(511);
         check_state(cleared, "just after STATE_CLEAR");
       end
       expect_complete_after(segment_before, 3, "STATE_CLEAR");
@@ -3748,7 +2956,7 @@ module nueces_tb;
       apply_settings();
       expect_complete_after(segment_before, 3, "the small offsets");
       for (int attempt = 0; attempt < 2; attempt++) begin
-        wait_position(late(1995), late(2005));
+        wait_position(1995, 2005);
         segment_before = model.segment;
         note("STATE_CLEAR just before a frame marker");
         clear_state();
@@ -3757,12 +2965,6 @@ module nueces_tb;
       stop_and_drain();
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the window run");
-      clear_waits();
-      answer_sweep(0);
-      answer_sweep(1);
-      bin_list.delete();
-      add_random_bins(bin_list, 8);
-      check_state(bin_list, "after the answer sweeps");
     endtask
 
   endclass
@@ -3776,17 +2978,15 @@ module nueces_tb;
     $timeformat(-9, 1, " ns", 10);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    short_run = $test$plusargs("short");
     model = new();
     rng = new(seed);
     ready_rng = new(seed + 1000);
-    fault_rng = new(seed + 2000);
     stimulus = new(rng, model);
     scoreboard = new(model);
 
     if (model.self_test(report) != 0) fail($sformatf("model self-test: %s", report));
 
-    limit_us = 4000.0 * real'(BINS) / 512.0;
+    limit_us = 4000.0;
     fork
       begin
         #(limit_us * 1000.0);

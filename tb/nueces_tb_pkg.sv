@@ -79,7 +79,7 @@ package nueces_tb_pkg;
 
     function void random_reflectors(int count, real strongest);
       for (int r = 0; r < count; r++)
-        add_reflector(rng.range(4, BINS - 12), strongest * real'(rng.range(25, 100)) / 100.0,
+        add_reflector(rng.range(4, 500), strongest * real'(rng.range(25, 100)) / 100.0,
                       real'(rng.range(0, 628)) / 100.0, real'(rng.range(-40, 40)) / 100.0);
     endfunction
 
@@ -301,7 +301,7 @@ package nueces_tb_pkg;
       end
       bin = open.emitted;
       if (bin >= BINS) begin
-        error($sformatf("%s runs past bin %0d", name_of(open), BINS - 1));
+        error($sformatf("%s runs past bin 511", name_of(open)));
         return;
       end
       if (!open.ready(bin)) error($sformatf("%s bin %0d emitted before every band wrote it", name_of(open), bin));
@@ -332,7 +332,7 @@ package nueces_tb_pkg;
         if (pulse.emitted == BINS) continue;
         if (excused(pulse, pulse.emitted)) continue;
         count++;
-        error($sformatf("%s left the port with %0d of %0d bins", name_of(pulse), pulse.emitted, BINS));
+        error($sformatf("%s left the port with %0d of 512 bins", name_of(pulse), pulse.emitted));
       end
       return count;
     endfunction

@@ -46,11 +46,7 @@ module scan_shift_tb;
   int longest = 0;
   int errors = 0;
 
-`ifdef NUECES_LONG
-  nueces_csc_long dut (.*);
-`else
   nueces_csc dut (.*);
-`endif
 
   initial begin
     // Chain lengths and parities from the netlist trace

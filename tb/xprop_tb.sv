@@ -32,30 +32,21 @@ module xprop_tb;
   logic        scan_en = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
-`ifdef NUECES_LONG
-  localparam int FRAME = 4096;
-`else
-  localparam int FRAME = 2048;
-`endif
   int          errors = 0;
   int          sample = 0;
   bit          checking = 1'b0;
 
-`ifdef NUECES_LONG
-  nueces_csc_long dut (.*);
-`else
   nueces_csc dut (.*);
-`endif
 
   always #4.1665 core_clk = ~core_clk;
   always #15.625 adc_clk = ~adc_clk;
   always #8.3335 hclk = ~hclk;
 
-  // Samples with a frame marker every frame
+  // Samples with a frame marker every 2048
   always @(posedge adc_clk) begin
     adc_i     <= 12'(sample * 37);
     adc_q     <= 12'(sample * 11);
-    adc_frame <= (sample % FRAME) == 0;
+    adc_frame <= (sample % 2048) == 0;
     sample    <= sample + 1;
   end
 
@@ -75,10 +66,8 @@ module xprop_tb;
   endtask
 
   // Control outputs
-  // In operation scan_out carries the last register of each chain, which on a netlist may be a datapath
-  // register without reset, so it is no control output here.
   always @(negedge core_clk) begin
-    if (checking && $isunknown({fus_valid, fus_first, fus_last, core_stop_ack})) begin
+    if (checking && $isunknown({fus_valid, fus_first, fus_last, core_stop_ack, scan_out})) begin
       errors++;
       if (errors < 10) $display("unknown core-side control output at %t", $time);
     end
