@@ -36,7 +36,7 @@ scan-shift:
 	@mkdir -p $(SCAN_DIR)
 	python3 $(SIM_ROOT)/scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/chains.txt \
 	  --models $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) > $(SCAN_DIR)/chains.log
-	$(SIM_RUN) --top scan_shift_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	$(SIM_RUN) --top scan_shift_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(SCAN_NETLIST) tb/bench/scan_shift_tb.sv \
 	  $$($(SCAN_PLUSARGS)) > $(SCAN_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(SCAN_DIR)/sim.log,SCAN)
 
@@ -47,7 +47,7 @@ xprop:
 	@mkdir -p $(XPROP_DIR)
 	cd $(SIM_ROOT) && python3 -c 'import json; design = json.load(open("$(SIM_DESIGN)")); \
 	  print("\n".join(["+incdir+" + path for path in design["inc"]] + design["files"]))' > $(XPROP_DIR)/rtl.f
-	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) -f $(XPROP_DIR)/rtl.f tb/xprop_tb.sv \
+	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) -f $(XPROP_DIR)/rtl.f tb/bench/xprop_tb.sv \
 	  > $(XPROP_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(XPROP_DIR)/sim.log,XPROP)
 
@@ -59,7 +59,7 @@ XPROP_NETLIST_DIR ?= $(SIM_BUILD)/xprop_netlist
 
 xprop-netlist:
 	@mkdir -p $(XPROP_NETLIST_DIR)
-	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv \
+	$(SIM_RUN) --top xprop_tb $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS) $(XPROP_NETLIST) tb/bench/xprop_tb.sv \
 	  > $(XPROP_NETLIST_DIR)/sim.log 2>&1; \
 	  $(call sim_result,$(XPROP_NETLIST_DIR)/sim.log,XPROP)
 
