@@ -276,7 +276,7 @@ module nueces_tb;
   bit  offered = 0;
   logic [33:0] offered_word;
   bit  core_reset_seen = 0;
-  bit  core_reset_held = 0;
+  int  core_reset_edges = 0;
   int  open_bins = -1;
   int  complete_segment = 0;
   int  complete_count = 0;
@@ -333,10 +333,11 @@ module nueces_tb;
         fail("the offered word changed before it was taken");
     end
     core_reset_seen = 0;
-    // A reset that falls in this time step may not have reached fus_valid when this block runs,
-    // so the check starts at the second edge of the reset.
-    if (!core_rst_n && core_reset_held && fus_valid !== 1'b0) fail("fus_valid is not low during a core reset");
-    core_reset_held = !core_rst_n;
+    // A reset that falls in this time step may not have reached fus_valid when this block runs, and
+    // from a random start the output stage's gated clock can pass its first edge only once clkctl has
+    // opened the root gate, so the check starts at the third edge of the reset.
+    if (!core_rst_n && core_reset_edges >= 2 && fus_valid !== 1'b0) fail("fus_valid is not low during a core reset");
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     if (core_stop_ack === 1'b1 && fus_valid !== 1'b0) fail("fus_valid is high while core_stop_ack is high");
     if (valid_watch && fus_valid === 1'b1) begin
       valid_watch = 0;
