@@ -326,7 +326,11 @@ module nueces_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    bit reset_acting;
+
     core_cycles++;
+    // From a random start the outputs are judged only once the core reset has acted (third edge).
+    reset_acting = !core_rst_n && core_reset_edges < 2;
     if (offered && !core_reset_seen) begin
       if (fus_valid !== 1'b1) fail("fus_valid fell while a word was offered and not taken");
       else if ({fus_data, fus_first, fus_last} !== offered_word)
@@ -338,13 +342,14 @@ module nueces_tb;
     // opened the root gate, so the check starts at the third edge of the reset.
     if (!core_rst_n && core_reset_edges >= 2 && fus_valid !== 1'b0) fail("fus_valid is not low during a core reset");
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-    if (core_stop_ack === 1'b1 && fus_valid !== 1'b0) fail("fus_valid is high while core_stop_ack is high");
+    if (!reset_acting && core_stop_ack === 1'b1 && fus_valid !== 1'b0)
+      fail("fus_valid is high while core_stop_ack is high");
     if (valid_watch && fus_valid === 1'b1) begin
       valid_watch = 0;
       valid_seen_cycle = core_cycles;
     end
 
-    if (fus_valid === 1'b1 && fus_ready) begin
+    if (!reset_acting && fus_valid === 1'b1 && fus_ready) begin
       scoreboard.take(fus_data, fus_first, fus_last, core_cycles);
       if (scoreboard.errors > 0) fail(scoreboard.first_error);
       if (fus_first && scoreboard.open != null) begin
