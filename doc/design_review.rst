@@ -1031,3 +1031,181 @@ runs/28-revision-0x02.rst and runs/29-release-2-3.rst.
      - minor
      - stated; no metal-only change keeps the chains' lengths and scans them
      - specification, Revision 0x02; integration notes
+
+Long-fiber part and one source base, release 3.0
+------------------------------------------------
+
+The request for release 3.0 (revision 0x02 and a fix for a core reset during a
+stop in the sources, and a second part ``nueces_csc_long`` with 1,024 bins,
+twelve SRAMs and its own outline) was read once against the requirements, the
+2.3 specification and interface, the RTL of fusion, the RAM wrappers and the
+register file, the floorplan script's row rule, the spare reach rules, the
+clock tree depth record and the kit's SRAM views before work on it, which
+found L1 to L5. The cases found sound there were the banked loop, the windows,
+STATE_CLEAR at about 260 hclk cycles against the 512-cycle time-out, a state
+window access behind one loop and the 40 KB map.
+
+The change as specified (interface for 3.0, the specification's Two parts,
+Registers and waits on the core and the long part's chapter) was then read
+against the requirements by a reviewer with no part in it, who worked the
+cases below through it and found V1 to V7. The reviewer ran no simulation,
+synthesis or layout; every figure was read from the documents, the run
+records, the RTL and the kit's views, or computed from them. The cases found
+sound were the six-cycle loop and the write-back bank at bins 511 to 512 and
+1,023 to 0, the window arbitration per wrapper (at most 8 core cycles, 15
+counted hclk cycles), STATE_CLEAR of both banks against the time-out (at most
+267 of 512 counted cycles, 241 at 133 MHz; a serial sweep would take 523),
+the two maps and the ID values, the core reset fix alone and with the bus
+reset, the aspect ratio of the 3,050 um row at 56% (1.96:1), the two-cycle
+trace read at 120 MHz (8.31 ns over two cycles, -0.03 ns in one), the reset
+release across the wider die (at least about +1.8 ns of recovery), the spare
+reach over twelve macros, the power budget and the figures that depend on the
+bin count.
+Work on the change found W1 and W2. The runs are in runs/30-long-part-trial.rst,
+runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - a die goal of 4.95 mm2 taken from 2.2's cells before any synthesis of
+       the long part: two more 512x64 wrappers in 2.x form add 282 flops, 36
+       leaf gates, about 700 tie cells and 128 bank-select muxes (about
+       22,300 um2), and a core 49% larger needs about ten more spare
+       clusters, so the outline at 56% comes to 4.96 to 4.97 mm2 and a goal
+       fixed early fails or raises the utilization
+     - serious
+     - no die goal in the long part's limits yet: the outline follows from
+       its own first synthesis, spare cells included, and joins the limits at
+       its RTL freeze; what a bank pair shares is chosen and counted
+     - the long part's first synthesis and outline (runs/30); the goals
+       check once the outline joins the limits
+   * - L2
+     - the first statement of the change said the 2.x macro rows no longer fit
+       and offered stacked banks or an east column; with the 2.x row rule the
+       north row is about 3,050 um and fits from about 1.95:1, while a stack
+       or a column closes a pin row whose middle lies 436 um (a column: 828
+       um) from the nearest spare cluster against the 380 um reach
+     - moderate
+     - the 2.x rows near 2:1 are used; a closed pin row would need a channel
+       wide enough for a cluster row, counted in the outline
+     - floorplan check and spare reach on the long part's placement and
+       final DEF (runs/30, runs/31)
+   * - L3
+     - building the long part's trees with the spare flops as sinks, as the
+       2.2 scripts do, which cost scan_clk 0.23 ns of its 2.529 ns on a die 18
+       to 36% narrower (runs/27)
+     - moderate
+     - the long part's trees are built without spare sinks and the clusters
+       get taps afterwards, a tap within 150 um for every branch; insertion
+       and skew estimated before the first tree (specification, long part,
+       Clock trees)
+     - clock tree report of the long part's first full pass (runs/31)
+   * - L4
+     - the trace read and the larger die given as the reason for taking the
+       long part to 120 MHz only, though the two-cycle read leaves about 6.7
+       ns at 7.5 ns and the banks keep the 2.x state read
+     - minor
+     - 120 MHz first by scope; the specification names, from the first full
+       pass, the paths that would limit a faster grade
+     - first full pass timing (runs/31); specification, long part
+   * - L5
+     - the requirements describe one design of 512 bins with ten SRAMs, and
+       the long part changes both
+     - minor
+     - no change to the 512-bin part's requirements; the long part is the
+       same design with a second bin count from the same sources, held to the
+       same targets, and the specification lists the figures that differ
+       (bins, frame length, SRAMs, map, outline) and why
+     - both parts' sign-off configurations; specification, Figures that
+       differ
+   * - V1
+     - at 56% the long part's core is about 3,050 x 1,553 um, and the 385 um
+       trace RAMs leave a west channel of about 700 um between halos against
+       894 um in 2.x; with the 2.x regions the channelizer column would fill
+       to 91% (the floorplan stops at 65%) and the band regions to 96%
+       (stop at 80%), while the fusion channel would stand at about 21%
+     - serious
+     - the replica block moves east of ``u_trace_1``, so the lower channel
+       holds the ADC column, the channelizer and the bands as full columns,
+       and the outline stays at 56%
+     - trial builds long-1 to long-13 (runs/30)
+   * - V2
+     - the bank select costs wire, not only a 2-to-1 mux: bit i of bank 1 is
+       794.5 um from bit i of bank 0, so each mux takes a leg of at least 397
+       um, and one select flop drives 128 selects; about 0.5 to 0.83 ns, which
+       passes at 120 MHz and would set a faster grade's limit
+     - moderate
+     - the state read cones are laid one bank wide between each pair, with
+       the bank select in its cone; the select is named as a faster grade's
+       limit if the first full pass confirms it
+     - trial builds long-1 to long-13 (runs/30); first full pass timing
+       (runs/31)
+   * - V3
+     - the clock estimates assume the added width split around the root,
+       while the fixed row puts all 794.5 um east of x = 1,381 um and the
+       root follows the register centroid; core_clk then pays the width twice
+       (2.52 to 2.74 ns) and scan_clk keeps 0.07 ns before the taps join
+     - moderate
+     - the core clock root at the centre of the core registers' span, fixed
+       before the tree
+     - clock tree report of the long part's first full pass (runs/31)
+   * - V4
+     - a state window read of a bank 1 word straight after a loop on bank 0
+       would return bank 0's data if the answer used the loop's select
+     - moderate
+     - the wrapper registers the bank of every read with its read data, so
+       the loop and the window both take the bank that they read
+     - bench windows run (words of both banks read back, in both parts); a
+       window read straight after a loop on the other bank is not placed on
+       purpose
+   * - V5
+     - after a core reset during a stop, core_clk back with the request still
+       high: the flag rose two core edges before the new stop closed the
+       window, so an access in that gap was refused after one wait state (the
+       bench met it at stop seed 3 in both parts)
+     - minor
+     - the flag waits two more core edges for the stop request's
+       synchronizer and rises only with no stop requested, so the windows
+       stay closed through the new stop; the reload waits for the flag
+     - stop runs, both parts (no refusal after a wait state since the fix)
+   * - V6
+     - the interface's account of revision 0x02 after a core reset during a
+       stop: the bus side starts its own configuration transfer when it sees
+       the core leave reset, so APPLY_BUSY rises without an APPLY and the
+       first APPLY waits and times out
+     - minor
+     - interface reworded
+     - interface, Waits on the core
+   * - V7
+     - a later metal-only revision of the 2.2 base would take revision 0x03
+       or 0x04 and claim BIN_COUNT and the stop fix, which that layout lacks
+     - minor
+     - one revision sequence for each part code; the 2.2 base takes no
+       further revision
+     - interface, Register map
+   * - W1
+     - the first 3.0 build of the 512-bin part missed setup by 0.879 ns at
+       133 MHz and 0.046 ns at 120 MHz on adc_rst_n into the FIFO read
+       side's reset synchronizer: hold repair after the tree had strung ten
+       delay cells (6.5 ns) on it, each with 1.4 to 3.3 ns of hold slack on
+       every path through it at the end, and the flow does not time the
+       functional bound on the reset ports
+     - serious
+     - the ECO stage removes every delay cell whose fast-corner hold paths
+       keep 0.5 ns beyond its own delay
+     - builds ``main-3.0-1`` and ``main-3.0-2`` (runs/32)
+   * - W2
+     - the spare grid's fill stopped placement (FLW-0971) on a point of the
+       state RAM's flop strip after a two-flop RTL change: the only places
+       within its reach, a 90 um window 320 um away, had gone to clusters
+       chosen for easier points
+     - moderate
+     - the point with the fewest places within reach takes the next cluster
+     - builds ``main-3.0-3`` and ``main-3.0-4`` (runs/32)
