@@ -2078,11 +2078,54 @@ report must pass with a spare on every tap it lists.
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The long part's outline, floorplan and cell counts follow from its first
-synthesis and the trial layout.
+The first synthesis of the long part (runs/30, on the RTL of the freeze below)
+gives 52,165 cells and 7,853 registers, 52,152 cells and 813,053 um2 without
+the twelve SRAMs. Each state wrapper grows by 268 cells over the 512-bin part:
+the upper bank's enables, its 64 read-data flops with their leaf gates, the
+bank select and the 64-bit bank multiplexer. With the tie cells that the
+floorplan gives every constant pin of the two extra macros, the netlist counts
+863,905 um2.
+
+The outline is solved for 56% starting utilization of those cells, the spare
+cells and the macros (``flow/long_floorplan.tcl``). The spare cells are laid
+only after global placement, so their area is estimated from 2.2's density of
+clusters (9.7 a mm2 of core, 562.4 um2 each): 47 clusters, 26,433 um2. With
+1,769,587 um2 of macros that is 4,749,866 um2 of core. The north row (two trace
+RAMs 10 um apart, the 90 um AHB gap, two state banks 10 um apart) is 3,049.94
+um, wider than the 2,670 um that 1.5:1 would ask for, so the row sets the
+width:
+
+============================ =====================================
+item                         long part
+============================ =====================================
+core                         3,050.40 x 1,557.36 um (1.96:1)
+die, 20 um margins           3,090.72 x 1,602.72 um
+die area                     4,953,559 um2 (4.95 mm2)
+starting utilization         56.0% with the estimated spares
+measured at placement        55.9%, 56.3% with the 37 clusters laid
+============================ =====================================
+
+The pins keep the 2.x sides, and every pin row faces the central channel. The
+trace RAMs are 165 um taller than in 2.x, so the channel between the trace
+rows is 710 um high instead of 900 um. With the replica block under the seam
+of the trace columns, the channelizer and the bands could not fit the west
+channel (band 0 at 87%), so the replica block stands east of ``u_trace_1`` at
+the channel's middle, and the west channel holds the ADC column, the
+channelizer and the four band regions as full columns (57%, 57%, 60 to 63%).
+The column that 2.x left east of the replica block is thereby gone. East of
+the trace columns stand the bus region under the AHB gap (54%), the read
+regions of both state wrappers along the pin rows of both banks, each read cone
+one bank wide and centred on its pair with the bank select in it, fusion in a
+column between the two cones (32%) and ``out_stream`` at the east pins (34%).
+About 1 mm2 east and west of the fusion column holds no region, because the
+macro row makes the core wider than the logic needs. The clock root stands at
+the centre of the core registers' span and is fixed before the tree.
 
 RTL freeze
 ~~~~~~~~~~
 
-The long part's RTL is frozen once its first synthesis and the trial have
-given the figures that this chapter estimates.
+The long part's RTL is frozen at commit add1445, the last change to rtl/
+(the core's out-of-reset flag), with the figures above: 52,165 cells and the
+outline of 3,090.72 x 1,602.72 um (4.95 mm2) at 56% starting utilization,
+which can now join the long part's limits. A later RTL change needs a reason
+from a report, a review or a failing test.
