@@ -243,6 +243,9 @@ module nueces_tb;
   real    adc_last_rise = 0.0;
   int     frame_position = 0;
   longint markers = 0;
+  // markers sampled in the first FLUSH_GRACE samples after a core_stop_req release
+  longint grace_until_edge = -1;
+  bit     grace_marker = 0;
 
   // A sample changes 9 ns after the rise that took the previous one, inside
   // the 3 to 15 ns window of the interface.
@@ -255,6 +258,7 @@ module nueces_tb;
     if (adc_frame) begin
       frame_position = 0;
       markers++;
+      if (adc_edges <= grace_until_edge) grace_marker = 1;
     end
     else frame_position++;
     model.push_sample(adc_i, adc_q, adc_frame);
@@ -1585,6 +1589,7 @@ module nueces_tb;
     static task automatic core_stop_cycle(int variant, bit apply_before);
       int segment_before;
       longint markers_before;
+      longint release_markers;
       int in_flight_cycles;
       bit in_flight_done;
       logic [31:0] status;
@@ -1706,6 +1711,9 @@ module nueces_tb;
       end
       wait_core_cycles(rng.range(3, 20));
       markers_before = markers;
+      release_markers = markers;
+      grace_until_edge = adc_edges + FLUSH_GRACE;
+      grace_marker = 0;
       note("core_stop_req released");
       core_stop_req = 0;
       model.flush();
@@ -1763,6 +1771,13 @@ module nueces_tb;
                            what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
                            stopped_for, core_resume_delay, registers, bin_count, state_outcome),
                  segment_before, markers_before);
+      // A marker in the first samples after the release meets the FIFO that the stop left full and is lost
+      // with the stop's samples; the model keeps it in the old segment (FLUSH_GRACE), so the count starts after it.
+      wait (adc_edges > grace_until_edge);
+      if (grace_marker && markers_before == release_markers) begin
+        markers_before++;
+        event_markers = markers_before;
+      end
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after a core restart");
