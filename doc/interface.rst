@@ -101,6 +101,10 @@ While a request is seen the core starts no slots, so the 16-sample adc FIFO
 fills. A request withdrawn within 0.25 us of its rise loses no sample. One
 held for more than 0.5 us always loses samples, and the segment then ends at
 the gap as for any loss of samples (see Discontinuities in the specification).
+After such a stop the FIFO is still full when ``core_stop_req`` falls, so a
+frame marker sampled in the next four adc_clk periods or so is lost too. Output
+resumes before the second marker after the restart, counted from the first
+marker that the core sees.
 
 A request raised again before ``core_stop_ack`` has fallen does not cancel the
 restart. ``core_stop_ack`` falls, the core flushes, and a new stop follows with

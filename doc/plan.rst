@@ -615,6 +615,11 @@ clock edge never takes a word twice while the gate is shut. The registers, the
 skid FIFO and the state RAMs keep their contents through a stop. Samples lost
 meanwhile set the gap flag. Output resumes before the second frame marker after
 the restart, because a segment's pulse 0 is fused from slot OFF + DELAY onwards.
+The FIFO is still full from the stop when ``core_stop_req`` falls, and the
+write side sees the core's first reads only about four adc_clk periods later,
+after the release and the read pointer have crossed both ways. A marker sampled
+in that time is lost with the stop's samples, and the count of two markers then
+starts after it (stop run at seed 21, runs/33).
 The waits on the core count hclk cycles (Registers and waits on the core), so
 no access can hold the bus while core_clk is stopped.
 
