@@ -542,3 +542,36 @@ The views of revision 0x02 are written for each grade, ``build/rev02/views``
 at 133 MHz and ``build/rev02/views_120`` at 120 MHz, from the patched copy's
 constraints, which equal those of 2.2. The LEF keeps the pins and the outline
 of 2.2, and the Liberty, netlist and SPEF are those of the ECO layout.
+
+The 3.0 sources
+---------------
+
+Release 3.0 builds both parts from the same sources. ``nueces_csc`` keeps the
+2.2 die, pins, grid, spare cells and both grades, and differs from 2.3 at the
+ports only by revision 0x03 (ID 0x4E430103, BIN_COUNT, and the windows kept
+closed after a core reset until the core runs; interface, Waits on the core).
+Its layout on the 3.0 sources is a new base, not a revision of 2.2's masks, so
+the spare cells and the used cells of revision 0x02 are laid afresh (32
+clusters) and the revision ties read 0x03.
+
+The long-fiber part
+-------------------
+
+``nueces_csc_long`` is a second hard block built from the same sources with
+1,024 bins. It has the same ports, widths, clocks, modes and port budgets as
+``nueces_csc``, at 120 MHz only, on a die of 3,090.72 x 1,602.72 um. The pins
+stand on the same edges: ADC west, the fused stream and core_clk east, AHB-Lite
+north in a 90 um gap of the macro row, scan south. It holds twelve SRAMs: the
+four replica RAMs of 2.x, four 1024x32 trace RAMs and two state RAMs of two
+512x64 banks each. The power grid follows the 2.x scheme (Metal1 rails,
+TopMetal1 straps as block pins, Metal5 straps over every SRAM, TopMetal2 left
+to the chip). Software tells it apart by ID 0x4E430203 and BIN_COUNT 1,024,
+and its trace and state windows move (interface, RAM windows). A pulse is
+1,024 words and a frame 4,096 samples.
+
+Its views carry its own name (``nueces_csc_long.gds``, ``.lef``,
+``nueces_csc_long_MODE_CORNER.lib``, ``.v``, ``spef/CORNER.spef``,
+``nueces_csc_long_MODE.sdc``), written by ``make PART=long views`` into
+``build/long/views``. The part is at its first full pass and is not signed
+off (runs/31-long-part-first-pass.rst), so its views are for floorplanning the
+chip, not for its sign-off.

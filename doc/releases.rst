@@ -7,6 +7,31 @@ an empty ``signoff/pending``. The newest release comes first. The README holds
 the present release's figures against the targets and tells how a release is
 rebuilt from its commit.
 
+Release 3.0, in progress
+------------------------
+
+Release 3.0 builds two parts from one source tree. Revision 0x02 (the bounded
+COMMAND wait and CORE_TIMEOUT) moved from the 2.3 patch into ``rtl/``, the
+bench and the model, and revision 0x03 keeps the windows, APPLY and
+STATE_CLEAR closed after a core reset until the core has left reset in
+core_clk, so a core reset during a stop no longer ends in time-outs. ID gives
+the part (bits 15:8) and the revision, and BIN_COUNT the bins a pulse
+(interface, Register map). The bin count is one constant, set by each part's
+design file: ``nueces_csc`` keeps 512 bins, the 2.x window map, the 2.2
+floorplan and both grades, and ``nueces_csc_long`` has 1,024 bins, twelve
+SRAMs and an outline of its own (specification, Long-fiber part).
+
+The 512-bin part was closed again on the 3.0 sources at both grades
+(runs/32-512-part-on-3-0.rst) and signed off in the run ``release-3.0-512``
+(runs/33-release-3-0-512.rst). The long part went through its trial and first
+full pass (runs/30-long-part-trial.rst, runs/31-long-part-first-pass.rst) to
+its RTL freeze at add1445. Its outline joins its limits before its closure, and
+3.0 is released once both parts are signed off.
+
+The metal-only ECO procedure stays in ``eco/`` for later revisions. The 0x02
+mapping, patch and configurations belong to release 2.3 and are rebuilt from
+its commit.
+
 Release 2.3
 -----------
 
