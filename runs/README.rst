@@ -73,6 +73,13 @@ record-2.3-133               sign-off       0.161    0.00      0.102     0      
 drc-extra-2.3                sign-off drc   n/a      n/a       n/a       n/a        0         62,567 c    n/a
 release-2.3-first            sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
 release-2.3                  sign-off       0.161    0.00      0.102     0          0         62,567 c    2,035,144
+long-4                       global route   1.062 g  0.00 g    n/r       0          n/a       52,295 s    n/a
+long-8                       global route   0.874 g  0.00 g    0.100 g   0          0         52,295 s    n/a
+long-10                      global route   0.620 g  0.00 g    0.100 g   0          0         52,295 s    n/a
+long-11                      global route   1.039 g  0.00 g    n/r       1          0         52,165 s    n/a
+long-12                      global route   1.017 g  0.00 g    0.098 g   0          n/r       52,165 s    n/a
+long-13                      global route   0.905 g  0.00 g    0.095 g   0          0         52,165 s    n/a
+long-13-signoff              sign-off       0.837    0.00      0.106     0          0         n/a         2,818,962
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -230,6 +237,11 @@ count on the changed nets of the ECO's scratch session; ``eco-try2`` failed
 equivalence on one register. ``drc-extra-2.3`` is the kit's extra DRC rules
 on the ECO's GDS. ``27-clock-tree-depth.rst`` traces the depth of the 2.2
 trees on the release-2.1 and release-2.2 databases.
+The ``long-`` rows are trials of the 1,024-bin part, ``nueces_csc_long``, at
+8.333 ns (``30-long-part-trial.rst``): its worst class at global route, hold at
+the fast corner, and an "s" marks the synthesized cells. long-13 is the
+layout of its first full pass, signed off as ``long-13-signoff``: 28 checks
+passed, the record failed for want of a row (``31-long-part-first-pass.rst``).
 ``release-2.3-first`` (50819bc) signed off both 2.2 configurations and failed
 both ECO configurations on size, equiv, gate-level simulation and record for
 want of the patched RTL's synthesis; ``release-2.3`` (7f07759) repeated it
