@@ -252,12 +252,25 @@ The reset release report passed on long-4's layout, at the estimate.
 The 512-bin part
 ----------------
 
-Main's Makefile and flow30's built the 512-bin part of main's RTL to global
-route in two clones, four threads each (``identity2``). The synthesized
-netlist and the floorplan, placement, tree and global-route DEFs have the same
-SHA-256 (grt: 7b92554363b5...). On the rtl30 RTL the two differ from synthesis
-on, because func.sdc now bounds the new ``core_up_q`` crossing, which the RTL
-gives both parts.
+The 512-bin part was built to global route twice from the same sources, once
+with main's Makefile and flow (6d99688) and once with flow30's (6e008bd), in
+clones of their own on four threads. The synthesized netlists and the
+floorplan, placement, tree and global-route DEFs have the same SHA-256:
+
+=============== ======================================================
+build/          SHA-256, both builds
+=============== ======================================================
+synth           06395b50d61c3a48218d2c1094b476ea525ab581a10badc342fdd6ce0735bf8d
+floorplan       bf5d2b31ce527665d58d44b3215dad778fe89f89c33c040a8f0df00486ac9098
+place           5317ed787cd8d3bc902ce8ec4378c4a4c77d8d7f52a2ea3bcb8f499bcd7f49b2
+cts             d504b2de4bf7f43747b6f16c4ed4159fbccfcfbd7f6ec0d7f08a731f463b7dc7
+grt             99eb1323b95c92b35d85f1e7ba0921e4ff3ba4fb0a493b39622af3f2880a9ca7
+=============== ======================================================
+
+The same comparison on the earlier main (799d869, its own RTL) gave equal
+DEFs to global route too. main at cd18deb, before its spare grid change, stopped
+the 512-bin part's placement of the current RTL on the spare grid (FLW-0971)
+with both flows alike.
 
 Not checked
 -----------
