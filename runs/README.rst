@@ -80,6 +80,13 @@ long-11                      global route   1.039 g  0.00 g    n/r       1      
 long-12                      global route   1.017 g  0.00 g    0.098 g   0          n/r       52,165 s    n/a
 long-13                      global route   0.905 g  0.00 g    0.095 g   0          0         52,165 s    n/a
 long-13-signoff              sign-off       0.837    0.00      0.106     0          0         n/a         2,818,962
+main-3.0-1                   sign-off part  -0.879   n/r       0.100     0          n/a       n/a         n/a
+main-3.0-2                   sign-off part  0.243    n/r       0.100     0          n/a       n/a         n/a
+main-3.0-3                   placement      n/a      n/a       n/a       n/a        n/a       n/a         n/a
+main-3.0-4                   sign-off part  0.351    n/r       0.115     0          n/a       51,766 s    n/a
+record-3.0-120               sign-off       1.159    0.00      0.115     0          n/a       51,766 s    2,039,187
+record-3.0-133               sign-off       0.351    0.00      0.115     0          n/a       51,766 s    2,039,187
+release-3.0-512              sign-off       0.351    0.00      0.115     0          0         51,766 s    2,039,187
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -242,6 +249,15 @@ The ``long-`` rows are trials of the 1,024-bin part, ``nueces_csc_long``, at
 the fast corner, and an "s" marks the synthesized cells. long-13 is the
 layout of its first full pass, signed off as ``long-13-signoff``: 28 checks
 passed, the record failed for want of a row (``31-long-part-first-pass.rst``).
+The ``main-3.0`` rows are the 512-bin part's builds on the 3.0 sources at
+the 133 MHz grade, timed by ``signoff run --only timing``: the first missed
+setup on delay cells strung on ``adc_rst_n``, the third stopped at placement
+on the spare grid (``32-512-part-on-3-0.rst``). ``record-3.0-120`` and
+``-133`` are every group but DRC with ``--record`` on ``main-3.0-4`` (27
+passed each), and ``release-3.0-512`` signed off that layout at both grades
+(SIGNOFF PASS, 30 passed each; the project's clock tree report failed on four
+spare clusters' reset pins, ``33-release-3-0-512.rst``). Their stop runs are
+``stop-restart-3.0``.
 ``release-2.3-first`` (50819bc) signed off both 2.2 configurations and failed
 both ECO configurations on size, equiv, gate-level simulation and record for
 want of the patched RTL's synthesis; ``release-2.3`` (7f07759) repeated it
