@@ -244,8 +244,8 @@ bands unless software has left some out), the loop computes:
    F = sat16(f_sum >>> 1) for I and Q.
 3. Estimate. c = b_j * conj(p), exact (33 bits). L = max(\|pI\|, \|pQ\|) as an
    unsigned 16-bit number, msb(L) the index of its leading one, and the shift
-   s = max(0, 2 msb(L) - 6). The estimate is c_n = sat8(c >>> s) for I and Q,
-   where sat8 clips to -128..127.
+   s = 2 msb(L) - 6, from -6 to 24. The estimate is c_n = sat8(c >>> s) for I
+   and Q, where a negative s shifts left and sat8 clips to -128..127.
 4. Phasor update. If p is (0, 0), or band j is not in E, all q_k are
    unchanged. Otherwise q_j' = q_j + ((c_n - q_j) >>> ALPHA) for I and Q, and
    the other phasors are unchanged. The result stays within -128..127 because
@@ -253,7 +253,9 @@ bands unless software has left some out), the loop computes:
 5. Amplitude. a = max(\|FI\|, \|FQ\|) + (min(\|FI\|, \|FQ\|) >> 1), a 17-bit unsigned
    number, and A' = A + ((a * 65536 - A) >>> BETA), the difference taken as a
    34-bit signed number.
-6. Write-back. p' = F, and q', A' are written to bin n.
+6. Write-back. p' = F, except when F is (0, 0) and a band in E has a non-zero
+   trace word. Then p' is the trace word b_m of the lowest such band m. q' and
+   A' are written to bin n.
 
 The fused output word is F (I in bits 31:16, Q in 15:0), with ``fus_first`` on
 bin 0 and ``fus_last`` on bin B - 1.
@@ -307,17 +309,22 @@ Why it converges
 
 Let band k see g_k u at some bin, with a common signal u and a channel gain g_k,
 and let G be the sum of \|g_k\|^2. The shift s makes c_n about 64 b_j conj(p) /
-\|p\|^2, so the phasors settle at q_k = 64 g_k / sqrt(G) up to a factor of two
+\|p\|^2 for every non-zero p, faint bins included, so the phasors settle at q_k = 64 g_k / sqrt(G) up to a factor of two
 from the leading-one estimate. Then r_k is \|g_k\|^2 u / sqrt(G), the sum is a
 maximum-ratio combination, and a faded band gets a small phasor and adds little.
 The shift is common to the bin, so the bands keep their relative weights.
 
-Two rules keep the loop from locking at zero. While p is zero (after
-STATE_CLEAR, or after a dark pulse) the phasors are left alone, and when all
-stored phasors of the enabled bands are zero those bands are summed
-unrotated. A dark period
-therefore leaves the phasors where they were, and light that returns after any
-dark period seeds p again in one pulse.
+Three rules keep the loop from locking at zero. While p is zero (after
+STATE_CLEAR, or after a dark pulse) the phasors are left alone. When all
+stored phasors of the enabled bands are zero, those bands are summed
+unrotated. And when the rotated sum of a lit bin truncates to (0, 0), p is
+seeded with a trace word instead. For example, a faint bin with trace words
+(-2, 2), (3, -5), (-2, 0) and (5, 6) whose phasors have not yet turned to its
+bands can sum to F = (0, 0). It stores p' = (-2, 2), the next pulse moves a
+phasor towards its band, and F leaves zero as the phasors align. A dark period
+therefore leaves the phasors where they were, light that returns after any
+dark period seeds p again in one pulse, and p is zero only while every enabled
+band of the bin is dark.
 
 Schedule
 ~~~~~~~~
