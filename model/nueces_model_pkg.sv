@@ -45,6 +45,12 @@ package nueces_model_pkg;
     longint im;
   } complex_t;
 
+  // LOOP_GAIN as one loop uses it
+  typedef struct packed {
+    logic [2:0] alpha;
+    logic [3:0] beta;
+  } gains_t;
+
   // Fixed-point arithmetic
 
   function automatic longint saturate(longint value, int bits);
@@ -144,6 +150,7 @@ package nueces_model_pkg;
     complex_t product;
     complex_t estimate;
     complex_t updated;
+    complex_t seed;
     longint amplitude;
     longint largest;
     longint smallest;
@@ -195,9 +202,14 @@ package nueces_model_pkg;
     limit = magnitude(previous.re) > magnitude(previous.im) ? magnitude(previous.re)
                                                             : magnitude(previous.im);
     shift = limit == 0 ? 0 : 2 * leading_one(limit) - 6;
-    if (shift < 0) shift = 0;
-    estimate.re = saturate(product.re >>> shift, 8);
-    estimate.im = saturate(product.im >>> shift, 8);
+    if (shift < 0) begin
+      estimate.re = saturate(product.re <<< -shift, 8);
+      estimate.im = saturate(product.im <<< -shift, 8);
+    end
+    else begin
+      estimate.re = saturate(product.re >>> shift, 8);
+      estimate.im = saturate(product.im >>> shift, 8);
+    end
 
     // phasor update, skipped while p is zero or band j is left out
     new_lo = state_lo;
@@ -219,9 +231,15 @@ package nueces_model_pkg;
     difference = amplitude * 65536 - stored_amplitude;
     stored_amplitude = stored_amplitude + (difference >>> beta);
 
+    // write-back, with p seeded from the lowest lit band when a lit bin sums to zero
+    seed = fused;
+    if (fused.re == 0 && fused.im == 0)
+      for (int k = BANDS - 1; k >= 0; k--)
+        if (enable[k] && band_word[k] != '0) seed = band[k];
+
     fused_word = complex_to_word(fused);
     next_lo = new_lo;
-    next_hi = {complex_to_word(fused), 32'(stored_amplitude)};
+    next_hi = {complex_to_word(seed), 32'(stored_amplitude)};
   endfunction
 
   // Polyphase filter bank with the 4-point DFT
@@ -297,21 +315,20 @@ package nueces_model_pkg;
     int          segment;
     int          index;
     int          probe;
-    int          alpha;
-    int          beta;
     logic [3:0]  enable;
     logic [31:0] trace [BANDS][BINS];
     int          written [BANDS];
     longint      ready_time [BINS];
+    // LOOP_GAIN of each bin's loop: the value active when every band has
+    // written the bin, which the bench replaces where the loop starts later
+    gains_t      gains [BINS];
     int          emitted;
     bit          matched;
 
-    function new(int segment, int index, int probe, int alpha, int beta, logic [3:0] enable);
+    function new(int segment, int index, int probe, logic [3:0] enable);
       this.segment = segment;
       this.index = index;
       this.probe = probe;
-      this.alpha = alpha;
-      this.beta = beta;
       this.enable = enable;
       for (int k = 0; k < BANDS; k++) written[k] = 0;
       for (int n = 0; n < BINS; n++) ready_time[n] = NEVER;
@@ -336,6 +353,9 @@ package nueces_model_pkg;
     logic [15:0] replica [BANDS][256];
     logic [63:0] state_lo [BINS];
     logic [63:0] state_hi [BINS];
+    // Other words {lo, hi} that a bin may hold when the bench could not tell
+    // which LOOP_GAIN value its last loop used
+    logic [127:0] state_other [BINS][$];
     bit          clear_pending;
     int          clear_segment;
 
@@ -360,6 +380,11 @@ package nueces_model_pkg;
     int          grace;
     bit          reload_valid;
     settings_t   reload;
+
+    // every change of the active LOOP_GAIN: model time, value before and after
+    longint      gain_time [$];
+    gains_t      gain_before [$];
+    gains_t      gain_after [$];
 
     function new();
       channelizer = new();
@@ -392,7 +417,7 @@ package nueces_model_pkg;
     function void end_segment();
       grace = -1;
       if (reload_valid) begin
-        active = reload;
+        activate(reload);
         pending_valid = 0;
         reload_valid = 0;
       end
@@ -436,6 +461,26 @@ package nueces_model_pkg;
       if (grace < 0) grace = FLUSH_GRACE;
     endfunction
 
+    function void activate(settings_t settings);
+      gains_t old_gains;
+      gains_t new_gains;
+      old_gains = gains_of(active);
+      new_gains = gains_of(settings);
+      if (new_gains != old_gains) begin
+        gain_time.push_back(now);
+        gain_before.push_back(old_gains);
+        gain_after.push_back(new_gains);
+      end
+      active = settings;
+    endfunction
+
+    function gains_t gains_of(settings_t settings);
+      gains_t value;
+      value.alpha = settings.alpha;
+      value.beta = settings.beta;
+      return value;
+    endfunction
+
     function void apply(settings_t settings);
       pending = settings;
       pending_valid = 1;
@@ -464,6 +509,7 @@ package nueces_model_pkg;
       for (int n = 0; n < BINS; n++) begin
         state_lo[n] = CLEARED_LO;
         state_hi[n] = CLEARED_HI;
+        state_other[n].delete();
       end
       clear_pending = 0;
     endfunction
@@ -475,6 +521,25 @@ package nueces_model_pkg;
     function void state_write(bit high, int bin, logic [63:0] value);
       if (high) state_hi[bin] = value;
       else state_lo[bin] = value;
+      state_other[bin].delete();
+    endfunction
+
+    // The words read back from a bin, if the bin may hold them, become its
+    // only state. A read that takes each half from another possible state
+    // returns 0 and leaves the model as it was.
+    function bit state_read(int bin, logic [63:0] lo, logic [63:0] hi);
+      if (lo === state_lo[bin] && hi === state_hi[bin]) begin
+        state_other[bin].delete();
+        return 1;
+      end
+      foreach (state_other[bin][choice])
+        if ({lo, hi} === state_other[bin][choice]) begin
+          state_lo[bin] = lo;
+          state_hi[bin] = hi;
+          state_other[bin].delete();
+          return 1;
+        end
+      return 0;
     endfunction
 
     // Samples
@@ -493,7 +558,7 @@ package nueces_model_pkg;
         in_place = synced && count + 1 == FRAME_SAMPLES;
         if (pending_valid) begin
           if (settings_restart(active, pending)) in_place = 0;
-          active = pending;
+          activate(pending);
           pending_valid = 0;
         end
         if (in_place) count = 0;
@@ -516,12 +581,9 @@ package nueces_model_pkg;
       if (count % 4 == 3) process_slot();
     endfunction
 
-    // A pulse keeps the loop gains that were active when its first bin was
-    // written. Which bin of a pulse in flight takes a LOOP_GAIN change is not
-    // fixed, so the testbench changes the gains only while no segment runs.
-    // The band set is fixed per pulse instead. A pulse is created after its
-    // own marker and before the next one, so it takes the set active at its
-    // marker, however late fusion starts it.
+    // The band set is fixed per pulse. A pulse is created after its own
+    // marker and before the next one, so it takes the set active at its
+    // marker, however late fusion starts it. LOOP_GAIN is taken per loop.
     function nueces_pulse pulse_of(int index);
       nueces_pulse pulse;
       int probe;
@@ -532,7 +594,7 @@ package nueces_model_pkg;
       // straight in arrives with the bits above it as well.
       probe = probe_set(active, index);
       bands = active.enable;
-      pulse = new(segment, index, probe, int'(active.alpha), int'(active.beta), bands);
+      pulse = new(segment, index, probe, bands);
       current[index] = pulse;
       pulses.push_back(pulse);
       return pulse;
@@ -572,7 +634,10 @@ package nueces_model_pkg;
         all_written = 1;
         for (int other = 0; other < BANDS; other++)
           if (pulse.written[other] <= bin) all_written = 0;
-        if (all_written) pulse.ready_time[bin] = now;
+        if (all_written) begin
+          pulse.ready_time[bin] = now;
+          pulse.gains[bin] = gains_of(active);
+        end
       end
       slot_index++;
     endfunction
@@ -600,25 +665,89 @@ package nueces_model_pkg;
       end
     endfunction
 
+    // Every state the bin may hold for this pulse, the first being state_for's
+    function void states_for(nueces_pulse pulse, int bin, ref logic [127:0] states [$]);
+      logic [63:0] lo;
+      logic [63:0] hi;
+      states.delete();
+      state_for(pulse, bin, lo, hi);
+      states.push_back({lo, hi});
+      if (clear_pending && pulse.segment >= clear_segment) return;
+      foreach (state_other[bin][choice]) states.push_back(state_other[bin][choice]);
+    endfunction
+
     function void predict(nueces_pulse pulse, int bin, output logic [31:0] word,
                           output logic [63:0] lo, output logic [63:0] hi);
-      logic [31:0] band_word [BANDS];
       logic [63:0] old_lo;
       logic [63:0] old_hi;
-      for (int k = 0; k < BANDS; k++) band_word[k] = pulse.trace[k][bin];
       state_for(pulse, bin, old_lo, old_hi);
-      fuse_bin(band_word, old_lo, old_hi, pulse.index % 4, pulse.alpha, pulse.beta, pulse.enable, word, lo, hi);
+      loop(pulse, bin, old_lo, old_hi, pulse.gains[bin], word, lo, hi);
+    endfunction
+
+    function void loop(nueces_pulse pulse, int bin, logic [63:0] old_lo, logic [63:0] old_hi, gains_t gains,
+                       output logic [31:0] word, output logic [63:0] lo, output logic [63:0] hi);
+      logic [31:0] band_word [BANDS];
+      for (int k = 0; k < BANDS; k++) band_word[k] = pulse.trace[k][bin];
+      fuse_bin(band_word, old_lo, old_hi, pulse.index % 4, int'(gains.alpha), int'(gains.beta), pulse.enable,
+               word, lo, hi);
+    endfunction
+
+    // Whether some state of the bin fuses to this word
+    function bit may_fuse(nueces_pulse pulse, int bin, logic [31:0] taken);
+      logic [127:0] states [$];
+      states_for(pulse, bin, states);
+      foreach (states[choice]) begin
+        logic [31:0] word;
+        logic [63:0] lo;
+        logic [63:0] hi;
+        loop(pulse, bin, states[choice][127:64], states[choice][63:0], pulse.gains[bin], word, lo, hi);
+        if (word === taken) return 1;
+      end
+      return 0;
     endfunction
 
     function logic [31:0] fuse(nueces_pulse pulse, int bin);
+      gains_t gains [$];
       logic [31:0] word;
-      logic [63:0] lo;
-      logic [63:0] hi;
-      if (clear_pending && pulse.segment >= clear_segment) settle_clear();
-      predict(pulse, bin, word, lo, hi);
-      state_lo[bin] = lo;
-      state_hi[bin] = hi;
+      gains.push_back(pulse.gains[bin]);
+      void'(fuse_taken(pulse, bin, 'x, gains, word));
       return word;
+    endfunction
+
+    // One loop on the bin from each state it may hold, with each LOOP_GAIN
+    // value the bench allows. The results that give the word taken at the
+    // port are what the bin may hold next. With none, the first state and
+    // value go on, and expected is their word.
+    function bit fuse_taken(nueces_pulse pulse, int bin, logic [31:0] taken, gains_t gains [$],
+                            output logic [31:0] expected);
+      logic [127:0] states [$];
+      logic [127:0] kept [$];
+      logic [127:0] first;
+      if (clear_pending && pulse.segment >= clear_segment) settle_clear();
+      states_for(pulse, bin, states);
+      foreach (states[choice])
+        foreach (gains[option]) begin
+          logic [31:0] word;
+          logic [63:0] lo;
+          logic [63:0] hi;
+          bit known;
+          loop(pulse, bin, states[choice][127:64], states[choice][63:0], gains[option], word, lo, hi);
+          if (choice == 0 && option == 0) begin
+            expected = word;
+            first = {lo, hi};
+          end
+          if (word !== taken) continue;
+          known = 0;
+          foreach (kept[index]) if (kept[index] === {lo, hi}) known = 1;
+          if (!known) kept.push_back({lo, hi});
+        end
+      if (kept.size() == 0) kept.push_back(first);
+      else expected = taken;
+      state_lo[bin] = kept[0][127:64];
+      state_hi[bin] = kept[0][63:0];
+      state_other[bin].delete();
+      for (int index = 1; index < kept.size(); index++) state_other[bin].push_back(kept[index]);
+      return expected === taken;
     endfunction
 
     // Self-test
@@ -736,7 +865,24 @@ package nueces_model_pkg;
         if (report == "") $sformat(report, "disabled band at zero: %h", word);
       end
 
+      // a small p is scaled up: p = (3, 0) shifts c left by four
+      for (int k = 0; k < BANDS; k++) band_word[k] = {16'sd5, -16'sd2};
+      fuse_bin(band_word, CLEARED_LO, {16'sd3, 16'sd0, 32'd0}, 1, 3, 4, 4'hf, word, lo, hi);
+      if (word != {16'sd10, -16'sd4} || lo != 64'h4000_47f4_4000_4000) begin
+        failures++;
+        if (report == "") $sformat(report, "estimate against a small p: %h %h", word, lo);
+      end
+
+      // a lit bin whose rotated sum truncates to zero seeds p with band 0's word
+      band_word = '{{-16'sd2, 16'sd2}, {16'sd3, -16'sd5}, {-16'sd2, 16'sd0}, {16'sd5, 16'sd6}};
+      fuse_bin(band_word, 64'h3100_30fd_2f00_3300, CLEARED_HI, 2, 3, 4, 4'hf, word, lo, hi);
+      if (word != 32'h0 || lo != 64'h3100_30fd_2f00_3300 || hi != 64'hfffe_0002_0000_0000) begin
+        failures++;
+        if (report == "") $sformat(report, "seed of a lit bin summing to zero: %h %h %h", word, lo, hi);
+      end
+
       // no band: zero word, p' = 0, A decays and no phasor moves
+      for (int k = 0; k < BANDS; k++) band_word[k] = {16'sd1000, 16'sd0};
       fuse_bin(band_word, CLEARED_LO, {16'sd2000, 16'sd0, 32'd8192000}, 1, 3, 4, 4'b0000, word, lo, hi);
       if (word != 32'h0 || lo != CLEARED_LO || hi != {32'h0, 32'd7680000}) begin
         failures++;
