@@ -527,12 +527,12 @@ package nueces_model_pkg;
     // The words read back from a bin, if the bin may hold them, become its
     // only state. A read that takes each half from another possible state
     // returns 0 and leaves the model as it was.
-    function bit state_read(int bin, logic [63:0] lo, logic [63:0] hi);
+    function bit state_seen(int bin, logic [63:0] lo, logic [63:0] hi);
       if (lo === state_lo[bin] && hi === state_hi[bin]) begin
         state_other[bin].delete();
         return 1;
       end
-      foreach (state_other[bin][choice])
+      for (int choice = 0; choice < state_other[bin].size(); choice++)
         if ({lo, hi} === state_other[bin][choice]) begin
           state_lo[bin] = lo;
           state_hi[bin] = hi;
@@ -673,7 +673,7 @@ package nueces_model_pkg;
       state_for(pulse, bin, lo, hi);
       states.push_back({lo, hi});
       if (clear_pending && pulse.segment >= clear_segment) return;
-      foreach (state_other[bin][choice]) states.push_back(state_other[bin][choice]);
+      for (int choice = 0; choice < state_other[bin].size(); choice++) states.push_back(state_other[bin][choice]);
     endfunction
 
     function void predict(nueces_pulse pulse, int bin, output logic [31:0] word,
@@ -704,14 +704,6 @@ package nueces_model_pkg;
         if (word === taken) return 1;
       end
       return 0;
-    endfunction
-
-    function logic [31:0] fuse(nueces_pulse pulse, int bin);
-      gains_t gains [$];
-      logic [31:0] word;
-      gains.push_back(pulse.gains[bin]);
-      void'(fuse_taken(pulse, bin, 'x, gains, word));
-      return word;
     endfunction
 
     // One loop on the bin from each state it may hold, with each LOOP_GAIN

@@ -1101,20 +1101,30 @@ module nueces_tb;
       model.state_write(high, bin, value);
     endtask
 
+    // A bin whose last loop may have used either LOOP_GAIN value of a change
+    // must read back as one of them, both halves from the same loop.
     static task automatic check_state(int bin_list [$], string when);
       model.settle_clear();
       foreach (bin_list[position]) begin
-        logic [63:0] value;
+        logic [63:0] value [2];
         bit error;
         int bin;
         bin = bin_list[position];
         for (int high = 0; high < 2; high++) begin
-          state_read(high[0], bin, value, error);
+          state_read(high[0], bin, value[high], error);
           if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
-          if (value !== (high ? model.state_hi[bin] : model.state_lo[bin]))
-            fail($sformatf("%s: state_%s bin %0d reads %h, model %h", when, high ? "hi" : "lo", bin, value,
-                           high ? model.state_hi[bin] : model.state_lo[bin]));
         end
+        if (model.state_seen(bin, value[0], value[1])) continue;
+        if (model.state_other[bin].size() == 0) begin
+          for (int high = 0; high < 2; high++)
+            if (value[high] !== (high ? model.state_hi[bin] : model.state_lo[bin]))
+              fail($sformatf("%s: state_%s bin %0d reads %h, model %h", when, high ? "hi" : "lo", bin, value[high],
+                             high ? model.state_hi[bin] : model.state_lo[bin]));
+        end
+        else
+          fail($sformatf("%s: bin %0d reads state_lo %h and state_hi %h, which no single LOOP_GAIN value gives (old %h %h, new %h %h)",
+                         when, bin, value[0], value[1], model.state_lo[bin], model.state_hi[bin],
+                         model.state_other[bin][0][127:64], model.state_other[bin][0][63:0]));
       end
     endtask
 
@@ -3104,6 +3114,53 @@ module nueces_tb;
       if (scoreboard.partial_pulses != partial_before) fail("a BAND_ENABLE change at APPLY cut a pulse");
     endtask
 
+    // LOOP_GAIN changed at APPLY while fusion catches up after a stall, so
+    // that loops run back to back at the marker where the new value becomes
+    // active. With equal offsets of 0 the stall starts 120 slots before that
+    // marker and lasts 100, and fusion is still about 60 bins behind at the
+    // marker. RUN then falls before the next pulse reaches those bins, and
+    // each bin whose loop may have run across the change must read back as
+    // one value's result, both halves from the same loop. Once from ALPHA 7
+    // and BETA 15 to 0 and 0, once back.
+    static task automatic gain_switches();
+      settings_t settings;
+      int values [2][2] = '{'{7, 15}, '{0, 0}};
+      settings = make_settings(0, 0, 0, 0, 6, 9, values[0][0], values[0][1]);
+      change_settings(settings, "equal offsets of 0, ALPHA 7 and BETA 15");
+      ready_percent = 100;
+      for (int change = 0; change < 2; change++) begin
+        int bin_list [$];
+        int open_bins_list [$];
+        settings.alpha = 3'(values[1 - change][0]);
+        settings.beta = 4'(values[1 - change][1]);
+        write_settings(settings);
+        wait_position(700, 1000);
+        apply_settings();
+        wait_position(late(2048 - 480), late(2048 - 476));
+        stall_cycles = 100 * slot_cycles();
+        scoreboard.open_gain_bins.delete();
+        note($sformatf("LOOP_GAIN to ALPHA %0d and BETA %0d at the next marker, fusion held back", settings.alpha,
+                       settings.beta));
+        wait_markers(1);
+        stop_and_drain();
+        if (scoreboard.missing(model.now - 1200) > 0) fail(scoreboard.first_error);
+        open_bins_list = scoreboard.open_gain_bins;
+        if (open_bins_list.size() == 0) fail("no loop was in flight when the new LOOP_GAIN became active");
+        for (int bin = open_bins_list[0] - 2; bin <= open_bins_list[$] + 2; bin++)
+          if (bin >= 0 && bin < BINS) bin_list.push_back(bin);
+        check_state(bin_list, "after a LOOP_GAIN change with loops in flight");
+        note($sformatf("bins %0d to %0d fused across the change, each read back from one LOOP_GAIN value",
+                       open_bins_list[0], open_bins_list[$]));
+        if (change == 0) begin
+          start_run();
+          wait_markers(2);
+        end
+      end
+      ready_percent = 90;
+      start_run();
+      wait_markers(1);
+    endtask
+
     static task automatic test_apply();
       int bin_list [$];
       settings_t settings;
@@ -3124,6 +3181,7 @@ module nueces_tb;
       wait_markers(short_run ? 1 : 2);
       if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
       band_enable_changes();
+      gain_switches();
 
       stop_and_drain();
       write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));

@@ -170,6 +170,11 @@ package nueces_tb_pkg;
 
   // Matches every fused word taken at the port against the model
   class nueces_scoreboard;
+    // Words that can leave fusion with the LOOP_GAIN from before a change
+    // after the model has made it: the skid FIFO's eight, two loops in flight
+    // and the loops launched while the marker's slot reaches the core.
+    localparam int SWITCH_WORDS = 16;
+
     nueces_model model;
     int          next_pulse;
     nueces_pulse open;
@@ -191,6 +196,12 @@ package nueces_tb_pkg;
     longint      first_cycle [$];
     int          complete_index [$];
 
+    // LOOP_GAIN changes seen, with the word count at the first take after
+    // each, and the bins fused since whose loop may have used either value
+    int          gain_changes;
+    longint      gain_change_words [$];
+    int          open_gain_bins [$];
+
     function new(nueces_model model);
       this.model = model;
       next_pulse = 0;
@@ -206,12 +217,39 @@ package nueces_tb_pkg;
       last_segment = 0;
       last_complete_segment = 0;
       last_complete = null;
+      gain_changes = 0;
     endfunction
 
     function void error(string text);
       errors++;
       if (errors <= 12) $display("[%t] scoreboard: %s", $time, text);
       if (first_error == "") first_error = text;
+    endfunction
+
+    // The LOOP_GAIN values that the loop of a bin fused now may have used.
+    // The block takes a change at the first slot of the marker's frame, at
+    // least four samples after the model, so a word taken before that used
+    // the old value, and a bin that every band wrote after the marker, or a
+    // word taken after SWITCH_WORDS others, the new one.
+    function void loop_gains(nueces_pulse pulse, int bin, ref gains_t options [$]);
+      int change;
+      options.delete();
+      while (gain_changes < model.gain_time.size()) begin
+        gain_change_words.push_back(words);
+        gain_changes++;
+      end
+      change = gain_changes - 1;
+      if (change < 0 || pulse.ready_time[bin] > model.gain_time[change]) begin
+        options.push_back(pulse.gains[bin]);
+        return;
+      end
+      if (model.now <= model.gain_time[change] + 4) options.push_back(model.gain_before[change]);
+      else if (words - gain_change_words[change] >= SWITCH_WORDS) options.push_back(model.gain_after[change]);
+      else begin
+        options.push_back(model.gain_before[change]);
+        options.push_back(model.gain_after[change]);
+        open_gain_bins.push_back(bin);
+      end
     endfunction
 
     function string name_of(nueces_pulse pulse);
@@ -250,13 +288,9 @@ package nueces_tb_pkg;
       chosen = -1;
       for (int index = next_pulse; index < model.pulses.size(); index++) begin
         nueces_pulse candidate;
-        logic [31:0] expected;
-        logic [63:0] lo;
-        logic [63:0] hi;
         candidate = model.pulses[index];
         if (!candidate.ready(0)) continue;
-        model.predict(candidate, 0, expected, lo, hi);
-        if (expected == data) begin
+        if (model.may_fuse(candidate, 0, data)) begin
           chosen = index;
           break;
         end
@@ -289,6 +323,7 @@ package nueces_tb_pkg;
 
     function void take(logic [31:0] data, bit first, bit last, longint cycle);
       logic [31:0] expected;
+      gains_t gains [$];
       int bin;
       words++;
       if (first) begin
@@ -305,7 +340,8 @@ package nueces_tb_pkg;
         return;
       end
       if (!open.ready(bin)) error($sformatf("%s bin %0d emitted before every band wrote it", name_of(open), bin));
-      expected = model.fuse(open, bin);
+      loop_gains(open, bin, gains);
+      void'(model.fuse_taken(open, bin, data, gains, expected));
       open.emitted++;
       if (data !== expected)
         error($sformatf("%s bin %0d: got %h, model %h", name_of(open), bin, data, expected));
