@@ -28,6 +28,17 @@ package nueces_model_pkg;
   // a flush is notified.
   localparam int FLUSH_GRACE = 16;
 
+  // A frame marker sampled within this many adc_clk periods after
+  // core_stop_req falls can meet the FIFO still full from the stop and be
+  // lost with the stop's samples. The fall takes two core edges through the
+  // request's synchronizer, the gate opens and the flush reaches the
+  // channelizer in the next three, and the FIFO's first word is read at the
+  // sixth edge, or at the fifth when no segment was running. The read
+  // pointer then takes two adc_clk rises to free the write side, so every
+  // sample up to the first rise after that edge is dropped: at most 6 core
+  // periods and one adc_clk period, 2.6 adc_clk periods at either grade.
+  localparam int RESTART_GRACE = 3;
+
   localparam logic [63:0] CLEARED_LO = 64'h4000_4000_4000_4000;
   localparam logic [63:0] CLEARED_HI = 64'h0;
 
@@ -381,6 +392,11 @@ package nueces_model_pkg;
     bit          reload_valid;
     settings_t   reload;
 
+    // samples that never reach the core: during an adc reset, and those that
+    // a restart or the first rises after an adc reset drop
+    bit          muted;
+    int          lost_samples;
+
     // every change of the active LOOP_GAIN: model time, value before and after
     longint      gain_time [$];
     gains_t      gain_before [$];
@@ -400,6 +416,8 @@ package nueces_model_pkg;
       flushes = 0;
       grace = -1;
       reload_valid = 0;
+      muted = 0;
+      lost_samples = 0;
       clear_pending = 0;
       clear_segment = 0;
       for (int k = 0; k < BANDS; k++) begin
@@ -459,6 +477,25 @@ package nueces_model_pkg;
         return;
       end
       if (grace < 0) grace = FLUSH_GRACE;
+    endfunction
+
+    // The core loses every sample from now until unmute(), and then count more.
+    function void mute();
+      mark_end();
+      end_segment();
+      muted = 1;
+    endfunction
+
+    function void unmute(int count);
+      muted = 0;
+      lost_samples = count;
+    endfunction
+
+    // The core loses the next count samples, and the segment with them.
+    function void lose(int count);
+      mark_end();
+      end_segment();
+      lost_samples = count;
     endfunction
 
     function void activate(settings_t settings);
@@ -547,6 +584,11 @@ package nueces_model_pkg;
     function void push_sample(logic [11:0] sample_i, logic [11:0] sample_q, bit frame);
       complex_t sample;
       now++;
+      if (muted) return;
+      if (lost_samples > 0) begin
+        lost_samples--;
+        return;
+      end
       if (grace == 0) end_segment();
       if (grace > 0) grace--;
       if (!run && !synced) return;

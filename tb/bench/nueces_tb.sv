@@ -60,6 +60,9 @@ module nueces_tb;
   // minimum reset lengths, in the period of each reset's own clock
   localparam int RESET_PERIODS = 2;
 
+  // adc_clk rises after an adc reset's release whose samples are not written
+  localparam int ADC_RESET_LOST = 2;
+
   // ports
   logic        adc_clk = 0;
   logic        adc_rst_n = 1;
@@ -243,7 +246,7 @@ module nueces_tb;
   real    adc_last_rise = 0.0;
   int     frame_position = 0;
   longint markers = 0;
-  // markers sampled in the first FLUSH_GRACE samples after a core_stop_req release
+  // markers sampled in the first RESTART_GRACE samples after a core_stop_req release
   longint grace_until_edge = -1;
   bit     grace_marker = 0;
 
@@ -712,6 +715,11 @@ module nueces_tb;
   endfunction
 
   localparam int  REOPEN_HCLK = 8;
+
+  // adc_clk edges after a core reset by which the clock-loss monitor has
+  // released the hold: the heartbeat's reset synchronizer, one irregular
+  // edge and sixteen regular ones, and a few more for the synchronizers
+  localparam int  PROVE_EDGES = 24;
   localparam int  ACK_FALL_CYCLES = 8;
   localparam int  RESUME_CYCLES = 100;
 
@@ -1316,11 +1324,15 @@ module nueces_tb;
       core_rst_n = 1;
     endtask
 
+    // The capture stage writes again from the third adc_clk rise after the
+    // release, so the samples of the reset and of the two rises after it never
+    // reach the core.
     static task automatic adc_reset(real length);
       adc_rst_n = 0;
-      model.flush();
+      model.mute();
       #(length);
       adc_rst_n = 1;
+      model.unmute(ADC_RESET_LOST);
     endtask
 
     static task automatic bus_reset(real length);
@@ -1593,6 +1605,29 @@ module nueces_tb;
       reopen_done = 1;
     endtask
 
+    // Samples that a restart drops: every one up to the first adc_clk rise
+    // after the core edge that reads the FIFO's first word, the sixth after
+    // the fall of core_stop_req with a segment running and the fifth without.
+    // Called in the time step of the fall, clear of the clock edges.
+    static function int restart_loss(bit running);
+      real first_edge;
+      real read_time;
+      real rise;
+      real adc_step;
+      int lost;
+      first_edge = core_last_edge + (core_clk ? core_period : core_period / 2.0);
+      read_time = first_edge + real'(running ? 5 : 4) * core_period;
+      adc_step = adc_period / (1.0 + adc_ppm * 1.0e-6);
+      rise = adc_last_rise + adc_step;
+      lost = 1;
+      while (rise <= read_time) begin
+        lost++;
+        rise += adc_step;
+      end
+      if (lost > RESTART_GRACE) fail($sformatf("a restart would drop %0d samples, more than %0d", lost, RESTART_GRACE));
+      return lost;
+    endfunction
+
     // Stop variants: the pad clock stopped, the pad clock left running while an
     // adc_clk loss happens inside the stop, a core reset while the pad clock is
     // stopped, and a stop requested while STATE_CLEAR sweeps the state RAMs.
@@ -1621,6 +1656,7 @@ module nueces_tb;
       int refused_word;
       int reopen_cycles;
       logic [31:0] clear_status;
+      longint return_edges;
 
       event_close();
       wait_position(late(1150), late(1400));
@@ -1664,8 +1700,9 @@ module nueces_tb;
       if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
 
       // Window traffic after a core reset inside the last stop waits on the
-      // stopped clock and may time out, so that bit is cleared first.
-      reg_write(IRQ_STATUS, 32'h8);
+      // stopped clock and may time out, so that bit is cleared first, with
+      // ADC_LOSS, which the restart must leave at 0.
+      reg_write(IRQ_STATUS, 32'ha);
       expect_error(trace_address(rng.range(0, 3), rng.range(0, BINS - 1)), 0, 3'd2, 3, "window read during a stop");
       expect_error(replica_address(rng.range(0, 3), 5), 1, 3'd2, 3, "window write during a stop");
       expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a stop");
@@ -1708,25 +1745,32 @@ module nueces_tb;
       reset_variant = variant == STOP_CORE_RESET || variant == STOP_BUS_RESET || variant == STOP_BOTH_RESETS;
       reopen_after = 1.0e18;
       reopen_done = 0;
+      return_edges = adc_edges;
       core_hold = 0;
       if (reset_variant)
         fork
           reopen_after_stop(refused_band, reopen_cycles);
         join_none
 
-      // after a core reset the core takes the request, still high, as a new stop
+      // After a core reset the core takes the request, still high, as a new
+      // stop. The clock-loss monitor leaves the reset with the adc side held
+      // until sixteen regular edges, so the release waits until the FIFO has
+      // filled again behind the shut gate, as in any other stop.
       if (variant == STOP_CORE_RESET || variant == STOP_BOTH_RESETS) begin
         wait_ack(1, 200, "for the new stop after a core reset in a stop");
         note($sformatf("core_stop_ack rose again %0.1f ns after core_clk returned", $realtime - reopen_from));
+        wait (adc_edges >= return_edges + PROVE_EDGES + 16);
       end
       wait_core_cycles(rng.range(3, 20));
+      #1;
       markers_before = markers;
       release_markers = markers;
-      grace_until_edge = adc_edges + FLUSH_GRACE;
+      grace_until_edge = adc_edges + RESTART_GRACE;
       grace_marker = 0;
       note("core_stop_req released");
+      if (variant == STOP_CLOCK_RUNNING) model.flush();
+      else model.lose(restart_loss(variant == STOP_PLAIN || variant == STOP_BUS_RESET));
       core_stop_req = 0;
-      model.flush();
       reopen_after = $realtime;
       wait_ack(0, 600, "after the restart");
       repeat (6) @(posedge hclk);
@@ -1742,6 +1786,12 @@ module nueces_tb;
       // the sweep finished before the acknowledge, so the bins read back cleared
       if (variant == STOP_IN_CLEAR) wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR across a stop");
       check_after_restart("after a stop", registers, bin_count);
+      if (variant != STOP_CLOCK_RUNNING) begin
+        reg_read(STATUS, status);
+        if (status[ADC_HOLD]) fail("STATUS.ADC_HOLD is 1 after a core restart with adc_clk running throughout");
+        reg_read(IRQ_STATUS, status);
+        if (status[IRQ_ADC_LOSS]) fail("IRQ_STATUS.ADC_LOSS set by a core restart with adc_clk running throughout");
+      end
       if (variant == STOP_CLOCK_RUNNING) begin
         wait_status(ADC_HOLD, 1, 200, "adc_clk loss reported after the restart");
         reg_read(IRQ_STATUS, status);
@@ -1781,8 +1831,8 @@ module nueces_tb;
                            what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
                            stopped_for, core_resume_delay, registers, bin_count, state_outcome),
                  segment_before, markers_before);
-      // A marker in the first samples after the release meets the FIFO that the stop left full and is lost
-      // with the stop's samples; the model keeps it in the old segment (FLUSH_GRACE), so the count starts after it.
+      // A marker in the first RESTART_GRACE samples after the release can meet the FIFO that the stop left
+      // full and be lost with the stop's samples, so the count then starts after it.
       wait (adc_edges > grace_until_edge);
       if (grace_marker && markers_before == release_markers) begin
         markers_before++;
@@ -1806,6 +1856,99 @@ module nueces_tb;
         traffic_paused = 0;
       end
       wait_markers(1);
+    endtask
+
+    // Stops with core_clk held for about 40 us, at either level, while
+    // adc_clk runs, each released k adc_clk periods and a random fraction
+    // before a frame marker's sampling edge. No restart may raise the
+    // clock-loss hold, and the first marker after the release that is not
+    // within RESTART_GRACE samples of it must start the segment.
+    static task automatic restart_sweep();
+      int periods [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 12, 20, 28, 40};
+      int stop_samples;
+      int lost_counts [$];
+      settings_t settings;
+      string outcomes;
+
+      settings = applied;
+      settings.offset = {8'd2, 8'd1, 8'd3, 8'd0};
+      write_settings(settings);
+      wait_position(700, 1000);
+      apply_settings();
+      wait_markers(2);
+      ready_percent = 100;
+      stop_samples = $rtoi(40000.0 / adc_nominal_period);
+      reg_write(IRQ_STATUS, 32'h2);
+      outcomes = "";
+      foreach (periods[trial]) begin
+        int k;
+        int segment_before;
+        longint markers_before;
+        real fraction;
+        real stop_time;
+        real held;
+        logic [31:0] value;
+        bit hold_seen;
+        string problems;
+
+        k = periods[trial];
+        wait_position(FRAME_SAMPLES - stop_samples - 48 - k, FRAME_SAMPLES - stop_samples - 40 - k);
+        segment_before = model.segment;
+        core_stop_req = 1;
+        window_errors_allowed = 1;
+        model.mark_end();
+        wait_ack(1, 2400, "in the restart sweep");
+        if (trial % 2) @(negedge core_clk);
+        else @(posedge core_clk);
+        #1;
+        core_hold = 1;
+        stop_time = $realtime;
+
+        // core_clk runs four adc_clk periods before the release
+        do begin
+          @(posedge adc_clk);
+          #1;
+        end while (frame_position != FRAME_SAMPLES - 5 - k);
+        core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
+        core_hold = 0;
+        do begin
+          @(posedge adc_clk);
+          #1;
+        end while (frame_position != FRAME_SAMPLES - 1 - k);
+        fraction = real'(rng.range(50, 950)) / 1000.0;
+        #((1.0 - fraction) * adc_nominal_period - 1.0);
+        held = $realtime - stop_time;
+        markers_before = markers;
+        grace_until_edge = adc_edges + RESTART_GRACE;
+        grace_marker = 0;
+        lost_counts.push_back(restart_loss(1));
+        model.lose(lost_counts[$]);
+        core_stop_req = 0;
+        wait_ack(0, 600, "after a restart in the sweep");
+        window_errors_allowed = 0;
+
+        // a hold would show in STATUS for sixteen adc_clk edges at least
+        hold_seen = 0;
+        repeat (24) begin
+          reg_read(STATUS, value);
+          if (value[ADC_HOLD]) hold_seen = 1;
+        end
+        wait (adc_edges > grace_until_edge);
+        if (grace_marker) markers_before++;
+        wait (first_word_segment > segment_before || markers >= markers_before + 2);
+        problems = "";
+        if (scoreboard.last_segment <= segment_before) problems = " no output from the new segment by the second frame marker;";
+        if (hold_seen) problems = {problems, " STATUS.ADC_HOLD rose;"};
+        reg_read(IRQ_STATUS, value);
+        if (value[IRQ_ADC_LOSS]) problems = {problems, " IRQ_STATUS.ADC_LOSS set;"};
+        if (problems != "")
+          fail($sformatf("core_clk stopped %0.1f us at level %0d, core_stop_req released %0.2f adc_clk periods before a frame marker:%s",
+                         held / 1000.0, trial % 2 ? 0 : 1, real'(k) + fraction, problems));
+        outcomes = {outcomes, $sformatf(" %0d:%0d", k, lost_counts[$])};
+        if (grace_marker) outcomes = {outcomes, " and the marker"};
+      end
+      note($sformatf("%0d restarts after about 40 us with core_clk stopped: no hold, no ADC_LOSS, output from the first marker past the window (periods before the marker:samples dropped%s)",
+                     periods.size(), outcomes));
     endtask
 
     // The first edge after a pause is irregular and sixteen regular ones
@@ -2133,6 +2276,7 @@ module nueces_tb;
     static task automatic stop_raised_again();
       int segment_before;
       longint markers_before;
+      longint release_markers;
       int rises_before;
       int low_cycles;
       logic [31:0] flush_before;
@@ -2176,7 +2320,8 @@ module nueces_tb;
       note("core_stop_req released and raised again");
       released_time = $realtime;
       core_stop_req = 0;
-      model.flush();
+      // the FIFO stays full from the first stop into the second
+      model.mute();
       low_cycles = rng.range(2, 3);
       wait_core_cycles(low_cycles);
       #1;
@@ -2202,10 +2347,14 @@ module nueces_tb;
       core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
       core_hold = 0;
       wait_core_cycles(rng.range(3, 20));
+      #1;
       markers_before = markers;
+      release_markers = markers;
+      grace_until_edge = adc_edges + RESTART_GRACE;
+      grace_marker = 0;
       note("core_stop_req released");
+      model.unmute(restart_loss(0));
       core_stop_req = 0;
-      model.flush();
       wait_ack(0, 600, "after the second restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
@@ -2223,6 +2372,11 @@ module nueces_tb;
                            ack_state, low_time - released_time, again_time - low_time,
                            $realtime - stop_time, registers, bin_count),
                  segment_before, markers_before);
+      wait (adc_edges > grace_until_edge);
+      if (grace_marker && markers_before == release_markers) begin
+        markers_before++;
+        event_markers = markers_before;
+      end
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after a stop requested again");
@@ -2286,6 +2440,7 @@ module nueces_tb;
       event_close();
       traffic_paused = 0;
       traffic_stop();
+      if (events != "withdrawn") restart_sweep();
       stop_and_drain();
       check_registers("after the stops");
       add_random_bins(bin_list, 24);
@@ -3865,7 +4020,7 @@ module nueces_tb;
 
     if (model.self_test(report) != 0) fail($sformatf("model self-test: %s", report));
 
-    limit_us = 4000.0 * real'(BINS) / 512.0;
+    limit_us = 8000.0 * real'(BINS) / 512.0;
     fork
       begin
         #(limit_us * 1000.0);
