@@ -2988,9 +2988,150 @@ module nueces_tb;
         adc_reset(RESET_PERIODS * adc_nominal_period);
         expect_complete_after(segment_before, 3, "an adc reset");
       end
+      reset_gaps();
+      adc_reset_markers();
       stop_and_drain();
       add_random_bins(bin_list, 8);
       check_state(bin_list, "after the sweep");
+    endtask
+
+    // Core and bus resets at their minimum lengths, g ns apart in either
+    // order, at a random phase of hclk. Resets that are never low together
+    // leave CTRL.RUN at 1, and overlapping ones clear it. The applied copy
+    // holds the reset values, so the core reloads the same configuration
+    // whichever reset comes first.
+    static task automatic reset_gaps();
+      int cleared;
+      int kept;
+      load_probe_set(0, 100);
+      write_settings(reset_settings());
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 2000, "APPLY of the reset values");
+      if (!run_bit) start_run();
+      cleared = 0;
+      kept = 0;
+      for (int order = 0; order < 2; order++)
+        for (int step = 0; step < 26; step++) begin
+          real gap;
+          real first_length;
+          bit overlap;
+          logic [31:0] value;
+          gap = -8.0 + 2.7 * real'(step);
+          first_length = order == 0 ? RESET_PERIODS * core_period : RESET_PERIODS * HCLK_PERIOD;
+          overlap = gap < 0.0;
+          @(posedge hclk);
+          #(real'(rng.range(0, 16000)) / 1000.0);
+          fork
+            if (order == 0) core_reset(RESET_PERIODS * core_period);
+            else bus_reset(RESET_PERIODS * HCLK_PERIOD);
+            begin
+              #(first_length + gap);
+              if (order == 0) bus_reset(RESET_PERIODS * HCLK_PERIOD);
+              else core_reset(RESET_PERIODS * core_period);
+            end
+          join
+          if (overlap) begin
+            model.set_run(0);
+            run_bit = 0;
+          end
+          wait_status(CORE_READY, 1, 2000, "core and bus resets apart");
+          resolve_unseen("core and bus resets apart");
+          reg_read(CTRL, value);
+          if (value !== {31'h0, run_bit}) begin
+            string first;
+            string second;
+            first = order ? "bus" : "core";
+            second = order ? "core" : "bus";
+            if (overlap)
+              fail($sformatf("CTRL reads %h after a %s reset and a %s reset that fell %0.1f ns before the first rose, expected %h",
+                             value, first, second, -gap, run_bit));
+            else
+              fail($sformatf("CTRL reads %h after a %s reset and a %s reset that fell %0.1f ns after the first rose, expected %h",
+                             value, first, second, gap, run_bit));
+          end
+          if (overlap) begin
+            cleared++;
+            set_run(1);
+          end
+          else kept++;
+        end
+      note($sformatf("core and bus resets 8 ns overlapping to 59.5 ns apart, in both orders: RUN kept by %0d, cleared by %0d overlapping",
+                     kept, cleared));
+    endtask
+
+    // An adc reset of two to three adc_clk periods, released k adc_clk rises
+    // before a frame marker's sampling edge (k = 0 is the last rise in the
+    // reset). The first word written afterwards is the sample of the third
+    // rise, so a marker from k = 3 starts the segment, and an earlier one is
+    // lost, for a later marker to start it. No adc reset may raise the
+    // clock-loss hold. The markers kept come first.
+    static task automatic adc_reset_markers();
+      ahb_result_t result;
+      write_settings(make_settings(1, 3, 0, 2, 6, 7, 2, 3));
+      wait_position(700, 1000);
+      apply_settings();
+      wait_markers(2);
+      reg_write(IRQ_STATUS, 32'h2);
+      for (int step = 0; step < 24; step++) begin
+        int k;
+        int segment_before;
+        longint markers_before;
+        real fall_phase;
+        real release_phase;
+        bit hold_seen;
+        bit kept;
+        logic [31:0] value;
+        string problems;
+
+        k = (step + 3) % 24;
+        kept = k > ADC_RESET_LOST;
+        wait_position(300, late(1400));
+        segment_before = model.segment;
+        fall_phase = real'(rng.range(2000, 14000)) / 1000.0;
+        release_phase = fall_phase + real'(rng.range(0, 12000)) / 1000.0;
+        @(posedge adc_clk);
+        #(fall_phase);
+        adc_rst_n = 0;
+        model.mute();
+        fork
+          begin
+            repeat (k + 1) @(posedge adc_clk);
+            #1;
+            stimulus.force_marker = 1;
+          end
+          begin
+            repeat (RESET_PERIODS) @(posedge adc_clk);
+            #(release_phase);
+            adc_rst_n = 1;
+            model.unmute(ADC_RESET_LOST);
+          end
+        join
+
+        hold_seen = 0;
+        repeat (24) begin
+          reg_read(STATUS, value);
+          if (value[ADC_HOLD]) hold_seen = 1;
+        end
+        if (!kept) begin
+          repeat (40) @(posedge adc_clk);
+          #1;
+          stimulus.force_marker = 1;
+          @(posedge adc_clk);
+          #1;
+        end
+        markers_before = markers;
+        wait (first_word_segment > segment_before || markers > markers_before);
+        problems = "";
+        if (scoreboard.last_segment <= segment_before)
+          problems = kept ? " the marker did not start the segment;" : " the marker 40 rises later did not start the segment;";
+        if (hold_seen) problems = {problems, " STATUS.ADC_HOLD rose;"};
+        reg_read(IRQ_STATUS, value);
+        if (value[IRQ_ADC_LOSS]) problems = {problems, " IRQ_STATUS.ADC_LOSS set;"};
+        if (problems != "")
+          fail($sformatf("adc reset of %0.2f adc_clk periods released %0d rises before a frame marker:%s",
+                         RESET_PERIODS + (release_phase - fall_phase) / adc_nominal_period, k, problems));
+      end
+      note("adc resets released 0 to 23 rises before a marker: the marker starts the segment from 3 on, no hold, no ADC_LOSS");
     endtask
 
     // Each band faded in turn, then dark periods
