@@ -291,6 +291,8 @@ module nueces_tb;
   longint segment_marker [int];
   bit  watch_amplitude = 0;
   bit  watch_bin [BINS];
+  // complete pulses in a row that fused each bin to (0, 0)
+  int  zero_streak [BINS];
   real pulse_amplitude [$];
   int  first_word_segment = 0;
   int  first_word_index = -1;
@@ -371,10 +373,12 @@ module nueces_tb;
       complete_count = scoreboard.complete_pulses;
       if (scoreboard.last_complete != null) complete_bands = scoreboard.last_complete.enable;
       while (pulse_amplitude.size() < scoreboard.first_cycle.size()) pulse_amplitude.push_back(0.0);
-      if (watch_amplitude && pulse_amplitude.size() > 0) begin
+      begin
         int bin;
         bin = scoreboard.open != null ? scoreboard.open.emitted - 1 : BINS - 1;
-        if (watch_bin[bin]) pulse_amplitude[$] += word_amplitude(fus_data);
+        if (watch_amplitude && pulse_amplitude.size() > 0 && watch_bin[bin])
+          pulse_amplitude[$] += word_amplitude(fus_data);
+        zero_streak[bin] = fus_data == '0 ? zero_streak[bin] + 1 : 0;
       end
     end
     offered = fus_valid === 1'b1 && !fus_ready && core_rst_n;
@@ -3209,6 +3213,48 @@ module nueces_tb;
       add_random_bins(bin_list, 8);
       check_state(bin_list, "after the band fades");
       correlator_saturation();
+      if (!short_run) faint_return();
+    endtask
+
+    // A faint return that is the same in every frame, samples within the
+    // same few LSB, one probe set and all bands, from STATE_CLEAR. A bin with
+    // a non-zero trace word must not fuse to (0, 0) in every one of the last
+    // eight of 28 pulses. The fused words are matched against the model, as
+    // everywhere.
+    static task automatic faint_return();
+      int largest;
+      int locked [$];
+      string examples;
+      load_probe_set(7, 127);
+      write_settings(make_settings(0, 16, 32, 48, 7, 7, 3, 4));
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 4000, "APPLY for the faint return");
+      largest = rng.range(5, 9);
+      stimulus.steady_return(largest);
+      clear_state();
+      model.settle_clear();
+      for (int bin = 0; bin < BINS; bin++) zero_streak[bin] = 0;
+      note($sformatf("faint steady return within %0d LSB, 28 pulses from STATE_CLEAR", largest));
+      start_run();
+      wait_more_complete(28, 31, "of the faint return");
+      examples = "";
+      for (int bin = 0; bin < BINS; bin++) begin
+        bit lit;
+        lit = 0;
+        for (int k = 0; k < BANDS; k++)
+          if (scoreboard.last_complete.enable[k] && scoreboard.last_complete.trace[k][bin] != '0) lit = 1;
+        if (!lit || zero_streak[bin] < 8) continue;
+        locked.push_back(bin);
+        if (locked.size() <= 3)
+          examples = {examples, $sformatf(" bin %0d (trace words %h %h %h %h)", bin,
+                                          scoreboard.last_complete.trace[0][bin], scoreboard.last_complete.trace[1][bin],
+                                          scoreboard.last_complete.trace[2][bin], scoreboard.last_complete.trace[3][bin])};
+      end
+      if (locked.size() > 0)
+        fail($sformatf("faint steady return: %0d lit bins fused to (0, 0) in each of the last 8 pulses:%s", locked.size(),
+                       examples));
+      stop_and_drain();
+      stimulus.steady = 0;
     endtask
 
     // Each value is applied in mid-frame and so governs exactly one pulse:

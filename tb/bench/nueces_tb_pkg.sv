@@ -54,6 +54,11 @@ package nueces_tb_pkg;
     bit  force_marker;
     bit  skip_marker;
 
+    // a return that repeats every frame, sample for sample
+    bit  steady;
+    int  steady_re [$];
+    int  steady_im [$];
+
     function new(nueces_random rng, nueces_model model);
       this.rng = rng;
       this.model = model;
@@ -68,6 +73,17 @@ package nueces_tb_pkg;
       sample_count = 0;
       force_marker = 0;
       skip_marker = 0;
+      steady = 0;
+    endfunction
+
+    function void steady_return(int largest);
+      steady_re.delete();
+      steady_im.delete();
+      for (int n = 0; n < FRAME_SAMPLES; n++) begin
+        steady_re.push_back(rng.range(-largest, largest));
+        steady_im.push_back(rng.range(-largest, largest));
+      end
+      steady = 1;
     endfunction
 
     function void add_reflector(int bin, real amplitude, real phase, real drift);
@@ -154,6 +170,10 @@ package nueces_tb_pkg;
 
       value_re = int'(total_re) + (noise > 0 ? rng.range(-noise, noise) : 0);
       value_im = int'(total_im) + (noise > 0 ? rng.range(-noise, noise) : 0);
+      if (steady) begin
+        value_re = steady_re[position];
+        value_im = steady_im[position];
+      end
       value_re = int'(saturate(value_re, 12));
       value_im = int'(saturate(value_im, 12));
       sample_i = 12'(value_re);
