@@ -1890,6 +1890,9 @@ module nueces_tb;
         longint markers_before;
         real fraction;
         real stop_time;
+        longint stop_edges;
+        bit stop_rise;
+        int rises;
         real held;
         logic [31:0] value;
         bit hold_seen;
@@ -1907,13 +1910,21 @@ module nueces_tb;
         #1;
         core_hold = 1;
         stop_time = $realtime;
+        stop_edges = adc_edges;
+        stop_rise = adc_last_rise > (core_clk ? core_last_edge : core_last_edge - core_period / 2.0);
 
-        // core_clk runs four adc_clk periods before the release
+        // core_clk runs again two to three adc_clk periods before the release.
+        // Its first rising edge comes up to 4.5 ns after an adc_clk rise, and
+        // the heartbeat has toggled an even number of times since the last
+        // rising edge before the stop, so that a monitor that counts on across
+        // the stop sees its old level and waits longest for a fresh edge.
         do begin
           @(posedge adc_clk);
           #1;
         end while (frame_position != FRAME_SAMPLES - 5 - k);
-        core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
+        rises = int'(adc_edges - stop_edges) + (stop_rise ? 1 : 0);
+        core_resume_delay = adc_last_rise + real'(rises % 2 ? 1 : 2) * adc_nominal_period
+                          + real'(rng.range(500, 4500)) / 1000.0 - (core_clk ? core_period / 2.0 : 0.0) - $realtime;
         core_hold = 0;
         do begin
           @(posedge adc_clk);
