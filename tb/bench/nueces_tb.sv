@@ -3014,7 +3014,9 @@ module nueces_tb;
     // order, at a random phase of hclk. Resets that are never low together
     // leave CTRL.RUN at 1, and overlapping ones clear it. The applied copy
     // holds the reset values, so the core reloads the same configuration
-    // whichever reset comes first.
+    // whichever reset comes first. Each pair falls well before the next
+    // marker, because a core reset holds the adc side until adc_clk has
+    // proved itself again.
     static task automatic reset_gaps();
       int cleared;
       int kept;
@@ -3034,6 +3036,7 @@ module nueces_tb;
           gap = -8.0 + 2.7 * real'(step);
           first_length = order == 0 ? RESET_PERIODS * core_period : RESET_PERIODS * HCLK_PERIOD;
           overlap = gap < 0.0;
+          wait_position(300, late(1500));
           @(posedge hclk);
           #(real'(rng.range(0, 16000)) / 1000.0);
           fork
