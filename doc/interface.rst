@@ -82,6 +82,15 @@ before ``core_stop_ack`` rises until after it falls. Each level of
 ``core_stop_req`` must last at least two core_clk periods with core_clk
 running, or it may go unseen.
 
+``core_stop_ack`` rises at most 0.36 us after ``core_stop_req`` at 120 MHz
+(0.34 us at 133 MHz), or at most 4.55 us (4.11 us) when a STATE_CLEAR sweep
+runs or starts with the request. These bounds hold when an offered word is
+taken, because the drain waits while ``fus_valid`` is 1 and ``fus_ready`` 0.
+``core_stop_ack`` falls at most five core_clk cycles after ``core_stop_req``
+falls, and the RAM windows, APPLY and STATE_CLEAR are served again at most
+three hclk cycles after that (0.1 us after the fall, or later after a core
+reset during the stop, see Waits on the core).
+
 A core reset during a stop lowers ``core_stop_ack`` at once, with core_clk
 stopped. When the controller runs core_clk again with ``core_stop_req`` still
 high, the core takes the request as a new stop: it finds nothing in flight and
@@ -108,7 +117,8 @@ marker that the core sees.
 
 A request raised again before ``core_stop_ack`` has fallen does not cancel the
 restart. ``core_stop_ack`` falls, the core flushes, and a new stop follows with
-its own drain and acknowledge.
+its own drain and acknowledge. For such a request, and for one raised less than
+0.1 us after the fall, the bounds above count from 0.1 us after the fall.
 
 Register map
 ------------
@@ -133,7 +143,8 @@ address  name             access fields
                                  bit 4 WINDOW_CLOSED, bit 5 SYNCED
 0x0010   IRQ_STATUS       W1C    bit 0 DROP, bit 1 ADC_LOSS, bit 2 FLUSH, bit 3 CORE_TIMEOUT (from revision 0x02)
 0x0014   IRQ_ENABLE       RW     same bits (reset 0)
-0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin B - 1), modulo 2^32
+0x0018   PULSE_COUNT      RO     pulses fused complete, counted when bin B - 1 enters the output FIFO
+                                 (before it is taken at ``fus_*``), modulo 2^32
 0x001C   DROP_COUNT       RO     pulses dropped by the overwrite rule
 0x0020   FLUSH_COUNT      RO     segments ended by a discontinuity
 0x0024   BIN_COUNT        RO     B, the bins a pulse (512 or 1,024), from revision 0x03
@@ -171,10 +182,19 @@ next revision of either 3.0 part is 0x04, so a feature given "from revision
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
 IRQ_STATUS bits 0 to 2 are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
 rises, bit 3 when an access ends in ERROR by a time-out (see Waits on the core),
-and every bit is cleared by writing 1. A discontinuity while no segment runs (the core
-is still searching for a marker) ends nothing and is not counted. CORE_READY is 1 when the core is out of reset
-and holds a configuration. SYNCED is 1 while a segment is running. STATUS and
-the counters follow the core within 64 hclk cycles.
+and every bit is cleared by writing 1. The hold with which a core reset starts
+sets no ADC_LOSS. A discontinuity while no segment runs (the core is still
+searching for a marker) ends nothing and is not counted. PULSE_COUNT,
+DROP_COUNT and FLUSH_COUNT are cleared by the core reset and by the bus reset,
+and a core reset itself counts no flush.
+
+CORE_READY is 1 when the core is out of reset and holds a configuration. SYNCED
+is 1 while a segment is running. WINDOW_CLOSED is 1 while a stop request keeps
+the RAM windows, APPLY and STATE_CLEAR closed. It rises at most 0.1 us after
+``core_stop_req`` and falls when they are served again after the restart (see
+Stop handshake for both bounds). A core reset clears it, and CORE_READY = 0
+then shows that they are closed. STATUS and the counters follow the core
+within 64 hclk cycles.
 
 Configuration and APPLY
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,10 +210,12 @@ the applied copy, not the staged registers.
 
 If the new configuration changes an offset or PROBE_SEQ, the marker where it
 becomes active starts a new segment. A change of LOOP_GAIN or BAND_ENABLE alone
-takes effect at that marker without a flush. Fusion takes BAND_ENABLE for a
-whole pulse: every bin of pulse f uses the value that became active at pulse
-f's marker, even when bin 0 of pulse f is fused after the next marker. Release
-1.0 has no BAND_ENABLE, and its address answers ERROR there.
+takes effect at that marker without a flush. Each fusion loop uses the LOOP_GAIN
+that is active when the loop starts, so the last bins of the previous pulse,
+when they are fused after the marker, take the new value. Fusion takes
+BAND_ENABLE for a whole pulse: every bin of pulse f uses the value that became
+active at pulse f's marker, even when bin 0 of pulse f is fused after the next
+marker. Release 1.0 has no BAND_ENABLE, and its address answers ERROR there.
 
 STATE_CLEAR writes q_k = (64, 0), p = 0 and A = 0 into all B state words in
 about 520 core cycles, flushes, and sets CLEAR_BUSY until it is done. In
