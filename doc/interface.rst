@@ -232,6 +232,8 @@ cycles. It answers ERROR at once while the core is in reset or the window is
 closed for a core stop, and ERROR after 512 hclk cycles if the core has not
 answered (see Waits on the core). After a time-out the window answers ERROR
 until the core has answered the abandoned access or a reset has cleared it.
+The abandoned access still runs, so an abandoned write lands when the core
+answers it, unless a reset drops it first.
 
 The windows of ``nueces_csc`` (part 0x01, the map of every 2.x part) hold 512
 words each:
@@ -263,11 +265,13 @@ address above the last window (0x6000 and up in ``nueces_csc``, 0xA000 and up
 in ``nueces_csc_long``), answers ERROR at once, like a bad size or alignment,
 and sets no CORE_TIMEOUT.
 
-A state word is written whole: a write to the low half (+0) is held in
-``ahb_regs``, and the write to the high half (+4) writes both halves to the RAM.
-A high-half write without a preceding low-half write writes the last held low
-half (0 after a bus reset). Each read returns one half of a fresh read of the
-word.
+A state word is written whole. A write to the low half (+0) is held in
+``ahb_regs`` and completes without wait states, and the write to the high half
+(+4) waits on the core and writes both halves to the RAM. One held low half
+serves both state windows and every word, so a high-half write takes the low
+half last written to either window at any address (0 after a bus reset). A
+low-half write answers ERROR at once where any window access does, and is then
+not held. Each read returns one half of a fresh read of the word.
 
 Waits on the core
 -----------------
@@ -388,6 +392,11 @@ of the same address                              read is deferred by one cycle a
 state window access against the loop             Served only between loops. A write lands after the
                                                  previous loop's write-back and before the next loop's
                                                  read, so that loop uses the written value.
+state window access against STATE_CLEAR          The order is free. An access that reaches fusion before
+                                                 the sweep begins is served first and the sweep waits for
+                                                 it, so a write is then cleared. One that arrives later
+                                                 waits for the end of the sweep. Software writes state
+                                                 words after CLEAR_BUSY has fallen.
 APPLY against a staged register write            Free: the transfer carries the applied copy, so a
                                                  staged write before or after APPLY is never torn.
 APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done, and
@@ -399,10 +408,20 @@ APPLY against a frame marker                     An APPLY whose data phase ends 
                                                  the two markers is free, because the marker passes the
                                                  FIFO and the slot spacing while the transfer crosses
                                                  into core_clk.
+``CTRL.RUN`` set to 1, or STATE_CLEAR, against   The segment that follows starts at a marker sampled up
+a frame marker                                   to 1 us before the data phase of the write ends if that
+                                                 marker is still in the FIFO, as for APPLY, and otherwise
+                                                 at the first marker sampled after it, also during the
+                                                 STATE_CLEAR sweep.
 APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
                                                  A core reset during the stop keeps them closed until
                                                  core_clk runs again (revision 0x03, see Waits on the
                                                  core).
+COMMAND write waiting behind a transfer when     OKAY if the transfer it waits behind is done before the
+the window closes for a stop                     closing reaches the bus side (WINDOW_CLOSED rises), and
+                                                 ERROR if not, also when both come in the same hclk
+                                                 cycle. The command is carried out exactly when it
+                                                 answers OKAY, and the drain waits for its transfer.
 APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until the
 core reset                                       core has left reset in core_clk and that has reached
                                                  hclk (at most 8 hclk cycles after ``core_rst_n`` rises
