@@ -72,8 +72,12 @@ Slots
 A slot starts when the FIFO holds at least four words and at least 14 core
 cycles have passed since the previous slot started. Every unit finishes its
 work for one slot within 14 cycles, so the core keeps up with an adc_clk that is
-up to 7% fast and simply waits when it is slow. At the nominal rates a slot
-starts every 15 core cycles on average (3.75 cycles a sample).
+up to 7% fast and simply waits when it is slow, as long as adc_clk is faster
+than a fifth of the core clock (24 MHz at 120 MHz, 26.7 MHz at 133 MHz). With
+a longer period the clock-loss monitor never releases its hold after a core
+reset (adc_clk loss), so the block takes no sample, and only ADC_HOLD = 1
+shows it. At the nominal rates a slot starts every 15 core cycles on average
+(3.75 cycles a sample).
 
 Two parts
 ~~~~~~~~~
@@ -356,13 +360,13 @@ The next loop may be launched in r+5, while this one is in stage 6, so its
 state read comes at r+7 at the earliest. A loop therefore takes seven cycles
 and fusion can fuse two bins a slot while it catches up. A loop launched during
 stage 6 of the last one needs room for two words in the output FIFO, because
-the last word is not counted there yet. The bin, band j and BETA of a launched
-loop move into the loop's registers only in stage 0, because the last loop
-still writes back with its own. RAM window accesses to the state RAMs are
-served only between loops, so a window write lands after the loop's
-write-back. Port B of a trace RAM never starts reads in two successive cycles:
-a trace window read waits until two cycles after a loop's trace read, and no
-loop is launched in the cycle after a window read. ``sram_trace`` asserts this
+the last word is not counted there yet. The bin, band j, ALPHA and BETA of a
+launched loop are taken when it is launched and move into the loop's registers
+only in stage 0, because the last loop still writes back with its own. RAM
+window accesses to the state RAMs are served only between loops, so a window
+write lands after the loop's write-back. Port B of a trace RAM never starts
+reads in two successive cycles: a trace window read waits until two cycles
+after a loop's trace read, and no loop is launched in the cycle after a window read. ``sram_trace`` asserts this
 in simulation, together with the load of its read data on the second edge.
 
 Fusion timing and the overwrite rule
@@ -569,7 +573,9 @@ What each reset alone does:
   it, and starts a new segment at the next marker.
 * adc reset. The capture stage and both FIFO sides are cleared. The first word
   written afterwards carries the gap flag, so the core flushes and resumes at
-  the next marker. Registers and RAMs are untouched.
+  the next marker. The heartbeat keeps toggling through it, so an adc reset is
+  not taken for an adc_clk loss and sets no ADC_LOSS. Registers and RAMs are
+  untouched.
 * Core reset during a stop, with core_clk stopped. The reset clears
   ``clkctl`` as well, so ``core_stop_ack`` falls at once and the root gate
   opens, which passes no edge while core_clk is stopped. The windows, APPLY
@@ -590,13 +596,15 @@ adc_clk loss
 ~~~~~~~~~~~~
 
 A heartbeat toggle flop in the adc domain inverts on every adc_clk rise. It is
-reset only by ``adc_rst_n`` and the core reset, not by the loss hold. In
-``clk_monitor`` (ungated core clock) it is synchronized, and an edge arrives
-every 3 to 5 core cycles. Six core cycles without an edge raise ``adc_hold``,
+reset by the core reset only, so neither ``adc_rst_n`` nor the loss hold stops
+it. In ``clk_monitor`` (ungated core clock) it is synchronized, and an edge
+arrives every 3 to 5 core cycles. Six core cycles without an edge raise ``adc_hold``,
 which asynchronously resets the adc domain and both FIFO sides. Sixteen regular
 edges (each within five cycles of the previous) release it. ``adc_hold`` resets
 to 1, so after a core reset adc_clk must first show sixteen edges. A pause of one
-to three adc_clk edges (11 to 16 core cycles) is caught the same way.
+to three adc_clk edges (11 to 16 core cycles) is caught the same way. The
+count of cycles without an edge is held during a core stop, so a stop raises
+no hold when core_clk runs again.
 
 core_clk stop
 ~~~~~~~~~~~~~
@@ -1940,9 +1948,10 @@ time-out, while the same RAMs at 133 MHz would still end at 472.
 Nothing else on the bus waits for core work. The drain before a stop can last
 as long as a STATE_CLEAR sweep, but the window closes at the stop request, so
 a new window access, APPLY or STATE_CLEAR answers ERROR at once, and a COMMAND
-write that waits when the window closes ends in ERROR at once as well. The
-drain does not make fusion catch up on the pulse (Stop drain of the long
-part), and a flush is one cycle in every unit. A time-out therefore always
+write that waits behind a transfer when the window closes ends either at once
+or with that transfer (interface, Where requests meet). The drain does not make
+fusion catch up on the pulse (Stop drain of the long part), and a flush is one
+cycle in every unit. A time-out therefore always
 means a core_clk that stopped without the handshake.
 
 Power of the long part
