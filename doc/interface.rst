@@ -69,7 +69,10 @@ ADC input
 
 One sample is taken on every adc_clk rise while the adc side is out of reset.
 ``adc_frame`` marks the first sample of each frame of 4B samples (2,048 or 4,096). adc_clk may stop
-at any time and for any length.
+at any time and for any length. While it runs it must be faster than a fifth
+of core_clk (see Slots in the specification). Otherwise the clock-loss hold that
+every core reset sets is never released, so the adc side stays in reset, no
+sample is taken, and only STATUS.ADC_HOLD = 1 shows it.
 
 Stop handshake
 ~~~~~~~~~~~~~~
@@ -461,6 +464,9 @@ Limits for software
 * A ``fus_ready`` stall of up to B - 271 slots (241 slots or about 30 us in
   ``nueces_csc``, 753 slots or about 94 us in ``nueces_csc_long``) loses
   nothing at any offsets, and up to B - (max offset - min offset) - 16 slots in
-  general.
+  general. Stalls add up. After a stall of S slots fusion lags up to S bins
+  behind the bands and gains one bin a slot while ``fus_ready`` stays high, so
+  it needs S slots to catch up, and the lag left when the next stall begins
+  counts against that stall's limit.
 * A probe set's replica words must be written before a pulse that uses it.
 * ``BAND_OFFSET`` values are 0 to 255 band samples.
