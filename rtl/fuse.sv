@@ -115,9 +115,11 @@ module fuse
   logic                       writeback_select;
   logic [BIN_BITS-1:0]        launch_bin;
   logic [1:0]                 launch_j;
+  logic [2:0]                 launch_alpha;
   logic [3:0]                 launch_beta;
   logic [BIN_BITS-1:0]        loop_bin;
   logic [1:0]                 loop_j;
+  logic [2:0]                 loop_alpha;
   logic [3:0]                 loop_beta;
   logic                       pulse_start;
   logic [3:0]                 band_set;
@@ -223,21 +225,25 @@ module fuse
     end
   end
 
-  // The last loop still writes back with its own bin, set and BETA while the
-  // next one waits in stage 0, so the launch values move over only then.
+  // The last loop still writes back with its own bin, band j and gains while
+  // the next one waits in stage 0, so the launch values move over only then.
+  // ALPHA and BETA are both taken at the launch, so a loop still in flight at
+  // a LOOP_GAIN switch finishes on the old pair.
   always_ff @(posedge clk) begin
     if (start) begin
-      launch_bin  <= position_bin;
-      launch_j    <= position[BIN_BITS+1:BIN_BITS];
-      launch_beta <= cfg_beta;
+      launch_bin   <= position_bin;
+      launch_j     <= position[BIN_BITS+1:BIN_BITS];
+      launch_alpha <= cfg_alpha;
+      launch_beta  <= cfg_beta;
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage[0]) begin
-      loop_bin  <= launch_bin;
-      loop_j    <= launch_j;
-      loop_beta <= launch_beta;
+      loop_bin   <= launch_bin;
+      loop_j     <= launch_j;
+      loop_alpha <= launch_alpha;
+      loop_beta  <= launch_beta;
     end
   end
 
@@ -742,8 +748,8 @@ module fuse
   assign normalized_q = fits_q[estimate_half_shift] ? scaled_q : (estimate_negative_q ? 8'sh80 : 8'sh7F);
   assign error_i      = normalized_i - stored_i;
   assign error_q      = normalized_q - stored_q;
-  assign step_i       = error_i >>> cfg_alpha;
-  assign step_q       = error_q >>> cfg_alpha;
+  assign step_i       = error_i >>> loop_alpha;
+  assign step_q       = error_q >>> loop_alpha;
   assign moved_i      = 8'(stored_i + step_i);
   assign moved_q      = 8'(stored_q + step_q);
 
