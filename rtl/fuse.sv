@@ -570,7 +570,7 @@ module fuse
   logic [15:0] previous_mag_q;
   logic [15:0] previous_bits;
   logic [3:0]  leading_one;
-  logic [3:0]  estimate_half_shift;
+  logic [3:0]  estimate_leading_one;
 
   assign previous_mag_i = previous_i[15] ? 16'(-previous_i) : previous_i;
   assign previous_mag_q = previous_q[15] ? 16'(-previous_q) : previous_q;
@@ -585,15 +585,10 @@ module fuse
     end
   end
 
-  // s = max(0, 2 msb(L) - 6) is even, so half of it is kept
+  // msb(L), from which stage 5 takes s
   always_ff @(posedge clk) begin
-    if (leading_one > 4'd3) begin
-      estimate_half_shift <= leading_one - 4'd3;
-    end else begin
-      estimate_half_shift <= '0;
-    end
+    estimate_leading_one <= leading_one;
   end
-
 
   // stage 5: rotations summed in pairs
   // floor((x + y) / 64) is floor(x / 64) + floor(y / 64) plus the carry out of
@@ -651,13 +646,16 @@ module fuse
   assign {pair_sum_i[0], pair_sum_i[1], pair_sum_q[0], pair_sum_q[1]} = pair_sums_q;
 
   // stage 5: estimate and its shift
-  // The scaled word fits eight bits when the estimate's bits from 7 + s up
-  // are all sign. That test is made here for every shift, beside the
-  // shifter, and stage 6 picks the one for s and saturates.
+  // A negative s shifts left, so the estimate is taken six places up and
+  // shifted right by 2 msb(L). Only the low byte is kept, and it never reaches
+  // the bits filled in at the top, so the shift needs no sign. The scaled word
+  // fits eight bits when the estimate's bits from 2 msb(L) + 1 up are all
+  // sign. That test is made here for every msb(L), beside the shifter, and
+  // stage 6 picks the one for p and saturates.
   logic signed [32:0] estimate_i;
   logic signed [32:0] estimate_q;
-  logic signed [32:0] shifted_i;
-  logic signed [32:0] shifted_q;
+  logic [38:0]        shifted_i;
+  logic [38:0]        shifted_q;
   logic signed [32:0] upper_i;
   logic signed [32:0] upper_q;
   logic [15:0]        fits_next_i;
@@ -668,29 +666,48 @@ module fuse
   logic [15:0]        fits_q;
   logic               estimate_negative_i;
   logic               estimate_negative_q;
+  logic [3:0]         seed_band;
 
   assign estimate_i = ((33'(high_ii) + 33'(high_qq)) <<< 8) + 33'(low_ii) + 33'(low_qq);
   assign estimate_q = ((33'(high_qi) - 33'(high_iq)) <<< 8) + 33'(low_qi) - 33'(low_iq);
-  assign shifted_i  = estimate_i >>> {estimate_half_shift, 1'b0};
-  assign shifted_q  = estimate_q >>> {estimate_half_shift, 1'b0};
+  assign shifted_i  = {estimate_i, 6'd0} >> {estimate_leading_one, 1'b0};
+  assign shifted_q  = {estimate_q, 6'd0} >> {estimate_leading_one, 1'b0};
 
   always_comb begin
     for (int h = 0; h < 16; h++) begin
-      upper_i        = estimate_i >>> (7 + 2*h);
-      upper_q        = estimate_q >>> (7 + 2*h);
+      upper_i        = estimate_i >>> (2*h + 1);
+      upper_q        = estimate_q >>> (2*h + 1);
       fits_next_i[h] = (upper_i == '0) || (upper_i == '1);
       fits_next_q[h] = (upper_q == '0) || (upper_q == '1);
     end
   end
 
+  // stage 5: lowest lit band, the seed of p
+  // Words of bands outside the set are zero already. The flags ride with the
+  // scaled estimate, whose clock gates have room for them.
+  logic [3:0] band_lit;
+  logic [3:0] seed_band_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      band_lit[k] = (band_words_q[32*k +: 32] != '0);
+    end
+  end
+
+  assign seed_band_next[0] = band_lit[0];
+  assign seed_band_next[1] = band_lit[1] && !band_lit[0];
+  assign seed_band_next[2] = band_lit[2] && (band_lit[1:0] == '0);
+  assign seed_band_next[3] = band_lit[3] && (band_lit[2:0] == '0);
+
   gated_register #(
-    .WIDTH (50)
+    .WIDTH (54)
   ) u_scaled (
     .clk         (clk),
     .enable      (stage[5]),
     .test_enable (test_mode),
-    .d           ({shifted_i[7:0], shifted_q[7:0], fits_next_i, fits_next_q, estimate_i[32], estimate_q[32]}),
-    .q           ({scaled_i, scaled_q, fits_i, fits_q, estimate_negative_i, estimate_negative_q})
+    .d           ({shifted_i[7:0], shifted_q[7:0], fits_next_i, fits_next_q, estimate_i[32], estimate_q[32],
+                   seed_band_next}),
+    .q           ({scaled_i, scaled_q, fits_i, fits_q, estimate_negative_i, estimate_negative_q, seed_band})
   );
 
   // stage 6: fused value and its magnitudes
@@ -709,6 +726,9 @@ module fuse
   logic [15:0]        fused_mag_i;
   logic [15:0]        fused_mag_q;
   logic               fused_i_larger;
+  logic               fused_zero;
+  logic [3:0]         seed_select_next;
+  logic [3:0]         seed_select;
 
   assign sum_i        = 21'(pair_sum_i[0]) + 21'(pair_sum_i[1]);
   assign sum_q        = 21'(pair_sum_q[0]) + 21'(pair_sum_q[1]);
@@ -720,15 +740,22 @@ module fuse
   assign fused_mag_next_i = fused_next_i[15] ? 16'(-fused_next_i) : fused_next_i;
   assign fused_mag_next_q = fused_next_q[15] ? 16'(-fused_next_q) : fused_next_q;
 
-  // The order of the magnitudes is settled here, so stage 7 only selects a sum
+  // Saturation keeps a zero at zero, so the test for F = (0, 0) takes the
+  // halved sums and stays off the saturation.
+  assign fused_zero       = (half_i == '0) && (half_q == '0);
+  assign seed_select_next = fused_zero ? seed_band : '0;
+
+  // The order of the magnitudes and the seed are settled here, so stage 7
+  // only selects a sum and p'
   gated_register #(
-    .WIDTH (65)
+    .WIDTH (69)
   ) u_fused (
     .clk         (clk),
     .enable      (stage[6]),
     .test_enable (test_mode),
-    .d           ({fused_next_i, fused_next_q, fused_mag_next_i, fused_mag_next_q, fused_mag_next_i > fused_mag_next_q}),
-    .q           ({fused_i, fused_q, fused_mag_i, fused_mag_q, fused_i_larger})
+    .d           ({fused_next_i, fused_next_q, fused_mag_next_i, fused_mag_next_q, fused_mag_next_i > fused_mag_next_q,
+                   seed_select_next}),
+    .q           ({fused_i, fused_q, fused_mag_i, fused_mag_q, fused_i_larger, seed_select})
   );
 
   // stage 6: phasor update
@@ -744,8 +771,8 @@ module fuse
   logic signed [7:0] moved_q;
   logic [15:0]       phasor_next;
 
-  assign normalized_i = fits_i[estimate_half_shift] ? scaled_i : (estimate_negative_i ? 8'sh80 : 8'sh7F);
-  assign normalized_q = fits_q[estimate_half_shift] ? scaled_q : (estimate_negative_q ? 8'sh80 : 8'sh7F);
+  assign normalized_i = fits_i[estimate_leading_one] ? scaled_i : (estimate_negative_i ? 8'sh80 : 8'sh7F);
+  assign normalized_q = fits_q[estimate_leading_one] ? scaled_q : (estimate_negative_q ? 8'sh80 : 8'sh7F);
   assign error_i      = normalized_i - stored_i;
   assign error_q      = normalized_q - stored_q;
   assign step_i       = error_i >>> loop_alpha;
@@ -810,8 +837,19 @@ module fuse
   assign amplitude_next     = fused_i_larger ? amplitude_i_larger : amplitude_q_larger;
 
   // stage 7: write-back words
+  // A seed is chosen only when F is (0, 0), and from one band at most, so the
+  // band word is ORed into F. The band words hold until the next loop's
+  // stage 3, which comes after this write-back. The output word stays F.
+  logic [31:0] previous_next;
   logic [63:0] writeback_lo;
   logic [63:0] writeback_hi;
+
+  always_comb begin
+    previous_next = {fused_i, fused_q};
+    for (int k = 0; k < 4; k++) begin
+      previous_next = previous_next | ({32{seed_select[k]}} & band_words_q[32*k +: 32]);
+    end
+  end
 
   always_comb begin
     writeback_lo = lo_rdata;
@@ -822,7 +860,7 @@ module fuse
     end
   end
 
-  assign writeback_hi = {fused_i, fused_q, amplitude_next};
+  assign writeback_hi = {previous_next, amplitude_next};
 
   // state RAM ports
   assign lo_req   = stage[7] || sweeping || (state_issue && !state_on_hi) || stage[1];
