@@ -100,9 +100,11 @@ if {[llength $chain_heads]} {
 
 # Reset synchronizers
 # Each path below asserts a reset synchronizer asynchronously and the synchronizer times the release, so
-# only the assertion is bounded and its hold check is dropped.
+# only the assertion is bounded and its hold check is dropped. u_run_rst_sync takes core_rst_n and hresetn
+# joined, and its path from hresetn stays an ordinary hclk path.
 set reset_sync_pins [get_pins {u_core_rst_sync.stage*/RESET_B u_core_rst_hclk_sync.stage*/RESET_B
-  u_adc_rst_sync.stage*/RESET_B u_adc_hb_rst_sync.stage*/RESET_B u_fifo_rd_rst_sync.stage*/RESET_B}]
+  u_run_rst_sync.stage*/RESET_B u_adc_rst_sync.stage*/RESET_B u_adc_hb_rst_sync.stage*/RESET_B
+  u_fifo_rd_rst_sync.stage*/RESET_B}]
 set adc_reset_pins [get_pins {u_adc_rst_sync.stage*/RESET_B u_adc_hb_rst_sync.stage*/RESET_B}]
 set bus_reset_core_pins [get_pins u_bus_rst_core_sync.stage*/RESET_B]
 

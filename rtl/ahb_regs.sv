@@ -12,6 +12,7 @@ module ahb_regs
   input  logic                hresetn,
   input  logic                hrst_n,
   input  logic                core_rst_hclk_n,
+  input  logic                run_rst_n,
   input  logic                ahb_hsel,
   input  logic [15:0]         ahb_haddr,
   input  logic [1:0]          ahb_htrans,
@@ -385,12 +386,8 @@ module ahb_regs
 
   assign register_write = finish && xfer_write_q && !xfer_window_q;
 
-  // RUN is cleared only when both domains are in reset, so that either reset
-  // alone leaves the core streaming or restarts it by itself.
-  logic run_rst_n;
-
-  assign run_rst_n = hrst_n | core_rst_hclk_n;
-
+  // RUN takes a reset of its own that asserts only while hresetn and core_rst_n are low together, so that
+  // either reset alone leaves the core streaming or restarts it by itself.
   always_ff @(posedge hclk or negedge run_rst_n) begin
     if (!run_rst_n) begin
       ctrl_run_q <= 1'b0;

@@ -1,6 +1,7 @@
 nueces_pkg.sv
 sync_2ff.sv
 reset_sync.sv
+reset_sync_both.sv
 clock_mux.sv
 clock_gate.sv
 gated_register.sv

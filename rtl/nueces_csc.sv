@@ -101,6 +101,7 @@ module nueces_csc (
   logic fifo_rd_rst_n;
   logic bus_rst_sync_n;
   logic core_rst_hclk_n;
+  logic run_rst_n;
   logic bus_rst_core_n;
 
   reset_sync u_core_rst_sync (
@@ -153,6 +154,17 @@ module nueces_csc (
     .test_mode  (test_mode),
     .test_rst_n (hresetn),
     .rst_n      (core_rst_hclk_n)
+  );
+
+  // CTRL.RUN is cleared only while core_rst_n and hresetn are low together, so its synchronizer takes the
+  // two pins themselves and not their synchronized copies, which release two hclk edges late.
+  reset_sync_both u_run_rst_sync (
+    .clk        (hclk_root),
+    .arst_a_n   (hresetn),
+    .arst_b_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (hresetn),
+    .rst_n      (run_rst_n)
   );
 
   reset_sync u_bus_rst_core_sync (
@@ -261,6 +273,7 @@ module nueces_csc (
     .hresetn         (hresetn),
     .hrst_n          (bus_rst_sync_n),
     .core_rst_hclk_n (core_rst_hclk_n),
+    .run_rst_n       (run_rst_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
