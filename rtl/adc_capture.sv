@@ -39,7 +39,8 @@ module adc_capture (
   assign wr_en   = running_q;
   assign wr_data = {gap_q, frame_q, i_q, q_q};
 
-  // The heartbeat ignores rst_n because the clock-loss hold drives rst_n, and the hold is released only by heartbeat edges.
+  // The heartbeat ignores rst_n, which the clock-loss hold and adc_rst_n drive, because the hold is released
+  // only by heartbeat edges and an adc reset must not look like a lost adc_clk. hb_rst_n is the core reset.
   always_ff @(posedge clk or negedge hb_rst_n) begin
     if (!hb_rst_n) begin
       heartbeat_q <= 1'b0;

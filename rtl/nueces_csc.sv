@@ -95,7 +95,6 @@ module nueces_csc (
   logic core_rst_sync_n;
   logic adc_hold;
   logic adc_source_n;
-  logic adc_hb_source_n;
   logic adc_rst_sync_n;
   logic adc_hb_rst_n;
   logic fifo_rd_rst_n;
@@ -114,7 +113,6 @@ module nueces_csc (
 
   // The clock-loss hold is a scan flop, so test mode keeps it off the synchronizers' own resets.
   assign adc_source_n = adc_rst_n & core_rst_sync_n & (~adc_hold | test_mode);
-  assign adc_hb_source_n = adc_rst_n & core_rst_sync_n;
 
   reset_sync u_adc_rst_sync (
     .clk        (adc_clk_root),
@@ -124,9 +122,11 @@ module nueces_csc (
     .rst_n      (adc_rst_sync_n)
   );
 
+  // The heartbeat takes the core reset alone. An adc reset would stop it for at least two adc_clk periods,
+  // which the clock-loss monitor takes for a lost adc_clk.
   reset_sync u_adc_hb_rst_sync (
     .clk        (adc_clk_root),
-    .arst_n     (adc_hb_source_n),
+    .arst_n     (core_rst_sync_n),
     .test_mode  (test_mode),
     .test_rst_n (adc_rst_n),
     .rst_n      (adc_hb_rst_n)
