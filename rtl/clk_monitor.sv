@@ -2,10 +2,12 @@
 // Six core cycles without a heartbeat edge raise adc_hold, which keeps the adc domain and both
 // FIFO sides in reset. Sixteen regular edges in a row, each within five cycles of the one before,
 // release it, and an irregular gap starts the count again. adc_hold comes out of reset high, so
-// the adc clock must first prove itself after every core reset.
+// the adc clock must first prove itself after every core reset. While the root gate is shut for
+// a stop the monitor counts nothing and adc_hold stays as it is.
 module clk_monitor (
   input  logic clk,
   input  logic rst_n,
+  input  logic gate_open,
   input  logic heartbeat,
   output logic adc_hold
 );
@@ -41,11 +43,19 @@ module clk_monitor (
     end
   end
 
-  assign toggled = heartbeat_sync ^ heartbeat_last_q;
+  // The controller may stop core_clk once the stop is acknowledged, and the synchronizer then holds the
+  // heartbeat from before the stop. No edge is counted until the gate opens, which comes at least two
+  // cycles after core_clk runs again, so counting restarts on fresh edges and a stop is never taken for a
+  // lost adc_clk. The edge detector keeps sampling meanwhile.
+  assign toggled = (heartbeat_sync ^ heartbeat_last_q) && gate_open;
 
   // Edge-free cycles since the last edge
+  // With the gate shut the count stands at zero, or saturated during a hold, so that the first edge after
+  // the stop starts the release count again, as after any pause.
   always_comb begin
-    if (toggled) begin
+    if (!gate_open) begin
+      quiet_next = hold_q ? LossCycles : 3'd0;
+    end else if (toggled) begin
       quiet_next = 3'd0;
     end else if (quiet_q == LossCycles) begin
       quiet_next = quiet_q;

@@ -210,6 +210,7 @@ module nueces_csc (
   clk_monitor u_clk_monitor (
     .clk       (core_fclk),
     .rst_n     (core_rst_sync_n),
+    .gate_open (gate_enable),
     .heartbeat (heartbeat),
     .adc_hold  (adc_hold)
   );
