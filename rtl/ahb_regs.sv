@@ -405,7 +405,6 @@ module ahb_regs
       alpha_q       <= ALPHA_RESET;
       beta_q        <= BETA_RESET;
       band_enable_q <= BANDS_RESET;
-      state_low_q   <= '0;
     end else begin
       if (register_write) begin
         case (xfer_index_q)
@@ -426,16 +425,35 @@ module ahb_regs
           end
         endcase
       end
+    end
+  end
 
-      if (finish && xfer_low_half_q) begin
-        state_low_q <= ahb_hwdata;
-      end
+  // Bus reset of the data that core_clk flops copy
+  // The applied copy, the transfer flags and the held low half of a state write take no asynchronous reset,
+  // because the core may be loading them when hresetn falls. The bus reset clears them on its third hclk
+  // edge instead, when the core has dropped the request and a delivery it had already begun has landed.
+  // hresetn lasts at least two hclk periods and hrst_n releases two edges after it, so that edge always
+  // comes while the register file is still held.
+  logic [1:0] bus_reset_seen_q;
+  logic       data_clear;
+
+  always_ff @(posedge hclk) begin
+    bus_reset_seen_q <= {bus_reset_seen_q[0], !hrst_n};
+  end
+
+  assign data_clear = bus_reset_seen_q[1] && !hrst_n;
+
+  always_ff @(posedge hclk) begin
+    if (data_clear) begin
+      state_low_q <= '0;
+    end else if (finish && xfer_low_half_q) begin
+      state_low_q <= ahb_hwdata;
     end
   end
 
   // Applied copy, the data of every configuration transfer
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk) begin
+    if (data_clear) begin
       applied_q.band_offset <= '0;
       applied_q.set_first   <= '0;
       applied_q.set_last    <= '0;
@@ -451,8 +469,8 @@ module ahb_regs
   end
 
   // Applied band enable, kept out of config_t so that the configuration flops keep their layout
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk) begin
+    if (data_clear) begin
       applied_band_enable_q <= BANDS_RESET;
     end else if (command_start && ahb_hwdata[0]) begin
       applied_band_enable_q <= band_enable_q;
@@ -496,18 +514,14 @@ module ahb_regs
 
   always_ff @(posedge hclk or negedge half_rst_n) begin
     if (!half_rst_n) begin
-      cfg_request_q    <= 1'b0;
-      cfg_load_flag_q  <= 1'b0;
-      cfg_clear_flag_q <= 1'b0;
-      cfg_idle_q       <= 1'b0;
-      clear_pending_q  <= 1'b0;
+      cfg_request_q   <= 1'b0;
+      cfg_idle_q      <= 1'b0;
+      clear_pending_q <= 1'b0;
     end else begin
       cfg_idle_q <= !cfg_pending;
 
       if (cfg_start) begin
-        cfg_request_q    <= !cfg_request_q;
-        cfg_load_flag_q  <= !command_start || ahb_hwdata[0];
-        cfg_clear_flag_q <= command_start && ahb_hwdata[1];
+        cfg_request_q <= !cfg_request_q;
       end
 
       // CLEAR_BUSY stays set until a snapshot taken after the clear reached the core
@@ -516,6 +530,16 @@ module ahb_regs
       end else if (status_arrival && (snap_cfg_ack == cfg_request_q)) begin
         clear_pending_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (data_clear) begin
+      cfg_load_flag_q  <= 1'b0;
+      cfg_clear_flag_q <= 1'b0;
+    end else if (cfg_start) begin
+      cfg_load_flag_q  <= !command_start || ahb_hwdata[0];
+      cfg_clear_flag_q <= command_start && ahb_hwdata[1];
     end
   end
 

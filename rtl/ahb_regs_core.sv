@@ -105,6 +105,12 @@ module ahb_regs_core
   assign core_up = core_up_q;
 
   // Configuration delivery
+  // The bus reset clears the handshake at any time, so the pending level passes a flop of its own before a
+  // delivery starts, and the flops that start it take the core reset alone. A delivery that has started
+  // then loads the applied copy whole, and one that has not never starts.
+  logic cfg_waiting;
+  logic cfg_live_q;
+  logic cfg_live_last_q;
   logic cfg_arrived_q;
   logic cfg_ack_q;
   logic cfg_load_q;
@@ -112,17 +118,18 @@ module ahb_regs_core
   logic clear_hold_q;
   logic reload_needed_q;
 
-  always_ff @(posedge clk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
-      cfg_arrived_q <= 1'b0;
-      cfg_ack_q     <= 1'b0;
-      clear_hold_q  <= 1'b0;
-    end else begin
-      cfg_arrived_q <= (cfg_request_sync != cfg_ack_q) && !cfg_arrived_q;
+  assign cfg_waiting = cfg_request_sync != cfg_ack_q;
 
-      if (cfg_arrived_q) begin
-        cfg_ack_q <= !cfg_ack_q;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_live_q      <= 1'b0;
+      cfg_live_last_q <= 1'b0;
+      cfg_arrived_q   <= 1'b0;
+      clear_hold_q    <= 1'b0;
+    end else begin
+      cfg_live_q      <= cfg_waiting;
+      cfg_live_last_q <= cfg_live_q;
+      cfg_arrived_q   <= cfg_live_q && !cfg_live_last_q;
 
       // Cover the cycles before fusion raises clear_busy
       if (cfg_arrived_q && cfg_clear_flag) begin
@@ -130,6 +137,14 @@ module ahb_regs_core
       end else if (clear_busy && !clear_req_q) begin
         clear_hold_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge half_rst_n) begin
+    if (!half_rst_n) begin
+      cfg_ack_q <= 1'b0;
+    end else if (cfg_arrived_q) begin
+      cfg_ack_q <= !cfg_ack_q;
     end
   end
 
@@ -142,8 +157,8 @@ module ahb_regs_core
 
   // The pulses to the core units take the core reset only, because a bus reset
   // must not cut a pulse short in units that keep running. Their inputs come
-  // from flops that a bus reset can only clear, so a reset never makes up a
-  // transfer that the bus side did not send.
+  // from the delivery flops, so a bus reset never makes up a transfer that the
+  // bus side did not send.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_load_q  <= 1'b0;
@@ -169,6 +184,12 @@ module ahb_regs_core
   assign reload_needed = reload_needed_q;
 
   // Window forwarding
+  // A request that is neither issued nor answered passes a flop before it waits for the RAM owner, for the
+  // same reason as a configuration delivery. A bus reset drops a request that is still waiting, and one
+  // that has gone out lands whole.
+  logic win_new;
+  logic win_live_q;
+  logic win_live_last_q;
   logic win_waiting_q;
   logic win_owed_q;
   logic win_ack_q;
@@ -177,20 +198,31 @@ module ahb_regs_core
   logic win_req_q;
   logic win_high_q;
 
+  assign win_new   = (win_request_sync != win_ack_q) && !win_owed_q;
   assign win_issue = win_waiting_q && !unit_busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_live_q      <= 1'b0;
+      win_live_last_q <= 1'b0;
+      win_waiting_q   <= 1'b0;
+    end else begin
+      win_live_q      <= win_new;
+      win_live_last_q <= win_live_q;
+
+      if (win_live_q && !win_live_last_q) begin
+        win_waiting_q <= 1'b1;
+      end else if (win_issue || !win_live_q) begin
+        win_waiting_q <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge half_rst_n) begin
     if (!half_rst_n) begin
-      win_waiting_q <= 1'b0;
-      win_owed_q    <= 1'b0;
-      win_ack_q     <= 1'b0;
+      win_owed_q <= 1'b0;
+      win_ack_q  <= 1'b0;
     end else begin
-      if ((win_request_sync != win_ack_q) && !win_waiting_q && !win_owed_q) begin
-        win_waiting_q <= 1'b1;
-      end else if (win_issue) begin
-        win_waiting_q <= 1'b0;
-      end
-
       if (win_issue) begin
         win_owed_q <= 1'b1;
       end else if (win_done) begin
