@@ -98,11 +98,6 @@ module ahb_regs
     PHASE_ERROR_LAST
   } phase_t;
 
-  // Either reset clears the hclk half of the handshakes
-  logic half_rst_n;
-
-  assign half_rst_n = hrst_n & core_rst_hclk_n;
-
   // Crossing signals between the halves
   logic        cfg_request_q;
   logic        cfg_load_flag_q;
@@ -140,22 +135,24 @@ module ahb_regs
     .q     (window_closed_sync)
   );
 
-  // core_up falls with the core reset itself and rises two cycles after the
-  // core has taken a core_clk edge out of reset. Sampled as a level, it stayed
-  // high for two cycles into a short reset and let a command through while the
-  // hclk half was held in reset. A core reset during a stop releases only the
-  // hclk copy of the reset, so the core's own flag keeps the windows and
-  // commands closed until core_clk runs again.
-  sync_2ff #(.WIDTH(1)) u_core_up_sync (
-    .clk   (hclk),
-    .rst_n (core_rst_hclk_n),
-    .d     (core_up_core),
-    .q     (core_up)
+  // The bus side learns of a core reset from the core's out-of-reset flag alone. The reset empties the
+  // first stage at once, so core_up falls at the next hclk edge, and the second stage, which the bus reset
+  // alone clears, is the one flop that samples it. That flop has a whole hclk period to settle before the
+  // bus state machine and the master sample what it drives. core_up rises two cycles after the core has
+  // taken a core_clk edge out of reset, and a core reset during a stop keeps it low until core_clk runs.
+  sync_2ff_clear u_core_up_sync (
+    .clk     (hclk),
+    .rst_n   (hresetn),
+    .clear_n (core_rst_hclk_n),
+    .d       (core_up_core),
+    .q       (core_up)
   );
 
+  // The core's toggles do not move with a core reset, so whatever changes here after one reaches hclk no
+  // earlier than core_down.
   sync_2ff #(.WIDTH(4)) u_toggle_sync (
     .clk   (hclk),
-    .rst_n (half_rst_n),
+    .rst_n (hrst_n),
     .d     ({cfg_ack_core, reload_needed_core, win_ack_core, status_request_core}),
     .q     ({cfg_ack_sync, reload_sync, win_ack_sync, status_request_sync})
   );
@@ -213,10 +210,12 @@ module ahb_regs
 
   // Data phase registers
   phase_t              phase_q;
+  phase_t              phase_now;
   phase_t              phase_next;
   phase_t              phase_d;
   logic                hreadyout_q;
   logic                hresp_q;
+  logic                core_wait_q;
   logic                xfer_write_q;
   logic                xfer_bad_q;
   logic                xfer_window_q;
@@ -227,15 +226,19 @@ module ahb_regs
   logic [BIN_BITS-1:0] xfer_word_q;
   logic                xfer_high_q;
 
+  // core_wait_q marks a stall that goes on with the register file out of reset, which only a COMMAND write
+  // behind a pending transfer makes.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       phase_q     <= PHASE_IDLE;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
+      core_wait_q <= 1'b0;
     end else begin
       phase_q     <= phase_d;
       hreadyout_q <= (phase_d == PHASE_IDLE) || (phase_d == PHASE_FINISH) || (phase_d == PHASE_ERROR_LAST);
       hresp_q     <= (phase_d == PHASE_ERROR_FIRST) || (phase_d == PHASE_ERROR_LAST);
+      core_wait_q <= (phase_now == PHASE_STALL) && (phase_d == PHASE_STALL) && hrst_n;
     end
   end
 
@@ -263,8 +266,15 @@ module ahb_regs
     end
   end
 
+  // A core reset that reaches hclk during a wait on the core makes that same cycle the first ERROR cycle, so
+  // the wait ends at the first hclk edge after core_rst_n falls. HREADYOUT is already low for the wait, and
+  // only HRESP rises.
+  logic abort;
+
+  assign abort         = core_down && ((phase_q == PHASE_WINDOW) || ((phase_q == PHASE_STALL) && core_wait_q));
+  assign phase_now     = abort ? PHASE_ERROR_FIRST : phase_q;
   assign ahb_hreadyout = hreadyout_q;
-  assign ahb_hresp     = hresp_q;
+  assign ahb_hresp     = hresp_q || abort;
 
   // Handshake state seen by the front end
   logic       cfg_pending;
@@ -282,14 +292,14 @@ module ahb_regs
   assign cfg_pending    = cfg_request_q != cfg_ack_sync;
   assign win_pending    = win_request_q != win_ack_sync;
   assign command_bits   = |ahb_hwdata[1:0];
-  assign command_busy   = xfer_command_q && ((phase_q == PHASE_FINISH) || (phase_q == PHASE_STALL));
+  assign command_busy   = xfer_command_q && ((phase_now == PHASE_FINISH) || (phase_now == PHASE_STALL));
   assign command_clear  = !core_down && !window_closed_sync && !cfg_pending && !command_busy;
   assign window_blocked = core_down || window_closed_sync || win_pending;
 
   // Next bus phase
   always_comb begin
-    phase_next = phase_q;
-    case (phase_q)
+    phase_next = phase_now;
+    case (phase_now)
       PHASE_STALL: begin
         if (!hrst_n) begin
           phase_next = PHASE_STALL;
@@ -311,7 +321,7 @@ module ahb_regs
       PHASE_WINDOW: begin
         if (win_answered_q) begin
           phase_next = PHASE_FINISH;
-        end else if (core_down || (wait_count_q == '1)) begin
+        end else if (wait_count_q == '1) begin
           phase_next = PHASE_ERROR_FIRST;
         end
       end
@@ -338,8 +348,8 @@ module ahb_regs
     endcase
   end
 
-  assign finish        = (phase_q == PHASE_FINISH);
-  assign window_start  = (phase_q == PHASE_STALL) && (phase_next == PHASE_WINDOW);
+  assign finish        = (phase_now == PHASE_FINISH);
+  assign window_start  = (phase_now == PHASE_STALL) && (phase_next == PHASE_WINDOW);
   assign command_start = finish && xfer_command_q && command_bits;
 
   // Wait counter, for window accesses and for COMMAND writes behind a transfer
@@ -349,7 +359,7 @@ module ahb_regs
   logic command_timeout;
   logic wait_timeout;
 
-  assign counting = (phase_q == PHASE_WINDOW) || ((phase_q == PHASE_STALL) && !window_start);
+  assign counting = (phase_now == PHASE_WINDOW) || ((phase_now == PHASE_STALL) && !window_start);
   assign wait_end = (wait_count_q == '1);
 
   always_ff @(posedge hclk) begin
@@ -362,7 +372,7 @@ module ahb_regs
 
   // Only a COMMAND write can stay in the stall state for 512 cycles, since the
   // other stalls end within a few cycles of hrst_n.
-  assign command_timeout = (phase_q == PHASE_STALL) && (phase_next == PHASE_STALL) && wait_end;
+  assign command_timeout = (phase_now == PHASE_STALL) && (phase_next == PHASE_STALL) && wait_end;
   assign phase_d         = command_timeout ? PHASE_ERROR_FIRST : phase_next;
 
   // A wait that ends in ERROR in its 512th cycle is a time-out, whatever else ended it
@@ -512,8 +522,11 @@ module ahb_regs
                         && !command_busy && !(accept && addr_command);
   assign cfg_start    = command_start || reload_start;
 
-  always_ff @(posedge hclk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  // Only the bus reset clears the handshake. A transfer that the bus side started before it saw a core
+  // reset stays pending and reaches the core once it has left reset, so an APPLY or STATE_CLEAR answered
+  // OKAY just before hclk saw the reset is still carried out.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
       cfg_request_q   <= 1'b0;
       cfg_idle_q      <= 1'b0;
       clear_pending_q <= 1'b0;
@@ -562,10 +575,10 @@ module ahb_regs
     end
   end
 
-  // A registered answer flag can only fall when the core resets, so the front
-  // end never takes an acknowledge that was cleared by the reset for an answer.
-  always_ff @(posedge hclk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  // A request that a core reset meets stays pending, and the core serves it once it has left reset. The
+  // access itself has ended in ERROR by then, so the window stays blocked until that late answer comes.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
       win_request_q  <= 1'b0;
       win_ack_seen_q <= 1'b0;
       win_answered_q <= 1'b0;
@@ -579,7 +592,7 @@ module ahb_regs
   end
 
   always_ff @(posedge hclk) begin
-    if ((phase_q == PHASE_WINDOW) && win_answered_q) begin
+    if ((phase_now == PHASE_WINDOW) && win_answered_q) begin
       window_rdata_q <= win_answer_core;
     end
   end
@@ -595,8 +608,14 @@ module ahb_regs
 
   assign status_arrival = status_request_sync != status_ack_q;
 
-  always_ff @(posedge hclk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  // While the core is down its snapshots are acknowledged and dropped, so the counters hold and a snapshot
+  // that the reset tore never reaches STATUS or IRQ_STATUS.
+  logic status_take;
+
+  assign status_take = status_arrival && !core_down;
+
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
       status_ack_q      <= 1'b0;
       event_pulse_q     <= '0;
       pulse_count_q     <= '0;
@@ -607,10 +626,13 @@ module ahb_regs
       core_adc_hold_q   <= 1'b0;
       core_synced_q     <= 1'b0;
     end else begin
-      event_pulse_q <= status_arrival ? snap_events : 3'b000;
+      event_pulse_q <= status_take ? snap_events : 3'b000;
 
       if (status_arrival) begin
-        status_ack_q      <= !status_ack_q;
+        status_ack_q <= !status_ack_q;
+      end
+
+      if (status_take) begin
         pulse_count_q     <= snap_pulse_count;
         drop_count_q      <= snap_drop_count;
         flush_count_q     <= snap_flush_count;
@@ -623,8 +645,10 @@ module ahb_regs
   end
 
   // Window closing acknowledge, held until the window reopens
-  always_ff @(posedge hclk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  // It stays out of the core's reset: after a core reset during a stop the core takes the request still
+  // high as a new stop, which waits for this acknowledge before the core can come up.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
       close_ack <= 1'b0;
     end else begin
       close_ack <= window_closed_sync
@@ -641,12 +665,13 @@ module ahb_regs
     .revision (revision)
   );
 
+  // The core's flags read 0 while the core is down, whatever the last snapshot held.
   assign status_value = {26'd0,
-                         core_synced_q,
+                         core_synced_q && !core_down,
                          window_closed_sync,
-                         core_adc_hold_q,
-                         core_ready_q,
-                         core_clear_busy_q || clear_pending_q,
+                         core_adc_hold_q && !core_down,
+                         core_ready_q && !core_down,
+                         (core_clear_busy_q && !core_down) || clear_pending_q,
                          cfg_pending};
 
   always_comb begin

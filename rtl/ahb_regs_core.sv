@@ -58,7 +58,9 @@ module ahb_regs_core
   input  logic                flush_event
 );
 
-  // Either reset clears the core half of the handshakes
+  // The bus reset clears the handshake toggles of both halves, and the core reset leaves them, so that a
+  // request the bus side sent before it saw a core reset is served once the core has left reset. Either
+  // reset clears the counters and a window answer still owed.
   logic half_rst_n;
 
   assign half_rst_n = rst_n & bus_rst_core_n;
@@ -70,7 +72,7 @@ module ahb_regs_core
 
   sync_2ff #(.WIDTH(3)) u_toggle_sync (
     .clk   (clk),
-    .rst_n (half_rst_n),
+    .rst_n (bus_rst_core_n),
     .d     ({cfg_request, win_request, status_ack}),
     .q     ({cfg_request_sync, win_request_sync, status_ack_sync})
   );
@@ -140,8 +142,8 @@ module ahb_regs_core
     end
   end
 
-  always_ff @(posedge clk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
+  always_ff @(posedge clk or negedge bus_rst_core_n) begin
+    if (!bus_rst_core_n) begin
       cfg_ack_q <= 1'b0;
     end else if (cfg_arrived_q) begin
       cfg_ack_q <= !cfg_ack_q;
@@ -221,17 +223,18 @@ module ahb_regs_core
   always_ff @(posedge clk or negedge half_rst_n) begin
     if (!half_rst_n) begin
       win_owed_q <= 1'b0;
-      win_ack_q  <= 1'b0;
-    end else begin
-      if (win_issue) begin
-        win_owed_q <= 1'b1;
-      end else if (win_done) begin
-        win_owed_q <= 1'b0;
-      end
+    end else if (win_issue) begin
+      win_owed_q <= 1'b1;
+    end else if (win_done) begin
+      win_owed_q <= 1'b0;
+    end
+  end
 
-      if (win_done && win_owed_q) begin
-        win_ack_q <= !win_ack_q;
-      end
+  always_ff @(posedge clk or negedge bus_rst_core_n) begin
+    if (!bus_rst_core_n) begin
+      win_ack_q <= 1'b0;
+    end else if (win_done && win_owed_q) begin
+      win_ack_q <= !win_ack_q;
     end
   end
 
@@ -294,12 +297,11 @@ module ahb_regs_core
   // alone raises no ADC_LOSS
   always_ff @(posedge clk or negedge half_rst_n) begin
     if (!half_rst_n) begin
-      pulse_count_q    <= '0;
-      drop_count_q     <= '0;
-      flush_count_q    <= '0;
-      events_q         <= '0;
-      adc_hold_q       <= 1'b1;
-      status_request_q <= 1'b0;
+      pulse_count_q <= '0;
+      drop_count_q  <= '0;
+      flush_count_q <= '0;
+      events_q      <= '0;
+      adc_hold_q    <= 1'b1;
     end else begin
       adc_hold_q <= adc_hold;
 
@@ -314,11 +316,18 @@ module ahb_regs_core
       end
 
       if (snapshot_take) begin
-        events_q         <= events_now;
-        status_request_q <= !status_request_q;
+        events_q <= events_now;
       end else begin
         events_q <= events_q | events_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge bus_rst_core_n) begin
+    if (!bus_rst_core_n) begin
+      status_request_q <= 1'b0;
+    end else if (snapshot_take) begin
+      status_request_q <= !status_request_q;
     end
   end
 

@@ -1,5 +1,6 @@
 nueces_pkg.sv
 sync_2ff.sv
+sync_2ff_clear.sv
 reset_sync.sv
 reset_sync_both.sv
 clock_mux.sv
