@@ -1,6 +1,8 @@
 nueces_pkg.sv
 sync_2ff.sv
+sync_2ff_clear.sv
 reset_sync.sv
+reset_sync_both.sv
 clock_mux.sv
 clock_gate.sv
 gated_register.sv
