@@ -60,6 +60,9 @@ module nueces_tb;
   // minimum reset lengths, in the period of each reset's own clock
   localparam int RESET_PERIODS = 2;
 
+  // adc_clk rises after an adc reset's release whose samples are not written
+  localparam int ADC_RESET_LOST = 2;
+
   // ports
   logic        adc_clk = 0;
   logic        adc_rst_n = 1;
@@ -243,7 +246,7 @@ module nueces_tb;
   real    adc_last_rise = 0.0;
   int     frame_position = 0;
   longint markers = 0;
-  // markers sampled in the first FLUSH_GRACE samples after a core_stop_req release
+  // markers sampled in the first RESTART_GRACE samples after a core_stop_req release
   longint grace_until_edge = -1;
   bit     grace_marker = 0;
 
@@ -288,6 +291,8 @@ module nueces_tb;
   longint segment_marker [int];
   bit  watch_amplitude = 0;
   bit  watch_bin [BINS];
+  // complete pulses in a row that fused each bin to (0, 0)
+  int  zero_streak [BINS];
   real pulse_amplitude [$];
   int  first_word_segment = 0;
   int  first_word_index = -1;
@@ -368,10 +373,12 @@ module nueces_tb;
       complete_count = scoreboard.complete_pulses;
       if (scoreboard.last_complete != null) complete_bands = scoreboard.last_complete.enable;
       while (pulse_amplitude.size() < scoreboard.first_cycle.size()) pulse_amplitude.push_back(0.0);
-      if (watch_amplitude && pulse_amplitude.size() > 0) begin
+      begin
         int bin;
         bin = scoreboard.open != null ? scoreboard.open.emitted - 1 : BINS - 1;
-        if (watch_bin[bin]) pulse_amplitude[$] += word_amplitude(fus_data);
+        if (watch_amplitude && pulse_amplitude.size() > 0 && watch_bin[bin])
+          pulse_amplitude[$] += word_amplitude(fus_data);
+        zero_streak[bin] = fus_data == '0 ? zero_streak[bin] + 1 : 0;
       end
     end
     offered = fus_valid === 1'b1 && !fus_ready && core_rst_n;
@@ -712,6 +719,11 @@ module nueces_tb;
   endfunction
 
   localparam int  REOPEN_HCLK = 8;
+
+  // adc_clk edges after a core reset by which the clock-loss monitor has
+  // released the hold: the heartbeat's reset synchronizer, one irregular
+  // edge and sixteen regular ones, and a few more for the synchronizers
+  localparam int  PROVE_EDGES = 24;
   localparam int  ACK_FALL_CYCLES = 8;
   localparam int  RESUME_CYCLES = 100;
 
@@ -1101,20 +1113,30 @@ module nueces_tb;
       model.state_write(high, bin, value);
     endtask
 
+    // A bin whose last loop may have used either LOOP_GAIN value of a change
+    // must read back as one of them, both halves from the same loop.
     static task automatic check_state(int bin_list [$], string when);
       model.settle_clear();
       foreach (bin_list[position]) begin
-        logic [63:0] value;
+        logic [63:0] value [2];
         bit error;
         int bin;
         bin = bin_list[position];
         for (int high = 0; high < 2; high++) begin
-          state_read(high[0], bin, value, error);
+          state_read(high[0], bin, value[high], error);
           if (error) fail($sformatf("%s: state window read of bin %0d answered ERROR", when, bin));
-          if (value !== (high ? model.state_hi[bin] : model.state_lo[bin]))
-            fail($sformatf("%s: state_%s bin %0d reads %h, model %h", when, high ? "hi" : "lo", bin, value,
-                           high ? model.state_hi[bin] : model.state_lo[bin]));
         end
+        if (model.state_seen(bin, value[0], value[1])) continue;
+        if (model.state_other[bin].size() == 0) begin
+          for (int high = 0; high < 2; high++)
+            if (value[high] !== (high ? model.state_hi[bin] : model.state_lo[bin]))
+              fail($sformatf("%s: state_%s bin %0d reads %h, model %h", when, high ? "hi" : "lo", bin, value[high],
+                             high ? model.state_hi[bin] : model.state_lo[bin]));
+        end
+        else
+          fail($sformatf("%s: bin %0d reads state_lo %h and state_hi %h, which no single LOOP_GAIN value gives (old %h %h, new %h %h)",
+                         when, bin, value[0], value[1], model.state_lo[bin], model.state_hi[bin],
+                         model.state_other[bin][0][127:64], model.state_other[bin][0][63:0]));
       end
     endtask
 
@@ -1306,11 +1328,15 @@ module nueces_tb;
       core_rst_n = 1;
     endtask
 
+    // The capture stage writes again from the third adc_clk rise after the
+    // release, so the samples of the reset and of the two rises after it never
+    // reach the core.
     static task automatic adc_reset(real length);
       adc_rst_n = 0;
-      model.flush();
+      model.mute();
       #(length);
       adc_rst_n = 1;
+      model.unmute(ADC_RESET_LOST);
     endtask
 
     static task automatic bus_reset(real length);
@@ -1583,6 +1609,29 @@ module nueces_tb;
       reopen_done = 1;
     endtask
 
+    // Samples that a restart drops: every one up to the first adc_clk rise
+    // after the core edge that reads the FIFO's first word, the sixth after
+    // the fall of core_stop_req with a segment running and the fifth without.
+    // Called in the time step of the fall, clear of the clock edges.
+    static function int restart_loss(bit running);
+      real first_edge;
+      real read_time;
+      real rise;
+      real adc_step;
+      int lost;
+      first_edge = core_last_edge + (core_clk ? core_period : core_period / 2.0);
+      read_time = first_edge + real'(running ? 5 : 4) * core_period;
+      adc_step = adc_period / (1.0 + adc_ppm * 1.0e-6);
+      rise = adc_last_rise + adc_step;
+      lost = 1;
+      while (rise <= read_time) begin
+        lost++;
+        rise += adc_step;
+      end
+      if (lost > RESTART_GRACE) fail($sformatf("a restart would drop %0d samples, more than %0d", lost, RESTART_GRACE));
+      return lost;
+    endfunction
+
     // Stop variants: the pad clock stopped, the pad clock left running while an
     // adc_clk loss happens inside the stop, a core reset while the pad clock is
     // stopped, and a stop requested while STATE_CLEAR sweeps the state RAMs.
@@ -1611,6 +1660,7 @@ module nueces_tb;
       int refused_word;
       int reopen_cycles;
       logic [31:0] clear_status;
+      longint return_edges;
 
       event_close();
       wait_position(late(1150), late(1400));
@@ -1654,8 +1704,9 @@ module nueces_tb;
       if (in_flight_cycles > 515) fail($sformatf("a window access during the stop took %0d hclk cycles", in_flight_cycles));
 
       // Window traffic after a core reset inside the last stop waits on the
-      // stopped clock and may time out, so that bit is cleared first.
-      reg_write(IRQ_STATUS, 32'h8);
+      // stopped clock and may time out, so that bit is cleared first, with
+      // ADC_LOSS, which the restart must leave at 0.
+      reg_write(IRQ_STATUS, 32'ha);
       expect_error(trace_address(rng.range(0, 3), rng.range(0, BINS - 1)), 0, 3'd2, 3, "window read during a stop");
       expect_error(replica_address(rng.range(0, 3), 5), 1, 3'd2, 3, "window write during a stop");
       expect_error(COMMAND, 1, 3'd2, 3, "APPLY during a stop");
@@ -1698,25 +1749,32 @@ module nueces_tb;
       reset_variant = variant == STOP_CORE_RESET || variant == STOP_BUS_RESET || variant == STOP_BOTH_RESETS;
       reopen_after = 1.0e18;
       reopen_done = 0;
+      return_edges = adc_edges;
       core_hold = 0;
       if (reset_variant)
         fork
           reopen_after_stop(refused_band, reopen_cycles);
         join_none
 
-      // after a core reset the core takes the request, still high, as a new stop
+      // After a core reset the core takes the request, still high, as a new
+      // stop. The clock-loss monitor leaves the reset with the adc side held
+      // until sixteen regular edges, so the release waits until the FIFO has
+      // filled again behind the shut gate, as in any other stop.
       if (variant == STOP_CORE_RESET || variant == STOP_BOTH_RESETS) begin
         wait_ack(1, 200, "for the new stop after a core reset in a stop");
         note($sformatf("core_stop_ack rose again %0.1f ns after core_clk returned", $realtime - reopen_from));
+        wait (adc_edges >= return_edges + PROVE_EDGES + 16);
       end
       wait_core_cycles(rng.range(3, 20));
+      #1;
       markers_before = markers;
       release_markers = markers;
-      grace_until_edge = adc_edges + FLUSH_GRACE;
+      grace_until_edge = adc_edges + RESTART_GRACE;
       grace_marker = 0;
       note("core_stop_req released");
+      if (variant == STOP_CLOCK_RUNNING) model.flush();
+      else model.lose(restart_loss(variant == STOP_PLAIN || variant == STOP_BUS_RESET));
       core_stop_req = 0;
-      model.flush();
       reopen_after = $realtime;
       wait_ack(0, 600, "after the restart");
       repeat (6) @(posedge hclk);
@@ -1732,6 +1790,12 @@ module nueces_tb;
       // the sweep finished before the acknowledge, so the bins read back cleared
       if (variant == STOP_IN_CLEAR) wait_status(CLEAR_BUSY, 0, 200, "STATE_CLEAR across a stop");
       check_after_restart("after a stop", registers, bin_count);
+      if (variant != STOP_CLOCK_RUNNING) begin
+        reg_read(STATUS, status);
+        if (status[ADC_HOLD]) fail("STATUS.ADC_HOLD is 1 after a core restart with adc_clk running throughout");
+        reg_read(IRQ_STATUS, status);
+        if (status[IRQ_ADC_LOSS]) fail("IRQ_STATUS.ADC_LOSS set by a core restart with adc_clk running throughout");
+      end
       if (variant == STOP_CLOCK_RUNNING) begin
         wait_status(ADC_HOLD, 1, 200, "adc_clk loss reported after the restart");
         reg_read(IRQ_STATUS, status);
@@ -1771,8 +1835,8 @@ module nueces_tb;
                            what, request_time, request_position, ack_time - request_time, clock_state, stop_phase,
                            stopped_for, core_resume_delay, registers, bin_count, state_outcome),
                  segment_before, markers_before);
-      // A marker in the first samples after the release meets the FIFO that the stop left full and is lost
-      // with the stop's samples; the model keeps it in the old segment (FLUSH_GRACE), so the count starts after it.
+      // A marker in the first RESTART_GRACE samples after the release can meet the FIFO that the stop left
+      // full and be lost with the stop's samples, so the count then starts after it.
       wait (adc_edges > grace_until_edge);
       if (grace_marker && markers_before == release_markers) begin
         markers_before++;
@@ -1796,6 +1860,110 @@ module nueces_tb;
         traffic_paused = 0;
       end
       wait_markers(1);
+    endtask
+
+    // Stops with core_clk held for about 40 us, at either level, while
+    // adc_clk runs, each released k adc_clk periods and a random fraction
+    // before a frame marker's sampling edge. No restart may raise the
+    // clock-loss hold, and the first marker after the release that is not
+    // within RESTART_GRACE samples of it must start the segment.
+    static task automatic restart_sweep();
+      int periods [$] = '{0, 1, 2, 3, 4, 5, 6, 7, 12, 20, 28, 40};
+      int stop_samples;
+      int lost_counts [$];
+      settings_t settings;
+      string outcomes;
+
+      settings = applied;
+      settings.offset = {8'd2, 8'd1, 8'd3, 8'd0};
+      write_settings(settings);
+      wait_position(700, 1000);
+      apply_settings();
+      wait_markers(2);
+      ready_percent = 100;
+      stop_samples = $rtoi(40000.0 / adc_nominal_period);
+      reg_write(IRQ_STATUS, 32'h2);
+      outcomes = "";
+      foreach (periods[trial]) begin
+        int k;
+        int segment_before;
+        longint markers_before;
+        real fraction;
+        real stop_time;
+        longint stop_edges;
+        bit stop_rise;
+        int rises;
+        real held;
+        logic [31:0] value;
+        bit hold_seen;
+        string problems;
+
+        k = periods[trial];
+        wait_position(FRAME_SAMPLES - stop_samples - 48 - k, FRAME_SAMPLES - stop_samples - 40 - k);
+        segment_before = model.segment;
+        core_stop_req = 1;
+        window_errors_allowed = 1;
+        model.mark_end();
+        wait_ack(1, 2400, "in the restart sweep");
+        if (trial % 2) @(negedge core_clk);
+        else @(posedge core_clk);
+        #1;
+        core_hold = 1;
+        stop_time = $realtime;
+        stop_edges = adc_edges;
+        stop_rise = adc_last_rise > (core_clk ? core_last_edge : core_last_edge - core_period / 2.0);
+
+        // core_clk runs again two to three adc_clk periods before the release.
+        // Its first rising edge comes up to 4.5 ns after an adc_clk rise, and
+        // the heartbeat has toggled an even number of times since the last
+        // rising edge before the stop, so that a monitor that counts on across
+        // the stop sees its old level and waits longest for a fresh edge.
+        do begin
+          @(posedge adc_clk);
+          #1;
+        end while (frame_position != FRAME_SAMPLES - 5 - k);
+        rises = int'(adc_edges - stop_edges) + (stop_rise ? 1 : 0);
+        core_resume_delay = adc_last_rise + real'(rises % 2 ? 1 : 2) * adc_nominal_period
+                          + real'(rng.range(500, 4500)) / 1000.0 - (core_clk ? core_period / 2.0 : 0.0) - $realtime;
+        core_hold = 0;
+        do begin
+          @(posedge adc_clk);
+          #1;
+        end while (frame_position != FRAME_SAMPLES - 1 - k);
+        fraction = real'(rng.range(50, 950)) / 1000.0;
+        #((1.0 - fraction) * adc_nominal_period - 1.0);
+        held = $realtime - stop_time;
+        markers_before = markers;
+        grace_until_edge = adc_edges + RESTART_GRACE;
+        grace_marker = 0;
+        lost_counts.push_back(restart_loss(1));
+        model.lose(lost_counts[$]);
+        core_stop_req = 0;
+        wait_ack(0, 600, "after a restart in the sweep");
+        window_errors_allowed = 0;
+
+        // a hold would show in STATUS for sixteen adc_clk edges at least
+        hold_seen = 0;
+        repeat (24) begin
+          reg_read(STATUS, value);
+          if (value[ADC_HOLD]) hold_seen = 1;
+        end
+        wait (adc_edges > grace_until_edge);
+        if (grace_marker) markers_before++;
+        wait (first_word_segment > segment_before || markers >= markers_before + 2);
+        problems = "";
+        if (scoreboard.last_segment <= segment_before) problems = " no output from the new segment by the second frame marker;";
+        if (hold_seen) problems = {problems, " STATUS.ADC_HOLD rose;"};
+        reg_read(IRQ_STATUS, value);
+        if (value[IRQ_ADC_LOSS]) problems = {problems, " IRQ_STATUS.ADC_LOSS set;"};
+        if (problems != "")
+          fail($sformatf("core_clk stopped %0.1f us at level %0d, core_stop_req released %0.2f adc_clk periods before a frame marker:%s",
+                         held / 1000.0, trial % 2 ? 0 : 1, real'(k) + fraction, problems));
+        outcomes = {outcomes, $sformatf(" %0d:%0d", k, lost_counts[$])};
+        if (grace_marker) outcomes = {outcomes, " and the marker"};
+      end
+      note($sformatf("%0d restarts after about 40 us with core_clk stopped: no hold, no ADC_LOSS, output from the first marker past the window (periods before the marker:samples dropped%s)",
+                     periods.size(), outcomes));
     endtask
 
     // The first edge after a pause is irregular and sixteen regular ones
@@ -2123,6 +2291,7 @@ module nueces_tb;
     static task automatic stop_raised_again();
       int segment_before;
       longint markers_before;
+      longint release_markers;
       int rises_before;
       int low_cycles;
       logic [31:0] flush_before;
@@ -2166,7 +2335,8 @@ module nueces_tb;
       note("core_stop_req released and raised again");
       released_time = $realtime;
       core_stop_req = 0;
-      model.flush();
+      // the FIFO stays full from the first stop into the second
+      model.mute();
       low_cycles = rng.range(2, 3);
       wait_core_cycles(low_cycles);
       #1;
@@ -2192,10 +2362,14 @@ module nueces_tb;
       core_resume_delay = real'(rng.range(0, 8000)) / 1000.0;
       core_hold = 0;
       wait_core_cycles(rng.range(3, 20));
+      #1;
       markers_before = markers;
+      release_markers = markers;
+      grace_until_edge = adc_edges + RESTART_GRACE;
+      grace_marker = 0;
       note("core_stop_req released");
+      model.unmute(restart_loss(0));
       core_stop_req = 0;
-      model.flush();
       wait_ack(0, 600, "after the second restart");
       repeat (6) @(posedge hclk);
       window_errors_allowed = 0;
@@ -2213,6 +2387,11 @@ module nueces_tb;
                            ack_state, low_time - released_time, again_time - low_time,
                            $realtime - stop_time, registers, bin_count),
                  segment_before, markers_before);
+      wait (adc_edges > grace_until_edge);
+      if (grace_marker && markers_before == release_markers) begin
+        markers_before++;
+        event_markers = markers_before;
+      end
       wait (markers >= markers_before + 2);
       if (scoreboard.last_segment <= segment_before)
         fail("no output from the new segment by the second frame marker after a stop requested again");
@@ -2276,6 +2455,7 @@ module nueces_tb;
       event_close();
       traffic_paused = 0;
       traffic_stop();
+      if (events != "withdrawn") restart_sweep();
       stop_and_drain();
       check_registers("after the stops");
       add_random_bins(bin_list, 24);
@@ -2823,9 +3003,150 @@ module nueces_tb;
         adc_reset(RESET_PERIODS * adc_nominal_period);
         expect_complete_after(segment_before, 3, "an adc reset");
       end
+      reset_gaps();
+      adc_reset_markers();
       stop_and_drain();
       add_random_bins(bin_list, 8);
       check_state(bin_list, "after the sweep");
+    endtask
+
+    // Core and bus resets at their minimum lengths, g ns apart in either
+    // order, at a random phase of hclk. Resets that are never low together
+    // leave CTRL.RUN at 1, and overlapping ones clear it. The applied copy
+    // holds the reset values, so the core reloads the same configuration
+    // whichever reset comes first.
+    static task automatic reset_gaps();
+      int cleared;
+      int kept;
+      load_probe_set(0, 100);
+      write_settings(reset_settings());
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 2000, "APPLY of the reset values");
+      if (!run_bit) start_run();
+      cleared = 0;
+      kept = 0;
+      for (int order = 0; order < 2; order++)
+        for (int step = 0; step < 26; step++) begin
+          real gap;
+          real first_length;
+          bit overlap;
+          logic [31:0] value;
+          gap = -8.0 + 2.7 * real'(step);
+          first_length = order == 0 ? RESET_PERIODS * core_period : RESET_PERIODS * HCLK_PERIOD;
+          overlap = gap < 0.0;
+          @(posedge hclk);
+          #(real'(rng.range(0, 16000)) / 1000.0);
+          fork
+            if (order == 0) core_reset(RESET_PERIODS * core_period);
+            else bus_reset(RESET_PERIODS * HCLK_PERIOD);
+            begin
+              #(first_length + gap);
+              if (order == 0) bus_reset(RESET_PERIODS * HCLK_PERIOD);
+              else core_reset(RESET_PERIODS * core_period);
+            end
+          join
+          if (overlap) begin
+            model.set_run(0);
+            run_bit = 0;
+          end
+          wait_status(CORE_READY, 1, 2000, "core and bus resets apart");
+          resolve_unseen("core and bus resets apart");
+          reg_read(CTRL, value);
+          if (value !== {31'h0, run_bit}) begin
+            string first;
+            string second;
+            first = order ? "bus" : "core";
+            second = order ? "core" : "bus";
+            if (overlap)
+              fail($sformatf("CTRL reads %h after a %s reset and a %s reset that fell %0.1f ns before the first rose, expected %h",
+                             value, first, second, -gap, run_bit));
+            else
+              fail($sformatf("CTRL reads %h after a %s reset and a %s reset that fell %0.1f ns after the first rose, expected %h",
+                             value, first, second, gap, run_bit));
+          end
+          if (overlap) begin
+            cleared++;
+            set_run(1);
+          end
+          else kept++;
+        end
+      note($sformatf("core and bus resets 8 ns overlapping to 59.5 ns apart, in both orders: RUN kept by %0d, cleared by %0d overlapping",
+                     kept, cleared));
+    endtask
+
+    // An adc reset of two to three adc_clk periods, released k adc_clk rises
+    // before a frame marker's sampling edge (k = 0 is the last rise in the
+    // reset). The first word written afterwards is the sample of the third
+    // rise, so a marker from k = 3 starts the segment, and an earlier one is
+    // lost, for a later marker to start it. No adc reset may raise the
+    // clock-loss hold. The markers kept come first.
+    static task automatic adc_reset_markers();
+      ahb_result_t result;
+      write_settings(make_settings(1, 3, 0, 2, 6, 7, 2, 3));
+      wait_position(700, 1000);
+      apply_settings();
+      wait_markers(2);
+      reg_write(IRQ_STATUS, 32'h2);
+      for (int step = 0; step < 24; step++) begin
+        int k;
+        int segment_before;
+        longint markers_before;
+        real fall_phase;
+        real release_phase;
+        bit hold_seen;
+        bit kept;
+        logic [31:0] value;
+        string problems;
+
+        k = (step + 3) % 24;
+        kept = k > ADC_RESET_LOST;
+        wait_position(300, late(1400));
+        segment_before = model.segment;
+        fall_phase = real'(rng.range(2000, 14000)) / 1000.0;
+        release_phase = fall_phase + real'(rng.range(0, 12000)) / 1000.0;
+        @(posedge adc_clk);
+        #(fall_phase);
+        adc_rst_n = 0;
+        model.mute();
+        fork
+          begin
+            repeat (k + 1) @(posedge adc_clk);
+            #1;
+            stimulus.force_marker = 1;
+          end
+          begin
+            repeat (RESET_PERIODS) @(posedge adc_clk);
+            #(release_phase);
+            adc_rst_n = 1;
+            model.unmute(ADC_RESET_LOST);
+          end
+        join
+
+        hold_seen = 0;
+        repeat (24) begin
+          reg_read(STATUS, value);
+          if (value[ADC_HOLD]) hold_seen = 1;
+        end
+        if (!kept) begin
+          repeat (40) @(posedge adc_clk);
+          #1;
+          stimulus.force_marker = 1;
+          @(posedge adc_clk);
+          #1;
+        end
+        markers_before = markers;
+        wait (first_word_segment > segment_before || markers > markers_before);
+        problems = "";
+        if (scoreboard.last_segment <= segment_before)
+          problems = kept ? " the marker did not start the segment;" : " the marker 40 rises later did not start the segment;";
+        if (hold_seen) problems = {problems, " STATUS.ADC_HOLD rose;"};
+        reg_read(IRQ_STATUS, value);
+        if (value[IRQ_ADC_LOSS]) problems = {problems, " IRQ_STATUS.ADC_LOSS set;"};
+        if (problems != "")
+          fail($sformatf("adc reset of %0.2f adc_clk periods released %0d rises before a frame marker:%s",
+                         RESET_PERIODS + (release_phase - fall_phase) / adc_nominal_period, k, problems));
+      end
+      note("adc resets released 0 to 23 rises before a marker: the marker starts the segment from 3 on, no hold, no ADC_LOSS");
     endtask
 
     // Each band faded in turn, then dark periods
@@ -2903,6 +3224,48 @@ module nueces_tb;
       add_random_bins(bin_list, 8);
       check_state(bin_list, "after the band fades");
       correlator_saturation();
+      if (!short_run) faint_return();
+    endtask
+
+    // A faint return that is the same in every frame, samples within the
+    // same few LSB, one probe set and all bands, from STATE_CLEAR. A bin with
+    // a non-zero trace word must not fuse to (0, 0) in every one of the last
+    // eight of 28 pulses. The fused words are matched against the model, as
+    // everywhere.
+    static task automatic faint_return();
+      int largest;
+      int locked [$];
+      string examples;
+      load_probe_set(7, 127);
+      write_settings(make_settings(0, 16, 32, 48, 7, 7, 3, 4));
+      apply_settings();
+      wait_status(APPLY_BUSY, 0, 4000, "APPLY for the faint return");
+      largest = rng.range(5, 9);
+      stimulus.steady_return(largest);
+      clear_state();
+      model.settle_clear();
+      for (int bin = 0; bin < BINS; bin++) zero_streak[bin] = 0;
+      note($sformatf("faint steady return within %0d LSB, 28 pulses from STATE_CLEAR", largest));
+      start_run();
+      wait_more_complete(28, 31, "of the faint return");
+      examples = "";
+      for (int bin = 0; bin < BINS; bin++) begin
+        bit lit;
+        lit = 0;
+        for (int k = 0; k < BANDS; k++)
+          if (scoreboard.last_complete.enable[k] && scoreboard.last_complete.trace[k][bin] != '0) lit = 1;
+        if (!lit || zero_streak[bin] < 8) continue;
+        locked.push_back(bin);
+        if (locked.size() <= 3)
+          examples = {examples, $sformatf(" bin %0d (trace words %h %h %h %h)", bin,
+                                          scoreboard.last_complete.trace[0][bin], scoreboard.last_complete.trace[1][bin],
+                                          scoreboard.last_complete.trace[2][bin], scoreboard.last_complete.trace[3][bin])};
+      end
+      if (locked.size() > 0)
+        fail($sformatf("faint steady return: %0d lit bins fused to (0, 0) in each of the last 8 pulses:%s", locked.size(),
+                       examples));
+      stop_and_drain();
+      stimulus.steady = 0;
     endtask
 
     // Each value is applied in mid-frame and so governs exactly one pulse:
@@ -3104,6 +3467,53 @@ module nueces_tb;
       if (scoreboard.partial_pulses != partial_before) fail("a BAND_ENABLE change at APPLY cut a pulse");
     endtask
 
+    // LOOP_GAIN changed at APPLY while fusion catches up after a stall, so
+    // that loops run back to back at the marker where the new value becomes
+    // active. With equal offsets of 0 the stall starts 120 slots before that
+    // marker and lasts 100, and fusion is still about 60 bins behind at the
+    // marker. RUN then falls before the next pulse reaches those bins, and
+    // each bin whose loop may have run across the change must read back as
+    // one value's result, both halves from the same loop. Once from ALPHA 7
+    // and BETA 15 to 0 and 0, once back.
+    static task automatic gain_switches();
+      settings_t settings;
+      int values [2][2] = '{'{7, 15}, '{0, 0}};
+      settings = make_settings(0, 0, 0, 0, 6, 9, values[0][0], values[0][1]);
+      change_settings(settings, "equal offsets of 0, ALPHA 7 and BETA 15");
+      ready_percent = 100;
+      for (int change = 0; change < 2; change++) begin
+        int bin_list [$];
+        int open_bins_list [$];
+        settings.alpha = 3'(values[1 - change][0]);
+        settings.beta = 4'(values[1 - change][1]);
+        write_settings(settings);
+        wait_position(700, 1000);
+        apply_settings();
+        wait_position(late(2048 - 480), late(2048 - 476));
+        stall_cycles = 100 * slot_cycles();
+        scoreboard.open_gain_bins.delete();
+        note($sformatf("LOOP_GAIN to ALPHA %0d and BETA %0d at the next marker, fusion held back", settings.alpha,
+                       settings.beta));
+        wait_markers(1);
+        stop_and_drain();
+        if (scoreboard.missing(model.now - 1200) > 0) fail(scoreboard.first_error);
+        open_bins_list = scoreboard.open_gain_bins;
+        if (open_bins_list.size() == 0) fail("no loop was in flight when the new LOOP_GAIN became active");
+        for (int bin = open_bins_list[0] - 2; bin <= open_bins_list[$] + 2; bin++)
+          if (bin >= 0 && bin < BINS) bin_list.push_back(bin);
+        check_state(bin_list, "after a LOOP_GAIN change with loops in flight");
+        note($sformatf("bins %0d to %0d fused across the change, each read back from one LOOP_GAIN value",
+                       open_bins_list[0], open_bins_list[$]));
+        if (change == 0) begin
+          start_run();
+          wait_markers(2);
+        end
+      end
+      ready_percent = 90;
+      start_run();
+      wait_markers(1);
+    endtask
+
     static task automatic test_apply();
       int bin_list [$];
       settings_t settings;
@@ -3124,6 +3534,7 @@ module nueces_tb;
       wait_markers(short_run ? 1 : 2);
       if (scoreboard.partial_pulses != partial_before) fail("an APPLY without a change cut a pulse");
       band_enable_changes();
+      gain_switches();
 
       stop_and_drain();
       write_settings(make_settings(17, 17, 250, 1, 2, 1, 5, 7));
@@ -3807,7 +4218,7 @@ module nueces_tb;
 
     if (model.self_test(report) != 0) fail($sformatf("model self-test: %s", report));
 
-    limit_us = 4000.0 * real'(BINS) / 512.0;
+    limit_us = 8000.0 * real'(BINS) / 512.0;
     fork
       begin
         #(limit_us * 1000.0);
