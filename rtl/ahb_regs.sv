@@ -444,14 +444,17 @@ module ahb_regs
   // edge instead, when the core has dropped the request and a delivery it had already begun has landed.
   // hresetn lasts at least two hclk periods and hrst_n releases two edges after it, so that edge always
   // comes while the register file is still held.
-  logic [1:0] bus_reset_seen_q;
-  logic       data_clear;
+  logic bus_reset_seen;
+  logic data_clear;
 
-  always_ff @(posedge hclk) begin
-    bus_reset_seen_q <= {bus_reset_seen_q[0], !hrst_n};
-  end
+  sync_2ff #(.WIDTH(1)) u_bus_reset_seen_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (!hrst_n),
+    .q     (bus_reset_seen)
+  );
 
-  assign data_clear = bus_reset_seen_q[1] && !hrst_n;
+  assign data_clear = bus_reset_seen && !hrst_n;
 
   always_ff @(posedge hclk) begin
     if (data_clear) begin

@@ -107,11 +107,13 @@ module ahb_regs_core
   assign core_up = core_up_q;
 
   // Configuration delivery
-  // The bus reset clears the handshake at any time, so the pending level passes a flop of its own before a
-  // delivery starts, and the flops that start it take the core reset alone. A delivery that has started
-  // then loads the applied copy whole, and one that has not never starts.
+  // The bus reset clears the handshake at any time, so the pending level passes a synchronizer of its own
+  // before a delivery starts, and the flops that start it take the core reset alone. A delivery that has
+  // started then loads the applied copy whole, and one that has not never starts.
   logic cfg_waiting;
-  logic cfg_live_q;
+  logic cfg_live;
+  logic win_new;
+  logic win_live;
   logic cfg_live_last_q;
   logic cfg_arrived_q;
   logic cfg_ack_q;
@@ -122,16 +124,21 @@ module ahb_regs_core
 
   assign cfg_waiting = cfg_request_sync != cfg_ack_q;
 
+  sync_2ff #(.WIDTH(2)) u_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({cfg_waiting, win_new}),
+    .q     ({cfg_live, win_live})
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_live_q      <= 1'b0;
       cfg_live_last_q <= 1'b0;
       cfg_arrived_q   <= 1'b0;
       clear_hold_q    <= 1'b0;
     end else begin
-      cfg_live_q      <= cfg_waiting;
-      cfg_live_last_q <= cfg_live_q;
-      cfg_arrived_q   <= cfg_live_q && !cfg_live_last_q;
+      cfg_live_last_q <= cfg_live;
+      cfg_arrived_q   <= cfg_live && !cfg_live_last_q;
 
       // Cover the cycles before fusion raises clear_busy
       if (cfg_arrived_q && cfg_clear_flag) begin
@@ -186,11 +193,9 @@ module ahb_regs_core
   assign reload_needed = reload_needed_q;
 
   // Window forwarding
-  // A request that is neither issued nor answered passes a flop before it waits for the RAM owner, for the
-  // same reason as a configuration delivery. A bus reset drops a request that is still waiting, and one
-  // that has gone out lands whole.
-  logic win_new;
-  logic win_live_q;
+  // A request that is neither issued nor answered passes the same synchronizer before it waits for the RAM
+  // owner, for the same reason as a configuration delivery. A bus reset drops a request that is still
+  // waiting, and one that has gone out lands whole.
   logic win_live_last_q;
   logic win_waiting_q;
   logic win_owed_q;
@@ -205,16 +210,14 @@ module ahb_regs_core
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      win_live_q      <= 1'b0;
       win_live_last_q <= 1'b0;
       win_waiting_q   <= 1'b0;
     end else begin
-      win_live_q      <= win_new;
-      win_live_last_q <= win_live_q;
+      win_live_last_q <= win_live;
 
-      if (win_live_q && !win_live_last_q) begin
+      if (win_live && !win_live_last_q) begin
         win_waiting_q <= 1'b1;
-      end else if (win_issue || !win_live_q) begin
+      end else if (win_issue || !win_live) begin
         win_waiting_q <= 1'b0;
       end
     end
