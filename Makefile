@@ -565,7 +565,7 @@ ifeq ($(PART),long)
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 
-ci-flow: place check_floorplan equiv early
+ci-flow: place check_floorplan equiv early reset-crossings
 else
 early: place
 	failed=0; \
@@ -574,7 +574,7 @@ early: place
 	exit $$failed
 
 # The long part follows, from its own build folder.
-ci-flow: place check_floorplan equiv early xprop power-cases spare-delay
+ci-flow: place check_floorplan equiv early xprop power-cases spare-delay reset-crossings
 	$(MAKE) --no-print-directory ci-flow PART=long
 endif
 
@@ -641,6 +641,20 @@ power-cases:
 	python3 tests/cases/power_breakdown/run_cases.py $(BUILD)/power_cases
 
 .PHONY: power-cases
+
+# Reset-domain crossings of the part's synthesized netlist in functional mode, against the waivers and their reasons
+# in constraints/reset_crossings.txt. The small cases run first, and the one with a crossing must fail.
+RESET_CROSSINGS_DIR = $(BUILD)/reset_crossings
+
+reset-crossings: $(SYNTH_DIR)/$(DESIGN).v
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	python3 tests/cases/reset_crossings/run_cases.py $(RESET_CROSSINGS_DIR)/cases --liberty $(firstword $(SLOW_LIBS))
+	python3 scripts/reset_crossings.py $< --liberty $(SLOW_LIBS) --config constraints/reset_crossings.txt \
+	  --rtl $(RTL_LIST) $(addprefix --define ,$(SYNTH_DEFINES)) --report $(RESET_CROSSINGS_DIR)/report.txt \
+	  > $(RESET_CROSSINGS_DIR)/check.log; status=$$?; \
+	  grep -E '^(CROSSING|STALE|ERROR|reset crossings)' $(RESET_CROSSINGS_DIR)/check.log; exit $$status
+
+.PHONY: reset-crossings
 
 # Picture of the routed layout with the spare clusters marked. Highlighting needs the GUI, so openroad runs with
 # -gui on the offscreen platform, and -exit ends it with an error status if the script fails.
