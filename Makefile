@@ -642,8 +642,9 @@ power-cases:
 
 .PHONY: power-cases
 
-# Reset-domain crossings of the part's synthesized netlist in functional mode, against the waivers and their reasons
-# in constraints/reset_crossings.txt. The small cases run first, and the one with a crossing must fail.
+# Reset-domain crossings of the part's synthesized netlist in functional mode, against the waivers and the open
+# entries with their reasons in constraints/reset_crossings.txt. Open paths are printed and do not fail the target.
+# The small cases run first, and the one with a crossing must fail.
 RESET_CROSSINGS_DIR = $(BUILD)/reset_crossings
 
 reset-crossings: $(SYNTH_DIR)/$(DESIGN).v
@@ -652,7 +653,7 @@ reset-crossings: $(SYNTH_DIR)/$(DESIGN).v
 	python3 scripts/reset_crossings.py $< --liberty $(SLOW_LIBS) --config constraints/reset_crossings.txt \
 	  --rtl $(RTL_LIST) $(addprefix --define ,$(SYNTH_DEFINES)) --report $(RESET_CROSSINGS_DIR)/report.txt \
 	  > $(RESET_CROSSINGS_DIR)/check.log; status=$$?; \
-	  grep -E '^(CROSSING|STALE|ERROR|reset crossings)' $(RESET_CROSSINGS_DIR)/check.log; exit $$status
+	  grep -E '^(CROSSING|OPEN|STALE|ERROR|reset crossings)' $(RESET_CROSSINGS_DIR)/check.log; exit $$status
 
 .PHONY: reset-crossings
 

@@ -6,6 +6,7 @@ register, clock gate or RAM that it reaches through combinational logic makes a 
 reset port, or a register of another clock reached directly or through reset synchronizers, which pass an
 assertion straight through. A crossing passes only if the same source also clears or sets the capturing register
 asynchronously, if the capturing register belongs to a synchronizer, or if a waiver with its reason covers it.
+A crossing that an open entry covers is a known fault: it is listed and does not fail the check.
 
 The netlist is read in functional mode, with the configured constants carried through the cells' Liberty
 functions and every clock pin traced to one clock port. Anything that can't be read or traced fails the check.
@@ -1051,8 +1052,9 @@ def pattern_regex(pattern):
 
 # Configuration
 
-class Waiver:
-    def __init__(self, fields, reason, line):
+class Entry:
+    def __init__(self, kind, fields, reason, line):
+        self.kind = kind
         self.fields = fields
         self.reason = reason
         self.line = line
@@ -1075,7 +1077,7 @@ class Config:
         self.constants = {}
         self.synchronizers = {}
         self.reset_synchronizers = {}
-        self.waivers = []
+        self.entries = []
         try:
             with open(path) as handle:
                 lines = handle.read().splitlines()
@@ -1105,16 +1107,16 @@ class Config:
             elif keyword == "reset_synchronizer" and len(words) == 2:
                 self.reset_synchronizers[words[1]] = text
                 self.synchronizers[words[1]] = text
-            elif keyword == "waive":
+            elif keyword in ("waive", "open"):
                 fields = {}
                 for word in words[1:]:
                     key, _, value = word.partition("=")
                     if key not in ("source", "capture", "origin", "clock") or not value or key in fields:
-                        raise CheckError(f"{path}:{number}: bad waiver field '{word}'")
+                        raise CheckError(f"{path}:{number}: bad {keyword} field '{word}'")
                     fields[key] = value
                 if not {"source", "capture", "origin"} <= set(fields):
-                    raise CheckError(f"{path}:{number}: a waiver names source, capture and origin")
-                self.waivers.append(Waiver(fields, text, number))
+                    raise CheckError(f"{path}:{number}: a {keyword} entry names source, capture and origin")
+                self.entries.append(Entry(keyword, fields, text, number))
             else:
                 raise CheckError(f"{path}:{number}: can't read '{' '.join(words)}'")
         if not self.clocks:
@@ -1505,9 +1507,9 @@ def describe(check, element, name=None):
     return f"{name or element.name} [{element.kind}, clock {element.domain or 'none'}, asynchronous: {origins}]"
 
 
-def crossing_lines(check, unwaived):
+def crossing_lines(check, paths_found, label="CROSSING", listed=None):
     groups = defaultdict(list)
-    for source, capture, origins in unwaived:
+    for source, capture, origins in paths_found:
         names = tuple(sorted(check.origin_text(origin) for origin in origins))
         groups[(register_group(capture.name), names)].append((source, capture))
     lines = []
@@ -1517,13 +1519,16 @@ def crossing_lines(check, unwaived):
         for source, _ in paths:
             sources.setdefault(register_group(source.name), source)
         capture = paths[0][1]
-        lines.append(f"CROSSING into {capture_group} ({len(captures)} register(s)), asserted by "
+        lines.append(f"{label} into {capture_group} ({len(captures)} register(s)), asserted by "
                      f"{', '.join(names)}: {len(paths)} path(s)")
         lines.append(f"  capture {describe(check, capture, capture_group)}")
         for group, source in sorted(sources.items()):
             lines.append(f"  source  {describe(check, source, group)}")
         lines.append(f"  rule    {', '.join(names)} {'is' if len(names) == 1 else 'are'} not synchronous to "
                      f"{capture.domain} and {'does' if len(names) == 1 else 'do'} not reset the capture")
+        if listed is not None:
+            entries = sorted({line for source, capture in paths for line in listed[(source.name, capture.name)]})
+            lines.append(f"  listed  at line {', '.join(str(line) for line in entries)} of the configuration")
     return lines, len(groups)
 
 
@@ -1558,26 +1563,39 @@ def main():
         if not any(element.wrapper == (path, module) for element in check.elements):
             check.error(f"synchronizer {path} ({module}) has no register in the netlist")
 
+    # The first entry that matches an origin takes it. A path is open if an open entry takes any of its
+    # origins and waivers take the rest.
     unwaived = []
+    listed = []
+    listed_at = defaultdict(set)
     waived = 0
     for source, capture, origins in hits:
         remaining = set()
+        open_origins = set()
         for origin in origins:
-            waiver = next((waiver for waiver in config.waivers
-                           if waiver.matches(source.name, capture.name, origin[1], capture.domain)), None)
-            if waiver:
-                waiver.used += 1
-            else:
+            entry = next((entry for entry in config.entries
+                          if entry.matches(source.name, capture.name, origin[1], capture.domain)), None)
+            if entry is None:
                 remaining.add(origin)
+                continue
+            entry.used += 1
+            if entry.kind == "open":
+                open_origins.add(origin)
+                listed_at[(source.name, capture.name)].add(entry.line)
         if remaining:
             unwaived.append((source, capture, remaining))
+        elif open_origins:
+            listed.append((source, capture, open_origins))
         else:
             waived += 1
-    stale = [waiver for waiver in config.waivers if not waiver.used]
+    stale = [entry for entry in config.entries if not entry.used]
 
     lines, group_count = crossing_lines(check, unwaived)
-    for waiver in stale:
-        lines.append(f"STALE waiver at line {waiver.line} ({waiver.text()}) matches no crossing")
+    open_lines, open_groups = crossing_lines(check, listed, "OPEN", listed_at)
+    lines += open_lines
+    for entry in stale:
+        kind = "waiver" if entry.kind == "waive" else "open entry"
+        lines.append(f"STALE {kind} at line {entry.line} ({entry.text()}) matches no crossing")
     for message in check.errors:
         lines.append(f"ERROR {message}")
 
@@ -1585,7 +1603,9 @@ def main():
     for element in check.elements:
         counts[element.kind] += 1
     summary = (f"reset crossings: {len(unwaived)} unwaived path(s) in {group_count} group(s), "
-               f"{waived} waived, {exempt} synchronizer input(s) exempt, {len(stale)} stale waiver(s), "
+               f"{waived} waived, {len(listed)} open (listed, not mended) in {open_groups} group(s), "
+               f"{exempt} synchronizer input(s) exempt, "
+               f"{len(stale)} stale {'entry' if len(stale) == 1 else 'entries'}, "
                f"{len(check.errors)} error(s); "
                + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
                + f", {len(check.never_clocked)} never clocked")
@@ -1600,13 +1620,18 @@ def main():
                 handle.write(f"{source.name} -> {capture.name} ({names})\n")
                 handle.write(f"  source  {describe(check, source)}\n")
                 handle.write(f"  capture {describe(check, capture)}\n")
+            handle.write("\nOpen, listed and not mended\n")
+            for source, capture, origins in listed:
+                names = ", ".join(sorted(check.origin_text(origin) for origin in origins))
+                lines_at = ", ".join(str(line) for line in sorted(listed_at[(source.name, capture.name)]))
+                handle.write(f"{source.name} -> {capture.name} ({names}), line {lines_at}\n")
             handle.write("\nNever clocked in functional mode\n")
             for element in check.never_clocked:
                 handle.write(f"{element.name}\n")
-            handle.write("\nWaivers\n")
-            for waiver in config.waivers:
-                handle.write(f"line {waiver.line}: {waiver.text()}: {waiver.used} crossing origin(s)\n"
-                             f"  {waiver.reason}\n")
+            handle.write("\nWaivers and open entries\n")
+            for entry in config.entries:
+                handle.write(f"line {entry.line}: {entry.kind} {entry.text()}: {entry.used} crossing origin(s)\n"
+                             f"  {entry.reason}\n")
             handle.write("\n" + "\n".join(lines) + "\n" + summary + "\n" + verdict + "\n")
 
     for line in lines:
