@@ -69,7 +69,10 @@ ADC input
 
 One sample is taken on every adc_clk rise while the adc side is out of reset.
 ``adc_frame`` marks the first sample of each frame of 4B samples (2,048 or 4,096). adc_clk may stop
-at any time and for any length.
+at any time and for any length. While it runs it must be faster than a fifth
+of core_clk (see Slots in the specification). Otherwise the clock-loss hold that
+every core reset sets is never released, so the adc side stays in reset, no
+sample is taken, and only STATUS.ADC_HOLD = 1 shows it.
 
 Stop handshake
 ~~~~~~~~~~~~~~
@@ -81,6 +84,15 @@ controller runs core_clk first and then lowers ``core_stop_req``;
 before ``core_stop_ack`` rises until after it falls. Each level of
 ``core_stop_req`` must last at least two core_clk periods with core_clk
 running, or it may go unseen.
+
+``core_stop_ack`` rises at most 0.36 us after ``core_stop_req`` at 120 MHz
+(0.34 us at 133 MHz), or at most 4.55 us (4.11 us) when a STATE_CLEAR sweep
+runs or starts with the request. These bounds hold when an offered word is
+taken, because the drain waits while ``fus_valid`` is 1 and ``fus_ready`` 0.
+``core_stop_ack`` falls at most five core_clk cycles after ``core_stop_req``
+falls, and the RAM windows, APPLY and STATE_CLEAR are served again at most
+three hclk cycles after that (0.1 us after the fall, or later after a core
+reset during the stop, see Waits on the core).
 
 A core reset during a stop lowers ``core_stop_ack`` at once, with core_clk
 stopped. When the controller runs core_clk again with ``core_stop_req`` still
@@ -108,7 +120,8 @@ marker that the core sees.
 
 A request raised again before ``core_stop_ack`` has fallen does not cancel the
 restart. ``core_stop_ack`` falls, the core flushes, and a new stop follows with
-its own drain and acknowledge.
+its own drain and acknowledge. For such a request, and for one raised less than
+0.1 us after the fall, the bounds above count from 0.1 us after the fall.
 
 Register map
 ------------
@@ -133,7 +146,8 @@ address  name             access fields
                                  bit 4 WINDOW_CLOSED, bit 5 SYNCED
 0x0010   IRQ_STATUS       W1C    bit 0 DROP, bit 1 ADC_LOSS, bit 2 FLUSH, bit 3 CORE_TIMEOUT (from revision 0x02)
 0x0014   IRQ_ENABLE       RW     same bits (reset 0)
-0x0018   PULSE_COUNT      RO     pulses emitted complete (to bin B - 1), modulo 2^32
+0x0018   PULSE_COUNT      RO     pulses fused complete, counted when bin B - 1 enters the output FIFO
+                                 (before it is taken at ``fus_*``), modulo 2^32
 0x001C   DROP_COUNT       RO     pulses dropped by the overwrite rule
 0x0020   FLUSH_COUNT      RO     segments ended by a discontinuity
 0x0024   BIN_COUNT        RO     B, the bins a pulse (512 or 1,024), from revision 0x03
@@ -171,10 +185,19 @@ next revision of either 3.0 part is 0x04, so a feature given "from revision
 Unused bits read 0. ``irq`` is 1 while any bit of IRQ_STATUS & IRQ_ENABLE is 1.
 IRQ_STATUS bits 0 to 2 are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HOLD
 rises, bit 3 when an access ends in ERROR by a time-out (see Waits on the core),
-and every bit is cleared by writing 1. A discontinuity while no segment runs (the core
-is still searching for a marker) ends nothing and is not counted. CORE_READY is 1 when the core is out of reset
-and holds a configuration. SYNCED is 1 while a segment is running. STATUS and
-the counters follow the core within 64 hclk cycles.
+and every bit is cleared by writing 1. The hold with which a core reset starts
+sets no ADC_LOSS. A discontinuity while no segment runs (the core is still
+searching for a marker) ends nothing and is not counted. PULSE_COUNT,
+DROP_COUNT and FLUSH_COUNT are cleared by the core reset and by the bus reset,
+and a core reset itself counts no flush.
+
+CORE_READY is 1 when the core is out of reset and holds a configuration. SYNCED
+is 1 while a segment is running. WINDOW_CLOSED is 1 while a stop request keeps
+the RAM windows, APPLY and STATE_CLEAR closed. It rises at most 0.1 us after
+``core_stop_req`` and falls when they are served again after the restart (see
+Stop handshake for both bounds). A core reset clears it, and CORE_READY = 0
+then shows that they are closed. STATUS and the counters follow the core
+within 64 hclk cycles.
 
 Configuration and APPLY
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,10 +213,12 @@ the applied copy, not the staged registers.
 
 If the new configuration changes an offset or PROBE_SEQ, the marker where it
 becomes active starts a new segment. A change of LOOP_GAIN or BAND_ENABLE alone
-takes effect at that marker without a flush. Fusion takes BAND_ENABLE for a
-whole pulse: every bin of pulse f uses the value that became active at pulse
-f's marker, even when bin 0 of pulse f is fused after the next marker. Release
-1.0 has no BAND_ENABLE, and its address answers ERROR there.
+takes effect at that marker without a flush. Each fusion loop uses the LOOP_GAIN
+that is active when the loop starts, so the last bins of the previous pulse,
+when they are fused after the marker, take the new value. Fusion takes
+BAND_ENABLE for a whole pulse: every bin of pulse f uses the value that became
+active at pulse f's marker, even when bin 0 of pulse f is fused after the next
+marker. Release 1.0 has no BAND_ENABLE, and its address answers ERROR there.
 
 STATE_CLEAR writes q_k = (64, 0), p = 0 and A = 0 into all B state words in
 about 520 core cycles, flushes, and sets CLEAR_BUSY until it is done. In
@@ -210,6 +235,8 @@ cycles. It answers ERROR at once while the core is in reset or the window is
 closed for a core stop, and ERROR after 512 hclk cycles if the core has not
 answered (see Waits on the core). After a time-out the window answers ERROR
 until the core has answered the abandoned access or a reset has cleared it.
+The abandoned access still runs, so an abandoned write lands when the core
+answers it, unless a reset drops it first.
 
 The windows of ``nueces_csc`` (part 0x01, the map of every 2.x part) hold 512
 words each:
@@ -241,11 +268,13 @@ address above the last window (0x6000 and up in ``nueces_csc``, 0xA000 and up
 in ``nueces_csc_long``), answers ERROR at once, like a bad size or alignment,
 and sets no CORE_TIMEOUT.
 
-A state word is written whole: a write to the low half (+0) is held in
-``ahb_regs``, and the write to the high half (+4) writes both halves to the RAM.
-A high-half write without a preceding low-half write writes the last held low
-half (0 after a bus reset). Each read returns one half of a fresh read of the
-word.
+A state word is written whole. A write to the low half (+0) is held in
+``ahb_regs`` and completes without wait states, and the write to the high half
+(+4) waits on the core and writes both halves to the RAM. One held low half
+serves both state windows and every word, so a high-half write takes the low
+half last written to either window at any address (0 after a bus reset). A
+low-half write answers ERROR at once where any window access does, and is then
+not held. Each read returns one half of a fresh read of the word.
 
 Waits on the core
 -----------------
@@ -366,6 +395,11 @@ of the same address                              read is deferred by one cycle a
 state window access against the loop             Served only between loops. A write lands after the
                                                  previous loop's write-back and before the next loop's
                                                  read, so that loop uses the written value.
+state window access against STATE_CLEAR          The order is free. An access that reaches fusion before
+                                                 the sweep begins is served first and the sweep waits for
+                                                 it, so a write is then cleared. One that arrives later
+                                                 waits for the end of the sweep. Software writes state
+                                                 words after CLEAR_BUSY has fallen.
 APPLY against a staged register write            Free: the transfer carries the applied copy, so a
                                                  staged write before or after APPLY is never torn.
 APPLY or STATE_CLEAR while APPLY_BUSY            Wait states until the previous transfer is done, and
@@ -377,10 +411,20 @@ APPLY against a frame marker                     An APPLY whose data phase ends 
                                                  the two markers is free, because the marker passes the
                                                  FIFO and the slot spacing while the transfer crosses
                                                  into core_clk.
+``CTRL.RUN`` set to 1, or STATE_CLEAR, against   The segment that follows starts at a marker sampled up
+a frame marker                                   to 1 us before the data phase of the write ends if that
+                                                 marker is still in the FIFO, as for APPLY, and otherwise
+                                                 at the first marker sampled after it, also during the
+                                                 STATE_CLEAR sweep.
 APPLY or window access during a core stop        ERROR at once, from the stop request until the restart.
                                                  A core reset during the stop keeps them closed until
                                                  core_clk runs again (revision 0x03, see Waits on the
                                                  core).
+COMMAND write waiting behind a transfer when     OKAY if the transfer it waits behind is done before the
+the window closes for a stop                     closing reaches the bus side (WINDOW_CLOSED rises), and
+                                                 ERROR if not, also when both come in the same hclk
+                                                 cycle. The command is carried out exactly when it
+                                                 answers OKAY, and the drain waits for its transfer.
 APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until the
 core reset                                       core has left reset in core_clk and that has reached
                                                  hclk (at most 8 hclk cycles after ``core_rst_n`` rises
@@ -420,6 +464,9 @@ Limits for software
 * A ``fus_ready`` stall of up to B - 271 slots (241 slots or about 30 us in
   ``nueces_csc``, 753 slots or about 94 us in ``nueces_csc_long``) loses
   nothing at any offsets, and up to B - (max offset - min offset) - 16 slots in
-  general.
+  general. Stalls add up. After a stall of S slots fusion lags up to S bins
+  behind the bands and gains one bin a slot while ``fus_ready`` stays high, so
+  it needs S slots to catch up, and the lag left when the next stall begins
+  counts against that stall's limit.
 * A probe set's replica words must be written before a pulse that uses it.
 * ``BAND_OFFSET`` values are 0 to 255 band samples.

@@ -58,7 +58,9 @@ module ahb_regs_core
   input  logic                flush_event
 );
 
-  // Either reset clears the core half of the handshakes
+  // The bus reset clears the handshake toggles of both halves, and the core reset leaves them, so that a
+  // request the bus side sent before it saw a core reset is served once the core has left reset. Either
+  // reset clears the counters and a window answer still owed.
   logic half_rst_n;
 
   assign half_rst_n = rst_n & bus_rst_core_n;
@@ -70,7 +72,7 @@ module ahb_regs_core
 
   sync_2ff #(.WIDTH(3)) u_toggle_sync (
     .clk   (clk),
-    .rst_n (half_rst_n),
+    .rst_n (bus_rst_core_n),
     .d     ({cfg_request, win_request, status_ack}),
     .q     ({cfg_request_sync, win_request_sync, status_ack_sync})
   );
@@ -105,6 +107,14 @@ module ahb_regs_core
   assign core_up = core_up_q;
 
   // Configuration delivery
+  // The bus reset clears the handshake at any time, so the pending level passes a synchronizer of its own
+  // before a delivery starts, and the flops that start it take the core reset alone. A delivery that has
+  // started then loads the applied copy whole, and one that has not never starts.
+  logic cfg_waiting;
+  logic cfg_live;
+  logic win_new;
+  logic win_live;
+  logic cfg_live_last_q;
   logic cfg_arrived_q;
   logic cfg_ack_q;
   logic cfg_load_q;
@@ -112,17 +122,23 @@ module ahb_regs_core
   logic clear_hold_q;
   logic reload_needed_q;
 
-  always_ff @(posedge clk or negedge half_rst_n) begin
-    if (!half_rst_n) begin
-      cfg_arrived_q <= 1'b0;
-      cfg_ack_q     <= 1'b0;
-      clear_hold_q  <= 1'b0;
-    end else begin
-      cfg_arrived_q <= (cfg_request_sync != cfg_ack_q) && !cfg_arrived_q;
+  assign cfg_waiting = cfg_request_sync != cfg_ack_q;
 
-      if (cfg_arrived_q) begin
-        cfg_ack_q <= !cfg_ack_q;
-      end
+  sync_2ff #(.WIDTH(2)) u_live_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({cfg_waiting, win_new}),
+    .q     ({cfg_live, win_live})
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_live_last_q <= 1'b0;
+      cfg_arrived_q   <= 1'b0;
+      clear_hold_q    <= 1'b0;
+    end else begin
+      cfg_live_last_q <= cfg_live;
+      cfg_arrived_q   <= cfg_live && !cfg_live_last_q;
 
       // Cover the cycles before fusion raises clear_busy
       if (cfg_arrived_q && cfg_clear_flag) begin
@@ -130,6 +146,14 @@ module ahb_regs_core
       end else if (clear_busy && !clear_req_q) begin
         clear_hold_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge bus_rst_core_n) begin
+    if (!bus_rst_core_n) begin
+      cfg_ack_q <= 1'b0;
+    end else if (cfg_arrived_q) begin
+      cfg_ack_q <= !cfg_ack_q;
     end
   end
 
@@ -142,8 +166,8 @@ module ahb_regs_core
 
   // The pulses to the core units take the core reset only, because a bus reset
   // must not cut a pulse short in units that keep running. Their inputs come
-  // from flops that a bus reset can only clear, so a reset never makes up a
-  // transfer that the bus side did not send.
+  // from the delivery flops, so a bus reset never makes up a transfer that the
+  // bus side did not send.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_load_q  <= 1'b0;
@@ -169,6 +193,10 @@ module ahb_regs_core
   assign reload_needed = reload_needed_q;
 
   // Window forwarding
+  // A request that is neither issued nor answered passes the same synchronizer before it waits for the RAM
+  // owner, for the same reason as a configuration delivery. A bus reset drops a request that is still
+  // waiting, and one that has gone out lands whole.
+  logic win_live_last_q;
   logic win_waiting_q;
   logic win_owed_q;
   logic win_ack_q;
@@ -177,29 +205,39 @@ module ahb_regs_core
   logic win_req_q;
   logic win_high_q;
 
+  assign win_new   = (win_request_sync != win_ack_q) && !win_owed_q;
   assign win_issue = win_waiting_q && !unit_busy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_live_last_q <= 1'b0;
+      win_waiting_q   <= 1'b0;
+    end else begin
+      win_live_last_q <= win_live;
+
+      if (win_live && !win_live_last_q) begin
+        win_waiting_q <= 1'b1;
+      end else if (win_issue || !win_live) begin
+        win_waiting_q <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge half_rst_n) begin
     if (!half_rst_n) begin
-      win_waiting_q <= 1'b0;
-      win_owed_q    <= 1'b0;
-      win_ack_q     <= 1'b0;
-    end else begin
-      if ((win_request_sync != win_ack_q) && !win_waiting_q && !win_owed_q) begin
-        win_waiting_q <= 1'b1;
-      end else if (win_issue) begin
-        win_waiting_q <= 1'b0;
-      end
+      win_owed_q <= 1'b0;
+    end else if (win_issue) begin
+      win_owed_q <= 1'b1;
+    end else if (win_done) begin
+      win_owed_q <= 1'b0;
+    end
+  end
 
-      if (win_issue) begin
-        win_owed_q <= 1'b1;
-      end else if (win_done) begin
-        win_owed_q <= 1'b0;
-      end
-
-      if (win_done && win_owed_q) begin
-        win_ack_q <= !win_ack_q;
-      end
+  always_ff @(posedge clk or negedge bus_rst_core_n) begin
+    if (!bus_rst_core_n) begin
+      win_ack_q <= 1'b0;
+    end else if (win_done && win_owed_q) begin
+      win_ack_q <= !win_ack_q;
     end
   end
 
@@ -262,12 +300,11 @@ module ahb_regs_core
   // alone raises no ADC_LOSS
   always_ff @(posedge clk or negedge half_rst_n) begin
     if (!half_rst_n) begin
-      pulse_count_q    <= '0;
-      drop_count_q     <= '0;
-      flush_count_q    <= '0;
-      events_q         <= '0;
-      adc_hold_q       <= 1'b1;
-      status_request_q <= 1'b0;
+      pulse_count_q <= '0;
+      drop_count_q  <= '0;
+      flush_count_q <= '0;
+      events_q      <= '0;
+      adc_hold_q    <= 1'b1;
     end else begin
       adc_hold_q <= adc_hold;
 
@@ -282,11 +319,18 @@ module ahb_regs_core
       end
 
       if (snapshot_take) begin
-        events_q         <= events_now;
-        status_request_q <= !status_request_q;
+        events_q <= events_now;
       end else begin
         events_q <= events_q | events_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge bus_rst_core_n) begin
+    if (!bus_rst_core_n) begin
+      status_request_q <= 1'b0;
+    end else if (snapshot_take) begin
+      status_request_q <= !status_request_q;
     end
   end
 

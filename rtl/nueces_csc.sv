@@ -95,12 +95,12 @@ module nueces_csc (
   logic core_rst_sync_n;
   logic adc_hold;
   logic adc_source_n;
-  logic adc_hb_source_n;
   logic adc_rst_sync_n;
   logic adc_hb_rst_n;
   logic fifo_rd_rst_n;
   logic bus_rst_sync_n;
   logic core_rst_hclk_n;
+  logic run_rst_n;
   logic bus_rst_core_n;
 
   reset_sync u_core_rst_sync (
@@ -113,7 +113,6 @@ module nueces_csc (
 
   // The clock-loss hold is a scan flop, so test mode keeps it off the synchronizers' own resets.
   assign adc_source_n = adc_rst_n & core_rst_sync_n & (~adc_hold | test_mode);
-  assign adc_hb_source_n = adc_rst_n & core_rst_sync_n;
 
   reset_sync u_adc_rst_sync (
     .clk        (adc_clk_root),
@@ -123,9 +122,11 @@ module nueces_csc (
     .rst_n      (adc_rst_sync_n)
   );
 
+  // The heartbeat takes the core reset alone. An adc reset would stop it for at least two adc_clk periods,
+  // which the clock-loss monitor takes for a lost adc_clk.
   reset_sync u_adc_hb_rst_sync (
     .clk        (adc_clk_root),
-    .arst_n     (adc_hb_source_n),
+    .arst_n     (core_rst_sync_n),
     .test_mode  (test_mode),
     .test_rst_n (adc_rst_n),
     .rst_n      (adc_hb_rst_n)
@@ -153,6 +154,17 @@ module nueces_csc (
     .test_mode  (test_mode),
     .test_rst_n (hresetn),
     .rst_n      (core_rst_hclk_n)
+  );
+
+  // CTRL.RUN is cleared only while core_rst_n and hresetn are low together, so its synchronizer takes the
+  // two pins themselves and not their synchronized copies, which release two hclk edges late.
+  reset_sync_both u_run_rst_sync (
+    .clk        (hclk_root),
+    .arst_a_n   (hresetn),
+    .arst_b_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (hresetn),
+    .rst_n      (run_rst_n)
   );
 
   reset_sync u_bus_rst_core_sync (
@@ -198,6 +210,7 @@ module nueces_csc (
   clk_monitor u_clk_monitor (
     .clk       (core_fclk),
     .rst_n     (core_rst_sync_n),
+    .gate_open (gate_enable),
     .heartbeat (heartbeat),
     .adc_hold  (adc_hold)
   );
@@ -261,6 +274,7 @@ module nueces_csc (
     .hresetn         (hresetn),
     .hrst_n          (bus_rst_sync_n),
     .core_rst_hclk_n (core_rst_hclk_n),
+    .run_rst_n       (run_rst_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
