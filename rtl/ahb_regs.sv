@@ -228,14 +228,21 @@ module ahb_regs
 
   // core_wait_q marks a stall that goes on with the register file out of reset, which only a COMMAND write
   // behind a pending transfer makes.
+  // finish_q is the FINISH phase in a flop of its own. The loads of the applied copy and of the held low
+  // half take it in place of a decode of phase_q, which can pass through FINISH while the bus reset clears
+  // the phase bits one by one. A flop that the reset can only clear can end a load but never start one.
+  logic finish_q;
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       phase_q     <= PHASE_IDLE;
+      finish_q    <= 1'b0;
       hreadyout_q <= 1'b1;
       hresp_q     <= 1'b0;
       core_wait_q <= 1'b0;
     end else begin
       phase_q     <= phase_d;
+      finish_q    <= (phase_d == PHASE_FINISH);
       hreadyout_q <= (phase_d == PHASE_IDLE) || (phase_d == PHASE_FINISH) || (phase_d == PHASE_ERROR_LAST);
       hresp_q     <= (phase_d == PHASE_ERROR_FIRST) || (phase_d == PHASE_ERROR_LAST);
       core_wait_q <= (phase_now == PHASE_STALL) && (phase_d == PHASE_STALL) && hrst_n;
@@ -348,7 +355,7 @@ module ahb_regs
     endcase
   end
 
-  assign finish        = (phase_now == PHASE_FINISH);
+  assign finish        = finish_q;
   assign window_start  = (phase_now == PHASE_STALL) && (phase_next == PHASE_WINDOW);
   assign command_start = finish && xfer_command_q && command_bits;
 
@@ -782,6 +789,9 @@ module ahb_regs
     ($past(win_pending) !== 1'b1) || (win_pending !== 1'b1)
     || ($past({hold_target_q, hold_write_q, hold_addr_q, hold_high_q, hold_data_q, state_low_q})
         === {hold_target_q, hold_write_q, hold_addr_q, hold_high_q, hold_data_q, state_low_q}));
+
+  a_finish_flop: assert property (@(posedge hclk) disable iff (!hrst_n)
+    (finish_q === (phase_q == PHASE_FINISH)) && (finish_q === (phase_now == PHASE_FINISH)));
 
   a_cfg_exclusive: assert property (@(posedge hclk) disable iff (!hrst_n)
     !((command_start === 1'b1) && (reload_start === 1'b1)));

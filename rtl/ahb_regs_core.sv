@@ -89,16 +89,23 @@ module ahb_regs_core
   // passed its synchronizer, and rises only while no stop is requested. A core
   // reset during a stop then keeps the windows closed through the new stop that
   // the request still high brings, until the restart.
+  // A window request that the reset met is served first, and the flag waits
+  // three idle cycles after it, so that its acknowledge reaches hclk no later
+  // than the flag and the window is free once CORE_READY is seen.
   logic [1:0] started_q;
   logic       core_up_q;
+  logic       window_idle;
+  logic [2:0] window_quiet_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started_q <= 2'b00;
-      core_up_q <= 1'b0;
+      started_q      <= 2'b00;
+      window_quiet_q <= 3'b111;
+      core_up_q      <= 1'b0;
     end else begin
-      started_q <= {started_q[0], 1'b1};
-      if (started_q[1] && !stop_seen) begin
+      started_q      <= {started_q[0], 1'b1};
+      window_quiet_q <= {window_quiet_q[1:0], window_idle};
+      if (started_q[1] && !stop_seen && (&window_quiet_q)) begin
         core_up_q <= 1'b1;
       end
     end
@@ -205,7 +212,8 @@ module ahb_regs_core
   logic win_req_q;
   logic win_high_q;
 
-  assign win_new   = (win_request_sync != win_ack_q) && !win_owed_q;
+  assign win_new     = (win_request_sync != win_ack_q) && !win_owed_q;
+  assign window_idle = !win_new && !win_live && !win_waiting_q && !win_owed_q;
   assign win_issue = win_waiting_q && !unit_busy_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,7 +3,7 @@
 // FIFO sides in reset. Sixteen regular edges in a row, each within five cycles of the one before,
 // release it, and an irregular gap starts the count again. adc_hold comes out of reset high, so
 // the adc clock must first prove itself after every core reset. While the root gate is shut for
-// a stop the monitor counts nothing and adc_hold stays as it is.
+// a stop the hold does not rise, and the edge-free count starts again when the gate opens.
 module clk_monitor (
   input  logic clk,
   input  logic rst_n,
@@ -44,18 +44,28 @@ module clk_monitor (
   end
 
   // The controller may stop core_clk once the stop is acknowledged, and the synchronizer then holds the
-  // heartbeat from before the stop. No edge is counted until the gate opens, which comes at least two
-  // cycles after core_clk runs again, so counting restarts on fresh edges and a stop is never taken for a
-  // lost adc_clk. The edge detector keeps sampling meanwhile.
-  assign toggled = (heartbeat_sync ^ heartbeat_last_q) && gate_open;
+  // heartbeat from before the stop, so the edge-free count runs on from there when core_clk runs again.
+  // The hold therefore never rises while the gate is shut, and without a hold the count starts again at
+  // zero in the cycle the gate opens, which is at least two cycles after core_clk runs again. Edges are
+  // still counted and judged meanwhile, so a hold from a core reset during the stop can be released
+  // before the restart.
+  logic gate_open_last_q;
+  logic gate_opening;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_open_last_q <= 1'b1;
+    end else begin
+      gate_open_last_q <= gate_open;
+    end
+  end
+
+  assign gate_opening = gate_open && !gate_open_last_q;
+  assign toggled      = heartbeat_sync ^ heartbeat_last_q;
 
   // Edge-free cycles since the last edge
-  // With the gate shut the count stands at zero, or saturated during a hold, so that the first edge after
-  // the stop starts the release count again, as after any pause.
   always_comb begin
-    if (!gate_open) begin
-      quiet_next = hold_q ? LossCycles : 3'd0;
-    end else if (toggled) begin
+    if (toggled || (gate_opening && !hold_q)) begin
       quiet_next = 3'd0;
     end else if (quiet_q == LossCycles) begin
       quiet_next = quiet_q;
@@ -81,7 +91,7 @@ module clk_monitor (
       hold_q          <= 1'b1;
       regular_count_q <= 4'd0;
     end else if (!hold_q) begin
-      hold_q          <= quiet_next == LossCycles;
+      hold_q          <= gate_open && (quiet_next == LossCycles);
     end else if (regular && regular_count_q == 4'(ReleaseEdges - 1)) begin
       hold_q          <= 1'b0;
       regular_count_q <= 4'd0;
