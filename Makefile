@@ -170,7 +170,7 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 
 # Clock trees, and timing repair against them
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk flow/util.tcl \
-  flow/post_cts.tcl flow/sram_clocks.tcl scripts/export_def.tcl $(PART_FLOW_FILES)
+  flow/post_cts.tcl flow/sram_clocks.tcl flow/spare_resets.tcl scripts/export_def.tcl $(PART_FLOW_FILES)
 
 cts: $(CTS_DIR)/$(DESIGN).def
 
@@ -306,7 +306,7 @@ $(ROUTE_DIR)/$(DESIGN).def: $(ROUTE_DIR)/inputs.sha256
 
 # ECO on the routed database: last repairs, routed again where they touched
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/eco.tcl flow/sram_clocks.tcl \
-  flow/fastroute.tcl scripts/export_def.tcl
+  flow/fastroute.tcl flow/util.tcl flow/spare_resets.tcl scripts/export_def.tcl
 
 eco: $(ECO_DIR)/$(DESIGN).def
 

@@ -138,6 +138,7 @@ if { [sta::worst_slack -min] < $hold_margin } {
   utl::info FLW 955 "Removed $removed decap cells beside [llength $boxes] drivers of ends under the hold margin."
   repair_timing_helper -hold -hold_margin $hold_margin
 }
+source $::env(FLOW_DIR)/spare_resets.tcl
 buffer_bare_inputs
 detailed_placement
 check_placement -verbose

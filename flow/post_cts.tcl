@@ -170,6 +170,7 @@ report_sram_clocks
 # Timing repair
 repair_timing_helper
 buffer_bare_inputs
+source $::env(FLOW_DIR)/spare_resets.tcl
 detailed_placement
 check_placement -verbose
 
