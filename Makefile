@@ -186,8 +186,9 @@ $(CTS_DIR)/$(DESIGN).def: $(CTS_DIR)/inputs.sha256
 # Global route, with repair and antenna diodes on the global routes
 # The route stops the flow on overflow that the layers can't take, so detailed routing starts only from a
 # global route that fits. The congestion table and the slack go to summary.txt for the run records.
-GRT_INPUTS = $(CTS_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/fastroute.tcl scripts/export_def.tcl \
-  scripts/congestion_map.py scripts/png_palette.py
+GRT_INPUTS = $(CTS_DIR)/$(DESIGN).def tools/tools.mk flow/config.mk flow/fastroute.tcl flow/util.tcl \
+  flow/post_global_route.tcl flow/spare_resets.tcl scripts/export_def.tcl scripts/congestion_map.py \
+  scripts/png_palette.py
 
 grt: $(GRT_DIR)/$(DESIGN).def
 

@@ -105,6 +105,8 @@ export SETUP_SLACK_MARGIN = 0.25
 
 # Global route, with antenna repair on the global routes
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The spare flops' resets go back to their domain's leaves after the stage's repairs.
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_global_route.tcl
 
 # Detailed route and fill
 # Decap cells go into the free sites before detailed routing (decap.tcl), so that the router sees their Metal1, which
