@@ -140,7 +140,7 @@ address phase, before it sees the data.
 address  name             access fields
 ======== ================ ====== ======================================================================
 0x0000   ID               RO     bits 31:16 0x4E43, bits 15:8 part, bits 7:0 revision (see below)
-0x0004   CTRL             RW     bit 0 RUN (reset 0 only when core and bus are reset together)
+0x0004   CTRL             RW     bit 0 RUN (reset 0 only while core_rst_n and hresetn are low together)
 0x0008   COMMAND          WO     bit 0 APPLY, bit 1 STATE_CLEAR (write 1 to start, reads 0)
 0x000C   STATUS           RO     bit 0 APPLY_BUSY, bit 1 CLEAR_BUSY, bit 2 CORE_READY, bit 3 ADC_HOLD,
                                  bit 4 WINDOW_CLOSED, bit 5 SYNCED
@@ -187,9 +187,7 @@ IRQ_STATUS bits 0 to 2 are set when DROP_COUNT or FLUSH_COUNT advances or ADC_HO
 rises, bit 3 when an access ends in ERROR by a time-out (see Waits on the core),
 and every bit is cleared by writing 1. The hold with which a core reset starts
 sets no ADC_LOSS. A discontinuity while no segment runs (the core is still
-searching for a marker) ends nothing and is not counted. PULSE_COUNT,
-DROP_COUNT and FLUSH_COUNT are cleared by the core reset and by the bus reset,
-and a core reset itself counts no flush.
+searching for a marker) ends nothing and is not counted.
 
 CORE_READY is 1 when the core is out of reset and holds a configuration. SYNCED
 is 1 while a segment is running. WINDOW_CLOSED is 1 while a stop request keeps
@@ -198,6 +196,17 @@ the RAM windows, APPLY and STATE_CLEAR closed. It rises at most 0.1 us after
 Stop handshake for both bounds). A core reset clears it, and CORE_READY = 0
 then shows that they are closed. STATUS and the counters follow the core
 within 64 hclk cycles.
+
+A core reset reaches the bus side at the first hclk rise after ``core_rst_n``
+falls, and from then until the windows open again after it (Waits on the core)
+the core is down. While it is down, the STATUS bits that come from the core
+(CORE_READY, ADC_HOLD, SYNCED and the sweep part of CLEAR_BUSY) read 0, and
+PULSE_COUNT, DROP_COUNT and FLUSH_COUNT keep the values of the last snapshot
+before the reset. The core reset clears the core's counts, so the first
+snapshot after the core is back reads them from 0, and the reset itself counts
+no flush. APPLY_BUSY, and CLEAR_BUSY for a STATE_CLEAR, stay 1 for a transfer
+that is pending across the reset, since the core carries it out once it has
+left reset. The bus reset clears the counters at once.
 
 Configuration and APPLY
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,9 +243,10 @@ The RAMs can be read and written through address windows. A window access waits
 cycles. It answers ERROR at once while the core is in reset or the window is
 closed for a core stop, and ERROR after 512 hclk cycles if the core has not
 answered (see Waits on the core). After a time-out the window answers ERROR
-until the core has answered the abandoned access or a reset has cleared it.
-The abandoned access still runs, so an abandoned write lands when the core
-answers it, unless a reset drops it first.
+until the core has answered the abandoned access or a bus reset has cleared
+it. The abandoned access still runs, so an abandoned write lands when the core
+answers it, unless a bus reset drops it first. A core reset does not drop it
+(Where requests meet).
 
 The windows of ``nueces_csc`` (part 0x01, the map of every 2.x part) hold 512
 words each:
@@ -307,22 +317,26 @@ An access that ends in ERROR by a time-out sets IRQ_STATUS bit 3
 ``irq`` follows one cycle later if IRQ_ENABLE bit 3 is 1. The ERRORs answered
 at once (core in reset, window closed for a stop, window blocked behind an
 abandoned access, bad address, size or alignment) do not set it, nor does a
-core reset or window closing that ends a wait before its 512th cycle. Where the
-core reset, the window closing or the core's answer meets the time-out in the
-512th counted cycle, the outcome is:
+window closing that ends a COMMAND write's wait before its 512th cycle. A
+window closing does not end a window access that is already waiting. Where the
+window closing or the core's answer meets the time-out in the 512th counted
+cycle, the outcome is:
 
 ================================================ =========================================================
 case in the 512th counted cycle                  outcome
 ================================================ =========================================================
 the core answers (window data or transfer done)  The access completes normally (OKAY), bit 3 stays 0.
-core reset or window closing, no answer          ERROR, and bit 3 is set, as for a time-out alone.
-COMMAND write: the transfer is done and a core   The core reset or window closing wins: ERROR, bit 3 set,
-reset or window closing arrives in the same      the command is not carried out.
-cycle
-window access: the core answers and a core       The core reset clears the answer: ERROR, bit 3 set. A
-reset arrives in the same cycle                  window closing does not end a window access that is
-                                                 already waiting.
+COMMAND write: window closing, transfer not done ERROR, and bit 3 is set, as for a time-out alone.
+COMMAND write: the transfer is done and the      The window closing wins: ERROR, bit 3 set, the command
+window closing arrives in the same cycle         is not carried out.
 ================================================ =========================================================
+
+A core reset never sets CORE_TIMEOUT. It ends a wait in the cycle in which it
+reaches the bus side (Where requests meet). That cycle is the first ERROR
+cycle and is not counted, even where it would have been the 512th, and even
+when the core's answer or the end of the transfer reaches hclk in the same
+cycle. An answer or a finished transfer that reaches hclk a cycle earlier
+completes the access OKAY.
 
 CORE_TIMEOUT is written like bits 0 to 2: a write of 1 clears it, and a set in
 the same cycle as the clearing write wins. A time-out and a register write can
@@ -346,9 +360,14 @@ From revision 0x03 the bus side takes the core as out of reset only once the
 core has left reset in its own clock. The core raises a flag on the third
 core_clk edge after its reset synchronizer releases, and the windows, APPLY and
 STATE_CLEAR open when that flag has passed a two-stage synchronizer into hclk.
-Until then they answer ERROR at once, like during the core reset itself,
-and set no CORE_TIMEOUT. With core_clk running at the nominal clocks they open
-at most 8 hclk cycles after ``core_rst_n`` rises. A core reset during a stop,
+When the reset met a window access, the core first serves that access and
+raises the flag once its window side has then been idle for three core_clk
+cycles, so the answer has reached hclk by then and the window is free. Until
+then they answer ERROR at once, like during the core reset itself, and set no
+CORE_TIMEOUT. With core_clk running at the nominal clocks of either grade they
+open at most 6 hclk cycles after ``core_rst_n`` rises, or at most 13 hclk
+cycles when the reset met a window access (the specification, Registers and
+waits on the core, derives both). A core reset during a stop,
 with core_clk stopped, therefore keeps them closed until core_clk runs again:
 each window access, APPLY or STATE_CLEAR in that time answers ERROR at once and
 has no effect, and STATUS shows CORE_READY = 0.
@@ -425,16 +444,31 @@ the window closes for a stop                     closing reaches the bus side (W
                                                  ERROR if not, also when both come in the same hclk
                                                  cycle. The command is carried out exactly when it
                                                  answers OKAY, and the drain waits for its transfer.
-APPLY, STATE_CLEAR or window access during a     ERROR at once, from the fall of ``core_rst_n`` until the
-core reset                                       core has left reset in core_clk and that has reached
-                                                 hclk (at most 8 hclk cycles after ``core_rst_n`` rises
-                                                 with core_clk running, see Waits on the core).
+APPLY, STATE_CLEAR or window access during a     ERROR at once, from the first hclk rise after
+core reset                                       ``core_rst_n`` falls until the windows open again after
+                                                 the reset (see Waits on the core).
 any access in the first cycles after             Wait states until the register file is out of reset,
 ``hresetn`` rises                                then completed normally.
-core reset during a window access                The access answers ERROR, the RAM word is either fully
-                                                 written or untouched.
-bus reset during a window access                 The core side drops the request. A write already
-                                                 started lands whole.
+core reset during a window access, or during a   The access answers ERROR. Its first ERROR cycle starts
+COMMAND write that waits behind a transfer       at the first hclk rise after ``core_rst_n`` falls
+                                                 (``ahb_hreadyout`` is already low and ``ahb_hresp``
+                                                 rises), or one cycle later when that rise starts the
+                                                 access's first wait state. The COMMAND write is not
+                                                 carried out. The window request stays pending and the
+                                                 core serves it once it has left reset, so an abandoned
+                                                 write lands then, whole. The windows open only after
+                                                 that, so a window is free once CORE_READY is 1. A RAM
+                                                 write that the reset meets on its way into the RAM
+                                                 is a known limitation (Memories in the specification).
+core reset while a configuration transfer is     The transfer is carried out once the core has left
+pending (APPLY_BUSY)                             reset, so an APPLY or STATE_CLEAR answered OKAY is never
+                                                 lost. APPLY_BUSY stays 1 until then.
+bus reset during a window access                 The core side drops the request unless it has already
+                                                 taken it, and a write that it has taken lands whole.
+                                                 The held low half of a state write is 0 afterwards.
+bus reset during a configuration transfer        The core either loads the whole applied copy or drops
+                                                 the transfer, and it keeps running on its active
+                                                 configuration.
 ``core_stop_req`` during an APPLY transfer        The transfer completes before ``core_stop_ack`` rises.
 ``core_stop_req`` withdrawn before               The stop is abandoned and ``core_stop_ack`` stays low.
 ``core_stop_ack`` rises                          The segment goes on without a flush, so no word is lost
