@@ -74,6 +74,13 @@ of core_clk (see Slots in the specification). Otherwise the clock-loss hold that
 every core reset sets is never released, so the adc side stays in reset, no
 sample is taken, and only STATUS.ADC_HOLD = 1 shows it.
 
+After an adc reset the first word written carries the sample taken at the
+third adc_clk rise after ``adc_rst_n`` rises, with the gap flag, or at the
+fourth rise when the release comes too close to a rise for the first stage of
+its synchronizer. The first frame marker sampled at that rise or later starts
+the next segment, and one sampled before it is lost. An adc reset is not taken for an
+adc_clk loss, so it raises no ADC_HOLD and sets no ADC_LOSS.
+
 Stop handshake
 ~~~~~~~~~~~~~~
 
@@ -85,10 +92,11 @@ before ``core_stop_ack`` rises until after it falls. Each level of
 ``core_stop_req`` must last at least two core_clk periods with core_clk
 running, or it may go unseen.
 
-``core_stop_ack`` rises at most 0.36 us after ``core_stop_req`` at 120 MHz
-(0.34 us at 133 MHz), or at most 4.55 us (4.11 us) when a STATE_CLEAR sweep
-runs or starts with the request. These bounds hold when an offered word is
-taken, because the drain waits while ``fus_valid`` is 1 and ``fus_ready`` 0.
+``core_stop_ack`` rises at most 0.38 us after ``core_stop_req`` at 120 MHz
+(0.35 us at 133 MHz), or at most 4.59 us (4.14 us) when a STATE_CLEAR sweep
+runs or starts with the request (derived in the specification, core_clk
+stop). These bounds hold when an offered word is taken, because the drain
+waits while ``fus_valid`` is 1 and ``fus_ready`` 0.
 ``core_stop_ack`` falls at most five core_clk cycles after ``core_stop_req``
 falls, and the RAM windows, APPLY and STATE_CLEAR are served again at most
 three hclk cycles after that (0.1 us after the fall, or later after a core
@@ -113,10 +121,13 @@ While a request is seen the core starts no slots, so the 16-sample adc FIFO
 fills. A request withdrawn within 0.25 us of its rise loses no sample. One
 held for more than 0.5 us always loses samples, and the segment then ends at
 the gap as for any loss of samples (see Discontinuities in the specification).
-After such a stop the FIFO is still full when ``core_stop_req`` falls, so a
-frame marker sampled in the next four adc_clk periods or so is lost too. Output
-resumes before the second marker after the restart, counted from the first
-marker that the core sees.
+After such a stop the FIFO is still full when ``core_stop_req`` falls, and the
+samples taken in up to 2.6 adc_clk periods after the fall (81 ns at 120 MHz,
+73 ns at 133 MHz) are lost with the stop's samples, or in up to 3.9 periods
+when the two synchronizers on the way each resolve a cycle late. A frame marker
+sampled within three adc_clk periods after the fall (four with late
+synchronizers) can therefore be lost. Output resumes before the second frame
+marker sampled after those three (or four) periods.
 
 A request raised again before ``core_stop_ack`` has fallen does not cancel the
 restart. ``core_stop_ack`` falls, the core flushes, and a new stop follows with
