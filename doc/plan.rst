@@ -424,9 +424,17 @@ The enable registers at the RAM inputs take a synchronous clear from the
 synchronized reset, and the address and data registers take no reset at all.
 That synchronized reset asserts asynchronously, so clearing address bits could
 tear an address near a clock edge while the write enable still captures a 1.
-With only the enables cleared, a write in flight either lands whole at its own
-address or not at all, and a core or bus reset keeps the RAM contents intact. The address and data registers load only with a request, and the read data
+The address and data registers load only with a request, and the read data
 register with the read-done flop, each through leaf clock gates (see Power).
+A bus reset leaves the RAMs alone, and a core reset keeps their contents too,
+with one exception that this release does not mend. The request that these
+registers sample comes from a unit (``corr``, ``fuse``) that the core reset
+clears asynchronously. A core reset that asserts just before the core_clk edge
+at which a wrapper takes a write request can let the enables take the write
+while the address or data registers take a torn value, and the RAM then writes
+one word at a wrong address or with wrong data. A trace word written so is
+written again by the next pulse, and the loop updates a state word from the
+wrong value, but a replica word stays wrong until software writes it again.
 
 The 2P RAM has no conflict handling. A window read on port B of the address that
 port A writes in the same cycle is deferred by one cycle. Fusion never reads an
@@ -462,14 +470,15 @@ core_clk that stops without the stop handshake would hold the bus, so one
   clears in every other cycle, so each access starts from 0.
 * A window access still unanswered in its 512th counted cycle ends in ERROR.
   The access is abandoned, and the window answers ERROR until the core has
-  answered it or a reset has cleared it.
+  answered it or a bus reset has cleared it.
 * A COMMAND write still waiting in its 512th counted cycle ends in ERROR and is
   not carried out. No transfer starts, APPLY_BUSY and CLEAR_BUSY stay as they
   were, and the staged registers stay staged.
 * A wait that ends in ERROR in its 512th counted cycle sets CORE_TIMEOUT
-  (``IRQ_STATUS`` bit 3), whatever else ended it in that cycle. The ERRORs
-  answered at once (a bad address, size or alignment, the core in reset, the
-  window closed, the window blocked behind an abandoned access) set nothing.
+  (``IRQ_STATUS`` bit 3), whatever else ended it in that cycle. A core reset
+  ends a wait in a cycle that is not counted (below), so it sets nothing. Nor
+  do the ERRORs answered at once (a bad address, size or alignment, the core
+  in reset, the window closed, the window blocked behind an abandoned access).
   ``IRQ_ENABLE`` bit 3 and ``irq`` follow the form of bits 0 to 2, and the bus
   reset alone clears both bits.
 
@@ -478,18 +487,47 @@ stalls end within a few cycles of the bus reset's release. The outcome where
 the core's answer, a core reset or a window closing meets the 512th cycle is
 given in the interface (Waits on the core).
 
-The bus side takes the core as out of reset only once the core has left reset
-in its own clock. The core raises a flag on the third core_clk edge after its
-reset synchronizer releases, and the windows, APPLY and STATE_CLEAR open when
-that flag has passed a two-stage synchronizer into hclk. The two extra edges
-let the stop request pass its own synchronizer in ``clkctl`` first, and the
-flag rises only while no stop is requested, so a core reset during a stop
-keeps the windows closed through the new stop that the request still high
-brings, until the controller lowers it. The core reset clears the flag and its
-synchronizer asynchronously. With core_clk running at the
-nominal clocks they open at most 8 hclk cycles after ``core_rst_n`` rises. Until
-then each of them answers ERROR at once, has no effect and sets no
-CORE_TIMEOUT, and STATUS shows CORE_READY = 0.
+The bus side learns of a core reset only from the core's out-of-reset flag,
+which crosses into hclk in ``sync_2ff_clear``. The core reset clears the flag
+and empties the synchronizer's first stage at once, and the second stage,
+which only the bus reset clears, takes the empty stage at the first hclk rise
+after ``core_rst_n`` falls. From that rise the core counts as down. For a window
+access, or a COMMAND write that waits behind a transfer, the cycle that this
+rise starts becomes the first ERROR cycle. ``ahb_hreadyout`` is already low for
+the wait, and ``ahb_hresp`` rises through ``abort`` without waiting for the
+phase flops. That cycle is not counted. An access whose first wait state
+starts at that rise answers ERROR one cycle later, through the phase flops.
+Every other hclk flop, the handshake toggles included, takes the bus reset
+alone, apart from ``CTRL.RUN`` (Resets), so nothing else on the bus side
+changes at the core reset's own time.
+
+The windows, APPLY and STATE_CLEAR open again when the flag has passed the
+synchronizer. Until then each of them answers ERROR at once, has no effect and
+sets no CORE_TIMEOUT, and STATUS shows CORE_READY = 0. The core raises the flag
+on the third core_clk edge after its reset synchronizer releases. The two
+extra edges let the stop request pass its own synchronizer in ``clkctl``
+first, and the flag rises only while no stop is requested, so a core reset
+during a stop keeps the windows closed through the new stop that the request
+still high brings, until the controller lowers it. The flag also waits until
+the core's window side has been idle for three cycles. A window request that
+the reset met stays pending (Resets), the core serves it first, and its answer
+therefore reaches hclk no later than the flag, so the window is free when the
+windows open.
+
+With core_clk running, and each synchronizer taking up to three edges of its
+clock, the reset synchronizer releases within three core_clk edges of the rise
+of ``core_rst_n``, the flag rises three edges later, and the bus side sees it
+within three hclk edges after that. The windows therefore open at most 6
+core_clk and 3 hclk periods after the rise (100 ns at 120 MHz, 95 ns at
+133 MHz), within 6 hclk cycles. When the reset met a window access, the core
+issues the request four edges after its release (two for ``u_live_sync``, one
+to note it, one to issue it), and the RAM's owner answers six edges later (it
+registers the request, the RAM access and its read data take four edges, and
+the answer toggles), since no slot or loop competes for a RAM right after a
+reset. Two more edges empty ``u_live_sync``, and the flag rises after three
+idle cycles, on the 16th edge after the release. That is at most 19 core_clk
+and 3 hclk periods (208 ns at 120 MHz, 193 ns at 133 MHz), within 13 hclk
+cycles.
 
 Releases 1.1 to 2.2 (revision 0x01) bounded only the window access,
 and a COMMAND write behind a pending transfer waited without limit. Release
@@ -524,7 +562,8 @@ The domain crossings are the FIFO's Gray pointers and the adc heartbeat toggle
 (two-flop synchronizers), the FIFO data (qualified by the write pointer), the
 configuration and RAM-window handshakes between hclk and core_clk (toggle
 request and acknowledge, data held stable), the status transfer back to hclk,
-``core_stop_req`` and the window-closed level (synchronizers).
+``core_stop_req``, the window-closed level and the core's out-of-reset flag
+(synchronizers).
 
 Resets
 ------
@@ -532,13 +571,14 @@ Resets
 ======== ===================================== =================================================== =========================== =================
 reset    source                                clears                                              releases in                 minimum length
 ======== ===================================== =================================================== =========================== =================
-core     ``core_rst_n``                        core pipeline, FIFO read side, ``clkctl``,          core_clk (ungated)          2 core_clk periods
-                                               skid FIFO, core halves of the handshakes,
-                                               adc domain (through the adc reset)
+core     ``core_rst_n``                        core pipeline, FIFO read side, ``clkctl``,          core_clk (ungated), adc_clk 2 core_clk periods
+                                               skid FIFO, the core half's delivery, window and     for the heartbeat, hclk for
+                                               counter flops, the heartbeat, the out-of-reset      the out-of-reset flag
+                                               flag, adc domain (through the adc reset)
 adc      ``adc_rst_n``, the core reset, or     capture, FIFO write side, FIFO read side            adc_clk, core_clk           2 adc_clk periods
          the clock-loss hold                   (through its own synchronizer)                      for the read side
-bus      ``hresetn``                           AHB slave, register file, hclk halves of the        hclk                        2 hclk periods
-                                               handshakes
+bus      ``hresetn``                           AHB slave, register file, the request and           hclk, core_clk for the      2 hclk periods
+                                               acknowledge toggles of both halves, the counters    core half's toggles
 ======== ===================================== =================================================== =========================== =================
 
 Every reset asserts asynchronously, with or without a clock, and releases
@@ -551,31 +591,58 @@ slave inserts wait states until the register file has left reset, so a transfer
 in the first hclk cycle after ``hresetn`` rises completes correctly. In test
 mode the synchronizers are bypassed and the pins drive the reset trees directly.
 
-Both halves of every handshake between hclk and core_clk are cleared by either
-domain's reset. Each reset reaches the other domain through its own synchronizer
-(asynchronous assertion, synchronous release), so a request in flight is dropped
-on both sides and neither side sees a stale toggle afterwards.
+The request and acknowledge toggles of every handshake between hclk and
+core_clk are cleared on both sides by the bus reset alone, which reaches the
+core side through its own synchronizer (``u_bus_rst_core_sync``). A bus reset
+therefore drops a request that the core has not taken yet, and neither side
+sees a stale toggle afterwards. The core reset leaves the toggles as they are
+and clears only the core half's flops that act on a request. A request that
+the bus side sent before it saw a core reset therefore stays pending and is
+served once the core has left reset. A configuration transfer (APPLY or
+STATE_CLEAR) is carried out then, and a window request is served although its
+access has already ended in ERROR, so an abandoned state write can land then.
+CORE_READY rises only after that (Registers and waits on the core). Either
+reset clears the event counters. The bus side sees the core reset only through
+the core's out-of-reset flag and through ``CTRL.RUN``.
 
-The minimum lengths are those of 2.x in both parts. The flag that tells the
-bus side that the core has left reset is cleared asynchronously on both sides,
-so a core reset of two core_clk periods clears it with core_clk running or
-stopped, and no reset action depends on the bin count (the RAMs are kept, not
-cleared).
+``CTRL.RUN`` has a reset synchronizer of its own in hclk (``u_run_rst_sync``),
+whose asynchronous input is ``hresetn`` and ``core_rst_n`` joined. It clears
+RUN only while both pins are low together and releases on the second hclk rise
+after either of them rises, so either reset alone leaves RUN as it is.
+
+The minimum lengths are those of 2.x in both parts. The core reset clears the
+out-of-reset flag in the core and the first stage of its hclk synchronizer
+asynchronously, and hclk never stops, so a core reset of two core_clk periods
+reaches the bus side with core_clk running or stopped. No reset action depends
+on the bin count (the RAMs are kept, not cleared).
 
 What each reset alone does:
 
 * Core reset. The pipeline, the FIFO read side and the skid FIFO are cleared
   (``fus_valid`` is low), the adc side is held in reset, and RAM window
-  accesses, APPLY and STATE_CLEAR answer ERROR at once until the core has left
-  reset in core_clk (Registers and waits on the core). The RAM contents are
-  kept. After release the core asks ``ahb_regs`` for the applied configuration
-  (the set that the last APPLY sent, not registers written since), waits for
-  it, and starts a new segment at the next marker.
-* adc reset. The capture stage and both FIFO sides are cleared. The first word
-  written afterwards carries the gap flag, so the core flushes and resumes at
-  the next marker. The heartbeat keeps toggling through it, so an adc reset is
-  not taken for an adc_clk loss and sets no ADC_LOSS. Registers and RAMs are
-  untouched.
+  accesses, APPLY and STATE_CLEAR answer ERROR at once from the first hclk
+  rise after ``core_rst_n`` falls until the core has left reset in core_clk
+  (Registers and waits on the core). The RAM contents are kept, with the
+  exception given in Memories. The core's counts are cleared, and the bus side
+  keeps its last snapshot of them until the core is back. After release the
+  core carries out a transfer or window request still pending from before the
+  reset. Unless that was an APPLY, it then asks ``ahb_regs`` for the applied
+  configuration (the set that the last APPLY sent, not registers written
+  since) and waits for it. It starts a new segment at the next marker.
+* adc reset. The capture stage and both FIFO sides are cleared, and the core
+  flushes. The capture stage's synchronizer releases at the second adc_clk
+  rise after ``adc_rst_n`` rises, its write flag rises at the third, and the
+  first word, written at the fourth, holds the sample taken at the third with
+  the gap flag. A marker in that word or a later one starts the new segment.
+  The heartbeat keeps toggling through the reset, so an adc reset is not taken
+  for an adc_clk loss and sets no ADC_LOSS. Registers and RAMs are untouched.
+  One race is not mended in this release. The adc reset clears the FIFO read
+  side and ``fifo_live_q`` through ``u_fifo_rd_rst_sync`` at any point of the
+  core_clk period, while the channelizer registers that take the FIFO level,
+  the head word or ``fifo_live_q`` take the core reset only. At the core_clk
+  edge that meets the assertion each of them can see a different part of the
+  change. For example, an APPLY that becomes active in that cycle can be lost
+  or take effect in part.
 * Core reset during a stop, with core_clk stopped. The reset clears
   ``clkctl`` as well, so ``core_stop_ack`` falls at once and the root gate
   opens, which passes no edge while core_clk is stopped. The windows, APPLY
@@ -587,10 +654,17 @@ What each reset alone does:
   again. Lowering ``core_stop_req`` then restarts the core with a flush, as
   after any stop, and the core fetches its configuration once the windows
   have opened.
-* Bus reset. The register file returns to its reset values, including the
-  applied copy, but not ``CTRL.RUN``, which only a reset of both domains
-  together clears. The core keeps running on its active configuration, and
-  the handshakes restart idle.
+* Bus reset. The register file returns to its reset values, but not
+  ``CTRL.RUN`` (above). The applied copy, the transfer flags and the held low
+  half of a state write have no asynchronous reset, because the core may be
+  copying them when ``hresetn`` falls. The bus reset clears them on its third
+  hclk edge instead, while the register file is still held, and by then the
+  core has dropped a request that it had not taken and finished a delivery
+  that it had begun. Their loads are enabled by a FINISH flop of their own
+  (``finish_q``), which the reset can only clear, so a bus reset can cut a
+  load short but never start one. The held low half therefore reads and acts
+  as 0 after a bus reset. The core keeps running on its active configuration,
+  and the handshakes restart idle.
 
 adc_clk loss
 ~~~~~~~~~~~~
@@ -602,9 +676,18 @@ arrives every 3 to 5 core cycles. Six core cycles without an edge raise ``adc_ho
 which asynchronously resets the adc domain and both FIFO sides. Sixteen regular
 edges (each within five cycles of the previous) release it. ``adc_hold`` resets
 to 1, so after a core reset adc_clk must first show sixteen edges. A pause of one
-to three adc_clk edges (11 to 16 core cycles) is caught the same way. The
-count of cycles without an edge is held during a core stop, so a stop raises
-no hold when core_clk runs again.
+to three adc_clk edges (11 to 16 core cycles) is caught the same way.
+
+While the root gate is shut for a stop, the monitor keeps counting and judging
+heartbeat edges but does not raise the hold. When the gate opens without a
+hold, the count of cycles without an edge starts again at zero. This matters
+because the synchronizer holds the heartbeat from before a stop with core_clk
+stopped, and a count that ran on from there would raise the hold at the
+restart although adc_clk runs. With adc_clk running, a stop therefore never
+raises the hold, whether core_clk was stopped or not. An adc_clk that is lost
+during a stop raises it six core cycles after the gate opens, and ADC_LOSS
+reports it then. A hold that a core reset raised during a stop can be released
+while core_clk runs before the restart.
 
 core_clk stop
 ~~~~~~~~~~~~~
@@ -931,9 +1014,10 @@ One change was made after the freeze. The bench run ``+test=resets +seed=4
 core reset of the minimum length, answered OKAY while the hclk half of the
 handshake was still held in reset, so the state was never cleared. The bus side
 had sampled the synchronized core reset through a second two-flop level
-synchronizer, which kept it unaware of a short reset for two cycles.
-``ahb_regs`` now clears that flag with the synchronized reset itself and
-releases it two cycles after the reset's release.
+synchronizer, which kept it unaware of a short reset for two cycles. The
+change made ``ahb_regs`` clear that flag with the synchronized reset itself.
+How the bus side sees a core reset in release 3.0 is given in Registers and
+waits on the core.
 
 Speed grade at 133 MHz
 ----------------------
