@@ -346,23 +346,30 @@ read.
 
 Cycle r+3 (stage 4) holds all the multipliers: four 16x8 complex rotations,
 one per band, and the eight partial products of the 16x16 complex estimate,
-each registered alone. It also registers the estimate's shift, the
-all-zero flag once for each band and term, and the amplitude shifted by BETA
-with its round bit. Cycle r+4 (stage 5) sums the rotations in pairs, adds up
-the estimate and shifts it, tests for every possible shift whether the result
-fits eight bits, and forms the amplitude's kept part. Cycle r+5 (stage 6)
-forms the fused value, its magnitudes and their order, and saturates the
-estimate with the test for its shift and updates the phasor. Cycle r+6 (stage
-7) forms the amplitude and writes the state word back, six cycles after the
-state read.
+each registered alone. It also registers msb(L), the index from which the
+estimate's shift follows, the all-zero flag once for each band and term, and
+the amplitude shifted by BETA with its round bit. Cycle r+4 (stage 5) sums the
+rotations in pairs and adds up the estimate c. It takes c six places up and
+shifts {c, 6'b0} right by 2 msb(L), which is c >>> s with a negative s scaling
+left, and keeps the low byte. Beside the shifter it tests for every msb(L)
+whether the result fits eight bits, which holds when c >>> (2 msb(L) + 1) is
+all sign bits. Stage 5 also finds the lowest lit band for the seed of p and
+forms the amplitude's kept part. Cycle r+5 (stage 6) forms the fused value,
+its magnitudes and their order, saturates the estimate with the test for its
+msb(L) and updates the phasor. It registers the seed select too, the lowest
+lit band when F is (0, 0) and none otherwise. Cycle r+6 (stage 7) forms the
+amplitude and p', which is F or the selected band's trace word, and writes the
+state word back, six cycles after the state read.
 
 The next loop may be launched in r+5, while this one is in stage 6, so its
 state read comes at r+7 at the earliest. A loop therefore takes seven cycles
 and fusion can fuse two bins a slot while it catches up. A loop launched during
 stage 6 of the last one needs room for two words in the output FIFO, because
 the last word is not counted there yet. The bin, band j, ALPHA and BETA of a
-launched loop are taken when it is launched and move into the loop's registers
-only in stage 0, because the last loop still writes back with its own. RAM
+launched loop are taken together when it is launched and move into the loop's
+registers only in stage 0, because the last loop still writes back with its
+own. Each loop therefore runs on the LOOP_GAIN that was active at its launch,
+both ALPHA and BETA, whatever APPLY makes active while it is in flight. RAM
 window accesses to the state RAMs are served only between loops, so a window
 write lands after the loop's write-back. Port B of a trace RAM never starts
 reads in two successive cycles: a trace window read waits until two cycles
@@ -711,15 +718,58 @@ core_clk stop
 The valid mask is a flop on the ungated clock, so a consumer that sees every pad
 clock edge never takes a word twice while the gate is shut. The registers, the
 skid FIFO and the state RAMs keep their contents through a stop. Samples lost
-meanwhile set the gap flag. Output resumes before the second frame marker after
-the restart, because a segment's pulse 0 is fused from slot OFF + DELAY onwards.
-The FIFO is still full from the stop when ``core_stop_req`` falls, and the
-write side sees the core's first reads only about four adc_clk periods later,
-after the release and the read pointer have crossed both ways. A marker sampled
-in that time is lost with the stop's samples, and the count of two markers then
-starts after it (stop run at seed 21, runs/33).
-The waits on the core count hclk cycles (Registers and waits on the core), so
-no access can hold the bus while core_clk is stopped.
+meanwhile set the gap flag. The waits on the core count hclk cycles (Registers
+and waits on the core), so no access can hold the bus while core_clk is
+stopped.
+
+Output resumes before the second frame marker after the restart, because a
+segment's pulse 0 is fused from slot OFF + DELAY onwards, but the first marker
+can be lost. The FIFO is still full from the stop when ``core_stop_req``
+falls. The request takes two core edges through the synchronizer, ``clkctl``
+opens the gate at the third and sends the restart flush at the fourth, and
+the channelizer ends the segment at the fifth. It reads the FIFO's first word
+at the sixth core edge after the fall, or at the fifth when no segment was
+running. The read pointer then takes two adc_clk rises through its
+synchronizer to free the write side, so every sample up to the first adc_clk
+rise after that edge finds the FIFO full and is dropped. That is at most six
+core_clk periods and one adc_clk period, 2.6 adc_clk periods at both grades,
+and a synchronizer that resolves a cycle late adds one period of its clock. A
+marker among those samples is lost, and the segment starts at the next one
+(the interface, Stop handshake, gives the figures). ``core_stop_ack`` falls at
+the fourth core edge after the fall, or at the fifth with a late synchronizer.
+
+The drain's length is set by the slowest of the paths below, which run in
+parallel. Each synchronizer is counted at up to three edges of its clock, the
+request closes the window within four core edges (three to pass the
+synchronizer and one to close), and an offered word is taken.
+
+============================================= ====================== ================
+path to ``core_stop_ack``                     periods                120 / 133 MHz
+============================================= ====================== ================
+the last slot through the channelizer and     40 core_clk            333 / 300 ns
+the correlators
+a window access answered after the closing    31 core_clk + 7 hclk   375 / 349 ns
+(W up to 8)
+a COMMAND write carried out at the closing    17 core_clk + 8 hclk   275 / 261 ns
+a STATE_CLEAR carried out at the closing      529 core_clk + 4 hclk  4,475 / 4,034 ns
+a state access behind a sweep (W up to 513)   536 core_clk + 7 hclk  4,583 / 4,137 ns
+============================================= ====================== ================
+
+A slot can start at the edge that closes the window. With TAPS = 8 the
+channelizer hands its band samples over 17 edges later, the correlators read
+their taps, multiply and write their trace words 15 edges after that, and
+``clkctl`` sees the core idle for two cycles and then masks, shuts the gate
+and acknowledges in three edges, 36 edges after the slot started. The bus side
+acknowledges the closing once no transfer or window access is pending. The
+closing reaches hclk within three hclk edges, and a window access whose
+request toggles in that edge is answered after 13 + W core edges (Waits
+against the time-out). Its answer takes three hclk edges back, the
+acknowledge of the closing one more, and that acknowledge passes the
+synchronizer in ``clkctl`` before the three edges of the mask, the gate and
+the acknowledge, 4 + 13 + W + 6 core and 7 hclk edges in all. A COMMAND write
+whose transfer starts at the closing adds one round trip of seven core edges,
+and a STATE_CLEAR also sets fusion busy eight core edges after its transfer
+starts, for the 513 edges of its sweep.
 
 Power
 -----
@@ -1512,8 +1562,15 @@ and place instead.
 A spare flop's D, scan input (SCD) and scan enable (SCE) are tied low from the
 start. Its reset pin (RESET_B) is a load of the nearest net of its domain's
 main reset (``u_core_rst_sync``, ``u_adc_rst_sync`` or ``u_bus_rst_sync``)
-from placement on and stays there, so the reset buffering counts it and an ECO
-finds the flop's reset already in place. With its clock and D low, the reset
+from placement on, so the reset buffering counts it and an ECO finds the
+flop's reset already in place. Timing repair can hang such pins on a buffer or
+inverter of their own whose branch reaches logic but no flop of the domain,
+and the clock tree report does not count that as the domain's reset. After the
+repair of the tree stage, after global route's repair and in the ECO stage,
+the flow therefore moves every spare reset pin left on such a branch back onto
+the nearest leaf of its domain's main reset that has a free load and gains no
+slew, capacitance or fanout violation from it, and removes a buffer or
+inverter that is left driving nothing. With its clock and D low, the reset
 only clears a flop that is clear. An adc spare's reset therefore follows the
 adc reset, which the adc_clk loss hold asserts, like the capture flops beside
 it. An ECO flop that needs another reset (the FIFO read side's, the
@@ -1977,7 +2034,8 @@ A window access runs through these steps once its first wait state has
 toggled the request:
 
 #. The request crosses into core_clk, at most three core edges.
-#. ``ahb_regs_core`` notes it and issues it to the RAM's owner, two edges.
+#. ``ahb_regs_core`` passes it through ``u_live_sync``, notes it and issues it
+   to the RAM's owner, four edges.
 #. The owner (``corr``, or ``fuse`` for the trace and state RAMs) registers
    it, one edge.
 #. The owner holds it for W core cycles until its RAM has a free cycle.
@@ -1985,29 +2043,29 @@ toggled the request:
 #. The answer toggles back, one edge, and crosses into hclk, where the answer
    flag is registered, at most four hclk edges.
 
-That is 11 + W core edges and four hclk edges. At 120/60 MHz an access
-therefore ends within 5 + (11 + W) / 2 counted cycles, rounded up. A COMMAND
+That is 13 + W core edges and four hclk edges. At 120/60 MHz an access
+therefore ends within 5 + (13 + W) / 2 counted cycles, rounded up. A COMMAND
 write that waits behind a pending transfer has no W. The core acknowledges a
 transfer as soon as it arrives and acts on it later (an APPLY at the next
 marker, a STATE_CLEAR by its sweep), so the write waits for one round trip:
-three core edges to cross, two to take and acknowledge, three hclk edges back
-and one to leave the stall, at most 7 wait states.
+three core edges to cross, four to pass ``u_live_sync``, take and acknowledge
+it, three hclk edges back and one to leave the stall, at most 8 wait states.
 
 =================================== ========================== ========================== ===================
 wait                                W, ``nueces_csc``          W, ``nueces_csc_long``     counted cycles at
                                                                                           120/60 MHz, both
 =================================== ========================== ========================== ===================
-replica window against the          up to TAPS (8), a slot     the same                   15, or 18 for a slot
+replica window against the          up to TAPS (8), a slot     the same                   16, or 19 for a slot
 correlator's reads                  (15) at any tap count
-trace window against a loop's read  up to 3 (the launch cycle, the same                   12
+trace window against a loop's read  up to 3 (the launch cycle, the same                   13
 and a port A write                  the next one, a port A
                                     write of the same word)
-state window behind a loop while    up to 8, since a pending   the same                   15
+state window behind a loop while    up to 8, since a pending   the same                   16
 fusion catches up on a pulse        state access holds back
                                     the next launch and waits
                                     for one loop only
-state window during STATE_CLEAR     up to 513, the rest of a   up to 513, both banks      267
-                                    sweep of 512 addresses     swept together (1,025 for  (523, over 512)
+state window during STATE_CLEAR     up to 513, the rest of a   up to 513, both banks      268
+                                    sweep of 512 addresses     swept together (1,025 for  (524, over 512)
                                                                a sweep of 1,024 words)
 window access across a flush        a flush lasts one cycle    the same                   as above
                                     and leaves a pending
@@ -2016,18 +2074,18 @@ window access when a stop starts    served as above, and the   the same         
                                     drain waits for it (close
                                     acknowledge), not the
                                     other way round
-COMMAND write behind a pending      none, one round trip       the same                   at most 7
+COMMAND write behind a pending      none, one round trip       the same                   at most 8
 transfer (APPLY, STATE_CLEAR, the
 reload after a core reset)
 =================================== ========================== ========================== ===================
 
 The longest legal wait is a state window access that arrives just after
-STATE_CLEAR has started its sweep, 267 of the 512 counted cycles in either
-part, 245 to spare. At 133 MHz the core's part takes 0.45 hclk cycles a core
-cycle instead of 0.5, so the same wait ends within 241 cycles. Note that the
+STATE_CLEAR has started its sweep, 268 of the 512 counted cycles in either
+part, 244 to spare. At 133 MHz the core's part takes 0.45 hclk cycles a core
+cycle instead of 0.5, so the same wait ends within 242 cycles. Note that the
 sweep is why the long part writes both banks at once, because sweeping 1,024 words
-one after another would take 523 counted cycles at 120 MHz, past the
-time-out, while the same RAMs at 133 MHz would still end at 472.
+one after another would take 524 counted cycles at 120 MHz, past the
+time-out, while the same RAMs at 133 MHz would still end at 473.
 
 Nothing else on the bus waits for core work. The drain before a stop can last
 as long as a STATE_CLEAR sweep, but the window closes at the stop request, so
