@@ -140,20 +140,22 @@ specification, Resets):
 ============== ========================= =============================================
 reset          minimum low               releases in
 ============== ========================= =============================================
-core_rst_n     16.7 ns (2 x core_clk)    core_clk, and hclk for the hclk halves of the
-                                         register handshakes; also holds the adc side
+core_rst_n     16.7 ns (2 x core_clk)    core_clk, adc_clk for the heartbeat, and hclk
+                                         for the core's out-of-reset flag; also holds
+                                         the adc side
 adc_rst_n      62.5 ns (2 x adc_clk)     adc_clk, and core_clk for the FIFO read side
 hresetn        33.3 ns (2 x hclk)        hclk, and core_clk for the core halves of the
                                          register handshakes
 ============== ========================= =============================================
 
 No order is required between them. Two cases need care at power-up. CTRL.RUN
-is cleared only when the core and bus resets are low together, so the chip
-should hold ``core_rst_n`` and ``hresetn`` low at the same time once. After a
-core reset the adc side stays in reset until adc_clk has shown sixteen regular
-edges, because the clock-loss monitor starts with its hold asserted. In test
-mode the synchronizers are bypassed and the pins drive the reset trees
-directly, so all three must be held high while shifting.
+is cleared only while ``core_rst_n`` and ``hresetn`` are low together, because
+its reset synchronizer takes the two pins joined and releases on hclk, so the
+chip should hold both low at the same time once. After a core reset the adc
+side stays in reset until adc_clk has shown sixteen regular edges, because the
+clock-loss monitor starts with its hold asserted. In test mode the
+synchronizers are bypassed and the pins drive the reset trees directly, so all
+three must be held high while shifting.
 
 Stop handshake
 --------------
@@ -208,7 +210,7 @@ centre, its taps and its resets.
 
 A spare gate is used by moving its inputs from the cluster's tie nets to the
 functional nets and connecting its output. A spare flop's reset pin is already
-on a reset net of its domain; its clock pin moves from the tie net to the leaf
+on a leaf of its domain's main reset; its clock pin moves from the tie net to the leaf
 that ``spare_taps.txt`` of the build names for it, or to another tap that the
 clock tree report lists for the cluster within 150 um. D, scan enable and scan
 input stay as the change needs; an ECO flop stays off the chains. After the
