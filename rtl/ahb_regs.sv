@@ -547,10 +547,12 @@ module ahb_regs
         cfg_request_q <= !cfg_request_q;
       end
 
-      // CLEAR_BUSY stays set until a snapshot taken after the clear reached the core
+      // CLEAR_BUSY stays set until a snapshot taken after the clear reached the core. Snapshots that arrive
+      // while the core is down are dropped, so a clear delivered after a core reset stays shown until the
+      // snapshot that also shows its sweep.
       if (command_start && ahb_hwdata[1]) begin
         clear_pending_q <= 1'b1;
-      end else if (status_arrival && (snap_cfg_ack == cfg_request_q)) begin
+      end else if (status_arrival && !core_down && (snap_cfg_ack == cfg_request_q)) begin
         clear_pending_q <= 1'b0;
       end
     end
