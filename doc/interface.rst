@@ -216,11 +216,9 @@ PULSE_COUNT, DROP_COUNT and FLUSH_COUNT keep the values of the last snapshot
 before the reset. The core reset clears the core's counts, so the first
 snapshot after the core is back reads them from 0, and the reset itself counts
 no flush. APPLY_BUSY stays 1 for a transfer that is pending across the reset
-until the core has carried it out, once it has left reset. CLEAR_BUSY is to be
-read once CORE_READY is 1 again. While the core is down it can read 0 as soon
-as the core has taken a STATE_CLEAR that was pending across the reset,
-although the sweep is still under way. The bus reset clears the counters at
-once.
+until the core has carried it out, once it has left reset, and CLEAR_BUSY
+stays 1 for a STATE_CLEAR pending across the reset until its sweep has ended.
+The bus reset clears the counters at once.
 
 Configuration and APPLY
 ~~~~~~~~~~~~~~~~~~~~~~~
