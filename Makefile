@@ -170,7 +170,8 @@ $(PLACE_DIR)/$(DESIGN).def: $(PLACE_DIR)/inputs.sha256
 
 # Clock trees, and timing repair against them
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN).def $(SDC_FILES) tools/tools.mk flow/config.mk flow/util.tcl \
-  flow/post_cts.tcl flow/sram_clocks.tcl flow/spare_resets.tcl scripts/export_def.tcl $(PART_FLOW_FILES)
+  flow/post_cts.tcl flow/sram_clocks.tcl flow/spare_resets.tcl $(filter-out $(PART_FLOW_FILES),flow/spare_taps.tcl) \
+  scripts/export_def.tcl $(PART_FLOW_FILES)
 
 cts: $(CTS_DIR)/$(DESIGN).def
 

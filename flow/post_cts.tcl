@@ -11,10 +11,10 @@ set block [ord::get_db_block]
 
 # Spare flops leave their clock taps
 # Each spare flop was a sink of its branch while the tree was built. Tied low now, it leaves a leaf with a free
-# load beside its cluster, which an ECO can join again by metal. Its reset pin stays on its reset net.
+# load, which an ECO can join again by metal. Its reset pin stays on its reset net. The tree builder can put a
+# cluster's flops on a leaf whose pins lie beyond the tap reach, so the taps are then chosen as for a tree built
+# without them, and such a cluster gets a leaf of its own.
 if { ![info exists ::env(SPARE_FLOP_SINKS)] || $::env(SPARE_FLOP_SINKS) } {
-  set taps [open $::env(RESULTS_DIR)/spare_taps.txt w]
-  puts $taps "# spare flop, clock tap net, reset net (written by the clock tree hook)"
   set tapped 0
   foreach inst [$block getInsts] {
     if { ![string match "spare_*_flop_*" [$inst getName]] } {
@@ -26,8 +26,6 @@ if { ![info exists ::env(SPARE_FLOP_SINKS)] || $::env(SPARE_FLOP_SINKS) } {
     if { $net eq "NULL" || [string match "${prefix}_tie_*" [$net getName]] } {
       utl::error FLW 980 "Spare flop [$inst getName] has no clock tap."
     }
-    set reset [[$inst findITerm RESET_B] getNet]
-    puts $taps "[$inst getName] [$net getName] [expr { $reset eq "NULL" ? "none" : [$reset getName] }]"
     $iterm disconnect
     set tie NULL
     for { set index 0 } { [set candidate [$block findNet ${prefix}_tie_$index]] ne "NULL" } { incr index } {
@@ -44,11 +42,9 @@ if { ![info exists ::env(SPARE_FLOP_SINKS)] || $::env(SPARE_FLOP_SINKS) } {
     $tie setDoNotTouch 1
     incr tapped
   }
-  close $taps
   utl::info FLW 982 "$tapped spare flops tied off their clock taps."
-} else {
-  source $::env(FLOW_DIR)/spare_taps.tcl
 }
+source $::env(FLOW_DIR)/spare_taps.tcl
 foreach net [$block getNets] {
   set driver [net_driver $net]
   if { $driver eq "NULL" } {

@@ -1,4 +1,4 @@
-# Clock taps for spare clusters, after a tree built without the spare flops as sinks
+# Clock taps for spare clusters, after a tree built without the spare flops as sinks or once they have left it
 # A tap is a net of a clock branch, ahead of every leaf clock gate, with fewer than eight loads, that drives no
 # tree buffer and has a pin within SPARE_TAP_UM of the cluster's centre. A cluster that has none on a branch of
 # its domain gets a leaf of its own: a copy of the nearest leaf buffer whose parent net has a free load, placed
