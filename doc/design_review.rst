@@ -794,8 +794,10 @@ runs/26-release-2-2.rst.
        spares had left and gave two of them eight functional loads, so most
        listed reset taps no longer existed
      - serious
-     - the reset pin stays on its reset net for good and only the clock is
-       tied off; the clock tree report checks every spare flop's reset
+     - the reset pin stays on its reset net and only the clock is tied off;
+       after each repair the spare resets are joined again to a leaf of their
+       domain's reset (W5); the clock tree report checks every spare flop's
+       reset
      - clock tree report of ``release-2.2`` (every spare flop on a reset net of its domain); ``make spare-cases`` (a spare reset tied fails)
    * - K2
      - no scan script knew the spares yet, so the floorplan check (7,684 of
@@ -1209,3 +1211,111 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - moderate
      - the point with the fewest places within reach takes the next cluster
      - builds ``main-3.0-3`` and ``main-3.0-4`` (runs/32)
+
+Defects of the 3.0 sources
+--------------------------
+
+Verification of the 3.0 sources at bb7079a found X1 to X7 in the RTL of both
+parts. Each is mended in the RTL, and X3 in the specification and the model as
+well. X1 to X5 each have a bench check that fails on a fault of its kind;
+X6 and X7, which zero-delay simulation cannot show, are found by the reset
+crossing check (``make reset-crossings``), which lists 679 unwaived paths in
+23 groups on the bb7079a netlist and none on the mended one. Work on the mends
+and the layout found W3 to W6. The runs are in runs/34-defects-of-3-0.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - CTRL.RUN cleared by a core reset and a bus reset that were never low
+       together: the clear came from their synchronized copies, which
+       release two hclk edges after their pins
+     - serious
+     - a reset synchronizer of its own whose asynchronous input is the two
+       pins joined (``u_run_rst_sync``)
+     - sweep test: resets 8 ns overlapping to 59.5 ns apart, both orders
+   * - X2
+     - a loop in flight at a LOOP_GAIN switch took the new ALPHA and the old
+       BETA
+     - moderate
+     - ALPHA latched with BETA at launch
+     - apply test: a change while fusion catches up after a stall, bins read
+       back through the windows
+   * - X3
+     - a lit bin with a faint steady return fused to (0, 0) and stayed there:
+       the estimate shift could not scale a small p up
+     - serious
+     - shift 2 msb(L) - 6 with negative shifts to the left, and p' seeded
+       from the lowest lit band's trace word when F truncates to (0, 0)
+     - bands test: a faint return over 28 pulses; the scoreboard against the
+       model
+   * - X4
+     - an adc reset stopped the heartbeat and raised ADC_HOLD and ADC_LOSS,
+       and the marker after it started no segment
+     - serious
+     - the heartbeat takes the core reset alone
+     - sweep test: adc resets released 0 to 23 rises before a marker
+   * - X5
+     - after a core stop the clock-loss monitor counted on from its count
+       before the stop and raised the hold at the restart, which lost
+       markers up to about 17 adc_clk periods later
+     - serious
+     - the monitor judges edges through the stop and only keeps the hold from
+       rising while the root gate is shut; its edge-free count restarts when
+       the gate opens
+     - stop test and restart sweep: twelve restarts, markers counted from the
+       fall of core_stop_req with a loss allowed only within three adc_clk
+       periods
+   * - X6
+     - a core reset reached the bus state machine, HREADYOUT, HRESP and
+       IRQ_STATUS asynchronously, so an access it met could end OKAY or
+       half an ERROR
+     - serious
+     - the bus side sees the core reset only through the out-of-reset flag in
+       ``sync_2ff_clear``, whose second stage the bus reset alone clears; the
+       handshake toggles and status copies leave the core reset
+     - reset crossing check
+   * - X7
+     - a bus reset cleared the applied copy, transfer flags and held low half
+       while the core could be loading them, so a transfer could land torn
+     - serious
+     - those registers lose their asynchronous reset, clear on the bus
+       reset's third hclk edge and load on a FINISH flop of their own; the
+       core takes a request only through a synchronizer
+     - reset crossing check
+   * - W3
+     - on the mended RTL a request that a core reset met was served after
+       CORE_READY had risen, so an access straight after it waited behind
+       the old request
+     - moderate
+     - the out-of-reset flag waits until such a request is served and three
+       idle cycles have passed
+     - sweep test at 133 MHz
+   * - W4
+     - CLEAR_BUSY could fall while the core was down, before the sweep of a
+       STATE_CLEAR pending across the core reset had ended, on a snapshot
+       that the bus side drops
+     - minor
+     - the flag falls only on a snapshot taken while the core is up
+     - not covered by a bench check
+   * - W5
+     - repair at placement put the reset pins of four spare clusters behind
+       a buffer of their own whose branch resets no flop of the domain
+       (release-3.0-512)
+     - moderate
+     - spare resets are joined again to a leaf of their domain's reset after
+       the repairs of the tree, global route and ECO stages
+     - clock tree report
+   * - W6
+     - the tree builder hung the flops of two spare clusters on leaves whose
+       pins lie beyond the 150 um tap reach, after the RTL change
+     - moderate
+     - after the spare flops leave the tree, a cluster with no tap within
+       reach gets a leaf of its own, as in the long part
+     - clock tree report
