@@ -1584,11 +1584,18 @@ ungated branch (``clkctl``, ``clk_monitor``, the reset synchronizers and the
 valid mask, near the clock root) puts flop 3 on that branch below
 ``u_core_free_gate``. The tree builder therefore builds the spare flops into
 leaves, balanced with every other sink. Right after the tree is built, the
-tree hook ties each spare flop's clock low and lists the leaf that it leaves
-in ``spare_taps.txt`` beside the tree database. Each of those leaves then has
-a free load, so the kit's fanout limit of 8 still holds when an ECO joins the
-flop again. A spare flop is never a clock sink or a chain member until an ECO
-connects it.
+tree hook ties each spare flop's clock low. Each of those leaves then has a
+free load, so the kit's fanout limit of 8 still holds when an ECO joins the
+flop again. The builder can hang a cluster's flops on a leaf whose pins lie
+beyond the tap reach, so the hook then chooses the taps as the long part does
+for a tree built without spare sinks: on each branch of the cluster's domain
+the nearest net ahead of the leaf clock gates with fewer than eight loads, no
+repeater load and a pin within 150 um, and where there is none, a leaf of its
+own placed at the cluster, a copy of the nearest leaf buffer whose parent net
+has a free load, driving nothing and kept from repair. ``spare_taps.txt``
+beside the tree database names the first tap of its cluster's main branch for
+each spare flop. A spare flop is never a clock sink or a chain member until an
+ECO connects it.
 
 A tap is a leaf net of a branch with fewer than eight loads, and the clock
 tree report asks each cluster for one within its reach on every branch of its
@@ -1601,10 +1608,9 @@ clusters into one leaf, which may stand a few hundred microns from a cluster.
 
 To use a spare flop, an ECO connects its clock pin to the leaf that
 ``spare_taps.txt`` names for it, or to the nearest tap of the same branch that
-the clock tree report lists for the cluster. On its own leaf the flop stands
-where the tree builder balanced it, so the branch's skew and insertion are
-those of the tree as built with the spare sinks. The clock tree report gives,
-at each corner, the arrival at the taps and the skew and insertion with a
+the clock tree report lists for the cluster. On the leaf it left the flop
+stands where the tree builder balanced it; on a leaf of its own it takes that
+leaf's arrival. The clock tree report gives, at each corner, the arrival at the taps and the skew and insertion with a
 spare on the earliest and latest tap. The wire from a distant tap adds to
 that, about 0.05 ns for 300 um on a leaf buffer.
 
@@ -1625,7 +1631,12 @@ gives the same skews, and scan_clk's insertion is 2.529 ns of 2.7 at the slow
 corner.) A spare on the latest tap changes neither figure, since it stands
 within the branch's spread. Skew is taken over a branch's own sinks here; over
 all of core_clk the report gives 0.453 ns at the slow corner, so a spare on the
-earliest gated tap leaves 0.09 ns of the 0.6 ns budget.
+earliest gated tap leaves 0.09 ns of the 0.6 ns budget. On the 3.0 layout of
+``nueces_csc`` (build ``main-3.0-6``, slow corner, the hand-off extraction) the
+gated branch has 0.462 ns, 0.513 ns with a spare on its earliest tap and 2.404
+ns of insertion. hclk's earliest tap there is ``spare_hclk_01``'s leaf of its
+own, at 1.145 ns against 1.213 ns at its latest, and a spare on it takes hclk's
+skew from 0.063 to 0.069 ns.
 
 The spare flops stay out of the scan chains, and an ECO flop stays unscanned:
 its scan enable and scan input keep their ties. Stitching it into a chain by
