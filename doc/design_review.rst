@@ -235,7 +235,7 @@ with the cases B1 to B10. "Patched bench" means the bench run of the ECO's
 patched copy (``make eco-test``), which passed all twelve runs on the patched
 RTL. "ECO sign-off" means the sign-off run of the ECO layout with
 ``signoff/nueces_csc_eco.toml`` (run ``eco-signoff-record``, every group but
-DRC) and the project's own reports on that layout (runs/15).
+DRC) and the project's own reports on that layout (run record 15).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ each of three planted faults. It also forced the eleven power-only enables to
 1 at once, which the bench passed, as it should, and forced the queue entry
 enables of ``out_stream`` to 0, which the ``stop``, ``apply`` and ``stall``
 runs caught. "Release run" means the 2.0 release run ``release-2.0``
-(runs/19) and the project's own reports on its layout.
+(run record 19) and the project's own reports on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +386,7 @@ runs caught. "Release run" means the 2.0 release run ``release-2.0``
      - serious
      - the histories are addressed (one entry written a sample, read through
        the position), with their own rows below; RAM enables are no candidate
-     - ``workload``, ``bands``; power record runs/17
+     - ``workload``, ``bands``; power record run record 17
    * - P2
      - a restart flush (or STATE_CLEAR, a CTRL.RUN change, a gap word, the
        FIFO read reset) arrives while per-slot gates are closed, so history
@@ -418,7 +418,7 @@ runs caught. "Release run" means the 2.0 release run ``release-2.0``
      - moderate
      - scan_clk's 2.7 ns is the binding budget; eight flops a gate at most;
        the buffer that the tree builder puts under each gate stays, since
-       without it the slew reached 0.58 ns (runs/17)
+       without it the slew reached 0.58 ns (run record 17)
      - clock tree report of the release run; sign-off clocks
    * - P6
      - the crossing entry of ``u_ahb_regs.applied_band_enable_q`` lived only
@@ -434,7 +434,7 @@ runs caught. "Release run" means the 2.0 release run ``release-2.0``
        0.354 ns
      - moderate
      - the specification describes the gate, its buffer and the measured
-       margin; taking the buffer out broke the 0.5 ns slew (runs/17)
+       margin; taking the buffer out broke the 0.5 ns slew (run record 17)
      - clock tree report of the release run
    * - G2
      - the Power section gave 38.00 mW as flops, combinational cells and
@@ -462,8 +462,8 @@ runs caught. "Release run" means the 2.0 release run ``release-2.0``
      - the plan cited the runs ``power-base`` and ``gated-1``, which had no
        record
      - minor
-     - both are rows of the runs table and in runs/17
-     - runs/17
+     - both are rows of the runs table and in run record 17
+     - run record 17
 
 Speed grade at 133 MHz
 ----------------------
@@ -484,8 +484,8 @@ FIFO, the Liberty figures and every budget of the grade's section, each within
 0.01 ns. The plan was corrected as each fix column says. The request for the
 closure and release 2.1 was then read against the closure plan, the
 sign-off command's notes and the repository, which found S6 to S10. Each row
-names the run that covers it; the runs are in runs/22-grade-133-closure.rst
-and runs/23-release-2-1.rst.
+names the run that covers it; the runs are in run record 22
+and run record 23.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +520,7 @@ and runs/23-release-2-1.rst.
        the 0.6 ns skew with macro pins among the sinks and by the write and
        read sides' setup and hold in the kit's Liberty (specification,
        Budgets at 7.5 ns)
-     - ``trial-133-base`` and ``trial-133-lead`` (runs/20); clock tree report
+     - ``trial-133-base`` and ``trial-133-lead`` (run record 20); clock tree report
        and sign-off slack at the closure
    * - S3
      - ``shift.sdc`` fixed the stop bound at 8.333 ns, and ``flow.sdc`` reads
@@ -540,7 +540,7 @@ and runs/23-release-2-1.rst.
      - moderate
      - the trial is timed at global route after the tree and its hooks, one
        corner a session; ``--early`` serves the constraint checks only
-     - runs/20
+     - run record 20
    * - S5
      - a trial that switched the flow to 7.5 ns on the main line would change
        what ``make signoff`` builds before the grade is closed, and the
@@ -549,7 +549,7 @@ and runs/23-release-2-1.rst.
      - the periods are make variables whose defaults are the 2.0 clocks; the
        trial builds in folders of its own
      - at the defaults synthesis, placement, tree and global route are
-       byte-identical to the 2.0 build (runs/20); the closure's clean-checkout
+       byte-identical to the 2.0 build (run record 20); the closure's clean-checkout
        release run
    * - C1
      - by the trial's own figures the trace read's planned fixes fall short:
@@ -592,7 +592,7 @@ and runs/23-release-2-1.rst.
      - ``grt-closure-flow`` and ``closure-m1`` to ``closure-m7``: state
        reads +0.301 ns and fusion over +0.48 ns at global route in m7, the
        read-data check passing; the state reads move with the tree, which
-       the hook now corrects from a target taken from three builds (runs/22,
+       the hook now corrects from a target taken from three builds (run record 22,
        Weaknesses)
    * - C4
      - the plan fixed only the worst register group of each class; after those
@@ -656,7 +656,7 @@ and runs/23-release-2-1.rst.
      - ``scripts/timing_classes.py --groups N`` on the timing folder; +0.22 ns
        for setup classes and groups at the slow corner, no negative hold at
        the fast corner
-     - ``closure-m1`` to ``closure-m7`` (runs/22)
+     - ``closure-m1`` to ``closure-m7`` (run record 22)
    * - S8
      - a bench or mutant item listed in ``signoff/pending`` under the locked
        bench would fail the release bars, while the request asked for an
@@ -703,8 +703,8 @@ arithmetic, the staggered grid's cover of 2R^2, the deepest point of the
 idle cell kept, the pairs side by side), the clock taps on the gated tree,
 adc_clk and hclk, the spares under scan shift and the four-state reset, and
 the order of the metal-only ECO's steps. Each row names the run that covers
-it; the runs are in runs/24-spare-cells.rst, runs/25-hold-margin.rst and
-runs/26-release-2-2.rst.
+it; the runs are in run record 24, run record 25 and
+run record 26.
 
 .. list-table::
    :header-rows: 1
@@ -780,7 +780,7 @@ runs/26-release-2-2.rst.
      - moderate
      - the check recorded at global route, before and after the ECO stage and
        at sign-off, and fixed where it drops
-     - runs/25-hold-margin.rst: the removal check keeps +0.265 ns or more at every stage; the margin was lost at a state RAM data input, and the ECO stage now repairs hold to 0.12 ns; sign-off hold of ``release-2.2``
+     - run record 25: the removal check keeps +0.265 ns or more at every stage; the margin was lost at a state RAM data input, and the ECO stage now repairs hold to 0.12 ns; sign-off hold of ``release-2.2``
    * - M9
      - a metal-only ECO that copies ``flow/eco.tcl`` removes fill, legalizes
        and places fill again, which moves base-layer cells
@@ -860,7 +860,7 @@ runs/26-release-2-2.rst.
      - the release record gives the SHA-256 sum of the final DEF, which the
        ECO checks first; GDS files streamed from it are compared with
        ``strmcmp``
-     - runs/26-release-2-2.rst
+     - run record 26
    * - K10
      - the stage check of the spares was not written yet, the starting
        utilization missed the spares, and the text and the check disagreed on
@@ -900,7 +900,7 @@ in mid-wait, the 512th-cycle outcomes, the set, clear, read and ``irq`` of bit
 reset timing of the new paths with no delay cell, the taps and the flops'
 clock arrival, the confinement of the rerouting to the table's 53 nets, the
 recoded next phase and the revision ties under equivalence. The runs are in
-runs/28-revision-0x02.rst and runs/29-release-2-3.rst.
+run record 28 and run record 29.
 
 .. list-table::
    :header-rows: 1
@@ -994,7 +994,7 @@ runs/28-revision-0x02.rst and runs/29-release-2-3.rst.
        registers, both time-outs, the 512th-cycle sweeps, the immediate
        ERRORs, the resets alone and together
      - 0x02 bench at both grades (12 of 12 runs); fifteen planted faults each
-       fail a run (runs/28-revision-0x02.rst)
+       fail a run (run record 28)
    * - T2
      - the scratch session dropped the clock tree's non-default rule, so
        ``net7663`` ran 27 um beside ``clknet_0_u_hclk_mux_clk`` at 0.28 um
@@ -1063,8 +1063,8 @@ trace read at 120 MHz (8.31 ns over two cycles, -0.03 ns in one), the reset
 release across the wider die (at least about +1.8 ns of recovery), the spare
 reach over twelve macros, the power budget and the figures that depend on the
 bin count.
-Work on the change found W1 and W2. The runs are in runs/30-long-part-trial.rst,
-runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
+Work on the change found W1 and W2. The runs are in run record 30,
+run record 31 and run record 32.
 
 .. list-table::
    :header-rows: 1
@@ -1086,7 +1086,7 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - no die goal in the long part's limits yet: the outline follows from
        its own first synthesis, spare cells included, and joins the limits at
        its RTL freeze; what a bank pair shares is chosen and counted
-     - the long part's first synthesis and outline (runs/30); the goals
+     - the long part's first synthesis and outline (run record 30); the goals
        check once the outline joins the limits
    * - L2
      - the first statement of the change said the 2.x macro rows no longer fit
@@ -1098,17 +1098,17 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - the 2.x rows near 2:1 are used; a closed pin row would need a channel
        wide enough for a cluster row, counted in the outline
      - floorplan check and spare reach on the long part's placement and
-       final DEF (runs/30, runs/31)
+       final DEF (run record 30, run record 31)
    * - L3
      - building the long part's trees with the spare flops as sinks, as the
        2.2 scripts do, which cost scan_clk 0.23 ns of its 2.529 ns on a die 18
-       to 36% narrower (runs/27)
+       to 36% narrower (run record 27)
      - moderate
      - the long part's trees are built without spare sinks and the clusters
        get taps afterwards, a tap within 150 um for every branch; insertion
        and skew estimated before the first tree (specification, long part,
        Clock trees)
-     - clock tree report of the long part's first full pass (runs/31)
+     - clock tree report of the long part's first full pass (run record 31)
    * - L4
      - the trace read and the larger die given as the reason for taking the
        long part to 120 MHz only, though the two-cycle read leaves about 6.7
@@ -1116,7 +1116,7 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - minor
      - 120 MHz first by scope; the specification names, from the first full
        pass, the paths that would limit a faster grade
-     - first full pass timing (runs/31); specification, long part
+     - first full pass timing (run record 31); specification, long part
    * - L5
      - the requirements describe one design of 512 bins with ten SRAMs, and
        the long part changes both
@@ -1137,7 +1137,7 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - the replica block moves east of ``u_trace_1``, so the lower channel
        holds the ADC column, the channelizer and the bands as full columns,
        and the outline stays at 56%
-     - trial builds long-1 to long-13 (runs/30)
+     - trial builds long-1 to long-13 (run record 30)
    * - V2
      - the bank select costs wire, not only a 2-to-1 mux: bit i of bank 1 is
        794.5 um from bit i of bank 0, so each mux takes a leg of at least 397
@@ -1147,8 +1147,8 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - the state read cones are laid one bank wide between each pair, with
        the bank select in its cone; the select is named as a faster grade's
        limit if the first full pass confirms it
-     - trial builds long-1 to long-13 (runs/30); first full pass timing
-       (runs/31)
+     - trial builds long-1 to long-13 (run record 30); first full pass timing
+       (run record 31)
    * - V3
      - the clock estimates assume the added width split around the root,
        while the fixed row puts all 794.5 um east of x = 1,381 um and the
@@ -1157,7 +1157,7 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - moderate
      - the core clock root at the centre of the core registers' span, fixed
        before the tree
-     - clock tree report of the long part's first full pass (runs/31)
+     - clock tree report of the long part's first full pass (run record 31)
    * - V4
      - a state window read of a bank 1 word straight after a loop on bank 0
        would return bank 0's data if the answer used the loop's select
@@ -1202,7 +1202,7 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
      - serious
      - the ECO stage removes every delay cell whose fast-corner hold paths
        keep 0.5 ns beyond its own delay
-     - builds ``main-3.0-1`` and ``main-3.0-2`` (runs/32)
+     - builds ``main-3.0-1`` and ``main-3.0-2`` (run record 32)
    * - W2
      - the spare grid's fill stopped placement (FLW-0971) on a point of the
        state RAM's flop strip after a two-flop RTL change: the only places
@@ -1210,7 +1210,7 @@ runs/31-long-part-first-pass.rst and runs/32-512-part-on-3-0.rst.
        chosen for easier points
      - moderate
      - the point with the fewest places within reach takes the next cluster
-     - builds ``main-3.0-3`` and ``main-3.0-4`` (runs/32)
+     - builds ``main-3.0-3`` and ``main-3.0-4`` (run record 32)
 
 Defects of the 3.0 sources
 --------------------------
@@ -1221,7 +1221,7 @@ well. X1 to X5 each have a bench check that fails on a fault of its kind;
 X6 and X7, which zero-delay simulation cannot show, are found by the reset
 crossing check (``make reset-crossings``), which lists 679 unwaived paths in
 23 groups on the bb7079a netlist and none on the mended one. Work on the mends
-and the layout found W3 to W6. The runs are in runs/34-defects-of-3-0.rst.
+and the layout found W3 to W6. The runs are in run record 34.
 
 .. list-table::
    :header-rows: 1

@@ -275,7 +275,7 @@ clock at the fast corner. Three assertions in ``sram_trace`` back it in every
 bench run: no read request and no port B enable follows another by one
 cycle, and the read-data register loads exactly two edges after the macro
 acts. Scratch wrappers that load on the first edge, or that hold the enable
-two cycles, fail all twelve bench runs on them (runs/22, review C1). The chip
+two cycles, fail all twelve bench runs on them (run record 22, review C1). The chip
 needs nothing for this path, which stays inside the block.
 
 Every other exception runs between two clocks, or from or to a port that has
@@ -389,7 +389,7 @@ the slow corner and its worst hold slack 0.07 ns at the fast corner.
 Views of release 1.1
 --------------------
 
-Release 1.1 is the band-enable ECO on the 1.0 layout (runs/15). In commit b2874ae,
+Release 1.1 is the band-enable ECO on the 1.0 layout (run record 15). In commit b2874ae,
 ``make eco-views`` writes the same set of views from the ECO's final database into
 ``build/band_enable/views``, with the patched constraints, the same RC corners
 and the same read-back. The pins, the outline and the supply straps are those
@@ -575,5 +575,5 @@ Its views carry its own name (``nueces_csc_long.gds``, ``.lef``,
 ``nueces_csc_long_MODE_CORNER.lib``, ``.v``, ``spef/CORNER.spef``,
 ``nueces_csc_long_MODE.sdc``), written by ``make PART=long views`` into
 ``build/long/views``. The part is at its first full pass and is not signed
-off (runs/31-long-part-first-pass.rst), so its views are for floorplanning the
+off (run record 31), so its views are for floorplanning the
 chip, not for its sign-off.

@@ -826,7 +826,7 @@ fanout limit of eight binds clock nets too, so a gate's flops make one leaf
 cluster. The tree builder treats each gate as a sink of the tree above it and
 puts one buffer under it, which drives the gate's flops. The kit has the gate
 in one drive strength only, and without that buffer eight flops left the gate
-with a 0.58 ns slew at the slow corner, over the SDC's 0.5 ns (runs/17). The
+with a 0.58 ns slew at the slow corner, over the SDC's 0.5 ns (run record 17). The
 buffer is the stage that the gated flops have more than the others, and it
 costs scan_clk about 0.3 ns of its 2.7 ns insertion budget. Every gate's test
 enable is ``test_mode``, so all gates are open in shift and capture, and every
@@ -916,7 +916,7 @@ Hazards
   products, accumulators, RAM requests and read-done). The gating check at the
   slow corner has the period less the gate's insertion delay for it. The
   worst gating setup path runs from fusion's loop stage to a trace RAM's read
-  request gate, with more than 2 ns to spare (runs/17). Covered by sign-off's
+  request gate, with more than 2 ns to spare (run record 17). Covered by sign-off's
   setup check, which includes the gating checks, and by the project's clock
   gate report.
 - While the root gate is shut, every leaf gate sees its clock low, so its latch
@@ -937,7 +937,7 @@ Hazards
 - A gate clocks eight flops at most, through the one buffer below it, which
   keeps the clock-pin slew under the SDC's 0.5 ns at the slow corner. That
   buffer adds a stage to the gated flops, and scan_clk, which runs through the
-  whole core tree, still keeps its insertion within 2.7 ns (runs/17). Covered
+  whole core tree, still keeps its insertion within 2.7 ns (run record 17). Covered
   by the project's clock tree report, which reads the slew at every gate pin.
 
 Modes and scan
@@ -1211,7 +1211,7 @@ the hooks as they stand and once with leads of 0.45 ns (trace) and 0.2 ns
 +0.594 ns at global route where sign-off read +0.378 ns on the routed 2.0
 layout, so a RAM read at global route reads about 0.2 ns better than at
 sign-off. Worst setup slack by class at the slow corner (``make
-timing-classes``, ``runs/20-grade-133-trial.rst``):
+timing-classes``, run record 20):
 
 ============================== ========= ========================= ========================= ==========================
 class                          8.333 ns  7.5 ns, hooks as they are 7.5 ns, grade's leads     limiting element
@@ -1241,7 +1241,7 @@ gcells over capacity in the middle of ``fuse``, against none at 8.333 ns. The
 sign-off command's grade configuration on the routed 2.0 layout, which was
 never repaired for 7.5 ns, reads -0.430 ns with 204 endpoints short, led by
 the same register groups: the state words into stage 4, the kept amplitude,
-the pair sums, the state write data and the trace reads (runs/20).
+the pair sums, the state write data and the trace reads (run record 20).
 
 Closure plan
 ~~~~~~~~~~~~
@@ -1366,7 +1366,7 @@ As built
 ^^^^^^^^
 
 The closure was built as planned, with these differences, each found in a
-build at global route (runs/22-grade-133-closure.rst):
+build at global route (run record 22):
 
 * Stage 5 registers the shifted estimate's low byte, a test for every
   possible shift of whether the result fits eight bits, and the sign. Stage 6
@@ -1693,7 +1693,7 @@ Depth of the trees with the spare sinks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the spare flops among its sinks, the tree builder built a different
-core_clk tree (runs/27-clock-tree-depth.rst). Of the 0.485 ns that core_clk's
+core_clk tree (run record 27). Of the 0.485 ns that core_clk's
 insertion grew from 2.1 to 2.2, 0.394 ns lies in the trunk from the core_clk
 pin to ``u_core_root_gate``. Its two buffers are ``sg13g2_buf_4`` in 2.2
 (``sg13g2_buf_16`` in 2.1) on about 1,610 um of wire instead of 1,360 um,
@@ -1950,7 +1950,7 @@ addressed costs next to nothing.
 
 The state read decides the state RAMs. It is a one-cycle path inside the
 fusion loop, from the macro's clock to the wrapper's read-data register, and
-in 2.1 it had +0.301 ns at global route at 7.5 ns (``closure-m7``, runs/22).
+in 2.1 it had +0.301 ns at global route at 7.5 ns (``closure-m7``, run record 22).
 At 8.333 ns the same path gains the 0.833 ns of period and loses 0.025 ns of
 uncertainty, so it would have +1.11 ns. A 1P 1024x64 macro is 0.86 ns slower
 to its output (0.90 ns derated), which leaves about +0.2 ns at global route.
@@ -1961,7 +1961,7 @@ two loops must fit a slot while fusion catches up (Schedule). Two banks of the
 2.x macro keep the 2.x path. Each bank's ``DOUT`` goes to its own read-data
 register, and the bank select, from bit 9 of the loop's bin, is a multiplexer
 behind those registers in the cone of stage 4. Stages 4 and 5 had +0.633 ns
-at 8.333 ns in the 2.0 trial (``grt-2.0-classes``, runs/20), and the 2.1
+at 8.333 ns in the 2.0 trial (``grt-2.0-classes``, run record 20), and the 2.1
 closure split them further, so stage 4 can take a 2-to-1 select at 120 MHz. Only the addressed bank
 is enabled for a loop or a window access, so the banks draw the energy of one
 2.x macro. STATE_CLEAR writes both banks of a half in the same cycle and
@@ -1998,7 +1998,7 @@ runs, for the bus side to acknowledge the closing, and for an offered word to
 be taken. Fusion does not catch up on the pulse first. The bins it has not
 fused stay in the trace RAMs, and the restart's flush abandons the pulse. So
 the drain does not depend on the bin count. In the stop runs of release 2.3 at
-8.333 ns (seed 21, runs/29, ``reports/stop_restart_2_3_excerpt.txt``) a stop
+8.333 ns (seed 21, run record 29, ``reports/stop_restart_2_3_excerpt.txt``) a stop
 was acknowledged 240 ns after its request, and 4,430 ns after it when the
 request met a STATE_CLEAR sweep (event 7). The long part's sweep covers 512
 addresses as well, so the same figures hold for it. Output resumes before the
@@ -2119,7 +2119,7 @@ change. We start from release 2.2 and these records:
 =============================================== =================================== ===============================
 figure                                          value                               source
 =============================================== =================================== ===============================
-block at 120 MHz, release 2.2                   39.22 mW, clock trees 9.85 mW       ``record-2.2-120`` (runs/26,
+block at 120 MHz, release 2.2                   39.22 mW, clock trees 9.85 mW       ``record-2.2-120`` (run record 26,
                                                                                     and Cost under Spare cells
                                                                                     and metal-only ECOs)
 by domain in 2.2, flops and tree                core_clk ungated 10.71 and 6.36 mW, integration notes, Power
@@ -2128,7 +2128,7 @@ by domain in 2.2, flops and tree                core_clk ungated 10.71 and 6.36 
                                                 0.39 mW
 the rest, 2.2                                   combinational 7.41 mW, RAMs         integration notes, Power
                                                 1.93 mW, leakage 0.06 mW
-by unit, 2.0 RTL on the frozen outline          ``chan`` 7.67, each ``corr`` 2.05   ``gated-outline`` (runs/17)
+by unit, 2.0 RTL on the frozen outline          ``chan`` 7.67, each ``corr`` 2.05   ``gated-outline`` (run record 17)
                                                 to 2.14, ``fuse`` 4.97,
                                                 ``ahb_regs`` 2.86, ``adc_fifo``
                                                 0.88, ``out_stream`` 0.34, each
@@ -2136,7 +2136,7 @@ by unit, 2.0 RTL on the frozen outline          ``chan`` 7.67, each ``corr`` 2.0
                                                 replica 0.49 to 0.52, each trace
                                                 0.15 to 0.16, trees, fill and
                                                 port buffers 9.77 mW
-by unit, 2.1 closure at 7.5 ns before fusion's  ``chan`` 10.25, each ``corr`` 2.93, ``record-m5-133`` (runs/22)
+by unit, 2.1 closure at 7.5 ns before fusion's  ``chan`` 10.25, each ``corr`` 2.93, ``record-m5-133`` (run record 22)
 leaf gates                                      ``fuse`` 6.08, trees and gates
                                                 11.56 mW
 spare sinks in the trees                        0.39 mW at 120 MHz (2.2 against     Spare cells and metal-only
@@ -2195,12 +2195,12 @@ The trees are built on the first placement of the long part, so these figures
 are estimates to check the budgets against beforehand. The budgets are 3.0 ns
 of insertion on core_clk, 2.7 ns on the others, 0.6 ns of skew a domain and
 0.5 ns of slew, all at the slow corner. They start from release 2.2 (integration notes,
-Clocks; runs/26) and from the trees that runs/27 built on the 2.2 placement
+Clocks; run record 26) and from the trees that run record 27 built on the 2.2 placement
 without the spare flops as sinks. The long part builds its trees that way and
 joins the spare clusters to their taps afterwards.
 
 A wider die adds wire between the clock pins, the clock root at the register
-centroid and the farthest sinks. The trunks that runs/27 traced give the cost
+centroid and the farthest sinks. The trunks that run record 27 traced give the cost
 of that wire, 0.311 ns over 1,302 um with two ``sg13g2_buf_16`` in 2.1 and 0.595 ns
 over 1,465 um with two ``sg13g2_buf_4`` in 2.2, so 0.24 to 0.41 ns a
 millimetre. A die 18 to 36% wider than 2295.84 um adds 413 to 827 um. The
@@ -2225,10 +2225,10 @@ hclk       1.045 ns       1.007 ns (2.0)  up to 166 um from the north    1.05 to
                                           pins to the bus region         1.11 ns
 ========== ============== =============== ============================== ============== ======
 
-The figures without spare sinks are runs/27's (the 2.2 trees rebuilt without
+The figures without spare sinks are run record 27's (the 2.2 trees rebuilt without
 them, scaled by 2.2's ratio of signed-off to estimated insertion) for core_clk
 and scan_clk, and release 2.0's, which had no spares, for adc_clk and hclk
-(runs/17). The low end of each estimate takes the narrow die, the faster wire
+(run record 17). The low end of each estimate takes the narrow die, the faster wire
 and, below the root, half the added width, as when the die grows on both sides
 of the root. The high end takes the wide die, the slower wire and all of the
 added width on one side.
@@ -2244,7 +2244,7 @@ set by the lead of the ``u_state_hi`` clock pin, which the tree hook bounds so
 that the latest sink stays within 0.5 ns of it (integration notes, Clocks).
 The long part has four state bank pins under the same hook, so we expect 0.3
 to 0.5 ns against 0.6 ns. adc_clk and hclk had 0.028 ns each and stay near
-that. The spare taps need care. On the runs/27 tree without spare sinks, a
+that. The spare taps need care. On the run record 27 tree without spare sinks, a
 spare on the earliest gated tap gave 0.639 ns, so the join after the tree must
 give each cluster a tap that keeps the skew within 0.6 ns, and the clock tree
 report must pass with a spare on every tap it lists.
@@ -2252,7 +2252,7 @@ report must pass with a spare on every tap it lists.
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis of the long part (runs/30, on the RTL of the freeze below)
+The first synthesis of the long part (run record 30, on the RTL of the freeze below)
 gives 52,165 cells and 7,853 registers, 52,152 cells and 813,053 um2 without
 the twelve SRAMs. Each state wrapper grows by 268 cells over the 512-bin part:
 the upper bank's enables, its 64 read-data flops with their leaf gates, the

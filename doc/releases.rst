@@ -22,9 +22,9 @@ floorplan and both grades, and ``nueces_csc_long`` has 1,024 bins, twelve
 SRAMs and an outline of its own (specification, Long-fiber part).
 
 The 512-bin part was closed again on the 3.0 sources at both grades
-(runs/32-512-part-on-3-0.rst) and signed off in the run ``release-3.0-512``
-(runs/33-release-3-0-512.rst). The long part went through its trial and first
-full pass (runs/30-long-part-trial.rst, runs/31-long-part-first-pass.rst) to
+(run record 32) and signed off in the run ``release-3.0-512``
+(run record 33). The long part went through its trial and first
+full pass (run record 30, run record 31) to
 its RTL freeze at add1445. Its outline joins its limits before its closure, and
 3.0 is released once both parts are signed off.
 
@@ -35,7 +35,7 @@ its commit.
 Release 2.3
 -----------
 
-Commit 7f07759, release run ``release-2.3`` (runs/29-release-2-3.rst).
+Commit 7f07759, release run ``release-2.3`` (run record 29).
 
 Release 2.3 is revision 0x02, the first metal-only ECO on the 2.2 layout: the
 base masks of 2.2 stay as they are and only Metal1 to Metal4 and Via1 to Via3
@@ -47,7 +47,7 @@ window access or such a COMMAND write that ended by the time-out (interface,
 Waits on the core). The change uses 18 gates and 2 flops of three spare
 clusters and changes the pins of 53 nets (``eco/spare_map.txt``), routed on
 Metal1 to Metal4 with every other net of 2.2 held (specification, Metal-only
-ECO procedure; runs/28-revision-0x02.rst). ``rtl/`` and ``tb/`` keep 2.2, and
+ECO procedure; run record 28). ``rtl/`` and ``tb/`` keep 2.2, and
 the RTL and bench change is the patch ``eco/core_timeout.patch``.
 
 The release run ``release-2.3``, a clean checkout through ``make signoff
@@ -58,7 +58,7 @@ ended in SIGNOFF PASS for all four configurations (``nueces_csc``,
 project's own checks passing on both layouts at each grade's clocks.
 
 The same release corrected the reading of 2.2: the depth of the 2.2 clock
-trees is traced to the spare flops as sinks (runs/27-clock-tree-depth.rst),
+trees is traced to the spare flops as sinks (run record 27),
 the specification says what stands in the column east of the replica block,
 the README is short and the release history is this document.
 
@@ -71,7 +71,7 @@ nets in yellow, around the three clusters by the bus registers.
 Release 2.2
 -----------
 
-Commit c4e0c85, release run ``release-2.2`` (runs/26-release-2-2.rst).
+Commit c4e0c85, release run ``release-2.2`` (run record 26).
 
 Release 2.2 adds spare cells and a metal-programmable revision, and is the
 base layout for metal-only ECOs. The function, the register map (ID
@@ -81,9 +81,9 @@ buffers, diodes, tie cells and four scan flops with reset each) on a staggered
 grid of 380 um reach over each clock domain's standard-cell area, with clock
 taps built in for every cluster, and the revision field of ID (bits 7:0) comes
 from a pair of tie cells a bit that a metal change can move (specification,
-Spare cells and metal-only ECOs; runs/24-spare-cells.rst). The ECO stage now
+Spare cells and metal-only ECOs; run record 24). The ECO stage now
 repairs hold to its margin on sign-off's RC corners, which takes the worst hold
-at sign-off from +0.006 to +0.102 ns (runs/25-hold-margin.rst).
+at sign-off from +0.006 to +0.102 ns (run record 25).
 
 The release run ``release-2.2``, a clean checkout of commit c4e0c85 through
 ``make signoff SIGNOFF_FLAGS=--release`` with an empty ``signoff/pending``,
@@ -115,7 +115,7 @@ Changes from 2.1:
   frees only the state read-data flops; the ECO stage times its extraction at
   sign-off's RC corners and repairs hold to 0.12 ns, removing decap cells
   beside the drivers to make room; the tree hook measures the state RAM pin
-  lead as setup sees it (runs/24-spare-cells.rst, State RAM clock pins).
+  lead as setup sees it (run record 24, State RAM clock pins).
 - Checks: the floorplan check (CI) counts the spares by kind and holds the
   reach of every domain at placement and on the final DEF; a spare list check
   after every stage; the scan scripts count spare flops apart; the clock tree
@@ -132,7 +132,7 @@ Changes from 2.1:
 Release 2.1
 -----------
 
-Commit 002f796, release run ``release-2.1`` (runs/23-release-2-1.rst).
+Commit 002f796, release run ``release-2.1`` (run record 23).
 
 Release 2.1 is the 133 MHz grade. One layout is signed off as ``nueces_csc``
 at 120 MHz and as ``nueces_csc_133`` at 133 MHz, trace reads take two cycles,
@@ -266,7 +266,7 @@ Changes from 2.0:
   the butterfly sign, the first-term flag and a fresh-product flag per
   butterfly; the output skid head loads through one mux selected by
   ``fus_ready``. Band words reach the trace RAMs two core cycles later and a
-  trace window read answers one cycle later (doc/integration.rst, Latency).
+  trace window read answers one cycle later (integration notes, Latency).
 - Layout: built at 7.5 / 28.125 ns by default; setup repaired to a 0.25 ns
   margin; the state RAM read cones placed beside their pins, the read-data
   nets kept from repair and checked; SRAM clock leads bounded against the
@@ -278,12 +278,12 @@ Changes from 2.0:
   reports at each grade's clocks; ``runs/signoff.csv`` holds both
   configurations' rows.
 - Views: ``build/views`` (133 MHz SDC and Liberty) and ``build/views_120``
-  (120 MHz); GDS, LEF, netlist and SPEF are shared (doc/integration.rst).
+  (120 MHz); GDS, LEF, netlist and SPEF are shared (integration notes).
 
 Release 2.0
 -----------
 
-Commit 1973e96, release run ``release-2.0`` (runs/19-release-2-0.rst).
+Commit 1973e96, release run ``release-2.0`` (run record 19).
 
 Release 2.0 adds clock gating and power recovery, with band enable in the
 sources: leaf clock gates, decap cells and a wider replica RAM gap. It was
@@ -299,31 +299,31 @@ Changes from 1.1:
   products and accumulators, channelizer band data and newest samples, the
   output queue, the RAM wrappers' address, data and read-data registers) load
   through 452 leaf clock gates behind ``gated_register``. No gated register has
-  a reset or a clear. The design review of the change is in
-  doc/design_review.rst (P1 to P6, G1 to G5).
+  a reset or a clear. The design review of the change holds P1 to P6 and G1
+  to G5.
 - Layout: the tree builder puts one buffer under each leaf gate, which the
   kit's single-strength gate needs for the slew; decap cells fill the free
-  sites before detailed routing (runs/18-decap.rst); the lower replica RAM
-  pair stands one row lower (5.96 um gap, runs/13); the floorplan keeps the
+  sites before detailed routing (run record 18); the lower replica RAM
+  pair stands one row lower (5.96 um gap, run record 13); the floorplan keeps the
   outline of the RTL freeze. Pins, outline, supply grid and clock roots are
   unchanged.
 - Views: new Liberty, netlist, SPEF, SDC, LEF and GDS; the LEF's pins and
-  outline are those of 1.0 (doc/integration.rst, Views of release 2.0).
+  outline are those of 1.0 (integration notes, Views of release 2.0).
 
 Release 1.1
 -----------
 
-Commit b2874ae, release run ``release-1.1`` (runs/16-release-1-1.rst).
+Commit b2874ae, release run ``release-1.1`` (run record 16).
 
 Release 1.1 adds band enable as a functional ECO on the 1.0 layout
 (``nueces_csc-eco``). Its ECO build lives in that commit only, since 2.0 moved
 band enable into the sources. The ECO's stages and runs are recorded in
-runs/15-eco-band-enable.rst.
+run record 15.
 
 Release 1.0
 -----------
 
-Commit 3aa5edd, release run ``signoff-release`` (runs/12-signoff-release.rst).
+Commit 3aa5edd, release run ``signoff-release`` (run record 12).
 
 Release 1.0 is the first release. It ended in SIGNOFF PASS under the release
 bars.
