@@ -138,6 +138,18 @@ foreach bank [get_cells -quiet {u_state_lo.u_macro u_state_lo.u_macro_upper u_st
       set upper_net [$input getNet]
     }
   }
+  # The kit allows eight loads a net, and both banks of a long-part wrapper can climb onto the same net.
+  set upper_loads 0
+  foreach load [$upper_net getITerms] {
+    if { [$load isInputSignal] } {
+      incr upper_loads
+    }
+  }
+  if { $upper_loads >= 8 } {
+    utl::info FLW 954 [format "%s clock pin %+.3f ns after its earliest read-data flop stays on its leaf: %s has %d loads" \
+      $wrapper $lag [$upper_net getName] $upper_loads]
+    continue
+  }
   $iterm disconnect
   $iterm connect $upper_net
   estimate_parasitics -placement
