@@ -3935,7 +3935,10 @@ module nueces_tb;
     // A state window read, and an APPLY with a STATE_CLEAR behind it, each
     // straight after a STATE_CLEAR. The sweep takes the same time in both
     // parts, so every wait ends well before the time-out. Run with RUN at 0,
-    // so that the words before the sweep are known.
+    // so that the words before the sweep are known. Then a bus reset drops a
+    // state read that waits behind the sweep, and a replica access in the
+    // first cycle after it must be served once fusion has answered the
+    // dropped read.
     static task automatic clear_waits();
       ahb_result_t result;
       ahb_result_t apply_result;
@@ -3972,6 +3975,51 @@ module nueces_tb;
       check_timeout_bit(0, "waits during STATE_CLEAR");
       $display("WAITS during STATE_CLEAR: state window read %0d, APPLY %0d, STATE_CLEAR behind the APPLY %0d wait states (time-out after %0d and %0d)",
                result.waits, apply_result.waits, clear_result.waits, WINDOW_TIMEOUT_WAITS, COMMAND_TIMEOUT_WAITS);
+
+      // bus reset behind the sweep, then a replica read and a replica write
+      for (int round = 0; round < 2; round++) begin
+        ahb_result_t first_result;
+        settings_t kept;
+        logic [3:0] irq_kept;
+        logic [15:0] data;
+        int band;
+        int word;
+        int cycle;
+        string what;
+
+        kept = staged;
+        irq_kept = irq_enable_bits;
+        band = rng.range(0, BANDS - 1);
+        word = round == 0 ? 16 * 2 + rng.range(0, TAPS - 1) : 16 * rng.range(10, 15) + rng.range(0, TAPS - 1);
+        data = round == 0 ? model.replica[band][word] : 16'(rng.next());
+        what = round == 0 ? "replica read" : "replica write";
+        reg_write(COMMAND, 32'h2);
+        model.state_clear();
+        repeat (20) @(posedge hclk);
+        cycle = rng.range(8, 60);
+        note($sformatf("bus reset in data cycle %0d of a state read behind STATE_CLEAR, then a %s", cycle, what));
+        transfer_at(state_address(rng.chance(50), rng.range(0, BINS - 1)), 0, 32'h0, AT_BUS_RESET, cycle,
+                    cycle_offset(), result);
+        if (!result.interrupted)
+          fail($sformatf("state read behind STATE_CLEAR answered after %0d wait states, before the bus reset", result.waits));
+        ahb_transfer(replica_address(band, word), round, {16'h0, data}, 3'd2, first_result);
+        if (first_result.error)
+          fail($sformatf("%s straight after a bus reset behind STATE_CLEAR answered ERROR after %0d wait states",
+                         what, first_result.waits));
+        if (round == 0 && first_result.data !== {16'h0, data})
+          fail($sformatf("replica %0d word %0d reads %h straight after a bus reset behind STATE_CLEAR, model %h", band,
+                         word, first_result.data, data));
+        if (round == 1) begin
+          model.replica_write(band, word, data);
+          reg_expect(replica_address(band, word), {16'h0, data}, "replica word written straight after a bus reset");
+        end
+        check_timeout_bit(0, {what, " straight after a bus reset behind STATE_CLEAR"});
+        note($sformatf("%s straight after the bus reset served after %0d wait states", what, first_result.waits));
+        wait_status(CLEAR_BUSY, 0, 400, "STATE_CLEAR across a bus reset");
+        write_settings(kept);
+        set_irq_enable(irq_kept);
+        check_registers("after a bus reset behind STATE_CLEAR");
+      end
 
       // bins spread over both banks read back cleared
       for (int n = 0; n < 8; n++) bin_list.push_back(n * BINS / 8 + rng.range(0, BINS / 8 - 1));
