@@ -60,7 +60,10 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" } {
     set root [clock_domain $inst]
     if { [dict exists $domain_names $root] } {
-      lassign [$inst getLocation] x y
+      # Centres, as the floorplan check measures the reach from them
+      set box [$inst getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
       dict lappend flop_places [dict get $domain_names $root] [format "\[%.1f, %.1f\]" [dbu_to_um $x] [dbu_to_um $y]]
     }
   }

@@ -46,8 +46,13 @@ def main():
     flop_margin = geometry["flop_margin"]
     areas = {"core": cells}
     for domain, region in (("adc", geometry["adc_region"]), ("hclk", geometry["hclk_region"])):
-        around = [(fx - flop_margin, fy - flop_margin, fx + flop_margin, fy + flop_margin)
-                  for fx, fy in geometry["flops"][domain]]
+        around = []
+        for fx, fy in geometry["flops"][domain]:
+            # Global placement can leave a flop inside a macro's halo, and legalization then moves it out at any
+            # side, so the rows around that blockage count instead of the flop's own.
+            held = [box for box in geometry["blockages"] if box[0] <= fx <= box[2] and box[1] <= fy <= box[3]]
+            around.extend(grown(held, flop_margin) if held
+                          else [(fx - flop_margin, fy - flop_margin, fx + flop_margin, fy + flop_margin)])
         areas[domain] = cells & (inside(x, y, regions[region]) | inside(x, y, around))
     reach = np.where(near, geometry["near_reach"], geometry["reach"])
 
