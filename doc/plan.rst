@@ -1529,10 +1529,16 @@ added along them rather than set by the grid.
 
 A domain's area is where its logic stands. core_clk logic stands in every
 row, the FIFO read side in the west column included. The adc_clk area is the
-``u_adc_capture_u_adc_fifo`` region and the rows within 20 um of any adc_clk
-flop outside it (its reset synchronizers stand at the clock root), and the
-hclk area likewise the ``u_ahb_regs`` region and the rows around its flops
-outside it. A cluster of any domain may stand wherever it fits.
+``u_adc_capture_u_adc_fifo`` region and the rows within 20 um of the centre
+of any adc_clk flop outside it (its reset synchronizers stand at the clock
+root), and the hclk area likewise the ``u_ahb_regs`` region and the rows
+around its flops outside it. The grid is laid after global placement, which
+can leave a flop inside a macro's halo; legalization then moves it out at some
+side, so such a flop counts as the rows within 20 um of that blockage. A
+cluster of any domain may stand wherever it fits. On the 3.0 layout of
+``nueces_csc`` (``main-3.0-7``) the grid gives 33 clusters, 1,254 cells: 25 for
+core_clk (144 um of 150 at the worst point, in ``out_stream``), four for
+adc_clk (366.8 um of 380) and four for hclk (367.8 um of 380).
 
 In build ``spares-m4`` the grid gives these clusters, 1,178 cells in all:
 
@@ -1632,11 +1638,11 @@ corner.) A spare on the latest tap changes neither figure, since it stands
 within the branch's spread. Skew is taken over a branch's own sinks here; over
 all of core_clk the report gives 0.453 ns at the slow corner, so a spare on the
 earliest gated tap leaves 0.09 ns of the 0.6 ns budget. On the 3.0 layout of
-``nueces_csc`` (build ``main-3.0-6``, slow corner, the hand-off extraction) the
-gated branch has 0.462 ns, 0.513 ns with a spare on its earliest tap and 2.404
-ns of insertion. hclk's earliest tap there is ``spare_hclk_01``'s leaf of its
-own, at 1.145 ns against 1.213 ns at its latest, and a spare on it takes hclk's
-skew from 0.063 to 0.069 ns.
+``nueces_csc`` (build ``main-3.0-7``, signed off as ``release-3.0b-512``, slow
+corner, the hand-off extraction) the gated branch has 0.427 ns, 0.500 ns with
+a spare on its earliest tap and 2.129 ns of insertion. hclk's earliest tap
+there is ``spare_hclk_01``'s leaf of its own, at 1.067 ns against 1.134 ns at
+its latest, and a spare on it takes hclk's skew from 0.062 to 0.066 ns.
 
 The spare flops stay out of the scan chains, and an ECO flop stays unscanned:
 its scan enable and scan input keep their ties. Stitching it into a chain by

@@ -28,6 +28,17 @@ full pass (run record 30, run record 31) to
 its RTL freeze at add1445. Its outline joins its limits before its closure, and
 3.0 is released once both parts are signed off.
 
+Verification of the 3.0 sources found seven defects (design review, X1 to X7),
+mended in the RTL of both parts: CTRL.RUN clears only when the core and bus
+resets overlap, a loop takes ALPHA and BETA from one LOOP_GAIN value, a faint
+lit bin is seeded instead of locking at zero, neither an adc reset nor a core
+stop raises the adc_clk loss, and each side of the register file sees the
+other's reset only through synchronizers. The bench and a reset crossing check
+of the netlist cover them (run record 34). The 512-bin part was laid out again
+and signed off at both grades in the run ``release-3.0b-512`` on commit
+75a0d66, with every project report passing; the long part was taken through a
+full pass again and is not yet signed off.
+
 The metal-only ECO procedure stays in ``eco/`` for later revisions. The 0x02
 mapping, patch and configurations belong to release 2.3 and are rebuilt from
 its commit.
