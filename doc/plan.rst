@@ -2308,4 +2308,7 @@ The long part's RTL is frozen at commit add1445, the last change to rtl/
 (the core's out-of-reset flag), with the figures above: 52,165 cells and the
 outline of 3,090.72 x 1,602.72 um (4.95 mm2) at 56% starting utilization,
 which can now join the long part's limits. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The mends of the seven defects of
+the 3.0 sources (design review, X1 to X7, and W3 and W4) are such changes: on
+their RTL the long part synthesizes to 52,618 cells, and the outline stays
+(run record 34).
