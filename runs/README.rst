@@ -87,6 +87,15 @@ main-3.0-4                   sign-off part  0.351    n/r       0.115     0      
 record-3.0-120               sign-off       1.159    0.00      0.115     0          n/a       51,766 s    2,039,187
 record-3.0-133               sign-off       0.351    0.00      0.115     0          n/a       51,766 s    2,039,187
 release-3.0-512              sign-off       0.351    0.00      0.115     0          0         51,766 s    2,039,187
+main-3.0-5                   sign-off part  0.330    n/r       0.111     0          n/a       51,999 s    n/r
+main-3.0-6                   sign-off part  0.311    n/r       0.112     0          n/a       51,999 s    2,041,602
+record-3.0b-120              sign-off       1.119    0.00      0.112     0          n/a       51,999 s    2,041,602
+record-3.0b-133              sign-off       0.311    0.00      0.112     0          n/a       51,999 s    2,041,602
+release-3.0b-512-first       sign-off       0.311    0.00      0.112     0          0         51,999 s    2,041,602
+main-3.0-7                   sign-off part  0.374    n/r       0.091     0          n/a       51,999 s    n/r
+release-3.0b-512             sign-off       0.374    0.00      0.091     0          0         51,999 s    2,040,497
+long-14                      sign-off part  0.364    n/r       0.102     0          n/a       52,618 s    n/r
+long-14-signoff              sign-off       0.364    0.00      0.102     0          0         52,618 s    2,824,216
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -258,6 +267,23 @@ passed each), and ``release-3.0-512`` signed off that layout at both grades
 (SIGNOFF PASS, 30 passed each; the project's clock tree report failed on four
 spare clusters' reset pins, ``33-release-3-0-512.rst``). Their stop runs are
 ``stop-restart-3.0``.
+The ``main-3.0-5`` and ``-6`` rows are the 512-bin part's builds on the
+mended 3.0 sources at the 133 MHz grade (ten groups with ``--record``, the
+120 MHz setup beside them in the record): ``main-3.0-5`` failed the project's
+clock tree report on two spare clusters' taps, ``main-3.0-6`` gives such a
+cluster a leaf of its own. ``record-3.0b-120`` and ``-133`` are those ten
+groups on ``main-3.0-6``. ``release-3.0b-512-first`` (61b3d22) signed it off
+at both grades, and the project's floorplan check failed the spare reach of
+the adc and hclk domains; ``main-3.0-7`` lays the spare grid from the flops'
+centres and around a macro halo that holds a flop (slack and electrical only,
+``se-3.0b-7``), and ``release-3.0b-512`` (75a0d66) signed it off at both
+grades with every project report passing (``34-defects-of-3-0.rst``); the stop
+runs are ``stop-restart-3.0b``. ``long-14`` is the long part on the mended
+sources (slack and electrical after the fanout fix of the state RAM clock
+pins) and ``long-14-signoff`` its full pass with ``--record``, which failed
+only on the pending row of its record. The ``old-rtl-`` runs there are the bench of
+the mended sources on the RTL of bb7079a and on mixes of old and new RTL, and
+``rdc-3.0b`` the reset crossing check; they have no layout and no row.
 ``release-2.3-first`` (50819bc) signed off both 2.2 configurations and failed
 both ECO configurations on size, equiv, gate-level simulation and record for
 want of the patched RTL's synthesis; ``release-2.3`` (7f07759) repeated it
