@@ -4,6 +4,7 @@
     "rtl/nueces_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/sync_2ff_clear.sv",
+    "rtl/sync_2ff_sclr.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_sync_both.sv",
     "rtl/clock_mux.sv",

@@ -3,6 +3,11 @@
 // A word offered while the FIFO is full is dropped, and the next word written carries the gap bit.
 // Every reset must reach both sides, each through its own synchronizer, because a reset of one
 // side alone would leave the other side counting from a stale pointer.
+// The read side's reset clears the level and the head word only synchronously, at rd_clk rises, so
+// the reader's registers never see them change between two edges. Only the read pointer's Gray
+// copy, which goes to the write side alone, clears asynchronously, so the write side sees an empty
+// FIFO while its own reset holds it, with or without rd_clk. rd_rst_n must stay asserted until
+// rd_clk has risen with it low, which a synchronizer on rd_clk ensures.
 module adc_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
@@ -69,13 +74,13 @@ module adc_fifo (
   end
 
   // Read side
-  sync_2ff #(
+  sync_2ff_sclr #(
     .WIDTH (5)
   ) u_wr_gray_sync (
-    .clk   (rd_clk),
-    .rst_n (rd_rst_n),
-    .d     (wr_gray_q),
-    .q     (wr_gray_at_rd)
+    .clk     (rd_clk),
+    .clear_n (rd_rst_n),
+    .d       (wr_gray_q),
+    .q       (wr_gray_at_rd)
   );
 
   always_comb begin
@@ -88,12 +93,20 @@ module adc_fifo (
   assign pop         = rd_pop && rd_count != 5'd0;
   assign rd_ptr_next = rd_ptr_q + 5'd1;
 
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      rd_ptr_q <= 5'd0;
+    end else if (pop) begin
+      rd_ptr_q <= rd_ptr_next;
+    end
+  end
+
+  // The Gray copy clears with the reset's assertion and then follows rd_ptr_q, which clears at the
+  // next rd_clk rise, before the reset releases.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_ptr_q  <= 5'd0;
       rd_gray_q <= 5'd0;
     end else if (pop) begin
-      rd_ptr_q  <= rd_ptr_next;
       rd_gray_q <= rd_ptr_next ^ (rd_ptr_next >> 1);
     end
   end
@@ -112,7 +125,7 @@ module adc_fifo (
     following_q <= words[rd_ptr_next[3:0]];
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       popped_q <= 1'b0;
     end else begin

@@ -71,7 +71,12 @@ module corr
   assign writing     = slot_valid && (launched_q || at_launch);
   assign next_set    = (set_q >= cfg_set_last) ? cfg_set_first : set_q + 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every flop that forms the replica RAM's request, write select or address takes the core reset
+  // as a synchronous clear: the set, the read counter, the history position, the window access and,
+  // for the trace RAM's port A, the MAC done flags. The request and address then change only at
+  // clock edges, so the wrapper's enables and the clock gate of its address and data registers
+  // sample the same values.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       segment_q  <= 1'b0;
       launched_q <= 1'b0;
@@ -116,7 +121,8 @@ module corr
   assign read_last = read_count_q == TAP_BITS'(TAP_COUNT - 1);
   assign read_next = !flush && (read_start || (reading_q && !read_last));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // synchronous clear (replica request and address)
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_q    <= 1'b0;
       read_count_q <= '0;
@@ -200,7 +206,8 @@ module corr
     assign insert_pending_next = slot_valid || (insert_pending_q && !insert);
     assign newest_at_head_next = insert_pending_next && (position_next == insert_slot_next) && newest_q[1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // synchronous clear (replica read address)
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         position_q       <= '0;
         slot_mod_q       <= '0;
@@ -325,8 +332,9 @@ module corr
       coef_delayed_q <= rep_rdata;
     end
 
-    // The reads of a pair run into the next slot, which may switch the set
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The reads of a pair run into the next slot, which may switch the set.
+    // synchronous clear (replica read address)
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_set_q <= 4'd0;
       end else if (read_start) begin
@@ -490,7 +498,8 @@ module corr
         .q           ({acc_i_q, acc_q_q})
       );
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // synchronous clear (trace RAM port A request)
+      always_ff @(posedge clk) begin
         if (!rst_n) begin
           part_valid_q <= 1'b0;
           part_first_q <= 1'b0;
@@ -576,8 +585,8 @@ module corr
   assign wr_active  = wr_active_q;
 
   // Window accesses take the cycles the correlator leaves free. An access is launched a cycle
-  // ahead into a register, and the address follows the MAC reads only while they run, so an
-  // asynchronous reset can only drop a window write, never move it.
+  // ahead into a register, and the address follows the MAC reads only while they run. The
+  // access flags take the core reset as a synchronous clear, like the read flags above.
   logic       win_pending_q;
   logic       win_access_q;
   logic [2:0] win_flight_q;
@@ -585,7 +594,7 @@ module corr
 
   assign win_launch = win_pending_q && !read_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_pending_q <= 1'b0;
       win_access_q  <= 1'b0;

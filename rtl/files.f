@@ -1,6 +1,7 @@
 nueces_pkg.sv
 sync_2ff.sv
 sync_2ff_clear.sv
+sync_2ff_sclr.sv
 reset_sync.sv
 reset_sync_both.sv
 clock_mux.sv

@@ -214,7 +214,11 @@ module fuse
   // Stage 0 waits for the trace words, stage 1 reads the state RAMs and stage
   // 7 writes them back. A flush kills every stage up to the last, so a loop
   // either emits its word and writes back together or does neither.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stages, the window issue and the sweep form the state RAM requests, so
+  // they take the core reset as a synchronous clear and change only at clock
+  // edges. The wrappers' enables and the clock gate of their address and data
+  // registers then sample one stable request.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage <= '0;
     end else begin
@@ -276,7 +280,8 @@ module fuse
   // state window
   assign state_issue_next = state_pending && stages_clear_next && !sweeping;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // synchronous clear, as for the stages
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_pending <= 1'b0;
       state_issue   <= 1'b0;
@@ -300,7 +305,8 @@ module fuse
   // STATE_CLEAR sweep
   assign sweep_begin = clear_busy && !sweeping && stages_clear_next && !state_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // synchronous clear, as for the stages
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_busy <= 1'b0;
       sweeping   <= 1'b0;
@@ -328,8 +334,8 @@ module fuse
   end
 
   // The address, data and write selects at the state RAM inputs are flops
-  // without reset, so a reset that asserts mid-cycle can only drop the request
-  // and never tears an address or word on its way into the wrapper.
+  // without reset, so no reset changes an address or word on its way into the
+  // wrapper.
   always_ff @(posedge clk) begin
     writeback_select <= stage[6] && !flush;
     sweep_select     <= sweep_begin || (sweeping && (sweep_address != SWEEP_LAST));

@@ -132,8 +132,10 @@ module nueces_csc (
     .rst_n      (adc_hb_rst_n)
   );
 
+  // The FIFO read side clears synchronously, so its synchronizer runs on the gated clock: the reset
+  // then releases only after the read side has taken it, also when it asserts during a stop.
   reset_sync u_fifo_rd_rst_sync (
-    .clk        (core_fclk),
+    .clk        (core_gclk),
     .arst_n     (adc_source_n),
     .test_mode  (test_mode),
     .test_rst_n (core_rst_n),
@@ -313,11 +315,12 @@ module nueces_csc (
     .flush_event     (flush_event)
   );
 
-  // A reset of the FIFO read side ends the segment, also when it hits in mid-slot.
+  // A reset of the FIFO read side ends the segment, also when it hits in mid-slot. Like the read
+  // side, the flag clears synchronously, so the channelizer sees it change only at clock edges.
   logic fifo_live_q;
   logic fifo_restart;
 
-  always_ff @(posedge core_gclk or negedge fifo_rd_rst_n) begin
+  always_ff @(posedge core_gclk) begin
     if (!fifo_rd_rst_n) begin
       fifo_live_q <= 1'b0;
     end else begin

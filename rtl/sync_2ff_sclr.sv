@@ -1,0 +1,27 @@
+// Two-flop synchronizer with a synchronous clear. The clear acts only at clock rises, so q changes only
+// at clock rises of its own domain, also when the clear asserts asynchronously.
+module sync_2ff_sclr #(
+  parameter int unsigned WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      stage1_q <= '0;
+      stage2_q <= '0;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
