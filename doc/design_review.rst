@@ -1223,6 +1223,13 @@ crossing check (``make reset-crossings``), which lists 679 unwaived paths in
 23 groups on the bb7079a netlist and none on the mended one. Work on the mends
 and the layout found W3 to W6. The runs are in run record 34.
 
+The same reset crossing work found two more places with the cause of X6 and
+X7, a reset whose assertion reaches registers that sample it without taking
+that reset: X8 and X9. Both are mended in the RTL. With their listing removed
+from the crossing configuration, the check fails on the netlist of the
+earlier RTL (1,883 unwaived paths in 62 groups) and passes on the mended one.
+The runs are in run record 35.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 10 30 12
@@ -1288,6 +1295,24 @@ and the layout found W3 to W6. The runs are in run record 34.
      - those registers lose their asynchronous reset, clear on the bus
        reset's third hclk edge and load on a FINISH flop of their own; the
        core takes a request only through a synchronizer
+     - reset crossing check
+   * - X8
+     - a core reset that asserted just before the edge at which a RAM wrapper
+       took a write request could let the enables take the write while the
+       address and data registers loaded torn, because the request came from
+       flops that the core reset cleared asynchronously
+     - serious
+     - every flop that forms a wrapper's request, write select or address
+       takes the core reset as a synchronous clear
+     - reset crossing check
+   * - X9
+     - an adc reset cleared the FIFO read side and ``fifo_live_q`` at any
+       point of the core_clk period, so an APPLY that a marker activated in
+       that cycle could be lost or take effect in part
+     - serious
+     - the read side and ``fifo_live_q`` clear synchronously, and their
+       synchronizer runs on the gated core clock. Only the Gray copy of the
+       read pointer keeps its asynchronous clear
      - reset crossing check
    * - W3
      - on the mended RTL a request that a core reset met was served after

@@ -146,7 +146,8 @@ reset          minimum low               releases in
 core_rst_n     16.7 ns (2 x core_clk)    core_clk, adc_clk for the heartbeat, and hclk
                                          for the core's out-of-reset flag; also holds
                                          the adc side
-adc_rst_n      62.5 ns (2 x adc_clk)     adc_clk, and core_clk for the FIFO read side
+adc_rst_n      62.5 ns (2 x adc_clk)     adc_clk, and the gated core_clk for the FIFO
+                                         read side
 hresetn        33.3 ns (2 x hclk)        hclk, and core_clk for the core halves of the
                                          register handshakes
 ============== ========================= =============================================

@@ -442,6 +442,10 @@ APPLY against a frame marker                     An APPLY whose data phase ends 
                                                  the two markers is free, because the marker passes the
                                                  FIFO and the slot spacing while the transfer crosses
                                                  into core_clk.
+APPLY against an adc reset                       The reset ends the segment, and an APPLY waiting for a
+                                                 marker becomes active whole, at the marker that the
+                                                 core takes as the reset reaches it or when the segment
+                                                 ends. It is never lost or applied in part.
 ``CTRL.RUN`` set to 1, or STATE_CLEAR, against   The segment that follows starts at a marker sampled up
 a frame marker                                   to 1 us before the data phase of the write ends if that
                                                  marker is still in the FIFO, as for APPLY, and otherwise
@@ -471,7 +475,7 @@ COMMAND write that waits behind a transfer       at the first hclk rise after ``
                                                  write lands then, whole. The windows open only after
                                                  that, so a window is free once CORE_READY is 1. A RAM
                                                  write that the reset meets on its way into the RAM
-                                                 is a known limitation (Memories in the specification).
+                                                 lands whole at its own address or not at all.
 core reset while a configuration transfer is     The transfer is carried out once the core has left
 pending (APPLY_BUSY)                             reset, so an APPLY or STATE_CLEAR answered OKAY is never
                                                  lost. APPLY_BUSY stays 1 until then.

@@ -433,15 +433,19 @@ That synchronized reset asserts asynchronously, so clearing address bits could
 tear an address near a clock edge while the write enable still captures a 1.
 The address and data registers load only with a request, and the read data
 register with the read-done flop, each through leaf clock gates (see Power).
-A bus reset leaves the RAMs alone, and a core reset keeps their contents too,
-with one exception that this release does not mend. The request that these
-registers sample comes from a unit (``corr``, ``fuse``) that the core reset
-clears asynchronously. A core reset that asserts just before the core_clk edge
-at which a wrapper takes a write request can let the enables take the write
-while the address or data registers take a torn value, and the RAM then writes
-one word at a wrong address or with wrong data. A trace word written so is
-written again by the next pulse, and the loop updates a state word from the
-wrong value, but a replica word stays wrong until software writes it again.
+
+The request, write select, address and data that a wrapper samples must not
+change between two core_clk edges either, or the enables and the clock gate of
+the address and data registers could each take a different part of a change.
+So every flop that forms them has no reset or takes the core reset as a
+synchronous clear, as the loop stages, window issue and sweep flags of
+``fuse`` and the read, window and MAC-done flags, tap set and history position
+of ``corr`` do. At the first core_clk edge after a core reset asserts, a
+wrapper either takes a write request whole or drops it, and at the next edge
+its enables have been cleared for a whole period, so nothing that the reset
+starts reaches a macro. A write in flight at a core reset therefore lands
+whole at its own address or not at all, and a bus reset leaves the RAMs alone,
+so neither reset changes a RAM word that it did not write.
 
 The 2P RAM has no conflict handling. A window read on port B of the address that
 port A writes in the same cycle is deferred by one cycle. Fusion never reads an
@@ -582,7 +586,7 @@ core     ``core_rst_n``                        core pipeline, FIFO read side, ``
                                                skid FIFO, the core half's delivery, window and     for the heartbeat, hclk for
                                                counter flops, the heartbeat, the out-of-reset      the out-of-reset flag
                                                flag, adc domain (through the adc reset)
-adc      ``adc_rst_n``, the core reset, or     capture, FIFO write side, FIFO read side            adc_clk, core_clk           2 adc_clk periods
+adc      ``adc_rst_n``, the core reset, or     capture, FIFO write side, FIFO read side            adc_clk, gated core_clk     2 adc_clk periods
          the clock-loss hold                   (through its own synchronizer)                      for the read side
 bus      ``hresetn``                           AHB slave, register file, the request and           hclk, core_clk for the      2 hclk periods
                                                acknowledge toggles of both halves, the counters    core half's toggles
@@ -592,7 +596,14 @@ Every reset asserts asynchronously, with or without a clock, and releases
 through a two-flop synchronizer in its own domain. Assertion needs no clock, so
 the minimum length only has to exceed the cells' minimum pulse width, and the
 two periods leave margin for a testbench that drives it with its clock running
-or stopped. A reset may be released at any time after that. The AHB address
+or stopped. A reset may be released at any time after that. A few groups of
+flops take their reset as a synchronous clear instead, so that the registers
+that sample them never see a change between two edges: the RAM enables and
+the flops that form RAM requests (Memories), and the FIFO read side (adc reset
+below). They clear at the first edge of their clock. Until then they hold,
+and so does every register that samples them, which runs on the same clock.
+The ports of the core domain (``fus_valid``, ``core_stop_ack``) come from
+flops with an asynchronous reset and fall at once. The AHB address
 phase, ``HREADYOUT`` and ``HRESP`` flops take ``hresetn`` directly, and the
 slave inserts wait states until the register file has left reset, so a transfer
 in the first hclk cycle after ``hresetn`` rises completes correctly. In test
@@ -629,8 +640,8 @@ What each reset alone does:
   (``fus_valid`` is low), the adc side is held in reset, and RAM window
   accesses, APPLY and STATE_CLEAR answer ERROR at once from the first hclk
   rise after ``core_rst_n`` falls until the core has left reset in core_clk
-  (Registers and waits on the core). The RAM contents are kept, with the
-  exception given in Memories. The core's counts are cleared, and the bus side
+  (Registers and waits on the core). The RAM contents are kept, and a RAM
+  write in flight lands whole or not at all (Memories). The core's counts are cleared, and the bus side
   keeps its last snapshot of them until the core is back. After release the
   core carries out a transfer or window request still pending from before the
   reset. Unless that was an APPLY, it then asks ``ahb_regs`` for the applied
@@ -643,13 +654,16 @@ What each reset alone does:
   the gap flag. A marker in that word or a later one starts the new segment.
   The heartbeat keeps toggling through the reset, so an adc reset is not taken
   for an adc_clk loss and sets no ADC_LOSS. Registers and RAMs are untouched.
-  One race is not mended in this release. The adc reset clears the FIFO read
-  side and ``fifo_live_q`` through ``u_fifo_rd_rst_sync`` at any point of the
-  core_clk period, while the channelizer registers that take the FIFO level,
-  the head word or ``fifo_live_q`` take the core reset only. At the core_clk
-  edge that meets the assertion each of them can see a different part of the
-  change. For example, an APPLY that becomes active in that cycle can be lost
-  or take effect in part.
+  The FIFO read side and ``fifo_live_q`` clear synchronously, at the first or
+  second core_clk edge after the assertion, so the channelizer sees the FIFO
+  level, the head word and ``fifo_live_q`` change only at edges. A
+  configuration that an APPLY left pending becomes active whole, either at a
+  marker taken at that edge or at once when the segment ends. Only the
+  read pointer's Gray copy, which goes to the write side alone, clears at
+  once, so the write side finds the FIFO empty with core_clk running or
+  stopped. The read side's synchronizer runs on the gated core clock, so it
+  releases only after the read side has cleared, also when the reset asserts
+  during a stop.
 * Core reset during a stop, with core_clk stopped. The reset clears
   ``clkctl`` as well, so ``core_stop_ack`` falls at once and the root gate
   opens, which passes no edge while core_clk is stopped. The windows, APPLY
@@ -926,8 +940,9 @@ Hazards
   the root is shut. Either way the first edge after the restart passes exactly
   the gates whose enables are high at that edge, which is the load that 1.1
   made at that edge. A reset while the root is shut clears the control flops
-  with asynchronous resets at once, and the RAM enable flops, which clear
-  synchronously, at the first edge. adc_clk has no leaf gate. Covered by the
+  with asynchronous resets at once, and the RAM enable and request flops and
+  the FIFO read side, which clear synchronously, at the first edge. adc_clk
+  has no leaf gate. Covered by the
   stop runs and the reset runs.
 - The configuration and window data that cross from hclk, and the applied band
   enable, are not gated, so they stay as stable as in 1.1.
