@@ -93,10 +93,12 @@ before ``core_stop_ack`` rises until after it falls. Each level of
 running, or it may go unseen.
 
 ``core_stop_ack`` rises at most 0.38 us after ``core_stop_req`` at 120 MHz
-(0.35 us at 133 MHz), or at most 4.59 us (4.14 us) when a STATE_CLEAR sweep
-runs or starts with the request (derived in the specification, core_clk
-stop). These bounds hold when an offered word is taken, because the drain
-waits while ``fus_valid`` is 1 and ``fus_ready`` 0.
+(0.35 us at 133 MHz) with the correlators' 8 taps, and at most 0.45 us
+(0.42 us) in a build with any other tap count from 9 to 16. When a
+STATE_CLEAR sweep runs or starts with the request, it rises at most 4.59 us
+(4.14 us) after the request at every tap count (derived in the
+specification, core_clk stop). These bounds hold when an offered word is
+taken, because the drain waits while ``fus_valid`` is 1 and ``fus_ready`` 0.
 ``core_stop_ack`` falls at most five core_clk cycles after ``core_stop_req``
 falls, and the RAM windows, APPLY and STATE_CLEAR are served again at most
 three hclk cycles after that (0.1 us after the fall, or later after a core

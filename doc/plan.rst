@@ -747,29 +747,49 @@ synchronizer and one to close), and an offered word is taken.
 path to ``core_stop_ack``                     periods                120 / 133 MHz
 ============================================= ====================== ================
 the last slot through the channelizer and     40 core_clk            333 / 300 ns
-the correlators
-a window access answered after the closing    31 core_clk + 7 hclk   375 / 349 ns
-(W up to 8)
+the correlators, 8 taps
+the same with 16 taps (paired MACs)           49 core_clk            408 / 368 ns
+a window access answered after the closing,   31 core_clk + 7 hclk   375 / 349 ns
+8 taps (W up to 8)
+the same with 16 taps (W up to 16)            39 core_clk + 7 hclk   442 / 409 ns
+the same with 14 taps (the reads of two       46 core_clk + 4 hclk   450 / 412 ns
+slots in a row)
 a COMMAND write carried out at the closing    17 core_clk + 8 hclk   275 / 261 ns
 a STATE_CLEAR carried out at the closing      529 core_clk + 4 hclk  4,475 / 4,034 ns
 a state access behind a sweep (W up to 513)   536 core_clk + 7 hclk  4,583 / 4,137 ns
 ============================================= ====================== ================
 
-A slot can start at the edge that closes the window. With TAPS = 8 the
-channelizer hands its band samples over 17 edges later, the correlators read
-their taps, multiply and write their trace words 15 edges after that, and
-``clkctl`` sees the core idle for two cycles and then masks, shuts the gate
-and acknowledges in three edges, 36 edges after the slot started. The bus side
-acknowledges the closing once no transfer or window access is pending. The
-closing reaches hclk within three hclk edges, and a window access whose
-request toggles in that edge is answered after 13 + W core edges (Waits
-against the time-out). Its answer takes three hclk edges back, the
+A slot can start at the edge that closes the window. The channelizer hands
+its band samples over 17 edges later. A correlator then reads its TAPS taps
+on as many edges, has the last coefficient three edges later, registers its
+part products, its term and its done flag on one edge each and writes its
+trace word on the next, TAPS + 7 edges in all. From 15 taps the reads of a
+pair start with its second slot, and the second MAC takes each coefficient
+one cycle after the first and writes its trace word one edge later, so the
+correlators' part is TAPS + 8 edges. ``clkctl`` then sees the core idle for
+two cycles and masks, shuts the gate and acknowledges in three edges. With
+TAPS = 8 that is 17 + 15 + 4 = 36 edges after the slot started, and with 16
+taps 17 + 24 + 4 = 45 edges.
+
+The bus side acknowledges the closing once no transfer or window access is
+pending. The closing reaches hclk within three hclk edges, and a window
+access whose request toggles in that edge is answered after 13 + W core edges
+(Waits against the time-out). Its answer takes three hclk edges back, the
 acknowledge of the closing one more, and that acknowledge passes the
 synchronizer in ``clkctl`` before the three edges of the mask, the gate and
-the acknowledge, 4 + 13 + W + 6 core and 7 hclk edges in all. A COMMAND write
-whose transfer starts at the closing adds one round trip of seven core edges,
-and a STATE_CLEAR also sets fusion busy eight core edges after its transfer
-starts, for the 513 edges of its sweep.
+the acknowledge, 4 + 13 + W + 6 core and 7 hclk edges in all. The longest W
+is a replica window's wait for a correlator's reads. It reaches TAPS when the
+reads of a slot that started just before the closing begin as the access
+arrives, which gives 39 core and 7 hclk edges with 16 taps. With 14 taps the reads fill a slot of 14
+cycles, so two slots that start 14 cycles apart leave no free cycle between
+their reads. An access that arrives during the reads of the slot before the
+closing is then launched only in the last read of the slot that started at
+the closing, 31 edges after the closing, and answered five edges later. That
+takes 4 + 31 + 5 + 6 core and 4 hclk edges, the slowest path without a
+STATE_CLEAR over the accepted tap counts (8 to 16). A COMMAND write whose
+transfer starts at the closing adds one round trip of seven core edges, and a
+STATE_CLEAR also sets fusion busy eight core edges after its transfer starts,
+for the 513 edges of its sweep. Neither depends on the tap count.
 
 Power
 -----
