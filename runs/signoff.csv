@@ -30,17 +30,17 @@ nueces_csc_133,synth_cells,52268
 nueces_csc_133,timed_endpoints,34626
 nueces_csc_133,wire_length_um,3.71622e+06
 nueces_csc_long,bench_bin_cycles,15
-nueces_csc_long,cell_area_um2,1.05463e+06
+nueces_csc_long,cell_area_um2,1.05528e+06
 nueces_csc_long,core_area_um2,4.77363e+06
 nueces_csc_long,die_area_um2,4.97692e+06
 nueces_csc_long,excepted_endpoints,1018
 nueces_csc_long,exceptions,40
-nueces_csc_long,hold_slack_ns,0.102278
+nueces_csc_long,hold_slack_ns,0.088409
 nueces_csc_long,max_delays_ns,25
 nueces_csc_long,multicycles,3
 nueces_csc_long,period_ns,8.333
-nueces_csc_long,power_mw,40.3133
-nueces_csc_long,setup_slack_ns,0.36367
-nueces_csc_long,synth_cells,52618
-nueces_csc_long,timed_endpoints,36020
-nueces_csc_long,wire_length_um,4.2749e+06
+nueces_csc_long,power_mw,40.3269
+nueces_csc_long,setup_slack_ns,0.229843
+nueces_csc_long,synth_cells,52646
+nueces_csc_long,timed_endpoints,35654
+nueces_csc_long,wire_length_um,4.26355e+06
