@@ -96,6 +96,11 @@ main-3.0-7                   sign-off part  0.374    n/r       0.091     0      
 release-3.0b-512             sign-off       0.374    0.00      0.091     0          0         51,999 s    2,040,497
 long-14                      sign-off part  0.364    n/r       0.102     0          n/a       52,618 s    n/r
 long-14-signoff              sign-off       0.364    0.00      0.102     0          0         52,618 s    2,824,216
+release-3.0c-512-first       GDS            n/r      n/r       n/r       0          n/a       52,268 s    n/r
+record-3.0c-120              sign-off       1.129    0.00      0.096     0          n/a       52,268 s    2,043,910
+record-3.0c-133              sign-off       0.321    0.00      0.096     0          n/a       52,268 s    2,043,910
+release-3.0c-512             sign-off       0.321    0.00      0.096     0          0         52,268 s    2,043,910
+long-15-signoff              sign-off       0.230    0.00      0.088     0          0         52,646 s    2,824,871
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -284,6 +289,16 @@ pins) and ``long-14-signoff`` its full pass with ``--record``, which failed
 only on the pending row of its record. The ``old-rtl-`` runs there are the bench of
 the mended sources on the RTL of bb7079a and on mixes of old and new RTL, and
 ``rdc-3.0b`` the reset crossing check; they have no layout and no row.
+``release-3.0c-512-first`` (086bb81) built the layout of the RTL with the
+reset races mended and stopped at sign-off, which refuses to write the record
+in a release run; ``record-3.0c-120`` and ``-133`` wrote the record on that
+layout, and ``release-3.0c-512`` (f969369) rebuilt it byte for byte and signed
+it off at both grades with every project report passing. ``long-15-signoff``
+is the long part's full pass on the same RTL with ``--record``, SIGNOFF PASS
+with the record written (``35-reset-races.rst``). ``rdc-3.0c`` is the reset
+crossing check before and after those mends, ``bench-3.0c`` the bench of all
+three configurations and ``stop-restart-3.0c`` the stop runs; they have no
+layout and no row.
 ``release-2.3-first`` (50819bc) signed off both 2.2 configurations and failed
 both ECO configurations on size, equiv, gate-level simulation and record for
 want of the patched RTL's synthesis; ``release-2.3`` (7f07759) repeated it
