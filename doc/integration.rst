@@ -121,10 +121,11 @@ the latest sink within 0.5 ns of it. The trees are deeper than 2.1's (core_clk
 while the trees were built, came with (specification, Spare cells and
 metal-only ECOs, Cost). The spare flops' clock taps (the clock tree report
 lists them by cluster) add up to 0.06 ns of skew on the gated tree when an ECO
-uses the earliest one. On the 3.0 layout of ``nueces_csc`` (``main-3.0-7``,
-the same extraction) the slow corner gives core_clk 2.129 ns over 6,868 sinks,
-adc_clk 1.510 ns, hclk 1.138 ns and scan_clk 2.302 ns, with 0.427 ns of skew
-on core_clk and scan_clk, 0.500 ns with a spare on the earliest gated tap.
+uses the earliest one. On the 3.0 layout of ``nueces_csc`` (signed off as
+``release-3.0c-512``, the same extraction) the slow corner gives core_clk
+2.490 ns over 6,868 sinks, adc_clk 1.342 ns, hclk 1.049 ns and scan_clk
+2.368 ns, with 0.429 ns of skew on core_clk and scan_clk, 0.481 ns with a
+spare on the earliest gated tap.
 
 The budgets are 3.0 ns for core_clk and 2.7 ns for the others. The four clocks
 are asynchronous to each other, and the block times no path between them
@@ -210,9 +211,8 @@ beside the bus region. No point of a domain's logic lies farther than 380 um
 from a cluster of that domain, 150 um in the ``out_stream`` column (the
 specification, Spare cells and metal-only ECOs, gives the derivation and the
 grid). The 3.0 layout of ``nueces_csc`` places the clusters by the same rules
-on its own netlist: 33 clusters, 1,254 cells, 25 of them for core_clk, four
-for adc_clk and four for hclk (build ``main-3.0-7``, signed off as
-``release-3.0b-512``). The clock tree report of ``make signoff`` lists each
+on its own netlist: 35 clusters, 1,330 cells, 25 of them for core_clk, seven
+for adc_clk and three for hclk (signed off as ``release-3.0c-512``). The clock tree report of ``make signoff`` lists each
 cluster with its centre, its taps and its resets.
 
 A spare gate is used by moving its inputs from the cluster's tie nets to the

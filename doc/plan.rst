@@ -1573,9 +1573,9 @@ around its flops outside it. The grid is laid after global placement, which
 can leave a flop inside a macro's halo; legalization then moves it out at some
 side, so such a flop counts as the rows within 20 um of that blockage. A
 cluster of any domain may stand wherever it fits. On the 3.0 layout of
-``nueces_csc`` (``main-3.0-7``) the grid gives 33 clusters, 1,254 cells: 25 for
-core_clk (144 um of 150 at the worst point, in ``out_stream``), four for
-adc_clk (366.8 um of 380) and four for hclk (367.8 um of 380).
+``nueces_csc`` (``release-3.0c-512``) the grid gives 35 clusters, 1,330 cells:
+25 for core_clk (144.1 um of 150 at the worst point, in ``out_stream``), seven
+for adc_clk (353.8 um of 380) and three for hclk (373.4 um of 380).
 
 In build ``spares-m4`` the grid gives these clusters, 1,178 cells in all:
 
@@ -1675,11 +1675,11 @@ corner.) A spare on the latest tap changes neither figure, since it stands
 within the branch's spread. Skew is taken over a branch's own sinks here; over
 all of core_clk the report gives 0.453 ns at the slow corner, so a spare on the
 earliest gated tap leaves 0.09 ns of the 0.6 ns budget. On the 3.0 layout of
-``nueces_csc`` (build ``main-3.0-7``, signed off as ``release-3.0b-512``, slow
-corner, the hand-off extraction) the gated branch has 0.427 ns, 0.500 ns with
-a spare on its earliest tap and 2.129 ns of insertion. hclk's earliest tap
-there is ``spare_hclk_01``'s leaf of its own, at 1.067 ns against 1.134 ns at
-its latest, and a spare on it takes hclk's skew from 0.062 to 0.066 ns.
+``nueces_csc`` (signed off as ``release-3.0c-512``, slow corner, the hand-off
+extraction) the gated branch has 0.429 ns, 0.481 ns with a spare on its
+earliest tap and 2.490 ns of insertion. hclk's earliest tap there is at
+0.990 ns against 1.035 ns at its latest, and a spare on it leaves hclk's skew
+at 0.056 ns.
 
 The spare flops stay out of the scan chains, and an ECO flop stays unscanned:
 its scan enable and scan input keep their ties. Stitching it into a chain by
@@ -2391,4 +2391,6 @@ which can now join the long part's limits. A later RTL change needs a reason
 from a report, a review or a failing test. The mends of the seven defects of
 the 3.0 sources (design review, X1 to X7, and W3 and W4) are such changes: on
 their RTL the long part synthesizes to 52,618 cells, and the outline stays
-(run record 34).
+(run record 34). So are the mends of the reset races of the RAM write side and
+the FIFO read side (X8 and X9), after which it synthesizes to 52,646 cells in
+the same outline (run record 35).

@@ -34,10 +34,26 @@ resets overlap, a loop takes ALPHA and BETA from one LOOP_GAIN value, a faint
 lit bin is seeded instead of locking at zero, neither an adc reset nor a core
 stop raises the adc_clk loss, and each side of the register file sees the
 other's reset only through synchronizers. The bench and a reset crossing check
-of the netlist cover them (run record 34). The 512-bin part was laid out again
-and signed off at both grades in the run ``release-3.0b-512`` on commit
-75a0d66, with every project report passing; the long part was taken through a
-full pass again and is not yet signed off.
+of the netlist cover them (run record 34).
+
+Two more defects of the same kind followed (X8 and X9). A core reset could
+make a RAM wrapper write one word at a wrong address or with wrong data, and
+an adc reset could tear what the channelizer took from the FIFO, so that an
+APPLY was lost or applied in part. Every flop that forms a RAM request now
+takes the core reset as a synchronous clear, and the FIFO read side clears
+synchronously from a synchronizer on the gated core clock. The reset crossing
+check lists nothing as open any more (run record 35). The 512-bin part was
+laid out again and signed off at both grades in the run ``release-3.0c-512``
+on commit f969369, with every project report passing. The long part's full
+pass on the same sources ended in SIGNOFF PASS with its record written in
+that run, and no release run of it has been made.
+
+The interface now bounds the stop acknowledge over the accepted tap counts
+(0.38 us at 120 MHz with the built 8 taps, 0.45 us up to 16), and the
+specification derives the replica window's wait per tap count. A 14-tap
+build is the exception there: its replica window accesses can reach the
+time-out when adc_clk runs more than 2.2% fast against core_clk
+(specification, Waits against the time-out).
 
 The metal-only ECO procedure stays in ``eco/`` for later revisions. The 0x02
 mapping, patch and configurations belong to release 2.3 and are rebuilt from

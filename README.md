@@ -17,15 +17,15 @@ The current release is 2.3 (revision 0x02, a metal-only ECO on the 2.2
 layout), rebuilt from commit 7f07759; its mapping, patch and configurations
 live in that commit. The main line holds the 3.0 sources, which carry revision
 0x02 and revision 0x03 (a core reset during a stop keeps the windows closed)
-for both parts, with the seven defects of the 3.0 sources mended (design
-review, X1 to X7). On them the 512-bin part is signed off at both grades in the
-run `release-3.0b-512` on commit 75a0d66 (SIGNOFF PASS for `nueces_csc` and
+for both parts, with the defects of the 3.0 sources mended (design review,
+X1 to X9), the reset races of the RAM write side and the FIFO read side
+among them. On them the 512-bin part is signed off at both grades in the run
+`release-3.0c-512` on commit f969369 (SIGNOFF PASS for `nueces_csc` and
 `nueces_csc_133`, every project report passing)
-([runs/34-defects-of-3-0.rst](runs/34-defects-of-3-0.rst)). The long part
-has been taken through a full pass again on the mended sources (`long-14`):
-29 sign-off checks pass and the record failed only on its own pending row,
-which that run made stale by writing the part's first record, so it is **not
-yet signed off**.
+([runs/35-reset-races.rst](runs/35-reset-races.rst)). The long part's full
+pass on the same sources, `long-15-signoff`, ended in SIGNOFF PASS with its
+record written in the same run, so its record was not compared, and no
+release run of it has been made.
 Every release's changes are in [doc/releases.rst](doc/releases.rst).
 
 ## Releases
@@ -43,33 +43,33 @@ commits are the references.
 | 2.1 | 002f796 | `release-2.1`, [runs/23](runs/23-release-2-1.rst) | the 133 MHz grade |
 | 2.2 | c4e0c85 | `release-2.2`, [runs/26](runs/26-release-2-2.rst) | spare cells with clock taps and a metal-programmable revision |
 | 2.3 | 7f07759 | `release-2.3`, [runs/29](runs/29-release-2-3.rst) | revision 0x02, a metal-only ECO on the 2.2 layout |
-| 3.0 | in progress | `release-3.0b-512` for the 512-bin part on 75a0d66 | two parts from one source, revision 0x03; the long part not yet signed off |
+| 3.0 | in progress | `release-3.0c-512` for the 512-bin part on f969369 | two parts from one source, revision 0x03; the long part not yet released |
 
 ## Targets and results
 
 Timing is the sign-off command's own, on its extraction, with 5% OCV and the
 specified uncertainty. The 2.3 figures are from `release-2.3`, the 3.0
-512-bin figures from `release-3.0b-512` (`nueces_csc` at 120 MHz and
+512-bin figures from `release-3.0c-512` (`nueces_csc` at 120 MHz and
 `nueces_csc_133` at 133 MHz on one layout), and the long part's from
-its full pass `long-14-signoff`, unless the last column says otherwise.
+its full pass `long-15-signoff`, unless the last column says otherwise.
 
 | target | required | 2.3 at 120 / 133 MHz | 3.0, 512 bins, 120 / 133 MHz | 3.0 long part, 120 MHz | source |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, PASS | PASS, PASS (30 passed each) | FAIL on the record alone: its pending row went stale (29 passed) | sign-off |
-| power in the workload | at most 47.4 mW | 39.23 / 43.29 mW | 38.86 / 42.89 mW | 40.31 mW (no goal in its limits) | sign-off power, goals |
-| core_clk setup, slow corner | slack >= 0 | +0.969 / +0.161 ns | +1.182 / +0.374 ns | +0.364 ns | sign-off slack |
-| hold, every corner, both modes | slack >= 0 | +0.102 ns | +0.091 ns | +0.102 ns | sign-off slack |
-| insertion delay core_clk / scan_clk | <= 3.0 / 2.7 ns | 2.663 / 2.529 ns | 2.129 / 2.302 ns | 2.378 / 2.516 ns | clock tree report |
-| clock skew per domain | <= 0.6 ns | 0.453 ns | 0.427 ns | 0.465 ns | clock tree report |
-| spare taps and resets | every cluster | 31 of 31 | 33 of 33 | 37 of 37 | clock tree report |
+| sign-off verdict | SIGNOFF PASS | PASS, PASS | PASS, PASS (30 passed each) | PASS (29 passed; record written, not compared) | sign-off |
+| power in the workload | at most 47.4 mW | 39.23 / 43.29 mW | 38.93 / 42.97 mW | 40.33 mW (no goal in its limits) | sign-off power, goals |
+| core_clk setup, slow corner | slack >= 0 | +0.969 / +0.161 ns | +1.129 / +0.321 ns | +0.230 ns | sign-off slack |
+| hold, every corner, both modes | slack >= 0 | +0.102 ns | +0.096 ns | +0.088 ns | sign-off slack |
+| insertion delay core_clk / scan_clk | <= 3.0 / 2.7 ns | 2.663 / 2.529 ns | 2.490 / 2.368 ns | 2.439 / 2.624 ns | clock tree report |
+| clock skew per domain | <= 0.6 ns | 0.453 ns | 0.429 ns | 0.332 ns | clock tree report |
+| spare taps and resets | every cluster | 31 of 31 | 35 of 35 | 37 of 37 | clock tree report |
 | recovery and removal, every reset pin | slack >= 0 | pass | pass | pass | reset release report |
-| static IR drop | <= 3% per rail | 0.131 / 0.146% | 0.125 / 0.139% | 0.169% | sign-off ir |
+| static IR drop | <= 3% per rail | 0.131 / 0.146% | 0.118 / 0.131% | 0.119% | sign-off ir |
 | outline | 1.5:1 to 2:1 at 56% | 2295.84 x 1459.08 um | the same die | 3,090.72 x 1,602.72 um (1.93:1), 56.0% at the freeze | floorplan check, specification |
 | throughput | <= 15.0 cycles a bin | 15.00 | 15.00 | 15.00 | bench workload |
-| stop and restart, seeds 3, 11, 21, a marker lost only within 3 adc_clk periods of the restart | pass | RTL and final netlist | RTL and final netlist, both grades | the long part's two stop runs in its bench | `stop-restart-3.0b` |
+| stop and restart, seeds 3, 11, 21, a marker lost only within 3 adc_clk periods of the restart | pass | RTL and final netlist | RTL and final netlist, both grades | the long part's two stop runs in its bench | `stop-restart-3.0c` |
 | DRC, LVS, equivalence, gate-level simulation | clean | pass | pass (main rules) | pass (main and extra rules) | sign-off |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.64%; 28 of 30, 17 of 20 | 99.50%; 29 of 30, 17 of 20 | 99.50%; 28 of 30, 17 of 20 | sign-off |
-| size | about 32,000 cells | 51,243 logic cells | 51,511 logic cells | 52,067 logic cells | sign-off size |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.64%; 28 of 30, 17 of 20 | 99.50%; 29 of 30, 18 of 20 | 99.51%; 29 of 30, 17 of 20 | sign-off |
+| size | about 32,000 cells | 51,243 logic cells | 51,774 logic cells | 52,087 logic cells | sign-off size |
 
 ## Closed and open
 
@@ -87,32 +87,51 @@ Closed:
   crossing each other's resets only through synchronizers. Each has a bench
   check (X1 to X5) or the reset crossing check (X6, X7) that fails on the
   older RTL or on a mix with the fault (run record 34).
+- The reset races of the RAM write side and the FIFO read side (design
+  review, X8, X9): every flop that forms a RAM wrapper's request takes the
+  core reset as a synchronous clear, and the FIFO read side clears
+  synchronously from a synchronizer on the gated core clock. With nothing
+  listed open, the reset crossing check fails on the older netlist (1,883
+  unwaived paths) and passes on both parts and on a 16-tap build (run record
+  35).
+- The stop acknowledge is bounded over the accepted tap counts (interface,
+  Stop handshake), and the replica window's wait is derived per tap count
+  (specification, Waits against the time-out).
 - The stop runs count markers from the fall of `core_stop_req` again and
   allow a loss only within three adc_clk periods of it (interface, Stop
   handshake); seeds 3, 11 and 21 meet it on the RTL and the final netlist at
   both grades.
 - The 512-bin part on the mended sources: SIGNOFF PASS at both grades in
-  `release-3.0b-512`, with the clock tree report passing on all 33 spare
+  `release-3.0c-512`, with the clock tree report passing on all 35 spare
   clusters, and the reset release, leaf gate, scan shift and four-state
   reports passing.
-- The long part on the mended sources (`long-14`): 29 sign-off checks pass,
-  among them DRC with the kit's extra rules, LVS, equivalence, gate-level
-  simulation, coverage and mutants, and its first record row is in
-  runs/signoff.csv; the project's clock tree report passes on all 37 spare
-  clusters.
+- The long part on the same sources (`long-15-signoff`): SIGNOFF PASS, 29
+  checks passed, among them DRC with the kit's extra rules, LVS,
+  equivalence, gate-level simulation, coverage and mutants, with its record
+  rows written in that run; the project's clock tree report passes on all 37
+  spare clusters.
 - The 3.0 review (doc/design_review.rst: L1 to L5, V1 to V7, W1 to W6, X1 to
-  X7).
+  X9).
 
 Open, with details in the records:
 
-- Two reset races are known and not mended: a core reset can meet a RAM
-  write in flight, and an adc reset reaches the channelizer through the FIFO
-  read side. The reset crossing check lists them as open (1,562 paths in 58
-  groups), and the specification states them (Memories, Resets).
 - A core reset empties the first stage of the out-of-reset flag's
   synchronizer at once, so its second stage can sample that change anywhere
   in the hclk period and has one period less its logic to settle; no MTBF is
-  derived for it.
+  derived for it. Likewise the RAM enables, the flops that form RAM requests
+  and the FIFO read side sample their reset's asynchronous assertion as a
+  synchronous clear, and no MTBF is derived for a metastable value there.
+- A 14-tap build fails the stop test at seeds 5, 18 and 22 at 120 MHz and 16
+  at 133 MHz, on the mended RTL and on the RTL before it (the 8-tap build
+  passes). Seeds 16, 18 and 22 are a race in the bench, which reads a state
+  word in two halves while fusion writes it; seed 5, bin 0 of a pulse after
+  a core reset during a stop, is not diagnosed. The bench is unchanged (run
+  record 35).
+- In a 14-tap build a replica window access can wait through a run of slots
+  14 cycles apart, up to 686 core cycles at nominal rates, and reaches the
+  time-out (ERROR, CORE_TIMEOUT) when adc_clk runs 2.3% or more fast against
+  core_clk (specification, Waits against the time-out). This is derived and
+  was not simulated with a fast adc_clk.
 - The restart loses up to 2.6 adc_clk periods of samples in simulation and up
   to 3.9 where the synchronizers resolve late (specification, core_clk
   stop); the stop runs allow 3 and never see a late synchronizer.
@@ -121,32 +140,34 @@ Open, with details in the records:
   (design review, W4). The bands test's own check for a lit bin at (0, 0) was
   never seen to fail: on the older arithmetic the scoreboard stops the run
   first (run record 34).
-- Mutant survivors of `release-3.0b-512`: 11 (a replica wrapper's
-  `read_done_q` without its synchronous reset, which every core reset holds
-  for two edges, so it reads as equivalent, not proved), and 93, 97 and 99 of
-  the control draw; 93 and 97 are older than 3.0.
+- Mutant survivors of `release-3.0c-512`: 11 of the whole draw (a replica
+  wrapper's `read_done_q` without its synchronous reset, which every core
+  reset holds for two edges, so it reads as equivalent, not proved), and 96
+  (fusion's busy flag without the pending trace window read) and 98 (a
+  replica wrapper's `read_done_q` held at 1) of the control draw; no test was
+  added for them.
 - The reset crossing configuration's broad waiver of the core reset into
   `u_ahb_regs.u_core` has not been read register by register.
 - The sign-off lock holds release 2.2's bench in `tb/`, and no lock item may be
   left open, so the 3.0 bench stands in `tb/bench/` and the locked files are
   not run. The lock should take the 3.0 bench.
-- The long part is not signed off: its full pass failed only on its record's
-  pending row, which the same run made stale by writing the first record; the
-  row is gone, and a full run is still to show SIGNOFF PASS. Its limits hold
-  no power goal, and its run used the bench before the last window check was
-  added (run record 34).
+- The long part has no release run: its SIGNOFF PASS came from the run that
+  wrote its record, so its record has not been compared. Its limits hold no
+  power goal.
 - Not run on the 3.0 layouts: the kit's extra DRC rules on the 512-bin part,
-  the tap range at 14 and 16 taps, the stricter antenna deck, `make
-  spare-cases`.
+  the stricter antenna deck, `make spare-cases`. The tap range was run in
+  part: the bench at 14 taps (18 of 18 items) on the mended RTL and at 16
+  taps (12 of 12 runs) on the RTL before it, not the layouts.
 - The reset column of `spare_taps.txt` names the reset net a spare flop had
   when the taps were chosen; later repairs can move the pin to another leaf
   of the same reset, which the clock tree report checks.
-- Failed attempts on the way are in run record 34: the first mended build's
-  spare taps, the first release run's floorplan check and the long part's
-  first fanout.
+- Failed attempts on the way are in run records 34 and 35: the first mended
+  build's spare taps, the first release run's floorplan check, the long
+  part's first fanout, and a release run that asked to write the record,
+  which the sign-off command refuses.
 - Carried from 2.x: a core_clk lost with no access in progress is seen only at
   the next waiting access; ripple adders worked around in synthesis; no glitch
-  power in the figures; 51,511 logic cells against the 32,000 estimated.
+  power in the figures; 51,774 logic cells against the 32,000 estimated.
 
 ## Building and testing
 
