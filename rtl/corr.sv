@@ -1,7 +1,7 @@
 // The correlator compresses one band against TAPS taps of its replica slice and, from the band's
 // launch point on, writes one bin a slot into the band trace at the bin's address. A slot reads its
 // taps from the replica RAM one a cycle, and the band history, held in registers that each take one
-// sample, feeds each sample to a complex multiply-accumulate as its coefficient arrives. From 15 taps a second
+// sample, feeds each sample to a complex multiply-accumulate as its coefficient arrives. From 14 taps a second
 // MAC computes the next output from the same coefficient reads, so outputs come in pairs and a
 // pair takes two slots of reads.
 module corr
@@ -45,7 +45,11 @@ module corr
 );
 
   localparam int  LAUNCH_DELAY = TAP_COUNT - 1 + CHAN_DELAY;
-  localparam bit  PAIRED       = TAP_COUNT >= 15;
+  // One MAC reads its TAPS taps on as many cycles after each slot. Slots start at least
+  // SLOT_MIN_CYCLES apart, so one MAC is built only while its reads leave a cycle of every slot free
+  // for a window access; a pair of MACs reads once in two slots and leaves at least
+  // 2 SLOT_MIN_CYCLES - TAPS free cycles a pair.
+  localparam bit  PAIRED       = TAP_COUNT >= SLOT_MIN_CYCLES;
   localparam int  TAP_BITS     = $clog2(TAP_COUNT);
 
   // One tap's product sum lies within +-2^23, so TAP_COUNT of them need TAP_BITS more bits
@@ -584,8 +588,9 @@ module corr
   assign wr_count   = wr_count_q;
   assign wr_active  = wr_active_q;
 
-  // Window accesses take the cycles the correlator leaves free. An access is launched a cycle
-  // ahead into a register, and the address follows the MAC reads only while they run. The
+  // Window accesses take the cycles the correlator leaves free, at least one a slot with one MAC
+  // and a run of them a pair with two (PAIRED), so an access waits at most TAP_COUNT cycles at
+  // any slot spacing. An access is launched a cycle ahead into a register, and the address follows the MAC reads only while they run. The
   // access flags take the core reset as a synchronous clear, like the read flags above.
   logic       win_pending_q;
   logic       win_access_q;

@@ -1,6 +1,6 @@
 package nueces_pkg;
 
-  // correlator length, 8 to 16; a second MAC per band is built from 15
+  // correlator length, 8 to 16; a second MAC per band is built from SLOT_MIN_CYCLES (14)
   // Eight taps come nearest the 32,000-cell estimate (see runs/).
   localparam int TAPS = 8;
 
