@@ -219,8 +219,11 @@ before the reset. The core reset clears the core's counts, so the first
 snapshot after the core is back reads them from 0, and the reset itself counts
 no flush. APPLY_BUSY stays 1 for a transfer that is pending across the reset
 until the core has carried it out, once it has left reset, and CLEAR_BUSY
-stays 1 for a STATE_CLEAR pending across the reset until its sweep has ended.
-The bus reset clears the counters at once.
+stays 1 for a STATE_CLEAR whose transfer is pending across the reset until its
+sweep has ended. A core reset ends a sweep that is already under way, and the
+sweep is not resumed. The state words that it has reached hold the clear value,
+the others keep theirs, and CLEAR_BUSY falls once the core is back, so
+software repeats STATE_CLEAR. The bus reset clears the counters at once.
 
 Configuration and APPLY
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,9 +476,16 @@ the window closes for a stop                     closing reaches the bus side (W
                                                  ERROR if not, also when both come in the same hclk
                                                  cycle. The command is carried out exactly when it
                                                  answers OKAY, and the drain waits for its transfer.
-APPLY, STATE_CLEAR or window access during a     ERROR at once, from the first hclk rise after
-core reset                                       ``core_rst_n`` falls until the windows open again after
-                                                 the reset (see Waits on the core).
+APPLY, STATE_CLEAR or window access during a     ERROR at once for an access whose address phase is
+core reset                                       taken after the first hclk rise after ``core_rst_n``
+                                                 falls, until the windows open again after the reset
+                                                 (see Waits on the core). An APPLY or STATE_CLEAR taken
+                                                 at that rise answers OKAY and is carried out once the
+                                                 core has left reset. A window access taken at that rise
+                                                 answers ERROR after one wait state, as a core reset
+                                                 during a window access (below), except the low half of
+                                                 a state write, which is held with no wait state as at
+                                                 any other time.
 any access in the first cycles after             Wait states until the register file is out of reset,
 ``hresetn`` rises                                then completed normally.
 core reset during a window access, or during a   The access answers ERROR. Its first ERROR cycle starts
@@ -491,7 +501,14 @@ COMMAND write that waits behind a transfer       at the first hclk rise after ``
                                                  lands whole at its own address or not at all.
 core reset while a configuration transfer is     The transfer is carried out once the core has left
 pending (APPLY_BUSY)                             reset, so an APPLY or STATE_CLEAR answered OKAY is never
-                                                 lost. APPLY_BUSY stays 1 until then.
+                                                 lost before the core has taken it. APPLY_BUSY stays 1
+                                                 until then.
+core reset during a STATE_CLEAR sweep            The sweep ends at the reset and is not resumed. The
+                                                 state words that it has reached hold the clear value
+                                                 and the others keep theirs. CLEAR_BUSY falls once the
+                                                 core is back, so software repeats STATE_CLEAR. If it
+                                                 does not, a segment run with RUN = 1 uses the partly
+                                                 cleared state.
 bus reset during a window access                 The core side drops the request unless it has already
                                                  taken it, and a write that it has taken lands whole.
                                                  The held low half of a state write is 0 afterwards.

@@ -502,9 +502,15 @@ The bus side learns of a core reset only from the core's out-of-reset flag,
 which crosses into hclk in ``sync_2ff_clear``. The core reset clears the flag
 and empties the synchronizer's first stage at once, and the second stage,
 which only the bus reset clears, takes the empty stage at the first hclk rise
-after ``core_rst_n`` falls. From that rise the core counts as down. For a window
-access, or a COMMAND write that waits behind a transfer, the cycle that this
-rise starts becomes the first ERROR cycle. ``ahb_hreadyout`` is already low for
+after ``core_rst_n`` falls. From that rise the core counts as down. An access
+whose address phase that rise takes is still decided on the flag as it was
+before the rise, as for a core that is up. An APPLY or STATE_CLEAR with no
+transfer pending then answers OKAY without a wait state, and its transfer stays
+pending across the reset and is carried out once the core has left reset
+(Resets). Every access whose address phase comes later answers ERROR at once
+until the windows open again (below). For a window access, or a COMMAND write
+that waits behind a transfer, the cycle that this rise starts becomes the first
+ERROR cycle. ``ahb_hreadyout`` is already low for
 the wait, and ``ahb_hresp`` rises through ``abort`` without waiting for the
 phase flops. That cycle is not counted. An access whose first wait state
 starts at that rise answers ERROR one cycle later, through the phase flops.
@@ -638,10 +644,15 @@ What each reset alone does:
 
 * Core reset. The pipeline, the FIFO read side and the skid FIFO are cleared
   (``fus_valid`` is low), the adc side is held in reset, and RAM window
-  accesses, APPLY and STATE_CLEAR answer ERROR at once from the first hclk
-  rise after ``core_rst_n`` falls until the core has left reset in core_clk
-  (Registers and waits on the core). The RAM contents are kept, and a RAM
-  write in flight lands whole or not at all (Memories). The core's counts are cleared, and the bus side
+  accesses, APPLY and STATE_CLEAR whose address phase comes after the first
+  hclk rise after ``core_rst_n`` falls answer ERROR at once until the core has
+  left reset in core_clk. An APPLY or STATE_CLEAR taken at that rise answers
+  OKAY and is carried out after the reset (Registers and waits on the core).
+  The RAM contents are kept, and a RAM write in flight lands whole or not at
+  all (Memories). A core reset ends a STATE_CLEAR sweep that is under way, and
+  the sweep is not resumed. The state words that it has reached hold the clear
+  value and the others keep theirs, and CLEAR_BUSY falls once the core is
+  back, so software repeats STATE_CLEAR. The core's counts are cleared, and the bus side
   keeps its last snapshot of them until the core is back. After release the
   core carries out a transfer or window request still pending from before the
   reset. Unless that was an APPLY, it then asks ``ahb_regs`` for the applied
