@@ -94,7 +94,7 @@ running, or it may go unseen.
 
 ``core_stop_ack`` rises at most 0.38 us after ``core_stop_req`` at 120 MHz
 (0.35 us at 133 MHz) with the correlators' 8 taps, and at most 0.45 us
-(0.42 us) in a build with any other tap count from 9 to 16. When a
+(0.41 us) in a build with any other tap count from 9 to 16. When a
 STATE_CLEAR sweep runs or starts with the request, it rises at most 4.59 us
 (4.14 us) after the request at every tap count (derived in the
 specification, core_clk stop). These bounds hold when an offered word is
@@ -257,8 +257,7 @@ RAM windows
 
 The RAMs can be read and written through address windows. A window access waits
 (``ahb_hreadyout`` low) until the core has served it, which takes a few core
-cycles, or longer for a replica window in a 14-tap build (see Waits on the
-core). It answers ERROR at once while the core is in reset or the window is
+cycles. It answers ERROR at once while the core is in reset or the window is
 closed for a core stop, and ERROR after 512 hclk cycles if the core has not
 answered (see Waits on the core). After a time-out the window answers ERROR
 until the core has answered the abandoned access or a bus reset has cleared
@@ -411,15 +410,11 @@ behind the loop waits at most one loop (8 core cycles), a replica window
 access behind a correlator's reads at most TAPS core cycles (16 with 16 taps),
 a COMMAND write behind a pending transfer waits for one transfer, and
 STATE_CLEAR takes about 520 core cycles (260 hclk cycles) in both parts,
-because the long part clears both banks of a state RAM at once. A build with
-14 taps is the exception. Its reads leave no free cycle while slots start 14
-cycles apart, as they do while the core works off a backlog of samples after
-a stop withdrawn before its acknowledge, so a replica window access can wait
-up to 686 core cycles. At the nominal clocks it still ends within 355 counted
-cycles (320 at 133 MHz), but with an adc_clk 2.3% or more fast against
-core_clk (2.8% at 133 MHz) it can end in ERROR by the time-out and set
-CORE_TIMEOUT. The derivation for each wait and each part is in the
-specification (Waits against the time-out).
+because the long part clears both banks of a state RAM at once. The replica
+window's bound holds at every tap count from 8 to 16, also while the core
+works off a backlog of samples after a stop withdrawn before its acknowledge
+and with an adc_clk up to 7% fast. The derivation for each wait and each part
+is in the specification (Waits against the time-out).
 
 Where requests meet
 -------------------
@@ -431,9 +426,8 @@ replica window write against the correlator      The write takes effect for read
                                                  uses the new tap is free. Change only probe sets that
                                                  are not in use, or the affected pulses are undefined.
 replica window read against the correlator       Served in a free cycle, which comes at least once a slot,
-                                                 or once a pair of slots from 15 taps. A 14-tap build has
-                                                 none while slots start 14 core cycles apart (Waits on the
-                                                 core). The order is free and the data is correct.
+                                                 or in a run of them once a pair of slots from 14 taps.
+                                                 The order is free and the data is correct.
 trace window read against fusion                 Served in a cycle when fusion does not read and did not
                                                  read in the cycle before. The data is the trace word at
                                                  the time of the read.

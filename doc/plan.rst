@@ -207,12 +207,14 @@ same pulse, each with its own slice. The set switches at the slot where the band
 starts bin 0 of the next pulse.
 
 Budget: one complex multiply-accumulate per band (16-bit data times 8-bit
-coefficient), one tap a cycle, so up to 14 taps fit the 14-cycle budget. The
-four real 16x8 products are cut at the coefficient's nibble and their halves
-registered (``u_parts``); the next cycle forms the complex product, which the
-accumulator loads or adds with the first-term flag registered beside it. From 15
-taps a second MAC computes the next output from the same coefficient read, so
-outputs come in pairs and the replica RAM is read TAPS times in two slots. The
+coefficient), one tap a cycle. A single MAC is built up to 13 taps, so that
+its reads leave at least one cycle of the shortest slot (14 cycles) free for a
+replica window access. The four real 16x8 products are cut at the
+coefficient's nibble and their halves registered (``u_parts``); the next cycle
+forms the complex product, which the accumulator loads or adds with the
+first-term flag registered beside it. From 14 taps a second MAC computes the
+next output from the same coefficient read, so outputs come in pairs and the
+replica RAM is read TAPS times in two slots. The
 pair phase follows OFF_k mod 2, so a pair never straddles a launch point. The
 output is the same in both schemes.
 
@@ -777,8 +779,6 @@ the same with 16 taps (paired MACs)           49 core_clk            408 / 368 n
 a window access answered after the closing,   31 core_clk + 7 hclk   375 / 349 ns
 8 taps (W up to 8)
 the same with 16 taps (W up to 16)            39 core_clk + 7 hclk   442 / 409 ns
-the same with 14 taps (a run of slots up to   46 core_clk + 4 hclk   450 / 412 ns
-the closing)
 a COMMAND write carried out at the closing    17 core_clk + 8 hclk   275 / 261 ns
 a STATE_CLEAR carried out at the closing      529 core_clk + 4 hclk  4,475 / 4,034 ns
 a state access behind a sweep (W up to 513)   536 core_clk + 7 hclk  4,583 / 4,137 ns
@@ -788,7 +788,7 @@ A slot can start at the edge that closes the window. The channelizer hands
 its band samples over 17 edges later. A correlator then reads its TAPS taps
 on as many edges, has the last coefficient three edges later, registers its
 part products, its term and its done flag on one edge each and writes its
-trace word on the next, TAPS + 7 edges in all. From 15 taps the reads of a
+trace word on the next, TAPS + 7 edges in all. From 14 taps the reads of a
 pair start with its second slot, and the second MAC takes each coefficient
 one cycle after the first and writes its trace word one edge later, so the
 correlators' part is TAPS + 8 edges. ``clkctl`` then sees the core idle for
@@ -805,18 +805,11 @@ synchronizer in ``clkctl`` before the three edges of the mask, the gate and
 the acknowledge, 4 + 13 + W + 6 core and 7 hclk edges in all. The longest W
 is a replica window's wait for a correlator's reads. It reaches TAPS when the
 reads of a slot that started just before the closing begin as the access
-arrives, which gives 39 core and 7 hclk edges with 16 taps. With 14 taps the
-reads of slots that start 14 cycles apart leave no free cycle between them,
-so an access waits as long as such a run of slots lasts (Waits against the
-time-out). The closing ends the run, because no slot starts after it. An
-access that arrives during the reads of the run is therefore launched at the
-latest in the last read of the slot that started at the closing, 31 edges
-after the closing, and answered five edges later. That takes 4 + 31 + 5 + 6
-core and 4 hclk edges, the slowest path without a STATE_CLEAR over the
-accepted tap counts (8 to 16). A COMMAND write whose transfer starts at the
-closing adds one round trip of seven core edges, and a STATE_CLEAR also sets
-fusion busy eight core edges after its transfer starts, for the 513 edges of
-its sweep. Neither depends on the tap count.
+arrives, which gives 39 core and 7 hclk edges with 16 taps, the slowest path
+without a STATE_CLEAR over the accepted tap counts (8 to 16). A COMMAND write
+whose transfer starts at the closing adds one round trip of seven core edges,
+and a STATE_CLEAR also sets fusion busy eight core edges after its transfer
+starts, for the 513 edges of its sweep. Neither depends on the tap count.
 
 Power
 -----
@@ -925,7 +918,7 @@ every position and every insert this gives the value that the ring held at its
 head, so the band samples and the MAC operands are unchanged, cycle for cycle.
 The multiplexers (10 to 1 on 48 bits in ``chan``, 8 to 1 on 32 bits in each
 ``corr``) start from the position flops and end at operand flops, with most of
-the period to spare at the slow corner. The paired correlator of 15 taps and
+the period to spare at the slow corner. The paired correlator of 14 taps and
 more keeps its ring, which moves only with the reads.
 
 What is left
@@ -2094,8 +2087,6 @@ the nominal clocks (core_clk 120 MHz, hclk 60 MHz) 512 hclk cycles are 1,024
 core cycles, and at 133 MHz about 1,137. Only one wait grows with the work of
 the core over all bins, the state window behind STATE_CLEAR. Its length is
 set by the addresses swept, not by the bins, so it is the same in both parts.
-In a 14-tap build a replica window access can also wait through a run of
-slots, which we derive after the table.
 
 A window access runs through these steps once its first wait state has
 toggled the request:
@@ -2122,10 +2113,8 @@ it, three hclk edges back and one to leave the stall, at most 8 wait states.
 wait                                W, ``nueces_csc``          W, ``nueces_csc_long``     counted cycles at
                                                                                           120/60 MHz, both
 =================================== ========================== ========================== ===================
-replica window against the          up to TAPS with 8 to 13,   the same                   16 with 8 taps, 20
-correlator's reads                  15 or 16 taps, 14 a slot                              with 16, 355 with
-                                    of a run 14 cycles apart                              14 (below)
-                                    with 14 taps (up to 686)
+replica window against the          up to TAPS at any tap      the same                   16 with 8 taps, 20
+correlator's reads                  count (below)                                         with 16
 trace window against a loop's read  up to 3 (the launch cycle, the same                   13
 and a port A write                  the next one, a port A
                                     write of the same word)
@@ -2148,9 +2137,9 @@ transfer (APPLY, STATE_CLEAR, the
 reload after a core reset)
 =================================== ========================== ========================== ===================
 
-In a build with any tap count but 14 the longest legal wait is a state window
-access that arrives just after STATE_CLEAR has started its sweep, 268 of the
-512 counted cycles in either part, 244 to spare. At 133 MHz the core's part
+The longest legal wait is a state window access that arrives just after
+STATE_CLEAR has started its sweep, 268 of the 512 counted cycles in either
+part, 244 to spare. At 133 MHz the core's part
 takes 0.45 hclk cycles a core cycle instead of 0.5, so the same wait ends
 within 242 cycles. Note that the sweep is why the long part writes both banks
 at once, because sweeping 1,024 words one after another would take 524
@@ -2161,38 +2150,14 @@ A replica window access waits for a correlator's reads. A correlator reads
 its taps one a cycle in the TAPS cycles after its slot arrives, and ``corr``
 launches a pending access only in a cycle that no read follows
 (``win_launch``), so an access that arrives with a slot waits TAPS cycles.
-Slots start at least 14 cycles apart (Slots), and the channelizer starts them
-only on even positions of its filter ring, so two slots that do not start 14
-cycles apart start at least 16 apart. Up to 13 taps every slot therefore
-leaves a free cycle before the next one, and from 15 taps the reads of a pair
-start with its second slot, which leaves at least 12 free cycles a pair. W is
-then at most TAPS, and 5 + (13 + 16) / 2 rounded up gives 20 counted cycles at
-16 taps.
-
-With 14 taps the reads of a slot fill the 14 cycles up to the next slot when
-the two start 14 cycles apart. An access that arrives as such a run begins
-therefore waits 14 cycles for each slot of the run. At the nominal rates a
-slot takes 15 cycles of samples, so a long run of slots 14 cycles apart needs
-a backlog in the FIFO. A stop that is withdrawn before its
-acknowledge leaves one, because its drain holds the FIFO reads but keeps the
-segment. Each slot of the run then gains one cycle on the samples. The FIFO
-holds at most 16 words as the run starts, so slot k of the run (counted from
-0) starts 14k cycles after the first and, from k = 4, needs sample 4k - 12
-after that start, which arrives no earlier than 15k - 48.75 cycles after it.
-The run ends by k = 48, and W is at most 49 x 14 = 686 cycles. The access ends
-within 355 counted cycles at 120/60 MHz and 320 at 133 MHz, 157 and 192
-cycles inside the time-out.
-
-That margin holds only for an adc_clk at its nominal rate against core_clk.
-A faster adc_clk brings the samples sooner, so the run lasts longer. With a
-sample period of P core cycles it ends by k = 13P / (4P - 14). From 2.3% fast
-(P = 3.666) the run reaches 72 slots, which is past the time-out at 120 MHz,
-and from 2.8% fast (P = 3.648) it reaches 80 slots, past the time-out at
-133 MHz. An access behind such a run ends in ERROR and sets CORE_TIMEOUT. From
-6.9% fast the slots that start 16 cycles apart come less than once in 72 even
-without a backlog. A 14-tap build therefore keeps every legal wait inside the
-time-out only while adc_clk runs within 2.2% of its nominal rate against
-core_clk, although its slots keep up with an adc_clk up to 7% fast.
+Slots start at least 14 cycles apart (Slots), also while the core works off a
+backlog of samples, as after a stop withdrawn before its acknowledge or with
+an adc_clk up to 7% fast. A single MAC is built only up to 13 taps, so every
+slot leaves a free cycle before the next one. From 14 taps the reads of a pair
+start with its second slot and the next pair's reads two slots later, which
+leaves at least 28 - TAPS free cycles a pair (12 with 16 taps). W is therefore
+at most TAPS at every tap count and slot spacing, and 5 + (13 + 16) / 2
+rounded up gives 20 counted cycles at 16 taps.
 
 Nothing else on the bus waits for core work. The drain before a stop can last
 as long as a STATE_CLEAR sweep, but the window closes at the stop request, so
@@ -2200,9 +2165,8 @@ a new window access, APPLY or STATE_CLEAR answers ERROR at once, and a COMMAND
 write that waits behind a transfer when the window closes ends either at once
 or with that transfer (interface, Where requests meet). The drain does not make
 fusion catch up on the pulse (Stop drain of the long part), and a flush is one
-cycle in every unit. A time-out therefore means a core_clk that stopped
-without the handshake, and in a 14-tap build it can also mean a replica window
-access behind a run of slots with a fast adc_clk (above).
+cycle in every unit. A time-out therefore always means a core_clk that
+stopped without the handshake.
 
 Power of the long part
 ~~~~~~~~~~~~~~~~~~~~~~
