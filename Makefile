@@ -582,9 +582,9 @@ endif
 
 .PHONY: test early ci-flow
 
-# Bench runs at correlator lengths that the build does not use, at both grades' clocks: 14 taps is the longest
-# single MAC, 16 the longest pair
-TAP_RANGE   ?= 14 16
+# Bench runs at correlator lengths that the build does not use, at both grades' clocks: 13 taps is the longest
+# single MAC, 14 the shortest pair and 16 the longest
+TAP_RANGE   ?= 13 14 16
 TAP_DESIGNS ?= design.json design_133.json
 
 tap-range:
