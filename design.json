@@ -78,7 +78,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=ppm +seed=2",
+      "+test=ppm +seed=2 +replica_wait",
       "+test=stop +seed=3",
       "+test=stop +seed=11",
       "+test=resets +seed=4",

@@ -778,6 +778,29 @@ module nueces_tb;
   bit window_errors_allowed = 0;
 
   // -------------------------------------------------------------------------
+  // Replica reads against the correlators
+
+  localparam int READ_RUNNING = 0;
+  localparam int READ_IN_STOP = 1;
+  localparam int READ_AFTER_STOP = 2;
+
+  bit    reader_on = 0;
+  bit    reader_running = 0;
+  bit    window_may_close = 0;
+  int    read_grade = READ_RUNNING;
+  int    read_count [3] = '{0, 0, 0};
+  int    read_most [3] = '{0, 0, 0};
+  int    read_refused = 0;
+  int    stop_requests = 0;
+  string read_grade_name [3] = '{"plain running", "across a stop request", "after a withdrawn stop"};
+
+  // Counted hclk cycles within which a replica window access ends: 13 + W core edges with W up
+  // to TAPS, rounded up to whole hclk cycles, and five more on the hclk side
+  function automatic int replica_wait_bound();
+    return 5 + $rtoi($ceil(real'(13 + TAPS) * core_period / HCLK_PERIOD - 1.0e-6));
+  endfunction
+
+  // -------------------------------------------------------------------------
   // Settings
 
   function automatic settings_t make_settings(int offset0, int offset1, int offset2, int offset3,
@@ -1403,6 +1426,12 @@ module nueces_tb;
       counters_check(0, 0, 1, 1, "adc_clk at +100 and -100 ppm");
       add_random_bins(bin_list, 16);
       check_state(bin_list, "after the ppm run");
+
+      // +replica_wait continues with the replica_wait test, so that the bench stays within twelve runs
+      if ($test$plusargs("replica_wait")) begin
+        start_run();
+        replica_wait_run();
+      end
     endtask
 
     // core_clk stop through the drain handshake, at a random phase
@@ -3711,6 +3740,144 @@ module nueces_tb;
       check_state(bin_list, "after the stalls");
     endtask
 
+    // Back-to-back replica reads of the probe sets in use: each address phase comes in the hclk
+    // cycle after the data phase before it ends, so the core always has an access pending. The wait
+    // counter starts in the cycle after the first wait state, so a read with N wait states on
+    // HREADYOUT has used N - 1 counted cycles, and a time-out shows as 513 wait states.
+    static task automatic replica_reader();
+      int bound;
+      int index;
+      bound = replica_wait_bound();
+      index = 0;
+      reader_running = 1;
+      while (reader_on) begin
+        ahb_result_t result;
+        int band;
+        int word;
+        int grade;
+        int requests_before;
+        string what;
+        band = rng.range(0, BANDS - 1);
+        word = 16 * loaded_sets[rng.range(0, loaded_sets.size() - 1)] + rng.range(0, TAPS - 1);
+        grade = read_grade;
+        requests_before = stop_requests;
+        index++;
+        ahb_transfer(replica_address(band, word), 0, 32'h0, 3'd2, result);
+        if (stop_requests != requests_before) grade = READ_IN_STOP;
+        what = $sformatf("replica read %0d (band %0d word %0d, %s)", index, band, word, read_grade_name[grade]);
+
+        // Refused while the stop request closes the window. A read whose address phase came just
+        // before the closing reached hclk is refused after its first wait state.
+        if (result.error && result.waits <= 1 && window_may_close) begin
+          refused_at_once(result, 1, what);
+          read_refused++;
+          continue;
+        end
+
+        if (result.error || result.waits - 1 > bound) begin
+          string answer;
+          answer = "OKAY";
+          if (result.error) answer = "ERROR";
+          fail($sformatf("%s: %s after %0d wait states, %0d counted cycles against a bound of %0d (5 + ceil((13 + %0d taps) x %0.3f ns / %0.3f ns))",
+                         what, answer, result.waits, result.waits - 1, bound, TAPS, core_period, HCLK_PERIOD));
+        end
+        if (result.data !== {16'h0, model.replica[band][word]})
+          fail($sformatf("%s: reads %h, model %h", what, result.data, model.replica[band][word]));
+        read_count[grade]++;
+        if (result.waits > read_most[grade]) read_most[grade] = result.waits;
+      end
+      reader_running = 0;
+    endtask
+
+    // A stop request lowered 10 to 25 core cycles after it rose, with core_stop_ack still low. The drain
+    // holds the FIFO reads but keeps the segment, so the core then works off a backlog with slots
+    // SLOT_MIN_CYCLES apart.
+    static task automatic short_withdrawn_stop(int number);
+      int delay;
+      int rises_before;
+      delay = rng.range(10, 25);
+      rises_before = ack_rises;
+      #(real'(rng.range(0, 8000)) / 1000.0);
+      window_may_close = 1;
+      read_grade = READ_IN_STOP;
+      stop_requests++;
+      core_stop_req = 1;
+      wait_core_cycles(delay);
+      #(real'(rng.range(500, 7500)) / 1000.0);
+      if (ack_rises != rises_before)
+        fail($sformatf("stop %0d: core_stop_ack rose within %0d core cycles of the request", number, delay));
+      core_stop_req = 0;
+      read_grade = READ_AFTER_STOP;
+      wait_core_cycles(ACK_FALL_CYCLES);
+      if (ack_rises != rises_before)
+        fail($sformatf("stop %0d: core_stop_ack rose after the request was withdrawn %0d core cycles after it rose",
+                       number, delay));
+      repeat (REOPEN_HCLK) @(posedge hclk);
+      window_may_close = 0;
+      note($sformatf("stop %0d withdrawn %0d core cycles after its request", number, delay));
+    endtask
+
+    // Replica window reads against the correlators' reads, with adc_clk 6.9% fast, which makes most
+    // slots start SLOT_MIN_CYCLES apart, in plain running and after stops withdrawn before the
+    // acknowledge. The block is configured and RUN is 1.
+    static task automatic replica_wait_run();
+      int bin_list [$];
+      int segment;
+      ready_percent = 100;
+      adc_ppm = 69000.0;
+      wait_markers(1);
+      wait_status(SYNCED, 1, 200, "streaming with adc_clk 6.9% fast");
+      counters_snapshot();
+      segment = model.segment;
+      note($sformatf("replica reads against %0d taps, bound %0d counted cycles", TAPS, replica_wait_bound()));
+
+      // plain running
+      reader_on = 1;
+      fork
+        replica_reader();
+      join_none
+      wait (read_count[READ_RUNNING] >= 300);
+
+      // Stops two frames apart. With adc_clk 6.9% fast a slot of SLOT_MIN_CYCLES gains only about
+      // 0.3 ns on its four samples, so the backlog of a stop, up to 30 core cycles of samples, takes
+      // about 100 us to work off, and a stop on top of it could overrun the FIFO.
+      for (int number = 1; number <= 4; number++) begin
+        int complete_before;
+        wait_position(300, late(1400));
+        complete_before = complete_count;
+        short_withdrawn_stop(number);
+        wait_markers(2);
+        if (complete_count == complete_before || scoreboard.last_complete_segment != segment)
+          fail($sformatf("the segment running at stop %0d gave no further complete pulse", number));
+      end
+      reader_on = 0;
+      wait (!reader_running);
+      if (read_count[READ_AFTER_STOP] < 400)
+        fail($sformatf("only %0d replica reads after the withdrawn stops", read_count[READ_AFTER_STOP]));
+      note($sformatf("replica reads, most wait states (%0d allowed, the bound and the first wait state): %0d in %0d reads %s, %0d in %0d reads %s, %0d in %0d reads %s; %0d refused at once",
+                     replica_wait_bound() + 1,
+                     read_most[READ_RUNNING], read_count[READ_RUNNING], read_grade_name[READ_RUNNING],
+                     read_most[READ_IN_STOP], read_count[READ_IN_STOP], read_grade_name[READ_IN_STOP],
+                     read_most[READ_AFTER_STOP], read_count[READ_AFTER_STOP], read_grade_name[READ_AFTER_STOP],
+                     read_refused));
+      check_timeout_bit(0, "replica reads against the correlators");
+
+      // stream, counters and state
+      stop_and_drain();
+      if (scoreboard.missing(model.now - 1200) > 0) fail(scoreboard.first_error);
+      counters_check(0, 0, 1, 1, "replica reads with adc_clk 6.9% fast");
+      add_random_bins(bin_list, 16);
+      check_state(bin_list, "after the replica reads");
+    endtask
+
+    static task automatic test_replica_wait();
+      default_return();
+      ready_percent = 100;
+      adc_ppm = 69000.0;
+      bring_up(random_settings(0, 2), 0, 2, 100);
+      replica_wait_run();
+    endtask
+
     static task automatic scan_still();
       note("test mode with scan_clk still");
       scan_request = 1;
@@ -4288,6 +4455,7 @@ module nueces_tb;
       "pause":    steps::test_pause();
       "stall":    steps::test_stall();
       "windows":  steps::test_windows();
+      "replica_wait": steps::test_replica_wait();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     steps::pass();
