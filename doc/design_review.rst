@@ -27,7 +27,7 @@ First reading
        slots and overflow about every 7 ms
      - serious
      - a slot starts when four samples are present, every unit fits 14 cycles,
-       paired MAC from 15 taps
+       paired MAC from 14 taps (from 15 until X10)
      - ``ppm``
    * - O2
      - band 0 in a deep fade: every estimate referenced to band 0 is zero and
@@ -106,7 +106,7 @@ First reading
    * - L6
      - as O1 at 15 taps: the MAC is busy 15 of 15 cycles
      - serious
-     - paired MAC from 15 taps
+     - paired MAC from 14 taps (from 15 until X10)
      - ``ppm`` (at the built tap count)
    * - L7
      - two or three missing adc_clk edges stay under a 16-cycle loss threshold
@@ -1230,6 +1230,12 @@ from the crossing configuration, the check fails on the netlist of the
 earlier RTL (1,883 unwaived paths in 62 groups) and passes on the mended one.
 The runs are in run record 35.
 
+X10 lies in a tap count that the part does not build. With one MAC up to 14
+taps, the reads of a 14-tap correlator filled every cycle of a run of slots
+14 cycles apart, and a replica window access waited for the whole run. The
+pair of MACs is now built from 14 taps, and the ``replica_wait`` part of the
+ppm run fails on the earlier RTL at 14 taps. The runs are in run record 36.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 40 10 30 12
@@ -1314,6 +1320,19 @@ The runs are in run record 35.
        synchronizer runs on the gated core clock. Only the Gray copy of the
        read pointer keeps its asynchronous clear
      - reset crossing check
+   * - X10
+     - a 14-tap build read its replica RAM on every cycle while slots started
+       14 cycles apart, after a stop withdrawn before its acknowledge and
+       most of the time with adc_clk a few percent fast, so a replica window
+       read waited hundreds of hclk cycles and, with adc_clk 6.9% fast, ended
+       in ERROR by the time-out and set CORE_TIMEOUT
+     - moderate
+     - the pair of MACs is built from 14 taps (``SLOT_MIN_CYCLES``), so one
+       MAC's reads leave a cycle of every slot free and a pair's reads leave
+       at least 12 cycles a pair
+     - ``replica_wait`` (ppm run): back-to-back replica reads with adc_clk
+       6.9% fast and four stops withdrawn before the acknowledge, each held
+       to the bound, at 8 taps and in the tap range (13, 14, 16 taps)
    * - W3
      - on the mended RTL a request that a core reset met was served after
        CORE_READY had risen, so an access straight after it waited behind
