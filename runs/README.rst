@@ -101,6 +101,8 @@ record-3.0c-120              sign-off       1.129    0.00      0.096     0      
 record-3.0c-133              sign-off       0.321    0.00      0.096     0          n/a       52,268 s    2,043,910
 release-3.0c-512             sign-off       0.321    0.00      0.096     0          0         52,268 s    2,043,910
 long-15-signoff              sign-off       0.230    0.00      0.088     0          0         52,646 s    2,824,871
+release-3.0d-512             sign-off       0.321    0.00      0.096     0          0         52,268 s    2,043,910
+long-16-release              sign-off       0.230    0.00      0.088     0          0         52,646 s    2,824,871
 ============================ ============== ======== ========= ========= ========== ========= =========== ==================
 
 An "e" marks a synthesis estimate, not a timed layout, a "p" timing on wires
@@ -299,6 +301,15 @@ with the record written (``35-reset-races.rst``). ``rdc-3.0c`` is the reset
 crossing check before and after those mends, ``bench-3.0c`` the bench of all
 three configurations and ``stop-restart-3.0c`` the stop runs; they have no
 layout and no row.
+``release-3.0d-512`` (92a86d9) is the release run after the pair of MACs
+was built from 14 taps. The 8-tap netlist is unchanged, so it rebuilt the
+layout of ``release-3.0c-512`` byte for byte and signed it off at both grades
+with the record compared. ``long-16-release`` is the long part's first
+release run, on the layout of ``long-15-signoff``, with its record compared
+(``36-replica-window-wait.rst``). ``replica-wait-3.0d`` is the new bench test
+on the RTL before and after the change, ``tap-range-3.0d`` the bench at 13,
+14 and 16 taps, ``bench-3.0d`` the bench of all three configurations and
+``stop-14-3.0d`` the stop test at 14 taps; they have no layout and no row.
 ``release-2.3-first`` (50819bc) signed off both 2.2 configurations and failed
 both ECO configurations on size, equiv, gate-level simulation and record for
 want of the patched RTL's synthesis; ``release-2.3`` (7f07759) repeated it
