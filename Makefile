@@ -447,8 +447,8 @@ include $(PROJECT_ROOT)/eco/eco.mk
 SIGNOFF_LAYOUT = LAYOUT=$(FINAL_DIR)/$(DESIGN).def SPEF_DIR=$(VIEWS_DIR)/spef
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open (signoff/pending empty).
 SIGNOFF_FLAGS ?=
-# The long part follows the 512-bin part's sign-off unless SIGNOFF_LONG=0. It is not closed yet and its open
-# items stand in signoff/pending, so its run takes its own flags and no release bars by default.
+# The long part follows the 512-bin part's sign-off unless SIGNOFF_LONG=0, with flags of its own and no release
+# bars by default; its release run is make signoff PART=long SIGNOFF_FLAGS=--release.
 SIGNOFF_LONG       ?= 1
 LONG_SIGNOFF_FLAGS ?=
 # Configuration:core_clk:adc_clk for each grade, and the threads of each of the two runs

@@ -46,14 +46,20 @@ check lists nothing as open any more (run record 35). The 512-bin part was
 laid out again and signed off at both grades in the run ``release-3.0c-512``
 on commit f969369, with every project report passing. The long part's full
 pass on the same sources ended in SIGNOFF PASS with its record written in
-that run, and no release run of it has been made.
+that run.
 
 The interface now bounds the stop acknowledge over the accepted tap counts
-(0.38 us at 120 MHz with the built 8 taps, 0.45 us up to 16), and the
-specification derives the replica window's wait per tap count. A 14-tap
-build is the exception there: its replica window accesses can reach the
-time-out when adc_clk runs more than 2.2% fast against core_clk
-(specification, Waits against the time-out).
+(0.38 us at 120 MHz with the built 8 taps, 0.45 us up to 16). A 14-tap
+build held replica window accesses through runs of slots, up to the
+time-out with a fast adc_clk (design review, X10). The pair of MACs is now
+built from 14 taps, so a replica window access waits at most TAPS core
+cycles at every tap count from 8 to 16 (specification, Waits against the
+time-out), and the ppm run checks that bound with adc_clk 6.9% fast
+(run record 36). The built 8-tap part synthesizes to the same netlist. The
+512-bin part was signed off again at both grades in the run
+``release-3.0d-512`` on commit 92a86d9, on the layout of ``release-3.0c-512``
+rebuilt byte for byte, and the long part in its first release run,
+``long-16-release`` on the same commit, with its record compared.
 
 The metal-only ECO procedure stays in ``eco/`` for later revisions. The 0x02
 mapping, patch and configurations belong to release 2.3 and are rebuilt from

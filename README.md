@@ -18,21 +18,22 @@ layout), rebuilt from commit 7f07759; its mapping, patch and configurations
 live in that commit. The main line holds the 3.0 sources, which carry revision
 0x02 and revision 0x03 (a core reset during a stop keeps the windows closed)
 for both parts, with the defects of the 3.0 sources mended (design review,
-X1 to X9), the reset races of the RAM write side and the FIFO read side
-among them. On them the 512-bin part is signed off at both grades in the run
-`release-3.0c-512` on commit f969369 (SIGNOFF PASS for `nueces_csc` and
-`nueces_csc_133`, every project report passing)
-([runs/35-reset-races.rst](runs/35-reset-races.rst)). The long part's full
-pass on the same sources, `long-15-signoff`, ended in SIGNOFF PASS with its
-record written in the same run, so its record was not compared, and no
-release run of it has been made.
+X1 to X10), the reset races of the RAM write side and the FIFO read side and
+the replica window wait of a 14-tap build among them. On them the 512-bin
+part is signed off at both grades in the run `release-3.0d-512` on commit
+92a86d9 (SIGNOFF PASS for `nueces_csc` and `nueces_csc_133`, every project
+report passing), and the long part in its first release run,
+`long-16-release` on the same commit (SIGNOFF PASS for `nueces_csc_long`
+with its record compared, every project report passing)
+([runs/36-replica-window-wait.rst](runs/36-replica-window-wait.rst)).
 Every release's changes are in [doc/releases.rst](doc/releases.rst).
 
 ## Releases
 
 A release is rebuilt from the commit that its release run signed off: in a
 clean clone, `git checkout COMMIT`, link or create an empty `build/` and run
-`make signoff SIGNOFF_FLAGS=--release`. Only the main line is kept, so these
+`make signoff SIGNOFF_FLAGS=--release`, and for the long part `make signoff
+PART=long SIGNOFF_FLAGS=--release`. Only the main line is kept, so these
 commits are the references.
 
 | release | commit signed off | release run | what it is |
@@ -43,19 +44,19 @@ commits are the references.
 | 2.1 | 002f796 | `release-2.1`, [runs/23](runs/23-release-2-1.rst) | the 133 MHz grade |
 | 2.2 | c4e0c85 | `release-2.2`, [runs/26](runs/26-release-2-2.rst) | spare cells with clock taps and a metal-programmable revision |
 | 2.3 | 7f07759 | `release-2.3`, [runs/29](runs/29-release-2-3.rst) | revision 0x02, a metal-only ECO on the 2.2 layout |
-| 3.0 | in progress | `release-3.0c-512` for the 512-bin part on f969369 | two parts from one source, revision 0x03; the long part not yet released |
+| 3.0 | in progress | `release-3.0d-512` for the 512-bin part and `long-16-release` for the long part, both on 92a86d9 | two parts from one source, revision 0x03 |
 
 ## Targets and results
 
 Timing is the sign-off command's own, on its extraction, with 5% OCV and the
 specified uncertainty. The 2.3 figures are from `release-2.3`, the 3.0
-512-bin figures from `release-3.0c-512` (`nueces_csc` at 120 MHz and
+512-bin figures from `release-3.0d-512` (`nueces_csc` at 120 MHz and
 `nueces_csc_133` at 133 MHz on one layout), and the long part's from
-its full pass `long-15-signoff`, unless the last column says otherwise.
+its release run `long-16-release`, unless the last column says otherwise.
 
 | target | required | 2.3 at 120 / 133 MHz | 3.0, 512 bins, 120 / 133 MHz | 3.0 long part, 120 MHz | source |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, PASS | PASS, PASS (30 passed each) | PASS (29 passed; record written, not compared) | sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS, PASS | PASS, PASS (30 passed each) | PASS (30 passed, record compared) | sign-off |
 | power in the workload | at most 47.4 mW | 39.23 / 43.29 mW | 38.93 / 42.97 mW | 40.33 mW (no goal in its limits) | sign-off power, goals |
 | core_clk setup, slow corner | slack >= 0 | +0.969 / +0.161 ns | +1.129 / +0.321 ns | +0.230 ns | sign-off slack |
 | hold, every corner, both modes | slack >= 0 | +0.102 ns | +0.096 ns | +0.088 ns | sign-off slack |
@@ -66,9 +67,10 @@ its full pass `long-15-signoff`, unless the last column says otherwise.
 | static IR drop | <= 3% per rail | 0.131 / 0.146% | 0.118 / 0.131% | 0.119% | sign-off ir |
 | outline | 1.5:1 to 2:1 at 56% | 2295.84 x 1459.08 um | the same die | 3,090.72 x 1,602.72 um (1.93:1), 56.0% at the freeze | floorplan check, specification |
 | throughput | <= 15.0 cycles a bin | 15.00 | 15.00 | 15.00 | bench workload |
-| stop and restart, seeds 3, 11, 21, a marker lost only within 3 adc_clk periods of the restart | pass | RTL and final netlist | RTL and final netlist, both grades | the long part's two stop runs in its bench | `stop-restart-3.0c` |
-| DRC, LVS, equivalence, gate-level simulation | clean | pass | pass (main rules) | pass (main and extra rules) | sign-off |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.64%; 28 of 30, 17 of 20 | 99.50%; 29 of 30, 18 of 20 | 99.51%; 29 of 30, 17 of 20 | sign-off |
+| replica window read, adc_clk 6.9% fast, stops withdrawn | OKAY within 5 hclk cycles and 13 + TAPS core cycles, counted in hclk cycles | not checked | pass at 8 taps, both grades; 13, 14 and 16 taps in `tap-range-3.0d` | pass at 8 taps | bench ppm run (`replica_wait`) |
+| stop and restart, seeds 3, 11, 21, a marker lost only within 3 adc_clk periods of the restart | pass | RTL and final netlist | RTL and final netlist, both grades | the long part's two stop runs in its bench | `stop-restart-3.0c` (same netlist), the bench of `release-3.0d-512` |
+| DRC, LVS, equivalence, gate-level simulation | clean | pass | pass (main rules) | pass (main rules; extra rules in `long-15-signoff` on the same layout) | sign-off |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.64%; 28 of 30, 17 of 20 | 99.50%; 29 of 30, 18 of 20 | 99.51%; 29 of 30, 18 of 20 | sign-off |
 | size | about 32,000 cells | 51,243 logic cells | 51,774 logic cells | 52,087 logic cells | sign-off size |
 
 ## Closed and open
@@ -95,23 +97,33 @@ Closed:
   unwaived paths) and passes on both parts and on a 16-tap build (run record
   35).
 - The stop acknowledge is bounded over the accepted tap counts (interface,
-  Stop handshake), and the replica window's wait is derived per tap count
-  (specification, Waits against the time-out).
+  Stop handshake).
+- The replica window wait of a 14-tap build (design review, X10): the pair
+  of MACs is built from 14 taps, so a replica window access waits at most
+  TAPS core cycles at every tap count from 8 to 16 (specification, Waits
+  against the time-out). The ppm run's `replica_wait` part holds every read
+  to that bound with adc_clk 6.9% fast and after stops withdrawn before the
+  acknowledge; it fails on the older RTL at 14 taps (436 wait states against
+  19) and passes at 8 taps and, in the tap range, at 13, 14 and 16 (run
+  record 36).
 - The stop runs count markers from the fall of `core_stop_req` again and
   allow a loss only within three adc_clk periods of it (interface, Stop
   handshake); seeds 3, 11 and 21 meet it on the RTL and the final netlist at
   both grades.
 - The 512-bin part on the mended sources: SIGNOFF PASS at both grades in
-  `release-3.0c-512`, with the clock tree report passing on all 35 spare
-  clusters, and the reset release, leaf gate, scan shift and four-state
-  reports passing.
-- The long part on the same sources (`long-15-signoff`): SIGNOFF PASS, 29
-  checks passed, among them DRC with the kit's extra rules, LVS,
-  equivalence, gate-level simulation, coverage and mutants, with its record
-  rows written in that run; the project's clock tree report passes on all 37
-  spare clusters.
+  `release-3.0d-512` on 92a86d9, with the clock tree report passing on all
+  35 spare clusters, and the reset release, leaf gate, scan shift and
+  four-state reports passing. Its layout is that of `release-3.0c-512` byte
+  for byte, since the 8-tap netlist did not change.
+- The long part on the same sources: its first release run,
+  `long-16-release` on 92a86d9, SIGNOFF PASS with 30 checks passed and its
+  record compared against the rows of `long-15-signoff`, on the layout of
+  that run byte for byte; the project's clock tree report passes on all 37
+  spare clusters, and the reset release, leaf gate, scan shift and
+  four-state reports pass. The kit's extra DRC rules, which a release run
+  does not run, passed on the same layout in `long-15-signoff`.
 - The 3.0 review (doc/design_review.rst: L1 to L5, V1 to V7, W1 to W6, X1 to
-  X9).
+  X10).
 
 Open, with details in the records:
 
@@ -121,17 +133,19 @@ Open, with details in the records:
   derived for it. Likewise the RAM enables, the flops that form RAM requests
   and the FIFO read side sample their reset's asynchronous assertion as a
   synchronous clear, and no MTBF is derived for a metastable value there.
-- A 14-tap build fails the stop test at seeds 5, 18 and 22 at 120 MHz and 16
-  at 133 MHz, on the mended RTL and on the RTL before it (the 8-tap build
-  passes). Seeds 16, 18 and 22 are a race in the bench, which reads a state
-  word in two halves while fusion writes it; seed 5, bin 0 of a pulse after
-  a core reset during a stop, is not diagnosed. The bench is unchanged (run
-  record 35).
-- In a 14-tap build a replica window access can wait through a run of slots
-  14 cycles apart, up to 686 core cycles at nominal rates, and reaches the
-  time-out (ERROR, CORE_TIMEOUT) when adc_clk runs 2.3% or more fast against
-  core_clk (specification, Waits against the time-out). This is derived and
-  was not simulated with a fast adc_clk.
+- The stop test has a race in the bench: after a withdrawn stop it reads
+  state words in two halves from bins that fusion can write between them,
+  because it takes bins only 64 ahead of the port. A 14-tap build with the
+  pair of MACs fails on it at seed 18 at 133 MHz (seeds 5, 16, 18 and 22
+  tried at each grade), and a copy of the bench that reads bins the port has
+  shown passes. With one MAC at 14 taps it failed at seeds 16, 18 and 22,
+  and seed 5 failed on bin 0 of a pulse after a core reset during a stop, a
+  cause not found and not seen again with the pair. The 8-tap build passes.
+  The stop test is unchanged (run records 35 and 36).
+- The `replica_wait` check stays about three wait states inside its bound on
+  the mended RTL, so a launch that loses one or two cycles passes it: a
+  mutant of `win_launch` that waits for the reads to end survives at 8 taps
+  and is killed at 13 (run record 36).
 - The restart loses up to 2.6 adc_clk periods of samples in simulation and up
   to 3.9 where the synchronizers resolve late (specification, core_clk
   stop); the stop runs allow 3 and never see a late synchronizer.
@@ -140,7 +154,8 @@ Open, with details in the records:
   (design review, W4). The bands test's own check for a lit bin at (0, 0) was
   never seen to fail: on the older arithmetic the scoreboard stops the run
   first (run record 34).
-- Mutant survivors of `release-3.0c-512`: 11 of the whole draw (a replica
+- Mutant survivors of `release-3.0d-512` and `long-16-release`, the same as
+  in `release-3.0c-512`: 11 of the whole draw (a replica
   wrapper's `read_done_q` without its synchronous reset, which every core
   reset holds for two edges, so it reads as equivalent, not proved), and 96
   (fusion's busy flag without the pending trace window read) and 98 (a
@@ -151,17 +166,18 @@ Open, with details in the records:
 - The sign-off lock holds release 2.2's bench in `tb/`, and no lock item may be
   left open, so the 3.0 bench stands in `tb/bench/` and the locked files are
   not run. The lock should take the 3.0 bench.
-- The long part has no release run: its SIGNOFF PASS came from the run that
-  wrote its record, so its record has not been compared. Its limits hold no
-  power goal.
+- The long part's limits hold no power goal.
 - Not run on the 3.0 layouts: the kit's extra DRC rules on the 512-bin part,
-  the stricter antenna deck, `make spare-cases`. The tap range was run in
-  part: the bench at 14 taps (18 of 18 items) on the mended RTL and at 16
-  taps (12 of 12 runs) on the RTL before it, not the layouts.
+  the stricter antenna deck, `make spare-cases`. The tap range runs the bench
+  only, not the layouts: 72 of 72 runs at 13, 14 and 16 taps with both of
+  the 512-bin part's design files (`tap-range-3.0d`). `scripts/tap_range.sh`
+  stops on `design_long.json`, whose defines it does not read, so the long
+  part's bench ran at 14 taps only in part, outside the script (run record
+  36).
 - The reset column of `spare_taps.txt` names the reset net a spare flop had
   when the taps were chosen; later repairs can move the pin to another leaf
   of the same reset, which the clock tree report checks.
-- Failed attempts on the way are in run records 34 and 35: the first mended
+- Failed attempts on the way are in run records 34 and 35 (none in 36): the first mended
   build's spare taps, the first release run's floorplan check, the long
   part's first fanout, and a release run that asked to write the record,
   which the sign-off command refuses.
@@ -203,6 +219,7 @@ tools that run each step.
 - `tb/bench/`: the testbench of both parts; the four files directly in `tb/`
   are release 2.2's bench as the sign-off lock holds it, which the 3.0 sources
   no longer pass (it expects revision 0x01)
-- `eco/`: the metal-only ECO scripts
+- `eco/`: the metal-only ECO procedure and scripts, which the 3.0 layouts do
+  not use; release 2.3's ECO runs from them at commit 7f07759
 - `tools/`: the project's tools and their versions
 - `build/`: scratch space, never committed
